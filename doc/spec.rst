@@ -1,0 +1,307 @@
+Abeam-CAL specification
+=======================
+
+Abeam-CAL (block ``abeam_cal``) corrects the gain, phase and fractional delay
+of every receive channel of the radar front end in line, and tracks those
+errors with a Kalman filter per channel. It drives a 15-bit maximal-length
+code out to an injector that couples it into every channel, correlates the
+corrected samples against the same code over dumps of 1,024 samples, and once
+per dump updates each channel's estimate and stages a new set of correction
+coefficients. The datapath takes a staged set at the next chirp boundary.
+
+The block is a flat macro in ASAP7 with a 1.0 GHz core clock ``clk`` and a
+250 MHz AHB-Lite fabric clock ``hclk``. The ports, registers and reset
+behaviour are given in "Abeam-CAL interface", the estimator in the chapter
+"Estimator" of this specification.
+
+.. contents::
+   :local:
+   :depth: 1
+
+Parameters and numbering
+------------------------
+
+``NUM_CHANNELS`` (written N below) is even, from 12 to 16. Each of the two
+lanes carries N/2 channels, written S below, in a fixed round of slots. Lane
+``l`` in slot ``s`` carries channel ``2s + l``. A channel's sample rate is
+2,000/N MS/s.
+
+In this document "cycle k" is a ``clk`` cycle, and a sample "of port cycle k"
+is the sample on the ``rx*`` ports during cycle k. A register that is loaded
+"at the end of cycle k" holds its new value from cycle k+1.
+
+Slots, rounds and dumps
+-----------------------
+
+A sample is accepted in port cycle k when ``rx_valid`` is high and the core is
+not held in reset (see "Abeam-CAL interface", section "Resets"). Its slot is 0
+when ``rx_first`` is high, else the slot of the previous accepted sample plus
+one, wrapping from S-1 to 0. After a core reset the previous slot counts as
+S-1. An accepted sample with ``rx_first`` high starts a round. ``rx_chirp`` is
+read only together with ``rx_first``: a round that starts with ``rx_chirp``
+high is a chirp round, and its start is a chirp boundary. Both lanes always
+share slot, round and strobes.
+
+A dump is 1,024 rounds. Dumps run back to back once the correlators are
+enabled (``CTRL.corr_en``): the first round that starts while ``corr_en`` is
+high begins dump 0, round 0, and every later round start advances the round
+number, so round 1,023 is followed by round 0 of the next dump. The dump
+sequence tag counts dumps from 0 and wraps at 32. Whether a round belongs to a
+dump is decided at its start: a round that starts while ``corr_en`` is low is
+not counted and resets the dump state, so the next enable starts at dump 0
+again. A dump that is cut short by clearing ``corr_en`` leaves no record.
+Chirps do not restart dumps. At full rate a dump lasts 512 x N cycles (8,192
+at 16 channels).
+
+Datapath
+--------
+
+Each lane has the same pipeline. A sample of port cycle k is in stage Pn in
+cycle k+n+1, and appears on the ``cx*`` ports in cycle k+7, so the correction
+latency is 7 cycles on every channel.
+
+========  ==========================================================
+stage     work
+========  ==========================================================
+P0        input port registers, slot and round decode
+P1        operands: the sample, x[n-1], x[n-2] and the channel's set
+P2, P3    six 16x10 products, sum, round and saturate
+P4, P5    four 16x12 products, complex sum, round and saturate
+P6        output port registers
+========  ==========================================================
+
+Fractional-delay filter
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The filter computes, on I and on Q with the same taps::
+
+   y = sat16((h0*x0 + h1*x1 + h2*x2 + 2^7) >>> 8)
+
+where x0 is the sample (S.15), x1 and x2 are the same channel's two previous
+samples, and h0 to h2 are S1.8 taps. ``>>>`` is an arithmetic shift right and
+``sat16`` clamps to [-32768, 32767]. Only enabled samples enter a channel's
+delay line: the sample of an enabled channel shifts it (x2 takes x1, x1 takes
+x0) at the end of its P0 cycle, and a disabled channel's delay line holds.
+The delay line has no reset. After a core reset a channel's x1 and x2 are
+undefined until it has had two enabled samples, which does not matter with
+the identity set that the reset loads, because its h1 and h2 are zero.
+
+Complex gain
+~~~~~~~~~~~~
+
+With y_i and y_q from the filter and the S1.10 coefficients g_re and g_im::
+
+   o_i = sat16((y_i*g_re - y_q*g_im + 2^9) >>> 10)
+   o_q = sat16((y_i*g_im + y_q*g_re + 2^9) >>> 10)
+
+Every intermediate sum is exact before the rounding.
+
+Output
+~~~~~~
+
+In cycle k+7 ``cx_valid`` shows whether a sample was accepted in port cycle k,
+``cx_first`` is ``cx_valid`` and that sample's ``rx_first``, and ``cx_chirp``
+is ``cx_first`` and its ``rx_chirp``. ``cx0_*`` and ``cx1_*`` carry o_i and
+o_q of lanes 0 and 1. They are zero while ``cx_valid`` is low and for a
+sample of a disabled channel.
+
+Clock gating and operand isolation
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The P1 and P3 operand registers load only for a valid sample of an enabled
+channel, so the multipliers see no new operands otherwise. Per-channel
+registers (delay line, coefficient sets, correlator sums) load only in their
+channel's slot. Every clock-gate enable comes from a flop: the valid pipeline
+runs one stage ahead of the data that it gates.
+
+Coefficient sets and chirps
+---------------------------
+
+Each channel has an active set, a shadow set, a pending bit and a generation
+bit. A set is 62 bits:
+
+======== ======= ==================================
+bits     field   format
+======== ======= ==================================
+[7:0]    phase   delay-table index, i/256 sample
+[17:8]   h0      S1.8
+[27:18]  h1      S1.8
+[37:28]  h2      S1.8
+[49:38]  g_re    S1.10
+[61:50]  g_im    S1.10
+======== ======= ==================================
+
+A core reset loads the identity set into every active set (phase 0, h0 = 256,
+h1 = h2 = 0, g_re = 1024, g_im = 0), so corrected output equals input, and
+clears every pending and generation bit. Shadow sets have no reset.
+
+Staging
+~~~~~~~
+
+A set is staged over the coefficient bus, either by the estimator or, while
+the estimator is parked, through the registers ``COEF_SET0``, ``COEF_SET1``
+and ``COEF_STAGE``. When the estimator drives ``cw_valid`` in cycle t (see
+"Estimator"), the channel's shadow set and pending bit are written at the end
+of cycle t+3. A ``COEF_STAGE`` write reaches the shadow a few cycles after
+the AHB transfer, with no fixed timing.
+
+The estimator also reads a channel's live active set and generation bit
+back. A read-back requested in cycle t returns, in cycle t+4, the active set
+and generation bit as they stand in cycle t+1, so a copy at the end of cycle
+t or earlier is seen and a later one is not.
+
+Chirp boundary
+~~~~~~~~~~~~~~
+
+Let the chirp round's slot-0 sample be of port cycle k. At the end of cycle
+k+1, every channel whose pending bit is set copies its shadow set to its
+active set, clears its pending bit and inverts its generation bit. At the same
+edge the active channel enables (``ACTIVE_EN``) take the value of ``CHAN_EN``.
+A shadow write at that same edge lands after the copy: the copy takes the old
+shadow, and the shadow then holds the new set with its pending bit set.
+
+The slot-0 samples of the chirp round (channels 0 and 1) take their operands
+in cycle k+1, before that edge. For them, and only for them, the datapath
+takes the shadow set and the inverted generation bit when the pending bit is
+set, and takes the channel enable from ``CHAN_EN``. Every sample of a chirp,
+on every channel, is therefore corrected with the new set.
+
+Generation and enable of a sample
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each sample carries, down the pipeline, the generation bit of the set that
+corrected it and its channel's enable, both as defined above. The correlator
+reads both.
+
+Code generator
+--------------
+
+The code is a Fibonacci LFSR of 15 bits for x^15 + x^14 + 1. A step computes
+``fb = lfsr[14] ^ lfsr[13]`` and sets ``lfsr = {lfsr[13:0], fb}``. The chip
+emitted by a step is ``fb``. Chip 0 counts as +1 and chip 1 as -1.
+
+While ``CTRL.code_en`` is low the LFSR holds all ones, the chip history holds
+zeros, and ``pn_chip`` and ``pn_strobe`` are low. While it is high, the LFSR
+steps at the end of every port cycle k that has an accepted sample with
+``rx_first``. At the same edge the chip history (lags 0 to 256, 257 bits)
+shifts in ``fb`` at lag 0, ``pn_chip`` takes ``fb`` and ``pn_strobe`` is set;
+``pn_strobe`` is low in every other cycle. Chip m of the sequence thus
+belongs to the m-th round after the enable, whatever gaps the stream has. The
+first chip after an enable is 0.
+
+The correlators' reference is taken once per round, at the end of cycle k+1,
+when the round's slot-0 sample enters P1. With ``lag = CODE_LAG`` in that
+cycle and ``hist[j]`` the chip history (``hist[0]`` is the current round's
+chip):
+
+========= ===================================================
+chip      value
+========= ===================================================
+prompt    hist[lag]
+late      hist[lag+1]
+early     hist[lag-1], or ``lfsr[14] ^ lfsr[13]`` when lag is 0
+========= ===================================================
+
+The three chips apply to every sample of the round in both lanes. They are
+carried down the pipeline with the samples and reset to zero.
+
+Correlator and records
+----------------------
+
+The correlator of each lane reads the corrected sample at P5, exactly as it
+appears on ``cx*`` (zero for a disabled channel), and takes its bits [15:6]
+as a signed 10-bit value x. For each of the six sums (early, prompt and late,
+on I and on Q) the term is ``x`` for chip 0 and ``-x`` for chip 1. In round 0
+of a dump the sum is set to the term, in later rounds it becomes
+``sat20(sum + term)``, clamped to [-524288, 524287]. Samples of rounds that
+belong to no dump change nothing.
+
+With the channel's sample in round 1,023 the correlator emits the channel's
+record. gen is that sample's generation bit. en_all is set when every sample
+of the channel in the dump was enabled. mixed is set when some sample of the
+dump had another generation than the last one, or en_all is clear.
+
+============ ====== ========================================================
+record bits  field  meaning
+============ ====== ========================================================
+[19:0]       EI     early sum, I
+[39:20]      EQ     early sum, Q
+[59:40]      PI     prompt sum, I
+[60]         gen    generation of the dump's last sample
+[61]         mixed  generation changed in the dump, or not enabled throughout
+[62]         en_all channel enabled for every sample of the dump
+[63]         seq[4] sequence tag, bit 4
+[83:64]      PQ     prompt sum, Q
+[103:84]     LI     late sum, I
+[123:104]    LQ     late sum, Q
+[127:124]    seq    sequence tag, bits 3 to 0
+============ ====== ========================================================
+
+History memory
+--------------
+
+Four 256x64 banks keep the records of the last 32 dumps. The record of lane
+l's slot s in the dump with tag q is at address ``{q[4:0], s[2:0]}``, bits
+[63:0] in bank 2l and bits [127:64] in bank 2l+1. Each lane therefore writes
+only its own two banks, one record per cycle, and a whole round of records is
+written without buffering. Addresses with s of S or more are never written.
+
+The record of a sample of port cycle k is written at the end of cycle k+11.
+The history unit raises ``dump_done`` for one cycle in cycle k+12 after the
+records of the dump's last round (slot S-1), with the dump's tag.
+
+Dump writes always win a bank, since the sample stream cannot stall. The
+estimator comes next and AHB reads last. A read that loses waits for the next
+free cycle of that bank.
+
+Estimator
+---------
+
+Triggered by ``dump_done``, the estimator processes the channels in order,
+reads each record, the channel's live active set and its state, and stages a
+new set over the coefficient bus. It owns the state memory and the delay
+table. The chapter "Estimator" gives the algorithm, the microcode and the
+exact cycle timing.
+
+Register block and AHB bridge
+-----------------------------
+
+The registers live in the core domain. The AHB-Lite subordinate runs on
+``hclk`` and passes each transfer to the core over a four-phase
+request and acknowledge handshake with held address, data and direction. The
+held registers have no reset and load only while the handshake is idle, so a
+fabric reset cannot change a request that the core may still be serving. The
+request and acknowledge cross through two-flop synchronizers, and each side
+sees the other side's reset through a synchronizer.
+
+An AHB transfer that the core serves takes several ``hclk`` wait states: the
+request is synchronized into ``clk``, the core makes the access (waiting for
+a bank or the table where the design gives another user priority), and the
+acknowledge is synchronized back. The order of transfers is kept, since only
+one is in flight.
+
+Clocks and resets
+-----------------
+
+``clk`` clocks everything except the AHB subordinate, which runs on ``hclk``.
+The two are asynchronous. Control flops (valid pipeline, counters, state
+machines, handshake, status, coefficient sets) take a synchronous reset from a
+reset synchronizer per domain, since the kit's scan flops have no asynchronous
+reset. The synchronizer is two flops in series and nothing else,
+so the logic sees the reset asserted and released on the second clock edge
+after the port changes, and the raw reset reaches no other flop.
+``test_mode`` bypasses the synchronizers, so scan controls the resets.
+Datapath and storage flops have no reset, except the ``cx*`` output port
+registers, which clear with the valid pipeline.
+
+``irq`` is the OR of the enabled interrupt status bits, synchronized into
+``hclk`` and registered there.
+
+Test
+----
+
+Every flop is a mux-D scan flop. Sixteen chains are stitched after placement,
+fifteen on ``clk`` and one on ``hclk``, none crossing a domain and none ending
+on a synchronizer's first stage. Every clock gate is an ICG cell whose test
+enable is ``scan_en``. In shift mode ``scan_en`` and ``test_mode`` are high
+and both clocks run at 100 MHz.

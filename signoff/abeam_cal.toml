@@ -1,0 +1,37 @@
+# abeam_cal sign-off configuration
+include = "signoff/abeam_cal.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/abeam_cal.v"
+def = "build/flow/final/abeam_cal.def"
+gds = "build/flow/final/abeam_cal.gds"
+
+# functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+# scan shift
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM models: the kit ships one for the two larger macros
+[[macro]]
+name = "fakeram_256x64"
+
+[[macro]]
+name = "fakeram7_256x32"
+
+# the kit's Verilog of this macro is an empty black box
+[[macro]]
+name = "fakeram7_128x64"
+model = ["sim/fakeram7_128x64.v"]
+
+# scan flops are swapped and stitched after placement
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched by the layout flow after the first placement"
