@@ -1,0 +1,1 @@
+"""Abeam-CAL reference model"""

@@ -1,0 +1,986 @@
+"""Bench case generator"""
+
+import argparse
+import os
+import random
+import sys
+import time
+
+from . import core as regs
+from .builder import LATEST, MARGIN, SPACING, Builder
+from .casefile import FILES, render_case, write_case
+from .channels import Channel, cos_sin
+from .core import check, split_record
+from .datapath import pack_set as pack
+from .fixed import saturate, signed
+from .estimator import Estimator
+
+def history_address(channel, tag, word):
+    lane, slot = channel & 1, channel >> 1
+    bank = 2 * lane + (word >> 1)
+    return regs.HISTORY_BASE + 0x800 * bank + 8 * ((tag << 3) | slot) + 4 * (word & 1)
+
+
+def table_address(index):
+    return regs.TABLE_BASE + 4 * index
+
+
+def state_address(channel, word, half):
+    return regs.STATE_BASE + 8 * (8 * channel + word) + 4 * half
+
+
+def read_record(builder, channel, tag):
+    for word in range(4):
+        builder.later(lambda word=word: builder.read(history_address(channel, tag, word)))
+
+
+def flag_word(builder, channel, tag):
+    builder.later(lambda: builder.read(history_address(channel, tag, 1)))
+
+
+def realistic_channels(channels, seed, level=2048, noise=200):
+    rng = random.Random(seed)
+    sources = []
+    for channel in range(channels):
+        gain = int((0.6 + 0.8 * rng.getrandbits(16) / 65536) * 65536)
+        phase = rng.getrandbits(32)
+        rate = rng.getrandbits(14) - 8192
+        delay = int(0.9 * rng.getrandbits(16))
+        sources.append(Channel(gain, phase, rate, delay, level, noise,
+                               seed * 100 + channel))
+    return sources
+
+
+class Pattern:
+    """Test pattern source: full scale, rounding ties or values that follow the code."""
+
+    def __init__(self, kind, seed, lag=3):
+        self.kind = kind
+        self.random = random.Random(seed)
+        self.lag = lag
+
+    def sample(self, chips, index, lag):
+        bits = self.random.getrandbits(32)
+        if self.kind == "full":
+            choices = (32767, -32768, 32767, -32768, 16384, -16385, 0, 32767)
+            return choices[bits & 7], choices[(bits >> 3) & 7]
+        if self.kind == "tie":
+            return (128 * (2 * ((bits & 0xFF) - 128) + 1),
+                    128 * (2 * (((bits >> 8) & 0xFF) - 128) + 1))
+        m = index - self.lag
+        chip = chips[m] if 0 <= m < len(chips) else 0
+        return (32767, -32768) if chip else (-32768, 32767)
+
+
+def correction_set(source):
+    """Return the set that cancels a synthetic channel's error, as staged by hand."""
+    delay = (1 << 16) - source.delay
+    index = min(255, max(0, (delay * 256 + (1 << 15)) >> 16))
+    cosine, sine = cos_sin(-source.phase)
+    scale = (1 << 26) // source.gain
+    g_re = saturate((scale * cosine + (1 << 29)) >> 30, 12)
+    g_im = saturate((scale * sine + (1 << 29)) >> 30, 12)
+    return index | (TABLE[index] << 8) | ((g_re & 0xFFF) << 38) | ((g_im & 0xFFF) << 50)
+
+
+def delay_table():
+    """Return the 256 table words, quadratic Lagrange taps for a delay of i/256."""
+    words = []
+    for index in range(256):
+        h0 = ((index - 256) * (index - 512) + 256) // 512
+        h1 = (index * (512 - index) + 128) // 256
+        h2 = (index * (index - 256) + 256) // 512
+        words.append((h0 & 0x3FF) | (h1 & 0x3FF) << 10 | (h2 & 0x3FF) << 20)
+    return words
+
+
+TABLE = delay_table()
+
+
+def wait_bus(builder):
+    while builder.cycle + MARGIN < builder.next_op or builder.cycle + MARGIN <= builder.quiet_until:
+        builder.tick()
+
+
+def quiet_write(builder, address, data):
+    """Write in a stream pause long enough for the whole landing window."""
+    hold = builder.backlog
+    builder.backlog = []
+    wait_bus(builder)
+    builder.write(address, data)
+    builder.settle_bus()
+    builder.backlog = hold
+
+
+def load_table(builder, indices):
+    """Write the table words that the estimator will read, or all of them."""
+    if indices is None:
+        builder.core.table = list(TABLE)
+        return
+    for index in indices:
+        builder.later(lambda index=index: builder.write(table_address(index), TABLE[index]))
+
+
+def table_reads(builder):
+    """Return table indices in the order the estimator first read them."""
+    reads = [(cycles[0], int(name.split(":")[1]))
+             for name, cycles in builder.core.log.items() if name.startswith("table_read:")]
+    return [index for _, index in sorted(reads)]
+
+
+def stage(builder, channel, word):
+    """Stage a set by hand while the estimator is parked."""
+    builder.later(lambda: builder.write(regs.COEF_SET0, word & 0xFFFFFFFF))
+    builder.later(lambda: builder.write(regs.COEF_SET1, word >> 32))
+    builder.later(lambda: builder.write(regs.COEF_STAGE, channel))
+
+
+def stream_while(builder, condition):
+    """Drive rounds, or idle cycles once the stream is stopped, while condition holds."""
+    while condition():
+        if builder.streaming:
+            builder.round()
+        else:
+            builder.tick()
+
+
+def stream_rounds(builder, count):
+    for _ in range(count):
+        builder.round()
+
+
+def stream_until(builder, cycle):
+    """Drive full-rate rounds up to cycle, ending inside a round if need be."""
+    slots = builder.slots
+    while builder.cycle + slots <= cycle:
+        builder.round()
+    if builder.cycle < cycle:
+        builder.drive_slots(0, cycle - builder.cycle)
+
+
+def align_round(builder, start):
+    """Drive rounds, then idle cycles, so that the next round starts at start."""
+    while builder.cycle + 2 * builder.slots <= start:
+        builder.round()
+    builder.idle_until(start)
+
+
+def run_dumps(builder, dumps, chirp_every, on_dump=None, on_round=None):
+    """Stream full-rate rounds until the given number of dumps has ended."""
+    core = builder.core
+    seen = len(core.dumps)
+    if chirp_every:
+        builder.chirp_rule = lambda index: index % chirp_every == 0
+    while len(core.dumps) < dumps:
+        builder.round()
+        if on_round is not None:
+            on_round()
+        while seen < len(core.dumps):
+            if on_dump is not None:
+                on_dump(seen)
+            seen += 1
+
+
+def est_control(builder, ctrl):
+    """Queue a CTRL write that moves est_en and keep other ops clear of its effect."""
+    def action():
+        builder.write(regs.CTRL, ctrl)
+        settle = builder.core.estimator.settle_cycles() if ctrl & 4 else 0
+        builder.quiet(LATEST + MARGIN + settle)
+    builder.later(action)
+
+
+def start_estimator(builder, ctrl=7):
+    """Set CTRL with est_en rising and keep other ops off while the init pass runs."""
+    quiet_write(builder, regs.CTRL, ctrl)
+    builder.quiet(LATEST + MARGIN + builder.core.estimator.settle_cycles())
+
+
+def park_estimator(builder, ctrl):
+    """Clear est_en once the estimator is idle between passes."""
+    estimator = builder.core.estimator
+    while estimator.busy:
+        builder.round()
+    builder.later(lambda: builder.write(regs.CTRL, ctrl))
+
+
+def predict_pass(core, dump_cycle, tag):
+    """Return the start cycle of every channel and the update_done cycle of a pass."""
+    starts = []
+    cycle = dump_cycle + 1
+    for channel in range(core.channels):
+        starts.append(cycle)
+        fields = split_record(core.record_word(channel, tag))
+        kept = (core.state[8 * channel + 7] >> 62) & 1
+        if not fields["en_all"]:
+            cycle += 9
+        elif fields["mixed"] or fields["gen"] != kept:
+            cycle += 38
+        else:
+            cycle += 238
+    return starts, cycle
+
+
+# workload and partial
+
+
+def stream_case(name, context, enables, dumps, record_dump=None, state=False):
+    channels = context.channels
+    builder = context.builder(name)
+    core = builder.core
+    builder.sources = realistic_channels(channels, context.seed)
+    builder.lag = 2
+
+    builder.idle(32)
+    builder.write(regs.CODE_LAG, 3)
+    wait_bus(builder)
+    builder.write(regs.IRQ_ENABLE, 0xF)
+    if enables != core.all_channels:
+        wait_bus(builder)
+        builder.write(regs.CHAN_EN, enables)
+    wait_bus(builder)
+    start_estimator(builder)
+    load_table(builder, context.table)
+
+    # place one history read on the dump writes at the end of the last dump
+    target = []
+
+    def on_dump(index):
+        if index == 0:
+            target.append(core.dumps[0][0] + (dumps - 1) * 512 * channels - 72)
+        if index == record_dump:
+            for channel in range(channels):
+                read_record(builder, channel, core.dumps[index][1])
+
+    def on_round():
+        if target and builder.cycle + MARGIN + SPACING + builder.slots >= target[0]:
+            held = builder.backlog
+            builder.backlog = []
+            stream_while(builder, lambda: builder.cycle + MARGIN < builder.next_op
+                         or builder.cycle + MARGIN + builder.slots < target[0])
+            builder.read(history_address(channels - 1, 0, 3), at=target.pop())
+            builder.backlog = held
+
+    first_round = builder.cycle
+    run_dumps(builder, dumps, 640, on_dump, on_round=on_round if record_dump is not None else None)
+    if name == "workload":
+        rounds = core.log["round"]
+        start = rounds.index(first_round)
+        builder.window = (rounds[start + 1024], rounds[start + 1024 * dumps] - 1)
+
+    # park after the last pass, then read the counters and the state
+    park_estimator(builder, 3)
+    for address in (regs.STATUS, regs.MEAS_COUNT, regs.PRED_COUNT, regs.UPDATE_CYC,
+                    regs.IRQ_STATUS):
+        builder.later(lambda address=address: builder.read(address))
+    if state:
+        for channel in range(channels):
+            builder.later(lambda channel=channel: builder.read(state_address(channel, 0, 1)))
+        for word, half in ((0, 0), (1, 0), (1, 1), (7, 0), (7, 1)):
+            builder.later(lambda word=word, half=half: builder.read(state_address(0, word, half)))
+    while builder.backlog:
+        builder.round()
+    builder.finish()
+
+    for op in builder.ops:
+        if op.address == regs.UPDATE_CYC and op.kind == 0x02:
+            builder.update_cycles = op.data
+    return builder
+
+
+def measured_counts(builder):
+    """Check that every channel was measured in at least every second pass."""
+    core = builder.core
+    passes = len(core.log.get("pass_start", ()))
+    counts = []
+    for channel in range(builder.channels):
+        word = core.state[8 * channel]
+        counts.append((word >> 48) & 0xFFFF)
+    return passes, counts
+
+
+def case_workload(context):
+    builder = stream_case("workload", context, (1 << context.channels) - 1, 4,
+                          record_dump=2, state=True)
+    passes, counts = measured_counts(builder)
+    check(all(2 * count >= passes for count in counts),
+          f"workload: a channel was measured less than every second dump: {counts}")
+    context.progress(f"  workload: {passes} passes, measured dumps per channel {counts}")
+    return builder
+
+
+def case_partial(context):
+    half = (1 << (context.channels // 2)) - 1
+    return stream_case("partial", context, half, 2)
+
+
+# idle
+
+
+def case_idle(context):
+    builder = context.builder("idle")
+    builder.idle(32)
+    builder.read(regs.ID)
+    builder.idle(SPACING)
+    builder.write(regs.IRQ_ENABLE, 0x3)
+    builder.idle(SPACING)
+    builder.write(regs.CODE_LAG, 3)
+    builder.idle(SPACING)
+    builder.read(regs.STATUS)
+    builder.idle(3000)
+    builder.finish()
+    return builder
+
+
+# ahb
+
+
+def case_ahb(context):
+    builder = context.builder("ahb")
+    channels = context.channels
+    core = builder.core
+    estimator = core.estimator
+    builder.sources = realistic_channels(channels, context.seed)
+    builder.lag = 2
+    builder.chirp_rule = lambda index: index == 0
+
+    # read every reset value
+    builder.idle(32)
+    for address in regs.REGISTERS:
+        if address != regs.COEF_STAGE:
+            builder.later(lambda address=address: builder.read(address))
+    builder.settle_bus()
+
+    # write and read back, unused bits included
+    tests = [
+        (regs.CHAN_EN, 0xFFFF_5A5A), (regs.ACTIVE_EN, None), (regs.CHAN_EN, 0xFFFF_FFFF),
+        (regs.IRQ_ENABLE, 0xFFFF_FFFA), (regs.COEF_SET0, 0xA5A5_A5A5),
+        (regs.COEF_SET1, 0xFFFF_FFFF), (regs.CODE_LAG, 0xFFFF_FF81), (regs.CTRL, 0xFFFF_FFF8),
+    ]
+    for address, data in tests:
+        if data is not None:
+            builder.later(lambda address=address, data=data: builder.write(address, data))
+        builder.later(lambda address=address: builder.read(address))
+
+    # provoke the refusals of the subordinate
+    for address in regs.READ_ONLY:
+        builder.later(lambda address=address: builder.write(address, 0xFFFF_FFFF))
+    for address in (0x0040, 0x0FFC, 0x1400, 0x2400, 0x3000, 0x6000, 0xFFFC, 0x0006, 0x1002):
+        builder.later(lambda address=address: builder.read(address))
+    for address in (0x0044, 0x1404, 0x3FFC, 0x4000, 0x5FFC, 0x000A):
+        builder.later(lambda address=address: builder.write(address, 0x5555_5555))
+
+    # write and read back table words that the estimator leaves alone
+    patterns = {0x20: 0x3FFF_FFFF, 0x21: 0x0000_0000, 0x22: 0x2AAA_AAAA, 0x23: 0x1555_5555}
+    if context.table is not None:
+        check(not set(patterns) & set(context.table), "ahb: pattern words in use")
+    for index, data in patterns.items():
+        builder.later(lambda index=index, data=data: builder.write(table_address(index), data))
+        builder.later(lambda index=index: builder.read(table_address(index)))
+    builder.settle_bus()
+
+    # start the stream with the code and the correlators
+    quiet_write(builder, regs.CODE_LAG, 3)
+    quiet_write(builder, regs.CTRL, 3)
+    stream_rounds(builder, 4)
+
+    # run the init pass, park, use the state memory while parked
+    est_control(builder, 7)
+    est_control(builder, 3)
+    for word in range(8):
+        for half in (0, 1):
+            builder.later(lambda word=word, half=half: builder.read(state_address(0, word, half)))
+    last = channels - 1
+    builder.later(lambda: builder.write(state_address(last, 5, 0), 0x0A0C0000))
+    builder.later(lambda: builder.write(state_address(last, 6, 1), 0x00000123))
+    builder.later(lambda: builder.write(state_address(1, 1, 0), 0x00123456))
+    builder.later(lambda: builder.read(state_address(1, 1, 0)))
+    builder.later(lambda: builder.read(state_address(1, 1, 1)))
+    builder.later(lambda: builder.read(state_address(last, 5, 0)))
+
+    # run a later init pass, which keeps the constants, then try the state memory
+    est_control(builder, 7)
+    builder.later(lambda: builder.read(state_address(0, 0, 0)))
+    builder.later(lambda: builder.write(state_address(0, 0, 0), 0x1234))
+    builder.later(lambda: builder.write(regs.COEF_SET0, 0x0001_0100))
+    builder.later(lambda: builder.write(regs.COEF_STAGE, 3))
+    builder.later(lambda: builder.read(regs.PENDING))
+    builder.later(lambda: builder.read(regs.STATUS))
+    load_table(builder, context.table)
+    stream_while(builder, lambda: builder.round_count() < 1024)
+    builder.streaming = False
+    stream_while(builder, lambda: not core.dumps)
+
+    # read the table while the estimator reads it
+    _, update_done = predict_pass(core, *core.dumps[0])
+    race = update_done - LATEST - MARGIN - 4
+    for index in (context.table or [])[:12]:
+        builder.later(lambda index=index: builder.read(table_address(index)))
+    stream_while(builder, lambda: builder.backlog and builder.next_op + SPACING < race)
+    held = builder.backlog
+    builder.backlog = []
+
+    # clear update_done just before the event, which wins
+    stream_while(builder, lambda: builder.cycle + MARGIN < race)
+    builder.write(regs.IRQ_STATUS, 0x2, at=race)
+    builder.later(lambda: builder.read(regs.IRQ_STATUS))
+    stream_while(builder, lambda: estimator.busy or builder.backlog)
+    check(core.log["update_done"][-1] == update_done, "ahb: pass end mispredicted")
+    builder.backlog = held
+
+    # clear status bits away from events, read a record
+    builder.later(lambda: builder.write(regs.IRQ_STATUS, 0x2))
+    builder.later(lambda: builder.read(regs.IRQ_STATUS))
+    builder.later(lambda: builder.write(regs.IRQ_STATUS, 0x1))
+    builder.later(lambda: builder.read(regs.IRQ_STATUS))
+    builder.later(lambda: builder.read(history_address(1, 0, 3)))
+    stream_while(builder, lambda: builder.backlog)
+
+    # park and read what the passes left
+    est_control(builder, 3)
+    for address in (regs.STATUS, regs.UPDATE_CYC, regs.MEAS_COUNT, regs.PRED_COUNT):
+        builder.later(lambda address=address: builder.read(address))
+    builder.later(lambda: builder.read(state_address(last, 5, 0)))
+    builder.later(lambda: builder.read(state_address(last, 6, 1)))
+    builder.later(lambda: builder.read(state_address(0, 0, 1)))
+    stream_while(builder, lambda: builder.backlog)
+    builder.finish()
+    return builder
+
+
+# chirp
+
+
+def case_chirp(context):
+    builder = context.builder("chirp")
+    channels = context.channels
+    core = builder.core
+    estimator = core.estimator
+    builder.sources = realistic_channels(channels, context.seed)
+    builder.lag = 2
+    staged = (0, 1, 9, channels - 2)
+    edge_channel = 8
+
+    # stage sets by hand while parked
+    builder.idle(32)
+    builder.later(lambda: builder.write(regs.CODE_LAG, 3))
+    builder.later(lambda: builder.write(regs.IRQ_ENABLE, 0xF))
+    for channel in staged:
+        stage(builder, channel, correction_set(builder.sources[channel]))
+    builder.later(lambda: builder.read(regs.PENDING))
+    builder.later(lambda: builder.read(regs.GENERATION))
+    builder.settle_bus()
+
+    # stream without chirps until dump 1, starting the estimator in dump 0
+    quiet_write(builder, regs.CTRL, 3)
+    stream_rounds(builder, 4)
+    est_control(builder, 7)
+    builder.later(lambda: builder.read(regs.PENDING))
+    load_table(builder, context.table)
+    stream_while(builder, lambda: builder.round_count() < 1024)
+
+    # chirp on round 0 of dump 1, taking the staged sets
+    builder.round(1)
+    stream_while(builder, lambda: not core.dumps)
+    builder.later(lambda: builder.read(regs.GENERATION))
+    builder.later(lambda: builder.read(regs.PENDING, stable=True))
+
+    # chirp so that the copy edge meets one channel's shadow write
+    starts, _ = predict_pass(core, *core.dumps[0])
+    shadow_edge = starts[edge_channel] + 237 + 3
+    chirp_start = shadow_edge - 1
+    stream_while(builder, lambda: builder.backlog)
+    align_round(builder, chirp_start)
+    builder.round(1)
+    check(core.log["copy"][-1] == shadow_edge, "chirp: copy edge missed")
+    check(edge_channel in [entry[1] for entry in core.staged if entry[0] == shadow_edge],
+          "chirp: shadow write missed the copy edge")
+    builder.later(lambda: builder.read(regs.PENDING, stable=True))
+    builder.later(lambda: builder.read(regs.GENERATION))
+    stream_while(builder, lambda: estimator.busy)
+    builder.later(lambda: builder.read(regs.PENDING))
+    builder.later(lambda: builder.read(regs.GENERATION))
+    for channel in staged + (edge_channel, channels - 1):
+        flag_word(builder, channel, 0)
+
+    # chirp again to take the set that missed the copy edge
+    builder.round(1)
+    stream_rounds(builder, 24)
+    builder.streaming = False
+    builder.later(lambda: builder.read(regs.PENDING))
+    builder.later(lambda: builder.read(regs.GENERATION))
+    builder.later(lambda: builder.read(regs.ACTIVE_EN))
+    for address in (regs.MEAS_COUNT, regs.PRED_COUNT, regs.IRQ_STATUS):
+        builder.later(lambda address=address: builder.read(address))
+    stream_while(builder, lambda: builder.backlog)
+    builder.finish()
+    check_dr5(builder)
+    return builder
+
+
+def check_dr5(builder):
+    """Check that a chirp on round 0 of a dump leaves the dump before it unmixed."""
+    core = builder.core
+    for channel in range(builder.channels):
+        fields = split_record(core.record_word(channel, 0))
+        check(fields["gen"] == 0 and not fields["mixed"],
+              f"chirp: dump 0 record of channel {channel} carries the chirp's generation")
+    first = [sample for sample in core.cx if sample.cycle == core.log["chirp"][0]][0]
+    check(first.generation == [1, 1], "chirp: slot 0 of channels 0 and 1 missed the staged set")
+
+
+# enable
+
+
+def case_enable(context):
+    builder = context.builder("enable")
+    channels = context.channels
+    core = builder.core
+    estimator = core.estimator
+    builder.sources = realistic_channels(channels, context.seed)
+    builder.lag = 2
+    half = channels // 2
+    lower = (1 << half) - 1
+    three_quarters = (1 << (half + half // 2)) - 1
+    chirps = {0}
+    builder.chirp_rule = lambda index: index in chirps
+
+    # enable the lower half at the first chirp, initialise every channel's state
+    builder.idle(32)
+    builder.later(lambda: builder.write(regs.CODE_LAG, 3))
+    builder.later(lambda: builder.write(regs.CHAN_EN, lower))
+    builder.settle_bus()
+    quiet_write(builder, regs.CTRL, 3)
+    stream_rounds(builder, 2)
+    est_control(builder, 7)
+    builder.later(lambda: builder.read(regs.ACTIVE_EN))
+    load_table(builder, context.table)
+
+    # enable more channels in mid-dump, taking effect at round 700
+    stream_while(builder, lambda: builder.round_count() < 500 or builder.backlog)
+    builder.later(lambda: builder.write(regs.CHAN_EN, three_quarters))
+    builder.later(lambda: builder.read(regs.ACTIVE_EN))
+    chirps.add(700)
+    stream_while(builder, lambda: builder.round_count() < 720)
+    builder.later(lambda: builder.read(regs.ACTIVE_EN))
+
+    # enable the rest while the pass works on the lower channels
+    stream_while(builder, lambda: not core.dumps)
+    builder.later(lambda: builder.write(regs.CHAN_EN, core.all_channels))
+    starts, _ = predict_pass(core, *core.dumps[0])
+    chirps.add(1024 + (starts[4] - core.dumps[0][0]) // builder.slots)
+    stream_while(builder, lambda: estimator.busy)
+    builder.streaming = False
+    builder.later(lambda: builder.read(regs.ACTIVE_EN))
+    for channel in range(half - 2, channels):
+        flag_word(builder, channel, 0)
+    builder.later(lambda: builder.read(regs.PENDING))
+    builder.later(lambda: builder.read(regs.GENERATION))
+    est_control(builder, 3)
+    for address in (regs.MEAS_COUNT, regs.PRED_COUNT):
+        builder.later(lambda address=address: builder.read(address))
+    for channel in range(half, channels):
+        builder.later(lambda channel=channel: builder.read(state_address(channel, 0, 1)))
+    for channel in (half, channels - 1):
+        for word, half_word in ((0, 0), (7, 0), (7, 1)):
+            builder.later(lambda channel=channel, word=word, half_word=half_word:
+                          builder.read(state_address(channel, word, half_word)))
+    stream_while(builder, lambda: builder.backlog)
+    builder.finish()
+
+    # check that partly enabled channels were skipped
+    skipped = core.log.get("end_skip", [])
+    check(len(skipped) == channels - half, "enable: partly enabled channels were not skipped")
+    return builder
+
+
+# gaps
+
+
+def case_gaps(context):
+    builder = context.builder("gaps")
+    channels = context.channels
+    slots = builder.slots
+    rng = random.Random(context.seed)
+    builder.sources = [Channel(int((0.7 + 0.05 * c) * 65536), rng.getrandbits(32), 0, 0,
+                               8000, 16, 200 + c) for c in range(channels)]
+    builder.lag = 0
+
+    builder.idle(32)
+    builder.write(regs.CODE_LAG, 0)
+    builder.idle(SPACING)
+    builder.write(regs.CTRL, 3)
+    builder.idle(SPACING)
+
+    # stream one dump with bubbles and odd gaps, restarting the code at every slot phase
+    phases = list(range(slots))
+    count = 0
+    while count < 1024:
+        bubbles = ()
+        if rng.getrandbits(4) == 0:
+            bubbles = (1 + rng.getrandbits(8) % (slots - 1),)
+        if count == 512:
+            # switch to lag 255 for the second half
+            builder.lag = 255
+            quiet_write(builder, regs.CODE_LAG, 255)
+        if phases and count > 20 + 55 * (slots - len(phases)) and builder.chips \
+                and builder.chips[-1] == 0:
+            phase = phases.pop(0)
+            builder.drive_slots(0, phase + 1, 0, bubbles)
+            quiet_write(builder, regs.CTRL, 2)
+            quiet_write(builder, regs.CTRL, 3)
+            builder.drive_slots(phase + 1, slots)
+        elif count in (150, 400, 800):
+            builder.round(0, bubbles)
+            builder.idle({150: 13, 400: 29, 800: 37}[count])
+        elif count == 250:
+            builder.drive_slots(0, 3)
+            builder.idle(5)
+            builder.tick(1, 0, 1, builder.round_values[3])
+            builder.drive_slots(4, slots)
+        else:
+            builder.round(1 if count in (300, 700) else 0, bubbles)
+        count += 1
+    check(not phases, "gaps: code restart phases left over")
+
+    # read the records, which hold the references of both lags
+    builder.idle(200)
+    for channel in (0, 1, slots - 1, slots, channels - 2, channels - 1):
+        read_record(builder, channel, 0)
+    builder.later(lambda: builder.read(regs.STATUS))
+    builder.drain()
+    builder.finish()
+    return builder
+
+
+# limits
+
+
+def case_limits(context):
+    builder = context.builder("limits")
+    channels = context.channels
+    core = builder.core
+    sources = realistic_channels(channels, context.seed)
+    sources[2] = Pattern("full", context.seed + 2)
+    sources[3] = Pattern("tie", context.seed + 3)
+    sources[4] = Pattern("code", context.seed + 4)
+    turn = 1 << 32
+    # Give one channel a fast negative rate, so that its phase estimate
+    # crosses -0.5 turn between the two passes.
+    sources[5] = Channel(int(1.9 * 65536), int(-0.44 * turn) % turn, -int(0.1 * turn) // 1024,
+                         1 << 16, 2048, 150, context.seed + 5)
+    sources[6] = Channel(60000, int(0.3 * turn), 0, int(1.3 * 65536), 2048, 150,
+                         context.seed + 6)
+    builder.sources = sources
+    builder.lag = 2
+    chirps = {4, 1024, 2048}
+    builder.chirp_rule = lambda index: index in chirps
+
+    # stage large taps and gains, and rounding ties, by hand
+    builder.idle(32)
+    builder.later(lambda: builder.write(regs.CODE_LAG, 3))
+    builder.later(lambda: builder.write(regs.IRQ_ENABLE, 0xF))
+    stage(builder, 2, pack(255, 511, -512, 511, 2047, -2048))
+    stage(builder, 3, pack(0, 1, 0, 0, 512, -512))
+    stage(builder, 7, pack(128, -512, -512, -512, -2048, -2048))
+    builder.settle_bus()
+    quiet_write(builder, regs.CTRL, 3)
+    stream_rounds(builder, 4)
+    est_control(builder, 7)
+    load_table(builder, context.table)
+
+    # stream two dumps, chirping on round 0 of each
+    phases = []
+
+    def watching(condition):
+        def test():
+            if len(core.log.get("update_done", ())) > len(phases):
+                phases.append(signed(core.state[8 * 5 + 1], 24))
+            return condition()
+        return test
+
+    stream_while(builder, watching(lambda: builder.round_count() < 2048 + 24))
+    builder.streaming = False
+    stream_while(builder, watching(lambda: len(phases) < 2))
+    for tag in (0, 1):
+        for channel in (2, 3, 4, 7):
+            for word in range(4):
+                builder.later(lambda channel=channel, tag=tag, word=word:
+                              builder.read(history_address(channel, tag, word)))
+    builder.later(lambda: builder.read(regs.IRQ_STATUS))
+    est_control(builder, 3)
+    for channel in (5, 6):
+        for word in (0, 1):
+            for half_word in (0, 1):
+                builder.later(lambda channel=channel, word=word, half_word=half_word:
+                              builder.read(state_address(channel, word, half_word)))
+    stream_while(builder, lambda: builder.backlog)
+    builder.finish()
+
+    # check that the phase wrapped and a delay index clamped
+    check(core.log.get("clamp"), "limits: no delay index was clamped")
+    check(phases[0] < -(3 << 21) and phases[1] > 3 << 21,
+          f"limits: theta does not cross -0.5 turn: {phases}")
+    return builder
+
+
+# reset_core
+
+
+def case_reset_core(context):
+    builder = context.builder("reset_core")
+    channels = context.channels
+    slots = builder.slots
+    builder.sources = realistic_channels(channels, context.seed)
+    builder.lag = 2
+
+    # set up a state that differs from reset everywhere
+    builder.idle(32)
+    builder.later(lambda: builder.write(regs.CODE_LAG, 2))
+    builder.later(lambda: builder.write(regs.CHAN_EN, builder.core.all_channels & ~0x80))
+    builder.later(lambda: builder.write(regs.IRQ_ENABLE, 0xF))
+    stage(builder, 0, pack(3, 250, 9, -3, 900, -300))
+    stage(builder, 3, pack(40, 200, 60, -4, 1300, 500))
+    builder.later(lambda: builder.write(regs.CTRL, 3))
+    est_control(builder, 7)
+    builder.settle_bus()
+
+    # stream with a chirp that takes the staged sets
+    builder.rounds(4)
+    builder.round(1)
+    builder.rounds(40)
+    builder.later(lambda: builder.read(regs.GENERATION))
+    builder.later(lambda: builder.read(regs.ACTIVE_EN))
+    builder.later(lambda: builder.read(regs.PENDING))
+    builder.later(lambda: builder.read(regs.CTRL))
+    for _ in range(120):
+        builder.round()
+    builder.drain()
+    builder.rounds(20)
+
+    # reset the core in mid-round, traffic running through it
+    start = builder.cycle + slots * (MARGIN // slots + 1) + slots // 2
+    builder.core_reset(40, at=start)
+    end = start + 40
+    builder.read_either(regs.ID, at=end)
+    stream_until(builder, end + 2)
+    check(builder.cycle == end + 2, "reset_core: first sample misplaced")
+    builder.rounds(30)
+
+    # read every register back at its reset value
+    for address in (regs.CTRL, regs.CHAN_EN, regs.ACTIVE_EN, regs.CODE_LAG, regs.STATUS,
+                    regs.IRQ_STATUS, regs.IRQ_ENABLE, regs.COEF_SET0, regs.COEF_SET1,
+                    regs.PENDING, regs.GENERATION, regs.UPDATE_CYC, regs.MEAS_COUNT,
+                    regs.PRED_COUNT):
+        builder.later(lambda address=address: builder.read(address))
+    while builder.backlog:
+        builder.round()
+    builder.rounds(20)
+
+    # restart the code after the reset
+    check(builder.core.ctrl == 0, "reset_core: CTRL not cleared")
+    builder.drive_slots(0, 3)
+    quiet_write(builder, regs.CTRL, 1)
+    builder.drive_slots(3, slots)
+    builder.rounds(60)
+    builder.finish()
+    return builder
+
+
+# reset_fabric
+
+
+def case_reset_fabric(context):
+    builder = context.builder("reset_fabric")
+    channels = context.channels
+    core = builder.core
+    builder.sources = realistic_channels(channels, context.seed)
+    builder.lag = 2
+    builder.chirp_rule = lambda index: index == 0
+
+    builder.idle(32)
+    builder.later(lambda: builder.write(regs.CODE_LAG, 3))
+    builder.later(lambda: builder.write(regs.IRQ_ENABLE, 0xF))
+    builder.settle_bus()
+    quiet_write(builder, regs.CTRL, 3)
+    stream_rounds(builder, 30)
+
+    # reset the fabric in mid-traffic, then access in the first cycle after
+    start = builder.fabric_reset(6)
+    builder.read(regs.CTRL, at=start + 24)
+    stream_rounds(builder, 30)
+
+    # write the words the pass reads, start the estimator, write the rest
+    used = context.table or []
+    load_table(builder, context.table)
+    est_control(builder, 7)
+    load_table(builder, [index for index in range(256) if index not in used])
+    stream_while(builder, lambda: builder.round_count() < 1024)
+    builder.streaming = False
+    stream_while(builder, lambda: not core.dumps)
+
+    # cut a table write by a fabric reset in each cycle, near the estimator's reads
+    held = builder.backlog
+    builder.backlog = []
+    starts, _ = predict_pass(core, *core.dumps[0])
+    for offset, channel_start in enumerate(starts):
+        at = max(channel_start + 221 - 40, builder.next_op, builder.cycle + MARGIN)
+        stream_while(builder, lambda: builder.cycle + MARGIN + builder.slots < at)
+        index = used[offset % len(used)] if used else offset
+        builder.cut_write(table_address(index), TABLE[index], offset, at=at)
+    builder.backlog = held
+
+    # read back the whole table
+    stream_while(builder, lambda: builder.backlog)
+    for index in range(256):
+        builder.later(lambda index=index: builder.read(table_address(index)))
+    builder.later(lambda: builder.read(regs.MEAS_COUNT))
+    stream_while(builder, lambda: builder.backlog)
+    builder.finish()
+    return builder
+
+
+# reset_both
+
+
+def case_reset_both(context):
+    builder = context.builder("reset_both")
+    channels = context.channels
+    slots = builder.slots
+    rng = random.Random(context.seed)
+    builder.sources = realistic_channels(channels, context.seed)
+    builder.lag = 2
+    builder.idle(32)
+
+    for core_length, fabric_length in ((32, 4), (32, 8), (32, 12), (34, 5)):
+        # set a random state: lag, enables, a staged set, maybe the estimator
+        lag = rng.getrandbits(8)
+        enables = rng.getrandbits(channels) | 1
+        builder.later(lambda lag=lag: builder.write(regs.CODE_LAG, lag))
+        builder.later(lambda enables=enables: builder.write(regs.CHAN_EN, enables))
+        stage(builder, rng.getrandbits(8) % channels, pack(0, 256, 0, 0, 900, 300))
+        builder.settle_bus()
+        quiet_write(builder, regs.CTRL, 3)
+        if rng.getrandbits(1):
+            est_control(builder, 7)
+            builder.settle_bus()
+        chirp_at = 2 + rng.getrandbits(4)
+        builder.chirp_rule = lambda index, base=builder.round_count(), at=chirp_at: index - base == at
+        for _ in range(40 + rng.getrandbits(6)):
+            bubbles = (rng.getrandbits(8) % slots,) if rng.getrandbits(2) == 0 else ()
+            builder.round(None, bubbles)
+        stream_while(builder, lambda: builder.backlog or builder.cycle <= builder.quiet_until)
+
+        # reset both domains inside a round, traffic running through
+        offset = slots // 2
+        stream_while(builder, lambda: builder.cycle + MARGIN + 2 * slots < builder.next_op)
+        start = builder.cycle + slots * (MARGIN // slots + 2) + offset
+        builder.both_resets(core_length, fabric_length, at=start)
+        release = max(start + core_length, start + 4 * fabric_length)
+        builder.read_either(regs.CHAN_EN, at=release)
+        stream_until(builder, start + core_length + 2)
+        check(builder.cycle == start + core_length + 2, "reset_both: first sample misplaced")
+        stream_rounds(builder, 20)
+        for address in (regs.CTRL, regs.CHAN_EN, regs.ACTIVE_EN, regs.CODE_LAG,
+                        regs.PENDING, regs.GENERATION, regs.STATUS):
+            builder.later(lambda address=address: builder.read(address))
+        stream_while(builder, lambda: builder.backlog)
+        builder.idle(20)
+    builder.finish()
+    return builder
+
+
+class Context:
+    def __init__(self, channels, landing, progress, seed, table=None):
+        self.channels = channels
+        self.landing = landing
+        self.progress = progress
+        self.seed = seed
+        self.table = table
+
+    def builder(self, name):
+        builder = Builder(name, self.channels, Estimator(), self.landing)
+        builder.progress = self.progress
+        return builder
+
+
+CASES = {
+    "workload": (case_workload, 11, True),
+    "partial": (case_partial, 12, True),
+    "idle": (case_idle, 13, False),
+    "ahb": (case_ahb, 16, True),
+    "chirp": (case_chirp, 17, True),
+    "enable": (case_enable, 18, True),
+    "gaps": (case_gaps, 14, False),
+    "limits": (case_limits, 19, True),
+    "reset_core": (case_reset_core, 15, False),
+    "reset_fabric": (case_reset_fabric, 20, True),
+    "reset_both": (case_reset_both, 21, False),
+}
+
+
+def make(name, channels, landing, progress):
+    function, seed, planned = CASES[name]
+    table = None
+    if planned:
+        # run once with a full table to find the words the estimator reads
+        quiet = Context(channels, landing, lambda text: None, seed)
+        table = table_reads(function(quiet))
+        progress(f"  {name}: the estimator reads {len(table)} table words")
+    return function(Context(channels, landing, progress, seed, table))
+
+
+def build(name, channels, landing, out, progress):
+    started = time.time()
+    builder = make(name, channels, landing, progress)
+    size = write_case(os.path.join(out, name), render_case(builder))
+    progress(f"{name}: {builder.cycle} cycles, {len(builder.core.cx)} samples, "
+             f"{len(builder.core.pn)} chips, {len(builder.ops)} ops, "
+             f"{size / 1e6:.2f} MB, {time.time() - started:.1f} s")
+    return size
+
+
+def check_landing(name, channels, progress):
+    """Build a case with bus writes landing early, midway and late; the files must agree."""
+    quiet = lambda text: None
+    reference = render_case(make(name, channels, 4, quiet))
+    for landing in (52, 100):
+        other = render_case(make(name, channels, landing, quiet))
+        for file in FILES:
+            check(other[file] == reference[file],
+                  f"{name}: {file} differs when bus writes land at +{landing}")
+    progress(f"{name}: same files for bus writes landing at +4, +52 and +100")
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(prog="python3 -m model.cases")
+    parser.add_argument("--out", default="tests/cases")
+    parser.add_argument("--channels", type=int, default=16)
+    parser.add_argument("--landing", type=int, default=4,
+                        help="cycles from an op to its effect in the core, 4 to 100")
+    parser.add_argument("--check-landing", action="store_true",
+                        help="only check that no file depends on where bus writes land")
+    parser.add_argument("cases", nargs="*")
+    args = parser.parse_args(argv)
+    names = args.cases or list(CASES)
+    for name in names:
+        check(name in CASES, f"unknown case {name}")
+
+    def progress(text):
+        print(text, flush=True)
+
+    if args.check_landing:
+        for name in names:
+            check_landing(name, args.channels, progress)
+        print(f"{len(names)} passed, 0 failed")
+        return 0
+
+    total = 0
+    for name in names:
+        total += build(name, args.channels, args.landing, args.out, progress)
+    print(f"{len(names)} cases, {total / 1e6:.2f} MB")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

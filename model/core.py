@@ -1,0 +1,624 @@
+"""Abeam-CAL core model"""
+
+from . import code
+from .datapath import IDENTITY_SET, correct, unpack_set
+from .fixed import saturate, signed
+
+LATENCY = 7
+ROUNDS_PER_DUMP = 1024
+HISTORY_LAG = 256
+
+# register map
+ID = 0x0000
+CTRL = 0x0004
+CHAN_EN = 0x0008
+CODE_LAG = 0x000C
+STATUS = 0x0010
+ACTIVE_EN = 0x0014
+IRQ_STATUS = 0x0018
+IRQ_ENABLE = 0x001C
+UPDATE_CYC = 0x0020
+MEAS_COUNT = 0x0024
+PRED_COUNT = 0x0028
+COEF_SET0 = 0x002C
+COEF_SET1 = 0x0030
+COEF_STAGE = 0x0034
+PENDING = 0x0038
+GENERATION = 0x003C
+TABLE_BASE = 0x1000
+STATE_BASE = 0x2000
+HISTORY_BASE = 0x4000
+
+READ_ONLY = (ID, STATUS, ACTIVE_EN, UPDATE_CYC, MEAS_COUNT, PRED_COUNT,
+             PENDING, GENERATION)
+REGISTERS = (ID, CTRL, CHAN_EN, CODE_LAG, STATUS, ACTIVE_EN, IRQ_STATUS,
+             IRQ_ENABLE, UPDATE_CYC, MEAS_COUNT, PRED_COUNT, COEF_SET0,
+             COEF_SET1, COEF_STAGE, PENDING, GENERATION)
+
+IRQ_DUMP_DONE = 1
+IRQ_UPDATE_DONE = 2
+IRQ_OVERRUN = 4
+IRQ_CLAMP = 8
+
+OKAY = "okay"
+ERROR = "error"
+
+
+class ModelError(AssertionError):
+    pass
+
+
+def check(condition, message):
+    if not condition:
+        raise ModelError(message)
+
+
+def region(address):
+    """Classify an address as the subordinate does."""
+    if address & 3:
+        return "unaligned"
+    if address < 0x0040:
+        return "register"
+    if TABLE_BASE <= address < TABLE_BASE + 0x400:
+        return "table"
+    if STATE_BASE <= address < STATE_BASE + 0x400:
+        return "state"
+    if HISTORY_BASE <= address < HISTORY_BASE + 0x2000:
+        return "history"
+    return "unmapped"
+
+
+class Round:
+    __slots__ = ("in_dump", "number", "tag", "chips")
+
+    def __init__(self):
+        self.in_dump = False
+        self.number = 0
+        self.tag = 0
+        self.chips = (0, 0, 0)
+
+
+class Sample:
+    __slots__ = ("cycle", "slot", "first", "chirp", "data", "round",
+                 "enable", "generation", "output")
+
+    def __init__(self, cycle, slot, first, chirp, data, round_):
+        self.cycle = cycle
+        self.slot = slot
+        self.first = first
+        self.chirp = chirp
+        self.data = data
+        self.round = round_
+        self.enable = [0, 0]
+        self.generation = [0, 0]
+        self.output = [(0, 0), (0, 0)]
+
+
+class Core:
+    def __init__(self, channels=16, estimator=None):
+        check(channels % 2 == 0 and 12 <= channels <= 16,
+              "NUM_CHANNELS must be even, 12 to 16")
+        self.channels = channels
+        self.slots = channels // 2
+        self.all_channels = (1 << channels) - 1
+        self.estimator = estimator
+
+        # storage without reset
+        self.delay = [[None, None] for _ in range(channels)]
+        self.shadow = [None] * channels
+        self.sums = [[0] * 6 for _ in range(channels)]
+        self.seen = [[0, 0, 1] for _ in range(channels)]
+        self.history = [[None] * 256 for _ in range(4)]
+        self.table = [None] * 256
+        self.state = [None] * 128
+
+        self.cycle = 0
+        self.cx = []
+        self.pn = []
+        self.dumps = []
+        self.log = {}
+        self.watch_start = {}
+        self.watching = []
+        self.landings = {}
+        self.shadow_writes = {}
+        self.staged = []
+        self.reset_control()
+        if estimator is not None:
+            estimator.attach(self)
+
+    # control state and its reset
+
+    def reset_control(self):
+        self.slot_previous = self.slots - 1
+        self.current_round = None
+        self.p0_sample = None
+        self.p0_round = None
+        self.in_flight = {}
+        self.p5_queue = {}
+        self.record_queue = {}
+        self.dump_done_queue = {}
+
+        self.lfsr = code.SEED
+        self.chip_history = 0
+        self.pn_chip = 0
+        self.pn_strobe = 0
+
+        self.dump_active = False
+        self.dump_round = 0
+        self.dump_tag = 0
+
+        self.ctrl = 0
+        self.chan_en = self.all_channels
+        self.active_en = self.all_channels
+        self.code_lag = 0
+        self.irq_status = 0
+        self.irq_enable = 0
+        self.coef_set0 = 0
+        self.coef_set1 = 0
+        self.last_tag = 0
+
+        self.active = [unpack_set(IDENTITY_SET)] * self.channels
+        self.active_word = [IDENTITY_SET] * self.channels
+        self.pending = [0] * self.channels
+        self.generation = [0] * self.channels
+
+        for pending in self.shadow_writes.values():
+            pending.clear()
+        if self.estimator is not None:
+            self.estimator.reset()
+
+    # helpers
+
+    def note(self, name, cycle=None):
+        self.log.setdefault(name, []).append(self.cycle if cycle is None else cycle)
+
+    @property
+    def code_en(self):
+        return self.ctrl & 1
+
+    @property
+    def corr_en(self):
+        return (self.ctrl >> 1) & 1
+
+    @property
+    def est_en(self):
+        return (self.ctrl >> 2) & 1
+
+    def lane_set(self, channel):
+        return self.active_word[channel], self.generation[channel]
+
+    def record_word(self, channel, tag):
+        lane, slot = channel & 1, channel >> 1
+        low = self.history[2 * lane][(tag << 3) | slot]
+        high = self.history[2 * lane + 1][(tag << 3) | slot]
+        if low is None or high is None:
+            return None
+        return low | (high << 64)
+
+    def check_history_quiet(self, first, last):
+        """Fail if a dump write could delay an estimator read in [first, last]."""
+        writes = [cycle for cycle in self.log.get("record", ()) if first <= cycle <= last]
+        writes += [cycle for cycle in self.record_queue if first <= cycle <= last]
+        check(not writes, f"estimator history read at {first} meets dump writes")
+
+    def hist_bit(self, lag):
+        return (self.chip_history >> lag) & 1
+
+    # register file as seen over the bus
+
+    def status_word(self):
+        busy, parked = 0, 1
+        if self.estimator is not None:
+            busy, parked = self.estimator.busy, self.estimator.parked
+        return busy | (parked << 1) | (self.last_tag << 8)
+
+    def counters(self):
+        if self.estimator is None:
+            return 0, 0, 0
+        return (self.estimator.update_cycles, self.estimator.meas_count,
+                self.estimator.pred_count)
+
+    def read_value(self, address):
+        """Return the word a read of address gives now, or None if undefined."""
+        kind = region(address)
+        if kind == "register":
+            update_cycles, meas_count, pred_count = self.counters()
+            values = {
+                ID: (0xCA1B << 16) | (0x01 << 8) | self.channels,
+                CTRL: self.ctrl,
+                CHAN_EN: self.chan_en,
+                CODE_LAG: self.code_lag,
+                STATUS: self.status_word(),
+                ACTIVE_EN: self.active_en,
+                IRQ_STATUS: self.irq_status,
+                IRQ_ENABLE: self.irq_enable,
+                UPDATE_CYC: update_cycles,
+                MEAS_COUNT: meas_count,
+                PRED_COUNT: pred_count,
+                COEF_SET0: self.coef_set0,
+                COEF_SET1: self.coef_set1,
+                PENDING: sum(bit << c for c, bit in enumerate(self.pending)),
+                GENERATION: sum(bit << c for c, bit in enumerate(self.generation)),
+            }
+            return values.get(address)
+        if kind == "table":
+            return self.table[(address - TABLE_BASE) >> 2]
+        if kind == "state":
+            word = self.state[(address - STATE_BASE) >> 3]
+            if word is None:
+                return None
+            return (word >> 32) if address & 4 else (word & 0xFFFFFFFF)
+        if kind == "history":
+            offset = address - HISTORY_BASE
+            word = self.history[offset >> 11][(offset >> 3) & 0xFF]
+            if word is None:
+                return None
+            return (word >> 32) if address & 4 else (word & 0xFFFFFFFF)
+        return None
+
+    def parked(self):
+        return self.estimator is None or self.estimator.parked
+
+    def write_response(self, address):
+        """Return OKAY or ERROR for a write as the model sees it now."""
+        kind = region(address)
+        if kind in ("unaligned", "unmapped", "history"):
+            return ERROR
+        if kind == "register":
+            if address in READ_ONLY:
+                return ERROR
+            if address == COEF_STAGE and not self.parked():
+                return ERROR
+            return OKAY
+        if kind == "state" and not self.parked():
+            return ERROR
+        return OKAY
+
+    def apply_write(self, address, data):
+        """Make a bus write in the core at the end of the current cycle."""
+        if self.write_response(address) == ERROR:
+            return ERROR
+        kind = region(address)
+        if kind == "register":
+            if address == CTRL:
+                self.ctrl = data & 7
+            elif address == CHAN_EN:
+                self.chan_en = data & self.all_channels
+            elif address == CODE_LAG:
+                self.code_lag = data & 0xFF
+            elif address == IRQ_STATUS:
+                self.irq_status &= ~data & 0xF
+            elif address == IRQ_ENABLE:
+                self.irq_enable = data & 0xF
+            elif address == COEF_SET0:
+                self.coef_set0 = data & 0xFFFFFFFF
+            elif address == COEF_SET1:
+                self.coef_set1 = data & 0x3FFFFFFF
+            elif address == COEF_STAGE:
+                channel = data & 0xF
+                check(channel < self.channels, "COEF_STAGE names no channel")
+                word = (self.coef_set1 << 32) | self.coef_set0
+                self.shadow[channel] = word
+                self.pending[channel] = 1
+                self.note("stage")
+        elif kind == "table":
+            self.table[(address - TABLE_BASE) >> 2] = data & 0xFFFFFFFF
+            self.note("table_write")
+        elif kind == "state":
+            index = (address - STATE_BASE) >> 3
+            old = self.state[index]
+            check(old is not None, "half write of an undefined state word")
+            if address & 4:
+                self.state[index] = (old & 0xFFFFFFFF) | ((data & 0xFFFFFFFF) << 32)
+            else:
+                self.state[index] = (old & ~0xFFFFFFFF) | (data & 0xFFFFFFFF)
+        return OKAY
+
+    def schedule_write(self, cycle, address, data, holder=None):
+        """Land a bus write so that its value holds from cycle on."""
+        self.landings.setdefault(cycle, []).append((address, data, holder))
+
+    def watch_read(self, address, first, last):
+        """Sample a read of address in every cycle from first to last."""
+        check(first > self.cycle, "a read window must lie ahead")
+        watch = {"address": address, "first": first, "last": last,
+                 "values": [], "value": None}
+        self.watch_start.setdefault(first, []).append(watch)
+        return watch
+
+    # estimator services
+
+    def schedule_shadow_write(self, cycle, channel, word):
+        self.shadow_writes.setdefault(cycle, []).append((channel, word))
+
+    def raise_event(self, bit):
+        self.pending_events |= bit
+
+    # one clk cycle
+
+    def step(self, line, in_reset=False):
+        """Advance one cycle; line is None or (valid, first, chirp, i0, q0, i1, q1).
+
+        in_reset means the synchronized reset acts at the end of this cycle.
+        """
+        c = self.cycle
+        self.pending_events = 0
+
+        # show this cycle's outputs
+        sample = self.in_flight.pop(c, None)
+        if sample is not None:
+            self.cx.append(sample)
+        if self.pn_strobe:
+            self.pn.append((c, self.pn_chip))
+
+        # sample open read windows
+        starting = self.watch_start.pop(c, None)
+        if starting is not None:
+            self.watching.extend(starting)
+        if self.watching:
+            for watch in self.watching:
+                value = self.read_value(watch["address"])
+                if c == watch["first"]:
+                    watch["value"] = value
+                if not watch["values"] or watch["values"][-1][1] != value:
+                    watch["values"].append((c, value))
+            self.watching = [watch for watch in self.watching if watch["last"] > c]
+
+        # fetch operands of last cycle's sample
+        p0 = self.p0_sample
+        chirp_copy = False
+        if p0 is not None:
+            self.operands(p0)
+            if p0.first and p0.chirp:
+                chirp_copy = True
+
+        # take the reference chips of a round that started last cycle
+        if self.p0_round is not None:
+            lag = self.code_lag
+            early = self.hist_bit(lag - 1) if lag else code.next_chip(self.lfsr)
+            self.p0_round.chips = (early, self.hist_bit(lag), self.hist_bit(lag + 1))
+            self.note("reference")
+
+        # accumulate at P5
+        sample5 = self.p5_queue.pop(c, None)
+        if sample5 is not None:
+            self.correlate(sample5)
+
+        # run the estimator
+        dump_done = self.dump_done_queue.pop(c, None)
+        if dump_done is not None:
+            self.note("dump_done")
+            self.dumps.append((c, dump_done))
+        if self.estimator is not None:
+            self.estimator.step(c, dump_done)
+
+        # write records into the history
+        records = self.record_queue.pop(c, None)
+        if records is not None:
+            for channel, tag, slot, word in records:
+                lane = channel & 1
+                address = (tag << 3) | slot
+                self.history[2 * lane][address] = word & ((1 << 64) - 1)
+                self.history[2 * lane + 1][address] = word >> 64
+                self.note("record")
+
+        # accept this cycle's sample
+        accepted = None
+        if line is not None and line[0] and not in_reset:
+            _, first, chirp, i0, q0, i1, q1 = line
+            slot = 0 if first else (self.slot_previous + 1) % self.slots
+            self.slot_previous = slot
+            if first:
+                round_ = Round()
+                if self.corr_en:
+                    if self.dump_active:
+                        self.dump_round += 1
+                        if self.dump_round == ROUNDS_PER_DUMP:
+                            self.dump_round = 0
+                            self.dump_tag = (self.dump_tag + 1) % 32
+                    else:
+                        self.dump_active = True
+                        self.dump_round = 0
+                        self.dump_tag = 0
+                    round_.in_dump = True
+                    round_.number = self.dump_round
+                    round_.tag = self.dump_tag
+                else:
+                    self.dump_active = False
+                self.current_round = round_
+                self.note("round")
+                if chirp:
+                    self.note("chirp")
+            accepted = Sample(c, slot, first, chirp if first else 0,
+                              ((i0, q0), (i1, q1)), self.current_round)
+
+        # shift delay lines
+        if p0 is not None:
+            for lane in (0, 1):
+                if p0.enable[lane]:
+                    channel = 2 * p0.slot + lane
+                    line_ = self.delay[channel]
+                    line_[1] = line_[0]
+                    line_[0] = p0.data[lane]
+
+        # copy pending sets at a chirp, then the enables
+        if chirp_copy:
+            if any(self.pending):
+                self.note("swap")
+            for channel in range(self.channels):
+                if self.pending[channel]:
+                    word = self.shadow[channel]
+                    self.active_word[channel] = word
+                    self.active[channel] = unpack_set(word)
+                    self.pending[channel] = 0
+                    self.generation[channel] ^= 1
+            self.active_en = self.chan_en
+            self.note("copy")
+
+        # write shadows from the coefficient bus after the copy
+        writes = self.shadow_writes.pop(c, None)
+        if writes is not None:
+            for channel, word in writes:
+                self.shadow[channel] = word
+                self.pending[channel] = 1
+                self.staged.append((c, channel, word))
+                self.note("shadow_write")
+
+        # land bus writes, then hardware events, which win
+        landing = self.landings.pop(c + 1, None)
+        if landing is not None:
+            for address, data, holder in landing:
+                if holder is not None:
+                    holder["cycle"] = c + 1
+                    holder["busy"] = self.estimator.busy if self.estimator else 0
+                    holder["parked"] = self.parked()
+                    holder["before"] = self.read_value(address) if address != COEF_STAGE else None
+                    holder["response"] = self.apply_write(address, data)
+                else:
+                    self.apply_write(address, data)
+        if dump_done is not None:
+            self.pending_events |= IRQ_DUMP_DONE
+            self.last_tag = dump_done
+        if self.pending_events:
+            self.irq_status |= self.pending_events
+            for bit in range(4):
+                if self.pending_events >> bit & 1:
+                    self.note(f"irq{bit}")
+        if self.estimator is not None:
+            self.estimator.end_cycle(c)
+
+        # step the code generator
+        if not self.code_en:
+            self.lfsr = code.SEED
+            self.chip_history = 0
+            self.pn_chip = 0
+            self.pn_strobe = 0
+        elif accepted is not None and accepted.first:
+            self.lfsr, chip = code.step(self.lfsr)
+            self.chip_history = ((self.chip_history << 1) | chip) & ((1 << (HISTORY_LAG + 1)) - 1)
+            self.pn_chip = chip
+            self.pn_strobe = 1
+        else:
+            self.pn_strobe = 0
+
+        # advance the pipeline
+        self.p0_sample = accepted
+        self.p0_round = accepted.round if accepted is not None and accepted.first else None
+
+        if in_reset:
+            self.core_reset(p0)
+        self.cycle = c + 1
+
+    def core_reset(self, p0):
+        check(not self.landings, "a bus write is in flight at a core reset")
+        check(self.estimator is None or not self.estimator.busy,
+              "a core reset cuts an estimator pass")
+
+        # forget delay lines whose shift the reset may have cut
+        if p0 is not None:
+            for lane in (0, 1):
+                if p0.enable[lane]:
+                    self.delay[2 * p0.slot + lane] = [None, None]
+
+        self.reset_control()
+        self.note("reset")
+
+    # datapath of one sample at P0
+
+    def operands(self, sample):
+        slot = sample.slot
+        bypass = sample.first and sample.chirp
+        for lane in (0, 1):
+            channel = 2 * slot + lane
+            if bypass and self.pending[channel]:
+                coefficients = unpack_set(self.shadow[channel])
+                generation = self.generation[channel] ^ 1
+            else:
+                coefficients = self.active[channel]
+                generation = self.generation[channel]
+            enables = self.chan_en if bypass else self.active_en
+            enable = (enables >> channel) & 1
+            sample.generation[lane] = generation
+            sample.enable[lane] = enable
+            if enable:
+                previous, before = self.delay[channel]
+                h1, h2 = coefficients[2], coefficients[3]
+                if previous is None:
+                    check(h1 == 0 and h2 == 0,
+                          f"channel {channel} uses an undefined delay line")
+                    previous = (0, 0)
+                if before is None:
+                    check(h2 == 0, f"channel {channel} uses an undefined delay line")
+                    before = (0, 0)
+                sample.output[lane] = correct(coefficients, sample.data[lane],
+                                              previous, before)
+        self.in_flight[sample.cycle + LATENCY] = sample
+        self.p5_queue[sample.cycle + 6] = sample
+
+    # correlator of both lanes at P5
+
+    def correlate(self, sample):
+        round_ = sample.round
+        if round_ is None or not round_.in_dump:
+            return
+        early, prompt, late = round_.chips
+        for lane in (0, 1):
+            channel = 2 * sample.slot + lane
+            x_i = sample.output[lane][0] >> 6
+            x_q = sample.output[lane][1] >> 6
+            terms = []
+            for chip in (early, prompt, late):
+                terms.append(-x_i if chip else x_i)
+                terms.append(-x_q if chip else x_q)
+            sums = self.sums[channel]
+            seen = self.seen[channel]
+            generation = sample.generation[lane]
+            if round_.number == 0:
+                for index in range(6):
+                    sums[index] = terms[index]
+                seen[0] = seen[1] = 0
+                seen[2] = 1
+            else:
+                for index in range(6):
+                    sums[index] = saturate(sums[index] + terms[index], 20)
+            seen[generation] = 1
+            if not sample.enable[lane]:
+                seen[2] = 0
+            if round_.number == ROUNDS_PER_DUMP - 1:
+                en_all = seen[2]
+                mixed = 1 if (seen[generation ^ 1] or not en_all) else 0
+                word = make_record(sums, generation, mixed, en_all, round_.tag)
+                self.record_queue.setdefault(sample.cycle + 11, []).append(
+                    (channel, round_.tag, sample.slot, word))
+        if round_.number == ROUNDS_PER_DUMP - 1 and sample.slot == self.slots - 1:
+            self.dump_done_queue[sample.cycle + 12] = round_.tag
+
+
+def make_record(sums, generation, mixed, en_all, tag):
+    ei, eq, pi, pq, li, lq = (value & 0xFFFFF for value in
+                              (sums[0], sums[1], sums[2], sums[3], sums[4], sums[5]))
+    word = ei | (eq << 20) | (pi << 40)
+    word |= generation << 60
+    word |= mixed << 61
+    word |= en_all << 62
+    word |= ((tag >> 4) & 1) << 63
+    word |= pq << 64
+    word |= li << 84
+    word |= lq << 104
+    word |= (tag & 0xF) << 124
+    return word
+
+
+def split_record(word):
+    return {
+        "EI": signed(word, 20),
+        "EQ": signed(word >> 20, 20),
+        "PI": signed(word >> 40, 20),
+        "gen": (word >> 60) & 1,
+        "mixed": (word >> 61) & 1,
+        "en_all": (word >> 62) & 1,
+        "PQ": signed(word >> 64, 20),
+        "LI": signed(word >> 84, 20),
+        "LQ": signed(word >> 104, 20),
+        "seq": (((word >> 63) & 1) << 4) | ((word >> 124) & 0xF),
+    }

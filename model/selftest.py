@@ -1,0 +1,173 @@
+"""Model arithmetic self-test"""
+
+import sys
+
+from . import code
+from .core import CTRL, Core, make_record, split_record
+from .estimator import (PROGRAM_ROM, Estimator, cordic_divide, cordic_rotate,
+                        cordic_vector, mac, narrow, table_index)
+from .datapath import IDENTITY_SET, complex_gain, filter_tap, pack_set, unpack_set
+from .fixed import round_shift, saturate
+
+passes = 0
+failures = 0
+
+
+def show(value):
+    if isinstance(value, int) and value > 0xFFFF:
+        return f"{value:#x}"
+    return repr(value)
+
+
+def expect(label, value, wanted):
+    global passes, failures
+    if value == wanted:
+        passes += 1
+        print(f"  ok    {label} = {show(value)}")
+    else:
+        failures += 1
+        print(f"  FAIL  {label} = {show(value)}, expected {show(wanted)}")
+
+
+def rounding():
+    print("rounding")
+    expect("+0.5 LSB rounds up", round_shift(128, 8), 1)
+    expect("-0.5 LSB rounds up", round_shift(-128, 8), 0)
+    expect("-1.5 LSB rounds up", round_shift(-384, 8), -1)
+    expect("just under -0.5 LSB", round_shift(-129, 8), -1)
+    expect("filter tie, h0 = 1/256, x0 = 128", filter_tap(1, 0, 0, 128, 0, 0), 1)
+    expect("filter tie, h0 = 1/256, x0 = -128", filter_tap(1, 0, 0, -128, 0, 0), 0)
+    expect("gain tie, y = 1, g_re = 0.5", complex_gain(1, 0, 512, 0), (1, 0))
+    expect("gain tie, y = -1, g_re = 0.5", complex_gain(-1, 0, 512, 0), (0, 0))
+    expect("gain tie, y_q = -3, g_im = -0.5", complex_gain(0, -3, 0, -512), (-1, 0))
+
+
+def saturation():
+    print("saturation")
+    expect("sat16 high", saturate(40000, 16), 32767)
+    expect("sat16 low", saturate(-40000, 16), -32768)
+    expect("sat20 high", saturate(524288, 20), 524287)
+    expect("sat20 low", saturate(-524289, 20), -524288)
+    expect("filter, h0 = 511/256, x0 = 32767", filter_tap(511, 0, 0, 32767, 0, 0), 32767)
+    expect("filter, h0 = -2, x0 = 32767", filter_tap(-512, 0, 0, 32767, 0, 0), -32768)
+    expect("filter, three taps of -2 on -32768",
+           filter_tap(-512, -512, -512, -32768, -32768, -32768), 32767)
+    expect("filter, two taps just inside", filter_tap(255, 1, 0, 32767, 32600, 0), 32766)
+    expect("gain, y = 32767, g = 2047/1024", complex_gain(32767, 0, 2047, 0), (32767, 0))
+    expect("gain, y = -32768, g = -2", complex_gain(-32768, -32768, -2048, 0), (32767, 32767))
+    expect("gain, cross terms", complex_gain(20000, -20000, 1024, 1024), (32767, 0))
+
+
+def identity():
+    print("identity set")
+    fields = unpack_set(IDENTITY_SET)
+    expect("identity fields", fields, (0, 256, 0, 0, 1024, 0))
+    expect("identity word", IDENTITY_SET, 0x0001_0000_0001_0000)
+    expect("set round trip", unpack_set(pack_set(200, -512, 511, -1, -2048, 2047)),
+           (200, -512, 511, -1, -2048, 2047))
+    expect("set with negative h1 and g_im", pack_set(0, 0, -1, 0, 0, -1),
+           (0xFFF << 50) | (0x3FF << 18))
+
+
+def lfsr():
+    print("code generator")
+    chips = code.chips(32)
+    expect("chips 0 to 13 from all ones", chips[:14], [0] * 14)
+    expect("chip 14", chips[14], 1)
+    expect("chips 15 to 27", chips[15:28], [0] * 13)
+    expect("chips 28 to 31", chips[28:32], [1, 1, 0, 0])
+    state = code.SEED
+    for count in range(1, 40000):
+        state, _ = code.step(state)
+        if state == code.SEED:
+            break
+    expect("period", count, 32767)
+
+
+def record():
+    print("record layout")
+    word = make_record([1, 2, 3, 4, 5, 6], 1, 0, 1, 19)
+    expect("low half", word & ((1 << 64) - 1), 0xD000_0300_0020_0001)
+    expect("high half", word >> 64, 0x3000_0600_0050_0004)
+    word = make_record([-1, 0, -524288, 524287, 0, -2], 0, 1, 0, 31)
+    expect("negative EI", word & 0xFFFFF, 0xFFFFF)
+    expect("PI at its low bound", (word >> 40) & 0xFFFFF, 0x80000)
+    expect("mixed, en_all and seq[4] in bits 63:61", (word >> 61) & 7, 0b101)
+    expect("seq 31, bit 63 and bits 127:124", ((word >> 63) & 1, word >> 124), (1, 0xF))
+    expect("LQ", (word >> 104) & 0xFFFFF, 0xFFFFE)
+    fields = split_record(word)
+    expect("split", (fields["EI"], fields["PI"], fields["PQ"], fields["LQ"], fields["seq"]),
+           (-1, -524288, 524287, -2, 31))
+    expect("correlator input of -1", -1 >> 6, -1)
+    expect("correlator input of -65", -65 >> 6, -2)
+    expect("correlator input of 32767", 32767 >> 6, 511)
+
+
+def estimator_arithmetic():
+    print("estimator arithmetic")
+    expect("MAC tie +1.5 rounds up", mac(3, 1, 0, 1, False, False), 2)
+    expect("MAC tie -1.5 rounds up", mac(-3, 1, 0, 1, False, False), -1)
+    expect("MAC NEG before rounding", mac(3, 1, 10, 1, True, False), 9)
+    expect("MAC saturates at 2^23", mac(1 << 22, 1 << 21, 0, 20, False, False), (1 << 23) - 1)
+    expect("MAC wraps at 2^23", mac(1 << 22, 1 << 21, 0, 20, False, True), -(1 << 23))
+    expect("ADD saturates", narrow((1 << 23) - 1 + 1, False), (1 << 23) - 1)
+    expect("ADD wraps", narrow((1 << 23) - 1 + 1, True), -(1 << 23))
+    expect("TIDX just under half an index", table_index(4095), (0, False))
+    expect("TIDX at half an index", table_index(4096), (1, False))
+    expect("TIDX below zero", table_index(-4097), (0, True))
+    expect("TIDX at 255.5", table_index(2093056), (255, True))
+    quotient = cordic_divide(131072, 65536)[2]
+    expect("CDIV 1/2 within 1 LSB", abs(quotient - (1 << 20)) <= 1, True)
+    quotient = cordic_divide(65536, -196608)[2]
+    expect("CDIV -3 within 1 LSB", abs(quotient + 3 * (1 << 21)) <= 1, True)
+    expect("CDIV saturates at 4", cordic_divide(65536, 5 * 65536)[2], (1 << 23) - 1)
+    x_out, _, angle = cordic_vector(1000000, 0)
+    expect("CVEC gain 1.6467602 on (1e6, 0)", abs(x_out - 1646760) <= 2, True)
+    expect("CVEC angle of (1e6, 0)", abs(angle) <= 1, True)
+    _, _, angle = cordic_vector(-1000000, -1)
+    expect("CVEC angle of (-1e6, -1) near -0.5 turn", abs(angle + (1 << 23)) <= 2, True)
+    _, _, angle = cordic_vector(0, 1000000)
+    expect("CVEC angle of (0, 1e6) is a quarter turn", abs(angle - (1 << 22)) <= 1, True)
+    x_out, y_out, _ = cordic_rotate(607253, 0, 1 << 22)
+    expect("CROT by a quarter turn", (abs(x_out) <= 2, abs(y_out - 1000000) <= 2), (True, True))
+
+
+def program_timing():
+    print("estimator program timing")
+    estimator = Estimator()
+    core = Core(16, estimator)
+    core.table = [256] * 256
+    estimator.trace = []
+    core.apply_write(CTRL, 4)
+    for _ in range(16 * 22 + 8):
+        core.step(None)
+    for channel in range(16):
+        low = make_record([0, 0, 32768, 0, 0, 0], 0, 1 if channel == 3 else 0,
+                          0 if channel == 5 else 1, 0)
+        core.history[2 * (channel & 1)][channel >> 1] = low & ((1 << 64) - 1)
+        core.history[2 * (channel & 1) + 1][channel >> 1] = low >> 64
+    core.dump_done_queue[core.cycle + 1] = 0
+    for _ in range(4000):
+        core.step(None)
+    wrong = [(channel, address, cycle) for channel, address, cycle in estimator.trace
+             if not PROGRAM_ROM[address].cycles[0] <= cycle <= PROGRAM_ROM[address].cycles[1]]
+    expect("instructions issued at the chapter's cycles", wrong[:3], [])
+    expect("measured, predicted, skipped", (estimator.meas_count, estimator.pred_count), (14, 1))
+    expect("update_cycles with one skip and one predict", estimator.update_cycles,
+           14 * 238 + 9 + 38)
+
+
+def main():
+    rounding()
+    saturation()
+    identity()
+    lfsr()
+    record()
+    estimator_arithmetic()
+    program_timing()
+    print(f"{passes} passed, {failures} failed")
+    return 1 if failures else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
