@@ -162,10 +162,10 @@ still get ERROR, and later ones are served.
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
 
-The port follows the ``hresetn`` pin itself: from the moment it falls the
-subordinate shows idle (``ahb_hreadyout`` high, ``ahb_hresp`` low, read data
-zero) and ``irq`` is low. The logic behind it is reset two ``hclk`` edges
-later. The core keeps running and sees no new request. A transfer that the
+``ahb_hreadyout`` follows the ``hresetn`` pin itself and is high from the
+moment the pin falls. The logic behind the port is reset two ``hclk`` edges
+later, and from then on ``ahb_hresp``, the read data and ``irq`` are low as
+well. The core keeps running and sees no new request. A transfer that the
 core has already taken is completed by the core (a write takes effect, read
 data is dropped), because the held address and data have no reset.
 

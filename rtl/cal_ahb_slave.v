@@ -55,7 +55,6 @@ module cal_ahb_slave #(
     reg         response_error;
     reg  [31:0] response_rdata;
     reg         irq_held;
-    wire        port_live;
 
     wire        ack_seen;
     wire        core_ready;
@@ -215,14 +214,12 @@ module cal_ahb_slave #(
     wire read_complete = (state == STATE_RESPONSE) & ~response_error & ~hwrite_held;
     wire error_phase = (state == STATE_ERROR1) | (state == STATE_ERROR2) | ((state == STATE_RESPONSE) & response_error);
 
-    // Hold the port while the synchronized reset lags the pin
-    // The port shows idle as soon as hresetn falls, and stalls a new address
-    // phase until the synchronized reset has released after hresetn rises,
-    // so that no transfer is taken while the logic behind it is in reset.
-    assign port_live = hresetn & hrst_n;
+    // Stall the port while the synchronized reset lags the pin
+    // hreadyout follows the hresetn pin itself, so an address phase that
+    // comes before the synchronized reset has released is stalled, not lost.
     assign ahb_hreadyout = ~hresetn | (accepting & hrst_n);
-    assign ahb_hresp = error_phase & port_live;
-    assign ahb_hrdata = response_rdata & {32{read_complete & port_live}};
-    assign irq = irq_held & port_live;
+    assign ahb_hresp = error_phase & hrst_n;
+    assign ahb_hrdata = response_rdata & {32{read_complete & hrst_n}};
+    assign irq = irq_held & hrst_n;
 
 endmodule

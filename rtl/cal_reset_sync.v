@@ -7,8 +7,9 @@ module cal_reset_sync (
     output wire rst_n_out
 );
 
-    reg stage1;
-    reg stage2;
+    reg  stage1;
+    reg  stage2;
+    wire test_mode_n;
 
     always @(posedge clk) begin
         stage1 <= rst_n_in;
@@ -16,8 +17,20 @@ module cal_reset_sync (
     end
 
     // Bypass in test mode
-    // The raw reset feeds only stage1, so both its assertion and its release
-    // reach the logic two edges after the port.
-    assign rst_n_out = test_mode ? rst_n_in : stage2;
+    // The raw reset feeds only stage1 in functional mode. The bypass is built
+    // from kit cells so that test_mode tied low cuts the pin's timing arc; as
+    // merged logic the arc stayed through a consensus term.
+    INVx1_ASAP7_75t_R u_test_n (
+        .A (test_mode),
+        .Y (test_mode_n)
+    );
+
+    AO22x1_ASAP7_75t_R u_bypass (
+        .A1 (test_mode),
+        .A2 (rst_n_in),
+        .B1 (test_mode_n),
+        .B2 (stage2),
+        .Y  (rst_n_out)
+    );
 
 endmodule
