@@ -161,10 +161,13 @@ module abeam_cal_tb;
   bit data_phase;
   bit hresetn_at_edge;
   int fabric_low_edges;
+  int fabric_high_edges;
   logic sample_hreadyout;
   logic sample_hresp;
   logic [31:0] sample_hrdata;
   logic sample_irq;
+  bit sample_releasing;
+  int release_stalls;
   logic last_hreadyout;
   logic last_hresp;
   int ops_done_index;
@@ -340,11 +343,13 @@ module abeam_cal_tb;
                               input logic [31:0] wdata, input int cut_after, output logic [31:0] rdata,
                               output int outcome, output int edges);
     int waits;
+    int stalls;
     bit taken;
     rdata = 32'h0000_0000;
     outcome = STUCK;
     edges = 0;
     waits = 0;
+    stalls = 0;
     taken = 1'b0;
 
     // drive the address phase
@@ -366,6 +371,8 @@ module abeam_cal_tb;
       end
       if (cut_after > 0 && edges == cut_after)
         start_fabric_cut();
+      if (!taken && sample_releasing)
+        stalls++;
       if (!taken) begin
         if (sample_hreadyout === 1'b1) begin
           taken = 1'b1;
@@ -381,6 +388,11 @@ module abeam_cal_tb;
         rdata = sample_hrdata;
         outcome = sample_hresp === 1'b0 ? OKAY : ERROR;
         ahb_hwdata = 32'h0000_0000;
+        if (stalls > 0) begin
+          release_stalls++;
+          $display("note: %s of %04h stalled %0d hclk cycles after hresetn rose, then ended %s",
+                   direction_name(write), addr, stalls, outcome_name(outcome));
+        end
         break;
       end
       if (++waits > WAIT_LIMIT) begin
@@ -390,6 +402,12 @@ module abeam_cal_tb;
       end
     end
   endtask
+
+  function automatic string direction_name(bit write);
+    if (write)
+      return "write";
+    return "read";
+  endfunction
 
   function automatic string outcome_name(int outcome);
     case (outcome)
@@ -614,26 +632,34 @@ module abeam_cal_tb;
   endtask
 
   // hclk side monitor
+  // Judge hreadyout by the hresetn pin as sampled, since it follows the pin. The other outputs
+  // follow the synchronized reset, so they may keep their values until the second hclk edge that
+  // sees the pin low. After the pin rises, hreadyout stays low until the second hclk edge has
+  // carried the release through the synchronizer.
   task automatic fabric_monitor();
-    bit fabric_low_before;
-    bit odd_cycle;
+    bit fabric_low;
+    bit release_window;
     forever begin
       @(posedge hclk);
       hresetn_at_edge = hresetn;
-      fabric_low_before = fabric_low_edges > 0;
-      if (!hresetn)
-        fabric_low_edges++;
-      else
+      if (hresetn === 1'b1) begin
+        if (fabric_high_edges < 2)
+          fabric_high_edges++;
         fabric_low_edges = 0;
+      end else begin
+        if (fabric_low_edges < 2)
+          fabric_low_edges++;
+        fabric_high_edges = 0;
+      end
       #(hclk_period * 0.8);
       hcycle++;
       sample_hreadyout = ahb_hreadyout;
       sample_hresp = ahb_hresp;
       sample_hrdata = ahb_hrdata;
       sample_irq = irq;
-
-      // A reset asserted within this cycle or released at its start may leave one odd cycle.
-      odd_cycle = fabric_low_before || !hresetn;
+      fabric_low = hresetn !== 1'b1;
+      release_window = !fabric_low && fabric_high_edges < 2;
+      sample_releasing = release_window;
 
       if (checking_fabric) begin
         count_check(CHK_UNKNOWN, "");
@@ -642,14 +668,30 @@ module abeam_cal_tb;
                                         sample_hreadyout, sample_hresp, sample_irq), "");
       end
 
-      if (checking_fabric && fabric_low_edges > 0) begin
-        // expect idle outputs in fabric reset
+      if (checking_fabric && fabric_low) begin
+        // expect hreadyout high while the pin is low
         count_check(CHK_PROTOCOL, "");
-        if (sample_hreadyout !== 1'b1 || sample_hresp !== 1'b0 || sample_irq !== 1'b0)
-          report(CHK_PROTOCOL, $sformatf("hclk cycle %0d (line %0d): in fabric reset, hreadyout %b hresp %b irq %b",
-                                         hcycle, line_index, sample_hreadyout, sample_hresp, sample_irq), "");
+        if (sample_hreadyout !== 1'b1)
+          report(CHK_PROTOCOL, $sformatf("hclk cycle %0d (line %0d): hresetn low, hreadyout %b", hcycle, line_index,
+                                         sample_hreadyout), "");
+
+        // expect idle outputs once the synchronized reset acts
+        if (fabric_low_edges >= 2) begin
+          count_check(CHK_PROTOCOL, "");
+          if (sample_hresp !== 1'b0 || sample_irq !== 1'b0 || sample_hrdata !== 32'h0)
+            report(CHK_PROTOCOL, $sformatf("hclk cycle %0d (line %0d): in fabric reset, hresp %b irq %b data %h",
+                                           hcycle, line_index, sample_hresp, sample_irq, sample_hrdata), "");
+        end
         irq_expected = 1'b0;
-      end else if (checking_fabric && !odd_cycle) begin
+      end else if (checking_fabric && release_window) begin
+        // expect a stall until the synchronized reset releases
+        count_check(CHK_PROTOCOL, "");
+        if (sample_hreadyout !== 1'b0 || sample_hresp !== 1'b0 || sample_irq !== 1'b0 || sample_hrdata !== 32'h0)
+          report(CHK_PROTOCOL, $sformatf("hclk cycle %0d (line %0d): releasing, hreadyout %b hresp %b irq %b data %h",
+                                         hcycle, line_index, sample_hreadyout, sample_hresp, sample_irq,
+                                         sample_hrdata), "");
+        irq_expected = 1'b0;
+      end else if (checking_fabric) begin
         // allow responses only to transfers
         count_check(CHK_PROTOCOL, "");
         if (!data_phase && (sample_hreadyout !== 1'b1 || sample_hresp !== 1'b0))
@@ -690,7 +732,7 @@ module abeam_cal_tb;
           irq_seen = sample_irq === 1'b1;
       end
 
-      if (odd_cycle || !checking_fabric) begin
+      if (fabric_low || release_window || !checking_fabric) begin
         last_hreadyout = 1'b1;
         last_hresp = 1'b0;
       end else begin
@@ -701,10 +743,12 @@ module abeam_cal_tb;
   endtask
 
   // core side
+  // Count the reset from the edge that samples the second line after rst_n falls, because the
+  // synchronizer is two plain flops with no path around them.
   function automatic bit sync_reset_low(int line);
     if (line < 0)
       return 1'b1;
-    return raw_reset[line] || (line >= 1 && raw_reset[line-1]) || (line >= 2 && raw_reset[line-2]);
+    return line >= 2 && raw_reset[line-2];
   endfunction
 
   task automatic drive_line(int line);
@@ -1099,6 +1143,7 @@ module abeam_cal_tb;
     end
     $display("  corrected samples seen %0d of %0d, code strobes %0d of %0d, ops done %0d of %0d", cx_index,
              cx_count, pn_index, pn_count, ops_done_index, op_total);
+    $display("  transfers stalled after a fabric reset %0d", release_stalls);
     if (findings != "")
       $display("  %s: %0d checks, %0d failed", findings, finding_checked, finding_failed);
     if (total_failed > 0)
@@ -1146,10 +1191,13 @@ module abeam_cal_tb;
     data_phase = 1'b0;
     hresetn_at_edge = 1'b0;
     fabric_low_edges = 0;
+    fabric_high_edges = 0;
     sample_hreadyout = 1'b1;
     sample_hresp = 1'b0;
     sample_hrdata = 32'h0;
     sample_irq = 1'b0;
+    sample_releasing = 1'b0;
+    release_stalls = 0;
     last_hreadyout = 1'b1;
     last_hresp = 1'b0;
     ops_done_index = 0;
