@@ -1,0 +1,112 @@
+# Abeam-CAL flow targets
+
+include tools/tools.mk
+
+NUM_CHANNELS ?= 16
+THREADS ?= 4
+FLOW_RUN ?= channels$(NUM_CHANNELS)
+FLOW_DIR := build/flow/$(FLOW_RUN)
+STAMPS := $(FLOW_DIR)/stamps
+RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+SDC_FILES := $(sort $(wildcard constraints/*.sdc))
+FUNC_SDC := constraints/func.sdc
+SETTINGS := flow/settings.tcl flow/libraries.tcl
+SIGNOFF_CONFIG := signoff/abeam_cal.toml
+
+export FLOW_OUT := $(FLOW_DIR)
+export NETLIST := $(FLOW_DIR)/synth/synth.v
+export SDC := $(FUNC_SDC)
+
+.PHONY: synth floorplan place timing picture early checks flow-versions FORCE
+FORCE:
+
+# Record a stage's inputs by content, so that the record changes only when they do
+# $(call record,STAMP,FILES,WORDS)
+define record
+	@mkdir -p $(STAMPS)
+	@{ echo "$(3)"; sha256sum $(2); } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); echo "flow: inputs of $(basename $(notdir $(1))) changed"; fi
+endef
+
+# synthesis
+$(STAMPS)/synth.sha: FORCE
+	$(if $(RTL_FILES),,$(error flow: no RTL files in rtl/))
+	$(call record,$@,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),NUM_CHANNELS=$(NUM_CHANNELS))
+
+$(NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(@D)
+	@echo "flow: synthesis of $(words $(RTL_FILES)) files at NUM_CHANNELS=$(NUM_CHANNELS)"
+	$(call synthesize,$(@D),$(RTL_FILES),$(FUNC_SDC),$(NUM_CHANNELS),$(@D)/synth.log)
+	@cat $(@D)/counts.txt
+
+synth: $(NETLIST)
+
+# floorplan, macros, taps and pins
+$(STAMPS)/floorplan.sha: $(NETLIST) FORCE
+	$(call record,$@,$(NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(SETTINGS) $(SDC_FILES))
+
+$(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sha
+	@echo "flow: floorplan"
+	$(call run_layout,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log)
+
+# scan flop swap
+$(STAMPS)/scan.sha: $(FLOW_DIR)/1_floorplan.odb FORCE
+	$(call record,$@,$(FLOW_DIR)/1_floorplan.odb flow/scan_swap.tcl $(SETTINGS))
+
+$(FLOW_DIR)/2_scan.odb: $(STAMPS)/scan.sha
+	@echo "flow: scan flop swap"
+	$(call run_layout,flow/scan_swap.tcl,$(FLOW_DIR)/scan.log)
+
+# power grid
+$(STAMPS)/grid.sha: $(FLOW_DIR)/2_scan.odb FORCE
+	$(call record,$@,$(FLOW_DIR)/2_scan.odb flow/grid.tcl $(SETTINGS))
+
+$(FLOW_DIR)/3_grid.odb: $(STAMPS)/grid.sha
+	@echo "flow: power grid"
+	$(call run_layout,flow/grid.tcl,$(FLOW_DIR)/grid.log)
+
+floorplan: $(FLOW_DIR)/3_grid.odb
+
+# placement
+$(STAMPS)/place.sha: $(FLOW_DIR)/3_grid.odb FORCE
+	$(call record,$@,$(FLOW_DIR)/3_grid.odb flow/place.tcl $(SETTINGS) $(SDC_FILES))
+
+$(FLOW_DIR)/5_place.odb $(FLOW_DIR)/placed.def &: $(STAMPS)/place.sha
+	@echo "flow: placement"
+	$(call run_layout,flow/place.tcl,$(FLOW_DIR)/place.log)
+
+# placed timing
+$(STAMPS)/timing.sha: $(FLOW_DIR)/5_place.odb FORCE
+	$(call record,$@,$(FLOW_DIR)/5_place.odb flow/timing.tcl $(SETTINGS) $(SDC_FILES))
+
+$(FLOW_DIR)/reports/summary.txt: $(STAMPS)/timing.sha
+	@echo "flow: placed timing at SS in mode func"
+	$(call run_layout,flow/timing.tcl,$(FLOW_DIR)/timing.log)
+	@cat $@
+
+place: $(FLOW_DIR)/placed.def $(FLOW_DIR)/reports/summary.txt
+timing: $(FLOW_DIR)/reports/summary.txt
+
+# picture of the placement
+$(STAMPS)/picture.sha: $(FLOW_DIR)/placed.def FORCE
+	$(call record,$@,$(FLOW_DIR)/placed.def flow/picture.tcl)
+
+$(FLOW_DIR)/placed.png: $(STAMPS)/picture.sha
+	@echo "flow: picture of the placement"
+	env QT_QPA_PLATFORM=offscreen DEF=$(FLOW_DIR)/placed.def PICTURE=$(abspath $@) \
+		timeout 600 openroad -no_splash -exit -threads $(THREADS) flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	@test -s $@
+
+picture: $(FLOW_DIR)/placed.png
+
+# floorplan and scan targets, and the check's own failing cases
+checks: $(FLOW_DIR)/placed.def
+	python3 flow/check_floorplan.py --def $(FLOW_DIR)/placed.def --settings flow/settings.tcl
+	python3 tests/cases/bad_floorplan.py --def $(FLOW_DIR)/placed.def --out $(FLOW_DIR)/cases
+
+# early sign-off of constraints and taps
+early: $(FLOW_DIR)/placed.def
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(FLOW_DIR)/signoff_early
+
+flow-versions:
+	@$(tool_versions)

@@ -1,0 +1,65 @@
+# Abeam-CAL flow settings
+
+# libraries
+set vt_flavours {L R SL}
+set liberty_groups {AO INVBUF OA SEQ SIMPLE}
+set sram_masters {fakeram_256x64 fakeram7_128x64 fakeram7_256x32}
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDFL*}
+
+# floorplan
+set utilization 0.54
+set utilization_tolerance 0.03
+set aspect_ratio 1.3
+set core_margin 2.16
+set core_width_step 0.432
+set core_height_step 2.16
+
+# macros
+# Columns are listed west to east, each north to south, as instance name patterns.
+set macro_columns {
+    inner {*hist0* *table* *hist2*}
+    edge {*hist1* *state* *hist3*}
+}
+set macro_orientation R0
+set macro_channel 10.0
+set macro_halo 2.0
+set macro_x_step 0.432
+set macro_y_step 2.16
+
+# taps
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set pin_corner_space 4.0
+set north_pin_span {0.25 0.75}
+set south_pin_span {0.05 0.60}
+
+# routing layers
+set signal_layers M1-M7
+set clock_layers M4-M7
+
+# scan
+set scan_twin_pattern {^DFFHQN(x[0-9]+)_(ASAP7_75t_[A-Z]+)$}
+set scan_twin_replace {SDFH\1_\2}
+set scan_enable_port scan_en
+
+# power grid
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
+set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
+set m7_strap {width 0.544 spacing 0.544 pitch 21.6 offset 2.0}
+set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+set m6_m7_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+
+# placement
+set place_density 0.62
+set place_seed 1
+
+# timing
+set timing_paths 10
