@@ -305,3 +305,58 @@ fifteen on ``clk`` and one on ``hclk``, none crossing a domain and none ending
 on a synchronizer's first stage. Every clock gate is an ICG cell whose test
 enable is ``scan_en``. In shift mode ``scan_en`` and ``test_mode`` are high
 and both clocks run at 100 MHz.
+
+Floorplan
+---------
+
+The block is a rectangle 1.3 tall to 1 wide at 54% utilization, counted as
+standard cells, taps and SRAMs over the core. The figures below are from the
+first synthesis of the full RTL at 16 channels (run channels16 in "Runs"),
+with every flop counted at the size of its scan twin.
+
+============================== ===================
+item                           value
+============================== ===================
+standard cells with scan flops 7,654.5 um2
+SRAMs (4 x 702.2, 361.2, 351.1) 3,521.2 um2
+taps                           96.0 um2
+core                           126.576 x 164.160 um
+die (2.16 um margin)           130.896 x 168.480 um
+utilization at the floorplan   54.25%
+============================== ===================
+
+The core width and height are rounded down to the placement site (0.432 um)
+and to whole pairs of rows (2.16 um), and the core is sized a second time once
+the taps of the first try are counted.
+
+The data flow runs from the west edge to the SRAMs at the east edge and back.
+Lane 0 sits in the north-west beside its pins and lane 1 in the south-west,
+each with its correlator just east of it. The six SRAMs stand in two columns
+at the east edge, all in R0 so that their M4 pins face west and their supply
+stripes keep their direction under the M5 straps. The inner column holds
+``u_hist0``, ``u_table`` and ``u_hist2`` from north to south, and the column
+on the edge ``u_hist1``, ``u_state`` and ``u_hist3``. Each lane's banks are in
+its own half, so the record write path does not cross the block. Each column
+has a pin channel of 10 um on its west side, which opens toward the logic,
+and a halo of 2 um. The estimator sits between the lanes and the SRAMs, the
+AHB subordinate and bridge below their pins at the north, and slot control
+and the code generator at the south-west near the strobes and ``pn_*``.
+
+The west edge carries 134 pins in the order of "Abeam-CAL interface", section
+"Ports", over 164 um. Signals are routed on M1 to M7, with clocks on M4 to
+M7. The grid has M1 and M2 rails, M5 and M6 straps at a pitch of 5.4 um that
+also reach the SRAMs' M4 supply pins, an M7 layer at 21.6 um, and an M8 and
+M9 mesh at 21.6 um whose straps are the block's supply pins.
+
+Clocking
+--------
+
+``clk`` enters at the south edge and ``hclk`` at the north. Each clock gate
+is an ICG cell with ``scan_en`` on its test enable, and the gates are placed
+with the registers they drive. The clock tree is built after placement, with
+the SRAM clock pins on the register tree, and the port registers of ``rx*``
+and ``cx*`` near the tree's mean arrival so that the port budgets of "Abeam-CAL
+interface" hold from the mean clock arrival. The crossings between ``clk``
+and ``hclk`` are bounded to one core cycle with ``set_max_delay
+-ignore_clock_latency`` and have no hold check, since their synchronizers and
+handshake make the arrival time irrelevant within that bound.
