@@ -224,7 +224,23 @@ def predict_pass(core, dump_cycle, tag):
 # workload and partial
 
 
-def stream_case(name, context, enables, dumps, record_dump=None, state=False):
+def meet_estimator(builder, dump_cycle, tag):
+    """Aim a lane 0 history read at the record read of each even channel of a pass."""
+    starts, _ = predict_pass(builder.core, dump_cycle, tag)
+    phases = set()
+    for channel in range(2, builder.channels, 2):
+        # A bus read reaches the history 12 to 15 cycles after its op at the bench's
+        # default hclk phase, so an op 13 cycles ahead meets the estimator's read
+        # whenever the hclk edges allow it.
+        cycle = starts[channel] - 13
+        if cycle < builder.next_op or cycle < builder.cycle + MARGIN:
+            continue
+        builder.read(history_address((channel + 2) % builder.channels, tag, 1), at=cycle)
+        phases.add(starts[channel] % 4)
+    return phases
+
+
+def stream_case(name, context, enables, dumps, record_dump=None, state=False, meet=False):
     channels = context.channels
     builder = context.builder(name)
     core = builder.core
@@ -244,8 +260,11 @@ def stream_case(name, context, enables, dumps, record_dump=None, state=False):
 
     # place one history read on the dump writes at the end of the last dump
     target = []
+    phases = set()
 
     def on_dump(index):
+        if meet:
+            phases.update(meet_estimator(builder, *core.dumps[index]))
         if index == 0:
             target.append(core.dumps[0][0] + (dumps - 1) * 512 * channels - 72)
         if index == record_dump:
@@ -263,6 +282,7 @@ def stream_case(name, context, enables, dumps, record_dump=None, state=False):
 
     first_round = builder.cycle
     run_dumps(builder, dumps, 640, on_dump, on_round=on_round if record_dump is not None else None)
+    check(not meet or len(phases) == 4, f"{name}: history reads meet the estimator in phases {phases}")
     if name == "workload":
         rounds = core.log["round"]
         start = rounds.index(first_round)
@@ -310,8 +330,11 @@ def case_workload(context):
 
 
 def case_partial(context):
-    half = (1 << (context.channels // 2)) - 1
-    return stream_case("partial", context, half, 2)
+    # Enable one channel of each slot pair, alternating, so that the estimator's record
+    # reads step through every phase of hclk.
+    checkerboard = sum(1 << channel for channel in range(context.channels)
+                       if (channel ^ (channel >> 1)) & 1 == 0)
+    return stream_case("partial", context, checkerboard, 2, meet=True)
 
 
 # idle
@@ -398,6 +421,12 @@ def case_ahb(context):
     builder.later(lambda: builder.read(state_address(1, 1, 1)))
     builder.later(lambda: builder.read(state_address(last, 5, 0)))
 
+    # Give channel 2 a Qa that puts k_a t_a exactly halfway between two results in the
+    # next update of Paa, where the negated product must still round half up.
+    tie_qa = 262142
+    builder.later(lambda: builder.write(state_address(2, 5, 0), (tie_qa & 0xFF) << 24 | 1048576))
+    builder.later(lambda: builder.write(state_address(2, 5, 1), tie_qa >> 8))
+
     # run a later init pass, which keeps the constants, then try the state memory
     est_control(builder, 7)
     builder.later(lambda: builder.read(state_address(0, 0, 0)))
@@ -443,8 +472,12 @@ def case_ahb(context):
     builder.later(lambda: builder.read(state_address(last, 5, 0)))
     builder.later(lambda: builder.read(state_address(last, 6, 1)))
     builder.later(lambda: builder.read(state_address(0, 0, 1)))
+    for word in range(5):
+        for half in (0, 1):
+            builder.later(lambda word=word, half=half: builder.read(state_address(2, word, half)))
     stream_while(builder, lambda: builder.backlog)
     builder.finish()
+    check(builder.events("negated_tie", 0, builder.cycle), "ahb: no negated MAC product lies halfway")
     return builder
 
 

@@ -546,9 +546,15 @@ class Estimator:
 
     def op_MAC(self, instruction, cycle):
         rd, ra, rb, rc, shift = instruction.operands
-        value = mac(self.reg(ra, cycle), self.reg(rb, cycle), self.reg(rc, cycle),
-                    number(shift), "NEG" in instruction.options, "WRAP" in instruction.options)
+        a, b = self.reg(ra, cycle), self.reg(rb, cycle)
+        shift = number(shift)
+        negate = "NEG" in instruction.options
+        value = mac(a, b, self.reg(rc, cycle), shift, negate, "WRAP" in instruction.options)
         self.write(REGISTERS[rd], value, cycle + 3)
+
+        # note negated products that lie exactly halfway
+        if negate and shift and (a * b) % (1 << shift) == 1 << (shift - 1):
+            self.core.note("negated_tie", cycle)
 
     def state_address(self, word):
         return 8 * self.channel + word

@@ -108,6 +108,7 @@ def estimator_arithmetic():
     expect("MAC tie +1.5 rounds up", mac(3, 1, 0, 1, False, False), 2)
     expect("MAC tie -1.5 rounds up", mac(-3, 1, 0, 1, False, False), -1)
     expect("MAC NEG before rounding", mac(3, 1, 10, 1, True, False), 9)
+    expect("MAC NEG tie at F = 21", mac(3, 1 << 20, 0, 21, True, False), -1)
     expect("MAC saturates at 2^23", mac(1 << 22, 1 << 21, 0, 20, False, False), (1 << 23) - 1)
     expect("MAC wraps at 2^23", mac(1 << 22, 1 << 21, 0, 20, False, True), -(1 << 23))
     expect("ADD saturates", narrow((1 << 23) - 1 + 1, False), (1 << 23) - 1)

@@ -345,7 +345,9 @@ module abeam_cal_tb;
     int waits;
     int stalls;
     bit taken;
+    logic [31:0] error_rdata;
     rdata = 32'h0000_0000;
+    error_rdata = 32'h0000_0000;
     outcome = STUCK;
     edges = 0;
     waits = 0;
@@ -387,6 +389,8 @@ module abeam_cal_tb;
         data_phase = 1'b0;
         rdata = sample_hrdata;
         outcome = sample_hresp === 1'b0 ? OKAY : ERROR;
+        if (outcome == ERROR && !write)
+          rdata = rdata | error_rdata;
         ahb_hwdata = 32'h0000_0000;
         if (stalls > 0) begin
           release_stalls++;
@@ -394,6 +398,9 @@ module abeam_cal_tb;
                    direction_name(write), addr, stalls, outcome_name(outcome));
         end
         break;
+      end else if (sample_hresp === 1'b1) begin
+        // keep the data of the first ERROR cycle, which must be zero as well
+        error_rdata = sample_hrdata;
       end
       if (++waits > WAIT_LIMIT) begin
         bus_idle();
