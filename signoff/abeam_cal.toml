@@ -35,3 +35,40 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched by the layout flow after the first placement"
+
+# drivers and loads of the specification's timing budgets
+[[timing.port]]
+name = "pn_*"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 4
+
+# the functional port budgets hold in scan shift too
+[[timing.port]]
+name = "rx*"
+modes = ["shift"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "cx*"
+modes = ["shift"]
+output_ns = [0.0, 0.450]
+
+[[timing.port]]
+name = "pn_*"
+modes = ["shift"]
+output_ns = [0.0, 0.550]
+
+[[timing.port]]
+name = "ahb_*"
+modes = ["shift"]
+input_ns = [0.0, 1.600]
+output_ns = [0.0, 1.800]
+
+[[timing.port]]
+name = "irq"
+modes = ["shift"]
+output_ns = [0.0, 1.800]
