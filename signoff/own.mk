@@ -1,0 +1,176 @@
+# Abeam-CAL own sign-off checks
+
+include tools/own.mk
+
+# Layout and netlist under check
+# By default the placed design of the flow run, and a netlist written from its layout.
+# A layout database (OWN_ODB) is read in place of the DEF where it is given.
+# For the final layout: make own-checks OWN_RUN=... OWN_ODB=... OWN_NETLIST=... OWN_SPEF=... OWN_CLOCKS=propagated
+# The checks judge these files as they are and never build them, so run the flow first.
+OWN_RUN ?= $(or $(FLOW_RUN),channels16)
+OWN_OUT ?= build/own/$(OWN_RUN)
+OWN_DEF ?= build/flow/$(OWN_RUN)/placed.def
+OWN_ODB ?=
+OWN_NETLIST ?=
+OWN_SPEF ?=
+OWN_CHAINS ?= build/flow/$(OWN_RUN)/scan_chains.tsv
+OWN_CLOCKS ?= ideal
+OWN_TOP := abeam_cal
+OWN_THREADS ?= 4
+OWN_SIM_SECONDS ?= 1800
+OWN_CHECK_SECONDS ?= 600
+
+OWN_SCRIPTS := signoff/scripts
+OWN_CASES := tests/cases/own_checks
+OWN_MODELS := build/own/models
+OWN_RTL := $(sort $(wildcard rtl/*.v))
+KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
+
+# Targets of the specification
+UTILIZATION_PCT := 54
+UTILIZATION_TOLERANCE_PCT := 3
+SLVT_MAX_PCT := 28
+GATED_MIN_PCT := 90
+IDLE_MAX_PCT := 15
+PARTIAL_MAX_PCT := 60
+ANNOTATED_MIN_PCT := 95
+
+.PHONY: own-checks own-checks-fail xsim scan-shift utilization slvt clock-gating power own-always
+own-always:
+
+own-checks: xsim scan-shift utilization slvt clock-gating power
+
+OWN_LAYOUT_INPUTS = CHECK_ODB=$(OWN_ODB) CHECK_DEF=$(OWN_DEF)
+
+# Run a simulation with its log, and pass it only on its own PASS line
+# $(call run_simulation,NAME,COMMAND,LOG,WORD)
+run_simulation = set -o pipefail; status=0; timeout $(OWN_SIM_SECONDS) $(2) 2>&1 | tee $(3) || status=$$?; \
+	if grep -qx '$(4) FAIL' $(3); then echo "$(1): FAIL, see $(3)"; exit 1; fi; \
+	if [ $$status -ne 0 ]; then echo "$(1): FAIL, the simulation stopped with status $$status (124 is a time-out), see $(3)"; exit 1; fi; \
+	if ! grep -qx '$(4) PASS' $(3); then echo "$(1): FAIL, no $(4) PASS in $(3)"; exit 1; fi
+
+# Run a check script with its log, showing its own lines and errors
+# $(call run_script,NAME,SETTINGS,SCRIPT,LOG)
+run_script = set -o pipefail; env $(2) timeout $(OWN_CHECK_SECONDS) $(call run_own_script,$(3)) 2>&1 | tee $(4) \
+	| grep --line-buffered -E '^($(1):|Error|\[ERROR)'
+
+# Pass only when a check fails with the given message
+# $(call expect_failure,NAME,COMMAND,MESSAGE,LOG)
+expect_failure = mkdir -p $(dir $(4)); \
+	if ( $(2) ) > $(4) 2>&1; then echo "$(1): passed on its bad input, see $(4)"; exit 1; fi; \
+	if ! grep -q '$(3)' $(4); then echo "$(1): failed without the message '$(3)', see $(4)"; tail -5 $(4); exit 1; fi; \
+	echo "$(1): fails as it should: $$(grep -m1 '$(3)' $(4))"
+
+# Cell and SRAM models for simulation
+# The kit has models of its RVT cells only, so the LVT and SLVT models are copies under their names.
+CELL_MODELS := $(OWN_MODELS)/cells_R.v $(OWN_MODELS)/cells_L.v $(OWN_MODELS)/cells_SL.v
+SRAM_MODELS := $(OWN_MODELS)/fakeram_256x64.v $(OWN_MODELS)/fakeram7_256x32.v sim/fakeram7_128x64.v
+
+$(OWN_MODELS)/cells_R.v:
+	@mkdir -p $(@D)
+	cat $(sort $(wildcard $(KIT_VERILOG)/stdcell/asap7sc7p5t_*_RVT_TT_*.v)) $(KIT_VERILOG)/stdcell/empty.v > $@
+
+$(OWN_MODELS)/cells_L.v $(OWN_MODELS)/cells_SL.v: $(OWN_MODELS)/cells_%.v: $(OWN_MODELS)/cells_R.v
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $< > $@
+
+# Correct the kit's models of these two SRAMs, which OR a written word into the old one
+$(OWN_MODELS)/fakeram_256x64.v $(OWN_MODELS)/fakeram7_256x32.v: $(OWN_MODELS)/%.v:
+	@mkdir -p $(@D)
+	sed 's/<= (wd_in) | (mem\[addr_in\]);/<= wd_in;/' $(KIT_VERILOG)/$*.v > $@
+	grep -q '<= wd_in;' $@
+
+# Copy of the netlist under check, or one written from the DEF
+# The copy and the record of the layout change only when their content does, so later steps rerun only then.
+CHECK_NETLIST := $(OWN_OUT)/netlist.v
+
+$(CHECK_NETLIST): own-always
+	@mkdir -p $(@D)
+	@$(if $(OWN_NETLIST),cp $(OWN_NETLIST) $@.part,$(call run_script,netlist,$(OWN_LAYOUT_INPUTS) CHECK_NETLIST=$@.part,$(OWN_SCRIPTS)/write_netlist.tcl,$(@D)/netlist.log))
+	@if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; echo "netlist: $@ is new"; fi
+
+$(OWN_OUT)/layout.sha: own-always
+	@mkdir -p $(@D)
+	@sha256sum $(or $(OWN_ODB),$(OWN_DEF)) $(OWN_SPEF) > $@.part
+	@if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; echo "layout: $(or $(OWN_ODB),$(OWN_DEF)) is new"; fi
+
+# Four-state run from reset, on the RTL and on the netlist
+XSIM_NETLIST ?= $(CHECK_NETLIST)
+
+xsim: $(SRAM_MODELS) $(CELL_MODELS) $(XSIM_NETLIST)
+	@mkdir -p $(OWN_OUT)/xsim
+	@echo "xsim: RTL"
+	@$(call run_simulation,xsim,$(call simulate_four_state,$(OWN_RTL) $(SRAM_MODELS) tests/xsim_tb.sv,$(CELL_MODELS),xsim_tb,),$(OWN_OUT)/xsim/rtl.log,XSIM)
+	@$(if $(XSIM_NETLIST),echo "xsim: netlist $(XSIM_NETLIST)"; $(call run_simulation,xsim,$(call simulate_four_state,$(XSIM_NETLIST) $(SRAM_MODELS) tests/xsim_tb.sv,$(CELL_MODELS),xsim_tb,),$(OWN_OUT)/xsim/netlist.log,XSIM),echo "xsim: no netlist given")
+	@echo "xsim: PASS"
+
+# Scan shift through every chain of the netlist
+scan-shift: $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_NETLIST)
+	@mkdir -p $(OWN_OUT)/scan
+	@test -s $(OWN_CHAINS) || { echo "scan-shift: FAIL, no chain list at $(OWN_CHAINS)"; exit 1; }
+	@$(call run_simulation,scan-shift,$(call simulate_four_state,$(CHECK_NETLIST) $(SRAM_MODELS) tests/scan_tb.sv,$(CELL_MODELS),scan_tb,+chains=$(OWN_CHAINS)),$(OWN_OUT)/scan/shift.log,SCAN)
+	@echo "scan-shift: PASS"
+
+# Utilization of the layout
+utilization:
+	@mkdir -p $(OWN_OUT)
+	@$(call run_script,utilization,$(OWN_LAYOUT_INPUTS) UTILIZATION_PCT=$(UTILIZATION_PCT) \
+		UTILIZATION_TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT),$(OWN_SCRIPTS)/utilization.tcl,$(OWN_OUT)/utilization.log)
+
+# SLVT share and clock-gated flops of the netlist
+slvt: $(CHECK_NETLIST)
+	@$(call run_script,slvt,CHECK_NETLIST=$(CHECK_NETLIST) CHECK_TOP=$(OWN_TOP) SLVT_MAX_PCT=$(SLVT_MAX_PCT),$(OWN_SCRIPTS)/slvt.tcl,$(OWN_OUT)/slvt.log)
+
+clock-gating: $(CHECK_NETLIST)
+	@$(call run_script,clock-gating,CHECK_NETLIST=$(CHECK_NETLIST) CHECK_TOP=$(OWN_TOP) GATED_MIN_PCT=$(GATED_MIN_PCT),$(OWN_SCRIPTS)/clock_gating.tcl,$(OWN_OUT)/clock_gating.log)
+
+# Power windows, by stim line, first and last
+# workload: the bench's steady-state window, three whole dumps after the init pass
+# partial: dump 1, the first whole dump after the init pass
+# idle: from after the last register access to the end of the case
+POWER_RUNS := workload partial idle
+POWER_WINDOW_workload := 8657 33232
+POWER_WINDOW_partial := 8807 16998
+POWER_WINDOW_idle := 1000 3479
+POWER_DIR := $(OWN_OUT)/power
+POWER_REPORTS := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt)
+
+# Keep the activity files beside their reports
+.SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).vcd)
+
+# Simulate a bench run on the netlist, with the activity of its window
+$(POWER_DIR)/%.vcd: $(CHECK_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tb/abeam_cal_tb.sv tests/power_tb.sv tests/cases/%/stim.hex
+	@mkdir -p $(@D)
+	@echo "power: simulating the $* run on $(CHECK_NETLIST), stim lines $(POWER_WINDOW_$*)"
+	@$(call run_simulation,power,$(call simulate_four_state,$(CHECK_NETLIST) $(SRAM_MODELS) tb/abeam_cal_tb.sv tests/power_tb.sv,$(CELL_MODELS),power_tb,+test=$* +period_ns=1 +window_first=$(word 1,$(POWER_WINDOW_$*)) +window_last=$(word 2,$(POWER_WINDOW_$*)) +activity=$@.part),$(@:.vcd=.sim.log),BENCH)
+	@mv $@.part $@
+
+# Report the power of a run at TT
+$(POWER_DIR)/%.rpt: $(POWER_DIR)/%.vcd $(OWN_OUT)/layout.sha $(OWN_SCRIPTS)/power.tcl $(OWN_SCRIPTS)/kit.tcl constraints/func.sdc constraints/common.sdc
+	@$(call run_script,power,CHECK_RUN=$* $(OWN_LAYOUT_INPUTS) CHECK_SDC=constraints/func.sdc CHECK_SPEF=$(OWN_SPEF) \
+		CHECK_CLOCKS=$(OWN_CLOCKS) CHECK_ACTIVITY=$< CHECK_SIM_LOG=$(@:.rpt=.sim.log) CHECK_SCOPE=power_tb/bench/dut \
+		CHECK_REPORT=$@.part ANNOTATED_MIN_PCT=$(ANNOTATED_MIN_PCT),$(OWN_SCRIPTS)/power.tcl,$(@:.rpt=.log))
+	@mv $@.part $@
+
+power: $(POWER_REPORTS)
+	@set -o pipefail; env PARTIAL_MAX_PCT=$(PARTIAL_MAX_PCT) IDLE_MAX_PCT=$(IDLE_MAX_PCT) \
+		tclsh $(OWN_SCRIPTS)/power_ratios.tcl $(POWER_REPORTS) | tee $(POWER_DIR)/ratios.txt
+
+# Each check on its bad input
+# The scan chain list loses the first flop of chain 5, so the list and the netlist disagree by one.
+own-checks-fail: $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_NETLIST) $(POWER_DIR)/workload.rpt $(POWER_DIR)/partial.rpt
+	@$(call expect_failure,xsim,timeout $(OWN_SIM_SECONDS) $(call simulate_four_state,$(OWN_RTL) $(SRAM_MODELS) tests/xsim_tb.sv,$(CELL_MODELS),xsim_tb,+force_unknown=irq),xsim: unknown control output at [0-9.]* ns: irq,$(OWN_OUT)/fail/xsim.log)
+	@$(call expect_failure,utilization,env CHECK_DEF=$(OWN_CASES)/high_utilization.def UTILIZATION_PCT=$(UTILIZATION_PCT) UTILIZATION_TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT) \
+		timeout $(OWN_CHECK_SECONDS) $(call run_own_script,$(OWN_SCRIPTS)/utilization.tcl),utilization: FAIL.* 70.00% is off,$(OWN_OUT)/fail/utilization.log)
+	@$(call expect_failure,slvt,env CHECK_NETLIST=$(OWN_CASES)/slvt_heavy.v CHECK_TOP=slvt_heavy SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
+		timeout $(OWN_CHECK_SECONDS) $(call run_own_script,$(OWN_SCRIPTS)/slvt.tcl),slvt: FAIL.* 40.0% is above,$(OWN_OUT)/fail/slvt.log)
+	@$(call expect_failure,clock-gating,env CHECK_NETLIST=$(OWN_CASES)/ungated_flop.v CHECK_TOP=ungated_flop GATED_MIN_PCT=$(GATED_MIN_PCT) \
+		timeout $(OWN_CHECK_SECONDS) $(call run_own_script,$(OWN_SCRIPTS)/clock_gating.tcl),clock-gating: FAIL.* 88.9% is below,$(OWN_OUT)/fail/clock_gating.log)
+	@$(call expect_failure,power,env PARTIAL_MAX_PCT=$(PARTIAL_MAX_PCT) IDLE_MAX_PCT=$(IDLE_MAX_PCT) \
+		tclsh $(OWN_SCRIPTS)/power_ratios.tcl $(POWER_DIR)/workload.rpt $(POWER_DIR)/partial.rpt $(POWER_DIR)/workload.rpt,power: FAIL.* idle/full 100.0% is above,$(OWN_OUT)/fail/power_idle.log)
+	@$(call expect_failure,power,env PARTIAL_MAX_PCT=$(PARTIAL_MAX_PCT) IDLE_MAX_PCT=$(IDLE_MAX_PCT) \
+		tclsh $(OWN_SCRIPTS)/power_ratios.tcl $(POWER_DIR)/workload.rpt $(POWER_DIR)/partial.rpt $(OWN_OUT)/fail/no_such.rpt,power: FAIL.* no report of the idle run,$(OWN_OUT)/fail/power_missing.log)
+	@test -s $(OWN_CHAINS) || { echo "scan-shift: no chain list at $(OWN_CHAINS) to make its bad input from"; exit 1; }
+	@mkdir -p $(OWN_OUT)/fail
+	@awk -F'\t' -v OFS='\t' '$$1 == 5 && $$2 == 0 { next } $$1 == 5 { $$2 = $$2 - 1 } { print }' $(OWN_CHAINS) > $(OWN_OUT)/fail/short_chain.tsv
+	@$(call expect_failure,scan-shift,timeout $(OWN_SIM_SECONDS) $(call simulate_four_state,$(CHECK_NETLIST) $(SRAM_MODELS) tests/scan_tb.sv,$(CELL_MODELS),scan_tb,+chains=$(OWN_OUT)/fail/short_chain.tsv),scan: chain 5.* [1-9][0-9]* wrong,$(OWN_OUT)/fail/scan.log)
+	@echo "own-checks-fail: PASS, every check fails on its bad input"
