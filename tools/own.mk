@@ -1,0 +1,13 @@
+# Tool command lines of the own sign-off checks
+
+SIMULATOR := poppy
+LAYOUT_TOOL ?= laypnr
+
+# Simulate in four states from an unknown start, cells without their timing
+# Cell model files are libraries, so only the cells in use are built.
+# $(call simulate_four_state,FILES,CELL_MODELS,TOP,PLUSARGS)
+simulate_four_state = $(SIMULATOR) sim $(1) $(addprefix -v ,$(2)) --top $(3) --timescale 1ns/1ps -nospecify $(4)
+
+# Run a script of the own checks in the layout tool
+# $(call run_own_script,SCRIPT)
+run_own_script = $(LAYOUT_TOOL) -threads $(OWN_THREADS) -exit $(1)
