@@ -9,6 +9,8 @@ JOBS ?= 8
 .DEFAULT_GOAL := help
 
 include flow/flow.mk
+-include flow/layout.mk
+include signoff/own.mk
 
 .PHONY: help cases cases-check model-check bench function ci signoff
 
@@ -18,6 +20,10 @@ help:
 	@echo "make bench        lock, design and bench checks of the sign-off command"
 	@echo "make function     bench, coverage and mutants"
 	@echo "make place        synthesis, floorplan, grid, scan swap and placement"
+	@echo "make ci-flow      the flow through placement, with the checks of the placed design"
+	@echo "make equiv        equivalence of the placed netlist and the RTL"
+	@echo "make early        early sign-off of the placed design's constraints and taps"
+	@echo "make checks       floorplan and scan targets of the placed design"
 	@echo "make ci           what continuous integration runs"
 
 # reference model and cases
@@ -26,7 +32,7 @@ cases:
 
 cases-check:
 	$(PYTHON) -m model.cases --out build/cases
-	diff -r -q tests/cases build/cases --exclude README.rst
+	diff -r -q tests/cases build/cases --exclude README.rst --exclude bad_floorplan.py --exclude own_checks
 
 model-check:
 	$(PYTHON) -m model.selftest
@@ -39,6 +45,6 @@ bench:
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants -j $(JOBS) --out build/signoff/function
 
-# continuous integration
+# continuous integration, in a flow run of its own
 ci:
-	bash .ci/steps.sh
+	FLOW_RUN=ci bash .ci/steps.sh

@@ -10,14 +10,16 @@ STAMPS := $(FLOW_DIR)/stamps
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FUNC_SDC := constraints/func.sdc
+SHIFT_SDC := constraints/shift.sdc
 SETTINGS := flow/settings.tcl flow/libraries.tcl
 SIGNOFF_CONFIG := signoff/abeam_cal.toml
 
 export FLOW_OUT := $(FLOW_DIR)
 export NETLIST := $(FLOW_DIR)/synth/synth.v
 export SDC := $(FUNC_SDC)
+export SHIFT_SDC
 
-.PHONY: synth floorplan place timing picture early checks flow-versions FORCE
+.PHONY: synth floorplan place timing picture ci-flow equiv early checks flow-versions FORCE
 FORCE:
 
 # Record a stage's inputs by content, so that the record changes only when they do
@@ -71,7 +73,7 @@ floorplan: $(FLOW_DIR)/3_grid.odb
 $(STAMPS)/place.sha: $(FLOW_DIR)/3_grid.odb FORCE
 	$(call record,$@,$(FLOW_DIR)/3_grid.odb flow/place.tcl $(SETTINGS) $(SDC_FILES))
 
-$(FLOW_DIR)/5_place.odb $(FLOW_DIR)/placed.def &: $(STAMPS)/place.sha
+$(FLOW_DIR)/5_place.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v &: $(STAMPS)/place.sha
 	@echo "flow: placement"
 	$(call run_layout,flow/place.tcl,$(FLOW_DIR)/place.log)
 
@@ -99,14 +101,26 @@ $(FLOW_DIR)/placed.png: $(STAMPS)/picture.sha
 
 picture: $(FLOW_DIR)/placed.png
 
+# flow through placement with the checks that CI holds it to
+ci-flow: $(FLOW_DIR)/placed.def
+	@echo "flow: checks of the placed design"
+	@status=0; $(call run_layout,flow/ci_checks.tcl,$(FLOW_DIR)/ci_checks.log) || status=$$?; \
+	grep '^ci:' $(FLOW_DIR)/ci_checks.log || tail -20 $(FLOW_DIR)/ci_checks.log; \
+	exit $$status
+
+# equivalence of the placed netlist and the RTL
+equiv: $(FLOW_DIR)/placed.v
+	@echo "flow: equivalence of the placed netlist and the RTL"
+	@$(call prove_equivalence,$(FLOW_DIR),$(RTL_FILES),$(NUM_CHANNELS))
+
 # floorplan and scan targets, and the check's own failing cases
 checks: $(FLOW_DIR)/placed.def
-	python3 flow/check_floorplan.py --def $(FLOW_DIR)/placed.def --settings flow/settings.tcl
-	python3 tests/cases/bad_floorplan.py --def $(FLOW_DIR)/placed.def --out $(FLOW_DIR)/cases
+	$(PYTHON) flow/check_floorplan.py --def $(FLOW_DIR)/placed.def --settings flow/settings.tcl
+	$(PYTHON) tests/cases/bad_floorplan.py --def $(FLOW_DIR)/placed.def --settings flow/settings.tcl --out $(FLOW_DIR)/bad_floorplan
 
 # early sign-off of constraints and taps
 early: $(FLOW_DIR)/placed.def
-	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def --out $(FLOW_DIR)/signoff_early
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/placed.def -j $(THREADS) --out $(FLOW_DIR)/signoff_early
 
 flow-versions:
 	@$(tool_versions)

@@ -48,6 +48,36 @@ proc snap_up {value step} {
     expr {ceil($value / $step - 1e-9) * $step}
 }
 
+# Cut the rows out of a strip, keeping the parts either side
+proc cut_rows_between {left right} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set left [expr {round($left * $dbu)}]
+    set right [expr {round($right * $dbu)}]
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMax] <= $left || [$box xMin] >= $right} {
+            continue
+        }
+        set name [$row getName]
+        set site [$row getSite]
+        lassign [$row getOrigin] x y
+        set orient [$row getOrient]
+        set spacing [$row getSpacing]
+        set count [$row getSiteCount]
+        set left_count [expr {max(0, ($left - $x) / $spacing)}]
+        set right_first [expr {max(0, ($right - $x + $spacing - 1) / $spacing)}]
+        odb::dbRow_destroy $row
+        if {$left_count > 0} {
+            odb::dbRow_create $block ${name}_west $site $x $y $orient HORIZONTAL $left_count $spacing
+        }
+        if {$right_first < $count} {
+            odb::dbRow_create $block ${name}_east $site [expr {$x + $right_first * $spacing}] $y $orient HORIZONTAL \
+                [expr {$count - $right_first}] $spacing
+        }
+    }
+}
+
 # Place the columns from the east edge inwards, each with a pin channel on its west side
 set east $core_right
 foreach column [lreverse [dict keys $columns]] {
@@ -83,8 +113,11 @@ foreach column [lreverse [dict keys $columns]] {
         incr index
     }
 
-    # Keep the placer out of the pin channel
+    # Keep cells and taps out of the pin channel
+    # The rows are cut as well as blocked, because the taps would otherwise be placed
+    # in the channel and a hard blockage over fixed cells fails the legality check.
     set channel_left [expr {$west - $macro_channel}]
-    create_blockage -region [list $channel_left $core_bottom $west $core_top] -soft
+    create_blockage -region [list $channel_left $core_bottom $west $core_top]
+    cut_rows_between $channel_left $west
     set east $channel_left
 }

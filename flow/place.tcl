@@ -25,3 +25,4 @@ check_placement -verbose
 
 write_db $::env(FLOW_OUT)/5_place.odb
 write_def $::env(FLOW_OUT)/placed.def
+write_verilog -remove_cells $tap_master $::env(FLOW_OUT)/placed.v

@@ -63,3 +63,45 @@ set place_seed 1
 
 # timing
 set timing_paths 10
+
+# scan stitching
+# Chains per clock, numbered in this order. A clock's flops are those that its port reaches through buffers and clock gates.
+set scan_chains {clk 15 hclk 1}
+set scan_in_bus scan_in
+set scan_out_bus scan_out
+# Chains start on no register that the constraints bound to one core cycle from any start, and end on no
+# synchronizer first stage nor a register bound to one core cycle to clk, since the scan ports' 4 ns budgets
+# in shift cannot meet those bounds.
+set scan_first_barred {*stage1*}
+set scan_last_barred {*stage1* *haddr_held* *hwdata_held* *hwrite_held*}
+set port_buffer BUFx2_ASAP7_75t_R
+
+# corners
+set corner_tags {slow SS fast FF}
+
+# clock tree
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set cts_max_skew 30
+set cts_max_slew 50
+set sram_clock_lead 3
+set sram_clock_buffer BUFx12_ASAP7_75t_L
+set port_register_ports {rx* cx*}
+set clock_wire_layer M5
+set clock_ndr_layers M4:M7
+
+# timing repair
+set setup_margin 10
+set hold_margin_placed 0
+set hold_margin 5
+set hold_margin_routed 4
+set slvt_limit_pct 28
+
+# routing
+set route_setup_floor -20
+# Fillers come in every Vt flavour, since a gap takes the implant of its neighbours.
+set fill_cells {}
+foreach vt $vt_flavours {
+    foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${base}_ASAP7_75t_$vt
+    }
+}
