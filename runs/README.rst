@@ -66,6 +66,17 @@ Each record named in the last column gives the paths, the cause and the fix.
      - --
      - 7,841
      - `Placed timing`_
+   * - ci, clean checkout, pin channels kept free
+     - cd647a0
+     - placement
+     - 45,710
+     - +14.3
+     - 0
+     - 20.4
+     - --
+     - --
+     - 7,844
+     - `Pin channels`_
 
 Channel count
 -------------
@@ -119,3 +130,22 @@ SLVT cells are 3.3% of the placed cells against the cap of 28%. Utilization is
 54.25% at the floorplan, counted with scan flops, and 55.14% after placement
 with its repair buffers. The clocks are ideal here. Clock tree, hold repair
 and routing were not run.
+
+Pin channels
+------------
+
+The floorplan check found 2,112 standard cells and taps inside the two SRAM
+pin channels (1,103 in the inner one and 1,009 in the edge one), because the
+channels were covered by a soft placement blockage only. The rows are now cut
+out of the channels and the blockage is hard.
+
+=============================  ==========  ==========
+figure                         before      after
+=============================  ==========  ==========
+cells in pin channels          2,112       0
+taps                           3,292       2,742
+utilization                    55.14%      55.08%
+placed WNS                     +9.4 ps     +14.3 ps
+=============================  ==========  ==========
+
+The after figures are from the CI flow run of a clean checkout at cd647a0.

@@ -11,30 +11,33 @@ AHB-Lite register port on its own 250 MHz clock.
 
 ![Placement of abeam_cal](doc/abeam_cal_placed.png)
 
-The picture is the placed design of run channels16 (`make picture`, resized),
-not yet a routed layout.
+The picture is the placed design of run channels16 at commit 81b7f22
+(`make picture`, resized), not yet a routed layout.
 
 ## Targets and results
 
-Figures come from commit a71b1cc unless the row says otherwise. The table
+Figures come from commit cd647a0 unless the row says otherwise. The table
 of runs in runs/ records each run.
 
 | target | limit | measured | from |
 |---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | WNS +9.4 ps, TNS 0, after placement with ideal clocks | run channels16 |
+| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | WNS +14.3 ps, TNS 0, after placement with ideal clocks | run ci of a clean checkout |
 | sustained throughput | 2 samples per cycle | 2.000 | bench workload |
 | correction latency, equal on every channel | at most 10 cycles | 7 | bench workload |
 | all channel updates inside a dump | ratio at most 1.0 | 3,808 / 8,192 = 0.46 | bench workload |
-| SLVT share of cells | at most 28% | 3.3% | run channels16 |
-| utilization, outline 1.3 tall to 1 wide | 54% | 54.25% at the floorplan, 55.14% placed; 126.576 x 164.160 um core | run channels16 |
-| cells | about 50,000 planned, 100,000 ceiling | 43,330 synthesized, 45,734 placed and 3,292 taps | run channels16 |
+| SLVT share of cells | at most 28% | 4.4% | run ci of a clean checkout |
+| utilization, outline 1.3 tall to 1 wide | 54% | 55.08% placed; core 126.576 x 164.160 um, die 130.896 x 168.480 um | run ci of a clean checkout |
+| cells | about 50,000 planned, 100,000 ceiling | 43,330 synthesized, 45,710 placed and 2,742 taps | run ci of a clean checkout |
 | hold at SS and FF, clock tree, routing, DRC, LVS | sign-off | not run yet | |
 | static IR drop | 3% per rail | not run yet | |
 | idle, partial-load power, clock-gated flops | 15%, 60%, 90% | not measured yet | |
 
 The design is not signed off. What has run is the sign-off command's lock,
-design and bench checks (all twelve bench runs pass), placement with its
-timing, and the checks of `make ci`.
+design, bench and mutant checks (all twelve bench runs pass, one mutant
+survives and changes no output), its early check of the placed design,
+placement with its timing, equivalence of the placed netlist and the RTL,
+and the floorplan checks. `make ci` passed all seven steps on a clean
+checkout of cd647a0 in 9 minutes 23 seconds.
 
 ## Open and closed
 
