@@ -74,6 +74,9 @@ set scan_out_bus scan_out
 # in shift cannot meet those bounds.
 set scan_first_barred {*stage1*}
 set scan_last_barred {*stage1* *haddr_held* *hwdata_held* *hwrite_held*}
+# Chains end on a register with a synchronous reset (synthesis names them *_SDFF*), so that scan_out is
+# known from the first reset in functional mode, where it shows the last register of its chain.
+set scan_last_required {*_SDFF*}
 set port_buffer BUFx2_ASAP7_75t_R
 
 # corners
