@@ -12,7 +12,7 @@ include flow/flow.mk
 -include flow/layout.mk
 include signoff/own.mk
 
-.PHONY: help cases cases-check model-check bench function ci signoff
+.PHONY: help cases cases-check model-check bench function ci signoff signoff-run
 
 help:
 	@echo "make cases        regenerate tests/cases from the reference model"
@@ -24,6 +24,7 @@ help:
 	@echo "make equiv        equivalence of the placed netlist and the RTL"
 	@echo "make early        early sign-off of the placed design's constraints and taps"
 	@echo "make checks       floorplan and scan targets of the placed design"
+	@echo "make signoff      the whole flow to GDS, the sign-off command and the own checks"
 	@echo "make ci           what continuous integration runs"
 
 # reference model and cases
@@ -48,3 +49,18 @@ function:
 # continuous integration, in a flow run of its own
 ci:
 	FLOW_RUN=ci bash .ci/steps.sh
+
+# sign-off of a whole build
+SIGNOFF_OUT := build/signoff/abeam_cal
+
+signoff-run: layout
+	$(SIGNOFF) run $(CONFIG) -D run=$(FLOW_RUN) -j $(JOBS) --out $(SIGNOFF_OUT)
+
+signoff: layout
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k own-checks own-checks-fail scan-shift OWN_RUN=$(FLOW_RUN) OWN_ODB=$(FLOW_DIR)/9_final.odb \
+		OWN_DEF=$(FLOW_DIR)/final.def OWN_NETLIST=$(FLOW_DIR)/final.v OWN_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef \
+		OWN_CHAINS=$(FLOW_DIR)/scan_chains.tsv OWN_CLOCKS=propagated || status=1; \
+	echo "signoff: sign-off command and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
+	exit $$status

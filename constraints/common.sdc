@@ -45,8 +45,8 @@ set async_inputs [get_ports {rst_n hresetn}]
 set_max_delay 1000 -ignore_clock_latency -from $async_inputs
 # Hold has no meaning for an asynchronous input, whose synchronizers absorb any arrival.
 set_false_path -hold -from $async_inputs
-# hreadyout follows the hresetn pin through one gate so that the port stalls until the synchronized reset releases; the bound is one core cycle from pin to pin, which is 1000 ps past the output budget.
-set_max_delay 2800 -ignore_clock_latency -from [get_ports hresetn] -to [get_ports ahb_hreadyout]
+# hreadyout follows the hresetn pin through one gate so that the port stalls until the synchronized reset releases, and in test mode the bypassed reset also reaches hresp, hrdata and irq; the bound is one core cycle from pin to pin, which is 1000 ps past the output budget.
+set_max_delay 2800 -ignore_clock_latency -from [get_ports hresetn] -to [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* irq}]
 
 # crossings
 set sync_first [get_cells -hierarchical {*u_req.stage1* *u_ack.stage1* *u_irq.stage1* *u_core_ready.stage1* *u_fabric_ready.stage1*}]

@@ -18,8 +18,16 @@ set_case_analysis 1 [get_ports test_mode]
 
 source constraints/common.sdc
 
-# clk: scan ports
-set_input_delay {*}$outside -max 4000 [get_ports scan_in*]
-set_input_delay {*}$outside -min 0 [get_ports scan_in*]
-set_output_delay {*}$outside -max 4000 [get_ports scan_out*]
-set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+# clk: scan ports of chains 0 to 14
+set clk_scan_in [get_ports -regexp {scan_in\[([0-9]|1[0-4])\]}]
+set clk_scan_out [get_ports -regexp {scan_out\[([0-9]|1[0-4])\]}]
+set_input_delay {*}$outside -max 4000 $clk_scan_in
+set_input_delay {*}$outside -min 0 $clk_scan_in
+set_output_delay {*}$outside -max 4000 $clk_scan_out
+set_output_delay {*}$outside -min 0 $clk_scan_out
+
+# hclk: scan ports of chain 15
+set_input_delay {*}$fabric -max 4000 [get_ports {scan_in[15]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[15]}]
+set_output_delay {*}$fabric -max 4000 [get_ports {scan_out[15]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[15]}]

@@ -2,10 +2,14 @@
 include = "signoff/abeam_cal.limits.toml"
 design = "design.json"
 
+# the flow run that is judged: make signoff FLOW_RUN=... passes -D run=...
+[vars]
+run = "channels16"
+
 [files]
-synth = "build/flow/synth/abeam_cal.v"
-def = "build/flow/final/abeam_cal.def"
-gds = "build/flow/final/abeam_cal.gds"
+synth = "build/flow/$run/synth/synth.v"
+def = "build/flow/$run/final.def"
+gds = "build/flow/$run/final.gds"
 
 # functional mode
 [[mode]]
