@@ -81,7 +81,10 @@ where x0 is the sample (S.15), x1 and x2 are the same channel's two previous
 samples, and h0 to h2 are S1.8 taps. ``>>>`` is an arithmetic shift right and
 ``sat16`` clamps to [-32768, 32767]. Only enabled samples enter a channel's
 delay line: the sample of an enabled channel shifts it (x2 takes x1, x1 takes
-x0) at the end of its P0 cycle, and a disabled channel's delay line holds.
+x0), and a disabled channel's delay line holds. The shift is made from the P1
+operand register, one cycle after the read, and a sample that follows its own
+channel directly takes the forwarded value, so the result is the same as a
+shift at the end of the P0 cycle.
 The delay line has no reset. After a core reset a channel's x1 and x2 are
 undefined until it has had two enabled samples, which does not matter with
 the identity set that the reset loads, because its h1 and h2 are zero.

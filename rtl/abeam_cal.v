@@ -79,16 +79,24 @@ module abeam_cal #(
     wire                    chirp_p0;
     wire                    round_p0;
     wire [SLOTS-1:0]        slot_p0;
+    wire [SLOTS-1:0]        lane0_select;
+    wire [SLOTS-1:0]        lane1_select;
     wire [5:0]              lane0_enable;
     wire [5:0]              lane1_enable;
-    wire [SLOTS-1:0]        lane0_load;
-    wire [SLOTS-1:0]        lane1_load;
+    wire [SLOTS-1:0]        lane0_shift;
+    wire [SLOTS-1:0]        lane1_shift;
     wire [NUM_CHANNELS-1:0] active_en;
     wire                    corr_load;
     wire                    corr_zero;
     wire [SLOTS-1:0]        corr_slot;
     wire [2:0]              corr_chips;
     wire [SLOTS-1:0]        corr_write;
+    wire                    lane0_sum_load;
+    wire                    lane1_sum_load;
+    wire [SLOTS-1:0]        lane0_sum_slot;
+    wire [SLOTS-1:0]        lane1_sum_slot;
+    wire [SLOTS-1:0]        lane0_sum_write;
+    wire [SLOTS-1:0]        lane1_sum_write;
     wire                    corr_forward;
     wire                    record_load;
     wire [2:0]              record_slot;
@@ -97,36 +105,44 @@ module abeam_cal #(
     cal_slot_ctrl #(
         .NUM_CHANNELS (NUM_CHANNELS)
     ) u_slot (
-        .clk          (clk),
-        .rst_n        (core_rst_n),
-        .scan_en      (scan_en),
-        .rx_valid     (rx_valid),
-        .rx_first     (rx_first),
-        .rx_chirp     (rx_chirp),
-        .corr_en      (corr_en),
-        .chan_en      (chan_en),
-        .ref_chips    (ref_chips),
-        .chirp_start  (chirp_start),
-        .chirp_p0     (chirp_p0),
-        .round_p0     (round_p0),
-        .slot_p0      (slot_p0),
-        .lane0_enable (lane0_enable),
-        .lane1_enable (lane1_enable),
-        .lane0_load   (lane0_load),
-        .lane1_load   (lane1_load),
-        .active_en    (active_en),
-        .cx_valid     (cx_valid),
-        .cx_first     (cx_first),
-        .cx_chirp     (cx_chirp),
-        .corr_load    (corr_load),
-        .corr_zero    (corr_zero),
-        .corr_slot    (corr_slot),
-        .corr_chips   (corr_chips),
-        .corr_write   (corr_write),
-        .corr_forward (corr_forward),
-        .record_load  (record_load),
-        .record_slot  (record_slot),
-        .record_seq   (record_seq)
+        .clk             (clk),
+        .rst_n           (core_rst_n),
+        .scan_en         (scan_en),
+        .rx_valid        (rx_valid),
+        .rx_first        (rx_first),
+        .rx_chirp        (rx_chirp),
+        .corr_en         (corr_en),
+        .chan_en         (chan_en),
+        .ref_chips       (ref_chips),
+        .chirp_start     (chirp_start),
+        .chirp_p0        (chirp_p0),
+        .round_p0        (round_p0),
+        .slot_p0         (slot_p0),
+        .lane0_select    (lane0_select),
+        .lane1_select    (lane1_select),
+        .lane0_enable    (lane0_enable),
+        .lane1_enable    (lane1_enable),
+        .lane0_shift     (lane0_shift),
+        .lane1_shift     (lane1_shift),
+        .active_en       (active_en),
+        .cx_valid        (cx_valid),
+        .cx_first        (cx_first),
+        .cx_chirp        (cx_chirp),
+        .corr_load       (corr_load),
+        .corr_zero       (corr_zero),
+        .corr_slot       (corr_slot),
+        .corr_chips      (corr_chips),
+        .corr_write      (corr_write),
+        .lane0_sum_load  (lane0_sum_load),
+        .lane1_sum_load  (lane1_sum_load),
+        .lane0_sum_slot  (lane0_sum_slot),
+        .lane1_sum_slot  (lane1_sum_slot),
+        .lane0_sum_write (lane0_sum_write),
+        .lane1_sum_write (lane1_sum_write),
+        .corr_forward    (corr_forward),
+        .record_load     (record_load),
+        .record_slot     (record_slot),
+        .record_seq      (record_seq)
     );
 
     // Code generator
@@ -219,6 +235,17 @@ module abeam_cal #(
         .out_data  (cw_data)
     );
 
+    // Pending and generation bits change with a staged set or a chirp copy
+    reg coef_status_load;
+
+    always @(posedge clk) begin
+        if (!core_rst_n) begin
+            coef_status_load <= 1'b1;
+        end else begin
+            coef_status_load <= cw_stage2_valid | chirp_start;
+        end
+    end
+
     // Read-back request stage
     wire       est_rb_req;
     wire [3:0] est_rb_chan;
@@ -226,6 +253,8 @@ module abeam_cal #(
     reg  [3:0] rb_chan;
     reg        rb_lane_valid;
     reg        rb_lane;
+    wire       rb_chan_clk;
+    wire       rb_lane_clk;
 
     always @(posedge clk) begin
         if (!core_rst_n) begin
@@ -237,8 +266,25 @@ module abeam_cal #(
         end
     end
 
-    always @(posedge clk) begin
+    cal_clock_gate u_rb_chan_gate (
+        .clk       (clk),
+        .enable    (est_rb_req),
+        .scan_en   (scan_en),
+        .gated_clk (rb_chan_clk)
+    );
+
+    cal_clock_gate u_rb_lane_gate (
+        .clk       (clk),
+        .enable    (rb_request_valid),
+        .scan_en   (scan_en),
+        .gated_clk (rb_lane_clk)
+    );
+
+    always @(posedge rb_chan_clk) begin
         rb_chan <= est_rb_chan;
+    end
+
+    always @(posedge rb_lane_clk) begin
         rb_lane <= rb_chan[0];
     end
 
@@ -272,13 +318,17 @@ module abeam_cal #(
         .chirp_start  (chirp_start),
         .chirp_p0     (chirp_p0),
         .slot_p0      (slot_p0),
+        .select       (lane0_select),
         .enable       (lane0_enable),
-        .load         (lane0_load),
+        .shift        (lane0_shift),
         .corr_load    (corr_load),
+        .sum_load     (lane0_sum_load),
         .corr_zero    (corr_zero),
         .corr_slot    (corr_slot),
+        .sum_slot     (lane0_sum_slot),
         .corr_chips   (corr_chips),
         .corr_write   (corr_write),
+        .sum_write    (lane0_sum_write),
         .corr_forward (corr_forward),
         .record_load  (record_load),
         .record_slot  (record_slot),
@@ -286,6 +336,8 @@ module abeam_cal #(
         .cw_valid     (cw_valid),
         .cw_chan      (cw_data[65:62]),
         .cw_set       (cw_data[61:0]),
+        .status_load  (coef_status_load),
+        .rb_load      (rb_request_valid),
         .rb_chan      (rb_chan),
         .rb_set       (lane0_rb_set),
         .rb_gen       (lane0_rb_gen),
@@ -311,13 +363,17 @@ module abeam_cal #(
         .chirp_start  (chirp_start),
         .chirp_p0     (chirp_p0),
         .slot_p0      (slot_p0),
+        .select       (lane1_select),
         .enable       (lane1_enable),
-        .load         (lane1_load),
+        .shift        (lane1_shift),
         .corr_load    (corr_load),
+        .sum_load     (lane1_sum_load),
         .corr_zero    (corr_zero),
         .corr_slot    (corr_slot),
+        .sum_slot     (lane1_sum_slot),
         .corr_chips   (corr_chips),
         .corr_write   (corr_write),
+        .sum_write    (lane1_sum_write),
         .corr_forward (corr_forward),
         .record_load  (record_load),
         .record_slot  (record_slot),
@@ -325,6 +381,8 @@ module abeam_cal #(
         .cw_valid     (cw_valid),
         .cw_chan      (cw_data[65:62]),
         .cw_set       (cw_data[61:0]),
+        .status_load  (coef_status_load),
+        .rb_load      (rb_request_valid),
         .rb_chan      (rb_chan),
         .rb_set       (lane1_rb_set),
         .rb_gen       (lane1_rb_gen),

@@ -10,9 +10,12 @@ module cal_coef_bank #(
     input  wire                      chirp_start,
     input  wire                      chirp_p0,
     input  wire [NUM_CHANNELS/2-1:0] slot_p0,
+    input  wire [NUM_CHANNELS/2-1:0] set_select,
     input  wire                      cw_valid,
     input  wire [3:0]                cw_chan,
     input  wire [61:0]               cw_set,
+    input  wire                      status_load,
+    input  wire                      rb_load,
     input  wire [3:0]                rb_chan,
     output reg  [53:0]               set_p0,
     output reg                       gen_p0,
@@ -38,7 +41,18 @@ module cal_coef_bank #(
     reg             reset_tail;
 
     // Pending and generation bits
-    always @(posedge clk) begin
+    // They change only with a staged set or at a chirp boundary. The gate
+    // enable is high through reset, so that the reset reaches them.
+    wire status_clk;
+
+    cal_clock_gate u_status_gate (
+        .clk       (clk),
+        .enable    (status_load),
+        .scan_en   (scan_en),
+        .gated_clk (status_clk)
+    );
+
+    always @(posedge status_clk) begin
         if (!rst_n) begin
             pending <= {SLOTS{1'b0}};
             generation <= {SLOTS{1'b0}};
@@ -122,13 +136,16 @@ module cal_coef_bank #(
 
     // Select the set of the channel in P0
     // Only taps and gains leave the bank, since the datapath does not use the phase index.
+    // The set follows the held select, which is the P0 slot whenever the
+    // operands load. Every sample carries its generation bit, so that bit
+    // follows the P0 slot itself.
     integer index;
 
     always @* begin
         set_p0 = {54{1'b0}};
         gen_p0 = 1'b0;
         for (index = 0; index < SLOTS; index = index + 1) begin
-            set_p0 = set_p0 | ({54{slot_p0[index]}} & chosen_sets[62*index+8 +: 54]);
+            set_p0 = set_p0 | ({54{set_select[index]}} & chosen_sets[62*index+8 +: 54]);
             gen_p0 = gen_p0 | (slot_p0[index] & chosen_gen[index]);
         end
     end
@@ -148,7 +165,16 @@ module cal_coef_bank #(
         end
     end
 
-    always @(posedge clk) begin
+    wire rb_clk;
+
+    cal_clock_gate u_rb_gate (
+        .clk       (clk),
+        .enable    (rb_load),
+        .scan_en   (scan_en),
+        .gated_clk (rb_clk)
+    );
+
+    always @(posedge rb_clk) begin
         rb_set <= read_set;
         rb_gen <= read_gen;
     end

@@ -5,6 +5,7 @@ module cal_est_seq #(
 ) (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
 
     input  wire        est_en,
     input  wire        dump_done,
@@ -65,7 +66,10 @@ module cal_est_seq #(
     output reg  [4:0]  write_b_addr,
     output reg         write_b_load,
     output reg  [2:0]  write_b_field,
-    output reg         gen_load
+    output reg         gen_load,
+    output reg         regs_write,
+    output reg         mac_active,
+    output reg         cordic_active
 );
 
     // Opcodes
@@ -410,6 +414,32 @@ module cal_est_seq #(
 
     wire running = mode == MODE_INIT || mode == MODE_PASS;
 
+    // Gates of the registers that rest while the sequencer waits
+    // The sequencer gate stays open for three cycles after the last channel,
+    // so that the write-back pipelines drain. The counter gate is open
+    // whenever the estimator is not idle, since the init pass clears the
+    // counters as it leaves the off mode. Both are open through reset, so
+    // that the reset reaches the registers behind them.
+    reg       awake;
+    reg [1:0] draining;
+    reg       counting;
+    wire      seq_clk;
+    wire      count_clk;
+
+    cal_clock_gate u_seq_gate (
+        .clk       (clk),
+        .enable    (awake),
+        .scan_en   (scan_en),
+        .gated_clk (seq_clk)
+    );
+
+    cal_clock_gate u_count_gate (
+        .clk       (clk),
+        .enable    (counting),
+        .scan_en   (scan_en),
+        .gated_clk (count_clk)
+    );
+
     // Holds, branches and channel ends
     wire responses_in  = (!want_record || have_record) && (!want_readback || have_readback);
     wire nop_holding   = opcode == OP_NOP && hold_count != field_target;
@@ -422,7 +452,7 @@ module cal_est_seq #(
     reg skip_flag;
     reg pred_flag;
 
-    always @(posedge clk) begin
+    always @(posedge seq_clk) begin
         if (!rst_n) begin
             skip_flag <= 1'b0;
             pred_flag <= 1'b0;
@@ -516,7 +546,6 @@ module cal_est_seq #(
             pass_seq    <= 5'd0;
             pc          <= 8'd0;
             instruction <= {OP_NOP, 29'd0};
-            hold_count  <= 8'd0;
         end else begin
             mode <= mode_next;
             run  <= run_next;
@@ -536,13 +565,30 @@ module cal_est_seq #(
             end else if (!run_next) begin
                 instruction <= {OP_NOP, 29'd0};
             end
-
-            // Count the cycles of a NOP
-            if (running && nop_holding)
-                hold_count <= hold_count + 8'd1;
-            else
-                hold_count <= 8'd0;
         end
+    end
+
+    // Open the gates
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            awake    <= 1'b1;
+            draining <= 2'b11;
+            counting <= 1'b1;
+        end else begin
+            awake    <= run_next || run || draining != 2'b00;
+            draining <= {draining[0], run};
+            counting <= mode_next != MODE_IDLE;
+        end
+    end
+
+    // Count the cycles of a NOP
+    always @(posedge seq_clk) begin
+        if (!rst_n)
+            hold_count <= 8'd0;
+        else if (running && nop_holding)
+            hold_count <= hold_count + 8'd1;
+        else
+            hold_count <= 8'd0;
     end
 
     // Decode
@@ -598,6 +644,36 @@ module cal_est_seq #(
     assign tidx_issue  = running && opcode == OP_TIDX;
     assign stage_issue = running && opcode == OP_STAGE;
 
+    // Gates of the MAC and the CORDIC
+    // The MAC is clocked from an issue until its result has reached the last
+    // stage, the CORDIC from an issue to its finishing cycle, 27 cycles on.
+    // Both gate enables are set a cycle ahead from the instruction that the
+    // fetch loads.
+    localparam [4:0] CORDIC_CYCLES = 5'd26;
+
+    wire [4:0] opcode_next = (start_channel || advance) ? rom_instruction[33:29] : opcode;
+    wire       mac_next = run_next && opcode_next == OP_MAC;
+    wire       cordic_next = run_next && (opcode_next == OP_CVEC || opcode_next == OP_CROT || opcode_next == OP_CDIV);
+    reg        mac_issued;
+    reg  [4:0] cordic_left;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            mac_issued    <= 1'b0;
+            mac_active    <= 1'b0;
+            cordic_left   <= 5'd0;
+            cordic_active <= 1'b0;
+        end else begin
+            mac_issued    <= mac_issue;
+            mac_active    <= run_next && (mac_next || mac_issue || mac_issued);
+            if (cordic_issue)
+                cordic_left <= CORDIC_CYCLES;
+            else if (cordic_left != 5'd0)
+                cordic_left <= cordic_left - 5'd1;
+            cordic_active <= run_next && (cordic_next || cordic_issue || cordic_left > 5'd1);
+        end
+    end
+
     // Write-back pipelines: one cycle for the ALU, three for the MAC and loads
     wire       load_to_register = op_ld && field_rb != FIELD_GEN;
     reg  [2:0] long_valid;
@@ -606,8 +682,9 @@ module cal_est_seq #(
     reg  [4:0] long_addr  [0:2];
     reg  [2:0] long_field [0:2];
 
-    always @(posedge clk) begin
+    always @(posedge seq_clk) begin
         if (!rst_n) begin
+            regs_write    <= 1'b0;
             write_a_en    <= 1'b0;
             write_a_addr  <= 5'd0;
             long_valid    <= 3'd0;
@@ -620,6 +697,7 @@ module cal_est_seq #(
             long_field[1] <= 3'd0;
             long_field[2] <= 3'd0;
         end else begin
+            regs_write    <= run_next && ((alu_issue && field_rd != R_ZERO) || long_valid[1]);
             write_a_en    <= alu_issue && field_rd != R_ZERO;
             write_a_addr  <= field_rd;
             long_valid    <= {long_valid[1:0], (mac_issue || load_to_register) && field_rd != R_ZERO};
@@ -643,7 +721,7 @@ module cal_est_seq #(
     end
 
     // History and read-back requests
-    always @(posedge clk) begin
+    always @(posedge seq_clk) begin
         if (!rst_n) begin
             hist_req      <= 1'b0;
             rb_req        <= 1'b0;
@@ -671,17 +749,22 @@ module cal_est_seq #(
     // Staging, events and counters
     wire init_start = mode == MODE_OFF && start_channel;
     wire pass_start = mode == MODE_IDLE && start_channel;
+    reg  pass_first;
 
     always @(posedge clk) begin
+        if (!rst_n)
+            pass_first <= 1'b0;
+        else
+            pass_first <= pass_start;
+    end
+
+    always @(posedge seq_clk) begin
         if (!rst_n) begin
             cw_valid       <= 1'b0;
             ev_update_done <= 1'b0;
             ev_overrun     <= 1'b0;
             constants_done <= 1'b0;
             elapsed        <= 16'd0;
-            update_cycles  <= 16'd0;
-            meas_count     <= 16'd0;
-            pred_count     <= 16'd0;
         end else begin
             cw_valid       <= stage_issue;
             ev_update_done <= mode == MODE_PASS && channel_end && last_channel;
@@ -691,24 +774,32 @@ module cal_est_seq #(
                 constants_done <= 1'b1;
 
             // Time since the pass's dump_done
-            if (pass_start)
-                elapsed <= 16'd1;
+            // The gate is shut at the pass start, so the count is set in the
+            // pass's first cycle to the value it must have in the second.
+            if (pass_first)
+                elapsed <= 16'd2;
             else if (elapsed != 16'hffff)
                 elapsed <= elapsed + 16'd1;
+        end
+    end
 
+    always @(posedge count_clk) begin
+        if (!rst_n) begin
+            update_cycles <= 16'd0;
+            meas_count    <= 16'd0;
+            pred_count    <= 16'd0;
+        end else if (init_start) begin
             // Counters restart with the init pass
-            if (init_start) begin
-                update_cycles <= 16'd0;
-                meas_count    <= 16'd0;
-                pred_count    <= 16'd0;
-            end else begin
-                if (cw_valid && elapsed > update_cycles)
-                    update_cycles <= elapsed;
-                if (channel_end && field_rd == END_MEAS)
-                    meas_count <= meas_count + 16'd1;
-                if (channel_end && field_rd == END_PRED)
-                    pred_count <= pred_count + 16'd1;
-            end
+            update_cycles <= 16'd0;
+            meas_count    <= 16'd0;
+            pred_count    <= 16'd0;
+        end else begin
+            if (cw_valid && elapsed > update_cycles)
+                update_cycles <= elapsed;
+            if (channel_end && field_rd == END_MEAS)
+                meas_count <= meas_count + 16'd1;
+            if (channel_end && field_rd == END_PRED)
+                pred_count <= pred_count + 16'd1;
         end
     end
 

@@ -84,6 +84,9 @@ module cal_estimator #(
     wire        write_b_load;
     wire [2:0]  write_b_field;
     wire        gen_load;
+    wire        regs_write;
+    wire        mac_active;
+    wire        cordic_active;
     wire        host_state_busy;
     reg  [23:0] write_a_data;
     reg  [23:0] write_b_data;
@@ -109,13 +112,31 @@ module cal_estimator #(
     reg [61:0]  readback_set;
     reg         readback_gen;
 
-    always @(posedge memory_clk) begin
-        if (hist_rvalid)
-            record <= {hist_rdata[123:64], hist_rdata[62:0]};
-        if (rb_rvalid) begin
-            readback_set <= rb_set;
-            readback_gen <= rb_gen;
-        end
+    // Each has a gate of its own behind the datapath gate, open with its response
+    wire record_clk;
+    wire readback_clk;
+
+    cal_clock_gate u_record_gate (
+        .clk       (memory_clk),
+        .enable    (hist_rvalid),
+        .scan_en   (scan_en),
+        .gated_clk (record_clk)
+    );
+
+    cal_clock_gate u_readback_gate (
+        .clk       (memory_clk),
+        .enable    (rb_rvalid),
+        .scan_en   (scan_en),
+        .gated_clk (readback_clk)
+    );
+
+    always @(posedge record_clk) begin
+        record <= {hist_rdata[123:64], hist_rdata[62:0]};
+    end
+
+    always @(posedge readback_clk) begin
+        readback_set <= rb_set;
+        readback_gen <= rb_gen;
     end
 
     // Sequencer
@@ -124,6 +145,7 @@ module cal_estimator #(
     ) u_seq (
         .clk             (clk),
         .rst_n           (rst_n),
+        .scan_en         (scan_en),
         .est_en          (est_en),
         .dump_done       (dump_done),
         .dump_seq        (dump_seq),
@@ -174,7 +196,10 @@ module cal_estimator #(
         .write_b_addr    (write_b_addr),
         .write_b_load    (write_b_load),
         .write_b_field   (write_b_field),
-        .gen_load        (gen_load)
+        .gen_load        (gen_load),
+        .regs_write      (regs_write),
+        .mac_active      (mac_active),
+        .cordic_active   (cordic_active)
     );
 
     assign busy      = run;
@@ -182,10 +207,11 @@ module cal_estimator #(
     assign rb_chan   = channel;
 
     // Register file
+    // Its gate opens only in the cycles that write a register.
     cal_est_regfile u_regfile (
         .clk          (clk),
         .scan_en      (scan_en),
-        .active       (run),
+        .active       (regs_write),
         .read_a_addr  (read_a_addr),
         .read_b_addr  (read_b_addr),
         .read_c_addr  (read_c_addr),
@@ -204,7 +230,7 @@ module cal_estimator #(
     cal_est_mac u_mac (
         .clk       (clk),
         .scan_en   (scan_en),
-        .active    (run),
+        .active    (mac_active),
         .issue     (mac_issue),
         .operand_a (read_a),
         .operand_b (read_b),
@@ -220,7 +246,7 @@ module cal_estimator #(
         .clk       (clk),
         .rst_n     (rst_n),
         .scan_en   (scan_en),
-        .active    (run),
+        .active    (cordic_active),
         .issue     (cordic_issue),
         .mode      (cordic_mode),
         .operand_x (read_a),
@@ -356,11 +382,23 @@ module cal_estimator #(
         end
     end
 
+    // Take the index and the taps of the staged set
+    wire taps_clk;
+
+    cal_clock_gate u_taps_gate (
+        .clk       (memory_clk),
+        .enable    (taps_pending[2]),
+        .scan_en   (scan_en),
+        .gated_clk (taps_clk)
+    );
+
     always @(posedge memory_clk) begin
         if (tidx_issue)
             set_index <= index_clamped;
-        if (taps_pending[2])
-            set_taps <= table_rdata[29:0];
+    end
+
+    always @(posedge taps_clk) begin
+        set_taps <= table_rdata[29:0];
     end
 
     // Stage the set, gains narrowed from S2.21 to S1.10
@@ -390,14 +428,20 @@ module cal_estimator #(
     reg        host_is_write;
     reg [7:0]  host_address;
     reg [31:0] host_data;
+    wire       host_clk;
 
-    always @(posedge clk) begin
-        if (host_req) begin
-            host_is_state <= host_state;
-            host_is_write <= host_write;
-            host_address  <= host_addr[7:0];
-            host_data     <= host_wdata;
-        end
+    cal_clock_gate u_host_gate (
+        .clk       (clk),
+        .enable    (host_req),
+        .scan_en   (scan_en),
+        .gated_clk (host_clk)
+    );
+
+    always @(posedge host_clk) begin
+        host_is_state <= host_state;
+        host_is_write <= host_write;
+        host_address  <= host_addr[7:0];
+        host_data     <= host_wdata;
     end
 
     // Serve the AHB request, memory request in phase 1 and data in phase 4

@@ -12,13 +12,17 @@ module cal_lane #(
     input  wire                      chirp_start,
     input  wire                      chirp_p0,
     input  wire [NUM_CHANNELS/2-1:0] slot_p0,
+    input  wire [NUM_CHANNELS/2-1:0] select,
     input  wire [5:0]                enable,
-    input  wire [NUM_CHANNELS/2-1:0] load,
+    input  wire [NUM_CHANNELS/2-1:0] shift,
     input  wire                      corr_load,
+    input  wire                      sum_load,
     input  wire                      corr_zero,
     input  wire [NUM_CHANNELS/2-1:0] corr_slot,
+    input  wire [NUM_CHANNELS/2-1:0] sum_slot,
     input  wire [2:0]                corr_chips,
     input  wire [NUM_CHANNELS/2-1:0] corr_write,
+    input  wire [NUM_CHANNELS/2-1:0] sum_write,
     input  wire                      corr_forward,
     input  wire                      record_load,
     input  wire [2:0]                record_slot,
@@ -26,6 +30,8 @@ module cal_lane #(
     input  wire                      cw_valid,
     input  wire [3:0]                cw_chan,
     input  wire [61:0]               cw_set,
+    input  wire                      status_load,
+    input  wire                      rb_load,
     input  wire [3:0]                rb_chan,
     output wire [61:0]               rb_set,
     output wire                      rb_gen,
@@ -49,6 +55,8 @@ module cal_lane #(
     end
 
     // Past samples
+    wire [15:0] operand_i;
+    wire [15:0] operand_q;
     wire [15:0] prev_i;
     wire [15:0] prev_q;
     wire [15:0] older_i;
@@ -57,16 +65,17 @@ module cal_lane #(
     cal_delay_line #(
         .NUM_CHANNELS (NUM_CHANNELS)
     ) u_delay (
-        .clk      (clk),
-        .scan_en  (scan_en),
-        .load     (load),
-        .select   (slot_p0),
-        .sample_i (sample_i),
-        .sample_q (sample_q),
-        .prev_i   (prev_i),
-        .prev_q   (prev_q),
-        .older_i  (older_i),
-        .older_q  (older_q)
+        .clk          (clk),
+        .scan_en      (scan_en),
+        .operand_load (enable[0]),
+        .shift        (shift),
+        .select       (select),
+        .operand_i    (operand_i),
+        .operand_q    (operand_q),
+        .prev_i       (prev_i),
+        .prev_q       (prev_q),
+        .older_i      (older_i),
+        .older_q      (older_q)
     );
 
     // Coefficient sets
@@ -83,9 +92,12 @@ module cal_lane #(
         .chirp_start (chirp_start),
         .chirp_p0    (chirp_p0),
         .slot_p0     (slot_p0),
+        .set_select  (select),
         .cw_valid    (cw_valid),
         .cw_chan     (cw_chan),
         .cw_set      (cw_set),
+        .status_load (status_load),
+        .rb_load     (rb_load),
         .rb_chan     (rb_chan),
         .set_p0      (set_p0),
         .gen_p0      (gen_p0),
@@ -114,6 +126,8 @@ module cal_lane #(
         .older_q      (older_q),
         .taps         (set_p0[29:0]),
         .gains_in     (set_p0[53:30]),
+        .operand_i    (operand_i),
+        .operand_q    (operand_q),
         .filtered_i   (filtered_i),
         .filtered_q   (filtered_q),
         .gains_out    (gains_p3)
@@ -147,7 +161,28 @@ module cal_lane #(
     wire [15:0] out_q = enable[5] ? corrected_q : 16'd0;
 
     // P6 output registers
+    // They load while they hold a sample or take one, and hold zero
+    // otherwise. The gate stays open through reset, so that the reset
+    // clears them.
+    reg  output_load;
+    wire output_clk;
+
     always @(posedge clk) begin
+        if (!rst_n) begin
+            output_load <= 1'b1;
+        end else begin
+            output_load <= enable[4] | enable[5];
+        end
+    end
+
+    cal_clock_gate u_output_gate (
+        .clk       (clk),
+        .enable    (output_load),
+        .scan_en   (scan_en),
+        .gated_clk (output_clk)
+    );
+
+    always @(posedge output_clk) begin
         if (!rst_n) begin
             cx_i <= 16'd0;
             cx_q <= 16'd0;
@@ -158,21 +193,26 @@ module cal_lane #(
     end
 
     // Correlate the top ten bits of the output
+    // The correlator zeroes the term of a disabled sample itself. It takes
+    // the P5 result, which holds over disabled samples, in place of cx.
     cal_correlator #(
         .NUM_CHANNELS (NUM_CHANNELS)
     ) u_corr (
         .clk           (clk),
         .rst_n         (rst_n),
         .scan_en       (scan_en),
-        .sample_i      (out_i[15:6]),
-        .sample_q      (out_q[15:6]),
+        .sample_i      (corrected_i[15:6]),
+        .sample_q      (corrected_q[15:6]),
         .sample_gen    (gen_tag[5]),
         .sample_enable (enable[5]),
         .load          (corr_load),
+        .sum_load      (sum_load),
         .zero          (corr_zero),
         .slot          (corr_slot),
+        .sum_slot      (sum_slot),
         .chips         (corr_chips),
         .write         (corr_write),
+        .sum_write     (sum_write),
         .forward       (corr_forward),
         .record_load   (record_load),
         .record_slot   (record_slot),

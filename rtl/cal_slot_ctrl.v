@@ -16,10 +16,12 @@ module cal_slot_ctrl #(
     output wire                      chirp_p0,
     output wire                      round_p0,
     output reg  [NUM_CHANNELS/2-1:0] slot_p0,
+    output reg  [NUM_CHANNELS/2-1:0] lane0_select,
+    output reg  [NUM_CHANNELS/2-1:0] lane1_select,
     output reg  [5:0]                lane0_enable,
     output reg  [5:0]                lane1_enable,
-    output reg  [NUM_CHANNELS/2-1:0] lane0_load,
-    output reg  [NUM_CHANNELS/2-1:0] lane1_load,
+    output reg  [NUM_CHANNELS/2-1:0] lane0_shift,
+    output reg  [NUM_CHANNELS/2-1:0] lane1_shift,
     output reg  [NUM_CHANNELS-1:0]   active_en,
     output reg                       cx_valid,
     output reg                       cx_first,
@@ -29,6 +31,12 @@ module cal_slot_ctrl #(
     output wire [NUM_CHANNELS/2-1:0] corr_slot,
     output wire [2:0]                corr_chips,
     output reg  [NUM_CHANNELS/2-1:0] corr_write,
+    output reg                       lane0_sum_load,
+    output reg                       lane1_sum_load,
+    output reg  [NUM_CHANNELS/2-1:0] lane0_sum_slot,
+    output reg  [NUM_CHANNELS/2-1:0] lane1_sum_slot,
+    output reg  [NUM_CHANNELS/2-1:0] lane0_sum_write,
+    output reg  [NUM_CHANNELS/2-1:0] lane1_sum_write,
     output reg                       corr_forward,
     output reg                       record_load,
     output reg  [2:0]                record_slot,
@@ -36,7 +44,7 @@ module cal_slot_ctrl #(
 );
 
     localparam SLOTS = NUM_CHANNELS / 2;
-    localparam TAG_WIDTH = SLOTS + 7;
+    localparam TAG_WIDTH = 7;
     localparam [SLOTS-1:0] FIRST_SLOT = 1;
     localparam [SLOTS-1:0] LAST_SLOT = FIRST_SLOT << (SLOTS - 1);
 
@@ -118,9 +126,36 @@ module cal_slot_ctrl #(
     always @(posedge clk) begin
         if (!rst_n) begin
             chan_en_staged <= {NUM_CHANNELS{1'b1}};
-            active_en <= {NUM_CHANNELS{1'b1}};
         end else begin
             chan_en_staged <= chan_en;
+        end
+    end
+
+    // Load the active enables at a chirp boundary
+    // Their gate enable follows chirp_p0 and is high through reset, so that
+    // the reset reaches them.
+    reg  active_load;
+    wire active_clk;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            active_load <= 1'b1;
+        end else begin
+            active_load <= chirp_start;
+        end
+    end
+
+    cal_clock_gate u_active_gate (
+        .clk       (clk),
+        .enable    (active_load),
+        .scan_en   (scan_en),
+        .gated_clk (active_clk)
+    );
+
+    always @(posedge active_clk) begin
+        if (!rst_n) begin
+            active_en <= {NUM_CHANNELS{1'b1}};
+        end else begin
             active_en <= active_next;
         end
     end
@@ -148,22 +183,48 @@ module cal_slot_ctrl #(
     // Gate enables of the lanes, one stage ahead
     always @(posedge clk) begin
         if (!rst_n) begin
-            lane0_load <= {SLOTS{1'b0}};
-            lane1_load <= {SLOTS{1'b0}};
             lane0_enable <= 6'd0;
             lane1_enable <= 6'd0;
         end else begin
-            lane0_load <= lane0_take;
-            lane1_load <= lane1_take;
             lane0_enable <= {lane0_enable[4:0], |lane0_take};
             lane1_enable <= {lane1_enable[4:0], |lane1_take};
         end
     end
 
+    // Read selects of the lanes
+    // A lane's select moves only with a sample that loads its P1 operands.
+    // The read muxes then hold still over the slots of disabled channels.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lane0_select <= LAST_SLOT;
+            lane1_select <= LAST_SLOT;
+        end else begin
+            if (|lane0_take) begin
+                lane0_select <= slot_next;
+            end
+            if (|lane1_take) begin
+                lane1_select <= slot_next;
+            end
+        end
+    end
+
+    // Shift the delay lines one cycle after the operand load
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lane0_shift <= {SLOTS{1'b0}};
+            lane1_shift <= {SLOTS{1'b0}};
+        end else begin
+            lane0_shift <= lane0_select & {SLOTS{lane0_enable[0]}};
+            lane1_shift <= lane1_select & {SLOTS{lane1_enable[0]}};
+        end
+    end
+
     // Round tags, one register group per stage
+    // A tag changes only with a round. Each stage loads it from the round's
+    // first sample and holds it for the rest of the round.
     wire [6*TAG_WIDTH-1:0] tags;
 
-    assign tags[TAG_WIDTH-1:0] = {slot_p0, dump_seq, &round, round == 10'd0};
+    assign tags[TAG_WIDTH-1:0] = {dump_seq, &round, round == 10'd0};
 
     genvar stage;
     generate
@@ -173,7 +234,7 @@ module cal_slot_ctrl #(
 
             cal_clock_gate u_gate (
                 .clk       (clk),
-                .enable    (valid[stage-1]),
+                .enable    (first[stage-1]),
                 .scan_en   (scan_en),
                 .gated_clk (gated_clk)
             );
@@ -186,11 +247,30 @@ module cal_slot_ctrl #(
         end
     endgenerate
 
-    wire [TAG_WIDTH-1:0] tag_p5 = tags[5*TAG_WIDTH +: TAG_WIDTH];
-    wire [SLOTS-1:0]     slot_p5 = tag_p5[TAG_WIDTH-1 -: SLOTS];
-    wire [4:0]           seq_p5 = tag_p5[6:2];
-    wire                 last_p5 = tag_p5[1];
-    wire                 zero_p5 = tag_p5[0];
+    wire       bound_p4 = tags[4*TAG_WIDTH+1] | tags[4*TAG_WIDTH];
+    wire [4:0] seq_p5 = tags[5*TAG_WIDTH+6 -: 5];
+    wire       last_p5 = tags[5*TAG_WIDTH+1];
+    wire       zero_p5 = tags[5*TAG_WIDTH];
+
+    // Slots of P4 and P5
+    // They step with the valid pipeline in the same way as slot_p0 steps
+    // with the samples, instead of travelling with the tags.
+    reg [SLOTS-1:0] slot_p4;
+    reg [SLOTS-1:0] slot_p5;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            slot_p4 <= LAST_SLOT;
+            slot_p5 <= LAST_SLOT;
+        end else begin
+            if (valid[3]) begin
+                slot_p4 <= first[3] ? FIRST_SLOT : {slot_p4[SLOTS-2:0], slot_p4[SLOTS-1]};
+            end
+            if (valid[4]) begin
+                slot_p5 <= slot_p4;
+            end
+        end
+    end
 
     // Reference chips, P2 to P5
     reg [2:0] chips_p2;
@@ -238,6 +318,35 @@ module cal_slot_ctrl #(
             corr_write <= {SLOTS{counted[5]}} & slot_p5;
             corr_forward <= counted[5] & slot_p5[0] & ~zero_p5 & corr_write[0];
             record_load <= counted[5] & last_p5;
+        end
+    end
+
+    // Correlator sum enables per lane
+    // A disabled sample adds a zero term, and its channel's sums hold. They
+    // are still read in round 1,023 for the record and written in round 0,
+    // which restarts them.
+    wire lane0_sum_take = counted[4] & (lane0_enable[4] | bound_p4);
+    wire lane1_sum_take = counted[4] & (lane1_enable[4] | bound_p4);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lane0_sum_load <= 1'b0;
+            lane1_sum_load <= 1'b0;
+            lane0_sum_slot <= LAST_SLOT;
+            lane1_sum_slot <= LAST_SLOT;
+            lane0_sum_write <= {SLOTS{1'b0}};
+            lane1_sum_write <= {SLOTS{1'b0}};
+        end else begin
+            lane0_sum_load <= lane0_sum_take;
+            lane1_sum_load <= lane1_sum_take;
+            if (lane0_sum_take) begin
+                lane0_sum_slot <= slot_p4;
+            end
+            if (lane1_sum_take) begin
+                lane1_sum_slot <= slot_p4;
+            end
+            lane0_sum_write <= {SLOTS{counted[5] & (lane0_enable[5] | zero_p5)}} & slot_p5;
+            lane1_sum_write <= {SLOTS{counted[5] & (lane1_enable[5] | zero_p5)}} & slot_p5;
         end
     end
 
