@@ -49,10 +49,10 @@ set_false_path -hold -from $async_inputs
 set_max_delay 2800 -ignore_clock_latency -from [get_ports hresetn] -to [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* irq}]
 
 # crossings
-set sync_first [get_cells -hierarchical {*u_req.stage1* *u_ack.stage1* *u_irq.stage1* *u_core_ready.stage1* *u_fabric_ready.stage1*}]
+set sync_first [get_pins -of_objects [get_cells -hierarchical {*u_req.stage1* *u_ack.stage1* *u_irq.stage1* *u_core_ready.stage1* *u_fabric_ready.stage1*}] -filter "name == D"]
 set held_request [get_cells -hierarchical {*haddr_held* *hwdata_held* *hwrite_held*}]
 set held_response [get_cells -hierarchical {*resp_error_held* *resp_rdata_held*}]
-# Synchronizer first stages sample a signal of the other clock, so the path is bounded to one core cycle, not timed.
+# Synchronizer first stages sample a signal of the other clock at D, so the path is bounded to one core cycle, not timed; their scan input stays timed.
 set_max_delay 1000 -ignore_clock_latency -to $sync_first
 # Hold into a synchronizer first stage is meaningless across unrelated clocks.
 set_false_path -hold -to $sync_first

@@ -19,8 +19,12 @@ set_case_analysis 1 [get_ports test_mode]
 source constraints/common.sdc
 
 # clk: scan ports of chains 0 to 14
-set clk_scan_in [get_ports -regexp {scan_in\[([0-9]|1[0-4])\]}]
-set clk_scan_out [get_ports -regexp {scan_out\[([0-9]|1[0-4])\]}]
+set clk_scan_in {}
+set clk_scan_out {}
+for {set chain 0} {$chain < 15} {incr chain} {
+    lappend clk_scan_in [get_ports "scan_in\[$chain\]"]
+    lappend clk_scan_out [get_ports "scan_out\[$chain\]"]
+}
 set_input_delay {*}$outside -max 4000 $clk_scan_in
 set_input_delay {*}$outside -min 0 $clk_scan_in
 set_output_delay {*}$outside -max 4000 $clk_scan_out
