@@ -52,9 +52,10 @@ ci:
 
 # sign-off of a whole build
 SIGNOFF_OUT := build/signoff/abeam_cal
+RECORD ?=
 
 signoff-run: layout
-	$(SIGNOFF) run $(CONFIG) -D run=$(FLOW_RUN) -j $(JOBS) --out $(SIGNOFF_OUT)
+	$(SIGNOFF) run $(CONFIG) -D run=$(FLOW_RUN) -j $(JOBS) --out $(SIGNOFF_OUT) $(RECORD)
 
 signoff: layout
 	@status=0; \
