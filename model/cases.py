@@ -546,7 +546,37 @@ def case_chirp(context):
     for address in (regs.MEAS_COUNT, regs.PRED_COUNT, regs.IRQ_STATUS):
         builder.later(lambda address=address: builder.read(address))
     stream_while(builder, lambda: builder.backlog)
+
+    # Stream dumps 1 to 3 without chirps. Dump 1 is mixed, dump 2 is measured, and
+    # the sets staged on dump 2 stay pending into the pass on dump 3.
+    builder.streaming = True
+    stream_while(builder, lambda: len(core.dumps) < 4)
+
+    # Copy a channel's pending set just after its read-back in the pass on dump 3.
+    # The kept set must still be the one read back before the copy.
+    starts, _ = predict_pass(core, *core.dumps[3])
+    paths = [later - start for start, later in zip(starts, starts[1:])]
+    candidates = [channel for channel in range(2, channels - 1)
+                  if core.pending[channel] and paths[channel] != 9]
+    check(candidates, "chirp: no channel of the pass on dump 3 has a pending set")
+    late_channel = candidates[0]
+    before = core.lane_set(late_channel)
+    align_round(builder, starts[late_channel] + 2)
+    builder.round(1)
+    check(core.log["copy"][-1] == starts[late_channel] + 3, "chirp: late copy edge missed")
+    check(core.lane_set(late_channel) != before, "chirp: late copy left the live set alone")
+    stream_while(builder, lambda: estimator.busy)
+    builder.streaming = False
+    check(core.state[8 * late_channel + 7] == before[0] | before[1] << 62,
+          "chirp: kept set taken after the read-back")
+
+    # park and read the kept set of that channel
+    est_control(builder, 3)
+    for half in (0, 1):
+        builder.later(lambda half=half: builder.read(state_address(late_channel, 7, half)))
+    stream_while(builder, lambda: builder.backlog)
     builder.finish()
+    context.progress(f"  chirp: channel {late_channel} takes its pending set in cycle 3 of its program")
     check_dr5(builder)
     return builder
 
