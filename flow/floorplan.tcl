@@ -90,6 +90,10 @@ proc core_area {} {
     expr {[$box dx] * [$box dy] / double($dbu * $dbu)}
 }
 
+# Count the cells that the clock tree, hold repair and routing repair add
+set cell_area [expr {$cell_area * $layout_growth}]
+puts [format "floorplan: %.1f um2 of cells expected in the routed layout" $cell_area]
+
 # Size the core, then again with the taps that the first try needed
 set first_area [expr {($cell_area + $macro_area) / $utilization}]
 lay_out_core $first_area
@@ -102,7 +106,7 @@ foreach blockage [[ord::get_db_block] getBlockages] {
 lay_out_core $sized_area
 
 set used [expr {($cell_area + $macro_area + [tap_area]) / [core_area]}]
-puts [format "floorplan: taps %.1f um2, utilization %.2f%% with scan flops" [tap_area] [expr {100 * $used}]]
+puts [format "floorplan: taps %.1f um2, utilization %.2f%% with the routed layout's cells" [tap_area] [expr {100 * $used}]]
 if {abs($used - $utilization) > $utilization_tolerance} {
     error "floorplan: utilization [format %.3f $used] is off the target $utilization"
 }

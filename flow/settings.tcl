@@ -9,6 +9,9 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL
 # floorplan
 set utilization 0.54
 set utilization_tolerance 0.03
+# The routed layout holds 7.0% more cell area than the floorplan's netlist with scan flops (8,179.9 against
+# 7,643.5 um2 at commit 148a80c), so the core is sized for that, and 54% holds in the finished block.
+set layout_growth 1.070
 set aspect_ratio 1.3
 set core_margin 2.16
 set core_width_step 0.432

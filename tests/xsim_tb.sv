@@ -102,6 +102,8 @@ module xsim_tb;
 
   bit core_armed;
   bit fabric_armed;
+  bit core_scan_armed;
+  bit fabric_scan_armed;
   int core_edges;
   int fabric_edges;
   int checks;
@@ -117,14 +119,16 @@ module xsim_tb;
       if ($isunknown(cx_chirp)) names = {names, " cx_chirp"};
       if ($isunknown(pn_chip)) names = {names, " pn_chip"};
       if ($isunknown(pn_strobe)) names = {names, " pn_strobe"};
-      if ($isunknown(scan_out[14:0])) names = {names, $sformatf(" scan_out[14:0]=%b", scan_out[14:0])};
     end
+    if (core_scan_armed)
+      if ($isunknown(scan_out[14:0])) names = {names, $sformatf(" scan_out[14:0]=%b", scan_out[14:0])};
     if (fabric_armed) begin
       if ($isunknown(ahb_hreadyout)) names = {names, " ahb_hreadyout"};
       if ($isunknown(ahb_hresp)) names = {names, " ahb_hresp"};
       if ($isunknown(irq)) names = {names, " irq"};
-      if ($isunknown(scan_out[15])) names = {names, " scan_out[15]"};
     end
+    if (fabric_scan_armed)
+      if ($isunknown(scan_out[15])) names = {names, " scan_out[15]"};
     return names;
   endfunction
 
@@ -179,6 +183,23 @@ module xsim_tb;
         fabric_armed = 1'b1;
         $display("xsim: fabric outputs judged from %0.3f ns, the second hclk edge of the reset", $realtime);
       end
+    end
+
+  // Arm the scan outputs where the resets end
+  // A chain's last register may sit behind a clock gate whose enable register
+  // takes the reset only at the same edge, so it clears one gated edge later.
+  always @(posedge rst_n)
+    if (core_armed && !core_scan_armed) begin
+      #(SETTLE);
+      core_scan_armed = 1'b1;
+      $display("xsim: core scan outputs judged from %0.3f ns, the end of the reset", $realtime);
+    end
+
+  always @(posedge hresetn)
+    if (fabric_armed && !fabric_scan_armed) begin
+      #(SETTLE);
+      fabric_scan_armed = 1'b1;
+      $display("xsim: fabric scan output judged from %0.3f ns, the end of the reset", $realtime);
     end
 
   // clocks
