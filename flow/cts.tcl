@@ -161,6 +161,15 @@ puts "cts: $trunks trunk nets at double width and spacing"
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+
+# Repair the limits that the tree broke, with scan_en free
+# The tree builder moves each clock gate to its registers, which stretches the scan enable nets to their SE pins.
+unset_case_analysis [get_ports $scan_enable_port]
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin
+read_sdc $::env(SDC)
+
+# Report the tree
 estimate_parasitics -placement
 report_clock_latency -digits 1 > $reports/cts_latency.rpt
 report_clock_skew -digits 1 > $reports/cts_skew.rpt

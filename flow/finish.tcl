@@ -111,9 +111,16 @@ write_verilog -remove_cells [concat $fill_cells $tap_master] $::env(FLOW_OUT)/fi
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_checks -path_delay max -corner slow -group_path_count $timing_paths -endpoint_path_count 1 -format end > $reports/final_setup.rpt
 report_checks -path_delay min -corner fast -group_path_count $timing_paths -endpoint_path_count 1 -format end > $reports/final_hold.rpt
+
+# Check the limits with scan_en free, so that its tree is seen
+unset_case_analysis [get_ports $scan_enable_port]
 report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/final_electrical.rpt
+set scan_enable_slew [scan_enable_slew]
+read_sdc $::env(SDC)
+
 detailed_route -check_only -output_drc $reports/final_drc.rpt
-stage_summary final [dict create drc_violations [detailed_route_num_drvs] rows_with_gaps $gaps broken_chains $broken]
+stage_summary final [dict create drc_violations [detailed_route_num_drvs] rows_with_gaps $gaps broken_chains $broken \
+    scan_enable_slew_ps $scan_enable_slew]
 if {$broken > 0} {
     error "finish: $broken scan chains differ from the chain list"
 }

@@ -44,9 +44,13 @@ puts [format "route: at global route, setup %.1f ps at SS, hold %.1f ps at FF" \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
 # Repair on the global routes, hold in both modes as after the tree
+# scan_en is freed for repair_design, whose timer sees no slew on the scan enable tree while it is constant.
 set cells_before [llength [[ord::get_db_block] getInsts]]
 global_route -start_incremental
-repair_design
+unset_case_analysis [get_ports $scan_enable_port]
+estimate_parasitics -global_routing
+repair_design -slew_margin $slew_margin
+read_sdc $::env(SDC)
 repair_timing -setup -setup_margin $setup_margin -few_cells
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 read_sdc constraints/shift.sdc
@@ -90,6 +94,11 @@ puts "route: [detailed_route_num_drvs] violations after detailed routing"
 repair_routed_timing -setup_margin 0 -hold_margin $hold_margin_routed -hold_args -hold_missed_only \
     -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
 
+# Repair the limits of the scan enable tree on the extracted wires
+unset_case_analysis [get_ports $scan_enable_port]
+repair_routed_timing -skip_hold -setup_margin 0 -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+read_sdc $::env(SDC)
+
 # Check the final wires afresh
 detailed_route -check_only -output_drc $reports/route_drc.rpt
 set violations [detailed_route_num_drvs]
@@ -105,8 +114,13 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 report_checks -path_delay max -corner slow -group_path_count $timing_paths -endpoint_path_count 1 -format end > $reports/route_setup.rpt
 report_checks -path_delay max -corner slow -group_path_count $timing_paths -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/route_setup_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count $timing_paths -endpoint_path_count 1 -format end > $reports/route_hold.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
 set figures [dict merge [dict create drc_violations $violations antenna_nets $antennas] [clock_figures $port_register_ports]]
+
+# Check the limits with scan_en free, so that its tree is seen
+unset_case_analysis [get_ports $scan_enable_port]
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/route_electrical.rpt
+dict set figures scan_enable_slew_ps [scan_enable_slew]
+read_sdc $::env(SDC)
 
 # Read hold in scan shift too, with scan_en free as in the repair
 read_sdc constraints/shift.sdc

@@ -289,9 +289,13 @@ foreach bterm [$block getBTerms] {
     incr rebuffered
 }
 
-# Repair the new nets and legalize
+# Repair the new nets and the scan enable tree, and legalize
+# scan_en is freed ahead of the estimate, because the timer gives the nets behind a case analysis
+# constant neither parasitics nor slew, and both modes hold scan_en constant.
+unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin
+read_sdc $::env(SDC)
 detailed_placement
 check_placement -verbose
 

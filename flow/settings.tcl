@@ -41,7 +41,9 @@ set north_pin_span {0.25 0.75}
 set south_pin_span {0.05 0.60}
 
 # routing layers
-set signal_layers M1-M7
+# Signals are routed from M2 up, as in the platform, and reach the M1 pins by vias alone. Router wires
+# on M1 crossed pin stubs over the cells' V0 cuts (OR2x2's B), which breaks V0.M1.AUX.3.
+set signal_layers M2-M7
 set clock_layers M4-M7
 
 # scan
@@ -55,8 +57,10 @@ set rail_pitch 0.54
 set m5_strap {width 0.12 spacing 0.072 pitch 5.4 offset 0.300}
 set m6_strap {width 0.288 spacing 0.096 pitch 5.4 offset 0.513}
 set m7_strap {width 0.544 spacing 0.544 pitch 21.6 offset 2.0}
-set m8_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
-set m9_strap {width 1.6 spacing 1.6 pitch 21.6 offset 4.0}
+# The M8 and M9 pitch of 10.8 um keeps the static drop at the 3 mW state SRAM under 3% on the 54% core;
+# at 21.6 um it read 3.11% on VDD and 3.25% on VSS there.
+set m8_strap {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
+set m9_strap {width 1.6 spacing 1.6 pitch 10.8 offset 4.0}
 set m6_m7_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
 
@@ -96,6 +100,8 @@ set clock_wire_layer M5
 set clock_ndr_layers M4:M7
 
 # timing repair
+# Percent of each slew limit that repair_design keeps in hand ahead of the routed wires
+set slew_margin 20
 set setup_margin 10
 set hold_margin_placed 0
 set hold_margin 5

@@ -142,3 +142,13 @@ proc clock_figures {ports} {
     }
     return $figures
 }
+
+# Find the worst slew at the SE pins, in ps
+# Call it with scan_en free of its case analysis, since the timer gives the nets behind a constant no slew.
+proc scan_enable_slew {} {
+    set worst 0.0
+    foreach pin [get_pins */SE] {
+        set worst [expr {max($worst, [get_property $pin slew_max])}]
+    }
+    format %.1f $worst
+}
