@@ -77,6 +77,39 @@ Each record named in the last column gives the paths, the cause and the fix.
      - --
      - 7,844
      - `Pin channels`_
+   * - whole sign-off, clean checkout
+     - 148a80c
+     - GDS, sign-off
+     - 49,068
+     - +38.3
+     - 0
+     - +2.7 (FF)
+     - 0
+     - 0
+     - 8,180
+     - `Whole sign-off runs`_
+   * - whole sign-off, core sized for the routed cells
+     - e4869f4
+     - GDS, sign-off
+     - 47,530
+     - +26.5
+     - 0
+     - +2.2 (FF)
+     - 0
+     - 3
+     - 8,063
+     - `Whole sign-off runs`_
+   * - whole sign-off, M2 signals, 10.8 um mesh
+     - 67479bc
+     - GDS, SIGNOFF PASS
+     - 47,509
+     - +36.7
+     - 0
+     - +1.8 (FF)
+     - 0
+     - 0
+     - 8,071
+     - `Whole sign-off runs`_
 
 Channel count
 -------------
@@ -149,3 +182,71 @@ placed WNS                     +9.4 ps     +14.3 ps
 =============================  ==========  ==========
 
 The after figures are from the CI flow run of a clean checkout at cd647a0.
+
+Whole sign-off runs
+-------------------
+
+These runs are ``make signoff`` on a clean checkout: synthesis to GDS, the
+whole sign-off command with ``--record``, and the project's own checks. The
+timing figures in the table are the sign-off command's, with extracted
+parasitics, at SS for setup and FF for hold, and the DRC count is of the rules
+that stock blocks do not break.
+
+At 148a80c the sign-off command gave SIGNOFF PASS (28 checks). Two of the
+project's own checks failed on the same layout::
+
+   utilization: FAIL, 57.64% is off the target 54% by more than 3 points
+   power: FAIL, partial/full 62.4% is above the limit of 60%
+
+and the four-state run of the netlist saw ``scan_out`` unknown for one gated
+edge of the reset. The floorplan had been sized for 54% of the synthesized
+cells, and the clock tree, hold repair and routing repair added 7.0% of cell
+area after it (8,179.9 against 7,643.5 um2). The core is now sized for that
+growth. The scan outputs are judged from the end of the reset, since a
+chain's last register may sit behind a clock gate whose enable register takes
+the reset at the same edge, while the functional outputs are still judged
+from the edge at which the reset acts.
+
+At e4869f4, with the larger core, utilization was 53.47% and the four-state
+and scan shift checks passed, but the sign-off command failed two checks::
+
+   fail drop/VDD: 3.1084 % (at most 3), 21.8 mV at u_est.u_state.u_macro (123.272, 84.24)
+   fail drop/VSS: 3.2506 % (at most 3), 22.8 mV at u_est.u_state.u_macro (123.272, 83.856)
+   fail rule/V0.M1.AUX.3: 3 of 'V0 must exactly be the same width as M1 along the
+        direction perpendicular to the M1 length' ... stock blocks have none
+
+The drop rose from 2.94% on the smaller core, where the state SRAM lay
+nearer the mesh's pins. The V0 markers were router wires on M1 crossing cell
+pin stubs over their V0 cuts (an OR2x2's B pin); the earlier run had passed
+only because the deck samples 48 of the die's windows. Signals now start on
+M2, repair keeps 20% of each slew limit in hand, and the M8 and M9 pitch is
+halved to 10.8 um.
+
+At 67479bc the sign-off command gave SIGNOFF PASS (28 checks), and every
+own check passed but power::
+
+   power: partial/full 62.6%, limit 60%
+   power: FAIL, partial/full 62.6% is above the limit of 60%
+   power: idle/full 13.3%, limit 15%
+
+================================  ==========  ==========  ==========  ==========
+figure                            148a80c     e4869f4     67479bc     limit
+================================  ==========  ==========  ==========  ==========
+die (um)                          130.5x166.3 133.9x172.8 133.9x172.8 1.3 to 1
+utilization                       57.64%      53.47%      53.51%      54%
+setup slack at SS (ps)            +38.3       +26.5       +36.7       0
+hold slack at FF (ps)             +2.7        +2.2        +1.8        0
+static IR drop, worst rail        2.94%       3.25%       2.73%       3%
+DRC markers beyond stock          0           3           0           0
+partial / full power              62.4%       62.4%       62.6%       60%
+idle / full power                 12.8%       12.6%       13.3%       15%
+clock-gated flops                 95.2%       95.2%       95.2%       90%
+================================  ==========  ==========  ==========  ==========
+
+Partial load stays above 62% on the routed layouts, against 59.5% on the
+placed design with ideal clocks (run pwr6), because the clock tree draws the
+same power whichever channels are enabled (1.77 mW of the 8.68 mW in the
+partial run). The excerpts of the three power reports are in runs/power, and
+the miss stands in signoff/pending. Hold slack at FF is thin (+1.8 ps). The
+DRC deck ran on 48 of the die's 238 windows, and other draws (``--seed``)
+were not run.

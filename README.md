@@ -9,63 +9,81 @@ samples, and updates a four-state Kalman filter per channel with a
 microcoded estimator. It is a flat ASAP7 macro with six SRAMs and an
 AHB-Lite register port on its own 250 MHz clock.
 
-![Placement of abeam_cal](doc/abeam_cal_placed.png)
+![Routed layout of abeam_cal](doc/abeam_cal_layout.png)
 
-The picture is the placed design of run channels16 at commit 81b7f22
-(`make picture`, resized), not yet a routed layout.
+The picture is the routed layout of `make signoff` at commit 67479bc
+(`make layout`, resized).
 
 ## Targets and results
 
-Figures come from commit cd647a0 unless the row says otherwise. The table
-of runs in runs/ records each run.
+Every figure comes from one `make signoff` of a clean checkout of commit
+67479bc (flow run channels16): synthesis to GDS, the sign-off command and the
+project's own checks. The table of runs in runs/ records it and the runs
+before it.
 
-| target | limit | measured | from |
-|---|---|---|---|
-| core clock at SS, 5% OCV, 30 ps uncertainty | 1.0 GHz | WNS +14.3 ps, TNS 0, after placement with ideal clocks | run ci of a clean checkout |
-| sustained throughput | 2 samples per cycle | 2.000 | bench workload |
-| correction latency, equal on every channel | at most 10 cycles | 7 | bench workload |
-| all channel updates inside a dump | ratio at most 1.0 | 3,808 / 8,192 = 0.46 | bench workload |
-| SLVT share of cells | at most 28% | 4.4% | run ci of a clean checkout |
-| utilization, outline 1.3 tall to 1 wide | 54% | 55.08% placed; core 126.576 x 164.160 um, die 130.896 x 168.480 um | run ci of a clean checkout |
-| cells | about 50,000 planned, 100,000 ceiling | 43,330 synthesized, 45,710 placed and 2,742 taps | run ci of a clean checkout |
-| hold at SS and FF, clock tree, routing, DRC, LVS | sign-off | not run yet | |
-| static IR drop | 3% per rail | not run yet | |
-| idle, partial-load power, clock-gated flops | 15%, 60%, 90% | not measured yet | |
+| target | limit | measured |
+|---|---|---|
+| sign-off command, all checks | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, both modes | 1.0 GHz | +36.7 ps (func), +143.3 ps (shift) |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 | +1.8 ps |
+| sustained throughput | 2 samples per cycle | 2.000 |
+| correction latency, equal on every channel | at most 10 cycles | 7 |
+| all channel updates inside a dump | ratio at most 1.0 | 3,808 / 8,192 = 0.46 |
+| static IR drop per rail | 3% | 2.73% |
+| utilization, outline 1.3 tall to 1 wide | 54% | 53.51%; die 133.920 x 172.800 um |
+| SLVT share of cells | at most 28% | 4.6% |
+| flops behind clock gates | at least 90% | 95.2% |
+| idle standard-cell power at TT | at most 15% of full load | 13.3% (1.838 of 13.870 mW) |
+| partial load (8 of 16 channels) at TT | at most 60% of full load | 62.6% (8.685 of 13.870 mW), **missed**, listed in signoff/pending |
+| coverage of lines and branches | 90% | 98.2% and 96.8% |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 |
+| cells | about 50,000 planned | 43,008 synthesized, 47,509 placed with 3,167 taps |
 
-The design is not signed off. What has run is the sign-off command's lock,
-design, bench and mutant checks (all twelve bench runs pass, one mutant
-survives and changes no output), its early check of the placed design,
-placement with its timing, equivalence of the placed netlist and the RTL,
-and the floorplan checks. `make ci` passed all seven steps on a clean
-checkout of cd647a0 in 9 minutes 23 seconds.
+The block is not signed off: the sign-off command passes, but the
+partial-load power target, which the project's own power check measures, is
+missed. signoff/pending lists it with its figure and cause.
 
 ## Open and closed
 
-Closed: the specification with the estimator chapter and the design-review
-table, the reference model and its cases, the full RTL, the testbench, the
-constraints by mode, synthesis, floorplan, power grid, scan flop swap and
-placement, with placed setup slack met at SS.
+Closed: the specification with the estimator chapter, interface and
+design-review table; the reference model and its cases; the full RTL; the
+testbench (twelve runs, all passing); constraints by mode; synthesis,
+floorplan, power grid, scan insertion and stitching (sixteen chains), clock
+tree, hold repair, routing, fill and GDS; the sign-off command's whole run;
+the project's own checks (four-state simulation, scan shift through every
+chain, utilization, SLVT share, clock gating, power at TT). CI runs the
+function checks with coverage and mutants, the flow through placement with
+its checks, equivalence and the early sign-off.
 
-Open: scan chain stitching, clock tree, hold repair, routing, GDS, a whole
-sign-off run, power and IR-drop figures, coverage, and RTL freeze.
+Open: partial-load power (62.6% against 60%). The hand-off views beyond GDS,
+DEF and the netlist (LEF and Liberty of the block, SPEF and SDC as make
+targets) are not built yet.
+
+RTL freeze is declared at commit 4634041, the last change of rtl/. Later RTL
+changes need a reason from a report, a review or a failing test. The outline
+is fixed at 133.920 x 172.800 um (23,141 um2), which 54% utilization gives at
+1.3 tall to 1 wide with the routed layout's cells.
 
 ## Use
 
 You need the sign-off command `signoff`, the synthesis, layout, simulation
 and equivalence tools listed in tools/README.rst, OpenROAD (for pictures),
-Verilator, Python 3.11 and GNU make, with the ASAP7 platform of
-OpenROAD-flow-scripts under `$FLOW_HOME`.
+KLayout's Python module (`$PYTHON_EXE`, for the GDS), Verilator, Python 3.11,
+tclsh and GNU make, with the ASAP7 platform of OpenROAD-flow-scripts under
+`$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, case regeneration, bench and mutants, the flow to placement with its checks, equivalence and the early sign-off |
+| `make ci` | the test command: model checks, case regeneration, bench, coverage and mutants, the flow to placement with its checks, equivalence and the early sign-off |
+| `make signoff` | synthesis to GDS, the whole sign-off command and the own checks (about 25 minutes); the power reports and their activity are kept in build/own/channels16/power, with excerpts in runs/power |
+| `make layout` | synthesis to GDS in build/flow/channels16 (about 3 minutes) |
+| `make place` | synthesis to placed timing |
 | `make cases` | regenerate tests/cases from the reference model |
 | `make bench` | the sign-off command's lock, design and bench checks |
-| `make place` | synthesis to placed timing in build/flow/channels16 |
-| `make picture` | the placement picture |
 
 The documents are in doc/: "Abeam-CAL specification" with its chapter
-"Estimator", "Abeam-CAL interface" and "Design review". The testbench is
-described in "Abeam-CAL testbench" in tb/, the case files in tests/cases/
-and the runs in runs/. tools/ holds everything that is particular to the
-tools, with their versions and which tool runs each step.
+"Estimator", "Abeam-CAL interface", "Abeam-CAL integration notes" and
+"Design review". The testbench is described in "Abeam-CAL testbench" in
+tb/, the case files in tests/cases/ and the runs in runs/. tools/ holds
+everything that is particular to the tools, with their versions and which
+tool runs each step.
