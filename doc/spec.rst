@@ -346,7 +346,7 @@ AHB subordinate and bridge below their pins at the north, and slot control
 and the code generator at the south-west near the strobes and ``pn_*``.
 
 The west edge carries 134 pins in the order of "Abeam-CAL interface", section
-"Ports", over 164 um. Signals are routed on M1 to M7, with clocks on M4 to
+"Ports", over 164 um. Signals are routed on M2 to M7 and reach the cells' M1 pins by vias, with clocks on M4 to
 M7. The grid has M1 and M2 rails, M5 and M6 straps at a pitch of 5.4 um that
 also reach the SRAMs' M4 supply pins, an M7 layer at 21.6 um, and an M8 and
 M9 mesh at 21.6 um whose straps are the block's supply pins.
