@@ -17,7 +17,7 @@ six strobes at the south end. The AHB-Lite port, ``hclk``, ``hresetn`` and
 scan ports are on the south edge, where the code injector's route starts.
 
 Signals use M2 to M7 inside the block, within the M1 to M7 that the specification allows. The supply pins are the M8 and M9
-straps of the block's mesh (VDD and VSS), at a pitch of 21.6 um, and you
+straps of the block's mesh (VDD and VSS), at a pitch of 10.8 um, and you
 connect your grid to them from M9 and above. The block's own static IR drop
 is counted against the 3% budget of the specification, so your grid's drop
 down to the block's pins adds to it.

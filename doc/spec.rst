@@ -313,24 +313,28 @@ Floorplan
 ---------
 
 The block is a rectangle 1.3 tall to 1 wide at 54% utilization, counted as
-standard cells, taps and SRAMs over the core. The figures below are from the
-first synthesis of the full RTL at 16 channels (run channels16 in "Runs"),
-with every flop counted at the size of its scan twin.
+standard cells, taps and SRAMs over the core of the finished layout. The
+figures below are from the synthesis of the frozen RTL at 16 channels, with
+every flop counted at the size of its scan twin (run of commit 67479bc in
+"Runs").
 
-============================== ===================
-item                           value
-============================== ===================
-standard cells with scan flops 7,654.5 um2
+=============================== ====================
+item                            value
+=============================== ====================
+standard cells with scan flops  7,643.5 um2
+added by clock tree and repair  7.0%, 8,178.5 um2 in all
 SRAMs (4 x 702.2, 361.2, 351.1) 3,521.2 um2
-taps                           96.0 um2
-core                           126.576 x 164.160 um
-die (2.16 um margin)           130.896 x 168.480 um
-utilization at the floorplan   54.25%
-============================== ===================
+taps                            92.3 um2
+core                            129.600 x 168.480 um
+die (2.16 um margin)            133.920 x 172.800 um, 23,141 um2
+utilization, routed layout      53.51%
+=============================== ====================
 
-The core width and height are rounded down to the placement site (0.432 um)
-and to whole pairs of rows (2.16 um), and the core is sized a second time once
-the taps of the first try are counted.
+The clock tree, hold repair and routing repair add about 7% of cell area
+after the floorplan, so the core is sized for the routed layout's cells. Its
+width and height are rounded down to the placement site (0.432 um) and to
+whole pairs of rows (2.16 um), and the core is sized a second time once the
+taps of the first try are counted. The outline is fixed from RTL freeze on.
 
 The data flow runs from the west edge to the SRAMs at the east edge and back.
 Lane 0 sits in the north-west beside its pins and lane 1 in the south-west,
@@ -346,10 +350,11 @@ AHB subordinate and bridge below their pins at the north, and slot control
 and the code generator at the south-west near the strobes and ``pn_*``.
 
 The west edge carries 134 pins in the order of "Abeam-CAL interface", section
-"Ports", over 164 um. Signals are routed on M2 to M7 and reach the cells' M1 pins by vias, with clocks on M4 to
+"Ports", over 168 um. Signals are routed on M2 to M7 and reach the cells' M1 pins by vias, with clocks on M4 to
 M7. The grid has M1 and M2 rails, M5 and M6 straps at a pitch of 5.4 um that
 also reach the SRAMs' M4 supply pins, an M7 layer at 21.6 um, and an M8 and
-M9 mesh at 21.6 um whose straps are the block's supply pins.
+M9 mesh at 10.8 um whose straps are the block's supply pins. At 21.6 um the
+mesh left 3.25% of static drop at the state SRAM, and at 10.8 um 2.73%.
 
 Clocking
 --------
