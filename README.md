@@ -39,6 +39,9 @@ before it.
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 |
 | cells | about 50,000 planned | 43,008 synthesized, 47,509 placed with 3,167 taps |
 
+`make ci` passed all seven steps (7 passed, 0 failed) on a clean checkout
+of 2103691 in 7 minutes 48 seconds.
+
 The block is not signed off: the sign-off command passes, but the
 partial-load power target, which the project's own power check measures, is
 missed. signoff/pending lists it with its figure and cause.
