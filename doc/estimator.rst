@@ -47,7 +47,7 @@ Passes
 ~~~~~~
 
 A pass starts when ``dump_done`` is high while the estimator is idle and
-``est_en`` is high. The pass takes the tag ``dump_seq`` of that cycle and
+``est_en`` is high. The pass takes the history slot ``dump_seq`` of that cycle and
 processes channels 0 to N-1 in order, one after the other, each with the
 program of section `Program`_. For every channel the program requests the
 channel's record of that dump (``hist_req``) and the channel's live active set
@@ -79,6 +79,15 @@ the kept set, because the read-back fell inside that dump and no copy
 happened in the dump. The measurement then adds the kept set to the residual.
 A copy between the end of a dump and the read-back is harmless, because the
 dump's last sample still had the kept generation.
+
+The init pass reads back the live set of every channel, so after a restart
+word 7 holds the set that the lane really uses, whatever its generation.
+A skipped channel keeps its word 7. The estimator stages a set for a channel
+only in a pass that has read the channel back, and manual staging needs the
+estimator parked, which ends with an init pass. At most one copy can
+therefore happen after the last read-back, and it inverts the generation, so
+the first clean dump of a re-enabled channel that had a copy is taken as
+predict only, and its read-back brings word 7 up to date.
 
 Init pass
 ~~~~~~~~~
@@ -572,7 +581,7 @@ instruction                 operation
 
 A ``FETCH`` in cycle t drives ``hist_req`` and ``rb_req`` high in cycle t+1
 with ``hist_chan`` and ``rb_chan`` equal to c and ``hist_seq`` equal to the
-pass's tag. The record is captured at the end of the cycle in which
+pass's history slot. The record is captured at the end of the cycle in which
 ``hist_rvalid`` is high, and the read-back set and generation at the end of
 the cycle in which ``rb_rvalid`` is high. A ``STAGE`` in cycle t drives
 ``cw_valid`` high in cycle t+1, with ``cw_chan`` equal to c and ``cw_set``
@@ -906,10 +915,10 @@ rst_n          in    1     synchronized core reset, active low, synchronous use
 scan_en        in    1     test enable of every clock gate
 est_en         in    1     ``CTRL.est_en``
 dump_done      in    1     one-cycle pulse: the last record of a dump is written
-dump_seq       in    5     tag of that dump
+dump_seq       in    5     history slot of that dump
 hist_req       out   1     one-cycle pulse: read a record
 hist_chan      out   4     channel of the record
-hist_seq       out   5     tag of the dump to read
+hist_seq       out   5     history slot of the dump to read
 hist_rvalid    in    1     one-cycle pulse with the record
 hist_rdata     in    128   the record
 rb_req         out   1     one-cycle pulse: read back a live active set

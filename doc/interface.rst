@@ -79,7 +79,7 @@ address        name           type  content
 0x0004         ``CTRL``       RW    [0] code_en, [1] corr_en, [2] est_en
 0x0008         ``CHAN_EN``    RW    [N-1:0] channel enables, taken at the next chirp
 0x000C         ``CODE_LAG``   RW    [7:0] prompt lag in rounds
-0x0010         ``STATUS``     RO    [0] est_busy, [1] est_parked, [12:8] tag of the last dump
+0x0010         ``STATUS``     RO    [0] est_busy, [1] est_parked, [17:8] number of the last dump
 0x0014         ``ACTIVE_EN``  RO    [N-1:0] channel enables in force
 0x0018         ``IRQ_STATUS`` W1C   [0] dump_done, [1] update_done, [2] overrun, [3] clamp
 0x001C         ``IRQ_ENABLE`` RW    [3:0] enables of the bits of ``IRQ_STATUS``
@@ -115,6 +115,7 @@ requests that meet                     outcome
 ====================================== ==================================================================
 dump write and estimator read, a bank  the dump write goes first, the read waits for the next free cycle
 dump write and AHB read, a bank        the dump write goes first, then the estimator, then AHB
+dump write during a record read        read word 3 first and last, see "Reading a record"
 estimator and AHB, delay table         the estimator goes first, the AHB access waits
 estimator and AHB, state memory        AHB gets ERROR unless ``STATUS.est_parked`` is high
 hardware event and ``IRQ_STATUS`` W1C  in one cycle the event wins, the bit stays set
@@ -127,6 +128,28 @@ two AHB transfers                      served in order, one at a time
 
 An AHB write to half of a state word is a read-modify-write of the 64-bit
 word inside the core, so the other half is kept.
+
+Reading a record
+----------------
+
+``STATUS`` [17:8] holds the number d of the dump whose records were written
+last, modulo 1,024. Its bits [12:8] are the dump's slot in the history and
+bits [17:13] the tag that its records carry. The record of channel c
+(lane l = c mod 2, slot s = c / 2) in slot q has four words:
+
+====== ========================================== ==========================
+word   address                                    content
+====== ========================================== ==========================
+0      0x4000 + 0x1000 l + 8 {q, s}               record bits [31:0]
+1      word 0 + 4                                 record bits [63:32]
+2      0x4000 + 0x1000 l + 0x800 + 8 {q, s}       record bits [95:64]
+3      word 2 + 4                                 bits [127:96], flags and tag
+====== ========================================== ==========================
+
+A dump writes each record in one cycle, but a reader over AHB needs four
+transfers, and the record can be overwritten between them by the dump 32
+dumps later. Read word 3 first and last. If its tag changed, the record was
+overwritten during the read and must be read again.
 
 Resets
 ------

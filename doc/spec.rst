@@ -43,15 +43,39 @@ high is a chirp round, and its start is a chirp boundary. Both lanes always
 share slot, round and strobes.
 
 A dump is 1,024 rounds. Dumps run back to back once the correlators are
-enabled (``CTRL.corr_en``): the first round that starts while ``corr_en`` is
-high begins dump 0, round 0, and every later round start advances the round
-number, so round 1,023 is followed by round 0 of the next dump. The dump
-sequence tag counts dumps from 0 and wraps at 32. Whether a round belongs to a
-dump is decided at its start: a round that starts while ``corr_en`` is low is
-not counted and resets the dump state, so the next enable starts at dump 0
-again. A dump that is cut short by clearing ``corr_en`` leaves no record.
-Chirps do not restart dumps. At full rate a dump lasts 512 x N cycles (8,192
-at 16 channels).
+enabled (``CTRL.corr_en``): the first counted round that starts while
+``corr_en`` is high begins dump 0, round 0, and every later counted round
+advances the round number, so round 1,023 is followed by round 0 of the next
+dump. The dump number counts dumps from 0 and wraps at 1,024. Its bits [4:0]
+are the dump's slot in the history memory, and its bits [9:5] are the tag
+that the dump's records carry. Whether a round belongs to a dump is decided
+at its start: a round that starts while ``corr_en`` is low is not counted and
+resets the dump state, so the next enable starts at dump 0 again. A dump that
+is cut short by clearing ``corr_en`` leaves no record. Chirps do not restart
+dumps. At full rate a dump lasts 512 x N cycles (8,192 at 16 channels).
+
+Pauses and settling rounds
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The code reaches the samples through the front end, so a sample carries the
+chip that ``pn_chip`` showed about ``CODE_LAG`` rounds before the sample
+arrived. While the stream pauses, ``pn_chip`` holds its chip, and the first
+rounds after the pause were sampled with that one chip. They are therefore
+left out of the dumps.
+
+A round starts after a pause when at least 2S cycles have passed since the
+previous round start (at full rate the distance is S), and the first round
+start after a core reset counts as one after a pause. That round and the
+next ``CODE_LAG`` + 1 round starts are settling rounds, ``CODE_LAG`` + 2
+rounds in all, with ``CODE_LAG`` as it stands at the round start after the
+pause. A later pause during settling starts the count again. A settling round
+belongs to no dump, leaves the round number and every correlator sum as they
+are, and does not reset the dump state, so a dump that a pause interrupts goes
+on after the settling rounds with its next round. The code generator steps in
+settling rounds as in any other round.
+
+Note that the rest of a round that a pause interrupts stays in its dump. The
+front end is expected to pause only between rounds.
 
 Datapath
 --------
@@ -78,15 +102,14 @@ The filter computes, on I and on Q with the same taps::
    y = sat16((h0*x0 + h1*x1 + h2*x2 + 2^7) >>> 8)
 
 where x0 is the sample (S.15), x1 and x2 are the same channel's two previous
-samples, and h0 to h2 are S1.8 taps. ``>>>`` is an arithmetic shift right and
-``sat16`` clamps to [-32768, 32767]. Only enabled samples enter a channel's
-delay line: the sample of an enabled channel shifts it (x2 takes x1, x1 takes
-x0), and a disabled channel's delay line holds. The shift is made from the P1
-operand register, one cycle after the read, and a sample that follows its own
-channel directly takes the forwarded value, so the result is the same as a
-shift at the end of the P0 cycle.
+accepted samples, and h0 to h2 are S1.8 taps. ``>>>`` is an arithmetic shift
+right and ``sat16`` clamps to [-32768, 32767]. Every accepted sample shifts
+its channel's delay line at the end of the P0 cycle (x2 takes x1, x1 takes
+x0), whether the channel is enabled or not. A channel that is enabled at a
+chirp boundary therefore filters its first samples with the samples that
+arrived just before, although its P1 and later stages were idle.
 The delay line has no reset. After a core reset a channel's x1 and x2 are
-undefined until it has had two enabled samples, which does not matter with
+undefined until it has had two accepted samples, which does not matter with
 the identity set that the reset loads, because its h1 and h2 are zero.
 
 Complex gain
@@ -114,7 +137,7 @@ Clock gating and operand isolation
 The P1 and P3 operand registers load only for a valid sample of an enabled
 channel, so the multipliers see no new operands otherwise. Per-channel
 registers (delay line, coefficient sets, correlator sums) load only in their
-channel's slot. Every clock-gate enable comes from a flop: the valid pipeline
+channel's slot, and the delay line in every accepted slot of its channel. Every clock-gate enable comes from a flop: the valid pipeline
 runs one stage ahead of the data that it gates.
 
 Coefficient sets and chirps
@@ -230,28 +253,35 @@ record bits  field  meaning
 [19:0]       EI     early sum, I
 [39:20]      EQ     early sum, Q
 [59:40]      PI     prompt sum, I
-[60]         gen    generation of the dump's last sample
-[61]         mixed  generation changed in the dump, or not enabled throughout
-[62]         en_all channel enabled for every sample of the dump
-[63]         seq[4] sequence tag, bit 4
-[83:64]      PQ     prompt sum, Q
-[103:84]     LI     late sum, I
-[123:104]    LQ     late sum, Q
-[127:124]    seq    sequence tag, bits 3 to 0
+[79:60]      PQ     prompt sum, Q
+[99:80]      LI     late sum, I
+[119:100]    LQ     late sum, Q
+[120]        gen    generation of the dump's last sample
+[121]        mixed  generation changed in the dump, or not enabled throughout
+[122]        en_all channel enabled for every sample of the dump
+[127:123]    tag    bits [9:5] of the dump number
 ============ ====== ========================================================
+
+The flags and the tag share the record's top 32-bit word (bits [127:96]),
+which a reader over AHB can read before and after the other three words. A
+record is overwritten only by a dump 32 dumps later, whose tag differs, so a
+tag that changed between the two reads shows a record that was overwritten
+during the read (see "Abeam-CAL interface", section "Reading a record"). The
+tag repeats after 1,024 dumps, about 268 ms at 16 channels.
 
 History memory
 --------------
 
 Four 256x64 banks keep the records of the last 32 dumps. The record of lane
-l's slot s in the dump with tag q is at address ``{q[4:0], s[2:0]}``, bits
+l's slot s in dump d is at address ``{d[4:0], s[2:0]}``, bits
 [63:0] in bank 2l and bits [127:64] in bank 2l+1. Each lane therefore writes
 only its own two banks, one record per cycle, and a whole round of records is
 written without buffering. Addresses with s of S or more are never written.
 
 The record of a sample of port cycle k is written at the end of cycle k+11.
 The history unit raises ``dump_done`` for one cycle in cycle k+12 after the
-records of the dump's last round (slot S-1), with the dump's tag.
+records of the dump's last round (slot S-1), with the dump's slot
+``d[4:0]``.
 
 Dump writes always win a bank, since the sample stream cannot stall. The
 estimator comes next and AHB reads last. A read that loses waits for the next
@@ -274,6 +304,12 @@ The registers live in the core domain. The AHB-Lite subordinate runs on
 request and acknowledge handshake with held address, data and direction. The
 held registers have no reset and load only while the handshake is idle, so a
 fabric reset cannot change a request that the core may still be serving. The
+core copies the held request when it takes it. When it sees the fabric reset
+while it serves a request, it raises the acknowledge at once and keeps it high
+until the access has ended and the request is low. The subordinate, once out
+of its reset, launches no request and loads no held register until it sees
+both the request and the acknowledge low, so a new transfer waits for the old
+one. The
 request and acknowledge cross through two-flop synchronizers, and each side
 sees the other side's reset through a synchronizer.
 
