@@ -10,6 +10,7 @@ JOBS ?= 8
 
 include flow/flow.mk
 -include flow/layout.mk
+-include flow/views.mk
 include signoff/own.mk
 
 .PHONY: help cases cases-check model-check bench function ci signoff signoff-run
@@ -25,6 +26,7 @@ help:
 	@echo "make early        early sign-off of the placed design's constraints and taps"
 	@echo "make checks       floorplan and scan targets of the placed design"
 	@echo "make signoff      the whole flow to GDS, the sign-off command and the own checks"
+	@echo "make views        LEF, Liberty and SPEF at SS and FF, SDC, netlists and pin file of the routed block"
 	@echo "make ci           what continuous integration runs"
 
 # reference model and cases

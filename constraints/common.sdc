@@ -13,7 +13,11 @@ set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
 # drivers and loads
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The block's timing models are written with ::ideal_inputs set to 1, which leaves out the input driver,
+# because the model writer would add the clock port's driver to every arc.
+if {![info exists ::ideal_inputs] || !$::ideal_inputs} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 set_load 10 [get_ports {pn_chip pn_strobe}]
 

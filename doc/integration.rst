@@ -74,3 +74,58 @@ fifteen on ``clk`` and one on ``hclk``. Tie ``scan_en``, ``test_mode`` and
 ``scan_in`` low in functional use. In shift mode both clocks run at 100 MHz
 with ``scan_en`` and ``test_mode`` high. ``test_mode`` bypasses the reset
 synchronizers so that the resets are controlled from the pins during test.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the routed database into
+``build/flow/channels16/views/`` in about half a minute. A target fails when
+its file is missing or empty.
+
+========================== ===================================================
+file                       content
+========================== ===================================================
+``abeam_cal.lef``          abstract of the block: signal pins on M4 (west
+                           edge) and M5 (north and south edges), ``VDD`` and
+                           ``VSS`` on the M8 and M9 straps, M1 to M7
+                           obstructed over the whole block
+``abeam_cal_pins.txt``     every signal pin with its direction, edge, layer
+                           and centre, the west edge first from north to south
+``abeam_cal_SS.lib``,      timing models at SS (0.63 V, 100 C) and FF
+``abeam_cal_FF.lib``       (0.77 V, 0 C), in mode ``func`` with the clock tree
+                           propagated
+``abeam_cal_SS.spef``,     parasitics of the routed signal nets
+``abeam_cal_FF.spef``
+``abeam_cal_func.sdc``,    constraints of each mode as the timer holds them on
+``abeam_cal_shift.sdc``    the final layout, with the reference pins of the
+                           port budgets resolved
+``abeam_cal.v``,           final netlist without and with the supply
+``abeam_cal_pg.v``         connections, without fill and tap cells
+========================== ===================================================
+
+The LEF abstract is read back when it is written, and each pin's edge and
+layer must match the pin file. The supply pins must lie on M8 and M9 and no
+obstruction may reach above M7. Above M7 the block holds only its supply
+straps, so the abstract leaves M8 and M9 open between them.
+
+Each timing model is written in a session of its own, with only that
+corner's libraries and the parasitics of its SPEF file loaded, and is then
+read back in a fresh session. Its clock-to-output arc from ``clk`` to
+``cx_valid`` must be faster at FF than at SS, or the target fails.
+
+The models are written without input drivers, so your timer adds the delay
+of the cell that drives each pin. The SDC views keep ``BUFx2_ASAP7_75t_R`` on
+every input, as the block was signed off, and name no library for it, so they
+read at either corner. Note that the hold margin of the AHB-Lite write data
+depends on that driver. At FF with an ideal driver, ``ahb_hwdata[31]`` misses
+hold by 3.9 ps at zero input delay, and behind the buffer it holds with
+5.2 ps to spare.
+
+The models leave out the exceptions that name an end point (``-to`` and
+``-through``). In this block they end at its own registers, except the
+2.8 ns bound from ``hresetn`` to ``ahb_hreadyout``, ``ahb_hresp``,
+``ahb_hrdata`` and ``irq``, which you must keep in your constraints. It is in
+the SDC views.
+
+The ASAP7 platform has one RC model, so the two SPEF files hold the same
+parasitics and the corners differ in the cells alone.

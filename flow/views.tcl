@@ -1,0 +1,15 @@
+# Abeam-CAL view helpers
+
+set view_start [clock milliseconds]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set views $::env(VIEWS_DIR)
+file mkdir $views
+
+# Stop on a missing or empty view, else print its size and time
+proc report_view {path {details ""}} {
+    if {![file exists $path] || [file size $path] == 0} {
+        error "views: $path is missing or empty"
+    }
+    set seconds [expr {([clock milliseconds] - $::view_start) / 1000.0}]
+    puts [format "views: wrote %s, %d bytes%s, in %.1f s" $path [file size $path] $details $seconds]
+}

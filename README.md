@@ -52,15 +52,14 @@ Closed: the specification with the estimator chapter, interface and
 design-review table; the reference model and its cases; the full RTL; the
 testbench (twelve runs, all passing); constraints by mode; synthesis,
 floorplan, power grid, scan insertion and stitching (sixteen chains), clock
-tree, hold repair, routing, fill and GDS; the sign-off command's whole run;
-the project's own checks (four-state simulation, scan shift through every
-chain, utilization, SLVT share, clock gating, power at TT). CI runs the
-function checks with coverage and mutants, the flow through placement with
-its checks, equivalence and the early sign-off.
+tree, hold repair, routing, fill and GDS; the hand-off views (LEF, Liberty
+and SPEF at SS and FF, SDC of each mode, netlists and pin file); the sign-off
+command's whole run; the project's own checks (four-state simulation, scan
+shift through every chain, utilization, SLVT share, clock gating, power at
+TT). CI runs the function checks with coverage and mutants, the flow through
+placement with its checks, equivalence and the early sign-off.
 
-Open: partial-load power (62.6% against 60%). The hand-off views beyond GDS,
-DEF and the netlist (LEF and Liberty of the block, SPEF and SDC as make
-targets) are not built yet.
+Open: partial-load power (62.6% against 60%).
 
 RTL freeze is declared at commit 4634041, the last change of rtl/. Later RTL
 changes need a reason from a report, a review or a failing test. The outline
@@ -80,6 +79,7 @@ tclsh and GNU make, with the ASAP7 platform of OpenROAD-flow-scripts under
 | `make ci` | the test command: model checks, case regeneration, bench, coverage and mutants, the flow to placement with its checks, equivalence and the early sign-off |
 | `make signoff` | synthesis to GDS, the whole sign-off command and the own checks (about 25 minutes); the power reports and their activity are kept in build/own/channels16/power, with excerpts in runs/power |
 | `make layout` | synthesis to GDS in build/flow/channels16 (about 3 minutes) |
+| `make views` | the hand-off views of the routed block in build/flow/channels16/views (about half a minute after `make layout`), described in "Abeam-CAL integration notes" |
 | `make place` | synthesis to placed timing |
 | `make cases` | regenerate tests/cases from the reference model |
 | `make bench` | the sign-off command's lock, design and bench checks |
