@@ -83,8 +83,7 @@ module abeam_cal #(
     wire [SLOTS-1:0]        lane1_select;
     wire [5:0]              lane0_enable;
     wire [5:0]              lane1_enable;
-    wire [SLOTS-1:0]        lane0_shift;
-    wire [SLOTS-1:0]        lane1_shift;
+    wire [SLOTS-1:0]        delay_shift;
     wire [NUM_CHANNELS-1:0] active_en;
     wire                    corr_load;
     wire                    corr_zero;
@@ -100,7 +99,7 @@ module abeam_cal #(
     wire                    corr_forward;
     wire                    record_load;
     wire [2:0]              record_slot;
-    wire [4:0]              record_seq;
+    wire [9:0]              record_dump;
 
     cal_slot_ctrl #(
         .NUM_CHANNELS (NUM_CHANNELS)
@@ -112,6 +111,7 @@ module abeam_cal #(
         .rx_first        (rx_first),
         .rx_chirp        (rx_chirp),
         .corr_en         (corr_en),
+        .code_lag        (code_lag),
         .chan_en         (chan_en),
         .ref_chips       (ref_chips),
         .chirp_start     (chirp_start),
@@ -122,8 +122,7 @@ module abeam_cal #(
         .lane1_select    (lane1_select),
         .lane0_enable    (lane0_enable),
         .lane1_enable    (lane1_enable),
-        .lane0_shift     (lane0_shift),
-        .lane1_shift     (lane1_shift),
+        .delay_shift     (delay_shift),
         .active_en       (active_en),
         .cx_valid        (cx_valid),
         .cx_first        (cx_first),
@@ -142,7 +141,7 @@ module abeam_cal #(
         .corr_forward    (corr_forward),
         .record_load     (record_load),
         .record_slot     (record_slot),
-        .record_seq      (record_seq)
+        .record_dump     (record_dump)
     );
 
     // Code generator
@@ -320,7 +319,7 @@ module abeam_cal #(
         .slot_p0      (slot_p0),
         .select       (lane0_select),
         .enable       (lane0_enable),
-        .shift        (lane0_shift),
+        .shift        (delay_shift),
         .corr_load    (corr_load),
         .sum_load     (lane0_sum_load),
         .corr_zero    (corr_zero),
@@ -332,7 +331,7 @@ module abeam_cal #(
         .corr_forward (corr_forward),
         .record_load  (record_load),
         .record_slot  (record_slot),
-        .record_seq   (record_seq),
+        .record_dump  (record_dump),
         .cw_valid     (cw_valid),
         .cw_chan      (cw_data[65:62]),
         .cw_set       (cw_data[61:0]),
@@ -365,7 +364,7 @@ module abeam_cal #(
         .slot_p0      (slot_p0),
         .select       (lane1_select),
         .enable       (lane1_enable),
-        .shift        (lane1_shift),
+        .shift        (delay_shift),
         .corr_load    (corr_load),
         .sum_load     (lane1_sum_load),
         .corr_zero    (corr_zero),
@@ -377,7 +376,7 @@ module abeam_cal #(
         .corr_forward (corr_forward),
         .record_load  (record_load),
         .record_slot  (record_slot),
-        .record_seq   (record_seq),
+        .record_dump  (record_dump),
         .cw_valid     (cw_valid),
         .cw_chan      (cw_data[65:62]),
         .cw_set       (cw_data[61:0]),
@@ -443,7 +442,7 @@ module abeam_cal #(
 
     // History
     wire         dump_done;
-    wire [4:0]   dump_seq;
+    wire [9:0]   dump_number;
     wire         hist_req;
     wire [3:0]   hist_chan;
     wire [4:0]   hist_seq;
@@ -469,7 +468,7 @@ module abeam_cal #(
         .rec1_seq    (rec1_seq),
         .rec1_data   (rec1_data),
         .dump_done   (dump_done),
-        .dump_seq    (dump_seq),
+        .dump_number (dump_number),
         .hist_req    (hist_req),
         .hist_chan   (hist_chan),
         .hist_seq    (hist_seq),
@@ -507,7 +506,7 @@ module abeam_cal #(
         .scan_en        (scan_en),
         .est_en         (est_en),
         .dump_done      (dump_done),
-        .dump_seq       (dump_seq),
+        .dump_seq       (dump_number[4:0]),
         .hist_req       (hist_req),
         .hist_chan      (hist_chan),
         .hist_seq       (hist_seq),
@@ -570,7 +569,7 @@ module abeam_cal #(
         .est_busy        (est_busy),
         .est_parked      (est_parked),
         .dump_done       (dump_done),
-        .dump_seq        (dump_seq),
+        .dump_number     (dump_number),
         .ev_update_done  (ev_update_done),
         .ev_overrun      (ev_overrun),
         .ev_clamp        (ev_clamp),

@@ -21,7 +21,7 @@ module cal_correlator #(
     input  wire                      forward,
     input  wire                      record_load,
     input  wire [2:0]                record_slot,
-    input  wire [4:0]                record_seq,
+    input  wire [9:0]                record_dump,
     output reg                       rec_valid,
     output reg  [2:0]                rec_slot,
     output reg  [4:0]                rec_seq,
@@ -191,8 +191,8 @@ module cal_correlator #(
 
     always @(posedge record_clk) begin
         rec_slot <= record_slot;
-        rec_seq <= record_seq;
-        rec_data <= {record_seq[3:0], next_sums[119:60], record_seq[4], en_all, changed | ~en_all, gen_b, next_sums[59:0]};
+        rec_seq <= record_dump[4:0];
+        rec_data <= {record_dump[9:5], en_all, changed | ~en_all, gen_b, next_sums};
     end
 
     always @(posedge clk) begin

@@ -25,7 +25,7 @@ module cal_csr #(
     input  wire                    est_busy,
     input  wire                    est_parked,
     input  wire                    dump_done,
-    input  wire [4:0]              dump_seq,
+    input  wire [9:0]              dump_number,
     input  wire                    ev_update_done,
     input  wire                    ev_overrun,
     input  wire                    ev_clamp,
@@ -81,7 +81,7 @@ module cal_csr #(
     reg  [3:0]  irq_status;
     reg  [31:0] coef_set0;
     reg  [29:0] coef_set1;
-    reg  [4:0]  last_seq;
+    reg  [9:0]  last_dump;
     reg         register_clock_on;
     reg         write_control;
     reg         write_chan_en;
@@ -181,7 +181,7 @@ module cal_csr #(
             REG_CTRL:       register_rdata = {29'd0, control};
             REG_CHAN_EN:    register_rdata = {{FREE_BITS{1'b0}}, chan_en};
             REG_CODE_LAG:   register_rdata = {24'd0, code_lag};
-            REG_STATUS:     register_rdata = {19'd0, last_seq, 6'd0, est_parked, est_busy};
+            REG_STATUS:     register_rdata = {14'd0, last_dump, 6'd0, est_parked, est_busy};
             REG_ACTIVE_EN:  register_rdata = {{FREE_BITS{1'b0}}, active_en};
             REG_IRQ_STATUS: register_rdata = {28'd0, irq_status};
             REG_IRQ_ENABLE: register_rdata = {28'd0, irq_enable};
@@ -277,13 +277,13 @@ module cal_csr #(
         if (!rst_n) begin
             irq_status <= 4'd0;
             irq_core <= 1'b0;
-            last_seq <= 5'd0;
+            last_dump <= 10'd0;
         end
         else begin
             irq_status <= irq_events | (irq_status & ~irq_clear);
             irq_core <= |(irq_status & irq_enable);
             if (dump_done)
-                last_seq <= dump_seq;
+                last_dump <= dump_number;
         end
     end
 

@@ -105,7 +105,7 @@ module cal_estimator #(
     );
 
     // Tie off the record's tag and the top address bit, which are not needed
-    wire unused_inputs = &{1'b0, hist_rdata[127:124], hist_rdata[63], host_addr[8]};
+    wire unused_inputs = &{1'b0, hist_rdata[127:123], host_addr[8]};
 
     // Record and read-back registers
     reg [122:0] record;
@@ -131,7 +131,7 @@ module cal_estimator #(
     );
 
     always @(posedge record_clk) begin
-        record <= {hist_rdata[123:64], hist_rdata[62:0]};
+        record <= hist_rdata[122:0];
     end
 
     always @(posedge readback_clk) begin
@@ -152,9 +152,9 @@ module cal_estimator #(
         .host_state_busy (host_state_busy),
         .hist_rvalid     (hist_rvalid),
         .rb_rvalid       (rb_rvalid),
-        .record_en_all   (record[62]),
-        .record_mixed    (record[61]),
-        .record_gen      (record[60]),
+        .record_en_all   (record[122]),
+        .record_mixed    (record[121]),
+        .record_gen      (record[120]),
         .kept_gen        (kept_gen),
         .channel         (channel),
         .pass_seq        (hist_seq),
@@ -270,9 +270,9 @@ module cal_estimator #(
             3'd0:    record_field = record[19:0];
             3'd1:    record_field = record[39:20];
             3'd2:    record_field = record[59:40];
-            3'd3:    record_field = record[82:63];
-            3'd4:    record_field = record[102:83];
-            default: record_field = record[122:103];
+            3'd3:    record_field = record[79:60];
+            3'd4:    record_field = record[99:80];
+            default: record_field = record[119:100];
         endcase
         case (select[1:0])
             2'd0:    cordic_field = cordic_x;

@@ -14,8 +14,6 @@ module cal_frac_filter (
     input  wire [15:0] older_q,
     input  wire [29:0] taps,
     input  wire [23:0] gains_in,
-    output wire [15:0] operand_i,
-    output wire [15:0] operand_q,
     output reg  [15:0] filtered_i,
     output reg  [15:0] filtered_q,
     output reg  [23:0] gains_out
@@ -85,9 +83,6 @@ module cal_frac_filter (
         h2 <= taps[29:20];
         gains_p1 <= gains_in;
     end
-
-    assign operand_i = x0_i;
-    assign operand_q = x0_q;
 
     // P2 products
     reg signed [25:0] product0_i;

@@ -17,7 +17,7 @@ module cal_history #(
     input  wire [127:0] rec1_data,
 
     output reg          dump_done,
-    output reg  [4:0]   dump_seq,
+    output reg  [9:0]   dump_number,
 
     input  wire         hist_req,
     input  wire [3:0]   hist_chan,
@@ -244,19 +244,21 @@ module cal_history #(
     );
 
     // Signal the end of a dump one cycle after the last slot's write
+    // The dump number is rebuilt from lane 0's last write, its slot from the
+    // bank address and its top bits from the record's tag.
     reg last_record;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             last_record <= 1'b0;
             dump_done <= 1'b0;
-            dump_seq <= 5'd0;
+            dump_number <= 10'd0;
         end
         else begin
             last_record <= write_valid[0] & (write_addr[2:0] == LAST_SLOT);
             dump_done <= last_record;
             if (last_record)
-                dump_seq <= bank_addr[7:3];
+                dump_number <= {bank_wdata[127:123], bank_addr[7:3]};
         end
     end
 

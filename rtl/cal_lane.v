@@ -26,7 +26,7 @@ module cal_lane #(
     input  wire                      corr_forward,
     input  wire                      record_load,
     input  wire [2:0]                record_slot,
-    input  wire [4:0]                record_seq,
+    input  wire [9:0]                record_dump,
     input  wire                      cw_valid,
     input  wire [3:0]                cw_chan,
     input  wire [61:0]               cw_set,
@@ -55,8 +55,6 @@ module cal_lane #(
     end
 
     // Past samples
-    wire [15:0] operand_i;
-    wire [15:0] operand_q;
     wire [15:0] prev_i;
     wire [15:0] prev_q;
     wire [15:0] older_i;
@@ -65,17 +63,16 @@ module cal_lane #(
     cal_delay_line #(
         .NUM_CHANNELS (NUM_CHANNELS)
     ) u_delay (
-        .clk          (clk),
-        .scan_en      (scan_en),
-        .operand_load (enable[0]),
-        .shift        (shift),
-        .select       (select),
-        .operand_i    (operand_i),
-        .operand_q    (operand_q),
-        .prev_i       (prev_i),
-        .prev_q       (prev_q),
-        .older_i      (older_i),
-        .older_q      (older_q)
+        .clk      (clk),
+        .scan_en  (scan_en),
+        .shift    (shift),
+        .select   (select),
+        .sample_i (sample_i),
+        .sample_q (sample_q),
+        .prev_i   (prev_i),
+        .prev_q   (prev_q),
+        .older_i  (older_i),
+        .older_q  (older_q)
     );
 
     // Coefficient sets
@@ -126,8 +123,6 @@ module cal_lane #(
         .older_q      (older_q),
         .taps         (set_p0[29:0]),
         .gains_in     (set_p0[53:30]),
-        .operand_i    (operand_i),
-        .operand_q    (operand_q),
         .filtered_i   (filtered_i),
         .filtered_q   (filtered_q),
         .gains_out    (gains_p3)
@@ -216,7 +211,7 @@ module cal_lane #(
         .forward       (corr_forward),
         .record_load   (record_load),
         .record_slot   (record_slot),
-        .record_seq    (record_seq),
+        .record_dump   (record_dump),
         .rec_valid     (rec_valid),
         .rec_slot      (rec_slot),
         .rec_seq       (rec_seq),

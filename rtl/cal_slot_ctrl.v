@@ -10,6 +10,7 @@ module cal_slot_ctrl #(
     input  wire                      rx_first,
     input  wire                      rx_chirp,
     input  wire                      corr_en,
+    input  wire [7:0]                code_lag,
     input  wire [NUM_CHANNELS-1:0]   chan_en,
     input  wire [2:0]                ref_chips,
     output wire                      chirp_start,
@@ -20,8 +21,7 @@ module cal_slot_ctrl #(
     output reg  [NUM_CHANNELS/2-1:0] lane1_select,
     output reg  [5:0]                lane0_enable,
     output reg  [5:0]                lane1_enable,
-    output reg  [NUM_CHANNELS/2-1:0] lane0_shift,
-    output reg  [NUM_CHANNELS/2-1:0] lane1_shift,
+    output reg  [NUM_CHANNELS/2-1:0] delay_shift,
     output reg  [NUM_CHANNELS-1:0]   active_en,
     output reg                       cx_valid,
     output reg                       cx_first,
@@ -40,11 +40,12 @@ module cal_slot_ctrl #(
     output reg                       corr_forward,
     output reg                       record_load,
     output reg  [2:0]                record_slot,
-    output reg  [4:0]                record_seq
+    output reg  [9:0]                record_dump
 );
 
     localparam SLOTS = NUM_CHANNELS / 2;
-    localparam TAG_WIDTH = 7;
+    localparam TAG_WIDTH = 12;
+    localparam [4:0] PAUSE_CYCLES = NUM_CHANNELS[4:0];
     localparam [SLOTS-1:0] FIRST_SLOT = 1;
     localparam [SLOTS-1:0] LAST_SLOT = FIRST_SLOT << (SLOTS - 1);
 
@@ -56,8 +57,13 @@ module cal_slot_ctrl #(
 
     // Round state
     reg       in_dump;
+    reg       counting;
     reg [9:0] round;
-    reg [4:0] dump_seq;
+    reg [9:0] dump_number;
+
+    // Pause and settling state
+    reg [4:0] round_gap;
+    reg [8:0] settle_count;
 
     // Staged channel enables
     reg [NUM_CHANNELS-1:0] chan_en_staged;
@@ -98,23 +104,60 @@ module cal_slot_ctrl #(
         end
     end
 
+    // Measure the distance between round starts
+    // The count saturates at a pause and starts there after reset, so the
+    // first round start after reset is one after a pause.
+    wire paused = (round_gap == PAUSE_CYCLES);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            round_gap <= PAUSE_CYCLES;
+        end else if (round_start) begin
+            round_gap <= 5'd1;
+        end else if (!paused) begin
+            round_gap <= round_gap + 5'd1;
+        end
+    end
+
+    // Count settling rounds after a pause
+    wire settling = paused | (settle_count != 9'd0);
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            settle_count <= 9'd0;
+        end else if (round_start) begin
+            if (paused) begin
+                settle_count <= {1'b0, code_lag} + 9'd1;
+            end else if (settle_count != 9'd0) begin
+                settle_count <= settle_count - 9'd1;
+            end
+        end
+    end
+
     // Count rounds and dumps
+    // A settling round holds the dump state, unless corr_en is low.
     always @(posedge clk) begin
         if (!rst_n) begin
             in_dump <= 1'b0;
+            counting <= 1'b0;
             round <= 10'd0;
-            dump_seq <= 5'd0;
+            dump_number <= 10'd0;
         end else if (round_start) begin
             if (!corr_en) begin
                 in_dump <= 1'b0;
+                counting <= 1'b0;
+            end else if (settling) begin
+                counting <= 1'b0;
             end else if (!in_dump) begin
                 in_dump <= 1'b1;
+                counting <= 1'b1;
                 round <= 10'd0;
-                dump_seq <= 5'd0;
+                dump_number <= 10'd0;
             end else begin
+                counting <= 1'b1;
                 round <= round + 10'd1;
                 if (&round) begin
-                    dump_seq <= dump_seq + 5'd1;
+                    dump_number <= dump_number + 10'd1;
                 end
             end
         end
@@ -208,14 +251,13 @@ module cal_slot_ctrl #(
         end
     end
 
-    // Shift the delay lines one cycle after the operand load
+    // Shift the delay lines with every accepted sample
+    // Both lanes shift in the P0 slot, enabled or not.
     always @(posedge clk) begin
         if (!rst_n) begin
-            lane0_shift <= {SLOTS{1'b0}};
-            lane1_shift <= {SLOTS{1'b0}};
+            delay_shift <= {SLOTS{1'b0}};
         end else begin
-            lane0_shift <= lane0_select & {SLOTS{lane0_enable[0]}};
-            lane1_shift <= lane1_select & {SLOTS{lane1_enable[0]}};
+            delay_shift <= {SLOTS{rx_valid}} & slot_next;
         end
     end
 
@@ -224,7 +266,7 @@ module cal_slot_ctrl #(
     // first sample and holds it for the rest of the round.
     wire [6*TAG_WIDTH-1:0] tags;
 
-    assign tags[TAG_WIDTH-1:0] = {dump_seq, &round, round == 10'd0};
+    assign tags[TAG_WIDTH-1:0] = {dump_number, &round, round == 10'd0};
 
     genvar stage;
     generate
@@ -248,7 +290,7 @@ module cal_slot_ctrl #(
     endgenerate
 
     wire       bound_p4 = tags[4*TAG_WIDTH+1] | tags[4*TAG_WIDTH];
-    wire [4:0] seq_p5 = tags[5*TAG_WIDTH+6 -: 5];
+    wire [9:0] dump_p5 = tags[5*TAG_WIDTH+11 -: 10];
     wire       last_p5 = tags[5*TAG_WIDTH+1];
     wire       zero_p5 = tags[5*TAG_WIDTH];
 
@@ -297,7 +339,7 @@ module cal_slot_ctrl #(
         if (!rst_n) begin
             counted <= 5'd0;
         end else begin
-            counted <= {counted[4:1], valid[0] & in_dump};
+            counted <= {counted[4:1], valid[0] & counting};
         end
     end
 
@@ -350,7 +392,7 @@ module cal_slot_ctrl #(
         end
     end
 
-    // Record slot and tag
+    // Record slot and dump number
     reg [2:0] slot_number;
     integer   index;
 
@@ -372,7 +414,7 @@ module cal_slot_ctrl #(
 
     always @(posedge record_clk) begin
         record_slot <= slot_number;
-        record_seq <= seq_p5;
+        record_dump <= dump_p5;
     end
 
 endmodule
