@@ -133,7 +133,7 @@ Reading a record
 ----------------
 
 ``STATUS`` [17:8] holds the number d of the dump whose records were written
-last, modulo 1,024. Its bits [12:8] are the dump's slot in the history and
+last, modulo 1,024. It reads 0 before the first dump as well. Its bits [12:8] are the dump's slot in the history and
 bits [17:13] the tag that its records carry. The record of channel c
 (lane l = c mod 2, slot s = c / 2) in slot q has four words:
 
@@ -190,7 +190,9 @@ moment the pin falls. The logic behind the port is reset two ``hclk`` edges
 later, and from then on ``ahb_hresp``, the read data and ``irq`` are low as
 well. The core keeps running and sees no new request. A transfer that the
 core has already taken is completed by the core (a write takes effect, read
-data is dropped), because the held address and data have no reset.
+data is dropped), because the held address and data have no reset. A write
+whose address phase is sampled in the cycle in which ``hresetn`` falls may or
+may not be made.
 
 After ``hresetn`` rises, ``ahb_hreadyout`` stays low until the synchronized
 reset has released, which is at the second rising edge of ``hclk``, so an

@@ -69,9 +69,11 @@ start after a core reset counts as one after a pause. That round and the
 next ``CODE_LAG`` + 1 round starts are settling rounds, ``CODE_LAG`` + 2
 rounds in all, with ``CODE_LAG`` as it stands at the round start after the
 pause. A later pause during settling starts the count again. A settling round
-belongs to no dump, leaves the round number and every correlator sum as they
-are, and does not reset the dump state, so a dump that a pause interrupts goes
-on after the settling rounds with its next round. The code generator steps in
+belongs to no dump and leaves the round number and every correlator sum as
+they are. While ``corr_en`` is high it does not reset the dump state, so a
+dump that a pause interrupts goes on after the settling rounds with its next
+round. A round that starts while ``corr_en`` is low resets the dump state,
+settling or not. The code generator steps in
 settling rounds as in any other round.
 
 Note that the rest of a round that a pause interrupts stays in its dump. The
@@ -267,7 +269,9 @@ which a reader over AHB can read before and after the other three words. A
 record is overwritten only by a dump 32 dumps later, whose tag differs, so a
 tag that changed between the two reads shows a record that was overwritten
 during the read (see "Abeam-CAL interface", section "Reading a record"). The
-tag repeats after 1,024 dumps, about 268 ms at 16 channels.
+tag repeats after 1,024 dumps, about 268 ms at 16 channels. Because the dump
+number starts again at 0 when the correlators are enabled again, a tag can
+repeat in the same slot across a restart of ``corr_en``.
 
 History memory
 --------------
