@@ -3,6 +3,7 @@
 import bisect
 
 from . import code
+from .channels import TAPS
 from .core import (COEF_STAGE, CHAN_EN, CODE_LAG, CTRL, ERROR, IRQ_STATUS,
                    READ_ONLY, STATUS, TABLE_BASE, Core, check, region)
 
@@ -17,6 +18,8 @@ CUT_WRITE = 0x08
 WRITE_EITHER = 0x09
 READ_EITHER = 0x0A
 END = 0x0C
+SERVED_CUT = 0x0D
+RESETS = (CORE_RESET, FABRIC_RESET, BOTH_RESETS, SERVED_CUT)
 
 # A bus access lands in the core somewhere in [C + EARLIEST, C + LATEST].
 EARLIEST = 4
@@ -64,6 +67,8 @@ class Builder:
         self.lfsr = code.SEED
         self.code_round = -1
         self.chip_log = []
+        self.chip_cycles = []
+        self.loop_delay = None
         self.code_stopped = None
         self.update_cycles = 0
         self.window = (0, 0)
@@ -105,14 +110,30 @@ class Builder:
         while self.cycle < cycle:
             self.tick()
 
+    def chip_shown(self, cycle):
+        """Return the chip that pn_chip showed in cycle, None before the first."""
+        position = bisect.bisect_right(self.chip_cycles, cycle)
+        return self.chip_log[position - 1][1] if position else None
+
     def round_data(self):
-        """Return the per-slot lane data of the round that starts now."""
+        """Return the per-slot lane data of the round that starts now.
+
+        With a loop delay, each tap carries the chip that pn_chip showed that
+        many cycles before the round, so a pause holds the chip as the front
+        end does. Otherwise tap m carries the chip of round m of the code.
+        """
         sources = self.sources
         index = self.code_round
+        seen = None
+        if self.loop_delay is not None:
+            seen = [self.chip_shown(self.cycle + 1 - self.loop_delay - tap * self.slots)
+                    for tap in TAPS]
         values = []
         for channel in range(self.channels):
             if sources is None:
                 values.append((0, 0))
+            elif seen is not None:
+                values.append(sources[channel].sample_seen(seen, index))
             else:
                 values.append(sources[channel].sample(self.chips, index, self.lag))
         return [(values[2 * s], values[2 * s + 1]) for s in range(self.slots)]
@@ -127,6 +148,7 @@ class Builder:
             self.lfsr, chip = code.step(self.lfsr)
             self.chips.append(chip)
             self.chip_log.append((self.cycle + 1, chip))
+            self.chip_cycles.append(self.cycle + 1)
             self.code_round = len(self.chips) - 1
         else:
             self.lfsr = code.SEED
@@ -156,6 +178,10 @@ class Builder:
 
     def round_count(self):
         return len(self.core.log.get("round", ()))
+
+    def dump_rounds(self):
+        """Return the number of rounds that a dump has counted so far."""
+        return len(self.core.log.get("counted", ()))
 
     # bus operations
 
@@ -247,6 +273,23 @@ class Builder:
         self.ops.append(op)
         return op
 
+    def served_cut(self, address, data, offset, at=None, read=False):
+        """Write data, or read, cut by a fabric reset offset hclk cycles after the
+        address phase, late enough that the core has taken the transfer and must
+        finish it. The next op may follow at once, since the bench starts it as
+        soon as hresetn is high again. A read's data is dropped."""
+        c = self._claim(SERVED_CUT, at)
+        op = Op(c, SERVED_CUT, address, 0 if read else data & 0xFFFFFFFF,
+                offset | (read << 16))
+        op.holder = {}
+        if read:
+            op.holder["response"] = None
+        else:
+            self.core.schedule_write(c + self.landing, address, data, op.holder)
+        self.ops.append(op)
+        self.next_op = c + 1
+        return op
+
     def later(self, action):
         """Queue an op that may go whenever the bus is free."""
         self.backlog.append(action)
@@ -279,7 +322,7 @@ class Builder:
         self.idle_until(max(self.cycle, last_op + tail, self.quiet_until + 1))
         self.ops.append(Op(self.cycle - 1, END))
         for before, op in zip(self.ops, self.ops[1:]):
-            follows_reset = before.kind in (CORE_RESET, FABRIC_RESET, BOTH_RESETS)
+            follows_reset = before.kind in RESETS
             check(op.cycle - before.cycle >= SPACING or follows_reset or op.kind == END,
                   f"{self.name}: ops at {before.cycle} and {op.cycle} are too close")
         for op in self.ops:
@@ -327,6 +370,12 @@ class Builder:
                   f"{name}: round start next to the reset at {op.cycle}")
             check(not self.events("record", op.cycle - 12, op.cycle + 4),
                   f"{name}: history write next to the reset at {op.cycle}")
+            return
+        if op.kind == SERVED_CUT:
+            if op.mask >> 16:
+                return
+            check(op.holder["response"] != ERROR, f"{name}: served write at {op.cycle} refused")
+            self.check_write(op)
             return
         if op.kind in (CUT_WRITE, WRITE_EITHER):
             before = op.holder.get("before")

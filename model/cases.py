@@ -7,18 +7,19 @@ import sys
 import time
 
 from . import core as regs
-from .builder import LATEST, MARGIN, SPACING, Builder
+from .builder import LATEST, MARGIN, SPACING, WRITE, Builder
 from .casefile import FILES, render_case, write_case
 from .channels import Channel, cos_sin
-from .core import check, split_record
+from .core import ROUNDS_PER_DUMP, ModelError, check, split_record
+from .datapath import complex_gain, filter_tap, unpack_set
 from .datapath import pack_set as pack
 from .fixed import saturate, signed
 from .estimator import Estimator
 
-def history_address(channel, tag, word):
+def history_address(channel, history_slot, word):
     lane, slot = channel & 1, channel >> 1
     bank = 2 * lane + (word >> 1)
-    return regs.HISTORY_BASE + 0x800 * bank + 8 * ((tag << 3) | slot) + 4 * (word & 1)
+    return regs.HISTORY_BASE + 0x800 * bank + 8 * ((history_slot << 3) | slot) + 4 * (word & 1)
 
 
 def table_address(index):
@@ -29,13 +30,13 @@ def state_address(channel, word, half):
     return regs.STATE_BASE + 8 * (8 * channel + word) + 4 * half
 
 
-def read_record(builder, channel, tag):
-    for word in range(4):
-        builder.later(lambda word=word: builder.read(history_address(channel, tag, word)))
+def read_record(builder, channel, history_slot, words=range(4)):
+    for word in words:
+        builder.later(lambda word=word: builder.read(history_address(channel, history_slot, word)))
 
 
-def flag_word(builder, channel, tag):
-    builder.later(lambda: builder.read(history_address(channel, tag, 1)))
+def flag_word(builder, channel, history_slot):
+    builder.later(lambda: builder.read(history_address(channel, history_slot, 3)))
 
 
 def realistic_channels(channels, seed, level=2048, noise=200):
@@ -52,7 +53,8 @@ def realistic_channels(channels, seed, level=2048, noise=200):
 
 
 class Pattern:
-    """Test pattern source: full scale, rounding ties or values that follow the code."""
+    """Test pattern source: full scale, rounding ties, random words or values that
+    follow the code."""
 
     def __init__(self, kind, seed, lag=3):
         self.kind = kind
@@ -67,6 +69,8 @@ class Pattern:
         if self.kind == "tie":
             return (128 * (2 * ((bits & 0xFF) - 128) + 1),
                     128 * (2 * (((bits >> 8) & 0xFF) - 128) + 1))
+        if self.kind == "random":
+            return signed(bits, 16), signed(bits >> 16, 16)
         m = index - self.lag
         chip = chips[m] if 0 <= m < len(chips) else 0
         return (32767, -32768) if chip else (-32768, 32767)
@@ -159,8 +163,9 @@ def stream_until(builder, cycle):
 
 
 def align_round(builder, start):
-    """Drive rounds, then idle cycles, so that the next round starts at start."""
-    while builder.cycle + 2 * builder.slots <= start:
+    """Drive rounds, then fewer idle cycles than a pause, so that the next round
+    starts at start."""
+    while builder.cycle + builder.slots <= start:
         builder.round()
     builder.idle_until(start)
 
@@ -204,13 +209,13 @@ def park_estimator(builder, ctrl):
     builder.later(lambda: builder.write(regs.CTRL, ctrl))
 
 
-def predict_pass(core, dump_cycle, tag):
+def predict_pass(core, dump_cycle, history_slot):
     """Return the start cycle of every channel and the update_done cycle of a pass."""
     starts = []
     cycle = dump_cycle + 1
     for channel in range(core.channels):
         starts.append(cycle)
-        fields = split_record(core.record_word(channel, tag))
+        fields = split_record(core.record_word(channel, history_slot))
         kept = (core.state[8 * channel + 7] >> 62) & 1
         if not fields["en_all"]:
             cycle += 9
@@ -224,9 +229,9 @@ def predict_pass(core, dump_cycle, tag):
 # workload and partial
 
 
-def meet_estimator(builder, dump_cycle, tag):
+def meet_estimator(builder, dump_cycle, history_slot):
     """Aim a lane 0 history read at the record read of each even channel of a pass."""
-    starts, _ = predict_pass(builder.core, dump_cycle, tag)
+    starts, _ = predict_pass(builder.core, dump_cycle, history_slot)
     phases = set()
     for channel in range(2, builder.channels, 2):
         # A bus read reaches the history 12 to 15 cycles after its op at the bench's
@@ -235,7 +240,8 @@ def meet_estimator(builder, dump_cycle, tag):
         cycle = starts[channel] - 13
         if cycle < builder.next_op or cycle < builder.cycle + MARGIN:
             continue
-        builder.read(history_address((channel + 2) % builder.channels, tag, 1), at=cycle)
+        builder.read(history_address((channel + 2) % builder.channels, history_slot, 1),
+                     at=cycle)
         phases.add(starts[channel] % 4)
     return phases
 
@@ -280,13 +286,11 @@ def stream_case(name, context, enables, dumps, record_dump=None, state=False, me
             builder.read(history_address(channels - 1, 0, 3), at=target.pop())
             builder.backlog = held
 
-    first_round = builder.cycle
     run_dumps(builder, dumps, 640, on_dump, on_round=on_round if record_dump is not None else None)
     check(not meet or len(phases) == 4, f"{name}: history reads meet the estimator in phases {phases}")
     if name == "workload":
-        rounds = core.log["round"]
-        start = rounds.index(first_round)
-        builder.window = (rounds[start + 1024], rounds[start + 1024 * dumps] - 1)
+        counted = core.log["counted"]
+        builder.window = (counted[1024], counted[1024 * dumps] - 1)
 
     # park after the last pass, then read the counters and the state
     park_estimator(builder, 3)
@@ -436,7 +440,7 @@ def case_ahb(context):
     builder.later(lambda: builder.read(regs.PENDING))
     builder.later(lambda: builder.read(regs.STATUS))
     load_table(builder, context.table)
-    stream_while(builder, lambda: builder.round_count() < 1024)
+    stream_while(builder, lambda: builder.dump_rounds() < 1024)
     builder.streaming = False
     stream_while(builder, lambda: not core.dumps)
 
@@ -510,7 +514,7 @@ def case_chirp(context):
     est_control(builder, 7)
     builder.later(lambda: builder.read(regs.PENDING))
     load_table(builder, context.table)
-    stream_while(builder, lambda: builder.round_count() < 1024)
+    stream_while(builder, lambda: builder.dump_rounds() < 1024)
 
     # chirp on round 0 of dump 1, taking the staged sets
     builder.round(1)
@@ -619,19 +623,19 @@ def case_enable(context):
     builder.later(lambda: builder.read(regs.ACTIVE_EN))
     load_table(builder, context.table)
 
-    # enable more channels in mid-dump, taking effect at round 700
-    stream_while(builder, lambda: builder.round_count() < 500 or builder.backlog)
+    # enable more channels in mid-dump, taking effect at dump round 700
+    stream_while(builder, lambda: builder.dump_rounds() < 500 or builder.backlog)
     builder.later(lambda: builder.write(regs.CHAN_EN, three_quarters))
     builder.later(lambda: builder.read(regs.ACTIVE_EN))
-    chirps.add(700)
-    stream_while(builder, lambda: builder.round_count() < 720)
+    chirps.add(builder.round_count() + 700 - builder.dump_rounds())
+    stream_while(builder, lambda: builder.dump_rounds() < 720)
     builder.later(lambda: builder.read(regs.ACTIVE_EN))
 
     # enable the rest while the pass works on the lower channels
     stream_while(builder, lambda: not core.dumps)
     builder.later(lambda: builder.write(regs.CHAN_EN, core.all_channels))
     starts, _ = predict_pass(core, *core.dumps[0])
-    chirps.add(1024 + (starts[4] - core.dumps[0][0]) // builder.slots)
+    chirps.add(builder.round_count() + (starts[4] - builder.cycle) // builder.slots)
     stream_while(builder, lambda: estimator.busy)
     builder.streaming = False
     builder.later(lambda: builder.read(regs.ACTIVE_EN))
@@ -675,10 +679,12 @@ def case_gaps(context):
     builder.write(regs.CTRL, 3)
     builder.idle(SPACING)
 
-    # stream one dump with bubbles and odd gaps, restarting the code at every slot phase
+    # Stream one dump with bubbles and odd gaps, restarting the code at every slot
+    # phase. Gaps of a round or more are pauses, shorter ones are not.
     phases = list(range(slots))
+    gaps = {150: 13, 400: 29, 600: 3, 800: 7}
     count = 0
-    while count < 1024:
+    while builder.dump_rounds() < 1024:
         bubbles = ()
         if rng.getrandbits(4) == 0:
             bubbles = (1 + rng.getrandbits(8) % (slots - 1),)
@@ -693,9 +699,9 @@ def case_gaps(context):
             quiet_write(builder, regs.CTRL, 2)
             quiet_write(builder, regs.CTRL, 3)
             builder.drive_slots(phase + 1, slots)
-        elif count in (150, 400, 800):
+        elif count in gaps:
             builder.round(0, bubbles)
-            builder.idle({150: 13, 400: 29, 800: 37}[count])
+            builder.idle(gaps[count])
         elif count == 250:
             builder.drive_slots(0, 3)
             builder.idle(5)
@@ -737,7 +743,7 @@ def case_limits(context):
     builder.sources = sources
     builder.lag = 2
     chirps = {4, 1024, 2048}
-    builder.chirp_rule = lambda index: index in chirps
+    builder.chirp_rule = lambda index: builder.dump_rounds() in chirps
 
     # stage large taps and gains, and rounding ties, by hand
     builder.idle(32)
@@ -748,7 +754,7 @@ def case_limits(context):
     stage(builder, 7, pack(128, -512, -512, -512, -2048, -2048))
     builder.settle_bus()
     quiet_write(builder, regs.CTRL, 3)
-    stream_rounds(builder, 4)
+    stream_while(builder, lambda: builder.dump_rounds() < 5)
     est_control(builder, 7)
     load_table(builder, context.table)
 
@@ -762,14 +768,12 @@ def case_limits(context):
             return condition()
         return test
 
-    stream_while(builder, watching(lambda: builder.round_count() < 2048 + 24))
+    stream_while(builder, watching(lambda: builder.dump_rounds() < 2048 + 24))
     builder.streaming = False
     stream_while(builder, watching(lambda: len(phases) < 2))
-    for tag in (0, 1):
+    for history_slot in (0, 1):
         for channel in (2, 3, 4, 7):
-            for word in range(4):
-                builder.later(lambda channel=channel, tag=tag, word=word:
-                              builder.read(history_address(channel, tag, word)))
+            read_record(builder, channel, history_slot)
     builder.later(lambda: builder.read(regs.IRQ_STATUS))
     est_control(builder, 3)
     for channel in (5, 6):
@@ -878,8 +882,6 @@ def case_reset_fabric(context):
     load_table(builder, context.table)
     est_control(builder, 7)
     load_table(builder, [index for index in range(256) if index not in used])
-    stream_while(builder, lambda: builder.round_count() < 1024)
-    builder.streaming = False
     stream_while(builder, lambda: not core.dumps)
 
     # cut a table write by a fabric reset in each cycle, near the estimator's reads
@@ -893,11 +895,44 @@ def case_reset_fabric(context):
         builder.cut_write(table_address(index), TABLE[index], offset, at=at)
     builder.backlog = held
 
-    # read back the whole table
+    # In the next pass, cut new table writes that the core has taken, aimed at
+    # the estimator's table reads, and read another word as soon as hresetn rises.
+    stream_while(builder, lambda: len(core.dumps) < 2)
+    builder.streaming = False
+    held = builder.backlog
+    builder.backlog = []
+    starts, end = predict_pass(core, *core.dumps[1])
+    read_words = used or table_reads(builder)
+    written = {(op.address - regs.TABLE_BASE) >> 2 for op in builder.ops
+               if op.kind == WRITE and regs.TABLE_BASE <= op.address < regs.STATE_BASE
+               and op.cycle + LATEST < builder.cycle}
+    spare = sorted(written - set(read_words))
+    measured = [channel for channel in range(channels)
+                if (starts + [end])[channel + 1] - starts[channel] == 238]
+    check(len(measured) >= 6, "reset_fabric: too few measured channels in the second pass")
+    for count, channel in enumerate(measured[:min(12, len(measured) - 3)]):
+        at = max(starts[channel] + 222 - 13, builder.next_op, builder.cycle + MARGIN)
+        builder.idle_until(at - MARGIN)
+        index = spare[(5 * count) % len(spare)]
+        builder.served_cut(table_address(index), ~TABLE[index], 2 + count % 4, at=at)
+        builder.read(table_address(read_words[count % len(read_words)]), at=at + 1)
+
+    # refuse a state write at once while the pass runs
+    state_channel = measured[-3]
+    at = max(starts[measured[-2]], builder.next_op, builder.cycle + MARGIN)
+    builder.idle_until(at - MARGIN)
+    builder.write(state_address(state_channel, 0, 0), 0x00C0FFEE, at=at)
+    builder.read(regs.STATUS, at=at + SPACING)
+    check(at + SPACING + LATEST + MARGIN < end, "reset_fabric: STATUS read after the pass")
+    builder.backlog = held
+
+    # read back the whole table, park, read the state word
     stream_while(builder, lambda: builder.backlog)
     for index in range(256):
         builder.later(lambda index=index: builder.read(table_address(index)))
     builder.later(lambda: builder.read(regs.MEAS_COUNT))
+    est_control(builder, 3)
+    builder.later(lambda: builder.read(state_address(state_channel, 0, 0)))
     stream_while(builder, lambda: builder.backlog)
     builder.finish()
     return builder
@@ -953,6 +988,381 @@ def case_reset_both(context):
     return builder
 
 
+# pause
+
+
+PAUSE_LAGS = (100, 20)
+
+
+def pause_sources(channels, seed):
+    rng = random.Random(seed)
+    return [Channel(int((0.8 + 0.4 * rng.getrandbits(16) / 65536) * 65536), rng.getrandbits(32),
+                    0, 0, 2048, 50, seed * 100 + channel) for channel in range(channels)]
+
+
+def prompt_power(core, channel, history_slot):
+    fields = split_record(core.record_word(channel, history_slot))
+    return fields["PI"] ** 2 + fields["PQ"] ** 2
+
+
+def unsettled_power(core, start, channel):
+    """Return the prompt power of the 1,024 rounds from the round that starts in
+    cycle start, settling rounds included, as a dump without settling would sum it."""
+    lane, slot = channel & 1, channel >> 1
+    total_i = total_q = 0
+    rounds = 0
+    samples = iter(core.cx)
+    for sample in samples:
+        if sample.cycle == start:
+            break
+    else:
+        raise ModelError(f"no sample starts a round in cycle {start}")
+    while True:
+        if sample.first:
+            rounds += 1
+            if rounds > ROUNDS_PER_DUMP:
+                break
+        if sample.slot == slot:
+            x_i, x_q = (value >> 6 for value in sample.output[lane])
+            sign = -1 if sample.round.chips[1] else 1
+            total_i += sign * x_i
+            total_q += sign * x_q
+        sample = next(samples)
+    return total_i ** 2 + total_q ** 2
+
+
+def check_pause(builder, twin):
+    """Check the dumps that span a pause against the same dumps without it."""
+    core = builder.core
+    counted = core.log["counted"]
+    for dump, lag in enumerate(PAUSE_LAGS):
+        ratios = []
+        for channel in range(builder.channels):
+            paused = prompt_power(core, channel, dump)
+            clean = prompt_power(twin.core, channel, dump)
+            check(9801 * clean <= 10000 * paused <= 10201 * clean,
+                  f"pause: dump {dump} at CODE_LAG {lag}, channel {channel} has prompt power "
+                  f"{paused}, not within 1% of {clean} in magnitude without the pause")
+            unsettled = unsettled_power(core, counted[ROUNDS_PER_DUMP * dump], channel)
+            ratios.append((unsettled / clean) ** 0.5)
+        low = 1 - sum(ratios) / len(ratios)
+        builder.progress(f"  pause: dump {dump} at CODE_LAG {lag} within 1% of the same dump "
+                         f"without the pause; without settling {100 * low:.1f}% low")
+        if lag == 100:
+            check(0.07 <= low <= 0.13,
+                  f"pause: without settling dump {dump} would be {100 * low:.1f}% low, not about 10%")
+        else:
+            check(low >= 0.02,
+                  f"pause: without settling dump {dump} would be only {100 * low:.1f}% low")
+
+
+def case_pause(context, pauses=True):
+    builder = context.builder("pause")
+    channels = context.channels
+    slots = builder.slots
+    core = builder.core
+    estimator = core.estimator
+    builder.sources = pause_sources(channels, context.seed)
+    first_lag, second_lag = PAUSE_LAGS
+    builder.loop_delay = first_lag * slots
+
+    builder.idle(32)
+    builder.write(regs.CODE_LAG, first_lag)
+    wait_bus(builder)
+    builder.write(regs.IRQ_ENABLE, 0xF)
+    wait_bus(builder)
+    start_estimator(builder)
+    load_table(builder, context.table)
+
+    # pause dump 0 between rounds for three loop delays
+    stream_while(builder, lambda: builder.dump_rounds() < 352)
+    if pauses:
+        builder.idle(3 * builder.loop_delay)
+    stream_while(builder, lambda: builder.dump_rounds() < ROUNDS_PER_DUMP)
+
+    # Shorten the loop delay and CODE_LAG together, then pause dump 1 and pause
+    # again before its settling rounds are over.
+    for channel in (0, 7, 11):
+        read_record(builder, channel, 0, (1, 2))
+    quiet_write(builder, regs.CODE_LAG, second_lag)
+    builder.loop_delay = second_lag * slots
+    stream_while(builder, lambda: builder.dump_rounds() < ROUNDS_PER_DUMP + 512)
+    if pauses:
+        builder.idle(6 * builder.loop_delay)
+        stream_rounds(builder, second_lag)
+        builder.idle(3 * builder.loop_delay)
+    stream_while(builder, lambda: builder.dump_rounds() < 2 * ROUNDS_PER_DUMP)
+    builder.streaming = False
+    stream_while(builder, lambda: len(core.log.get("update_done", ())) < 2)
+
+    # take the sets staged on dump 1 at a chirp
+    builder.streaming = True
+    builder.round(1)
+    stream_rounds(builder, 30)
+    builder.streaming = False
+    for channel in (0, 7, 11):
+        read_record(builder, channel, 1, (1, 2))
+    flag_word(builder, 0, 1)
+    for address in (regs.PENDING, regs.GENERATION, regs.STATUS):
+        builder.later(lambda address=address: builder.read(address))
+    est_control(builder, 3)
+    for address in (regs.MEAS_COUNT, regs.PRED_COUNT):
+        builder.later(lambda address=address: builder.read(address))
+    for channel in (0, 11):
+        for word in (0, 1):
+            builder.later(lambda channel=channel, word=word:
+                          builder.read(state_address(channel, word, 0)))
+    stream_while(builder, lambda: builder.backlog)
+    builder.finish()
+
+    check(len(core.dumps) == 2 and estimator.meas_count == 2 * channels,
+          "pause: both dumps must be measured on every channel")
+    if pauses and context.table is not None:
+        twin = case_pause(Context(channels, context.landing, lambda text: None, context.seed),
+                          pauses=False)
+        check_pause(builder, twin)
+    return builder
+
+
+# restart
+
+
+def stream_settled(builder):
+    """Stream rounds until every queued op has surely landed."""
+    stream_while(builder, lambda: builder.backlog)
+    last = builder.ops[-1].cycle
+    stream_while(builder, lambda: builder.cycle <= last + LATEST + MARGIN)
+
+
+def case_restart(context):
+    builder = context.builder("restart")
+    channels = context.channels
+    core = builder.core
+    estimator = core.estimator
+    sources = realistic_channels(channels, context.seed, noise=100)
+    turned, dropped = 5, 2
+    sources[turned] = Channel(65536, 3 << 30, 0, 1 << 16, 2048, 100, context.seed * 100 + turned)
+    builder.sources = sources
+    builder.lag = 2
+    quarter_turn = pack(0, 256, 0, 0, 0, 1024)
+
+    # run an init pass, then stop the estimator
+    builder.idle(32)
+    builder.later(lambda: builder.write(regs.CODE_LAG, 3))
+    builder.later(lambda: builder.write(regs.IRQ_ENABLE, 0xF))
+    builder.settle_bus()
+    start_estimator(builder, 4)
+    est_control(builder, 0)
+    builder.later(lambda: builder.read(regs.STATUS))
+    builder.settle_bus()
+
+    # Copy g = j into one channel twice, so that its generation is 0 again and
+    # only the kept set tells the live set from the identity.
+    for _ in range(2):
+        stage(builder, turned, quarter_turn)
+        stream_settled(builder)
+        builder.round(1)
+    check(core.generation[turned] == 0 and core.active_word[turned] == quarter_turn,
+          "restart: the turned channel lost its set")
+    builder.later(lambda: builder.read(regs.GENERATION))
+    builder.settle_bus()
+
+    # start again, with the code and the correlators
+    start_estimator(builder, 7)
+    load_table(builder, context.table)
+    stream_while(builder, lambda: not core.dumps)
+
+    # Disable one channel at the chirp that copies its new set, then enable it
+    # again at a chirp after the pass.
+    starts, first_end = predict_pass(core, *core.dumps[0])
+    builder.later(lambda: builder.write(regs.CHAN_EN, core.all_channels & ~(1 << dropped)))
+    stream_settled(builder)
+    stream_while(builder, lambda: builder.cycle < starts[dropped] + 241)
+    check(core.pending[dropped], "restart: the dropped channel has no pending set")
+    builder.round(1)
+    check(core.generation[dropped] == 1, "restart: the dropped channel's set was not copied")
+    builder.later(lambda: builder.write(regs.CHAN_EN, core.all_channels))
+    builder.later(lambda: builder.read(regs.ACTIVE_EN))
+    stream_settled(builder)
+    stream_while(builder, lambda: builder.cycle <= first_end + 4)
+    theta = signed(core.state[8 * turned + 1], 24)
+    builder.round(1)
+
+    # stream until the pass on dump 3 is done, then park
+    stream_while(builder, lambda: len(core.dumps) < 4)
+    builder.streaming = False
+    stream_while(builder, lambda: estimator.busy)
+    est_control(builder, 3)
+    for address in (regs.MEAS_COUNT, regs.PRED_COUNT, regs.GENERATION):
+        builder.later(lambda address=address: builder.read(address))
+    for channel, word in ((dropped, 7), (turned, 7), (turned, 1), (dropped, 0)):
+        for half in (0, 1):
+            builder.later(lambda channel=channel, word=word, half=half:
+                          builder.read(state_address(channel, word, half)))
+    stream_while(builder, lambda: builder.backlog)
+    builder.finish()
+
+    # check which set each measurement used
+    check(theta < -(1 << 24) // 10,
+          f"restart: after the first pass theta of channel {turned} is {theta / (1 << 24):.3f} "
+          f"turn, so the pass did not measure against its live set g = j")
+    kinds = [kind for _, channel, kind in estimator.paths if channel == dropped and kind != "INIT"]
+    check(kinds == ["MEAS", "SKIP", "PRED", "MEAS"],
+          f"restart: channel {dropped} went {kinds} through the passes, not measure, skip, "
+          f"predict only, measure")
+    word, generation = core.lane_set(dropped)
+    check(core.state[8 * dropped + 7] == word | generation << 62,
+          f"restart: channel {dropped} does not keep its live set")
+    context.progress(f"  restart: channel {turned} theta {theta / (1 << 24):.3f} turn after the "
+                     f"first pass, channel {dropped} {', '.join(kinds).lower()}")
+    return builder
+
+
+# reenable
+
+
+def stim_samples(builder, channel):
+    """Return (cycle, (I, Q)) of every accepted sample of a channel, from the stimulus."""
+    lane, slot = channel & 1, channel >> 1
+    samples = []
+    position = builder.slots - 1
+    for cycle, word in enumerate(builder.lines):
+        if not (word >> 66) & 1:
+            continue
+        position = 0 if (word >> 65) & 1 else (position + 1) % builder.slots
+        if position == slot:
+            shift = 32 * (1 - lane)
+            samples.append((cycle, (signed(word >> (shift + 16), 16), signed(word >> shift, 16))))
+    return samples
+
+
+def check_reenable(builder, boundary, channels, taps):
+    """Check the first two samples after the boundary against the filter on the stimulus."""
+    outputs = {sample.cycle: sample for sample in builder.core.cx}
+    _, h0, h1, h2, g_re, g_im = unpack_set(taps)
+    for channel in channels:
+        samples = stim_samples(builder, channel)
+        first = [index for index, (cycle, _) in enumerate(samples) if cycle >= boundary][0]
+        for index in (first, first + 1):
+            cycle = samples[index][0]
+            x0, x1, x2 = (samples[index - back][1] for back in range(3))
+            wanted = complex_gain(filter_tap(h0, h1, h2, x0[0], x1[0], x2[0]),
+                                  filter_tap(h0, h1, h2, x0[1], x1[1], x2[1]), g_re, g_im)
+            got = outputs[cycle].output[channel & 1]
+            check(got == wanted,
+                  f"reenable: channel {channel} sample of cycle {cycle} is {got}, but the taps "
+                  f"on the samples of cycles {samples[index - 1][0]} and "
+                  f"{samples[index - 2][0]} give {wanted}")
+
+
+def case_reenable(context):
+    builder = context.builder("reenable")
+    channels = context.channels
+    core = builder.core
+    builder.sources = [Pattern("random", context.seed * 100 + channel)
+                       for channel in range(channels)]
+    returning = (1, 6)
+    taps = pack(128, 64, 128, 64, 1024, 0)
+    dropped = sum(1 << channel for channel in returning)
+
+    # disable both channels at a chirp
+    builder.idle(32)
+    builder.write(regs.CHAN_EN, core.all_channels & ~dropped)
+    builder.settle_bus()
+    stream_rounds(builder, 2)
+    builder.round(1)
+    stream_rounds(builder, 20)
+
+    # stage the taps by hand, enable both again at the next chirp
+    for channel in returning:
+        stage(builder, channel, taps)
+    builder.later(lambda: builder.write(regs.CHAN_EN, core.all_channels))
+    stream_settled(builder)
+    boundary = builder.cycle
+    builder.round(1)
+    stream_rounds(builder, 10)
+    for address in (regs.ACTIVE_EN, regs.PENDING, regs.GENERATION):
+        builder.later(lambda address=address: builder.read(address))
+    stream_while(builder, lambda: builder.backlog)
+    builder.finish()
+    check_reenable(builder, boundary, returning, taps)
+    return builder
+
+
+# history
+
+
+class DumpLevel:
+    """Constant sample of a channel that steps with the dump number."""
+
+    def __init__(self, builder, channel):
+        self.builder = builder
+        self.channel = channel
+
+    def sample(self, chips, index, lag):
+        dump = self.builder.dump_rounds() // ROUNDS_PER_DUMP
+        level = 64 * (1 + (dump + self.channel) % 3)
+        return level, -level
+
+
+def case_history(context):
+    builder = context.builder("history")
+    channels = context.channels
+    core = builder.core
+    slots = builder.slots
+    channel = 11
+    builder.sources = [DumpLevel(builder, index) for index in range(channels)]
+
+    # run the correlators alone, write two table words
+    builder.idle(32)
+    builder.write(regs.CTRL, 2)
+    builder.settle_bus()
+    for index in (0x40, 0x41):
+        builder.later(lambda index=index: builder.write(table_address(index), TABLE[index]))
+    stream_while(builder, lambda: not core.dumps)
+    flag_word(builder, channel, 0)
+
+    # Cut a history read that waits behind the record writes at the end of dumps
+    # 1 to 30 by a fabric reset, and read a table word as soon as hresetn rises.
+    for dump in range(1, 31):
+        lead, offset = 5 + 4 * (dump % 5), 1 + (dump - 1) // 5
+        late = (dump + 1) * ROUNDS_PER_DUMP - 8
+        stream_while(builder, lambda: builder.dump_rounds() <= late)
+        last_round = core.log["counted"][late] + 7 * slots
+        at = last_round + 11 - lead
+        stream_while(builder, lambda: builder.cycle + MARGIN + slots < at)
+        builder.served_cut(history_address(2 * (dump % slots), 0, 1), 0, offset, at=at, read=True)
+        builder.read(table_address(0x40 + dump % 2), at=at + 1)
+    stream_while(builder, lambda: len(core.dumps) < 32)
+    builder.later(lambda: builder.read(regs.STATUS))
+
+    # Read the record of dump 0 as dump 32 overwrites it: word 3 and word 0
+    # before, words 1, 2 and 3 after, all far from the write.
+    stream_while(builder, lambda: builder.dump_rounds() <= 32 * ROUNDS_PER_DUMP)
+    first_round = core.log["counted"][32 * ROUNDS_PER_DUMP]
+    overwrite = first_round + (ROUNDS_PER_DUMP - 1) * slots + (channel >> 1) + 12
+    reads = []
+    for offset, word in ((-600, 3), (-450, 0), (300, 1), (450, 2), (600, 3)):
+        at = overwrite + offset
+        stream_while(builder, lambda: builder.cycle + MARGIN + slots < at)
+        reads.append(builder.read(history_address(channel, 0, word), at=at))
+    builder.streaming = False
+    builder.later(lambda: builder.read(regs.STATUS))
+    flag_word(builder, channel, 31)
+    stream_while(builder, lambda: builder.backlog)
+    builder.finish()
+
+    # check that the record changed at the overwrite and word 3 shows it
+    written = [cycle for cycle in core.log["record"] if overwrite - 600 < cycle < overwrite + 600]
+    check(overwrite - 1 in written, "history: the record is not written where it was aimed")
+    before, after = reads[0].data >> 27, reads[-1].data >> 27
+    check(before != after,
+          f"history: word 3 shows tag {before} both before and after dump 32 overwrites "
+          f"the record of dump 0")
+    context.progress(f"  history: word 3 tag {before} before and {after} after the overwrite")
+    return builder
+
+
 class Context:
     def __init__(self, channels, landing, progress, seed, table=None):
         self.channels = channels
@@ -979,6 +1389,10 @@ CASES = {
     "reset_core": (case_reset_core, 15, False),
     "reset_fabric": (case_reset_fabric, 20, True),
     "reset_both": (case_reset_both, 21, False),
+    "pause": (case_pause, 22, True),
+    "restart": (case_restart, 23, True),
+    "reenable": (case_reenable, 24, False),
+    "history": (case_history, 25, False),
 }
 
 

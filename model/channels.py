@@ -12,6 +12,7 @@ getcontext().prec = 60
 PI = int(Decimal("3.14159265358979323846264338327950288419716939937510582097494")
          * (1 << FRACTION))
 TURN = 1 << 32
+TAPS = (-1, 0, 1, 2)
 
 
 def _series(x):
@@ -50,7 +51,7 @@ def cos_sin(angle):
 
 def lagrange_weights(delay):
     """Return Q30 weights of taps at lags -1, 0, 1, 2 for a delay in 2^-16 samples."""
-    nodes = (-1, 0, 1, 2)
+    nodes = TAPS
     unit = 1 << 16
     weights = []
     for j in nodes:
@@ -86,11 +87,18 @@ class Channel:
 
     def sample(self, chips, index, lag):
         """Return (I, Q) for round index, where chips[m] is the chip of round m."""
-        signal = 0
-        for tap, weight in zip((-1, 0, 1, 2), self.weights):
+        seen = []
+        for tap in TAPS:
             m = index - lag - tap
-            if 0 <= m < len(chips):
-                signal += weight if chips[m] == 0 else -weight
+            seen.append(chips[m] if 0 <= m < len(chips) else None)
+        return self.sample_seen(seen, index)
+
+    def sample_seen(self, seen, index):
+        """Return (I, Q) for round index from the chip at each tap, None for no code."""
+        signal = 0
+        for chip, weight in zip(seen, self.weights):
+            if chip is not None:
+                signal += weight if chip == 0 else -weight
         cosine, sine = cos_sin(self.phase + self.rate * index)
         amplitude = self.gain * self.level
         scale = 16 + 30 + 30

@@ -6,6 +6,8 @@ from .fixed import saturate, signed
 
 LATENCY = 7
 ROUNDS_PER_DUMP = 1024
+DUMP_NUMBERS = 1024
+HISTORY_SLOTS = 32
 HISTORY_LAG = 256
 
 # register map
@@ -69,12 +71,13 @@ def region(address):
 
 
 class Round:
-    __slots__ = ("in_dump", "number", "tag", "chips")
+    __slots__ = ("in_dump", "settling", "number", "dump", "chips")
 
     def __init__(self):
         self.in_dump = False
+        self.settling = False
         self.number = 0
-        self.tag = 0
+        self.dump = 0
         self.chips = (0, 0, 0)
 
 
@@ -145,7 +148,9 @@ class Core:
 
         self.dump_active = False
         self.dump_round = 0
-        self.dump_tag = 0
+        self.dump_number = 0
+        self.last_round_start = None
+        self.settling = 0
 
         self.ctrl = 0
         self.chan_en = self.all_channels
@@ -155,7 +160,7 @@ class Core:
         self.irq_enable = 0
         self.coef_set0 = 0
         self.coef_set1 = 0
-        self.last_tag = 0
+        self.last_dump = 0
 
         self.active = [unpack_set(IDENTITY_SET)] * self.channels
         self.active_word = [IDENTITY_SET] * self.channels
@@ -187,10 +192,10 @@ class Core:
     def lane_set(self, channel):
         return self.active_word[channel], self.generation[channel]
 
-    def record_word(self, channel, tag):
+    def record_word(self, channel, history_slot):
         lane, slot = channel & 1, channel >> 1
-        low = self.history[2 * lane][(tag << 3) | slot]
-        high = self.history[2 * lane + 1][(tag << 3) | slot]
+        low = self.history[2 * lane][(history_slot << 3) | slot]
+        high = self.history[2 * lane + 1][(history_slot << 3) | slot]
         if low is None or high is None:
             return None
         return low | (high << 64)
@@ -210,7 +215,7 @@ class Core:
         busy, parked = 0, 1
         if self.estimator is not None:
             busy, parked = self.estimator.busy, self.estimator.parked
-        return busy | (parked << 1) | (self.last_tag << 8)
+        return busy | (parked << 1) | (self.last_dump << 8)
 
     def counters(self):
         if self.estimator is None:
@@ -385,8 +390,10 @@ class Core:
             self.correlate(sample5)
 
         # run the estimator
-        dump_done = self.dump_done_queue.pop(c, None)
-        if dump_done is not None:
+        dump_done = None
+        finished = self.dump_done_queue.pop(c, None)
+        if finished is not None:
+            dump_done = finished % HISTORY_SLOTS
             self.note("dump_done")
             self.dumps.append((c, dump_done))
         if self.estimator is not None:
@@ -395,9 +402,9 @@ class Core:
         # write records into the history
         records = self.record_queue.pop(c, None)
         if records is not None:
-            for channel, tag, slot, word in records:
+            for channel, history_slot, slot, word in records:
                 lane = channel & 1
-                address = (tag << 3) | slot
+                address = (history_slot << 3) | slot
                 self.history[2 * lane][address] = word & ((1 << 64) - 1)
                 self.history[2 * lane + 1][address] = word >> 64
                 self.note("record")
@@ -409,22 +416,7 @@ class Core:
             slot = 0 if first else (self.slot_previous + 1) % self.slots
             self.slot_previous = slot
             if first:
-                round_ = Round()
-                if self.corr_en:
-                    if self.dump_active:
-                        self.dump_round += 1
-                        if self.dump_round == ROUNDS_PER_DUMP:
-                            self.dump_round = 0
-                            self.dump_tag = (self.dump_tag + 1) % 32
-                    else:
-                        self.dump_active = True
-                        self.dump_round = 0
-                        self.dump_tag = 0
-                    round_.in_dump = True
-                    round_.number = self.dump_round
-                    round_.tag = self.dump_tag
-                else:
-                    self.dump_active = False
+                round_ = self.start_round(c)
                 self.current_round = round_
                 self.note("round")
                 if chirp:
@@ -432,14 +424,12 @@ class Core:
             accepted = Sample(c, slot, first, chirp if first else 0,
                               ((i0, q0), (i1, q1)), self.current_round)
 
-        # shift delay lines
+        # shift delay lines, enabled or not
         if p0 is not None:
             for lane in (0, 1):
-                if p0.enable[lane]:
-                    channel = 2 * p0.slot + lane
-                    line_ = self.delay[channel]
-                    line_[1] = line_[0]
-                    line_[0] = p0.data[lane]
+                line_ = self.delay[2 * p0.slot + lane]
+                line_[1] = line_[0]
+                line_[0] = p0.data[lane]
 
         # copy pending sets at a chirp, then the enables
         if chirp_copy:
@@ -476,9 +466,9 @@ class Core:
                     holder["response"] = self.apply_write(address, data)
                 else:
                     self.apply_write(address, data)
-        if dump_done is not None:
+        if finished is not None:
             self.pending_events |= IRQ_DUMP_DONE
-            self.last_tag = dump_done
+            self.last_dump = finished
         if self.pending_events:
             self.irq_status |= self.pending_events
             for bit in range(4):
@@ -517,11 +507,42 @@ class Core:
         # forget delay lines whose shift the reset may have cut
         if p0 is not None:
             for lane in (0, 1):
-                if p0.enable[lane]:
-                    self.delay[2 * p0.slot + lane] = [None, None]
+                self.delay[2 * p0.slot + lane] = [None, None]
 
         self.reset_control()
         self.note("reset")
+
+    # round start: pause, settling and dump count
+
+    def start_round(self, c):
+        round_ = Round()
+        if self.last_round_start is None or c - self.last_round_start >= 2 * self.slots:
+            self.settling = self.code_lag + 2
+            self.note("pause")
+        self.last_round_start = c
+        if not self.corr_en:
+            # A round that starts with corr_en low resets the dump state,
+            # whether it settles or not.
+            self.dump_active = False
+        if self.settling:
+            self.settling -= 1
+            round_.settling = True
+            self.note("settling")
+        elif self.corr_en:
+            if self.dump_active:
+                self.dump_round += 1
+                if self.dump_round == ROUNDS_PER_DUMP:
+                    self.dump_round = 0
+                    self.dump_number = (self.dump_number + 1) % DUMP_NUMBERS
+            else:
+                self.dump_active = True
+                self.dump_round = 0
+                self.dump_number = 0
+            round_.in_dump = True
+            round_.number = self.dump_round
+            round_.dump = self.dump_number
+            self.note("counted")
+        return round_
 
     # datapath of one sample at P0
 
@@ -587,25 +608,22 @@ class Core:
             if round_.number == ROUNDS_PER_DUMP - 1:
                 en_all = seen[2]
                 mixed = 1 if (seen[generation ^ 1] or not en_all) else 0
-                word = make_record(sums, generation, mixed, en_all, round_.tag)
+                word = make_record(sums, generation, mixed, en_all, round_.dump)
                 self.record_queue.setdefault(sample.cycle + 11, []).append(
-                    (channel, round_.tag, sample.slot, word))
+                    (channel, round_.dump % HISTORY_SLOTS, sample.slot, word))
         if round_.number == ROUNDS_PER_DUMP - 1 and sample.slot == self.slots - 1:
-            self.dump_done_queue[sample.cycle + 12] = round_.tag
+            self.dump_done_queue[sample.cycle + 12] = round_.dump
 
 
-def make_record(sums, generation, mixed, en_all, tag):
-    ei, eq, pi, pq, li, lq = (value & 0xFFFFF for value in
-                              (sums[0], sums[1], sums[2], sums[3], sums[4], sums[5]))
-    word = ei | (eq << 20) | (pi << 40)
-    word |= generation << 60
-    word |= mixed << 61
-    word |= en_all << 62
-    word |= ((tag >> 4) & 1) << 63
-    word |= pq << 64
-    word |= li << 84
-    word |= lq << 104
-    word |= (tag & 0xF) << 124
+def make_record(sums, generation, mixed, en_all, dump):
+    fields = [value & 0xFFFFF for value in sums]
+    word = 0
+    for index, value in enumerate(fields):
+        word |= value << (20 * index)
+    word |= generation << 120
+    word |= mixed << 121
+    word |= en_all << 122
+    word |= ((dump >> 5) & 0x1F) << 123
     return word
 
 
@@ -614,11 +632,11 @@ def split_record(word):
         "EI": signed(word, 20),
         "EQ": signed(word >> 20, 20),
         "PI": signed(word >> 40, 20),
-        "gen": (word >> 60) & 1,
-        "mixed": (word >> 61) & 1,
-        "en_all": (word >> 62) & 1,
-        "PQ": signed(word >> 64, 20),
-        "LI": signed(word >> 84, 20),
-        "LQ": signed(word >> 104, 20),
-        "seq": (((word >> 63) & 1) << 4) | ((word >> 124) & 0xF),
+        "PQ": signed(word >> 60, 20),
+        "LI": signed(word >> 80, 20),
+        "LQ": signed(word >> 100, 20),
+        "gen": (word >> 120) & 1,
+        "mixed": (word >> 121) & 1,
+        "en_all": (word >> 122) & 1,
+        "tag": (word >> 123) & 0x1F,
     }

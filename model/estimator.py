@@ -382,7 +382,7 @@ class Estimator:
         self.channel_start = 0
         self.next_issue = 0
         self.dump_cycle = 0
-        self.tag = 0
+        self.history_slot = 0
         self.record = None
         self.readback = None
         self.kept_generation = None
@@ -394,6 +394,7 @@ class Estimator:
         self.ready = [0] * 32
         self.written = set()
         self.staged = []
+        self.paths = []
 
     # status
 
@@ -478,10 +479,10 @@ class Estimator:
         self.core.note("init_start")
         self.begin_channel(0, cycle + 1)
 
-    def start_pass(self, cycle, tag):
+    def start_pass(self, cycle, history_slot):
         self.set_mode(cycle, PASS)
         self.dump_cycle = cycle
-        self.tag = tag
+        self.history_slot = history_slot
         self.core.note("pass_start")
         self.begin_channel(0, cycle + 1)
 
@@ -660,12 +661,12 @@ class Estimator:
             self.at_start(cycle + 2, snapshot)
             self.at_end(cycle + 5, capture_set)
         if "H" in kinds:
-            tag = self.tag
+            history_slot = self.history_slot
 
             def capture_record(now):
                 core.check_history_quiet(now - 4, now)
                 if self.epoch == epoch:
-                    self.take_record(core.record_word(channel, tag), now)
+                    self.take_record(core.record_word(channel, history_slot), now)
                     self.captured.add("H")
             self.at_end(cycle + 5, capture_record)
 
@@ -674,10 +675,8 @@ class Estimator:
             raise ModelError("estimator reads an undefined history record")
         self.record_word = word
         self.record_ready = cycle + 2
-        self.record_sums = [signed(word, 20), signed(word >> 20, 20), signed(word >> 40, 20),
-                            signed(word >> 64, 20), signed(word >> 84, 20),
-                            signed(word >> 104, 20)]
-        self.record_flags = ((word >> 60) & 1, (word >> 61) & 1, (word >> 62) & 1)
+        self.record_sums = [signed(word >> (20 * index), 20) for index in range(6)]
+        self.record_flags = ((word >> 120) & 1, (word >> 121) & 1, (word >> 122) & 1)
 
     def op_WAITR(self, instruction, cycle):
         if not self.waiting <= self.captured:
@@ -752,6 +751,7 @@ class Estimator:
         elif kind == "PRED":
             self.pred_count = (self.pred_count + 1) & 0xFFFF
         core.note(f"end_{kind.lower()}", cycle)
+        self.paths.append((cycle, self.channel, kind))
         last = self.channel == self.channels - 1
         if last and self.mode == INIT:
             self.init_done = True

@@ -3,7 +3,7 @@
 import sys
 
 from . import code
-from .core import CTRL, Core, make_record, split_record
+from .core import CODE_LAG, CTRL, STATUS, Core, make_record, split_record
 from .estimator import (PROGRAM_ROM, Estimator, cordic_divide, cordic_rotate,
                         cordic_vector, mac, narrow, table_index)
 from .datapath import IDENTITY_SET, complex_gain, filter_tap, pack_set, unpack_set
@@ -86,21 +86,90 @@ def lfsr():
 
 def record():
     print("record layout")
-    word = make_record([1, 2, 3, 4, 5, 6], 1, 0, 1, 19)
-    expect("low half", word & ((1 << 64) - 1), 0xD000_0300_0020_0001)
-    expect("high half", word >> 64, 0x3000_0600_0050_0004)
-    word = make_record([-1, 0, -524288, 524287, 0, -2], 0, 1, 0, 31)
+    word = make_record([1, 2, 3, 4, 5, 6], 1, 0, 1, 677)
+    expect("low half", word & ((1 << 64) - 1), 0x4000_0300_0020_0001)
+    expect("high half", word >> 64, 0xAD00_0060_0005_0000)
+    expect("dump 677: tag 21, en_all and gen in word 3", word >> 96, 0xAD00_0060)
+    word = make_record([-1, 0, -524288, 524287, 0, -2], 0, 1, 0, 1023)
     expect("negative EI", word & 0xFFFFF, 0xFFFFF)
     expect("PI at its low bound", (word >> 40) & 0xFFFFF, 0x80000)
-    expect("mixed, en_all and seq[4] in bits 63:61", (word >> 61) & 7, 0b101)
-    expect("seq 31, bit 63 and bits 127:124", ((word >> 63) & 1, word >> 124), (1, 0xF))
-    expect("LQ", (word >> 104) & 0xFFFFF, 0xFFFFE)
+    expect("PQ across words 1 and 2", (word >> 60) & 0xFFFFF, 0x7FFFF)
+    expect("gen, mixed and en_all in bits 122:120", (word >> 120) & 7, 0b010)
+    expect("dump 1023: tag 31 in bits 127:123", word >> 123, 31)
+    expect("LQ and flags in word 3", word >> 96, 0xFAFF_FFE0)
     fields = split_record(word)
-    expect("split", (fields["EI"], fields["PI"], fields["PQ"], fields["LQ"], fields["seq"]),
+    expect("split", (fields["EI"], fields["PI"], fields["PQ"], fields["LQ"], fields["tag"]),
            (-1, -524288, 524287, -2, 31))
     expect("correlator input of -1", -1 >> 6, -1)
     expect("correlator input of -65", -65 >> 6, -2)
     expect("correlator input of 32767", 32767 >> 6, 511)
+
+
+def drive_round(core, gap=0, data=(0, 0, 0, 0)):
+    """Drive one full-rate round into a core model, after gap idle cycles."""
+    for _ in range(gap):
+        core.step(None)
+    for slot in range(core.slots):
+        core.step((1, 1 if slot == 0 else 0, 0) + tuple(data))
+    return core.current_round
+
+
+def settling():
+    print("settling rounds")
+    core = Core(16)
+    core.apply_write(CODE_LAG, 3)
+    core.apply_write(CTRL, 3)
+    flags = [drive_round(core).settling for _ in range(7)]
+    expect("CODE_LAG + 2 rounds settle after reset", flags, [True] * 5 + [False] * 2)
+    number = core.current_round.number
+    expect("gap of S - 1 cycles is no pause", drive_round(core, 7).settling, False)
+    flags = [drive_round(core, 8 if index == 0 else 0).settling for index in range(6)]
+    expect("gap of S cycles starts 5 settling rounds", flags, [True] * 5 + [False])
+    expect("round number goes on after settling", core.current_round.number, number + 2)
+    drive_round(core, 40)
+    core.apply_write(CODE_LAG, 6)
+    flags = [drive_round(core, 40 if index == 1 else 0).settling for index in range(10)]
+    expect("pause during settling restarts with CODE_LAG 6", flags, [True] * 9 + [False])
+    core.apply_write(CTRL, 1)
+    drive_round(core, 40)
+    core.apply_write(CTRL, 3)
+    flags = [drive_round(core).settling for _ in range(8)]
+    expect("corr_en low in settling resets the dump", (flags, core.current_round.number),
+           ([True] * 7 + [False], 0))
+
+
+def delay_line():
+    print("delay line")
+    core = Core(16)
+    core.chan_en = core.active_en = core.all_channels & ~(1 << 6)
+    for index in range(3):
+        drive_round(core, data=(100 * index + 1, -100 * index - 1, 7, 7))
+    for _ in range(8):
+        core.step(None)
+    expect("disabled channel 6 loads every sample", core.delay[6], [(201, -201), (101, -101)])
+    last = [sample for sample in core.cx if sample.slot == 3][-1]
+    expect("disabled channel 6 gives zero, channel 7 passes", last.output, [(0, 0), (7, 7)])
+
+
+def dump_numbers():
+    print("dump numbers")
+    core = Core(16)
+    core.apply_write(CTRL, 2)
+    while not core.current_round or not core.current_round.in_dump:
+        drive_round(core)
+    core.dump_number = 31
+    records = []
+    while len(records) < 3:
+        drive_round(core)
+        if core.current_round.number == 3 and core.dumps:
+            history_slot = core.dumps[-1][1]
+            records.append((history_slot, core.read_value(STATUS) >> 8,
+                            split_record(core.record_word(0, history_slot))["tag"]))
+            if len(records) == 2:
+                core.dump_number = 1023
+    expect("dumps 31, 32 and 1023: slot, STATUS [17:8] and tag", records,
+           [(31, 31, 0), (0, 32, 1), (31, 1023, 31)])
+    expect("dump number wraps at 1,024", core.current_round.dump, 0)
 
 
 def estimator_arithmetic():
@@ -164,6 +233,9 @@ def main():
     identity()
     lfsr()
     record()
+    settling()
+    delay_line()
+    dump_numbers()
     estimator_arithmetic()
     program_timing()
     print(f"{passes} passed, {failures} failed")

@@ -4,9 +4,9 @@
 
 module abeam_cal_tb;
 
-  localparam int STIM_MAX = 1 << 18;
+  localparam int STIM_MAX = 1 << 19;
   localparam int OPS_MAX = 1 << 14;
-  localparam int CX_MAX = 1 << 18;
+  localparam int CX_MAX = 1 << 19;
   localparam int PN_MAX = 1 << 16;
   localparam int LATENCY = 7;
   localparam int WAIT_LIMIT = 4000;
@@ -25,6 +25,7 @@ module abeam_cal_tb;
   localparam logic [7:0] OP_READ_EITHER = 8'h0A;
   localparam logic [7:0] OP_POLL = 8'h0B;
   localparam logic [7:0] OP_END = 8'h0C;
+  localparam logic [7:0] OP_SERVED_CUT = 8'h0D;
 
   localparam int OKAY = 0;
   localparam int ERROR = 1;
@@ -586,6 +587,24 @@ module abeam_cal_tb;
         while (hresetn !== 1'b1)
           hclk_step();
         repeat (2) hclk_step();
+      end
+
+      // The next op starts at the first hclk edge that sees hresetn high, while the
+      // core may still be finishing this transfer.
+      OP_SERVED_CUT: begin
+        ahb_transfer(!mask[16], addr, 3'b010, data, int'(mask[15:0]), rdata, outcome, edges);
+        if (outcome != CUT && outcome != STUCK && int'(mask[15:0]) > edges) begin
+          repeat (int'(mask[15:0]) - edges) hclk_step();
+          start_fabric_cut();
+        end
+        $display("note: %s, %s cut %0d cycles after its address phase ended %s", where,
+                 direction_name(!mask[16]), mask[15:0], outcome_name(outcome));
+        if (outcome == STUCK) begin
+          count_check(CHK_OPS, finding);
+          report(CHK_OPS, $sformatf("%s: no response", where), finding);
+        end
+        while (hresetn !== 1'b1)
+          hclk_step();
       end
 
       OP_POLL: begin
