@@ -59,7 +59,7 @@ RECORD ?=
 signoff-run: layout
 	$(SIGNOFF) run $(CONFIG) -D run=$(FLOW_RUN) -j $(JOBS) --out $(SIGNOFF_OUT) $(RECORD)
 
-signoff: layout
+signoff: layout views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory -k own-checks own-checks-fail scan-shift OWN_RUN=$(FLOW_RUN) OWN_ODB=$(FLOW_DIR)/9_final.odb \

@@ -7,6 +7,9 @@ requirements and the plan. They worked concrete cases through it and reported
 the faults that they could show. The plan was then fixed. The table keeps each
 finding, its fix and the test or run that covers it. Test names are the runs
 of the testbench (``+test=NAME``) described in "Abeam-CAL testbench".
+Rows DR-11 to DR-15 come from a second review of the plan after RTL freeze.
+The fixes of DR-11, DR-14 and DR-15 changed the specification, the model and
+the RTL, and the outline stayed as frozen.
 
 .. list-table::
    :header-rows: 1
@@ -105,3 +108,65 @@ of the testbench (``+test=NAME``) described in "Abeam-CAL testbench".
        box, so the project's simulation model stays.
      - The sign-off check of macros, which holds LEF, Liberty and model
        pins together.
+   * - DR-11
+     - The code steps once per received round. After a pause between
+       frames that outlasts the loop delay, ``pn_chip`` holds chip K while
+       the next ``CODE_LAG`` rounds are sampled, so with ``CODE_LAG`` 100
+       about a tenth of the next dump correlates against the wrong chips and
+       its prompt sums read about 10% low on every channel, which the
+       estimator takes for a gain drop.
+     - high
+     - A round start 2S or more cycles after the previous one, or the first
+       after a core reset, starts ``CODE_LAG`` + 2 settling rounds that
+       belong to no dump and leave the dump state alone.
+     - ``gaps``: a front end delayed in time with ``CODE_LAG`` 100 and 20
+       and pauses of several loop delays, prompt sums within 1% of a run
+       without pauses. The same stimulus read 9.6% low without settling.
+   * - DR-12
+     - A restarted estimator measures a channel whose set corrects -90
+       degrees (g = j, generation 0 after two copies) against the identity
+       of the default record. A re-enabled channel was skipped by the
+       passes in between.
+     - rejected
+     - No change. The init pass reads back every channel's live set into
+       word 7, and a skipped channel can see at most one copy after its last
+       read-back, which the generation shows ("Estimator", section "Kept
+       set").
+     - ``chirp``: a restart with g = j at generation 0, and a channel
+       disabled at the chirp that copies its set, then re-enabled (measure,
+       skip, predict only, measure).
+   * - DR-13
+     - A fabric reset while the core serves a long transfer (a state write
+       that waits for the estimator to park) lets a new transfer reload the
+       held registers, and the old acknowledge ends it.
+     - rejected
+     - No change. A state access while the estimator runs gets ERROR at
+       once, the core copies the held request when it takes it, and it
+       raises the acknowledge as soon as it sees the fabric reset, so the
+       subordinate waits for it to fall. At 1.0 GHz no access outlasts the
+       minimum reset.
+     - ``reset_fabric`` and ``history`` at a 4 ns core clock: history reads
+       and table writes cut by a fabric reset, each followed at once by a
+       table read. A bridge without the early acknowledge fails them.
+   * - DR-14
+     - A channel enabled again at a chirp filtered its first two samples
+       with the samples held from before it was disabled, because only
+       enabled samples entered the delay line. With taps 0.25, 0.5 and 0.25
+       the first output took three quarters of its weight from old data.
+     - medium
+     - Every accepted sample enters its channel's delay line, enabled or
+       not. The P1 and later stages stay idle for disabled channels.
+     - ``enable``: channels 6 and 1 enabled again at a chirp with taps 64,
+       128 and 64, the first two outputs checked against the filter on the
+       stimulus.
+   * - DR-15
+     - The record's sequence tag was the dump number modulo 32, the same as
+       the history slot, so a monitor that read a record in four words while
+       dump d+32 overwrote it saw the same tag before and after, and took
+       sums of two dumps 262 us apart.
+     - medium
+     - The tag is bits [9:5] of the dump number and shares the record's top
+       word with the flags. The reader reads that word first and last.
+       ``STATUS`` gives the whole dump number.
+     - ``history``: 33 dumps, the record of dump 0 read across the overwrite
+       by dump 32, tag 0 before and 1 after.
