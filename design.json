@@ -23,15 +23,10 @@
       "+test=enable",
       "+test=gaps",
       "+test=limits",
-      "+test=reset_core",
       "+test=reset_fabric",
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2",
-      "+test=pause",
-      "+test=restart",
-      "+test=reenable",
-      "+test=history",
-      "+test=reset_fabric +period_ns=4"
+      "+test=history +period_ns=4"
     ]
   },
   "spec": "doc/spec.rst",

@@ -145,9 +145,10 @@ the RTL, and the outline stayed as frozen.
        raises the acknowledge as soon as it sees the fabric reset, so the
        subordinate waits for it to fall. At 1.0 GHz no access outlasts the
        minimum reset.
-     - ``reset_fabric`` and ``history`` at a 4 ns core clock: history reads
-       and table writes cut by a fabric reset, each followed at once by a
-       table read. A bridge without the early acknowledge fails them.
+     - ``reset_fabric``: table writes cut by a fabric reset while the core
+       serves them, each followed at once by a read. ``history``, run with a
+       4 ns core clock: history reads cut the same way, which a bridge
+       without the early acknowledge fails.
    * - DR-14
      - A channel enabled again at a chirp filtered its first two samples
        with the samples held from before it was disabled, because only

@@ -76,6 +76,11 @@ class Builder:
         self.backlog = []
         self.chirp_rule = None
         self.streaming = True
+        self.part_start = 0
+        self.round_base = 0
+        self.counted_base = 0
+        self.dump_base = 0
+        self.chip_base = 0
 
     @property
     def cycle(self):
@@ -112,8 +117,8 @@ class Builder:
 
     def chip_shown(self, cycle):
         """Return the chip that pn_chip showed in cycle, None before the first."""
-        position = bisect.bisect_right(self.chip_cycles, cycle)
-        return self.chip_log[position - 1][1] if position else None
+        position = bisect.bisect_right(self.chip_cycles, cycle, self.chip_base)
+        return self.chip_log[position - 1][1] if position > self.chip_base else None
 
     def round_data(self):
         """Return the per-slot lane data of the round that starts now.
@@ -177,11 +182,27 @@ class Builder:
             self.round()
 
     def round_count(self):
-        return len(self.core.log.get("round", ()))
+        return len(self.core.log.get("round", ())) - self.round_base
 
     def dump_rounds(self):
-        """Return the number of rounds that a dump has counted so far."""
-        return len(self.core.log.get("counted", ()))
+        """Return the number of rounds that the dumps of this part have counted so far."""
+        return len(self.core.log.get("counted", ())) - self.counted_base
+
+    def dumps(self):
+        """Return (cycle, history slot) of every dump_done of this part."""
+        return self.core.dumps[self.dump_base:]
+
+    def begin_part(self):
+        """Start the second part of a case, counting rounds, dumps and chips afresh."""
+        log = self.core.log
+        self.part_start = self.cycle
+        self.round_base = len(log.get("round", ()))
+        self.counted_base = len(log.get("counted", ()))
+        self.dump_base = len(self.core.dumps)
+        self.chip_base = len(self.chip_cycles)
+        self.chirp_rule = None
+        self.streaming = True
+        self.loop_delay = None
 
     # bus operations
 

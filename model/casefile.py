@@ -43,7 +43,7 @@ def render_case(builder):
     ops = [op_word(op) for op in builder.ops]
     first, last = builder.window
     meta = [len(builder.lines), len(ops), len(cx), len(pn), builder.channels,
-            builder.update_cycles, first, last]
+            builder.update_cycles, first, last, builder.part_start]
     return {
         "meta.hex": lines(meta, 8),
         "stim.hex": lines(builder.lines, 17),

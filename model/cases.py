@@ -3,6 +3,7 @@
 import argparse
 import os
 import random
+import shutil
 import sys
 import time
 
@@ -125,11 +126,24 @@ def load_table(builder, indices):
         builder.later(lambda index=index: builder.write(table_address(index), TABLE[index]))
 
 
-def table_reads(builder):
-    """Return table indices in the order the estimator first read them."""
-    reads = [(cycles[0], int(name.split(":")[1]))
-             for name, cycles in builder.core.log.items() if name.startswith("table_read:")]
+def table_reads(builder, first=0, last=None):
+    """Return table indices in the order the estimator first read them from cycle
+    first up to, not including, cycle last."""
+    reads = []
+    for name, cycles in builder.core.log.items():
+        if not name.startswith("table_read:"):
+            continue
+        inside = [cycle for cycle in cycles if cycle >= first and (last is None or cycle < last)]
+        if inside:
+            reads.append((inside[0], int(name.split(":")[1])))
     return [index for _, index in sorted(reads)]
+
+
+def part_tables(builder):
+    """Return the table indices that each part of a case reads."""
+    if not builder.part_start:
+        return [table_reads(builder)]
+    return [table_reads(builder, 0, builder.part_start), table_reads(builder, builder.part_start)]
 
 
 def stage(builder, channel, word):
@@ -137,6 +151,16 @@ def stage(builder, channel, word):
     builder.later(lambda: builder.write(regs.COEF_SET0, word & 0xFFFFFFFF))
     builder.later(lambda: builder.write(regs.COEF_SET1, word >> 32))
     builder.later(lambda: builder.write(regs.COEF_STAGE, channel))
+
+
+def separate_parts(builder, length=40):
+    """Reset the core with the stream stopped and start the second part of a case."""
+    builder.streaming = False
+    builder.settle_bus()
+    wait_bus(builder)
+    start = builder.core_reset(length)
+    builder.idle_until(start + length + 4)
+    builder.begin_part()
 
 
 def stream_while(builder, condition):
@@ -488,8 +512,7 @@ def case_ahb(context):
 # chirp
 
 
-def case_chirp(context):
-    builder = context.builder("chirp")
+def chirp_part(builder, context):
     channels = context.channels
     core = builder.core
     estimator = core.estimator
@@ -579,10 +602,8 @@ def case_chirp(context):
     for half in (0, 1):
         builder.later(lambda half=half: builder.read(state_address(late_channel, 7, half)))
     stream_while(builder, lambda: builder.backlog)
-    builder.finish()
     context.progress(f"  chirp: channel {late_channel} takes its pending set in cycle 3 of its program")
     check_dr5(builder)
-    return builder
 
 
 def check_dr5(builder):
@@ -596,11 +617,111 @@ def check_dr5(builder):
     check(first.generation == [1, 1], "chirp: slot 0 of channels 0 and 1 missed the staged set")
 
 
+# chirp, estimator restart
+
+
+def stream_settled(builder):
+    """Stream rounds until every queued op has surely landed."""
+    stream_while(builder, lambda: builder.backlog)
+    last = builder.ops[-1].cycle
+    stream_while(builder, lambda: builder.cycle <= last + LATEST + MARGIN)
+
+
+def restart_part(builder, context):
+    name = builder.name
+    channels = context.channels
+    core = builder.core
+    estimator = core.estimator
+    sources = realistic_channels(channels, context.seed, noise=100)
+    turned, dropped = 5, 2
+    sources[turned] = Channel(65536, 3 << 30, 0, 1 << 16, 2048, 100, context.seed * 100 + turned)
+    builder.sources = sources
+    builder.lag = 2
+    quarter_turn = pack(0, 256, 0, 0, 0, 1024)
+
+    # run an init pass, then stop the estimator
+    builder.idle(32)
+    builder.later(lambda: builder.write(regs.CODE_LAG, 3))
+    builder.later(lambda: builder.write(regs.IRQ_ENABLE, 0xF))
+    builder.settle_bus()
+    start_estimator(builder, 4)
+    est_control(builder, 0)
+    builder.later(lambda: builder.read(regs.STATUS))
+    builder.settle_bus()
+
+    # Copy g = j into one channel twice, so that its generation is 0 again and
+    # only the kept set tells the live set from the identity.
+    for _ in range(2):
+        stage(builder, turned, quarter_turn)
+        stream_settled(builder)
+        builder.round(1)
+    check(core.generation[turned] == 0 and core.active_word[turned] == quarter_turn,
+          f"{name}: the turned channel lost its set")
+    builder.later(lambda: builder.read(regs.GENERATION))
+    builder.settle_bus()
+
+    # start again, with the code and the correlators
+    start_estimator(builder, 7)
+    load_table(builder, context.table)
+    stream_while(builder, lambda: not builder.dumps())
+
+    # Disable one channel at the chirp that copies its new set, then enable it
+    # again at a chirp after the pass.
+    starts, first_end = predict_pass(core, *builder.dumps()[0])
+    builder.later(lambda: builder.write(regs.CHAN_EN, core.all_channels & ~(1 << dropped)))
+    stream_settled(builder)
+    stream_while(builder, lambda: builder.cycle < starts[dropped] + 241)
+    check(core.pending[dropped], f"{name}: the dropped channel has no pending set")
+    builder.round(1)
+    check(core.generation[dropped] == 1, f"{name}: the dropped channel's set was not copied")
+    builder.later(lambda: builder.write(regs.CHAN_EN, core.all_channels))
+    builder.later(lambda: builder.read(regs.ACTIVE_EN))
+    stream_settled(builder)
+    stream_while(builder, lambda: builder.cycle <= first_end + 4)
+    theta = signed(core.state[8 * turned + 1], 24)
+    builder.round(1)
+
+    # stream until the pass on dump 3 is done, then park
+    stream_while(builder, lambda: len(builder.dumps()) < 4)
+    builder.streaming = False
+    stream_while(builder, lambda: estimator.busy)
+    est_control(builder, 3)
+    for address in (regs.MEAS_COUNT, regs.PRED_COUNT, regs.GENERATION):
+        builder.later(lambda address=address: builder.read(address))
+    for channel, word in ((dropped, 7), (turned, 7), (turned, 1), (dropped, 0)):
+        for half in (0, 1):
+            builder.later(lambda channel=channel, word=word, half=half:
+                          builder.read(state_address(channel, word, half)))
+    stream_while(builder, lambda: builder.backlog)
+
+    # check which set each measurement used
+    check(theta < -(1 << 24) // 10,
+          f"{name}: after the restart's first pass theta of channel {turned} is "
+          f"{theta / (1 << 24):.3f} turn, so the pass did not measure against its live set g = j")
+    kinds = [kind for _, channel, kind in estimator.paths if channel == dropped and kind != "INIT"]
+    check(kinds == ["MEAS", "SKIP", "PRED", "MEAS"],
+          f"{name}: after the restart channel {dropped} went {kinds} through the passes, not "
+          f"measure, skip, predict only, measure")
+    word, generation = core.lane_set(dropped)
+    check(core.state[8 * dropped + 7] == word | generation << 62,
+          f"{name}: channel {dropped} does not keep its live set")
+    context.progress(f"  {name}: after the restart channel {turned} theta {theta / (1 << 24):.3f} "
+                     f"turn after the first pass, channel {dropped} {', '.join(kinds).lower()}")
+
+
+def case_chirp(context):
+    builder = context.builder("chirp")
+    chirp_part(builder, context)
+    separate_parts(builder)
+    restart_part(builder, context.part(1))
+    builder.finish()
+    return builder
+
+
 # enable
 
 
-def case_enable(context):
-    builder = context.builder("enable")
+def enable_part(builder, context):
     channels = context.channels
     core = builder.core
     estimator = core.estimator
@@ -653,19 +774,93 @@ def case_enable(context):
             builder.later(lambda channel=channel, word=word, half_word=half_word:
                           builder.read(state_address(channel, word, half_word)))
     stream_while(builder, lambda: builder.backlog)
-    builder.finish()
 
     # check that partly enabled channels were skipped
     skipped = core.log.get("end_skip", [])
     check(len(skipped) == channels - half, "enable: partly enabled channels were not skipped")
+
+
+# enable, re-enabled filter
+
+
+def stim_samples(builder, channel):
+    """Return (cycle, (I, Q)) of every accepted sample of a channel, from the stimulus."""
+    lane, slot = channel & 1, channel >> 1
+    samples = []
+    position = builder.slots - 1
+    for cycle, word in enumerate(builder.lines):
+        if not (word >> 66) & 1:
+            continue
+        position = 0 if (word >> 65) & 1 else (position + 1) % builder.slots
+        if position == slot:
+            shift = 32 * (1 - lane)
+            samples.append((cycle, (signed(word >> (shift + 16), 16), signed(word >> shift, 16))))
+    return samples
+
+
+def check_reenable(builder, boundary, channels, taps):
+    """Check the first two samples after the boundary against the filter on the stimulus."""
+    outputs = {sample.cycle: sample for sample in builder.core.cx}
+    _, h0, h1, h2, g_re, g_im = unpack_set(taps)
+    for channel in channels:
+        samples = stim_samples(builder, channel)
+        first = [index for index, (cycle, _) in enumerate(samples) if cycle >= boundary][0]
+        for index in (first, first + 1):
+            cycle = samples[index][0]
+            x0, x1, x2 = (samples[index - back][1] for back in range(3))
+            wanted = complex_gain(filter_tap(h0, h1, h2, x0[0], x1[0], x2[0]),
+                                  filter_tap(h0, h1, h2, x0[1], x1[1], x2[1]), g_re, g_im)
+            got = outputs[cycle].output[channel & 1]
+            check(got == wanted,
+                  f"{builder.name}: re-enabled channel {channel} sample of cycle {cycle} is "
+                  f"{got}, but the taps on the samples of cycles {samples[index - 1][0]} and "
+                  f"{samples[index - 2][0]} give {wanted}")
+
+
+def reenable_part(builder, context):
+    channels = context.channels
+    core = builder.core
+    builder.sources = [Pattern("random", context.seed * 100 + channel)
+                       for channel in range(channels)]
+    returning = (1, 6)
+    taps = pack(128, 64, 128, 64, 1024, 0)
+    dropped = sum(1 << channel for channel in returning)
+
+    # disable both channels at a chirp
+    builder.idle(32)
+    builder.write(regs.CHAN_EN, core.all_channels & ~dropped)
+    builder.settle_bus()
+    stream_rounds(builder, 2)
+    builder.round(1)
+    stream_rounds(builder, 20)
+
+    # stage the taps by hand, enable both again at the next chirp
+    for channel in returning:
+        stage(builder, channel, taps)
+    builder.later(lambda: builder.write(regs.CHAN_EN, core.all_channels))
+    stream_settled(builder)
+    boundary = builder.cycle
+    builder.round(1)
+    stream_rounds(builder, 10)
+    for address in (regs.ACTIVE_EN, regs.PENDING, regs.GENERATION):
+        builder.later(lambda address=address: builder.read(address))
+    stream_while(builder, lambda: builder.backlog)
+    check_reenable(builder, boundary, returning, taps)
+
+
+def case_enable(context):
+    builder = context.builder("enable")
+    enable_part(builder, context)
+    separate_parts(builder)
+    reenable_part(builder, context.part(1))
+    builder.finish()
     return builder
 
 
 # gaps
 
 
-def case_gaps(context):
-    builder = context.builder("gaps")
+def gaps_part(builder, context):
     channels = context.channels
     slots = builder.slots
     rng = random.Random(context.seed)
@@ -718,7 +913,155 @@ def case_gaps(context):
         read_record(builder, channel, 0)
     builder.later(lambda: builder.read(regs.STATUS))
     builder.drain()
+
+
+# gaps, stream pauses
+
+
+PAUSE_LAGS = (100, 20)
+
+
+def pause_sources(channels, seed):
+    rng = random.Random(seed)
+    return [Channel(int((0.8 + 0.4 * rng.getrandbits(16) / 65536) * 65536), rng.getrandbits(32),
+                    0, 0, 2048, 50, seed * 100 + channel) for channel in range(channels)]
+
+
+def prompt_power(core, channel, history_slot):
+    fields = split_record(core.record_word(channel, history_slot))
+    return fields["PI"] ** 2 + fields["PQ"] ** 2
+
+
+def unsettled_power(core, start, channel):
+    """Return the prompt power of the 1,024 rounds from the round that starts in
+    cycle start, settling rounds included, as a dump without settling would sum it."""
+    lane, slot = channel & 1, channel >> 1
+    total_i = total_q = 0
+    rounds = 0
+    samples = iter(core.cx)
+    for sample in samples:
+        if sample.cycle == start:
+            break
+    else:
+        raise ModelError(f"no sample starts a round in cycle {start}")
+    while True:
+        if sample.first:
+            rounds += 1
+            if rounds > ROUNDS_PER_DUMP:
+                break
+        if sample.slot == slot:
+            x_i, x_q = (value >> 6 for value in sample.output[lane])
+            sign = -1 if sample.round.chips[1] else 1
+            total_i += sign * x_i
+            total_q += sign * x_q
+        sample = next(samples)
+    return total_i ** 2 + total_q ** 2
+
+
+def check_pause(builder, twin):
+    """Check the dumps that span a pause against the same dumps without it."""
+    core = builder.core
+    name = builder.name
+    counted = core.log["counted"][builder.counted_base:]
+    for dump, lag in enumerate(PAUSE_LAGS):
+        ratios = []
+        for channel in range(builder.channels):
+            paused = prompt_power(core, channel, dump)
+            clean = prompt_power(twin.core, channel, dump)
+            check(9801 * clean <= 10000 * paused <= 10201 * clean,
+                  f"{name}: paused dump {dump} at CODE_LAG {lag}, channel {channel} has prompt "
+                  f"power {paused}, not within 1% of {clean} in magnitude without the pause")
+            unsettled = unsettled_power(core, counted[ROUNDS_PER_DUMP * dump], channel)
+            ratios.append((unsettled / clean) ** 0.5)
+        low = 1 - sum(ratios) / len(ratios)
+        builder.progress(f"  {name}: paused dump {dump} at CODE_LAG {lag} within 1% of the same "
+                         f"dump without the pause; without settling {100 * low:.1f}% low")
+        if lag == 100:
+            check(0.07 <= low <= 0.13,
+                  f"{name}: without settling paused dump {dump} would be {100 * low:.1f}% low, "
+                  f"not about 10%")
+        else:
+            check(low >= 0.02,
+                  f"{name}: without settling paused dump {dump} would be only {100 * low:.1f}% low")
+
+
+def pause_part(builder, context, pauses=True):
+    channels = context.channels
+    slots = builder.slots
+    core = builder.core
+    estimator = core.estimator
+    builder.sources = pause_sources(channels, context.seed)
+    first_lag, second_lag = PAUSE_LAGS
+    builder.loop_delay = first_lag * slots
+    passes = len(core.log.get("update_done", ()))
+
+    builder.idle(32)
+    builder.write(regs.CODE_LAG, first_lag)
+    wait_bus(builder)
+    builder.write(regs.IRQ_ENABLE, 0xF)
+    wait_bus(builder)
+    start_estimator(builder)
+    load_table(builder, context.table)
+
+    # pause dump 0 between rounds for three loop delays
+    stream_while(builder, lambda: builder.dump_rounds() < 352)
+    if pauses:
+        builder.idle(3 * builder.loop_delay)
+    stream_while(builder, lambda: builder.dump_rounds() < ROUNDS_PER_DUMP)
+
+    # Shorten the loop delay and CODE_LAG together, then pause dump 1 and pause
+    # again before its settling rounds are over.
+    for channel in (0, 7, 11):
+        read_record(builder, channel, 0, (1, 2))
+    quiet_write(builder, regs.CODE_LAG, second_lag)
+    builder.loop_delay = second_lag * slots
+    stream_while(builder, lambda: builder.dump_rounds() < ROUNDS_PER_DUMP + 512)
+    if pauses:
+        builder.idle(6 * builder.loop_delay)
+        stream_rounds(builder, second_lag)
+        builder.idle(3 * builder.loop_delay)
+    stream_while(builder, lambda: builder.dump_rounds() < 2 * ROUNDS_PER_DUMP)
+    builder.streaming = False
+    stream_while(builder, lambda: len(core.log.get("update_done", ())) < passes + 2)
+
+    # take the sets staged on dump 1 at a chirp
+    builder.streaming = True
+    builder.round(1)
+    stream_rounds(builder, 30)
+    builder.streaming = False
+    for channel in (0, 7, 11):
+        read_record(builder, channel, 1, (1, 2))
+    flag_word(builder, 0, 1)
+    for address in (regs.PENDING, regs.GENERATION, regs.STATUS):
+        builder.later(lambda address=address: builder.read(address))
+    est_control(builder, 3)
+    for address in (regs.MEAS_COUNT, regs.PRED_COUNT):
+        builder.later(lambda address=address: builder.read(address))
+    for channel in (0, 11):
+        for word in (0, 1):
+            builder.later(lambda channel=channel, word=word:
+                          builder.read(state_address(channel, word, 0)))
+    stream_while(builder, lambda: builder.backlog)
+    check(len(builder.dumps()) == 2 and estimator.meas_count == 2 * channels,
+          f"{builder.name}: both paused dumps must be measured on every channel")
+
+
+def case_gaps(context):
+    builder = context.builder("gaps")
+    gaps_part(builder, context)
+    separate_parts(builder)
+    second = context.part(1)
+    pause_part(builder, second)
     builder.finish()
+
+    # Compare the paused dumps with the second part run alone without pauses, which
+    # starts from the same reset state. The planning run has no table list and skips it.
+    if second.table is not None:
+        twin = Context(second.channels, second.landing, lambda text: None, second.seeds)
+        twin_builder = twin.builder("gaps")
+        pause_part(twin_builder, twin, pauses=False)
+        twin_builder.finish()
+        check_pause(builder, twin_builder)
     return builder
 
 
@@ -788,69 +1131,6 @@ def case_limits(context):
     check(core.log.get("clamp"), "limits: no delay index was clamped")
     check(phases[0] < -(3 << 21) and phases[1] > 3 << 21,
           f"limits: theta does not cross -0.5 turn: {phases}")
-    return builder
-
-
-# reset_core
-
-
-def case_reset_core(context):
-    builder = context.builder("reset_core")
-    channels = context.channels
-    slots = builder.slots
-    builder.sources = realistic_channels(channels, context.seed)
-    builder.lag = 2
-
-    # set up a state that differs from reset everywhere
-    builder.idle(32)
-    builder.later(lambda: builder.write(regs.CODE_LAG, 2))
-    builder.later(lambda: builder.write(regs.CHAN_EN, builder.core.all_channels & ~0x80))
-    builder.later(lambda: builder.write(regs.IRQ_ENABLE, 0xF))
-    stage(builder, 0, pack(3, 250, 9, -3, 900, -300))
-    stage(builder, 3, pack(40, 200, 60, -4, 1300, 500))
-    builder.later(lambda: builder.write(regs.CTRL, 3))
-    est_control(builder, 7)
-    builder.settle_bus()
-
-    # stream with a chirp that takes the staged sets
-    builder.rounds(4)
-    builder.round(1)
-    builder.rounds(40)
-    builder.later(lambda: builder.read(regs.GENERATION))
-    builder.later(lambda: builder.read(regs.ACTIVE_EN))
-    builder.later(lambda: builder.read(regs.PENDING))
-    builder.later(lambda: builder.read(regs.CTRL))
-    for _ in range(120):
-        builder.round()
-    builder.drain()
-    builder.rounds(20)
-
-    # reset the core in mid-round, traffic running through it
-    start = builder.cycle + slots * (MARGIN // slots + 1) + slots // 2
-    builder.core_reset(40, at=start)
-    end = start + 40
-    builder.read_either(regs.ID, at=end)
-    stream_until(builder, end + 2)
-    check(builder.cycle == end + 2, "reset_core: first sample misplaced")
-    builder.rounds(30)
-
-    # read every register back at its reset value
-    for address in (regs.CTRL, regs.CHAN_EN, regs.ACTIVE_EN, regs.CODE_LAG, regs.STATUS,
-                    regs.IRQ_STATUS, regs.IRQ_ENABLE, regs.COEF_SET0, regs.COEF_SET1,
-                    regs.PENDING, regs.GENERATION, regs.UPDATE_CYC, regs.MEAS_COUNT,
-                    regs.PRED_COUNT):
-        builder.later(lambda address=address: builder.read(address))
-    while builder.backlog:
-        builder.round()
-    builder.rounds(20)
-
-    # restart the code after the reset
-    check(builder.core.ctrl == 0, "reset_core: CTRL not cleared")
-    builder.drive_slots(0, 3)
-    quiet_write(builder, regs.CTRL, 1)
-    builder.drive_slots(3, slots)
-    builder.rounds(60)
-    builder.finish()
     return builder
 
 
@@ -941,8 +1221,7 @@ def case_reset_fabric(context):
 # reset_both
 
 
-def case_reset_both(context):
-    builder = context.builder("reset_both")
+def reset_both_part(builder, context):
     channels = context.channels
     slots = builder.slots
     rng = random.Random(context.seed)
@@ -984,308 +1263,77 @@ def case_reset_both(context):
             builder.later(lambda address=address: builder.read(address))
         stream_while(builder, lambda: builder.backlog)
         builder.idle(20)
-    builder.finish()
-    return builder
 
 
-# pause
+# reset_both, core reset
 
 
-PAUSE_LAGS = (100, 20)
-
-
-def pause_sources(channels, seed):
-    rng = random.Random(seed)
-    return [Channel(int((0.8 + 0.4 * rng.getrandbits(16) / 65536) * 65536), rng.getrandbits(32),
-                    0, 0, 2048, 50, seed * 100 + channel) for channel in range(channels)]
-
-
-def prompt_power(core, channel, history_slot):
-    fields = split_record(core.record_word(channel, history_slot))
-    return fields["PI"] ** 2 + fields["PQ"] ** 2
-
-
-def unsettled_power(core, start, channel):
-    """Return the prompt power of the 1,024 rounds from the round that starts in
-    cycle start, settling rounds included, as a dump without settling would sum it."""
-    lane, slot = channel & 1, channel >> 1
-    total_i = total_q = 0
-    rounds = 0
-    samples = iter(core.cx)
-    for sample in samples:
-        if sample.cycle == start:
-            break
-    else:
-        raise ModelError(f"no sample starts a round in cycle {start}")
-    while True:
-        if sample.first:
-            rounds += 1
-            if rounds > ROUNDS_PER_DUMP:
-                break
-        if sample.slot == slot:
-            x_i, x_q = (value >> 6 for value in sample.output[lane])
-            sign = -1 if sample.round.chips[1] else 1
-            total_i += sign * x_i
-            total_q += sign * x_q
-        sample = next(samples)
-    return total_i ** 2 + total_q ** 2
-
-
-def check_pause(builder, twin):
-    """Check the dumps that span a pause against the same dumps without it."""
-    core = builder.core
-    counted = core.log["counted"]
-    for dump, lag in enumerate(PAUSE_LAGS):
-        ratios = []
-        for channel in range(builder.channels):
-            paused = prompt_power(core, channel, dump)
-            clean = prompt_power(twin.core, channel, dump)
-            check(9801 * clean <= 10000 * paused <= 10201 * clean,
-                  f"pause: dump {dump} at CODE_LAG {lag}, channel {channel} has prompt power "
-                  f"{paused}, not within 1% of {clean} in magnitude without the pause")
-            unsettled = unsettled_power(core, counted[ROUNDS_PER_DUMP * dump], channel)
-            ratios.append((unsettled / clean) ** 0.5)
-        low = 1 - sum(ratios) / len(ratios)
-        builder.progress(f"  pause: dump {dump} at CODE_LAG {lag} within 1% of the same dump "
-                         f"without the pause; without settling {100 * low:.1f}% low")
-        if lag == 100:
-            check(0.07 <= low <= 0.13,
-                  f"pause: without settling dump {dump} would be {100 * low:.1f}% low, not about 10%")
-        else:
-            check(low >= 0.02,
-                  f"pause: without settling dump {dump} would be only {100 * low:.1f}% low")
-
-
-def case_pause(context, pauses=True):
-    builder = context.builder("pause")
+def reset_core_part(builder, context):
+    name = builder.name
     channels = context.channels
     slots = builder.slots
-    core = builder.core
-    estimator = core.estimator
-    builder.sources = pause_sources(channels, context.seed)
-    first_lag, second_lag = PAUSE_LAGS
-    builder.loop_delay = first_lag * slots
-
-    builder.idle(32)
-    builder.write(regs.CODE_LAG, first_lag)
-    wait_bus(builder)
-    builder.write(regs.IRQ_ENABLE, 0xF)
-    wait_bus(builder)
-    start_estimator(builder)
-    load_table(builder, context.table)
-
-    # pause dump 0 between rounds for three loop delays
-    stream_while(builder, lambda: builder.dump_rounds() < 352)
-    if pauses:
-        builder.idle(3 * builder.loop_delay)
-    stream_while(builder, lambda: builder.dump_rounds() < ROUNDS_PER_DUMP)
-
-    # Shorten the loop delay and CODE_LAG together, then pause dump 1 and pause
-    # again before its settling rounds are over.
-    for channel in (0, 7, 11):
-        read_record(builder, channel, 0, (1, 2))
-    quiet_write(builder, regs.CODE_LAG, second_lag)
-    builder.loop_delay = second_lag * slots
-    stream_while(builder, lambda: builder.dump_rounds() < ROUNDS_PER_DUMP + 512)
-    if pauses:
-        builder.idle(6 * builder.loop_delay)
-        stream_rounds(builder, second_lag)
-        builder.idle(3 * builder.loop_delay)
-    stream_while(builder, lambda: builder.dump_rounds() < 2 * ROUNDS_PER_DUMP)
-    builder.streaming = False
-    stream_while(builder, lambda: len(core.log.get("update_done", ())) < 2)
-
-    # take the sets staged on dump 1 at a chirp
-    builder.streaming = True
-    builder.round(1)
-    stream_rounds(builder, 30)
-    builder.streaming = False
-    for channel in (0, 7, 11):
-        read_record(builder, channel, 1, (1, 2))
-    flag_word(builder, 0, 1)
-    for address in (regs.PENDING, regs.GENERATION, regs.STATUS):
-        builder.later(lambda address=address: builder.read(address))
-    est_control(builder, 3)
-    for address in (regs.MEAS_COUNT, regs.PRED_COUNT):
-        builder.later(lambda address=address: builder.read(address))
-    for channel in (0, 11):
-        for word in (0, 1):
-            builder.later(lambda channel=channel, word=word:
-                          builder.read(state_address(channel, word, 0)))
-    stream_while(builder, lambda: builder.backlog)
-    builder.finish()
-
-    check(len(core.dumps) == 2 and estimator.meas_count == 2 * channels,
-          "pause: both dumps must be measured on every channel")
-    if pauses and context.table is not None:
-        twin = case_pause(Context(channels, context.landing, lambda text: None, context.seed),
-                          pauses=False)
-        check_pause(builder, twin)
-    return builder
-
-
-# restart
-
-
-def stream_settled(builder):
-    """Stream rounds until every queued op has surely landed."""
-    stream_while(builder, lambda: builder.backlog)
-    last = builder.ops[-1].cycle
-    stream_while(builder, lambda: builder.cycle <= last + LATEST + MARGIN)
-
-
-def case_restart(context):
-    builder = context.builder("restart")
-    channels = context.channels
-    core = builder.core
-    estimator = core.estimator
-    sources = realistic_channels(channels, context.seed, noise=100)
-    turned, dropped = 5, 2
-    sources[turned] = Channel(65536, 3 << 30, 0, 1 << 16, 2048, 100, context.seed * 100 + turned)
-    builder.sources = sources
+    builder.sources = realistic_channels(channels, context.seed)
     builder.lag = 2
-    quarter_turn = pack(0, 256, 0, 0, 0, 1024)
 
-    # run an init pass, then stop the estimator
+    # set up a state that differs from reset everywhere
     builder.idle(32)
-    builder.later(lambda: builder.write(regs.CODE_LAG, 3))
+    builder.later(lambda: builder.write(regs.CODE_LAG, 2))
+    builder.later(lambda: builder.write(regs.CHAN_EN, builder.core.all_channels & ~0x80))
     builder.later(lambda: builder.write(regs.IRQ_ENABLE, 0xF))
-    builder.settle_bus()
-    start_estimator(builder, 4)
-    est_control(builder, 0)
-    builder.later(lambda: builder.read(regs.STATUS))
+    stage(builder, 0, pack(3, 250, 9, -3, 900, -300))
+    stage(builder, 3, pack(40, 200, 60, -4, 1300, 500))
+    builder.later(lambda: builder.write(regs.CTRL, 3))
+    est_control(builder, 7)
     builder.settle_bus()
 
-    # Copy g = j into one channel twice, so that its generation is 0 again and
-    # only the kept set tells the live set from the identity.
-    for _ in range(2):
-        stage(builder, turned, quarter_turn)
-        stream_settled(builder)
-        builder.round(1)
-    check(core.generation[turned] == 0 and core.active_word[turned] == quarter_turn,
-          "restart: the turned channel lost its set")
+    # stream with a chirp that takes the staged sets
+    builder.rounds(4)
+    builder.round(1)
+    builder.rounds(40)
     builder.later(lambda: builder.read(regs.GENERATION))
-    builder.settle_bus()
-
-    # start again, with the code and the correlators
-    start_estimator(builder, 7)
-    load_table(builder, context.table)
-    stream_while(builder, lambda: not core.dumps)
-
-    # Disable one channel at the chirp that copies its new set, then enable it
-    # again at a chirp after the pass.
-    starts, first_end = predict_pass(core, *core.dumps[0])
-    builder.later(lambda: builder.write(regs.CHAN_EN, core.all_channels & ~(1 << dropped)))
-    stream_settled(builder)
-    stream_while(builder, lambda: builder.cycle < starts[dropped] + 241)
-    check(core.pending[dropped], "restart: the dropped channel has no pending set")
-    builder.round(1)
-    check(core.generation[dropped] == 1, "restart: the dropped channel's set was not copied")
-    builder.later(lambda: builder.write(regs.CHAN_EN, core.all_channels))
     builder.later(lambda: builder.read(regs.ACTIVE_EN))
-    stream_settled(builder)
-    stream_while(builder, lambda: builder.cycle <= first_end + 4)
-    theta = signed(core.state[8 * turned + 1], 24)
-    builder.round(1)
+    builder.later(lambda: builder.read(regs.PENDING))
+    builder.later(lambda: builder.read(regs.CTRL))
+    for _ in range(120):
+        builder.round()
+    builder.drain()
+    builder.rounds(20)
 
-    # stream until the pass on dump 3 is done, then park
-    stream_while(builder, lambda: len(core.dumps) < 4)
-    builder.streaming = False
-    stream_while(builder, lambda: estimator.busy)
-    est_control(builder, 3)
-    for address in (regs.MEAS_COUNT, regs.PRED_COUNT, regs.GENERATION):
+    # reset the core in mid-round, traffic running through it
+    start = builder.cycle + slots * (MARGIN // slots + 1) + slots // 2
+    builder.core_reset(40, at=start)
+    end = start + 40
+    builder.read_either(regs.ID, at=end)
+    stream_until(builder, end + 2)
+    check(builder.cycle == end + 2, f"{name}: first sample after the core reset misplaced")
+    builder.rounds(30)
+
+    # read every register back at its reset value
+    for address in (regs.CTRL, regs.CHAN_EN, regs.ACTIVE_EN, regs.CODE_LAG, regs.STATUS,
+                    regs.IRQ_STATUS, regs.IRQ_ENABLE, regs.COEF_SET0, regs.COEF_SET1,
+                    regs.PENDING, regs.GENERATION, regs.UPDATE_CYC, regs.MEAS_COUNT,
+                    regs.PRED_COUNT):
         builder.later(lambda address=address: builder.read(address))
-    for channel, word in ((dropped, 7), (turned, 7), (turned, 1), (dropped, 0)):
-        for half in (0, 1):
-            builder.later(lambda channel=channel, word=word, half=half:
-                          builder.read(state_address(channel, word, half)))
-    stream_while(builder, lambda: builder.backlog)
-    builder.finish()
+    while builder.backlog:
+        builder.round()
+    builder.rounds(20)
 
-    # check which set each measurement used
-    check(theta < -(1 << 24) // 10,
-          f"restart: after the first pass theta of channel {turned} is {theta / (1 << 24):.3f} "
-          f"turn, so the pass did not measure against its live set g = j")
-    kinds = [kind for _, channel, kind in estimator.paths if channel == dropped and kind != "INIT"]
-    check(kinds == ["MEAS", "SKIP", "PRED", "MEAS"],
-          f"restart: channel {dropped} went {kinds} through the passes, not measure, skip, "
-          f"predict only, measure")
-    word, generation = core.lane_set(dropped)
-    check(core.state[8 * dropped + 7] == word | generation << 62,
-          f"restart: channel {dropped} does not keep its live set")
-    context.progress(f"  restart: channel {turned} theta {theta / (1 << 24):.3f} turn after the "
-                     f"first pass, channel {dropped} {', '.join(kinds).lower()}")
-    return builder
+    # restart the code after the reset
+    check(builder.core.ctrl == 0, f"{name}: CTRL not cleared")
+    builder.drive_slots(0, 3)
+    quiet_write(builder, regs.CTRL, 1)
+    builder.drive_slots(3, slots)
+    builder.rounds(60)
 
 
-# reenable
-
-
-def stim_samples(builder, channel):
-    """Return (cycle, (I, Q)) of every accepted sample of a channel, from the stimulus."""
-    lane, slot = channel & 1, channel >> 1
-    samples = []
-    position = builder.slots - 1
-    for cycle, word in enumerate(builder.lines):
-        if not (word >> 66) & 1:
-            continue
-        position = 0 if (word >> 65) & 1 else (position + 1) % builder.slots
-        if position == slot:
-            shift = 32 * (1 - lane)
-            samples.append((cycle, (signed(word >> (shift + 16), 16), signed(word >> shift, 16))))
-    return samples
-
-
-def check_reenable(builder, boundary, channels, taps):
-    """Check the first two samples after the boundary against the filter on the stimulus."""
-    outputs = {sample.cycle: sample for sample in builder.core.cx}
-    _, h0, h1, h2, g_re, g_im = unpack_set(taps)
-    for channel in channels:
-        samples = stim_samples(builder, channel)
-        first = [index for index, (cycle, _) in enumerate(samples) if cycle >= boundary][0]
-        for index in (first, first + 1):
-            cycle = samples[index][0]
-            x0, x1, x2 = (samples[index - back][1] for back in range(3))
-            wanted = complex_gain(filter_tap(h0, h1, h2, x0[0], x1[0], x2[0]),
-                                  filter_tap(h0, h1, h2, x0[1], x1[1], x2[1]), g_re, g_im)
-            got = outputs[cycle].output[channel & 1]
-            check(got == wanted,
-                  f"reenable: channel {channel} sample of cycle {cycle} is {got}, but the taps "
-                  f"on the samples of cycles {samples[index - 1][0]} and "
-                  f"{samples[index - 2][0]} give {wanted}")
-
-
-def case_reenable(context):
-    builder = context.builder("reenable")
-    channels = context.channels
-    core = builder.core
-    builder.sources = [Pattern("random", context.seed * 100 + channel)
-                       for channel in range(channels)]
-    returning = (1, 6)
-    taps = pack(128, 64, 128, 64, 1024, 0)
-    dropped = sum(1 << channel for channel in returning)
-
-    # disable both channels at a chirp
-    builder.idle(32)
-    builder.write(regs.CHAN_EN, core.all_channels & ~dropped)
+def case_reset_both(context):
+    builder = context.builder("reset_both")
+    reset_both_part(builder, context)
     builder.settle_bus()
-    stream_rounds(builder, 2)
-    builder.round(1)
-    stream_rounds(builder, 20)
-
-    # stage the taps by hand, enable both again at the next chirp
-    for channel in returning:
-        stage(builder, channel, taps)
-    builder.later(lambda: builder.write(regs.CHAN_EN, core.all_channels))
-    stream_settled(builder)
-    boundary = builder.cycle
-    builder.round(1)
-    stream_rounds(builder, 10)
-    for address in (regs.ACTIVE_EN, regs.PENDING, regs.GENERATION):
-        builder.later(lambda address=address: builder.read(address))
-    stream_while(builder, lambda: builder.backlog)
+    wait_bus(builder)
+    builder.begin_part()
+    reset_core_part(builder, context.part(1))
     builder.finish()
-    check_reenable(builder, boundary, returning, taps)
     return builder
 
 
@@ -1364,12 +1412,26 @@ def case_history(context):
 
 
 class Context:
-    def __init__(self, channels, landing, progress, seed, table=None):
+    """Settings of a case, with a seed and the table words to write for each part."""
+
+    def __init__(self, channels, landing, progress, seeds, tables=None):
         self.channels = channels
         self.landing = landing
         self.progress = progress
-        self.seed = seed
-        self.table = table
+        self.seeds = seeds
+        self.tables = tables
+
+    @property
+    def seed(self):
+        return self.seeds[0]
+
+    @property
+    def table(self):
+        return self.tables[0] if self.tables else None
+
+    def part(self, index):
+        tables = self.tables[index:] if self.tables else None
+        return Context(self.channels, self.landing, self.progress, self.seeds[index:], tables)
 
     def builder(self, name):
         builder = Builder(name, self.channels, Estimator(), self.landing)
@@ -1377,34 +1439,32 @@ class Context:
         return builder
 
 
+# name: function, seed of each part, whether the estimator reads the table
 CASES = {
-    "workload": (case_workload, 11, True),
-    "partial": (case_partial, 12, True),
-    "idle": (case_idle, 13, False),
-    "ahb": (case_ahb, 16, True),
-    "chirp": (case_chirp, 17, True),
-    "enable": (case_enable, 18, True),
-    "gaps": (case_gaps, 14, False),
-    "limits": (case_limits, 19, True),
-    "reset_core": (case_reset_core, 15, False),
-    "reset_fabric": (case_reset_fabric, 20, True),
-    "reset_both": (case_reset_both, 21, False),
-    "pause": (case_pause, 22, True),
-    "restart": (case_restart, 23, True),
-    "reenable": (case_reenable, 24, False),
-    "history": (case_history, 25, False),
+    "workload": (case_workload, (11,), True),
+    "partial": (case_partial, (12,), True),
+    "idle": (case_idle, (13,), False),
+    "ahb": (case_ahb, (16,), True),
+    "chirp": (case_chirp, (17, 23), True),
+    "enable": (case_enable, (18, 24), True),
+    "gaps": (case_gaps, (14, 22), True),
+    "limits": (case_limits, (19,), True),
+    "reset_fabric": (case_reset_fabric, (20,), True),
+    "reset_both": (case_reset_both, (21, 15), False),
+    "history": (case_history, (25,), False),
 }
 
 
 def make(name, channels, landing, progress):
-    function, seed, planned = CASES[name]
-    table = None
+    function, seeds, planned = CASES[name]
+    tables = None
     if planned:
         # run once with a full table to find the words the estimator reads
-        quiet = Context(channels, landing, lambda text: None, seed)
-        table = table_reads(function(quiet))
-        progress(f"  {name}: the estimator reads {len(table)} table words")
-    return function(Context(channels, landing, progress, seed, table))
+        quiet = Context(channels, landing, lambda text: None, seeds)
+        tables = part_tables(function(quiet))
+        counts = " and ".join(str(len(table)) for table in tables)
+        progress(f"  {name}: the estimator reads {counts} table words")
+    return function(Context(channels, landing, progress, seeds, tables))
 
 
 def build(name, channels, landing, out, progress):
@@ -1427,6 +1487,15 @@ def check_landing(name, channels, progress):
             check(other[file] == reference[file],
                   f"{name}: {file} differs when bus writes land at +{landing}")
     progress(f"{name}: same files for bus writes landing at +4, +52 and +100")
+
+
+def remove_stale(out, progress):
+    """Remove the folders of cases that the generator no longer makes."""
+    for entry in sorted(os.listdir(out)):
+        folder = os.path.join(out, entry)
+        if entry not in CASES and os.path.isfile(os.path.join(folder, "meta.hex")):
+            shutil.rmtree(folder)
+            progress(f"{entry}: removed, no longer a case")
 
 
 def main(argv=None):
@@ -1455,6 +1524,8 @@ def main(argv=None):
     total = 0
     for name in names:
         total += build(name, args.channels, args.landing, args.out, progress)
+    if not args.cases:
+        remove_stale(args.out, progress)
     print(f"{len(names)} cases, {total / 1e6:.2f} MB")
     return 0
 

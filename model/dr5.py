@@ -2,7 +2,7 @@
 
 import sys
 
-from .cases import check_dr5, make
+from .cases import make
 from .core import ModelError
 
 
@@ -10,9 +10,9 @@ def main():
     failures = 0
     for channels in (12, 14, 16):
         print(f"chirp case at {channels} channels", flush=True)
+        # The case checks the dump 0 records itself, before its restart part overwrites them.
         try:
-            builder = make("chirp", channels, 4, lambda text: None)
-            check_dr5(builder)
+            make("chirp", channels, 4, lambda text: None)
         except ModelError as error:
             failures += 1
             print(f"  FAIL  {error}")

@@ -44,6 +44,8 @@ module abeam_cal_tb;
   localparam int CHK_FIGURE = 8;
   localparam int CHK_GROUPS = 9;
 
+  typedef string names_t [$];
+
   // run settings
   string test_name;
   string case_dir;
@@ -132,7 +134,7 @@ module abeam_cal_tb;
   );
 
   // case files
-  logic [31:0] meta [0:7];
+  logic [31:0] meta [0:8];
   logic [67:0] stim [0:STIM_MAX-1];
   logic [127:0] ops [0:OPS_MAX-1];
   logic [99:0] expect_cx [0:CX_MAX-1];
@@ -147,6 +149,8 @@ module abeam_cal_tb;
   int expect_update_cycles;
   int window_first;
   int window_last;
+  int part_start;
+  int served_from;
 
   // core reset schedule, by stim line
   bit raw_reset [0:STIM_MAX-1];
@@ -179,8 +183,8 @@ module abeam_cal_tb;
   // results
   int checked [0:CHK_GROUPS-1];
   int failed [0:CHK_GROUPS-1];
-  int finding_checked;
-  int finding_failed;
+  int finding_checks [string];
+  int finding_fails [string];
   int cx_index;
   int pn_index;
   int latency_seen;
@@ -218,17 +222,28 @@ module abeam_cal_tb;
     endcase
   endfunction
 
-  function automatic string finding_of(string what, logic [15:0] addr, bit chirp_start);
+  // Name the findings that a check covers, from the stim line that it belongs to. The
+  // second part of a case (from meta line 8) covers a finding of its own.
+  function automatic string finding_of(string what, logic [15:0] addr, logic [7:0] kind, bit chirp_start,
+                                       int cycle);
     bit history;
     bit state;
     bit table_word;
     bit op;
+    bit second;
     history = addr >= 16'h4000 && addr <= 16'h5FFC;
     state = addr >= 16'h2000 && addr <= 16'h23FC;
     table_word = addr >= 16'h1000 && addr <= 16'h13FC;
     op = what == "op";
+    second = part_start > 0 && cycle >= part_start && what != "pn";
     if (test_name == "workload" && op && (state || addr == 16'h0024 || addr == 16'h0028))
       return "DR-6";
+    if (test_name == "chirp" && second)
+      return "DR-12";
+    if (test_name == "enable" && second)
+      return "DR-14";
+    if (test_name == "gaps" && second)
+      return "DR-11";
     if (test_name == "chirp" && what == "cx" && chirp_start)
       return "DR-7";
     if (test_name == "chirp" && op && (history || addr == 16'h0038 || addr == 16'h003C))
@@ -241,8 +256,14 @@ module abeam_cal_tb;
       return "DR-2 DR-9";
     if (test_name == "limits" && (what == "cx" || (op && (history || state))))
       return "DR-1";
+    if (test_name == "reset_fabric" && op && cycle >= served_from)
+      return table_word ? "DR-4 DR-13" : "DR-13";
     if (test_name == "reset_fabric" && op && table_word)
       return "DR-4";
+    if (test_name == "history" && op && (kind == OP_SERVED_CUT || table_word))
+      return "DR-13";
+    if (test_name == "history" && op && (history || addr == 16'h0010))
+      return "DR-15";
     return "";
   endfunction
 
@@ -250,15 +271,20 @@ module abeam_cal_tb;
     if (name == "workload")
       return "DR-6 (clean dumps are measured, at least one in two)";
     if (name == "chirp")
-      return "DR-5 (generation of a dump's last records) and DR-7 (slot 0 of a chirp takes the new set)";
+      return {"DR-5 (generation of a dump's last records), DR-7 (slot 0 of a chirp takes the new set) and ",
+              "DR-12 (a restarted estimator and a re-enabled channel measure against the live set)"};
     if (name == "enable")
-      return "DR-3 (channel enables change mid-dump and during a pass)";
+      return {"DR-3 (channel enables change mid-dump and during a pass) and DR-14 (a channel enabled ",
+              "again filters with the samples that arrived while it was disabled)"};
     if (name == "gaps")
-      return "DR-2 (code steps on rounds) and DR-9 (early chip at CODE_LAG 0, late at 255)";
+      return {"DR-2 (code steps on rounds), DR-9 (early chip at CODE_LAG 0, late at 255) and DR-11 ",
+              "(settling rounds after a stream pause)"};
     if (name == "limits")
       return "DR-1 (phase wraps, never saturates)";
     if (name == "reset_fabric")
-      return "DR-4 (a fabric reset keeps the held request)";
+      return "DR-4 (a fabric reset keeps the held request) and DR-13 (a fabric reset during a served transfer)";
+    if (name == "history")
+      return "DR-13 (a fabric reset during a served transfer) and DR-15 (the record tag shows an overwrite)";
     return "";
   endfunction
 
@@ -266,23 +292,60 @@ module abeam_cal_tb;
     if (name == "workload")
       return "DR-6";
     if (name == "chirp")
-      return "DR-5 DR-7";
+      return "DR-5 DR-7 DR-12";
     if (name == "enable")
-      return "DR-3";
+      return "DR-3 DR-14";
     if (name == "gaps")
-      return "DR-2 DR-9";
+      return "DR-2 DR-9 DR-11";
     if (name == "limits")
       return "DR-1";
     if (name == "reset_fabric")
-      return "DR-4";
+      return "DR-4 DR-13";
+    if (name == "history")
+      return "DR-13 DR-15";
     return "";
   endfunction
 
+  // split a list of findings at its spaces
+  function automatic names_t finding_names(string finding);
+    names_t names;
+    int first;
+    first = 0;
+    for (int index = 0; index <= finding.len(); index++)
+      if (index == finding.len() || finding[index] == " ") begin
+        if (index > first)
+          names.push_back(finding.substr(first, index - 1));
+        first = index + 1;
+      end
+    return names;
+  endfunction
+
+  function automatic string finding_tag(string finding);
+    if (finding == "")
+      return "";
+    return {" [", finding, "]"};
+  endfunction
+
+  function automatic int finding_count(string name, bit fails);
+    if (fails)
+      return finding_fails.exists(name) ? finding_fails[name] : 0;
+    return finding_checks.exists(name) ? finding_checks[name] : 0;
+  endfunction
+
+  // Show the first mismatch of each finding even past the limit of its group, so that
+  // a case whose first part already fails still shows where its second part fails.
   task automatic report(int group, string text, string finding);
+    names_t names;
+    bit first_of_finding;
     failed[group]++;
-    if (finding != "")
-      finding_failed++;
-    if (failed[group] <= SHOW_LIMIT) begin
+    names = finding_names(finding);
+    first_of_finding = 1'b0;
+    foreach (names[index]) begin
+      if (finding_count(names[index], 1'b1) == 0)
+        first_of_finding = 1'b1;
+      finding_fails[names[index]] = finding_count(names[index], 1'b1) + 1;
+    end
+    if (failed[group] <= SHOW_LIMIT || first_of_finding) begin
       if (finding != "")
         $display("MISMATCH %s: %s [%s]", group_name(group), text, finding);
       else
@@ -293,9 +356,11 @@ module abeam_cal_tb;
   endtask
 
   task automatic count_check(int group, string finding);
+    names_t names;
     checked[group]++;
-    if (finding != "")
-      finding_checked++;
+    names = finding_names(finding);
+    foreach (names[index])
+      finding_checks[names[index]] = finding_count(names[index], 1'b0) + 1;
   endtask
 
   // clock timing
@@ -520,7 +585,7 @@ module abeam_cal_tb;
       hclk_step();
     start_cycle = hcycle;
     where = $sformatf("op %0d (kind %02h, addr %04h) started at line %0d", index, kind, addr, line_at_edge);
-    finding = finding_of("op", addr, 1'b0);
+    finding = finding_of("op", addr, kind, 1'b0, int'(cycle));
 
     case (kind)
       OP_WRITE, OP_WRITE_ERROR, OP_WRITE_EITHER: begin
@@ -578,8 +643,8 @@ module abeam_cal_tb;
         end
         if (addr == 16'h001C)
           irq_enable = -1;
-        $display("note: %s, write cut %0d cycles after its address phase ended %s", where, mask[15:0],
-                 outcome_name(outcome));
+        $display("note: %s, write cut %0d cycles after its address phase ended %s%s", where, mask[15:0],
+                 outcome_name(outcome), finding_tag(finding));
         if (outcome == STUCK) begin
           count_check(CHK_OPS, finding);
           report(CHK_OPS, $sformatf("%s: no response", where), finding);
@@ -597,8 +662,8 @@ module abeam_cal_tb;
           repeat (int'(mask[15:0]) - edges) hclk_step();
           start_fabric_cut();
         end
-        $display("note: %s, %s cut %0d cycles after its address phase ended %s", where,
-                 direction_name(!mask[16]), mask[15:0], outcome_name(outcome));
+        $display("note: %s, %s cut %0d cycles after its address phase ended %s%s", where,
+                 direction_name(!mask[16]), mask[15:0], outcome_name(outcome), finding_tag(finding));
         if (outcome == STUCK) begin
           count_check(CHK_OPS, finding);
           report(CHK_OPS, $sformatf("%s: no response", where), finding);
@@ -808,7 +873,7 @@ module abeam_cal_tb;
     // skip lines that can no longer appear
     while (cx_index < cx_count && int'(expect_cx[cx_index][99:68]) + LATENCY < line) begin
       word = expect_cx[cx_index];
-      finding = finding_of("cx", 16'h0, word[65] && word[64]);
+      finding = finding_of("cx", 16'h0, 8'h00, word[65] && word[64], int'(word[99:68]));
       count_check(CHK_CX, finding);
       report(CHK_CX, $sformatf("cycle %0d: sample of cycle %0d missing, expected %s", int'(word[99:68]) + LATENCY,
                                int'(word[99:68]), cx_text(word[65], word[64], word[63:48], word[47:32],
@@ -820,7 +885,7 @@ module abeam_cal_tb;
       if (cx_index < cx_count) begin
         word = expect_cx[cx_index];
         in_cycle = int'(word[99:68]);
-        finding = finding_of("cx", 16'h0, word[65] && word[64]);
+        finding = finding_of("cx", 16'h0, 8'h00, word[65] && word[64], int'(word[99:68]));
         if (in_cycle + LATENCY == line) begin
           count_check(CHK_CX, finding);
           if ({cx_first, cx_chirp, cx0_i, cx0_q, cx1_i, cx1_q} !== word[65:0])
@@ -845,7 +910,7 @@ module abeam_cal_tb;
                                  cx_text(cx_first, cx_chirp, cx0_i, cx0_q, cx1_i, cx1_q)), "");
       if (cx_index < cx_count && int'(expect_cx[cx_index][99:68]) + LATENCY == line) begin
         word = expect_cx[cx_index];
-        finding = finding_of("cx", 16'h0, word[65] && word[64]);
+        finding = finding_of("cx", 16'h0, 8'h00, word[65] && word[64], int'(word[99:68]));
         count_check(CHK_CX, finding);
         report(CHK_CX, $sformatf("cycle %0d: sample of cycle %0d missing, expected %s", line, int'(word[99:68]),
                                  cx_text(word[65], word[64], word[63:48], word[47:32], word[31:16], word[15:0])),
@@ -906,7 +971,7 @@ module abeam_cal_tb;
   task automatic check_pn(int line);
     logic [35:0] word;
     string finding;
-    finding = finding_of("pn", 16'h0, 1'b0);
+    finding = finding_of("pn", 16'h0, 8'h00, 1'b0, line);
 
     // skip strobes that can no longer appear
     while (pn_index < pn_count && int'(expect_pn[pn_index][31:0]) < line) begin
@@ -1058,6 +1123,7 @@ module abeam_cal_tb;
     expect_update_cycles = int'(meta[5]);
     window_first = int'(meta[6]);
     window_last = int'(meta[7]);
+    part_start = int'(meta[8]);
     if (stim_count > STIM_MAX || op_count > OPS_MAX || cx_count > CX_MAX || pn_count > PN_MAX || stim_count < 1) begin
       $display("MISMATCH case files: counts %0d stim, %0d ops, %0d cx, %0d pn exceed the bench's %0d/%0d/%0d/%0d",
                stim_count, op_count, cx_count, pn_count, STIM_MAX, OPS_MAX, CX_MAX, PN_MAX);
@@ -1076,6 +1142,8 @@ module abeam_cal_tb;
       $readmemh({case_dir, "/expect_pn.hex"}, expect_pn, 0, pn_count - 1);
     $display("case %s: %0d stim lines, %0d ops, %0d corrected samples, %0d code strobes, made for %0d channels",
              test_name, stim_count, op_count, cx_count, pn_count, case_channels);
+    if (part_start > 0)
+      $display("case %s: second part from line %0d", test_name, part_start);
     ok = 1'b1;
   endtask
 
@@ -1089,6 +1157,8 @@ module abeam_cal_tb;
       kind = ops[index][95:88];
       data = ops[index][63:32];
       mask = ops[index][31:0];
+      if (kind == OP_SERVED_CUT && int'(cycle) < served_from)
+        served_from = int'(cycle);
       if (kind == OP_CORE_RESET || kind == OP_BOTH_RESETS) begin
         for (int line = int'(cycle); line < int'(cycle + data) && line < STIM_MAX; line++)
           raw_reset[line] = 1'b1;
@@ -1159,6 +1229,7 @@ module abeam_cal_tb;
   task automatic print_summary();
     int total_checked;
     int total_failed;
+    names_t names;
     total_checked = 0;
     total_failed = 0;
     $display("summary of case %s (hclk phase %0.3f ns, clk period %0.3f ns):", test_name, hclk_phase, clk_period);
@@ -1170,8 +1241,10 @@ module abeam_cal_tb;
     $display("  corrected samples seen %0d of %0d, code strobes %0d of %0d, ops done %0d of %0d", cx_index,
              cx_count, pn_index, pn_count, ops_done_index, op_total);
     $display("  transfers stalled after a fabric reset %0d", release_stalls);
-    if (findings != "")
-      $display("  %s: %0d checks, %0d failed", findings, finding_checked, finding_failed);
+    names = finding_names(findings);
+    foreach (names[index])
+      $display("  %s: %0d checks, %0d failed", names[index], finding_count(names[index], 1'b0),
+               finding_count(names[index], 1'b1));
     if (total_failed > 0)
       run_failed = 1'b1;
   endtask
@@ -1230,8 +1303,8 @@ module abeam_cal_tb;
     ops_finished = 1'b0;
     ops_stuck = 1'b0;
     run_failed = 1'b0;
-    finding_checked = 0;
-    finding_failed = 0;
+    part_start = 0;
+    served_from = 32'h7FFF_FFFF;
     cx_index = 0;
     pn_index = 0;
     latency_seen = -1;
