@@ -90,7 +90,9 @@ set port_buffer BUFx2_ASAP7_75t_R
 set corner_tags {slow SS fast FF}
 
 # clock tree
-set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# The tree above the clock gates toggles every cycle in every mode. Built with x12 and x16 buffers
+# it drew 0.39 mW more at TT than with x4 and x8 alone, for 4 ps of setup slack.
+set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 set cts_max_skew 30
 set cts_max_slew 50
 set sram_clock_lead 3
