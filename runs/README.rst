@@ -110,6 +110,50 @@ Each record named in the last column gives the paths, the cause and the fix.
      - 0
      - 8,071
      - `Whole sign-off runs`_
+   * - i5a, review cases DR-11, DR-14, DR-15 in the RTL
+     - baa8052
+     - GDS, sign-off of the layout groups
+     - 47,574
+     - +23.5 (route)
+     - 0
+     - +4.1 (FF, route)
+     - 0
+     - 0
+     - 8,113
+     - `Review cases`_
+   * - p2a, delay line written one register a sample, CORDIC gates
+     - baa8052 and a scratch patch
+     - GDS, power
+     - 49,768
+     - +30.5 (route)
+     - 0
+     - +1.7 (FF, route)
+     - 0
+     - 0
+     - 8,292
+     - `Partial-load power`_
+   * - ctsA, clock tree of x4 and x8 buffers
+     - 8c4e0df
+     - GDS, power
+     - 48,946
+     - +19.6 (route)
+     - 0
+     - +4.1 (FF, route)
+     - 0
+     - 0
+     - 8,182
+     - `Partial-load power`_
+   * - ctsB, clock tree of x4, x8 and x12 buffers
+     - baa8052 and a scratch setting
+     - GDS, power
+     - 48,222
+     - +14.6 (route)
+     - 0
+     - +4.2 (FF, route)
+     - 0
+     - 0
+     - 8,131
+     - `Partial-load power`_
 
 Channel count
 -------------
@@ -229,19 +273,19 @@ own check passed but power::
    power: FAIL, partial/full 62.6% is above the limit of 60%
    power: idle/full 13.3%, limit 15%
 
-================================  ==========  ==========  ==========  ==========
-figure                            148a80c     e4869f4     67479bc     limit
-================================  ==========  ==========  ==========  ==========
-die (um)                          130.5x166.3 133.9x172.8 133.9x172.8 1.3 to 1
-utilization                       57.64%      53.47%      53.51%      54%
-setup slack at SS (ps)            +38.3       +26.5       +36.7       0
-hold slack at FF (ps)             +2.7        +2.2        +1.8        0
-static IR drop, worst rail        2.94%       3.25%       2.73%       3%
-DRC markers beyond stock          0           3           0           0
-partial / full power              62.4%       62.4%       62.6%       60%
-idle / full power                 12.8%       12.6%       13.3%       15%
-clock-gated flops                 95.2%       95.2%       95.2%       90%
-================================  ==========  ==========  ==========  ==========
+================================  ============  ============  ============  ============
+figure                            148a80c       e4869f4       67479bc       limit
+================================  ============  ============  ============  ============
+die (um)                          130.5x166.3   133.9x172.8   133.9x172.8   1.3 to 1
+utilization                       57.64%        53.47%        53.51%        54%
+setup slack at SS (ps)            +38.3         +26.5         +36.7         0
+hold slack at FF (ps)             +2.7          +2.2          +1.8          0
+static IR drop, worst rail        2.94%         3.25%         2.73%         3%
+DRC markers beyond stock          0             3             0             0
+partial / full power              62.4%         62.4%         62.6%         60%
+idle / full power                 12.8%         12.6%         13.3%         15%
+clock-gated flops                 95.2%         95.2%         95.2%         90%
+================================  ============  ============  ============  ============
 
 Partial load stays above 62% on the routed layouts, against 59.5% on the
 placed design with ideal clocks (run pwr6), because the clock tree draws the
@@ -250,3 +294,90 @@ partial run). The excerpts of the three power reports are in runs/power, and
 the miss stands in signoff/pending. Hold slack at FF is thin (+1.8 ps). The
 DRC deck ran on 48 of the die's 238 windows, and other draws (``--seed``)
 were not run.
+
+Review cases
+------------
+
+A second review of the plan after RTL freeze gave five cases (DR-11 to DR-15
+in "Design review"). Three held, and their fixes changed the specification,
+the model and the RTL: settling rounds after a stream pause, delay-line loads
+in the slots of disabled channels, and a record tag of dump number bits
+[9:5]. The new cases fail on the RTL of 777b0b1 in the parts that show each
+case, for example::
+
+   MISMATCH AHB operations: op 50 (kind 02, addr 4004) started at line 30160: read 406558ff, expected 607deffe under mask ffffffff [DR-11]
+   MISMATCH AHB operations: op 3 (kind 02, addr 582c) started at line 8406: read 0ff40000, expected 04ff4000 under mask ffffffff [DR-15]
+
+The two cases that did not hold got tests as well. For DR-13 no access at a
+1.0 GHz core clock outlasts the minimum fabric reset, so ``history`` runs with
+a 4 ns core clock, where a bridge without its early acknowledge fails::
+
+   MISMATCH AHB operations: op 5 (kind 02, addr 1104) started at line 16565: read 000c00ff, expected 3e81c4a7 under mask ffffffff [DR-13]
+
+Run i5a laid out the fixed RTL with the settings of the earlier sign-off.
+Routed setup slack was +23.5 ps and hold +4.1 ps. The sign-off command's
+layout, timing and physical groups passed on it. Its ``rtl`` group failed,
+because the working RTL had changed under the run (the p2a patch below), so
+that result says nothing of the i5a netlist. Bench, coverage and mutants
+were run separately. Its power showed two misses::
+
+   power: partial/full 65.8%, limit 60%
+   power: idle/full 15.1%, limit 15%
+
+Partial-load power
+------------------
+
+The partial-load target (8 of 16 channels, at most 60% of full load) has now
+had three attempts. The first, RTL gating of the correlators, read selects
+and estimator, is recorded under `Whole sign-off runs`_. It brought the ratio
+to 62.6% at 67479bc. The fix of DR-14 then made every disabled channel's delay
+line load in its slots, which raised partial load alone.
+
+A breakdown of the 67479bc layout by register group (instance power of
+``report_power`` at TT, read per cell in a scratch session) showed where the
+partial run keeps power that does not scale with the enabled channels:
+
+======================================  =========  =========  =========
+group (mW at TT)                        full       partial    idle
+======================================  =========  =========  =========
+clock buffers above the clock gates     1.05       1.05       1.05
+clock buffers below the clock gates     1.18       0.66       0.00
+lane registers                          4.68       2.66       0.12
+combinational logic                     5.77       3.24       0.03
+slot control registers                  0.29       0.30       0.22
+estimator registers                     0.55       0.43       0.18
+======================================  =========  =========  =========
+
+The second attempt (run p2a) wrote each sample into one of its channel's two
+delay-line registers, ordered at the read, and put the CORDIC operands,
+results and step control behind gates. The delay line's register power did
+not fall (0.184 against 0.188 mW a lane), because the sample bus reaches the
+D pins of every channel's registers in every cycle, and the read ordering
+added logic. The change was not kept.
+
+The third attempt changed the clock tree. The i5a tree had nine levels above
+the flops, with 49 BUFx16f among its 158 ungated buffers, and drew 1.33 mW at
+idle against 1.05 mW in the 67479bc tree. Built from x4 and x8 buffers alone
+(run ctsA) the tree has seven levels and the same RTL and placement draw
+0.39 mW less in every run. The setting is kept.
+
+==============  ==========  ==========  ==========  ==========  ==========
+run             full (mW)   partial     idle        partial %   idle %
+==============  ==========  ==========  ==========  ==========  ==========
+67479bc         13.870      8.685       1.838       62.6        13.3
+i5a             14.154      9.319       2.139       65.8        15.1
+p2a             14.162      9.201       1.930       65.0        13.6
+ctsB            13.790      8.975       1.829       65.1        13.3
+ctsA            13.764      8.931       1.783       64.9        13.0
+limit                                               60          15
+==============  ==========  ==========  ==========  ==========  ==========
+
+The target stays missed. About 1.8 mW of the partial run (the clock buffers
+above the gates, 578 registers without a clock gate that load in every valid
+cycle, and the clock gates themselves) does not depend on the enabled
+channels, and the delay lines of the disabled channels add about 0.2 mW since
+the fix of DR-14. The remaining gap of about 0.6 mW in the partial run would
+need a change of structure, such as fewer and larger clock-gate groups
+placed near the clock root, and was not attempted. The figures of run p2a
+include a spread of about 0.4 mW from synthesis and placement, which the
+runs of one netlist (i5a, ctsA, ctsB) do not have.
