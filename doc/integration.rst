@@ -66,6 +66,15 @@ datapath at a chirp boundary. To change a constant of the filter, clear
 ``CTRL.est_en``, wait for ``STATUS.est_parked``, write the state memory, and
 set ``CTRL.est_en`` again.
 
+Pause the sample stream only between rounds. After a pause of a round or
+more, and after a core reset, the block leaves the next ``CODE_LAG`` + 2
+rounds out of the dumps, because their samples carry the chip that was held
+during the pause. A dump that spans a pause takes those rounds longer.
+
+A safety monitor that reads a history record over AHB reads its top word,
+which holds the flags and the tag, first and last, and reads the record again
+if the tag changed (see "Abeam-CAL interface", section "Reading a record").
+
 Test
 ----
 

@@ -154,6 +154,17 @@ Each record named in the last column gives the paths, the cause and the fix.
      - 0
      - 8,131
      - `Partial-load power`_
+   * - whole sign-off, review cases and x4/x8 clock tree
+     - 8c4e0df
+     - GDS, views, SIGNOFF PASS
+     - 48,946
+     - +25.1
+     - 0
+     - +2.0 (FF)
+     - 0
+     - 0
+     - 8,182
+     - `Whole sign-off runs`_
 
 Channel count
 -------------
@@ -294,6 +305,23 @@ partial run). The excerpts of the three power reports are in runs/power, and
 the miss stands in signoff/pending. Hold slack at FF is thin (+1.8 ps). The
 DRC deck ran on 48 of the die's 238 windows, and other draws (``--seed``)
 were not run.
+
+At 8c4e0df, with the review cases DR-11, DR-14 and DR-15 in the RTL and the
+clock tree of x4 and x8 buffers, the sign-off command gave SIGNOFF PASS (28
+checks) and every own check passed but power::
+
+   power: partial/full 64.9%, limit 60%
+   power: FAIL, partial/full 64.9% is above the limit of 60%
+   power: idle/full 13.0%, limit 15%
+
+Setup slack at SS was +25.1 ps (``u_lane0.u_filter.h0[2]`` to
+``product0_q[24]``), hold slack at FF +2.0 ps, the static drop 2.73% at the
+state SRAM, and utilization 54.02%. Coverage was 98.5% of lines and 98.1% of
+branches, and the mutants were caught 30 of 30 and 18 of 20 in control, with
+the same two survivors as before. ``make views`` wrote the hand-off views in
+the same run, and the timing models read back with ``clk`` to ``cx_valid``
+at 467.9 ps (SS) and 245.0 ps (FF). The figures are in runs/signoff.csv and
+the power excerpts in runs/power.
 
 Review cases
 ------------

@@ -11,60 +11,69 @@ AHB-Lite register port on its own 250 MHz clock.
 
 ![Routed layout of abeam_cal](doc/abeam_cal_layout.png)
 
-The picture is the routed layout of `make signoff` at commit 67479bc
+The picture is the routed layout of `make signoff` at commit 8c4e0df
 (`make layout`, resized).
 
 ## Targets and results
 
 Every figure comes from one `make signoff` of a clean checkout of commit
-67479bc (flow run channels16): synthesis to GDS, the sign-off command and the
-project's own checks. The table of runs in runs/ records it and the runs
-before it.
+8c4e0df (flow run channels16): synthesis to GDS and the hand-off views, the
+sign-off command and the project's own checks. The table of runs in runs/
+records it and the runs before it.
 
 | target | limit | measured |
 |---|---|---|
 | sign-off command, all checks | SIGNOFF PASS | SIGNOFF PASS, 28 checks |
-| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, both modes | 1.0 GHz | +36.7 ps (func), +143.3 ps (shift) |
-| hold at SS, TT and FF, 8 ps uncertainty | 0 | +1.8 ps |
+| setup at SS, 0.63 V, 100 C, 5% OCV, 30 ps uncertainty, both modes | 1.0 GHz | +25.1 ps (func), +235.8 ps (shift) |
+| hold at SS, TT and FF, 8 ps uncertainty | 0 | +2.0 ps (FF) |
 | sustained throughput | 2 samples per cycle | 2.000 |
 | correction latency, equal on every channel | at most 10 cycles | 7 |
 | all channel updates inside a dump | ratio at most 1.0 | 3,808 / 8,192 = 0.46 |
 | static IR drop per rail | 3% | 2.73% |
-| utilization, outline 1.3 tall to 1 wide | 54% | 53.51%; die 133.920 x 172.800 um |
-| SLVT share of cells | at most 28% | 4.6% |
-| flops behind clock gates | at least 90% | 95.2% |
-| idle standard-cell power at TT | at most 15% of full load | 13.3% (1.838 of 13.870 mW) |
-| partial load (8 of 16 channels) at TT | at most 60% of full load | 62.6% (8.685 of 13.870 mW), **missed**, listed in signoff/pending |
-| coverage of lines and branches | 90% | 98.2% and 96.8% |
+| utilization, outline 1.3 tall to 1 wide | 54% | 54.02%; die 133.920 x 172.800 um |
+| SLVT share of cells | at most 28% | 3.6% |
+| flops behind clock gates | at least 90% | 95.0% |
+| idle standard-cell power at TT | at most 15% of full load | 13.0% (1.783 of 13.764 mW) |
+| partial load (8 of 16 channels) at TT | at most 60% of full load | 64.9% (8.931 of 13.764 mW), **missed**, listed in signoff/pending |
+| coverage of lines and branches | 90% | 98.5% and 98.1% |
 | mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 |
-| cells | about 50,000 planned | 43,008 synthesized, 47,509 placed with 3,167 taps |
+| cells | about 50,000 planned | 43,098 synthesized, 48,946 placed with 3,167 taps |
+
+The DRC deck of the sign-off command samples windows of the die: 51 of its
+252 in the run above. A second draw (`--seed 2`) is recorded in runs/.
 
 `make ci` passed all seven steps (7 passed, 0 failed) on a clean checkout
-of 2103691 in 7 minutes 48 seconds.
+of 8c4e0df in 7 minutes 10 seconds.
 
 The block is not signed off: the sign-off command passes, but the
 partial-load power target, which the project's own power check measures, is
-missed. signoff/pending lists it with its figure and cause.
+missed after three attempts. signoff/pending lists it with its figure and
+cause, and runs/ gives the attempts. The SRAM power and timing rest on
+typical-only views, so those figures are estimates.
 
 ## Open and closed
 
 Closed: the specification with the estimator chapter, interface and
-design-review table; the reference model and its cases; the full RTL; the
-testbench (twelve runs, all passing); constraints by mode; synthesis,
-floorplan, power grid, scan insertion and stitching (sixteen chains), clock
-tree, hold repair, routing, fill and GDS; the hand-off views (LEF, Liberty
-and SPEF at SS and FF, SDC of each mode, netlists and pin file); the sign-off
-command's whole run; the project's own checks (four-state simulation, scan
-shift through every chain, utilization, SLVT share, clock gating, power at
-TT). CI runs the function checks with coverage and mutants, the flow through
-placement with its checks, equivalence and the early sign-off.
+design-review table (DR-1 to DR-15); the reference model and its cases; the
+full RTL; the testbench (twelve runs, all passing); constraints by mode;
+synthesis, floorplan, power grid, scan insertion and stitching (sixteen
+chains), clock tree, hold repair, routing, fill and GDS; the hand-off views
+(LEF, Liberty and SPEF at SS and FF, SDC of each mode, netlists and pin
+file); the sign-off command's whole run; the project's own checks
+(four-state simulation, scan shift through every chain, utilization, SLVT
+share, clock gating, power at TT). CI runs the function checks with coverage
+and mutants, the flow through placement with its checks, equivalence and the
+early sign-off.
 
-Open: partial-load power (62.6% against 60%).
+Open: partial-load power (64.9% against 60%, best 62.6% before the fix of
+DR-14). Hold slack at FF is thin (+2.0 ps). The two control mutants that
+survive change no output and are listed in "Abeam-CAL testbench".
 
-RTL freeze is declared at commit 4634041, the last change of rtl/. Later RTL
-changes need a reason from a report, a review or a failing test. The outline
-is fixed at 133.920 x 172.800 um (23,141 um2), which 54% utilization gives at
-1.3 tall to 1 wide with the routed layout's cells.
+RTL freeze was declared at commit 4634041. The review cases DR-11, DR-14 and
+DR-15 changed the RTL after it (commit baa8052), with the specification and
+the model, and the outline stayed fixed at 133.920 x 172.800 um (23,141
+um2), which 54% utilization gives at 1.3 tall to 1 wide with the routed
+layout's cells.
 
 ## Use
 
@@ -77,7 +86,7 @@ tclsh and GNU make, with the ASAP7 platform of OpenROAD-flow-scripts under
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model checks, case regeneration, bench, coverage and mutants, the flow to placement with its checks, equivalence and the early sign-off |
-| `make signoff` | synthesis to GDS, the whole sign-off command and the own checks (about 25 minutes); the power reports and their activity are kept in build/own/channels16/power, with excerpts in runs/power |
+| `make signoff` | synthesis to GDS and the views, the whole sign-off command and the own checks (about 25 minutes); the power reports and their activity are kept in build/own/channels16/power, with excerpts in runs/power |
 | `make layout` | synthesis to GDS in build/flow/channels16 (about 3 minutes) |
 | `make views` | the hand-off views of the routed block in build/flow/channels16/views (about half a minute after `make layout`), described in "Abeam-CAL integration notes" |
 | `make place` | synthesis to placed timing |
