@@ -323,6 +323,14 @@ the same run, and the timing models read back with ``clk`` to ``cx_valid``
 at 467.9 ps (SS) and 245.0 ps (FF). The figures are in runs/signoff.csv and
 the power excerpts in runs/power.
 
+The DRC deck samples 51 of the die's 252 windows in each run. On the layout of
+8c4e0df it ran with the default draw and with ``--seed`` 2, 3, 4 and 5
+(``signoff run --only drc``, each with its own ``--out``), and every draw gave
+0 markers beyond the rules that stock blocks break (27,657 to 29,829 such
+markers, in 12 or 13 rules). The draws can overlap, and how many distinct
+windows the five covered was not worked out, so the die is not known to be
+checked in full.
+
 Review cases
 ------------
 

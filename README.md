@@ -40,7 +40,9 @@ records it and the runs before it.
 | cells | about 50,000 planned | 43,098 synthesized, 48,946 placed with 3,167 taps |
 
 The DRC deck of the sign-off command samples windows of the die: 51 of its
-252 in the run above. A second draw (`--seed 2`) is recorded in runs/.
+252 in each run. Four more draws (`--seed` 2 to 5) on the same layout gave 0
+markers beyond stock as well. They can overlap, so the die is not known to be
+covered in full (runs/, "Whole sign-off runs").
 
 `make ci` passed all seven steps (7 passed, 0 failed) on a clean checkout
 of 8c4e0df in 7 minutes 10 seconds.
