@@ -45,7 +45,8 @@ markers beyond stock as well. They can overlap, so the die is not known to be
 covered in full (runs/, "Whole sign-off runs").
 
 `make ci` passed all seven steps (7 passed, 0 failed) on a clean checkout
-of 8c4e0df in 7 minutes 10 seconds.
+of 8c4e0df in 7 minutes 10 seconds, and again on bece2e3, whose later
+commits change only documents and records, in 9 minutes 3 seconds.
 
 The block is not signed off: the sign-off command passes, but the
 partial-load power target, which the project's own power check measures, is
