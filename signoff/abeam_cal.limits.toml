@@ -85,3 +85,9 @@ max = 10
 figure = "update_budget_ratio"
 value = "bench_update_cycles / bench_dump_cycles"
 max = 1.0
+
+# outline fixed at RTL freeze: 54% utilization, 1.3 tall to 1 wide
+[[goal]]
+figure = "die_area_um2"
+min = 22700
+max = 23150
