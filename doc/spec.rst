@@ -354,7 +354,9 @@ Floorplan
 
 The block is a rectangle 1.3 tall to 1 wide at 54% utilization, counted as
 standard cells, taps and SRAMs over the core of the finished layout. The
-figures below are from the synthesis of the frozen RTL at 16 channels, with
+outline is fixed from RTL freeze on, because integration takes it from the
+block's LEF, and flow/settings.tcl gives the die and core corners as numbers.
+They were derived from the synthesis of the frozen RTL at 16 channels, with
 every flop counted at the size of its scan twin (run of commit 67479bc in
 "Runs").
 
@@ -364,17 +366,29 @@ item                            value
 standard cells with scan flops  7,643.5 um2
 added by clock tree and repair  7.0%, 8,178.5 um2 in all
 SRAMs (4 x 702.2, 361.2, 351.1) 3,521.2 um2
-taps                            92.3 um2
-core                            129.600 x 168.480 um
-die (2.16 um margin)            133.920 x 172.800 um, 23,141 um2
-utilization, routed layout      53.51%
+taps                            83.2 um2
+core needed at 54%              21,820 um2
+die                             132.894 x 172.800 um, 22,964 um2
+die ratio                       1.3003 tall to 1 wide
+core (2.16 um margin)           128.574 x 168.480 um, 21,662 um2
+utilization with these cells    54.39%
 =============================== ====================
 
 The clock tree, hold repair and routing repair add about 7% of cell area
-after the floorplan, so the core is sized for the routed layout's cells. Its
-width and height are rounded down to the placement site (0.432 um) and to
-whole pairs of rows (2.16 um), and the core is sized a second time once the
-taps of the first try are counted. The outline is fixed from RTL freeze on.
+after the floorplan, so the area needed is counted with the routed cells.
+The die keeps the frozen height of 172.800 um (640 rows of 0.270 um), so the
+SRAM columns, the west pins and the horizontal straps stay where they were.
+Its width, 172.800 / 1.3 = 132.923 um, is rounded down to whole sites of
+0.054 um (2,461 sites). The core lies 2.16 um (40 sites and 8 rows) inside the
+die on every side, which gives 2,381 sites by 624 rows. That core is 0.7%
+smaller than the area needed at 54%, so the frozen cells fill 54.39% of it.
+
+The floorplan measures utilization with the synthesized cells and stops when
+it is off 54% by more than 3 points, since the netlist then no longer fits the
+outline. The placed design is held to the same utilization and to the outline.
+Its die and core corners must equal the settings, the core corners must lie on
+the site and row grid of the die, and the die's height must be within one
+placement step of 1.3 times its width (one row plus 1.3 sites, 0.340 um).
 
 The data flow runs from the west edge to the SRAMs at the east edge and back.
 Lane 0 sits in the north-west beside its pins and lane 1 in the south-west,

@@ -292,18 +292,31 @@ def srams(design, macros):
     return found
 
 
+def corners(settings, name):
+    try:
+        values = [float(value) for value in setting(settings, name).split()]
+    except ValueError:
+        values = []
+    if len(values) != 4 or values[0] >= values[2] or values[1] >= values[3]:
+        raise CannotRun(f"setting {name} is not a lower-left and upper-right corner in um: {settings[name]}")
+    return values
+
+
 def check_settings(settings):
     faults = []
     if abs(setting(settings, "utilization", float) - UTILIZATION) > 1e-6:
         faults.append(f"utilization is {settings['utilization']}, the plan has {UTILIZATION}")
-    if abs(setting(settings, "aspect_ratio", float) - ASPECT_RATIO) > 1e-6:
-        faults.append(f"aspect_ratio is {settings['aspect_ratio']}, the plan has {ASPECT_RATIO}")
+    die = corners(settings, "die_area")
+    core = corners(settings, "core_area")
+    if not (die[0] <= core[0] and die[1] <= core[1] and core[2] <= die[2] and core[3] <= die[3]):
+        faults.append(f"core_area {settings['core_area']} reaches outside die_area {settings['die_area']}")
     if setting(settings, "macro_orientation") != "R0":
         faults.append(f"macro_orientation is {settings['macro_orientation']}, not R0")
     for name in ("utilization_tolerance", "macro_channel", "macro_halo"):
         if setting(settings, name, float) <= 0:
             faults.append(f"{name} is {settings[name]}")
-    notes = [f"utilization {settings['utilization']} within {settings['utilization_tolerance']}, "
+    notes = [f"die {settings['die_area']} um, core {settings['core_area']} um",
+             f"utilization {settings['utilization']} within {settings['utilization_tolerance']}, "
              f"channel {settings['macro_channel']} um, halo {settings['macro_halo']} um"]
     return faults, notes
 
@@ -329,19 +342,46 @@ def check_utilization(design, macros, sites, settings):
     return faults, notes
 
 
-def check_aspect(design, sites, settings):
-    core = core_box(design, sites)
-    width = micron(design, core[2] - core[0])
-    height = micron(design, core[3] - core[1])
-    # The core is snapped to whole steps, so allow one step of each side.
-    slack = setting(settings, "core_height_step", float) + ASPECT_RATIO * setting(settings, "core_width_step", float)
-    notes = [f"core {width:.3f} x {height:.3f} um, {height / width:.3f} tall to 1 wide"]
-    faults = []
-    if abs(height - ASPECT_RATIO * width) > slack:
-        faults.append(f"core is {height / width:.3f} tall to 1 wide, not {ASPECT_RATIO}")
+def check_outline(design, sites, settings):
+    row_sites = {row[0] for row in design["rows"]}
+    if len(row_sites) != 1 or not row_sites <= set(sites):
+        raise CannotRun(f"the rows use the sites {', '.join(sorted(row_sites))}, not one site of the LEF")
+    site_width, row_height = sites[row_sites.pop()]
+    step_x = round(site_width * design["dbu"])
+    step_y = round(row_height * design["dbu"])
     die = design["die"]
+    core = core_box(design, sites)
+    faults = []
+
+    # Hold both outlines to the settings
+    for label, box, name in (("die", die, "die_area"), ("core", core, "core_area")):
+        wanted = tuple(round(value * design["dbu"]) for value in corners(settings, name))
+        if box != wanted:
+            faults.append(f"{label} corners {' '.join(f'{micron(design, v):.3f}' for v in box)} um "
+                          f"differ from {name} {settings[name]}")
     if not (die[0] <= core[0] and die[1] <= core[1] and core[2] <= die[2] and core[3] <= die[3]):
         faults.append("the rows reach outside the die")
+
+    # Keep the core corners on the site and row grid of the die
+    for x in (core[0], core[2]):
+        if (x - die[0]) % step_x:
+            faults.append(f"core edge at x {micron(design, x):.3f} um is off the site grid ({site_width} um)")
+    for y in (core[1], core[3]):
+        if (y - die[1]) % step_y:
+            faults.append(f"core edge at y {micron(design, y):.3f} um is off the row grid ({row_height} um)")
+
+    # Hold the die to 1.3 tall to 1 wide within one row and one site
+    width = micron(design, die[2] - die[0])
+    height = micron(design, die[3] - die[1])
+    slack = row_height + ASPECT_RATIO * site_width
+    if abs(height - ASPECT_RATIO * width) > slack:
+        faults.append(f"die is {width:.3f} x {height:.3f} um, {height / width:.4f} tall to 1 wide, "
+                      f"{abs(height - ASPECT_RATIO * width):.3f} um of height off {ASPECT_RATIO} "
+                      f"against one placement step of {slack:.3f} um")
+    notes = [f"die {width:.3f} x {height:.3f} um ({width * height:.1f} um2), {height / width:.4f} tall to 1 wide",
+             f"core {micron(design, core[2] - core[0]):.3f} x {micron(design, core[3] - core[1]):.3f} um "
+             f"from {micron(design, core[0]):.3f} {micron(design, core[1]):.3f}, "
+             f"{(core[2] - core[0]) // step_x} sites by {(core[3] - core[1]) // step_y} rows"]
     return faults, notes
 
 
@@ -691,7 +731,7 @@ def main():
 
     checker.run("settings", check_settings, settings)
     checker.run("utilization", check_utilization, design, macros, sites, settings)
-    checker.run("aspect", check_aspect, design, sites, settings)
+    checker.run("outline", check_outline, design, sites, settings)
     checker.run("columns", check_columns, design, macros, sites, settings)
     checker.run("orientation", check_orientation, design, macros)
     checker.run("keep-outs", check_keepouts, design, macros, sites, settings)

@@ -7,15 +7,12 @@ set sram_masters {fakeram_256x64 fakeram7_128x64 fakeram7_256x32}
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL* ICG* SDFL*}
 
 # floorplan
+# The die and core are fixed at RTL freeze, since integration takes the outline from the block's LEF.
+# Corners are in um, and the core lies 2.16 um (40 sites, 8 rows) inside the die.
+set die_area {0 0 132.894 172.800}
+set core_area {2.160 2.160 130.734 170.640}
 set utilization 0.54
 set utilization_tolerance 0.03
-# The routed layout holds 7.0% more cell area than the floorplan's netlist with scan flops (8,179.9 against
-# 7,643.5 um2 at commit 148a80c), so the core is sized for that, and 54% holds in the finished block.
-set layout_growth 1.070
-set aspect_ratio 1.3
-set core_margin 2.16
-set core_width_step 0.432
-set core_height_step 2.16
 
 # macros
 # Columns are listed west to east, each north to south, as instance name patterns.

@@ -71,6 +71,26 @@ def cell_in_channel(lines):
     lines[index] = place(lines[index], int(table.group(1)) - 5000, int(table.group(2)))
 
 
+# Widen the die to the 133.920 um of the outline that was sized from the netlist
+def die_widened(lines):
+    index = next((i for i, line in enumerate(lines) if line.startswith("DIEAREA")), None)
+    numbers = re.findall(r"-?\d+", lines[index]) if index is not None else []
+    if len(numbers) != 4:
+        sys.exit("bad_floorplan: no die area of two corners")
+    lines[index] = f"DIEAREA ( {numbers[0]} {numbers[1]} ) ( {int(numbers[0]) + 133920} {numbers[3]} ) ;"
+
+
+# Shift every row east by half a site
+def core_off_grid(lines):
+    rows = [i for i, line in enumerate(lines) if line.startswith("ROW ")]
+    if not rows:
+        sys.exit("bad_floorplan: no rows")
+    for index in rows:
+        fields = lines[index].split()
+        fields[3] = str(int(fields[3]) + 27)
+        lines[index] = " ".join(fields)
+
+
 # Cut the DEF short inside its components
 def truncated(lines):
     start = next(i for i, line in enumerate(lines) if line.startswith("COMPONENTS "))
@@ -82,6 +102,8 @@ CASES = [
     ("sram_rotated", sram_rotated, r"u_table\.u_macro has orientation S, not N"),
     ("sram_in_other_column", sram_in_other_column, r"the inner column.s SRAMs do not share a west edge: u_hist0 at"),
     ("cell_in_channel", cell_in_channel, r"standard cell \S+ \(SDFH\w+\) lies in the pin channel of the inner column"),
+    ("die_widened", die_widened, r"die is 133\.920 x [\d.]+ um, [\d.]+ tall to 1 wide, [\d.]+ um of height off 1\.3"),
+    ("core_off_grid", core_off_grid, r"core edge at x [\d.]+ um is off the site grid"),
     ("truncated", truncated, r"cannot run: the DEF's COMPONENTS section has no end"),
 ]
 

@@ -74,9 +74,12 @@ survive change no output and are listed in "Abeam-CAL testbench".
 
 RTL freeze was declared at commit 4634041. The review cases DR-11, DR-14 and
 DR-15 changed the RTL after it (commit baa8052), with the specification and
-the model, and the outline stayed fixed at 133.920 x 172.800 um (23,141
-um2), which 54% utilization gives at 1.3 tall to 1 wide with the routed
-layout's cells.
+the model. The outline is now fixed as numbers in flow/settings.tcl at
+132.894 x 172.800 um (22,964 um2), 1.3003 tall to 1 wide, and the floorplan
+only measures utilization against it. The layout of 8c4e0df in the table
+above predates that. Its die was sized from the netlist and came out 133.920
+um wide, 1.290 tall to 1 wide. The derivation is in the floorplan section of
+"Abeam-CAL specification".
 
 ## Use
 
