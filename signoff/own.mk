@@ -35,10 +35,10 @@ IDLE_MAX_PCT := 15
 PARTIAL_MAX_PCT := 60
 ANNOTATED_MIN_PCT := 95
 
-.PHONY: own-checks own-checks-fail xsim scan-shift utilization slvt clock-gating power own-always
+.PHONY: own-checks own-checks-fail xsim scan-shift utilization slvt clock-gating power power-units power-toggles own-always
 own-always:
 
-own-checks: xsim scan-shift utilization slvt clock-gating power
+own-checks: xsim scan-shift utilization slvt clock-gating power power-units
 
 OWN_LAYOUT_INPUTS = CHECK_ODB=$(OWN_ODB) CHECK_DEF=$(OWN_DEF)
 
@@ -148,16 +148,43 @@ $(POWER_DIR)/%.vcd: $(CHECK_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tb/abeam_cal_
 $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.vcd $(OWN_OUT)/layout.sha $(OWN_SCRIPTS)/power.tcl $(OWN_SCRIPTS)/kit.tcl constraints/func.sdc constraints/common.sdc
 	@$(call run_script,power,CHECK_RUN=$* $(OWN_LAYOUT_INPUTS) CHECK_SDC=constraints/func.sdc CHECK_SPEF=$(OWN_SPEF) \
 		CHECK_CLOCKS=$(OWN_CLOCKS) CHECK_ACTIVITY=$< CHECK_SIM_LOG=$(@:.rpt=.sim.log) CHECK_SCOPE=power_tb/bench/dut \
-		CHECK_REPORT=$@.part ANNOTATED_MIN_PCT=$(ANNOTATED_MIN_PCT),$(OWN_SCRIPTS)/power.tcl,$(@:.rpt=.log))
+		CHECK_REPORT=$@.part CHECK_CELLS=$(@:.rpt=.cells) ANNOTATED_MIN_PCT=$(ANNOTATED_MIN_PCT),$(OWN_SCRIPTS)/power.tcl,$(@:.rpt=.log))
 	@mv $@.part $@
 
 power: $(POWER_REPORTS)
 	@set -o pipefail; env PARTIAL_MAX_PCT=$(PARTIAL_MAX_PCT) IDLE_MAX_PCT=$(IDLE_MAX_PCT) \
 		tclsh $(OWN_SCRIPTS)/power_ratios.tcl $(POWER_REPORTS) | tee $(POWER_DIR)/ratios.txt
 
+# Power of each unit in the three runs, from the same layout and activity as the reports
+POWER_CLOCKS := clk hclk
+
+$(POWER_DIR)/connectivity.txt: $(OWN_OUT)/layout.sha $(OWN_SCRIPTS)/connectivity.tcl $(OWN_SCRIPTS)/kit.tcl
+	@mkdir -p $(@D)
+	@$(call run_script,connectivity,$(OWN_LAYOUT_INPUTS) CHECK_REPORT=$@.part,$(OWN_SCRIPTS)/connectivity.tcl,$(@D)/connectivity.log)
+	@mv $@.part $@
+
+$(POWER_DIR)/units.txt: $(POWER_REPORTS) $(POWER_DIR)/connectivity.txt $(OWN_SCRIPTS)/power_units.py
+	@$(PYTHON) $(OWN_SCRIPTS)/power_units.py --connectivity $(POWER_DIR)/connectivity.txt --clocks $(POWER_CLOCKS) \
+		$(foreach run,$(POWER_RUNS),--$(run) $(POWER_DIR)/$(run).cells $(POWER_DIR)/$(run).rpt) --out $@.part > $(@:.txt=.log) 2>&1 \
+		|| { tail -3 $(@:.txt=.log); exit 1; }
+	@grep -E '^(standard cells|partial/full)' $@.part
+	@mv $@.part $@
+
+power-units: $(POWER_DIR)/units.txt
+
+# Toggles of each unit in the full and partial runs, which take a few minutes to count
+$(POWER_DIR)/toggles.txt: $(POWER_DIR)/workload.vcd $(POWER_DIR)/partial.vcd $(POWER_DIR)/connectivity.txt $(OWN_SCRIPTS)/power_toggles.py $(OWN_SCRIPTS)/power_units.py
+	@$(PYTHON) $(OWN_SCRIPTS)/power_toggles.py --connectivity $(POWER_DIR)/connectivity.txt --clocks $(POWER_CLOCKS) \
+		$(foreach run,workload partial,--$(run) $(POWER_DIR)/$(run).vcd $(POWER_DIR)/$(run).sim.log) --out $@.part > $(@:.txt=.log) 2>&1 \
+		|| { tail -3 $(@:.txt=.log); exit 1; }
+	@mv $@.part $@
+	@echo "power-toggles: $@ written"
+
+power-toggles: $(POWER_DIR)/toggles.txt
+
 # Each check on its bad input
 # The scan chain list loses the first flop of chain 5, so the list and the netlist disagree by one.
-own-checks-fail: $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_NETLIST) $(POWER_DIR)/workload.rpt $(POWER_DIR)/partial.rpt
+own-checks-fail: $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_NETLIST) $(POWER_REPORTS) $(POWER_DIR)/connectivity.txt
 	@$(call expect_failure,xsim,timeout $(OWN_SIM_SECONDS) $(call simulate_four_state,$(OWN_RTL) $(SRAM_MODELS) tests/xsim_tb.sv,$(CELL_MODELS),xsim_tb,+force_unknown=irq),xsim: unknown control output at [0-9.]* ns: irq,$(OWN_OUT)/fail/xsim.log)
 	@$(call expect_failure,utilization,env CHECK_DEF=$(OWN_CASES)/high_utilization.def UTILIZATION_PCT=$(UTILIZATION_PCT) UTILIZATION_TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT) \
 		timeout $(OWN_CHECK_SECONDS) $(call run_own_script,$(OWN_SCRIPTS)/utilization.tcl),utilization: FAIL.* 70.00% is off,$(OWN_OUT)/fail/utilization.log)
@@ -169,6 +196,11 @@ own-checks-fail: $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_NETLIST) $(POWER_DIR)/wor
 		tclsh $(OWN_SCRIPTS)/power_ratios.tcl $(POWER_DIR)/workload.rpt $(POWER_DIR)/partial.rpt $(POWER_DIR)/workload.rpt,power: FAIL.* idle/full 100.0% is above,$(OWN_OUT)/fail/power_idle.log)
 	@$(call expect_failure,power,env PARTIAL_MAX_PCT=$(PARTIAL_MAX_PCT) IDLE_MAX_PCT=$(IDLE_MAX_PCT) \
 		tclsh $(OWN_SCRIPTS)/power_ratios.tcl $(POWER_DIR)/workload.rpt $(POWER_DIR)/partial.rpt $(OWN_OUT)/fail/no_such.rpt,power: FAIL.* no report of the idle run,$(OWN_OUT)/fail/power_missing.log)
+	@mkdir -p $(OWN_OUT)/fail
+	@head -n -100 $(POWER_DIR)/partial.cells > $(OWN_OUT)/fail/short.cells
+	@$(call expect_failure,power-units,$(PYTHON) $(OWN_SCRIPTS)/power_units.py --connectivity $(POWER_DIR)/connectivity.txt --clocks $(POWER_CLOCKS) \
+		--workload $(POWER_DIR)/workload.cells $(POWER_DIR)/workload.rpt --partial $(OWN_OUT)/fail/short.cells $(POWER_DIR)/partial.rpt \
+		--idle $(POWER_DIR)/idle.cells $(POWER_DIR)/idle.rpt --out $(OWN_OUT)/fail/units.txt,power-units: FAIL.* lacks 100 cells,$(OWN_OUT)/fail/power_units.log)
 	@test -s $(OWN_CHAINS) || { echo "scan-shift: no chain list at $(OWN_CHAINS) to make its bad input from"; exit 1; }
 	@mkdir -p $(OWN_OUT)/fail
 	@awk -F'\t' -v OFS='\t' '$$1 == 5 && $$2 == 0 { next } $$1 == 5 { $$2 = $$2 - 1 } { print }' $(OWN_CHAINS) > $(OWN_OUT)/fail/short_chain.tsv

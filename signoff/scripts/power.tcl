@@ -90,6 +90,7 @@ set lines [list "Standard-cell power of abeam_cal at TT, run $run" \
     "" \
     "layout      $layout" \
     "parasitics  $parasitics" \
+    "corner      TT (typical Liberty of the cells and SRAMs)" \
     "clocks      $::env(CHECK_CLOCKS)" \
     "activity    $activity" \
     "window      stim lines $first to $last, $cycles cycles, $begin ps to $end ps" \
@@ -105,6 +106,19 @@ puts $file [join $lines \n]
 close $file
 foreach line [lrange $lines end-1 end] {
     puts "power: $run, $line"
+}
+
+# Write each cell's power, for the table by unit
+if {[info exists ::env(CHECK_CELLS)] && $::env(CHECK_CELLS) ne ""} {
+    set file [open $::env(CHECK_CELLS) w]
+    set count 0
+    foreach inst [get_cells *] {
+        set master [get_property $inst ref_name]
+        puts $file "[get_full_name $inst]\t$master\t[join [sta::instance_power $inst [sta::cmd_corner]] \t]"
+        incr count
+    }
+    close $file
+    puts "power: $run, power of $count cells written to $::env(CHECK_CELLS)"
 }
 
 # Require activity on nearly every pin
