@@ -336,7 +336,7 @@ def main():
     ]
     sums = [0.0] * 6
     for name, count, *figures in rows:
-        lines.append(f"{name:44} {count:7.0f} " + " ".join(f"{value:7.3f}" if index != 4 else f"{value:5.1f}%"
+        lines.append(f"{name:44} {count:7.0f} " + " ".join(f"{value:7.3f}" if index != 4 else (f"{value:5.1f}%" if value == value else "    - ")
                                                        for index, value in enumerate(figures)))
         for index in (0, 1, 2, 3, 5):
             sums[index] += figures[index]
@@ -349,7 +349,7 @@ def main():
     for unit in UNIT_ORDER:
         if unit in below:
             name, count, *figures = row(unit, below[unit], 0)
-            lines.append(f"{name:44} {'':7} " + " ".join(f"{value:7.3f}" if index != 4 else f"{value:5.1f}%"
+            lines.append(f"{name:44} {'':7} " + " ".join(f"{value:7.3f}" if index != 4 else (f"{value:5.1f}%" if value == value else "    - ")
                                                         for index, value in enumerate(figures)))
     lines += ["", "Largest excess", ""]
     for name, count, *figures in sorted(rows, key=lambda item: -item[7])[:8]:
