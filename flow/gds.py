@@ -28,6 +28,8 @@ def main():
     config.lef_files = args.lef
     config.read_lef_with_def = False
     config.macro_resolution_mode = 2
+    # Leave out the DEF's placement blockages, which the layer map names no layer for and the mask does not need
+    config.produce_placement_blockages = False
     layout = db.Layout()
     layout.read(args.def_file, options)
     top = layout.top_cell()
