@@ -26,7 +26,9 @@ help:
 	@echo "make early        early sign-off of the placed design's constraints and taps"
 	@echo "make checks       floorplan and scan targets of the placed design"
 	@echo "make signoff      the whole flow to GDS, the sign-off command and the own checks"
-	@echo "make views        LEF, Liberty and SPEF at SS and FF, SDC, netlists and pin file of the routed block"
+	@echo "make views        LEF, Liberty and SPEF at SS and FF, SDC, netlists and pin file of the routed block, read back"
+	@echo "make views-checks-fail  each read-back of the views on its bad inputs"
+	@echo "make units-picture  picture of the routed block's units, for the README"
 	@echo "make ci           what continuous integration runs"
 
 # reference model and cases
@@ -35,7 +37,7 @@ cases:
 
 cases-check:
 	$(PYTHON) -m model.cases --out build/cases
-	diff -r -q tests/cases build/cases --exclude README.rst --exclude bad_floorplan.py --exclude own_checks
+	diff -r -q tests/cases build/cases --exclude README.rst --exclude bad_floorplan.py --exclude own_checks --exclude views
 
 model-check:
 	$(PYTHON) -m model.selftest
@@ -62,6 +64,7 @@ signoff-run: layout
 signoff: layout views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory views-checks-fail || status=1; \
 	$(MAKE) --no-print-directory -k own-checks own-checks-fail scan-shift OWN_RUN=$(FLOW_RUN) OWN_ODB=$(FLOW_DIR)/9_final.odb \
 		OWN_DEF=$(FLOW_DIR)/final.def OWN_NETLIST=$(FLOW_DIR)/final.v OWN_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef \
 		OWN_CHAINS=$(FLOW_DIR)/scan_chains.tsv OWN_CLOCKS=propagated || status=1; \

@@ -2,9 +2,12 @@ Abeam-CAL integration notes
 ===========================
 
 ``abeam_cal`` is delivered as a hard macro with its GDS, LEF, Liberty models
-at the slow and fast corners, the final netlist, the pin file and the SDC of
-each mode. This note says what you must provide around it. Ports and
-registers are given in "Abeam-CAL interface".
+at the slow and fast corners, the parasitics, the final netlists, the pin file,
+the SDC of each mode and its power reports. This note says what you must
+provide around it and how far the views have been read back. Ports and
+registers are given in "Abeam-CAL interface". Figures marked 8c4e0df come from
+the layout of commit 8c4e0df (flow run ``channels16``) and the read-back of its
+views.
 
 Placement and pins
 ------------------
@@ -13,32 +16,93 @@ The west edge abuts the front-end DSP cluster. Its 134 pins are ordered from
 north to south as the DSP cluster expects: lane 0 input I, input Q, output I,
 output Q, then lane 1 in the same order, MSB first within each bus, and the
 six strobes at the south end. The AHB-Lite port, ``hclk``, ``hresetn`` and
-``irq`` are on the north edge. ``clk``, ``rst_n``, the code outputs and the
-scan ports are on the south edge, where the code injector's route starts.
+``irq`` are on the north edge (93 pins). ``clk``, ``rst_n``, the code outputs
+and the scan ports are on the south edge (38 pins), where the code injector's
+route starts. The east edge has no pins. Signal pins are on M4 (west) and M5
+(north and south).
 
-Signals use M2 to M7 inside the block, within the M1 to M7 that the specification allows. The supply pins are the M8 and M9
-straps of the block's mesh (VDD and VSS), at a pitch of 10.8 um, and you
-connect your grid to them from M9 and above. The block's own static IR drop
-is counted against the 3% budget of the specification, so your grid's drop
-down to the block's pins adds to it.
+Signals use M2 to M7 inside the block, within the M1 to M7 that the
+specification allows, and the LEF obstructs M1 to M7 over the whole block.
+
+Supply
+------
+
+The supply pins ``VDD`` and ``VSS`` are the M8 and M9 straps of the block's
+mesh, 1.6 um wide at a pitch of 10.8 um (27 shapes of ``VDD`` and 28 of
+``VSS`` in the LEF, 8c4e0df). Connect your grid to them from M9 and above.
+Above M7 the block holds only these straps, so M8 and M9 are open between
+them.
+
+The static IR drop inside the block, 2.73% of the supply at the state SRAM
+(8c4e0df), is counted against the 3% budget of the specification, so your
+grid's drop down to the block's pins adds to it. The SRAMs have no power view,
+so the drop analysis draws a fixed power from each of them
+(``signoff/abeam_cal.limits.toml``):
+
+=================== ===== ==============================
+SRAM                power instances
+=================== ===== ==============================
+``fakeram_256x64``  4 mW  ``u_hist0`` to ``u_hist3``
+``fakeram7_128x64`` 3 mW  ``u_state``
+``fakeram7_256x32`` 2 mW  ``u_table``
+=================== ===== ==============================
+
+If your SRAMs draw more, run the drop analysis again with their figures.
 
 Clocks
 ------
 
-=========== ========== =====================================================
-clock       period     notes
-=========== ========== =====================================================
-``clk``     1.0 ns     drive with a balanced tree; port budgets count from the
-                       mean clock arrival at the block's registers
-``hclk``    4.0 ns     asynchronous to ``clk``; every crossing is inside
-                       the block
-=========== ========== =====================================================
+=========== ========== ======= ================================================
+clock       period     pin     notes
+=========== ========== ======= ================================================
+``clk``     1.0 ns     south   drive with a balanced tree
+``hclk``    4.0 ns     north   asynchronous to ``clk``
+=========== ========== ======= ================================================
 
 The port budgets of the specification are met inside the block: 400 ps input
 delay on ``rx*``, 450 ps output delay on ``cx*``, 550 ps on ``pn_*`` with a
 10 fF load, and 1.6 ns in and 1.8 ns out on the AHB-Lite port and ``irq``.
 Inputs are assumed driven by a ``BUFx2_ASAP7_75t_R`` and outputs loaded with
-4 fF except ``pn_*``.
+4 fF except ``pn_*``. The budgets count from the mean clock arrival at the
+block's registers, which the SDC views name as one register's clock pin. Its
+arrival after the clock pin is the insertion delay that your tree must
+balance against:
+
+===== ====== ======================== ============ ============ ==============
+clock corner reference register       early (ps)   late (ps)    registers and
+                                                                SRAMs (ps)
+===== ====== ======================== ============ ============ ==============
+clk   SS     ``u_pn.history[100]``    286.6        334.8        153.3 to 370.9
+clk   FF     ``u_pn.history[100]``    161.8        187.3        87.7 to 205.2
+hclk  SS     ``u_ahb.haddr_held[10]`` 134.0        157.4        133.7 to 160.0
+hclk  FF     ``u_ahb.haddr_held[10]`` 72.3         84.2         72.1 to 86.8
+===== ====== ======================== ============ ============ ==============
+
+The figures are from the netlist with the SPEF and SDC views of 8c4e0df, early
+and late with the 5% derates, and the last column spans the earliest to the
+latest clock pin of a register or SRAM.
+
+Time the models with propagated clocks, and count the budgets from the
+reference register's arrival as above. With an ideal clock a timer takes the
+block's insertion from the models' clock tree path tables instead, early for
+one edge and late for the other, which is not where the budgets count from.
+
+Clock-domain crossings
+----------------------
+
+Every crossing between ``clk`` and ``hclk`` is inside the block, so you need
+no constraint between the clocks other than declaring them asynchronous:
+
+* each reset pin into its own domain's two-flop synchronizer, and each
+  synchronized reset into the other domain's handshake;
+* the four-phase request and acknowledge of the AHB bridge, each through two
+  flops;
+* the held AHB request and the held response, which load only while the
+  handshake keeps them stable;
+* the level interrupt into ``hclk``, through two flops and a register.
+
+The constraints bound these paths to one core cycle (1000 ps,
+``set_max_delay -ignore_clock_latency``) and leave them without hold checks.
 
 Resets
 ------
@@ -47,7 +111,12 @@ Both resets are active low, may be asserted at any time and are synchronized
 inside the block. Hold ``rst_n`` low for at least 32 ``clk`` cycles and
 ``hresetn`` for at least 4 ``hclk`` cycles, with both clocks running. Either
 may be reset alone. A fabric reset does not disturb the datapath or a
-register access that the core has already taken.
+register access that the core has already taken. ``ahb_hreadyout`` follows
+the ``hresetn`` pin through logic, and you must keep the 2.8 ns bound from
+``hresetn`` to ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata`` and ``irq``
+in your constraints. The models carry the path to ``ahb_hreadyout`` as a
+combinational arc, with 871.5 ps (SS) and 938.5 ps (FF) of slack to that
+bound after the 1.8 ns output budget (8c4e0df).
 
 Bring-up
 --------
@@ -78,63 +147,120 @@ if the tag changed (see "Abeam-CAL interface", section "Reading a record").
 Test
 ----
 
-The block has sixteen scan chains (``scan_in[15:0]``, ``scan_out[15:0]``),
-fifteen on ``clk`` and one on ``hclk``. Tie ``scan_en``, ``test_mode`` and
-``scan_in`` low in functional use. In shift mode both clocks run at 100 MHz
-with ``scan_en`` and ``test_mode`` high. ``test_mode`` bypasses the reset
-synchronizers so that the resets are controlled from the pins during test.
+The block has sixteen scan chains (``scan_in[15:0]``, ``scan_out[15:0]``).
+Chains 0 to 14 are on ``clk`` with 769 or 770 flops each, and chain 15 is on
+``hclk`` with 110 (8c4e0df). Each scan flop passes its inverted output on, so
+a chain of odd length inverts.
+
+========== =============== ============ ========================================
+mode       ``scan_en``,    clocks       scan port budgets
+           ``test_mode``
+========== =============== ============ ========================================
+``func``   low             1.0 and      400 ps in and 550 ps out, on each
+                           4.0 ns       chain's clock
+``shift``  high            10 ns both   4 ns in and out
+========== =============== ============ ========================================
+
+In functional use tie ``scan_en``, ``test_mode`` and ``scan_in`` low. In shift
+mode ``test_mode`` bypasses the reset synchronizers, so the resets are
+controlled from the pins, and ``scan_en`` opens every clock gate.
 
 Views
 -----
 
 ``make views`` writes the hand-off views from the routed database into
-``build/flow/channels16/views/`` in about half a minute. A target fails when
-its file is missing or empty.
+``build/flow/channels16/views/`` and reads each of them back. ``make layout``
+writes the GDS and ``make signoff`` the power reports.
 
-========================== ===================================================
-file                       content
-========================== ===================================================
-``abeam_cal.lef``          abstract of the block: signal pins on M4 (west
-                           edge) and M5 (north and south edges), ``VDD`` and
-                           ``VSS`` on the M8 and M9 straps, M1 to M7
-                           obstructed over the whole block
-``abeam_cal_pins.txt``     every signal pin with its direction, edge, layer
-                           and centre, the west edge first from north to south
-``abeam_cal_SS.lib``,      timing models at SS (0.63 V, 100 C) and FF
-``abeam_cal_FF.lib``       (0.77 V, 0 C), in mode ``func`` with the clock tree
-                           propagated
-``abeam_cal_SS.spef``,     parasitics of the routed signal nets
-``abeam_cal_FF.spef``
-``abeam_cal_func.sdc``,    constraints of each mode as the timer holds them on
-``abeam_cal_shift.sdc``    the final layout, with the reference pins of the
-                           port budgets resolved
-``abeam_cal.v``,           final netlist without and with the supply
-``abeam_cal_pg.v``         connections, without fill and tap cells
-========================== ===================================================
+===================== ======================================= ======= ======== =================================
+view                  file in ``build/``                      target  corner,  rests on
+                                                                      mode
+===================== ======================================= ======= ======== =================================
+GDS                   ``flow/channels16/final.gds``           layout  --       the kit's cell layouts; the SRAMs
+                                                                               are empty cells for you to fill
+LEF abstract          ``flow/channels16/views/abeam_cal.lef`` views   --
+pin file              ``.../views/abeam_cal_pins.txt``        views   --
+netlist               ``.../views/abeam_cal.v``               views   --       no fill and tap cells
+netlist with supplies ``.../views/abeam_cal_pg.v``            views   --       no fill and tap cells
+Liberty model         ``.../views/abeam_cal_SS.lib``          views   SS, func SS cells (0.63 V, 100 C), typical
+                                                                               SRAM views with 10% derates
+Liberty model         ``.../views/abeam_cal_FF.lib``          views   FF, func FF cells (0.77 V, 0 C), typical
+                                                                               SRAM views with 10% derates
+SPEF                  ``.../views/abeam_cal_SS.spef``,        views   SS, FF   the kit's one RC model, so both
+                      ``.../views/abeam_cal_FF.spef``                          hold the same parasitics
+SDC                   ``.../views/abeam_cal_func.sdc``        views   func
+SDC                   ``.../views/abeam_cal_shift.sdc``       views   shift
+power, full load      ``own/channels16/power/workload.rpt``   signoff TT, func activity ``workload.vcd``
+power, partial load   ``own/channels16/power/partial.rpt``    signoff TT, func activity ``partial.vcd``
+power, idle           ``own/channels16/power/idle.rpt``       signoff TT, func activity ``idle.vcd``
+===================== ======================================= ======= ======== =================================
 
-The LEF abstract is read back when it is written, and each pin's edge and
-layer must match the pin file. The supply pins must lie on M8 and M9 and no
-obstruction may reach above M7. Above M7 the block holds only its supply
-straps, so the abstract leaves M8 and M9 open between them.
+The power reports count the standard cells at TT with the sign-off command's
+TT parasitics and the activity of a bench run on the netlist. They list the
+SRAMs (16.9 mW at full load, 8c4e0df) but leave them out of the totals, and
+every SRAM figure, in timing and power, rests on the kit's typical-only SRAM
+views, so it is an estimate.
 
-Each timing model is written in a session of its own, with only that
-corner's libraries and the parasitics of its SPEF file loaded, and is then
-read back in a fresh session. Its clock-to-output arc from ``clk`` to
-``cx_valid`` must be faster at FF than at SS, or the target fails.
+The models are written without input drivers, so your timer adds the delay of
+the cell that drives each pin, and the hold margins at the inputs depend on
+it. The SDC views keep ``BUFx2_ASAP7_75t_R`` on every input, clocks included,
+as the block was signed off, and name no library for it, so they read at
+either corner. The models leave out the exceptions that name an end point
+(``-to`` and ``-through``), which end at the block's own registers except the
+reset bound above. ``ahb_htrans[0]`` is not read, since NONSEQ and SEQ
+transfers are served alike, so it has no arc.
 
-The models are written without input drivers, so your timer adds the delay
-of the cell that drives each pin. The SDC views keep ``BUFx2_ASAP7_75t_R`` on
-every input, as the block was signed off, and name no library for it, so they
-read at either corner. Note that the hold margin of the AHB-Lite write data
-depends on that driver. At FF with an ideal driver, ``ahb_hwdata[31]`` misses
-hold by 3.9 ps at zero input delay, and behind the buffer it holds with
-5.2 ps to spare.
+Read-backs
+----------
 
-The models leave out the exceptions that name an end point (``-to`` and
-``-through``). In this block they end at its own registers, except the
-2.8 ns bound from ``hresetn`` to ``ahb_hreadyout``, ``ahb_hresp``,
-``ahb_hrdata`` and ``irq``, which you must keep in your constraints. It is in
-the SDC views.
+Each view is read back as the top will use it, each corner in a session of
+its own, and ``make views`` fails on a mismatch or on a view that does not
+read. ``make views-checks-fail`` runs each read-back on bad inputs derived
+from the good views and passes only if each fails with its own message.
 
-The ASAP7 platform has one RC model, so the two SPEF files hold the same
-parasitics and the corners differ in the cells alone.
+================ ==============================================================
+read-back        what must agree
+================ ==============================================================
+pins             the LEF with the kit's technology LEF and each model: pin
+                 names, directions, edges, layers and order against the pin
+                 file and the port table of "Abeam-CAL interface", supply pins
+                 on M8 and M9, obstructions up to M7, and the SIZE against the
+                 die of the final DEF
+netlist          the netlist linked with the kit's cells and the SRAM views at
+                 each corner, with no unresolved cell and the LEF's ports; the
+                 SPEF of the corner on every driver with a load; the SDC view
+                 of each mode read without warnings, with the clocks, budgets,
+                 drivers, loads, case values, derates and port exceptions of
+                 the constraints
+models           every port's arcs on the clock that the interface gives it,
+                 and every budget of the constraints met on the model, counted
+                 from the reference register's arrival in the netlist
+GDS              one top cell ``abeam_cal`` of the LEF's size, every layer in
+                 the kit's layer map, M1 to M9 drawn, and a pin shape and
+                 label for each LEF pin
+================ ==============================================================
+
+On 8c4e0df every read-back passed but the GDS one. The thinnest budget on the
+models is hold at FF: 3.3 ps at ``rx1_i``, 4.6 ps at ``scan_in`` and 7.5 ps at
+``ahb_hwdata``, behind ``BUFx2_ASAP7_75t_R`` drivers. At the same budgets the
+models show up to 16.7 ps more setup slack and 15.1 ps more hold slack than
+the netlist with its SPEF at SS, and 9.2 and 8.4 ps at FF, all at
+``scan_out[5]``. Keep that margin, or time the netlist where hold is thin. The
+GDS holds two boxes on layer 31/0, the placement blockages of the SRAM pin
+channels, which the kit's map does not name. Remove that layer before you
+merge the GDS.
+
+What was not checked
+--------------------
+
+* The GDS against the netlist, which is left to the sign-off command.
+* The SRAMs' layouts, which the GDS leaves empty, and their power and timing
+  beyond the typical views.
+* The values of the parasitics, only that every driven net has them.
+* The netlist with supplies beyond its ports.
+* The models' capacitances, slew limits, power and area (the Liberty area is
+  the cells' 11,621 um2, not the outline's 23,141 um2).
+* The reset bounds of 1000 ps from ``rst_n`` and ``hresetn``, which the models
+  cannot carry with their clock latency left out. Take them from the SDC
+  views.
+* Timing of the ``shift`` mode on a model. Only its SDC view is read back.

@@ -47,7 +47,8 @@ south   ``pn_strobe``        out   clk   one-cycle pulse when a chip starts
 south   ``scan_en``          in    --    scan shift enable, test enable of every clock gate
 south   ``test_mode``        in    --    bypasses the reset synchronizers
 south   ``scan_in[15:0]``    in    clk   scan chain inputs (chain 15 on hclk)
-south   ``scan_out[15:0]``   out   clk   scan chain outputs, low until the chains are stitched
+south   ``scan_out[15:0]``   out   clk   scan chain outputs (chain 15 on hclk), low until
+                                         the chains are stitched
 ======= ==================== ===== ===== ==================================================
 
 In functional use, tie ``scan_en``, ``test_mode`` and ``scan_in`` low.

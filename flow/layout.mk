@@ -5,7 +5,7 @@ export LAYOUT_THREADS := $(THREADS)
 LAYOUT_SETTINGS := $(SETTINGS) flow/corners.tcl flow/summary.tcl
 export ROUTE_THREADS
 
-.PHONY: stitch cts route finish gds layout
+.PHONY: stitch cts route finish gds layout units-picture
 
 # scan stitching
 $(STAMPS)/stitch.sha: $(FLOW_DIR)/5_place.odb FORCE
@@ -81,3 +81,12 @@ $(FLOW_DIR)/final.png: $(STAMPS)/final_picture.sha
 	@test -s $@
 
 layout: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
+
+# picture of the units for the README, from the final DEF without the supply mesh
+$(FLOW_DIR)/units.png: $(FLOW_DIR)/final.def flow/units_picture.py
+	@echo "flow: picture of the units"
+	@timeout 600 $(PYTHON_EXE) flow/units_picture.py --def $< $(addprefix --lef ,$(GDS_LEFS)) --out $@ \
+		> $(FLOW_DIR)/units_picture.log 2>&1 || { tail -5 $(FLOW_DIR)/units_picture.log; rm -f $@; exit 1; }
+	@tail -2 $(FLOW_DIR)/units_picture.log
+
+units-picture: $(FLOW_DIR)/units.png

@@ -12,13 +12,12 @@ PIN_VIEW := $(VIEWS_DIR)/abeam_cal_pins.txt
 NETLIST_VIEWS := $(VIEWS_DIR)/abeam_cal.v $(VIEWS_DIR)/abeam_cal_pg.v
 SPEF_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/abeam_cal_$(corner).spef)
 MODEL_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/abeam_cal_$(corner).lib)
-MODEL_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/reports/views_model_$(corner).txt)
 SDC_VIEWS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/abeam_cal_$(mode).sdc)
 SPEF_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(STAMPS)/views_spef_$(corner).sha)
 MODEL_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(STAMPS)/views_model_$(corner).sha)
 SDC_STAMPS := $(foreach mode,$(VIEW_MODES),$(STAMPS)/views_sdc_$(mode).sha)
 
-.PHONY: views views-lef views-pins views-netlist views-spef views-liberty views-sdc
+.PHONY: views views-lef views-pins views-netlist views-spef views-liberty views-sdc views-checks views-checks-fail
 
 # Run a view script and show what it wrote. A failure or a missing or empty view drops the views and shows the log's end.
 # $(call run_view,SCRIPT,LOG,VIEWS,SETTINGS)
@@ -37,14 +36,13 @@ $(PIN_VIEW): $(STAMPS)/views_pins.sha
 
 views-pins: $(PIN_VIEW)
 
-# LEF abstract, read back against the pin file
+# LEF abstract
 $(STAMPS)/views_lef.sha: $(FINAL_ODB) FORCE
-	$(call record,$@,$(FINAL_ODB) flow/views_lef.tcl flow/views_lef_check.tcl $(VIEW_SETTINGS))
+	$(call record,$@,$(FINAL_ODB) flow/views_lef.tcl $(VIEW_SETTINGS))
 
 $(LEF_VIEW): $(STAMPS)/views_lef.sha $(PIN_VIEW)
 	@echo "views: LEF abstract"
 	$(call run_view,flow/views_lef.tcl,$(FLOW_DIR)/views_lef.log,$@)
-	$(call run_view,flow/views_lef_check.tcl,$(FLOW_DIR)/views_lef_check.log,$@)
 
 views-lef: $(LEF_VIEW)
 
@@ -76,13 +74,7 @@ $(MODEL_VIEWS): $(VIEWS_DIR)/abeam_cal_%.lib: $(STAMPS)/views_model_%.sha
 	@echo "views: timing model at $*"
 	$(call run_view,flow/views_model.tcl,$(FLOW_DIR)/views_model_$*.log,$@,VIEW_CORNER=$*)
 
-$(FLOW_DIR)/reports/views_model_SS.txt: $(VIEWS_DIR)/abeam_cal_SS.lib flow/views_model_check.tcl
-	$(call run_view,flow/views_model_check.tcl,$(FLOW_DIR)/views_model_check_SS.log,$@,VIEW_CORNER=SS)
-
-$(FLOW_DIR)/reports/views_model_FF.txt: $(VIEWS_DIR)/abeam_cal_FF.lib flow/views_model_check.tcl $(FLOW_DIR)/reports/views_model_SS.txt
-	$(call run_view,flow/views_model_check.tcl,$(FLOW_DIR)/views_model_check_FF.log,$@,VIEW_CORNER=FF VIEW_SLOWER=SS)
-
-views-liberty: $(MODEL_VIEWS) $(MODEL_CHECKS)
+views-liberty: $(MODEL_VIEWS)
 
 # constraints of each mode
 $(SDC_STAMPS): $(STAMPS)/views_sdc_%.sha: $(FINAL_ODB) FORCE
@@ -94,7 +86,61 @@ $(SDC_VIEWS): $(VIEWS_DIR)/abeam_cal_%.sdc: $(STAMPS)/views_sdc_%.sha
 
 views-sdc: $(SDC_VIEWS)
 
-# every view, each checked again for content
+# Read-backs of the views as the top will use them, each corner in a session of its own
+# A read-back that fails drops its report and keeps the views, so that it runs again.
+VIEW_CHECK_SECONDS ?= 600
+READBACK_SETTINGS := flow/settings.tcl flow/views.tcl flow/views_readback.tcl
+PIN_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/reports/views_pins_$(corner).txt)
+NETLIST_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(foreach mode,$(VIEW_MODES),$(FLOW_DIR)/reports/views_netlist_$(corner)_$(mode).txt))
+MODEL_CHECKS := $(foreach corner,$(VIEW_CORNERS),$(FLOW_DIR)/reports/views_model_$(corner).txt)
+GDS_CHECK := $(FLOW_DIR)/reports/views_gds.txt
+KLAYOUT_TECH := $(FLOW_HOME)/platforms/asap7/KLayout
+
+# Run a read-back that writes its log, and show the log's own lines
+# $(call readback,COMMAND,LOG,REPORT)
+readback = mkdir -p $(dir $(3)); status=0; $(1) || status=$$?; \
+	grep -h '^views:' $(2); \
+	if [ $$status -ne 0 ] || [ ! -s $(3) ]; then rm -f $(3); \
+		echo "views: read-back FAILED$$( [ $$status = 124 ] && echo ' on its time-out'), see $(2)"; exit 1; fi
+
+# Run a read-back script in the layout tool: $(call readback_script,SCRIPT,SETTINGS,LOG[,SECONDS])
+readback_script = env $(2) timeout $(or $(4),$(VIEW_CHECK_SECONDS)) $(call run_layout,$(1),$(3))
+
+# $(call readback_gds,GDS,REPORT,LOG)
+readback_gds = timeout $(VIEW_CHECK_SECONDS) $(PYTHON_EXE) flow/views_gds_check.py --gds $(1) --lef $(LEF_VIEW) \
+	--lyt $(KLAYOUT_TECH)/asap7.lyt --lyp $(KLAYOUT_TECH)/asap7.lyp --report $(2) > $(3) 2>&1
+
+# pins of the LEF and each model against the pin file, the interface and the die
+$(PIN_CHECKS): $(FLOW_DIR)/reports/views_pins_%.txt: $(LEF_VIEW) $(PIN_VIEW) $(VIEWS_DIR)/abeam_cal_%.lib $(FLOW_DIR)/final.def \
+		doc/interface.rst flow/views_lef_check.tcl $(READBACK_SETTINGS)
+	@echo "views: read-back of the pins of the LEF and the model at $*"
+	@$(call readback,$(call readback_script,flow/views_lef_check.tcl,VIEW_CORNER=$*,$(FLOW_DIR)/views_pins_$*.log),$(FLOW_DIR)/views_pins_$*.log,$@)
+
+# netlist with the kit's cells, parasitics and constraints of each corner and mode
+$(NETLIST_CHECKS): $(FLOW_DIR)/reports/views_netlist_%.txt: $(NETLIST_VIEWS) $(LEF_VIEW) $(SPEF_VIEWS) $(SDC_VIEWS) $(SDC_FILES) \
+		flow/views_netlist_check.tcl $(READBACK_SETTINGS)
+	@echo "views: read-back of the netlist at $(subst _, in mode ,$*)"
+	@$(call readback,$(call readback_script,flow/views_netlist_check.tcl,VIEW_CORNER=$(word 1,$(subst _, ,$*)) \
+		VIEW_MODE=$(word 2,$(subst _, ,$*)),$(FLOW_DIR)/views_netlist_$*.log),$(FLOW_DIR)/views_netlist_$*.log,$@)
+
+# timing models against the interface's clocks and the port budgets
+$(MODEL_CHECKS): $(FLOW_DIR)/reports/views_model_%.txt: $(VIEWS_DIR)/abeam_cal_%.lib $(FLOW_DIR)/reports/views_netlist_%_func.txt \
+		doc/interface.rst $(SDC_FILES) flow/views_model_check.tcl $(READBACK_SETTINGS)
+	@echo "views: read-back of the timing model at $*"
+	@$(call readback,$(call readback_script,flow/views_model_check.tcl,VIEW_CORNER=$* $(if $(filter FF,$*),VIEW_SLOWER=SS),$(FLOW_DIR)/views_model_$*.log),$(FLOW_DIR)/views_model_$*.log,$@)
+
+$(FLOW_DIR)/reports/views_model_FF.txt: $(FLOW_DIR)/reports/views_model_SS.txt
+
+# GDS against the LEF and the kit's layer map
+$(GDS_CHECK): $(FLOW_DIR)/final.gds $(LEF_VIEW) flow/views_gds_check.py
+	@echo "views: read-back of the GDS"
+	@$(call readback,$(call readback_gds,$(FLOW_DIR)/final.gds,$@,$(FLOW_DIR)/views_gds.log),$(FLOW_DIR)/views_gds.log,$@)
+
+READBACKS := $(PIN_CHECKS) $(NETLIST_CHECKS) $(MODEL_CHECKS) $(GDS_CHECK)
+
+views-checks: $(READBACKS)
+
+# every view, each checked again for content, and its read-back
 ALL_VIEWS := $(LEF_VIEW) $(PIN_VIEW) $(NETLIST_VIEWS) $(SPEF_VIEWS) $(MODEL_VIEWS) $(SDC_VIEWS)
 
 views: views-lef views-pins views-netlist views-spef views-liberty views-sdc
@@ -102,3 +148,52 @@ views: views-lef views-pins views-netlist views-spef views-liberty views-sdc
 	ls -l $(ALL_VIEWS); \
 	echo "views: $(words $(ALL_VIEWS)) views in $(VIEWS_DIR) $$( [ $$status = 0 ] && echo written || echo INCOMPLETE )"; \
 	exit $$status
+	@$(MAKE) --no-print-directory -k views-checks || { echo "views: read-backs FAILED"; exit 1; }
+	@echo "views: $(words $(READBACKS)) read-backs passed"
+
+# Each read-back on its bad inputs, which are derived from the good views
+VIEWS_FAIL_DIR := $(FLOW_DIR)/views_fail
+
+# Pass only when a read-back fails with the given message
+# $(call expect_view_failure,NAME,COMMAND,LOG,MESSAGE)
+expect_view_failure = if $(2); then echo "views-checks-fail: $(1) passed on its bad input, see $(3)"; exit 1; fi; \
+	if ! grep -q -e '$(4)' $(3); then echo "views-checks-fail: $(1) failed without the message '$(4)', see $(3)"; tail -3 $(3); exit 1; fi; \
+	echo "views-checks-fail: $(1) fails as it should: $$(grep -m1 -e '$(4)' $(3) | cut -c1-160)"
+
+# $(call expect_script_failure,NAME,SCRIPT,SETTINGS,MESSAGE)
+expect_script_failure = $(call expect_view_failure,$(1),$(call readback_script,$(2),$(3) VIEW_REPORT=$(VIEWS_FAIL_DIR)/$(1).txt,$(VIEWS_FAIL_DIR)/$(1).log),$(VIEWS_FAIL_DIR)/$(1).log,$(4))
+
+# $(call expect_gds_failure,NAME,MESSAGE)
+expect_gds_failure = $(call expect_view_failure,$(1),$(call readback_gds,$(VIEWS_FAIL_DIR)/$(1).gds,$(VIEWS_FAIL_DIR)/$(1).txt,$(VIEWS_FAIL_DIR)/$(1).log),$(VIEWS_FAIL_DIR)/$(1).log,$(2))
+
+views-checks-fail: $(ALL_VIEWS) $(FLOW_DIR)/reports/views_netlist_SS_func.txt
+	@rm -rf $(VIEWS_FAIL_DIR)
+	@$(PYTHON_EXE) tests/cases/views/bad_views.py --views $(VIEWS_DIR) --interface doc/interface.rst \
+		--lyt $(KLAYOUT_TECH)/asap7.lyt --out $(VIEWS_FAIL_DIR) > $(VIEWS_FAIL_DIR).log 2>&1 || { cat $(VIEWS_FAIL_DIR).log; exit 1; }
+	@$(call expect_script_failure,lef_renamed,flow/views_lef_check.tcl,VIEW_CORNER=SS VIEW_LEF=$(VIEWS_FAIL_DIR)/lef_renamed.lef,pin cx_ready is not in the pin file)
+	@$(call expect_script_failure,lef_swapped,flow/views_lef_check.tcl,VIEW_CORNER=SS VIEW_LEF=$(VIEWS_FAIL_DIR)/lef_swapped.lef,west pin rx0_q\[8\] is number [0-9]* along the edge in the LEF)
+	@$(call expect_script_failure,lef_size,flow/views_lef_check.tcl,VIEW_CORNER=SS VIEW_LEF=$(VIEWS_FAIL_DIR)/lef_size.lef,SIZE [0-9.]* BY [0-9.]* against the die)
+	@$(call expect_script_failure,lef_truncated,flow/views_lef_check.tcl,VIEW_CORNER=SS VIEW_LEF=$(VIEWS_FAIL_DIR)/lef_truncated.lef,views: cannot read .*lef_truncated.lef)
+	@$(call expect_script_failure,interface_renamed,flow/views_lef_check.tcl,VIEW_CORNER=SS VIEW_INTERFACE=$(VIEWS_FAIL_DIR)/interface_renamed.rst,port rx_start of the interface table is not in)
+	@$(call expect_script_failure,interface_order,flow/views_lef_check.tcl,VIEW_CORNER=SS VIEW_INTERFACE=$(VIEWS_FAIL_DIR)/interface_order.rst,west pin cx0_i\[15\] is number [0-9]* from the north in the LEF)
+	@$(call expect_script_failure,model_renamed,flow/views_lef_check.tcl,VIEW_CORNER=SS VIEW_MODEL=$(VIEWS_FAIL_DIR)/model_renamed.lib,pin cx_start of .*model_renamed.lib is not in the pin file)
+	@$(call expect_script_failure,model_setup,flow/views_model_check.tcl,VIEW_CORNER=SS VIEW_MODEL=$(VIEWS_FAIL_DIR)/model_setup.lib,rx_valid misses its setup budget by)
+	@$(call expect_script_failure,model_no_hold,flow/views_model_check.tcl,VIEW_CORNER=SS VIEW_MODEL=$(VIEWS_FAIL_DIR)/model_no_hold.lib,rx_chirp has a hold budget. but the model does not time it)
+	@$(call expect_script_failure,model_no_netlist,flow/views_model_check.tcl,VIEW_CORNER=SS VIEW_NETLIST_REPORT=$(VIEWS_FAIL_DIR)/no_such.txt,cannot read .*no_such.txt)
+	@$(call expect_script_failure,constraints_unknown,flow/views_model_check.tcl,VIEW_CORNER=SS VIEW_CONSTRAINTS=$(VIEWS_FAIL_DIR)/constraints_unknown.sdc,cannot read the constraints .*invalid command name "set_clock_groups")
+	@$(call expect_script_failure,netlist_unresolved,flow/views_netlist_check.tcl,VIEW_CORNER=SS VIEW_MODE=func VIEW_NETLIST=$(VIEWS_FAIL_DIR)/netlist_unresolved.v,does not link: unresolved cells)
+	@$(call expect_script_failure,netlist_port,flow/views_netlist_check.tcl,VIEW_CORNER=SS VIEW_MODE=func VIEW_NETLIST=$(VIEWS_FAIL_DIR)/netlist_port.v,pin irq of the LEF is not a port of)
+	@$(call expect_script_failure,sdc_budget,flow/views_netlist_check.tcl,VIEW_CORNER=SS VIEW_MODE=func VIEW_SDC=$(VIEWS_FAIL_DIR)/sdc_budget.sdc,rx0_i\[3\] has {clk .*300.0.*} in)
+	@$(call expect_script_failure,spef_missing,flow/views_netlist_check.tcl,VIEW_CORNER=SS VIEW_MODE=func VIEW_SPEF=$(VIEWS_FAIL_DIR)/spef_missing.spef,1 drivers with loads and 0 in part have no parasitics)
+	@$(call expect_view_failure,time_out,( $(call readback,$(call readback_script,flow/views_netlist_check.tcl,VIEW_CORNER=SS VIEW_MODE=func \
+		VIEW_REPORT=$(VIEWS_FAIL_DIR)/time_out.txt,$(VIEWS_FAIL_DIR)/time_out.log,0.5),$(VIEWS_FAIL_DIR)/time_out.log,$(VIEWS_FAIL_DIR)/time_out.txt) ) \
+		> $(VIEWS_FAIL_DIR)/time_out.out 2>&1,$(VIEWS_FAIL_DIR)/time_out.out,read-back FAILED on its time-out)
+	@$(call expect_gds_failure,gds_renamed,has no cell abeam_cal)
+	@$(call expect_gds_failure,gds_two_tops,the top cells are spare abeam_cal. not abeam_cal alone)
+	@$(call expect_gds_failure,gds_layer,layer 63/63 (1 shapes) is not in the kit.s layer map)
+	@$(call expect_gds_failure,gds_size,abeam_cal spans .* where the LEF has)
+	@$(call expect_gds_failure,gds_no_labels,M4 has [0-9]* pin shapes for the [0-9]* pins that the LEF puts there. no label for)
+	@$(call expect_gds_failure,gds_truncated,views: cannot read .*gds_truncated.gds)
+	@$(call readback_gds,$(VIEWS_FAIL_DIR)/gds_good.gds,$(VIEWS_FAIL_DIR)/gds_good.txt,$(VIEWS_FAIL_DIR)/gds_good.log) \
+		|| { echo "views-checks-fail: the read-back refused the small GDS without faults, see $(VIEWS_FAIL_DIR)/gds_good.log"; exit 1; }
+	@echo "views-checks-fail: PASS, every read-back fails on its bad inputs, and passes the small GDS without faults"

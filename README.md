@@ -11,8 +11,11 @@ AHB-Lite register port on its own 250 MHz clock.
 
 ![Routed layout of abeam_cal](doc/abeam_cal_layout.png)
 
-The picture is the routed layout of `make signoff` at commit 8c4e0df
-(`make layout`, resized).
+The picture shows the cells of the routed layout of commit 8c4e0df coloured by
+unit, without the supply mesh (`make units-picture`). Cells that synthesis
+left without a unit name take the unit of most cells they connect to. The
+lanes lie on the west edge beside their pins, the estimator between them and
+the two SRAM columns on the east side.
 
 ## Targets and results
 
@@ -70,7 +73,11 @@ early sign-off.
 
 Open: partial-load power (64.9% against 60%, best 62.6% before the fix of
 DR-14). Hold slack at FF is thin (+2.0 ps). The two control mutants that
-survive change no output and are listed in "Abeam-CAL testbench".
+survive change no output and are listed in "Abeam-CAL testbench". The GDS of
+8c4e0df holds two boxes on layer 31/0, the placement blockages of the SRAM pin
+channels, which the kit's layer map does not name, so the GDS read-back of
+`make views` fails, and `make signoff` with it, until the GDS step leaves them
+out.
 
 RTL freeze was declared at commit 4634041. The review cases DR-11, DR-14 and
 DR-15 changed the RTL after it (commit baa8052), with the specification and
@@ -85,16 +92,18 @@ um wide, 1.290 tall to 1 wide. The derivation is in the floorplan section of
 
 You need the sign-off command `signoff`, the synthesis, layout, simulation
 and equivalence tools listed in tools/README.rst, OpenROAD (for pictures),
-KLayout's Python module (`$PYTHON_EXE`, for the GDS), Verilator, Python 3.11,
+KLayout's Python module (`$PYTHON_EXE`, for the GDS, its read-back and the picture), Verilator, Python 3.11,
 tclsh and GNU make, with the ASAP7 platform of OpenROAD-flow-scripts under
 `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model checks, case regeneration, bench, coverage and mutants, the flow to placement with its checks, equivalence and the early sign-off |
-| `make signoff` | synthesis to GDS and the views, the whole sign-off command and the own checks (about 25 minutes); the power reports and their activity are kept in build/own/channels16/power, with excerpts in runs/power |
+| `make signoff` | synthesis to GDS and the views with their read-backs, the whole sign-off command and the own checks (about 25 minutes); the power reports and their activity are kept in build/own/channels16/power, with excerpts in runs/power |
 | `make layout` | synthesis to GDS in build/flow/channels16 (about 3 minutes) |
-| `make views` | the hand-off views of the routed block in build/flow/channels16/views (about half a minute after `make layout`), described in "Abeam-CAL integration notes" |
+| `make views` | the hand-off views of the routed block in build/flow/channels16/views and their read-backs (about half a minute after `make layout`), described in "Abeam-CAL integration notes" |
+| `make views-checks-fail` | each read-back of the views on bad inputs derived from them, which must fail |
+| `make units-picture` | the picture above, in build/flow/channels16/units.png |
 | `make place` | synthesis to placed timing |
 | `make cases` | regenerate tests/cases from the reference model |
 | `make bench` | the sign-off command's lock, design and bench checks |
