@@ -90,7 +90,11 @@ set corner_tags {slow SS fast FF}
 # The tree above the clock gates toggles every cycle in every mode. Built with x12 and x16 buffers
 # it drew 0.39 mW more at TT than with x4 and x8 alone, for 4 ps of setup slack.
 set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
-set cts_max_skew 30
+# At a skew limit of 30 ps the tree builder kept 48 ps back for legalizing and routing, and balanced the
+# fixed outline's tree to 14.5 ps with 214 buffers above the gates (1.25 mW at TT in every run). At 60 ps,
+# which its own report suggests, it built 103 buffers there (0.91 mW), and the port registers stay within
+# their 50 ps skew limit.
+set cts_max_skew 60
 set cts_max_slew 50
 set sram_clock_lead 3
 set sram_clock_buffer BUFx12_ASAP7_75t_L
@@ -103,8 +107,11 @@ set clock_ndr_layers M4:M7
 set slew_margin 20
 set setup_margin 10
 set hold_margin_placed 0
-set hold_margin 5
-set hold_margin_routed 4
+# The thinnest hold paths at FF are scan hops from QN to the next flop's SI across two gated branches, and
+# sign-off's extraction reads them about 2 ps below the router's. They have setup slack to spare in both
+# modes, so both routed repairs keep 8 ps in hand.
+set hold_margin 8
+set hold_margin_routed 8
 set slvt_limit_pct 28
 
 # routing
