@@ -165,6 +165,50 @@ Each record named in the last column gives the paths, the cause and the fix.
      - 0
      - 8,182
      - `Whole sign-off runs`_
+   * - outline, fixed die 132.894 x 172.800 um
+     - ebf7bc6
+     - GDS, slack and electrical
+     - 47,573
+     - +27.9
+     - 0
+     - +3.0 (FF)
+     - 0
+     - 0
+     - 8,077
+     - `Fixed outline`_
+   * - t10, fixed outline and 8 ps hold margin
+     - ef3dfed and the margin of 2fdf9c9
+     - GDS, SIGNOFF PASS
+     - 48,414
+     - +28.3
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 8,138
+     - `Hold at FF`_, `Power by unit`_
+   * - p4a, delay-line D pins held off the sample bus
+     - t10 and a scratch RTL change
+     - GDS, power
+     - 49,492
+     - +34.3 (route)
+     - 0
+     - +8.1 (route)
+     - 0
+     - 0
+     - 8,217
+     - `Power by unit`_
+   * - q1, clock tree with a 60 ps skew limit
+     - 2fdf9c9
+     - GDS, slack and clocks, power
+     - 49,111
+     - +27.6
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 8,177
+     - `Power by unit`_
 
 Channel count
 -------------
@@ -408,12 +452,199 @@ ctsA            13.764      8.931       1.783       64.9        13.0
 limit                                               60          15
 ==============  ==========  ==========  ==========  ==========  ==========
 
-The target stays missed. About 1.8 mW of the partial run (the clock buffers
-above the gates, 578 registers without a clock gate that load in every valid
-cycle, and the clock gates themselves) does not depend on the enabled
-channels, and the delay lines of the disabled channels add about 0.2 mW since
-the fix of DR-14. The remaining gap of about 0.6 mW in the partial run would
-need a change of structure, such as fewer and larger clock-gate groups
-placed near the clock root, and was not attempted. The figures of run p2a
-include a spread of about 0.4 mW from synthesis and placement, which the
-runs of one netlist (i5a, ctsA, ctsB) do not have.
+The target stayed missed. The figures of run p2a include a spread of about
+0.4 mW from synthesis and placement, which the runs of one netlist (i5a,
+ctsA, ctsB) do not have. This record first put the miss down to about 1.8 mW
+that does not scale with the enabled channels. That reading was wrong,
+because the idle run draws that power as well, and power that every run
+draws raises the ratio only a little. The table by unit in `Power by unit`_
+finds the cause.
+
+Power by unit
+-------------
+
+``make power-units`` shares every standard cell of the routed layout among
+the block's units and sums the cell power files that the three power reports
+are made from (``signoff/scripts/power_units.py``). A register, clock gate or
+SRAM belongs to the unit of its name. A logic cell is shared among the units
+of the registers that its output cone reaches, except that logic fed only by
+a delay line, a coefficient bank or the register file is counted as that
+storage's read side. Clock buffers are split at the clock gates. Each table
+adds up to its report's total within 0.1%. ``make power-toggles`` counts the
+bit changes of every net in the full and partial windows by the same units.
+Both tables of the layout of 8c4e0df are in runs/power
+(``units_8c4e0df.txt`` and ``toggles_8c4e0df.txt``).
+
+In the partial run the variable part (full load minus idle) runs at 59.7% of
+its full-load value instead of 50%, an excess of 1.158 mW. The largest shares
+of it:
+
+==========================  ======  =======  =====  =======  ======  =======
+unit (mW at TT, 8c4e0df)    full    partial  idle   share    excess  toggles
+==========================  ======  =======  =====  =======  ======  =======
+delay lines, both lanes     0.594   0.583    0.000  98.1%    0.286   94.5%
+correlators, both lanes     2.844   1.642    0.008  57.6%    0.216   59.2%
+output stages, both lanes   0.181   0.218    0.014  122.2%   0.120   126.2%
+slot control                0.369   0.419    0.237  137.9%   0.116   141.3%
+clock tree below the gates  1.237   0.735    0.027  58.5%    0.103   61.1%
+input registers             0.227   0.227    0.078  100.0%   0.075   100.2%
+estimator CORDIC            0.304   0.234    0.017  75.6%    0.074   75.4%
+code generator              0.129   0.128    0.029  99.0%    0.049   98.5%
+port buffers                0.085   0.088    0.000  103.5%   0.045   102.6%
+==========================  ======  =======  =====  =======  ======  =======
+
+The last column is the partial run's toggles over full load's. Each candidate
+was ruled in or out by these figures:
+
+* Delay lines. Every accepted sample loads its channel's line, enabled or
+  not, as DR-14 requires, and the sample bus reaches the D pins of every
+  channel's registers in every cycle. The ``prev`` registers draw 0.147 mW a
+  lane against 0.070 mW for the ``older`` registers, which load at the same
+  edges, so about half of a line's power is the bus at its D pins. Run p4a
+  held the bus off each channel's D pins outside its shift cycle with an AND
+  gate a bit. The delay lines drew 0.289 and 0.315 mW against 0.296 and 0.306
+  mW without it, since the 512 gates see the same bus, and the change was
+  dropped. Loading a disabled channel's line only while its ``CHAN_EN`` bit is
+  set would save about 0.18 mW in the partial run (half the lines' load and
+  gated-clock power) and leave the ratio near 63.6%. It would change what
+  DR-14 settled, since a channel enabled shortly before a chirp would start
+  from stale taps or take its enable a chirp late, and it was not made.
+* Output stages. ``cx*`` carry zero for every disabled sample, as "Abeam-CAL
+  interface" requires, so in the partial run they change between a sample and
+  zero in every cycle. This is the function.
+* Slot control. The lane enables and their gate enables change in every cycle
+  when enabled and disabled slots alternate, and hold at full load
+  (``u_slot.lane0_enable`` 0.025 against 0.007 mW). This is the function.
+* Input registers, port buffers and the code generator take every sample or
+  round, whichever channels are enabled.
+* Correlators. The sums (``sum_state``, ``base_b``, ``term_b``) scale at 52 to
+  57%, as the enabled channels' sums are larger. The flags, which count
+  every sample, run at 300% but draw 0.013 mW a lane. Logic that feeds the
+  ``base_b`` D pins through the sum read select changes when the held
+  channel's sums are written (0.046 mW a lane in the partial run). Together
+  this is under 0.1 mW, and no change was made.
+* Estimator (CORDIC, MAC, register file, SRAM interface, 0.146 mW). This is
+  not work on disabled channels: a disabled channel takes the 9-cycle skip
+  path, 72 of the pass's 1,976 cycles. The full-load run takes 32
+  measurements and 32 predict-only updates in its 4 passes, because the
+  chirps' set copies invert the generation (DR-6), while the partial run
+  measures all 8 enabled channels. The partial run therefore does more
+  estimator work per enabled channel.
+* Clock gates (0.017 mW) and the tree below them (0.103 mW). The part in
+  excess belongs to the delay lines, output stages, slot control and code
+  generator above.
+* Clock tree above the gates and the 582 registers without a gate. They draw
+  the same power in all three runs (0.951 and 0.67 mW at idle in 8c4e0df), so
+  they are not in the excess. A cut of x mW in every run lowers the partial
+  ratio by only about 0.4x/13.8, so reaching 60% this way would need 1.68 mW.
+
+The units that work on every sample or round whatever the enables (input
+registers, delay lines, output stages, port buffers, slot control and code
+generator, with their gates and gated trees), the clock tree above the gates
+and the units that the enables never reach draw 2.97 mW in the partial run
+and 2.90 mW at full load. If every other unit scaled at exactly half its
+variable part, the partial run would draw 8.41 mW, 61.1% of full load. The
+target of 60% therefore cannot be met by this block as specified, however
+the channel units are built, unless a disabled channel's delay line, output
+stage or slot stay still, which the specification and DR-14 rule out.
+
+The fourth attempt therefore changed the flow, not the RTL. Laid out in the
+fixed outline with the 8 ps hold margin (run t10), the same netlist as
+8c4e0df drew 0.30 mW more in every run, because the tree builder balanced the
+new tree to 14.5 ps of skew with 214 buffers above the gates (1.251 against
+0.951 mW). With a skew limit of 60 ps, which the tree builder's report
+suggests, it built 103 buffers there (run q1):
+
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+run         full (mW)   partial     idle        partial %   idle %      above the
+                                                                        gates (mW)
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+8c4e0df     13.764      8.931       1.783       64.9        13.0        0.951
+t10         14.087      9.247       2.081       65.6        14.8        1.251
+p4a         13.947      9.055       1.814       64.9        13.0        0.973
+q1          13.633      8.831       1.736       64.8        12.7        0.910
+limit                                           60          15
+==========  ==========  ==========  ==========  ==========  ==========  ==========
+
+The five units with the largest excess stay the same, since the flow change
+lowers power that every run draws:
+
+==========================  ============  ============
+excess (mW)                 8c4e0df       q1
+==========================  ============  ============
+delay lines                 0.286         0.288
+correlators                 0.216         0.203
+output stages               0.120         0.122
+slot control                0.116         0.121
+clock tree below the gates  0.103         0.091
+all units                   1.158         1.146
+==========================  ============  ============
+
+The miss stays in signoff/pending with the best figure and this cause.
+
+Fixed outline
+-------------
+
+The floorplan used to size the core from the netlist's cell area on every
+run, with the ratio 1.3 applied to the core, so the die of 8c4e0df was
+133.920 x 172.800 um, 1.290 tall to 1 wide. The die and core corners are now
+constants in flow/settings.tcl: the die is 132.894 x 172.800 um (1.3003 to
+1, 22,964 um2), 2,461 sites wide at the frozen height, and the core lies 2.16
+um inside it. The floorplan only measures utilization, and the floorplan
+check holds the placed die and core to the settings, the core to the site and
+row grid and the die to 1.3 within one placement step. Its two new failing
+cases (the old width and a core half a site off the grid) fail as they
+should.
+
+The same netlist laid out in the new outline (run outline, ebf7bc6) kept its
+SRAM columns, west pins and straps, and lost 313 taps of the shorter west
+rows:
+
+=============================  ===============  ===============
+figure                         8c4e0df          outline
+=============================  ===============  ===============
+die (um)                       133.920x172.800  132.894x172.800
+routed utilization             54.02%           53.93%
+setup slack, func, SS (ps)     +25.1            +27.9
+setup slack, shift, SS (ps)    +235.8           +131.3
+hold slack, FF (ps)            +2.0             +3.0
+overflow, router DRC           0, 0             0, 0
+=============================  ===============  ===============
+
+The sign-off figures of run outline are from ``signoff run --only
+slack,electrical``. The shift path from ``rst_n`` to
+``u_est.u_seq.meas_count[13]`` under its 1.0 ns bound took a slower reset
+buffer tree after the new placement (247 against 169 ps in three stages),
+which still meets the bound.
+
+Hold at FF
+----------
+
+At 8c4e0df hold slack at FF was +2.0 ps after the 8 ps uncertainty. The five
+worst endpoints were all scan hops, launched and captured by ``clk``, from
+one register's ``QN`` straight to the ``SI`` pin of the next register of its
+chain, which hangs on another clock gate:
+
+===  ==========================================  ===============================================  =======  =======
+n    start                                       end (``SI``)                                     capture  slack
+                                                                                                  later    (ps)
+===  ==========================================  ===============================================  =======  =======
+1    ``u_est.kept_gen``                          ``u_history.write_lane[1].stage1_data[120]``     29.8 ps  +2.0
+2    ``u_lane0.u_corr.gen_channel[6]``           ``u_lane0.u_corr.gen_channel[2]``                26.4 ps  +2.2
+     ``.sum_state[43]``                          ``.sum_state[43]``
+3    ``u_lane1.u_corr.gen_channel[7]``           ``u_lane1.u_corr.gen_channel[2]``                26.3 ps  +2.4
+     ``.sum_state[46]``                          ``.sum_state[46]``
+4    ``u_lane0.u_corr.base_b[45]``               ``u_lane0.u_corr.gen_channel[0].sum_state[45]``  29.7 ps  +2.4
+5    ``u_lane0.u_corr.gen_channel[6]``           ``u_lane0.u_corr.gen_channel[1]``                27.8 ps  +2.5
+     ``.sum_state[22]``                          ``.sum_state[22]``
+===  ==========================================  ===============================================  =======  =======
+
+They share one cause. The hop has no logic, the capture clock arrives 26 to
+30 ps after the launch clock, and the routed repair had stopped at its margin
+of 4 ps, which sign-off's extraction reads about 2 ps lower. No SRAM path is
+among the ten worst at FF, which reach +9.7 ps, and the other five are AHB
+write-data inputs from their port. The hops
+have hundreds of ps of setup slack in both modes, so both routed repairs now
+keep 8 ps in hand (``hold_margin`` and ``hold_margin_routed``). Run t10
+then read +6.9 ps at FF, again on scan hops into ``SI``
+(``u_lane0.u_corr.gen_channel[0].flag_state[2]`` the worst).
