@@ -245,10 +245,10 @@ models is hold at FF: 3.3 ps at ``rx1_i``, 4.6 ps at ``scan_in`` and 7.5 ps at
 ``ahb_hwdata``, behind ``BUFx2_ASAP7_75t_R`` drivers. At the same budgets the
 models show up to 16.7 ps more setup slack and 15.1 ps more hold slack than
 the netlist with its SPEF at SS, and 9.2 and 8.4 ps at FF, all at
-``scan_out[5]``. Keep that margin, or time the netlist where hold is thin. The
-GDS holds two boxes on layer 31/0, the placement blockages of the SRAM pin
-channels, which the kit's map does not name. Remove that layer before you
-merge the GDS.
+``scan_out[5]``. Keep that margin, or time the netlist where hold is thin.
+The GDS read-back of 8c4e0df found two boxes on layer 31/0, the placement
+blockages of the SRAM pin channels, which the kit's map does not name. The
+GDS step now leaves placement blockages out.
 
 What was not checked
 --------------------
