@@ -5,8 +5,8 @@ Abeam-CAL integration notes
 at the slow and fast corners, the parasitics, the final netlists, the pin file,
 the SDC of each mode and its power reports. This note says what you must
 provide around it and how far the views have been read back. Ports and
-registers are given in "Abeam-CAL interface". Figures marked 8c4e0df come from
-the layout of commit 8c4e0df (flow run ``channels16``) and the read-back of its
+registers are given in "Abeam-CAL interface". Figures come from the layout of
+release 1.0 (commit d2b65f9, flow run ``channels16``) and the read-back of its
 views.
 
 Placement and pins
@@ -29,12 +29,12 @@ Supply
 
 The supply pins ``VDD`` and ``VSS`` are the M8 and M9 straps of the block's
 mesh, 1.6 um wide at a pitch of 10.8 um (27 shapes of ``VDD`` and 28 of
-``VSS`` in the LEF, 8c4e0df). Connect your grid to them from M9 and above.
+``VSS`` in the LEF). Connect your grid to them from M9 and above.
 Above M7 the block holds only these straps, so M8 and M9 are open between
 them.
 
-The static IR drop inside the block, 2.73% of the supply at the state SRAM
-(8c4e0df), is counted against the 3% budget of the specification, so your
+The static IR drop inside the block, 2.54% of the supply on ``VSS`` at the
+state SRAM, is counted against the 3% budget of the specification, so your
 grid's drop down to the block's pins adds to it. The SRAMs have no power view,
 so the drop analysis draws a fixed power from each of them
 (``signoff/abeam_cal.limits.toml``):
@@ -72,13 +72,13 @@ balance against:
 clock corner reference register       early (ps)   late (ps)    registers and
                                                                 SRAMs (ps)
 ===== ====== ======================== ============ ============ ==============
-clk   SS     ``u_pn.history[100]``    286.6        334.8        153.3 to 370.9
-clk   FF     ``u_pn.history[100]``    161.8        187.3        87.7 to 205.2
-hclk  SS     ``u_ahb.haddr_held[10]`` 134.0        157.4        133.7 to 160.0
-hclk  FF     ``u_ahb.haddr_held[10]`` 72.3         84.2         72.1 to 86.8
+clk   SS     ``u_pn.history[106]``    274.9        320.3        184.0 to 349.8
+clk   FF     ``u_pn.history[106]``    155.0        178.8        105.3 to 198.0
+hclk  SS     ``u_ahb.hwdata_held[0]`` 116.6        138.3        113.8 to 138.9
+hclk  FF     ``u_ahb.hwdata_held[0]`` 61.5         72.2         59.4 to 73.5
 ===== ====== ======================== ============ ============ ==============
 
-The figures are from the netlist with the SPEF and SDC views of 8c4e0df, early
+The figures are from the netlist with the SPEF and SDC views, early
 and late with the 5% derates, and the last column spans the earliest to the
 latest clock pin of a register or SRAM.
 
@@ -115,8 +115,8 @@ register access that the core has already taken. ``ahb_hreadyout`` follows
 the ``hresetn`` pin through logic, and you must keep the 2.8 ns bound from
 ``hresetn`` to ``ahb_hreadyout``, ``ahb_hresp``, ``ahb_hrdata`` and ``irq``
 in your constraints. The models carry the path to ``ahb_hreadyout`` as a
-combinational arc, with 871.5 ps (SS) and 938.5 ps (FF) of slack to that
-bound after the 1.8 ns output budget (8c4e0df).
+combinational arc, with 884.4 ps (SS) and 945.1 ps (FF) of slack to that
+bound after the 1.8 ns output budget.
 
 Bring-up
 --------
@@ -149,7 +149,7 @@ Test
 
 The block has sixteen scan chains (``scan_in[15:0]``, ``scan_out[15:0]``).
 Chains 0 to 14 are on ``clk`` with 769 or 770 flops each, and chain 15 is on
-``hclk`` with 110 (8c4e0df). Each scan flop passes its inverted output on, so
+``hclk`` with 110. Each scan flop passes its inverted output on, so
 a chain of odd length inverts.
 
 ========== =============== ============ ========================================
@@ -197,7 +197,7 @@ power, idle           ``own/channels16/power/idle.rpt``       signoff TT, func a
 
 The power reports count the standard cells at TT with the sign-off command's
 TT parasitics and the activity of a bench run on the netlist. They list the
-SRAMs (16.9 mW at full load, 8c4e0df) but leave them out of the totals, and
+SRAMs (16.9 mW at full load) but leave them out of the totals, and
 every SRAM figure, in timing and power, rests on the kit's typical-only SRAM
 views, so it is an estimate.
 
@@ -240,15 +240,15 @@ GDS              one top cell ``abeam_cal`` of the LEF's size, every layer in
                  label for each LEF pin
 ================ ==============================================================
 
-On 8c4e0df every read-back passed but the GDS one. The thinnest budget on the
-models is hold at FF: 3.3 ps at ``rx1_i``, 4.6 ps at ``scan_in`` and 7.5 ps at
-``ahb_hwdata``, behind ``BUFx2_ASAP7_75t_R`` drivers. At the same budgets the
-models show up to 16.7 ps more setup slack and 15.1 ps more hold slack than
-the netlist with its SPEF at SS, and 9.2 and 8.4 ps at FF, all at
-``scan_out[5]``. Keep that margin, or time the netlist where hold is thin.
-The GDS read-back of 8c4e0df found two boxes on layer 31/0, the placement
-blockages of the SRAM pin channels, which the kit's map does not name. The
-GDS step now leaves placement blockages out.
+On release 1.0 every read-back passed. The thinnest budget on the models is
+hold at FF: 8.1 ps at ``ahb_hwdata``, 9.1 ps at ``scan_in`` and 9.6 ps at
+``rx0_i``, behind ``BUFx2_ASAP7_75t_R`` drivers. At the same budgets the
+models show up to 16.4 ps more setup slack and 15.6 ps more hold slack than
+the netlist with its SPEF at SS, and 8.5 and 8.3 ps at FF, all at
+``scan_out[3]``. Keep that margin, or time the netlist where hold is thin.
+The GDS holds 44 layers, all in the kit's map. The GDS read-back of 8c4e0df
+had found two boxes on layer 31/0, the placement blockages of the SRAM pin
+channels, and the GDS step now leaves placement blockages out.
 
 What was not checked
 --------------------
@@ -259,7 +259,7 @@ What was not checked
 * The values of the parasitics, only that every driven net has them.
 * The netlist with supplies beyond its ports.
 * The models' capacitances, slew limits, power and area (the Liberty area is
-  the cells' 11,621 um2, not the outline's 23,141 um2).
+  the cells' 11,617 um2, not the outline's 22,964 um2).
 * The reset bounds of 1000 ps from ``rst_n`` and ``hresetn``, which the models
   cannot carry with their clock latency left out. Take them from the SDC
   views.

@@ -4,17 +4,17 @@ abeam_cal,bench_dump_cycles,8192
 abeam_cal,bench_latency_cycles,7
 abeam_cal,bench_samples_per_cycle,2
 abeam_cal,bench_update_cycles,3808
-abeam_cal,cell_area_um2,8181.52
-abeam_cal,core_area_um2,21835
-abeam_cal,die_area_um2,23141.4
+abeam_cal,cell_area_um2,8176.7
+abeam_cal,core_area_um2,21662.1
+abeam_cal,die_area_um2,22964.1
 abeam_cal,excepted_endpoints,3950
 abeam_cal,exceptions,13
-abeam_cal,hold_slack_ns,0.002001
+abeam_cal,hold_slack_ns,0.005726
 abeam_cal,max_delays_ns,3.8
 abeam_cal,period_ns,1
-abeam_cal,power_mw,50.5452
-abeam_cal,setup_slack_ns,0.025124
+abeam_cal,power_mw,50.4195
+abeam_cal,setup_slack_ns,0.027644
 abeam_cal,synth_cells,43098
 abeam_cal,timed_endpoints,47964
 abeam_cal,update_budget_ratio,0.464844
-abeam_cal,wire_length_um,316444
+abeam_cal,wire_length_um,313739
