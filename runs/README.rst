@@ -209,6 +209,17 @@ Each record named in the last column gives the paths, the cause and the fix.
      - 0
      - 8,177
      - `Power by unit`_
+   * - release 1.0, whole sign-off
+     - d2b65f9
+     - GDS, views, SIGNOFF PASS
+     - 49,111
+     - +27.6
+     - 0
+     - +5.7 (FF)
+     - 0
+     - 0
+     - 8,177
+     - `Whole sign-off runs`_
 
 Channel count
 -------------
@@ -375,6 +386,33 @@ markers, in 12 or 13 rules). The draws can overlap, and how many distinct
 windows the five covered was not worked out, so the die is not known to be
 checked in full.
 
+Release 1.0 is commit d2b65f9. Its ``make signoff`` (with ``--record``, on a
+clean checkout) gave SIGNOFF PASS (28 checks), and the flow reproduced run q1
+cell for cell. The view read-backs all passed and each failed on its 22 bad
+inputs, and every own check passed but power::
+
+   power: partial/full 64.8%, limit 60%
+   power: FAIL, partial/full 64.8% is above the limit of 60%
+   power: idle/full 12.7%, limit 15%
+
+Setup slack at SS was +27.6 ps (func) and +134.4 ps (shift), hold slack at FF
++5.7 ps, the static drop 2.54% on ``VSS`` at the state SRAM, and utilization
+54.39% of the fixed outline (132.894 x 172.800 um, 22,964 um2). Coverage was
+98.5% of lines and 98.1% of branches, and the mutants were caught 30 of 30 and
+18 of 20 in control. The five worst hold endpoints at FF are again scan hops
+into ``SI`` (+5.7 to +6.7 ps). ``make ci`` on a clean checkout of the same
+commit passed all seven steps.
+
+``signoff run --release`` on the same build, with its own ``--out``, gave
+SIGNOFF PASS (29 checks, the record among them, since the figures lie within
+2% of runs/signoff.csv). The sign-off command judges only its own checks, and
+the partial-load row in signoff/pending is the project's own, so the release
+run does not cover that miss. The DRC deck ran on the release layout with
+the default draw and with ``--seed`` 2, 3, 4 and 5 (``signoff run --only
+drc``, each with its own ``--out``), and every draw gave 0 markers beyond the
+rules that stock blocks break (27,157 to 29,253 such markers, in 12 to 14
+rules). How many distinct windows the five draws covered was not worked out.
+
 Review cases
 ------------
 
@@ -494,7 +532,8 @@ port buffers                0.085   0.088    0.000  103.5%   0.045   102.6%
 ==========================  ======  =======  =====  =======  ======  =======
 
 The last column is the partial run's toggles over full load's. Each candidate
-was ruled in or out by these figures:
+was ruled in or out by these figures. Figures of single register groups below
+are sums of the same cell power files by register name.
 
 * Delay lines. Every accepted sample loads its channel's line, enabled or
   not, as DR-14 requires, and the sample bus reaches the D pins of every
@@ -503,9 +542,9 @@ was ruled in or out by these figures:
   edges, so about half of a line's power is the bus at its D pins. Run p4a
   held the bus off each channel's D pins outside its shift cycle with an AND
   gate a bit. The delay lines drew 0.289 and 0.315 mW against 0.296 and 0.306
-  mW without it, since the 512 gates see the same bus, and the change was
+  mW in run t10 without it, since the 512 gates see the same bus, and the change was
   dropped. Loading a disabled channel's line only while its ``CHAN_EN`` bit is
-  set would save about 0.18 mW in the partial run (half the lines' load and
+  set would save an estimated 0.18 mW in the partial run (half the lines' load and
   gated-clock power) and leave the ratio near 63.6%. It would change what
   DR-14 settled, since a channel enabled shortly before a chirp would start
   from stale taps or take its enable a chirp late, and it was not made.
@@ -533,10 +572,11 @@ was ruled in or out by these figures:
 * Clock gates (0.017 mW) and the tree below them (0.103 mW). The part in
   excess belongs to the delay lines, output stages, slot control and code
   generator above.
-* Clock tree above the gates and the 582 registers without a gate. They draw
-  the same power in all three runs (0.951 and 0.67 mW at idle in 8c4e0df), so
-  they are not in the excess. A cut of x mW in every run lowers the partial
-  ratio by only about 0.4x/13.8, so reaching 60% this way would need 1.68 mW.
+* Clock tree above the gates (0.951 mW in 8c4e0df) and the 582 registers
+  without a gate. They draw the same power in all three runs, so they are not
+  in the excess. A cut that every run shares moves the partial ratio only 0.4
+  times as far as the same cut in the partial run alone, so reaching 60% this
+  way would need 1.68 mW.
 
 The units that work on every sample or round whatever the enables (input
 registers, delay lines, output stages, port buffers, slot control and code
@@ -545,8 +585,9 @@ and the units that the enables never reach draw 2.97 mW in the partial run
 and 2.90 mW at full load. If every other unit scaled at exactly half its
 variable part, the partial run would draw 8.41 mW, 61.1% of full load. The
 target of 60% therefore cannot be met by this block as specified, however
-the channel units are built, unless a disabled channel's delay line, output
-stage or slot stay still, which the specification and DR-14 rule out.
+the channel units are built, unless the delay lines, output stages and slot
+control stay still for disabled channels, which the specification and DR-14
+rule out.
 
 The fourth attempt therefore changed the flow, not the RTL. Laid out in the
 fixed outline with the 8 ps hold margin (run t10), the same netlist as
