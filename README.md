@@ -30,6 +30,9 @@ checkout of it:
 | `make signoff`, own checks | all pass but partial-load power (64.8% against 60%) |
 | `signoff run --release` | SIGNOFF PASS, 29 checks |
 
+`make ci` passed again (7 passed, 0 failed, 9 minutes 25 seconds) on a clean
+checkout of 84e71b6, whose changes since d2b65f9 are documents and records.
+
 **The block misses one target of its specification.** The sign-off command
 passes every check, in its release run too, but it does not measure the
 partial-load power target. The project's own power check measures it: 64.8%
