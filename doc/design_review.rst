@@ -10,6 +10,12 @@ of the testbench (``+test=NAME``) described in "Abeam-CAL testbench".
 Rows DR-11 to DR-15 come from a second review of the plan after RTL freeze.
 The fixes of DR-11, DR-14 and DR-15 changed the specification, the model and
 the RTL, and the outline stayed as frozen.
+Row DR-16 comes from a review of the release 1.1 change, made before its
+patch was written, from the requirements, the specification, the interface,
+this table and the proposed change. The change first carried a late enable to
+the following chirp. Its findings F1 to F6 turned it into the zero fill that
+release 1.1 has. Its tests are runs of the release 1.1 testbench, which make
+builds in build/eco/src from the patches in eco/.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +177,33 @@ the RTL, and the outline stayed as frozen.
        ``STATUS`` gives the whole dump number.
      - ``history``: 33 dumps, the record of dump 0 read across the overwrite
        by dump 32, tag 0 before and 1 after.
+   * - DR-16
+     - Release 1.1 loads a delay line only while its channel is live and
+       carried an enable that came less than two rounds before its chirp to
+       the next chirp. F1: ``CHAN_EN`` written in a pause between frames,
+       the next frame starting with a chirp, was carried, so the channels it
+       enabled lost the whole chirp. F2: the slot-0 samples of a chirp round
+       could take liveness and ``ACTIVE_EN`` from ``CHAN_EN`` of two
+       different cycles, which left an active channel with a count of 0.
+       F3: software could not tell a carried enable from a waiting one. F4:
+       one ``CHAN_EN`` write could take effect in parts. F5: a count set to
+       2 by a core reset claimed lines that were undefined, as release 1.0
+       used them. F6: zero fill had been rejected without cause.
+     - high
+     - No carry. An enable takes effect at the next chirp as before, and the
+       filter takes x1 and x2 as zero below a count of two loaded samples
+       (F1, F4, F6). Slot-0 liveness, the slot-0 enable and ``ACTIVE_EN``
+       take ``CHAN_EN`` as held in port cycle k (F2). A core reset clears
+       the counts (F5). ``ZERO_FILL`` (W1C) and revision 8'h02 of ``ID``
+       show a fill, and a fill-marked sample sets its record's mixed flag
+       (F3, F6).
+     - ``enable``: channels 0 and 15 enabled 0 to 3 rounds before a chirp, a
+       swap of 0x00FF for 0xFF00 landing 3 to 0 rounds before one, an enable
+       cleared and set again, enables landing after slot 0 and slot 1 of a
+       chirp round, and a chirp at round 0 of a dump (record mixed, then
+       predict only). ``gaps``: ``CHAN_EN`` written in a pause, with chirps
+       in the first three rounds of the next frame. ``reset_both``: both
+       resets with an enable waiting, and taps 64, 128 and 64 at a chirp in
+       the first round after a core reset. ``ahb``: ``ZERO_FILL`` and
+       ``ID``. The sign-off fault ``release_1_0_rtl`` runs these on the
+       release 1.0 RTL, where ``enable`` fails.

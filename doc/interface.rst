@@ -76,7 +76,7 @@ Memory map
 ============== ============== ===== =======================================================
 address        name           type  content
 ============== ============== ===== =======================================================
-0x0000         ``ID``         RO    ``{16'hCA1B, 8'h01, N[7:0]}``
+0x0000         ``ID``         RO    ``{16'hCA1B, 8'h02, N[7:0]}``, bits [15:8] the revision of the map
 0x0004         ``CTRL``       RW    [0] code_en, [1] corr_en, [2] est_en
 0x0008         ``CHAN_EN``    RW    [N-1:0] channel enables, taken at the next chirp
 0x000C         ``CODE_LAG``   RW    [7:0] prompt lag in rounds
@@ -92,18 +92,28 @@ address        name           type  content
 0x0034         ``COEF_STAGE`` WO    [3:0] channel; a write stages ``COEF_SET1:COEF_SET0``
 0x0038         ``PENDING``    RO    [N-1:0] pending bits
 0x003C         ``GENERATION`` RO    [N-1:0] generation bits
+0x0040         ``ZERO_FILL``  W1C   [N-1:0] channels that had a sample filtered with zeros in place of x1 or x2
 0x1000-0x13FC  ``TABLE``      RW    delay table, word i at 0x1000 + 4i
 0x2000-0x23FC  ``STATE``      RW    state memory, word w bits [31:0] at 0x2000 + 8w, [63:32] at +4
 0x4000-0x5FFC  ``HISTORY``    RO    history bank b, address a: 0x4000 + 0x800b + 8a, [63:32] at +4
 ============== ============== ===== =======================================================
 
 Reset values: ``CTRL`` 0, ``CHAN_EN`` and ``ACTIVE_EN`` all ones in [N-1:0],
-``CODE_LAG`` 0, ``IRQ_STATUS`` and ``IRQ_ENABLE`` 0, ``COEF_SET0`` and
+``CODE_LAG`` 0, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``ZERO_FILL`` 0, ``COEF_SET0`` and
 ``COEF_SET1`` 0, counters 0. Unused bits read as zero and ignore writes.
 ``STATUS`` bit 1 is high when ``est_en`` is low and the estimator is idle.
 ``UPDATE_CYC``, ``MEAS_COUNT`` and ``PRED_COUNT`` restart from zero when
 ``est_en`` rises. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not
 zero, after the synchronizer into ``hclk``.
+
+``ZERO_FILL`` bit c is set by every sample of channel c that the filter takes
+with a zero in place of x1 or x2. That happens when an enable reaches the core
+less than two rounds before the chirp that takes it, and to the first two
+samples of every channel after a core reset ("Abeam-CAL specification",
+section "Fractional-delay filter"). Clear it after a core reset, and read it
+after the chirp that takes an enable. ``ZERO_FILL`` and revision 8'h02 of
+``ID`` come with release 1.1. In release 1.0 ``ID`` reads revision 8'h01,
+and a transfer to 0x0040 gets ERROR, as to any unmapped address.
 
 The history, the table and the state memory are SRAMs without reset. Their
 contents survive both resets.
@@ -120,6 +130,7 @@ dump write during a record read        read word 3 first and last, see "Reading 
 estimator and AHB, delay table         the estimator goes first, the AHB access waits
 estimator and AHB, state memory        AHB gets ERROR unless ``STATUS.est_parked`` is high
 hardware event and ``IRQ_STATUS`` W1C  in one cycle the event wins, the bit stays set
+fill mark and ``ZERO_FILL`` W1C        in one cycle the fill mark wins, the bit stays set
 ``COEF_STAGE`` while not parked        ERROR, nothing is staged
 shadow write at the chirp copy edge    the copy takes the old shadow, the new set stays pending
 ``CHAN_EN`` write                      takes effect at the next chirp boundary, in every unit at once

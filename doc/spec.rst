@@ -105,14 +105,39 @@ The filter computes, on I and on Q with the same taps::
 
 where x0 is the sample (S.15), x1 and x2 are the same channel's two previous
 accepted samples, and h0 to h2 are S1.8 taps. ``>>>`` is an arithmetic shift
-right and ``sat16`` clamps to [-32768, 32767]. Every accepted sample shifts
-its channel's delay line at the end of the P0 cycle (x2 takes x1, x1 takes
-x0), whether the channel is enabled or not. A channel that is enabled at a
-chirp boundary therefore filters its first samples with the samples that
-arrived just before, although its P1 and later stages were idle.
-The delay line has no reset. After a core reset a channel's x1 and x2 are
-undefined until it has had two accepted samples, which does not matter with
-the identity set that the reset loads, because its h1 and h2 are zero.
+right and ``sat16`` clamps to [-32768, 32767].
+
+A channel is live in a port cycle when its bit of ``ACTIVE_EN`` or of
+``CHAN_EN`` is set in that cycle, that is from the cycle in which its enable
+reaches the core up to the chirp boundary that disables it. For the slot-0
+samples of a chirp round a channel is live when its bit of ``CHAN_EN`` as held
+in that port cycle is set, the value that takes effect at the chirp. An
+accepted sample of a live channel shifts the channel's delay line at the end
+of the P0 cycle (x2 takes x1, x1 takes x0). Nothing else loads the line, and
+the line has no reset.
+
+Each channel counts its consecutive loaded samples, up to 2. An accepted
+sample that loads the line adds one, and an accepted sample of the channel
+that does not load it clears the count, as a core reset does. Cycles without a
+sample of the channel leave the count alone, so pauses and settling rounds do
+not change it. The filter takes x1 as zero while the count is 0 and x2 as
+zero while it is below 2, counted before the sample's own load. Such a
+sample is fill-marked.
+
+An enable that reaches the core at least two of the channel's samples ahead
+of its chirp round's sample, which is two rounds before the chirp boundary,
+therefore filters the channel's first outputs with the samples that arrived
+just before. An enable that reaches the core later still takes effect at that
+chirp, and the first one or two outputs are filtered with zeros in place of
+the missing samples. ``ZERO_FILL`` and the record's mixed flag show it. After
+a core reset the first two samples of every channel are fill-marked. They fall
+in the settling rounds that follow every core reset, and the identity set
+that the reset loads has h1 and h2 at zero.
+
+Release 1.0 shifted every accepted sample into its channel's line, enabled or
+not (DR-14), and had no count. From release 1.1 on the line loads only while
+its channel is live (DR-16), which saves the lines' power in the slots of
+disabled channels.
 
 Complex gain
 ~~~~~~~~~~~~
@@ -139,7 +164,8 @@ Clock gating and operand isolation
 The P1 and P3 operand registers load only for a valid sample of an enabled
 channel, so the multipliers see no new operands otherwise. Per-channel
 registers (delay line, coefficient sets, correlator sums) load only in their
-channel's slot, and the delay line in every accepted slot of its channel. Every clock-gate enable comes from a flop: the valid pipeline
+channel's slot, and the delay line only while its channel is live. Every
+clock-gate enable comes from a flop: the valid pipeline
 runs one stage ahead of the data that it gates.
 
 Coefficient sets and chirps
@@ -184,22 +210,24 @@ Chirp boundary
 Let the chirp round's slot-0 sample be of port cycle k. At the end of cycle
 k+1, every channel whose pending bit is set copies its shadow set to its
 active set, clears its pending bit and inverts its generation bit. At the same
-edge the active channel enables (``ACTIVE_EN``) take the value of ``CHAN_EN``.
+edge the active channel enables (``ACTIVE_EN``) take the value that
+``CHAN_EN`` held in cycle k.
 A shadow write at that same edge lands after the copy: the copy takes the old
 shadow, and the shadow then holds the new set with its pending bit set.
 
 The slot-0 samples of the chirp round (channels 0 and 1) take their operands
 in cycle k+1, before that edge. For them, and only for them, the datapath
 takes the shadow set and the inverted generation bit when the pending bit is
-set, and takes the channel enable from ``CHAN_EN``. Every sample of a chirp,
+set, and takes the channel enable from ``CHAN_EN`` as held in cycle k.
+Every sample of a chirp,
 on every channel, is therefore corrected with the new set.
 
 Generation and enable of a sample
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each sample carries, down the pipeline, the generation bit of the set that
-corrected it and its channel's enable, both as defined above. The correlator
-reads both.
+corrected it, its channel's enable and its fill mark, all as defined above.
+The correlator reads all three.
 
 Code generator
 --------------
@@ -247,7 +275,11 @@ belong to no dump change nothing.
 With the channel's sample in round 1,023 the correlator emits the channel's
 record. gen is that sample's generation bit. en_all is set when every sample
 of the channel in the dump was enabled. mixed is set when some sample of the
-dump had another generation than the last one, or en_all is clear.
+dump had another generation than the last one, some sample was fill-marked,
+or en_all is clear. A fill-marked sample can fall in a dump with en_all set
+only when the chirp that enables the channel starts the dump or falls in the
+round before it, and the estimator then predicts only, as for a dump in which
+the set changed. The fill mark counts from release 1.1 on.
 
 ============ ====== ========================================================
 record bits  field  meaning
@@ -259,7 +291,7 @@ record bits  field  meaning
 [99:80]      LI     late sum, I
 [119:100]    LQ     late sum, Q
 [120]        gen    generation of the dump's last sample
-[121]        mixed  generation changed in the dump, or not enabled throughout
+[121]        mixed  generation changed, a sample fill-marked, or not enabled throughout
 [122]        en_all channel enabled for every sample of the dump
 [127:123]    tag    bits [9:5] of the dump number
 ============ ====== ========================================================
