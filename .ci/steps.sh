@@ -25,6 +25,8 @@ step ci-flow
 step equiv
 step early
 step checks
+step eco-model-check
+step eco-function
 
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"

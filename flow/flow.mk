@@ -7,6 +7,10 @@ THREADS ?= 4
 FLOW_RUN ?= channels$(NUM_CHANNELS)
 FLOW_DIR := build/flow/$(FLOW_RUN)
 STAMPS := $(FLOW_DIR)/stamps
+ECO_RTL_DIR := build/eco/src/rtl
+ifeq ($(FLOW_RUN),eco)
+RTL_FILES ?= $(sort $(wildcard $(ECO_RTL_DIR)/*.v))
+endif
 RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FUNC_SDC := constraints/func.sdc
@@ -32,7 +36,7 @@ endef
 
 # synthesis
 $(STAMPS)/synth.sha: FORCE
-	$(if $(RTL_FILES),,$(error flow: no RTL files in rtl/))
+	$(if $(RTL_FILES),,$(error flow: no RTL files for the run $(FLOW_RUN)))
 	$(call record,$@,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),NUM_CHANNELS=$(NUM_CHANNELS))
 
 $(NETLIST): $(STAMPS)/synth.sha

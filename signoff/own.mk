@@ -23,7 +23,11 @@ OWN_CHECK_SECONDS ?= 600
 OWN_SCRIPTS := signoff/scripts
 OWN_CASES := tests/cases/own_checks
 OWN_MODELS := build/own/models
-OWN_RTL := $(sort $(wildcard rtl/*.v))
+OWN_RTL ?= $(sort $(wildcard rtl/*.v))
+# Bench, own test benches and cases; the ECO's checks take them from its patched copy
+OWN_BENCH ?= tb/abeam_cal_tb.sv
+OWN_TESTS ?= tests
+OWN_CASE_DIR ?= tests/cases
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
 
 # Targets of the specification
@@ -99,15 +103,15 @@ XSIM_NETLIST ?= $(CHECK_NETLIST)
 xsim: $(SRAM_MODELS) $(CELL_MODELS) $(XSIM_NETLIST)
 	@mkdir -p $(OWN_OUT)/xsim
 	@echo "xsim: RTL"
-	@$(call run_simulation,xsim,$(call simulate_four_state,$(OWN_RTL) $(SRAM_MODELS) tests/xsim_tb.sv,$(CELL_MODELS),xsim_tb,),$(OWN_OUT)/xsim/rtl.log,XSIM)
-	@$(if $(XSIM_NETLIST),echo "xsim: netlist $(XSIM_NETLIST)"; $(call run_simulation,xsim,$(call simulate_four_state,$(XSIM_NETLIST) $(SRAM_MODELS) tests/xsim_tb.sv,$(CELL_MODELS),xsim_tb,),$(OWN_OUT)/xsim/netlist.log,XSIM),echo "xsim: no netlist given")
+	@$(call run_simulation,xsim,$(call simulate_four_state,$(OWN_RTL) $(SRAM_MODELS) $(OWN_TESTS)/xsim_tb.sv,$(CELL_MODELS),xsim_tb,),$(OWN_OUT)/xsim/rtl.log,XSIM)
+	@$(if $(XSIM_NETLIST),echo "xsim: netlist $(XSIM_NETLIST)"; $(call run_simulation,xsim,$(call simulate_four_state,$(XSIM_NETLIST) $(SRAM_MODELS) $(OWN_TESTS)/xsim_tb.sv,$(CELL_MODELS),xsim_tb,),$(OWN_OUT)/xsim/netlist.log,XSIM),echo "xsim: no netlist given")
 	@echo "xsim: PASS"
 
 # Scan shift through every chain of the netlist
 scan-shift: $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_NETLIST)
 	@mkdir -p $(OWN_OUT)/scan
 	@test -s $(OWN_CHAINS) || { echo "scan-shift: FAIL, no chain list at $(OWN_CHAINS)"; exit 1; }
-	@$(call run_simulation,scan-shift,$(call simulate_four_state,$(CHECK_NETLIST) $(SRAM_MODELS) tests/scan_tb.sv,$(CELL_MODELS),scan_tb,+chains=$(OWN_CHAINS)),$(OWN_OUT)/scan/shift.log,SCAN)
+	@$(call run_simulation,scan-shift,$(call simulate_four_state,$(CHECK_NETLIST) $(SRAM_MODELS) $(OWN_TESTS)/scan_tb.sv,$(CELL_MODELS),scan_tb,+chains=$(OWN_CHAINS)),$(OWN_OUT)/scan/shift.log,SCAN)
 	@echo "scan-shift: PASS"
 
 # Utilization of the layout
@@ -138,10 +142,10 @@ POWER_REPORTS := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt)
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).vcd)
 
 # Simulate a bench run on the netlist, with the activity of its window
-$(POWER_DIR)/%.vcd: $(CHECK_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) tb/abeam_cal_tb.sv tests/power_tb.sv tests/cases/%/stim.hex
+$(POWER_DIR)/%.vcd: $(CHECK_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) $(OWN_BENCH) $(OWN_TESTS)/power_tb.sv $(OWN_CASE_DIR)/%/stim.hex
 	@mkdir -p $(@D)
 	@echo "power: simulating the $* run on $(CHECK_NETLIST), stim lines $(POWER_WINDOW_$*)"
-	@$(call run_simulation,power,$(call simulate_four_state,$(CHECK_NETLIST) $(SRAM_MODELS) tb/abeam_cal_tb.sv tests/power_tb.sv,$(CELL_MODELS),power_tb,+test=$* +period_ns=1 +window_first=$(word 1,$(POWER_WINDOW_$*)) +window_last=$(word 2,$(POWER_WINDOW_$*)) +activity=$@.part),$(@:.vcd=.sim.log),BENCH)
+	@$(call run_simulation,power,$(call simulate_four_state,$(CHECK_NETLIST) $(SRAM_MODELS) $(OWN_BENCH) $(OWN_TESTS)/power_tb.sv,$(CELL_MODELS),power_tb,+test=$* +period_ns=1 +window_first=$(word 1,$(POWER_WINDOW_$*)) +window_last=$(word 2,$(POWER_WINDOW_$*)) +activity=$@.part),$(@:.vcd=.sim.log),BENCH)
 	@mv $@.part $@
 
 # Report the power of a run at TT
@@ -185,7 +189,7 @@ power-toggles: $(POWER_DIR)/toggles.txt
 # Each check on its bad input
 # The scan chain list loses the first flop of chain 5, so the list and the netlist disagree by one.
 own-checks-fail: $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_NETLIST) $(POWER_REPORTS) $(POWER_DIR)/connectivity.txt
-	@$(call expect_failure,xsim,timeout $(OWN_SIM_SECONDS) $(call simulate_four_state,$(OWN_RTL) $(SRAM_MODELS) tests/xsim_tb.sv,$(CELL_MODELS),xsim_tb,+force_unknown=irq),xsim: unknown control output at [0-9.]* ns: irq,$(OWN_OUT)/fail/xsim.log)
+	@$(call expect_failure,xsim,timeout $(OWN_SIM_SECONDS) $(call simulate_four_state,$(OWN_RTL) $(SRAM_MODELS) $(OWN_TESTS)/xsim_tb.sv,$(CELL_MODELS),xsim_tb,+force_unknown=irq),xsim: unknown control output at [0-9.]* ns: irq,$(OWN_OUT)/fail/xsim.log)
 	@$(call expect_failure,utilization,env CHECK_DEF=$(OWN_CASES)/high_utilization.def UTILIZATION_PCT=$(UTILIZATION_PCT) UTILIZATION_TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT) \
 		timeout $(OWN_CHECK_SECONDS) $(call run_own_script,$(OWN_SCRIPTS)/utilization.tcl),utilization: FAIL.* 70.00% is off,$(OWN_OUT)/fail/utilization.log)
 	@$(call expect_failure,slvt,env CHECK_NETLIST=$(OWN_CASES)/slvt_heavy.v CHECK_TOP=slvt_heavy SLVT_MAX_PCT=$(SLVT_MAX_PCT) \
@@ -204,5 +208,5 @@ own-checks-fail: $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_NETLIST) $(POWER_REPORTS)
 	@test -s $(OWN_CHAINS) || { echo "scan-shift: no chain list at $(OWN_CHAINS) to make its bad input from"; exit 1; }
 	@mkdir -p $(OWN_OUT)/fail
 	@awk -F'\t' -v OFS='\t' '$$1 == 5 && $$2 == 0 { next } $$1 == 5 { $$2 = $$2 - 1 } { print }' $(OWN_CHAINS) > $(OWN_OUT)/fail/short_chain.tsv
-	@$(call expect_failure,scan-shift,timeout $(OWN_SIM_SECONDS) $(call simulate_four_state,$(CHECK_NETLIST) $(SRAM_MODELS) tests/scan_tb.sv,$(CELL_MODELS),scan_tb,+chains=$(OWN_OUT)/fail/short_chain.tsv),scan: chain 5.* [1-9][0-9]* wrong,$(OWN_OUT)/fail/scan.log)
+	@$(call expect_failure,scan-shift,timeout $(OWN_SIM_SECONDS) $(call simulate_four_state,$(CHECK_NETLIST) $(SRAM_MODELS) $(OWN_TESTS)/scan_tb.sv,$(CELL_MODELS),scan_tb,+chains=$(OWN_OUT)/fail/short_chain.tsv),scan: chain 5.* [1-9][0-9]* wrong,$(OWN_OUT)/fail/scan.log)
 	@echo "own-checks-fail: PASS, every check fails on its bad input"

@@ -1,0 +1,57 @@
+#!/usr/bin/env python3
+# Frozen-check exceptions of the ECO, from the logic stage's report
+
+import argparse
+import re
+import sys
+
+BEGIN = "# cells swept by the ECO's logic stage, written by make eco-except from its report"
+END = "# end of the swept cells"
+
+
+def swept_cells(report):
+    """Names under 'cells removed from the database' in the report"""
+    with open(report) as handle:
+        lines = handle.read().splitlines()
+    for index, line in enumerate(lines):
+        match = re.match(r"cells removed from the database: (\d+)$", line)
+        if match:
+            count = int(match.group(1))
+            names = [entry.split()[0] for entry in lines[index + 1:index + 1 + count]]
+            if len(names) != count or any(not entry.startswith("  ") for entry in lines[index + 1:index + 1 + count]):
+                sys.exit(f"eco-except: {report} lists fewer than {count} removed cells")
+            return sorted(names)
+    sys.exit(f"eco-except: {report} has no list of removed cells")
+
+
+def block(names):
+    rows = [", ".join(f'"{name}"' for name in names[start:start + 6]) for start in range(0, len(names), 6)]
+    return "\n".join([BEGIN, "except = ["] + [f"    {row}," for row in rows] + ["]", END])
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Write or check the except list of the ECO's frozen check.")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--config", required=True)
+    parser.add_argument("--check", action="store_true", help="fail if the configuration's list is not the report's")
+    args = parser.parse_args()
+
+    names = swept_cells(args.report)
+    with open(args.config) as handle:
+        text = handle.read()
+    pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END), re.S)
+    if len(pattern.findall(text)) != 1:
+        sys.exit(f"eco-except: {args.config} needs one block from '{BEGIN}' to '{END}'")
+    updated = pattern.sub(lambda match: block(names), text)
+    if args.check:
+        if updated != text:
+            sys.exit(f"eco-except: FAIL, the except list of {args.config} is not the {len(names)} cells swept in {args.report}; run make eco-except")
+        print(f"eco-except: {args.config} lists the {len(names)} cells swept in {args.report}")
+        return
+    with open(args.config, "w") as handle:
+        handle.write(updated)
+    print(f"eco-except: {len(names)} swept cells written to {args.config}")
+
+
+if __name__ == "__main__":
+    main()

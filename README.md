@@ -116,6 +116,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make ci` | the test command: model checks, case regeneration, bench, coverage and mutants, the flow to placement with its checks, equivalence and the early sign-off |
 | `make signoff` | synthesis to GDS and the views with their read-backs, the whole sign-off command and the own checks (about 25 minutes); the power reports and their activity are kept in build/own/channels16/power, with excerpts in runs/power |
 | `make layout` | synthesis to GDS in build/flow/channels16 (about 3 minutes) |
+| `make eco-layout` | the ECO of the routed release (build/flow/channels16) to the patched RTL of release 1.1, in build/flow/eco: the changed logic is copied in and proved, placed, repaired and routed; the report of the change is build/flow/eco/reports/eco_logic.rpt (about 4 minutes) |
 | `make views` | the hand-off views of the routed block in build/flow/channels16/views and their read-backs (about half a minute after `make layout`), described in "Abeam-CAL integration notes" |
 | `make views-checks-fail` | each read-back of the views on bad inputs derived from them, which must fail |
 | `make units-picture` | the picture above, in build/flow/channels16/units.png |
