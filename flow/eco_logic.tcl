@@ -101,6 +101,9 @@ set removed_registers {}
 set open_pins 0
 
 proc eco_register {name master} {
+    # Escape the brackets as the database stores every name that the netlist reader took in, so that the
+    # DEF and the netlists written from it name the new cell as they name the release's cells
+    set name [string map [list "\[" "\\\[" "\]" "\\\]"] $name]
     set cell [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
     if {$cell eq "NULL"} {
         error "eco: cannot create $master $name"

@@ -12,10 +12,10 @@ TOLERANCE = 0.001
 # Units by register name, first match wins
 LANE_UNITS = [
     (r"sample_[iq]\[", "input registers"),
-    (r"u_delay\.", "delay line"),
+    (r"(u_delay\.|fill_event\[)", "delay line"),
     (r"u_filter\.", "filter"),
     (r"u_gain\.", "complex gain"),
-    (r"(cx_[iq]\[|gen_tag\[|output_load|u_output_gate)", "output stage"),
+    (r"(cx_[iq]\[|gen_tag\[|fill_tag\[|output_load|u_output_gate)", "output stage"),
     (r"u_corr\.", "correlators"),
     (r"u_coef\.", "coefficient bank"),
 ]
