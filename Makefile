@@ -48,7 +48,7 @@ cases:
 
 cases-check:
 	$(PYTHON) -m model.cases --out build/cases
-	diff -r -q tests/cases build/cases --exclude README.rst --exclude bad_floorplan.py --exclude own_checks --exclude views
+	diff -r -q tests/cases build/cases --exclude README.rst --exclude bad_floorplan.py --exclude own_checks --exclude views --exclude eco
 
 model-check:
 	$(PYTHON) -m model.selftest
