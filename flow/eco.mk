@@ -7,6 +7,7 @@ export ECO_RELEASE_NETLIST := $(RELEASE_DIR)/synth/synth.v
 export ECO_RELEASE_CHAINS := $(RELEASE_DIR)/scan_chains.tsv
 export ECO_PYTHON := $(PYTHON)
 ECO_SETTINGS := $(LAYOUT_SETTINGS) flow/eco_common.tcl $(SDC_FILES)
+UNITS_PICTURE_ARGS := --start $(RELEASE_DIR)/final.def
 ECO_LIBERTY = $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))))
 

@@ -91,6 +91,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=760)
+    parser.add_argument("--start", help="DEF of the layout that an ECO started from; cells it lacks are drawn as added")
     args = parser.parse_args()
 
     sizes = macro_sizes(args.lef)
@@ -140,6 +141,15 @@ def main():
         if not found:
             break
         unit_of.update(found)
+    # Mark the cells that an ECO added
+    if args.start:
+        _, _, start_components, _ = read_def(args.start)
+        UNITS.append(("added by the ECO", "#00c8c8", ()))
+        added = len(UNITS) - 1
+        for name in unit_of:
+            if name not in start_components:
+                unit_of[name] = added
+        print(f"picture: {sum(unit == added for unit in unit_of.values())} cells are not in {args.start}", flush=True)
     counts = collections.Counter(OTHER if unit is None else unit for unit in unit_of.values())
     print(f"picture: {sum(unit is None for unit in unit_of.values())} cells without a named neighbour")
     print("picture: cells by unit: " + ", ".join(f"{UNITS[index][0]} {counts[index]}" for index in range(len(UNITS))), flush=True)
