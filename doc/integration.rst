@@ -250,6 +250,36 @@ The GDS holds 44 layers, all in the kit's map. The GDS read-back of 8c4e0df
 had found two boxes on layer 31/0, the placement blockages of the SRAM pin
 channels, and the GDS step now leaves placement blockages out.
 
+Release 1.1
+-----------
+
+Release 1.1 is release 1.0 changed by a functional ECO on its routed layout
+("Abeam-CAL release 1.1 ECO"). ``make eco-views`` writes its views in the
+same way into ``build/flow/eco/views/``, ``make eco-layout`` its GDS
+(``build/flow/eco/final.gds``) and ``make signoff`` its power reports
+(``build/own/eco/power``). The views of release 1.0 are kept beside them, so
+you take one set or the other, never a mix.
+
+The outline, the pin shapes and their order are those of release 1.0, and
+the sign-off command's frozen check holds them and every release cell's
+place. The ECO edits no supply wire, and the drop stays at 2.54%. What
+changes for you:
+
+* The register map gains ``ZERO_FILL`` at 0x0040, and ``ID`` reads revision
+  8'h02, so that your software can tell the two releases apart ("Abeam-CAL
+  interface").
+* The 93 registers that the ECO adds are not on the scan chains, whose
+  lengths and order stay as in release 1.0. Scan test does not reach them.
+* The clock reaches the ports about as in release 1.0. On the models,
+  ``clk`` to ``cx_valid`` is 487.6 ps late and 463.1 ps early at SS (483.3
+  and 458.6 ps in release 1.0), and 252.0 and 241.9 ps at FF (249.9 and
+  239.8 ps).
+
+Every read-back of the ECO's views passed, and ``make signoff`` runs each on
+its bad inputs for the ECO too. The models show up to 15.9 ps more setup
+slack and 14.7 ps more hold slack than the netlist at SS, and 8.1 and 7.7 ps
+at FF, all at ``scan_out[4]``.
+
 What was not checked
 --------------------
 

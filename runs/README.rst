@@ -220,6 +220,17 @@ Each record named in the last column gives the paths, the cause and the fix.
      - 0
      - 8,177
      - `Whole sign-off runs`_
+   * - eco, release 1.1 as an ECO on the release 1.0 layout
+     - cab2848
+     - ECO to GDS, views, SIGNOFF PASS
+     - 49,602
+     - +23.4
+     - 0
+     - +6.1 (FF)
+     - 0
+     - 0
+     - 8,237
+     - `Release 1.1 ECO`_
 
 Channel count
 -------------
@@ -689,3 +700,142 @@ have hundreds of ps of setup slack in both modes, so both routed repairs now
 keep 8 ps in hand (``hold_margin`` and ``hold_margin_routed``). Run t10
 then read +6.9 ps at FF, again on scan hops into ``SI``
 (``u_lane0.u_corr.gen_channel[0].flag_state[2]`` the worst).
+
+Release 1.1 ECO
+---------------
+
+Release 1.1 loads a delay line only while its channel is live and fills the
+missing samples of a late enable with zeros (DR-16). It was made as a
+functional ECO on the routed database of release 1.0, whose flow rebuilt
+that database cell for cell from the locked sources (``final.def`` of the
+rebuild equal byte for byte to the release run's). The RTL patch adds 93
+registers and removes none, and synthesis of the patched copy gave 43,520
+cells against 43,098.
+
+The ECO flow (``make eco-layout``, about 4 minutes) gave these figures at
+cab2848; the timing is the flow's own, on its estimated and then extracted
+wires:
+
+=================  ======  =======  =======  =====  ==========  ========  =========
+stage              added   removed  resized  moved  nets        setup SS  hold FF
+                                                    rerouted    (ps)      (ps)
+=================  ======  =======  =======  =====  ==========  ========  =========
+logic, 2 rounds    1,028   683      0        0      --          --        --
+place              --      --       --       0      --          -166.4    -1.1
+repair             146     0        0        0      --          +18.7     +8.1
+route              0       0        0        0      3,060       +17.0     +6.3
+final              --      --       --       --     --          +16.8     +6.3
+=================  ======  =======  =======  =====  ==========  ========  =========
+
+The logic stage found 234 changed and 93 new endpoints, copied 935 gates
+and reused 164 nets of the database. Its first round was proved different
+from the ECO netlist on ``u_ahb.launch``, ``launch_write`` and ``state``:
+their cones take the new decode of address 0x0040, which the random
+patterns that match nets never hit, so a net of the old decode was reused.
+The second round copied those five cones whole and was proved equal,
+register by register. Placement put the new cells at the mean of their pins
+and left 166 ps of setup to repair, which repair recovered with buffers and
+new cells alone (the "moved" cells of its summary are new cells that it
+legalized again).
+
+The sign-off command's whole run of the ECO (``signoff/abeam_cal_eco.toml``)
+gave SIGNOFF PASS with 30 checks at 1cbc3de, whose figures ``--record`` wrote
+into runs/signoff.csv, and again with 31 checks, its record check included,
+in ``make signoff`` of a clean checkout of cab2848. That run rebuilt the same
+ECO layout (its ``final.def`` equal byte for byte) and gave these figures:
+
+======================================  ================  ================
+figure (sign-off command)               release 1.0       release 1.1 ECO
+======================================  ================  ================
+setup at SS, func / shift (ps)          +27.6 / +134.4    +23.4 / +76.9
+hold at FF (ps)                         +5.7              +6.1
+static drop, worst rail                 2.54%             2.54%
+DRC beyond stock, router violations     0, 0              0, 0
+placed cells, cell area (um2)           49,111, 8,177     49,602, 8,237
+utilization                             54.39%            54.66%
+frozen: added, removed, resized, moved  --                1,174, 683, 0, 0
+frozen: nets rerouted                   --                3,966
+coverage of lines / branches            98.5% / 98.1%     98.6% / 98.1%
+mutants, all / control                  30/30, 18/20      30/30, 18/20
+======================================  ================  ================
+
+The worst setup path is the same kind as in release 1.0, the lane 0 filter's
+tap register ``h2`` into its product register. Shift mode's worst path now
+runs from ``rst_n`` into the estimator's ``pred_count`` under its 1.0 ns
+bound. The worst hold paths are scan hops into ``SI``, as before. The
+frozen check counts 3,966 rerouted nets against the 3,060 whose wires the
+flow destroyed, since the router also moved wires of neighbouring nets. The
+goals on the frozen figures (at most 1,300 cells added, 800 removed, none
+resized or moved, 4,500 nets rerouted) were set from the flow's counts
+before the sign-off run. A first estimate from the synthesized difference
+alone (about 550 cells added and 1,000 nets) was half the size, because the
+flow copies a cone whole wherever resynthesis changed its structure.
+
+What failed on the way:
+
+* With a development change, sign-off's equivalence failed on two estimator
+  registers. The flow had reused release gates by name, and timing repair
+  had put inverting buffers ahead of them. Nets are now reused by their value
+  in the database's own netlist.
+* Timing repair resized release cells and legalized them again, which moved
+  45 of them off their frozen places. Repair now runs with every release
+  cell locked and untouchable.
+* The first sign-off run found 189 nets without parasitics. The new
+  registers had been created with bare brackets in their names, so the DEF
+  and the netlist named them apart. They are created with escaped brackets.
+* The fault ``release_1_0_rtl`` first named a bench item that does not exist
+  (``test=enable`` instead of ``run/test=enable``), and its clean copy lacked
+  the case files over 1 MB, so the enable run failed there too. It names the
+  item and lists the enable case under ``needs``.
+
+Power of the ECO layout, on the same stimuli as release 1.0 (``make
+signoff`` of cab2848, standard cells at TT, mW; the tables by unit are in
+runs/power, ``units_d2b65f9.txt`` and ``units_eco_cab2848.txt``, with the
+ECO's report excerpts ``eco_workload.txt``, ``eco_partial.txt`` and
+``eco_idle.txt``):
+
+==========================  =============  =============  =============  =============
+unit                        full           partial        idle           excess
+                            1.0 / 1.1      1.0 / 1.1      1.0 / 1.1      1.0 / 1.1
+==========================  =============  =============  =============  =============
+delay lines                 0.600 / 0.770  0.589 / 0.587  0.000 / 0.057  0.288 / 0.173
+output stages               0.183 / 0.199  0.221 / 0.236  0.014 / 0.026  0.122 / 0.123
+slot control                0.376 / 0.420  0.427 / 0.460  0.238 / 0.256  0.121 / 0.122
+CSR and AHB bridge          0.061 / 0.081  0.060 / 0.080  0.060 / 0.080  0.000 / 0.000
+clock tree above the gates  0.910 / 0.950  0.910 / 0.950  0.910 / 0.950  0.000 / 0.000
+clock tree below the gates  1.174 / 1.181  0.690 / 0.656  0.024 / 0.025  0.091 / 0.053
+correlators                 2.790 / 2.794  1.602 / 1.609  0.007 / 0.007  0.203 / 0.209
+all units                   13.633/13.942  8.831 / 8.916  1.736 / 1.884  1.146 / 1.004
+==========================  =============  =============  =============  =============
+
+Partial load is 64.0% of full load (64.8% in release 1.0) and idle 13.5%
+(12.7%). The ratio fell because full load rose more than partial load did,
+not because partial load fell:
+
+* The line registers (``prev`` and ``older``) draw 0.272 mW in the partial
+  run against 0.373 mW, since the disabled channels' lines no longer load.
+  At full load they draw 0.417 against 0.372 mW. Their internal power is
+  unchanged and their switching power rose from 0.027 to 0.072 mW: their
+  outputs now drive the copied read logic, which the ECO placed beside the
+  old cells rather than by a global placement, over longer wires.
+* 91 of the 93 registers that the change adds run on the free-running
+  clock, with load enables and no clock gate: the line counts (0.038 mW), the fill
+  marks of the lanes (0.031 mW) and correlators (0.002 mW), ``ZERO_FILL``
+  (0.020 mW) and the lane shift registers (0.027 mW at full load). They draw
+  the same in every run, and their clock load raises the tree above the
+  gates by 0.040 mW.
+* The copied logic (cells ``eco_*``) draws 0.217 mW at full load and 0.184
+  mW in the partial run, in place of the 683 release cells it replaced.
+
+Counting, as for release 1.0, the units that work on every sample or round
+whatever the enables (input registers, output stages, port buffers, slot
+control, code generator, with their gates and gated trees), the tree above
+the gates and the units that the enables never reach, and taking every
+other unit at exactly half its variable part, partial load would be 61.3% of
+full load for the ECO layout (8.54 of 13.94 mW), with the delay lines now
+among the scaled units. Counted the same way, with the delay lines among
+the fixed ones, release 1.0 gives 62.1%. The target of 60% is still out of
+reach without changing what those units do. Gating the added registers'
+clocks would save roughly the 0.12 mW that they draw in every run, which
+moves the ratio by about 0.3 points. The miss stays in signoff/pending with
+the ECO's figure.

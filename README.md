@@ -17,6 +17,77 @@ left without a unit name take the unit of most cells they connect to. The
 lanes lie on the west edge beside their pins, the estimator between them and
 the two SRAM columns on the east side.
 
+## Release 1.1
+
+Release 1.1 is commit cab2848 of 2026-12-25, tagged `v1.1`. It changes the
+function of release 1.0 by a functional ECO on release 1.0's routed layout.
+A channel's delay line now loads only while the channel is enabled or its
+enable is waiting for the next chirp. An enable that reaches the core less
+than two rounds before its chirp still takes effect there, with the missing
+samples filtered as zero, and the new register `ZERO_FILL` and revision 02
+of `ID` show it (DR-16 in "Design review"). The change, its patches and the
+ECO flow are described in "Abeam-CAL release 1.1 ECO" in eco/, and the run
+in runs/, section "Release 1.1 ECO". Release 1.0 still rebuilds cell for
+cell from its locked sources, and its routed database is the ECO's start.
+
+![Cells of the ECO layout of release 1.1 by unit, with the cells that the ECO added](doc/abeam_cal_eco_layout.png)
+
+The picture shows the routed ECO layout with the 1,174 cells that the ECO
+added in cyan (`make units-picture FLOW_RUN=eco`, drawn from the same layout
+after cab2848 with the generator's new option). They lie in the two lanes,
+beside the delay lines, whose read logic they replace.
+
+On a clean checkout of cab2848, `make ci` and `make signoff` gave:
+
+| run | release 1.0 (`signoff/abeam_cal.toml`) | release 1.1 ECO (`signoff/abeam_cal_eco.toml`) |
+|---|---|---|
+| `make ci` | 9 passed, 0 failed, in 15 minutes 18 seconds | the same run: the ECO's model checks and its lock, design, bench, coverage, mutant and fault checks passed in it |
+| `make signoff`, sign-off command | SIGNOFF PASS, 29 checks, record included | SIGNOFF PASS, 31 checks, frozen, goals, faults and record included |
+| `make signoff`, view read-backs | all 9 pass, and each fails on its 22 bad inputs | all 9 pass, and each fails on its 22 bad inputs |
+| `make signoff`, own checks | all pass but partial-load power (64.8% against 60%), and each fails on its bad input | all pass but partial-load power (64.0%), and each fails on its bad input, the ECO's except list and endpoint check included |
+
+**Both releases miss one target of the specification**, partial-load power:
+64.8% of full load in release 1.0 and 64.0% in release 1.1, against at most
+60%. Each miss stands in signoff/pending with its figure. The ECO's delay
+lines no longer load for disabled channels, and their registers draw 0.10 mW
+less in the partial run. The output stages, slot control, input registers,
+port buffers and code generator still work on every sample whatever the
+enables, and 91 of the 93 registers that the change adds run on the
+free-running clock in every run. Counting those units as fixed and every other unit at
+exactly half its variable part, partial load would still be 61.3% of full
+load. The ratio fell from 64.8% because full load rose more than partial
+load (runs/, "Release 1.1 ECO").
+
+| target | limit | release 1.1 ECO (cab2848) |
+|---|---|---|
+| sign-off command, all checks, the frozen check included | SIGNOFF PASS | SIGNOFF PASS, 31 checks |
+| setup at SS, both modes | 1.0 GHz | +23.4 ps (func), +76.9 ps (shift) |
+| hold at SS, TT and FF | 0 | +6.1 ps (FF) |
+| sustained throughput, latency | 2 samples per cycle, at most 10 cycles | 2.000, 7 |
+| all channel updates inside a dump | ratio at most 1.0 | 3,808 / 8,192 = 0.46 |
+| static IR drop per rail | 3% | 2.54% |
+| outline and pins, as release 1.0 | frozen | unchanged (frozen check) |
+| utilization | 54% | 54.66% |
+| SLVT share of cells | at most 28% | 3.1% |
+| flops behind clock gates | at least 90% | 94.3% |
+| idle standard-cell power at TT | at most 15% of full load | 13.5% (1.884 of 13.942 mW) |
+| partial load (8 of 16 channels) at TT | at most 60% of full load | 64.0% (8.916 of 13.942 mW), **missed**, listed in signoff/pending |
+| coverage of lines and branches | 90% | 98.6% and 98.1% |
+| mutants caught | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 |
+| cells | about 50,000 planned | 43,520 synthesized, 49,602 placed |
+| ECO size (frozen check), goals | at most 1,300 added, 800 removed, 0 resized or moved, 4,500 nets | 1,174 added, 683 removed, 0 resized, 0 moved, 3,966 nets rerouted |
+
+Open after release 1.1: the partial-load target in both releases; the two
+control mutants that survive, the same in both; the 93 registers that the
+ECO adds stay off the scan chains and are not reached by scan test; those
+registers but two run on the free-running clock (about 0.12 mW in every run); the
+ECO matches nets by their values over random patterns before its proof,
+and copies a cone whole where the proof finds a difference; no case places
+a `CHAN_EN` write in the exact cycles around a chirp round's slot-0 sample
+(see "Abeam-CAL testbench", section "Release 1.1"); and what "Abeam-CAL
+integration notes" lists under "What was not checked", which holds for the
+ECO's views too.
+
 ## Release 1.0
 
 Release 1.0 is commit d2b65f9 of 2026-12-25, tagged `v1.0`. On a clean
@@ -46,7 +117,7 @@ Even with every other unit at exactly half its full-load power, partial load
 would be 61.1% of full load. The SRAM power and timing rest on typical-only
 views, so those figures are estimates.
 
-## Targets and results
+## Targets and results of release 1.0
 
 Every figure comes from the `make signoff` of release 1.0 (commit d2b65f9,
 flow run channels16): synthesis to GDS and the hand-off views, the sign-off
@@ -92,8 +163,18 @@ utilization, SLVT share, clock gating, power at TT and power by unit). CI
 runs the function checks with coverage and mutants, the flow through
 placement with its checks, equivalence and the early sign-off.
 
-Open: partial-load power (64.8% against 60%, after four attempts, with its
-cause by unit in runs/). The two control mutants that survive change no
+Closed with release 1.1: the change of DR-16 with its review, specification,
+interface and tests; its RTL, model and bench as patches in eco/; the ECO
+flow from the patched RTL to GDS on the routed database of release 1.0,
+with its logic proved register by register; the ECO's views; its sign-off
+configuration with the frozen check, its goals and the fault that runs the
+DR-16 cases on the release 1.0 RTL; the ECO's own checks and power by unit.
+CI also runs the ECO's model checks and its lock, design, bench, coverage,
+mutant and fault checks.
+
+Open: partial-load power (64.8% against 60% in release 1.0, after four
+attempts, and 64.0% in release 1.1, each with its cause by unit in runs/).
+The weaknesses of the ECO listed under "Release 1.1" above. The two control mutants that survive change no
 output and are listed in "Abeam-CAL testbench". The view read-backs leave
 out what "Abeam-CAL integration notes" lists under "What was not checked".
 
@@ -114,9 +195,12 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model checks, case regeneration, bench, coverage and mutants, the flow to placement with its checks, equivalence and the early sign-off |
-| `make signoff` | synthesis to GDS and the views with their read-backs, the whole sign-off command and the own checks (about 25 minutes); the power reports and their activity are kept in build/own/channels16/power, with excerpts in runs/power |
+| `make signoff` | release 1.0 and then its ECO, release 1.1: for each, the layout and the views with their read-backs, the whole sign-off command and the own checks (about 90 minutes together); the power reports and their activity are kept in build/own/channels16/power and build/own/eco/power, with excerpts in runs/power |
 | `make layout` | synthesis to GDS in build/flow/channels16 (about 3 minutes) |
+| `make eco-src` | the copy of the sources for release 1.1 in build/eco/src, with the patches of eco/ applied and the cases made by the patched model |
+| `make eco-function` | the sign-off command's lock, design, bench, coverage, mutant and fault checks of release 1.1 |
 | `make eco-layout` | the ECO of the routed release (build/flow/channels16) to the patched RTL of release 1.1, in build/flow/eco: the changed logic is copied in and proved, placed, repaired and routed; the report of the change is build/flow/eco/reports/eco_logic.rpt (about 4 minutes) |
+| `make eco-views` | the hand-off views of the ECO layout in build/flow/eco/views, read back |
 | `make views` | the hand-off views of the routed block in build/flow/channels16/views and their read-backs (about half a minute after `make layout`), described in "Abeam-CAL integration notes" |
 | `make views-checks-fail` | each read-back of the views on bad inputs derived from them, which must fail |
 | `make units-picture` | the picture above, in build/flow/channels16/units.png |
