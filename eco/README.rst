@@ -83,10 +83,11 @@ Sign-off
 of the ECO and the implementation settings that it shares with release 1.0,
 reads the patched copy through ``designs/abeam_cal_eco.json``, and holds a
 ``[frozen]`` table whose start is the routed DEF of release 1.0. It keeps
-ports, pin shapes, pin order, outline and placement. Its exceptions are the
-cells that the logic stage swept, which ``make eco-except`` writes from the
-logic report and ``make eco-except-check`` compares with it. Its goals bound
-the frozen check's figures.
+ports, pin shapes, pin order, outline, placement and the clock tree. Its
+exceptions are the cells that the logic stage swept and the registers that it
+added, which are new sinks of the tree. ``make eco-except`` writes them from
+the logic report, and ``make eco-except-check`` compares them with it. Its
+goals bound the frozen check's figures.
 
 ``make signoff`` signs off release 1.0 and then the ECO, each with the
 sign-off command, the view read-backs and the own checks.

@@ -5,8 +5,8 @@ import argparse
 import re
 import sys
 
-BEGIN = "# cells swept by the ECO's logic stage, written by make eco-except from its report"
-END = "# end of the swept cells"
+BEGIN = "# cells swept and registers added by the ECO's logic stage, written by make eco-except from its report"
+END = "# end of the ECO's cells"
 
 
 def swept_cells(report):
@@ -24,6 +24,21 @@ def swept_cells(report):
     sys.exit(f"eco-except: {report} has no list of removed cells")
 
 
+def added_registers(report):
+    """Names under 'added registers' in the report, which runs up to the next heading"""
+    with open(report) as handle:
+        lines = handle.read().splitlines()
+    for index, line in enumerate(lines):
+        if line.startswith("added registers"):
+            names = []
+            for entry in lines[index + 1:]:
+                if not entry.startswith("  "):
+                    break
+                names.append(entry.split()[0])
+            return sorted(names)
+    sys.exit(f"eco-except: {report} has no list of added registers")
+
+
 def block(names):
     rows = [", ".join(f'"{name}"' for name in names[start:start + 6]) for start in range(0, len(names), 6)]
     return "\n".join([BEGIN, "except = ["] + [f"    {row}," for row in rows] + ["]", END])
@@ -36,7 +51,9 @@ def main():
     parser.add_argument("--check", action="store_true", help="fail if the configuration's list is not the report's")
     args = parser.parse_args()
 
-    names = swept_cells(args.report)
+    swept = swept_cells(args.report)
+    added = added_registers(args.report)
+    names = swept + added
     with open(args.config) as handle:
         text = handle.read()
     pattern = re.compile(re.escape(BEGIN) + r".*?" + re.escape(END), re.S)
@@ -45,12 +62,13 @@ def main():
     updated = pattern.sub(lambda match: block(names), text)
     if args.check:
         if updated != text:
-            sys.exit(f"eco-except: FAIL, the except list of {args.config} is not the {len(names)} cells swept in {args.report}; run make eco-except")
-        print(f"eco-except: {args.config} lists the {len(names)} cells swept in {args.report}")
+            sys.exit(f"eco-except: FAIL, the except list of {args.config} is not the {len(swept)} cells swept and "
+                     f"{len(added)} registers added in {args.report}; run make eco-except")
+        print(f"eco-except: {args.config} lists the {len(swept)} cells swept and {len(added)} registers added in {args.report}")
         return
     with open(args.config, "w") as handle:
         handle.write(updated)
-    print(f"eco-except: {len(names)} swept cells written to {args.config}")
+    print(f"eco-except: {len(swept)} swept cells and {len(added)} added registers written to {args.config}")
 
 
 if __name__ == "__main__":

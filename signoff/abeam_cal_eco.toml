@@ -14,9 +14,9 @@ gds = "build/flow/$run/final.gds"
 # the routed layout of release 1.0 is the start
 [frozen]
 start = "build/flow/$start/final.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement"]
-reason = "the excepted cells are gates and buffers of release 1.0 that the ECO's logic stage swept, since the copied cones left them without loads"
-# cells swept by the ECO's logic stage, written by make eco-except from its report
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+reason = "the excepted cells are the gates and buffers of release 1.0 that the ECO's logic stage swept, since the copied cones left them without loads, and the registers that it added, which are new sinks of the clock tree"
+# cells swept and registers added by the ECO's logic stage, written by make eco-except from its report
 except = [
     "_45379_", "_45380_", "_45381_", "_45382_", "_45383_", "_45384_",
     "_45385_", "_45386_", "_45387_", "_45388_", "_45389_", "_45390_",
@@ -131,9 +131,25 @@ except = [
     "rebuffer1337", "rebuffer1340", "rebuffer1344", "rebuffer1346", "rebuffer1347", "rebuffer1358",
     "rebuffer1359", "rebuffer1368", "rebuffer1411", "rebuffer2102", "rebuffer2627", "rebuffer2628",
     "rebuffer2746", "rebuffer2748", "rebuffer3418", "rebuffer3427", "rebuffer3434", "rebuffer3435",
-    "rebuffer3436", "rebuffer3445", "rebuffer3449", "rebuffer3450", "rebuffer3451",
+    "rebuffer3436", "rebuffer3445", "rebuffer3449", "rebuffer3450", "rebuffer3451", "u_csr.write_zero_fill$_SDFF_PP0_",
+    "u_csr.zero_fill[0]$_SDFF_PP0_", "u_csr.zero_fill[10]$_SDFF_PP0_", "u_csr.zero_fill[11]$_SDFF_PP0_", "u_csr.zero_fill[12]$_SDFF_PP0_", "u_csr.zero_fill[13]$_SDFF_PP0_", "u_csr.zero_fill[14]$_SDFF_PP0_",
+    "u_csr.zero_fill[15]$_SDFF_PP0_", "u_csr.zero_fill[1]$_SDFF_PP0_", "u_csr.zero_fill[2]$_SDFF_PP0_", "u_csr.zero_fill[3]$_SDFF_PP0_", "u_csr.zero_fill[4]$_SDFF_PP0_", "u_csr.zero_fill[5]$_SDFF_PP0_",
+    "u_csr.zero_fill[6]$_SDFF_PP0_", "u_csr.zero_fill[7]$_SDFF_PP0_", "u_csr.zero_fill[8]$_SDFF_PP0_", "u_csr.zero_fill[9]$_SDFF_PP0_", "u_lane0.fill_event[0]$_SDFF_PP0_", "u_lane0.fill_event[1]$_SDFF_PP0_",
+    "u_lane0.fill_event[2]$_SDFF_PP0_", "u_lane0.fill_event[3]$_SDFF_PP0_", "u_lane0.fill_event[4]$_SDFF_PP0_", "u_lane0.fill_event[5]$_SDFF_PP0_", "u_lane0.fill_event[6]$_SDFF_PP0_", "u_lane0.fill_event[7]$_SDFF_PP0_",
+    "u_lane0.fill_tag[1]$_DFF_P_", "u_lane0.fill_tag[2]$_DFF_P_", "u_lane0.fill_tag[3]$_DFF_P_", "u_lane0.fill_tag[4]$_DFF_P_", "u_lane0.fill_tag[5]$_DFF_P_", "u_lane0.u_corr.fill_b$_DFF_P_",
+    "u_lane0.u_delay.gen_channel[0].count[0]$_SDFFE_PP0P_", "u_lane0.u_delay.gen_channel[0].count[1]$_SDFFE_PP0P_", "u_lane0.u_delay.gen_channel[1].count[0]$_SDFFE_PP0P_", "u_lane0.u_delay.gen_channel[1].count[1]$_SDFFE_PP0P_", "u_lane0.u_delay.gen_channel[2].count[0]$_SDFFE_PP0P_", "u_lane0.u_delay.gen_channel[2].count[1]$_SDFFE_PP0P_",
+    "u_lane0.u_delay.gen_channel[3].count[0]$_SDFFE_PP0P_", "u_lane0.u_delay.gen_channel[3].count[1]$_SDFFE_PP0P_", "u_lane0.u_delay.gen_channel[4].count[0]$_SDFFE_PP0P_", "u_lane0.u_delay.gen_channel[4].count[1]$_SDFFE_PP0P_", "u_lane0.u_delay.gen_channel[5].count[0]$_SDFFE_PP0P_", "u_lane0.u_delay.gen_channel[5].count[1]$_SDFFE_PP0P_",
+    "u_lane0.u_delay.gen_channel[6].count[0]$_SDFFE_PP0P_", "u_lane0.u_delay.gen_channel[6].count[1]$_SDFFE_PP0P_", "u_lane0.u_delay.gen_channel[7].count[0]$_SDFFE_PP0P_", "u_lane0.u_delay.gen_channel[7].count[1]$_SDFFE_PP0P_", "u_lane1.fill_event[0]$_SDFF_PP0_", "u_lane1.fill_event[1]$_SDFF_PP0_",
+    "u_lane1.fill_event[2]$_SDFF_PP0_", "u_lane1.fill_event[3]$_SDFF_PP0_", "u_lane1.fill_event[4]$_SDFF_PP0_", "u_lane1.fill_event[5]$_SDFF_PP0_", "u_lane1.fill_event[6]$_SDFF_PP0_", "u_lane1.fill_event[7]$_SDFF_PP0_",
+    "u_lane1.fill_tag[1]$_DFF_P_", "u_lane1.fill_tag[2]$_DFF_P_", "u_lane1.fill_tag[3]$_DFF_P_", "u_lane1.fill_tag[4]$_DFF_P_", "u_lane1.fill_tag[5]$_DFF_P_", "u_lane1.u_corr.fill_b$_DFF_P_",
+    "u_lane1.u_delay.gen_channel[0].count[0]$_SDFFE_PP0P_", "u_lane1.u_delay.gen_channel[0].count[1]$_SDFFE_PP0P_", "u_lane1.u_delay.gen_channel[1].count[0]$_SDFFE_PP0P_", "u_lane1.u_delay.gen_channel[1].count[1]$_SDFFE_PP0P_", "u_lane1.u_delay.gen_channel[2].count[0]$_SDFFE_PP0P_", "u_lane1.u_delay.gen_channel[2].count[1]$_SDFFE_PP0P_",
+    "u_lane1.u_delay.gen_channel[3].count[0]$_SDFFE_PP0P_", "u_lane1.u_delay.gen_channel[3].count[1]$_SDFFE_PP0P_", "u_lane1.u_delay.gen_channel[4].count[0]$_SDFFE_PP0P_", "u_lane1.u_delay.gen_channel[4].count[1]$_SDFFE_PP0P_", "u_lane1.u_delay.gen_channel[5].count[0]$_SDFFE_PP0P_", "u_lane1.u_delay.gen_channel[5].count[1]$_SDFFE_PP0P_",
+    "u_lane1.u_delay.gen_channel[6].count[0]$_SDFFE_PP0P_", "u_lane1.u_delay.gen_channel[6].count[1]$_SDFFE_PP0P_", "u_lane1.u_delay.gen_channel[7].count[0]$_SDFFE_PP0P_", "u_lane1.u_delay.gen_channel[7].count[1]$_SDFFE_PP0P_", "u_slot.lane0_shift[0]$_SDFF_PP0_", "u_slot.lane0_shift[1]$_SDFF_PP0_",
+    "u_slot.lane0_shift[2]$_SDFF_PP0_", "u_slot.lane0_shift[3]$_SDFF_PP0_", "u_slot.lane0_shift[4]$_SDFF_PP0_", "u_slot.lane0_shift[5]$_SDFF_PP0_", "u_slot.lane0_shift[6]$_SDFF_PP0_", "u_slot.lane0_shift[7]$_SDFF_PP0_",
+    "u_slot.lane1_shift[0]$_SDFF_PP0_", "u_slot.lane1_shift[1]$_SDFF_PP0_", "u_slot.lane1_shift[2]$_SDFF_PP0_", "u_slot.lane1_shift[3]$_SDFF_PP0_", "u_slot.lane1_shift[4]$_SDFF_PP0_", "u_slot.lane1_shift[5]$_SDFF_PP0_",
+    "u_slot.lane1_shift[6]$_SDFF_PP0_", "u_slot.lane1_shift[7]$_SDFF_PP0_",
 ]
-# end of the swept cells
+# end of the ECO's cells
 
 # the bench of release 1.1 on the RTL of release 1.0: its DR-16 cases must fail
 [[fault]]
