@@ -221,7 +221,7 @@ Each record named in the last column gives the paths, the cause and the fix.
      - 8,177
      - `Whole sign-off runs`_
    * - eco, release 1.1 as an ECO on the release 1.0 layout
-     - cab2848
+     - 9f7a054
      - ECO to GDS, views, SIGNOFF PASS
      - 49,602
      - +23.4
@@ -713,7 +713,7 @@ registers and removes none, and synthesis of the patched copy gave 43,520
 cells against 43,098.
 
 The ECO flow (``make eco-layout``, about 4 minutes) gave these figures at
-cab2848; the timing is the flow's own, on its estimated and then extracted
+9f7a054; the timing is the flow's own, on its estimated and then extracted
 wires:
 
 =================  ======  =======  =======  =====  ==========  ========  =========
@@ -741,8 +741,10 @@ legalized again).
 The sign-off command's whole run of the ECO (``signoff/abeam_cal_eco.toml``)
 gave SIGNOFF PASS with 30 checks at 1cbc3de, whose figures ``--record`` wrote
 into runs/signoff.csv, and again with 31 checks, its record check included,
-in ``make signoff`` of a clean checkout of cab2848. That run rebuilt the same
-ECO layout (its ``final.def`` equal byte for byte) and gave these figures:
+in ``make signoff`` of clean checkouts of cab2848 and 9f7a054. From 9f7a054
+on, the frozen check also keeps the clock tree, with the 93 added registers
+as its exceptions. Both runs rebuilt the same ECO layout (its ``final.def``
+equal byte for byte) and gave these figures:
 
 ======================================  ================  ================
 figure (sign-off command)               release 1.0       release 1.1 ECO
@@ -758,6 +760,11 @@ frozen: nets rerouted                   --                3,966
 coverage of lines / branches            98.5% / 98.1%     98.6% / 98.1%
 mutants, all / control                  30/30, 18/20      30/30, 18/20
 ======================================  ================  ================
+
+The DRC deck samples 51 of the die's 252 windows in each run. On the ECO
+layout the default draw and four more (``--seed`` 2 to 5, run with ``--only
+drc``) gave 0 markers beyond stock. The draws can overlap, so the die is not
+known to be checked in full.
 
 The worst setup path is the same kind as in release 1.0, the lane 0 filter's
 tap register ``h2`` into its product register. Shift mode's worst path now
@@ -789,8 +796,8 @@ What failed on the way:
   item and lists the enable case under ``needs``.
 
 Power of the ECO layout, on the same stimuli as release 1.0 (``make
-signoff`` of cab2848, standard cells at TT, mW; the tables by unit are in
-runs/power, ``units_d2b65f9.txt`` and ``units_eco_cab2848.txt``, with the
+signoff`` of 9f7a054, standard cells at TT, mW; the tables by unit are in
+runs/power, ``units_d2b65f9.txt`` and ``units_eco_9f7a054.txt``, with the
 ECO's report excerpts ``eco_workload.txt``, ``eco_partial.txt`` and
 ``eco_idle.txt``):
 

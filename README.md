@@ -19,7 +19,7 @@ the two SRAM columns on the east side.
 
 ## Release 1.1
 
-Release 1.1 is commit cab2848 of 2026-12-25, tagged `v1.1`. It changes the
+Release 1.1 is commit 9f7a054 of 2026-12-25, tagged `v1.1`. It changes the
 function of release 1.0 by a functional ECO on release 1.0's routed layout.
 A channel's delay line now loads only while the channel is enabled or its
 enable is waiting for the next chirp. An enable that reaches the core less
@@ -33,16 +33,15 @@ cell from its locked sources, and its routed database is the ECO's start.
 ![Cells of the ECO layout of release 1.1 by unit, with the cells that the ECO added](doc/abeam_cal_eco_layout.png)
 
 The picture shows the routed ECO layout with the 1,174 cells that the ECO
-added in cyan (`make units-picture FLOW_RUN=eco`, drawn from the same layout
-after cab2848 with the generator's new option). They lie in the two lanes,
-beside the delay lines, whose read logic they replace.
+added in cyan (`make units-picture FLOW_RUN=eco`). They lie in the two
+lanes, beside the delay lines, whose read logic they replace.
 
-On a clean checkout of cab2848, `make ci` and `make signoff` gave:
+On a clean checkout of 9f7a054, `make ci` and `make signoff` gave:
 
 | run | release 1.0 (`signoff/abeam_cal.toml`) | release 1.1 ECO (`signoff/abeam_cal_eco.toml`) |
 |---|---|---|
-| `make ci` | 9 passed, 0 failed, in 15 minutes 18 seconds | the same run: the ECO's model checks and its lock, design, bench, coverage, mutant and fault checks passed in it |
-| `make signoff`, sign-off command | SIGNOFF PASS, 29 checks, record included | SIGNOFF PASS, 31 checks, frozen, goals, faults and record included |
+| `make ci` | 9 passed, 0 failed, in 16 minutes 14 seconds | the same run: the ECO's model checks and its lock, design, bench, coverage, mutant and fault checks passed in it |
+| `make signoff`, sign-off command | SIGNOFF PASS, 29 checks, record included | SIGNOFF PASS, 31 checks, frozen (7 items, the clock tree included), goals, faults and record included |
 | `make signoff`, view read-backs | all 9 pass, and each fails on its 22 bad inputs | all 9 pass, and each fails on its 22 bad inputs |
 | `make signoff`, own checks | all pass but partial-load power (64.8% against 60%), and each fails on its bad input | all pass but partial-load power (64.0%), and each fails on its bad input, the ECO's except list and endpoint check included |
 
@@ -58,7 +57,7 @@ exactly half its variable part, partial load would still be 61.3% of full
 load. The ratio fell from 64.8% because full load rose more than partial
 load (runs/, "Release 1.1 ECO").
 
-| target | limit | release 1.1 ECO (cab2848) |
+| target | limit | release 1.1 ECO (9f7a054) |
 |---|---|---|
 | sign-off command, all checks, the frozen check included | SIGNOFF PASS | SIGNOFF PASS, 31 checks |
 | setup at SS, both modes | 1.0 GHz | +23.4 ps (func), +76.9 ps (shift) |
