@@ -194,7 +194,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model checks, case regeneration, bench, coverage and mutants, the flow to placement with its checks, equivalence and the early sign-off |
-| `make signoff` | release 1.0 and then its ECO, release 1.1: for each, the layout and the views with their read-backs, the whole sign-off command and the own checks (about 90 minutes together); the power reports and their activity are kept in build/own/channels16/power and build/own/eco/power, with excerpts in runs/power |
+| `make signoff` | release 1.0 and then its ECO, release 1.1: for each, the layout and the views with their read-backs, the whole sign-off command and the own checks (about 70 minutes together on 15 cores); the power reports and their activity are kept in build/own/channels16/power and build/own/eco/power, with excerpts in runs/power |
 | `make layout` | synthesis to GDS in build/flow/channels16 (about 3 minutes) |
 | `make eco-src` | the copy of the sources for release 1.1 in build/eco/src, with the patches of eco/ applied and the cases made by the patched model |
 | `make eco-function` | the sign-off command's lock, design, bench, coverage, mutant and fault checks of release 1.1 |
