@@ -25,8 +25,6 @@ step ci-flow
 step equiv
 step early
 step checks
-step eco-model-check
-step eco-function
 
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"

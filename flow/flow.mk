@@ -112,10 +112,12 @@ ci-flow: $(FLOW_DIR)/placed.def
 	grep '^ci:' $(FLOW_DIR)/ci_checks.log || tail -20 $(FLOW_DIR)/ci_checks.log; \
 	exit $$status
 
-# equivalence of the placed netlist and the RTL
+# equivalence of the placed netlist and the RTL, or another RTL given as EQUIV_RTL
+EQUIV_RTL ?= $(RTL_FILES)
+
 equiv: $(FLOW_DIR)/placed.v
 	@echo "flow: equivalence of the placed netlist and the RTL"
-	@$(call prove_equivalence,$(FLOW_DIR),$(RTL_FILES),$(NUM_CHANNELS))
+	@$(call prove_equivalence,$(FLOW_DIR),$(EQUIV_RTL),$(NUM_CHANNELS))
 
 # floorplan and scan targets, and the check's own failing cases
 checks: $(FLOW_DIR)/placed.def

@@ -5,7 +5,7 @@ import bisect
 from . import code
 from .channels import TAPS
 from .core import (COEF_STAGE, CHAN_EN, CODE_LAG, CTRL, ERROR, IRQ_STATUS,
-                   READ_ONLY, STATUS, TABLE_BASE, Core, check, region)
+                   READ_ONLY, STATUS, TABLE_BASE, ZERO_FILL, Core, check, region)
 
 WRITE = 0x01
 READ = 0x02
@@ -77,6 +77,7 @@ class Builder:
         self.chirp_rule = None
         self.streaming = True
         self.part_start = 0
+        self.fill_start = 0
         self.round_base = 0
         self.counted_base = 0
         self.dump_base = 0
@@ -234,6 +235,9 @@ class Builder:
             if kind == "state" or address == COEF_STAGE:
                 op.parked_watch = self.core.watch_read(STATUS, c + EARLIEST - MARGIN,
                                                        c + LATEST + MARGIN)
+            if address == CHAN_EN:
+                self.core.watch_enables(c + EARLIEST - MARGIN, c + LATEST + MARGIN, data,
+                                        op.holder)
         self.ops.append(op)
         return op
 
@@ -449,6 +453,10 @@ class Builder:
             for bit in range(4):
                 if op.data >> bit & 1:
                     none(f"irq{bit}", first - 1, last)
+        elif address == ZERO_FILL:
+            for channel in range(self.channels):
+                if op.data >> channel & 1:
+                    none(f"fill{channel}", first - 1, last)
         elif region(address) == "table" and changed:
             none(f"table_read:{(address - TABLE_BASE) >> 2}")
 

@@ -416,9 +416,9 @@ def case_ahb(context):
     # provoke the refusals of the subordinate
     for address in regs.READ_ONLY:
         builder.later(lambda address=address: builder.write(address, 0xFFFF_FFFF))
-    for address in (0x0040, 0x0FFC, 0x1400, 0x2400, 0x3000, 0x6000, 0xFFFC, 0x0006, 0x1002):
+    for address in (0x0044, 0x0FFC, 0x1400, 0x2400, 0x3000, 0x6000, 0xFFFC, 0x0006, 0x1002):
         builder.later(lambda address=address: builder.read(address))
-    for address in (0x0044, 0x1404, 0x3FFC, 0x4000, 0x5FFC, 0x000A):
+    for address in (0x0048, 0x1404, 0x3FFC, 0x4000, 0x5FFC, 0x000A):
         builder.later(lambda address=address: builder.write(address, 0x5555_5555))
 
     # write and read back table words that the estimator leaves alone
@@ -434,6 +434,13 @@ def case_ahb(context):
     quiet_write(builder, regs.CODE_LAG, 3)
     quiet_write(builder, regs.CTRL, 3)
     stream_rounds(builder, 4)
+
+    # clear the fills of the first two rounds in part, then all
+    builder.later(lambda: builder.read(regs.ZERO_FILL))
+    builder.later(lambda: builder.write(regs.ZERO_FILL, 0xFFFF_00F0))
+    builder.later(lambda: builder.read(regs.ZERO_FILL))
+    builder.later(lambda: builder.write(regs.ZERO_FILL, 0xFFFF_FFFF))
+    builder.later(lambda: builder.read(regs.ZERO_FILL))
 
     # run the init pass, park, use the state memory while parked
     est_control(builder, 7)
@@ -839,6 +846,7 @@ def reenable_part(builder, context):
         stage(builder, channel, taps)
     builder.later(lambda: builder.write(regs.CHAN_EN, core.all_channels))
     stream_settled(builder)
+    stream_rounds(builder, 2)
     boundary = builder.cycle
     builder.round(1)
     stream_rounds(builder, 10)
@@ -848,11 +856,180 @@ def reenable_part(builder, context):
     check_reenable(builder, boundary, returning, taps)
 
 
+# enable, zero fill
+
+
+FILL_TAPS = pack(0, 64, 128, 64, 1024, 0)
+
+
+def stage_all(builder, word, channels):
+    """Stage one set on several channels by hand while the estimator is parked."""
+    builder.later(lambda: builder.write(regs.COEF_SET0, word & 0xFFFFFFFF))
+    builder.later(lambda: builder.write(regs.COEF_SET1, word >> 32))
+    for channel in channels:
+        builder.later(lambda channel=channel: builder.write(regs.COEF_STAGE, channel))
+
+
+def chirp_in(builder, enables):
+    """Write CHAN_EN while the stream runs, and take it at a chirp two rounds after it
+    has surely landed, so that every channel it enables has a full delay line."""
+    builder.later(lambda: builder.write(regs.CHAN_EN, enables))
+    stream_settled(builder)
+    stream_rounds(builder, 2)
+    builder.round(1)
+    stream_rounds(builder, 2)
+
+
+def chirp_after_pause(builder, enables, rounds):
+    """Land CHAN_EN in a stream pause, then chirp after the given number of rounds."""
+    quiet_write(builder, regs.CHAN_EN, enables)
+    stream_rounds(builder, rounds)
+    builder.round(1)
+    stream_rounds(builder, 2)
+
+
+def read_fill(builder, filled):
+    """Read ACTIVE_EN and ZERO_FILL, clear ZERO_FILL and read it again."""
+    core = builder.core
+    check(core.active_en == core.chan_en, f"{builder.name}: ACTIVE_EN differs from CHAN_EN")
+    check(core.zero_fill == filled,
+          f"{builder.name}: ZERO_FILL is {core.zero_fill:#06x}, not {filled:#06x}")
+    builder.later(lambda: builder.read(regs.ACTIVE_EN))
+    builder.later(lambda: builder.read(regs.ZERO_FILL))
+    builder.later(lambda: builder.write(regs.ZERO_FILL, core.all_channels))
+    builder.later(lambda: builder.read(regs.ZERO_FILL))
+    stream_while(builder, lambda: builder.backlog)
+
+
+def bits(*channels):
+    return sum(1 << channel for channel in channels)
+
+
+def fill_part(builder, context):
+    channels = context.channels
+    slots = builder.slots
+    core = builder.core
+    every = core.all_channels
+    lower = (1 << (channels // 2)) - 1
+    upper = every & ~lower
+    builder.fill_start = builder.cycle
+
+    # give every channel taps that show x1 and x2
+    stage_all(builder, FILL_TAPS, range(channels))
+    stream_settled(builder)
+    builder.round(1)
+    stream_rounds(builder, 2)
+    read_fill(builder, every)
+
+    # enable slot 0 and the last slot 0 to 3 rounds before a chirp
+    ends = bits(0, channels - 1)
+    for rounds in range(4):
+        chirp_in(builder, every & ~ends)
+        chirp_after_pause(builder, every, rounds)
+        read_fill(builder, ends if rounds < 2 else 0)
+
+    # swap the enabled halves 3 to 0 rounds before a chirp
+    chirp_in(builder, lower)
+    for rounds in (3, 2, 1, 0):
+        chirp_after_pause(builder, upper, rounds)
+        read_fill(builder, upper if rounds < 2 else 0)
+        chirp_in(builder, lower)
+
+    # clear and set again an active and an inactive channel before one chirp
+    active, inactive = 2, channels - 3
+    chirp_in(builder, every & ~bits(inactive))
+    builder.later(lambda: builder.write(regs.CHAN_EN, every))
+    stream_settled(builder)
+    builder.later(lambda: builder.write(regs.CHAN_EN, every & ~bits(active, inactive)))
+    stream_settled(builder)
+    stream_rounds(builder, 2)
+    chirp_after_pause(builder, every, 1)
+    read_fill(builder, bits(inactive))
+
+    # disable a channel at the chirp that enables another
+    chirp_in(builder, every & ~bits(channels - 2))
+    chirp_after_pause(builder, every & ~bits(1), 0)
+    read_fill(builder, bits(channels - 2))
+    chirp_in(builder, every & ~bits(0))
+    chirp_after_pause(builder, every & ~bits(channels - 1), 1)
+    read_fill(builder, bits(0))
+
+    # Land the enable in a pause after slot 0, then after slot 1, of a chirp round.
+    # Each chirp round takes the CHAN_EN of its slot 0 sample, so the channels
+    # are enabled at the next chirp, which follows at once.
+    late = bits(0, 2, 4)
+    for split in (1, 2):
+        chirp_in(builder, every & ~late)
+        builder.drive_slots(0, split, 1)
+        quiet_write(builder, regs.CHAN_EN, every)
+        builder.drive_slots(split, slots)
+        check(core.active_en == every & ~late, f"{builder.name}: a late enable was taken")
+        builder.round(1)
+        stream_rounds(builder, 2)
+        read_fill(builder, late)
+
+
+def fill_dump_part(builder, context):
+    """Enable a channel at the chirp on round 0 of a dump, with one sample in its line."""
+    channels = context.channels
+    slots = builder.slots
+    core = builder.core
+    estimator = core.estimator
+    every = core.all_channels
+    target = channels - 1
+    builder.sources = realistic_channels(channels, context.seed)
+
+    # disable the target, start the code, the correlators and the estimator
+    chirp_in(builder, every & ~bits(target))
+    quiet_write(builder, regs.CTRL, 3)
+    stream_rounds(builder, 4)
+    est_control(builder, 7)
+    load_table(builder, context.table)
+    stream_while(builder, lambda: builder.dump_rounds() < 990 or builder.backlog)
+
+    # Drive rounds without the last slot while CHAN_EN lands, then one full round
+    # 1,023, so that the target loads one sample before the chirp.
+    stream_while(builder, lambda: builder.cycle + MARGIN < builder.next_op)
+    write = builder.write(regs.CHAN_EN, every)
+    while builder.dump_rounds() < 1023:
+        builder.drive_slots(0, slots - 1)
+    check(builder.cycle > write.cycle + LATEST + MARGIN,
+          f"{builder.name}: the enable lands after the last short round")
+    builder.round(0)
+    builder.round(1)
+    check(core.current_round.number == 0 and core.current_round.in_dump,
+          f"{builder.name}: the enabling chirp is not round 0 of a dump")
+    stream_while(builder, lambda: len(builder.dumps()) < 2)
+    builder.streaming = False
+    stream_while(builder, lambda: estimator.busy)
+
+    # read the record flags and ZERO_FILL, park, read the counters
+    history_slot = builder.dumps()[1][1]
+    fields = split_record(core.record_word(target, history_slot))
+    check(fields["mixed"] and fields["en_all"],
+          f"{builder.name}: the record of channel {target} is not mixed and enabled")
+    kinds = [kind for _, channel, kind in estimator.paths if channel == target]
+    check(kinds[-2:] == ["SKIP", "PRED"],
+          f"{builder.name}: channel {target} went {kinds} through the passes")
+    for channel in (target - 1, target):
+        flag_word(builder, channel, history_slot)
+    read_fill(builder, bits(target))
+    est_control(builder, 3)
+    for address in (regs.MEAS_COUNT, regs.PRED_COUNT):
+        builder.later(lambda address=address: builder.read(address))
+    stream_while(builder, lambda: builder.backlog)
+    builder.progress(f"  {builder.name}: channel {target} enabled with one sample in its line "
+                     f"at round 0 of dump 1, record mixed, passes {', '.join(kinds).lower()}")
+
+
 def case_enable(context):
     builder = context.builder("enable")
     enable_part(builder, context)
     separate_parts(builder)
-    reenable_part(builder, context.part(1))
+    second = context.part(1)
+    reenable_part(builder, second)
+    fill_part(builder, second)
+    fill_dump_part(builder, second)
     builder.finish()
     return builder
 
@@ -1046,12 +1223,39 @@ def pause_part(builder, context, pauses=True):
           f"{builder.name}: both paused dumps must be measured on every channel")
 
 
+def frame_part(builder, context):
+    """Enable channels in the pause between frames and chirp in the first, second and
+    third round of the next frame, all within its settling rounds."""
+    channels = context.channels
+    core = builder.core
+    every = core.all_channels
+    framed = bits(0, 7, channels - 1)
+    builder.fill_start = builder.cycle
+    builder.streaming = True
+
+    # give the framed channels taps that show x1 and x2
+    stage_all(builder, FILL_TAPS, (0, 7, channels - 1))
+    stream_settled(builder)
+    builder.round(1)
+    stream_rounds(builder, 2)
+    read_fill(builder, every)
+
+    for chirp_round in (1, 2, 3):
+        chirp_in(builder, every & ~framed)
+        read_fill(builder, 0)
+        chirp_after_pause(builder, every, chirp_round - 1)
+        check(core.current_round.settling, f"{builder.name}: frame chirp after its settling rounds")
+        read_fill(builder, framed if chirp_round < 3 else 0)
+    builder.streaming = False
+
+
 def case_gaps(context):
     builder = context.builder("gaps")
     gaps_part(builder, context)
     separate_parts(builder)
     second = context.part(1)
     pause_part(builder, second)
+    frame_part(builder, second)
     builder.finish()
 
     # Compare the paused dumps with the second part run alone without pauses, which
@@ -1326,13 +1530,59 @@ def reset_core_part(builder, context):
     builder.rounds(60)
 
 
+# reset_both, zero fill
+
+
+def reset_fill_part(builder, context):
+    channels = context.channels
+    core = builder.core
+    every = core.all_channels
+    waiting = bits(channels - 2)
+    builder.fill_start = builder.cycle
+
+    # stage taps that show x1 and x2, clear the fills of the last core reset
+    stage_all(builder, FILL_TAPS, (channels - 2,))
+    stream_settled(builder)
+    builder.round(1)
+    stream_rounds(builder, 2)
+    read_fill(builder, every)
+
+    # reset the fabric while an enable waits in a pause, then chirp
+    chirp_in(builder, every & ~waiting)
+    quiet_write(builder, regs.CHAN_EN, every)
+    wait_bus(builder)
+    start = builder.fabric_reset(6)
+    builder.idle_until(start + 4 * 6 + 8)
+    builder.round(1)
+    stream_rounds(builder, 2)
+    read_fill(builder, waiting)
+
+    # reset the core while an enable waits
+    chirp_in(builder, every & ~waiting)
+    builder.later(lambda: builder.write(regs.CHAN_EN, every))
+    stream_settled(builder)
+    builder.settle_bus()
+    wait_bus(builder)
+    start = builder.core_reset(40)
+    builder.idle_until(start + 40 + 4)
+
+    # stage taps on the reset sets and chirp in the first round
+    stage_all(builder, FILL_TAPS, (0, 1, channels - 2, channels - 1))
+    builder.settle_bus()
+    builder.round(1)
+    stream_rounds(builder, 3)
+    read_fill(builder, every)
+
+
 def case_reset_both(context):
     builder = context.builder("reset_both")
     reset_both_part(builder, context)
     builder.settle_bus()
     wait_bus(builder)
     builder.begin_part()
-    reset_core_part(builder, context.part(1))
+    second = context.part(1)
+    reset_core_part(builder, second)
+    reset_fill_part(builder, second)
     builder.finish()
     return builder
 

@@ -27,6 +27,7 @@ COEF_SET1 = 0x0030
 COEF_STAGE = 0x0034
 PENDING = 0x0038
 GENERATION = 0x003C
+ZERO_FILL = 0x0040
 TABLE_BASE = 0x1000
 STATE_BASE = 0x2000
 HISTORY_BASE = 0x4000
@@ -35,7 +36,7 @@ READ_ONLY = (ID, STATUS, ACTIVE_EN, UPDATE_CYC, MEAS_COUNT, PRED_COUNT,
              PENDING, GENERATION)
 REGISTERS = (ID, CTRL, CHAN_EN, CODE_LAG, STATUS, ACTIVE_EN, IRQ_STATUS,
              IRQ_ENABLE, UPDATE_CYC, MEAS_COUNT, PRED_COUNT, COEF_SET0,
-             COEF_SET1, COEF_STAGE, PENDING, GENERATION)
+             COEF_SET1, COEF_STAGE, PENDING, GENERATION, ZERO_FILL)
 
 IRQ_DUMP_DONE = 1
 IRQ_UPDATE_DONE = 2
@@ -59,7 +60,7 @@ def region(address):
     """Classify an address as the subordinate does."""
     if address & 3:
         return "unaligned"
-    if address < 0x0040:
+    if address <= ZERO_FILL:
         return "register"
     if TABLE_BASE <= address < TABLE_BASE + 0x400:
         return "table"
@@ -83,7 +84,8 @@ class Round:
 
 class Sample:
     __slots__ = ("cycle", "slot", "first", "chirp", "data", "round",
-                 "enable", "generation", "output")
+                 "enable", "generation", "output", "live", "doubtful", "fill",
+                 "chan_en")
 
     def __init__(self, cycle, slot, first, chirp, data, round_):
         self.cycle = cycle
@@ -95,6 +97,10 @@ class Sample:
         self.enable = [0, 0]
         self.generation = [0, 0]
         self.output = [(0, 0), (0, 0)]
+        self.live = [0, 0]
+        self.doubtful = [0, 0]
+        self.fill = [0, 0]
+        self.chan_en = None
 
 
 class Core:
@@ -110,7 +116,7 @@ class Core:
         self.delay = [[None, None] for _ in range(channels)]
         self.shadow = [None] * channels
         self.sums = [[0] * 6 for _ in range(channels)]
-        self.seen = [[0, 0, 1] for _ in range(channels)]
+        self.seen = [[0, 0, 1, 0] for _ in range(channels)]
         self.history = [[None] * 256 for _ in range(4)]
         self.table = [None] * 256
         self.state = [None] * 128
@@ -124,6 +130,7 @@ class Core:
         self.watching = []
         self.landings = {}
         self.shadow_writes = {}
+        self.enable_windows = []
         self.staged = []
         self.reset_control()
         if estimator is not None:
@@ -161,6 +168,13 @@ class Core:
         self.coef_set0 = 0
         self.coef_set1 = 0
         self.last_dump = 0
+        self.zero_fill = 0
+        self.fill_events = 0
+
+        # delay line counts, and how many loads until a count no longer
+        # depends on where a CHAN_EN write lands
+        self.line_count = [0] * self.channels
+        self.unsure = [0] * self.channels
 
         self.active = [unpack_set(IDENTITY_SET)] * self.channels
         self.active_word = [IDENTITY_SET] * self.channels
@@ -229,7 +243,7 @@ class Core:
         if kind == "register":
             update_cycles, meas_count, pred_count = self.counters()
             values = {
-                ID: (0xCA1B << 16) | (0x01 << 8) | self.channels,
+                ID: (0xCA1B << 16) | (0x02 << 8) | self.channels,
                 CTRL: self.ctrl,
                 CHAN_EN: self.chan_en,
                 CODE_LAG: self.code_lag,
@@ -244,6 +258,7 @@ class Core:
                 COEF_SET1: self.coef_set1,
                 PENDING: sum(bit << c for c, bit in enumerate(self.pending)),
                 GENERATION: sum(bit << c for c, bit in enumerate(self.generation)),
+                ZERO_FILL: self.zero_fill,
             }
             return values.get(address)
         if kind == "table":
@@ -293,6 +308,8 @@ class Core:
                 self.code_lag = data & 0xFF
             elif address == IRQ_STATUS:
                 self.irq_status &= ~data & 0xF
+            elif address == ZERO_FILL:
+                self.zero_fill &= ~data & self.all_channels
             elif address == IRQ_ENABLE:
                 self.irq_enable = data & 0xF
             elif address == COEF_SET0:
@@ -322,6 +339,20 @@ class Core:
     def schedule_write(self, cycle, address, data, holder=None):
         """Land a bus write so that its value holds from cycle on."""
         self.landings.setdefault(cycle, []).append((address, data, holder))
+
+    def watch_enables(self, first, last, data, holder):
+        """Mark the samples of channels whose loading a CHAN_EN write landing in
+        [first, last] may change."""
+        self.enable_windows.append((first, last, data & self.all_channels, holder))
+
+    def doubtful_channels(self, c):
+        """Return the channels whose CHAN_EN bit may change in cycle c."""
+        self.enable_windows = [window for window in self.enable_windows if window[1] >= c]
+        channels = 0
+        for first, last, data, holder in self.enable_windows:
+            if first <= c:
+                channels |= data ^ holder.get("before", self.chan_en)
+        return channels
 
     def watch_read(self, address, first, last):
         """Sample a read of address in every cycle from first to last."""
@@ -423,13 +454,23 @@ class Core:
                     self.note("chirp")
             accepted = Sample(c, slot, first, chirp if first else 0,
                               ((i0, q0), (i1, q1)), self.current_round)
+            self.mark_live(accepted)
 
-        # shift delay lines, enabled or not
+        # shift delay lines of live channels, count their loads
         if p0 is not None:
             for lane in (0, 1):
-                line_ = self.delay[2 * p0.slot + lane]
-                line_[1] = line_[0]
-                line_[0] = p0.data[lane]
+                channel = 2 * p0.slot + lane
+                if p0.live[lane]:
+                    line_ = self.delay[channel]
+                    line_[1] = line_[0]
+                    line_[0] = p0.data[lane]
+                    self.line_count[channel] = min(2, self.line_count[channel] + 1)
+                    self.unsure[channel] = max(0, self.unsure[channel] - 1)
+                else:
+                    self.line_count[channel] = 0
+                    self.unsure[channel] = 0
+                if p0.doubtful[lane]:
+                    self.unsure[channel] = 2
 
         # copy pending sets at a chirp, then the enables
         if chirp_copy:
@@ -442,7 +483,7 @@ class Core:
                     self.active[channel] = unpack_set(word)
                     self.pending[channel] = 0
                     self.generation[channel] ^= 1
-            self.active_en = self.chan_en
+            self.active_en = p0.chan_en
             self.note("copy")
 
         # write shadows from the coefficient bus after the copy
@@ -469,6 +510,9 @@ class Core:
         if finished is not None:
             self.pending_events |= IRQ_DUMP_DONE
             self.last_dump = finished
+        if self.fill_events:
+            self.zero_fill |= self.fill_events
+            self.fill_events = 0
         if self.pending_events:
             self.irq_status |= self.pending_events
             for bit in range(4):
@@ -544,6 +588,24 @@ class Core:
             self.note("counted")
         return round_
 
+    # liveness of a sample in its port cycle
+
+    def mark_live(self, sample):
+        """Decide which lanes of a sample accepted now load their delay line."""
+        doubtful = self.doubtful_channels(sample.cycle)
+        if sample.first and sample.chirp:
+            # Slot 0 of a chirp round is live by the CHAN_EN that this chirp
+            # takes, which also becomes ACTIVE_EN at the copy.
+            sample.chan_en = self.chan_en
+            live = self.chan_en
+        else:
+            live = self.chan_en | self.active_en
+            doubtful &= ~self.active_en
+        for lane in (0, 1):
+            channel = 2 * sample.slot + lane
+            sample.live[lane] = (live >> channel) & 1
+            sample.doubtful[lane] = (doubtful >> channel) & 1
+
     # datapath of one sample at P0
 
     def operands(self, sample):
@@ -557,20 +619,26 @@ class Core:
             else:
                 coefficients = self.active[channel]
                 generation = self.generation[channel]
-            enables = self.chan_en if bypass else self.active_en
+            enables = sample.chan_en if bypass else self.active_en
             enable = (enables >> channel) & 1
             sample.generation[lane] = generation
             sample.enable[lane] = enable
             if enable:
+                check(not self.unsure[channel],
+                      f"channel {channel} filters the sample of cycle {sample.cycle} with a "
+                      f"delay line that depends on where a CHAN_EN write lands")
+                count = self.line_count[channel]
                 previous, before = self.delay[channel]
-                h1, h2 = coefficients[2], coefficients[3]
-                if previous is None:
-                    check(h1 == 0 and h2 == 0,
-                          f"channel {channel} uses an undefined delay line")
+                check((count < 1 or previous is not None) and (count < 2 or before is not None),
+                      f"channel {channel} counts an undefined delay line")
+                # Zero fill: mask the taps' operands that the line has not loaded.
+                if count < 1:
                     previous = (0, 0)
-                if before is None:
-                    check(h2 == 0, f"channel {channel} uses an undefined delay line")
+                if count < 2:
                     before = (0, 0)
+                    sample.fill[lane] = 1
+                    self.fill_events |= 1 << channel
+                    self.note(f"fill{channel}")
                 sample.output[lane] = correct(coefficients, sample.data[lane],
                                               previous, before)
         self.in_flight[sample.cycle + LATENCY] = sample
@@ -597,7 +665,7 @@ class Core:
             if round_.number == 0:
                 for index in range(6):
                     sums[index] = terms[index]
-                seen[0] = seen[1] = 0
+                seen[0] = seen[1] = seen[3] = 0
                 seen[2] = 1
             else:
                 for index in range(6):
@@ -605,9 +673,11 @@ class Core:
             seen[generation] = 1
             if not sample.enable[lane]:
                 seen[2] = 0
+            if sample.fill[lane]:
+                seen[3] = 1
             if round_.number == ROUNDS_PER_DUMP - 1:
                 en_all = seen[2]
-                mixed = 1 if (seen[generation ^ 1] or not en_all) else 0
+                mixed = 1 if (seen[generation ^ 1] or not en_all or seen[3]) else 0
                 word = make_record(sums, generation, mixed, en_all, round_.dump)
                 self.record_queue.setdefault(sample.cycle + 11, []).append(
                     (channel, round_.dump % HISTORY_SLOTS, sample.slot, word))

@@ -3,7 +3,8 @@
 import sys
 
 from . import code
-from .core import CODE_LAG, CTRL, STATUS, Core, make_record, split_record
+from .core import (CHAN_EN, CODE_LAG, CTRL, ID, STATUS, ZERO_FILL, Core, make_record,
+                   split_record)
 from .estimator import (PROGRAM_ROM, Estimator, cordic_divide, cordic_rotate,
                         cordic_vector, mac, narrow, table_index)
 from .datapath import IDENTITY_SET, complex_gain, filter_tap, pack_set, unpack_set
@@ -146,9 +147,63 @@ def delay_line():
         drive_round(core, data=(100 * index + 1, -100 * index - 1, 7, 7))
     for _ in range(8):
         core.step(None)
-    expect("disabled channel 6 loads every sample", core.delay[6], [(201, -201), (101, -101)])
+    expect("channel 6, neither active nor enabled, loads nothing", core.delay[6], [None, None])
+    expect("counts of channels 6 and 7", core.line_count[6:8], [0, 2])
     last = [sample for sample in core.cx if sample.slot == 3][-1]
     expect("disabled channel 6 gives zero, channel 7 passes", last.output, [(0, 0), (7, 7)])
+
+    # enable channel 6 one round before a chirp, with taps 64, 128, 64
+    core.apply_write(ZERO_FILL, core.all_channels)
+    core.apply_write(CHAN_EN, core.all_channels)
+    drive_round(core, data=(1000, 0, 7, 7))
+    expect("an enabled channel 6 loads before it is active", core.line_count[6], 1)
+    taps = pack_set(0, 64, 128, 64, 1024, 0)
+    core.shadow[6] = taps
+    core.pending[6] = 1
+    for slot in range(core.slots):
+        core.step((1, 1 if slot == 0 else 0, 1 if slot == 0 else 0, 2000, 0, 7, 7))
+    for _ in range(10):
+        core.step(None)
+    outputs = [sample for sample in core.cx if sample.slot == 3][-2:]
+    expect("x2 taken as zero at count 1", outputs[1].output[0], (filter_tap(64, 128, 64, 2000, 1000, 0), 0))
+    expect("fill bit of that sample", outputs[1].fill, [1, 0])
+    expect("the round before the chirp was disabled", outputs[0].output[0], (0, 0))
+    expect("ZERO_FILL shows channel 6", core.read_value(ZERO_FILL), 1 << 6)
+    drive_round(core, data=(3000, 0, 7, 7))
+    for _ in range(10):
+        core.step(None)
+    last = [sample for sample in core.cx if sample.slot == 3][-1]
+    expect("count 2 uses both samples", last.output[0], (filter_tap(64, 128, 64, 3000, 2000, 1000), 0))
+    expect("no fill bit at count 2", last.fill, [0, 0])
+
+
+def zero_fill():
+    print("zero fill register")
+    core = Core(14)
+    expect("ID revision 02", core.read_value(ID), 0xCA1B020E)
+    expect("ZERO_FILL after reset", core.read_value(ZERO_FILL), 0)
+    drive_round(core)
+    drive_round(core)
+    for _ in range(3):
+        core.step(None)
+    expect("every enabled channel fills after a reset", core.read_value(ZERO_FILL), 0x3FFF)
+    core.apply_write(ZERO_FILL, 0xFFFF_00F0)
+    expect("W1C clears the written bits", core.read_value(ZERO_FILL), 0x3F0F)
+
+    # A fill event and a W1C landing in the same cycle: the event wins.
+    core = Core(14)
+    core.schedule_write(2, ZERO_FILL, 0x3)
+    drive_round(core)
+    core.step(None)
+    expect("slot 0 fills in the cycle a W1C lands", core.read_value(ZERO_FILL), 0x3FFF)
+    drive_round(core)
+    for _ in range(3):
+        core.step(None)
+    core.apply_write(ZERO_FILL, 0x3FFF)
+    drive_round(core)
+    for _ in range(3):
+        core.step(None)
+    expect("no fill at count 2", core.read_value(ZERO_FILL), 0)
 
 
 def dump_numbers():
@@ -235,6 +290,7 @@ def main():
     record()
     settling()
     delay_line()
+    zero_fill()
     dump_numbers()
     estimator_arithmetic()
     program_timing()

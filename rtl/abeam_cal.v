@@ -84,6 +84,8 @@ module abeam_cal #(
     wire [5:0]              lane0_enable;
     wire [5:0]              lane1_enable;
     wire [SLOTS-1:0]        delay_shift;
+    wire [SLOTS-1:0]        lane0_shift;
+    wire [SLOTS-1:0]        lane1_shift;
     wire [NUM_CHANNELS-1:0] active_en;
     wire                    corr_load;
     wire                    corr_zero;
@@ -123,6 +125,8 @@ module abeam_cal #(
         .lane0_enable    (lane0_enable),
         .lane1_enable    (lane1_enable),
         .delay_shift     (delay_shift),
+        .lane0_shift     (lane0_shift),
+        .lane1_shift     (lane1_shift),
         .active_en       (active_en),
         .cx_valid        (cx_valid),
         .cx_first        (cx_first),
@@ -304,6 +308,8 @@ module abeam_cal #(
     wire [2:0]       rec1_slot;
     wire [4:0]       rec1_seq;
     wire [127:0]     rec1_data;
+    wire [SLOTS-1:0] lane0_fill_event;
+    wire [SLOTS-1:0] lane1_fill_event;
 
     cal_lane #(
         .NUM_CHANNELS (NUM_CHANNELS),
@@ -319,7 +325,8 @@ module abeam_cal #(
         .slot_p0      (slot_p0),
         .select       (lane0_select),
         .enable       (lane0_enable),
-        .shift        (delay_shift),
+        .accept       (delay_shift),
+        .shift        (lane0_shift),
         .corr_load    (corr_load),
         .sum_load     (lane0_sum_load),
         .corr_zero    (corr_zero),
@@ -347,7 +354,8 @@ module abeam_cal #(
         .rec_valid    (rec0_valid),
         .rec_slot     (rec0_slot),
         .rec_seq      (rec0_seq),
-        .rec_data     (rec0_data)
+        .rec_data     (rec0_data),
+        .fill_event   (lane0_fill_event)
     );
 
     cal_lane #(
@@ -364,7 +372,8 @@ module abeam_cal #(
         .slot_p0      (slot_p0),
         .select       (lane1_select),
         .enable       (lane1_enable),
-        .shift        (delay_shift),
+        .accept       (delay_shift),
+        .shift        (lane1_shift),
         .corr_load    (corr_load),
         .sum_load     (lane1_sum_load),
         .corr_zero    (corr_zero),
@@ -392,7 +401,8 @@ module abeam_cal #(
         .rec_valid    (rec1_valid),
         .rec_slot     (rec1_slot),
         .rec_seq      (rec1_seq),
-        .rec_data     (rec1_data)
+        .rec_data     (rec1_data),
+        .fill_event   (lane1_fill_event)
     );
 
     // Read-back, two stages to the estimator
@@ -429,6 +439,7 @@ module abeam_cal #(
     // Channel status in channel order
     wire [NUM_CHANNELS-1:0] chan_pending;
     wire [NUM_CHANNELS-1:0] chan_gen;
+    wire [NUM_CHANNELS-1:0] chan_zero_fill;
 
     genvar slot;
     generate
@@ -437,6 +448,8 @@ module abeam_cal #(
             assign chan_pending[2*slot+1] = lane1_pending[slot];
             assign chan_gen[2*slot] = lane0_generation[slot];
             assign chan_gen[2*slot+1] = lane1_generation[slot];
+            assign chan_zero_fill[2*slot] = lane0_fill_event[slot];
+            assign chan_zero_fill[2*slot+1] = lane1_fill_event[slot];
         end
     endgenerate
 
@@ -579,6 +592,7 @@ module abeam_cal #(
         .active_en       (active_en),
         .chan_pending    (chan_pending),
         .chan_gen        (chan_gen),
+        .ev_zero_fill    (chan_zero_fill),
         .man_cw_valid    (man_cw_valid),
         .man_cw_chan     (man_cw_chan),
         .man_cw_set      (man_cw_set),

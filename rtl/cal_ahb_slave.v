@@ -88,10 +88,11 @@ module cal_ahb_slave #(
     wire word_size = (ahb_hsize == 3'b010);
     wire aligned = (ahb_haddr[1:0] == 2'b00);
     wire in_registers = (ahb_haddr[15:6] == 10'd0);
+    wire in_zero_fill = (ahb_haddr[15:2] == 14'h0010);
     wire in_table = (ahb_haddr[15:10] == 6'b000100);
     wire in_state = (ahb_haddr[15:10] == 6'b001000);
     wire in_history = (ahb_haddr[15:13] == 3'b010);
-    wire mapped = in_registers | in_table | in_state | in_history;
+    wire mapped = in_registers | in_zero_fill | in_table | in_state | in_history;
     wire read_only = in_history | (in_registers & READ_ONLY_REGISTERS[ahb_haddr[5:2]]);
     wire refuse = ~core_ready | ~word_size | ~aligned | ~mapped | (ahb_hwrite & read_only);
 

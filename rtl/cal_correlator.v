@@ -9,6 +9,7 @@ module cal_correlator #(
     input  wire [9:0]                sample_i,
     input  wire [9:0]                sample_q,
     input  wire                      sample_gen,
+    input  wire                      sample_fill,
     input  wire                      sample_enable,
     input  wire                      load,
     input  wire                      sum_load,
@@ -104,6 +105,7 @@ module cal_correlator #(
 
     reg [2:0]   flags_b;
     reg         gen_b;
+    reg         fill_b;
     reg         enable_b;
     reg [65:0]  term_b;
     reg         term_on;
@@ -112,6 +114,7 @@ module cal_correlator #(
     always @(posedge load_clk) begin
         flags_b <= read_flags;
         gen_b <= sample_gen;
+        fill_b <= sample_fill;
         enable_b <= sample_enable;
     end
 
@@ -140,7 +143,8 @@ module cal_correlator #(
     endgenerate
 
     wire       en_all = current_flags[2] & enable_b;
-    wire       changed = current_flags[1] | (current_flags[0] ^ gen_b);
+    // A fill-marked sample marks the dump as changed, so its record reads mixed
+    wire       changed = current_flags[1] | (current_flags[0] ^ gen_b) | fill_b;
     wire [2:0] next_flags = {en_all, changed, gen_b};
 
     // Channel states

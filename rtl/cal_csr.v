@@ -35,6 +35,7 @@ module cal_csr #(
     input  wire [NUM_CHANNELS-1:0] active_en,
     input  wire [NUM_CHANNELS-1:0] chan_pending,
     input  wire [NUM_CHANNELS-1:0] chan_gen,
+    input  wire [NUM_CHANNELS-1:0] ev_zero_fill,
 
     output reg                     man_cw_valid,
     output reg  [3:0]              man_cw_chan,
@@ -73,12 +74,13 @@ module cal_csr #(
     localparam [3:0] REG_GENERATION = 4'd15;
 
     localparam [7:0]  CHANNELS = NUM_CHANNELS;
-    localparam [31:0] ID_VALUE = {16'hCA1B, 8'h01, CHANNELS};
+    localparam [31:0] ID_VALUE = {16'hCA1B, 8'h02, CHANNELS};
     localparam        FREE_BITS = 32 - NUM_CHANNELS;
 
     reg  [2:0]  control;
     reg  [3:0]  irq_enable;
     reg  [3:0]  irq_status;
+    reg  [NUM_CHANNELS-1:0] zero_fill;
     reg  [31:0] coef_set0;
     reg  [29:0] coef_set1;
     reg  [9:0]  last_dump;
@@ -91,6 +93,7 @@ module cal_csr #(
     reg         write_coef_set0;
     reg         write_coef_set1;
     reg         write_coef_stage;
+    reg         write_zero_fill;
     reg         local_access;
     reg         waiting_estimator;
     reg         waiting_history;
@@ -106,6 +109,7 @@ module cal_csr #(
     wire to_history = (bus_addr[15:13] == 3'b010);
     wire to_estimator = to_table | (to_state & est_parked);
     wire to_registers = ~to_table & ~to_state & ~to_history;
+    wire to_zero_fill = (bus_addr[15:2] == 14'h0010);
 
     // Decode a register write in the request cycle
     wire unused_addr = |bus_addr[1:0];
@@ -132,6 +136,15 @@ module cal_csr #(
             write_coef_set0 <= register_write & (index == REG_COEF_SET0);
             write_coef_set1 <= register_write & (index == REG_COEF_SET1);
             write_coef_stage <= register_write & (index == REG_COEF_STAGE);
+        end
+    end
+
+    // Decode ZERO_FILL apart from the register index, which it shares with ID
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            write_zero_fill <= 1'b0;
+        end else begin
+            write_zero_fill <= register_write & to_zero_fill;
         end
     end
 
@@ -177,7 +190,7 @@ module cal_csr #(
     // Read the registers
     always @(*) begin
         case (index)
-            REG_ID:         register_rdata = ID_VALUE;
+            REG_ID:         register_rdata = to_zero_fill ? {{FREE_BITS{1'b0}}, zero_fill} : ID_VALUE;
             REG_CTRL:       register_rdata = {29'd0, control};
             REG_CHAN_EN:    register_rdata = {{FREE_BITS{1'b0}}, chan_en};
             REG_CODE_LAG:   register_rdata = {24'd0, code_lag};
@@ -285,6 +298,16 @@ module cal_csr #(
             if (dump_done)
                 last_dump <= dump_number;
         end
+    end
+
+    // Set ZERO_FILL on fill-marked samples; a clear in the same cycle loses
+    wire [NUM_CHANNELS-1:0] zero_fill_clear = write_zero_fill ? bus_wdata[NUM_CHANNELS-1:0] : {NUM_CHANNELS{1'b0}};
+
+    always @(posedge clk) begin
+        if (!rst_n)
+            zero_fill <= {NUM_CHANNELS{1'b0}};
+        else
+            zero_fill <= ev_zero_fill | (zero_fill & ~zero_fill_clear);
     end
 
 endmodule

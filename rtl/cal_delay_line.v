@@ -4,7 +4,9 @@ module cal_delay_line #(
     parameter NUM_CHANNELS = 16
 ) (
     input  wire                      clk,
+    input  wire                      rst_n,
     input  wire                      scan_en,
+    input  wire [NUM_CHANNELS/2-1:0] accept,
     input  wire [NUM_CHANNELS/2-1:0] shift,
     input  wire [NUM_CHANNELS/2-1:0] select,
     input  wire [15:0]               sample_i,
@@ -12,7 +14,8 @@ module cal_delay_line #(
     output reg  [15:0]               prev_i,
     output reg  [15:0]               prev_q,
     output reg  [15:0]               older_i,
-    output reg  [15:0]               older_q
+    output reg  [15:0]               older_q,
+    output wire [NUM_CHANNELS/2-1:0] full
 );
 
     localparam SLOTS = NUM_CHANNELS / 2;
@@ -20,7 +23,7 @@ module cal_delay_line #(
     wire [64*SLOTS-1:0] taps;
 
     // Two past samples per channel
-    // Every accepted sample enters its channel's line from the P0 input
+    // A sample of a live channel enters its channel's line from the P0 input
     // register at the edge that loads the P1 operands, so the operands still
     // take the old taps and need no forwarding.
     genvar slot;
@@ -42,7 +45,22 @@ module cal_delay_line #(
                 older <= prev;
             end
 
-            assign taps[64*slot +: 64] = {older, prev};
+            // Count loaded samples in a row
+            // The count saturates at two and is kept as a thermometer code,
+            // bit 0 for x1 and bit 1 for x2. A sample that skips the line clears it.
+            reg [1:0] count;
+
+            always @(posedge clk) begin
+                if (!rst_n) begin
+                    count <= 2'b00;
+                end else if (accept[slot]) begin
+                    count <= {count[0] & shift[slot], shift[slot]};
+                end
+            end
+
+            // Take missing samples as zero
+            assign taps[64*slot +: 64] = {older & {32{count[1]}}, prev & {32{count[0]}}};
+            assign full[slot] = count[1];
         end
     endgenerate
 

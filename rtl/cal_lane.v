@@ -14,6 +14,7 @@ module cal_lane #(
     input  wire [NUM_CHANNELS/2-1:0] slot_p0,
     input  wire [NUM_CHANNELS/2-1:0] select,
     input  wire [5:0]                enable,
+    input  wire [NUM_CHANNELS/2-1:0] accept,
     input  wire [NUM_CHANNELS/2-1:0] shift,
     input  wire                      corr_load,
     input  wire                      sum_load,
@@ -42,7 +43,8 @@ module cal_lane #(
     output wire                      rec_valid,
     output wire [2:0]                rec_slot,
     output wire [4:0]                rec_seq,
-    output wire [127:0]              rec_data
+    output wire [127:0]              rec_data,
+    output reg  [NUM_CHANNELS/2-1:0] fill_event
 );
 
     // P0 input registers
@@ -59,12 +61,15 @@ module cal_lane #(
     wire [15:0] prev_q;
     wire [15:0] older_i;
     wire [15:0] older_q;
+    wire [NUM_CHANNELS/2-1:0] line_full;
 
     cal_delay_line #(
         .NUM_CHANNELS (NUM_CHANNELS)
     ) u_delay (
         .clk      (clk),
+        .rst_n    (rst_n),
         .scan_en  (scan_en),
+        .accept   (accept),
         .shift    (shift),
         .select   (select),
         .sample_i (sample_i),
@@ -72,7 +77,8 @@ module cal_lane #(
         .prev_i   (prev_i),
         .prev_q   (prev_q),
         .older_i  (older_i),
-        .older_q  (older_q)
+        .older_q  (older_q),
+        .full     (line_full)
     );
 
     // Coefficient sets
@@ -151,6 +157,25 @@ module cal_lane #(
         gen_tag <= {gen_tag[4:1], gen_p0};
     end
 
+    // Fill of each sample, P1 to P5
+    // An enabled sample is fill-marked when its line held fewer than two
+    // loaded samples. The select is the P0 slot whenever the operands load.
+    wire [NUM_CHANNELS/2-1:0] fill_select = {NUM_CHANNELS/2{enable[0]}} & select & ~line_full;
+    reg  [5:1]                fill_tag;
+
+    always @(posedge clk) begin
+        fill_tag <= {fill_tag[4:1], |fill_select};
+    end
+
+    // Report fill-marked samples per slot
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            fill_event <= {NUM_CHANNELS/2{1'b0}};
+        end else begin
+            fill_event <= fill_select;
+        end
+    end
+
     // Zero invalid and disabled samples
     wire [15:0] out_i = enable[5] ? corrected_i : 16'd0;
     wire [15:0] out_q = enable[5] ? corrected_q : 16'd0;
@@ -199,6 +224,7 @@ module cal_lane #(
         .sample_i      (corrected_i[15:6]),
         .sample_q      (corrected_q[15:6]),
         .sample_gen    (gen_tag[5]),
+        .sample_fill   (fill_tag[5]),
         .sample_enable (enable[5]),
         .load          (corr_load),
         .sum_load      (sum_load),

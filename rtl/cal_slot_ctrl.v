@@ -22,6 +22,8 @@ module cal_slot_ctrl #(
     output reg  [5:0]                lane0_enable,
     output reg  [5:0]                lane1_enable,
     output reg  [NUM_CHANNELS/2-1:0] delay_shift,
+    output reg  [NUM_CHANNELS/2-1:0] lane0_shift,
+    output reg  [NUM_CHANNELS/2-1:0] lane1_shift,
     output reg  [NUM_CHANNELS-1:0]   active_en,
     output reg                       cx_valid,
     output reg                       cx_first,
@@ -251,13 +253,38 @@ module cal_slot_ctrl #(
         end
     end
 
-    // Shift the delay lines with every accepted sample
-    // Both lanes shift in the P0 slot, enabled or not.
+    // Mark every accepted sample in the P0 slot
+    // The line counts step with it, whether the sample loads its line or not.
     always @(posedge clk) begin
         if (!rst_n) begin
             delay_shift <= {SLOTS{1'b0}};
         end else begin
             delay_shift <= {SLOTS{rx_valid}} & slot_next;
+        end
+    end
+
+    // Live channels of the incoming sample
+    // A chirp round's slot-0 sample ignores ACTIVE_EN, since the enable that
+    // takes effect with it is CHAN_EN.
+    wire [NUM_CHANNELS-1:0] live = chan_en | (active_en & {NUM_CHANNELS{~chirp_start}});
+    wire [SLOTS-1:0]        lane0_live;
+    wire [SLOTS-1:0]        lane1_live;
+
+    generate
+        for (slot = 0; slot < SLOTS; slot = slot + 1) begin : gen_live
+            assign lane0_live[slot] = live[2 * slot];
+            assign lane1_live[slot] = live[2 * slot + 1];
+        end
+    endgenerate
+
+    // Shift the delay lines of live channels
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lane0_shift <= {SLOTS{1'b0}};
+            lane1_shift <= {SLOTS{1'b0}};
+        end else begin
+            lane0_shift <= {SLOTS{rx_valid}} & slot_next & lane0_live;
+            lane1_shift <= {SLOTS{rx_valid}} & slot_next & lane1_live;
         end
     end
 
