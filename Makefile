@@ -59,6 +59,8 @@ $(BENCH_CASES)/ready: $(wildcard tests/cases/*/*.hex)
 
 $(BENCH_CASES)/%/stim.hex: $(BENCH_CASES)/ready ;
 
+.PRECIOUS: $(BENCH_CASES)/%/stim.hex
+
 bench-cases: $(BENCH_CASES)/ready
 
 model-check:
