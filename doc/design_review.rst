@@ -16,6 +16,13 @@ this table and the proposed change. The change first carried a late enable to
 the following chirp. Its findings F1 to F6 turned it into the zero fill that
 release 1.1 has. Its tests are runs of the release 1.1 testbench, which make
 builds in build/eco/src from the patches in eco/.
+Row DR-17 comes from a review of release 2.0's power plan ("Abeam-CAL
+specification", section "Power plan"), made before its RTL was written, from
+the requirements, the specification, the interface, this table and the plan.
+It worked a ``CHAN_EN`` landing in each cycle from k-1 to k+2, a chirp with
+one channel enabled and one disabled, a pause, both resets, the estimator
+parked and restarted, coefficient accesses with a lane's gates closed, scan
+and 12 and 14 channels through the gating and isolation.
 
 .. list-table::
    :header-rows: 1
@@ -207,3 +214,31 @@ builds in build/eco/src from the patches in eco/.
        the first round after a core reset. ``ahb``: ``ZERO_FILL`` and
        ``ID``. The sign-off fault ``release_1_0_rtl`` runs these on the
        release 1.0 RTL, where ``enable`` fails.
+   * - DR-17
+     - Release 2.0's power plan. R1: the P0 input registers, held when no
+       live channel takes a sample, dropped channel 2's sample in slot 1 of
+       a chirp round when ``CHAN_EN`` cleared it in k+1. It is enabled there
+       from ``CHAN_EN`` as held in k but not live, so the filter took channel
+       0's sample with channel 2's set. R2: a sequencer gate enabled by a
+       flop of "not parked" opened one cycle after ``est_en`` rose, so the
+       init pass ran a cycle late and missed a ``dump_done`` in the cycle
+       after it. R3: the tree above the gates cannot fall in proportion to
+       its sinks (0.49 mW at best, not 0.45), and three rows claimed
+       savings at full load that no change gives. R4: the coefficient
+       banks' copy enables take ``rx_chirp`` as it arrives and stay on the
+       free-running clock. R5: the gap in 0.4 I + E is 0.528 mW, and a
+       saving of the idle run alone does not move the partial ratio.
+     - high (R1, R2), medium (R3), low (R4, R5)
+     - R1: the P0 registers load when the next value of the lane's P0
+       enable or of any of its shift enables is set. R2: the sequencer's
+       gate enable is loaded from the next mode and the next ``est_en``, so
+       it opens at the edge at which ``est_en`` rises. R3 to R5: the budget
+       takes the tree at 0.49 mW as an estimate, restores the three rows
+       and states the basis of the full-load cap. The budget sums to 60.6%,
+       and the plan says so.
+     - R1: ``enable_sweep`` (``CHAN_EN`` landings from k-1 to k+2, enabling
+       and disabling) and the gating assertions of the lanes' P0
+       registers. R2: the gating assertion of the sequencer's wake and the
+       ``chirp`` and ``workload`` runs, whose init passes start from
+       ``est_en``. R3 to R5: ``make power-units`` on the layouts with their
+       clock trees (runs/, "Release 2.0").

@@ -180,8 +180,12 @@ load, 9.023 mW in the partial run (63.7%) and 1.856 mW idle (13.1%).
 Write the three runs as full = I + V and partial = I + V/2 + E, where I is
 the idle power, V the variable part and E the excess of the partial run over
 half of V. The partial target of 60% then holds when 0.4 I + E <= 0.1 V.
-In the base run I is 1.856 mW, V is 12.302 mW and E is 1.016 mW, so the two
-terms must fall together by about 0.51 mW of 0.4 I + E.
+In the base run I is 1.856 mW, V is 12.302 mW and E is 1.016 mW, so
+0.4 I + E must fall by 0.528 mW. Note that a saving that only the idle run
+sees lowers I and raises E by half as much, which leaves the partial ratio
+where it was. The gates that stay open whenever samples flow therefore help
+the idle target alone, and the partial ratio needs cuts in the power that
+every run draws or in the partial run's excess.
 
 Five classes of change follow from the table by unit:
 
@@ -196,22 +200,36 @@ Five classes of change follow from the table by unit:
   history's capture registers and dump number load only on their request,
   and the register block's strobes and status load only around a bus
   request or an event. Every enable is a flop that is high through reset.
+  A gate that must open in the cycle in which a registered event arrives
+  takes its enable from that event's next value, so that it opens at the
+  same edge. The sequencer's gate is set by the next mode and by the next
+  value of ``CTRL.est_en`` (a ``CTRL`` write in flight), so that an
+  ``est_en`` that rises while parked starts the init pass in the same cycle
+  as in release 1.1 (DR-17, R2).
 * The SRAM clocks go behind gates. Each macro is clocked only in a cycle in
   which its chip enable is set, and the chip enable is already a flop. The
   six clock buffers of the macros then sit below gates.
-* The P0 input registers hold over a sample that no live channel takes, and
-  over cycles without a sample. The enable comes from the port strobes, so
-  it is a load enable and not a clock gate. The sample bus, which reaches the
-  D pins of every delay-line register and the filter's operand registers,
-  then changes only with live samples.
+* The P0 input registers hold over a sample that neither loads a delay line
+  nor loads the P1 operands, and over cycles without a sample. They load
+  when the D input of the lane's P0 enable or of any of its shift enables is
+  set, since in slot 1 of a chirp round a channel can be enabled without
+  being live (DR-17, R1). The enable comes from the port strobes, so it is a
+  load enable and not a clock gate. The sample bus, which reaches the D pins
+  of every delay-line register and the filter's operand registers, then
+  changes only with the samples that are used.
 * Registers that take a port strobe in the cycle in which it arrives (the P0
   strobes, the P0 slot, the round and dump counters, the lane enables and
   selects of P0, the delay-line shift enables and the code generator) stay on
   the free-running clock, since no flop knows a cycle ahead whether a sample
-  will arrive. About 250 flops remain there.
+  will arrive. So do the coefficient banks' copy enables, which take
+  ``rx_chirp`` as it arrives, the reset synchronizers and the crossings'
+  first stages. About 300 flops remain there.
 * The tree above the gates is built for the smaller sink count (about 420
   sinks in place of 779), with x4 and x8 buffers and a skew bound of 60 ps as
-  in release 1.0. Gates stay beside the registers they drive.
+  in release 1.0. Gates stay beside the registers they drive. The tree's
+  power will not fall in proportion to its sinks, since its trunk and upper
+  levels still reach the whole block, so its figure below is an estimate
+  and an upper bound on the saving.
 
 The correlators and the estimator already see no new operands for disabled
 channels: term and base registers load only for enabled samples, and a
@@ -220,36 +238,40 @@ without changing a port value, since ``cx*`` must show zero for every
 disabled sample. The code generator steps with every round start, as
 specified.
 
-Expected figures by unit, in mW at TT, from the base run to the plan:
+Expected figures by unit, in mW at TT, from the base run to the plan. Both
+columns are for the layout with its clock tree and estimated wires. On the
+routed layout with extracted wires the same RTL drew about 0.2 mW less at
+full load (13.942 against 14.158 mW for release 1.1), which is the basis
+on which full load is held to release 1.0's 13.633 mW.
 
 ===================================  ======================  ======================
 unit                                 base (full/part./idle)  plan (full/part./idle)
 ===================================  ======================  ======================
-clock tree above the gates           0.906 / 0.906 / 0.906   0.45 / 0.45 / 0.45
+clock tree above the gates           0.906 / 0.906 / 0.906   0.49 / 0.49 / 0.49
 clock gates                          0.087 / 0.081 / 0.047   0.10 / 0.09 / 0.06
 clock tree below the gates           1.294 / 0.730 / 0.030   1.34 / 0.78 / 0.03
 slot control                         0.404 / 0.446 / 0.257   0.38 / 0.42 / 0.13
 input registers                      0.240 / 0.241 / 0.078   0.24 / 0.16 / 0.078
-delay lines                          0.689 / 0.534 / 0.058   0.66 / 0.40 / 0.025
+delay lines                          0.689 / 0.534 / 0.058   0.689 / 0.40 / 0.025
 filters                              3.764 / 1.909 / 0.006   3.76 / 1.88 / 0.006
 complex gain                         2.247 / 1.088 / 0.002   2.247 / 1.088 / 0.002
 output stages                        0.218 / 0.264 / 0.026   0.215 / 0.26 / 0.016
 correlators                          2.855 / 1.641 / 0.010   2.855 / 1.641 / 0.010
-coefficient banks                    0.152 / 0.083 / 0.022   0.145 / 0.076 / 0.012
+coefficient banks                    0.152 / 0.083 / 0.022   0.152 / 0.083 / 0.022
 code generator                       0.130 / 0.129 / 0.030   0.130 / 0.129 / 0.030
-estimator sequencer                  0.183 / 0.156 / 0.144   0.17 / 0.14 / 0.03
+estimator sequencer                  0.183 / 0.156 / 0.144   0.183 / 0.14 / 0.03
 estimator MAC, CORDIC, register      0.695 / 0.517 / 0.043   0.69 / 0.51 / 0.025
 file and SRAM interface
 history                              0.112 / 0.115 / 0.100   0.07 / 0.07 / 0.055
 CSR and AHB bridge                   0.082 / 0.083 / 0.080   0.06 / 0.06 / 0.055
 crossings and reset synchronizers    0.018 / 0.017 / 0.016   0.018 / 0.017 / 0.016
 port buffers                         0.082 / 0.085 / 0.000   0.082 / 0.085 / 0.000
-standard cells                       14.158 / 9.023 / 1.856  13.61 / 8.26 / 1.03
-partial / full, idle / full          63.7%, 13.1%            60.7%, 7.6%
+standard cells                       14.158 / 9.023 / 1.856  13.70 / 8.30 / 1.08
+partial / full, idle / full          63.7%, 13.1%            60.6%, 7.9%
 ===================================  ======================  ======================
 
 The budget does not reach the 58% that would leave two points for the
-layout. With these changes E stays at about 0.94 mW, and most of it is work
+layout. With these changes E stays at about 0.98 mW, and most of it is work
 that the function fixes: the lane enables, which change at every border
 between enabled and disabled slots (0.17 mW in slot control), zero
 outputs after sample outputs on ``cx*`` (0.15 mW), the estimator's measured
@@ -260,8 +282,12 @@ below 0.8 mW. The plan therefore has a further step for the tree above the
 gates, taken only if the measured figures leave the ratio above 60%: the
 lanes' stage gates are placed together near the tree's trunk in each lane, so
 that the tree above the gates reaches a few clusters, and its wire moves
-below the gates, where it switches only with enabled samples. Full load must
-stay at or below release 1.0's 13.633 mW in every step.
+below the gates, where it switches only with enabled samples. To reach 60%
+that step must move at least 0.19 mW of the tree's power below the lanes'
+stage gates, about 40% of it, and it leaves full load unchanged. Full load
+must stay at or below release 1.0's 13.633 mW on the routed layout in every
+step. If the ratio stays above 60% after these steps, the miss stands in
+signoff/pending with its best figure and the unit that limits it.
 
 Coefficient sets and chirps
 ---------------------------

@@ -70,17 +70,29 @@ proc drives_registers {net} {
 
 # Take the SRAM clock pins off the tree
 # The tree builder would give the SRAMs a macro tree of their own, balanced apart from the registers,
-# so they are hung on the register tree once it is built.
+# so they are hung on the register tree once it is built. An SRAM behind its own clock gate is hung
+# there by the gate's clock pin, and the gate is placed at the SRAM's clock pin.
 set sram_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
         continue
     }
     foreach iterm [$inst getITerms] {
-        if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk"} {
-            lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
-            $iterm disconnect
+        if {[[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk"} {
+            continue
         }
+        set source [driver [$iterm getNet]]
+        if {$source ne "NULL" && [string match ICG* [[[$source getInst] getMaster] getName]]} {
+            set gate [$source getInst]
+            set pin [$iterm getBBox]
+            set width [[$gate getMaster] getWidth]
+            set height [[$gate getMaster] getHeight]
+            set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+            $gate setLocation [expr {[$pin xMin] - $width - $dbu}] [expr {$y - $y % $height}]
+            set iterm [$gate findITerm CLK]
+        }
+        lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
+        $iterm disconnect
     }
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
