@@ -102,6 +102,13 @@ module abeam_cal #(
     wire                    record_load;
     wire [2:0]              record_slot;
     wire [9:0]              record_dump;
+    wire                    lane0_capture;
+    wire                    lane1_capture;
+    wire                    pipe_load;
+    wire                    p0_load;
+    wire                    chan_en_write;
+    wire                    est_en_next;
+    wire                    dump_done_next;
 
     cal_slot_ctrl #(
         .NUM_CHANNELS (NUM_CHANNELS)
@@ -115,6 +122,7 @@ module abeam_cal #(
         .corr_en         (corr_en),
         .code_lag        (code_lag),
         .chan_en         (chan_en),
+        .chan_en_write   (chan_en_write),
         .ref_chips       (ref_chips),
         .chirp_start     (chirp_start),
         .chirp_p0        (chirp_p0),
@@ -127,6 +135,10 @@ module abeam_cal #(
         .delay_shift     (delay_shift),
         .lane0_shift     (lane0_shift),
         .lane1_shift     (lane1_shift),
+        .lane0_capture   (lane0_capture),
+        .lane1_capture   (lane1_capture),
+        .pipe_load       (pipe_load),
+        .p0_load         (p0_load),
         .active_en       (active_en),
         .cx_valid        (cx_valid),
         .cx_first        (cx_first),
@@ -327,6 +339,9 @@ module abeam_cal #(
         .enable       (lane0_enable),
         .accept       (delay_shift),
         .shift        (lane0_shift),
+        .capture      (lane0_capture),
+        .pipe_load    (pipe_load),
+        .p0_load      (p0_load),
         .corr_load    (corr_load),
         .sum_load     (lane0_sum_load),
         .corr_zero    (corr_zero),
@@ -374,6 +389,9 @@ module abeam_cal #(
         .enable       (lane1_enable),
         .accept       (delay_shift),
         .shift        (lane1_shift),
+        .capture      (lane1_capture),
+        .pipe_load    (pipe_load),
+        .p0_load      (p0_load),
         .corr_load    (corr_load),
         .sum_load     (lane1_sum_load),
         .corr_zero    (corr_zero),
@@ -481,6 +499,7 @@ module abeam_cal #(
         .rec1_seq    (rec1_seq),
         .rec1_data   (rec1_data),
         .dump_done   (dump_done),
+        .dump_done_next (dump_done_next),
         .dump_number (dump_number),
         .hist_req    (hist_req),
         .hist_chan   (hist_chan),
@@ -518,7 +537,9 @@ module abeam_cal #(
         .rst_n          (core_rst_n),
         .scan_en        (scan_en),
         .est_en         (est_en),
+        .est_en_next    (est_en_next),
         .dump_done      (dump_done),
+        .dump_done_next (dump_done_next),
         .dump_seq       (dump_number[4:0]),
         .hist_req       (hist_req),
         .hist_chan      (hist_chan),
@@ -578,10 +599,13 @@ module abeam_cal #(
         .est_en          (est_en),
         .chan_en         (chan_en),
         .code_lag        (code_lag),
+        .write_chan_en   (chan_en_write),
+        .est_en_next     (est_en_next),
         .irq_core        (irq_core),
         .est_busy        (est_busy),
         .est_parked      (est_parked),
         .dump_done       (dump_done),
+        .dump_done_next  (dump_done_next),
         .dump_number     (dump_number),
         .ev_update_done  (ev_update_done),
         .ev_overrun      (ev_overrun),

@@ -20,11 +20,14 @@ module cal_csr #(
     output wire                    est_en,
     output reg  [NUM_CHANNELS-1:0] chan_en,
     output reg  [7:0]              code_lag,
+    output reg                     write_chan_en,
+    output wire                    est_en_next,
     output reg                     irq_core,
 
     input  wire                    est_busy,
     input  wire                    est_parked,
     input  wire                    dump_done,
+    input  wire                    dump_done_next,
     input  wire [9:0]              dump_number,
     input  wire                    ev_update_done,
     input  wire                    ev_overrun,
@@ -86,7 +89,6 @@ module cal_csr #(
     reg  [9:0]  last_dump;
     reg         register_clock_on;
     reg         write_control;
-    reg         write_chan_en;
     reg         write_code_lag;
     reg         write_irq_status;
     reg         write_irq_enable;
@@ -271,6 +273,7 @@ module cal_csr #(
     assign code_en = control[0];
     assign corr_en = control[1];
     assign est_en = control[2];
+    assign est_en_next = write_control ? bus_wdata[2] : control[2];
 
     // Stage the manual set only while the estimator is parked
     assign man_cw_set = {coef_set1, coef_set0};
@@ -290,14 +293,34 @@ module cal_csr #(
         if (!rst_n) begin
             irq_status <= 4'd0;
             irq_core <= 1'b0;
-            last_dump <= 10'd0;
         end
         else begin
             irq_status <= irq_events | (irq_status & ~irq_clear);
             irq_core <= |(irq_status & irq_enable);
-            if (dump_done)
-                last_dump <= dump_number;
         end
+    end
+
+    // Take the number of each finished dump
+    // The gate follows dump_done and stays open through reset.
+    reg  dump_load;
+    wire dump_clk;
+
+    always @(posedge clk) begin
+        dump_load <= ~rst_n | dump_done_next;
+    end
+
+    cal_clock_gate u_dump_gate (
+        .clk       (clk),
+        .enable    (dump_load),
+        .scan_en   (scan_en),
+        .gated_clk (dump_clk)
+    );
+
+    always @(posedge dump_clk) begin
+        if (!rst_n)
+            last_dump <= 10'd0;
+        else if (dump_done)
+            last_dump <= dump_number;
     end
 
     // Set ZERO_FILL on fill-marked samples; a clear in the same cycle loses

@@ -8,6 +8,7 @@ module cal_delay_line #(
     input  wire                      scan_en,
     input  wire [NUM_CHANNELS/2-1:0] accept,
     input  wire [NUM_CHANNELS/2-1:0] shift,
+    input  wire                      p0_load,
     input  wire [NUM_CHANNELS/2-1:0] select,
     input  wire [15:0]               sample_i,
     input  wire [15:0]               sample_q,
@@ -21,6 +22,18 @@ module cal_delay_line #(
     localparam SLOTS = NUM_CHANNELS / 2;
 
     wire [64*SLOTS-1:0] taps;
+
+    // Gate of the counts
+    // A count changes only with an accepted sample, so its gate follows the
+    // valid strobe of P0 and stays open through reset.
+    wire count_clk;
+
+    cal_clock_gate u_count_gate (
+        .clk       (clk),
+        .enable    (p0_load),
+        .scan_en   (scan_en),
+        .gated_clk (count_clk)
+    );
 
     // Two past samples per channel
     // A sample of a live channel enters its channel's line from the P0 input
@@ -50,7 +63,7 @@ module cal_delay_line #(
             // bit 0 for x1 and bit 1 for x2. A sample that skips the line clears it.
             reg [1:0] count;
 
-            always @(posedge clk) begin
+            always @(posedge count_clk) begin
                 if (!rst_n) begin
                     count <= 2'b00;
                 end else if (accept[slot]) begin

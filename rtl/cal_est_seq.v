@@ -8,7 +8,9 @@ module cal_est_seq #(
     input  wire        scan_en,
 
     input  wire        est_en,
+    input  wire        est_en_next,
     input  wire        dump_done,
+    input  wire        dump_done_next,
     input  wire [4:0]  dump_seq,
     input  wire        host_state_busy,
 
@@ -538,7 +540,33 @@ module cal_est_seq #(
     wire [33:0] rom_instruction  = microcode(rom_address);
     wire        advance          = running && !holding && !channel_end;
 
+    // Gate of the fetch, mode and step registers
+    // They change only while a pass runs, while the MAC or the CORDIC drains,
+    // and when the mode leaves off or idle. The enable takes the next mode and
+    // the next est_en and dump_done, so that it opens at the edge at which a
+    // wake-up arrives. It stays open through reset.
+    reg        fetch_load;
+    wire       fetch_clk;
+    reg        mac_issued;
+    reg  [4:0] cordic_left;
+
     always @(posedge clk) begin
+        if (!rst_n)
+            fetch_load <= 1'b1;
+        else
+            fetch_load <= run_next || mac_issue || cordic_issue || cordic_left > 5'd1
+                          || (mode_next == MODE_OFF && est_en_next)
+                          || (mode_next == MODE_IDLE && (!est_en_next || dump_done_next));
+    end
+
+    cal_clock_gate u_fetch_gate (
+        .clk       (clk),
+        .enable    (fetch_load),
+        .scan_en   (scan_en),
+        .gated_clk (fetch_clk)
+    );
+
+    always @(posedge fetch_clk) begin
         if (!rst_n) begin
             mode        <= MODE_OFF;
             run         <= 1'b0;
@@ -654,10 +682,7 @@ module cal_est_seq #(
     wire [4:0] opcode_next = (start_channel || advance) ? rom_instruction[33:29] : opcode;
     wire       mac_next = run_next && opcode_next == OP_MAC;
     wire       cordic_next = run_next && (opcode_next == OP_CVEC || opcode_next == OP_CROT || opcode_next == OP_CDIV);
-    reg        mac_issued;
-    reg  [4:0] cordic_left;
-
-    always @(posedge clk) begin
+    always @(posedge fetch_clk) begin
         if (!rst_n) begin
             mac_issued    <= 1'b0;
             mac_active    <= 1'b0;
@@ -751,7 +776,7 @@ module cal_est_seq #(
     wire pass_start = mode == MODE_IDLE && start_channel;
     reg  pass_first;
 
-    always @(posedge clk) begin
+    always @(posedge fetch_clk) begin
         if (!rst_n)
             pass_first <= 1'b0;
         else

@@ -9,6 +9,8 @@ module cal_estimator #(
 
     input  wire         est_en,
     input  wire         dump_done,
+    input  wire         dump_done_next,
+    input  wire         est_en_next,
     input  wire [4:0]   dump_seq,
 
     output wire         hist_req,
@@ -147,7 +149,9 @@ module cal_estimator #(
         .rst_n           (rst_n),
         .scan_en         (scan_en),
         .est_en          (est_en),
+        .est_en_next     (est_en_next),
         .dump_done       (dump_done),
+        .dump_done_next  (dump_done_next),
         .dump_seq        (dump_seq),
         .host_state_busy (host_state_busy),
         .hist_rvalid     (hist_rvalid),

@@ -17,6 +17,7 @@ module cal_history #(
     input  wire [127:0] rec1_data,
 
     output reg          dump_done,
+    output wire         dump_done_next,
     output reg  [9:0]   dump_number,
 
     input  wire         hist_req,
@@ -40,6 +41,7 @@ module cal_history #(
     wire [255:0] record_data = {rec1_data, rec0_data};
 
     wire [1:0]   write_valid;
+    wire [1:0]   carry_valid;
     wire [15:0]  write_addr;
     wire [255:0] write_data;
 
@@ -98,6 +100,7 @@ module cal_history #(
                 stage2_data <= stage1_data;
             end
 
+            assign carry_valid[lane] = stage1_valid;
             assign write_valid[lane] = stage2_valid;
             assign write_addr[lane*8 +: 8] = stage2_addr;
             assign write_data[lane*128 +: 128] = stage2_data;
@@ -120,11 +123,18 @@ module cal_history #(
             estimator_pending <= hist_req | (estimator_pending & ~estimator_grant);
     end
 
-    always @(posedge clk) begin
-        if (hist_req) begin
-            estimator_chan <= hist_chan;
-            estimator_seq <= hist_seq;
-        end
+    wire estimator_clk;
+
+    cal_clock_gate u_estimator_gate (
+        .clk       (clk),
+        .enable    (hist_req),
+        .scan_en   (scan_en),
+        .gated_clk (estimator_clk)
+    );
+
+    always @(posedge estimator_clk) begin
+        estimator_chan <= hist_chan;
+        estimator_seq <= hist_seq;
     end
 
     // Hold a host read until its bank is free of dump writes and estimator reads
@@ -144,10 +154,38 @@ module cal_history #(
             host_pending <= host_req | (host_pending & ~host_grant);
     end
 
-    always @(posedge clk) begin
-        if (host_req)
-            host_pending_addr <= host_addr;
+    wire host_clk;
+
+    cal_clock_gate u_host_gate (
+        .clk       (clk),
+        .enable    (host_req),
+        .scan_en   (scan_en),
+        .gated_clk (host_clk)
+    );
+
+    always @(posedge host_clk) begin
+        host_pending_addr <= host_addr;
     end
+
+    // Bank input gate
+    // The bank inputs change only with a dump write, an estimator read or a host
+    // read, or when a strobe falls, so the gate opens in the cycle before any of
+    // these can reach a bank, and through reset.
+    wire [3:0] bank_ce_next;
+    reg        bank_load;
+    wire       bank_clk;
+
+    always @(posedge clk) begin
+        bank_load <= ~rst_n | (|carry_valid) | hist_req | estimator_pending
+                     | host_req | host_pending | (|bank_ce_next);
+    end
+
+    cal_clock_gate u_bank_gate (
+        .clk       (clk),
+        .enable    (bank_load),
+        .scan_en   (scan_en),
+        .gated_clk (bank_clk)
+    );
 
     // Bank input registers, placed next to the macros
     genvar bank;
@@ -164,18 +202,20 @@ module cal_history #(
             wire estimator_now = estimator_grant & (estimator_lane == bank_lane);
             wire host_now = host_grant & (host_bank == bank);
 
-            always @(posedge clk) begin
+            assign bank_ce_next[bank] = write_now | estimator_now | host_now;
+
+            always @(posedge bank_clk) begin
                 if (!rst_n) begin
                     ce <= 1'b0;
                     we <= 1'b0;
                 end
                 else begin
-                    ce <= write_now | estimator_now | host_now;
+                    ce <= bank_ce_next[bank];
                     we <= write_now;
                 end
             end
 
-            always @(posedge clk) begin
+            always @(posedge bank_clk) begin
                 if (write_now)
                     addr <= write_addr[(bank / 2)*8 +: 8];
                 else if (estimator_now)
@@ -246,20 +286,41 @@ module cal_history #(
     // Signal the end of a dump one cycle after the last slot's write
     // The dump number is rebuilt from lane 0's last write, its slot from the
     // bank address and its top bits from the record's tag.
-    reg last_record;
+    reg  last_record;
+    reg  number_load;
+    wire number_clk;
+
+    assign dump_done_next = last_record;
 
     always @(posedge clk) begin
         if (!rst_n) begin
             last_record <= 1'b0;
             dump_done <= 1'b0;
-            dump_number <= 10'd0;
         end
         else begin
             last_record <= write_valid[0] & (write_addr[2:0] == LAST_SLOT);
             dump_done <= last_record;
-            if (last_record)
-                dump_number <= {bank_wdata[127:123], bank_addr[7:3]};
         end
+    end
+
+    // Take the dump number from the last record
+    // The gate opens with the record and through reset.
+    always @(posedge clk) begin
+        number_load <= ~rst_n | (write_valid[0] & (write_addr[2:0] == LAST_SLOT));
+    end
+
+    cal_clock_gate u_number_gate (
+        .clk       (clk),
+        .enable    (number_load),
+        .scan_en   (scan_en),
+        .gated_clk (number_clk)
+    );
+
+    always @(posedge number_clk) begin
+        if (!rst_n)
+            dump_number <= 10'd0;
+        else if (last_record)
+            dump_number <= {bank_wdata[127:123], bank_addr[7:3]};
     end
 
     // Return the estimator's record with the lane's two banks

@@ -16,6 +16,9 @@ module cal_lane #(
     input  wire [5:0]                enable,
     input  wire [NUM_CHANNELS/2-1:0] accept,
     input  wire [NUM_CHANNELS/2-1:0] shift,
+    input  wire                      capture,
+    input  wire                      pipe_load,
+    input  wire                      p0_load,
     input  wire                      corr_load,
     input  wire                      sum_load,
     input  wire                      corr_zero,
@@ -48,13 +51,28 @@ module cal_lane #(
 );
 
     // P0 input registers
+    // They hold over samples that the lane does not use, so that the sample
+    // bus to the delay lines and the filter stays still. The load enable comes
+    // from the port strobes and is therefore a mux, not a clock gate.
     reg [15:0] sample_i;
     reg [15:0] sample_q;
 
     always @(posedge clk) begin
-        sample_i <= rx_i;
-        sample_q <= rx_q;
+        if (capture) begin
+            sample_i <= rx_i;
+            sample_q <= rx_q;
+        end
     end
+
+    // Gate of the P1 to P5 tags and the fill marks
+    wire pipe_clk;
+
+    cal_clock_gate u_pipe_gate (
+        .clk       (clk),
+        .enable    (pipe_load),
+        .scan_en   (scan_en),
+        .gated_clk (pipe_clk)
+    );
 
     // Past samples
     wire [15:0] prev_i;
@@ -71,6 +89,7 @@ module cal_lane #(
         .scan_en  (scan_en),
         .accept   (accept),
         .shift    (shift),
+        .p0_load  (p0_load),
         .select   (select),
         .sample_i (sample_i),
         .sample_q (sample_q),
@@ -153,7 +172,7 @@ module cal_lane #(
     // Generation of each sample, P1 to P5
     reg [5:1] gen_tag;
 
-    always @(posedge clk) begin
+    always @(posedge pipe_clk) begin
         gen_tag <= {gen_tag[4:1], gen_p0};
     end
 
@@ -163,12 +182,12 @@ module cal_lane #(
     wire [NUM_CHANNELS/2-1:0] fill_select = {NUM_CHANNELS/2{enable[0]}} & select & ~line_full;
     reg  [5:1]                fill_tag;
 
-    always @(posedge clk) begin
+    always @(posedge pipe_clk) begin
         fill_tag <= {fill_tag[4:1], |fill_select};
     end
 
     // Report fill-marked samples per slot
-    always @(posedge clk) begin
+    always @(posedge pipe_clk) begin
         if (!rst_n) begin
             fill_event <= {NUM_CHANNELS/2{1'b0}};
         end else begin

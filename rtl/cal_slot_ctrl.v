@@ -12,6 +12,7 @@ module cal_slot_ctrl #(
     input  wire                      corr_en,
     input  wire [7:0]                code_lag,
     input  wire [NUM_CHANNELS-1:0]   chan_en,
+    input  wire                      chan_en_write,
     input  wire [2:0]                ref_chips,
     output wire                      chirp_start,
     output wire                      chirp_p0,
@@ -19,11 +20,15 @@ module cal_slot_ctrl #(
     output reg  [NUM_CHANNELS/2-1:0] slot_p0,
     output reg  [NUM_CHANNELS/2-1:0] lane0_select,
     output reg  [NUM_CHANNELS/2-1:0] lane1_select,
-    output reg  [5:0]                lane0_enable,
-    output reg  [5:0]                lane1_enable,
+    output wire [5:0]                lane0_enable,
+    output wire [5:0]                lane1_enable,
     output reg  [NUM_CHANNELS/2-1:0] delay_shift,
     output reg  [NUM_CHANNELS/2-1:0] lane0_shift,
     output reg  [NUM_CHANNELS/2-1:0] lane1_shift,
+    output wire                      lane0_capture,
+    output wire                      lane1_capture,
+    output reg                       pipe_load,
+    output reg                       p0_load,
     output reg  [NUM_CHANNELS-1:0]   active_en,
     output reg                       cx_valid,
     output reg                       cx_first,
@@ -52,10 +57,42 @@ module cal_slot_ctrl #(
     localparam [SLOTS-1:0] LAST_SLOT = FIRST_SLOT << (SLOTS - 1);
 
     // Strobe pipelines, bit n for stage Pn
-    reg [5:0] valid;
-    reg [5:0] first;
-    reg [5:0] chirp;
+    reg       valid_in;
+    reg       first_in;
+    reg       chirp_in;
+    reg [5:1] valid_pipe;
+    reg [5:1] first_pipe;
+    reg [5:1] chirp_pipe;
     reg [5:1] counted;
+
+    wire [5:0] valid = {valid_pipe, valid_in};
+    wire [5:0] first = {first_pipe, first_in};
+    wire [5:0] chirp = {chirp_pipe, chirp_in};
+
+    // Pipeline gate
+    // P1 to P6 change only while a sample is in P0 to P5 or leaves P6, so
+    // their gate opens from an accepted sample until the pipeline is empty.
+    // P0 takes the port strobes as they arrive and stays on the free clock.
+    // Both enables are high through reset, so that the reset reaches the
+    // registers behind them.
+    wire pipe_clk;
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            pipe_load <= 1'b1;
+            p0_load <= 1'b1;
+        end else begin
+            pipe_load <= rx_valid | (|valid);
+            p0_load <= rx_valid;
+        end
+    end
+
+    cal_clock_gate u_pipe_gate (
+        .clk       (clk),
+        .enable    (pipe_load),
+        .scan_en   (scan_en),
+        .gated_clk (pipe_clk)
+    );
 
     // Round state
     reg       in_dump;
@@ -78,19 +115,32 @@ module cal_slot_ctrl #(
     assign chirp_p0 = chirp[0];
     assign round_p0 = first[0];
 
-    // Input strobes and valid pipeline
+    // Input strobes
     always @(posedge clk) begin
         if (!rst_n) begin
-            valid <= 6'd0;
-            first <= 6'd0;
-            chirp <= 6'd0;
+            valid_in <= 1'b0;
+            first_in <= 1'b0;
+            chirp_in <= 1'b0;
+        end else begin
+            valid_in <= rx_valid;
+            first_in <= round_start;
+            chirp_in <= chirp_start;
+        end
+    end
+
+    // Valid pipeline
+    always @(posedge pipe_clk) begin
+        if (!rst_n) begin
+            valid_pipe <= 5'd0;
+            first_pipe <= 5'd0;
+            chirp_pipe <= 5'd0;
             cx_valid <= 1'b0;
             cx_first <= 1'b0;
             cx_chirp <= 1'b0;
         end else begin
-            valid <= {valid[4:0], rx_valid};
-            first <= {first[4:0], round_start};
-            chirp <= {chirp[4:0], chirp_start};
+            valid_pipe <= valid[4:0];
+            first_pipe <= first[4:0];
+            chirp_pipe <= chirp[4:0];
             cx_valid <= valid[5];
             cx_first <= first[5];
             cx_chirp <= chirp[5];
@@ -168,7 +218,27 @@ module cal_slot_ctrl #(
     // Take channel enables at the chirp boundary
     // CHAN_EN is staged by one register here, so that the enable of the
     // chirp's slot-0 samples is known one cycle ahead of their operand load.
+    // CHAN_EN changes only at the edge after its write strobe, so the stage
+    // loads in the cycle after the strobe and in reset.
+    reg  stage_load;
+    wire stage_clk;
+
     always @(posedge clk) begin
+        if (!rst_n) begin
+            stage_load <= 1'b1;
+        end else begin
+            stage_load <= chan_en_write;
+        end
+    end
+
+    cal_clock_gate u_stage_gate (
+        .clk       (clk),
+        .enable    (stage_load),
+        .scan_en   (scan_en),
+        .gated_clk (stage_clk)
+    );
+
+    always @(posedge stage_clk) begin
         if (!rst_n) begin
             chan_en_staged <= {NUM_CHANNELS{1'b1}};
         end else begin
@@ -226,13 +296,31 @@ module cal_slot_ctrl #(
     wire [SLOTS-1:0] lane1_take = {SLOTS{rx_valid}} & slot_next & lane1_ready;
 
     // Gate enables of the lanes, one stage ahead
+    reg       lane0_enable_in;
+    reg       lane1_enable_in;
+    reg [5:1] lane0_enable_pipe;
+    reg [5:1] lane1_enable_pipe;
+
+    assign lane0_enable = {lane0_enable_pipe, lane0_enable_in};
+    assign lane1_enable = {lane1_enable_pipe, lane1_enable_in};
+
     always @(posedge clk) begin
         if (!rst_n) begin
-            lane0_enable <= 6'd0;
-            lane1_enable <= 6'd0;
+            lane0_enable_in <= 1'b0;
+            lane1_enable_in <= 1'b0;
         end else begin
-            lane0_enable <= {lane0_enable[4:0], |lane0_take};
-            lane1_enable <= {lane1_enable[4:0], |lane1_take};
+            lane0_enable_in <= |lane0_take;
+            lane1_enable_in <= |lane1_take;
+        end
+    end
+
+    always @(posedge pipe_clk) begin
+        if (!rst_n) begin
+            lane0_enable_pipe <= 5'd0;
+            lane1_enable_pipe <= 5'd0;
+        end else begin
+            lane0_enable_pipe <= lane0_enable[4:0];
+            lane1_enable_pipe <= lane1_enable[4:0];
         end
     end
 
@@ -278,15 +366,24 @@ module cal_slot_ctrl #(
     endgenerate
 
     // Shift the delay lines of live channels
+    wire [SLOTS-1:0] lane0_shift_next = {SLOTS{rx_valid}} & slot_next & lane0_live;
+    wire [SLOTS-1:0] lane1_shift_next = {SLOTS{rx_valid}} & slot_next & lane1_live;
+
     always @(posedge clk) begin
         if (!rst_n) begin
             lane0_shift <= {SLOTS{1'b0}};
             lane1_shift <= {SLOTS{1'b0}};
         end else begin
-            lane0_shift <= {SLOTS{rx_valid}} & slot_next & lane0_live;
-            lane1_shift <= {SLOTS{rx_valid}} & slot_next & lane1_live;
+            lane0_shift <= lane0_shift_next;
+            lane1_shift <= lane1_shift_next;
         end
     end
+
+    // Load the P0 input registers for every sample that a lane uses
+    // A sample in slot 1 of a chirp round can load the P1 operands without
+    // being live, so both uses count.
+    assign lane0_capture = (|lane0_take) | (|lane0_shift_next);
+    assign lane1_capture = (|lane1_take) | (|lane1_shift_next);
 
     // Round tags, one register group per stage
     // A tag changes only with a round. Each stage loads it from the round's
@@ -327,7 +424,7 @@ module cal_slot_ctrl #(
     reg [SLOTS-1:0] slot_p4;
     reg [SLOTS-1:0] slot_p5;
 
-    always @(posedge clk) begin
+    always @(posedge pipe_clk) begin
         if (!rst_n) begin
             slot_p4 <= LAST_SLOT;
             slot_p5 <= LAST_SLOT;
@@ -347,7 +444,7 @@ module cal_slot_ctrl #(
     reg [2:0] chips_p4;
     reg [2:0] chips_p5;
 
-    always @(posedge clk) begin
+    always @(posedge pipe_clk) begin
         if (!rst_n) begin
             chips_p2 <= 3'd0;
             chips_p3 <= 3'd0;
@@ -362,7 +459,7 @@ module cal_slot_ctrl #(
     end
 
     // Samples of counted rounds
-    always @(posedge clk) begin
+    always @(posedge pipe_clk) begin
         if (!rst_n) begin
             counted <= 5'd0;
         end else begin
@@ -378,7 +475,7 @@ module cal_slot_ctrl #(
     // Correlator write enables
     // A slot-0 sample right behind another one of the same channel reads
     // its sums before they are written, so it is forwarded in the adder stage.
-    always @(posedge clk) begin
+    always @(posedge pipe_clk) begin
         if (!rst_n) begin
             corr_write <= {SLOTS{1'b0}};
             corr_forward <= 1'b0;
@@ -397,7 +494,7 @@ module cal_slot_ctrl #(
     wire lane0_sum_take = counted[4] & (lane0_enable[4] | bound_p4);
     wire lane1_sum_take = counted[4] & (lane1_enable[4] | bound_p4);
 
-    always @(posedge clk) begin
+    always @(posedge pipe_clk) begin
         if (!rst_n) begin
             lane0_sum_load <= 1'b0;
             lane1_sum_load <= 1'b0;

@@ -12,7 +12,17 @@ module cal_sram_256x64 (
 
     wire [63:0] macro_rdata;
     wire        rdata_clk;
+    wire        macro_clk;
     reg         read_done;
+
+    // Clock the macro only when it is selected
+    // Its chip enable is a flop, and the macro ignores a cycle without it.
+    cal_clock_gate u_macro_gate (
+        .clk       (clk),
+        .enable    (ce),
+        .scan_en   (scan_en),
+        .gated_clk (macro_clk)
+    );
 
     // Macro
     fakeram_256x64 u_macro (
@@ -20,7 +30,7 @@ module cal_sram_256x64 (
         .addr_in (addr),
         .we_in   (we),
         .wd_in   (wdata),
-        .clk     (clk),
+        .clk     (macro_clk),
         .ce_in   (ce)
     );
 
