@@ -36,6 +36,8 @@ help:
 	@echo "make views        LEF, Liberty and SPEF at SS and FF, SDC, netlists and pin file of the routed block, read back"
 	@echo "make views-checks-fail  each read-back of the views on its bad inputs"
 	@echo "make units-picture  picture of the routed block's units, for the README"
+	@echo "make landing-check  CHAN_EN landings of enable_sweep on the RTL against the recorded ones"
+	@echo "make landing-check-fail  landing-check on its bad record"
 	@echo "make ci           what continuous integration runs"
 
 # reference model and cases
@@ -135,7 +137,7 @@ signoff: layout views bench-cases
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory views-checks-fail || status=1; \
-	$(MAKE) --no-print-directory -k own-checks own-checks-fail scan-shift OWN_RUN=$(FLOW_RUN) OWN_ODB=$(FLOW_DIR)/9_final.odb \
+	$(MAKE) --no-print-directory -k own-checks own-checks-fail landing-check-fail scan-shift OWN_RUN=$(FLOW_RUN) OWN_ODB=$(FLOW_DIR)/9_final.odb \
 		OWN_DEF=$(FLOW_DIR)/final.def OWN_NETLIST=$(FLOW_DIR)/final.v OWN_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef \
 		OWN_CHAINS=$(FLOW_DIR)/scan_chains.tsv OWN_CLOCKS=propagated || status=1; \
 	echo "signoff: $(FLOW_RUN): sign-off command and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \

@@ -25,6 +25,7 @@ step ci-flow
 step equiv
 step early
 step checks
+step landing-check
 
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"

@@ -33,7 +33,7 @@ SPACING = 150
 
 class Op:
     __slots__ = ("cycle", "kind", "address", "data", "mask", "holder",
-                 "watch", "parked_watch", "stable")
+                 "watch", "parked_watch", "stable", "landing")
 
     def __init__(self, cycle, kind, address=0, data=0, mask=0):
         self.cycle = cycle
@@ -45,6 +45,7 @@ class Op:
         self.watch = None
         self.parked_watch = None
         self.stable = False
+        self.landing = None
 
 
 class Builder:
@@ -220,9 +221,13 @@ class Builder:
         self.next_op = c + SPACING
         return c
 
-    def write(self, address, data, at=None):
+    def write(self, address, data, at=None, landing=None):
+        """Write data; with landing, the core holds it from exactly that cycle on."""
         c = self._claim(WRITE, at)
         op = Op(c, WRITE, address, data & 0xFFFFFFFF)
+        op.landing = landing
+        check(landing is None or c + EARLIEST <= landing <= c + LATEST,
+              f"{self.name}: write at {c} lands at {landing}, outside its window")
         if address == CTRL and not data & 1:
             self.code_stopped = c
         kind = region(address)
@@ -231,11 +236,12 @@ class Builder:
             op.kind = WRITE_ERROR
         else:
             op.holder = {}
-            self.core.schedule_write(c + self.landing, address, data, op.holder)
+            self.core.schedule_write(c + self.landing if landing is None else landing,
+                                     address, data, op.holder)
             if kind == "state" or address == COEF_STAGE:
                 op.parked_watch = self.core.watch_read(STATUS, c + EARLIEST - MARGIN,
                                                        c + LATEST + MARGIN)
-            if address == CHAN_EN:
+            if address == CHAN_EN and landing is None:
                 self.core.watch_enables(c + EARLIEST - MARGIN, c + LATEST + MARGIN, data,
                                         op.holder)
         self.ops.append(op)
@@ -443,7 +449,7 @@ class Builder:
                     check(not op.holder["busy"], f"{name}: est_en falls at {c} during a pass")
                     none("dump_done")
                     none("est_busy_edge")
-        elif address == CHAN_EN and changed:
+        elif address == CHAN_EN and changed and op.landing is None:
             none("copy")
         elif address == CODE_LAG and changed:
             none("reference")

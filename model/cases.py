@@ -9,7 +9,7 @@ import time
 
 from . import core as regs
 from .builder import LATEST, MARGIN, SPACING, WRITE, Builder
-from .casefile import FILES, render_case, write_case
+from .casefile import FILES, offset_name, render_case, write_case
 from .channels import Channel, cos_sin
 from .core import ROUNDS_PER_DUMP, ModelError, check, split_record
 from .datapath import complex_gain, filter_tap, unpack_set
@@ -1034,6 +1034,84 @@ def case_enable(context):
     return builder
 
 
+# enable_sweep
+
+
+# The bench starts an op at the first hclk edge that sees its stim line or a later one.
+# Those edges fall on the lines of one phase modulo 4, and at the bench's default hclk
+# phase the RTL's CHAN_EN register holds a write issued on such a line from exactly
+# SWEEP_DELAY cycles later. make landing-check fails when either of them moves.
+SWEEP_PHASE = 0
+SWEEP_DELAY = 14
+SWEEP_OFFSETS = (-1, 0, 1, 2)
+
+
+def sweep_step(builder, enables, offset):
+    """Land CHAN_EN offset cycles from the slot-0 sample k of a chirp round, and chirp
+    again one round later."""
+    name = builder.name
+    core = builder.core
+    slots = builder.slots
+    before = core.chan_en
+    check(core.active_en == before, f"{name}: an enable waits before the sweep write")
+
+    # issue the write on an hclk edge line
+    at = max(builder.cycle + MARGIN + slots, builder.next_op)
+    at += (SWEEP_PHASE - at) % 4
+    stream_while(builder, lambda: builder.cycle + MARGIN + slots <= at)
+    builder.write(regs.CHAN_EN, enables, at=at, landing=at + SWEEP_DELAY)
+
+    # Move the chirp round with a gap of fewer than S cycles two rounds ahead, so
+    # that no pause starts and slot S-1 of the round before still falls in k-1.
+    chirp = at + SWEEP_DELAY - offset
+    align_round(builder, chirp - 2 * slots)
+    stream_rounds(builder, 2)
+    check(builder.cycle == chirp, f"{name}: chirp round misplaced")
+    builder.round(1)
+    taken = enables if offset <= 0 else before
+    check(core.active_en == taken,
+          f"{name}: CHAN_EN landing at {offset_name(offset)} gives ACTIVE_EN {core.active_en:#06x}, "
+          f"not {taken:#06x}")
+    builder.round(1)
+    stream_rounds(builder, 2)
+    read_fill(builder, enables & ~before)
+
+
+def case_enable_sweep(context):
+    builder = context.builder("enable_sweep")
+    channels = context.channels
+    core = builder.core
+    every = core.all_channels
+    lane0 = bits(0, 2, channels - 2)
+    lane1 = bits(1, 3, channels - 1)
+    swept = lane0 | lane1
+    builder.sources = [Pattern("random", context.seed * 100 + channel)
+                       for channel in range(channels)]
+
+    # give the swept channels taps that show x1 and x2
+    builder.idle(32)
+    stage_all(builder, FILL_TAPS, sorted(channel for channel in range(channels)
+                                         if swept >> channel & 1))
+    stream_settled(builder)
+    builder.round(1)
+    stream_rounds(builder, 2)
+    read_fill(builder, every)
+    builder.fill_start = builder.cycle
+
+    # enable, disable, and swap the lanes, landing in k-1 to k+2 each
+    steps = (("enable", every & ~swept, every),
+             ("disable", every, every & ~swept),
+             ("swap", every & ~lane0, every & ~lane1))
+    for kind, base, enables in steps:
+        for offset in SWEEP_OFFSETS:
+            if core.chan_en != base or core.active_en != base:
+                chirp_in(builder, base)
+            sweep_step(builder, enables, offset)
+            builder.progress(f"  {builder.name}: {kind} lands at {offset_name(offset)}")
+    builder.finish()
+    return builder
+
+
 # gaps
 
 
@@ -1702,6 +1780,7 @@ CASES = {
     "reset_fabric": (case_reset_fabric, (20,), True),
     "reset_both": (case_reset_both, (21, 15), False),
     "history": (case_history, (25,), False),
+    "enable_sweep": (case_enable_sweep, (26,), False),
 }
 
 
@@ -1727,8 +1806,18 @@ def build(name, channels, landing, out, progress):
     return size
 
 
+# Cases whose files depend on where bus writes land, with the reason
+FIXED_LANDINGS = {
+    "enable_sweep": "its CHAN_EN writes land in exactly the cycles around a chirp that the "
+                    "RTL gives them, which make landing-check measures",
+}
+
+
 def check_landing(name, channels, progress):
     """Build a case with bus writes landing early, midway and late; the files must agree."""
+    if name in FIXED_LANDINGS:
+        progress(f"{name}: skipped, {FIXED_LANDINGS[name]}")
+        return False
     quiet = lambda text: None
     reference = render_case(make(name, channels, 4, quiet))
     for landing in (52, 100):
@@ -1737,6 +1826,7 @@ def check_landing(name, channels, progress):
             check(other[file] == reference[file],
                   f"{name}: {file} differs when bus writes land at +{landing}")
     progress(f"{name}: same files for bus writes landing at +4, +52 and +100")
+    return True
 
 
 def remove_stale(out, progress):
@@ -1766,9 +1856,8 @@ def main(argv=None):
         print(text, flush=True)
 
     if args.check_landing:
-        for name in names:
-            check_landing(name, args.channels, progress)
-        print(f"{len(names)} passed, 0 failed")
+        checked = sum(check_landing(name, args.channels, progress) for name in names)
+        print(f"{checked} passed, 0 failed, {len(names) - checked} skipped")
         return 0
 
     total = 0

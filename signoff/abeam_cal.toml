@@ -10,3 +10,9 @@ run = "channels16"
 synth = "build/flow/$run/synth/synth.v"
 def = "build/flow/$run/final.def"
 gds = "build/flow/$run/final.gds"
+
+# CHAN_EN landings around a chirp, beyond the twelve runs of design.json
+[[extra_bench]]
+top = "abeam_cal_tb"
+files = ["tb/abeam_cal_tb.sv"]
+plusargs = ["+test=enable_sweep"]

@@ -42,7 +42,7 @@ ANNOTATED_MIN_PCT := 95
 .PHONY: own-checks own-checks-fail xsim scan-shift utilization slvt clock-gating power power-units power-toggles own-always
 own-always:
 
-own-checks: xsim scan-shift utilization slvt clock-gating power power-units
+own-checks: xsim scan-shift utilization slvt clock-gating power power-units landing-check
 
 OWN_LAYOUT_INPUTS = CHECK_ODB=$(OWN_ODB) CHECK_DEF=$(OWN_DEF)
 
@@ -185,6 +185,27 @@ $(POWER_DIR)/toggles.txt: $(POWER_DIR)/workload.vcd $(POWER_DIR)/partial.vcd $(P
 	@echo "power-toggles: $@ written"
 
 power-toggles: $(POWER_DIR)/toggles.txt
+
+# CHAN_EN landings of enable_sweep on the RTL, against the ones the case was built with
+LANDING_CASE := enable_sweep
+LANDING_RECORD := tests/cases/$(LANDING_CASE)/landings.txt
+LANDING_LOG := $(OWN_OUT)/landing/$(LANDING_CASE).log
+LANDING_COMPARE = timeout $(OWN_CHECK_SECONDS) $(PYTHON) $(OWN_SCRIPTS)/landing_check.py --log $(LANDING_LOG) --record
+
+.PHONY: landing-check landing-check-fail
+
+# Compare the landings also when the bench fails, since a moved landing fails both
+landing-check: $(SRAM_MODELS) $(CELL_MODELS) $(OWN_CASE_DIR)/$(LANDING_CASE)/stim.hex
+	@mkdir -p $(dir $(LANDING_LOG))
+	@echo "landing: simulating $(LANDING_CASE) on the RTL"
+	@status=0; \
+	( $(call run_simulation,landing,$(call simulate_four_state,$(OWN_RTL) $(SRAM_MODELS) $(OWN_BENCH) $(OWN_TESTS)/landing_tb.sv,$(CELL_MODELS),landing_tb,+test=$(LANDING_CASE) +period_ns=1),$(LANDING_LOG),BENCH) ) || status=1; \
+	$(LANDING_COMPARE) $(LANDING_RECORD) || status=1; \
+	exit $$status
+
+# The bad record moves the landing of write 6 from k+1 to k, one cycle earlier.
+landing-check-fail: landing-check
+	@$(call expect_failure,landing-check,$(LANDING_COMPARE) $(OWN_CASES)/landings_moved.txt,landing-check: FAIL.* write 6 (op [0-9]*) lands in line [0-9]* (k+1). recorded line [0-9]* (k)$$,$(OWN_OUT)/fail/landing.log)
 
 # Each check on its bad input
 # The scan chain list loses the first flop of chain 5, so the list and the netlist disagree by one.
