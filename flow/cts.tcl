@@ -138,15 +138,23 @@ foreach sram_clock $sram_clocks {
         set parent [input_net [$source getInst]]
     }
 
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$sram_index]
-    set net [odb::dbNet_create $block clknet_sram_$sram_index]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $parent
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
-    set width [[$buffer getMaster] getWidth]
-    $buffer setLocation [expr {[$pin xMin] - $width - $dbu}] [expr {$y - $y % [[$buffer getMaster] getHeight]}]
-    $buffer setPlacementStatus PLACED
+    # Hang a gated SRAM by its gate, which is sized up to drive the SRAM pin, and an ungated one by a buffer
+    set gate [$iterm getInst]
+    if {[string match ICG* [[$gate getMaster] getName]]} {
+        $gate swapMaster [[ord::get_db] findMaster $sram_gate_cell]
+        $iterm connect $parent
+        set buffer $gate
+    } else {
+        set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $sram_clock_buffer] clkbuf_sram_$sram_index]
+        set net [odb::dbNet_create $block clknet_sram_$sram_index]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $parent
+        [$buffer findITerm Y] connect $net
+        $iterm connect $net
+        set width [[$buffer getMaster] getWidth]
+        $buffer setLocation [expr {[$pin xMin] - $width - $dbu}] [expr {$y - $y % [[$buffer getMaster] getHeight]}]
+        $buffer setPlacementStatus PLACED
+    }
     set source [driver $parent]
     lassign [[$source getInst] getLocation] parent_x parent_y
     puts [format "cts: %s on %s from %s, %.1f um away" [[$iterm getInst] getName] [$buffer getName] [$parent getName] \

@@ -98,6 +98,8 @@ set cts_max_skew 60
 set cts_max_slew 50
 set sram_clock_lead 3
 set sram_clock_buffer BUFx12_ASAP7_75t_L
+# An SRAM behind its own gate is driven by the gate, sized up for the 25 fF clock pin
+set sram_gate_cell ICGx3_ASAP7_75t_R
 set port_register_ports {rx* cx*}
 set clock_wire_layer M5
 set clock_ndr_layers M4:M7

@@ -322,6 +322,8 @@ module abeam_cal #(
     wire [127:0]     rec1_data;
     wire [SLOTS-1:0] lane0_fill_event;
     wire [SLOTS-1:0] lane1_fill_event;
+    wire             lane0_fill_next;
+    wire             lane1_fill_next;
 
     cal_lane #(
         .NUM_CHANNELS (NUM_CHANNELS),
@@ -370,7 +372,8 @@ module abeam_cal #(
         .rec_slot     (rec0_slot),
         .rec_seq      (rec0_seq),
         .rec_data     (rec0_data),
-        .fill_event   (lane0_fill_event)
+        .fill_event   (lane0_fill_event),
+        .fill_next    (lane0_fill_next)
     );
 
     cal_lane #(
@@ -420,7 +423,8 @@ module abeam_cal #(
         .rec_slot     (rec1_slot),
         .rec_seq      (rec1_seq),
         .rec_data     (rec1_data),
-        .fill_event   (lane1_fill_event)
+        .fill_event   (lane1_fill_event),
+        .fill_next    (lane1_fill_next)
     );
 
     // Read-back, two stages to the estimator
@@ -617,6 +621,7 @@ module abeam_cal #(
         .chan_pending    (chan_pending),
         .chan_gen        (chan_gen),
         .ev_zero_fill    (chan_zero_fill),
+        .zero_fill_next  (lane0_fill_next | lane1_fill_next),
         .man_cw_valid    (man_cw_valid),
         .man_cw_chan     (man_cw_chan),
         .man_cw_set      (man_cw_set),

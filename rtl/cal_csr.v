@@ -39,6 +39,7 @@ module cal_csr #(
     input  wire [NUM_CHANNELS-1:0] chan_pending,
     input  wire [NUM_CHANNELS-1:0] chan_gen,
     input  wire [NUM_CHANNELS-1:0] ev_zero_fill,
+    input  wire                    zero_fill_next,
 
     output reg                     man_cw_valid,
     output reg  [3:0]              man_cw_chan,
@@ -326,7 +327,22 @@ module cal_csr #(
     // Set ZERO_FILL on fill-marked samples; a clear in the same cycle loses
     wire [NUM_CHANNELS-1:0] zero_fill_clear = write_zero_fill ? bus_wdata[NUM_CHANNELS-1:0] : {NUM_CHANNELS{1'b0}};
 
+    // Its gate opens with a fill mark on its way, with a ZERO_FILL write and through reset
+    reg  zero_fill_load;
+    wire zero_fill_clk;
+
     always @(posedge clk) begin
+        zero_fill_load <= ~rst_n | zero_fill_next | (register_write & to_zero_fill);
+    end
+
+    cal_clock_gate u_zero_fill_gate (
+        .clk       (clk),
+        .enable    (zero_fill_load),
+        .scan_en   (scan_en),
+        .gated_clk (zero_fill_clk)
+    );
+
+    always @(posedge zero_fill_clk) begin
         if (!rst_n)
             zero_fill <= {NUM_CHANNELS{1'b0}};
         else

@@ -47,7 +47,8 @@ module cal_lane #(
     output wire [2:0]                rec_slot,
     output wire [4:0]                rec_seq,
     output wire [127:0]              rec_data,
-    output reg  [NUM_CHANNELS/2-1:0] fill_event
+    output reg  [NUM_CHANNELS/2-1:0] fill_event,
+    output wire                      fill_next
 );
 
     // P0 input registers
@@ -181,6 +182,8 @@ module cal_lane #(
     // loaded samples. The select is the P0 slot whenever the operands load.
     wire [NUM_CHANNELS/2-1:0] fill_select = {NUM_CHANNELS/2{enable[0]}} & select & ~line_full;
     reg  [5:1]                fill_tag;
+
+    assign fill_next = |fill_select;
 
     always @(posedge pipe_clk) begin
         fill_tag <= {fill_tag[4:1], |fill_select};
