@@ -26,6 +26,7 @@ step equiv
 step early
 step checks
 step landing-check
+step gating-check
 
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"

@@ -39,10 +39,10 @@ IDLE_MAX_PCT := 15
 PARTIAL_MAX_PCT := 60
 ANNOTATED_MIN_PCT := 95
 
-.PHONY: own-checks own-checks-fail xsim scan-shift utilization slvt clock-gating power power-units power-toggles own-always
+.PHONY: own-checks own-checks-fail xsim scan-shift gating-check gating-check-fail utilization slvt clock-gating power power-units power-toggles own-always
 own-always:
 
-own-checks: xsim scan-shift utilization slvt clock-gating power power-units landing-check
+own-checks: xsim scan-shift gating-check utilization slvt clock-gating power power-units landing-check
 
 OWN_LAYOUT_INPUTS = CHECK_ODB=$(OWN_ODB) CHECK_DEF=$(OWN_DEF)
 
@@ -113,6 +113,39 @@ scan-shift: $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_NETLIST)
 	@test -s $(OWN_CHAINS) || { echo "scan-shift: FAIL, no chain list at $(OWN_CHAINS)"; exit 1; }
 	@$(call run_simulation,scan-shift,$(call simulate_four_state,$(CHECK_NETLIST) $(SRAM_MODELS) $(OWN_TESTS)/scan_tb.sv,$(CELL_MODELS),scan_tb,+chains=$(OWN_CHAINS)),$(OWN_OUT)/scan/shift.log,SCAN)
 	@echo "scan-shift: PASS"
+
+# Gate and load enable checks on the RTL, over the whole of each run
+GATING_RUNS := partial idle workload enable_sweep
+GATING_DIR := $(OWN_OUT)/gating
+GATING_INPUTS := $(SRAM_MODELS) $(CELL_MODELS) $(OWN_BENCH) $(OWN_TESTS)/gating_tb.sv \
+	$(foreach run,$(GATING_RUNS),$(OWN_CASE_DIR)/$(run)/stim.hex)
+
+# $(call gating_runs,RTL,LOG_DIR)
+gating_runs = $(foreach run,$(GATING_RUNS),echo "gating: $(run) run"; \
+	$(call run_simulation,gating,$(call simulate_four_state,$(1) $(SRAM_MODELS) $(OWN_BENCH) $(OWN_TESTS)/gating_tb.sv,$(CELL_MODELS),gating_tb,+test=$(run) +period_ns=1),$(2)/$(run).log,GATING);)
+
+gating-check: $(GATING_INPUTS)
+	@mkdir -p $(GATING_DIR)
+	@$(call gating_runs,$(OWN_RTL),$(GATING_DIR))
+	@echo "gating-check: PASS"
+
+# RTL copies with one enable held on or late, and the check that must catch each
+# The first run, partial, catches every one of them.
+GATING_MUTANTS := pipe_load capture fetch_load stage_load line_live state_clock number_load dump_load late_wake
+GATING_MESSAGE_pipe_load := gating: pipeline gate failed
+GATING_MESSAGE_capture := gating: P0 registers failed
+GATING_MESSAGE_fetch_load := gating: fetch gate parked failed
+GATING_MESSAGE_stage_load := gating: stage gate failed
+GATING_MESSAGE_line_live := gating: delay line failed
+GATING_MESSAGE_state_clock := gating: macro clock failed.*u_state
+GATING_MESSAGE_number_load := gating: quiet gate failed.*u_number_gate
+GATING_MESSAGE_dump_load := gating: quiet gate failed.*u_dump_gate
+GATING_MESSAGE_late_wake := gating: sequencer wake failed
+
+gating-check-fail: $(GATING_INPUTS)
+	@$(foreach mutant,$(GATING_MUTANTS),bash $(OWN_CASES)/gating_mutant.sh $(mutant) $(GATING_DIR)/$(mutant) $(OWN_RTL) || exit 1; \
+		$(call expect_failure,gating-check $(mutant),$(call gating_runs,$(GATING_DIR)/$(mutant)/*.v,$(GATING_DIR)/$(mutant)),$(GATING_MESSAGE_$(mutant)),$(GATING_DIR)/$(mutant)/check.log);)
+	@echo "gating-check-fail: PASS, every mutant is caught"
 
 # Utilization of the layout
 utilization:
@@ -209,7 +242,7 @@ landing-check-fail: landing-check
 
 # Each check on its bad input
 # The scan chain list loses the first flop of chain 5, so the list and the netlist disagree by one.
-own-checks-fail: $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_NETLIST) $(POWER_REPORTS) $(POWER_DIR)/connectivity.txt
+own-checks-fail: gating-check-fail $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_NETLIST) $(POWER_REPORTS) $(POWER_DIR)/connectivity.txt
 	@$(call expect_failure,xsim,timeout $(OWN_SIM_SECONDS) $(call simulate_four_state,$(OWN_RTL) $(SRAM_MODELS) $(OWN_TESTS)/xsim_tb.sv,$(CELL_MODELS),xsim_tb,+force_unknown=irq),xsim: unknown control output at [0-9.]* ns: irq,$(OWN_OUT)/fail/xsim.log)
 	@$(call expect_failure,utilization,env CHECK_DEF=$(OWN_CASES)/high_utilization.def UTILIZATION_PCT=$(UTILIZATION_PCT) UTILIZATION_TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT) \
 		timeout $(OWN_CHECK_SECONDS) $(call run_own_script,$(OWN_SCRIPTS)/utilization.tcl),utilization: FAIL.* 70.00% is off,$(OWN_OUT)/fail/utilization.log)
