@@ -1046,14 +1046,16 @@ SWEEP_DELAY = 14
 SWEEP_OFFSETS = (-1, 0, 1, 2)
 
 
-def sweep_step(builder, enables, offset):
-    """Land CHAN_EN offset cycles from the slot-0 sample k of a chirp round, and chirp
-    again one round later."""
+def sweep_step(builder, enables, offset, waiting=False):
+    """Land CHAN_EN offset cycles from the slot-0 sample k of a chirp round, chirp
+    again one round later and return k. With waiting, CHAN_EN already holds an
+    enable that the first chirp is to take."""
     name = builder.name
     core = builder.core
     slots = builder.slots
     before = core.chan_en
-    check(core.active_en == before, f"{name}: an enable waits before the sweep write")
+    check(waiting != (core.active_en == before),
+          f"{name}: ACTIVE_EN {core.active_en:#06x}, CHAN_EN {before:#06x} before the sweep write")
 
     # issue the write on an hclk edge line
     at = max(builder.cycle + MARGIN + slots, builder.next_op)
@@ -1075,6 +1077,29 @@ def sweep_step(builder, enables, offset):
     builder.round(1)
     stream_rounds(builder, 2)
     read_fill(builder, enables & ~before)
+    return chirp
+
+
+def slot_one_step(builder, channel):
+    """Enable a slot-1 channel at a chirp without making it live in the chirp round."""
+    name = builder.name
+    core = builder.core
+    every = core.all_channels
+    lane = channel & 1
+
+    # disable the channel, then set it in CHAN_EN some rounds ahead of the chirp
+    base = every & ~bits(channel)
+    chirp_in(builder, base)
+    builder.later(lambda: builder.write(regs.CHAN_EN, every))
+    stream_settled(builder)
+
+    # Clear it again in k+1. The chirp enables the sample of k+1 from CHAN_EN of k,
+    # while neither CHAN_EN nor ACTIVE_EN holds the channel in k+1.
+    chirp = sweep_step(builder, base, 1, waiting=True)
+    sample = next(sample for sample in core.cx if sample.cycle == chirp + 1)
+    check(sample.slot == 1 and sample.enable[lane] and not sample.live[lane],
+          f"{name}: the sample of channel {channel} in cycle {sample.cycle} is live "
+          f"{sample.live[lane]} and enabled {sample.enable[lane]}, not 0 and 1")
 
 
 def case_enable_sweep(context):
@@ -1108,6 +1133,11 @@ def case_enable_sweep(context):
                 chirp_in(builder, base)
             sweep_step(builder, enables, offset)
             builder.progress(f"  {builder.name}: {kind} lands at {offset_name(offset)}")
+
+    # enable channels 2 and 3 in slot 1 without making them live (DR-17 R1)
+    for channel in (2, 3):
+        slot_one_step(builder, channel)
+        builder.progress(f"  {builder.name}: channel {channel} enabled, not live, at k+1")
     builder.finish()
     return builder
 
