@@ -70,8 +70,8 @@ module cal_slot_ctrl #(
     wire [5:0] chirp = {chirp_pipe, chirp_in};
 
     // Pipeline gate
-    // P1 to P6 change only while a sample is in P0 to P5 or leaves P6, so
-    // their gate opens from an accepted sample until the pipeline is empty.
+    // The registers of P1 to P6 change only while a sample is in P0 to P5,
+    // so their gate opens from an accepted sample until the pipeline is empty.
     // P0 takes the port strobes as they arrive and stays on the free clock.
     // Both enables are high through reset, so that the reset reaches the
     // registers behind them.
@@ -134,13 +134,23 @@ module cal_slot_ctrl #(
             valid_pipe <= 5'd0;
             first_pipe <= 5'd0;
             chirp_pipe <= 5'd0;
-            cx_valid <= 1'b0;
-            cx_first <= 1'b0;
-            cx_chirp <= 1'b0;
         end else begin
             valid_pipe <= valid[4:0];
             first_pipe <= first[4:0];
             chirp_pipe <= chirp[4:0];
+        end
+    end
+
+    // Output strobes
+    // They stay on the free clock, so that they are known from the third edge
+    // of a core reset as before. Behind the pipeline gate they took their reset
+    // value one edge later, once the gate enable had taken its own.
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            cx_valid <= 1'b0;
+            cx_first <= 1'b0;
+            cx_chirp <= 1'b0;
+        end else begin
             cx_valid <= valid[5];
             cx_first <= first[5];
             cx_chirp <= chirp[5];
