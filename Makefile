@@ -120,6 +120,18 @@ eco-src: $(ECO_SRC)/ready
 eco-layout: eco-src
 	$(MAKE) --no-print-directory layout FLOW_RUN=eco
 
+# The frozen check's exceptions of an ECO's configuration, from its logic report
+ECO_CONFIG ?= signoff/abeam_cal_eco.toml
+ECO_REPORT := build/flow/eco/reports/eco_logic.rpt
+
+.PHONY: eco-except eco-except-check
+
+eco-except:
+	$(PYTHON) flow/eco_except.py --report $(ECO_REPORT) --config $(ECO_CONFIG)
+
+eco-except-check:
+	$(PYTHON) flow/eco_except.py --check --report $(ECO_REPORT) --config $(ECO_CONFIG)
+
 # continuous integration, in a flow run of its own
 ci:
 	FLOW_RUN=ci bash .ci/steps.sh

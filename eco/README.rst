@@ -1,50 +1,43 @@
-Abeam-CAL release 1.1 ECO
-=========================
+Abeam-CAL ECO flow
+==================
 
-Release 1.1 of ``abeam_cal`` changes the function of release 1.0 by a
-functional ECO on its routed layout. A channel's delay line now loads only
-while the channel is live, and an enable that reaches the core less than two
-rounds before its chirp is filtered with zeros in place of the missing
-samples, which ``ZERO_FILL`` shows (DR-16 in "Design review", and the section
-"Fractional-delay filter" of "Abeam-CAL specification"). The RTL,
-constraints and testbench of release 1.0 stay as they are, and its flow
-still rebuilds the routed database that the ECO starts from.
+An ECO changes the function of a released, routed ``abeam_cal`` without a
+new implementation. The RTL, model and bench changes are kept as patches in
+this folder, make applies them to a copy of the sources, and scripted stages
+change the routed database of the release to the copy's synthesized netlist.
+The release's own sources stay as they are, so make still rebuilds the
+database that the ECO starts from.
 
-Patches
--------
+Release 1.1 was made this way on the routed layout of release 1.0. Release
+2.0 took its three patches into ``rtl/``, ``model/`` and ``tb/`` and was laid
+out again from synthesis, so this folder now holds no patch. The ECO of
+release 1.1, with its patches, its sign-off configuration
+(``signoff/abeam_cal_eco.toml``) and its records, rebuilds from the commit
+tagged ``v1.1`` (see the README's section on earlier releases). The scripts
+serve a later ECO on the routed database of release 2.0 in the same way.
 
-The change is kept as three patches for ``patch -p1``, which make applies to
-a copy of the sources in ``build/eco/src``:
+Making an ECO
+-------------
 
-=================== ==========================================================
-patch               content
-=================== ==========================================================
-``rtl.patch``       slot control, delay lines, lanes, correlators, registers
-                    and AHB decode of the change (93 registers added, none
-                    removed or renamed)
-``model.patch``     the reference model and the DR-16 scenarios of its cases
-``bench.patch``     the testbench: its case folder, the ``ID`` revision and
-                    the ``[DR-16]`` names of its checks
-=================== ==========================================================
+1. Write the change as patches for ``patch -p1`` from the repository's root,
+   for example ``git diff -- rtl/ > eco/rtl.patch``, and restore the files.
+   Every ``*.patch`` here is applied, in name order.
+2. ``make eco-src`` copies ``rtl/``, ``tb/``, ``model/`` and the own test
+   benches of ``tests/`` to ``build/eco/src``, applies the patches and makes
+   every case with the patched model in ``build/eco/src/tests/cases``, where
+   the bench reads its cases.
+3. ``make eco-layout`` synthesizes the copy into ``build/flow/eco`` and
+   changes the routed database of the release
+   (``build/flow/channels16/9_final.odb``, made first if it is missing).
+4. Write the ECO's sign-off configuration from release 1.1's: it includes
+   ``signoff/abeam_cal_eco.limits.toml`` and
+   ``signoff/abeam_cal_common.toml``, reads the copy through a design file of
+   its own, and holds a ``[frozen]`` table whose start is the release's routed
+   DEF. ``make eco-except`` writes the frozen check's exceptions into it from
+   the logic report, and ``make eco-except-check`` compares them with it.
 
-``make eco-src`` copies ``rtl/``, ``tb/``, ``model/`` and the own test
-benches of ``tests/``, applies the patches and makes every case with the
-patched model in ``build/eco/src/tests/cases``. The copy is made again when a
-source or a patch changes. ``make eco-src ECO_RTL_PATCH=`` leaves the RTL of
-release 1.0 in the copy, which the sign-off fault ``release_1_0_rtl`` uses to
-show that the DR-16 cases fail on it.
-
-To change the patches, edit a checkout of the files, then write each patch
-with ``git diff`` from the repository's root, for example
-``git diff -- rtl/ > eco/rtl.patch``, and restore the files.
-
-Layout
+Stages
 ------
-
-``make eco-layout`` synthesizes the copy's RTL into ``build/flow/eco`` with
-the release's synthesis script, then changes the routed database of release
-1.0 (``build/flow/channels16/9_final.odb``, made first if it is missing) in
-these stages, each saving a database:
 
 ============ ==================================================================
 stage        what it does
@@ -71,23 +64,8 @@ final        Fills, joins the supplies, checks the scan chains and writes
              finish step does, then the GDS and the picture.
 ============ ==================================================================
 
-New registers stay off the scan chains, and the logic report says so.
-``make eco-views`` writes the hand-off views of the ECO layout in
-``build/flow/eco/views``. The report of the change, with every endpoint,
-cell added and cell removed, is ``build/flow/eco/reports/eco_logic.rpt``.
-
-Sign-off
---------
-
-``signoff/abeam_cal_eco.toml`` judges the ECO. It includes the locked limits
-of the ECO and the implementation settings that it shares with release 1.0,
-reads the patched copy through ``designs/abeam_cal_eco.json``, and holds a
-``[frozen]`` table whose start is the routed DEF of release 1.0. It keeps
-ports, pin shapes, pin order, outline, placement and the clock tree. Its
-exceptions are the cells that the logic stage swept and the registers that it
-added, which are new sinks of the tree. ``make eco-except`` writes them from
-the logic report, and ``make eco-except-check`` compares them with it. Its
-goals bound the frozen check's figures.
-
-``make signoff`` signs off release 1.0 and then the ECO, each with the
-sign-off command, the view read-backs and the own checks.
+New registers stay off the scan chains, and the logic report says so. An ECO
+that adds registers therefore leaves the block short of full scan until its
+chains are stitched again, which the release 1.1 ECO did not do. The report
+of the change, with every endpoint, cell added and cell removed, is
+``build/flow/eco/reports/eco_logic.rpt``.

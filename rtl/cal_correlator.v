@@ -67,19 +67,15 @@ module cal_correlator #(
 
     // Read the channel state, or start a dump
     reg [2:0]   read_flags;
-    reg [119:0] read_sums;
     integer     index;
 
     always @* begin
         read_flags = 3'd0;
-        read_sums = 120'd0;
         for (index = 0; index < SLOTS; index = index + 1) begin
             read_flags = read_flags | ({3{slot[index]}} & flags[3*index +: 3]);
-            read_sums = read_sums | ({120{sum_slot[index]}} & sums[120*index +: 120]);
         end
         if (zero) begin
             read_flags = {1'b1, 1'b0, sample_gen};
-            read_sums = 120'd0;
         end
     end
 
@@ -109,7 +105,8 @@ module cal_correlator #(
     reg         enable_b;
     reg [65:0]  term_b;
     reg         term_on;
-    reg [119:0] base_b;
+    reg [SLOTS-1:0] add_slot;
+    reg         add_zero;
 
     always @(posedge load_clk) begin
         flags_b <= read_flags;
@@ -121,14 +118,30 @@ module cal_correlator #(
     always @(posedge sum_load_clk) begin
         term_b <= terms;
         term_on <= sample_enable;
-        base_b <= read_sums;
+        add_slot <= sum_slot;
+        add_zero <= zero;
+    end
+
+    // Read the channel's sums in the adder stage
+    // A sample reads its sums in the cycle in which it adds to them, so a sample
+    // right behind another one of its channel reads the sums that the other has
+    // just written, and the sums need no forwarding.
+    reg [119:0] current_sums;
+
+    always @* begin
+        current_sums = 120'd0;
+        for (index = 0; index < SLOTS; index = index + 1) begin
+            current_sums = current_sums | ({120{add_slot[index]}} & sums[120*index +: 120]);
+        end
+        if (add_zero) begin
+            current_sums = 120'd0;
+        end
     end
 
     // Accumulate and saturate
     // A disabled sample adds nothing. Its term is zeroed here, after the
     // register, so that the term inputs do not follow the enable.
     wire [2:0]   current_flags = forward ? flags[2:0] : flags_b;
-    wire [119:0] current_sums = forward ? sums[119:0] : base_b;
     wire [119:0] next_sums;
 
     genvar sum;
