@@ -650,11 +650,13 @@ class Netlist:
         return found
 
 
-def check_chains(design, macros):
+def check_chains(design, macros, stitched_only=False):
     netlist = Netlist(design, macros)
     flops = [name for name, c in design["components"].items() if c["master"].startswith(SCAN_FLOP)]
     stitched = [name for name in flops if (name, "SI") in netlist.net_of]
     if not stitched:
+        if stitched_only:
+            return [f"no SI pin of the {len(flops)} scan flops is connected"], []
         return [], [f"no SI pin of the {len(flops)} scan flops is connected yet: the chain rules wait for stitching"]
     faults = []
     notes = []
@@ -704,6 +706,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
+    parser.add_argument("--full-scan", action="store_true",
+                        help="check only that every register is a scan flop on a stitched chain, as in a finished layout")
     args = parser.parse_args()
 
     checker = Checker()
@@ -728,6 +732,15 @@ def main():
         print("floorplan: FAILED")
         return 1
     print(f"floorplan: {len(design['components'])} components, {len(design['pins'])} pins, {len(design['nets'])} nets", flush=True)
+
+    if args.full_scan:
+        checker.run("scan flops", check_scan_flops, design, registers)
+        checker.run("scan chains", check_chains, design, macros, True)
+        if checker.failed:
+            print(f"full-scan: FAIL {', '.join(checker.failed)}")
+            return 1
+        print("full-scan: every register is a scan flop on a chain")
+        return 0
 
     checker.run("settings", check_settings, settings)
     checker.run("utilization", check_utilization, design, macros, sites, settings)

@@ -39,10 +39,10 @@ IDLE_MAX_PCT := 15
 PARTIAL_MAX_PCT := 60
 ANNOTATED_MIN_PCT := 95
 
-.PHONY: own-checks own-checks-fail xsim scan-shift gating-check gating-check-fail utilization slvt clock-gating power power-units power-toggles own-always
+.PHONY: own-checks own-checks-fail xsim scan-shift full-scan full-scan-fail gating-check gating-check-fail utilization slvt clock-gating power power-units power-toggles own-always
 own-always:
 
-own-checks: xsim scan-shift gating-check utilization slvt clock-gating power power-units landing-check
+own-checks: xsim scan-shift full-scan gating-check utilization slvt clock-gating power power-units landing-check
 
 OWN_LAYOUT_INPUTS = CHECK_ODB=$(OWN_ODB) CHECK_DEF=$(OWN_DEF)
 
@@ -146,6 +146,18 @@ gating-check-fail: $(GATING_INPUTS)
 	@$(foreach mutant,$(GATING_MUTANTS),bash $(OWN_CASES)/gating_mutant.sh $(mutant) $(GATING_DIR)/$(mutant) $(OWN_RTL) || exit 1; \
 		$(call expect_failure,gating-check $(mutant),$(call gating_runs,$(GATING_DIR)/$(mutant)/*.v,$(GATING_DIR)/$(mutant)),$(GATING_MESSAGE_$(mutant)),$(GATING_DIR)/$(mutant)/check.log);)
 	@echo "gating-check-fail: PASS, every mutant is caught"
+
+# Full scan: every register of the layout is a scan flop on a stitched chain
+full-scan:
+	@mkdir -p $(OWN_OUT)
+	@set -o pipefail; timeout $(OWN_CHECK_SECONDS) $(PYTHON) flow/check_floorplan.py --def $(OWN_DEF) --settings flow/settings.tcl --full-scan \
+		| tee $(OWN_OUT)/full_scan.log | grep -E '^(full-scan:|  FAIL|check inputs)'
+
+# The bad layout takes the tenth flop of chain 1 off its chain and joins its neighbours
+full-scan-fail:
+	@mkdir -p $(OWN_OUT)/fail
+	@$(PYTHON) $(OWN_CASES)/off_chain.py --def $(OWN_DEF) --chains $(OWN_CHAINS) --out $(OWN_OUT)/fail/off_chain.def
+	@$(call expect_failure,full-scan,$(PYTHON) flow/check_floorplan.py --def $(OWN_OUT)/fail/off_chain.def --settings flow/settings.tcl --full-scan,full-scan: FAIL scan chains,$(OWN_OUT)/fail/full_scan.log)
 
 # Utilization of the layout
 utilization:
