@@ -108,16 +108,19 @@ module cal_correlator #(
     reg [SLOTS-1:0] add_slot;
     reg         add_zero;
 
+    // The term counts only in the cycle of its add, so that the adder's
+    // result stays still when the sums it reads are written and the next
+    // counted sample adds nothing.
     always @(posedge load_clk) begin
         flags_b <= read_flags;
         gen_b <= sample_gen;
         fill_b <= sample_fill;
         enable_b <= sample_enable;
+        term_on <= sum_load & sample_enable;
     end
 
     always @(posedge sum_load_clk) begin
         term_b <= terms;
-        term_on <= sample_enable;
         add_slot <= sum_slot;
         add_zero <= zero;
     end
