@@ -131,7 +131,8 @@ gating-check: $(GATING_INPUTS)
 
 # RTL copies with one enable held on or late, and the check that must catch each
 # The first run, partial, catches every one of them.
-GATING_MUTANTS := pipe_load capture fetch_load stage_load line_live state_clock number_load dump_load late_wake
+GATING_MUTANTS := pipe_load capture fetch_load stage_load line_live state_clock number_load dump_load late_wake \
+	active_load round_tag record_all seq_awake
 GATING_MESSAGE_pipe_load := gating: pipeline gate failed
 GATING_MESSAGE_capture := gating: P0 registers failed
 GATING_MESSAGE_fetch_load := gating: fetch gate parked failed
@@ -141,6 +142,10 @@ GATING_MESSAGE_state_clock := gating: macro clock failed.*u_state
 GATING_MESSAGE_number_load := gating: quiet gate failed.*u_number_gate
 GATING_MESSAGE_dump_load := gating: quiet gate failed.*u_dump_gate
 GATING_MESSAGE_late_wake := gating: sequencer wake failed
+GATING_MESSAGE_active_load := gating: active gate failed
+GATING_MESSAGE_round_tag := gating: round tag gate failed.*gen_tag_stage
+GATING_MESSAGE_record_all := gating: record gate failed
+GATING_MESSAGE_seq_awake := gating: sequencer gate failed
 
 gating-check-fail: $(GATING_INPUTS)
 	@$(foreach mutant,$(GATING_MUTANTS),bash $(OWN_CASES)/gating_mutant.sh $(mutant) $(GATING_DIR)/$(mutant) $(OWN_RTL) || exit 1; \

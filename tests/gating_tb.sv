@@ -32,7 +32,13 @@ module gating_tb;
   localparam int G_HOST = G_BANK + 2;
   localparam int G_NUMBER = G_BANK + 3;
   localparam int G_DUMP = G_BANK + 4;
-  localparam int GATES = G_DUMP + 1;
+  localparam int G_ACTIVE = G_DUMP + 1;
+  localparam int G_ROUND_TAG = G_ACTIVE + 1;
+  localparam int TAG_STAGES = 5;
+  localparam int G_RECORD = G_ROUND_TAG + TAG_STAGES;
+  localparam int G_SEQUENCER = G_RECORD + 1;
+  localparam int G_COUNTERS = G_SEQUENCER + 1;
+  localparam int GATES = G_COUNTERS + 1;
 
   wire [GATES-1:0] gate_clk;
   wire [MACROS-1:0] macro_ce;
@@ -57,6 +63,15 @@ module gating_tb;
   assign gate_clk[G_HOST] = bench.dut.u_history.u_host_gate.gated_clk;
   assign gate_clk[G_NUMBER] = bench.dut.u_history.u_number_gate.gated_clk;
   assign gate_clk[G_DUMP] = bench.dut.u_csr.u_dump_gate.gated_clk;
+  assign gate_clk[G_ACTIVE] = bench.dut.u_slot.u_active_gate.gated_clk;
+  assign gate_clk[G_RECORD] = bench.dut.u_slot.u_record_gate.gated_clk;
+  assign gate_clk[G_SEQUENCER] = bench.dut.u_est.u_seq.u_seq_gate.gated_clk;
+  assign gate_clk[G_COUNTERS] = bench.dut.u_est.u_seq.u_count_gate.gated_clk;
+
+  // Take the round tag gates of P1 to P5
+  for (genvar stage = 1; stage <= TAG_STAGES; stage++) begin : gen_round_tag
+    assign gate_clk[G_ROUND_TAG + stage - 1] = bench.dut.u_slot.gen_tag_stage[stage].u_gate.gated_clk;
+  end
 
   assign macro_ce[0] = bench.dut.u_history.u_hist0.ce;
   assign macro_ce[1] = bench.dut.u_history.u_hist1.ce;
@@ -90,6 +105,13 @@ module gating_tb;
     gate_name[G_HOST] = "history host (u_history.u_host_gate)";
     gate_name[G_NUMBER] = "history number (u_history.u_number_gate)";
     gate_name[G_DUMP] = "CSR dump (u_csr.u_dump_gate)";
+    gate_name[G_ACTIVE] = "ACTIVE_EN (u_slot.u_active_gate)";
+    for (int stage = 1; stage <= TAG_STAGES; stage++)
+      gate_name[G_ROUND_TAG + stage - 1] = $sformatf("round tag P%0d (u_slot.gen_tag_stage[%0d].u_gate)", stage,
+                                                     stage);
+    gate_name[G_RECORD] = "record slot and dump (u_slot.u_record_gate)";
+    gate_name[G_SEQUENCER] = "sequencer (u_est.u_seq.u_seq_gate)";
+    gate_name[G_COUNTERS] = "counters, not judged (u_est.u_seq.u_count_gate)";
   end
 
   // Checks and their counts
@@ -104,7 +126,11 @@ module gating_tb;
   localparam int C_WAKE = 8;
   localparam int C_MACRO = 9;
   localparam int C_QUIET = 10;
-  localparam int CHECKS = 11;
+  localparam int C_ACTIVE = 11;
+  localparam int C_ROUND_TAG = 12;
+  localparam int C_RECORD = 13;
+  localparam int C_SEQUENCER = 14;
+  localparam int CHECKS = 15;
 
   string check_name [0:CHECKS-1];
   int made [0:CHECKS-1];
@@ -122,6 +148,10 @@ module gating_tb;
     check_name[C_WAKE] = "sequencer wake";
     check_name[C_MACRO] = "macro clock";
     check_name[C_QUIET] = "quiet gate";
+    check_name[C_ACTIVE] = "active gate";
+    check_name[C_ROUND_TAG] = "round tag gate";
+    check_name[C_RECORD] = "record gate";
+    check_name[C_SEQUENCER] = "sequencer gate";
     for (int check = 0; check < CHECKS; check++) begin
       made[check] = 0;
       failed[check] = 0;
@@ -204,6 +234,7 @@ module gating_tb;
   bit accepted [0:DEPTH-1];
   int slot_of [0:DEPTH-1];
   bit chirp_slot0 [0:DEPTH-1];
+  bit in_dump [0:DEPTH-1];
   logic [CHANNELS-1:0] chan_en [0:DEPTH-1];
   logic [CHANNELS-1:0] active_en [0:DEPTH-1];
   logic [15:0] rx_i [0:1][0:DEPTH-1];
@@ -220,6 +251,9 @@ module gating_tb;
   bit chan_en_busy [0:DEPTH-1];
 
   int last_slot;
+  int last_round;
+  int settle_left;
+  bit dump_round;
   int last_accepted;
   int last_reset;
   int last_busy;
@@ -231,6 +265,9 @@ module gating_tb;
 
   initial begin
     last_slot = SLOTS - 1;
+    last_round = NEVER;
+    settle_left = 0;
+    dump_round = 1'b0;
     last_accepted = NEVER;
     last_reset = NEVER;
     last_busy = NEVER;
@@ -261,6 +298,7 @@ module gating_tb;
   // gated clock is still high only when its gate opened at that edge.
   task automatic record_cycle(int number);
     int entry;
+    bit settling;
     entry = at(number);
     line_of[entry] = bench.line_index;
     rst_port[entry] = bench.rst_n === 1'b1;
@@ -270,6 +308,9 @@ module gating_tb;
     if (in_reset[entry]) begin
       last_slot = SLOTS - 1;
       last_reset = number;
+      last_round = NEVER;
+      settle_left = 0;
+      dump_round = 1'b0;
     end
 
     // Number the slot of an accepted sample
@@ -282,6 +323,19 @@ module gating_tb;
       last_accepted = number;
       chirp_slot0[entry] = bench.rx_first === 1'b1 && bench.rx_chirp === 1'b1;
     end
+
+    // Decide at each round start whether the round belongs to a dump
+    // A round after a pause of 2S cycles or a core reset settles, and so do the next CODE_LAG + 1 rounds.
+    if (accepted[entry] && bench.rx_first === 1'b1) begin
+      settling = number - last_round >= 2 * SLOTS || settle_left > 0;
+      if (number - last_round >= 2 * SLOTS)
+        settle_left = int'(bench.dut.code_lag) + 1;
+      else if (settle_left > 0)
+        settle_left--;
+      dump_round = bench.dut.corr_en === 1'b1 && !settling;
+      last_round = number;
+    end
+    in_dump[entry] = accepted[entry] && dump_round;
 
     // Take the registers as the design holds them
     chan_en[entry] = bench.dut.chan_en;
@@ -407,6 +461,8 @@ module gating_tb;
     bit settled;
     bit between_passes;
     bit quiet_cycle;
+    bit in_dump_pipe;
+    bit resting;
     open_cycle = number - 1;
     entry = at(open_cycle);
     previous = at(open_cycle - 1);
@@ -422,6 +478,12 @@ module gating_tb;
         fail(C_MACRO, line_of[entry], $sformatf("%s %s with chip enable %b", gate_name[G_MACRO + macro],
                                                  open[G_MACRO + macro] ? "pulsed" : "stopped", ce[entry][macro]));
     end
+
+    // Load ACTIVE_EN at the end of P0 of a chirp round's slot-0 sample, and through reset
+    if (line_of[previous] >= 0)
+      expect_gate(C_ACTIVE, G_ACTIVE, in_reset[previous] || chirp_slot0[previous], line_of[entry],
+                  "chirp round's slot-0 sample in P0 or core reset");
+
     if (exempt(open_cycle))
       return;
 
@@ -441,6 +503,21 @@ module gating_tb;
     expect_gate(C_PIPE, G_PIPE, in_pipe, line_of[entry], "sample in P0 to P6");
     expect_gate(C_TAGS, G_LANE0_TAGS, in_pipe, line_of[entry], "sample in P0 to P6");
     expect_gate(C_TAGS, G_LANE1_TAGS, in_pipe, line_of[entry], "sample in P0 to P6");
+
+    // Hold the round tag gates to samples in the pipeline, and the record gate to samples of a dump
+    in_dump_pipe = 1'b0;
+    for (int stage = 1; stage <= PIPE_CYCLES; stage++)
+      if (in_dump[at(open_cycle - stage)])
+        in_dump_pipe = 1'b1;
+    for (int gate = G_ROUND_TAG; gate < G_ROUND_TAG + TAG_STAGES; gate++) begin
+      made[C_ROUND_TAG]++;
+      if (open[gate] && !in_pipe)
+        fail(C_ROUND_TAG, line_of[entry], $sformatf("%s open with no sample in P0 to P6", gate_name[gate]));
+    end
+    made[C_RECORD]++;
+    if (open[G_RECORD] && !in_dump_pipe)
+      fail(C_RECORD, line_of[entry], $sformatf("%s open with no sample of a dump's round in P0 to P6",
+                                               gate_name[G_RECORD]));
 
     // Load the CHAN_EN stage after CHAN_EN changes, or while a write to it is in flight
     chan_en_changed = chan_en[entry] !== chan_en[previous];
@@ -468,6 +545,19 @@ module gating_tb;
       if (open[G_FETCH])
         fail(C_IDLE, line_of[entry], $sformatf("%s open while the estimator is idle between passes",
                                                gate_name[G_FETCH]));
+    end
+
+    // Close the sequencer gate once no pass has run for a while
+    resting = 1'b1;
+    for (int back = 0; back <= SETTLE_CYCLES; back++)
+      if (busy[at(open_cycle - back)] !== 1'b0 || in_reset[at(open_cycle - back)]
+          || line_of[at(open_cycle - back)] < 0)
+        resting = 1'b0;
+    if (resting) begin
+      made[C_SEQUENCER]++;
+      if (open[G_SEQUENCER])
+        fail(C_SEQUENCER, line_of[entry], $sformatf("%s open with no pass in this cycle or the %0d before",
+                                                    gate_name[G_SEQUENCER], SETTLE_CYCLES));
     end
 
     // Close the history and CSR gates with no sample, transfer, pass or reset nearby

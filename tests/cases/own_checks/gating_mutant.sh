@@ -42,6 +42,19 @@ case $name in
     # Take the wake-up from the present est_en, which opens the gate a cycle late (DR-17, R2)
     file=cal_est_seq.v
     edit="s/(mode_next == MODE_OFF \\&\\& est_en_next)/(mode_next == MODE_OFF \\&\\& est_en)/" ;;
+  active_load)
+    file=cal_slot_ctrl.v
+    edit="s/active_load <= chirp_start;/active_load <= 1'b1;/" ;;
+  round_tag)
+    file=cal_slot_ctrl.v
+    edit="s/\\.enable    (first\\[stage-1\\]),/.enable    (1'b1),/" ;;
+  record_all)
+    # Load the record's slot and dump for every sample, counted round or not
+    file=cal_slot_ctrl.v
+    edit="s/\\.enable    (counted\\[5\\]),/.enable    (valid[5]),/" ;;
+  seq_awake)
+    file=cal_est_seq.v
+    edit="s/awake    <= run_next || run || draining != 2'b00;/awake    <= 1'b1;/" ;;
   *)
     echo "gating mutant: no mutant named $name"
     exit 1 ;;
