@@ -236,9 +236,10 @@ and 12 and 14 channels through the gating and isolation.
        takes the tree at 0.49 mW as an estimate, restores the three rows
        and states the basis of the full-load cap. The budget sums to 60.6%,
        and the plan says so.
-     - R1: ``enable_sweep`` (``CHAN_EN`` landings from k-1 to k+2, enabling
-       and disabling) and the gating assertions of the lanes' P0
-       registers. R2: the gating assertion of the sequencer's wake and the
-       ``chirp`` and ``workload`` runs, whose init passes start from
-       ``est_en``. R3 to R5: ``make power-units`` on the layouts with their
-       clock trees (runs/, "Release 2.0").
+     - R1: ``enable_sweep``, whose channels 2 and 3 wait in ``CHAN_EN`` and
+       are cleared by a write landing in k+1 (an RTL copy whose P0 registers
+       load only for live samples fails it), and the P0 rule of ``make
+       gating-check``. R2: the sequencer wake rule of ``make gating-check``,
+       which the copy ``late_wake`` of ``make gating-check-fail`` fails. R3
+       to R5: ``make power-units`` on the layouts with their clock trees
+       (runs/, "Release 2.0").
