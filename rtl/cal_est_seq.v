@@ -419,9 +419,10 @@ module cal_est_seq #(
     // Gates of the registers that rest while the sequencer waits
     // The sequencer gate stays open for three cycles after the last channel,
     // so that the write-back pipelines drain. The counter gate is open
-    // whenever the estimator is not idle, since the init pass clears the
-    // counters as it leaves the off mode. Both are open through reset, so
-    // that the reset reaches the registers behind them.
+    // whenever the estimator is not idle, except while it is parked and the
+    // next est_en is low, since the init pass clears the counters as it
+    // leaves the off mode. Both are open through reset, so that the reset
+    // reaches the registers behind them.
     reg       awake;
     reg [1:0] draining;
     reg       counting;
@@ -605,7 +606,7 @@ module cal_est_seq #(
         end else begin
             awake    <= run_next || run || draining != 2'b00;
             draining <= {draining[0], run};
-            counting <= mode_next != MODE_IDLE;
+            counting <= mode_next != MODE_IDLE && !(mode_next == MODE_OFF && !est_en_next && !run);
         end
     end
 
