@@ -149,7 +149,7 @@ signoff: layout views bench-cases
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory views-checks-fail || status=1; \
-	$(MAKE) --no-print-directory -k own-checks own-checks-fail landing-check-fail full-scan-fail scan-shift OWN_RUN=$(FLOW_RUN) OWN_ODB=$(FLOW_DIR)/9_final.odb \
+	$(MAKE) --no-print-directory -k own-checks own-checks-fail landing-check-fail full-scan-fail pins-kept-fail scan-shift OWN_RUN=$(FLOW_RUN) OWN_ODB=$(FLOW_DIR)/9_final.odb \
 		OWN_DEF=$(FLOW_DIR)/final.def OWN_NETLIST=$(FLOW_DIR)/final.v OWN_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef \
 		OWN_CHAINS=$(FLOW_DIR)/scan_chains.tsv OWN_CLOCKS=propagated || status=1; \
 	echo "signoff: $(FLOW_RUN): sign-off command and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \

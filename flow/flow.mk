@@ -49,7 +49,7 @@ synth: $(NETLIST)
 
 # floorplan, macros, taps and pins
 $(STAMPS)/floorplan.sha: $(NETLIST) FORCE
-	$(call record,$@,$(NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl $(SETTINGS) $(SDC_FILES))
+	$(call record,$@,$(NETLIST) flow/floorplan.tcl flow/macros.tcl flow/pins.tcl flow/pins_release_1_0.txt $(SETTINGS) $(SDC_FILES))
 
 $(FLOW_DIR)/1_floorplan.odb: $(STAMPS)/floorplan.sha
 	@echo "flow: floorplan"

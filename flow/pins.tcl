@@ -51,12 +51,38 @@ set north_pins [concat hclk hresetn [bus_bits ahb_hsel] [bus_bits ahb_haddr] [bu
     [bus_bits ahb_hsize] [bus_bits ahb_hwdata] [bus_bits ahb_hready] [bus_bits ahb_hrdata] \
     [bus_bits ahb_hreadyout] [bus_bits ahb_hresp] irq]
 set south_pins [concat clk rst_n pn_chip pn_strobe scan_en test_mode [bus_bits scan_in] [bus_bits scan_out]]
-lassign $north_pin_span from to
-set_io_pin_constraint -pin_names $north_pins \
-    -region top:[format %.3f [expr {$from * $die_width}]]-[format %.3f [expr {$to * $die_width}]]
-lassign $south_pin_span from to
-set_io_pin_constraint -pin_names $south_pins \
-    -region bottom:[format %.3f [expr {$from * $die_width}]]-[format %.3f [expr {$to * $die_width}]]
+
+# Put the north and south pins where release 1.0 has them
+# Integration keeps release 1.0's pin file, so the pins are read from it
+# rather than placed again from the netlist.
+set kept {}
+set file [open $pin_file_kept]
+while {[gets $file line] >= 0} {
+    if {[string match "#*" $line] || [string trim $line] eq ""} {
+        continue
+    }
+    if {[llength $line] != 6} {
+        error "pins: unparsed line in $pin_file_kept: $line"
+    }
+    lassign $line name direction edge layer x y
+    if {$edge in {north south}} {
+        dict set kept $name [list $edge $layer $x $y]
+    }
+}
+close $file
+foreach {edge pins} [list north $north_pins south $south_pins] {
+    foreach pin $pins {
+        if {![dict exists $kept $pin] || [lindex [dict get $kept $pin] 0] ne $edge} {
+            error "pins: $pin is not on the $edge edge of $pin_file_kept"
+        }
+        lassign [dict get $kept $pin] edge layer x y
+        place_pin -pin_name $pin -layer $layer -location [list $x $y] -force_to_die_boundary
+    }
+}
+if {[dict size $kept] != [llength $north_pins] + [llength $south_pins]} {
+    error "pins: $pin_file_kept has [dict size $kept] north and south pins, the design [expr {[llength $north_pins] + [llength $south_pins]}]"
+}
+puts "pins: [llength $north_pins] on the north edge and [llength $south_pins] on the south edge, as in $pin_file_kept"
 
 # Check that every port has a side
 set sided [concat $west_pins $north_pins $south_pins]
@@ -66,4 +92,3 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical

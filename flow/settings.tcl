@@ -34,8 +34,7 @@ set tap_distance 25
 set pin_layer_horizontal M4
 set pin_layer_vertical M5
 set pin_corner_space 4.0
-set north_pin_span {0.25 0.75}
-set south_pin_span {0.05 0.60}
+set pin_file_kept flow/pins_release_1_0.txt
 
 # routing layers
 # Signals are routed from M2 up, as in the platform, and reach the M1 pins by vias alone. Router wires

@@ -39,10 +39,10 @@ IDLE_MAX_PCT := 15
 PARTIAL_MAX_PCT := 60
 ANNOTATED_MIN_PCT := 95
 
-.PHONY: own-checks own-checks-fail xsim scan-shift full-scan full-scan-fail gating-check gating-check-fail utilization slvt clock-gating power power-units power-toggles own-always
+.PHONY: own-checks own-checks-fail xsim scan-shift full-scan full-scan-fail pins-kept pins-kept-fail gating-check gating-check-fail utilization slvt clock-gating power power-units power-toggles own-always
 own-always:
 
-own-checks: xsim scan-shift full-scan gating-check utilization slvt clock-gating power power-units landing-check
+own-checks: xsim scan-shift full-scan pins-kept gating-check utilization slvt clock-gating power power-units landing-check
 
 OWN_LAYOUT_INPUTS = CHECK_ODB=$(OWN_ODB) CHECK_DEF=$(OWN_DEF)
 
@@ -163,6 +163,24 @@ full-scan-fail:
 	@mkdir -p $(OWN_OUT)/fail
 	@$(PYTHON) $(OWN_CASES)/off_chain.py --def $(OWN_DEF) --chains $(OWN_CHAINS) --out $(OWN_OUT)/fail/off_chain.def
 	@$(call expect_failure,full-scan,$(PYTHON) flow/check_floorplan.py --def $(OWN_OUT)/fail/off_chain.def --settings flow/settings.tcl --full-scan,full-scan: FAIL scan chains,$(OWN_OUT)/fail/full_scan.log)
+
+# Pins of the layout against release 1.0's pin file: same pins, edges, layers, centres and order
+OWN_PINS ?= build/flow/$(OWN_RUN)/views/abeam_cal_pins.txt
+PINS_KEPT := flow/pins_release_1_0.txt
+pins_compare = test -s $(2) || { echo "pins-kept: FAIL, no pin file at $(2)"; exit 1; }; \
+	if diff <(grep -v '^\#' $(1)) <(grep -v '^\#' $(2)) > $(OWN_OUT)/pins_kept.diff; then \
+	echo "pins-kept: PASS, $$(grep -vc '^\#' $(2)) pins as in $(1)"; \
+	else echo "pins-kept: FAIL, $$(grep -c '^>' $(OWN_OUT)/pins_kept.diff) lines differ from $(1), first: $$(grep -m1 '^>' $(OWN_OUT)/pins_kept.diff)"; exit 1; fi
+
+pins-kept:
+	@mkdir -p $(OWN_OUT)
+	@$(call pins_compare,$(PINS_KEPT),$(OWN_PINS))
+
+# The bad pin file moves the first north pin by one track
+pins-kept-fail:
+	@mkdir -p $(OWN_OUT)/fail
+	@awk '!done && / north / { $$5 = sprintf("%.3f", $$5 + 0.096); done = 1 } { print }' $(OWN_PINS) > $(OWN_OUT)/fail/pins_moved.txt
+	@$(call expect_failure,pins-kept,$(call pins_compare,$(PINS_KEPT),$(OWN_OUT)/fail/pins_moved.txt),pins-kept: FAIL.* lines differ,$(OWN_OUT)/fail/pins_kept.log)
 
 # Utilization of the layout
 utilization:
