@@ -557,7 +557,10 @@ AHB subordinate and bridge below their pins at the north, and slot control
 and the code generator at the south-west near the strobes and ``pn_*``.
 
 The west edge carries 134 pins in the order of "Abeam-CAL interface", section
-"Ports", over 168 um. Signals are routed on M2 to M7 and reach the cells' M1 pins by vias, with clocks on M4 to
+"Ports", over 168 um. The 93 north and 38 south pins stand where release 1.0
+put them: the floorplan reads their edges, layers and centres from release
+1.0's pin file, kept as ``flow/pins_release_1_0.txt``, so that integration
+keeps one pin file for every release. Signals are routed on M2 to M7 and reach the cells' M1 pins by vias, with clocks on M4 to
 M7. The grid has M1 and M2 rails, M5 and M6 straps at a pitch of 5.4 um that
 also reach the SRAMs' M4 supply pins, an M7 layer at 21.6 um, and an M8 and
 M9 mesh at 10.8 um whose straps are the block's supply pins. At 21.6 um the
