@@ -76,9 +76,12 @@ set scan_out_bus scan_out
 # synchronizer first stage nor a register bound to one core cycle to clk, since the scan ports' 4 ns budgets
 # in shift cannot meet those bounds.
 set scan_first_barred {*stage1*}
-set scan_last_barred {*stage1* *haddr_held* *hwdata_held* *hwrite_held*}
 # Chains end on a register with a synchronous reset (synthesis names them *_SDFF*), so that scan_out is
-# known from the first reset in functional mode, where it shows the last register of its chain.
+# known from the first reset in functional mode, where it shows the last register of its chain. Synthesis
+# also gives that name to registers that load a constant without a reset. The correlators' term enable and
+# the code history are such registers behind gates that stay shut in reset, and were still unknown after
+# it at the ends of chains 2 and 14 (four-state run of rel20d), so they are barred too.
+set scan_last_barred {*stage1* *haddr_held* *hwdata_held* *hwrite_held* *u_corr.term_on* *u_pn.history*}
 set scan_last_required {*_SDFF*}
 set port_buffer BUFx2_ASAP7_75t_R
 
