@@ -212,8 +212,8 @@ and 12 and 14 channels through the gating and isolation.
        in the first three rounds of the next frame. ``reset_both``: both
        resets with an enable waiting, and taps 64, 128 and 64 at a chirp in
        the first round after a core reset. ``ahb``: ``ZERO_FILL`` and
-       ``ID``. The sign-off fault ``release_1_0_rtl`` runs these on the
-       release 1.0 RTL, where ``enable`` fails.
+       ``ID``. Release 1.1's sign-off fault ``release_1_0_rtl`` ran these on the
+       release 1.0 RTL, where ``enable`` failed.
    * - DR-17
      - Release 2.0's power plan. R1: the P0 input registers, held when no
        live channel takes a sample, dropped channel 2's sample in slot 1 of

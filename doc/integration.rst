@@ -7,7 +7,7 @@ the SDC of each mode and its power reports. This note says what you must
 provide around it and how far the views have been read back. Ports and
 registers are given in "Abeam-CAL interface". Figures come from the layout of
 release 1.0 (commit d2b65f9, flow run ``channels16``) and the read-back of its
-views.
+views, except where the section "Release 2.0" gives the current release's.
 
 Placement and pins
 ------------------
@@ -250,11 +250,41 @@ The GDS holds 44 layers, all in the kit's map. The GDS read-back of 8c4e0df
 had found two boxes on layer 31/0, the placement blockages of the SRAM pin
 channels, and the GDS step now leaves placement blockages out.
 
+Release 2.0
+-----------
+
+Release 2.0 has release 1.1's function and register map (``ID`` revision
+8'h02, ``ZERO_FILL``) and is laid out again from synthesis. Its views are
+written by ``make views`` into ``build/flow/channels16/views/`` as before,
+and they replace those of both earlier releases. The sections above give
+release 1.0's figures, and these are release 2.0's (run rel20e, commit
+5e3d876):
+
+* The outline, the LEF's pin shapes and the pin file are those of release
+  1.0. The floorplan reads the north and south pins from release 1.0's pin
+  file, and the own check ``pins-kept`` compares the finished layout's pin
+  file with it line by line.
+* Every register is on one of the sixteen scan chains, the 93 that release
+  1.1 added included, so the chains are longer than in release 1.0
+  (11,427 flops on ``clk`` and 110 on ``hclk``). Take their lengths and
+  order from the chain list of the flow run (``scan_chains.tsv``).
+* Each SRAM is clocked through its own clock gate, only in cycles in which it
+  is selected. The fixed SRAM power of the drop analysis is unchanged, and
+  the static drop is 1.42% on ``VSS``.
+* The SDC views name ``u_est.u_seq.long_field[1][0]`` as the reference register of ``clk``,
+  at 293.8 and 339.8 ps early and late at SS and 164.9 and 189.6 ps at FF, and
+  ``u_ahb.haddr_held[10]`` for ``hclk``, at 118.0 and 139.2 ps at SS.
+* On the models, ``clk`` to ``cx_valid`` is 477.5 and 445.7 ps late and early at SS,
+  and 257.9 and 247.6 ps at FF.
+
+Every read-back of the views passed, and ``make signoff`` runs each on its
+bad inputs.
+
 Release 1.1
 -----------
 
 Release 1.1 is release 1.0 changed by a functional ECO on its routed layout
-("Abeam-CAL release 1.1 ECO"). ``make eco-views`` writes its views in the
+("Abeam-CAL ECO flow"), rebuilt from the commit tagged ``v1.1``. ``make eco-views`` writes its views in the
 same way into ``build/flow/eco/views/``, ``make eco-layout`` its GDS
 (``build/flow/eco/final.gds``) and ``make signoff`` its power reports
 (``build/own/eco/power``). The views of release 1.0 are kept beside them, so
