@@ -289,6 +289,9 @@ must stay at or below release 1.0's 13.633 mW on the routed layout in every
 step. If the ratio stays above 60% after these steps, the miss stands in
 signoff/pending with its best figure and the unit that limits it.
 
+The measured figures of every step, against this budget, are in runs/,
+section "Release 2.0".
+
 Coefficient sets and chirps
 ---------------------------
 

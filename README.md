@@ -59,8 +59,9 @@ On a clean checkout of 5e3d876:
 
 **Release 2.0 is not signed off: it misses partial-load power**, 65.2% of
 full load against at most 60%, after four attempts at its causes (runs/,
-"Release 2.0"). The miss stands in signoff/pending with its figure. Idle and
-full load fell, in release 2.0 as against both earlier releases:
+"Release 2.0"). The miss stands in signoff/pending with its figure. All
+three power figures fell against both earlier releases, and the ratio rose
+because full load fell more than partial load:
 
 | power at TT, standard cells | release 1.0 (d2b65f9) | release 1.1 (9f7a054) | release 2.0 (5e3d876) |
 |---|---|---|---|
