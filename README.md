@@ -52,7 +52,7 @@ On a clean checkout of 5e3d876:
 
 | run | verdict |
 |---|---|
-| `make ci` | 9 passed, 0 failed, in 10 minutes 30 seconds (clean checkout of 2bbe2e2; see runs/, "Release 2.0") |
+| `make ci` | 9 passed, 0 failed, in 10 minutes 18 seconds, on a clean checkout of 0f53e84, whose changes since 5e3d876 are records and documents |
 | `make signoff`, sign-off command | SIGNOFF PASS, 28 checks, figures written to runs/signoff.csv with `--record` |
 | `make signoff`, view read-backs | all 9 pass, and each fails on its bad inputs |
 | `make signoff`, own checks | all pass but partial-load power (65.2% against 60%), and each fails on its bad input |
