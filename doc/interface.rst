@@ -76,14 +76,14 @@ Memory map
 ============== ============== ===== =======================================================
 address        name           type  content
 ============== ============== ===== =======================================================
-0x0000         ``ID``         RO    ``{16'hCA1B, 8'h02, N[7:0]}``, bits [15:8] the revision of the map
+0x0000         ``ID``         RO    ``{16'hCA1B, 8'h03, N[7:0]}``, bits [15:8] the revision of the map
 0x0004         ``CTRL``       RW    [0] code_en, [1] corr_en, [2] est_en
 0x0008         ``CHAN_EN``    RW    [N-1:0] channel enables, taken at the next chirp
 0x000C         ``CODE_LAG``   RW    [7:0] prompt lag in rounds
 0x0010         ``STATUS``     RO    [0] est_busy, [1] est_parked, [17:8] number of the last dump
 0x0014         ``ACTIVE_EN``  RO    [N-1:0] channel enables in force
-0x0018         ``IRQ_STATUS`` W1C   [0] dump_done, [1] update_done, [2] overrun, [3] clamp
-0x001C         ``IRQ_ENABLE`` RW    [3:0] enables of the bits of ``IRQ_STATUS``
+0x0018         ``IRQ_STATUS`` W1C   [0] dump_done, [1] update_done, [2] overrun, [3] clamp, [4] zero_fill
+0x001C         ``IRQ_ENABLE`` RW    [4:0] enables of the bits of ``IRQ_STATUS``
 0x0020         ``UPDATE_CYC`` RO    [15:0] longest cycles from a dump's end to its last staged set
 0x0024         ``MEAS_COUNT`` RO    [15:0] measurement updates since est_en rose
 0x0028         ``PRED_COUNT`` RO    [15:0] predict-only updates since est_en rose
@@ -111,9 +111,30 @@ with a zero in place of x1 or x2. That happens when an enable reaches the core
 less than two rounds before the chirp that takes it, and to the first two
 samples of every channel after a core reset ("Abeam-CAL specification",
 section "Fractional-delay filter"). Clear it after a core reset, and read it
-after the chirp that takes an enable. ``ZERO_FILL`` and revision 8'h02 of
-``ID`` come with release 1.1. In release 1.0 ``ID`` reads revision 8'h01,
-and a transfer to 0x0040 gets ERROR, as to any unmapped address.
+after the chirp that takes an enable.
+
+``IRQ_STATUS`` bit 4 (zero_fill) is set in each cycle in which a fill-marked
+sample sets a ``ZERO_FILL`` bit, on the same ``clk`` edge, whichever channel
+it is and whether or not that bit was already set. A write of 1 to bit 4
+clears it, and in a cycle that has both the fill mark wins, as for bits 0 to
+3. ``IRQ_ENABLE`` bit 4 puts it onto ``irq``. A write to ``ZERO_FILL`` does
+not change ``IRQ_STATUS``. Both bits clear on the core reset, as the other
+interrupt bits do, and the fabric reset alone changes neither.
+
+The map has changed with the releases:
+
+======= ======== ================================================================
+release revision change
+======= ======== ================================================================
+1.0     8'h01    first map; a transfer to 0x0040 gets ERROR, as any unmapped address
+1.1     8'h02    ``ZERO_FILL`` added
+2.0     8'h02    no change to the map
+2.1     8'h03    ``IRQ_STATUS`` bit 4 and ``IRQ_ENABLE`` bit 4 added
+======= ======== ================================================================
+
+Release 2.1's function is made by a metal-only ECO on a base layout whose
+function is release 2.0's, so the base layout reads revision 8'h02 and has
+no bit 4 in either register.
 
 The history, the table and the state memory are SRAMs without reset. Their
 contents survive both resets.
@@ -130,6 +151,7 @@ dump write during a record read        read word 3 first and last, see "Reading 
 estimator and AHB, delay table         the estimator goes first, the AHB access waits
 estimator and AHB, state memory        AHB gets ERROR unless ``STATUS.est_parked`` is high
 hardware event and ``IRQ_STATUS`` W1C  in one cycle the event wins, the bit stays set
+fill mark and ``IRQ_STATUS`` W1C       in one cycle the fill mark wins, bit 4 stays set
 fill mark and ``ZERO_FILL`` W1C        in one cycle the fill mark wins, the bit stays set
 ``COEF_STAGE`` while not parked        ERROR, nothing is staged
 shadow write at the chirp copy edge    the copy takes the old shadow, the new set stays pending

@@ -496,6 +496,15 @@ registers, which clear with the valid pipeline.
 ``irq`` is the OR of the enabled interrupt status bits, synchronized into
 ``hclk`` and registered there.
 
+Release 2.1 adds interrupt status bit 4, which is set in each cycle in which
+a fill-marked sample sets a ``ZERO_FILL`` bit, and its enable ("Abeam-CAL
+interface", section "Memory map"). Status bit 4 is set by the OR of the sixteen
+fill events that set ``ZERO_FILL``, on the same edge, and follows the
+set-over-clear rule of bits 0 to 3. Both new bits are flops on the free
+``clk`` with the synchronous core reset, since they are made from spare
+cells by a metal-only ECO and a spare flop has no clock gate. Their values
+reach ``irq_core`` one cycle later, as the other bits' do.
+
 Test
 ----
 
