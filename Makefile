@@ -31,7 +31,7 @@ help:
 	@echo "make early        early sign-off of the placed design's constraints and taps"
 	@echo "make checks       floorplan and scan targets of the placed design"
 	@echo "make signoff      the flow to GDS, the sign-off command and the own checks"
-	@echo "make eco-src      a copy of the sources with the patches of eco/ applied, in build/eco/src"
+	@echo "make eco-src      a copy of the sources with the patches of eco/ applied, in build/eco/patched"
 	@echo "make eco-layout   an ECO of the routed layout to the patched copy, in build/flow/eco"
 	@echo "make views        LEF, Liberty and SPEF at SS and FF, SDC, netlists and pin file of the routed block, read back"
 	@echo "make views-checks-fail  each read-back of the views on its bad inputs"
@@ -92,7 +92,8 @@ fold-proof: $(FOLD_DIR)/ready
 	$(MAKE) --no-print-directory equiv EQUIV_RTL="$(sort $(wildcard $(FOLD_DIR)/rtl/*.v))"
 
 # ECO: a copy of the sources with the patches of eco/, for an ECO of the routed layout
-ECO_SRC := build/eco/src
+# The copy has its own folder, since the bench of the base reads its cases from build/eco/src.
+ECO_SRC := build/eco/patched
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(sort $(wildcard rtl/*.v tb/*.sv tests/*.sv model/*.py))
 
@@ -112,7 +113,7 @@ $(ECO_SRC)/ready: $(ECO_SRC)/inputs.sha
 	@for patch in $(ECO_PATCHES); do echo "eco: applying $$patch"; patch -p1 -s -d $(ECO_SRC) --no-backup-if-mismatch < $$patch || exit 1; done
 	@echo "eco: making the cases with the patched model"
 	@cd $(ECO_SRC) && $(PYTHON) -m model.cases --out tests/cases > cases.log 2>&1 || { tail -5 cases.log; exit 1; }
-	@touch $@ $(BENCH_CASES)/ready
+	@touch $@
 
 eco-src: $(ECO_SRC)/ready
 

@@ -7,7 +7,7 @@ THREADS ?= 4
 FLOW_RUN ?= channels$(NUM_CHANNELS)
 FLOW_DIR := build/flow/$(FLOW_RUN)
 STAMPS := $(FLOW_DIR)/stamps
-ECO_RTL_DIR := build/eco/src/rtl
+ECO_RTL_DIR := build/eco/patched/rtl
 ifeq ($(FLOW_RUN),eco)
 RTL_FILES ?= $(sort $(wildcard $(ECO_RTL_DIR)/*.v))
 endif
@@ -75,7 +75,7 @@ floorplan: $(FLOW_DIR)/3_grid.odb
 
 # placement
 $(STAMPS)/place.sha: $(FLOW_DIR)/3_grid.odb FORCE
-	$(call record,$@,$(FLOW_DIR)/3_grid.odb flow/place.tcl $(SETTINGS) $(SDC_FILES))
+	$(call record,$@,$(FLOW_DIR)/3_grid.odb flow/place.tcl flow/spares.tcl $(SETTINGS) $(SDC_FILES))
 
 $(FLOW_DIR)/5_place.odb $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v &: $(STAMPS)/place.sha
 	@echo "flow: placement"
