@@ -15,6 +15,9 @@ buffer_ports -inputs -outputs
 global_placement -timing_driven -density $place_density -random_seed $place_seed
 write_db $::env(FLOW_OUT)/4_global.odb
 
+# Add the spare cells where the logic lies
+source flow/spares.tcl
+
 # Repair slew, load and fanout, the scan enable tree among them
 estimate_parasitics -placement
 repair_design

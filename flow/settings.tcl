@@ -64,6 +64,22 @@ set m8_m9_cut_pitch 0.114
 set place_density 0.62
 set place_seed 1
 
+# spare cells
+# About 1% of the placed cells, in clusters of 19 spread over the logic by k-means, the last one at the
+# hclk registers. The mix follows the cell types that synthesis used most in release 2.0, and the floorplan
+# section of the specification gives the reasons.
+set spare_clusters 27
+set spare_mix {
+    INVx1_ASAP7_75t_R 2 BUFx2_ASAP7_75t_R 2 NAND2x1_ASAP7_75t_R 2 NOR2x1_ASAP7_75t_R 2
+    AND2x2_ASAP7_75t_R 1 OR2x2_ASAP7_75t_R 1 AOI21x1_ASAP7_75t_R 1 OAI21x1_ASAP7_75t_R 1
+    AOI22x1_ASAP7_75t_R 1 AO22x1_ASAP7_75t_R 1 AO32x1_ASAP7_75t_R 1 XOR2x2_ASAP7_75t_R 1
+    SDFHx1_ASAP7_75t_R 1
+}
+set spare_tie_low TIELOx1_ASAP7_75t_R
+set spare_tie_high TIEHIx1_ASAP7_75t_R
+set spare_clk_register {u_core_reset.stage1$_DFF_P_}
+set spare_hclk_register {u_fabric_reset.stage1$_DFF_P_}
+
 # timing
 set timing_paths 10
 
