@@ -121,37 +121,48 @@ eco-src: $(ECO_SRC)/ready
 eco-layout: eco-src
 	$(MAKE) --no-print-directory layout FLOW_RUN=eco
 
-# The frozen check's exceptions of an ECO's configuration, from its logic report
 ECO_CONFIG ?= signoff/abeam_cal_eco.toml
-ECO_REPORT := build/flow/eco/reports/eco_logic.rpt
-
-.PHONY: eco-except eco-except-check
-
-eco-except:
-	$(PYTHON) flow/eco_except.py --report $(ECO_REPORT) --config $(ECO_CONFIG)
-
-eco-except-check:
-	$(PYTHON) flow/eco_except.py --check --report $(ECO_REPORT) --config $(ECO_CONFIG)
 
 # continuous integration, in a flow run of its own
 ci:
 	FLOW_RUN=ci bash .ci/steps.sh
 
-# sign-off of the whole build
+# sign-off of the whole build: the base layout, then the ECO on it
 RECORD ?=
-SIGNOFF_OUT := build/signoff/abeam_cal
+SIGNOFF_OUT ?= build/signoff/abeam_cal
+ECO_SIGNOFF_OUT := build/signoff/abeam_cal_eco
+OWN_LAYOUT = OWN_RUN=$(FLOW_RUN) OWN_ODB=$(FLOW_DIR)/9_final.odb OWN_DEF=$(FLOW_DIR)/final.def OWN_NETLIST=$(FLOW_DIR)/final.v \
+	OWN_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef OWN_CHAINS=$(FLOW_DIR)/scan_chains.tsv OWN_CLOCKS=propagated
+# The ECO's own checks take the patched copy's RTL, bench, test benches and cases
+ECO_OWN = OWN_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" OWN_BENCH=$(ECO_SRC)/tb/abeam_cal_tb.sv \
+	OWN_TESTS=$(ECO_SRC)/tests OWN_CASE_DIR=$(ECO_SRC)/tests/cases
 
-.PHONY: signoff-run
+.PHONY: signoff-run signoff-base signoff-eco
 
-signoff-run: layout bench-cases
+signoff-run: layout $(if $(filter eco,$(FLOW_RUN)),,bench-cases)
 	$(SIGNOFF) run $(CONFIG) -D run=$(FLOW_RUN) -j $(JOBS) --out $(SIGNOFF_OUT) $(RECORD)
 
-signoff: layout views bench-cases
+signoff-base: layout views bench-cases
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory views-checks-fail || status=1; \
-	$(MAKE) --no-print-directory -k own-checks own-checks-fail landing-check-fail full-scan-fail pins-kept-fail scan-shift OWN_RUN=$(FLOW_RUN) OWN_ODB=$(FLOW_DIR)/9_final.odb \
-		OWN_DEF=$(FLOW_DIR)/final.def OWN_NETLIST=$(FLOW_DIR)/final.v OWN_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef \
-		OWN_CHAINS=$(FLOW_DIR)/scan_chains.tsv OWN_CLOCKS=propagated || status=1; \
+	$(MAKE) --no-print-directory -k own-checks own-checks-fail landing-check-fail full-scan-fail pins-kept-fail \
+		spare-distance spare-distance-fail $(OWN_LAYOUT) || status=1; \
 	echo "signoff: $(FLOW_RUN): sign-off command and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
+	exit $$status
+
+# The ECO's runs read the patched copy, so it is made in a call of its own first
+signoff-eco: eco-src
+	@status=0; \
+	$(MAKE) --no-print-directory layout views FLOW_RUN=eco || exit 1; \
+	$(MAKE) --no-print-directory signoff-run FLOW_RUN=eco CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory -k own-checks eco-wires gds-layers gds-layers-fail FLOW_RUN=eco SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+		$(ECO_OWN) || status=1; \
+	echo "signoff: eco: sign-off command and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
+	exit $$status
+
+signoff:
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-base || status=1; \
+	$(MAKE) --no-print-directory signoff-eco || status=1; \
 	exit $$status

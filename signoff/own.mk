@@ -299,3 +299,33 @@ own-checks-fail: gating-check-fail $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_NETLIST
 	@awk -F'\t' -v OFS='\t' '$$1 == 5 && $$2 == 0 { next } $$1 == 5 { $$2 = $$2 - 1 } { print }' $(OWN_CHAINS) > $(OWN_OUT)/fail/short_chain.tsv
 	@$(call expect_failure,scan-shift,timeout $(OWN_SIM_SECONDS) $(call simulate_four_state,$(CHECK_NETLIST) $(SRAM_MODELS) $(OWN_TESTS)/scan_tb.sv,$(CELL_MODELS),scan_tb,+chains=$(OWN_OUT)/fail/short_chain.tsv),scan: chain 5.* [1-9][0-9]* wrong,$(OWN_OUT)/fail/scan.log)
 	@echo "own-checks-fail: PASS, every check fails on its bad input"
+
+# Distance from the logic cells to the nearest spare of each kind, a figure of the base layout
+.PHONY: spare-distance spare-distance-fail gds-layers gds-layers-fail
+
+spare-distance:
+	@mkdir -p $(OWN_OUT)
+	@timeout $(OWN_CHECK_SECONDS) $(PYTHON) flow/spare_distance.py --def $(OWN_DEF) $(addprefix --lef ,$(GDS_LEFS)) \
+		--out $(OWN_OUT)/spare_distance.txt
+
+# The same on a copy of the DEF without its spare cells
+spare-distance-fail:
+	@mkdir -p $(OWN_OUT)/fail
+	@$(PYTHON) $(OWN_CASES)/no_spares.py --def $(OWN_DEF) --out $(OWN_OUT)/fail/no_spares.def
+	@$(call expect_failure,spare-distance,$(PYTHON) flow/spare_distance.py --def $(OWN_OUT)/fail/no_spares.def \
+		$(addprefix --lef ,$(GDS_LEFS)) --out $(OWN_OUT)/fail/spare_distance.txt,spare-distance: no spare cells,$(OWN_OUT)/fail/spare_distance.log)
+
+# Layers of an ECO's GDS that differ from its base's
+GDS_BASE ?= build/flow/channels16/final.gds
+OWN_GDS ?= build/flow/$(OWN_RUN)/final.gds
+GDS_LAYERS = timeout $(OWN_CHECK_SECONDS) $(PYTHON_EXE) flow/gds_layers.py --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt
+
+gds-layers:
+	@mkdir -p $(OWN_OUT)
+	@$(GDS_LAYERS) --base $(GDS_BASE) --eco $(OWN_GDS) --out $(OWN_OUT)/gds_layers.txt
+
+# The comparison on a file that is no GDS
+gds-layers-fail:
+	@mkdir -p $(OWN_OUT)/fail
+	@head -c 4096 $(GDS_BASE) > $(OWN_OUT)/fail/cut.gds
+	@$(call expect_failure,gds-layers,$(GDS_LAYERS) --base $(GDS_BASE) --eco $(OWN_OUT)/fail/cut.gds --out $(OWN_OUT)/fail/gds_layers.txt,gds-layers: cannot read,$(OWN_OUT)/fail/gds_layers.log)
