@@ -41,14 +41,3 @@ prove_equivalence = set -e; \
 	grep -h 'Verdict' $$work/eqcheck.out || tail -5 $$work/eqcheck.out; \
 	echo "equiv: exit $$status after $$(( $$(date +%s) - start )) s"; \
 	exit $$status
-
-# Prove an ECO's edited netlist equal to its synthesized one, register by register, in functional mode
-# The registers and ports that differ are added to DIFFERING. The call ends 0 when both are equal, 1 when
-# new differences were found, and 2 when the checker gave no answer or found nothing new to copy.
-# $(call prove_eco_logic,WORK_DIR,SYNTH_NETLIST,EDITED_NETLIST,DIFFERING)
-prove_eco_logic = work=$$(realpath -m $(1)); rm -rf $$work; mkdir -p $$work/inputs; \
-	$(PYTHON) tools/equiv_netlist.py $(2) $$work/inputs/golden.v --remove-port scan_out --scan-source 'scan_in[0]' > $$work/inputs.log && \
-	$(PYTHON) tools/equiv_netlist.py $(3) $$work/inputs/candidate.v --remove-port scan_out --scan-source 'scan_in[0]' >> $$work/inputs.log || exit 2; \
-	sed -e "s|@LIBERTY@|$(call quoted_list,$(EQUIV_LIBS))|" -e "s|@THREADS@|$(THREADS)|" tools/eco_equiv.yaml > $$work/job.yaml; \
-	status=0; (cd $$work && $(EQUIVALENCE_TOOL) --config job.yaml > eqcheck.out 2>&1) || status=$$?; \
-	$(PYTHON) tools/eco_proof.py --report $$work/report.json --status $$status --differing $(4)
