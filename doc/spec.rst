@@ -578,6 +578,50 @@ also reach the SRAMs' M4 supply pins, an M7 layer at 21.6 um, and an M8 and
 M9 mesh at 10.8 um whose straps are the block's supply pins. At 21.6 um the
 mesh left 3.25% of static drop at the state SRAM, and at 10.8 um 2.73%.
 
+Spare cells
+~~~~~~~~~~~
+
+The layout carries 513 spare cells (53.9 um2, 1% of the placed cells), so
+that a later function change can be made in the metal layers alone. They
+are created after global placement, in 27 clusters of 19 cells:
+
+=================== ====== =====================================================
+cell (RVT)          number reason
+=================== ====== =====================================================
+``INVx1``           2      the most used gate; polarity fixes and hold delay
+``BUFx2``           2      the most used buffer; hold and load repair
+``NAND2x1``         2      universal two-input gates, for any small function
+``NOR2x1``          2
+``AND2x2``          1      the most used two-input gates of synthesis
+``OR2x2``           1
+``AOI21x1``         1      inverting complex gates; with inputs tied low they
+``OAI21x1``         1      also serve as an inverter, NAND2 or NOR2
+``AOI22x1``         1
+``AO22x1``          1      the two-input multiplexer, with an inverted select
+``AO32x1``          1      the most used complex gate (register read muxes)
+``XOR2x2``          1      parity and counter fixes
+``SDFHx1``          1      the only register type, so a new register keeps full scan
+``TIELOx1``         1      ties every input of the cluster low
+``TIEHIx1``         1      a constant 1 for a change that needs one
+=================== ====== =====================================================
+
+A cluster's gates and ties are kept from repair and removal, with every
+input on the cluster's low tie and the outputs open. Its flop runs on the
+free clock of its domain, with D tied low and ``scan_en`` on its scan enable,
+and is stitched into that domain's chains with the other registers, so a
+register that an ECO takes from the spares is already on a chain and a sink
+of the clock tree. Flops on the free clock cost about 2 uW each in every run.
+
+The clusters follow the logic: 26 are placed at the centres of a k-means
+partition of the logic cells after global placement, so each serves about
+the same number of cells (208 to 487 of a sample of every fifth cell), and
+the last one sits at the centre of the ``hclk`` registers, with its flop on
+``hclk``. Over the logic area of about 14,000 um2 that is one cluster per
+540 um2, a pitch of about 23 um, so a spare of every kind lies within about
+16 um of most cells. The mix is about one spare for each hundred logic cells
+and fits an ECO of about 20 gates and 2 registers inside two or three
+neighbouring clusters. The utilization rises by about 0.3 points.
+
 Clocking
 --------
 
