@@ -16,3 +16,33 @@ gds = "build/flow/$run/final.gds"
 top = "abeam_cal_tb"
 files = ["build/eco/patched/tb/abeam_cal_tb.sv"]
 plusargs = ["+test=enable_sweep"]
+
+# the routed base is the start: a metal-only change on its spare cells
+[frozen]
+start = "build/flow/$start/final.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+
+# size of the ECO, on the frozen check's figures
+# The estimate comes from the spare netlist before routing: the logic stage of the first trial took 29
+# spares and touched 71 nets: 27 new gate outputs, the 2 flops' outputs, 34 nets of the base that
+# gained or lost a pin, and 8 tie nets of the 5 clusters used. The router holds every other wire, so the allowance of 9 nets is
+# only for nets whose wiring the final DEF may write differently.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 80
