@@ -16,6 +16,7 @@ else
 -include flow/layout.mk
 endif
 -include flow/views.mk
+include flow/eco_route.mk
 include signoff/own.mk
 
 .PHONY: help cases cases-check bench-cases model-check bench function ci signoff signoff-run
@@ -33,6 +34,9 @@ help:
 	@echo "make signoff      the flow to GDS, the sign-off command and the own checks"
 	@echo "make eco-src      a copy of the sources with the patches of eco/ applied, in build/eco/patched"
 	@echo "make eco-layout   an ECO of the routed layout to the patched copy, in build/flow/eco"
+	@echo "make eco-route-nets  route a metal-only ECO's nets with every other wire held (ECO_ROUTE_PATCHED_DEF, ECO_ROUTE_NETS)"
+	@echo "make eco-route-trial  eco-route-nets on a mock change of the routed block"
+	@echo "make eco-splice-fail  the ECO splice and its wire comparison on their bad inputs"
 	@echo "make views        LEF, Liberty and SPEF at SS and FF, SDC, netlists and pin file of the routed block, read back"
 	@echo "make views-checks-fail  each read-back of the views on its bad inputs"
 	@echo "make units-picture  picture of the routed block's units, for the README"

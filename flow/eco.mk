@@ -11,8 +11,8 @@ export ECO_FOUND := $(ECO_WORK)/found.tcl
 export ECO_CHANGE
 export ECO_PATCHED_DEF := $(ECO_WORK)/patched.def
 export ECO_NETS := $(ECO_WORK)/nets.txt
-export ECO_ROUTED_DEF := $(ECO_WORK)/routed.def
-ECO_SCRATCH_DEF := $(ECO_WORK)/scratch.def
+ECO_ROUTE_WORK := $(ECO_WORK)/route
+export ECO_ROUTED_DEF := $(ECO_ROUTE_WORK)/final.def
 ECO_SETTINGS := $(LAYOUT_SETTINGS) $(SDC_FILES)
 ECO_LIBERTY = $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))))
@@ -55,11 +55,11 @@ eco-spares: $(FLOW_DIR)/eco_1_spares.odb
 
 # Route the touched nets alone, every other wire held
 $(STAMPS)/eco_route.sha: $(ECO_PATCHED_DEF) FORCE
-	$(call record,$@,$(ECO_PATCHED_DEF) $(ECO_NETS) flow/eco_route.tcl flow/eco_splice.py $(ECO_SETTINGS),ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call record,$@,$(ECO_PATCHED_DEF) $(ECO_NETS) $(BASE_DIR)/final.def flow/eco_route.tcl flow/eco_nets.tcl flow/eco_readback.tcl flow/eco_splice.py $(ECO_SETTINGS),ECO_ROUTE_THREADS=$(ECO_ROUTE_THREADS))
 
 $(ECO_ROUTED_DEF): $(STAMPS)/eco_route.sha
-	$(call eco_stage,route,flow/eco_route.tcl)
-	$(PYTHON) flow/eco_splice.py --patched $(ECO_PATCHED_DEF) --routed $(ECO_SCRATCH_DEF) --nets $(ECO_NETS) --out $@
+	@echo "flow: ECO route"
+	@$(call eco_route_nets,$(ECO_PATCHED_DEF),$(ECO_NETS),$(ECO_ROUTE_WORK),$(BASE_DIR)/final.def)
 
 eco-route: $(ECO_ROUTED_DEF)
 
@@ -73,3 +73,9 @@ $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(STAMPS)/f
 	@cat $(FLOW_DIR)/reports/final_summary.txt
 
 finish: $(FLOW_DIR)/9_final.odb
+
+# Wiring of the final layout against the base: only the touched nets may differ
+.PHONY: eco-wires
+
+eco-wires: $(FLOW_DIR)/final.def
+	@$(PYTHON) flow/eco_splice.py --check $(BASE_DIR)/final.def $(FLOW_DIR)/final.def $(ECO_NETS) | tee $(ECO_WORK)/wires.log
