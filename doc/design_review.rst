@@ -23,6 +23,13 @@ It worked a ``CHAN_EN`` landing in each cycle from k-1 to k+2, a chirp with
 one channel enabled and one disabled, a pause, both resets, the estimator
 parked and restarted, coefficient accesses with a lane's gates closed, scan
 and 12 and 14 channels through the gating and isolation.
+Row DR-18 comes from a review of release 2.1's change and its metal-only ECO
+on spare cells, made before the ECO was scripted for sign-off, from the
+requirements, the specification, the interface, this table, the change, the
+spare plan and the ECO's spare netlist with its first trial on the routed
+base. It worked a fill mark against both W1C writes, both resets and an
+``IRQ_ENABLE`` write with bit 4 set, the ``ID`` read, scan through the two
+spare flops, and the new paths at SS and FF from the spares where they stand.
 
 .. list-table::
    :header-rows: 1
@@ -243,3 +250,32 @@ and 12 and 14 channels through the gating and isolation.
        which the copy ``late_wake`` of ``make gating-check-fail`` fails. R3
        to R5: ``make power-units`` on the layouts with their clock trees
        (runs/, "Release 2.0").
+   * - DR-18
+     - Release 2.1's ECO on spare cells. R1: each new bit lives in a spare
+       flop of another name that holds its complement, so a proof that pairs
+       registers by name finds no partner, and the search for existing nets
+       by 4,096 random patterns cannot tell the ``ID`` read term from one
+       that differs only at address 0x0040. R2: the routing stage of the
+       retired ECO flow ran timing repair, which adds and resizes cells when
+       hold anywhere falls below zero. R3: the ECO's README described the
+       retired flow. R4: the spare plan claimed that 20 gates fit two or three
+       clusters and that gates tied low serve as NOR2, and substitutes used up
+       the cluster's OAI21, so the status flop's next state came from a
+       cluster 26 um away. R5: the interface gave no rule for bit 4 after a
+       core reset, whose fill-marked first samples set it at once.
+     - medium (R1, R2), low (R3 to R5)
+     - R1: the sign-off command's equivalence check proves the ECO's netlist
+       against the synthesized patched RTL, register by register. R2: the
+       touched nets are routed alone with every other wire held, and no stage
+       repairs. R3: the README was rewritten. R4: the plan gives the measured
+       distances and spread, the stage counts a substitute one pitch farther
+       than the cell itself, and its report gives the longest new connection.
+       R5: the interface says to clear bit 4 with ``ZERO_FILL`` after a core
+       reset.
+     - R1: ``equiv`` and ``rtl`` of ``signoff/abeam_cal_eco.toml``, and its
+       fault ``swapped_read_select`` (address bit 2 of the read select in the
+       wrong polarity), which ``equiv`` fails. R2: ``eco_splice.py --check``
+       (components byte for byte) and the frozen check's ``base_layers`` with
+       the goals of no cell added, removed, resized or moved. R4: the ECO's
+       spare report and per-endpoint timing (runs/, "Release 2.1"). R5:
+       ``fill_irq``.

@@ -119,7 +119,10 @@ it is and whether or not that bit was already set. A write of 1 to bit 4
 clears it, and in a cycle that has both the fill mark wins, as for bits 0 to
 3. ``IRQ_ENABLE`` bit 4 puts it onto ``irq``. A write to ``ZERO_FILL`` does
 not change ``IRQ_STATUS``. Both bits clear on the core reset, as the other
-interrupt bits do, and the fabric reset alone changes neither.
+interrupt bits do, and the fabric reset alone changes neither. The first two
+samples of every enabled channel after a core reset are fill-marked, so bit 4
+is set again within a few cycles of the first round. After a core reset,
+clear bit 4 together with ``ZERO_FILL`` before you enable it.
 
 The map has changed with the releases:
 

@@ -594,8 +594,9 @@ cell (RVT)          number reason
 ``NOR2x1``          2
 ``AND2x2``          1      the most used two-input gates of synthesis
 ``OR2x2``           1
-``AOI21x1``         1      inverting complex gates; with inputs tied low they
-``OAI21x1``         1      also serve as an inverter, NAND2 or NOR2
+``AOI21x1``         1      inverting complex gates; with an input tied low they
+``OAI21x1``         1      also serve as a NAND2, and the OAI21 with one tied
+                           high as a NOR2
 ``AOI22x1``         1
 ``AO22x1``          1      the two-input multiplexer, with an inverted select
 ``AO32x1``          1      the most used complex gate (register read muxes)
@@ -617,10 +618,13 @@ partition of the logic cells after global placement, so each serves about
 the same number of cells (208 to 487 of a sample of every fifth cell), and
 the last one sits at the centre of the ``hclk`` registers, with its flop on
 ``hclk``. Over the logic area of about 14,000 um2 that is one cluster per
-540 um2, a pitch of about 23 um, so a spare of every kind lies within about
-16 um of most cells. The mix is about one spare for each hundred logic cells
-and fits an ECO of about 20 gates and 2 registers inside two or three
-neighbouring clusters. The utilization rises by about 0.3 points.
+540 um2, and neighbouring clusters lie 21 to 41 um apart (median 25 um).
+The nearest spare of a kind lies within 11 um of half the logic cells, within
+20 um of 95% of them, and within 37 um of every one (``make spare-distance``
+on the routed base). A cluster holds one flop and one of each complex gate,
+so an ECO of about 20 gates and 2 registers spreads over five or six
+neighbouring clusters, with connections of up to about 40 um. The
+utilization rises by about 0.25 points.
 
 Clocking
 --------

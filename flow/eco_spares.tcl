@@ -167,9 +167,14 @@ proc eco_clock_port {net} {
 }
 
 # Take the free spare of the given cells nearest to a place
+# A cell after the first counts one cluster pitch farther, so that a substitute is taken only where
+# the cell itself lies far off.
+set substitute_penalty [expr {round(23.0 * $dbu)}]
+
 proc eco_take {masters place} {
     set best ""
     set best_distance 0
+    set penalty 0
     foreach master $masters {
         if {![dict exists $::free $master]} {
             continue
@@ -179,12 +184,13 @@ proc eco_take {masters place} {
                 continue
             }
             lassign [eco_centre $inst] x y
-            set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1])}]
+            set distance [expr {abs($x - [lindex $place 0]) + abs($y - [lindex $place 1]) + $penalty}]
             if {$best eq "" || $distance < $best_distance} {
                 set best $inst
                 set best_distance $distance
             }
         }
+        set penalty $::substitute_penalty
     }
     if {$best eq ""} {
         error "eco: no free spare of $masters"
@@ -353,16 +359,39 @@ foreach line $lines {
     puts $line
 }
 
+# Measure the longest new connection, as the half perimeter of its pins
+set longest 0
+set longest_net ""
+foreach net [$block getNets] {
+    if {![string match eco_* [$net getName]]} {
+        continue
+    }
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        lassign [eco_centre [$iterm getInst]] x y
+        lappend xs $x
+        lappend ys $y
+    }
+    set length [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / double($dbu)}]
+    if {$length > $longest} {
+        set longest $length
+        set longest_net [$net getName]
+    }
+}
+puts [format "eco: longest new connection %s, %.1f um" $longest_net $longest]
+
 # Time the new paths before routing
 estimate_parasitics -placement
 set eco_pins [get_pins -of_objects [get_nets eco_*]]
-report_checks -path_delay max -through $eco_pins -corner slow -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
-    > $reports/eco_spares_setup.rpt
-report_checks -path_delay min -through $eco_pins -corner fast -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
-    > $reports/eco_spares_hold.rpt
+report_checks -path_delay max -through $eco_pins -corner slow -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_spares_setup.rpt
+report_checks -path_delay min -through $eco_pins -corner fast -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_spares_hold.rpt
 set flops [llength [lsearch -all -index 1 $used SDFH]]
 stage_summary eco_spares [dict create spare_cells [llength $used] spare_flops $flops \
-    spare_gates [expr {[llength $used] - $flops}] nets_touched [dict size $touched]]
+    spare_gates [expr {[llength $used] - $flops}] nets_touched [dict size $touched] \
+    longest_new_net_um [format %.1f $longest]]
 puts "eco: [llength $used] spares taken, [dict size $touched] nets touched"
 
 write_db $::env(FLOW_OUT)/eco_1_spares.odb

@@ -46,3 +46,11 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 80
+
+# A wrong gate in the spare netlist must fail the proof against the patched RTL's netlist
+[[fault]]
+patch = "tests/cases/eco/swapped_read_select.patch"
+build = "make layout FLOW_RUN=eco"
+fails = "equiv"
+needs = ["build/flow/channels16/9_final.odb", "build/flow/channels16/final.def", "build/flow/channels16/final.v",
+         "build/flow/channels16/scan_chains.tsv", "build/flow/eco/synth/synth.v"]
