@@ -1,93 +1,109 @@
 Abeam-CAL ECO flow
 ==================
 
-An ECO changes the function of a released, routed ``abeam_cal`` without a
-new implementation. The RTL, model and bench changes are kept as patches in
-this folder, make applies them to a copy of the sources, and scripted stages
-change the routed database of the release to the copy's synthesized netlist.
-The release's own sources stay as they are, so make still rebuilds the
-database that the ECO starts from.
+An ECO changes the function of the routed ``abeam_cal`` in its metal layers
+alone. The base layout carries 513 spare cells in 27 clusters ("Abeam-CAL
+specification", section "Floorplan"), and the ECO builds its gates and
+registers from them, moves no cell and routes only the nets whose pins it
+changes. The RTL, model and bench changes are patches in this folder, which
+make applies to a copy of the sources, so make still rebuilds the base from
+``rtl/``, ``tb/`` and ``model/`` as they stand.
 
-Release 1.1 was made this way on the routed layout of release 1.0. Release
-2.0 took its three patches into ``rtl/``, ``model/`` and ``tb/`` and was laid
-out again from synthesis, so this folder now holds no patch. The ECO of
-release 1.1, with its patches, its sign-off configuration
-(``signoff/abeam_cal_eco.toml``) and its records, rebuilds from the commit
-tagged ``v1.1`` (see the README's section on earlier releases). The scripts
-serve a later ECO on the routed database of release 2.0 in the same way.
+Release 2.1 is made this way: the zero-fill interrupt (bit 4 of
+``IRQ_STATUS`` and ``IRQ_ENABLE``, revision 03 of ``ID``) on the base layout of
+release 2.0's function. Release 1.1's ECO, which added cells, rebuilds from
+the commit tagged ``v1.1``.
 
-Making an ECO
--------------
+Files of an ECO
+---------------
 
-1. Write the change as patches for ``patch -p1`` from the repository's root,
-   for example ``git diff -- rtl/ > eco/rtl.patch``, and restore the files.
-   Every ``*.patch`` here is applied, in name order.
-2. ``make eco-src`` copies ``rtl/``, ``tb/``, ``model/`` and the own test
-   benches of ``tests/`` to ``build/eco/src``, applies the patches and makes
-   every case with the patched model in ``build/eco/src/tests/cases``, where
-   the bench reads its cases.
-3. ``make eco-layout`` synthesizes the copy into ``build/flow/eco`` and
-   changes the routed database of the release
-   (``build/flow/channels16/9_final.odb``, made first if it is missing).
-4. Write the ECO's sign-off configuration from release 1.1's: it includes
-   ``signoff/abeam_cal_eco.limits.toml`` and
-   ``signoff/abeam_cal_common.toml``, reads the copy through a design file of
-   its own, and holds a ``[frozen]`` table whose start is the release's routed
-   DEF. ``make eco-except`` writes the frozen check's exceptions into it from
-   the logic report, and ``make eco-except-check`` compares them with it.
+=============================== ============================================================
+file                            content
+=============================== ============================================================
+``rtl.patch``, ``model.patch``, patches for ``patch -p1`` from the repository's root,
+``bench.patch``                 applied in name order by ``make eco-src``
+``NAME.signals``                signals of the change that the base already carries, as
+                                functions of its registers and ports
+``NAME.tcl``                    the change as gates and registers on spare cells
+=============================== ============================================================
+
+``make eco-src`` copies ``rtl/``, ``tb/``, ``model/`` and the own test benches
+of ``tests/`` to ``build/eco/patched``, applies the patches and makes every
+case there with the patched model. ``make eco-layout`` (``ECO_NAME``, by
+default ``zero_fill_irq``) synthesizes the copy, which the sign-off command's
+equivalence check takes as the reference of the ECO's netlist, and runs the
+stages below on ``build/flow/channels16``, made first if it is missing.
+
+A line of ``NAME.signals`` names a function with ``q("register")``,
+``qn("register")`` and ``port("name")`` and the operators ``~ & | ^``. A line
+that starts with ``let`` defines a part of later lines. ``NAME.tcl`` uses
+these commands, whose signals are net names of the change:
+
+=========================================== ==============================================
+command                                     what it does
+=========================================== ==============================================
+``eco_pin SIGNAL INSTANCE PIN``             names the net on a pin of the base; a register
+                                            goes by its name without the type suffix
+``eco_found SIGNAL ?false?``                names the nets that the search found for a line
+                                            of ``NAME.signals``, or for its complement
+                                            (``SIGNAL_n``)
+``eco_gate SIGNAL FUNCTION INPUTS ?NEAR?``  builds INV, BUF, NAND2, NOR2, AND2, OR2, OAI21,
+                                            AO22 or AO32 from the nearest free spare that
+                                            can make it; ``LOW`` and ``HIGH`` are the
+                                            cluster's ties
+``eco_flop SIGNAL NEAR``                    takes the spare flop on ``clk`` nearest to the
+                                            instances given; its QN is the signal
+``eco_data SIGNAL DATA``                    connects that flop's D
+``eco_drive INSTANCE PIN SIGNAL``           moves a pin of the base onto a signal
+=========================================== ==============================================
+
+A spare flop's QN is the complement of its D, so a new register bit is
+stored as the complement of its next state. A gate is taken from the
+nearest cluster; a complex gate stands in for a simple one (an OAI21 with A2
+tied low as a NAND2, for example) only when the cell itself lies a cluster
+pitch farther. Where a signal has several nets, the one nearest to the spare
+is taken.
 
 Stages
 ------
 
-============ ==================================================================
-stage        what it does
-============ ==================================================================
-logic        Compares the release's synthesized netlist with the ECO's, and
-             finds the register, clock-gate, macro and port inputs whose
-             fan-in changed. Registers keep their names, gates do not, so
-             nets are matched by their values over random patterns and by
-             structure. The new cones are copied in, new registers are
-             clocked from the nearest leaf of their clock gate or root, and
-             cells left without loads are swept. The edited netlist is then
-             proved equal to the ECO's, register by register, and cones that
-             the proof finds different are copied whole, with no net of the
-             database reused, in another round (at most four).
-place        Removes the fill, starts each new cell at the mean of its pins
-             and legalizes the new cells with every other cell locked.
-repair       Repairs slew, setup and hold in both modes, with the release's
-             cells locked and untouchable, so that only new cells are sized
-             and buffers are added.
-route        Destroys the wires of every net whose pins changed or moved,
-             routes them globally and in detail, and checks DRC and antennas.
-final        Fills, joins the supplies, checks the scan chains and writes
-             ``9_final.odb``, ``final.def`` and ``final.v``, as the release's
-             finish step does, then the GDS and the picture.
-============ ==================================================================
+=========== ================================================================
+stage       what it does
+=========== ================================================================
+find        ``flow/eco_find.py`` simulates the base's routed netlist over
+            4,096 random patterns and lists, for each line of
+            ``NAME.signals``, the nets with that value or its complement. It
+            fails when a line has no net. A match over random patterns is no
+            proof: the sign-off command's equivalence check proves the result.
+spares      ``flow/eco_spares.tcl`` runs ``NAME.tcl`` on the routed base,
+            takes the wires off every touched net, and writes the patched DEF,
+            the touched nets (``eco/nets.txt``), the spares taken with their
+            places (``reports/eco_spares.rpt``), the longest new connection and
+            the setup and hold of each new endpoint at placement estimates.
+route       routes the touched nets alone with every other wire held, as
+            described below, and compares the result with the base.
+final       ``flow/eco_final.tcl`` reads the routed DEF and writes
+            ``9_final.odb``, ``final.def`` and ``final.v``, checks the scan
+            chains against the base's list and times the layout, as the base's
+            finish stage does; then the GDS and the picture.
+=========== ================================================================
 
-New registers stay off the scan chains, and the logic report says so. An ECO
-that adds registers therefore leaves the block short of full scan until its
-chains are stitched again, which the release 1.1 ECO did not do. The report
-of the change, with every endpoint, cell added and cell removed, is
-``build/flow/eco/reports/eco_logic.rpt``.
+``make eco-wires FLOW_RUN=eco`` compares ``final.def`` with the base: only the
+touched nets may differ in wiring or connections, and every component must be
+the same. ``make gds-layers FLOW_RUN=eco`` lists the layers of the GDS that
+differ from the base's. Both run in ``make signoff``.
 
-Metal-only ECOs
----------------
+Routing the touched nets
+------------------------
 
-A metal-only ECO joins spare cells into the logic and moves no cell, so only
-the wires of the nets whose pins changed may change. The router may move the
-wires of other nets to make way, FIXED and ``dont_touch`` ones included, so
-``flow/eco_route.tcl`` routes the changed nets alone and holds every other
-wire.
+The router moves the wires of other nets to make way, FIXED and
+``dont_touch`` ones included, so ``flow/eco_route.tcl`` routes the listed nets
+alone and holds every other wire. The route stage runs it on the patched DEF
+and ``eco/nets.txt``. It can also be run on a change made by hand, from a
+patched DEF with the new connections and a list of the nets whose pins
+changed, one a line as the DEF writes it (``_00119_`` or ``ahb_haddr[0]``):
 
-You make the change yourself, in the layout tool or in OpenROAD, and write
-two files from it:
-
-* the patched DEF, which is the routed DEF with the new connections. Wires of
-  the changed nets may be destroyed or left, since the stage clears them.
-* the net list, with the name of every net whose pins changed, one a line,
-  as the DEF writes it (``_00119_`` or ``ahb_haddr[0]``, for example).
-
-Then run::
+::
 
    make eco-route-nets ECO_ROUTE_PATCHED_DEF=patched.def ECO_ROUTE_NETS=nets.txt \
         ECO_ROUTE_BASE_DEF=build/flow/channels16/final.def
