@@ -101,9 +101,7 @@ The router moves the wires of other nets to make way, FIXED and
 alone and holds every other wire. The route stage runs it on the patched DEF
 and ``eco/nets.txt``. It can also be run on a change made by hand, from a
 patched DEF with the new connections and a list of the nets whose pins
-changed, one a line as the DEF writes it (``_00119_`` or ``ahb_haddr[0]``):
-
-::
+changed, one a line as the DEF writes it (``_00119_`` or ``ahb_haddr[0]``)::
 
    make eco-route-nets ECO_ROUTE_PATCHED_DEF=patched.def ECO_ROUTE_NETS=nets.txt \
         ECO_ROUTE_BASE_DEF=build/flow/channels16/final.def
