@@ -37,6 +37,9 @@ help:
 	@echo "make eco-route-nets  route a metal-only ECO's nets with every other wire held (ECO_ROUTE_PATCHED_DEF, ECO_ROUTE_NETS)"
 	@echo "make eco-route-trial  eco-route-nets on a mock change of the routed block"
 	@echo "make eco-splice-fail  the ECO splice and its wire comparison on their bad inputs"
+	@echo "make eco-bench    lock, design and bench checks of the sign-off command on the patched copy"
+	@echo "make eco-cases-check  release 2.0's cases from the patched model against tests/cases"
+	@echo "make eco-cases-check-fail  eco-cases-check on a case with one changed read"
 	@echo "make views        LEF, Liberty and SPEF at SS and FF, SDC, netlists and pin file of the routed block, read back"
 	@echo "make views-checks-fail  each read-back of the views on its bad inputs"
 	@echo "make units-picture  picture of the routed block's units, for the README"
@@ -124,6 +127,25 @@ eco-src: $(ECO_SRC)/ready
 # The ECO's runs read the patched copy, so it is made in a call of its own first
 eco-layout: eco-src
 	$(MAKE) --no-print-directory layout FLOW_RUN=eco
+
+# Function checks of the sign-off command on the patched copy, its cases included
+ECO_CASES := $(ECO_SRC)/tests/cases
+ECO_CASES_CHECK = $(PYTHON) signoff/scripts/eco_cases_check.py --base tests/cases
+ECO_CASES_FAIL := build/eco/cases_fail
+
+.PHONY: eco-bench eco-cases-check eco-cases-check-fail
+
+eco-bench: eco-src
+	$(SIGNOFF) run signoff/abeam_cal_eco.toml --only lock,design,bench -j $(JOBS) --out build/signoff/eco_bench
+
+# Release 2.0's cases as the patched model makes them, against tests/cases
+eco-cases-check: eco-src
+	@$(ECO_CASES_CHECK) --eco $(ECO_CASES)
+
+# The bad copy of idle expects other data from its first read that is not of ID
+eco-cases-check-fail: eco-src
+	@$(PYTHON) tests/cases/own_checks/changed_case.py --eco $(ECO_CASES) --case idle --out $(ECO_CASES_FAIL)
+	@$(call expect_failure,eco-cases-check,$(ECO_CASES_CHECK) --eco $(ECO_CASES_FAIL) --cases idle,eco-cases-check: FAIL.*/idle/ops.hex line [0-9]*: op at,$(ECO_CASES_FAIL)/check.log)
 
 ECO_CONFIG ?= signoff/abeam_cal_eco.toml
 

@@ -115,7 +115,9 @@ after the chirp that takes an enable.
 
 ``IRQ_STATUS`` bit 4 (zero_fill) is set in each cycle in which a fill-marked
 sample sets a ``ZERO_FILL`` bit, on the same ``clk`` edge, whichever channel
-it is and whether or not that bit was already set. A write of 1 to bit 4
+it is and whether or not that bit was already set. A fill-marked sample of
+port cycle k sets both at the end of cycle k+2, its stage P1 ("Abeam-CAL
+specification", section "Datapath"). A write of 1 to bit 4
 clears it, and in a cycle that has both the fill mark wins, as for bits 0 to
 3. ``IRQ_ENABLE`` bit 4 puts it onto ``irq``. A write to ``ZERO_FILL`` does
 not change ``IRQ_STATUS``. Both bits clear on the core reset, as the other

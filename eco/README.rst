@@ -33,6 +33,9 @@ case there with the patched model. ``make eco-layout`` (``ECO_NAME``, by
 default ``zero_fill_irq``) synthesizes the copy, which the sign-off command's
 equivalence check takes as the reference of the ECO's netlist, and runs the
 stages below on ``build/flow/channels16``, made first if it is missing.
+``make eco-bench`` runs the sign-off command's lock, design and bench checks
+on the copy, and ``make eco-cases-check`` compares the copy's cases of
+release 2.0 with ``tests/cases`` ("Bench cases", section "Release 2.1").
 
 A line of ``NAME.signals`` names a function with ``q("register")``,
 ``qn("register")`` and ``port("name")`` and the operators ``~ & | ^``. A line

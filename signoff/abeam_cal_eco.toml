@@ -17,6 +17,12 @@ top = "abeam_cal_tb"
 files = ["build/eco/patched/tb/abeam_cal_tb.sv"]
 plusargs = ["+test=enable_sweep"]
 
+# the zero-fill interrupt of release 2.1
+[[extra_bench]]
+top = "abeam_cal_tb"
+files = ["build/eco/patched/tb/abeam_cal_tb.sv"]
+plusargs = ["+test=fill_irq"]
+
 # the routed base is the start: a metal-only change on its spare cells
 [frozen]
 start = "build/flow/$start/final.def"

@@ -174,6 +174,8 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make landing-check`, `make landing-check-fail` | the `CHAN_EN` landings of `enable_sweep` on the RTL against the recorded ones |
 | `make fold-proof` | the placed netlist of a flow run proved equal to release 1.1's patched RTL |
 | `make eco-src`, `make eco-layout` | an ECO of the routed layout to the patches in eco/ ("Abeam-CAL ECO flow") |
+| `make eco-bench` | the sign-off command's lock, design and bench checks on the patched copy of release 2.1 |
+| `make eco-cases-check`, `make eco-cases-check-fail` | release 2.0's cases as the patched model makes them against tests/cases, and the check on a changed case, which must fail |
 | `make units-picture` | the picture above, in build/flow/channels16/units.png |
 | `make place` | synthesis to placed timing |
 | `make cases` | regenerate tests/cases from the reference model |
