@@ -27,6 +27,12 @@ step early
 step checks
 step landing-check
 step gating-check
+step spare-distance
+step spare-distance-fail
+step eco-cases-check
+step eco-cases-check-fail
+step eco-bench
+step eco-splice-fail
 
 if [ "$failed" -gt 0 ]; then
     echo "ci: failed steps: ${failures[*]}"
