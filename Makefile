@@ -182,7 +182,9 @@ signoff-eco: eco-src
 	@status=0; \
 	$(MAKE) --no-print-directory layout views FLOW_RUN=eco || exit 1; \
 	$(MAKE) --no-print-directory signoff-run FLOW_RUN=eco CONFIG=$(ECO_CONFIG) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) || status=1; \
-	$(MAKE) --no-print-directory -k own-checks eco-wires gds-layers gds-layers-fail FLOW_RUN=eco SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) \
+	$(MAKE) --no-print-directory -k own-checks eco-wires gds-layers gds-layers-fail FLOW_RUN=eco OWN_RUN=eco \
+		OWN_ODB=build/flow/eco/9_final.odb OWN_DEF=build/flow/eco/final.def OWN_NETLIST=build/flow/eco/final.v \
+		OWN_SPEF=$(ECO_SIGNOFF_OUT)/parasitics/TT.spef OWN_CHAINS=build/flow/eco/scan_chains.tsv OWN_CLOCKS=propagated \
 		$(ECO_OWN) || status=1; \
 	echo "signoff: eco: sign-off command and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status

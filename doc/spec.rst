@@ -600,14 +600,16 @@ cell (RVT)          number reason
 ``AOI22x1``         1
 ``AO22x1``          1      the two-input multiplexer, with an inverted select
 ``AO32x1``          1      the most used complex gate (register read muxes)
-``XOR2x2``          1      parity and counter fixes
+``XOR2x2``          1      parity and counter fixes; B on the high tie, so it
+                           also serves as an inverter
 ``SDFHx1``          1      the only register type, so a new register keeps full scan
 ``TIELOx1``         1      ties every input of the cluster low
 ``TIEHIx1``         1      a constant 1 for a change that needs one
 =================== ====== =====================================================
 
 A cluster's gates and ties are kept from repair and removal, with every
-input on the cluster's low tie and the outputs open. Its flop runs on the
+input on the cluster's low tie but the XOR's B, which the high tie holds so
+that the high tie has a load from the start, and the outputs open. Its flop runs on the
 free clock of its domain, with D tied low and ``scan_en`` on its scan enable,
 and is stitched into that domain's chains with the other registers, so a
 register that an ECO takes from the spares is already on a chain and a sink

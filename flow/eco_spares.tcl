@@ -202,20 +202,17 @@ proc eco_take {masters place} {
     return $best
 }
 
-# Give a cluster's tie net of a level, making the high one where its pin is open
+# Give a cluster's tie net of a level
 proc eco_tie {inst level} {
     set cluster [lindex [split [$inst getName] _] 1]
     if {$level eq "LOW"} {
         return [$::block findNet "spare_${cluster}_low"]
     }
-    set high [$::block findInst "spare_${cluster}_tie_high"]
-    set iterm [$high findITerm H]
-    if {[$iterm getNet] eq "NULL"} {
-        $high setDoNotTouch 0
-        $iterm connect [odb::dbNet_create $::block "spare_${cluster}_high"]
-        $high setDoNotTouch 1
+    set net [$::block findNet "spare_${cluster}_high"]
+    if {$net eq "NULL"} {
+        error "eco: cluster $cluster has no high tie"
     }
-    return [$iterm getNet]
+    return $net
 }
 
 # Move an input pin to a net

@@ -109,7 +109,8 @@ foreach point $hclk_points {
 lappend centres [list [expr {$sum_x / [llength $hclk_points]}] [expr {$sum_y / [llength $hclk_points]}]]
 
 # Create each cluster at its centre
-# The gates' inputs and the flop's D are tied low; the outputs stay open until an ECO uses them. The flop
+# The gates' inputs and the flop's D are tied low, but the XOR's second input, which the high tie holds;
+# the outputs stay open until an ECO uses them. The flop
 # runs on its domain's free clock with its scan enable on the tree, and is stitched with the others.
 set clk_net [spare_pin_net $spare_clk_register CLK]
 set scan_enable_net [spare_pin_net $spare_clk_register SE]
@@ -130,7 +131,10 @@ foreach centre $centres {
     lappend tie_nets [$tie_net getName]
     set tie [odb::dbInst_create $spare_block [spare_master $spare_tie_low] "spare_${label}_tie_low"]
     [$tie findITerm L] connect $tie_net
+    set high_net [odb::dbNet_create $spare_block "spare_${label}_high"]
+    lappend tie_nets [$high_net getName]
     set high [odb::dbInst_create $spare_block [spare_master $spare_tie_high] "spare_${label}_tie_high"]
+    [$high findITerm H] connect $high_net
     lappend dont_touch_cells [$tie getName] [$high getName]
     set placed [list $tie $high]
 
@@ -151,6 +155,12 @@ foreach centre $centres {
                 if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "SIGNAL"} {
                     $iterm connect $tie_net
                 }
+            }
+
+            # Hold the XOR's second input high, so that the high tie drives a pin from the start
+            if {[string match XOR2* $cell]} {
+                [$inst findITerm B] disconnect
+                [$inst findITerm B] connect $high_net
             }
         }
     }
