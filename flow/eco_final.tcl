@@ -18,3 +18,10 @@ read_sdc $::env(SDC)
 source $platform/setRC.tcl
 
 source flow/final_checks.tcl
+
+# Time each endpoint that a new net reaches, on the extracted wires
+set eco_pins [get_pins -of_objects [get_nets eco_*]]
+report_checks -path_delay max -through $eco_pins -corner slow -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_final_setup.rpt
+report_checks -path_delay min -through $eco_pins -corner fast -group_path_count 20 -endpoint_path_count 1 \
+    -format full_clock_expanded -fields {slew cap fanout} -digits 1 > $reports/eco_final_hold.rpt

@@ -4,17 +4,36 @@ abeam_cal,bench_dump_cycles,8192
 abeam_cal,bench_latency_cycles,7
 abeam_cal,bench_samples_per_cycle,2
 abeam_cal,bench_update_cycles,3808
-abeam_cal,cell_area_um2,8166.65
+abeam_cal,cell_area_um2,8313.21
 abeam_cal,core_area_um2,21662.1
 abeam_cal,die_area_um2,22964.1
 abeam_cal,excepted_endpoints,4128
 abeam_cal,exceptions,13
-abeam_cal,hold_slack_ns,0.006652
+abeam_cal,hold_slack_ns,0.006514
 abeam_cal,max_delays_ns,3.8
 abeam_cal,period_ns,1
-abeam_cal,power_mw,34.0714
-abeam_cal,setup_slack_ns,0.037315
+abeam_cal,power_mw,34.0383
+abeam_cal,setup_slack_ns,0.018987
 abeam_cal,synth_cells,43585
-abeam_cal,timed_endpoints,47518
+abeam_cal,timed_endpoints,47572
 abeam_cal,update_budget_ratio,0.464844
-abeam_cal,wire_length_um,324546
+abeam_cal,wire_length_um,327223
+abeam_cal_eco,bench_cycles,39162
+abeam_cal_eco,bench_dump_cycles,8192
+abeam_cal_eco,bench_latency_cycles,7
+abeam_cal_eco,bench_samples_per_cycle,2
+abeam_cal_eco,bench_update_cycles,3808
+abeam_cal_eco,cell_area_um2,8313.21
+abeam_cal_eco,core_area_um2,21662.1
+abeam_cal_eco,die_area_um2,22964.1
+abeam_cal_eco,excepted_endpoints,4132
+abeam_cal_eco,exceptions,13
+abeam_cal_eco,hold_slack_ns,0.006118
+abeam_cal_eco,max_delays_ns,3.8
+abeam_cal_eco,period_ns,1
+abeam_cal_eco,power_mw,34.0406
+abeam_cal_eco,setup_slack_ns,0.017611
+abeam_cal_eco,synth_cells,43374
+abeam_cal_eco,timed_endpoints,47576
+abeam_cal_eco,update_budget_ratio,0.464844
+abeam_cal_eco,wire_length_um,328244
