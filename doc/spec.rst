@@ -622,7 +622,7 @@ the last one sits at the centre of the ``hclk`` registers, with its flop on
 ``hclk``. Over the logic area of about 14,000 um2 that is one cluster per
 540 um2, and neighbouring clusters lie 21 to 41 um apart (median 25 um).
 The nearest spare of a kind lies within 11 um of half the logic cells, within
-20 um of 95% of them, and within 37 um of every one (``make spare-distance``
+20 um of 95% of them, and within 38 um of every one (``make spare-distance``
 on the routed base). A cluster holds one flop and one of each complex gate,
 so an ECO of about 20 gates and 2 registers spreads over five or six
 neighbouring clusters, with connections of up to about 40 um. The

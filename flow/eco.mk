@@ -16,7 +16,7 @@ export ECO_ROUTED_DEF := $(ECO_ROUTE_WORK)/final.def
 ECO_SETTINGS := $(LAYOUT_SETTINGS) $(SDC_FILES)
 ECO_LIBERTY = $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(firstword $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))))
-UNITS_PICTURE_ARGS := --start $(BASE_DIR)/final.def
+UNITS_PICTURE_ARGS := --used $(FLOW_DIR)/reports/eco_spares.rpt
 
 .PHONY: eco-find eco-spares eco-route finish
 

@@ -17,11 +17,13 @@ UNITS = [
     ("AHB and registers", "#911eb4", ("u_ahb", "u_bridge", "u_csr")),
     ("slot control and code", "#f032e6", ("u_slot", "u_pn")),
     ("other logic", "#9a6324", ()),
+    ("spare cells", "#00c8c8", ()),
     ("clock tree", "#222222", ()),
     ("SRAMs", "#a9a9a9", ()),
 ]
 NAMES = [unit[0] for unit in UNITS]
 OTHER = NAMES.index("other logic")
+SPARE = NAMES.index("spare cells")
 CLOCK_TREE = NAMES.index("clock tree")
 SRAM = NAMES.index("SRAMs")
 SKIPPED = re.compile(r"^(FILLER|DECAP|TAPCELL)")
@@ -92,6 +94,7 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--width", type=int, default=760)
     parser.add_argument("--start", help="DEF of the layout that an ECO started from; cells it lacks are drawn as added")
+    parser.add_argument("--used", help="spare report of an ECO; the spare cells that it took are drawn apart")
     args = parser.parse_args()
 
     sizes = macro_sizes(args.lef)
@@ -111,6 +114,8 @@ def main():
             parent_of[name] = named
         elif name.startswith(("clkbuf", "clkload")):
             unit_of[name] = CLOCK_TREE
+        elif name.startswith("spare_"):
+            unit_of[name] = SPARE
         elif named is not None:
             unit_of[name] = named
         elif first.startswith("u_"):
@@ -134,7 +139,7 @@ def main():
             votes = collections.Counter()
             for other in neighbours[cell]:
                 other_unit = parent_of.get(other) if unit_of.get(other) == SRAM else unit_of.get(other)
-                if other_unit is not None and other_unit != CLOCK_TREE:
+                if other_unit is not None and other_unit not in (CLOCK_TREE, SPARE):
                     votes[other_unit] += 1
             if votes:
                 found[cell] = votes.most_common(1)[0][0]
@@ -150,6 +155,17 @@ def main():
             if name not in start_components:
                 unit_of[name] = added
         print(f"picture: {sum(unit == added for unit in unit_of.values())} cells are not in {args.start}", flush=True)
+    # Mark the spare cells that an ECO took
+    if args.used:
+        with open(args.used) as handle:
+            taken = [line.split("\t")[2] for line in handle if not line.startswith(("#", "signal")) and line.strip()]
+        missing = [name for name in taken if name not in unit_of]
+        if not taken or missing:
+            sys.exit(f"picture: {args.used} names no spare cell of the layout, or unknown ones: {missing[:3]}")
+        UNITS.append(("spares taken by the ECO", "#ffe119", ()))
+        for name in taken:
+            unit_of[name] = len(UNITS) - 1
+        print(f"picture: {len(taken)} spare cells taken by the ECO", flush=True)
     counts = collections.Counter(OTHER if unit is None else unit for unit in unit_of.values())
     print(f"picture: {sum(unit is None for unit in unit_of.values())} cells without a named neighbour")
     print("picture: cells by unit: " + ", ".join(f"{UNITS[index][0]} {counts[index]}" for index in range(len(UNITS))), flush=True)
@@ -170,7 +186,11 @@ def main():
         width, height = (round(value * units) for value in sizes[master])
         if orientation in ("E", "W", "FE", "FW"):
             width, height = height, width
-        top.shapes(layers[OTHER if unit is None else unit]).insert(db.Box(x, y, x + width, y + height))
+        box = db.Box(x, y, x + width, y + height)
+        # Draw spare cells at least 2 um wide, so that a cluster shows at the picture's scale
+        if unit is not None and unit >= SPARE and unit != CLOCK_TREE and unit != SRAM:
+            box = box.enlarged(max(0, units - width // 2), max(0, units - height // 2))
+        top.shapes(layers[OTHER if unit is None else unit]).insert(box)
 
     row = (y1 - y0) // 22
     left = x1 + row
