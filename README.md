@@ -9,13 +9,107 @@ samples, and updates a four-state Kalman filter per channel with a
 microcoded estimator. It is a flat ASAP7 macro with six SRAMs and an
 AHB-Lite register port on its own 250 MHz clock.
 
-![Cells of the routed layout of abeam_cal release 2.0 by unit](doc/abeam_cal_layout.png)
+![Cells of the routed layout of abeam_cal release 2.1 by unit, with its spare cells](doc/abeam_cal_layout.png)
 
-The picture shows the cells of the routed layout of release 2.0 coloured by
-unit, without the supply mesh (`make units-picture`). Cells that synthesis
-left without a unit name take the unit of most cells they connect to. The
-lanes lie on the west edge beside their pins, the estimator between them and
-the two SRAM columns on the east side.
+The picture shows the cells of the routed layout of release 2.1 coloured by
+unit, without the supply mesh (`make units-picture FLOW_RUN=eco`). Spare
+cells are drawn at least 2 um wide so that their clusters show, and the 29
+that the ECO took are yellow. Cells that synthesis left without a unit name
+take the unit of most cells they connect to. The lanes lie on the west edge
+beside their pins, the estimator between them and the two SRAM columns on
+the east side.
+
+## Release 2.1
+
+Release 2.1 is commit 569daf2 of 2026-12-25, tagged `v2.1`. It is made of
+two layouts, each signed off with a configuration of its own:
+
+* the base (`signoff/abeam_cal.toml`, `build/flow/channels16`): release
+  2.0's RTL and constraints, laid out again from synthesis in the same
+  outline and pins, with 513 spare cells designed in;
+* the ECO (`signoff/abeam_cal_eco.toml`, `build/flow/eco`): the base changed
+  in its metal layers alone, with spare cells, to release 2.1's function.
+  `IRQ_STATUS` bit 4 (zero_fill) is set in each cycle in which a fill-marked
+  sample sets a `ZERO_FILL` bit and cleared by a write of 1, `IRQ_ENABLE`
+  bit 4 puts it onto `irq`, and `ID` reads revision 03 ("Abeam-CAL
+  interface", section "Memory map"). Nothing else changes at any port or
+  register.
+
+The RTL, model and bench of the change are patches in eco/, applied to a
+copy in build/eco/patched, so the base still builds from `rtl/`, `tb/` and
+`model/` as they stand ("Abeam-CAL ECO flow" in eco/). The change and the
+spare plan were reviewed before the ECO was scripted ("Design review", row
+DR-18). No power change was made.
+
+On a clean checkout of 569daf2 (run rel21a, 56 minutes):
+
+| run | verdict |
+|---|---|
+| `make ci` | 15 passed, 0 failed, in 12 minutes 9 seconds |
+| `make signoff`, base | SIGNOFF PASS at `abeam_cal`, 28 checks; view read-backs pass |
+| `make signoff`, ECO | SIGNOFF PASS at `abeam_cal_eco`, 30 checks, with the frozen check (base layers, ports, pins, pin order, outline, clock tree), the goals of no cell added, removed, resized or moved and at most 80 nets rerouted, and the fault `swapped_read_select` caught by the proof |
+| own checks, both | all pass but partial-load power (64.9% against 60%), and each fails on its bad input |
+
+Both are figures of `--record` in runs/signoff.csv. **Neither layout is
+signed off as a whole release: both miss partial-load power**, 64.9% of full
+load, which stands in signoff/pending with what was tried and what was not.
+
+| target | limit | release 2.0 (5e3d876) | 2.1 base (569daf2) | 2.1 ECO (569daf2) |
+|---|---|---|---|---|
+| sign-off command | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 30 checks |
+| setup at SS, func / shift | 1.0 GHz | +37.3 / +396.6 ps | +19.0 / +407.3 ps | +17.6 / +407.2 ps |
+| hold at FF, 8 ps uncertainty | 0 | +6.7 ps | +6.5 ps | +6.1 ps |
+| static IR drop per rail | 3% | 1.42% | 1.42% | 1.42% |
+| utilization | 54%, within 1 point of release 2.0 | 54.34% | 55.02% | 55.02% |
+| SLVT share of cells | at most 28% | 8.3% | 8.1% | 8.1% |
+| flops behind clock gates | at least 90% | 97.1% | 96.9% (11,201 of 11,564) | 96.9% |
+| full scan | every register on a chain | 11,537 of 11,537 | 11,564 of 11,564, the 27 spare flops included | the same, the 2 spare flops in use included (`scan-shift` through every chain) |
+| full load at TT | at most release 1.0's 13.633 mW | 13.327 mW | 13.299 mW | 13.301 mW |
+| partial load (8 of 16) | at most 60% of full | 65.2% | 64.9% (8.636 mW), **missed** | 64.9% (8.638 mW), **missed** |
+| idle | at most 15% of full | 9.6% | 8.8% (1.169 mW) | 8.8% (1.170 mW) |
+| outline and pins | release 1.0's | kept | kept (`pins-kept`) | frozen |
+| throughput, latency, update ratio | 2 per cycle, 10 cycles, 1.0 | 2, 7, 0.46 | 2, 7, 0.46 | 2, 7, 0.46 |
+| coverage of lines and branches | 90% | 98.6%, 98.2% | 98.6%, 98.2% | 98.6%, 98.2% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30/30, 18/20 | 30/30, 18/20 | 30/30, 18/20 |
+| cells | about 50,000 planned | 49,725 placed | 51,437 placed | 51,437 placed |
+
+Setup fell from +37.3 to +19.0 ps in the base. The spare cells moved the
+placement and the clock tree, whose port registers now sit 23 ps from the
+mean arrival (7 ps before), and hold repair put four buffers on the worst
+path, from `rx_valid` to a P0 register of lane 1, whose 400 ps input budget
+leaves little. The shift-mode hold repair took 3,490 buffers, so the
+utilization rose by 0.7 points instead of the spare cells' 0.25. Hold, IR
+drop and the SLVT share are as in release 2.0 (runs/, "Release 2.1").
+
+Spare cells: 513 in 27 clusters of 19 (53.9 um2, 1.0% of the placed
+cells), 26 spread over the logic by k-means and one at the `hclk` registers.
+Each cluster holds two INVx1, BUFx2, NAND2x1 and NOR2x1, one AND2x2, OR2x2,
+AOI21x1, OAI21x1, AOI22x1, AO22x1, AO32x1 and XOR2x2, an SDFHx1 on its
+domain's free clock and stitched into its chains, and a low and a high tie
+("Abeam-CAL specification", section "Spare cells"). A spare of every kind
+lies within 11 um of half the logic cells, within 20 um of 95% and within
+38 um of all (`make spare-distance`). For a later ECO that means a change of
+a few gates finds its cells within about 20 um of the logic that it joins,
+and the pockets between the SRAM columns are the farthest from a spare.
+
+The ECO took 29 spares (27 gates and the flops of clusters 16 and 21) in six
+clusters, and rerouted 71 nets against an estimate of 80 (the 71 nets that
+the spare netlist touches and 9 allowed) with every other wire held. It
+changed M1 to M7 and V1 to V6 (`gds-layers`), no cell, and no wire of
+another net (`eco-wires`). The endpoints that its nets reach have at least
++76.7 ps of setup at SS and +60.4 ps of hold at FF; no hold buffer was
+needed. The bench of the patched copy passes every run, with the new case
+`fill_irq` as an extra run, and release 2.0's cases change only in the `ID`
+revision and in bit 4 of `IRQ_STATUS` reads, which the fill marks after
+every core reset set, and of one `IRQ_ENABLE` read (`eco-cases-check`).
+
+Open after release 2.1: partial-load power; the two control mutants that
+survive the sign-off command's mutant check, one of which the own gating
+check catches; the counter gate, counted but not judged by the gating check;
+`enable_sweep` and `fill_irq`, which hold their exact landings only at the
+bench's default `hclk` phase; the hand-off views of the ECO are built and
+read back, but "Abeam-CAL integration notes" was not brought up to release
+2.1; and what those notes list under "What was not checked".
 
 ## Release 2.0
 
@@ -115,6 +209,8 @@ case, which holds only at the bench's default `hclk` phase; and what
 
 ## Earlier releases
 
+Release 2.0's record is the section above; it builds from its commit
+5e3d876 with `make signoff`, which was not run again for release 2.1.
 Release 1.1 is commit 9f7a054, tagged `v1.1`: release 1.0 changed by a
 functional ECO on its routed layout (DR-16, "Abeam-CAL ECO flow" in eco/).
 Release 1.0 is commit d2b65f9, tagged `v1.0`. runs/ keeps their records, and
@@ -126,34 +222,39 @@ on the bench, since the lock holds release 1.1's testbench as
 9f7a054 release 1.1's bench is a patch applied to a copy, so the file that
 the lock compares differs in both.
 
-| figure | release 1.0 | release 1.1 | release 2.0 |
-|---|---|---|---|
-| setup at SS, func | +27.6 ps | +23.4 ps | +37.3 ps |
-| hold at FF | +5.7 ps | +6.1 ps | +6.7 ps (FF) |
-| IR drop | 2.54% | 2.54% | 1.42% |
-| SLVT | 3.1% | 3.1% | 8.3% |
-| flops behind gates | 95.0% | 94.3% | 97.1% (11,201 of 11,537) |
-| registers off the scan chains | 0 | 93 | 0 |
+| figure | release 1.0 | release 1.1 | release 2.0 | release 2.1 ECO |
+|---|---|---|---|---|
+| setup at SS, func | +27.6 ps | +23.4 ps | +37.3 ps | +17.6 ps |
+| hold at FF | +5.7 ps | +6.1 ps | +6.7 ps (FF) | +6.1 ps |
+| IR drop | 2.54% | 2.54% | 1.42% | 1.42% |
+| SLVT | 3.1% | 3.1% | 8.3% | 8.1% |
+| flops behind gates | 95.0% | 94.3% | 97.1% (11,201 of 11,537) | 96.9% (11,201 of 11,564) |
+| registers off the scan chains | 0 | 93 | 0 | 0 |
 
 ## Open and closed
 
 Closed: the specification with the estimator chapter, interface and
-design-review table (DR-1 to DR-17); the reference model and its cases,
+design-review table (DR-1 to DR-18); the reference model and its cases,
 `enable_sweep` included, whose `CHAN_EN` writes land in each cycle from k-1
 to k+2 around a chirp round's slot-0 sample; the full RTL; the testbench;
 constraints by mode; synthesis, floorplan with the outline and the pins
 fixed, power grid, scan insertion and stitching (sixteen chains), clock tree,
-hold repair, routing, fill and GDS; the hand-off views and their read-backs;
+hold repair, routing, fill and GDS; spare cells in the base layout and a
+metal-only ECO flow on them (signal search, spare netlist, routing of the
+touched nets with every other wire held, wire and layer comparisons), tried
+on release 2.1's change; the hand-off views and their read-backs;
 the sign-off command's whole run; the project's own checks (four-state
 simulation, scan shift through every chain, full scan, pins against release
 1.0's, gating of every new gate, landing of the sweep's writes, utilization,
 SLVT share, clock gating, power at TT and power by unit), each seen to fail
 on its bad input. CI runs the model and case checks, the function checks
 with coverage and mutants, the flow through placement with its checks,
-equivalence, the early sign-off and the landing and gating checks.
+equivalence, the early sign-off, the landing and gating checks, the spare
+distance of the placed design, release 2.1's cases and bench on the patched
+copy, and the ECO splice on its bad inputs.
 
 Open: partial-load power in every release, with its cause by unit in runs/
-and the row in signoff/pending, and the items listed under "Release 2.0".
+and the row in signoff/pending, and the items listed under "Release 2.1".
 
 ## Use
 
@@ -165,18 +266,21 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, case regeneration, bench, coverage and mutants, the flow to placement with its checks, equivalence, the early sign-off, and the landing and gating checks (about 11 minutes) |
-| `make signoff` | the layout and the views with their read-backs, the whole sign-off command and the own checks (about 40 minutes on 15 cores); the power reports and their activity are kept in build/own/channels16/power, with excerpts in runs/power |
-| `make layout` | synthesis to GDS in build/flow/channels16 (about 10 minutes) |
+| `make ci` | the test command: model checks, case regeneration, bench, coverage and mutants, the flow to placement with its checks, equivalence, the early sign-off, the landing and gating checks, the spare distance, release 2.1's cases and bench, and the ECO splice's failing cases (about 12 minutes) |
+| `make signoff` | for the base and then the ECO: the layout and the views with their read-backs, the whole sign-off command and the own checks (about 56 minutes on 15 cores); the power reports are kept in build/own/channels16/power and build/own/eco/power, with excerpts in runs/power |
+| `make layout` | synthesis to GDS of the base in build/flow/channels16 (about 3 minutes) |
+| `make spare-distance`, `make spare-distance-fail` | the distance from the logic to the nearest spare of each kind, and the script on a DEF without spares, which must fail |
+| `make eco-wires FLOW_RUN=eco`, `make gds-layers FLOW_RUN=eco` | the ECO's wiring and GDS layers against the base's |
+| `make eco-route-trial`, `make eco-splice-fail` | the routing of touched nets on a mock change of a routed DEF, and the splice and its comparison on bad inputs |
 | `make views` | the hand-off views of the routed block in build/flow/channels16/views and their read-backs, described in "Abeam-CAL integration notes" |
 | `make views-checks-fail` | each read-back of the views on bad inputs derived from them, which must fail |
 | `make gating-check`, `make gating-check-fail` | every clock gate and P0 load enable against the specification's timing in four runs, and thirteen RTL copies with an enable held on, each of which must fail |
 | `make landing-check`, `make landing-check-fail` | the `CHAN_EN` landings of `enable_sweep` on the RTL against the recorded ones |
 | `make fold-proof` | the placed netlist of a flow run proved equal to release 1.1's patched RTL |
-| `make eco-src`, `make eco-layout` | an ECO of the routed layout to the patches in eco/ ("Abeam-CAL ECO flow") |
+| `make eco-src`, `make eco-layout` | the metal-only ECO of the routed base to the patches and spare netlist in eco/, in build/flow/eco ("Abeam-CAL ECO flow") |
 | `make eco-bench` | the sign-off command's lock, design and bench checks on the patched copy of release 2.1 |
 | `make eco-cases-check`, `make eco-cases-check-fail` | release 2.0's cases as the patched model makes them against tests/cases, and the check on a changed case, which must fail |
-| `make units-picture` | the picture above, in build/flow/channels16/units.png |
+| `make units-picture` | the units picture of a layout, in build/flow/RUN/units.png (the one above with `FLOW_RUN=eco`) |
 | `make place` | synthesis to placed timing |
 | `make cases` | regenerate tests/cases from the reference model |
 | `make bench` | the sign-off command's lock, design and bench checks |
