@@ -7,7 +7,8 @@ the SDC of each mode and its power reports. This note says what you must
 provide around it and how far the views have been read back. Ports and
 registers are given in "Abeam-CAL interface". Figures come from the layout of
 release 1.0 (commit d2b65f9, flow run ``channels16``) and the read-back of its
-views, except where the section "Release 2.0" gives the current release's.
+views, except where the sections "Release 2.1" and "Release 2.0" give the
+current release's.
 
 Placement and pins
 ------------------
@@ -249,6 +250,36 @@ the netlist with its SPEF at SS, and 8.5 and 8.3 ps at FF, all at
 The GDS holds 44 layers, all in the kit's map. The GDS read-back of 8c4e0df
 had found two boxes on layer 31/0, the placement blockages of the SRAM pin
 channels, and the GDS step now leaves placement blockages out.
+
+Release 2.1
+-----------
+
+Release 2.1 is the metal-only ECO of a base layout with spare cells
+(run rel21a, commit 569daf2). Take its views from ``build/flow/eco/views/``,
+written by ``make signoff`` (``make views FLOW_RUN=eco``); the base's views
+in ``build/flow/channels16/views/`` have release 2.0's function and serve
+only to compare. What changes for you against release 2.0:
+
+* ``ID`` reads revision 8'h03, and ``IRQ_STATUS`` and ``IRQ_ENABLE`` have
+  bit 4, the zero-fill interrupt ("Abeam-CAL interface", section "Memory
+  map"). After a core reset, clear it with ``ZERO_FILL`` before you enable
+  it.
+* The outline, the LEF's pin shapes and the pin file are unchanged
+  (``pins-kept`` on the base, the frozen check on the ECO).
+* The 27 spare flops are on the chains, so the chains hold 11,564 flops
+  (11,453 on ``clk`` and 111 on ``hclk``). Take their order from the ECO
+  run's ``scan_chains.tsv``, which equals the base's.
+* The clock reaches the ports later than in release 2.0, since the tree was
+  built again with the spare cells in place. On the models, ``clk`` to
+  ``cx_valid`` is 531.4 and 497.4 ps late and early at SS (477.5 and
+  445.7 ps in release 2.0), and 298.4 and 283.9 ps at FF (257.9 and
+  247.6 ps). The port budgets of "Abeam-CAL interface" hold, and the read-back
+  of each model checks them.
+* The static drop is 1.42%, as in release 2.0.
+
+Every read-back of the ECO's views and of the base's passed (nine each), and
+``make signoff`` runs each on its bad inputs for the base. The ECO's and the
+base's views were not compared with each other beyond these read-backs.
 
 Release 2.0
 -----------

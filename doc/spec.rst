@@ -625,8 +625,10 @@ The nearest spare of a kind lies within 11 um of half the logic cells, within
 20 um of 95% of them, and within 38 um of every one (``make spare-distance``
 on the routed base). A cluster holds one flop and one of each complex gate,
 so an ECO of about 20 gates and 2 registers spreads over five or six
-neighbouring clusters, with connections of up to about 40 um. The
-utilization rises by about 0.25 points.
+neighbouring clusters, with connections of up to about 40 um. The spare
+cells themselves add about 0.25 points of utilization. Release 2.1's base
+came out at 55.02%, since the placement that they moved gave the clock tree
+more skew and hold repair more buffers ("Runs", section "Release 2.1").
 
 Clocking
 --------
