@@ -50,7 +50,11 @@ On a clean checkout of 569daf2 (run rel21a, 56 minutes):
 | `make signoff`, ECO | SIGNOFF PASS at `abeam_cal_eco`, 30 checks, with the frozen check (base layers, ports, pins, pin order, outline, clock tree), the goals of no cell added, removed, resized or moved and at most 80 nets rerouted, and the fault `swapped_read_select` caught by the proof |
 | own checks, both | all pass but partial-load power (64.9% against 60%), and each fails on its bad input |
 
-Both are figures of `--record` in runs/signoff.csv. **Neither layout is
+Both are figures of `--record` in runs/signoff.csv. The commits after
+569daf2 add records and documents, a timing report of the ECO's new
+endpoints and the spare colours of the units picture, and change neither
+layout: the ECO's final stage of the later commit wrote a `final.def` equal
+byte for byte to run rel21a's. **Neither layout is
 signed off as a whole release: both miss partial-load power**, 64.9% of full
 load, which stands in signoff/pending with what was tried and what was not.
 
