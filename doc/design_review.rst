@@ -278,4 +278,5 @@ spare flops, and the new paths at SS and FF from the spares where they stand.
        (components byte for byte) and the frozen check's ``base_layers`` with
        the goals of no cell added, removed, resized or moved. R4: the ECO's
        spare report and per-endpoint timing (runs/, "Release 2.1"). R5:
-       ``fill_irq``.
+       ``fill_irq``, whose core reset is followed by fill marks that set bit 4
+       again with its enable cleared, while the bench holds ``irq`` low.
