@@ -45,7 +45,7 @@ On a clean checkout of 569daf2 (run rel21a, 56 minutes):
 
 | run | verdict |
 |---|---|
-| `make ci` | 15 passed, 0 failed, in 12 minutes 9 seconds |
+| `make ci` | 15 passed, 0 failed, in 12 minutes 9 seconds, and again in 11 minutes 52 seconds on a clean checkout of 244b70d, whose changes since 569daf2 are records, documents and reports |
 | `make signoff`, base | SIGNOFF PASS at `abeam_cal`, 28 checks; view read-backs pass |
 | `make signoff`, ECO | SIGNOFF PASS at `abeam_cal_eco`, 30 checks, with the frozen check (base layers, ports, pins, pin order, outline, clock tree), the goals of no cell added, removed, resized or moved and at most 80 nets rerouted, and the fault `swapped_read_select` caught by the proof |
 | own checks, both | all pass but partial-load power (64.9% against 60%), and each fails on its bad input |
