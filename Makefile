@@ -31,7 +31,7 @@ help:
 	@echo "make equiv        equivalence of the placed netlist and the RTL"
 	@echo "make early        early sign-off of the placed design's constraints and taps"
 	@echo "make checks       floorplan and scan targets of the placed design"
-	@echo "make signoff      the flow to GDS, the sign-off command and the own checks"
+	@echo "make signoff      the flow to GDS, the sign-off command and the own checks of release 3.0"
 	@echo "make eco-src      a copy of the sources with the patches of eco/ applied, in build/eco/patched"
 	@echo "make eco-layout   an ECO of the routed layout to the patched copy, in build/flow/eco"
 	@echo "make eco-route-nets  route a metal-only ECO's nets with every other wire held (ECO_ROUTE_PATCHED_DEF, ECO_ROUTE_NETS)"
@@ -83,18 +83,19 @@ bench: bench-cases
 function: bench-cases
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
 
-# Release 1.1's RTL, as its ECO patch left it, for the proof that release 2.0 started from it
-RELEASE_1_1 := 9f7a054
-FOLD_DIR := build/fold/release_1_1
+# Release 2.1's RTL, as its ECO patch left it, for the proof that release 3.0 started from it
+# (release 2.0's fold was proved the same way against release 1.1, commit 9f7a054)
+FOLD_COMMIT ?= 569daf2
+FOLD_DIR := build/fold/$(FOLD_COMMIT)
 
 $(FOLD_DIR)/ready:
 	@rm -rf $(@D)
 	@mkdir -p $(@D)
-	git archive $(RELEASE_1_1) rtl eco/rtl.patch | tar -x -C $(@D)
+	git archive $(FOLD_COMMIT) rtl eco/rtl.patch | tar -x -C $(@D)
 	patch -p1 -s -d $(@D) --no-backup-if-mismatch < $(@D)/eco/rtl.patch
 	@touch $@
 
-# Prove a flow run's placed netlist equal to release 1.1's patched RTL
+# Prove a flow run's placed netlist equal to the patched RTL of FOLD_COMMIT
 fold-proof: $(FOLD_DIR)/ready
 	$(MAKE) --no-print-directory equiv EQUIV_RTL="$(sort $(wildcard $(FOLD_DIR)/rtl/*.v))"
 
@@ -136,7 +137,7 @@ ECO_CASES_FAIL := build/eco/cases_fail
 .PHONY: eco-bench eco-cases-check eco-cases-check-fail
 
 eco-bench: eco-src
-	$(SIGNOFF) run signoff/abeam_cal_eco.toml --only lock,design,bench -j $(JOBS) --out build/signoff/eco_bench
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/eco_bench
 
 # Release 2.0's cases as the patched model makes them, against tests/cases
 eco-cases-check: eco-src
@@ -147,13 +148,14 @@ eco-cases-check-fail: eco-src
 	@$(PYTHON) tests/cases/own_checks/changed_case.py --eco $(ECO_CASES) --case idle --out $(ECO_CASES_FAIL)
 	@$(call expect_failure,eco-cases-check,$(ECO_CASES_CHECK) --eco $(ECO_CASES_FAIL) --cases idle,eco-cases-check: FAIL.*/idle/ops.hex line [0-9]*: op at,$(ECO_CASES_FAIL)/check.log)
 
+# A later ECO's sign-off configuration, on signoff/abeam_cal_eco.limits.toml
 ECO_CONFIG ?= signoff/abeam_cal_eco.toml
 
 # continuous integration, in a flow run of its own
 ci:
 	FLOW_RUN=ci bash .ci/steps.sh
 
-# sign-off of the whole build: the base layout, then the ECO on it
+# sign-off of the whole build
 RECORD ?=
 SIGNOFF_OUT ?= build/signoff/abeam_cal
 ECO_SIGNOFF_OUT := build/signoff/abeam_cal_eco
@@ -189,8 +191,6 @@ signoff-eco: eco-src
 	echo "signoff: eco: sign-off command and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 
-signoff:
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-base || status=1; \
-	$(MAKE) --no-print-directory signoff-eco || status=1; \
-	exit $$status
+# Release 3.0 is signed off as one layout. signoff-eco serves a later metal-only ECO on its routed
+# base, once eco/ holds that ECO's patches and change script and signoff/ its configuration.
+signoff: signoff-base

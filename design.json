@@ -26,7 +26,8 @@
       "+test=reset_fabric",
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2",
-      "+test=history +period_ns=4"
+      "+test=history +period_ns=4",
+      "+test=fill_irq"
     ]
   },
   "spec": "doc/spec.rst",

@@ -29,9 +29,6 @@ step landing-check
 step gating-check
 step spare-distance
 step spare-distance-fail
-step eco-cases-check
-step eco-cases-check-fail
-step eco-bench
 step eco-splice-fail
 
 if [ "$failed" -gt 0 ]; then

@@ -2,7 +2,7 @@
 
 BASE_RUN ?= channels16
 BASE_DIR := build/flow/$(BASE_RUN)
-ECO_NAME ?= zero_fill_irq
+ECO_NAME ?= $(error ECO_NAME: name the ECO, whose change script is eco/ECO_NAME.tcl and signals eco/ECO_NAME.signals)
 ECO_CHANGE := eco/$(ECO_NAME).tcl
 ECO_SIGNALS := eco/$(ECO_NAME).signals
 ECO_WORK := $(FLOW_DIR)/eco

@@ -4,8 +4,9 @@ import bisect
 
 from . import code
 from .channels import TAPS
-from .core import (COEF_STAGE, CHAN_EN, CODE_LAG, CTRL, ERROR, IRQ_STATUS,
-                   READ_ONLY, STATUS, TABLE_BASE, ZERO_FILL, Core, check, region)
+from .core import (COEF_STAGE, CHAN_EN, CODE_LAG, CTRL, ERROR, IRQ_BITS, IRQ_ENABLE,
+                   IRQ_STATUS, READ_ONLY, STATUS, TABLE_BASE, ZERO_FILL, Core, check,
+                   region)
 
 WRITE = 0x01
 READ = 0x02
@@ -19,6 +20,7 @@ WRITE_EITHER = 0x09
 READ_EITHER = 0x0A
 END = 0x0C
 SERVED_CUT = 0x0D
+IRQ_LEVEL = 0x0E
 RESETS = (CORE_RESET, FABRIC_RESET, BOTH_RESETS, SERVED_CUT)
 
 # A bus access lands in the core somewhere in [C + EARLIEST, C + LATEST].
@@ -29,6 +31,9 @@ LATEST = 100
 # a result.
 MARGIN = 16
 SPACING = 150
+# irq shows IRQ_STATUS & IRQ_ENABLE through a clk register, the two-flop synchronizer
+# and an hclk register, so its level is demanded from this many cycles before the op.
+IRQ_LEAD = 32
 
 
 class Op:
@@ -268,6 +273,13 @@ class Builder:
     def read_either(self, address, mask=0xFFFFFFFF, at=None):
         return self.read(address, mask, at, READ_EITHER)
 
+    def irq(self, at=None):
+        """Check the level of irq, which IRQ_STATUS & IRQ_ENABLE must hold around the op."""
+        c = self._claim(IRQ_LEVEL, at)
+        op = Op(c, IRQ_LEVEL)
+        self.ops.append(op)
+        return op
+
     def core_reset(self, length, at=None):
         c = self._claim(CORE_RESET, at)
         check(not self.core.landings, "a bus write is still in flight")
@@ -411,6 +423,30 @@ class Builder:
         if op.kind in (CUT_WRITE, WRITE_EITHER):
             before = op.holder.get("before")
             check(before == op.data, f"{name}: write at {op.cycle} is not harmless")
+            return
+        if op.kind == IRQ_LEVEL:
+            self.settle_irq(op)
+
+    def settle_irq(self, op):
+        name = self.name
+        c = op.cycle
+        changes = self.events("irq_line", c - IRQ_LEAD, c + MARGIN)
+        check(not changes, f"{name}: irq checked at {c} changes at {changes[:3]}")
+
+        # Keep free writes of the interrupt registers and fabric resets out of the window,
+        # since the RTL may land a write anywhere in its window and a fabric reset holds
+        # irq low until its synchronizer has released.
+        for other in self.ops:
+            if other.kind == WRITE and other.landing is None \
+                    and other.address in (IRQ_STATUS, IRQ_ENABLE):
+                check(other.cycle + LATEST + MARGIN < c - IRQ_LEAD
+                      or other.cycle + EARLIEST - MARGIN > c + MARGIN,
+                      f"{name}: irq checked at {c} meets the write at {other.cycle}")
+            if other.kind in (FABRIC_RESET, BOTH_RESETS):
+                length = other.data if other.kind == FABRIC_RESET else other.mask
+                check(not other.cycle <= c <= other.cycle + 4 * length + IRQ_LEAD + MARGIN,
+                      f"{name}: irq checked at {c} after the fabric reset at {other.cycle}")
+        op.data = self.core.irq_level(c)
 
     def check_write(self, op):
         name = self.name
@@ -455,11 +491,11 @@ class Builder:
             none("reference")
         elif address == COEF_STAGE:
             none("copy")
-        elif address == IRQ_STATUS:
-            for bit in range(4):
+        elif address == IRQ_STATUS and op.landing is None:
+            for bit in range(IRQ_BITS):
                 if op.data >> bit & 1:
                     none(f"irq{bit}", first - 1, last)
-        elif address == ZERO_FILL:
+        elif address == ZERO_FILL and op.landing is None:
             for channel in range(self.channels):
                 if op.data >> channel & 1:
                     none(f"fill{channel}", first - 1, last)

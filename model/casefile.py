@@ -58,7 +58,7 @@ def render_case(builder):
         "expect_cx.hex": lines(cx, 25),
         "expect_pn.hex": lines(pn, 9),
     }
-    if any(op.landing is not None for op in builder.ops):
+    if any(op.landing is not None and op.address == CHAN_EN for op in builder.ops):
         files["landings.txt"] = landings(builder)
     return files
 

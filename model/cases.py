@@ -8,7 +8,7 @@ import sys
 import time
 
 from . import core as regs
-from .builder import LATEST, MARGIN, SPACING, WRITE, Builder
+from .builder import IRQ_LEAD, LATEST, MARGIN, SPACING, WRITE, Builder
 from .casefile import FILES, offset_name, render_case, write_case
 from .channels import Channel, cos_sin
 from .core import ROUNDS_PER_DUMP, ModelError, check, split_record
@@ -1142,6 +1142,151 @@ def case_enable_sweep(context):
     return builder
 
 
+# fill_irq
+
+
+def read_irq(builder, status, filled):
+    """Read IRQ_STATUS and ZERO_FILL, which must hold the given values, and check irq."""
+    name = builder.name
+    core = builder.core
+    check(core.irq_status == status,
+          f"{name}: IRQ_STATUS is {core.irq_status:#04x}, not {status:#04x}")
+    check(core.zero_fill == filled,
+          f"{name}: ZERO_FILL is {core.zero_fill:#06x}, not {filled:#06x}")
+    builder.later(lambda: builder.read(regs.IRQ_STATUS))
+    builder.later(lambda: builder.read(regs.ZERO_FILL))
+    builder.later(lambda: builder.irq())
+    stream_while(builder, lambda: builder.backlog)
+
+
+def write_irq(builder, address, data):
+    """Write a register while the stream runs, read it back and check irq."""
+    builder.later(lambda: builder.write(address, data))
+    builder.later(lambda: builder.read(address))
+    builder.later(lambda: builder.irq())
+    stream_while(builder, lambda: builder.backlog)
+
+
+def fill_step(builder, channel, address, data, late):
+    """Give a channel one fill mark and land a W1C write of address exactly in the
+    cycle of that mark, or late cycles after it. Return the mark's cycle."""
+    name = builder.name
+    core = builder.core
+    slots = builder.slots
+    every = core.all_channels
+
+    # disable the channel, then set it in CHAN_EN in a pause
+    chirp_in(builder, every & ~bits(channel))
+    quiet_write(builder, regs.CHAN_EN, every)
+
+    # start the W1C on an hclk edge line, so that it lands SWEEP_DELAY cycles later
+    at = max(builder.cycle + MARGIN, builder.next_op)
+    at += (SWEEP_PHASE - at) % 4
+    landing = at + SWEEP_DELAY
+    builder.write(address, data, at=at, landing=landing)
+
+    # The channel loads one sample in the round before the chirp, so its sample in the
+    # chirp round is filtered with x2 as zero. Its mark sets the registers at the end of
+    # the sample's P1 cycle, which is the cycle before the landing when late is 0.
+    mark = landing - 1 - late
+    chirp = mark - 2 - channel // 2
+    builder.idle_until(chirp - slots)
+    builder.round()
+    builder.round(1)
+    stream_rounds(builder, 2)
+    marks = [cycle for other in range(builder.channels)
+             for cycle in builder.events(f"fill{other}", chirp - slots, builder.cycle)]
+    check(marks == [mark], f"{name}: fill marks {marks} around the chirp at {chirp}, not [{mark}]")
+    when = "in the cycle of" if late == 0 else f"{late} cycle after"
+    builder.progress(f"  {name}: write of {address:#06x} takes effect {when} the fill mark of "
+                     f"channel {channel}, cycle {mark}")
+    return mark
+
+
+def case_fill_irq(context):
+    builder = context.builder("fill_irq")
+    name = builder.name
+    channels = context.channels
+    core = builder.core
+    every = core.all_channels
+    targets = (5, channels - 6, 0, channels - 1)
+    builder.sources = [Pattern("random", context.seed * 100 + channel)
+                       for channel in range(channels)]
+
+    # read the map revision and the interrupt registers at reset
+    builder.idle(32)
+    for address in (regs.ID, regs.IRQ_STATUS, regs.IRQ_ENABLE):
+        builder.later(lambda address=address: builder.read(address))
+    builder.settle_bus()
+
+    # give the targets taps that show x1 and x2, fill every channel after the reset
+    stage_all(builder, FILL_TAPS, targets)
+    stream_settled(builder)
+    builder.round(1)
+    stream_rounds(builder, 2)
+    read_irq(builder, regs.IRQ_ZERO_FILL, every)
+
+    # enable bit 4 alone while it is set, then clear ZERO_FILL, which keeps it
+    write_irq(builder, regs.IRQ_ENABLE, 0xFFFF_FFF0)
+    check(core.irq_level(builder.cycle), f"{name}: irq low with bit 4 enabled and set")
+    builder.later(lambda: builder.write(regs.ZERO_FILL, every))
+    stream_settled(builder)
+    read_irq(builder, regs.IRQ_ZERO_FILL, 0)
+
+    # clear bit 4 in the cycle of a fill mark, which wins, then in the cycle after
+    fill_step(builder, targets[0], regs.IRQ_STATUS, regs.IRQ_ZERO_FILL, 0)
+    read_irq(builder, regs.IRQ_ZERO_FILL, bits(targets[0]))
+    fill_step(builder, targets[1], regs.IRQ_STATUS, 0xFFFF_FFFF, 1)
+    read_irq(builder, 0, bits(*targets[:2]))
+    builder.later(lambda: builder.write(regs.ZERO_FILL, every))
+    stream_settled(builder)
+    read_irq(builder, 0, 0)
+
+    # clear ZERO_FILL in the cycle of a fill mark, which sets bit 4 and keeps its own bit
+    fill_step(builder, targets[2], regs.ZERO_FILL, bits(targets[2]), 0)
+    read_irq(builder, regs.IRQ_ZERO_FILL, bits(targets[2]))
+    builder.later(lambda: builder.write(regs.ZERO_FILL, every))
+    stream_settled(builder)
+    read_irq(builder, regs.IRQ_ZERO_FILL, 0)
+
+    # clear bit 4 away from fill marks, then ZERO_FILL in the cycle after a mark
+    builder.later(lambda: builder.write(regs.IRQ_STATUS, regs.IRQ_ZERO_FILL))
+    stream_settled(builder)
+    read_irq(builder, 0, 0)
+    fill_step(builder, targets[3], regs.ZERO_FILL, every, 1)
+    read_irq(builder, regs.IRQ_ZERO_FILL, 0)
+
+    # take bit 4 off irq with the other enables on, then enable all five
+    write_irq(builder, regs.IRQ_ENABLE, 0xF)
+    check(not core.irq_level(builder.cycle), f"{name}: irq high with bit 4 disabled")
+    write_irq(builder, regs.IRQ_ENABLE, 0x1F)
+
+    # reset the fabric alone while bit 4 is set and enabled
+    builder.settle_bus()
+    wait_bus(builder)
+    start = builder.fabric_reset(6)
+    stream_while(builder, lambda: builder.cycle < start + 4 * 6 + IRQ_LEAD + MARGIN)
+    for address in (regs.IRQ_ENABLE, regs.ID):
+        builder.later(lambda address=address: builder.read(address))
+    read_irq(builder, regs.IRQ_ZERO_FILL, 0)
+
+    # reset the core alone while bit 4 is set and enabled, with the stream stopped
+    builder.streaming = False
+    builder.settle_bus()
+    wait_bus(builder)
+    start = builder.core_reset(40)
+    builder.idle_until(start + 40 + 4)
+    builder.later(lambda: builder.read(regs.IRQ_ENABLE))
+    read_irq(builder, 0, 0)
+
+    # fill every channel again, which sets bit 4 with its enable cleared
+    builder.streaming = True
+    stream_rounds(builder, 3)
+    read_irq(builder, regs.IRQ_ZERO_FILL, every)
+    builder.finish()
+    return builder
+
+
 # gaps
 
 
@@ -1811,6 +1956,7 @@ CASES = {
     "reset_both": (case_reset_both, (21, 15), False),
     "history": (case_history, (25,), False),
     "enable_sweep": (case_enable_sweep, (26,), False),
+    "fill_irq": (case_fill_irq, (27,), False),
 }
 
 
@@ -1840,6 +1986,8 @@ def build(name, channels, landing, out, progress):
 FIXED_LANDINGS = {
     "enable_sweep": "its CHAN_EN writes land in exactly the cycles around a chirp that the "
                     "RTL gives them, which make landing-check measures",
+    "fill_irq": "its W1C writes land in exactly the cycle of a fill mark or the one after, "
+                "with the delay that make landing-check measures",
 }
 
 

@@ -42,6 +42,9 @@ IRQ_DUMP_DONE = 1
 IRQ_UPDATE_DONE = 2
 IRQ_OVERRUN = 4
 IRQ_CLAMP = 8
+IRQ_ZERO_FILL = 16
+IRQ_BITS = 5
+REVISION = 0x03
 
 OKAY = "okay"
 ERROR = "error"
@@ -132,6 +135,7 @@ class Core:
         self.shadow_writes = {}
         self.enable_windows = []
         self.staged = []
+        self.irq_changes = [(0, 0)]
         self.reset_control()
         if estimator is not None:
             estimator.attach(self)
@@ -169,6 +173,7 @@ class Core:
         self.coef_set1 = 0
         self.last_dump = 0
         self.zero_fill = 0
+        self.fill_marks = 0
         self.fill_events = 0
 
         # delay line counts, and how many loads until a count no longer
@@ -243,7 +248,7 @@ class Core:
         if kind == "register":
             update_cycles, meas_count, pred_count = self.counters()
             values = {
-                ID: (0xCA1B << 16) | (0x02 << 8) | self.channels,
+                ID: (0xCA1B << 16) | (REVISION << 8) | self.channels,
                 CTRL: self.ctrl,
                 CHAN_EN: self.chan_en,
                 CODE_LAG: self.code_lag,
@@ -307,11 +312,11 @@ class Core:
             elif address == CODE_LAG:
                 self.code_lag = data & 0xFF
             elif address == IRQ_STATUS:
-                self.irq_status &= ~data & 0xF
+                self.irq_status &= ~data & 0x1F
             elif address == ZERO_FILL:
                 self.zero_fill &= ~data & self.all_channels
             elif address == IRQ_ENABLE:
-                self.irq_enable = data & 0xF
+                self.irq_enable = data & 0x1F
             elif address == COEF_SET0:
                 self.coef_set0 = data & 0xFFFFFFFF
             elif address == COEF_SET1:
@@ -510,12 +515,19 @@ class Core:
         if finished is not None:
             self.pending_events |= IRQ_DUMP_DONE
             self.last_dump = finished
+        # Set ZERO_FILL and IRQ_STATUS bit 4 at the end of a marked sample's P1 cycle,
+        # one cycle after its operands are taken here.
         if self.fill_events:
             self.zero_fill |= self.fill_events
-            self.fill_events = 0
+            self.pending_events |= IRQ_ZERO_FILL
+            for channel in range(self.channels):
+                if self.fill_events >> channel & 1:
+                    self.note(f"fill{channel}")
+        self.fill_events = self.fill_marks
+        self.fill_marks = 0
         if self.pending_events:
             self.irq_status |= self.pending_events
-            for bit in range(4):
+            for bit in range(IRQ_BITS):
                 if self.pending_events >> bit & 1:
                     self.note(f"irq{bit}")
         if self.estimator is not None:
@@ -541,7 +553,24 @@ class Core:
 
         if in_reset:
             self.core_reset(p0)
+        self.follow_irq(c + 1)
         self.cycle = c + 1
+
+    def follow_irq(self, cycle):
+        """Log the cycles from which IRQ_STATUS & IRQ_ENABLE turns nonzero or zero."""
+        level = 1 if self.irq_status & self.irq_enable else 0
+        if level != self.irq_changes[-1][1]:
+            self.irq_changes.append((cycle, level))
+            self.note("irq_line", cycle)
+
+    def irq_level(self, cycle):
+        """Return whether IRQ_STATUS & IRQ_ENABLE is nonzero in cycle."""
+        level = 0
+        for start, value in self.irq_changes:
+            if start > cycle:
+                break
+            level = value
+        return level
 
     def core_reset(self, p0):
         check(not self.landings, "a bus write is in flight at a core reset")
@@ -637,8 +666,7 @@ class Core:
                 if count < 2:
                     before = (0, 0)
                     sample.fill[lane] = 1
-                    self.fill_events |= 1 << channel
-                    self.note(f"fill{channel}")
+                    self.fill_marks |= 1 << channel
                 sample.output[lane] = correct(coefficients, sample.data[lane],
                                               previous, before)
         self.in_flight[sample.cycle + LATENCY] = sample

@@ -3,8 +3,8 @@
 import sys
 
 from . import code
-from .core import (CHAN_EN, CODE_LAG, CTRL, ID, STATUS, ZERO_FILL, Core, make_record,
-                   split_record)
+from .core import (CHAN_EN, CODE_LAG, CTRL, ID, IRQ_ENABLE, IRQ_STATUS, STATUS, ZERO_FILL,
+                   Core, make_record, split_record)
 from .estimator import (PROGRAM_ROM, Estimator, cordic_divide, cordic_rotate,
                         cordic_vector, mac, narrow, table_index)
 from .datapath import IDENTITY_SET, complex_gain, filter_tap, pack_set, unpack_set
@@ -180,7 +180,7 @@ def delay_line():
 def zero_fill():
     print("zero fill register")
     core = Core(14)
-    expect("ID revision 02", core.read_value(ID), 0xCA1B020E)
+    expect("ID revision 03", core.read_value(ID), 0xCA1B030E)
     expect("ZERO_FILL after reset", core.read_value(ZERO_FILL), 0)
     drive_round(core)
     drive_round(core)
@@ -192,9 +192,10 @@ def zero_fill():
 
     # A fill event and a W1C landing in the same cycle: the event wins.
     core = Core(14)
-    core.schedule_write(2, ZERO_FILL, 0x3)
+    core.schedule_write(3, ZERO_FILL, 0x3)
     drive_round(core)
-    core.step(None)
+    for _ in range(2):
+        core.step(None)
     expect("slot 0 fills in the cycle a W1C lands", core.read_value(ZERO_FILL), 0x3FFF)
     drive_round(core)
     for _ in range(3):
@@ -204,6 +205,42 @@ def zero_fill():
     for _ in range(3):
         core.step(None)
     expect("no fill at count 2", core.read_value(ZERO_FILL), 0)
+
+
+def fill_interrupt():
+    print("zero-fill interrupt")
+    core = Core(14)
+    core.apply_write(IRQ_ENABLE, 0xFFFF_FFF0)
+    expect("IRQ_ENABLE bit 4 alone", core.read_value(IRQ_ENABLE), 0x10)
+    drive_round(core)
+    expect("the first fill sets bit 4", core.read_value(IRQ_STATUS), 0x10)
+    expect("and irq with it", core.irq_level(core.cycle), 1)
+    core.apply_write(ZERO_FILL, 0x3FFF)
+    expect("a ZERO_FILL clear keeps bit 4", core.read_value(IRQ_STATUS), 0x10)
+    for _ in range(3):
+        core.step(None)
+    core.apply_write(IRQ_STATUS, 0x10)
+    expect("W1C without a fill clears bit 4", core.read_value(IRQ_STATUS), 0)
+    core.step(None)
+    expect("irq level at the next cycle", core.irq_level(core.cycle), 0)
+
+    # A fill event and a W1C of bit 4 landing in the same cycle: the event wins.
+    core = Core(14)
+    core.apply_write(IRQ_ENABLE, 0x10)
+    core.schedule_write(3, IRQ_STATUS, 0x10)
+    core.step((1, 1, 0, 0, 0, 0, 0))
+    for _ in range(2):
+        core.step(None)
+    expect("bit 4 set in the cycle its W1C lands", core.read_value(IRQ_STATUS), 0x10)
+    core.step((1, 0, 0, 0, 0, 0, 0))
+    core.schedule_write(7, IRQ_STATUS, 0x10)
+    for _ in range(4):
+        core.step(None)
+    expect("a W1C in the cycle after the mark clears it", core.read_value(IRQ_STATUS), 0)
+    core.step(None, in_reset=True)
+    expect("a core reset clears bit 4 and its enable",
+           (core.read_value(IRQ_STATUS), core.read_value(IRQ_ENABLE)), (0, 0))
+    expect("irq with them", core.irq_level(core.cycle), 0)
 
 
 def dump_numbers():
@@ -291,6 +328,7 @@ def main():
     settling()
     delay_line()
     zero_fill()
+    fill_interrupt()
     dump_numbers()
     estimator_arithmetic()
     program_timing()
