@@ -26,8 +26,7 @@
       "+test=reset_fabric",
       "+test=reset_both +seed=1",
       "+test=reset_both +seed=2",
-      "+test=history +period_ns=4",
-      "+test=fill_irq"
+      "+test=history +period_ns=4"
     ]
   },
   "spec": "doc/spec.rst",

@@ -16,3 +16,9 @@ gds = "build/flow/$run/final.gds"
 top = "abeam_cal_tb"
 files = ["tb/abeam_cal_tb.sv"]
 plusargs = ["+test=enable_sweep"]
+
+# IRQ_STATUS bit 4 and its enable, since the design file's bench holds at most twelve runs
+[[extra_bench]]
+top = "abeam_cal_tb"
+files = ["tb/abeam_cal_tb.sv"]
+plusargs = ["+test=fill_irq"]
