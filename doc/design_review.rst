@@ -17,7 +17,7 @@ the following chirp. Its findings F1 to F6 turned it into the zero fill that
 release 1.1 has. Its tests are runs of the release 1.1 testbench, which make
 builds in build/eco/src from the patches in eco/.
 Row DR-17 comes from a review of release 2.0's power plan ("Abeam-CAL
-specification", section "Power plan"), made before its RTL was written, from
+specification", section "Power plan, release 2.0"), made before its RTL was written, from
 the requirements, the specification, the interface, this table and the plan.
 It worked a ``CHAN_EN`` landing in each cycle from k-1 to k+2, a chirp with
 one channel enabled and one disabled, a pause, both resets, the estimator

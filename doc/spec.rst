@@ -168,8 +168,8 @@ channel's slot, and the delay line only while its channel is live. Every
 clock-gate enable comes from a flop: the valid pipeline
 runs one stage ahead of the data that it gates.
 
-Power plan
-~~~~~~~~~~
+Power plan, release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 2.0 keeps the function of release 1.1 at every port and register of
 the register map, and lowers the power that does not follow the enabled
@@ -291,6 +291,92 @@ signoff/pending with its best figure and the unit that limits it.
 
 The measured figures of every step, against this budget, are in runs/,
 section "Release 2.0".
+
+Power plan, release 3.0
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0 keeps release 2.1's function at every port and register and
+cuts three costs that release 2.1's base layout carries (run rel21a, routed
+and extracted): 13.299 mW at full load, 8.636 mW in the partial run (64.9%)
+and 1.169 mW idle (8.8%). In the terms of release 2.0's plan, I is
+1.169 mW, V is 12.130 mW and E is 1.402 mW. A partial ratio of 58%, which
+leaves two points for the layout, needs partial load at or below 7.71 mW at
+that full load, a cut of 0.92 mW. The requirement of 60% needs 7.98 mW, a
+cut of 0.66 mW. Both are met by less partial and idle power, never by more
+full load, and full load stays at or below release 1.0's 13.633 mW.
+
+The changes, each measured alone on a placed layout with its clock tree
+before the next is made:
+
+* Correlators. Between two adds of a lane the adder reads the sum that the
+  last add has just written, and the term falls to zero with the next
+  counted sample, so the adder's inputs and inner nodes switch once more
+  after every enabled sample that a disabled one follows. At full load the
+  next add comes anyway, so this costs only the partial run. The old sum
+  and the term are held from one add to the next by an enable from the
+  lane's sum-load flop. The excess of 0.227 and 0.186 mW falls to at most
+  0.05 mW a lane, for at most 0.1 mW more at full load.
+* Delay lines. Their share of 64% comes from work that is not tied to the
+  enabled channels. The cause is found in the partial run's activity and
+  held where the function allows. The plan counts 0.05 mW off the partial
+  run.
+* Scan-shift hold buffers. Release 2.1's global route put 3,490 hold
+  buffers on scan inputs, and the 4,255 hold cells of its layout drew 0.193,
+  0.163 and 0.001 mW in the three runs, since each scan input follows a
+  register's output in the functional mode too. The chains are stitched
+  again after the clock tree, by the gate or leaf buffer that clocks each
+  register, so that a hop rarely crosses between branches, and the shift
+  hold repair keeps the margin that signoff's shift mode needs. The plan
+  counts 3,000 fewer buffers, 0.13 mW off full load and 0.11 mW off the
+  partial run.
+* Tree above the gates. It drew 0.661 mW in every run, against 0.49 mW
+  planned for release 2.0, because its 76 buffers reach 155 gates spread
+  over the lanes and about 330 free registers. Each lane's stage gates
+  (pipe, operand, product, result, output, correlator load, sum-load and
+  record, delay-line count and coefficient status, about 13 a lane) and
+  its 32 slot gates (delay line, correlator flags and sums, coefficient
+  sets) are placed in one cluster at the lane's centre, so that the tree
+  above the gates has three targets besides the free registers: the two
+  lane clusters and slot control. It keeps x4 and x8 buffers, a skew bound
+  of 60 ps and about 420 sinks. About a third of its wire, 0.2 mW, then
+  moves below the gates, where it switches with enabled samples only. Full
+  load stays, the partial run falls by 0.10 mW and idle by 0.20 mW. The
+  gates' enable paths grow by up to the lane's half width (about 40 um,
+  10 ps at SS), against the gate's clock, which arrives about 100 ps
+  before the registers' and so shortens every enable path by as much. The
+  enables come from flops, and the repair after the tree times them like
+  any other path. This step is taken only if the cuts above leave the
+  partial run above 60%.
+
+Expected figures by unit, in mW at TT, from release 2.1's base to the plan.
+The hold cells are shown apart, the row of every other unit is the rest of
+the total, and the units that the changes do not touch keep release 2.1's
+figures.
+
+=============================  ============================  ========================
+unit                           2.1 base (full/part./idle)    plan (full/part./idle)
+=============================  ============================  ========================
+correlators, both lanes        2.301 / 1.568 / 0.009         2.38 / 1.26 / 0.009
+delay lines, both lanes        0.719 / 0.460 / 0.001         0.72 / 0.41 / 0.001
+hold cells                     0.193 / 0.163 / 0.001         0.06 / 0.05 / 0.001
+clock tree above the gates     0.661 / 0.661 / 0.661         0.46 / 0.46 / 0.46
+clock tree below the gates     1.277 / 0.794 / 0.003         1.48 / 0.90 / 0.003
+every other unit               8.148 / 4.990 / 0.494         8.148 / 4.990 / 0.494
+standard cells                 13.299 / 8.636 / 1.169        13.25 / 8.07 / 0.97
+partial / full, idle / full    64.9%, 8.8%                   60.9%, 7.3%
+=============================  ============================  ========================
+
+The budget does not reach 58%, nor quite 60%. The excess that stays is
+work that the function fixes or that no enable reaches: slot control
+(0.180 mW, the lane enables change at every border between enabled and
+disabled slots), the output stages (0.142 mW, zero outputs after sample
+outputs on ``cx*``), the input registers (0.119 mW, which load with every
+sample that any lane uses), the gated trees of those units (part of the
+0.154 mW below the gates), the estimator's measured updates (0.152 mW over
+the sequencer, MAC, CORDIC, register file and SRAM interface), and the code
+generator and port buffers (0.103 mW). The units whose share in the partial
+run is above 55%, with their cause, are listed in runs/, section
+"Release 3.0", with the measured figures of every step against this budget.
 
 Coefficient sets and chirps
 ---------------------------

@@ -124,7 +124,7 @@ pins, with the power at its causes in the RTL and the clock tree. Release
 1.1's ECO patches were taken into `rtl/`, `model/` and `tb/`, and the folded
 RTL was proved equal to release 1.1's patched RTL before any power change
 (runs/, "Release 2.0"). The power plan, its budget by unit and its review
-are in "Abeam-CAL specification", section "Power plan", and in "Design
+are in "Abeam-CAL specification", section "Power plan, release 2.0", and in "Design
 review", row DR-17. What release 2.0 changes:
 
 * Free-running registers are behind clock gates whose enables are flops and
