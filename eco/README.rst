@@ -9,10 +9,17 @@ changes. The RTL, model and bench changes are patches in this folder, which
 make applies to a copy of the sources, so make still rebuilds the base from
 ``rtl/``, ``tb/`` and ``model/`` as they stand.
 
-Release 2.1 is made this way: the zero-fill interrupt (bit 4 of
-``IRQ_STATUS`` and ``IRQ_ENABLE``, revision 03 of ``ID``) on the base layout of
-release 2.0's function. Release 1.1's ECO, which added cells, rebuilds from
-the commit tagged ``v1.1``.
+The scripts serve a later ECO on release 3.0's routed base, whose spare
+cells are placed by the same method. Release 2.1 was made this way (the
+zero-fill interrupt on the base layout of release 2.0's function), and its
+patches, change script, signals, sign-off configuration and fault live at
+the commit tagged ``v2.1``. Release 3.0 carries that function in its
+sources, so this folder holds no patch, and ``make signoff`` signs off the
+base alone. A new ECO adds its patches, ``NAME.tcl`` and ``NAME.signals``
+here and its configuration as ``signoff/abeam_cal_eco.toml``, on the limits
+of ``signoff/abeam_cal_eco.limits.toml``, and is signed off with
+``make signoff-eco ECO_NAME=NAME``. Release 1.1's ECO, which added cells,
+rebuilds from the commit tagged ``v1.1``.
 
 Files of an ECO
 ---------------
@@ -29,13 +36,13 @@ file                            content
 
 ``make eco-src`` copies ``rtl/``, ``tb/``, ``model/`` and the own test benches
 of ``tests/`` to ``build/eco/patched``, applies the patches and makes every
-case there with the patched model. ``make eco-layout`` (``ECO_NAME``, by
-default ``zero_fill_irq``) synthesizes the copy, which the sign-off command's
-equivalence check takes as the reference of the ECO's netlist, and runs the
-stages below on ``build/flow/channels16``, made first if it is missing.
-``make eco-bench`` runs the sign-off command's lock, design and bench checks
-on the copy, and ``make eco-cases-check`` compares the copy's cases of
-release 2.0 with ``tests/cases`` ("Bench cases", section "Release 2.1").
+case there with the patched model. ``make eco-layout ECO_NAME=NAME``
+synthesizes the copy, which the sign-off command's equivalence check takes as
+the reference of the ECO's netlist, and runs the stages below on
+``build/flow/channels16``, made first if it is missing. ``make eco-bench``
+runs the sign-off command's lock, design and bench checks on the copy, and
+``make eco-cases-check`` compares the copy's cases of release 2.0 with
+``tests/cases`` ("Bench cases", section "Release 2.1").
 
 A line of ``NAME.signals`` names a function with ``q("register")``,
 ``qn("register")`` and ``port("name")`` and the operators ``~ & | ^``. A line
