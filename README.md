@@ -213,18 +213,24 @@ case, which holds only at the bench's default `hclk` phase; and what
 
 ## Earlier releases
 
-Release 2.0's record is the section above; it builds from its commit
-5e3d876 with `make signoff`, which was not run again for release 2.1.
-Release 1.1 is commit 9f7a054, tagged `v1.1`: release 1.0 changed by a
-functional ECO on its routed layout (DR-16, "Abeam-CAL ECO flow" in eco/).
-Release 1.0 is commit d2b65f9, tagged `v1.0`. runs/ keeps their records, and
-the README of each commit gives their verdicts: SIGNOFF PASS for both, with
-partial-load power missed (64.8% and 64.0%). Each still builds from its own
-commit with `make signoff`, but its sign-off run now fails the lock check
-on the bench, since the lock holds release 1.1's testbench as
-`tb/abeam_cal_tb.sv`. At d2b65f9 that file is release 1.0's bench, and at
-9f7a054 release 1.1's bench is a patch applied to a copy, so the file that
-the lock compares differs in both.
+Each release builds from its own commit with `make signoff` in a clean
+checkout of that commit:
+
+| release | commit | tag | what `make signoff` builds there |
+|---|---|---|---|
+| 1.0 | d2b65f9 | `v1.0` | the base layout |
+| 1.1 | 9f7a054 | `v1.1` | release 1.0 and its functional ECO (DR-16) |
+| 2.0 | 5e3d876 | `v2.0` | the base layout of release 2.0 |
+| 2.1 | 569daf2 | `v2.1` | release 2.1's base with its spare cells, then its metal-only ECO |
+
+runs/ keeps their records, and the README of each commit gives their
+verdicts: SIGNOFF PASS for each, with partial-load power missed (64.8%,
+64.0%, 65.2% and 64.9%). The sign-off command's lock item compares the
+checkout with today's lock (the limits, the constraints and release 2.1's
+testbench as `tb/abeam_cal_tb.sv`), not with the lock that the release was
+signed off against. It therefore fails on the bench at all four commits,
+whose `tb/abeam_cal_tb.sv` is an earlier bench (at 569daf2 release 2.0's,
+which the ECO patches in a copy).
 
 | figure | release 1.0 | release 1.1 | release 2.0 | release 2.1 ECO |
 |---|---|---|---|---|
