@@ -97,11 +97,6 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [llength $sram_clocks] SRAM clock pins taken off the tree"
 
-# Cluster the clock gates
-if {[llength $gate_cluster_prefixes] > 0} {
-    source flow/gate_clusters.tcl
-}
-
 # Build the trees
 set cells_before [llength [$block getInsts]]
 clock_tree_synthesis -buf_list $cts_buffers -max_skew $cts_max_skew -max_slew $cts_max_slew -apply_ndr none

@@ -113,8 +113,6 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 # which its own report suggests, it built 103 buffers there (0.91 mW), and the port registers stay within
 # their 50 ps skew limit.
 set cts_max_skew 60
-# Instance prefixes whose clock gates are placed in one cluster each before the tree is built (run t1)
-set gate_cluster_prefixes {}
 set cts_max_slew 50
 set sram_clock_lead 3
 set sram_clock_buffer BUFx12_ASAP7_75t_L
