@@ -161,6 +161,11 @@ foreach sram_clock $sram_clocks {
         [expr {(abs($parent_x - $x) + abs($parent_y - $y)) / double($dbu)}]]
     incr sram_index
 }
+
+# Bring the port registers to the mean arrival
+set ::clock_tree_built 1
+estimate_parasitics -placement
+source flow/port_clocks.tcl
 detailed_placement
 
 # Route the trunks at double width and spacing
@@ -177,6 +182,10 @@ foreach clock [dict keys $scan_chains] {
     }
 }
 puts "cts: $trunks trunk nets at double width and spacing"
+
+# Order the scan chains along the tree
+estimate_parasitics -placement
+source flow/scan_order.tcl
 
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1
@@ -235,7 +244,8 @@ report_clock_latency -digits 1 >> $reports/cts_latency.rpt
 report_clock_skew -digits 1 >> $reports/cts_skew.rpt
 
 set figures [stage_summary cts [dict merge [dict create hold_cells_func $func_hold hold_cells_shift $shift_hold \
-    shift_hold_wns_ps [format %.1f $shift_hold_slack]] [clock_figures $port_register_ports]]]
+    shift_hold_wns_ps [format %.1f $shift_hold_slack] chain_lengths [join $order_lengths ,]] \
+    [clock_figures $port_register_ports]]]
 if {[dict get $figures slvt_pct] >= $slvt_limit_pct} {
     error "cts: SLVT is [dict get $figures slvt_pct]% of cells, over $slvt_limit_pct%"
 }

@@ -4,20 +4,20 @@
 
 # scan stitching
 $(STAMPS)/stitch.sha: $(FLOW_DIR)/5_place.odb FORCE
-	$(call record,$@,$(FLOW_DIR)/5_place.odb flow/scan_stitch.tcl $(LAYOUT_SETTINGS) $(SDC_FILES))
+	$(call record,$@,$(FLOW_DIR)/5_place.odb flow/scan_stitch.tcl flow/scan_ends.tcl $(LAYOUT_SETTINGS) $(SDC_FILES))
 
-$(FLOW_DIR)/6_stitch.odb $(FLOW_DIR)/scan_chains.tsv &: $(STAMPS)/stitch.sha
+$(FLOW_DIR)/6_stitch.odb: $(STAMPS)/stitch.sha
 	@echo "flow: scan stitching"
 	$(call run_layout,flow/scan_stitch.tcl,$(FLOW_DIR)/stitch.log)
 	@cat $(FLOW_DIR)/reports/stitch_summary.txt
 
 stitch: $(FLOW_DIR)/6_stitch.odb
 
-# clock tree and timing repair
+# clock tree, port register clocks, scan order and timing repair
 $(STAMPS)/cts.sha: $(FLOW_DIR)/6_stitch.odb FORCE
-	$(call record,$@,$(FLOW_DIR)/6_stitch.odb flow/cts.tcl $(LAYOUT_SETTINGS) $(SDC_FILES))
+	$(call record,$@,$(FLOW_DIR)/6_stitch.odb flow/cts.tcl flow/port_clocks.tcl flow/scan_order.tcl flow/scan_ends.tcl $(LAYOUT_SETTINGS) $(SDC_FILES))
 
-$(FLOW_DIR)/7_cts.odb: $(STAMPS)/cts.sha
+$(FLOW_DIR)/7_cts.odb $(FLOW_DIR)/scan_chains.tsv &: $(STAMPS)/cts.sha
 	@echo "flow: clock tree and timing repair"
 	$(call run_layout,flow/cts.tcl,$(FLOW_DIR)/cts.log)
 	@cat $(FLOW_DIR)/reports/cts_summary.txt

@@ -100,6 +100,9 @@ set scan_first_barred {*stage1*}
 set scan_last_barred {*stage1* *haddr_held* *hwdata_held* *hwrite_held* *u_corr.term_on* *u_pn.history*}
 set scan_last_required {*_SDFF*}
 set port_buffer BUFx2_ASAP7_75t_R
+# After the tree, the flops are chained in the order of a walk down it. Below a net, groups whose
+# mean arrival at FF lies within this step (ps) of each other are taken nearest first, later steps first.
+set scan_arrival_step 10
 
 # corners
 set corner_tags {slow SS fast FF}
@@ -118,7 +121,16 @@ set sram_clock_lead 3
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 # An SRAM behind its own gate is driven by the gate, sized up for the 25 fF clock pin
 set sram_gate_cell ICGx3_ASAP7_75t_R
-set port_register_ports {rx* cx*}
+set port_register_ports {rx* cx* pn_*}
+# Port registers whose clock lies within this distance (ps) of the mean arrival at both corners keep their leaf
+set port_clock_tolerance 5
+# Leaves behind the same gate that are tried for them, at most this many and this near (um)
+set port_clock_leaves 3
+set port_clock_reach 30
+set port_clock_rounds 3
+# A buffer of the tree's own cells moves them by about 24 ps at SS, twice what most groups need, so the
+# faster SLVT buffers are tried too
+set port_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 set clock_wire_layer M5
 set clock_ndr_layers M4:M7
 

@@ -71,44 +71,27 @@ proc stage_summary {stage {extra {}}} {
     return $figures
 }
 
-# Find the registers that a port reaches through at most three gates
+# Find the registers on the ports' paths: those that the inputs reach, and those that reach the outputs
+# Names are the timer's, as clock_figures compares them with its clock pins.
 proc port_registers {patterns} {
-    set block [ord::get_db_block]
+    set ports [get_ports $patterns]
+    set inputs [lmap port $ports { expr {[get_property $port direction] eq "input" ? $port : [continue]} }]
+    set outputs [lmap port $ports { expr {[get_property $port direction] eq "output" ? $port : [continue]} }]
+    set cells {}
+    if {[llength $inputs]} {
+        lappend cells {*}[get_fanout -from $inputs -endpoints_only -only_cells]
+    }
+    if {[llength $outputs]} {
+        lappend cells {*}[get_fanin -to $outputs -startpoints_only -only_cells]
+    }
     set found {}
-    foreach bterm [$block getBTerms] {
-        set matched 0
-        foreach pattern $patterns {
-            if {[string match $pattern [$bterm getName]]} {
-                set matched 1
-            }
-        }
-        if {!$matched || [$bterm getNet] eq "NULL"} {
+    foreach cell $cells {
+        set name [get_full_name $cell]
+        if {$name eq "" || [get_property $cell is_macro] || [string match ICG* [get_property $cell ref_name]]
+            || ![llength [get_pins -quiet -of_objects $cell -filter "name == CLK"]]} {
             continue
         }
-        set input [expr {[$bterm getIoType] eq "INPUT"}]
-        set nets [list [$bterm getNet]]
-        for {set depth 0} {$depth < 4 && [llength $nets]} {incr depth} {
-            set next {}
-            foreach net $nets {
-                foreach iterm [$net getITerms] {
-                    if {$input == [$iterm isOutputSignal]} {
-                        continue
-                    }
-                    set inst [$iterm getInst]
-                    if {[$inst findITerm CLK] ne "NULL" && [[$inst getMaster] isSequential]} {
-                        dict set found [$inst getName] 1
-                        continue
-                    }
-                    foreach other [$inst getITerms] {
-                        if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"
-                            && ($input ? [$other isOutputSignal] : [$other isInputSignal])} {
-                            lappend next [$other getNet]
-                        }
-                    }
-                }
-            }
-            set nets $next
-        }
+        dict set found $name 1
     }
     dict keys $found
 }

@@ -1,0 +1,231 @@
+# Abeam-CAL port register clocks
+
+# Sourced by the clock tree stage once the tree is built. The port budgets count from the mean clock
+# arrival, and the tree builder leaves the port registers, which sit on short free branches beside the
+# pins, up to 23 ps away from it. The port registers of each leaf are moved to a nearby leaf or given a
+# buffer of their own, and each candidate is timed at both corners before it is kept.
+# Candidates are timed on the placement estimate, which came within 3 ps of the routed layout's
+# worst offset. Global routes read the clock about 50 ps later than the extracted layout, and that
+# offset 8 ps off.
+
+set port_block [ord::get_db_block]
+set port_dbu [$port_block getDbUnitsPerMicron]
+set port_corners [dict keys $corner_tags]
+
+# Read a clock pin's arrival at a corner, midway between early and late
+proc port_arrival {pin corner} {
+    with_output_to_variable text {report_arrival -scene $corner -digits 6 $pin}
+    if {![regexp {\(\S+ \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        error "ports: no rising arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2}
+}
+
+# Measure the worst distance of a group's clock pins from the mean, and its mean offset at each corner
+# Returns {worst {corner offset ...}}.
+proc port_offsets {pins} {
+    estimate_parasitics -placement
+    set worst 0.0
+    set offsets {}
+    foreach corner $::port_corners {
+        set sum 0.0
+        foreach pin $pins {
+            set offset [expr {[port_arrival $pin $corner] - $::port_mean($corner)}]
+            set worst [expr {max($worst, abs($offset))}]
+            set sum [expr {$sum + $offset}]
+        }
+        dict set offsets $corner [expr {$sum / [llength $pins]}]
+    }
+    list $worst $offsets
+}
+
+# Measure the mean arrival of every register at each corner
+proc port_average {} {
+    estimate_parasitics -placement
+    dict for {corner pins} [::clock_arrival::sinks clk] {
+        set times [lmap pin [dict keys $pins] { port_arrival $pin $corner }]
+        set ::port_mean($corner) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    }
+}
+
+# Find the clock gate above a clock net, or NULL on a free branch
+proc port_gate {net} {
+    while {[set source [driver $net]] ne "NULL"} {
+        set inst [$source getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return NULL
+}
+
+# Move a group's clock pins to another net
+proc port_move {iterms net} {
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Find the center of a group's registers, in database units
+proc port_center {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [[$iterm getInst] getLocation] ix iy
+        incr x $ix
+        incr y $iy
+    }
+    list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
+}
+
+# Hang a group's clock pins on a new buffer driven from a net, and return the buffer
+proc port_hang {iterms from cell label} {
+    lassign [port_center $iterms] x y
+    set master [[ord::get_db] findMaster $cell]
+    set buffer [odb::dbInst_create $::port_block $master port_clock_buffer_$label]
+    set net [odb::dbNet_create $::port_block port_clock_net_$label]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $from
+    [$buffer findITerm Y] connect $net
+    port_move $iterms $net
+    $buffer setLocation [expr {$x - $x % [$master getWidth]}] [expr {$y - $y % [$master getHeight]}]
+    $buffer setPlacementStatus PLACED
+    return $buffer
+}
+
+# Take a group back to its leaf and remove its buffer
+proc port_unhang {iterms leaf buffer} {
+    set net [[$buffer findITerm Y] getNet]
+    port_move $iterms $leaf
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $net
+}
+
+# Find the port registers in the database
+set plain_insts {}
+foreach inst [$port_block getInsts] {
+    if {[$inst findITerm CLK] ne "NULL"} {
+        dict set plain_insts [string map {\\ {}} [$inst getName]] $inst
+    }
+}
+set port_names [port_registers $port_register_ports]
+puts "ports: [llength $port_names] port registers"
+
+# List the leaves of clk with their gates and places
+set leaves {}
+foreach entry [clock_nets [[$port_block findBTerm clk] getNet]] {
+    set net [lindex $entry 0]
+    set source [driver $net]
+    if {$source ne "NULL" && [drives_registers $net]} {
+        dict set leaves [$net getName] [list [port_gate $net] {*}[[$source getInst] getLocation]]
+    }
+}
+
+# Move each leaf's port registers where they come closest to the mean at both corners
+# The candidates are the nearest leaves behind the same gate, and for an early group a buffer after
+# the leaf, for a late one a buffer from the leaf's parent net. A leaf that a gate drives takes no
+# parent, since that lies ahead of the gate.
+# Each round groups them by their leaf afresh, since a move changes the loads and arrivals of its
+# neighbours.
+set label 0
+set moved 0
+for {set round 1} {$round <= $port_clock_rounds} {incr round} {
+    port_average
+    set groups {}
+    foreach name $port_names {
+        set inst [dict get $plain_insts [string map {\\ {}} $name]]
+        set iterm [$inst findITerm CLK]
+        set pin [get_pins $name/CLK]
+        if {[$iterm getNet] eq "NULL" || [get_name [lindex [get_property $pin clocks] 0]] ne "clk"} {
+            continue
+        }
+        dict lappend groups [[$iterm getNet] getName] [list $iterm $pin]
+    }
+    puts [format "ports: round %d, %d leaf nets, mean arrival %s" $round [dict size $groups] \
+        [join [lmap corner $port_corners { format "%.1f ps at %s" $port_mean($corner) $corner }] ", "]]
+    set moved_before $moved
+    dict for {leaf_name members} $groups {
+        set leaf [$port_block findNet $leaf_name]
+        set iterms [lmap member $members { lindex $member 0 }]
+        set pins [lmap member $members { lindex $member 1 }]
+        lassign [port_offsets $pins] worst offsets
+        if {$worst <= $port_clock_tolerance} {
+            continue
+        }
+        set before $worst
+        set best {}
+        puts [format "ports: %d registers on %s, %.1f ps from the mean (%s)" [llength $pins] $leaf_name $worst \
+            [join [lmap {corner offset} $offsets { format "%s %+.1f" $corner $offset }] ", "]]
+        lassign [port_center $iterms] x y
+        set gate [port_gate $leaf]
+        set near {}
+        dict for {name place} $leaves {
+            lassign $place other_gate lx ly
+            set distance [expr {(abs($lx - $x) + abs($ly - $y)) / double($port_dbu)}]
+            if {$name ne $leaf_name && $other_gate eq $gate && $distance <= $port_clock_reach} {
+                lappend near [list $name $distance]
+            }
+        }
+        foreach entry [lrange [lsort -real -index 1 $near] 0 [expr {$port_clock_leaves - 1}]] {
+            set net [$port_block findNet [lindex $entry 0]]
+            port_move $iterms $net
+            lassign [port_offsets $pins] trial trial_offsets
+            port_move $iterms $leaf
+            puts [format "ports:   leaf %s: %.1f ps (%s)" [$net getName] $trial \
+                [join [lmap {corner offset} $trial_offsets { format "%s %+.1f" $corner $offset }] ", "]]
+            if {$trial < $worst - 1.0} {
+                set worst $trial
+                set best [list $net {}]
+            }
+        }
+
+        set sources {}
+        set source [driver $leaf]
+        if {[dict get $offsets slow] < 0} {
+            lappend sources $leaf
+        } elseif {$source ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+            lappend sources [[[$source getInst] findITerm A] getNet]
+        }
+        foreach source $sources {
+            foreach cell $port_clock_buffers {
+                set buffer [port_hang $iterms $source $cell $label]
+                lassign [port_offsets $pins] trial trial_offsets
+                port_unhang $iterms $leaf $buffer
+                puts [format "ports:   %s from %s: %.1f ps (%s)" $cell [$source getName] $trial \
+                    [join [lmap {corner offset} $trial_offsets { format "%s %+.1f" $corner $offset }] ", "]]
+                if {$trial < $worst - 1.0} {
+                    set worst $trial
+                    set best [list $source $cell]
+                }
+            }
+        }
+        if {$best eq ""} {
+            puts [format "ports: %d registers on %s stay, %.1f ps from the mean" [llength $pins] $leaf_name $before]
+            continue
+        }
+        lassign $best source cell
+        if {$cell eq ""} {
+            port_move $iterms $source
+            puts [format "ports: %d registers on %s moved to %s, %.1f ps from the mean, was %.1f" \
+                [llength $pins] $leaf_name [$source getName] $worst $before]
+        } else {
+            port_hang $iterms $source $cell $label
+            puts [format "ports: %d registers on %s hung on a %s from %s, %.1f ps from the mean, was %.1f" \
+                [llength $pins] $leaf_name $cell [$source getName] $worst $before]
+        }
+        incr label
+        incr moved
+    }
+    if {$moved == $moved_before} {
+        break
+    }
+}
+
+# Measure the port registers as they are left
+port_average
+set all_pins [lmap name $port_names { get_pins $name/CLK }]
+lassign [port_offsets $all_pins] worst offsets
+puts [format "ports: %d leaf groups moved, port registers at most %.1f ps from the mean" $moved $worst]
+estimate_parasitics -placement
