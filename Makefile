@@ -55,8 +55,8 @@ cases-check:
 	$(PYTHON) -m model.cases --out build/cases
 	diff -r -q tests/cases build/cases --exclude README.rst --exclude bad_floorplan.py --exclude own_checks --exclude views --exclude eco
 
-# The bench reads its cases from build/eco/src/tests/cases, where release 1.1 kept its patched copy
-BENCH_CASES := build/eco/src/tests/cases
+# The bench reads its cases from build/eco/patched/tests/cases, where release 2.1 kept its patched copy
+BENCH_CASES := build/eco/patched/tests/cases
 CASE_NAMES := $(patsubst tests/cases/%/meta.hex,%,$(wildcard tests/cases/*/meta.hex))
 
 $(BENCH_CASES)/ready: $(wildcard tests/cases/*/*.hex)
@@ -100,7 +100,7 @@ fold-proof: $(FOLD_DIR)/ready
 	$(MAKE) --no-print-directory equiv EQUIV_RTL="$(sort $(wildcard $(FOLD_DIR)/rtl/*.v))"
 
 # ECO: a copy of the sources with the patches of eco/, for an ECO of the routed layout
-# The copy has its own folder, since the bench of the base reads its cases from build/eco/src.
+# The copy's cases stand where the bench reads them, so make eco-src replaces the base's cases there.
 ECO_SRC := build/eco/patched
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(sort $(wildcard rtl/*.v tb/*.sv tests/*.sv model/*.py))

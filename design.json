@@ -12,7 +12,7 @@
     "top": "abeam_cal_tb",
     "files": ["tb/abeam_cal_tb.sv"],
     "inc": [],
-    "data": ["build/eco/src/tests/cases"],
+    "data": ["build/eco/patched/tests/cases"],
     "seconds": 40,
     "plusargs": [
       "+test=workload",

@@ -27,7 +27,7 @@ OWN_RTL ?= $(sort $(wildcard rtl/*.v))
 # Bench, own test benches and cases; the ECO's checks take them from its patched copy
 OWN_BENCH ?= tb/abeam_cal_tb.sv
 OWN_TESTS ?= tests
-OWN_CASE_DIR ?= build/eco/src/tests/cases
+OWN_CASE_DIR ?= build/eco/patched/tests/cases
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
 
 # Targets of the specification
