@@ -81,6 +81,8 @@ module abeam_cal #(
     wire [SLOTS-1:0]        slot_p0;
     wire [SLOTS-1:0]        lane0_select;
     wire [SLOTS-1:0]        lane1_select;
+    wire [SLOTS-1:0]        lane0_line_select;
+    wire [SLOTS-1:0]        lane1_line_select;
     wire [5:0]              lane0_enable;
     wire [5:0]              lane1_enable;
     wire [SLOTS-1:0]        delay_shift;
@@ -130,6 +132,8 @@ module abeam_cal #(
         .slot_p0         (slot_p0),
         .lane0_select    (lane0_select),
         .lane1_select    (lane1_select),
+        .lane0_line_select (lane0_line_select),
+        .lane1_line_select (lane1_line_select),
         .lane0_enable    (lane0_enable),
         .lane1_enable    (lane1_enable),
         .delay_shift     (delay_shift),
@@ -338,6 +342,7 @@ module abeam_cal #(
         .chirp_p0     (chirp_p0),
         .slot_p0      (slot_p0),
         .select       (lane0_select),
+        .line_select  (lane0_line_select),
         .enable       (lane0_enable),
         .accept       (delay_shift),
         .shift        (lane0_shift),
@@ -389,6 +394,7 @@ module abeam_cal #(
         .chirp_p0     (chirp_p0),
         .slot_p0      (slot_p0),
         .select       (lane1_select),
+        .line_select  (lane1_line_select),
         .enable       (lane1_enable),
         .accept       (delay_shift),
         .shift        (lane1_shift),

@@ -107,16 +107,21 @@ module cal_correlator #(
     reg         term_on;
     reg [SLOTS-1:0] add_slot;
     reg         add_zero;
+    reg         sum_loaded;
 
     // The term counts only in the cycle of its add, so that the adder's
     // result stays still when the sums it reads are written and the next
-    // counted sample adds nothing.
+    // counted sample adds nothing. sum_loaded marks the cycle after sum_load.
+    // It loads with the flags, since every sum_load comes with load.
+    wire term_on_next = sum_load & sample_enable;
+
     always @(posedge load_clk) begin
         flags_b <= read_flags;
         gen_b <= sample_gen;
         fill_b <= sample_fill;
         enable_b <= sample_enable;
-        term_on <= sum_load & sample_enable;
+        term_on <= term_on_next;
+        sum_loaded <= sum_load;
     end
 
     always @(posedge sum_load_clk) begin
@@ -124,6 +129,15 @@ module cal_correlator #(
         add_slot <= sum_slot;
         add_zero <= zero;
     end
+
+    // Select the adder's operands
+    // In a cycle without a loaded sample the adder already takes the operands
+    // that load next, so that it stays still into their add instead of
+    // following the write-back of the sums that it has just summed. Only the
+    // cycle after sum_load writes or records the result.
+    wire [SLOTS-1:0] read_slot = sum_loaded ? add_slot : sum_slot;
+    wire             read_zero = sum_loaded ? add_zero : zero;
+    wire [65:0]      add_term = sum_loaded ? term_b & {66{term_on}} : terms & {66{term_on_next}};
 
     // Read the channel's sums in the adder stage
     // A sample reads its sums in the cycle in which it adds to them, so a sample
@@ -134,16 +148,16 @@ module cal_correlator #(
     always @* begin
         current_sums = 120'd0;
         for (index = 0; index < SLOTS; index = index + 1) begin
-            current_sums = current_sums | ({120{add_slot[index]}} & sums[120*index +: 120]);
+            current_sums = current_sums | ({120{read_slot[index]}} & sums[120*index +: 120]);
         end
-        if (add_zero) begin
+        if (read_zero) begin
             current_sums = 120'd0;
         end
     end
 
     // Accumulate and saturate
-    // A disabled sample adds nothing. Its term is zeroed here, after the
-    // register, so that the term inputs do not follow the enable.
+    // A disabled sample adds nothing. Its term is zeroed after the register,
+    // so that the term inputs do not follow the enable.
     wire [2:0]   current_flags = forward ? flags[2:0] : flags_b;
     wire [119:0] next_sums;
 
@@ -151,7 +165,7 @@ module cal_correlator #(
     generate
         for (sum = 0; sum < 6; sum = sum + 1) begin : gen_sum
             wire [19:0] old_sum = current_sums[20*sum +: 20];
-            wire [10:0] term = term_b[11*sum +: 11] & {11{term_on}};
+            wire [10:0] term = add_term[11*sum +: 11];
             wire [20:0] total = {old_sum[19], old_sum} + {{10{term[10]}}, term};
 
             assign next_sums[20*sum +: 20] = saturate(total);

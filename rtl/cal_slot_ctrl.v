@@ -20,6 +20,8 @@ module cal_slot_ctrl #(
     output reg  [NUM_CHANNELS/2-1:0] slot_p0,
     output reg  [NUM_CHANNELS/2-1:0] lane0_select,
     output reg  [NUM_CHANNELS/2-1:0] lane1_select,
+    output reg  [NUM_CHANNELS/2-1:0] lane0_line_select,
+    output reg  [NUM_CHANNELS/2-1:0] lane1_line_select,
     output wire [5:0]                lane0_enable,
     output wire [5:0]                lane1_enable,
     output reg  [NUM_CHANNELS/2-1:0] delay_shift,
@@ -348,6 +350,26 @@ module cal_slot_ctrl #(
             if (|lane1_take) begin
                 lane1_select <= slot_next;
             end
+        end
+    end
+
+    // Read selects of the delay lines
+    // A line's select follows the lane's select for a sample that loads the
+    // P1 operands, and otherwise moves on to the slot after the sample, where
+    // the next load reads unless that sample is skipped too. The read mux so
+    // leaves the slot that the last load read before that slot's line shifts.
+    // It is a register and not a mux behind the lane's select, because
+    // synthesis merges such a mux into the read mux, whose select trees then
+    // follow every slot at full load.
+    wire [SLOTS-1:0] slot_after = {slot_next[SLOTS-2:0], slot_next[SLOTS-1]};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            lane0_line_select <= LAST_SLOT;
+            lane1_line_select <= LAST_SLOT;
+        end else if (rx_valid) begin
+            lane0_line_select <= (|lane0_take) ? slot_next : slot_after;
+            lane1_line_select <= (|lane1_take) ? slot_next : slot_after;
         end
     end
 
