@@ -30,6 +30,17 @@ spare plan and the ECO's spare netlist with its first trial on the routed
 base. It worked a fill mark against both W1C writes, both resets and an
 ``IRQ_ENABLE`` write with bit 4 set, the ``ID`` read, scan through the two
 spare flops, and the new paths at SS and FF from the spares where they stand.
+Row DR-19 comes from a review of release 3.0's power plan ("Abeam-CAL
+specification", section "Power plan, release 3.0"), made before its RTL was
+written, from the requirements, the specification, the interface, this table,
+the plan and release 2.1's RTL, with timing and activity read from release
+2.1's routed layout. It worked a run of disabled samples between enabled ones
+in each lane, a ``CHAN_EN`` write landing in each cycle from k-1 to k+2, a
+dump boundary and fill marks after a core reset inside such a run, both
+resets in mid-dump, scan with the isolation and gate enables closed, the
+isolation enable against the adder's setup at SS, the clock gates' enable
+paths with the lanes' gates in one cluster, and the chains stitched again
+after the clock tree.
 
 .. list-table::
    :header-rows: 1
@@ -272,7 +283,7 @@ spare flops, and the new paths at SS and FF from the spares where they stand.
        than the cell itself, and its report gives the longest new connection.
        R5: the interface says to clear bit 4 with ``ZERO_FILL`` after a core
        reset.
-     - R1: ``equiv`` and ``rtl`` of ``signoff/abeam_cal_eco.toml``, and its
+     - R1: ``equiv`` and ``rtl`` of ``signoff/abeam_cal_eco.toml`` at tag v2.1, and its
        fault ``swapped_read_select`` (address bit 2 of the read select in the
        wrong polarity), which ``equiv`` fails. R2: ``eco_splice.py --check``
        (components byte for byte) and the frozen check's ``base_layers`` with
@@ -280,3 +291,37 @@ spare flops, and the new paths at SS and FF from the spares where they stand.
        spare report and per-endpoint timing (runs/, "Release 2.1"). R5:
        ``fill_irq``, whose core reset is followed by fill marks that set bit 4
        again with its enable cleared, while the bench holds ``irq`` low.
+   * - DR-19
+     - Release 3.0's power plan. R1: an isolation enable taken from
+       ``sum_load`` is one cycle early: a disabled sample right behind an
+       enabled one zeroes the adder in the enabled sample's write-back cycle,
+       so its slot's sums become 0 in place of S+T, and every record of round
+       1,023 holds only its own term; an enable from ``term_on`` or the write
+       bits zeroes the record of a channel disabled by a mid-dump chirp; a
+       hold register loaded in P5 misses the write of a sample one cycle
+       ahead in the same slot. R2: no design that the plan allowed met its
+       correlator budget (a hold register cost 0.37 mW at full load, gates
+       that zero the inputs make the result bus switch twice an add, and even
+       a perfect hold leaves 0.07 and 0.06 mW a lane). R3: an enable from
+       slot control, about 100 um away, reaches the correlator at 653 ps and
+       loses the adder's setup at SS. R4: the hold-cell saving took an
+       average cell, and the buffers came from the functional-mode repair,
+       not the shift-mode one. R5: the tree step's figures were not derived
+       (lanes 100 to 150 um wide, 51 gates outside the lanes, gates that open
+       for every sample), and it contradicted "Clocking".
+     - high (R1), medium (R2, R3), low (R4, R5)
+     - R1: ``sum_loaded``, a flop of the correlator, marks the write-back
+       cycle, in which the adder takes exactly release 2.1's operands, and in
+       every other cycle it takes the next add's. R2: the budget follows
+       runs rel20a and rel20b and the activity of release 2.1, and says that
+       it misses the aim. R3: ``sum_loaded`` stands beside ``term_on``, and
+       the new read mux sits ahead of the adder. R4: the plan gives the scan
+       inputs' hold cells and names the repair. R5: a trial layout (run t1)
+       measured the step, which is not taken.
+     - R1: the lockstep check against release 2.1 on every case, and the
+       hold assertions in the sign-off command's bench, with the mutants that
+       each must catch (tests/, "Release 3.0" of tests/cases/README.rst).
+       R2: ``make power-units`` on runs f0 and v1 to v3 and on the release
+       layout (runs/, "Release 3.0"). R3: the sign-off command's ``slack`` on
+       the release layout. R4: the repair counts of the route logs of runs
+       b0, f2 and the release layout. R5: run t1.

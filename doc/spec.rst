@@ -168,6 +168,19 @@ channel's slot, and the delay line only while its channel is live. Every
 clock-gate enable comes from a flop: the valid pipeline
 runs one stage ahead of the data that it gates.
 
+Each lane's correlator adder works on the operands of an add in two cycles,
+and in no other. ``sum_loaded``, a flop of the correlator, marks the cycle
+after each sum load, in which the sums and the record are written. In that
+cycle the adder takes the loaded slot, zero and term, as in release 2.1. In
+any other cycle it takes the slot, zero and term of the sample that loads
+next, so that it does not follow the write-back of the sums that it has just
+summed, and no register takes its result there. Each lane's delay-line read
+select is a register of slot control (``lane0_line_select``,
+``lane1_line_select``). It takes the lane's select with a sample that loads
+the P1 operands, and moves on to the slot after a sample that does not, so
+that the read mux leaves the line that the last load read before that line
+shifts.
+
 Power plan, release 2.0
 ~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -312,41 +325,52 @@ before the next is made:
   last add has just written, and the term falls to zero with the next
   counted sample, so the adder's inputs and inner nodes switch once more
   after every enabled sample that a disabled one follows. At full load the
-  next add comes anyway, so this costs only the partial run. The old sum
-  and the term are held from one add to the next by an enable from the
-  lane's sum-load flop. The excess of 0.227 and 0.186 mW falls to at most
-  0.05 mW a lane, for at most 0.1 mW more at full load.
-* Delay lines. Their share of 64% comes from work that is not tied to the
-  enabled channels. The cause is found in the partial run's activity and
-  held where the function allows. The plan counts 0.05 mW off the partial
-  run.
-* Scan-shift hold buffers. Release 2.1's global route put 3,490 hold
-  buffers on scan inputs, and the 4,255 hold cells of its layout drew 0.193,
-  0.163 and 0.001 mW in the three runs, since each scan input follows a
-  register's output in the functional mode too. The chains are stitched
-  again after the clock tree, by the gate or leaf buffer that clocks each
-  register, so that a hop rarely crosses between branches, and the shift
-  hold repair keeps the margin that signoff's shift mode needs. The plan
-  counts 3,000 fewer buffers, 0.13 mW off full load and 0.11 mW off the
-  partial run.
+  next add comes anyway, so this costs only the partial run. A register that
+  holds the old sum stops it, but release 2.0's base register of 120 flops a
+  lane cost 0.37 mW at full load against 0.12 mW saved in the partial run
+  (runs rel20a and rel20b), and gates that force the adder's inputs to zero
+  make its result bus, which reaches 1,088 flop inputs a lane, switch twice
+  an add. The adder therefore takes the next add's operands in every cycle
+  that writes nothing, selected by ``sum_loaded``, a flop beside ``term_on``
+  that marks the cycle after each sum load (section "Clock gating and
+  operand isolation"). ``sum_load`` itself would be one cycle early, and
+  would zero the write-back and the records of round 1,023. The adder's
+  logic accounts for 0.160 and 0.126 mW of the lanes' excess, and the flags,
+  which change with every counted sample, for 0.026 mW a lane. With the
+  adder's inputs at the 57% share that a perfect hold gives, about 0.07 and
+  0.06 mW a lane remain, above the aim of 0.05 mW. Full load rises by the
+  read mux on the next slot, planned at 0.03 mW a lane.
+* Delay lines. The lane's select holds over a skipped sample on the slot of
+  the last operand load, whose line shifts at the end of that load, so the
+  read mux into the filter's operand registers changes a second time in the
+  next cycle. A read select that moves past a skipped sample (section "Clock
+  gating and operand isolation") removes it. The per-channel sample counts
+  stay, since every accepted sample must step or clear them. The plan counts
+  0.05 mW off the partial run.
+* Scan-input hold buffers. Release 2.1's global route put 3,490 hold buffers
+  on scan inputs. They came from the functional-mode hold repair, whose
+  timer checks the scan inputs' hold with ``scan_en`` at 0 too, and the
+  shift-mode repair after it found nothing left. The 3,309 hold cells that
+  end at scan inputs drew 0.103, 0.075 and 0.001 mW in the three runs, since
+  each scan input follows a register's output in the functional mode too.
+  Every such buffer sat on a hop between flops on different clock nets,
+  where the 5% derates apply to the whole unshared part of both clock paths.
+  The chains are stitched again after the clock tree, in the order of a walk
+  down each clock's tree (section "Test"). The plan counts 3,000 fewer
+  buffers, 0.093 mW off full load and 0.068 mW off the partial run.
 * Tree above the gates. It drew 0.661 mW in every run, against 0.49 mW
   planned for release 2.0, because its 76 buffers reach 155 gates spread
-  over the lanes and about 330 free registers. Each lane's stage gates
-  (pipe, operand, product, result, output, correlator load, sum-load and
-  record, delay-line count and coefficient status, about 13 a lane) and
-  its 32 slot gates (delay line, correlator flags and sums, coefficient
-  sets) are placed in one cluster at the lane's centre, so that the tree
-  above the gates has three targets besides the free registers: the two
-  lane clusters and slot control. It keeps x4 and x8 buffers, a skew bound
-  of 60 ps and about 420 sinks. About a third of its wire, 0.2 mW, then
-  moves below the gates, where it switches with enabled samples only. Full
-  load stays, the partial run falls by 0.10 mW and idle by 0.20 mW. The
-  gates' enable paths grow by up to the lane's half width (about 40 um,
-  10 ps at SS), against the gate's clock, which arrives about 100 ps
-  before the registers' and so shortens every enable path by as much. The
-  enables come from flops, and the repair after the tree times them like
-  any other path. This step is taken only if the cuts above leave the
-  partial run above 60%.
+  over the lanes and about 330 free registers. Placing each lane's 46 gates
+  in one cluster at the centre of its registers leaves 51 other gates and
+  the free registers for the tree to reach, and the lanes are 100 to 150 um
+  wide, so the wire that moves below the gates is as long as the wire that
+  leaves the tree above them. Some of the gates it moves (pipe, correlator
+  load, delay-line count, output) open for every sample, and a slot gate
+  then needs its own net from the cluster. A trial on release 2.1's folded
+  netlist (run t1, runs/ section "Release 3.0") lowered the tree above the
+  gates by 0.051 mW and raised the tree below them by 0.122 mW at full load
+  and 0.099 mW in the partial run. The step is therefore not taken, and the
+  gates stay with the registers they drive (section "Clocking").
 
 Expected figures by unit, in mW at TT, from release 2.1's base to the plan.
 The hold cells are shown apart, the row of every other unit is the rest of
@@ -356,26 +380,26 @@ figures.
 =============================  ============================  ========================
 unit                           2.1 base (full/part./idle)    plan (full/part./idle)
 =============================  ============================  ========================
-correlators, both lanes        2.301 / 1.568 / 0.009         2.38 / 1.26 / 0.009
+correlators, both lanes        2.301 / 1.568 / 0.009         2.36 / 1.29 / 0.009
 delay lines, both lanes        0.719 / 0.460 / 0.001         0.72 / 0.41 / 0.001
-hold cells                     0.193 / 0.163 / 0.001         0.06 / 0.05 / 0.001
-clock tree above the gates     0.661 / 0.661 / 0.661         0.46 / 0.46 / 0.46
-clock tree below the gates     1.277 / 0.794 / 0.003         1.48 / 0.90 / 0.003
+hold cells                     0.193 / 0.163 / 0.001         0.10 / 0.095 / 0.001
+clock tree above the gates     0.661 / 0.661 / 0.661         0.661 / 0.661 / 0.661
+clock tree below the gates     1.277 / 0.794 / 0.003         1.277 / 0.794 / 0.003
 every other unit               8.148 / 4.990 / 0.494         8.148 / 4.990 / 0.494
-standard cells                 13.299 / 8.636 / 1.169        13.25 / 8.07 / 0.97
-partial / full, idle / full    64.9%, 8.8%                   60.9%, 7.3%
+standard cells                 13.299 / 8.636 / 1.169        13.27 / 8.24 / 1.169
+partial / full, idle / full    64.9%, 8.8%                   62.1%, 8.8%
 =============================  ============================  ========================
 
-The budget does not reach 58%, nor quite 60%. The excess that stays is
-work that the function fixes or that no enable reaches: slot control
-(0.180 mW, the lane enables change at every border between enabled and
-disabled slots), the output stages (0.142 mW, zero outputs after sample
-outputs on ``cx*``), the input registers (0.119 mW, which load with every
-sample that any lane uses), the gated trees of those units (part of the
-0.154 mW below the gates), the estimator's measured updates (0.152 mW over
-the sequencer, MAC, CORDIC, register file and SRAM interface), and the code
-generator and port buffers (0.103 mW). The units whose share in the partial
-run is above 55%, with their cause, are listed in runs/, section
+The budget reaches neither 58% nor 60%. The excess that stays is work that the
+function fixes or that no enable reaches: slot control (0.180 mW, the lane
+enables change at every border between enabled and disabled slots), the output
+stages (0.142 mW, zero outputs after sample outputs on ``cx*``), the input
+registers (0.119 mW, which load with every sample that any lane uses), the
+gated trees of those units (part of the 0.154 mW below the gates), the
+estimator's measured updates (0.152 mW over the sequencer, MAC, CORDIC,
+register file and SRAM interface), the correlators' flags (0.05 mW), and the
+code generator and port buffers (0.103 mW). The units whose share in the
+partial run is above 55%, with their cause, are listed in runs/, section
 "Release 3.0", with the measured figures of every step against this budget.
 
 Coefficient sets and chirps
