@@ -111,9 +111,10 @@ Open after release 2.1: partial-load power; the two control mutants that
 survive the sign-off command's mutant check, one of which the own gating
 check catches; the counter gate, counted but not judged by the gating check;
 `enable_sweep` and `fill_irq`, which hold their exact landings only at the
-bench's default `hclk` phase; the hand-off views of the ECO are built and
-read back, but "Abeam-CAL integration notes" was not brought up to release
-2.1; and what those notes list under "What was not checked".
+bench's default `hclk` phase; the hand-off views of the ECO, built and read
+back but not compared with the base's; and what "Abeam-CAL integration notes"
+(brought up to release 2.1 by commit 9c15af5) lists under "What was not
+checked".
 
 ## Release 2.0
 
