@@ -166,6 +166,7 @@ foreach sram_clock $sram_clocks {
 set ::clock_tree_built 1
 estimate_parasitics -placement
 source flow/port_clocks.tcl
+source flow/port_hold.tcl
 detailed_placement
 
 # Route the trunks at double width and spacing

@@ -131,6 +131,11 @@ set port_clock_rounds 3
 # A buffer of the tree's own cells moves them by about 24 ps at SS, twice what most groups need, so the
 # faster SLVT buffers are tried too
 set port_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+# Delay cells on the rx data ahead of the P0 load muxes, so that their hold does not take buffers at the
+# registers, which the load enable's path shares
+set port_hold_ports {rx0_i* rx0_q* rx1_i* rx1_q*}
+set port_hold_cell HB4xp67_ASAP7_75t_R
+set port_hold_stages 1
 set clock_wire_layer M5
 set clock_ndr_layers M4:M7
 
