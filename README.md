@@ -19,6 +19,18 @@ take the unit of most cells they connect to. The lanes lie on the west edge
 beside their pins, the estimator between them and the two SRAM columns on
 the east side.
 
+## Release 3.0
+
+Release 3.0 folds release 2.1's function into the sources and lays it out
+anew from synthesis, with the power changes of "Abeam-CAL specification",
+section "Power plan, release 3.0", the scan chains stitched again after the
+clock tree and the port registers brought to the clock's mean arrival.
+
+RTL freeze: the RTL of release 3.0 is that of commit 03d796a. Its bench
+passes (the sign-off command's lock, design and bench checks, 16 of 16
+items, at commit 1103865 plus 03d796a's RTL), and later commits change no
+file of `rtl/`.
+
 ## Release 2.1
 
 Release 2.1 is commit 569daf2 of 2026-12-25, tagged `v2.1`. It is made of
