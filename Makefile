@@ -45,6 +45,10 @@ help:
 	@echo "make units-picture  picture of the routed block's units, for the README"
 	@echo "make landing-check  CHAN_EN landings of enable_sweep on the RTL against the recorded ones"
 	@echo "make landing-check-fail  landing-check on its bad record"
+	@echo "make hold-check   release 3.0's operand hold assertions on every bench run"
+	@echo "make hold-check-fail  hold-check on RTL that reads the operands as release 2.1 did"
+	@echo "make lockstep     release 3.0 against release 2.1, outputs and registers in every cycle"
+	@echo "make lockstep-fail  lockstep on RTL with one register changed in a few cycles"
 	@echo "make ci           what continuous integration runs"
 
 # reference model and cases
@@ -98,6 +102,60 @@ $(FOLD_DIR)/ready:
 # Prove a flow run's placed netlist equal to the patched RTL of FOLD_COMMIT
 fold-proof: $(FOLD_DIR)/ready
 	$(MAKE) --no-print-directory equiv EQUIV_RTL="$(sort $(wildcard $(FOLD_DIR)/rtl/*.v))"
+
+# Release 3.0 in lockstep with release 2.1 on every bench run
+# Both designs take the same inputs, and the bench sees release 3.0. The outputs and every register of
+# LOCKSTEP_MODULES that release 2.1 has are compared in every cycle.
+# Release 2.1's RTL is rtl/ with tests/cases/lockstep/release_2_1.patch applied, so that the check needs no
+# history of the repository.
+LOCKSTEP_DIR := $(OWN_OUT)/lockstep
+LOCKSTEP_MODULES := abeam_cal cal_slot_ctrl cal_lane cal_delay_line cal_frac_filter cal_correlator
+LOCKSTEP_PATCH := tests/cases/lockstep/release_2_1.patch
+LOCKSTEP_OLD := $(LOCKSTEP_DIR)/release_2_1
+LOCKSTEP_INPUTS := $(LOCKSTEP_OLD)/ready tests/lockstep.py tests/lockstep_tb.sv $(SRAM_MODELS) $(CELL_MODELS) $(OWN_BENCH) \
+	$(foreach run,$(BENCH_RUNS),$(OWN_CASE_DIR)/$(call bench_case,$(run))/stim.hex)
+
+# $(call lockstep_build,RTL_DIR,OUT)
+lockstep_build = timeout $(OWN_CHECK_SECONDS) $(PYTHON) tests/lockstep.py --new $(1) --old $(LOCKSTEP_OLD)/rtl \
+	--modules $(LOCKSTEP_MODULES) --out $(2)
+
+# $(call lockstep_runs,OUT,RUNS)
+lockstep_runs = $(foreach run,$(2),echo "lockstep: $(run) run"; \
+	$(call run_simulation,lockstep,$(call simulate_four_state,$(1)/new/*.v $(1)/old/*.v $(1)/lockstep.sv $(SRAM_MODELS) $(OWN_BENCH) tests/lockstep_tb.sv,$(CELL_MODELS),lockstep_tb,$(call bench_args,$(run))),$(1)/$(run).log,LOCKSTEP);)
+
+.PHONY: lockstep lockstep-fail lockstep-patch
+
+$(LOCKSTEP_OLD)/ready: $(OWN_RTL) $(LOCKSTEP_PATCH)
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	@cp -r rtl $(@D)/
+	@patch -p1 -s -d $(@D) --no-backup-if-mismatch < $(LOCKSTEP_PATCH) || { echo "lockstep: FAIL, $(LOCKSTEP_PATCH) does not apply to rtl/"; exit 1; }
+	@touch $@
+
+# Write the patch from the repository's history
+lockstep-patch:
+	@{ echo "Release 2.1's RTL as folded at 1f438a5, against release 3.0's RTL of 03d796a: make lockstep-patch wrote this file with git diff 03d796a 1f438a5 -- rtl/. The fold proof (runs/, \"Release 3.0\") showed 1f438a5's RTL equal to release 2.1's (569daf2 with its eco/rtl.patch)."; \
+		echo; git diff 03d796a 1f438a5 -- rtl/; } > $(LOCKSTEP_PATCH)
+
+lockstep: $(LOCKSTEP_INPUTS)
+	@mkdir -p $(LOCKSTEP_DIR)
+	@$(call lockstep_build,$(dir $(firstword $(OWN_RTL))),$(LOCKSTEP_DIR)/design)
+	@start=$$(date +%s); $(call lockstep_runs,$(LOCKSTEP_DIR)/design,$(BENCH_RUNS)) \
+	echo "lockstep: PASS, $(words $(BENCH_RUNS)) runs in $$(( $$(date +%s) - start )) s without a mismatch"
+
+# RTL copies that change a register of release 2.1 in a few cycles
+# read_zero clears the sums of a round's last slot in round 0, term_load inverts the held term of a
+# disabled sample, which no output shows, and line_select reads lane 0's slot 3 from the line of slot 4.
+LOCKSTEP_MUTANTS := lockstep_read_zero lockstep_term_load lockstep_line_select
+LOCKSTEP_MESSAGE_lockstep_read_zero := lockstep: first mismatch .*: u_lane[01].u_corr.gen_channel\[7\].sum_state
+LOCKSTEP_MESSAGE_lockstep_term_load := lockstep: first mismatch .*: u_lane[01].u_corr.term_b
+LOCKSTEP_MESSAGE_lockstep_line_select := lockstep: first mismatch .*: u_lane0.u_filter.x[12]_[iq]
+
+lockstep-fail: $(LOCKSTEP_INPUTS)
+	@$(foreach mutant,$(LOCKSTEP_MUTANTS),$(call patched_rtl,lockstep $(mutant),$(OWN_CASES)/$(mutant).patch,$(LOCKSTEP_DIR)/$(mutant)); \
+		$(call lockstep_build,$(LOCKSTEP_DIR)/$(mutant)/rtl,$(LOCKSTEP_DIR)/$(mutant)) > $(LOCKSTEP_DIR)/$(mutant)/build.log || { cat $(LOCKSTEP_DIR)/$(mutant)/build.log; exit 1; }; \
+		$(call expect_failure,lockstep $(mutant),$(call lockstep_runs,$(LOCKSTEP_DIR)/$(mutant),$(BENCH_RUNS)),$(LOCKSTEP_MESSAGE_$(mutant)),$(LOCKSTEP_DIR)/$(mutant)/check.log);)
+	@echo "lockstep-fail: PASS, every mutant is caught"
 
 # ECO: a copy of the sources with the patches of eco/, for an ECO of the routed layout
 # The copy's cases stand where the bench reads them, so make eco-src replaces the base's cases there.
@@ -175,7 +233,7 @@ signoff-base: layout views bench-cases
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory views-checks-fail || status=1; \
 	$(MAKE) --no-print-directory -k own-checks own-checks-fail landing-check-fail full-scan-fail pins-kept-fail \
-		spare-distance spare-distance-fail $(OWN_LAYOUT) || status=1; \
+		spare-distance spare-distance-fail hold-check hold-check-fail lockstep lockstep-fail $(OWN_LAYOUT) || status=1; \
 	echo "signoff: $(FLOW_RUN): sign-off command and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 

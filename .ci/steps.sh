@@ -27,6 +27,10 @@ step early
 step checks
 step landing-check
 step gating-check
+step hold-check
+step hold-check-fail
+step lockstep
+step lockstep-fail
 step spare-distance
 step spare-distance-fail
 step eco-splice-fail

@@ -318,9 +318,12 @@ after the clock tree.
        the new read mux sits ahead of the adder. R4: the plan gives the scan
        inputs' hold cells and names the repair. R5: a trial layout (run t1)
        measured the step, which is not taken.
-     - R1: the lockstep check against release 2.1 on every case, and the
-       hold assertions in the sign-off command's bench, with the mutants that
-       each must catch (tests/, "Release 3.0" of tests/cases/README.rst).
+     - R1: ``make lockstep``, release 3.0 against release 2.1 on every
+       bench run with every output and every register of the changed
+       modules compared in every cycle, and ``make hold-check``, the
+       operand assertions of ``tests/power_hold.sv`` (also in the sign-off
+       command's extra bench runs), each with the mutants of ``make
+       lockstep-fail`` and ``make hold-check-fail`` that it must catch.
        R2: ``make power-units`` on runs f0 and v1 to v3 and on the release
        layout (runs/, "Release 3.0"). R3: the sign-off command's ``slack`` on
        the release layout. R4: the repair counts of the route logs of runs

@@ -12,13 +12,20 @@ def = "build/flow/$run/final.def"
 gds = "build/flow/$run/final.gds"
 
 # CHAN_EN landings around a chirp, beyond the twelve runs of design.json
+# Each extra run carries release 3.0's operand hold assertions, which the design file's bench may not bind.
 [[extra_bench]]
 top = "abeam_cal_tb"
-files = ["tb/abeam_cal_tb.sv"]
+files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
 plusargs = ["+test=enable_sweep"]
 
 # IRQ_STATUS bit 4 and its enable, since the design file's bench holds at most twelve runs
 [[extra_bench]]
 top = "abeam_cal_tb"
-files = ["tb/abeam_cal_tb.sv"]
+files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
 plusargs = ["+test=fill_irq"]
+
+# The operand hold assertions on the runs that reach the correlators' adder hold
+[[extra_bench]]
+top = "abeam_cal_tb"
+files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
+plusargs = ["+test=partial", "+test=enable"]

@@ -152,6 +152,59 @@ gating-check-fail: $(GATING_INPUTS)
 		$(call expect_failure,gating-check $(mutant),$(call gating_runs,$(GATING_DIR)/$(mutant)/*.v,$(GATING_DIR)/$(mutant)),$(GATING_MESSAGE_$(mutant)),$(GATING_DIR)/$(mutant)/check.log);)
 	@echo "gating-check-fail: PASS, every mutant is caught"
 
+# Bench runs of the sign-off configuration, each case once and reset_both twice
+BENCH_RUNS := partial workload idle ahb chirp enable gaps limits reset_fabric reset_both_1 reset_both_2 history \
+	fill_irq enable_sweep
+BENCH_ARGS_reset_both_1 := +test=reset_both +seed=1
+BENCH_ARGS_reset_both_2 := +test=reset_both +seed=2
+BENCH_ARGS_history := +test=history +period_ns=4
+bench_args = $(or $(BENCH_ARGS_$(1)),+test=$(1)) +period_ns=1
+bench_case = $(patsubst reset_both_%,reset_both,$(1))
+
+# Copy of the RTL with one patch of the own cases applied
+# $(call patched_rtl,NAME,PATCH,DIR)
+patched_rtl = rm -rf $(3); mkdir -p $(3)/rtl; cp $(OWN_RTL) $(3)/rtl/; \
+	patch -p1 -s -d $(3) --no-backup-if-mismatch < $(2) > $(3)/patch.log 2>&1 \
+	|| { echo "$(1): $(2) does not apply to the RTL"; cat $(3)/patch.log; exit 1; }; \
+	echo "$(1): $(notdir $(2)) applied in $(3)"
+
+# Operand hold assertions of release 3.0 on every bench run
+HOLD_DIR := $(OWN_OUT)/hold
+HOLD_FILES := $(OWN_BENCH) $(OWN_TESTS)/power_hold.sv $(OWN_TESTS)/power_hold_tb.sv
+HOLD_INPUTS := $(SRAM_MODELS) $(CELL_MODELS) $(HOLD_FILES) \
+	$(foreach run,$(BENCH_RUNS),$(OWN_CASE_DIR)/$(call bench_case,$(run))/stim.hex)
+
+# $(call hold_runs,RTL,LOG_DIR,RUNS)
+hold_runs = $(foreach run,$(3),echo "power-hold: $(run) run"; \
+	$(call run_simulation,power-hold,$(call simulate_four_state,$(1) $(SRAM_MODELS) $(HOLD_FILES),$(CELL_MODELS),power_hold_tb,$(call bench_args,$(run))),$(2)/$(run).log,HOLD);)
+
+.PHONY: hold-check hold-check-fail
+
+# Fail also when a run's counts are missing or no hold of a kind was checked
+hold-check: $(HOLD_INPUTS)
+	@mkdir -p $(HOLD_DIR)
+	@start=$$(date +%s); $(call hold_runs,$(OWN_RTL),$(HOLD_DIR),$(BENCH_RUNS)) \
+	seconds=$$(( $$(date +%s) - start )); \
+	for run in $(BENCH_RUNS); do grep -q '^power-hold: .* run, [0-9]* adds after a skip, [0-9]* held line reads, [0-9]* writes and [0-9]* operand loads checked$$' $(HOLD_DIR)/$$run.log \
+		|| { echo "hold-check: FAIL, no counts in $(HOLD_DIR)/$$run.log"; exit 1; }; done; \
+	cat $(foreach run,$(BENCH_RUNS),$(HOLD_DIR)/$(run).log) | sed -n 's/^power-hold: .* run, \([0-9]*\) adds after a skip, \([0-9]*\) held line reads, \([0-9]*\) writes and \([0-9]*\) operand loads checked$$/\1 \2 \3 \4/p' \
+		| awk -v runs=$(words $(BENCH_RUNS)) -v seconds=$$seconds '{ for (i = 1; i <= 4; i++) total[i] += $$i; lines++ } \
+		END { printf "hold-check: %d runs in %d s, %d adds after a skip, %d held line reads, %d writes, %d operand loads\n", lines, seconds, total[1], total[2], total[3], total[4]; \
+		if (lines != runs || total[1] == 0 || total[2] == 0 || total[3] == 0 || total[4] == 0) { print "hold-check: FAIL, a run or a kind of hold was not checked"; exit 1 } \
+		print "hold-check: PASS" }'
+
+# RTL copies that read the operands as release 2.1 did, which only the assertions see
+# The first run, partial, catches each of them.
+HOLD_MUTANTS := hold_sum_read hold_term hold_line_read
+HOLD_MESSAGE_hold_sum_read := power-hold: correlator sums moved into their add
+HOLD_MESSAGE_hold_term := power-hold: correlator term moved into its add
+HOLD_MESSAGE_hold_line_read := power-hold: delay-line read moved after a skipped sample
+
+hold-check-fail: $(HOLD_INPUTS)
+	@$(foreach mutant,$(HOLD_MUTANTS),$(call patched_rtl,hold-check $(mutant),$(OWN_CASES)/$(mutant).patch,$(HOLD_DIR)/$(mutant)); \
+		$(call expect_failure,hold-check $(mutant),$(call hold_runs,$(HOLD_DIR)/$(mutant)/rtl/*.v,$(HOLD_DIR)/$(mutant),$(BENCH_RUNS)),$(HOLD_MESSAGE_$(mutant)),$(HOLD_DIR)/$(mutant)/check.log);)
+	@echo "hold-check-fail: PASS, every mutant is caught"
+
 # Full scan: every register of the layout is a scan flop on a stitched chain
 full-scan:
 	@mkdir -p $(OWN_OUT)

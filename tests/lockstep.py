@@ -1,0 +1,309 @@
+#!/usr/bin/env python3
+"""Lockstep of release 3.0 against release 2.1."""
+
+import argparse
+import re
+import sys
+from pathlib import Path
+
+TOP = "abeam_cal"
+NEW_PREFIX = "r30_"
+OLD_PREFIX = "r21_"
+KNOWN_BOUNDS = {"SLOTS", "NUM_CHANNELS"}
+HCLK_OUTPUTS = {"ahb_hrdata", "ahb_hreadyout", "ahb_hresp", "irq"}
+
+
+def fail(text):
+    print(f"lockstep: FAIL, {text}")
+    sys.exit(1)
+
+
+def strip_comments(text):
+    text = re.sub(r"/\*.*?\*/", lambda match: "\n" * match.group(0).count("\n"), text, flags=re.S)
+    return re.sub(r"//[^\n]*", "", text)
+
+
+def line_of(text, offset):
+    return text.count("\n", 0, offset) + 1
+
+
+def read_modules(folder):
+    modules = {}
+    for path in sorted(Path(folder).glob("*.v")):
+        text = strip_comments(path.read_text())
+        names = re.findall(r"^\s*module\s+(\w+)", text, flags=re.M)
+        if len(names) != 1:
+            fail(f"{path} declares {len(names)} modules, not one")
+        modules[names[0]] = (path, text)
+    if TOP not in modules:
+        fail(f"no module {TOP} in {folder}")
+    return modules
+
+
+# Instances of known modules, outside generate loops
+INSTANCE = re.compile(r"^\s*(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\(", re.M)
+
+
+def find_paths(modules, targets):
+    paths = {name: [] for name in targets}
+
+    def walk(name, path):
+        if name in paths:
+            paths[name].append(path)
+        text = modules[name][1]
+        for match in INSTANCE.finditer(text):
+            kind, instance = match.groups()
+            if kind in modules and kind != "module":
+                walk(kind, f"{path}.{instance}" if path else instance)
+
+    walk(TOP, "")
+    for name, found in paths.items():
+        if not found:
+            fail(f"no instance of {name} under {TOP}")
+    return paths
+
+
+# Scopes and register declarations, in the order of the text
+EVENT = re.compile(
+    r"\bfor\s*\((?P<loop>[^)]*)\)\s*begin\s*:\s*(?P<loop_name>\w+)"
+    r"|\bbegin\b(?:\s*:\s*(?P<block_name>\w+))?"
+    r"|\bend\b"
+    r"|(?P<decl>\b(?:output\s+)?reg\b(?P<body>[^;]*?))(?=;|,\s*(?:input|output|inout)\b|\)\s*;)",
+    re.S)
+LOOP = re.compile(r"^\s*(\w+)\s*=\s*([^;]+?)\s*;\s*\1\s*<\s*([^;]+?)\s*;")
+
+
+def registers(name, text):
+    """Registers of a module that a clocked block assigns, with their generate scopes."""
+    found = []
+    stack = []
+    for match in EVENT.finditer(text):
+        token = match.group(0)
+        if match.group("loop") is not None:
+            loop = LOOP.match(match.group("loop"))
+            if not loop:
+                fail(f"{name} line {line_of(text, match.start())}: cannot read the loop '{match.group('loop')}'")
+            stack.append(("loop", match.group("loop_name"), loop.group(2), loop.group(3)))
+        elif token.startswith("begin"):
+            stack.append(("block", match.group("block_name"), None, None))
+        elif token == "end":
+            if not stack:
+                fail(f"{name} line {line_of(text, match.start())}: end without begin")
+            stack.pop()
+        else:
+            body = match.group("body")
+            if "=" in body:
+                fail(f"{name} line {line_of(text, match.start())}: cannot read the declaration 'reg{body}'")
+            body = re.sub(r"^\s*signed\b", "", body)
+            body = re.sub(r"^\s*\[[^\]]*\]", "", body)
+            for item in body.split(","):
+                item = item.strip()
+                if not re.fullmatch(r"\w+", item):
+                    fail(f"{name} line {line_of(text, match.start())}: cannot read the register '{item}'")
+                scope = []
+                for kind, label, start, bound in stack:
+                    if kind == "loop":
+                        scope.append((label, start, bound))
+                    elif label:
+                        scope.append((label, None, None))
+                    else:
+                        fail(f"{name} line {line_of(text, match.start())}: {item} lies in an unnamed block")
+                found.append((item, tuple(scope)))
+    if stack:
+        fail(f"{name}: {len(stack)} blocks left open")
+
+    # Keep the ones that a nonblocking assignment writes
+    clocked = []
+    for item, scope in found:
+        if re.search(r"(?:^|[;)]|\bbegin|\belse)\s*" + item + r"\s*(?:\[[^\]]*\])?\s*<=", text, flags=re.M):
+            clocked.append((item, scope))
+    return clocked
+
+
+def rename_modules(modules, prefix, only, out_dir):
+    """Copy the sources with the module names in `only` prefixed."""
+    out_dir.mkdir(parents=True, exist_ok=True)
+    for name, (path, _) in modules.items():
+        text = path.read_text()
+        for old in only:
+            text = re.sub(r"(^\s*module\s+)" + old + r"\b", r"\g<1>" + prefix + old, text, flags=re.M)
+            text = re.sub(r"(^\s*)" + old + r"(\s*(?:#|\w+\s*\())", r"\g<1>" + prefix + old + r"\2", text, flags=re.M)
+        code = strip_comments(text)
+        for old in only:
+            if re.search(r"\b" + old + r"\b", code):
+                fail(f"{path.name} uses {old} where it cannot be renamed")
+        (out_dir / path.name).write_text(text)
+
+
+def top_ports(text):
+    header = re.search(r"module\s+" + TOP + r"\s*#\s*\((.*?)\)\s*\((.*?)\)\s*;", text, flags=re.S)
+    if not header:
+        fail(f"cannot read the header of {TOP}")
+    parameters = re.findall(r"parameter\s+(\w+)\s*=\s*([^,\s]+)", header.group(1))
+    ports = []
+    for declaration in header.group(2).split(","):
+        port = re.fullmatch(r"\s*(input|output)\s+wire\s*(\[[^\]]*\])?\s*(\w+)\s*", declaration)
+        if not port:
+            fail(f"cannot read the port '{declaration.strip()}' of {TOP}")
+        ports.append((port.group(1), port.group(2) or "", port.group(3)))
+    return parameters, ports
+
+
+def loop_bound(text, where):
+    names = set(re.findall(r"[A-Za-z_]\w*", text))
+    if not names <= KNOWN_BOUNDS:
+        fail(f"{where}: the bound '{text}' names {', '.join(sorted(names - KNOWN_BOUNDS))}")
+    return text
+
+
+def compare_lines(path, item, scope, number):
+    """Comparison of one register, inside generate loops for its scope."""
+    lines = []
+    indices = []
+    parts = []
+    indent = "  "
+    for depth, (label, start, bound) in enumerate(scope):
+        if start is None:
+            parts.append(label)
+            continue
+        index = f"i{depth}"
+        lines.append(f"{indent}for (genvar {index} = {start}; {index} < {loop_bound(bound, path + '.' + label)}; "
+                     f"{index}++) begin : compare_{number}_{depth}")
+        indent += "  "
+        indices.append(index)
+        parts.append(f"{label}[{index}]")
+    local = ".".join(parts + [item])
+    scope_path = f"{path}.{local}" if path else local
+    shown = re.sub(r"\[i\d+\]", "[%0d]", scope_path)
+    name = f'$sformatf("{shown}", {", ".join(indices)})' if indices else f'"{shown}"'
+    lines.append(f"{indent}always @(negedge clk) begin")
+    lines.append(f"{indent}  compared++;")
+    lines.append(f"{indent}  if (u_new.{scope_path} !== u_old.{scope_path})")
+    lines.append(f"{indent}    differ({name}, $sformatf(\"%h\", u_new.{scope_path}), $sformatf(\"%h\", u_old.{scope_path}));")
+    lines.append(f"{indent}end")
+    for _ in indices:
+        indent = indent[:-2]
+        lines.append(f"{indent}end")
+    return lines
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--new", required=True, help="release 3.0's RTL folder")
+    parser.add_argument("--old", required=True, help="release 2.1's RTL folder")
+    parser.add_argument("--modules", nargs="+", required=True, help="modules whose registers are compared")
+    parser.add_argument("--out", required=True, help="folder of the renamed copies and the wrapper")
+    args = parser.parse_args()
+
+    new_modules = read_modules(args.new)
+    old_modules = read_modules(args.old)
+    out = Path(args.out)
+
+    # Rename the designs
+    print(f"lockstep: renaming {TOP} of {args.new} and {len(old_modules)} modules of {args.old}")
+    rename_modules(new_modules, NEW_PREFIX, [TOP], out / "new")
+    rename_modules(old_modules, OLD_PREFIX, list(old_modules), out / "old")
+
+    # Find the registers of release 2.1 and their places in both designs
+    old_paths = find_paths(old_modules, args.modules)
+    new_paths = find_paths(new_modules, args.modules)
+    checks = []
+    total = 0
+    for name in args.modules:
+        if name not in new_modules:
+            fail(f"no module {name} in {args.new}")
+        if new_paths[name] != old_paths[name]:
+            fail(f"{name} stands at {new_paths[name]} in release 3.0 and at {old_paths[name]} in release 2.1")
+        old_registers = registers(name, old_modules[name][1])
+        new_registers = set(registers(name, new_modules[name][1]))
+        if not old_registers:
+            fail(f"no register found in {name} of release 2.1")
+        for register in old_registers:
+            if register not in new_registers:
+                fail(f"release 3.0 has no register {'.'.join(s[0] for s in register[1] + ((register[0],),))} in {name}")
+        extra = sorted(item for item, _ in new_registers - set(old_registers))
+        print(f"lockstep: {name}: {len(old_registers)} registers of release 2.1 at "
+              f"{', '.join(p or TOP for p in old_paths[name])}"
+              + (f", not compared: {', '.join(extra)} (release 3.0 only)" if extra else ""))
+        for path in old_paths[name]:
+            for item, scope in old_registers:
+                checks.extend(compare_lines(path, item, scope, total))
+                total += 1
+
+    # Write the wrapper
+    parameters, ports = top_ports(new_modules[TOP][1])
+    if [name for name, _ in parameters] != ["NUM_CHANNELS"]:
+        fail(f"{TOP} has parameters {parameters}, not NUM_CHANNELS alone")
+    if ("input", "", "clk") not in ports or ("input", "", "hclk") not in ports:
+        fail(f"{TOP} has no clk and hclk inputs")
+    outputs = [port for port in ports if port[0] == "output"]
+    port_list = ",\n".join(f"  {direction} wire {width + ' ' if width else ''}{name}"
+                           for direction, width, name in ports)
+    lines = [
+        "// Abeam-CAL lockstep of release 3.0 against release 2.1",
+        "",
+        "`timescale 1ns / 1ps",
+        "",
+        f"module {TOP} #(",
+        f"  parameter NUM_CHANNELS = {parameters[0][1]}",
+        ") (",
+        port_list,
+        ");",
+        "",
+        "  localparam SLOTS = NUM_CHANNELS / 2;",
+        "",
+    ]
+    for _, width, name in outputs:
+        lines.append(f"  wire {width + ' ' if width else ''}old_{name};")
+    lines.append("")
+    for prefix, instance, target in ((NEW_PREFIX, "u_new", ""), (OLD_PREFIX, "u_old", "old_")):
+        connections = ",\n".join(
+            f"    .{name} ({target + name if direction == 'output' else name})" for direction, _, name in ports)
+        lines += [f"  {prefix}{TOP} #(.NUM_CHANNELS(NUM_CHANNELS)) {instance} (", connections, "  );", ""]
+    lines += [
+        "  int cycle = 0;",
+        "  int compared = 0;",
+        "  int mismatches = 0;",
+        "  int registers = " + str(total) + ";",
+        "  int outputs = " + str(len(outputs)) + ";",
+        "",
+        "  // Report a mismatch, the first ten in full",
+        "  function automatic void differ(string name, string new_value, string old_value);",
+        "    mismatches++;",
+        "    if (mismatches == 1)",
+        "      $error(\"lockstep: first mismatch in cycle %0d at %0t: %s is %s in release 3.0 and %s in release 2.1\",",
+        "             cycle, $time, name, new_value, old_value);",
+        "    else if (mismatches <= 10)",
+        "      $display(\"lockstep: mismatch in cycle %0d: %s is %s in release 3.0 and %s in release 2.1\",",
+        "               cycle, name, new_value, old_value);",
+        "  endfunction",
+        "",
+        "  initial",
+        "    $display(\"lockstep: comparing %0d outputs and %0d registers with release 2.1 in every cycle\", outputs,",
+        "             registers);",
+        "",
+        "  // Compare the outputs in the middle of each cycle of their clock",
+        "  always @(negedge clk) begin",
+        "    cycle++;",
+    ]
+    names = [name for _, _, name in outputs]
+    if not HCLK_OUTPUTS <= set(names):
+        fail(f"{TOP} lacks the outputs {', '.join(sorted(HCLK_OUTPUTS - set(names)))} of hclk")
+    for clock in ("clk", "hclk"):
+        if clock == "hclk":
+            lines += ["  end", "", "  always @(negedge hclk) begin"]
+        for _, _, name in outputs:
+            if (name in HCLK_OUTPUTS) != (clock == "hclk"):
+                continue
+            lines += ["    compared++;",
+                      f"    if ({name} !== old_{name})",
+                      f"      differ(\"output {name}\", $sformatf(\"%h\", {name}), $sformatf(\"%h\", old_{name}));"]
+    lines += ["  end", "", "  // Compare the registers"]
+    lines += checks
+    lines += ["", "endmodule", ""]
+    (out / "lockstep.sv").write_text("\n".join(lines))
+    print(f"lockstep: {out / 'lockstep.sv'} compares {len(outputs)} outputs and {total} registers")
+
+
+if __name__ == "__main__":
+    main()
