@@ -257,27 +257,29 @@ which the ECO patches in a copy).
 ## Open and closed
 
 Closed: the specification with the estimator chapter, interface and
-design-review table (DR-1 to DR-18); the reference model and its cases,
+design-review table (DR-1 to DR-19); the reference model and its cases,
 `enable_sweep` included, whose `CHAN_EN` writes land in each cycle from k-1
 to k+2 around a chirp round's slot-0 sample; the full RTL; the testbench;
 constraints by mode; synthesis, floorplan with the outline and the pins
-fixed, power grid, scan insertion and stitching (sixteen chains), clock tree,
-hold repair, routing, fill and GDS; spare cells in the base layout and a
+fixed, power grid, scan insertion and stitching (sixteen chains, ordered
+along the clock tree), clock tree with the port registers at its mean
+arrival, hold repair, routing, fill and GDS; spare cells in the base layout and a
 metal-only ECO flow on them (signal search, spare netlist, routing of the
 touched nets with every other wire held, wire and layer comparisons), tried
 on release 2.1's change; the hand-off views and their read-backs;
 the sign-off command's whole run; the project's own checks (four-state
 simulation, scan shift through every chain, full scan, pins against release
 1.0's, gating of every new gate, landing of the sweep's writes, utilization,
-SLVT share, clock gating, power at TT and power by unit), each seen to fail
-on its bad input. CI runs the model and case checks, the function checks
-with coverage and mutants, the flow through placement with its checks,
-equivalence, the early sign-off, the landing and gating checks, the spare
-distance of the placed design, release 2.1's cases and bench on the patched
-copy, and the ECO splice on its bad inputs.
+SLVT share, clock gating, power at TT and power by unit, the operand hold
+assertions and the lockstep check against release 2.1), each seen to fail on
+its bad input. CI runs the model and case checks, the function checks with
+coverage and mutants, the flow through placement with its checks,
+equivalence, the early sign-off, the landing and gating checks, the hold
+assertions and the lockstep check, the spare distance of the placed design,
+and the ECO splice on its bad inputs.
 
 Open: partial-load power in every release, with its cause by unit in runs/
-and the row in signoff/pending, and the items listed under "Release 2.1".
+and the row in signoff/pending, and the items listed under "Release 3.0".
 
 ## Use
 
@@ -289,8 +291,8 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, case regeneration, bench, coverage and mutants, the flow to placement with its checks, equivalence, the early sign-off, the landing and gating checks, the spare distance, release 2.1's cases and bench, and the ECO splice's failing cases (about 12 minutes) |
-| `make signoff` | for the base and then the ECO: the layout and the views with their read-backs, the whole sign-off command and the own checks (about 56 minutes on 15 cores); the power reports are kept in build/own/channels16/power and build/own/eco/power, with excerpts in runs/power |
+| `make ci` | the test command: model checks, case regeneration, bench, coverage and mutants, the flow to placement with its checks, equivalence, the early sign-off, the landing and gating checks, the hold assertions and the lockstep check against release 2.1 with their failing copies, the spare distance, and the ECO splice's failing cases (about 12 minutes) |
+| `make signoff` | release 3.0: the layout and the views with their read-backs, the whole sign-off command and the own checks (about 50 minutes on 15 cores); the power reports are kept in build/own/channels16/power, with excerpts in runs/power |
 | `make layout` | synthesis to GDS of the base in build/flow/channels16 (about 3 minutes) |
 | `make spare-distance`, `make spare-distance-fail` | the distance from the logic to the nearest spare of each kind, and the script on a DEF without spares, which must fail |
 | `make eco-wires FLOW_RUN=eco`, `make gds-layers FLOW_RUN=eco` | the ECO's wiring and GDS layers against the base's |
@@ -299,10 +301,10 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make views-checks-fail` | each read-back of the views on bad inputs derived from them, which must fail |
 | `make gating-check`, `make gating-check-fail` | every clock gate and P0 load enable against the specification's timing in four runs, and thirteen RTL copies with an enable held on, each of which must fail |
 | `make landing-check`, `make landing-check-fail` | the `CHAN_EN` landings of `enable_sweep` on the RTL against the recorded ones |
-| `make fold-proof` | the placed netlist of a flow run proved equal to release 1.1's patched RTL |
-| `make eco-src`, `make eco-layout` | the metal-only ECO of the routed base to the patches and spare netlist in eco/, in build/flow/eco ("Abeam-CAL ECO flow") |
-| `make eco-bench` | the sign-off command's lock, design and bench checks on the patched copy of release 2.1 |
-| `make eco-cases-check`, `make eco-cases-check-fail` | release 2.0's cases as the patched model makes them against tests/cases, and the check on a changed case, which must fail |
+| `make fold-proof` | the placed netlist of a flow run proved equal to release 2.1's patched RTL (commit 569daf2 and its ECO patch) |
+| `make lockstep`, `make lockstep-fail` | release 3.0 against release 2.1 on every bench run, outputs and the changed modules' registers in every cycle, and three RTL copies that each change one register, which must fail |
+| `make hold-check`, `make hold-check-fail` | the operand hold assertions of the correlators and delay lines on every bench run, and three RTL copies that read their operands as release 2.1 did, which must fail |
+| `make eco-src`, `make eco-layout ECO_NAME=NAME` | a later metal-only ECO of the routed base to the patches and spare netlist in eco/, in build/flow/eco ("Abeam-CAL ECO flow"); eco/ holds none for release 3.0 |
 | `make units-picture` | the units picture of a layout, in build/flow/RUN/units.png (the one above with `FLOW_RUN=eco`) |
 | `make place` | synthesis to placed timing |
 | `make cases` | regenerate tests/cases from the reference model |
