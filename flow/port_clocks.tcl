@@ -125,7 +125,7 @@ foreach entry [clock_nets [[$port_block findBTerm clk] getNet]] {
 
 # Move each leaf's port registers where they come closest to the mean at both corners
 # The candidates are the nearest leaves behind the same gate, and for an early group a buffer after
-# the leaf, for a late one a buffer from the leaf's parent net. A leaf that a gate drives takes no
+# the leaf, for a late one a buffer from one of the nets above the leaf, up to port_clock_levels. A leaf that a gate drives takes no
 # parent, since that lies ahead of the gate.
 # Each round groups them by their leaf afresh, since a move changes the loads and arrivals of its
 # neighbours.
@@ -185,8 +185,15 @@ for {set round 1} {$round <= $port_clock_rounds} {incr round} {
         set source [driver $leaf]
         if {[dict get $offsets slow] < 0} {
             lappend sources $leaf
-        } elseif {$source ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
-            lappend sources [[[$source getInst] findITerm A] getNet]
+        } else {
+            for {set level 0} {$level < $port_clock_levels} {incr level} {
+                if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+                    break
+                }
+                set parent [[[$source getInst] findITerm A] getNet]
+                lappend sources $parent
+                set source [driver $parent]
+            }
         }
         foreach source $sources {
             foreach cell $port_clock_buffers {

@@ -128,6 +128,9 @@ set port_clock_tolerance 5
 set port_clock_leaves 3
 set port_clock_reach 30
 set port_clock_rounds 3
+# Late groups try a buffer from the nets this many levels above their leaf; one level left groups at
+# the west edge 15 ps late at FF
+set port_clock_levels 2
 # A buffer of the tree's own cells moves them by about 24 ps at SS, twice what most groups need, so the
 # faster SLVT buffers are tried too
 set port_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
