@@ -748,9 +748,14 @@ Clocking
 ``clk`` enters at the south edge and ``hclk`` at the north. Each clock gate
 is an ICG cell with ``scan_en`` on its test enable, and the gates are placed
 with the registers they drive. The clock tree is built after placement, with
-the SRAM clock pins on the register tree, and the port registers of ``rx*``
-and ``cx*`` near the tree's mean arrival so that the port budgets of "Abeam-CAL
-interface" hold from the mean clock arrival. The crossings between ``clk``
+the SRAM clock pins on the register tree. The port budgets of "Abeam-CAL
+interface" count from the mean clock arrival, so the registers on the paths
+of ``rx*``, ``cx*`` and ``pn_*`` are brought near it once the tree is built,
+each leaf's group by a nearer leaf behind the same gate or by one buffer from
+a net up to two levels above its leaf. Each ``rx*`` data bit passes one delay
+cell ahead of its P0 load mux, since the data path alone is short against
+its minimum input delay of 0, and hold buffers at the register would also
+delay the load enable, the block's longest path. The crossings between ``clk``
 and ``hclk`` are bounded to one core cycle with ``set_max_delay
 -ignore_clock_latency`` and have no hold check, since their synchronizers and
 handshake make the arrival time irrelevant within that bound.
