@@ -622,9 +622,9 @@ Every flop is a mux-D scan flop. Sixteen chains are stitched after placement,
 fifteen on ``clk`` and one on ``hclk``, none crossing a domain and none ending
 on a synchronizer's first stage. Once the clock tree is built, each domain's
 flops are chained again in the order of a walk down its tree, so that
-neighbours on a chain share their clock path as far as possible. Every clock gate is an ICG cell whose test
-enable is ``scan_en``. In shift mode ``scan_en`` and ``test_mode`` are high
-and both clocks run at 100 MHz.
+neighbours on a chain share their clock path as far as possible. Every clock
+gate is an ICG cell whose test enable is ``scan_en``. In shift mode
+``scan_en`` and ``test_mode`` are high and both clocks run at 100 MHz.
 
 Floorplan
 ---------
