@@ -45,3 +45,13 @@ $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(STAMPS)/f
 	@cat $(FLOW_DIR)/reports/final_summary.txt
 
 finish: $(FLOW_DIR)/9_final.odb
+
+# hold cells of each stage by the pins they protect
+.PHONY: hold-cells
+
+hold-cells:
+	@for odb in 7_cts 8_groute 8_route 9_final; do \
+		test -s $(FLOW_DIR)/$$odb.odb || { echo "hold-cells: no $(FLOW_DIR)/$$odb.odb"; exit 1; }; \
+		HOLD_ODB=$(FLOW_DIR)/$$odb.odb timeout 600 $(call run_layout,flow/hold_cells.tcl,$(FLOW_DIR)/hold_cells_$$odb.log) || exit 1; \
+		grep '^hold cells:' $(FLOW_DIR)/hold_cells_$$odb.log || { echo "hold-cells: no count in $(FLOW_DIR)/hold_cells_$$odb.log"; exit 1; }; \
+	done
