@@ -57,7 +57,7 @@ cases:
 
 cases-check:
 	$(PYTHON) -m model.cases --out build/cases
-	diff -r -q tests/cases build/cases --exclude README.rst --exclude bad_floorplan.py --exclude own_checks --exclude views --exclude eco
+	diff -r -q tests/cases build/cases --exclude README.rst --exclude bad_floorplan.py --exclude own_checks --exclude views --exclude lockstep
 
 # The bench reads its cases from build/eco/patched/tests/cases, where release 2.1 kept its patched copy
 BENCH_CASES := build/eco/patched/tests/cases
