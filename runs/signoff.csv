@@ -4,20 +4,20 @@ abeam_cal,bench_dump_cycles,8192
 abeam_cal,bench_latency_cycles,7
 abeam_cal,bench_samples_per_cycle,2
 abeam_cal,bench_update_cycles,3808
-abeam_cal,cell_area_um2,8313.21
+abeam_cal,cell_area_um2,8045
 abeam_cal,core_area_um2,21662.1
 abeam_cal,die_area_um2,22964.1
-abeam_cal,excepted_endpoints,4128
+abeam_cal,excepted_endpoints,4164
 abeam_cal,exceptions,13
-abeam_cal,hold_slack_ns,0.006514
+abeam_cal,hold_slack_ns,0.007446
 abeam_cal,max_delays_ns,3.8
 abeam_cal,period_ns,1
-abeam_cal,power_mw,34.0383
-abeam_cal,setup_slack_ns,0.018987
-abeam_cal,synth_cells,43585
-abeam_cal,timed_endpoints,47572
+abeam_cal,power_mw,34.148
+abeam_cal,setup_slack_ns,0.037388
+abeam_cal,synth_cells,43210
+abeam_cal,timed_endpoints,47652
 abeam_cal,update_budget_ratio,0.464844
-abeam_cal,wire_length_um,327223
+abeam_cal,wire_length_um,328263
 abeam_cal_eco,bench_cycles,39162
 abeam_cal_eco,bench_dump_cycles,8192
 abeam_cal_eco,bench_latency_cycles,7
