@@ -7,8 +7,8 @@ the SDC of each mode and its power reports. This note says what you must
 provide around it and how far the views have been read back. Ports and
 registers are given in "Abeam-CAL interface". Figures come from the layout of
 release 1.0 (commit d2b65f9, flow run ``channels16``) and the read-back of its
-views, except where the sections "Release 2.1" and "Release 2.0" give the
-current release's.
+views, except where the sections "Release 3.0", "Release 2.1" and "Release
+2.0" give later releases'.
 
 Placement and pins
 ------------------
@@ -250,6 +250,33 @@ the netlist with its SPEF at SS, and 8.5 and 8.3 ps at FF, all at
 The GDS holds 44 layers, all in the kit's map. The GDS read-back of 8c4e0df
 had found two boxes on layer 31/0, the placement blockages of the SRAM pin
 channels, and the GDS step now leaves placement blockages out.
+
+Release 3.0
+-----------
+
+Release 3.0 has release 2.1's function at every port and register (``ID``
+revision 8'h03, bit 4 of ``IRQ_STATUS`` and ``IRQ_ENABLE``) and is laid out
+again from synthesis (run rel30a, commit 28cf53b). Take its views from
+``build/flow/channels16/views/``, written by ``make signoff``. There is no
+ECO layout. What changes for you against release 2.1:
+
+* The outline, the LEF's pin shapes and the pin file are those of release
+  1.0 (``pins-kept``).
+* The chains hold 11,584 flops, 11,473 on ``clk`` in chains of 763 to 766
+  and 111 on ``hclk``, the 27 spare flops included. They are ordered along
+  the clock tree, so a chain's flops no longer follow each other by place.
+  Take the order from the flow run's ``scan_chains.tsv``, since the order of
+  release 2.1 no longer holds.
+* The clock reaches the ports earlier than in release 2.1. On the models,
+  ``clk`` to ``cx_valid`` is 518.1 and 490.2 ps late and early at SS
+  (531.4 and 497.4 ps in release 2.1), and 277.0 and 266.1 ps at FF (298.4
+  and 283.9 ps). The port budgets of "Abeam-CAL interface" hold, and the
+  read-back of each model checks them.
+* The static drop is 1.42%, as in release 2.1.
+
+All nine read-backs of the views passed, and ``make signoff`` runs each on
+its bad inputs. The views were not compared with release 2.1's beyond these
+read-backs.
 
 Release 2.1
 -----------
