@@ -9,27 +9,113 @@ samples, and updates a four-state Kalman filter per channel with a
 microcoded estimator. It is a flat ASAP7 macro with six SRAMs and an
 AHB-Lite register port on its own 250 MHz clock.
 
-![Cells of the routed layout of abeam_cal release 2.1 by unit, with its spare cells](doc/abeam_cal_layout.png)
+![Cells of the routed layout of abeam_cal release 3.0 by unit, with its spare cells](doc/abeam_cal_layout.png)
 
-The picture shows the cells of the routed layout of release 2.1 coloured by
-unit, without the supply mesh (`make units-picture FLOW_RUN=eco`). Spare
-cells are drawn at least 2 um wide so that their clusters show, and the 29
-that the ECO took are yellow. Cells that synthesis left without a unit name
-take the unit of most cells they connect to. The lanes lie on the west edge
-beside their pins, the estimator between them and the two SRAM columns on
-the east side.
+The picture shows the cells of the routed layout of release 3.0 (run rel30a)
+coloured by unit, without the supply mesh (`make units-picture`). Spare cells
+are drawn at least 2 um wide so that their clusters show. Cells that synthesis
+left without a unit name take the unit of most cells they connect to. The
+lanes lie on the west edge beside their pins, the estimator between them and
+the two SRAM columns on the east side.
 
 ## Release 3.0
 
-Release 3.0 folds release 2.1's function into the sources and lays it out
-anew from synthesis, with the power changes of "Abeam-CAL specification",
-section "Power plan, release 3.0", the scan chains stitched again after the
-clock tree and the port registers brought to the clock's mean arrival.
+Release 3.0 is commit 28cf53b of 2026-12-26, tagged `v3.0`. It folds
+release 2.1's function into the sources and lays the block out anew from
+synthesis, in release 1.0's outline and pins, with spare cells as in release
+2.1. Its function is release 2.1's at every port and register, `ID`
+revision 03 included. It cuts three costs that release 2.1 carried:
 
-RTL freeze: the RTL of release 3.0 is that of commit 03d796a. Its bench
-passes (the sign-off command's lock, design and bench checks, 16 of 16
-items, at commit 1103865 plus 03d796a's RTL), and later commits change no
-file of `rtl/`.
+* Power ("Abeam-CAL specification", section "Power plan, release 3.0"):
+  each correlator's adder takes the next add's operands in a cycle that
+  writes nothing, instead of following the write-back of the sums that it
+  has just summed, and each lane's delay-line read select moves past a
+  skipped sample. The plan was reviewed before the RTL ("Design review",
+  row DR-19).
+* Hold buffers: the scan chains are stitched again after the clock tree, in
+  the order of a walk down it, so that a hop rarely joins flops whose clock
+  paths part high in the tree. The hold cells fell from 4,255 to 258.
+* Timing: each `rx*` data bit carries one delay cell ahead of its P0 load
+  mux, so that hold repair no longer delays the load enable, and the port
+  registers of `rx*`, `cx*` and `pn_*` are brought to the clock's mean
+  arrival by leaf choice or one buffer.
+
+RTL freeze: the RTL of release 3.0 is that of commit 03d796a, whose bench
+passed (the sign-off command's lock, design and bench checks, 16 of 16
+items). Later commits change no file of `rtl/`. The folded RTL of 1f438a5
+was proved equal to release 2.1's patched RTL (`make fold-proof`), and the
+power RTL runs in lockstep with release 2.1 on every bench run, with every
+output and every register of the changed modules equal in every cycle
+(`make lockstep`). Assertions bound into the correlators and lanes check the
+operand holds (`make hold-check`), and each check catches the RTL copies
+that it must (`lockstep-fail`, `hold-check-fail`).
+
+On a clean checkout of 28cf53b (run rel30a, 30 minutes):
+
+| run | verdict |
+|---|---|
+| `make ci` | see the last row of this table |
+| `make signoff`, sign-off command | SIGNOFF PASS at `abeam_cal`, 28 checks, figures written to runs/signoff.csv with `--record` |
+| `make signoff`, view read-backs | all 9 pass, and each fails on its bad inputs |
+| `make signoff`, own checks | all pass but partial-load power (63.9% against 60%), and each fails on its bad input |
+
+The commits after 28cf53b add records and documents, a count of hold cells
+by stage (`make hold-cells`), and leave the lockstep patch out of `make
+cases-check`; none changes a file that the layout or the sign-off command
+reads. **The release is not signed off as a whole: it misses
+partial-load power**, 63.9% of full load, the best figure of any release,
+which stands in signoff/pending with what each cut gave and the units that
+limit it.
+
+| target | limit | release 2.0 (5e3d876) | 2.1 base (569daf2) | 3.0 (28cf53b) |
+|---|---|---|---|---|
+| sign-off command | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 28 checks |
+| setup at SS, func / shift | 1.0 GHz | +37.3 / +396.6 ps | +19.0 / +407.3 ps | +37.4 / +267.0 ps |
+| hold at FF, 8 ps uncertainty | 0 | +6.7 ps | +6.5 ps | +7.4 ps |
+| static IR drop per rail | 3% | 1.42% | 1.42% | 1.42% |
+| utilization | 54%, within 3 points | 54.34% | 55.02% | 53.78% |
+| hold cells | as few as the cause allows | -- | 4,255 (3,309 on scan inputs) | 258 (34 on scan inputs) |
+| port registers from the mean arrival, SS / FF | within 10 ps (aim), 30 ps (limit) | 7 ps at SS | 23 ps at SS | 5.2 / 14.9 ps |
+| SLVT share of cells | at most 28% | 8.3% | 8.1% | 4.9% |
+| flops behind clock gates | at least 90% | 97.1% | 96.9% | 96.7% (11,203 of 11,584) |
+| full scan | every register on a chain | 11,537 of 11,537 | 11,564 of 11,564 | 11,584 of 11,584, the 27 spare flops included |
+| full load at TT | at most release 1.0's 13.633 mW | 13.327 mW | 13.299 mW | 13.396 mW |
+| partial load (8 of 16) | at most 60% of full | 65.2% | 64.9% | 63.9% (8.565 mW), **missed** |
+| idle | at most 15% of full | 9.6% | 8.8% | 9.9% (1.323 mW) |
+| outline and pins | release 1.0's | kept | kept | kept (`pins-kept`) |
+| throughput, latency, update ratio | 2 per cycle, 10 cycles, 1.0 | 2, 7, 0.46 | 2, 7, 0.46 | 2, 7, 0.46 |
+| coverage of lines and branches | 90% | 98.6%, 98.2% | 98.6%, 98.2% | 98.6%, 98.2% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30/30, 18/20 | 30/30, 18/20 | 30/30, 18/20 |
+| spare cells | about 1% of cells | -- | 513 in 27 clusters | 513 in 27 clusters, median 11.0 to 11.3 um, 95% within 20.2 um |
+| cells | about 50,000 planned | 49,725 placed | 51,437 placed | 47,372 cells and 2,854 taps placed |
+
+The port offsets are the flow's routed summary for the registers on the
+paths of those ports. The sign-off command's port skew over all 304 port
+registers of `clk` is 19.5 ps at SS. At FF three west-edge groups stay 14
+to 17 ps late, since a buffer one level higher in the tree makes them far
+early at SS, and the aim of 10 ps is missed there (runs/, "Release 3.0").
+Setup at SS is back at release 2.0's figure, and its worst path is a
+multiplier path with no hold cell on it. Shift setup fell with the longer
+scan wire of the chains ordered along the tree, with 26 times the period
+still in hand. Idle rose from 8.8% to 9.9%, because the tree above the
+gates drew 0.148 mW more in every run, which came with the new netlist's
+placement and was not traced further.
+
+The budget by unit against the measured figures, every attempt and what it
+saved (runs f0, t1, v1 to v3, b0, s1, f1, f2, r1, ph1, pc1), the hold cells
+by step and pin, the port offsets and the worst paths are in runs/, section
+"Release 3.0". The release-2.1 ECO is no longer applied on main. The ECO
+scripts and the limits of `signoff/abeam_cal_eco.limits.toml` serve a later
+metal-only ECO on release 3.0's routed base ("Abeam-CAL ECO flow" in eco/).
+
+Open after release 3.0: partial-load power (63.9%); the port offset aim at
+FF; the tree above the gates, 0.148 mW above release 2.1's; the two control
+mutants that survive the sign-off command's mutant check, one of which the
+own gating check catches; the counter gate, counted but not judged by the
+gating check; `enable_sweep` and `fill_irq`, which hold their exact landings
+only at the bench's default `hclk` phase; the views compared with release
+2.1's only through their read-backs; and what "Abeam-CAL integration notes"
+lists under "What was not checked".
 
 ## Release 2.1
 
@@ -305,7 +391,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make lockstep`, `make lockstep-fail` | release 3.0 against release 2.1 on every bench run, outputs and the changed modules' registers in every cycle, and three RTL copies that each change one register, which must fail |
 | `make hold-check`, `make hold-check-fail` | the operand hold assertions of the correlators and delay lines on every bench run, and three RTL copies that read their operands as release 2.1 did, which must fail |
 | `make eco-src`, `make eco-layout ECO_NAME=NAME` | a later metal-only ECO of the routed base to the patches and spare netlist in eco/, in build/flow/eco ("Abeam-CAL ECO flow"); eco/ holds none for release 3.0 |
-| `make units-picture` | the units picture of a layout, in build/flow/RUN/units.png (the one above with `FLOW_RUN=eco`) |
+| `make units-picture` | the units picture of a layout, in build/flow/RUN/units.png (the one above from run rel30a) |
 | `make place` | synthesis to placed timing |
 | `make cases` | regenerate tests/cases from the reference model |
 | `make bench` | the sign-off command's lock, design and bench checks |
