@@ -59,13 +59,14 @@ On a clean checkout of 28cf53b (run rel30a, 30 minutes):
 | `make signoff`, view read-backs | all 9 pass, and each fails on its bad inputs |
 | `make signoff`, own checks | all pass but partial-load power (63.9% against 60%), and each fails on its bad input |
 
-The commits after 28cf53b add records and documents, a count of hold cells
-by stage (`make hold-cells`), and leave the lockstep patch out of `make
-cases-check`; none changes a file that the layout or the sign-off command
-reads. **The release is not signed off as a whole: it misses
-partial-load power**, 63.9% of full load, the best figure of any release,
-which stands in signoff/pending with what each cut gave and the units that
-limit it.
+The commits after 28cf53b add the run's record (runs/signoff.csv, written by
+`--record`), records and documents, the pending row's new figure, a count of
+hold cells by stage (`make hold-cells`), and leave the lockstep patch out of
+`make cases-check`. None changes the RTL, the constraints, the bench, the
+flow's scripts or settings, or the sign-off configuration. **The release is
+not signed off as a whole: it misses partial-load power**, 63.9% of full load,
+the best figure of any release, which stands in signoff/pending with what each
+cut gave and the units that limit it.
 
 | target | limit | release 2.0 (5e3d876) | 2.1 base (569daf2) | 3.0 (28cf53b) |
 |---|---|---|---|---|
