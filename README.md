@@ -90,17 +90,17 @@ cut gave and the units that limit it.
 | spare cells | about 1% of cells | -- | 513 in 27 clusters | 513 in 27 clusters, median 11.0 to 11.3 um, 95% within 20.2 um |
 | cells | about 50,000 planned | 49,725 placed | 51,437 placed | 47,372 cells and 2,854 taps placed |
 
-The port offsets are the flow's routed summary for the registers on the
-paths of those ports. The sign-off command's port skew over all 304 port
-registers of `clk` is 19.5 ps at SS. At FF three west-edge groups stay 14
-to 17 ps late, since a buffer one level higher in the tree makes them far
-early at SS, and the aim of 10 ps is missed there (runs/, "Release 3.0").
-Setup at SS is back at release 2.0's figure, and its worst path is a
-multiplier path with no hold cell on it. Shift setup fell with the longer
-scan wire of the chains ordered along the tree, with 26 times the period
-still in hand. Idle rose from 8.8% to 9.9%, because the tree above the
-gates drew 0.148 mW more in every run, which came with the new netlist's
-placement and was not traced further.
+The port offsets are the flow's routed summary for the registers on the paths
+of those ports. The sign-off command's port skew over all 304 port registers
+of `clk` is 19.5 ps at SS. At FF three west-edge groups stay 14 to 17 ps late,
+since a buffer one level higher in the tree makes them far early at SS, and
+the aim of 10 ps is missed there (runs/, "Release 3.0"). Setup at SS is back
+at release 2.0's figure, and its worst path is a multiplier path with no hold
+cell on it. Shift setup fell with the longer scan wire of the chains ordered
+along the tree, with 26 times the period still in hand. Idle rose from 8.8% to
+9.9%, because the tree above the gates drew 0.148 mW more in every run: about
+0.05 mW are the port registers' clock buffers, and the rest came with the new
+netlists' placement and was not traced further.
 
 The budget by unit against the measured figures, every attempt and what it
 saved (runs f0, t1, v1 to v3, b0, s1, f1, f2, r1, ph1, pc1), the hold cells
@@ -109,14 +109,15 @@ by step and pin, the port offsets and the worst paths are in runs/, section
 scripts and the limits of `signoff/abeam_cal_eco.limits.toml` serve a later
 metal-only ECO on release 3.0's routed base ("Abeam-CAL ECO flow" in eco/).
 
-Open after release 3.0: partial-load power (63.9%); the port offset aim at
-FF; the tree above the gates, 0.148 mW above release 2.1's; the two control
-mutants that survive the sign-off command's mutant check, one of which the
-own gating check catches; the counter gate, counted but not judged by the
-gating check; `enable_sweep` and `fill_irq`, which hold their exact landings
-only at the bench's default `hclk` phase; the views compared with release
-2.1's only through their read-backs; and what "Abeam-CAL integration notes"
-lists under "What was not checked".
+Open after release 3.0: partial-load power (63.9%); the port offset aim at FF;
+the tree above the gates, 0.148 mW above release 2.1's, of which the port
+clock buffers are about 0.05 mW; the two control mutants that survive the
+sign-off command's mutant check, one of which the own gating check catches;
+the counter gate, counted but not judged by the gating check; `enable_sweep`
+and `fill_irq`, which hold their exact landings only at the bench's default
+`hclk` phase; the views compared with release 2.1's only through their read-
+backs; and what "Abeam-CAL integration notes" lists under "What was not
+checked".
 
 ## Release 2.1
 
