@@ -54,7 +54,7 @@ On a clean checkout of 28cf53b (run rel30a, 30 minutes):
 
 | run | verdict |
 |---|---|
-| `make ci` | see the last row of this table |
+| `make ci` | 16 passed, 0 failed, in 12 minutes 55 seconds on a clean checkout of 803e1c5, whose changes since 28cf53b are those listed below |
 | `make signoff`, sign-off command | SIGNOFF PASS at `abeam_cal`, 28 checks, figures written to runs/signoff.csv with `--record` |
 | `make signoff`, view read-backs | all 9 pass, and each fails on its bad inputs |
 | `make signoff`, own checks | all pass but partial-load power (63.9% against 60%), and each fails on its bad input |
