@@ -3,7 +3,7 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 SIGNOFF ?= signoff
-CONFIG := signoff/abeam_cal.toml
+CONFIG = signoff/$(GRADE).toml
 JOBS ?= 8
 
 .DEFAULT_GOAL := help
@@ -82,10 +82,10 @@ model-check:
 
 # function checks of the sign-off command
 bench: bench-cases
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/bench
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/$(GRADE)_bench
 
 function: bench-cases
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/$(GRADE)_function
 
 # Release 2.1's RTL, as its ECO patch left it, for the proof that release 3.0 started from it
 # (release 2.0's fold was proved the same way against release 1.1, commit 9f7a054)
@@ -215,7 +215,7 @@ ci:
 
 # sign-off of the whole build
 RECORD ?=
-SIGNOFF_OUT ?= build/signoff/abeam_cal
+SIGNOFF_OUT ?= build/signoff/$(GRADE)
 ECO_SIGNOFF_OUT := build/signoff/abeam_cal_eco
 OWN_LAYOUT = OWN_RUN=$(FLOW_RUN) OWN_ODB=$(FLOW_DIR)/9_final.odb OWN_DEF=$(FLOW_DIR)/final.def OWN_NETLIST=$(FLOW_DIR)/final.v \
 	OWN_SPEF=$(SIGNOFF_OUT)/parasitics/TT.spef OWN_CHAINS=$(FLOW_DIR)/scan_chains.tsv OWN_CLOCKS=propagated

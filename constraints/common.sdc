@@ -46,25 +46,25 @@ set_output_delay {*}$fabric -min 0 $ahb_outputs
 # asynchronous inputs
 set async_inputs [get_ports {rst_n hresetn}]
 # The resets are asynchronous to both clocks and feed only their synchronizers' first stages, so they are bounded to one core cycle instead of being timed.
-set_max_delay 1000 -ignore_clock_latency -from $async_inputs
+set_max_delay $core_period -ignore_clock_latency -from $async_inputs
 # Hold has no meaning for an asynchronous input, whose synchronizers absorb any arrival.
 set_false_path -hold -from $async_inputs
-# hreadyout follows the hresetn pin through one gate so that the port stalls until the synchronized reset releases, and in test mode the bypassed reset also reaches hresp, hrdata and irq; the bound is one core cycle from pin to pin, which is 1000 ps past the output budget.
-set_max_delay 2800 -ignore_clock_latency -from [get_ports hresetn] -to [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* irq}]
+# hreadyout follows the hresetn pin through one gate so that the port stalls until the synchronized reset releases, and in test mode the bypassed reset also reaches hresp, hrdata and irq; the bound is one core cycle from pin to pin past the output budget.
+set_max_delay [expr {1800 + $core_period}] -ignore_clock_latency -from [get_ports hresetn] -to [get_ports {ahb_hreadyout ahb_hresp ahb_hrdata* irq}]
 
 # crossings
 set sync_first [get_pins -of_objects [get_cells -hierarchical {*u_req.stage1* *u_ack.stage1* *u_irq.stage1* *u_core_ready.stage1* *u_fabric_ready.stage1*}] -filter "name == D"]
 set held_request [get_cells -hierarchical {*haddr_held* *hwdata_held* *hwrite_held*}]
 set held_response [get_cells -hierarchical {*resp_error_held* *resp_rdata_held*}]
 # Synchronizer first stages sample a signal of the other clock at D, so the path is bounded to one core cycle, not timed; their scan input stays timed.
-set_max_delay 1000 -ignore_clock_latency -to $sync_first
+set_max_delay $core_period -ignore_clock_latency -to $sync_first
 # Hold into a synchronizer first stage is meaningless across unrelated clocks.
 set_false_path -hold -to $sync_first
 # The held AHB request is stable while the core reads it, guarded by the handshake, so it is bounded to one core cycle.
-set_max_delay 1000 -ignore_clock_latency -from $held_request -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from $held_request -to [get_clocks clk]
 # Hold from the held AHB request into the core is meaningless, since it only loads while the handshake is idle.
 set_false_path -hold -from $held_request -to [get_clocks clk]
 # The held response is stable while the subordinate reads it, guarded by the acknowledge, so it is bounded to one core cycle.
-set_max_delay 1000 -ignore_clock_latency -from $held_response -to [get_clocks hclk]
+set_max_delay $core_period -ignore_clock_latency -from $held_response -to [get_clocks hclk]
 # Hold from the held response into the fabric side is meaningless, since it only loads while the acknowledge is low.
 set_false_path -hold -from $held_response -to [get_clocks hclk]

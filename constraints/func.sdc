@@ -1,7 +1,9 @@
 # Abeam-CAL functional mode
 
 # clk
-create_clock -name clk -period 1000 [get_ports clk]
+# Each speed grade sets its core period in the environment, 1000 ps for abeam_cal and 833 ps for abeam_cal_1g2.
+set core_period $::env(CORE_PERIOD_PS)
+create_clock -name clk -period $core_period [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 

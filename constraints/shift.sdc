@@ -1,6 +1,8 @@
 # Abeam-CAL scan shift mode
 
 # clk
+# The bounds of one core cycle in the shared constraints take the grade's functional period, set in the environment.
+set core_period $::env(CORE_PERIOD_PS)
 create_clock -name clk -period 10000 [get_ports clk]
 set_clock_uncertainty -setup 30 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]

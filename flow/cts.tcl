@@ -209,7 +209,7 @@ puts [format "cts: before repair, setup %.1f ps at SS, hold %.1f ps at FF" \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
 # Repair setup
-repair_timing -setup -setup_margin $setup_margin -few_cells
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 set cells_before [llength [$block getInsts]]
 
 # Repair hold in the functional mode

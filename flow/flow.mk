@@ -4,7 +4,20 @@ include tools/tools.mk
 
 NUM_CHANNELS ?= 16
 THREADS ?= 4
-FLOW_RUN ?= channels$(NUM_CHANNELS)
+
+# speed grade
+# abeam_cal closes clk at 1000 ps and abeam_cal_1g2 at 833 ps, from the same RTL and constraints.
+GRADE ?= abeam_cal
+GRADES := abeam_cal abeam_cal_1g2
+$(if $(filter $(GRADE),$(GRADES)),,$(error flow: GRADE must be one of $(GRADES)))
+CORE_PERIOD_PS_abeam_cal := 1000
+CORE_PERIOD_PS_abeam_cal_1g2 := 833
+FLOW_RUN_abeam_cal := channels$(NUM_CHANNELS)
+FLOW_RUN_abeam_cal_1g2 := channels$(NUM_CHANNELS)_1g2
+GRADE_SETTINGS_abeam_cal_1g2 := flow/settings_1g2.tcl
+export CORE_PERIOD_PS := $(CORE_PERIOD_PS_$(GRADE))
+export GRADE_SETTINGS := $(GRADE_SETTINGS_$(GRADE))
+FLOW_RUN ?= $(FLOW_RUN_$(GRADE))
 FLOW_DIR := build/flow/$(FLOW_RUN)
 STAMPS := $(FLOW_DIR)/stamps
 ECO_RTL_DIR := build/eco/patched/rtl
@@ -15,8 +28,8 @@ RTL_FILES ?= $(sort $(wildcard rtl/*.v))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
-SETTINGS := flow/settings.tcl flow/libraries.tcl
-SIGNOFF_CONFIG := signoff/abeam_cal.toml
+SETTINGS := flow/settings.tcl flow/libraries.tcl $(GRADE_SETTINGS)
+SIGNOFF_CONFIG := signoff/$(GRADE).toml
 
 export FLOW_OUT := $(FLOW_DIR)
 export NETLIST := $(FLOW_DIR)/synth/synth.v
@@ -35,9 +48,14 @@ define record
 endef
 
 # synthesis
+# Synthesis builds for a shorter period than the grade's, so that the multipliers come out as fast trees.
+SYNTH_PERIOD_PS_abeam_cal := 800
+SYNTH_PERIOD_PS_abeam_cal_1g2 := 800
+export SYNTH_PERIOD_PS := $(SYNTH_PERIOD_PS_$(GRADE))
+
 $(STAMPS)/synth.sha: FORCE
 	$(if $(RTL_FILES),,$(error flow: no RTL files for the run $(FLOW_RUN)))
-	$(call record,$@,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),NUM_CHANNELS=$(NUM_CHANNELS))
+	$(call record,$@,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),NUM_CHANNELS=$(NUM_CHANNELS) CORE_PERIOD_PS=$(CORE_PERIOD_PS) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS))
 
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(@D)

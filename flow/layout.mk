@@ -55,3 +55,19 @@ hold-cells:
 		HOLD_ODB=$(FLOW_DIR)/$$odb.odb timeout 600 $(call run_layout,flow/hold_cells.tcl,$(FLOW_DIR)/hold_cells_$$odb.log) || exit 1; \
 		grep '^hold cells:' $(FLOW_DIR)/hold_cells_$$odb.log || { echo "hold-cells: no count in $(FLOW_DIR)/hold_cells_$$odb.log"; exit 1; }; \
 	done
+
+# setup slack by path class at a stage, on estimated wires
+SLACK_STAGE ?= cts
+SLACK_ODB_place := 5_place
+SLACK_ODB_cts := 7_cts
+SLACK_CLOCKS_place := ideal
+SLACK_CLOCKS_cts := propagated
+SLACK_LIMIT_PS := 150
+.PHONY: slack-classes
+
+slack-classes:
+	@test -s $(FLOW_DIR)/$(SLACK_ODB_$(SLACK_STAGE)).odb || { echo "slack-classes: no $(FLOW_DIR)/$(SLACK_ODB_$(SLACK_STAGE)).odb"; exit 1; }
+	@env SLACK_ODB=$(FLOW_DIR)/$(SLACK_ODB_$(SLACK_STAGE)).odb SLACK_CLOCKS=$(SLACK_CLOCKS_$(SLACK_STAGE)) SLACK_LIMIT_PS=$(SLACK_LIMIT_PS) \
+		SLACK_TSV=$(FLOW_DIR)/reports/$(SLACK_STAGE)_endpoints.tsv $(call run_layout,flow/slack_endpoints.tcl,$(FLOW_DIR)/slack_$(SLACK_STAGE).log)
+	@$(PYTHON) flow/slack_classes.py $(FLOW_DIR)/reports/$(SLACK_STAGE)_endpoints.tsv --limit $(SLACK_LIMIT_PS) \
+		--title "$(FLOW_RUN) at $(SLACK_STAGE), clk at $(CORE_PERIOD_PS) ps, SS" | tee $(FLOW_DIR)/reports/$(SLACK_STAGE)_classes.txt

@@ -51,7 +51,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
 read_sdc $::env(SDC)
-repair_timing -setup -setup_margin $setup_margin -few_cells
+repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 read_sdc constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]

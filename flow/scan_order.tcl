@@ -237,6 +237,48 @@ dict for {index chain} $order_chains {
     dict set order_chains $index [list $clock [concat $flops [list $inst]]]
     puts [format "scan: chain %d takes %s from chain %d to end on, %.1f um away" $index [$inst getName] $other $distance]
 }
+
+# End each chain on the flop nearest its scan output
+# In the functional mode the last flop's path to scan_out has the port's output budget. Where
+# scan_end_at_port is set, each chain ends on the flop of its clock nearest to its scan_out pin
+# that may end a chain, taken from whichever chain holds it.
+if {$scan_end_at_port} {
+    set taken {}
+    dict for {index chain} $order_chains {
+        lassign $chain clock flops
+        set box [[$order_block findBTerm "$scan_out_bus\[$index\]"] getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $order_dbu}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $order_dbu}]
+        set best ""
+        dict for {other donor} $order_chains {
+            lassign $donor donor_clock donor_flops
+            if {$donor_clock ne $clock} {
+                continue
+            }
+            foreach inst $donor_flops {
+                if {![may_end $inst] || [dict exists $taken [$inst getName]]} {
+                    continue
+                }
+                lassign [order_center $inst] cx cy
+                set distance [expr {abs($cx - $x) + abs($cy - $y)}]
+                if {$best eq "" || $distance < [lindex $best 2]} {
+                    set best [list $other $inst $distance]
+                }
+            }
+        }
+        if {$best eq ""} {
+            error "scan: no flop of $clock may end chain $index"
+        }
+        lassign $best other inst distance
+        dict set taken [$inst getName] 1
+        set donor [lindex [dict get $order_chains $other] 1]
+        set at [lsearch -exact $donor $inst]
+        dict set order_chains $other [list $clock [lreplace $donor $at $at]]
+        set flops [lindex [dict get $order_chains $index] 1]
+        dict set order_chains $index [list $clock [concat $flops [list $inst]]]
+        puts [format "scan: chain %d ends on %s from chain %d, %.1f um from scan_out" $index [$inst getName] $other $distance]
+    }
+}
 set order_chains [keep_ends $order_chains]
 
 # Check that every scan flop is on exactly one chain

@@ -103,6 +103,8 @@ set port_buffer BUFx2_ASAP7_75t_R
 # After the tree, the flops are chained in the order of a walk down it. Below a net, groups whose
 # mean arrival at FF lies within this step (ps) of each other are taken nearest first, later steps first.
 set scan_arrival_step 10
+# Each chain ends on the flop nearest its scan output only where the functional budget of scan_out needs it
+set scan_end_at_port 0
 
 # corners
 set corner_tags {slow SS fast FF}
@@ -146,6 +148,8 @@ set clock_ndr_layers M4:M7
 # Percent of each slew limit that repair_design keeps in hand ahead of the routed wires
 set slew_margin 20
 set setup_margin 10
+# Setup repair changes a few cells at a time, each timed
+set setup_repair_options {-few_cells}
 set hold_margin_placed 0
 # The thinnest hold paths at FF are scan hops from QN to the next flop's SI across two gated branches, and
 # sign-off's extraction reads them about 2 ps below the router's. They have setup slack to spare in both
@@ -162,4 +166,10 @@ foreach vt $vt_flavours {
     foreach base {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
         lappend fill_cells ${base}_ASAP7_75t_$vt
     }
+}
+
+# speed grade
+# The 1.2 GHz grade's settings file changes some of the values above.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+    source $::env(GRADE_SETTINGS)
 }

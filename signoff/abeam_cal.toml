@@ -6,6 +6,18 @@ design = "design.json"
 [vars]
 run = "channels16"
 
+# functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
+# scan shift
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "1000" }
+
 [files]
 synth = "build/flow/$run/synth/synth.v"
 def = "build/flow/$run/final.def"

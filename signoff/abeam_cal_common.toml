@@ -1,14 +1,4 @@
-# abeam_cal sign-off settings of the implementation, shared by release 1.0 and its ECO
-
-# functional mode
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-# scan shift
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
+# abeam_cal sign-off settings of the implementation, shared by both speed grades
 
 # SRAM models: the kit ships one for the two larger macros
 [[macro]]

@@ -1,0 +1,43 @@
+# abeam_cal_1g2 sign-off configuration
+include = ["signoff/abeam_cal_1g2.limits.toml", "signoff/abeam_cal_common.toml"]
+design = "design_1g2.json"
+
+# the flow run that is judged: make signoff GRADE=abeam_cal_1g2 FLOW_RUN=... passes -D run=...
+[vars]
+run = "channels16_1g2"
+
+# functional mode
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+vars = { CORE_PERIOD_PS = "833" }
+
+# scan shift
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+vars = { CORE_PERIOD_PS = "833" }
+
+[files]
+synth = "build/flow/$run/synth/synth.v"
+def = "build/flow/$run/final.def"
+gds = "build/flow/$run/final.gds"
+
+# CHAN_EN landings around a chirp, beyond the twelve runs of the design file
+# Each extra run carries release 3.0's operand hold assertions, which the design file's bench may not bind.
+[[extra_bench]]
+top = "abeam_cal_tb"
+files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
+plusargs = ["+test=enable_sweep +period_ns=0.833"]
+
+# IRQ_STATUS bit 4 and its enable, since the design file's bench holds at most twelve runs
+[[extra_bench]]
+top = "abeam_cal_tb"
+files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
+plusargs = ["+test=fill_irq +period_ns=0.833"]
+
+# The operand hold assertions on the runs that reach the correlators' adder hold
+[[extra_bench]]
+top = "abeam_cal_tb"
+files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
+plusargs = ["+test=partial +period_ns=0.833", "+test=enable +period_ns=0.833"]
