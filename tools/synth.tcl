@@ -52,9 +52,9 @@ set_dont_touch [get_cells -hierarchical {*u_test_n *u_bypass}]
 read_sdc -read_dir /opt/signoff -read_dir [file dirname $env(SYNTH_SDC)] $env(SYNTH_SDC)
 
 # Synthesize
-# Build for 800 ps so that the multipliers come out as fast trees; built for the
-# 1000 ps clock they were ripple chains 380 ps short after placement.
-synthesize -stages $out/stages -period 800 -effort high
+# Build for a shorter period than the grade's (800 ps for the 1000 ps clock) so that the multipliers come
+# out as fast trees; built for the 1000 ps clock they were ripple chains 380 ps short after placement.
+synthesize -stages $out/stages -period $env(SYNTH_PERIOD_PS) -effort high
 
 # Write the netlist and reports
 write_netlist $out/synth.v
