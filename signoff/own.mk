@@ -39,6 +39,21 @@ IDLE_MAX_PCT := 15
 PARTIAL_MAX_PCT := 60
 ANNOTATED_MIN_PCT := 95
 
+# Full-load bar of each grade, release 1.0's 13.633 mW and that scaled by 1.2 for 1.2 GHz
+FULL_MAX_MW_abeam_cal := 13.633
+FULL_MAX_MW_abeam_cal_1g2 := 16.36
+FULL_MAX_MW := $(FULL_MAX_MW_$(GRADE))
+
+# Bench clock period of the grade, in ns
+OWN_PERIOD_NS := $(shell awk 'BEGIN { period = $(CORE_PERIOD_PS) / 1000; if (period > 0) print period }')
+$(if $(OWN_PERIOD_NS),,$(error own: no bench period from CORE_PERIOD_PS '$(CORE_PERIOD_PS)' of the grade $(GRADE)))
+
+# Runs kept at 1 ns in every grade
+# The case generator lands the bus writes of these cases in exact clk cycles, worked out for hclk at four clk
+# cycles. At 0.833 ns they land a few cycles later, and the bench fails on the outputs and reads that depend on them.
+BUS_TIMED_RUNS := enable_sweep fill_irq
+run_period = $(if $(filter $(1),$(BUS_TIMED_RUNS)),1,$(OWN_PERIOD_NS))
+
 .PHONY: own-checks own-checks-fail xsim scan-shift full-scan full-scan-fail pins-kept pins-kept-fail gating-check gating-check-fail utilization slvt clock-gating power power-units power-toggles own-always
 own-always:
 
@@ -84,7 +99,8 @@ $(OWN_MODELS)/fakeram_256x64.v $(OWN_MODELS)/fakeram7_256x32.v: $(OWN_MODELS)/%.
 	grep -q '<= wd_in;' $@
 
 # Copy of the netlist under check, or one written from the DEF
-# The copy and the record of the layout change only when their content does, so later steps rerun only then.
+# The copy and the records of the layout and the bench period change only when their content does, so later
+# steps rerun only then.
 CHECK_NETLIST := $(OWN_OUT)/netlist.v
 
 $(CHECK_NETLIST): own-always
@@ -96,6 +112,11 @@ $(OWN_OUT)/layout.sha: own-always
 	@mkdir -p $(@D)
 	@sha256sum $(or $(OWN_ODB),$(OWN_DEF)) $(OWN_SPEF) > $@.part
 	@if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; echo "layout: $(or $(OWN_ODB),$(OWN_DEF)) is new"; fi
+
+$(OWN_OUT)/period.txt: own-always
+	@mkdir -p $(@D)
+	@echo "+period_ns=$(OWN_PERIOD_NS)" > $@.part
+	@if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; echo "period: bench at $(OWN_PERIOD_NS) ns is new"; fi
 
 # Four-state run from reset, on the RTL and on the netlist
 XSIM_NETLIST ?= $(CHECK_NETLIST)
@@ -122,7 +143,7 @@ GATING_INPUTS := $(SRAM_MODELS) $(CELL_MODELS) $(OWN_BENCH) $(OWN_TESTS)/gating_
 
 # $(call gating_runs,RTL,LOG_DIR)
 gating_runs = $(foreach run,$(GATING_RUNS),echo "gating: $(run) run"; \
-	$(call run_simulation,gating,$(call simulate_four_state,$(1) $(SRAM_MODELS) $(OWN_BENCH) $(OWN_TESTS)/gating_tb.sv,$(CELL_MODELS),gating_tb,+test=$(run) +period_ns=1),$(2)/$(run).log,GATING);)
+	$(call run_simulation,gating,$(call simulate_four_state,$(1) $(SRAM_MODELS) $(OWN_BENCH) $(OWN_TESTS)/gating_tb.sv,$(CELL_MODELS),gating_tb,+test=$(run) +period_ns=$(call run_period,$(run))),$(2)/$(run).log,GATING);)
 
 gating-check: $(GATING_INPUTS)
 	@mkdir -p $(GATING_DIR)
@@ -157,8 +178,9 @@ BENCH_RUNS := partial workload idle ahb chirp enable gaps limits reset_fabric re
 	fill_irq enable_sweep
 BENCH_ARGS_reset_both_1 := +test=reset_both +seed=1
 BENCH_ARGS_reset_both_2 := +test=reset_both +seed=2
+# The bench takes the first +period_ns, so history keeps its 4 ns in every grade.
 BENCH_ARGS_history := +test=history +period_ns=4
-bench_args = $(or $(BENCH_ARGS_$(1)),+test=$(1)) +period_ns=1
+bench_args = $(or $(BENCH_ARGS_$(1)),+test=$(1)) +period_ns=$(call run_period,$(1))
 bench_case = $(patsubst reset_both_%,reset_both,$(1))
 
 # Copy of the RTL with one patch of the own cases applied
@@ -258,15 +280,16 @@ POWER_WINDOW_partial := 8807 16998
 POWER_WINDOW_idle := 1000 3479
 POWER_DIR := $(OWN_OUT)/power
 POWER_REPORTS := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt)
+POWER_BARS := FULL_MAX_MW=$(FULL_MAX_MW) PARTIAL_MAX_PCT=$(PARTIAL_MAX_PCT) IDLE_MAX_PCT=$(IDLE_MAX_PCT)
 
 # Keep the activity files beside their reports
 .SECONDARY: $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).vcd)
 
 # Simulate a bench run on the netlist, with the activity of its window
-$(POWER_DIR)/%.vcd: $(CHECK_NETLIST) $(SRAM_MODELS) $(CELL_MODELS) $(OWN_BENCH) $(OWN_TESTS)/power_tb.sv $(OWN_CASE_DIR)/%/stim.hex
+$(POWER_DIR)/%.vcd: $(CHECK_NETLIST) $(OWN_OUT)/period.txt $(SRAM_MODELS) $(CELL_MODELS) $(OWN_BENCH) $(OWN_TESTS)/power_tb.sv $(OWN_CASE_DIR)/%/stim.hex
 	@mkdir -p $(@D)
 	@echo "power: simulating the $* run on $(CHECK_NETLIST), stim lines $(POWER_WINDOW_$*)"
-	@$(call run_simulation,power,$(call simulate_four_state,$(CHECK_NETLIST) $(SRAM_MODELS) $(OWN_BENCH) $(OWN_TESTS)/power_tb.sv,$(CELL_MODELS),power_tb,+test=$* +period_ns=1 +window_first=$(word 1,$(POWER_WINDOW_$*)) +window_last=$(word 2,$(POWER_WINDOW_$*)) +activity=$@.part),$(@:.vcd=.sim.log),BENCH)
+	@$(call run_simulation,power,$(call simulate_four_state,$(CHECK_NETLIST) $(SRAM_MODELS) $(OWN_BENCH) $(OWN_TESTS)/power_tb.sv,$(CELL_MODELS),power_tb,+test=$* +period_ns=$(OWN_PERIOD_NS) +window_first=$(word 1,$(POWER_WINDOW_$*)) +window_last=$(word 2,$(POWER_WINDOW_$*)) +activity=$@.part),$(@:.vcd=.sim.log),BENCH)
 	@mv $@.part $@
 
 # Report the power of a run at TT
@@ -277,8 +300,7 @@ $(POWER_DIR)/%.rpt: $(POWER_DIR)/%.vcd $(OWN_OUT)/layout.sha $(OWN_SCRIPTS)/powe
 	@mv $@.part $@
 
 power: $(POWER_REPORTS)
-	@set -o pipefail; env PARTIAL_MAX_PCT=$(PARTIAL_MAX_PCT) IDLE_MAX_PCT=$(IDLE_MAX_PCT) \
-		tclsh $(OWN_SCRIPTS)/power_ratios.tcl $(POWER_REPORTS) | tee $(POWER_DIR)/ratios.txt
+	@set -o pipefail; env $(POWER_BARS) tclsh $(OWN_SCRIPTS)/power_ratios.tcl $(POWER_REPORTS) | tee $(POWER_DIR)/ratios.txt
 
 # Power of each unit in the three runs, from the same layout and activity as the reports
 POWER_CLOCKS := clk hclk
@@ -320,7 +342,7 @@ landing-check: $(SRAM_MODELS) $(CELL_MODELS) $(OWN_CASE_DIR)/$(LANDING_CASE)/sti
 	@mkdir -p $(dir $(LANDING_LOG))
 	@echo "landing: simulating $(LANDING_CASE) on the RTL"
 	@status=0; \
-	( $(call run_simulation,landing,$(call simulate_four_state,$(OWN_RTL) $(SRAM_MODELS) $(OWN_BENCH) $(OWN_TESTS)/landing_tb.sv,$(CELL_MODELS),landing_tb,+test=$(LANDING_CASE) +period_ns=1),$(LANDING_LOG),BENCH) ) || status=1; \
+	( $(call run_simulation,landing,$(call simulate_four_state,$(OWN_RTL) $(SRAM_MODELS) $(OWN_BENCH) $(OWN_TESTS)/landing_tb.sv,$(CELL_MODELS),landing_tb,+test=$(LANDING_CASE) +period_ns=$(call run_period,$(LANDING_CASE))),$(LANDING_LOG),BENCH) ) || status=1; \
 	$(LANDING_COMPARE) $(LANDING_RECORD) || status=1; \
 	exit $$status
 
@@ -338,10 +360,12 @@ own-checks-fail: gating-check-fail $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_NETLIST
 		timeout $(OWN_CHECK_SECONDS) $(call run_own_script,$(OWN_SCRIPTS)/slvt.tcl),slvt: FAIL.* 40.0% is above,$(OWN_OUT)/fail/slvt.log)
 	@$(call expect_failure,clock-gating,env CHECK_NETLIST=$(OWN_CASES)/ungated_flop.v CHECK_TOP=ungated_flop GATED_MIN_PCT=$(GATED_MIN_PCT) \
 		timeout $(OWN_CHECK_SECONDS) $(call run_own_script,$(OWN_SCRIPTS)/clock_gating.tcl),clock-gating: FAIL.* 88.9% is below,$(OWN_OUT)/fail/clock_gating.log)
-	@$(call expect_failure,power,env PARTIAL_MAX_PCT=$(PARTIAL_MAX_PCT) IDLE_MAX_PCT=$(IDLE_MAX_PCT) \
+	@$(call expect_failure,power,env $(POWER_BARS) \
 		tclsh $(OWN_SCRIPTS)/power_ratios.tcl $(POWER_DIR)/workload.rpt $(POWER_DIR)/partial.rpt $(POWER_DIR)/workload.rpt,power: FAIL.* idle/full 100.0% is above,$(OWN_OUT)/fail/power_idle.log)
-	@$(call expect_failure,power,env PARTIAL_MAX_PCT=$(PARTIAL_MAX_PCT) IDLE_MAX_PCT=$(IDLE_MAX_PCT) \
+	@$(call expect_failure,power,env $(POWER_BARS) \
 		tclsh $(OWN_SCRIPTS)/power_ratios.tcl $(POWER_DIR)/workload.rpt $(POWER_DIR)/partial.rpt $(OWN_OUT)/fail/no_such.rpt,power: FAIL.* no report of the idle run,$(OWN_OUT)/fail/power_missing.log)
+	@$(call expect_failure,power,env $(POWER_BARS) \
+		tclsh $(OWN_SCRIPTS)/power_ratios.tcl $(OWN_CASES)/heavy_full_load.rpt $(POWER_DIR)/partial.rpt $(POWER_DIR)/idle.rpt,power: FAIL.* full load 17.5000 mW is above the bar,$(OWN_OUT)/fail/power_full.log)
 	@mkdir -p $(OWN_OUT)/fail
 	@head -n -100 $(POWER_DIR)/partial.cells > $(OWN_OUT)/fail/short.cells
 	@$(call expect_failure,power-units,$(PYTHON) $(OWN_SCRIPTS)/power_units.py --connectivity $(POWER_DIR)/connectivity.txt --clocks $(POWER_CLOCKS) \

@@ -28,6 +28,12 @@ foreach vt {L R SL} {
 # DFFHQx4 and the falling-edge and asynchronous-reset flops have no such twin.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DFFASRHQN* DHL* DLL*}
 
+# Bar the Vt flavours that the grade does not map to
+# The RTL's own cell instances (reset bypass and clock gates) keep their flavour.
+foreach vt $env(SYNTH_VT_BARRED) {
+    set_dont_use "*_ASAP7_75t_$vt"
+}
+
 # Keep registers as written
 set_register_policy keep
 set_keep_registers

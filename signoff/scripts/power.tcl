@@ -10,6 +10,8 @@ set report_file $::env(CHECK_REPORT)
 set layout [read_layout]
 puts "power: $run, read $layout"
 read_sdc [input_file CHECK_SDC]
+set clock_period [format %g [get_property [get_clocks clk] period]]
+puts "power: $run, clk period $clock_period ps from [input_file CHECK_SDC]"
 source $platform/setRC.tcl
 if {$::env(CHECK_SPEF) ne ""} {
     read_spef [input_file CHECK_SPEF]
@@ -91,7 +93,7 @@ set lines [list "Standard-cell power of abeam_cal at TT, run $run" \
     "layout      $layout" \
     "parasitics  $parasitics" \
     "corner      TT (typical Liberty of the cells and SRAMs)" \
-    "clocks      $::env(CHECK_CLOCKS)" \
+    "clocks      $::env(CHECK_CLOCKS), clk period $clock_period ps" \
     "activity    $activity" \
     "window      stim lines $first to $last, $cycles cycles, $begin ps to $end ps" \
     [format "annotated   %d of %d pins (%.1f%%)" $annotated [expr {$annotated + $unannotated}] $annotated_pct] \

@@ -27,8 +27,21 @@ if {[dict get $power workload] <= 0} {
     exit 1
 }
 
-# Compare each run with full load
+# Hold full load to the grade's bar
 set failed 0
+set bar [expr {[info exists ::env(FULL_MAX_MW)] ? $::env(FULL_MAX_MW) : ""}]
+if {![string is double -strict $bar] || $bar <= 0} {
+    puts "power: FAIL, no full-load bar in FULL_MAX_MW ('$bar')"
+    exit 1
+}
+set full [dict get $power workload]
+puts [format "power: full load %.4f mW, bar %s mW" $full $bar]
+if {$full > $bar} {
+    puts [format "power: FAIL, full load %.4f mW is above the bar of %s mW" $full $bar]
+    set failed 1
+}
+
+# Compare each run with full load
 foreach run {partial idle} limit [list $::env(PARTIAL_MAX_PCT) $::env(IDLE_MAX_PCT)] {
     set ratio [expr {100.0 * [dict get $power $run] / [dict get $power workload]}]
     puts [format "power: %s/full %.1f%%, limit %s%%" $run $ratio $limit]
