@@ -32,17 +32,21 @@ foreach row [$block getRows] {
 puts "finish: $gaps rows with gaps"
 
 # Check the scan chains against the chain list
-# Each scan input and each flop's QN must reach, through buffers alone, exactly the SI of the next flop
-# in the list, and the last flop's QN its scan output.
+# Each scan input and each flop's QN must reach, through buffers and pairs of inverters alone, exactly
+# the SI of the next flop in the list, and the last flop's QN its scan output. Setup repair buffers
+# long nets with inverter pairs as well as with buffers. Functional loads, output ports other than
+# the scan outputs included, are passed by. A load behind an odd number of inverters is named with a
+# trailing "(inverted)", so that it fails the comparison.
 proc scan_loads {net} {
     set found {}
-    set nets [list $net]
+    set nets [list [list $net 0]]
     while {[llength $nets]} {
-        set net [lindex $nets 0]
+        lassign [lindex $nets 0] net inverted
         set nets [lrange $nets 1 end]
+        set mark [expr {$inverted ? " (inverted)" : ""}]
         foreach bterm [$net getBTerms] {
-            if {[$bterm getIoType] eq "OUTPUT"} {
-                lappend found [$bterm getName]
+            if {[$bterm getIoType] eq "OUTPUT" && [string match "$::scan_out_bus\\\[*" [$bterm getName]]} {
+                lappend found "[$bterm getName]$mark"
             }
         }
         foreach iterm [$net getITerms] {
@@ -50,10 +54,13 @@ proc scan_loads {net} {
                 continue
             }
             set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SI"} {
-                lappend found [$inst getName]
-            } elseif {[string match BUF* [[$inst getMaster] getName]]} {
-                lappend nets [[$inst findITerm Y] getNet]
+                lappend found "[$inst getName]$mark"
+            } elseif {[string match BUF* $master]} {
+                lappend nets [list [[$inst findITerm Y] getNet] $inverted]
+            } elseif {[string match INV* $master]} {
+                lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]
             }
         }
     }

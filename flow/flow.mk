@@ -52,10 +52,15 @@ endef
 SYNTH_PERIOD_PS_abeam_cal := 800
 SYNTH_PERIOD_PS_abeam_cal_1g2 := 800
 export SYNTH_PERIOD_PS := $(SYNTH_PERIOD_PS_$(GRADE))
+# abeam_cal maps to all three Vt flavours. The 1.2 GHz grade maps to LVT alone, and the layout gives SLVT
+# only to the cells of late paths.
+SYNTH_VT_BARRED_abeam_cal :=
+SYNTH_VT_BARRED_abeam_cal_1g2 := R SL
+export SYNTH_VT_BARRED := $(SYNTH_VT_BARRED_$(GRADE))
 
 $(STAMPS)/synth.sha: FORCE
 	$(if $(RTL_FILES),,$(error flow: no RTL files for the run $(FLOW_RUN)))
-	$(call record,$@,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),NUM_CHANNELS=$(NUM_CHANNELS) CORE_PERIOD_PS=$(CORE_PERIOD_PS) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS))
+	$(call record,$@,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),NUM_CHANNELS=$(NUM_CHANNELS) CORE_PERIOD_PS=$(CORE_PERIOD_PS) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) SYNTH_VT_BARRED=$(SYNTH_VT_BARRED))
 
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(@D)

@@ -37,7 +37,7 @@ route: $(FLOW_DIR)/8_route.odb
 
 # fill and final views
 $(STAMPS)/finish.sha: $(FLOW_DIR)/8_route.odb FORCE
-	$(call record,$@,$(FLOW_DIR)/8_route.odb $(FLOW_DIR)/scan_chains.tsv flow/finish.tcl $(LAYOUT_SETTINGS) $(SDC_FILES))
+	$(call record,$@,$(FLOW_DIR)/8_route.odb $(FLOW_DIR)/scan_chains.tsv flow/finish.tcl flow/final_checks.tcl $(LAYOUT_SETTINGS) $(SDC_FILES))
 
 $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(STAMPS)/finish.sha
 	@echo "flow: fill and final views"

@@ -25,16 +25,18 @@ gds = "build/flow/$run/final.gds"
 
 # CHAN_EN landings around a chirp, beyond the twelve runs of the design file
 # Each extra run carries release 3.0's operand hold assertions, which the design file's bench may not bind.
+# The case places its bus writes for an hclk of exactly four clk cycles, so it runs at 1 ns in both grades.
 [[extra_bench]]
 top = "abeam_cal_tb"
 files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
-plusargs = ["+test=enable_sweep +period_ns=0.833"]
+plusargs = ["+test=enable_sweep"]
 
 # IRQ_STATUS bit 4 and its enable, since the design file's bench holds at most twelve runs
+# Its bus writes are placed for an hclk of exactly four clk cycles too, so it runs at 1 ns.
 [[extra_bench]]
 top = "abeam_cal_tb"
 files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
-plusargs = ["+test=fill_irq +period_ns=0.833"]
+plusargs = ["+test=fill_irq"]
 
 # The operand hold assertions on the runs that reach the correlators' adder hold
 [[extra_bench]]
