@@ -68,7 +68,7 @@ views-spef: $(SPEF_VIEWS)
 
 # timing models of each corner, each read back in a session of its own
 $(MODEL_STAMPS): $(STAMPS)/views_model_%.sha: $(VIEWS_DIR)/abeam_cal_%.spef FORCE
-	$(call record,$@,$(FINAL_ODB) $(VIEWS_DIR)/abeam_cal_$*.spef flow/views_model.tcl $(VIEW_SETTINGS) $(SDC_FILES),CORNER=$*)
+	$(call record,$@,$(FINAL_ODB) $(VIEWS_DIR)/abeam_cal_$*.spef flow/views_model.tcl $(VIEW_SETTINGS) $(SDC_FILES),CORNER=$* CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 
 $(MODEL_VIEWS): $(VIEWS_DIR)/abeam_cal_%.lib: $(STAMPS)/views_model_%.sha
 	@echo "views: timing model at $*"
@@ -78,7 +78,7 @@ views-liberty: $(MODEL_VIEWS)
 
 # constraints of each mode
 $(SDC_STAMPS): $(STAMPS)/views_sdc_%.sha: $(FINAL_ODB) FORCE
-	$(call record,$@,$(FINAL_ODB) flow/views_sdc.tcl flow/corners.tcl $(VIEW_SETTINGS) $(SDC_FILES),MODE=$*)
+	$(call record,$@,$(FINAL_ODB) flow/views_sdc.tcl flow/corners.tcl $(VIEW_SETTINGS) $(SDC_FILES),MODE=$* CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 
 $(SDC_VIEWS): $(VIEWS_DIR)/abeam_cal_%.sdc: $(STAMPS)/views_sdc_%.sha
 	@echo "views: constraints of mode $*"
@@ -166,10 +166,15 @@ expect_script_failure = $(call expect_view_failure,$(1),$(call readback_script,$
 # $(call expect_gds_failure,NAME,MESSAGE)
 expect_gds_failure = $(call expect_view_failure,$(1),$(call readback_gds,$(VIEWS_FAIL_DIR)/$(1).gds,$(VIEWS_FAIL_DIR)/$(1).txt,$(VIEWS_FAIL_DIR)/$(1).log),$(VIEWS_FAIL_DIR)/$(1).log,$(2))
 
-views-checks-fail: $(ALL_VIEWS) $(FLOW_DIR)/reports/views_netlist_SS_func.txt
+# Period of clk in another speed grade, for a constraint view of the wrong grade
+OTHER_PERIOD_PS := $(CORE_PERIOD_PS_$(firstword $(filter-out $(GRADE),$(GRADES))))
+
+views-checks-fail: $(ALL_VIEWS) $(FLOW_DIR)/reports/views_netlist_SS_func.txt $(FLOW_DIR)/reports/views_netlist_FF_func.txt \
+		$(FLOW_DIR)/reports/views_model_SS.txt
 	@rm -rf $(VIEWS_FAIL_DIR)
 	@$(PYTHON_EXE) tests/cases/views/bad_views.py --views $(VIEWS_DIR) --interface doc/interface.rst \
-		--lyt $(KLAYOUT_TECH)/asap7.lyt --out $(VIEWS_FAIL_DIR) > $(VIEWS_FAIL_DIR).log 2>&1 || { cat $(VIEWS_FAIL_DIR).log; exit 1; }
+		--lyt $(KLAYOUT_TECH)/asap7.lyt --other-period $(OTHER_PERIOD_PS) --out $(VIEWS_FAIL_DIR) > $(VIEWS_FAIL_DIR).log 2>&1 \
+		|| { cat $(VIEWS_FAIL_DIR).log; exit 1; }
 	@$(call expect_script_failure,lef_renamed,flow/views_lef_check.tcl,VIEW_CORNER=SS VIEW_LEF=$(VIEWS_FAIL_DIR)/lef_renamed.lef,pin cx_ready is not in the pin file)
 	@$(call expect_script_failure,lef_swapped,flow/views_lef_check.tcl,VIEW_CORNER=SS VIEW_LEF=$(VIEWS_FAIL_DIR)/lef_swapped.lef,west pin rx0_q\[8\] is number [0-9]* along the edge in the LEF)
 	@$(call expect_script_failure,lef_size,flow/views_lef_check.tcl,VIEW_CORNER=SS VIEW_LEF=$(VIEWS_FAIL_DIR)/lef_size.lef,SIZE [0-9.]* BY [0-9.]* against the die)
@@ -180,10 +185,13 @@ views-checks-fail: $(ALL_VIEWS) $(FLOW_DIR)/reports/views_netlist_SS_func.txt
 	@$(call expect_script_failure,model_setup,flow/views_model_check.tcl,VIEW_CORNER=SS VIEW_MODEL=$(VIEWS_FAIL_DIR)/model_setup.lib,rx_valid misses its setup budget by)
 	@$(call expect_script_failure,model_no_hold,flow/views_model_check.tcl,VIEW_CORNER=SS VIEW_MODEL=$(VIEWS_FAIL_DIR)/model_no_hold.lib,rx_chirp has a hold budget. but the model does not time it)
 	@$(call expect_script_failure,model_no_netlist,flow/views_model_check.tcl,VIEW_CORNER=SS VIEW_NETLIST_REPORT=$(VIEWS_FAIL_DIR)/no_such.txt,cannot read .*no_such.txt)
+	@$(call expect_script_failure,model_slow_ff,flow/views_model_check.tcl,VIEW_CORNER=FF VIEW_SLOWER=SS VIEW_MODEL=$(VIEWS_FAIL_DIR)/model_slow_ff.lib,FF late clk to cx_valid of [0-9.]* ps is no faster than [0-9.]* ps at SS)
+	@$(call expect_script_failure,constraints_no_period,flow/views_model_check.tcl,-u CORE_PERIOD_PS VIEW_CORNER=SS,cannot read the constraints constraints/func.sdc: can.t read .::env(CORE_PERIOD_PS).)
 	@$(call expect_script_failure,constraints_unknown,flow/views_model_check.tcl,VIEW_CORNER=SS VIEW_CONSTRAINTS=$(VIEWS_FAIL_DIR)/constraints_unknown.sdc,cannot read the constraints .*invalid command name "set_clock_groups")
 	@$(call expect_script_failure,netlist_unresolved,flow/views_netlist_check.tcl,VIEW_CORNER=SS VIEW_MODE=func VIEW_NETLIST=$(VIEWS_FAIL_DIR)/netlist_unresolved.v,does not link: unresolved cells)
 	@$(call expect_script_failure,netlist_port,flow/views_netlist_check.tcl,VIEW_CORNER=SS VIEW_MODE=func VIEW_NETLIST=$(VIEWS_FAIL_DIR)/netlist_port.v,pin irq of the LEF is not a port of)
 	@$(call expect_script_failure,sdc_budget,flow/views_netlist_check.tcl,VIEW_CORNER=SS VIEW_MODE=func VIEW_SDC=$(VIEWS_FAIL_DIR)/sdc_budget.sdc,rx0_i\[3\] has {clk .*300.0.*} in)
+	@$(call expect_script_failure,sdc_period,flow/views_netlist_check.tcl,VIEW_CORNER=SS VIEW_MODE=func VIEW_SDC=$(VIEWS_FAIL_DIR)/sdc_period.sdc,the clocks of .*sdc_period.sdc differ from those of constraints/func.sdc)
 	@$(call expect_script_failure,spef_missing,flow/views_netlist_check.tcl,VIEW_CORNER=SS VIEW_MODE=func VIEW_SPEF=$(VIEWS_FAIL_DIR)/spef_missing.spef,1 drivers with loads and 0 in part have no parasitics)
 	@$(call expect_view_failure,time_out,( $(call readback,$(call readback_script,flow/views_netlist_check.tcl,VIEW_CORNER=SS VIEW_MODE=func \
 		VIEW_REPORT=$(VIEWS_FAIL_DIR)/time_out.txt,$(VIEWS_FAIL_DIR)/time_out.log,0.5),$(VIEWS_FAIL_DIR)/time_out.log,$(VIEWS_FAIL_DIR)/time_out.txt) ) \

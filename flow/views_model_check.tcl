@@ -256,6 +256,22 @@ proc arc_delays {min_max} {
 set late [tcl::mathfunc::max {*}[arc_delays max]]
 set early [tcl::mathfunc::min {*}[arc_delays min]]
 
+# Check that this corner is faster than the slower one's model
+# A model written with both corners loaded carries the slow clock-to-output at the fast corner too.
+if {[info exists ::env(VIEW_SLOWER)]} {
+    set slower_report $reports/views_model_$::env(VIEW_SLOWER).txt
+    set slower [read_figures $slower_report]
+    foreach side {late early} {
+        set own [format %.1f [set $side]]
+        set other [figure $slower clk_to_${output_pin}_${side}_ps $slower_report]
+        if {$own >= $other} {
+            lappend faults "$corner $side clk to $output_pin of $own ps is no faster than $other ps at $::env(VIEW_SLOWER)"
+        } else {
+            puts "views: $side clk to $output_pin $own ps at $corner against $other ps at $::env(VIEW_SLOWER)"
+        }
+    }
+}
+
 stop_on_faults $faults "model read-back"
 
 # Write the figures
@@ -275,17 +291,3 @@ dict for {check largest} $differences {
 write_figures $report $figures
 puts [format "views: read back %s, %d pins, every arc on the clock of the interface, every budget of %s met, unused inputs: %s, clk to %s late %.1f ps, early %.1f ps" \
     $model [dict size $ports] $constraints [expr {[llength $unused] ? [join $unused " "] : "none"}] $output_pin $late $early]
-
-# Check that this corner is faster than the slower one's model
-if {[info exists ::env(VIEW_SLOWER)]} {
-    set slower_report $reports/views_model_$::env(VIEW_SLOWER).txt
-    set slower [read_figures $slower_report]
-    foreach side {late early} {
-        set own [figure $figures clk_to_${output_pin}_${side}_ps $report]
-        set other [figure $slower clk_to_${output_pin}_${side}_ps $slower_report]
-        if {$own >= $other} {
-            error "views: $corner $side clk to $output_pin of $own ps is no faster than $other ps at $::env(VIEW_SLOWER)"
-        }
-        puts "views: $side clk to $output_pin $own ps at $corner against $other ps at $::env(VIEW_SLOWER)"
-    }
-}

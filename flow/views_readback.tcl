@@ -237,6 +237,13 @@ proc read_budgets {path ports} {
             all_outputs at_mean_arrival source} {
         $sandbox alias $command sdc_$command $sandbox
     }
+
+    # Hand over the speed grade's core period
+    # A safe interpreter has no environment, and the constraints read the period from it.
+    if {[info exists ::env(CORE_PERIOD_PS)]} {
+        $sandbox eval [list set ::env(CORE_PERIOD_PS) $::env(CORE_PERIOD_PS)]
+    }
+
     set status [catch { $sandbox eval [read_text $path] } message]
     interp delete $sandbox
     if {$status} {

@@ -112,6 +112,24 @@ def model_cases(views, out):
     write(out, "model_no_hold.lib", text)
 
 
+# Model at FF with the clock-to-output of cx_valid doubled, near the slow corner's, as a session with both corners gives it
+def fast_model_cases(views, out):
+    text = read(os.path.join(views, "abeam_cal_FF.lib"))
+    start, end = liberty_pin(text, "cx_valid")
+
+    def doubled(table):
+        values = re.sub(r"-?\d+\.?\d*", lambda number: f"{2 * float(number.group(0)):.2f}", table.group(2))
+        return table.group(1) + values + table.group(3)
+
+    for span_start, span_end in reversed(timing_groups(text, start, end, "rising_edge")):
+        group, count = re.subn(r"(cell_(?:rise|fall)\s*\([^)]*\)\s*\{\s*values\s*\()([^;]*)(\)\s*;)", doubled,
+                               text[span_start:span_end])
+        if count != 2:
+            fail(f"model_slow_ff: {count} delay tables in a clock-to-output group of cx_valid, not 2")
+        text = text[:span_start] + group + text[span_end:]
+    write(out, "model_slow_ff.lib", text)
+
+
 # Netlist: a cell that no library holds, a renamed port
 def netlist_cases(views, out):
     text = read(os.path.join(views, "abeam_cal.v"))
@@ -122,13 +140,17 @@ def netlist_cases(views, out):
     write(out, "netlist_port.v", re.sub(r"\birq\b", "irq_n", text))
 
 
-# Constraints: a changed budget in the view, and a command that the read-back cannot read
-def constraint_cases(views, out):
+# Constraints: a changed budget in the view, clk at another grade's period, and a command that the read-back cannot read
+def constraint_cases(views, period, out):
     text = read(os.path.join(views, "abeam_cal_func.sdc"))
     budget = re.search(r"^set_input_delay 400\.0000 -clock \[get_clocks \{clk\}\] -max .*\[get_ports \{rx0_i\[3\]\}\]$", text, re.M)
     if not budget:
         fail("sdc_budget: no budget of rx0_i[3]")
     write(out, "sdc_budget.sdc", text[:budget.start()] + budget.group(0).replace("400.0000", "300.0000", 1) + text[budget.end():])
+    clock = re.search(r"^create_clock -name clk -period ([0-9.]+) ", text, re.M)
+    if not clock:
+        fail("sdc_period: no clock clk")
+    write(out, "sdc_period.sdc", text[:clock.start(1)] + f"{period:.4f}" + text[clock.end(1):])
     write(out, "constraints_unknown.sdc", read("constraints/func.sdc") + "\nset_clock_groups -asynchronous -group clk -group hclk\n")
 
 
@@ -199,6 +221,7 @@ def main():
     parser.add_argument("--views", required=True)
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--lyt", required=True)
+    parser.add_argument("--other-period", type=float, required=True, help="clk period of another speed grade (ps)")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -206,8 +229,9 @@ def main():
     lef_cases(args.views, args.out)
     interface_cases(args.interface, args.out)
     model_cases(args.views, args.out)
+    fast_model_cases(args.views, args.out)
     netlist_cases(args.views, args.out)
-    constraint_cases(args.views, args.out)
+    constraint_cases(args.views, args.other_period, args.out)
     parasitics_cases(args.views, args.out)
     gds_cases(args.views, args.lyt, args.out)
 
