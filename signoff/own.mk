@@ -54,10 +54,10 @@ $(if $(OWN_PERIOD_NS),,$(error own: no bench period from CORE_PERIOD_PS '$(CORE_
 BUS_TIMED_RUNS := enable_sweep fill_irq
 run_period = $(if $(filter $(1),$(BUS_TIMED_RUNS)),1,$(OWN_PERIOD_NS))
 
-.PHONY: own-checks own-checks-fail xsim scan-shift full-scan full-scan-fail pins-kept pins-kept-fail gating-check gating-check-fail utilization slvt clock-gating power power-units power-toggles own-always
+.PHONY: own-checks own-checks-fail xsim scan-shift full-scan full-scan-fail pins-kept pins-kept-fail gating-check gating-check-fail utilization slvt clock-gating power power-units power-toggles leakage-vt port-offsets own-always
 own-always:
 
-own-checks: xsim scan-shift full-scan pins-kept gating-check utilization slvt clock-gating power power-units landing-check
+own-checks: xsim scan-shift full-scan pins-kept gating-check utilization slvt port-offsets clock-gating power power-units leakage-vt landing-check
 
 OWN_LAYOUT_INPUTS = CHECK_ODB=$(OWN_ODB) CHECK_DEF=$(OWN_DEF)
 
@@ -267,6 +267,13 @@ utilization:
 slvt: $(CHECK_NETLIST)
 	@$(call run_script,slvt,CHECK_NETLIST=$(CHECK_NETLIST) CHECK_TOP=$(OWN_TOP) SLVT_MAX_PCT=$(SLVT_MAX_PCT),$(OWN_SCRIPTS)/slvt.tcl,$(OWN_OUT)/slvt.log)
 
+# Port registers against the mean clock arrival, at SS and FF with the sign-off parasitics
+PORT_OFFSET_MAX_PS := 10
+PORT_OFFSET_INPUTS = CHECK_ODB=$(OWN_ODB) CHECK_SPEF_SS=$(dir $(OWN_SPEF))SS.spef CHECK_SPEF_FF=$(dir $(OWN_SPEF))FF.spef
+
+port-offsets:
+	@$(call run_script,port-offsets,$(PORT_OFFSET_INPUTS) PORT_OFFSET_MAX_PS=$(PORT_OFFSET_MAX_PS),$(OWN_SCRIPTS)/port_offsets.tcl,$(OWN_OUT)/port_offsets.log)
+
 clock-gating: $(CHECK_NETLIST)
 	@$(call run_script,clock-gating,CHECK_NETLIST=$(CHECK_NETLIST) CHECK_TOP=$(OWN_TOP) GATED_MIN_PCT=$(GATED_MIN_PCT),$(OWN_SCRIPTS)/clock_gating.tcl,$(OWN_OUT)/clock_gating.log)
 
@@ -319,6 +326,13 @@ $(POWER_DIR)/units.txt: $(POWER_REPORTS) $(POWER_DIR)/connectivity.txt $(OWN_SCR
 
 power-units: $(POWER_DIR)/units.txt
 
+# Leakage at TT by Vt flavour, from the full-load run's cell powers
+$(POWER_DIR)/leakage_vt.txt: $(POWER_DIR)/workload.rpt $(OWN_SCRIPTS)/leakage_vt.py
+	@set -o pipefail; $(PYTHON) $(OWN_SCRIPTS)/leakage_vt.py $(POWER_DIR)/workload.cells | tee $@.part
+	@mv $@.part $@
+
+leakage-vt: $(POWER_DIR)/leakage_vt.txt
+
 # Toggles of each unit in the full and partial runs, which take a few minutes to count
 $(POWER_DIR)/toggles.txt: $(POWER_DIR)/workload.vcd $(POWER_DIR)/partial.vcd $(POWER_DIR)/connectivity.txt $(OWN_SCRIPTS)/power_toggles.py $(OWN_SCRIPTS)/power_units.py
 	@$(PYTHON) $(OWN_SCRIPTS)/power_toggles.py --connectivity $(POWER_DIR)/connectivity.txt --clocks $(POWER_CLOCKS) \
@@ -366,6 +380,8 @@ own-checks-fail: gating-check-fail $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_NETLIST
 		tclsh $(OWN_SCRIPTS)/power_ratios.tcl $(POWER_DIR)/workload.rpt $(POWER_DIR)/partial.rpt $(OWN_OUT)/fail/no_such.rpt,power: FAIL.* no report of the idle run,$(OWN_OUT)/fail/power_missing.log)
 	@$(call expect_failure,power,env $(POWER_BARS) \
 		tclsh $(OWN_SCRIPTS)/power_ratios.tcl $(OWN_CASES)/heavy_full_load.rpt $(POWER_DIR)/partial.rpt $(POWER_DIR)/idle.rpt,power: FAIL.* full load 17.5000 mW is above the bar,$(OWN_OUT)/fail/power_full.log)
+	@$(call expect_failure,port-offsets,$(call run_script,port-offsets,$(PORT_OFFSET_INPUTS) PORT_OFFSET_MAX_PS=0.5,$(OWN_SCRIPTS)/port_offsets.tcl,$(OWN_OUT)/fail/port_offsets_run.log),port-offsets: FAIL.* offset .* is over 0.5 ps,$(OWN_OUT)/fail/port_offsets.log)
+	@$(call expect_failure,leakage-vt,$(PYTHON) $(OWN_SCRIPTS)/leakage_vt.py $(OWN_CASES)/unknown_vt.cells,leakage-vt: FAIL.* has no Vt flavour,$(OWN_OUT)/fail/leakage_vt.log)
 	@mkdir -p $(OWN_OUT)/fail
 	@head -n -100 $(POWER_DIR)/partial.cells > $(OWN_OUT)/fail/short.cells
 	@$(call expect_failure,power-units,$(PYTHON) $(OWN_SCRIPTS)/power_units.py --connectivity $(POWER_DIR)/connectivity.txt --clocks $(POWER_CLOCKS) \
