@@ -12,6 +12,20 @@ set block [ord::get_db_block]
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 
+# Give the port registers' clock buffers the flavours that the routing stage chose
+set file [open $reports/port_trim.tsv]
+gets $file
+while {[gets $file line] >= 0} {
+    lassign [split $line \t] name master
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+        error "finish: no clock buffer $name to trim"
+    }
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    puts "finish: $name is now $master"
+}
+close $file
+
 # Fill every gap in the rows
 filler_placement $fill_cells
 check_placement -verbose

@@ -26,7 +26,7 @@ cts: $(FLOW_DIR)/7_cts.odb
 
 # global and detailed routing
 $(STAMPS)/route.sha: $(FLOW_DIR)/7_cts.odb FORCE
-	$(call record,$@,$(FLOW_DIR)/7_cts.odb flow/route.tcl $(LAYOUT_SETTINGS) $(SDC_FILES),ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call record,$@,$(FLOW_DIR)/7_cts.odb flow/route.tcl flow/port_trim.tcl $(LAYOUT_SETTINGS) $(SDC_FILES),ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(FLOW_DIR)/8_route.odb: $(STAMPS)/route.sha
 	@echo "flow: global and detailed routing"
@@ -37,7 +37,7 @@ route: $(FLOW_DIR)/8_route.odb
 
 # fill and final views
 $(STAMPS)/finish.sha: $(FLOW_DIR)/8_route.odb FORCE
-	$(call record,$@,$(FLOW_DIR)/8_route.odb $(FLOW_DIR)/scan_chains.tsv flow/finish.tcl flow/final_checks.tcl $(LAYOUT_SETTINGS) $(SDC_FILES))
+	$(call record,$@,$(FLOW_DIR)/8_route.odb $(FLOW_DIR)/reports/port_trim.tsv $(FLOW_DIR)/scan_chains.tsv flow/finish.tcl flow/final_checks.tcl $(LAYOUT_SETTINGS) $(SDC_FILES))
 
 $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(STAMPS)/finish.sha
 	@echo "flow: fill and final views"
@@ -56,18 +56,24 @@ hold-cells:
 		grep '^hold cells:' $(FLOW_DIR)/hold_cells_$$odb.log || { echo "hold-cells: no count in $(FLOW_DIR)/hold_cells_$$odb.log"; exit 1; }; \
 	done
 
-# setup slack by path class at a stage, on estimated wires
+# setup slack by path class at a stage, on estimated wires or, for the final layout, the sign-off extraction
 SLACK_STAGE ?= cts
 SLACK_ODB_place := 5_place
 SLACK_ODB_cts := 7_cts
+SLACK_ODB_final := 9_final
 SLACK_CLOCKS_place := ideal
 SLACK_CLOCKS_cts := propagated
+SLACK_CLOCKS_final := propagated
+# The final layout is timed with the sign-off command's extraction at SS
+SLACK_SPEF_final = $(SIGNOFF_OUT)/parasitics/SS.spef
 SLACK_LIMIT_PS := 150
 .PHONY: slack-classes
 
 slack-classes:
 	@test -s $(FLOW_DIR)/$(SLACK_ODB_$(SLACK_STAGE)).odb || { echo "slack-classes: no $(FLOW_DIR)/$(SLACK_ODB_$(SLACK_STAGE)).odb"; exit 1; }
+	@$(if $(SLACK_SPEF_$(SLACK_STAGE)),test -s $(SLACK_SPEF_$(SLACK_STAGE)) || { echo "slack-classes: no $(SLACK_SPEF_$(SLACK_STAGE))"; exit 1; })
 	@env SLACK_ODB=$(FLOW_DIR)/$(SLACK_ODB_$(SLACK_STAGE)).odb SLACK_CLOCKS=$(SLACK_CLOCKS_$(SLACK_STAGE)) SLACK_LIMIT_PS=$(SLACK_LIMIT_PS) \
+		SLACK_SPEF=$(SLACK_SPEF_$(SLACK_STAGE)) \
 		SLACK_TSV=$(FLOW_DIR)/reports/$(SLACK_STAGE)_endpoints.tsv $(call run_layout,flow/slack_endpoints.tcl,$(FLOW_DIR)/slack_$(SLACK_STAGE).log)
 	@$(PYTHON) flow/slack_classes.py $(FLOW_DIR)/reports/$(SLACK_STAGE)_endpoints.tsv --limit $(SLACK_LIMIT_PS) \
 		--title "$(FLOW_RUN) at $(SLACK_STAGE), clk at $(CORE_PERIOD_PS) ps, SS" | tee $(FLOW_DIR)/reports/$(SLACK_STAGE)_classes.txt

@@ -80,27 +80,40 @@ proc port_center {iterms} {
     list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]
 }
 
-# Hang a group's clock pins on a new buffer driven from a net, and return the buffer
-proc port_hang {iterms from cell label} {
+# Hang a group's clock pins on new buffers driven from a net, and return the buffers
+# The cells are a list joined by "+", the first driven from the net and the last driving the group, all
+# placed at the group's center.
+proc port_hang {iterms from cells label} {
     lassign [port_center $iterms] x y
-    set master [[ord::get_db] findMaster $cell]
-    set buffer [odb::dbInst_create $::port_block $master port_clock_buffer_$label]
-    set net [odb::dbNet_create $::port_block port_clock_net_$label]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect $from
-    [$buffer findITerm Y] connect $net
-    port_move $iterms $net
-    $buffer setLocation [expr {$x - $x % [$master getWidth]}] [expr {$y - $y % [$master getHeight]}]
-    $buffer setPlacementStatus PLACED
-    return $buffer
+    set buffers {}
+    set stage 0
+    set input $from
+    foreach cell [split $cells +] {
+        set master [[ord::get_db] findMaster $cell]
+        set suffix [expr {$stage ? "_$stage" : ""}]
+        set buffer [odb::dbInst_create $::port_block $master port_clock_buffer_$label$suffix]
+        set net [odb::dbNet_create $::port_block port_clock_net_$label$suffix]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect $input
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation [expr {$x - $x % [$master getWidth]}] [expr {$y - $y % [$master getHeight]}]
+        $buffer setPlacementStatus PLACED
+        lappend buffers $buffer
+        set input $net
+        incr stage
+    }
+    port_move $iterms $input
+    return $buffers
 }
 
-# Take a group back to its leaf and remove its buffer
-proc port_unhang {iterms leaf buffer} {
-    set net [[$buffer findITerm Y] getNet]
+# Take a group back to its leaf and remove its buffers
+proc port_unhang {iterms leaf buffers} {
     port_move $iterms $leaf
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $net
+    foreach buffer [lreverse $buffers] {
+        set net [[$buffer findITerm Y] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+    }
 }
 
 # Find the port registers in the database
@@ -197,9 +210,9 @@ for {set round 1} {$round <= $port_clock_rounds} {incr round} {
         }
         foreach source $sources {
             foreach cell $port_clock_buffers {
-                set buffer [port_hang $iterms $source $cell $label]
+                set buffers [port_hang $iterms $source $cell $label]
                 lassign [port_offsets $pins] trial trial_offsets
-                port_unhang $iterms $leaf $buffer
+                port_unhang $iterms $leaf $buffers
                 puts [format "ports:   %s from %s: %.1f ps (%s)" $cell [$source getName] $trial \
                     [join [lmap {corner offset} $trial_offsets { format "%s %+.1f" $corner $offset }] ", "]]
                 if {$trial < $worst - 1.0} {

@@ -51,7 +51,13 @@ unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
 read_sdc $::env(SDC)
+if {$setup_vt_first} {
+    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
+}
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
+if {$power_recovery_pct > 0} {
+    repair_timing -recover_power $power_recovery_pct -setup_margin $setup_margin
+}
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 read_sdc constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]
@@ -111,6 +117,9 @@ write_db $::env(FLOW_OUT)/8_route.odb
 
 # Time on extracted wires
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+
+# Trim the port registers' clocks on the extracted wires
+source flow/port_trim.tcl
 report_checks -path_delay max -corner slow -group_path_count $timing_paths -endpoint_path_count 1 -format end > $reports/route_setup.rpt
 report_checks -path_delay max -corner slow -group_path_count $timing_paths -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/route_setup_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count $timing_paths -endpoint_path_count 1 -format end > $reports/route_hold.rpt

@@ -130,12 +130,19 @@ set port_clock_tolerance 5
 set port_clock_leaves 3
 set port_clock_reach 30
 set port_clock_rounds 3
-# Late groups try a buffer from the nets this many levels above their leaf; one level left groups at
-# the west edge 15 ps late at FF
-set port_clock_levels 2
-# A buffer of the tree's own cells moves them by about 24 ps at SS, twice what most groups need, so the
-# faster SLVT buffers are tried too
-set port_clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
+# Late groups try buffers from the nets this many levels above their leaf. The groups at the west edge
+# sit on long wires, which make them later at FF than at SS, and two levels left them 15 ps late at FF.
+set port_clock_levels 3
+# Port groups further than this (ps) from the mean on the extracted routed wires take the Vt flavour of
+# their clock buffers that brings them nearest
+set port_trim_aim 7
+# The candidates are LVT buffers alone or in pairs, since a pair adds cell delay, which scales with the
+# corner as the mean does, and leaves each stage a slower and a faster flavour for the trim after routing.
+set port_clock_buffers {
+    BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx2_ASAP7_75t_L
+    BUFx4_ASAP7_75t_L+BUFx4_ASAP7_75t_L BUFx4_ASAP7_75t_L+BUFx2_ASAP7_75t_L
+    BUFx2_ASAP7_75t_L+BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L+BUFx4_ASAP7_75t_L
+}
 # Delay cells on the rx data ahead of the P0 load muxes, so that their hold does not take buffers at the
 # registers, which the load enable's path shares
 set port_hold_ports {rx0_i* rx0_q* rx1_i* rx1_q*}
@@ -150,6 +157,10 @@ set slew_margin 20
 set setup_margin 10
 # Setup repair changes a few cells at a time, each timed
 set setup_repair_options {-few_cells}
+# Setup repair first tries the faster Vt flavour of each late cell, which keeps its size and input load
+set setup_vt_first 0
+# Percent of paths whose spare setup slack is given back for power after each setup repair, 0 for none
+set power_recovery_pct 0
 set hold_margin_placed 0
 # The thinnest hold paths at FF are scan hops from QN to the next flop's SI across two gated branches, and
 # sign-off's extraction reads them about 2 ps below the router's. They have setup slack to spare in both
