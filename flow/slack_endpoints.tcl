@@ -1,6 +1,11 @@
 # Abeam-CAL failing endpoints
 
 source flow/settings.tcl
+
+# Load the slow corner alone with extracted parasitics, as sign-off times each corner in a session of its own
+if {[info exists ::env(SLACK_SPEF)] && $::env(SLACK_SPEF) ne ""} {
+    set corner_tags {slow SS}
+}
 source flow/corners.tcl
 read_db $::env(SLACK_ODB)
 source $platform/setRC.tcl
@@ -10,8 +15,16 @@ set_wire_rc -clock -layer $clock_wire_layer
 if {$::env(SLACK_CLOCKS) eq "propagated"} {
     set ::clock_tree_built 1
 }
-read_sdc $::env(SDC)
-estimate_parasitics -placement
+# Take the extracted parasitics where they are given, ahead of the constraints, whose port delays count
+# from the mean clock arrival that they measure, or else the estimate from the placement
+if {[info exists ::env(SLACK_SPEF)] && $::env(SLACK_SPEF) ne ""} {
+    read_spef -corner slow $::env(SLACK_SPEF)
+    puts "slack: parasitics of $::env(SLACK_SPEF)"
+    read_sdc $::env(SDC)
+} else {
+    estimate_parasitics -placement
+    read_sdc $::env(SDC)
+}
 
 # List each endpoint under the limit at SS, with its worst path's startpoint
 set limit [expr {double($::env(SLACK_LIMIT_PS))}]
