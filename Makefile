@@ -31,7 +31,8 @@ help:
 	@echo "make equiv        equivalence of the placed netlist and the RTL"
 	@echo "make early        early sign-off of the placed design's constraints and taps"
 	@echo "make checks       floorplan and scan targets of the placed design"
-	@echo "make signoff      the flow to GDS, the sign-off command and the own checks of release 3.0"
+	@echo "make signoff      the flow to GDS, the sign-off command and the own checks of both speed grades"
+	@echo "                  (GRADE=abeam_cal or abeam_cal_1g2 selects one grade for the other targets)"
 	@echo "make eco-src      a copy of the sources with the patches of eco/ applied, in build/eco/patched"
 	@echo "make eco-layout   an ECO of the routed layout to the patched copy, in build/flow/eco"
 	@echo "make eco-route-nets  route a metal-only ECO's nets with every other wire held (ECO_ROUTE_PATCHED_DEF, ECO_ROUTE_NETS)"
@@ -49,6 +50,8 @@ help:
 	@echo "make hold-check-fail  hold-check on RTL that reads the operands as release 2.1 did"
 	@echo "make lockstep     release 3.0 against release 2.1, outputs and registers in every cycle"
 	@echo "make lockstep-fail  lockstep on RTL with one register changed in a few cycles"
+	@echo "make slack-classes  setup slack by path class at placement or the tree (SLACK_STAGE=place or cts)"
+	@echo "make port-offsets  the port registers' offsets from the mean clock arrival on the final layout"
 	@echo "make ci           what continuous integration runs"
 
 # reference model and cases
@@ -249,6 +252,16 @@ signoff-eco: eco-src
 	echo "signoff: eco: sign-off command and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 
-# Release 3.0 is signed off as one layout. signoff-eco serves a later metal-only ECO on its routed
-# base, once eco/ holds that ECO's patches and change script and signoff/ its configuration.
-signoff: signoff-base
+# Release 4.0 signs off both speed grades, each as one layout. signoff-eco serves a later metal-only
+# ECO on a routed base, once eco/ holds that ECO's patches and change script and signoff/ its configuration.
+.PHONY: signoff-grades
+
+signoff-grades:
+	@status=0; \
+	for grade in $(GRADES); do \
+		$(MAKE) --no-print-directory signoff-base GRADE=$$grade || status=1; \
+	done; \
+	echo "signoff: grades $(GRADES): $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
+	exit $$status
+
+signoff: signoff-grades
