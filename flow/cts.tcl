@@ -209,13 +209,7 @@ puts [format "cts: before repair, setup %.1f ps at SS, hold %.1f ps at FF" \
     [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
 
 # Repair setup
-if {$setup_vt_first} {
-    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
-}
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
-if {$power_recovery_pct > 0} {
-    repair_timing -recover_power $power_recovery_pct -setup_margin $setup_margin
-}
 set cells_before [llength [$block getInsts]]
 
 # Repair hold in the functional mode

@@ -51,13 +51,7 @@ unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -global_routing
 repair_design -slew_margin $slew_margin
 read_sdc $::env(SDC)
-if {$setup_vt_first} {
-    repair_timing -setup -setup_margin $setup_margin -sequence vt_swap
-}
 repair_timing -setup -setup_margin $setup_margin {*}$setup_repair_options
-if {$power_recovery_pct > 0} {
-    repair_timing -recover_power $power_recovery_pct -setup_margin $setup_margin
-}
 repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 read_sdc constraints/shift.sdc
 unset_case_analysis [get_ports scan_en]

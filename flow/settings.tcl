@@ -157,10 +157,6 @@ set slew_margin 20
 set setup_margin 10
 # Setup repair changes a few cells at a time, each timed
 set setup_repair_options {-few_cells}
-# Setup repair first tries the faster Vt flavour of each late cell, which keeps its size and input load
-set setup_vt_first 0
-# Percent of paths whose spare setup slack is given back for power after each setup repair, 0 for none
-set power_recovery_pct 0
 set hold_margin_placed 0
 # The thinnest hold paths at FF are scan hops from QN to the next flop's SI across two gated branches, and
 # sign-off's extraction reads them about 2 ps below the router's. They have setup slack to spare in both
