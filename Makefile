@@ -256,10 +256,18 @@ signoff-eco: eco-src
 # ECO on a routed base, once eco/ holds that ECO's patches and change script and signoff/ its configuration.
 .PHONY: signoff-grades
 
-signoff-grades:
-	@status=0; \
+# The grades run side by side, each with JOBS and THREADS of its own and its output in
+# build/signoff/GRADE.log, once the inputs that they share are made.
+signoff-grades: bench-cases $(CELL_MODELS) $(SRAM_MODELS)
+	@mkdir -p build/signoff
+	@status=0; pids=""; \
 	for grade in $(GRADES); do \
-		$(MAKE) --no-print-directory signoff-base GRADE=$$grade || status=1; \
+		echo "signoff: $$grade started, output in build/signoff/$$grade.log"; \
+		$(MAKE) --no-print-directory signoff-base GRADE=$$grade > build/signoff/$$grade.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for grade in $(GRADES); do \
+		echo "signoff: $$grade:"; grep -E '^SIGNOFF |^signoff: |FAIL' build/signoff/$$grade.log | tail -20; \
 	done; \
 	echo "signoff: grades $(GRADES): $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
