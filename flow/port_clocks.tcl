@@ -22,8 +22,8 @@ proc port_arrival {pin corner} {
 }
 
 # Measure the worst distance of a group's clock pins from the mean, and its mean offset at each corner
-# Returns {worst {corner offset ...}}. A group whose clock pins' slew exceeds the tree's limit counts as
-# infinitely far, so that no candidate with too weak a buffer is taken.
+# Returns {worst {corner offset ...}}. A group whose clock pins' slew exceeds port_clock_max_slew counts
+# as infinitely far, so that no candidate with too weak a buffer is taken.
 proc port_offsets {pins} {
     estimate_parasitics -placement
     set worst 0.0
@@ -38,7 +38,7 @@ proc port_offsets {pins} {
         dict set offsets $corner [expr {$sum / [llength $pins]}]
     }
     foreach pin $pins {
-        if {[get_property $pin slew_max] > $::cts_max_slew} {
+        if {[get_property $pin slew_max] > $::port_clock_max_slew} {
             set worst Inf
         }
     }

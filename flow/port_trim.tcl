@@ -4,7 +4,9 @@
 # moves on estimated wires, which left groups at the west edge 10 to 20 ps off the mean on the
 # extracted layout. Each group still off by more than port_trim_aim at a corner gets the Vt flavour of
 # its clock buffers, and of the first buffer of a chain that the tree stage hung, that brings it
-# nearest the mean at both corners. A flavour keeps the cell's footprint and pins, so no wire changes.
+# nearest the mean at both corners, unless it takes hold at FF below the routed hold margin or setup at
+# SS below zero, where they were not already. A flavour keeps the cell's footprint and pins, so no wire
+# changes.
 # The swaps are written to reports/port_trim.tsv, and the fill stage makes them in the routed database.
 
 set trim_block [ord::get_db_block]
@@ -124,12 +126,15 @@ dict for {net_name names} $trim_groups {
         set choices $next
     }
     set best [list $original $worst]
+    set hold_floor [expr {min([sta::worst_slack -min -corner fast], $hold_margin_routed)}]
+    set setup_floor [expr {min([sta::worst_slack -max -corner slow], 0.0)}]
     foreach choice $choices {
         foreach inst $stages master $choice {
             $inst swapMaster [$trim_db findMaster $master]
         }
         set trial [trim_worst $names]
-        if {$trial < [lindex $best 1] - 0.5} {
+        if {$trial < [lindex $best 1] - 0.5 && [sta::worst_slack -min -corner fast] >= $hold_floor
+            && [sta::worst_slack -max -corner slow] >= $setup_floor} {
             set best [list $choice $trial]
         }
     }

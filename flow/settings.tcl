@@ -136,6 +136,9 @@ set port_clock_levels 3
 # Port groups further than this (ps) from the mean on the extracted routed wires take the Vt flavour of
 # their clock buffers that brings them nearest
 set port_trim_aim 7
+# Largest clock pin slew (ps) of a port group at SS on estimated wires. Sign-off allows 60 ps at TT,
+# and a pair ending in a BUFx2 that drove 36 registers reached 85 ps there.
+set port_clock_max_slew 75
 # The candidates are LVT buffers alone or in pairs, since a pair adds cell delay, which scales with the
 # corner as the mean does, and leaves each stage a slower and a faster flavour for the trim after routing.
 set port_clock_buffers {
