@@ -41,6 +41,16 @@ resets in mid-dump, scan with the isolation and gate enables closed, the
 isolation enable against the adder's setup at SS, the clock gates' enable
 paths with the lanes' gates in one cluster, and the chains stitched again
 after the clock tree.
+Row DR-20 comes from a review of release 4.0's speed grade plan ("Abeam-CAL
+specification", section "Speed grade 1.2 GHz"), made before the release
+layout, from the requirements, the specification with the plan, the
+interface and this table. It worked the gain multiply and filter stages at
+SS with 5% OCV at 833 ps, logic moved across a stage with a clock gate or an
+operand hold, the coefficient reload at a chirp boundary and a history write
+across the die, the ``pn_*`` and ``cx*`` paths at their new shares and their
+hold at FF, scan shift through SLVT cells with hold at FF, the AHB crossing
+at a ratio of 4.8, each reset alone and both together at their minimum
+lengths in 833 ps cycles, and the drop with the scaled SRAM estimates.
 
 .. list-table::
    :header-rows: 1
@@ -328,3 +338,37 @@ after the clock tree.
        layout (runs/, "Release 3.0"). R3: the sign-off command's ``slack`` on
        the release layout. R4: the repair counts of the route logs of runs
        b0, f2 and the release layout. R5: run t1.
+   * - DR-20
+     - Release 4.0's speed grade plan. R1: the drop of 2.73% that the
+       specification gives for the mesh, scaled by the clock, is 3.28%,
+       over 3%. R2: the plan showed no class closing at sign-off, gave the
+       slot control endpoint no fix and the strobe into the P0 load enable
+       no budget. R3: the ``pn_*`` wire allowance left out the data path's
+       derate, and no step kept the registers near their pins. R4: hold at
+       FF on the port paths left out the derates that setup counted, and
+       named neither the ``cx*`` output structure nor the ``rx*`` delay
+       cell. R5: the leakage of LVT and SLVT was taken from the smallest
+       cells, and the grade had no power figures. R6: scan-shift hold with
+       faster cells had no repair order or count, and the new chain-end rule
+       did not say that synchronizer first stages stay barred. R7: the
+       interface had no section on timing, and some figures were wrong
+       (32 core cycles are 6.66 ``hclk`` cycles).
+     - high (R1), medium (R2 to R4), low (R5 to R7)
+     - R1: measured instead of scaled, the trial layout drops 1.68% with
+       the scaled SRAM estimates (the 2.73% was an earlier grid's), and
+       the plan gives that figure. R2: the plan gives each class at the tree
+       and on the sign-off extraction, names the reset path into
+       ``u_slot.cx_first`` and gives the strobe's slack. R3, R4: the plan
+       gives the measured path, its slack at SS and the hold at FF of each
+       port group, names the buffer and the HB4xp67 delay cell, and the
+       port registers' offsets are an own check at both corners. R5:
+       ``make leakage-vt`` measures the leakage by flavour, and the power
+       runs are made at 833 ps. R6: shift-mode hold repair runs after every
+       setup repair, and the chain-end rule keeps the barred registers. R7:
+       "Abeam-CAL interface" gains section "Timing", and the figures are
+       corrected.
+     - R1: the sign-off command's ``ir`` at ``abeam_cal_1g2``. R2: its
+       ``slack`` and ``make slack-classes SLACK_STAGE=final`` on both grades.
+       R3, R4: ``slack`` at SS and FF and ``make port-offsets``. R5: ``make
+       power`` and ``make leakage-vt`` of each grade. R6: ``slack`` in
+       shift at FF and ``make hold-cells``. R7: none needed.

@@ -40,7 +40,7 @@ north   ``ahb_hrdata[31:0]`` out   hclk  read data
 north   ``ahb_hreadyout``    out   hclk  transfer done
 north   ``ahb_hresp``        out   hclk  ERROR response
 north   ``irq``              out   hclk  level interrupt
-south   ``clk``              in    --    core clock, 1.0 GHz
+south   ``clk``              in    --    core clock, 1.0 GHz (1.2 GHz in ``abeam_cal_1g2``)
 south   ``rst_n``            in    async core reset, active low
 south   ``pn_chip``          out   clk   code chip of the current round
 south   ``pn_strobe``        out   clk   one-cycle pulse when a chip starts
@@ -69,6 +69,28 @@ with ``ahb_hsel`` high is one of these:
 
 An ERROR response is two cycles: ``ahb_hreadyout`` low with ``ahb_hresp``
 high, then both high. A read that ends with ERROR returns zero data.
+
+Timing
+------
+
+``abeam_cal`` runs ``clk`` at 1.0 GHz and its speed grade ``abeam_cal_1g2`` at
+1.2 GHz (833 ps). Both grades run ``hclk`` at 250 MHz and shift the scan
+chains at 100 MHz, and both meet the same port budgets. Input and output
+delays count from the mean clock arrival at the block's registers, with
+inputs driven by a ``BUFx2_ASAP7_75t_R``:
+
+================= ====== ====== =========== ==================================
+ports             clock  load   input delay output delay, min to max
+================= ====== ====== =========== ==================================
+``rx*``           clk    --     0 to 400 ps --
+``cx*``           clk    4 fF   --          0 to 450 ps
+``pn_*``          clk    10 fF  --          0 to 550 ps
+``ahb_*``         hclk   4 fF   0 to 1.6 ns 0 to 1.8 ns
+``irq``           hclk   4 fF   --          0 to 1.8 ns
+================= ====== ====== =========== ==================================
+
+The block's own share of a ``clk`` port path is the period less the delay
+outside, for example 283 ps from a ``pn_*`` register to its pin at 1.2 GHz.
 
 Memory map
 ----------

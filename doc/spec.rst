@@ -759,3 +759,170 @@ delay the load enable, the block's longest path. The crossings between ``clk``
 and ``hclk`` are bounded to one core cycle with ``set_max_delay
 -ignore_clock_latency`` and have no hold check, since their synchronizers and
 handshake make the arrival time irrelevant within that bound.
+
+Speed grade 1.2 GHz
+-------------------
+
+``abeam_cal_1g2`` is a faster grade of the same block for 150 MS/s a channel
+at 16 channels. It closes ``clk`` at 833 ps and drops into the slot of
+``abeam_cal``: the function at every port in every cycle, ``ID``, the
+correction latency of 7 cycles, the outline, the pins and their order, the
+SRAMs and the scan ports stay as they are. So do ``hclk``, scan shift at
+100 MHz, the clock uncertainties of 30 ps for setup and 8 ps for hold, the
+5% derates and every port budget in picoseconds ("Abeam-CAL interface",
+section "Timing"). The block's share of each port path therefore shrinks by
+167 ps, to 283 ps from the ``pn_*`` registers to their pins, 383 ps for
+``cx*`` and 433 ps for ``rx*``.
+
+Both grades are built from the same RTL and constraints. The constraints
+read the core period from ``CORE_PERIOD_PS`` (1000 or 833), and every bound
+of one core cycle is that period. make selects the grade with ``GRADE``, and
+the grade's flow settings are in ``flow/settings_1g2.tcl``. No class of path
+needs a change of the RTL or of the estimator's cycle timing, so release
+3.0's RTL is release 4.0's.
+
+Release 3.0's netlist at 833 ps
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 3.0's synthesized netlist, laid out with release 3.0's flow at
+833 ps to the clock tree with scan, clock gates, OCV and uncertainty in
+(run m0), misses setup at SS by up to 133 ps on 518 endpoints. ``make
+slack-classes`` sorts the endpoints by the class of their worst path:
+
+======================================== ======= ======== =========================================
+class                                    failing worst ps where the time goes
+======================================== ======= ======== =========================================
+port paths                               97      -132.9   chain ends 200 um from ``scan_out``;
+                                                          ``rx_first`` into slot control 100 to
+                                                          216 um away; ``pn_chip`` 143 um from its pin
+filter products and gain multiply        121     -58.1    620 to 680 ps of logic in the 16x10 and
+                                                          16x12 products and their sums
+correlator adders                        195     -37.7    ``term_on`` of lane 1 fans out to eight
+                                                          channels: 165 ps of wire over 148 um
+coefficient bus, history writes, code    3       -28.8    ``CODE_LAG`` into the reference chips
+estimator MAC, CORDIC and SRAM reads     101     -67.4    sequencer decode into the MAC, CORDIC and
+                                                          register file: 142 ps of buffers and
+                                                          181 ps of wire with a detour of 2.3
+clock-gate enables                       0       >150
+slot control and other                   1       -17.0    the synchronized core reset into
+                                                          ``u_slot.cx_first``: 480 ps of buffers
+======================================== ======= ======== =========================================
+
+Launch and capture clocks also differ by 15 to 60 ps on these paths, since
+release 3.0 bounds the tree's skew at 60 ps to save tree power.
+
+Timing plan
+~~~~~~~~~~~
+
+Each fix was measured alone at the clock tree on estimated wires before it
+was taken (runs/, "Release 4.0"). The last column is the trial layout of
+the grade routed and timed on the sign-off command's extraction at SS
+(``make slack-classes SLACK_STAGE=final``, run g1):
+
+======================================== ===================================== ========= ========= =========
+class                                    fix                                   expected  at tree   signed
+======================================== ===================================== ========= ========= =========
+port paths                               chains end on the flop nearest        +10 ps    +29.1 ps  +16.4 ps
+                                         ``scan_out``; setup repair sizes and            (a5)
+                                         buffers the ``rx_first`` fan-out
+filter products and gain multiply        setup repair rebuilds the late        +15 ps    +22.5 ps  +29.7 ps
+                                         cones and gives their cells SLVT                (s1)
+correlator adders                        setup repair buffers ``term_on``;     +25 ps    +46.3 ps  +30.8 ps
+                                         placement timed at 833 ps keeps                 (s1)
+                                         lane 1's sums beside its adders
+coefficient bus, history writes, code    setup repair                          +25 ps    +40.5 ps  +71.7 ps
+estimator MAC, CORDIC and SRAM reads     setup repair splits the decode        +15 ps    +30.6 ps  +33.2 ps
+                                         fan-out and gives it SLVT
+clock-gate enables                       none                                  >100 ps   >150 ps   >150 ps
+slot control and other                   setup repair buffers the reset        >50 ps    >150 ps   >150 ps
+======================================== ===================================== ========= ========= =========
+
+Setup repair after the tree and on the global routes may rebuild logic
+cones and copy gates, where release 3.0 lets it change only a few cells at
+a time. That alone met every class at the tree (run a3). Chains that end at
+their ``scan_out`` pin gave the port paths another 10 ps (run a5), and each
+chain still ends on a register with a synchronous reset and never on a
+synchronizer's first stage ("Test"). A tree bounded at 30 ps of skew met the
+correlators without repair (run a4), but drew 0.23 mW more above the gates
+at TT and is not taken. The margin that every repair keeps is 10 ps.
+
+The thinnest port path is the strobe into the P0 load enable: ``rx_first``
+and ``rx_valid`` decide in slot control whether each lane's 64 data
+registers load, within the 433 ps share less 30 ps of uncertainty. On the
+trial layout ``rx_valid`` into lane 1's sample registers has 17.3 ps of
+slack at SS, the block's worst setup path.
+
+The grade's cells are LVT, and SLVT is a choice of setup repair, not a
+stock setting. Synthesis maps the logic and the registers to LVT alone, the
+tree is built of LVT buffers, and every repair of the layout is barred from
+RVT, so RVT stays only in the cells that the RTL instantiates and in the
+spare cells. Setup repair gives SLVT only to cells of paths that miss the
+margin of 10 ps, which are those of the classes above, 5 to 10% of the cells
+against the limit of 28%. Shift-mode hold repair runs after every setup
+repair, so scan hops through faster cells are repaired too. ``make
+leakage-vt`` gives the leakage by flavour at TT. RVT registers and an RVT
+tree saved 0.56 mW at the tree but 0.02 mW once routed (runs x9 and g2), and
+an RVT tree left the ``cx*`` registers behind their clock gate 20 ps late,
+so neither is taken.
+
+The ``pn_*`` registers drive their pins through an inverter and an output
+buffer. At SS with 10 fF on the pin the path from the clock pin takes 149 ps
+(66 ps to ``QN`` in an LVT SDFHx1, 28 ps through the inverter and 55 ps
+through a BUFx2), with the registers 18 um from their pins. Against the
+283 ps share, 30 ps of uncertainty, the clock derates and the register's
+offset from the mean, the sign-off timing reads 102.6 ps of slack at SS, so
+the registers may lie about 100 um further from their pins at about 1 ps
+an um. Hold at FF needs the path to exceed the register's early offset, the
+clock derates and 8 ps. The sign-off timing reads at least 54.8 ps on
+``pn_*``, 38.8 ps on ``cx*``, whose registers drive their pins through
+one buffer, and 18.4 ps on the ``rx*`` data, each of which passes an LVT
+HB4xp67 delay cell ahead of its P0 load mux (run g1).
+
+Both grades keep every port register within 10 ps of the mean arrival at
+SS and at FF, which ``make port-offsets`` checks on the sign-off
+parasitics. Release 3.0 left 85 slot control registers at the west edge
+11 to 16 ps late at FF, because they sit on long clock wires, whose delay
+does not shrink at FF as the cells' does. The tree stage now tries LVT
+buffers alone and in pairs from up to three levels above a late leaf, and
+after routing, on the extracted wires, each group still more than 7 ps off
+takes the Vt flavour of its clock buffers that brings it nearest. A flavour
+keeps the footprint and pins, so no wire moves. On release 3.0's netlist
+this gave 6.6 ps at SS and 7.2 ps at FF (run o5).
+
+Release 3.0's layout placed 253 of lane 1's 1,000 correlator sum registers
+and 38 of its 128 record data registers in the east column, between
+``u_state`` and ``u_hist3``. The record data registers feed ``u_hist3``,
+whose pins face west at the foot of that gap, and the sums are read into
+the records, so the placement, timed at 1000 ps where these paths had slack,
+let density spread them into the free gap. At 833 ps the sums' adders and
+``term_on`` bind, and the timed placement keeps every one of them within
+72 um of the west edge (run s1 and later), beside the adders and the lane's
+data. The gap then holds the SRAMs' own read and write registers.
+
+The AHB crossing does not change. ``hclk`` is 4.8 core cycles at 1.2 GHz,
+and the request, acknowledge and interrupt pass two-flop synchronizers
+whose first stages, and the held request and response, are bounded to one
+core cycle, now 833 ps. The held request is stable from the ``hclk`` edge
+that loads it until the acknowledge returns, which takes at least two core
+cycles and two ``hclk`` cycles, so a bound of one core cycle holds at any
+ratio. The minimum reset lengths are 32 ``clk`` cycles for ``rst_n``
+(26.66 ns at 833 ps, 6.66 ``hclk`` cycles, against the 3 that the fabric's
+synchronizer needs) and 4 ``hclk`` cycles for ``hresetn`` (16 ns, 19.2 core
+cycles, against 3). The bench applies them in cycles of its own clock.
+
+The drop analysis takes the SRAMs at 4.8, 3.6 and 2.4 mW, their 1.0 GHz
+estimates scaled by the clock. The trial layout drops 1.68% (run g1),
+against 1.42% for release 3.0 at 1.0 GHz.
+
+Release 3.0's routed layout drew 13.396 mW at full load at TT, so at
+1.2 GHz the same cells would draw 16.08 mW, and the grade may spend
+0.29 mW on closing 833 ps before it reaches the bar of 16.36 mW (release
+1.0's 13.633 mW scaled by the clock). Closing costs more than that. The
+grade's first routed layout drew 17.05 mW (run g1), 0.52 mW of the excess
+in the filters and complex gains, whose products setup repair speeds up
+with larger and rebuilt cells, and 0.34 mW in the LVT registers. RVT
+registers and tree, power recovery, other synthesis periods and Vt
+mixes saved at most 0.02 mW once routed, and a slower clock edge that saved
+0.3 to 0.4 mW broke the clock slew limit, setup or the port offsets
+(runs/, "Release 4.0"). The grade therefore misses the full-load bar, which
+stands in signoff/pending with partial load.
