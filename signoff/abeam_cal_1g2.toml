@@ -26,17 +26,18 @@ gds = "build/flow/$run/final.gds"
 # CHAN_EN landings around a chirp, beyond the twelve runs of the design file
 # Each extra run carries release 3.0's operand hold assertions, which the design file's bench may not bind.
 # The case places its bus writes for an hclk of exactly four clk cycles, so it runs at 1 ns in both grades.
+# The period is given, since the sign-off command gives a run without one the design's clock.
 [[extra_bench]]
 top = "abeam_cal_tb"
 files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
-plusargs = ["+test=enable_sweep"]
+plusargs = ["+test=enable_sweep +period_ns=1"]
 
 # IRQ_STATUS bit 4 and its enable, since the design file's bench holds at most twelve runs
 # Its bus writes are placed for an hclk of exactly four clk cycles too, so it runs at 1 ns.
 [[extra_bench]]
 top = "abeam_cal_tb"
 files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
-plusargs = ["+test=fill_irq"]
+plusargs = ["+test=fill_irq +period_ns=1"]
 
 # The operand hold assertions on the runs that reach the correlators' adder hold
 [[extra_bench]]
