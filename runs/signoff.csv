@@ -4,20 +4,39 @@ abeam_cal,bench_dump_cycles,8192
 abeam_cal,bench_latency_cycles,7
 abeam_cal,bench_samples_per_cycle,2
 abeam_cal,bench_update_cycles,3808
-abeam_cal,cell_area_um2,8045
+abeam_cal,cell_area_um2,8049.53
 abeam_cal,core_area_um2,21662.1
 abeam_cal,die_area_um2,22964.1
 abeam_cal,excepted_endpoints,4164
 abeam_cal,exceptions,13
-abeam_cal,hold_slack_ns,0.007446
+abeam_cal,hold_slack_ns,0.007595
 abeam_cal,max_delays_ns,3.8
 abeam_cal,period_ns,1
-abeam_cal,power_mw,34.148
-abeam_cal,setup_slack_ns,0.037388
+abeam_cal,power_mw,34.1079
+abeam_cal,setup_slack_ns,0.03319
 abeam_cal,synth_cells,43210
 abeam_cal,timed_endpoints,47652
 abeam_cal,update_budget_ratio,0.464844
-abeam_cal,wire_length_um,328263
+abeam_cal,wire_length_um,325409
+abeam_cal_1g2,bench_cycles,39162
+abeam_cal_1g2,bench_dump_cycles,8192
+abeam_cal_1g2,bench_latency_cycles,7
+abeam_cal_1g2,bench_samples_per_cycle,2
+abeam_cal_1g2,bench_update_cycles,3808
+abeam_cal_1g2,cell_area_um2,8313.68
+abeam_cal_1g2,core_area_um2,21662.1
+abeam_cal_1g2,die_area_um2,22964.1
+abeam_cal_1g2,excepted_endpoints,4164
+abeam_cal_1g2,exceptions,13
+abeam_cal_1g2,hold_slack_ns,0.006278
+abeam_cal_1g2,max_delays_ns,3.466
+abeam_cal_1g2,period_ns,0.833
+abeam_cal_1g2,power_mw,41.6294
+abeam_cal_1g2,setup_slack_ns,0.01709
+abeam_cal_1g2,synth_cells,44849
+abeam_cal_1g2,timed_endpoints,47652
+abeam_cal_1g2,update_budget_ratio,0.464844
+abeam_cal_1g2,wire_length_um,338624
 abeam_cal_eco,bench_cycles,39162
 abeam_cal_eco,bench_dump_cycles,8192
 abeam_cal_eco,bench_latency_cycles,7
