@@ -7,8 +7,8 @@ the SDC of each mode and its power reports. This note says what you must
 provide around it and how far the views have been read back. Ports and
 registers are given in "Abeam-CAL interface". Figures come from the layout of
 release 1.0 (commit d2b65f9, flow run ``channels16``) and the read-back of its
-views, except where the sections "Release 3.0", "Release 2.1" and "Release
-2.0" give later releases'.
+views, except where the sections "Release 4.0 and the 1.2 GHz grade",
+"Release 3.0", "Release 2.1" and "Release 2.0" give later releases'.
 
 Placement and pins
 ------------------
@@ -250,6 +250,56 @@ the netlist with its SPEF at SS, and 8.5 and 8.3 ps at FF, all at
 The GDS holds 44 layers, all in the kit's map. The GDS read-back of 8c4e0df
 had found two boxes on layer 31/0, the placement blockages of the SRAM pin
 channels, and the GDS step now leaves placement blockages out.
+
+Release 4.0 and the 1.2 GHz grade
+---------------------------------
+
+Release 4.0 comes in two grades built from the same RTL and constraints
+(run rel40b, commit dc7093a). ``abeam_cal`` runs ``clk`` at 1.0 GHz, and
+``abeam_cal_1g2`` at 1.2 GHz (833 ps). Take each grade's views from its own
+flow run, written by ``make signoff``: ``build/flow/channels16/views/`` for
+``abeam_cal`` and ``build/flow/channels16_1g2/views/`` for ``abeam_cal_1g2``.
+The cell is ``abeam_cal`` in both, so you swap one grade for the other by
+its views alone.
+
+These are the same in both grades:
+
+* the function at every port in every cycle, ``ID`` (revision 8'h03), the
+  register map and the correction latency of 7 cycles;
+* the outline, the LEF's pin shapes and order, and the pin file (release
+  1.0's, ``pins-kept``), the SRAMs and the scan ports;
+* ``hclk`` at 250 MHz, scan shift at 100 MHz, and every port budget in
+  picoseconds ("Abeam-CAL interface", section "Timing").
+
+These differ:
+
+================================= ========================= =========================
+item                              ``abeam_cal``             ``abeam_cal_1g2``
+================================= ========================= =========================
+``clk`` in the Liberty and SDC    1000 ps                   833 ps
+one-cycle bounds in the SDC       1000 ps                   833 ps
+``clk`` to ``cx_valid``, SS       509.6 / 479.5 ps          486.9 / 462.3 ps
+(late / early)
+``clk`` to ``cx_valid``, FF       267.5 / 257.1 ps          269.9 / 260.5 ps
+(late / early)
+port registers from the mean      6.7 / 7.7 ps              5.1 / 6.9 ps
+arrival, SS / FF
+full, partial and idle power      13.355, 8.526,            17.002, 10.814,
+at TT                             1.313 mW                  1.688 mW
+static drop per rail              1.42%                     1.68%
+SRAM power in the drop analysis   4, 3 and 2 mW             4.8, 3.6 and 2.4 mW
+cells, SLVT share                 47,433, 4.9%              49,915, 3.9%
+================================= ========================= =========================
+
+The grade's Liberty views give ``clk`` 833 ps, and its SDC views set the
+one-cycle bounds of the crossings and of the reset pins to 833 ps (2,633 ps
+for ``hresetn`` to the AHB outputs). Time the grade with its own views at
+both corners. Its chains hold the same flops in another order: take the
+order from its flow run's ``scan_chains.tsv``.
+
+All nine read-backs of each grade's views passed, and ``make signoff`` ran
+each on its bad inputs for both grades. The grade's views were not compared
+with the 1.0 GHz grade's beyond these read-backs.
 
 Release 3.0
 -----------
