@@ -255,7 +255,7 @@ Release 4.0 and the 1.2 GHz grade
 ---------------------------------
 
 Release 4.0 comes in two grades built from the same RTL and constraints
-(run rel40b, commit dc7093a). ``abeam_cal`` runs ``clk`` at 1.0 GHz, and
+(run rel40c, commit 11127f4). ``abeam_cal`` runs ``clk`` at 1.0 GHz, and
 ``abeam_cal_1g2`` at 1.2 GHz (833 ps). Take each grade's views from its own
 flow run, written by ``make signoff``: ``build/flow/channels16/views/`` for
 ``abeam_cal`` and ``build/flow/channels16_1g2/views/`` for ``abeam_cal_1g2``.

@@ -3,20 +3,132 @@
 `abeam_cal` is the receive-array time-of-arrival calibration tracker of an
 automotive imaging radar SoC. It corrects the gain, phase and fractional
 delay of 16 receive channels in line (two lanes of 16-bit I/Q at 1.0 GHz,
-7 cycles of latency), drives a 15-bit maximal-length code to the front end's
+or 1.2 GHz in its faster grade `abeam_cal_1g2`, 7 cycles of latency), drives a 15-bit maximal-length code to the front end's
 injector, correlates the corrected samples against it over dumps of 1,024
 samples, and updates a four-state Kalman filter per channel with a
 microcoded estimator. It is a flat ASAP7 macro with six SRAMs and an
 AHB-Lite register port on its own 250 MHz clock.
 
-![Cells of the routed layout of abeam_cal release 3.0 by unit, with its spare cells](doc/abeam_cal_layout.png)
+![Cells of the routed layout of abeam_cal_1g2, release 4.0, by unit, with its spare cells](doc/abeam_cal_layout.png)
 
-The picture shows the cells of the routed layout of release 3.0 (run rel30a)
-coloured by unit, without the supply mesh (`make units-picture`). Spare cells
-are drawn at least 2 um wide so that their clusters show. Cells that synthesis
-left without a unit name take the unit of most cells they connect to. The
-lanes lie on the west edge beside their pins, the estimator between them and
-the two SRAM columns on the east side.
+The picture shows the cells of the routed layout of the 1.2 GHz grade of
+release 4.0 (run rel40c) coloured by unit, without the supply mesh (`make
+units-picture GRADE=abeam_cal_1g2`). Spare cells are drawn at least 2 um
+wide so that their clusters show. Cells that synthesis left without a unit
+name take the unit of most cells they connect to. The lanes lie on the west
+edge beside their pins, the estimator between them and the two SRAM columns
+on the east side. The 1.0 GHz grade's layout has the same floorplan.
+
+## Release 4.0
+
+Release 4.0 is commit 11127f4 of 2026-12-26, tagged `v4.0`. It adds a
+faster grade of the block, `abeam_cal_1g2`, which closes `clk` at 1.2 GHz
+(833 ps) for 150 MS/s a channel and drops into the slot of `abeam_cal`: the
+same function at every port in every cycle, `ID`, latency, outline, pins,
+SRAMs and scan ports, and the same port budgets in picoseconds. Both grades
+are built from the same RTL and constraints by one `make signoff`, and
+`abeam_cal` stays the 1.0 GHz grade. `GRADE=abeam_cal_1g2` selects the new
+grade for any other target.
+
+* Constraints: the core period is one variable, `CORE_PERIOD_PS`, which each
+  grade sets (the flow's make settings and the sign-off modes' `vars`), and
+  every bound of one core cycle is derived from it.
+* Plan: "Abeam-CAL specification", section "Speed grade 1.2 GHz", with the
+  slack of release 3.0's netlist at 833 ps by class, the fix of each class
+  and its expected slack, the Vt rule and the port paths. Its review is row
+  DR-20 of "Design review".
+* Layout of the grade: an LVT netlist, setup repair that may rebuild logic
+  and gives SLVT to late paths, and chains that end at their `scan_out` pin
+  (flow/settings_1g2.tcl). Both grades now keep the port registers within
+  10 ps of the mean clock arrival at both corners, by pairs of LVT buffers
+  at the tree and a Vt trim of their buffers on the routed wires.
+* Bench: the grade's configuration runs the bench at `+period_ns=0.833` in
+  every run but three. `history` runs at 4 ns in both grades, as it tests
+  equal clocks. `enable_sweep` and `fill_irq` run at 1 ns, because their
+  cases place bus writes in exact core cycles for an `hclk` of four core
+  cycles, and at 0.833 ns they land a few cycles later.
+
+RTL freeze: release 4.0's RTL is release 3.0's, that of commit 03d796a. No
+class of path needed an RTL change (runs/, "Release 4.0"), so no file of
+`rtl/` changed, and nothing needed a proof or a lockstep run against release
+3.0. `make lockstep` and `make hold-check` still run release 3.0's lockstep
+against release 2.1 and its operand hold assertions, at each grade's clock.
+
+On a clean checkout of 11127f4 (run rel40c, `make signoff JOBS=6 THREADS=6 RECORD=--record`, both grades side by side, 42 minutes):
+
+| run | verdict |
+|---|---|
+| `make ci` | 19 passed, 0 failed, in 16 minutes 28 seconds on a clean checkout of a1e77db, whose changes since 11127f4 are those listed below |
+| `make signoff`, sign-off command | SIGNOFF PASS at `abeam_cal` and at `abeam_cal_1g2`, 28 checks each, figures written to runs/signoff.csv with `--record` |
+| `make signoff`, view read-backs | all 9 pass for each grade, and each fails on its bad inputs |
+| `make signoff`, own checks | all pass for both grades but partial-load power (63.8% and 63.6% against 60%) and the 1.2 GHz grade's full-load power (17.002 mW against 16.36 mW), and each fails on its bad input |
+
+The commits after 11127f4 add the run's record (runs/signoff.csv, written by
+`--record`), the power tables of runs/power/r40, the pending rows and the
+documents. None changes the RTL, the constraints, the bench, the flow's
+scripts or settings, or the sign-off configuration.
+
+**Neither grade is signed off as a whole.** Both miss partial-load power, as
+every release has, and the 1.2 GHz grade misses its full-load bar by
+0.64 mW (3.9%). Closing 833 ps costs about 1 mW over release 3.0 scaled by
+the clock, half of it in the filters' and complex gains' multipliers, and no
+attempt that kept timing, the clock slew limit and the port offsets saved
+more than 0.02 mW once routed (runs/, "Release 4.0"). Both misses stand in
+signoff/pending with their figures and causes.
+
+| target | limit | 3.0 (28cf53b) | 4.0 `abeam_cal` | 4.0 `abeam_cal_1g2` |
+|---|---|---|---|---|
+| sign-off command | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 28 checks |
+| clock | 1.0 GHz, 1.2 GHz for the grade | 1.0 GHz | 1.0 GHz | 1.2 GHz (833 ps) |
+| setup at SS, func / shift | 0 | +37.4 / +267.0 ps | +33.2 / +269.6 ps | +17.1 / +195.9 ps |
+| hold at FF, 8 ps uncertainty | 0 | +7.4 ps | +7.6 ps | +6.3 ps |
+| static IR drop per rail | 3% | 1.42% | 1.42% | 1.68% (SRAMs at 4.8, 3.6, 2.4 mW) |
+| utilization | 54%, within 3 points | 53.78% | 53.80% | 55.02% |
+| hold cells at the end, by pin | as few as the cause allows | 258 (34 on scan inputs) | 315 (26 on scan inputs) | 1,912 (98 on scan inputs) |
+| port registers from the mean arrival, SS / FF, sign-off parasitics | within 10 ps (own check) | 6.4 / 15.7 ps | 6.7 / 7.7 ps | 5.1 / 6.9 ps |
+| SLVT share of cells | at most 28% | 4.9% | 4.9% | 3.9% |
+| standard-cell leakage at TT | -- | 39.7 uW | 39.7 uW | 85.8 uW (SLVT 18.8 uW) |
+| flops behind clock gates | at least 90% | 96.7% | 96.7% | 96.7% |
+| full scan | every register on a chain | 11,584 of 11,584 | 11,584 of 11,584 | 11,584 of 11,584 |
+| full load at TT | 13.633 mW, 16.36 mW for the grade | 13.396 mW | 13.355 mW | 17.002 mW, **missed** |
+| partial load (8 of 16) | at most 60% of full | 63.9% | 63.8% (8.526 mW), **missed** | 63.6% (10.814 mW), **missed** |
+| idle | at most 15% of full | 9.9% | 9.8% (1.313 mW) | 9.9% (1.688 mW) |
+| outline and pins | release 1.0's | kept | kept (`pins-kept`) | kept (`pins-kept`) |
+| throughput, latency, update ratio | 2 per cycle, 10 cycles, 1.0 | 2, 7, 0.46 | 2, 7, 0.46 | 2, 7, 0.46 |
+| coverage of lines and branches | 90% | 98.6%, 98.2% | 98.6%, 98.2% | 98.6%, 98.2% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30/30, 18/20 | 30/30, 18/20 | 30/30, 18/20 |
+| spare cells | about 1% of cells | 513, 95% within 20.2 um | 513, median 11.0 to 11.3 um, 95% within 20.0 um | 513, median 11.0 to 11.3 um, 95% within 20.6 um |
+| cells placed | about 50,000 planned | 47,372 | 47,433 | 49,915 |
+
+The grade's worst setup path is `rx_valid` into lane 1's sample registers,
+the strobe into the P0 load enable. Its setup and hold have less slack than
+the 1.0 GHz grade's and its hold cells are six times as many, since its LVT
+cells are faster at FF. The slack by class at 833 ps, on the sign-off
+extraction at SS (`make slack-classes SLACK_STAGE=final`):
+
+| class | release 3.0's netlist at 833 ps, tree (m0) | plan, expected | 4.0 `abeam_cal_1g2`, signed | 4.0 `abeam_cal` at 1.0 GHz, signed |
+|---|---|---|---|---|
+| port paths | -132.9 ps, 97 failing | +10 ps | +17.8 ps | +101.4 ps |
+| filter products and gain multiply | -58.1 ps, 121 | +15 ps | +25.6 ps | +32.9 ps |
+| correlator adders | -37.7 ps, 195 | +25 ps | +23.6 ps | +100.7 ps |
+| coefficient bus, history writes, code | -28.8 ps, 3 | +25 ps | +48.7 ps | +121.1 ps |
+| estimator MAC, CORDIC and SRAM reads | -67.4 ps, 101 | +15 ps | +32.1 ps | +37.7 ps |
+| clock-gate enables, slot control and other | -17.0 ps, 1 | >50 ps | >150 ps | >150 ps |
+
+The 1.0 GHz grade is laid out with the new port clock steps, so its layout
+differs from release 3.0's at the port registers: the offset at FF fell from
+15.7 to 7.7 ps, and hold repair added 57 cells more. Its other figures
+repeat release 3.0's within 4.2 ps of setup and 0.04 mW.
+
+Open after release 4.0: partial-load power in both grades (63.8% and
+63.6%); the 1.2 GHz grade's full-load power (17.002 mW against 16.36 mW);
+the two control mutants that survive the sign-off command's mutant check;
+the counter gate, counted but not judged by the gating check;
+`enable_sweep` and `fill_irq`, which hold their exact landings only at the
+default `hclk` phase and at 1 ns; the four-state simulation, which runs at
+1 ns in both grades; the grade's views compared with the 1.0 GHz grade's
+only through their read-backs; and what "Abeam-CAL integration notes" lists
+under "What was not checked".
 
 ## Release 3.0
 
@@ -323,13 +435,14 @@ checkout of that commit:
 | 1.1 | 9f7a054 | `v1.1` | release 1.0 and its functional ECO (DR-16) |
 | 2.0 | 5e3d876 | `v2.0` | the base layout of release 2.0 |
 | 2.1 | 569daf2 | `v2.1` | release 2.1's base with its spare cells, then its metal-only ECO |
+| 3.0 | 28cf53b | `v3.0` | release 3.0's layout at 1.0 GHz |
 
 runs/ keeps their records, and the README of each commit gives their
 verdicts: SIGNOFF PASS for each, with partial-load power missed (64.8%,
-64.0%, 65.2% and 64.9%). The sign-off command's lock item compares the
+64.0%, 65.2%, 64.9% and 63.9%). The sign-off command's lock item compares the
 checkout with today's lock (the limits, the constraints and release 2.1's
 testbench as `tb/abeam_cal_tb.sv`), not with the lock that the release was
-signed off against. It therefore fails on the bench at all four commits,
+signed off against. It therefore fails on the bench at the first four commits,
 whose `tb/abeam_cal_tb.sv` is an earlier bench (at 569daf2 release 2.0's,
 which the ECO patches in a copy).
 
@@ -344,8 +457,8 @@ which the ECO patches in a copy).
 
 ## Open and closed
 
-Closed: the specification with the estimator chapter, interface and
-design-review table (DR-1 to DR-19); the reference model and its cases,
+Closed: the specification with the estimator chapter and the 1.2 GHz
+grade's timing plan, interface and design-review table (DR-1 to DR-20); the reference model and its cases,
 `enable_sweep` included, whose `CHAN_EN` writes land in each cycle from k-1
 to k+2 around a chirp round's slot-0 sample; the full RTL; the testbench;
 constraints by mode; synthesis, floorplan with the outline and the pins
@@ -359,15 +472,18 @@ the sign-off command's whole run; the project's own checks (four-state
 simulation, scan shift through every chain, full scan, pins against release
 1.0's, gating of every new gate, landing of the sweep's writes, utilization,
 SLVT share, clock gating, power at TT and power by unit, the operand hold
-assertions and the lockstep check against release 2.1), each seen to fail on
-its bad input. CI runs the model and case checks, the function checks with
+assertions and the lockstep check against release 2.1, the port registers'
+offsets and the leakage by Vt), each seen to fail on its bad input, for both
+speed grades. CI runs the model and case checks, the function checks with
 coverage and mutants, the flow through placement with its checks,
 equivalence, the early sign-off, the landing and gating checks, the hold
 assertions and the lockstep check, the spare distance of the placed design,
-and the ECO splice on its bad inputs.
+and the ECO splice on its bad inputs, and for the 1.2 GHz grade its bench at
+0.833 ns, its flow through placement and its early sign-off.
 
-Open: partial-load power in every release, with its cause by unit in runs/
-and the row in signoff/pending, and the items listed under "Release 3.0".
+Open: partial-load power in every release and the 1.2 GHz grade's full-load
+power, with their causes by unit in runs/ and their rows in signoff/pending,
+and the items listed under "Release 4.0".
 
 ## Use
 
@@ -379,9 +495,12 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, case regeneration, bench, coverage and mutants, the flow to placement with its checks, equivalence, the early sign-off, the landing and gating checks, the hold assertions and the lockstep check against release 2.1 with their failing copies, the spare distance, and the ECO splice's failing cases (about 12 minutes) |
-| `make signoff` | release 3.0: the layout and the views with their read-backs, the whole sign-off command and the own checks (about 50 minutes on 15 cores); the power reports are kept in build/own/channels16/power, with excerpts in runs/power |
-| `make layout` | synthesis to GDS of the base in build/flow/channels16 (about 3 minutes) |
+| `make ci` | the test command: model checks, case regeneration, bench, coverage and mutants, the flow to placement with its checks, equivalence, the early sign-off, the landing and gating checks, the hold assertions and the lockstep check against release 2.1 with their failing copies, the spare distance, the ECO splice's failing cases, and the 1.2 GHz grade's bench, flow to placement and early sign-off (about 17 minutes) |
+| `make signoff` | release 4.0, both grades side by side: the layouts and the views with their read-backs, the whole sign-off command and the own checks of each (about 50 minutes on 15 cores with `JOBS=6 THREADS=6`); the power reports are kept in build/own/channels16/power and build/own/channels16_1g2/power, with excerpts in runs/power |
+| `GRADE=abeam_cal_1g2` | with any target below, the 1.2 GHz grade: flow run build/flow/channels16_1g2, its settings and its sign-off configuration |
+| `make layout` | synthesis to GDS in build/flow/channels16, or build/flow/channels16_1g2 for the grade (about 10 minutes) |
+| `make slack-classes` | setup slack at SS by path class, at the tree (`SLACK_STAGE=cts`), at placement or on the final layout with the sign-off extraction (`SLACK_STAGE=final`) |
+| `make port-offsets`, `make leakage-vt` | the port registers' offsets from the mean clock arrival at SS and FF, and the leakage at TT by Vt, of the final layout (with `OWN_*` as `make signoff` sets them) |
 | `make spare-distance`, `make spare-distance-fail` | the distance from the logic to the nearest spare of each kind, and the script on a DEF without spares, which must fail |
 | `make eco-wires FLOW_RUN=eco`, `make gds-layers FLOW_RUN=eco` | the ECO's wiring and GDS layers against the base's |
 | `make eco-route-trial`, `make eco-splice-fail` | the routing of touched nets on a mock change of a routed DEF, and the splice and its comparison on bad inputs |
@@ -392,8 +511,8 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make fold-proof` | the placed netlist of a flow run proved equal to release 2.1's patched RTL (commit 569daf2 and its ECO patch) |
 | `make lockstep`, `make lockstep-fail` | release 3.0 against release 2.1 on every bench run, outputs and the changed modules' registers in every cycle, and three RTL copies that each change one register, which must fail |
 | `make hold-check`, `make hold-check-fail` | the operand hold assertions of the correlators and delay lines on every bench run, and three RTL copies that read their operands as release 2.1 did, which must fail |
-| `make eco-src`, `make eco-layout ECO_NAME=NAME` | a later metal-only ECO of the routed base to the patches and spare netlist in eco/, in build/flow/eco ("Abeam-CAL ECO flow"); eco/ holds none for release 3.0 |
-| `make units-picture` | the units picture of a layout, in build/flow/RUN/units.png (the one above from run rel30a) |
+| `make eco-src`, `make eco-layout ECO_NAME=NAME` | a later metal-only ECO of the routed base to the patches and spare netlist in eco/, in build/flow/eco ("Abeam-CAL ECO flow"); eco/ holds none for release 4.0 |
+| `make units-picture` | the units picture of a layout, in build/flow/RUN/units.png (the one above from run rel40c with `GRADE=abeam_cal_1g2`) |
 | `make place` | synthesis to placed timing |
 | `make cases` | regenerate tests/cases from the reference model |
 | `make bench` | the sign-off command's lock, design and bench checks |
