@@ -855,15 +855,31 @@ slack at SS, the block's worst setup path.
 The grade's cells are LVT, and SLVT is a choice of setup repair, not a
 stock setting. Synthesis maps the logic and the registers to LVT alone, the
 tree is built of LVT buffers, and every repair of the layout is barred from
-RVT, so RVT stays only in the cells that the RTL instantiates and in the
-spare cells. Setup repair gives SLVT only to cells of paths that miss the
-margin of 10 ps, which are those of the classes above, 5 to 10% of the cells
-against the limit of 28%. Shift-mode hold repair runs after every setup
-repair, so scan hops through faster cells are repaired too. ``make
-leakage-vt`` gives the leakage by flavour at TT. RVT registers and an RVT
-tree saved 0.56 mW at the tree but 0.02 mW once routed (runs x9 and g2), and
-an RVT tree left the ``cx*`` registers behind their clock gate 20 ps late,
-so neither is taken.
+RVT. Setup repair gives SLVT only to cells of paths that miss the margin of
+10 ps, which are those of the classes above, 5 to 10% of the cells against
+the limit of 28%. Shift-mode hold repair runs after every setup repair, so
+scan hops through faster cells are repaired too.
+
+Once the layout is routed, the Vt recovery gives the slower flavour back
+where the timing on the extracted wires allows it: each LVT cell whose
+paths keep the repairs' margin of 10 ps at SS takes its RVT twin, and each
+SLVT cell that can its LVT twin. Hold at FF may not fall below the routed
+hold margin of 8 ps in functional mode or in scan shift, and no endpoint
+may fall below the setup margin, or below its own slack where that was
+already less, by more than 1 ps, which covers the clock arrivals that a
+register's lighter clock pin moves on its leaf. The tree's buffers, the
+clock gates and the cells that the flow keeps untouched keep their flavour,
+and so do XOR2 and XNOR2, since the fast Liberty of their RVT cells lacks
+the timing group from A to Y, which the timer then passes by. A flavour
+keeps the footprint and pins, so no wire moves. On the release layout of
+release 4.0 about 39,000 of the 47,000 LVT and SLVT logic cells and
+registers change flavour, and full load falls by about 0.7 mW, from
+17.00 mW (runs/, "Release 4.0"). ``make leakage-vt`` gives the leakage by
+flavour at TT. RVT registers and an RVT tree built at the clock tree stage
+saved 0.56 mW at the tree but 0.02 mW once routed (runs x9 and g2), since
+the repairs after the tree spent it again, and an RVT tree left the
+``cx*`` registers behind their clock gate 20 ps late, so the tree stays
+LVT.
 
 The ``pn_*`` registers drive their pins through an inverter and an output
 buffer. At SS with 10 fF on the pin the path from the clock pin takes 149 ps
@@ -924,5 +940,7 @@ with larger and rebuilt cells, and 0.34 mW in the LVT registers. RVT
 registers and tree, power recovery, other synthesis periods and Vt
 mixes saved at most 0.02 mW once routed, and a slower clock edge that saved
 0.3 to 0.4 mW broke the clock slew limit, setup or the port offsets
-(runs/, "Release 4.0"). The grade therefore misses the full-load bar, which
-stands in signoff/pending with partial load.
+(runs/, "Release 4.0"). The Vt recovery after routing takes back most of
+the Vt cost: the release layout of release 4.0 without it drew 17.002 mW
+(run rel40c), and with it on the same routed wires about 16.30 mW, under
+the bar. The figure of the release run is in the README.

@@ -12,19 +12,30 @@ set block [ord::get_db_block]
 set reports $::env(FLOW_OUT)/reports
 file mkdir $reports
 
-# Give the port registers' clock buffers the flavours that the routing stage chose
-set file [open $reports/port_trim.tsv]
-gets $file
-while {[gets $file line] >= 0} {
-    lassign [split $line \t] name master
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} {
-        error "finish: no clock buffer $name to trim"
+# Give the cells of the Vt recovery and the port registers' clock buffers the flavours that the routing
+# stage chose
+foreach {swaps verbose} {vt_recovery 0 port_trim 1} {
+    set file [open $reports/$swaps.tsv]
+    gets $file
+    set count 0
+    while {[gets $file line] >= 0} {
+        lassign [split $line \t] name master
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            error "finish: no cell $name of $swaps.tsv"
+        }
+        $inst swapMaster [[ord::get_db] findMaster $master]
+        if {[[$inst getMaster] getName] ne $master} {
+            error "finish: $name did not take $master"
+        }
+        if {$verbose} {
+            puts "finish: $name is now $master"
+        }
+        incr count
     }
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    puts "finish: $name is now $master"
+    close $file
+    puts "finish: $count cells take the flavours of $swaps.tsv"
 }
-close $file
 
 # Fill every gap in the rows
 filler_placement $fill_cells

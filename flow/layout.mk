@@ -26,7 +26,7 @@ cts: $(FLOW_DIR)/7_cts.odb
 
 # global and detailed routing
 $(STAMPS)/route.sha: $(FLOW_DIR)/7_cts.odb FORCE
-	$(call record,$@,$(FLOW_DIR)/7_cts.odb flow/route.tcl flow/port_trim.tcl $(LAYOUT_SETTINGS) $(SDC_FILES),ROUTE_THREADS=$(ROUTE_THREADS))
+	$(call record,$@,$(FLOW_DIR)/7_cts.odb flow/route.tcl flow/vt_recovery.tcl flow/port_trim.tcl $(LAYOUT_SETTINGS) $(SDC_FILES),ROUTE_THREADS=$(ROUTE_THREADS))
 
 $(FLOW_DIR)/8_route.odb: $(STAMPS)/route.sha
 	@echo "flow: global and detailed routing"
@@ -37,7 +37,7 @@ route: $(FLOW_DIR)/8_route.odb
 
 # fill and final views
 $(STAMPS)/finish.sha: $(FLOW_DIR)/8_route.odb FORCE
-	$(call record,$@,$(FLOW_DIR)/8_route.odb $(FLOW_DIR)/reports/port_trim.tsv $(FLOW_DIR)/scan_chains.tsv flow/finish.tcl flow/final_checks.tcl $(LAYOUT_SETTINGS) $(SDC_FILES))
+	$(call record,$@,$(FLOW_DIR)/8_route.odb $(FLOW_DIR)/reports/port_trim.tsv $(FLOW_DIR)/reports/vt_recovery.tsv $(FLOW_DIR)/scan_chains.tsv flow/finish.tcl flow/final_checks.tcl $(LAYOUT_SETTINGS) $(SDC_FILES))
 
 $(FLOW_DIR)/9_final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(STAMPS)/finish.sha
 	@echo "flow: fill and final views"

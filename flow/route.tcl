@@ -114,10 +114,24 @@ extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
 
 # Trim the port registers' clocks on the extracted wires
 source flow/port_trim.tcl
+
+# Give slower Vt flavours to the cells with slack to spare on the extracted wires and the trimmed clocks,
+# where the grade asks for it
+if {$vt_recovery} {
+    source flow/vt_recovery.tcl
+} else {
+    set file [open $reports/vt_recovery.tsv w]
+    puts $file "instance\tmaster"
+    close $file
+}
+
 report_checks -path_delay max -corner slow -group_path_count $timing_paths -endpoint_path_count 1 -format end > $reports/route_setup.rpt
 report_checks -path_delay max -corner slow -group_path_count $timing_paths -endpoint_path_count 1 -fields {fanout cap slew} -digits 1 > $reports/route_setup_paths.rpt
 report_checks -path_delay min -corner fast -group_path_count $timing_paths -endpoint_path_count 1 -format end > $reports/route_hold.rpt
 set figures [dict merge [dict create drc_violations $violations antenna_nets $antennas] [clock_figures $port_register_ports]]
+if {$vt_recovery} {
+    dict set figures vt_recovery_swaps [dict size $vt_swapped]
+}
 
 # Check the limits with scan_en free, so that its tree is seen
 unset_case_analysis [get_ports $scan_enable_port]

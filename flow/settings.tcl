@@ -168,6 +168,17 @@ set hold_margin 8
 set hold_margin_routed 8
 set slvt_limit_pct 28
 
+# Vt recovery after routing (flow/vt_recovery.tcl), for a grade that sets vt_recovery to 1
+# LVT cells whose paths keep the setup margin of every repair (ps) at SS on the extracted wires take
+# RVT, in batches by slack above each threshold (ps), and then one at a time. A floor of 20 ps drew
+# 0.03 mW more at full load than one of 10 on the 1.2 GHz grade's release layout.
+set vt_recovery 0
+set vt_recovery_setup_floor $setup_margin
+set vt_recovery_thresholds {300 200 150 120 100 80 65 50 40 30 25}
+# An endpoint may end this much (ps) below its floor, for the clock arrivals that the registers' swaps
+# move without a swapped cell on the path (0.6 ps seen on the 1.2 GHz grade's release layout)
+set vt_recovery_tolerance 1.0
+
 # routing
 set route_setup_floor -20
 # Fillers come in every Vt flavour, since a gap takes the implant of its neighbours.

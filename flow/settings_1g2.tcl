@@ -1,8 +1,8 @@
 # Abeam-CAL 1.2 GHz grade settings
 
 # libraries
-# The grade's logic is LVT, and setup repair gives SLVT to the cells of late paths. RVT stays only
-# in the cells that the RTL and the spare mix name.
+# The grade's logic is LVT, and setup repair gives SLVT to the cells of late paths. RVT comes only from
+# the cells that the RTL and the spare mix name, and from the Vt recovery after routing.
 lappend dont_use_cells *_ASAP7_75t_R
 
 # scan stitching
@@ -13,3 +13,8 @@ set port_hold_cell HB4xp67_ASAP7_75t_L
 
 # timing repair
 set setup_repair_options {}
+
+# Vt recovery after routing
+# Closing 833 ps leaves most cells of the LVT netlist faster than their paths need, and LVT cells draw
+# more internal power than RVT ones (run rel40c: 17.002 mW at full load against the bar of 16.36 mW).
+set vt_recovery 1
