@@ -5,10 +5,10 @@
 # routing most cells are faster than their paths need, and LVT cells draw more internal power and
 # leakage than RVT ones. Each LVT cell whose paths keep vt_recovery_setup_floor ps of setup at SS takes
 # its RVT twin, and each SLVT cell that can its LVT twin. A flavour keeps the cell's footprint and pins,
-# so no wire changes. Hold at FF may not fall below hold_margin_routed, in functional mode and in scan
-# shift, and no endpoint's setup may fall below the floor, or below its own slack where that was already
-# less. Clock tree cells, clock gates and cells that the flow keeps untouched keep their flavour. So do
-# XOR2 and XNOR2, whose RVT cells' fast Liberty lacks the A-to-Y timing group, which the timer then passes by.
+# so no wire changes. Hold at FF may not fall below hold_margin_routed, and no endpoint's setup at SS below
+# the floor, or below its own slack where that was already less, in functional mode and in scan shift.
+# Clock tree cells, clock gates and cells that the flow keeps untouched keep their flavour. So do XOR2 and
+# XNOR2, whose RVT cells' fast Liberty lacks the A-to-Y timing group, which the timer then passes by.
 # The swaps are written to reports/vt_recovery.tsv, and the fill stage makes them in the routed database.
 
 set vt_block [ord::get_db_block]
@@ -121,6 +121,11 @@ dict for {pin entry} [vt_endpoints min $vt_hold_floor] {
     dict set vt_start_hold $pin [lindex $entry 0]
 }
 read_sdc constraints/shift.sdc
+set vt_start_shift_setup {}
+dict for {pin entry} [vt_endpoints max $vt_floor] {
+    dict set vt_start_shift_setup $pin [lindex $entry 0]
+}
+set vt_shift_setup_before [sta::worst_slack -max -corner slow]
 unset_case_analysis [get_ports $scan_enable_port]
 set vt_start_shift_hold {}
 dict for {pin entry} [vt_endpoints min $vt_hold_floor] {
@@ -129,8 +134,8 @@ dict for {pin entry} [vt_endpoints min $vt_hold_floor] {
 set vt_shift_hold_before [sta::worst_slack -min -corner fast]
 read_sdc $::env(SDC)
 set vt_before [list [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast]]
-puts [format "vt: %d LVT and %d SLVT candidates; setup %.1f ps at SS, hold %.1f ps at FF, shift hold %.1f ps" \
-    [dict size $vt_lvt] [dict size $vt_slvt] {*}$vt_before $vt_shift_hold_before]
+puts [format "vt: %d LVT and %d SLVT candidates; setup %.1f ps at SS, hold %.1f ps at FF, shift setup %.1f ps, shift hold %.1f ps" \
+    [dict size $vt_lvt] [dict size $vt_slvt] {*}$vt_before $vt_shift_setup_before $vt_shift_hold_before]
 
 # Swap LVT cells in batches, those with most slack first, and give back the swaps on paths that fall short
 set vt_swapped {}
@@ -188,13 +193,30 @@ foreach name $rest {
 puts [format "vt: one at a time, %d of %d swaps kept" [dict size $single] $tried]
 set vt_swapped [dict merge $vt_swapped $single]
 
+# Find the endpoints below their floors in both modes: setup in scan shift as the sign-off modes time it,
+# with scan_en held, and hold with scan_en free, as the routing stage repairs it
+proc vt_all_violations {} {
+    global vt_floor vt_hold_floor vt_start_setup vt_start_hold vt_start_shift_setup vt_start_shift_hold scan_enable_port
+    set found [concat [vt_violations max $vt_floor $vt_start_setup] [vt_violations min $vt_hold_floor $vt_start_hold]]
+    read_sdc constraints/shift.sdc
+    lappend found {*}[vt_violations max $vt_floor $vt_start_shift_setup]
+    set ::vt_shift_setup_after [sta::worst_slack -max -corner slow]
+    unset_case_analysis [get_ports $scan_enable_port]
+    lappend found {*}[vt_violations min $vt_hold_floor $vt_start_shift_hold]
+    set ::vt_shift_hold_after [sta::worst_slack -min -corner fast]
+    read_sdc $::env(SDC)
+    return $found
+}
+
 # Give back the swaps on paths that fell short through their neighbours' swaps, in both modes
+# The path ends of a mode are read before its constraints are read again, so each mode's are given back
+# in a round of their own.
 for {set round 0} {$round < 20} {incr round} {
     set count [vt_revert [concat [vt_violations max $vt_floor $vt_start_setup] [vt_violations min $vt_hold_floor $vt_start_hold]] vt_swapped]
     read_sdc constraints/shift.sdc
+    incr count [vt_revert [vt_violations max $vt_floor $vt_start_shift_setup] vt_swapped]
     unset_case_analysis [get_ports $scan_enable_port]
     incr count [vt_revert [vt_violations min $vt_hold_floor $vt_start_shift_hold] vt_swapped]
-    set vt_shift_hold_after [sta::worst_slack -min -corner fast]
     read_sdc $::env(SDC)
     if {$count == 0} {
         break
@@ -236,17 +258,17 @@ for {set round 0} {$round < 5} {incr round} {
 }
 
 # Check the result
-set vt_violating [concat [vt_violations max $vt_floor $vt_start_setup] [vt_violations min $vt_hold_floor $vt_start_hold]]
+set vt_violating [vt_all_violations]
 if {[llength $vt_violating]} {
-    error "vt: [llength $vt_violating] endpoints below their floor after the recovery, first [get_full_name [[lindex $vt_violating 0] pin]]"
+    error "vt: [llength $vt_violating] endpoints below their floor after the recovery, in the functional or the shift mode"
 }
 set vt_counts {L 0 SL 0}
 dict for {name entry} $vt_swapped {
     dict incr vt_counts [expr {[string match *_SL [[lindex $entry 1] getName]] ? "SL" : "L"}]
 }
-puts [format "vt: %d LVT cells take RVT and %d SLVT cells LVT; setup %.1f ps at SS, hold %.1f ps at FF, shift hold %.1f ps" \
+puts [format "vt: %d LVT cells take RVT and %d SLVT cells LVT; setup %.1f ps at SS, hold %.1f ps at FF, shift setup %.1f ps, shift hold %.1f ps" \
     [dict get $vt_counts L] [dict get $vt_counts SL] [sta::worst_slack -max -corner slow] [sta::worst_slack -min -corner fast] \
-    $vt_shift_hold_after]
+    $vt_shift_setup_after $vt_shift_hold_after]
 
 # Record the swaps for the fill stage
 set file [open $reports/vt_recovery.tsv w]
