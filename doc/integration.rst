@@ -255,7 +255,7 @@ Release 4.0 and the 1.2 GHz grade
 ---------------------------------
 
 Release 4.0 comes in two grades built from the same RTL and constraints
-(run rel40c, commit 11127f4). ``abeam_cal`` runs ``clk`` at 1.0 GHz, and
+(run rel40e, commit 0de19ee). ``abeam_cal`` runs ``clk`` at 1.0 GHz, and
 ``abeam_cal_1g2`` at 1.2 GHz (833 ps). Take each grade's views from its own
 flow run, written by ``make signoff``: ``build/flow/channels16/views/`` for
 ``abeam_cal`` and ``build/flow/channels16_1g2/views/`` for ``abeam_cal_1g2``.
@@ -278,20 +278,25 @@ item                              ``abeam_cal``             ``abeam_cal_1g2``
 ================================= ========================= =========================
 ``clk`` in the Liberty and SDC    1000 ps                   833 ps
 one-cycle bounds in the SDC       1000 ps                   833 ps
-``clk`` to ``cx_valid``, SS       509.6 / 479.5 ps          486.9 / 462.3 ps
+``clk`` to ``cx_valid``, SS       509.6 / 479.5 ps          535.2 / 505.8 ps
 (late / early)
-``clk`` to ``cx_valid``, FF       267.5 / 257.1 ps          269.9 / 260.5 ps
+``clk`` to ``cx_valid``, FF       267.5 / 257.1 ps          285.3 / 274.3 ps
 (late / early)
-port registers from the mean      6.7 / 7.7 ps              5.1 / 6.9 ps
+port registers from the mean      6.7 / 7.7 ps              5.0 / 7.0 ps
 arrival, SS / FF
-full, partial and idle power      13.355, 8.526,            17.002, 10.814,
-at TT                             1.313 mW                  1.688 mW
+full, partial and idle power      13.355, 8.526,            16.304, 10.365,
+at TT                             1.313 mW                  1.619 mW
+standard-cell leakage at TT       39.7 uW                   31.6 uW
 static drop per rail              1.42%                     1.68%
 SRAM power in the drop analysis   4, 3 and 2 mW             4.8, 3.6 and 2.4 mW
-cells, SLVT share                 47,433, 4.9%              49,915, 3.9%
+cells                             47,433                    49,915
+LVT, RVT and SLVT share of cells  18.0%, 77.1%, 4.9%        18.0%, 79.4%, 2.6%
 ================================= ========================= =========================
 
-The grade's Liberty views give ``clk`` 833 ps, and its SDC views set the
+The grade's output registers and their buffers are mostly RVT after its
+Vt recovery, so its outputs come later after ``clk`` than the 1.0 GHz
+grade's (``cx_valid`` 25.6 ps later at SS), within the same budgets. The
+grade's Liberty views give ``clk`` 833 ps, and its SDC views set the
 one-cycle bounds of the crossings and of the reset pins to 833 ps (2,633 ps
 for ``hresetn`` to the AHB outputs). Time the grade with its own views at
 both corners. Its chains hold the same flops in another order: take the

@@ -871,10 +871,12 @@ register's lighter clock pin moves on its leaf. The tree's buffers, the
 clock gates and the cells that the flow keeps untouched keep their flavour,
 and so do XOR2 and XNOR2, since the fast Liberty of their RVT cells lacks
 the timing group from A to Y, which the timer then passes by. A flavour
-keeps the footprint and pins, so no wire moves. On the release layout of
-release 4.0 about 39,000 of the 47,000 LVT and SLVT logic cells and
-registers change flavour, and full load falls by about 0.7 mW, from
-17.00 mW (runs/, "Release 4.0"). ``make leakage-vt`` gives the leakage by
+keeps the footprint and pins, so no wire moves. On release 4.0's release
+layout 38,949 of 45,409 LVT cells take RVT and 619 of 1,914 SLVT cells
+LVT, and full load falls by 0.70 mW, from 17.002 mW (run rel40e; runs/,
+"Release 4.0"). The classes of the plan then end 10.9 to 13.0 ps above
+zero on the sign-off extraction, where the repairs alone left them 17.8 to
+48.7 ps (run rel40c), and SLVT is 2.6% of the cells. ``make leakage-vt`` gives the leakage by
 flavour at TT. RVT registers and an RVT tree built at the clock tree stage
 saved 0.56 mW at the tree but 0.02 mW once routed (runs x9 and g2), since
 the repairs after the tree spent it again, and an RVT tree left the
@@ -941,6 +943,6 @@ registers and tree, power recovery, other synthesis periods and Vt
 mixes saved at most 0.02 mW once routed, and a slower clock edge that saved
 0.3 to 0.4 mW broke the clock slew limit, setup or the port offsets
 (runs/, "Release 4.0"). The Vt recovery after routing takes back most of
-the Vt cost: the release layout of release 4.0 without it drew 17.002 mW
-(run rel40c), and with it on the same routed wires about 16.30 mW, under
-the bar. The figure of the release run is in the README.
+the Vt cost: the release layout without it drew 17.002 mW (run rel40c),
+and with it on the same routed wires 16.304 mW (run rel40e), under the
+bar.

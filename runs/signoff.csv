@@ -28,11 +28,11 @@ abeam_cal_1g2,core_area_um2,21662.1
 abeam_cal_1g2,die_area_um2,22964.1
 abeam_cal_1g2,excepted_endpoints,4164
 abeam_cal_1g2,exceptions,13
-abeam_cal_1g2,hold_slack_ns,0.006278
+abeam_cal_1g2,hold_slack_ns,0.008235
 abeam_cal_1g2,max_delays_ns,3.466
 abeam_cal_1g2,period_ns,0.833
-abeam_cal_1g2,power_mw,41.6294
-abeam_cal_1g2,setup_slack_ns,0.01709
+abeam_cal_1g2,power_mw,40.9947
+abeam_cal_1g2,setup_slack_ns,0.011704
 abeam_cal_1g2,synth_cells,44849
 abeam_cal_1g2,timed_endpoints,47652
 abeam_cal_1g2,update_budget_ratio,0.464844

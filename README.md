@@ -12,7 +12,8 @@ AHB-Lite register port on its own 250 MHz clock.
 ![Cells of the routed layout of abeam_cal_1g2, release 4.0, by unit, with its spare cells](doc/abeam_cal_layout.png)
 
 The picture shows the cells of the routed layout of the 1.2 GHz grade of
-release 4.0 (run rel40c) coloured by unit, without the supply mesh (`make
+release 4.0 (run rel40e, byte for byte the picture of run rel40c, since
+the Vt recovery moves no cell) coloured by unit, without the supply mesh (`make
 units-picture GRADE=abeam_cal_1g2`). Spare cells are drawn at least 2 um
 wide so that their clusters show. Cells that synthesis left without a unit
 name take the unit of most cells they connect to. The lanes lie on the west
@@ -21,14 +22,16 @@ on the east side. The 1.0 GHz grade's layout has the same floorplan.
 
 ## Release 4.0
 
-Release 4.0 is commit 11127f4 of 2026-12-26, tagged `v4.0`. It adds a
+Release 4.0 is commit 0de19ee of 2026-12-26, tagged `v4.0`. It adds a
 faster grade of the block, `abeam_cal_1g2`, which closes `clk` at 1.2 GHz
 (833 ps) for 150 MS/s a channel and drops into the slot of `abeam_cal`: the
 same function at every port in every cycle, `ID`, latency, outline, pins,
 SRAMs and scan ports, and the same port budgets in picoseconds. Both grades
 are built from the same RTL and constraints by one `make signoff`, and
 `abeam_cal` stays the 1.0 GHz grade. `GRADE=abeam_cal_1g2` selects the new
-grade for any other target.
+grade for any other target. The tag first stood on 11127f4 (run rel40c),
+whose grade missed its full-load bar at 17.002 mW; it now stands on the
+commit of release run rel40e.
 
 * Constraints: the core period is one variable, `CORE_PERIOD_PS`, which each
   grade sets (the flow's make settings and the sign-off modes' `vars`), and
@@ -39,9 +42,14 @@ grade for any other target.
   DR-20 of "Design review".
 * Layout of the grade: an LVT netlist, setup repair that may rebuild logic
   and gives SLVT to late paths, and chains that end at their `scan_out` pin
-  (flow/settings_1g2.tcl). Both grades now keep the port registers within
-  10 ps of the mean clock arrival at both corners, by pairs of LVT buffers
-  at the tree and a Vt trim of their buffers on the routed wires.
+  (flow/settings_1g2.tcl). Once routed, a Vt recovery on the extracted
+  wires (flow/vt_recovery.tcl) gives RVT to each LVT cell, and LVT to each
+  SLVT cell, whose paths keep the repairs' 10 ps setup margin at SS and
+  8 ps of hold at FF in both modes: 38,949 and 619 cells in rel40e, which
+  took full load from 17.002 to 16.304 mW. Both grades keep the port
+  registers within 10 ps of the mean clock arrival at both corners, by pairs
+  of LVT buffers at the tree and a Vt trim of their buffers on the routed
+  wires.
 * Bench: the grade's configuration runs the bench at `+period_ns=0.833` in
   every run but three. `history` runs at 4 ns in both grades, as it tests
   equal clocks. `enable_sweep` and `fill_irq` run at 1 ns, because their
@@ -54,45 +62,44 @@ class of path needed an RTL change (runs/, "Release 4.0"), so no file of
 3.0. `make lockstep` and `make hold-check` still run release 3.0's lockstep
 against release 2.1 and its operand hold assertions, at each grade's clock.
 
-On a clean checkout of 11127f4 (run rel40c, `make signoff JOBS=6 THREADS=6 RECORD=--record`, both grades side by side, 42 minutes):
+On a clean checkout of 0de19ee (run rel40e, `make signoff JOBS=6 THREADS=6 RECORD=--record`, both grades side by side, 42 minutes):
 
 | run | verdict |
 |---|---|
-| `make ci` | 19 passed, 0 failed, in 16 minutes 28 seconds on a clean checkout of a1e77db, whose changes since 11127f4 are those listed below |
+| `make ci` | not yet run on 0de19ee or later; the last run, on a clean checkout of a1e77db (before the Vt recovery), gave 19 passed, 0 failed, in 16 minutes 28 seconds |
 | `make signoff`, sign-off command | SIGNOFF PASS at `abeam_cal` and at `abeam_cal_1g2`, 28 checks each, figures written to runs/signoff.csv with `--record` |
 | `make signoff`, view read-backs | all 9 pass for each grade, and each fails on its bad inputs |
-| `make signoff`, own checks | all pass for both grades but partial-load power (63.8% and 63.6% against 60%) and the 1.2 GHz grade's full-load power (17.002 mW against 16.36 mW), and each fails on its bad input |
+| `make signoff`, own checks | all pass for both grades but partial-load power (63.8% and 63.6% against 60%), and each fails on its bad input |
 
-The commits after 11127f4 add the run's record (runs/signoff.csv, written by
-`--record`), the power tables of runs/power/r40, the pending rows and the
-documents. None changes the RTL, the constraints, the bench, the flow's
+The commits after 0de19ee add the run's record (runs/signoff.csv, written by
+`--record`), the excerpts of its sign-off logs in runs/signoff, the power
+tables of runs/power/r40, the pending row and the documents. None changes the RTL, the constraints, the bench, the flow's
 scripts or settings, or the sign-off configuration.
 
-**Neither grade is signed off as a whole.** Both miss partial-load power, as
-every release has, and the 1.2 GHz grade misses its full-load bar by
-0.64 mW (3.9%). Closing 833 ps costs about 1 mW over release 3.0 scaled by
-the clock, half of it in the filters' and complex gains' multipliers, and no
-attempt that kept timing, the clock slew limit and the port offsets saved
-more than 0.02 mW once routed (runs/, "Release 4.0"). Both misses stand in
-signoff/pending with their figures and causes.
+**Neither grade is signed off as a whole**, since both miss partial-load
+power, as every release has; that miss is the one that the release allows,
+and it stands in signoff/pending with both grades' figures. Every other
+target of both grades is met. The 1.0 GHz grade's layout is byte for byte
+release 4.0's first release layout (run rel40c), and the 1.2 GHz grade's is
+rel40c's routed layout with the Vt recovery's swaps.
 
 | target | limit | 3.0 (28cf53b) | 4.0 `abeam_cal` | 4.0 `abeam_cal_1g2` |
 |---|---|---|---|---|
 | sign-off command | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 28 checks |
 | clock | 1.0 GHz, 1.2 GHz for the grade | 1.0 GHz | 1.0 GHz | 1.2 GHz (833 ps) |
-| setup at SS, func / shift | 0 | +37.4 / +267.0 ps | +33.2 / +269.6 ps | +17.1 / +195.9 ps |
-| hold at FF, 8 ps uncertainty | 0 | +7.4 ps | +7.6 ps | +6.3 ps |
+| setup at SS, func / shift | 0 | +37.4 / +267.0 ps | +33.2 / +269.6 ps | +11.7 / +46.7 ps |
+| hold at FF, 8 ps uncertainty | 0 | +7.4 ps | +7.6 ps | +8.2 ps |
 | static IR drop per rail | 3% | 1.42% | 1.42% | 1.68% (SRAMs at 4.8, 3.6, 2.4 mW) |
 | utilization | 54%, within 3 points | 53.78% | 53.80% | 55.02% |
 | hold cells at the end, by pin | as few as the cause allows | 258 (34 on scan inputs) | 315 (26 on scan inputs) | 1,912 (98 on scan inputs) |
-| port registers from the mean arrival, SS / FF, sign-off parasitics | within 10 ps (own check) | 6.4 / 15.7 ps | 6.7 / 7.7 ps | 5.1 / 6.9 ps |
-| SLVT share of cells | at most 28% | 4.9% | 4.9% | 3.9% |
-| standard-cell leakage at TT | -- | 39.7 uW | 39.7 uW | 85.8 uW (SLVT 18.8 uW) |
+| port registers from the mean arrival, SS / FF, sign-off parasitics | within 10 ps (own check) | 6.4 / 15.7 ps | 6.7 / 7.7 ps | 5.0 / 7.0 ps |
+| SLVT share of cells | at most 28% | 4.9% | 4.9% | 2.6% |
+| standard-cell leakage at TT | -- | 39.7 uW | 39.7 uW | 31.6 uW (SLVT 13.6 uW) |
 | flops behind clock gates | at least 90% | 96.7% | 96.7% | 96.7% |
 | full scan | every register on a chain | 11,584 of 11,584 | 11,584 of 11,584 | 11,584 of 11,584 |
-| full load at TT | 13.633 mW, 16.36 mW for the grade | 13.396 mW | 13.355 mW | 17.002 mW, **missed** |
-| partial load (8 of 16) | at most 60% of full | 63.9% | 63.8% (8.526 mW), **missed** | 63.6% (10.814 mW), **missed** |
-| idle | at most 15% of full | 9.9% | 9.8% (1.313 mW) | 9.9% (1.688 mW) |
+| full load at TT | 13.633 mW, 16.36 mW for the grade | 13.396 mW | 13.355 mW | 16.304 mW |
+| partial load (8 of 16) | at most 60% of full | 63.9% | 63.8% (8.526 mW), **missed** | 63.6% (10.365 mW), **missed** |
+| idle | at most 15% of full | 9.9% | 9.8% (1.313 mW) | 9.9% (1.619 mW) |
 | outline and pins | release 1.0's | kept | kept (`pins-kept`) | kept (`pins-kept`) |
 | throughput, latency, update ratio | 2 per cycle, 10 cycles, 1.0 | 2, 7, 0.46 | 2, 7, 0.46 | 2, 7, 0.46 |
 | coverage of lines and branches | 90% | 98.6%, 98.2% | 98.6%, 98.2% | 98.6%, 98.2% |
@@ -100,30 +107,37 @@ signoff/pending with their figures and causes.
 | spare cells | about 1% of cells | 513, 95% within 20.2 um | 513, median 11.0 to 11.3 um, 95% within 20.0 um | 513, median 11.0 to 11.3 um, 95% within 20.6 um |
 | cells placed | about 50,000 planned | 47,372 | 47,433 | 49,915 |
 
-The grade's worst setup path is `rx_valid` into lane 1's sample registers,
-the strobe into the P0 load enable. Its setup and hold have less slack than
-the 1.0 GHz grade's and its hold cells are six times as many, since its LVT
-cells are faster at FF. The slack by class at 833 ps, on the sign-off
-extraction at SS (`make slack-classes SLACK_STAGE=final`):
+The grade's worst setup path is `rx_first` into lane 1's sample registers,
+the strobe into the P0 load enable, and its worst shift-mode path runs from
+`rst_n`. The Vt recovery spends the setup slack above the margin of 10 ps
+for power, so the five classes of the plan end 10.9 to 13.0 ps above zero
+where release 4.0's first layout (rel40c, 17.002 mW) had 17.8 to 48.7 ps. Its hold cells are
+six times the 1.0 GHz grade's, since they were repaired on LVT cells, which
+are faster at FF. The slack by class at 833 ps, on the sign-off extraction
+at SS (`make slack-classes SLACK_STAGE=final`):
 
-| class | release 3.0's netlist at 833 ps, tree (m0) | plan, expected | 4.0 `abeam_cal_1g2`, signed | 4.0 `abeam_cal` at 1.0 GHz, signed |
-|---|---|---|---|---|
-| port paths | -132.9 ps, 97 failing | +10 ps | +17.8 ps | +101.4 ps |
-| filter products and gain multiply | -58.1 ps, 121 | +15 ps | +25.6 ps | +32.9 ps |
-| correlator adders | -37.7 ps, 195 | +25 ps | +23.6 ps | +100.7 ps |
-| coefficient bus, history writes, code | -28.8 ps, 3 | +25 ps | +48.7 ps | +121.1 ps |
-| estimator MAC, CORDIC and SRAM reads | -67.4 ps, 101 | +15 ps | +32.1 ps | +37.7 ps |
-| clock-gate enables, slot control and other | -17.0 ps, 1 | >50 ps | >150 ps | >150 ps |
+| class | release 3.0's netlist at 833 ps, tree (m0) | plan, expected | 4.0 `abeam_cal_1g2`, rel40c, before the Vt recovery | 4.0 `abeam_cal_1g2`, rel40e, signed | 4.0 `abeam_cal` at 1.0 GHz, signed |
+|---|---|---|---|---|---|
+| port paths | -132.9 ps, 97 failing | +10 ps | +17.8 ps | +10.9 ps | +101.4 ps |
+| filter products and gain multiply | -58.1 ps, 121 | +15 ps | +25.6 ps | +13.0 ps | +32.9 ps |
+| correlator adders | -37.7 ps, 195 | +25 ps | +23.6 ps | +12.6 ps | +100.7 ps |
+| coefficient bus, history writes, code | -28.8 ps, 3 | +25 ps | +48.7 ps | +12.4 ps | +121.1 ps |
+| estimator MAC, CORDIC and SRAM reads | -67.4 ps, 101 | +15 ps | +32.1 ps | +12.5 ps | +37.7 ps |
+| clock-gate enables, slot control and other | -17.0 ps, 1 | >50 ps | >150 ps | +22.8 ps | >150 ps |
+
+The plan's expected slacks were those of the repairs alone; the signed
+layout keeps the repairs' margin of 10 ps instead, as the specification's
+Vt rule says, and four classes end under the plan's figure.
 
 The 1.0 GHz grade is laid out with the new port clock steps, so its layout
 differs from release 3.0's at the port registers: the offset at FF fell from
 15.7 to 7.7 ps, and hold repair added 57 cells more. Its other figures
-repeat release 3.0's within 4.2 ps of setup and 0.04 mW.
+repeat release 3.0's within 4.2 ps of setup and 0.04 mW. It takes no Vt
+recovery.
 
 Open after release 4.0: partial-load power in both grades (63.8% and
-63.6%); the 1.2 GHz grade's full-load power (17.002 mW against 16.36 mW);
-the two control mutants that survive the sign-off command's mutant check;
-the counter gate, counted but not judged by the gating check;
+63.6%); the two control mutants that survive the sign-off command's mutant
+check; the counter gate, counted but not judged by the gating check;
 `enable_sweep` and `fill_irq`, which hold their exact landings only at the
 default `hclk` phase and at 1 ns; the four-state simulation, which runs at
 1 ns in both grades; the grade's views compared with the 1.0 GHz grade's
@@ -464,7 +478,8 @@ to k+2 around a chirp round's slot-0 sample; the full RTL; the testbench;
 constraints by mode; synthesis, floorplan with the outline and the pins
 fixed, power grid, scan insertion and stitching (sixteen chains, ordered
 along the clock tree), clock tree with the port registers at its mean
-arrival, hold repair, routing, fill and GDS; spare cells in the base layout and a
+arrival, hold repair, routing, the 1.2 GHz grade's Vt recovery on the
+routed wires, fill and GDS; spare cells in the base layout and a
 metal-only ECO flow on them (signal search, spare netlist, routing of the
 touched nets with every other wire held, wire and layer comparisons), tried
 on release 2.1's change; the hand-off views and their read-backs;
@@ -481,9 +496,8 @@ assertions and the lockstep check, the spare distance of the placed design,
 and the ECO splice on its bad inputs, and for the 1.2 GHz grade its bench at
 0.833 ns, its flow through placement and its early sign-off.
 
-Open: partial-load power in every release and the 1.2 GHz grade's full-load
-power, with their causes by unit in runs/ and their rows in signoff/pending,
-and the items listed under "Release 4.0".
+Open: partial-load power in every release, with its causes by unit in runs/
+and its row in signoff/pending, and the items listed under "Release 4.0".
 
 ## Use
 
@@ -512,7 +526,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make lockstep`, `make lockstep-fail` | release 3.0 against release 2.1 on every bench run, outputs and the changed modules' registers in every cycle, and three RTL copies that each change one register, which must fail |
 | `make hold-check`, `make hold-check-fail` | the operand hold assertions of the correlators and delay lines on every bench run, and three RTL copies that read their operands as release 2.1 did, which must fail |
 | `make eco-src`, `make eco-layout ECO_NAME=NAME` | a later metal-only ECO of the routed base to the patches and spare netlist in eco/, in build/flow/eco ("Abeam-CAL ECO flow"); eco/ holds none for release 4.0 |
-| `make units-picture` | the units picture of a layout, in build/flow/RUN/units.png (the one above from run rel40c with `GRADE=abeam_cal_1g2`) |
+| `make units-picture` | the units picture of a layout, in build/flow/RUN/units.png (the one above from run rel40e with `GRADE=abeam_cal_1g2`) |
 | `make place` | synthesis to placed timing |
 | `make cases` | regenerate tests/cases from the reference model |
 | `make bench` | the sign-off command's lock, design and bench checks |
