@@ -8,7 +8,9 @@
 # so no wire changes. Hold at FF may not fall below hold_margin_routed, and no endpoint's setup at SS below
 # the floor, or below its own slack where that was already less, in functional mode and in scan shift.
 # Clock tree cells, clock gates and cells that the flow keeps untouched keep their flavour. So do XOR2 and
-# XNOR2, whose RVT cells' fast Liberty lacks the A-to-Y timing group, which the timer then passes by.
+# XNOR2: the fast Liberty of their RVT cells has a third, non-unate timing group from A to Y that the slow
+# one lacks, and the timer passes it by at FF. Its delays repeat those of the unate groups (read for
+# XOR2x1), so this is caution, not a fault that was seen.
 # The swaps are written to reports/vt_recovery.tsv, and the fill stage makes them in the routed database.
 
 set vt_block [ord::get_db_block]
