@@ -869,8 +869,9 @@ may fall below the setup margin, or below its own slack where that was
 already less, by more than 1 ps, which covers the clock arrivals that a
 register's lighter clock pin moves on its leaf. The tree's buffers, the
 clock gates and the cells that the flow keeps untouched keep their flavour,
-and so do XOR2 and XNOR2, since the fast Liberty of their RVT cells lacks
-the timing group from A to Y, which the timer then passes by. A flavour
+and so do XOR2 and XNOR2, since the fast Liberty of their RVT cells has a
+non-unate timing group from A to Y that the slow one lacks, which the timer
+passes by at FF; its delays repeat those of the unate groups. A flavour
 keeps the footprint and pins, so no wire moves. On release 4.0's release
 layout 38,949 of 45,409 LVT cells take RVT and 619 of 1,914 SLVT cells
 LVT, and full load falls by 0.70 mW, from 17.002 mW (run rel40e; runs/,

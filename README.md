@@ -73,8 +73,10 @@ On a clean checkout of 0de19ee (run rel40e, `make signoff JOBS=6 THREADS=6 RECOR
 
 The commits after 0de19ee add the run's record (runs/signoff.csv, written by
 `--record`), the excerpts of its sign-off logs in runs/signoff, the power
-tables of runs/power/r40, the pending row and the documents. None changes the RTL, the constraints, the bench, the flow's
-scripts or settings, or the sign-off configuration.
+tables of runs/power/r40, the pending row and the documents, and correct one
+comment of flow/vt_recovery.tcl (why XOR2 and XNOR2 keep their flavour).
+None changes the RTL, the constraints, the bench, a command of the flow's
+scripts, its settings, or the sign-off configuration.
 
 **Neither grade is signed off as a whole**, since both miss partial-load
 power, as every release has; that miss is the one that the release allows,
