@@ -66,7 +66,7 @@ On a clean checkout of 0de19ee (run rel40e, `make signoff JOBS=6 THREADS=6 RECOR
 
 | run | verdict |
 |---|---|
-| `make ci` | not yet run on 0de19ee or later; the last run, on a clean checkout of a1e77db (before the Vt recovery), gave 19 passed, 0 failed, in 16 minutes 28 seconds |
+| `make ci` | 19 passed, 0 failed, in 17 minutes 34 seconds on a clean checkout of a3798d4, whose changes since 0de19ee are those listed below |
 | `make signoff`, sign-off command | SIGNOFF PASS at `abeam_cal` and at `abeam_cal_1g2`, 28 checks each, figures written to runs/signoff.csv with `--record` |
 | `make signoff`, view read-backs | all 9 pass for each grade, and each fails on its bad inputs |
 | `make signoff`, own checks | all pass for both grades but partial-load power (63.8% and 63.6% against 60%), and each fails on its bad input |
