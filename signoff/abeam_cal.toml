@@ -1,5 +1,5 @@
 # abeam_cal sign-off configuration
-include = ["signoff/abeam_cal.limits.toml", "signoff/abeam_cal_common.toml"]
+include = ["signoff/abeam_cal.limits.toml", "signoff/abeam_cal_common.toml", "signoff/abeam_cal_crossings.toml"]
 design = "design.json"
 
 # the flow run that is judged: make signoff FLOW_RUN=... passes -D run=...

@@ -1,5 +1,5 @@
 # abeam_cal_1g2 sign-off configuration
-include = ["signoff/abeam_cal_1g2.limits.toml", "signoff/abeam_cal_common.toml"]
+include = ["signoff/abeam_cal_1g2.limits.toml", "signoff/abeam_cal_common.toml", "signoff/abeam_cal_crossings.toml"]
 design = "design_1g2.json"
 
 # the flow run that is judged: make signoff GRADE=abeam_cal_1g2 FLOW_RUN=... passes -D run=...
