@@ -40,8 +40,14 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # Read the RTL
-read_rtl -top abeam_cal -parameter NUM_CHANNELS=$env(NUM_CHANNELS) {*}$env(SYNTH_RTL)
-link_design abeam_cal
+# The 16-channel block is abeam_cal itself, and the derivative is its own top with NUM_CHANNELS set inside.
+set top $env(DESIGN_TOP)
+if {$top eq "abeam_cal"} {
+    read_rtl -top $top -parameter NUM_CHANNELS=$env(NUM_CHANNELS) {*}$env(SYNTH_RTL)
+} else {
+    read_rtl -top $top {*}$env(SYNTH_RTL)
+}
+link_design $top
 
 # Keep instantiated clock gates, also those that are always enabled
 set clock_gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
