@@ -14,7 +14,7 @@ foreach macro $sram_masters {
 
 # Read the netlist and constraints
 read_verilog $::env(NETLIST)
-link_design abeam_cal
+link_design $::env(DESIGN_TOP)
 read_sdc $::env(SDC)
 source $platform/setRC.tcl
 set_dont_use $dont_use_cells

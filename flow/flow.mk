@@ -2,19 +2,30 @@
 
 include tools/tools.mk
 
-NUM_CHANNELS ?= 16
 THREADS ?= 4
 
-# speed grade
+# level
 # abeam_cal closes clk at 1000 ps and abeam_cal_1g2 at 833 ps, from the same RTL and constraints.
+# abeam_cal_12ch is the 12-channel derivative at 1000 ps, a macro of its own with its own outline.
 GRADE ?= abeam_cal
-GRADES := abeam_cal abeam_cal_1g2
+GRADES := abeam_cal abeam_cal_1g2 abeam_cal_12ch
 $(if $(filter $(GRADE),$(GRADES)),,$(error flow: GRADE must be one of $(GRADES)))
+NUM_CHANNELS_abeam_cal := 16
+NUM_CHANNELS_abeam_cal_1g2 := 16
+NUM_CHANNELS_abeam_cal_12ch := 12
+NUM_CHANNELS ?= $(NUM_CHANNELS_$(GRADE))
+DESIGN_TOP_abeam_cal := abeam_cal
+DESIGN_TOP_abeam_cal_1g2 := abeam_cal
+DESIGN_TOP_abeam_cal_12ch := abeam_cal_12ch
+export DESIGN_TOP := $(DESIGN_TOP_$(GRADE))
 CORE_PERIOD_PS_abeam_cal := 1000
 CORE_PERIOD_PS_abeam_cal_1g2 := 833
+CORE_PERIOD_PS_abeam_cal_12ch := 1000
 FLOW_RUN_abeam_cal := channels$(NUM_CHANNELS)
 FLOW_RUN_abeam_cal_1g2 := channels$(NUM_CHANNELS)_1g2
+FLOW_RUN_abeam_cal_12ch := channels12
 GRADE_SETTINGS_abeam_cal_1g2 := flow/settings_1g2.tcl
+GRADE_SETTINGS_abeam_cal_12ch := flow/settings_12ch.tcl
 export CORE_PERIOD_PS := $(CORE_PERIOD_PS_$(GRADE))
 export GRADE_SETTINGS := $(GRADE_SETTINGS_$(GRADE))
 FLOW_RUN ?= $(FLOW_RUN_$(GRADE))
@@ -24,7 +35,7 @@ ECO_RTL_DIR := build/eco/patched/rtl
 ifeq ($(FLOW_RUN),eco)
 RTL_FILES ?= $(sort $(wildcard $(ECO_RTL_DIR)/*.v))
 endif
-RTL_FILES ?= $(sort $(wildcard rtl/*.v))
+RTL_FILES ?= $(sort $(wildcard rtl/*.v)) $(if $(filter abeam_cal_12ch,$(DESIGN_TOP)),rtl/derivative/abeam_cal_12ch.v)
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
@@ -51,11 +62,13 @@ endef
 # Synthesis builds for a shorter period than the grade's, so that the multipliers come out as fast trees.
 SYNTH_PERIOD_PS_abeam_cal := 800
 SYNTH_PERIOD_PS_abeam_cal_1g2 := 800
+SYNTH_PERIOD_PS_abeam_cal_12ch := 800
 export SYNTH_PERIOD_PS := $(SYNTH_PERIOD_PS_$(GRADE))
 # abeam_cal maps to all three Vt flavours. The 1.2 GHz grade maps to LVT alone, and the layout gives SLVT
 # only to the cells of late paths.
 SYNTH_VT_BARRED_abeam_cal :=
 SYNTH_VT_BARRED_abeam_cal_1g2 := R SL
+SYNTH_VT_BARRED_abeam_cal_12ch :=
 export SYNTH_VT_BARRED := $(SYNTH_VT_BARRED_$(GRADE))
 
 $(STAMPS)/synth.sha: FORCE
