@@ -18,6 +18,9 @@ DESIGN_TOP_abeam_cal := abeam_cal
 DESIGN_TOP_abeam_cal_1g2 := abeam_cal
 DESIGN_TOP_abeam_cal_12ch := abeam_cal_12ch
 export DESIGN_TOP := $(DESIGN_TOP_$(GRADE))
+# instance path of abeam_cal inside the derivative's top
+DESIGN_PREFIX_abeam_cal_12ch := u_cal.
+DESIGN_PREFIX := $(DESIGN_PREFIX_$(GRADE))
 CORE_PERIOD_PS_abeam_cal := 1000
 CORE_PERIOD_PS_abeam_cal_1g2 := 833
 CORE_PERIOD_PS_abeam_cal_12ch := 1000

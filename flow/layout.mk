@@ -75,5 +75,14 @@ slack-classes:
 	@env SLACK_ODB=$(FLOW_DIR)/$(SLACK_ODB_$(SLACK_STAGE)).odb SLACK_CLOCKS=$(SLACK_CLOCKS_$(SLACK_STAGE)) SLACK_LIMIT_PS=$(SLACK_LIMIT_PS) \
 		SLACK_SPEF=$(SLACK_SPEF_$(SLACK_STAGE)) \
 		SLACK_TSV=$(FLOW_DIR)/reports/$(SLACK_STAGE)_endpoints.tsv $(call run_layout,flow/slack_endpoints.tcl,$(FLOW_DIR)/slack_$(SLACK_STAGE).log)
-	@$(PYTHON) flow/slack_classes.py $(FLOW_DIR)/reports/$(SLACK_STAGE)_endpoints.tsv --limit $(SLACK_LIMIT_PS) \
+	@$(PYTHON) flow/slack_classes.py $(FLOW_DIR)/reports/$(SLACK_STAGE)_endpoints.tsv --limit $(SLACK_LIMIT_PS) $(if $(DESIGN_PREFIX),--prefix $(DESIGN_PREFIX)) \
 		--title "$(FLOW_RUN) at $(SLACK_STAGE), clk at $(CORE_PERIOD_PS) ps, SS" | tee $(FLOW_DIR)/reports/$(SLACK_STAGE)_classes.txt
+
+# Cells and area by unit of the synthesized netlist against the 16-channel block's
+UNIT_CELLS_BASE ?= build/flow/channels16/synth/synth.v
+
+.PHONY: unit-cells
+
+unit-cells: $(NETLIST)
+	@test -s $(UNIT_CELLS_BASE) || { echo "unit-cells: no $(UNIT_CELLS_BASE)"; exit 1; }
+	@$(PYTHON) flow/unit_cells.py $(UNIT_CELLS_BASE) $(NETLIST) $(if $(DESIGN_PREFIX),--prefix $(DESIGN_PREFIX)) | tee $(FLOW_DIR)/reports/unit_cells.txt

@@ -18,8 +18,11 @@ CLASSES = [
 ]
 
 
+PREFIX = ""
+
+
 def match(name, *patterns):
-    return any(fnmatch.fnmatchcase(name, pattern) for pattern in patterns)
+    return any(fnmatch.fnmatchcase(name, PREFIX + pattern) for pattern in patterns)
 
 
 def main():
@@ -27,7 +30,10 @@ def main():
     parser.add_argument("tsv", help="endpoints under the limit, as flow/slack_endpoints.tcl writes them")
     parser.add_argument("--title", default="")
     parser.add_argument("--limit", type=float, required=True, help="the slack limit (ps) of the list")
+    parser.add_argument("--prefix", default="", help="instance path of abeam_cal in the design, such as u_cal.")
     args = parser.parse_args()
+    global PREFIX
+    PREFIX = args.prefix
 
     rows = {name: [] for name, _ in CLASSES}
     with open(args.tsv) as handle:
