@@ -535,7 +535,7 @@ which a reader over AHB can read before and after the other three words. A
 record is overwritten only by a dump 32 dumps later, whose tag differs, so a
 tag that changed between the two reads shows a record that was overwritten
 during the read (see "Abeam-CAL interface", section "Reading a record"). The
-tag repeats after 1,024 dumps, about 268 ms at 16 channels. Because the dump
+tag repeats after 1,024 dumps, about 8.4 ms at 16 channels and 6.3 ms at 12. Because the dump
 number starts again at 0 when the correlators are enabled again, a tag can
 repeat in the same slot across a restart of ``corr_en``.
 
@@ -947,3 +947,151 @@ mixes saved at most 0.02 mW once routed, and a slower clock edge that saved
 the Vt cost: the release layout without it drew 17.002 mW (run rel40c),
 and with it on the same routed wires 16.304 mW (run rel40e), under the
 bar.
+
+Derivative: 12 channels
+-----------------------
+
+``abeam_cal_12ch`` is the block at N = 12, laid out as a macro of its own
+for an SoC with twelve receive channels. Its top,
+``rtl/derivative/abeam_cal_12ch.v``, has the ports of ``abeam_cal`` and
+instantiates ``abeam_cal`` with ``NUM_CHANNELS`` 12 as ``u_cal``, so every
+register of the netlist carries that instance name. The macro, its netlist,
+GDS, LEF and Liberty are all named ``abeam_cal_12ch``, so the derivative and
+the 16-channel block can stand in one library. Its function is the one of
+this specification at N = 12 in every cycle: 6 slots, 166.7 MS/s a channel,
+a dump of 6,144 cycles, and 2,856 estimator cycles a dump (46%). The
+latency of 7 cycles, the register map with revision 03, the pins, their
+order and edges, the six SRAMs, the scan ports, the clocks, the
+uncertainties, the derates and every port budget are those of ``abeam_cal``
+at 1.0 GHz. ``ID`` reads ``0xCA1B030C``.
+
+Changes by unit
+~~~~~~~~~~~~~~~
+
+Synthesis of the frozen RTL at both channel counts gives these cells and
+areas by unit, each logic cell counted with the unit of the registers that
+its output reaches (run channels12 against release 4.0's ``abeam_cal``,
+run rel40e, ``make unit-cells``):
+
+================================= ================================================ ======== ======== =========
+unit                              change at N = 12                                 cells 16 cells 12 area 12/16
+================================= ================================================ ======== ======== =========
+slot control                      slot counter and selects of 6 slots; the slot    872      781      0.89
+                                  wraps from 5 to 0, and after a core reset the
+                                  previous slot counts as 5
+coefficient banks, both lanes     6 active and 6 shadow sets a lane, 6 pending     5,930    4,506    0.76
+                                  and generation bits; a ``COEF_STAGE`` write
+                                  for channel 12 to 15 matches no set and
+                                  stages nothing
+delay lines, both lanes           6 channels a lane                                1,745    1,309    0.75
+correlators, both lanes           6 sets of six sums a lane                        5,147    4,339    0.82
+filters and complex gain          none, one sample a cycle a lane                  10,535   10,430   0.99
+estimator                         channels 0 to 11 a pass, 2,856 cycles of the     12,878   13,097   1.01
+                                  6,144-cycle dump; the state and table memories
+                                  keep their size, and words of channels 12 to 15
+                                  stay readable and writable over AHB
+history                           records at ``{d[4:0], s[2:0]}`` with s 0 to 5;   2,342    2,339    1.00
+                                  addresses of slots 6 and 7 are never written,
+                                  and ``dump_done`` follows the records of slot 5
+register block                    bits 12 to 15 of ``CHAN_EN``, ``ACTIVE_EN``,     661      635      0.96
+                                  ``PENDING``, ``GENERATION`` and ``ZERO_FILL``
+                                  read as zero and ignore writes
+code generator                    none; it steps once a round, every 6 cycles      1,073    1,072    1.00
+                                  at full rate
+SRAMs                             none                                             6        6        1.00
+all                                                                                43,211   40,506   0.95
+================================= ================================================ ======== ======== =========
+
+Without the SRAMs the standard-cell area falls from 6,787.7 to 6,248.1 um2
+(8%). Only the per-channel storage shrinks: the datapath takes one sample
+a cycle in each lane at any N, and the estimator's schedule and memories do
+not depend on N.
+
+Outline
+~~~~~~~
+
+The outline follows the rule of section `Floorplan`_ from the synthesis of
+the derivative's frozen RTL (run channels12):
+
+=============================== ====================
+item                            value
+=============================== ====================
+standard cells with scan flops  6,994.4 um2
+added by clock tree and repair  7.0%, 7,484.0 um2 in all
+SRAMs                           3,521.2 um2
+taps                            80.0 um2
+core needed at 54%              20,528 um2
+die                             129.600 x 168.480 um, 21,835 um2
+die ratio                       1.3000 tall to 1 wide
+die in sites and rows           2,400 sites by 624 rows
+core (2.16 um margin)           125.280 x 164.160 um, 2,320 sites by 608 rows, 20,566 um2
+utilization with these cells    53.90%
+=============================== ====================
+
+The height is the first whole row count whose core holds the area needed,
+624 rows of 0.270 um, and the width is that height over 1.3, which is a whole
+2,400 sites of 0.054 um. The core lies 40 sites and 8 rows inside the die on
+every side, as in ``abeam_cal``. The die-area range for the derivative's
+limits is 21,580 to 22,010 um2, the same fractions around 21,835 um2 as the
+16-channel block's 22,700 to 23,150 um2 around 22,964 um2.
+
+Floorplan of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The floorplan keeps the flow of ``abeam_cal`` from the west pins to the SRAM
+columns at the east edge and back, laid out for the smaller core:
+
+* SRAM columns. The same two columns in R0 with the same order, each with its
+  10 um pin channel and 2 um halo, stand at the east edge of the shorter core.
+  The inner column's west edge moves from 86.832 to 83.808 um and the edge
+  column's from 113.616 to 110.592 um. The gaps between the SRAMs of a
+  column shrink from 21.2 to 19.1 um (inner) and from 31.4 to 29.3 um (edge).
+* Lanes. Lane 0 lies in the north-west and lane 1 in the south-west beside
+  their pins, each with its correlator east of it. The logic area west of the
+  channels is 71.6 um wide against 74.7 um, and each lane's coefficient bank,
+  delay line and correlator take about 20% less area.
+* Estimator. It sits between the lanes and the SRAMs, in the same place,
+  since its logic and memories keep their size.
+* Pins. The 134 west pins keep their order over 160.5 um, 1.207 um apart
+  against 1.239 um. The shorter edges keep the 93 north and 38 south pins at
+  release 1.0's centres, layers and pitch, since all of them lie within 80 um
+  of the west corner, inside the derivative's 129.6 um edge, over the AHB
+  subordinate and slot control as in ``abeam_cal``. ``pins-kept`` cannot
+  apply to the moved west pins, so a check of each pin's edge and order
+  against ``abeam_cal``'s pin file stands in.
+* Supply mesh. The layers, widths, pitches and offsets of ``abeam_cal``'s
+  grid, from M1 rails to the M8 and M9 mesh at 10.8 um.
+* Spare cells. 24 clusters of the 16-channel mix, 456 cells, about 1% of the
+  45,000 planned cells: 23 at the centres of a k-means partition of the logic
+  and one at the ``hclk`` registers.
+
+The clock tree, the port clock steps, the chains along the tree and every
+other step of the flow are those of ``abeam_cal``. The SRAM estimates of the
+drop analysis stay at 4.0, 3.0 and 2.0 mW, now over a core 5% smaller, with
+about the same standard-cell power, so the static drop should stay near
+``abeam_cal``'s 1.42%, within the 3% limit.
+
+Power of the derivative
+~~~~~~~~~~~~~~~~~~~~~~~
+
+At TT the derivative draws about what ``abeam_cal`` draws, since the
+datapath, the estimator and the history do the same work a cycle. A round
+is 6 cycles, so the code generator, slot control and the correlators'
+per-round steps run a third more often, which offsets the smaller
+coefficient banks, delay lines and tree. Expected, from ``abeam_cal``'s
+power by unit (run rel40c):
+
+=================================== ========= ====================================================
+run                                 expected  reason
+=================================== ========= ====================================================
+full load, 12 channels              13.2 mW   the tree above the gates and the leakage fall with
+                                              the 11% fewer flops, about 0.15 mW
+partial load, 6 of 12 channels      8.4 mW    64% of full load, the share that has kept
+                                              ``abeam_cal`` above 60% in every release
+idle                                1.2 mW    9% of full load, the tree above the gates
+=================================== ========= ====================================================
+
+Partial load stays the allowed miss of the 16-channel block, for the same
+cause: the tree above the gates, slot control, the input and output
+stages, the code generator and the port buffers draw alike in both loaded
+runs.
