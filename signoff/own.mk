@@ -54,7 +54,7 @@ $(if $(OWN_PERIOD_NS),,$(error own: no bench period from CORE_PERIOD_PS '$(CORE_
 BUS_TIMED_RUNS := enable_sweep fill_irq
 run_period = $(if $(filter $(1),$(BUS_TIMED_RUNS)),1,$(OWN_PERIOD_NS))
 
-.PHONY: own-checks own-checks-fail xsim scan-shift full-scan full-scan-fail pins-kept pins-kept-fail gating-check gating-check-fail utilization slvt clock-gating power power-units power-toggles leakage-vt port-offsets own-always
+.PHONY: own-checks own-checks-fail xsim scan-shift full-scan full-scan-fail pins-kept pins-kept-fail pin-order pin-order-fail gating-check gating-check-fail utilization slvt clock-gating power power-units power-toggles leakage-vt port-offsets own-always
 own-always:
 
 own-checks: xsim scan-shift full-scan pins-kept gating-check utilization slvt port-offsets clock-gating power power-units leakage-vt landing-check
@@ -256,6 +256,18 @@ pins-kept-fail:
 	@mkdir -p $(OWN_OUT)/fail
 	@awk '!done && / north / { $$5 = sprintf("%.3f", $$5 + 0.096); done = 1 } { print }' $(OWN_PINS) > $(OWN_OUT)/fail/pins_moved.txt
 	@$(call expect_failure,pins-kept,$(call pins_compare,$(PINS_KEPT),$(OWN_OUT)/fail/pins_moved.txt),pins-kept: FAIL.* lines differ,$(OWN_OUT)/fail/pins_kept.log)
+
+# Pin edges, layers and order of the layout against release 1.0's pin file, for a level whose pins move
+pin-order:
+	@mkdir -p $(OWN_OUT)
+	@set -o pipefail; timeout $(OWN_CHECK_SECONDS) $(PYTHON) $(OWN_SCRIPTS)/pin_order.py --def $(OWN_DEF) --pins $(PINS_KEPT) \
+		| tee $(OWN_OUT)/pin_order.log
+
+# The bad layout swaps the first two west pins
+pin-order-fail:
+	@mkdir -p $(OWN_OUT)/fail
+	@$(PYTHON) $(OWN_CASES)/swapped_pins.py --def $(OWN_DEF) --out $(OWN_OUT)/fail/swapped_pins.def
+	@$(call expect_failure,pin-order,$(PYTHON) $(OWN_SCRIPTS)/pin_order.py --def $(OWN_OUT)/fail/swapped_pins.def --pins $(PINS_KEPT),pin-order: FAIL. west edge: pin 0 is,$(OWN_OUT)/fail/pin_order.log)
 
 # Utilization of the layout
 utilization:
