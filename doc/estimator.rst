@@ -129,7 +129,8 @@ pass's own ``dump_done`` up to and including the cycle of the last channel's
 ``END``) raises ``ev_overrun`` and is otherwise dropped: the running pass
 finishes normally and no pass is made for that dump. The records of the
 dropped dump stay in the history. With the budget of section `Timing`_ this
-can only happen when history reads wait for long runs of dump writes.
+happens when history reads wait for long runs of dump writes, or when
+``rx_first`` out of turn makes rounds, and so dumps, shorter than a pass.
 
 Events and counters
 ~~~~~~~~~~~~~~~~~~~

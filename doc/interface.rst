@@ -166,6 +166,24 @@ no bit 4 in either register.
 The history, the table and the state memory are SRAMs without reset. Their
 contents survive both resets.
 
+Twelve channels
+~~~~~~~~~~~~~~~
+
+The derivative ``abeam_cal_12ch`` has this map at N = 12. ``ID`` reads
+``0xCA1B030C``. Bits [15:12] of ``CHAN_EN`` and ``ZERO_FILL`` read as zero
+and ignore writes, and the same bits of ``ACTIVE_EN``, ``PENDING`` and
+``GENERATION`` read as zero (a write to these read-only registers gets ERROR
+at any N). A ``COEF_STAGE`` write for channel 12 to 15 ends with OKAY while
+the estimator is parked and stages nothing, and with ERROR otherwise, as for
+any channel. The state words of channels 12 to 15 (words 96 to 127) and the
+table keep their size. The estimator never reads or writes those state words,
+and its init pass writes only the words of channels 0 to 11, so they hold what
+AHB last wrote, or the SRAM's power-up contents. In each history bank the
+addresses of slots 6 and 7 (``{q, s}`` with s of 6 or 7, 64 words a bank) are
+never written. A read there ends with OKAY and returns the SRAM's power-up
+contents, whose tag can be any value, so the check of word 3 in "Reading a
+record" does not show it: read only the records of channels 0 to 11.
+
 Where requests meet
 -------------------
 

@@ -608,7 +608,7 @@ registers, which clear with the valid pipeline.
 
 Release 2.1 adds interrupt status bit 4, which is set in each cycle in which
 a fill-marked sample sets a ``ZERO_FILL`` bit, and its enable ("Abeam-CAL
-interface", section "Memory map"). Status bit 4 is set by the OR of the sixteen
+interface", section "Memory map"). Status bit 4 is set by the OR of the N
 fill events that set ``ZERO_FILL``, on the same edge, and follows the
 set-over-clear rule of bits 0 to 3. Both new bits are flops on the free
 ``clk`` with the synchronous core reset, since they are made from spare
@@ -681,7 +681,7 @@ AHB subordinate and bridge below their pins at the north, and slot control
 and the code generator at the south-west near the strobes and ``pn_*``.
 
 The west edge carries 134 pins in the order of "Abeam-CAL interface", section
-"Ports", over 168 um. The 93 north and 38 south pins stand where release 1.0
+"Ports", over 164.8 um, 1.239 um apart. The 93 north and 38 south pins stand where release 1.0
 put them: the floorplan reads their edges, layers and centres from release
 1.0's pin file, kept as ``flow/pins_release_1_0.txt``, so that integration
 keeps one pin file for every release. Signals are routed on M2 to M7 and reach the cells' M1 pins by vias, with clocks on M4 to
@@ -968,17 +968,19 @@ at 1.0 GHz. ``ID`` reads ``0xCA1B030C``.
 Changes by unit
 ~~~~~~~~~~~~~~~
 
-Synthesis of the frozen RTL at both channel counts gives these cells and
-areas by unit, each logic cell counted with the unit of the registers that
-its output reaches (run channels12 against release 4.0's ``abeam_cal``,
-run rel40e, ``make unit-cells``):
+Synthesis of the frozen RTL at both channel counts, each for 800 ps with
+all three Vt flavours as for ``abeam_cal``, gives these cells and areas by
+unit. Each logic cell counts with the unit that most of the cells it drives
+belong to (run channels12 against release 4.0's ``abeam_cal``, run rel40e,
+``make unit-cells``). The area ratio of the last row includes the SRAMs.
 
 ================================= ================================================ ======== ======== =========
 unit                              change at N = 12                                 cells 16 cells 12 area 12/16
 ================================= ================================================ ======== ======== =========
 slot control                      slot counter and selects of 6 slots; the slot    872      781      0.89
-                                  wraps from 5 to 0, and after a core reset the
-                                  previous slot counts as 5
+                                  wraps from 5 to 0, after a core reset the
+                                  previous slot counts as 5, and a pause is 12
+                                  cycles (2S) without a round start
 coefficient banks, both lanes     6 active and 6 shadow sets a lane, 6 pending     5,930    4,506    0.76
                                   and generation bits; a ``COEF_STAGE`` write
                                   for channel 12 to 15 matches no set and
@@ -988,16 +990,21 @@ correlators, both lanes           6 sets of six sums a lane                     
 filters and complex gain          none, one sample a cycle a lane                  10,535   10,430   0.99
 estimator                         channels 0 to 11 a pass, 2,856 cycles of the     12,878   13,097   1.01
                                   6,144-cycle dump; the state and table memories
-                                  keep their size, and words of channels 12 to 15
-                                  stay readable and writable over AHB
+                                  keep their size, and the init pass writes the
+                                  state words of channels 0 to 11 alone
 history                           records at ``{d[4:0], s[2:0]}`` with s 0 to 5;   2,342    2,339    1.00
                                   addresses of slots 6 and 7 are never written,
                                   and ``dump_done`` follows the records of slot 5
 register block                    bits 12 to 15 of ``CHAN_EN``, ``ACTIVE_EN``,     661      635      0.96
                                   ``PENDING``, ``GENERATION`` and ``ZERO_FILL``
-                                  read as zero and ignore writes
+                                  read as zero ("Abeam-CAL interface", section
+                                  "Twelve channels")
 code generator                    none; it steps once a round, every 6 cycles      1,073    1,072    1.00
                                   at full rate
+AHB subordinate and bridge        none                                             410      411      1.00
+coefficient bus and read-back     none                                             793      803      1.01
+pipes
+lane control, resets, port logic  none                                             819      778      0.96
 SRAMs                             none                                             6        6        1.00
 all                                                                                43,211   40,506   0.95
 ================================= ================================================ ======== ======== =========
@@ -1007,11 +1014,20 @@ Without the SRAMs the standard-cell area falls from 6,787.7 to 6,248.1 um2
 a cycle in each lane at any N, and the estimator's schedule and memories do
 not depend on N.
 
+Two cases hold at any N and matter more at 12. A ``rx_first`` out of turn
+starts a round early, so a stream with short rounds ends a dump sooner: with
+rounds of 2 cycles a dump can last 2,052 cycles, less than the estimator's
+pass of 2,856, and the next ``dump_done`` is dropped with ``ev_overrun``. A
+dump whose round 1,023 is cut short before its slot S-1 writes no record for
+the missing slots and raises no ``dump_done``.
+
 Outline
 ~~~~~~~
 
 The outline follows the rule of section `Floorplan`_ from the synthesis of
-the derivative's frozen RTL (run channels12):
+the derivative's frozen RTL (run channels12). ``flow/settings_12ch.tcl``
+gives its die and core corners, and ``signoff/abeam_cal_12ch.limits.toml``
+its limits:
 
 =============================== ====================
 item                            value
@@ -1031,9 +1047,10 @@ utilization with these cells    53.90%
 The height is the first whole row count whose core holds the area needed,
 624 rows of 0.270 um, and the width is that height over 1.3, which is a whole
 2,400 sites of 0.054 um. The core lies 40 sites and 8 rows inside the die on
-every side, as in ``abeam_cal``. The die-area range for the derivative's
-limits is 21,580 to 22,010 um2, the same fractions around 21,835 um2 as the
-16-channel block's 22,700 to 23,150 um2 around 22,964 um2.
+every side, as in ``abeam_cal``, and the taps stand 25 um apart in every
+row. The die-area range for the derivative's limits is 21,584 to 22,012
+um2, the same fractions around 21,835 um2 as the 16-channel block's 22,700
+to 23,150 um2 around 22,964 um2.
 
 Floorplan of the derivative
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1053,10 +1070,13 @@ columns at the east edge and back, laid out for the smaller core:
 * Estimator. It sits between the lanes and the SRAMs, in the same place,
   since its logic and memories keep their size.
 * Pins. The 134 west pins keep their order over 160.5 um, 1.207 um apart
-  against 1.239 um. The shorter edges keep the 93 north and 38 south pins at
-  release 1.0's centres, layers and pitch, since all of them lie within 80 um
-  of the west corner, inside the derivative's 129.6 um edge, over the AHB
-  subordinate and slot control as in ``abeam_cal``. ``pins-kept`` cannot
+  against 1.239 um, so a west pin moves by at most 4.3 um. The shorter edges
+  keep the 93 north and 38 south pins at release 1.0's centres, layers and
+  pitch, since all of them lie between 6.8 and 79.7 um from the west corner,
+  inside the derivative's 129.6 um edge, over the AHB subordinate and slot
+  control as in ``abeam_cal``. A neighbour that joins the west pins by order
+  keeps its wiring, and one that joins them by place must follow the new
+  pitch. ``pins-kept`` cannot
   apply to the moved west pins, so a check of each pin's edge and order
   against ``abeam_cal``'s pin file stands in.
 * Supply mesh. The layers, widths, pitches and offsets of ``abeam_cal``'s
@@ -1079,19 +1099,21 @@ datapath, the estimator and the history do the same work a cycle. A round
 is 6 cycles, so the code generator, slot control and the correlators'
 per-round steps run a third more often, which offsets the smaller
 coefficient banks, delay lines and tree. Expected, from ``abeam_cal``'s
-power by unit (run rel40c):
+power by unit at 1.0 GHz (run rel40c, 13.355 mW at full load):
 
 =================================== ========= ====================================================
 run                                 expected  reason
 =================================== ========= ====================================================
 full load, 12 channels              13.2 mW   the tree above the gates and the leakage fall with
                                               the 11% fewer flops, about 0.15 mW
-partial load, 6 of 12 channels      8.4 mW    64% of full load, the share that has kept
-                                              ``abeam_cal`` above 60% in every release
+partial load, 6 of 12 channels      8.5 mW    64 to 65% of full load: the share that has kept
+                                              ``abeam_cal`` above 60% in every release, and
+                                              0.06 to 0.09 mW more for the per-round work
 idle                                1.2 mW    9% of full load, the tree above the gates
 =================================== ========= ====================================================
 
-Partial load stays the allowed miss of the 16-channel block, for the same
-cause: the tree above the gates, slot control, the input and output
-stages, the code generator and the port buffers draw alike in both loaded
-runs.
+Partial load is expected to miss the limit of 60% for the cause that the
+16-channel block misses it: the tree above the gates, slot control, the
+input and output stages, the code generator and the port buffers draw alike
+in both loaded runs. The derivative lists the miss as a pending item of its
+own, with its measured figure and its cause by unit.
