@@ -4,10 +4,10 @@ SIMULATOR := poppy
 LAYOUT_TOOL ?= laypnr
 
 # Simulate in four states from an unknown start, cells without their timing, on OWN_THREADS threads
-# Cell model files are libraries, so only the cells in use are built.
+# Cell model files are libraries, so only the cells in use are built. Every run takes the bench's defines.
 # $(call simulate_four_state,FILES,CELL_MODELS,TOP,PLUSARGS)
 simulate_four_state = $(SIMULATOR) sim $(1) $(addprefix -v ,$(2)) --top $(3) --timescale 1ns/1ps -nospecify \
-	--threads $(OWN_THREADS) --build-threads $(OWN_THREADS) $(4)
+	$(addprefix +define+,$(OWN_BENCH_DEFINES)) --threads $(OWN_THREADS) --build-threads $(OWN_THREADS) $(4)
 
 # Run a script of the own checks in the layout tool
 # $(call run_own_script,SCRIPT)
