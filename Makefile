@@ -19,10 +19,10 @@ endif
 include flow/eco_route.mk
 include signoff/own.mk
 
-.PHONY: help cases cases-check bench-cases model-check bench function ci signoff signoff-run
+.PHONY: help cases cases-check model-check bench function ci signoff signoff-run
 
 help:
-	@echo "make cases        regenerate tests/cases from the reference model"
+	@echo "make cases        regenerate the cases of every level in tests/cases from the reference model"
 	@echo "make model-check  the model's own arithmetic checks"
 	@echo "make bench        lock, design and bench checks of the sign-off command"
 	@echo "make function     bench, coverage and mutants"
@@ -55,39 +55,30 @@ help:
 	@echo "make ci           what continuous integration runs"
 
 # reference model and cases
+# Each level's cases are in its folder CASE_DIR_LEVEL (flow/flow.mk). The model counts clk cycles, so the
+# 1.2 GHz grade's cases are made as those of abeam_cal.
+CASE_ARGS_abeam_cal_12ch := --channels $(NUM_CHANNELS_abeam_cal_12ch)
+
+# $(call make_cases,OUT_ROOT): the cases of every level, with tests/cases in place of OUT_ROOT
+make_cases = $(foreach grade,$(GRADES),echo "cases: $(grade) into $(patsubst tests/cases%,$(1)%,$(CASE_DIR_$(grade)))"; \
+	$(PYTHON) -m model.cases $(CASE_ARGS_$(grade)) --out $(patsubst tests/cases%,$(1)%,$(CASE_DIR_$(grade))) || exit 1;)
+
 cases:
-	$(PYTHON) -m model.cases --out tests/cases
+	@$(call make_cases,tests/cases)
 
 cases-check:
-	$(PYTHON) -m model.cases --out build/cases
+	@$(call make_cases,build/cases)
 	diff -r -q tests/cases build/cases --exclude README.rst --exclude bad_floorplan.py --exclude own_checks --exclude views --exclude lockstep
-
-# The bench reads its cases from build/eco/patched/tests/cases, where release 2.1 kept its patched copy
-BENCH_CASES := build/eco/patched/tests/cases
-CASE_NAMES := $(patsubst tests/cases/%/meta.hex,%,$(wildcard tests/cases/*/meta.hex))
-
-$(BENCH_CASES)/ready: $(wildcard tests/cases/*/*.hex)
-	@echo "cases: copying $(words $(CASE_NAMES)) cases to $(BENCH_CASES)"
-	@rm -rf $(BENCH_CASES)
-	@mkdir -p $(BENCH_CASES)
-	@cp -r $(addprefix tests/cases/,$(CASE_NAMES)) $(BENCH_CASES)/
-	@touch $@
-
-$(BENCH_CASES)/%/stim.hex: $(BENCH_CASES)/ready ;
-
-.PRECIOUS: $(BENCH_CASES)/%/stim.hex
-
-bench-cases: $(BENCH_CASES)/ready
 
 model-check:
 	$(PYTHON) -m model.selftest
 	$(PYTHON) -m model.dr5
 
 # function checks of the sign-off command
-bench: bench-cases
+bench:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench -j $(JOBS) --out build/signoff/$(GRADE)_bench
 
-function: bench-cases
+function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants -j $(JOBS) --out build/signoff/$(GRADE)_function
 
 # Release 2.1's RTL, as its ECO patch left it, for the proof that release 3.0 started from it
@@ -161,7 +152,7 @@ lockstep-fail: $(LOCKSTEP_INPUTS)
 	@echo "lockstep-fail: PASS, every mutant is caught"
 
 # ECO: a copy of the sources with the patches of eco/, for an ECO of the routed layout
-# The copy's cases stand where the bench reads them, so make eco-src replaces the base's cases there.
+# The copy holds its own cases, which the ECO's own checks read (ECO_OWN).
 ECO_SRC := build/eco/patched
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_SOURCES := $(sort $(wildcard rtl/*.v tb/*.sv tests/*.sv model/*.py))
@@ -228,10 +219,10 @@ ECO_OWN = OWN_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" OWN_BENCH=$(ECO_SRC)/
 
 .PHONY: signoff-run signoff-base signoff-eco
 
-signoff-run: layout $(if $(filter eco,$(FLOW_RUN)),,bench-cases)
+signoff-run: layout
 	$(SIGNOFF) run $(CONFIG) -D run=$(FLOW_RUN) -j $(JOBS) --out $(SIGNOFF_OUT) $(RECORD)
 
-signoff-base: layout views bench-cases
+signoff-base: layout views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory views-checks-fail || status=1; \
@@ -258,7 +249,7 @@ signoff-eco: eco-src
 
 # The grades run side by side, each with JOBS and THREADS of its own and its output in
 # build/signoff/GRADE.log, once the inputs that they share are made.
-signoff-grades: bench-cases $(CELL_MODELS) $(SRAM_MODELS)
+signoff-grades: $(CELL_MODELS) $(SRAM_MODELS)
 	@mkdir -p build/signoff
 	@status=0; pids=""; \
 	for grade in $(GRADES); do \

@@ -12,7 +12,8 @@
     "top": "abeam_cal_tb",
     "files": ["tb/abeam_cal_tb.sv"],
     "inc": [],
-    "data": ["build/eco/patched/tests/cases"],
+    "data": ["tests/cases"],
+    "defines": {"BENCH_DESIGN": "abeam_cal", "BENCH_CASES": "tests/cases"},
     "seconds": 40,
     "plusargs": [
       "+test=workload",

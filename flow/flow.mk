@@ -31,6 +31,11 @@ GRADE_SETTINGS_abeam_cal_1g2 := flow/settings_1g2.tcl
 GRADE_SETTINGS_abeam_cal_12ch := flow/settings_12ch.tcl
 export CORE_PERIOD_PS := $(CORE_PERIOD_PS_$(GRADE))
 export GRADE_SETTINGS := $(GRADE_SETTINGS_$(GRADE))
+# Bench cases of each level, which its design file names too
+CASE_DIR_abeam_cal := tests/cases
+CASE_DIR_abeam_cal_1g2 := tests/cases/abeam_cal_1g2
+CASE_DIR_abeam_cal_12ch := tests/cases/abeam_cal_12ch
+CASE_DIR := $(CASE_DIR_$(GRADE))
 FLOW_RUN ?= $(FLOW_RUN_$(GRADE))
 FLOW_DIR := build/flow/$(FLOW_RUN)
 STAMPS := $(FLOW_DIR)/stamps

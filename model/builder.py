@@ -34,6 +34,8 @@ SPACING = 150
 # irq shows IRQ_STATUS & IRQ_ENABLE through a clk register, the two-flop synchronizer
 # and an hclk register, so its level is demanded from this many cycles before the op.
 IRQ_LEAD = 32
+# CHAN_EN and ZERO_FILL have room for 16 channels
+CHANNEL_BITS = 0xFFFF
 
 
 class Op:
@@ -229,6 +231,10 @@ class Builder:
     def write(self, address, data, at=None, landing=None):
         """Write data; with landing, the core holds it from exactly that cycle on."""
         c = self._claim(WRITE, at)
+
+        # Set the bits of the channels that a smaller design lacks too, which it must ignore.
+        if address in (CHAN_EN, ZERO_FILL):
+            data |= CHANNEL_BITS & ~self.core.all_channels
         op = Op(c, WRITE, address, data & 0xFFFFFFFF)
         op.landing = landing
         check(landing is None or c + EARLIEST <= landing <= c + LATEST,
@@ -385,6 +391,10 @@ class Builder:
                 check(op.kind == READ, f"{name}: state read either way")
                 op.kind = READ_ERROR
                 op.mask = 0
+                op.data = 0
+                return
+            # Check only the response of a read under mask 0, of a word that may never be written
+            if op.mask == 0:
                 op.data = 0
                 return
             check(first_value is not None, f"{name}: read of undefined {op.address:#06x} at {op.cycle}")

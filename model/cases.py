@@ -40,6 +40,15 @@ def flag_word(builder, channel, history_slot):
     builder.later(lambda: builder.read(history_address(channel, history_slot, 3)))
 
 
+def unwritten_records(builder, history_slot):
+    """Read the records of the slots that a design of fewer than 16 channels never
+    writes, which must be served with any data."""
+    for channel in range(builder.channels, 16):
+        for word in range(4):
+            builder.later(lambda channel=channel, word=word: builder.read(
+                history_address(channel, history_slot, word), mask=0))
+
+
 def realistic_channels(channels, seed, level=2048, noise=200):
     rng = random.Random(seed)
     sources = []
@@ -300,6 +309,7 @@ def stream_case(name, context, enables, dumps, record_dump=None, state=False, me
         if index == record_dump:
             for channel in range(channels):
                 read_record(builder, channel, core.dumps[index][1])
+            unwritten_records(builder, core.dumps[index][1])
 
     def on_round():
         if target and builder.cycle + MARGIN + SPACING + builder.slots >= target[0]:
@@ -324,6 +334,10 @@ def stream_case(name, context, enables, dumps, record_dump=None, state=False, me
     if state:
         for channel in range(channels):
             builder.later(lambda channel=channel: builder.read(state_address(channel, 0, 1)))
+
+        # read the count words of absent channels too, which no pass writes
+        for channel in range(channels, 16):
+            builder.later(lambda channel=channel: builder.read(state_address(channel, 0, 1), mask=0))
         for word, half in ((0, 0), (1, 0), (1, 1), (7, 0), (7, 1)):
             builder.later(lambda word=word, half=half: builder.read(state_address(0, word, half)))
     while builder.backlog:
@@ -1874,7 +1888,8 @@ def case_history(context):
     flag_word(builder, channel, 0)
 
     # Cut a history read that waits behind the record writes at the end of dumps
-    # 1 to 30 by a fabric reset, and read a table word as soon as hresetn rises.
+    # 1 to 30 by a fabric reset, and read a table word as soon as hresetn rises. The reads
+    # step through all eight slot addresses, also those that fewer channels never write.
     for dump in range(1, 31):
         lead, offset = 5 + 4 * (dump % 5), 1 + (dump - 1) // 5
         late = (dump + 1) * ROUNDS_PER_DUMP - 8
@@ -1882,7 +1897,7 @@ def case_history(context):
         last_round = core.log["counted"][late] + 7 * slots
         at = last_round + 11 - lead
         stream_while(builder, lambda: builder.cycle + MARGIN + slots < at)
-        builder.served_cut(history_address(2 * (dump % slots), 0, 1), 0, offset, at=at, read=True)
+        builder.served_cut(history_address(2 * (dump % 8), 0, 1), 0, offset, at=at, read=True)
         builder.read(table_address(0x40 + dump % 2), at=at + 1)
     stream_while(builder, lambda: len(core.dumps) < 32)
     builder.later(lambda: builder.read(regs.STATUS))

@@ -28,18 +28,21 @@ gds = "build/flow/$run/final.gds"
 [[extra_bench]]
 top = "abeam_cal_tb"
 files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
+defines = { BENCH_DESIGN = "abeam_cal_12ch", BENCH_CASES = "tests/cases/abeam_cal_12ch" }
 plusargs = ["+test=enable_sweep"]
 
 # IRQ_STATUS bit 4 and its enable, since the design file's bench holds at most twelve runs
 [[extra_bench]]
 top = "abeam_cal_tb"
 files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
+defines = { BENCH_DESIGN = "abeam_cal_12ch", BENCH_CASES = "tests/cases/abeam_cal_12ch" }
 plusargs = ["+test=fill_irq"]
 
 # The operand hold assertions on the runs that reach the correlators' adder hold
 [[extra_bench]]
 top = "abeam_cal_tb"
 files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
+defines = { BENCH_DESIGN = "abeam_cal_12ch", BENCH_CASES = "tests/cases/abeam_cal_12ch" }
 plusargs = ["+test=partial", "+test=enable"]
 
 # Clock domain crossings

@@ -30,6 +30,7 @@ gds = "build/flow/$run/final.gds"
 [[extra_bench]]
 top = "abeam_cal_tb"
 files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
+defines = { BENCH_DESIGN = "abeam_cal", BENCH_CASES = "tests/cases/abeam_cal_1g2" }
 plusargs = ["+test=enable_sweep +period_ns=1"]
 
 # IRQ_STATUS bit 4 and its enable, since the design file's bench holds at most twelve runs
@@ -37,10 +38,12 @@ plusargs = ["+test=enable_sweep +period_ns=1"]
 [[extra_bench]]
 top = "abeam_cal_tb"
 files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
+defines = { BENCH_DESIGN = "abeam_cal", BENCH_CASES = "tests/cases/abeam_cal_1g2" }
 plusargs = ["+test=fill_irq +period_ns=1"]
 
 # The operand hold assertions on the runs that reach the correlators' adder hold
 [[extra_bench]]
 top = "abeam_cal_tb"
 files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
+defines = { BENCH_DESIGN = "abeam_cal", BENCH_CASES = "tests/cases/abeam_cal_1g2" }
 plusargs = ["+test=partial +period_ns=0.833", "+test=enable +period_ns=0.833"]

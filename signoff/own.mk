@@ -24,10 +24,12 @@ OWN_SCRIPTS := signoff/scripts
 OWN_CASES := tests/cases/own_checks
 OWN_MODELS := build/own/models
 OWN_RTL ?= $(sort $(wildcard rtl/*.v))
-# Bench, own test benches and cases; the ECO's checks take them from its patched copy
+# Bench, own test benches and cases of the level; the ECO's checks take them from its patched copy
 OWN_BENCH ?= tb/abeam_cal_tb.sv
 OWN_TESTS ?= tests
-OWN_CASE_DIR ?= build/eco/patched/tests/cases
+OWN_CASE_DIR ?= $(CASE_DIR)
+# The bench's defines, as the level's design file sets them
+OWN_BENCH_DEFINES = BENCH_DESIGN=$(DESIGN_TOP) BENCH_CASES=$(OWN_CASE_DIR)
 KIT_VERILOG := $(FLOW_HOME)/platforms/asap7/verilog
 
 # Targets of the specification
@@ -357,7 +359,7 @@ power-toggles: $(POWER_DIR)/toggles.txt
 
 # CHAN_EN landings of enable_sweep on the RTL, against the ones the case was built with
 LANDING_CASE := enable_sweep
-LANDING_RECORD := tests/cases/$(LANDING_CASE)/landings.txt
+LANDING_RECORD = $(OWN_CASE_DIR)/$(LANDING_CASE)/landings.txt
 LANDING_LOG := $(OWN_OUT)/landing/$(LANDING_CASE).log
 LANDING_COMPARE = timeout $(OWN_CHECK_SECONDS) $(PYTHON) $(OWN_SCRIPTS)/landing_check.py --log $(LANDING_LOG) --record
 

@@ -2,6 +2,16 @@
 
 `timescale 1ns / 1ps
 
+// The design file names the design's module in BENCH_DESIGN and its case folder in BENCH_CASES, a path
+// without quotes. Either one missing stops the build at the undefined macro below.
+`ifndef BENCH_DESIGN
+  `BENCH_DESIGN_is_not_defined
+`endif
+`ifndef BENCH_CASES
+  `BENCH_CASES_is_not_defined
+`endif
+`define BENCH_STRING(text) `"text`"
+
 module abeam_cal_tb;
 
   localparam int STIM_MAX = 1 << 19;
@@ -12,6 +22,8 @@ module abeam_cal_tb;
   localparam int WAIT_LIMIT = 4000;
   localparam int POLL_LIMIT = 2000;
   localparam int SHOW_LIMIT = 10;
+  localparam int MIN_CHANNELS = 12;
+  localparam int MAX_CHANNELS = 16;
 
   localparam logic [7:0] OP_WRITE = 8'h01;
   localparam logic [7:0] OP_READ = 8'h02;
@@ -96,7 +108,7 @@ module abeam_cal_tb;
   // The bench is the only manager on the bus, so hready is the subordinate's hreadyout.
   assign ahb_hready = ahb_hreadyout;
 
-  abeam_cal dut (
+  `BENCH_DESIGN dut (
     .rx0_i(rx0_i),
     .rx0_q(rx0_q),
     .cx0_i(cx0_i),
@@ -199,7 +211,7 @@ module abeam_cal_tb;
   logic last_pn_chip;
   int meas_read;
   int pred_read;
-  int channel_count [0:15];
+  int channel_count [0:MAX_CHANNELS-1];
 
   // irq tracking
   int irq_enable;
@@ -1124,6 +1136,11 @@ module abeam_cal_tb;
     end
     design_channels = int'(rdata[7:0]);
     $display("design: ID %08h, NUM_CHANNELS %0d", rdata, design_channels);
+    if (design_channels < MIN_CHANNELS || design_channels > MAX_CHANNELS || design_channels % 2 != 0) begin
+      $display("MISMATCH identify: NUM_CHANNELS %0d in ID, expected an even count from %0d to %0d", design_channels,
+               MIN_CHANNELS, MAX_CHANNELS);
+      return;
+    end
     ok = 1'b1;
 
     // check size errors here, where the reset that follows undoes a wrong write
@@ -1144,7 +1161,7 @@ module abeam_cal_tb;
   task automatic load_case(output bit ok);
     int handle;
     ok = 1'b0;
-    case_dir = {"build/eco/patched/tests/cases/", test_name};
+    case_dir = {`BENCH_STRING(`BENCH_CASES), "/", test_name};
     handle = $fopen({case_dir, "/meta.hex"}, "r");
     if (handle == 0) begin
       $display("MISMATCH case files: %s/meta.hex not found", case_dir);
@@ -1359,7 +1376,7 @@ module abeam_cal_tb;
     last_pn_chip = 1'b0;
     meas_read = -1;
     pred_read = -1;
-    for (int channel = 0; channel < 16; channel++)
+    for (int channel = 0; channel < MAX_CHANNELS; channel++)
       channel_count[channel] = -1;
     irq_enable = 0;
     irq_settle_until = 0;
