@@ -44,8 +44,8 @@ help:
 	@echo "make views        LEF, Liberty and SPEF at SS and FF, SDC, netlists and pin file of the routed block, read back"
 	@echo "make views-checks-fail  each read-back of the views on its bad inputs"
 	@echo "make units-picture  picture of the routed block's units, for the README"
-	@echo "make landing-check  CHAN_EN landings of enable_sweep on the RTL against the recorded ones"
-	@echo "make landing-check-fail  landing-check on its bad record"
+	@echo "make landing-check  bus write landings of enable_sweep and fill_irq on the RTL against the recorded ones"
+	@echo "make landing-check-fail  landing-check on its bad records"
 	@echo "make hold-check   release 3.0's operand hold assertions on every bench run"
 	@echo "make hold-check-fail  hold-check on RTL that reads the operands as release 2.1 did"
 	@echo "make lockstep     release 3.0 against release 2.1, outputs and registers in every cycle"
@@ -55,8 +55,9 @@ help:
 	@echo "make ci           what continuous integration runs"
 
 # reference model and cases
-# Each level's cases are in its folder CASE_DIR_LEVEL (flow/flow.mk). The model counts clk cycles, so the
-# 1.2 GHz grade's cases are made as those of abeam_cal.
+# Each level's cases are in its folder CASE_DIR_LEVEL (flow/flow.mk). The model counts clk cycles, and only
+# the cases that land bus writes in exact cycles depend on the level's clock.
+CASE_ARGS_abeam_cal_1g2 := --clk-ns 0.833
 CASE_ARGS_abeam_cal_12ch := --channels $(NUM_CHANNELS_abeam_cal_12ch)
 
 # $(call make_cases,OUT_ROOT): the cases of every level, with tests/cases in place of OUT_ROOT

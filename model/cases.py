@@ -8,6 +8,7 @@ import sys
 import time
 
 from . import core as regs
+from .bench_clocks import BenchClocks
 from .builder import IRQ_LEAD, LATEST, MARGIN, SPACING, WRITE, Builder
 from .casefile import FILES, offset_name, render_case, write_case
 from .channels import Channel, cos_sin
@@ -1051,12 +1052,6 @@ def case_enable(context):
 # enable_sweep
 
 
-# The bench starts an op at the first hclk edge that sees its stim line or a later one.
-# Those edges fall on the lines of one phase modulo 4, and at the bench's default hclk
-# phase the RTL's CHAN_EN register holds a write issued on such a line from exactly
-# SWEEP_DELAY cycles later. make landing-check fails when either of them moves.
-SWEEP_PHASE = 0
-SWEEP_DELAY = 14
 SWEEP_OFFSETS = (-1, 0, 1, 2)
 
 
@@ -1071,15 +1066,14 @@ def sweep_step(builder, enables, offset, waiting=False):
     check(waiting != (core.active_en == before),
           f"{name}: ACTIVE_EN {core.active_en:#06x}, CHAN_EN {before:#06x} before the sweep write")
 
-    # issue the write on an hclk edge line
-    at = max(builder.cycle + MARGIN + slots, builder.next_op)
-    at += (SWEEP_PHASE - at) % 4
+    # issue the write on an hclk edge clear of the clk edges
+    at, landing = builder.clocks.exact_write(max(builder.cycle + MARGIN + slots, builder.next_op))
     stream_while(builder, lambda: builder.cycle + MARGIN + slots <= at)
-    builder.write(regs.CHAN_EN, enables, at=at, landing=at + SWEEP_DELAY)
+    builder.write(regs.CHAN_EN, enables, at=at, landing=landing)
 
     # Move the chirp round with a gap of fewer than S cycles two rounds ahead, so
     # that no pause starts and slot S-1 of the round before still falls in k-1.
-    chirp = at + SWEEP_DELAY - offset
+    chirp = landing - offset
     align_round(builder, chirp - 2 * slots)
     stream_rounds(builder, 2)
     check(builder.cycle == chirp, f"{name}: chirp round misplaced")
@@ -1193,10 +1187,8 @@ def fill_step(builder, channel, address, data, late):
     chirp_in(builder, every & ~bits(channel))
     quiet_write(builder, regs.CHAN_EN, every)
 
-    # start the W1C on an hclk edge line, so that it lands SWEEP_DELAY cycles later
-    at = max(builder.cycle + MARGIN, builder.next_op)
-    at += (SWEEP_PHASE - at) % 4
-    landing = at + SWEEP_DELAY
+    # start the W1C on an hclk edge clear of the clk edges
+    at, landing = builder.clocks.exact_write(max(builder.cycle + MARGIN, builder.next_op))
     builder.write(address, data, at=at, landing=landing)
 
     # The channel loads one sample in the round before the chirp, so its sample in the
@@ -1932,12 +1924,13 @@ def case_history(context):
 class Context:
     """Settings of a case, with a seed and the table words to write for each part."""
 
-    def __init__(self, channels, landing, progress, seeds, tables=None):
+    def __init__(self, channels, landing, progress, seeds, tables=None, clocks=None):
         self.channels = channels
         self.landing = landing
         self.progress = progress
         self.seeds = seeds
         self.tables = tables
+        self.clocks = clocks
 
     @property
     def seed(self):
@@ -1949,11 +1942,13 @@ class Context:
 
     def part(self, index):
         tables = self.tables[index:] if self.tables else None
-        return Context(self.channels, self.landing, self.progress, self.seeds[index:], tables)
+        return Context(self.channels, self.landing, self.progress, self.seeds[index:], tables,
+                       self.clocks)
 
     def builder(self, name):
         builder = Builder(name, self.channels, Estimator(), self.landing)
         builder.progress = self.progress
+        builder.clocks = self.clocks
         return builder
 
 
@@ -1971,25 +1966,35 @@ CASES = {
     "reset_both": (case_reset_both, (21, 15), False),
     "history": (case_history, (25,), False),
     "enable_sweep": (case_enable_sweep, (26,), False),
+    "enable_sweep_seed1": (case_enable_sweep, (26,), False),
     "fill_irq": (case_fill_irq, (27,), False),
+    "fill_irq_seed1": (case_fill_irq, (27,), False),
 }
 
+# Cases that place bus writes in exact cycles, with the bench seed of their run. The seed
+# sets the hclk phase, so each phase has a case of its own.
+BUS_TIMED = {"enable_sweep": 0, "enable_sweep_seed1": 1, "fill_irq": 0, "fill_irq_seed1": 1}
 
-def make(name, channels, landing, progress):
+
+def make(name, channels, landing, progress, clk_ns="1.0"):
     function, seeds, planned = CASES[name]
     tables = None
+    clocks = None
+    if name in BUS_TIMED:
+        clocks = BenchClocks(clk_ns, BUS_TIMED[name])
+        progress(f"  {name}: bus writes placed for {clocks.describe()}")
     if planned:
         # run once with a full table to find the words the estimator reads
         quiet = Context(channels, landing, lambda text: None, seeds)
         tables = part_tables(function(quiet))
         counts = " and ".join(str(len(table)) for table in tables)
         progress(f"  {name}: the estimator reads {counts} table words")
-    return function(Context(channels, landing, progress, seeds, tables))
+    return function(Context(channels, landing, progress, seeds, tables, clocks))
 
 
-def build(name, channels, landing, out, progress):
+def build(name, channels, landing, out, progress, clk_ns="1.0"):
     started = time.time()
-    builder = make(name, channels, landing, progress)
+    builder = make(name, channels, landing, progress, clk_ns)
     size = write_case(os.path.join(out, name), render_case(builder))
     progress(f"{name}: {builder.cycle} cycles, {len(builder.core.cx)} samples, "
              f"{len(builder.core.pn)} chips, {len(builder.ops)} ops, "
@@ -2008,8 +2013,9 @@ FIXED_LANDINGS = {
 
 def check_landing(name, channels, progress):
     """Build a case with bus writes landing early, midway and late; the files must agree."""
-    if name in FIXED_LANDINGS:
-        progress(f"{name}: skipped, {FIXED_LANDINGS[name]}")
+    kind = name.removesuffix("_seed1")
+    if kind in FIXED_LANDINGS:
+        progress(f"{name}: skipped, {FIXED_LANDINGS[kind]}")
         return False
     quiet = lambda text: None
     reference = render_case(make(name, channels, 4, quiet))
@@ -2035,6 +2041,8 @@ def main(argv=None):
     parser = argparse.ArgumentParser(prog="python3 -m model.cases")
     parser.add_argument("--out", default="tests/cases")
     parser.add_argument("--channels", type=int, default=16)
+    parser.add_argument("--clk-ns", default="1.0",
+                        help="clk period of the bench runs, for the cases that land bus writes exactly")
     parser.add_argument("--landing", type=int, default=4,
                         help="cycles from an op to its effect in the core, 4 to 100")
     parser.add_argument("--check-landing", action="store_true",
@@ -2055,7 +2063,7 @@ def main(argv=None):
 
     total = 0
     for name in names:
-        total += build(name, args.channels, args.landing, args.out, progress)
+        total += build(name, args.channels, args.landing, args.out, progress, args.clk_ns)
     if not args.cases:
         remove_stale(args.out, progress)
     print(f"{len(names)} cases, {total / 1e6:.2f} MB")

@@ -25,18 +25,19 @@ gds = "build/flow/$run/final.gds"
 
 # CHAN_EN landings around a chirp, beyond the twelve runs of design.json
 # Each extra run carries release 3.0's operand hold assertions, which the design file's bench may not bind.
+# The cases land their bus writes in exact clk cycles for one hclk phase each, so each phase has a case.
 [[extra_bench]]
 top = "abeam_cal_tb"
 files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
 defines = { BENCH_DESIGN = "abeam_cal", BENCH_CASES = "tests/cases" }
-plusargs = ["+test=enable_sweep"]
+plusargs = ["+test=enable_sweep", "+test=enable_sweep_seed1 +seed=1"]
 
 # IRQ_STATUS bit 4 and its enable, since the design file's bench holds at most twelve runs
 [[extra_bench]]
 top = "abeam_cal_tb"
 files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
 defines = { BENCH_DESIGN = "abeam_cal", BENCH_CASES = "tests/cases" }
-plusargs = ["+test=fill_irq"]
+plusargs = ["+test=fill_irq", "+test=fill_irq_seed1 +seed=1"]
 
 # The operand hold assertions on the runs that reach the correlators' adder hold
 [[extra_bench]]

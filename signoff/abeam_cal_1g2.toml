@@ -25,21 +25,20 @@ gds = "build/flow/$run/final.gds"
 
 # CHAN_EN landings around a chirp, beyond the twelve runs of the design file
 # Each extra run carries release 3.0's operand hold assertions, which the design file's bench may not bind.
-# The case places its bus writes for an hclk of exactly four clk cycles, so it runs at 1 ns in both grades.
-# The period is given, since the sign-off command gives a run without one the design's clock.
+# The cases land their bus writes in exact clk cycles of 0.833 ns for one hclk phase each, so each phase has
+# a case.
 [[extra_bench]]
 top = "abeam_cal_tb"
 files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
 defines = { BENCH_DESIGN = "abeam_cal", BENCH_CASES = "tests/cases/abeam_cal_1g2" }
-plusargs = ["+test=enable_sweep +period_ns=1"]
+plusargs = ["+test=enable_sweep +period_ns=0.833", "+test=enable_sweep_seed1 +seed=1 +period_ns=0.833"]
 
 # IRQ_STATUS bit 4 and its enable, since the design file's bench holds at most twelve runs
-# Its bus writes are placed for an hclk of exactly four clk cycles too, so it runs at 1 ns.
 [[extra_bench]]
 top = "abeam_cal_tb"
 files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
 defines = { BENCH_DESIGN = "abeam_cal", BENCH_CASES = "tests/cases/abeam_cal_1g2" }
-plusargs = ["+test=fill_irq +period_ns=1"]
+plusargs = ["+test=fill_irq +period_ns=0.833", "+test=fill_irq_seed1 +seed=1 +period_ns=0.833"]
 
 # The operand hold assertions on the runs that reach the correlators' adder hold
 [[extra_bench]]

@@ -23,7 +23,7 @@ OWN_CHECK_SECONDS ?= 600
 OWN_SCRIPTS := signoff/scripts
 OWN_CASES := tests/cases/own_checks
 OWN_MODELS := build/own/models
-OWN_RTL ?= $(sort $(wildcard rtl/*.v))
+OWN_RTL ?= $(sort $(wildcard rtl/*.v)) $(if $(filter abeam_cal_12ch,$(DESIGN_TOP)),rtl/derivative/abeam_cal_12ch.v)
 # Bench, own test benches and cases of the level; the ECO's checks take them from its patched copy
 OWN_BENCH ?= tb/abeam_cal_tb.sv
 OWN_TESTS ?= tests
@@ -50,11 +50,8 @@ FULL_MAX_MW := $(FULL_MAX_MW_$(GRADE))
 OWN_PERIOD_NS := $(shell awk 'BEGIN { period = $(CORE_PERIOD_PS) / 1000; if (period > 0) print period }')
 $(if $(OWN_PERIOD_NS),,$(error own: no bench period from CORE_PERIOD_PS '$(CORE_PERIOD_PS)' of the grade $(GRADE)))
 
-# Runs kept at 1 ns in every grade
-# The case generator lands the bus writes of these cases in exact clk cycles, worked out for hclk at four clk
-# cycles. At 0.833 ns they land a few cycles later, and the bench fails on the outputs and reads that depend on them.
-BUS_TIMED_RUNS := enable_sweep fill_irq
-run_period = $(if $(filter $(1),$(BUS_TIMED_RUNS)),1,$(OWN_PERIOD_NS))
+# Every run takes the level's clock. The cases that land bus writes in exact clk cycles are made for it.
+run_period = $(OWN_PERIOD_NS)
 
 .PHONY: own-checks own-checks-fail xsim scan-shift full-scan full-scan-fail pins-kept pins-kept-fail pin-order pin-order-fail gating-check gating-check-fail utilization slvt clock-gating power power-units power-toggles leakage-vt port-offsets own-always
 own-always:
@@ -357,26 +354,36 @@ $(POWER_DIR)/toggles.txt: $(POWER_DIR)/workload.vcd $(POWER_DIR)/partial.vcd $(P
 
 power-toggles: $(POWER_DIR)/toggles.txt
 
-# CHAN_EN landings of enable_sweep on the RTL, against the ones the case was built with
-LANDING_CASE := enable_sweep
-LANDING_RECORD = $(OWN_CASE_DIR)/$(LANDING_CASE)/landings.txt
-LANDING_LOG := $(OWN_OUT)/landing/$(LANDING_CASE).log
-LANDING_COMPARE = timeout $(OWN_CHECK_SECONDS) $(PYTHON) $(OWN_SCRIPTS)/landing_check.py --log $(LANDING_LOG) --record
+# Bus write landings of the exact cases on the RTL, at the level's clock and at two hclk phases
+# A case named NAME_seed1 is made for the hclk phase of +seed=1.
+LANDING_RUNS := enable_sweep enable_sweep_seed1 fill_irq fill_irq_seed1
+LANDING_DIR := $(OWN_OUT)/landing
+LANDING_CSR_abeam_cal_12ch := bench.dut.u_cal.u_csr
+LANDING_CSR := $(or $(LANDING_CSR_$(GRADE)),bench.dut.u_csr)
+landing_args = +test=$(1) $(if $(filter %_seed1,$(1)),+seed=1) +period_ns=$(OWN_PERIOD_NS)
+landing_offsets = $(if $(filter fill_irq%,$(1)),fill,chirp)
+LANDING_COMPARE = timeout $(OWN_CHECK_SECONDS) $(PYTHON) $(OWN_SCRIPTS)/landing_check.py
 
 .PHONY: landing-check landing-check-fail
 
 # Compare the landings also when the bench fails, since a moved landing fails both
-landing-check: $(SRAM_MODELS) $(CELL_MODELS) $(OWN_CASE_DIR)/$(LANDING_CASE)/stim.hex
-	@mkdir -p $(dir $(LANDING_LOG))
-	@echo "landing: simulating $(LANDING_CASE) on the RTL"
+landing-check: $(SRAM_MODELS) $(CELL_MODELS) $(foreach run,$(LANDING_RUNS),$(OWN_CASE_DIR)/$(run)/stim.hex)
+	@mkdir -p $(LANDING_DIR)
 	@status=0; \
-	( $(call run_simulation,landing,$(call simulate_four_state,$(OWN_RTL) $(SRAM_MODELS) $(OWN_BENCH) $(OWN_TESTS)/landing_tb.sv,$(CELL_MODELS),landing_tb,+test=$(LANDING_CASE) +period_ns=$(call run_period,$(LANDING_CASE))),$(LANDING_LOG),BENCH) ) || status=1; \
-	$(LANDING_COMPARE) $(LANDING_RECORD) || status=1; \
+	$(foreach run,$(LANDING_RUNS),echo "landing: simulating $(run) on the RTL, $(call landing_args,$(run))"; \
+	( $(call run_simulation,landing,$(call simulate_four_state,$(OWN_RTL) $(SRAM_MODELS) $(OWN_BENCH) $(OWN_TESTS)/landing_tb.sv +define+LANDING_CSR=$(LANDING_CSR),$(CELL_MODELS),landing_tb,$(call landing_args,$(run))),$(LANDING_DIR)/$(run).log,BENCH) ) || status=1; \
+	$(LANDING_COMPARE) --offsets $(call landing_offsets,$(run)) --log $(LANDING_DIR)/$(run).log --record $(OWN_CASE_DIR)/$(run)/landings.txt > $(LANDING_DIR)/$(run).check 2>&1 || status=1; \
+	grep -E '^landing-check: (PASS|FAIL)' $(LANDING_DIR)/$(run).check || { echo "landing-check: FAIL, no verdict in $(LANDING_DIR)/$(run).check"; status=1; };) \
+	echo "landing-check: $(words $(LANDING_RUNS)) runs at $(OWN_PERIOD_NS) ns $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 
-# The bad record moves the landing of write 6 from k+1 to k, one cycle earlier.
+# The bad records of each level move write 6 of enable_sweep from k+1 to k, one cycle earlier, and W1C
+# write 3 of fill_irq from m+1 to m.
+LANDING_BAD_SUFFIX := $(if $(filter abeam_cal,$(GRADE)),,_$(GRADE))
+
 landing-check-fail: landing-check
-	@$(call expect_failure,landing-check,$(LANDING_COMPARE) $(OWN_CASES)/landings_moved.txt,landing-check: FAIL.* write 6 (op [0-9]*) lands in line [0-9]* (k+1). recorded line [0-9]* (k)$$,$(OWN_OUT)/fail/landing.log)
+	@$(call expect_failure,landing-check,$(LANDING_COMPARE) --log $(LANDING_DIR)/enable_sweep.log --record $(OWN_CASES)/landings_moved$(LANDING_BAD_SUFFIX).txt,landing-check: FAIL.* write 6 (op [0-9]*) lands in line [0-9]* (k+1). recorded line [0-9]* (k)$$,$(OWN_OUT)/fail/landing.log)
+	@$(call expect_failure,landing-check,$(LANDING_COMPARE) --offsets fill --log $(LANDING_DIR)/fill_irq.log --record $(OWN_CASES)/landings_clear_moved$(LANDING_BAD_SUFFIX).txt,landing-check: FAIL.* W1C write 3 (op [0-9]*) lands in line [0-9]* (m+1). recorded line [0-9]* (m)$$,$(OWN_OUT)/fail/landing_clear.log)
 
 # Each check on its bad input
 # The scan chain list loses the first flop of chain 5, so the list and the netlist disagree by one.

@@ -61,6 +61,7 @@ module abeam_cal_tb;
 
   // run settings
   string test_name;
+  string test_kind;
   string case_dir;
   string findings;
   int seed;
@@ -252,7 +253,7 @@ module abeam_cal_tb;
     table_word = addr >= 16'h1000 && addr <= 16'h13FC;
     op = what == "op";
     second = part_start > 0 && cycle >= part_start && what != "pn";
-    if (test_name == "fill_irq")
+    if (test_kind == "fill_irq")
       return "DR-18";
     if (what == "irq")
       return "";
@@ -339,6 +340,20 @@ module abeam_cal_tb;
     if (name == "history")
       return "DR-13 DR-15";
     return "";
+  endfunction
+
+  // Take the run's kind from a case made for one hclk phase, named NAME_seedN for the seed of its run
+  function automatic string kind_of(string name, output int case_seed);
+    case_seed = -1;
+    for (int index = name.len() - 1; index > 4; index--)
+      if (name[index] < "0" || name[index] > "9") begin
+        if (index < name.len() - 1 && name.substr(index - 4, index) == "_seed") begin
+          case_seed = name.substr(index + 1, name.len() - 1).atoi();
+          return name.substr(0, index - 5);
+        end
+        break;
+      end
+    return name;
   endfunction
 
   // split a list of findings at its spaces
@@ -1389,6 +1404,7 @@ module abeam_cal_tb;
   initial begin
     bit ok;
     int limit_lines;
+    int case_seed;
     clk = 1'b0;
     hclk = 1'b0;
     rst_n = 1'b0;
@@ -1428,9 +1444,15 @@ module abeam_cal_tb;
     end
     $display("run: test %s, seed %0d, clk period %0.3f ns, hclk period %0.3f ns at phase %0.3f ns", test_name, seed,
              clk_period, hclk_period, hclk_phase);
-    findings = findings_of(test_name);
+    test_kind = kind_of(test_name, case_seed);
+    if (case_seed >= 0 && case_seed != seed) begin
+      $display("MISMATCH setup: case %s was made for seed %0d, the run has seed %0d", test_name, case_seed, seed);
+      $display("BENCH FAIL");
+      $finish;
+    end
+    findings = findings_of(test_kind);
     if (findings != "")
-      $display("case %s covers %s", test_name, finding_text(test_name));
+      $display("case %s covers %s", test_name, finding_text(test_kind));
 
     load_case(ok);
     if (!ok) begin
