@@ -232,6 +232,19 @@ signoff-base: layout views
 	echo "signoff: $(FLOW_RUN): sign-off command and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 
+# The derivative's first pass: its layout, the sign-off command and the own checks that need neither its
+# views nor paths into the 16-channel hierarchy, each with its bad input where it has one
+DERIVATIVE_CHECKS := xsim scan-shift full-scan full-scan-fail pin-order pin-order-fail utilization slvt \
+	clock-gating port-offsets power power-units leakage-vt spare-distance spare-distance-fail \
+	landing-check landing-check-fail
+
+signoff-derivative: layout
+	@status=0; \
+	$(MAKE) --no-print-directory signoff-run || status=1; \
+	$(MAKE) --no-print-directory -k $(DERIVATIVE_CHECKS) $(OWN_LAYOUT) || status=1; \
+	echo "signoff: $(FLOW_RUN): sign-off command and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
+	exit $$status
+
 # The ECO's runs read the patched copy, so it is made in a call of its own first
 signoff-eco: eco-src
 	@status=0; \
@@ -244,24 +257,27 @@ signoff-eco: eco-src
 	echo "signoff: eco: sign-off command and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 
-# Release 4.0 signs off both speed grades, each as one layout. signoff-eco serves a later metal-only
-# ECO on a routed base, once eco/ holds that ECO's patches and change script and signoff/ its configuration.
-.PHONY: signoff-grades
+# Both speed grades and the derivative are signed off, each as one layout. signoff-eco serves a later
+# metal-only ECO on a routed base, once eco/ holds that ECO's patches and change script and signoff/ its
+# configuration.
+.PHONY: signoff-grades signoff-derivative
+SIGNOFF_TARGET_abeam_cal_12ch := signoff-derivative
 
-# The grades run side by side, each with JOBS and THREADS of its own and its output in
+# The levels run side by side, each with JOBS and THREADS of its own and its output in
 # build/signoff/GRADE.log, once the inputs that they share are made.
 signoff-grades: $(CELL_MODELS) $(SRAM_MODELS)
 	@mkdir -p build/signoff
 	@status=0; pids=""; \
 	for grade in $(GRADES); do \
 		echo "signoff: $$grade started, output in build/signoff/$$grade.log"; \
-		$(MAKE) --no-print-directory signoff-base GRADE=$$grade > build/signoff/$$grade.log 2>&1 & pids="$$pids $$!"; \
+		target=signoff-base; [ $$grade = abeam_cal_12ch ] && target=$(SIGNOFF_TARGET_abeam_cal_12ch); \
+		$(MAKE) --no-print-directory $$target GRADE=$$grade > build/signoff/$$grade.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for grade in $(GRADES); do \
 		echo "signoff: $$grade:"; grep -E '^SIGNOFF |^signoff: |FAIL' build/signoff/$$grade.log | tail -20; \
 	done; \
-	echo "signoff: grades $(GRADES): $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
+	echo "signoff: levels $(GRADES): $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 
 signoff: signoff-grades

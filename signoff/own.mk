@@ -15,7 +15,7 @@ OWN_NETLIST ?=
 OWN_SPEF ?=
 OWN_CHAINS ?= build/flow/$(OWN_RUN)/scan_chains.tsv
 OWN_CLOCKS ?= ideal
-OWN_TOP := abeam_cal
+OWN_TOP := $(DESIGN_TOP)
 OWN_THREADS ?= 4
 OWN_SIM_SECONDS ?= 1800
 OWN_CHECK_SECONDS ?= 600
@@ -44,6 +44,8 @@ ANNOTATED_MIN_PCT := 95
 # Full-load bar of each grade, release 1.0's 13.633 mW and that scaled by 1.2 for 1.2 GHz
 FULL_MAX_MW_abeam_cal := 13.633
 FULL_MAX_MW_abeam_cal_1g2 := 16.36
+# The derivative is held to abeam_cal's bar
+FULL_MAX_MW_abeam_cal_12ch := 13.633
 FULL_MAX_MW := $(FULL_MAX_MW_$(GRADE))
 
 # Bench clock period of the grade, in ns
@@ -330,7 +332,8 @@ $(POWER_DIR)/connectivity.txt: $(OWN_OUT)/layout.sha $(OWN_SCRIPTS)/connectivity
 
 $(POWER_DIR)/units.txt: $(POWER_REPORTS) $(POWER_DIR)/connectivity.txt $(OWN_SCRIPTS)/power_units.py
 	@$(PYTHON) $(OWN_SCRIPTS)/power_units.py --connectivity $(POWER_DIR)/connectivity.txt --clocks $(POWER_CLOCKS) \
-		$(foreach run,$(POWER_RUNS),--$(run) $(POWER_DIR)/$(run).cells $(POWER_DIR)/$(run).rpt) --out $@.part > $(@:.txt=.log) 2>&1 \
+		$(foreach run,$(POWER_RUNS),--$(run) $(POWER_DIR)/$(run).cells $(POWER_DIR)/$(run).rpt) $(if $(DESIGN_PREFIX),--prefix $(DESIGN_PREFIX)) \
+		--out $@.part > $(@:.txt=.log) 2>&1 \
 		|| { tail -3 $(@:.txt=.log); exit 1; }
 	@grep -E '^(standard cells|partial/full)' $@.part
 	@mv $@.part $@

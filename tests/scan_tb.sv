@@ -1,6 +1,10 @@
 // Abeam-CAL scan shift check
 
 `timescale 1ns / 1ps
+// The level's design file names the design's module in BENCH_DESIGN, as for the bench.
+`ifndef BENCH_DESIGN
+  `BENCH_DESIGN_is_not_defined
+`endif
 
 module scan_tb;
 
@@ -46,7 +50,7 @@ module scan_tb;
   logic [15:0] scan_in;
   wire [15:0] scan_out;
 
-  abeam_cal dut (
+  `BENCH_DESIGN dut (
     .rx0_i(rx0_i),
     .rx0_q(rx0_q),
     .cx0_i(cx0_i),

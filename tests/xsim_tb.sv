@@ -1,6 +1,10 @@
 // Abeam-CAL four-state reset check
 
 `timescale 1ns / 1ps
+// The level's design file names the design's module in BENCH_DESIGN, as for the bench.
+`ifndef BENCH_DESIGN
+  `BENCH_DESIGN_is_not_defined
+`endif
 
 module xsim_tb;
 
@@ -57,7 +61,7 @@ module xsim_tb;
 
   assign ahb_hready = ahb_hreadyout;
 
-  abeam_cal dut (
+  `BENCH_DESIGN dut (
     .rx0_i(rx0_i),
     .rx0_q(rx0_q),
     .cx0_i(cx0_i),

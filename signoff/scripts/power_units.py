@@ -63,8 +63,13 @@ def kind_of(master):
     return "logic"
 
 
+PREFIX = ""
+
+
 def unit_by_name(name):
     plain = name.replace("\\", "")
+    if PREFIX and plain.startswith(PREFIX):
+        plain = plain[len(PREFIX):]
     for pattern, unit in UNITS:
         if re.search(pattern, plain):
             return unit
@@ -268,7 +273,10 @@ def main():
     for run in RUNS:
         parser.add_argument(f"--{run}", nargs=2, metavar=("CELLS", "REPORT"), required=True)
     parser.add_argument("--out", required=True)
+    parser.add_argument("--prefix", default="", help="instance path of abeam_cal in the design, such as u_cal.")
     args = parser.parse_args()
+    global PREFIX
+    PREFIX = args.prefix
 
     design = attribute(args.connectivity, args.clocks)
     cells, clock_side, gate_of, unit_of, share_of = \
@@ -329,8 +337,8 @@ def main():
         "A register, SRAM or clock gate belongs to the unit of its name. A logic cell is shared among the units",
         "of the registers and gates that its output cone reaches, except that logic fed only by a delay line, a",
         "coefficient bank or the register file (and by slot control or the sequencer) is that storage's read",
-        "side. Clock buffers are split at the gates. full is the workload run (16 channels), partial the partial",
-        "run (8 of 16), variable is full minus idle, share is partial minus idle over variable, and excess is",
+        "side. Clock buffers are split at the gates. full is the workload run (every channel), partial the",
+        "partial run (half of them), variable is full minus idle, share is partial minus idle over variable, and excess is",
         "partial minus idle minus half the variable part.",
         "",
         header,
