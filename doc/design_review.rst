@@ -52,6 +52,19 @@ hold at FF, scan shift through SLVT cells with hold at FF, the AHB crossing
 at a ratio of 4.8, each reset alone and both together at their minimum
 lengths in 833 ps cycles, and the drop with the scaled SRAM estimates.
 
+Row DR-21 comes from a review of the 12-channel derivative's plan
+("Abeam-CAL specification", section "Derivative: 12 channels"), made before
+the derivative's RTL freeze, from the requirements, the specification with
+the plan, the estimator chapter, the interface, this table and the RTL. It
+worked a round of 6 slots with the wrap from 5 to 0, ``rx_first`` out of turn
+and a round cut short, the coefficient reload at a chirp boundary and a
+``CHAN_EN`` write just before one, 12 estimator updates inside 6,144 cycles
+while AHB reads the history, ``dump_done`` after slot 5 and AHB reads of
+slots 6 and 7, the bits and registers of channels 12 to 15, partial load with
+6 of 12 channels, the port paths with the west pins at the new pitch, and the
+drop with the same SRAM estimates in the smaller core. It recomputed the
+outline from the rule of section "Floorplan" and found it right.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -108,8 +121,8 @@ lengths in 833 ps cycles, and the drop with the scaled SRAM estimates.
      - Each sample carries the generation of the set that corrected it. The
        record takes the last sample's generation and is marked mixed when
        another one occurs in the dump.
-     - ``chirp`` at 16 channels. The same case at 12 channels runs in the
-       model alone, since the bench cannot change ``NUM_CHANNELS``.
+     - ``chirp`` at 16 channels, and at 12 channels on the derivative
+       ``abeam_cal_12ch``.
    * - DR-6
      - A clean dump was thrown away because the live generation had already
        moved on, so a channel was measured one dump in three.
@@ -372,3 +385,43 @@ lengths in 833 ps cycles, and the drop with the scaled SRAM estimates.
        R3, R4: ``slack`` at SS and FF and ``make port-offsets``. R5: ``make
        power`` and ``make leakage-vt`` of each grade. R6: ``slack`` in
        shift at FF and ``make hold-cells``. R7: none needed.
+   * - DR-21
+     - The 12-channel derivative's plan. R1: the plan had no verification
+       at 12 channels, and cases made for 16 channels (channel 15 and the
+       masks of channels 8 to 15 in ``enable``, ``ID`` in ``ahb``) check
+       nothing or the wrong value there. R2: its partial load was expected
+       at 64% with no pending item of its own, and the per-round work that
+       runs a third more often was left out. R3: the power basis named a
+       run of the 1.2 GHz grade, and the synthesis settings were not given.
+       R4: the rows of the table of cells by unit did not add up to its
+       total. R5: the history addresses of slots 6 and 7 read the SRAM's
+       power-up contents with OKAY, which the interface did not say. R6: the
+       behaviour of ``COEF_STAGE`` for channels 12 to 15, of the read-only
+       bits 12 to 15 and of the state words 96 to 127 was not in the
+       interface. R7: the pause of 2S cycles, 12 at 12 channels, was not
+       named. R8: ``rx_first`` out of turn can make a dump shorter than the
+       estimator's pass, and a round 1,023 cut short raises no
+       ``dump_done``. R9: the die-area range was 4 um2 looser than its rule,
+       and the 16-channel pin span was given as 168 um for 164.8 um.
+     - high (R1, R2), low (R3 to R9)
+     - R1: the bench takes the design's module and its case folder from
+       defines that each design file sets and reads N from ``ID``, and the
+       model makes every case at 12 channels with writes to the bits of
+       channels 12 to 15. R2: the plan expects 64 to 65% and lists the miss
+       as the derivative's own pending item with its measured figure. R3,
+       R4, R7, R8, R9: the plan names run rel40c at 1.0 GHz and the
+       synthesis settings, lists every unit, the pause, the short dumps, the
+       exact range and the span. R5, R6: "Abeam-CAL interface" gains section
+       "Twelve channels".
+     - R1: the sign-off command's bench, gatesim, coverage and mutants at
+       ``abeam_cal_12ch``, and its goal ``bench_dump_cycles`` of exactly
+       6,144; ``workload`` expects ``UPDATE_CYC`` 2,856, and ``ahb`` ``ID``
+       ``0xCA1B030C``. R2: ``make power GRADE=abeam_cal_12ch``. R5:
+       ``workload`` at 12 channels reads the records of slots 6 and 7 and
+       judges only their responses, and ``history`` steps through all 8
+       slots. R6: every case writes ``CHAN_EN`` and ``ZERO_FILL`` with bits
+       12 to 15 set and reads them back as zero, and ``workload`` reads the
+       count words of channels 12 to 15; ``COEF_STAGE`` for channels 12 to
+       15 has no test. R7: ``gaps`` at 12 channels, whose 7-cycle gap after
+       a round is a pause there and none at 16. R8: no test. R3, R4, R9:
+       ``make unit-cells``, none needed otherwise.
