@@ -41,7 +41,8 @@ layout: $(FLOW_DIR)/final.gds $(FLOW_DIR)/final.png
 # picture of the units for the README, from the final DEF without the supply mesh
 $(FLOW_DIR)/units.png: $(FLOW_DIR)/final.def flow/units_picture.py
 	@echo "flow: picture of the units"
-	@timeout 600 $(PYTHON_EXE) flow/units_picture.py --def $< $(addprefix --lef ,$(GDS_LEFS)) $(UNITS_PICTURE_ARGS) --out $@ \
+	@timeout 600 $(PYTHON_EXE) flow/units_picture.py --def $< $(addprefix --lef ,$(GDS_LEFS)) $(UNITS_PICTURE_ARGS) \
+		$(if $(DESIGN_PREFIX),--prefix $(DESIGN_PREFIX)) --out $@ \
 		> $(FLOW_DIR)/units_picture.log 2>&1 || { tail -5 $(FLOW_DIR)/units_picture.log; rm -f $@; exit 1; }
 	@tail -2 $(FLOW_DIR)/units_picture.log
 

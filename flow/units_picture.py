@@ -95,6 +95,7 @@ def main():
     parser.add_argument("--width", type=int, default=760)
     parser.add_argument("--start", help="DEF of the layout that an ECO started from; cells it lacks are drawn as added")
     parser.add_argument("--used", help="spare report of an ECO; the spare cells that it took are drawn apart")
+    parser.add_argument("--prefix", default="", help="instance path of abeam_cal in the design, such as u_cal.")
     args = parser.parse_args()
 
     sizes = macro_sizes(args.lef)
@@ -107,7 +108,8 @@ def main():
     for name, (master, x, y, orientation) in components.items():
         if SKIPPED.match(master):
             continue
-        first = name.split(".", 1)[0] if "." in name else ""
+        plain = name[len(args.prefix):] if args.prefix and name.startswith(args.prefix) else name
+        first = plain.split(".", 1)[0] if "." in plain else ""
         named = next((index for index, unit in enumerate(UNITS) if first in unit[2]), None)
         if master.startswith("fakeram"):
             unit_of[name] = SRAM
