@@ -98,6 +98,23 @@ $(FOLD_DIR)/ready:
 fold-proof: $(FOLD_DIR)/ready
 	$(MAKE) --no-print-directory equiv EQUIV_RTL="$(sort $(wildcard $(FOLD_DIR)/rtl/*.v))"
 
+# Release 4.0's RTL (03d796a), for the proof that the 16-channel placed netlist still implements it once
+# files are added to rtl/
+RELEASE_RTL_COMMIT ?= 03d796a
+RELEASE_RTL_DIR := build/release_rtl/$(RELEASE_RTL_COMMIT)
+
+$(RELEASE_RTL_DIR)/ready:
+	@rm -rf $(@D)
+	@mkdir -p $(@D)
+	git archive $(RELEASE_RTL_COMMIT) rtl | tar -x -C $(@D)
+	@touch $@
+
+.PHONY: release-proof
+
+release-proof: $(RELEASE_RTL_DIR)/ready
+	$(if $(filter abeam_cal,$(DESIGN_TOP)),,$(error release-proof: GRADE $(GRADE) is not a 16-channel level))
+	$(MAKE) --no-print-directory equiv EQUIV_RTL="$(sort $(wildcard $(RELEASE_RTL_DIR)/rtl/*.v))"
+
 # Release 3.0 in lockstep with release 2.1 on every bench run
 # Both designs take the same inputs, and the bench sees release 3.0. The outputs and every register of
 # LOCKSTEP_MODULES that release 2.1 has are compared in every cycle.
