@@ -294,10 +294,17 @@ clock-gating: $(CHECK_NETLIST)
 # workload: the bench's steady-state window, three whole dumps after the init pass
 # partial: dump 1, the first whole dump after the init pass
 # idle: from after the last register access to the end of the case
+# A dump's window starts 51 cycles before the dump_done of the dump ahead of it and ends 52 cycles before
+# its own, the model's cycles of those events, so the windows of each channel count differ.
 POWER_RUNS := workload partial idle
-POWER_WINDOW_workload := 8657 33232
-POWER_WINDOW_partial := 8807 16998
-POWER_WINDOW_idle := 1000 3479
+POWER_WINDOW_workload_16 := 8657 33232
+POWER_WINDOW_partial_16 := 8807 16998
+POWER_WINDOW_idle_16 := 1000 3479
+POWER_WINDOW_workload_12 := 6599 25030
+POWER_WINDOW_partial_12 := 6749 12892
+POWER_WINDOW_idle_12 := 1000 3479
+$(foreach run,$(POWER_RUNS),$(eval POWER_WINDOW_$(run) := $(POWER_WINDOW_$(run)_$(NUM_CHANNELS))))
+$(foreach run,$(POWER_RUNS),$(if $(POWER_WINDOW_$(run)),,$(error own: no power window of the $(run) run at $(NUM_CHANNELS) channels)))
 POWER_DIR := $(OWN_OUT)/power
 POWER_REPORTS := $(foreach run,$(POWER_RUNS),$(POWER_DIR)/$(run).rpt)
 POWER_BARS := FULL_MAX_MW=$(FULL_MAX_MW) PARTIAL_MAX_PCT=$(PARTIAL_MAX_PCT) IDLE_MAX_PCT=$(IDLE_MAX_PCT)
