@@ -421,7 +421,13 @@ outline from the rule of section "Floorplan" and found it right.
        judges only their responses, and ``history`` steps through all 8
        slots. R6: every case writes ``CHAN_EN`` and ``ZERO_FILL`` with bits
        12 to 15 set and reads them back as zero, and ``workload`` reads the
-       count words of channels 12 to 15; ``COEF_STAGE`` for channels 12 to
-       15 has no test. R7: ``gaps`` at 12 channels, whose 7-cycle gap after
-       a round is a pause there and none at 16. R8: no test. R3, R4, R9:
-       ``make unit-cells``, none needed otherwise.
+       count words of channels 12 to 15. ``ahb`` stages a set for channels
+       12 to 15 while parked (OKAY, ``PENDING`` zero, channels 0 to 11
+       unchanged after a chirp) and gets ERROR while the estimator runs.
+       R7: ``gaps`` at 12 channels, whose 7-cycle gap after a round is a
+       pause there and none at 16. R8: ``gaps`` at both channel counts, a
+       dump of rounds of two samples whose round 1,023 is cut short (no
+       ``dump_done``, no record for the missing slots) and a dump of 2,060
+       cycles at 12 channels (2,066 at 16) that ends inside a pass, whose
+       ``dump_done`` is dropped with the overrun. R3, R4, R9: ``make
+       unit-cells``, none needed otherwise.

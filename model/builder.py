@@ -86,6 +86,7 @@ class Builder:
         self.streaming = True
         self.part_start = 0
         self.fill_start = 0
+        self.short_start = 0
         self.round_base = 0
         self.counted_base = 0
         self.dump_base = 0

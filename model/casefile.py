@@ -50,8 +50,10 @@ def render_case(builder):
     first, last = builder.window
     meta = [len(builder.lines), len(ops), len(cx), len(pn), builder.channels,
             builder.update_cycles, first, last, builder.part_start]
-    if builder.fill_start:
+    if builder.fill_start or builder.short_start:
         meta.append(builder.fill_start)
+    if builder.short_start:
+        meta.append(builder.short_start)
     files = {
         "meta.hex": lines(meta, 8),
         "stim.hex": lines(builder.lines, 17),

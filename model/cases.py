@@ -526,8 +526,34 @@ def case_ahb(context):
         for half in (0, 1):
             builder.later(lambda word=word, half=half: builder.read(state_address(2, word, half)))
     stream_while(builder, lambda: builder.backlog)
+
+    # Stage a set that delays by two samples and negates for channels 12 to 15 while
+    # parked. A 12-channel design stages nothing, so PENDING stays clear and the chirp
+    # leaves every channel as it was (DR-21 R6).
+    delayed = pack(0, 0, 0, 256, -1024, 0)
+    builder.later(lambda: builder.write(regs.COEF_SET0, delayed & 0xFFFFFFFF))
+    builder.later(lambda: builder.write(regs.COEF_SET1, delayed >> 32))
+    for channel in range(12, 16):
+        builder.later(lambda channel=channel: builder.write(regs.COEF_STAGE, channel))
+    builder.later(lambda: builder.read(regs.PENDING))
+    builder.streaming = True
+    stream_settled(builder)
+    builder.round(1)
+    stream_rounds(builder, 8)
+    builder.later(lambda: builder.read(regs.PENDING))
+    builder.later(lambda: builder.read(regs.GENERATION))
+    stream_while(builder, lambda: builder.backlog)
+
+    # refuse the same stage while the estimator runs
+    est_control(builder, 7)
+    builder.later(lambda: builder.write(regs.COEF_STAGE, 13))
+    builder.later(lambda: builder.read(regs.PENDING))
+    stream_while(builder, lambda: builder.backlog)
+    builder.streaming = False
     builder.finish()
     check(builder.events("negated_tie", 0, builder.cycle), "ahb: no negated MAC product lies halfway")
+    refused = [op for op in builder.ops if op.address == regs.COEF_STAGE and op.data == 13]
+    check(refused and refused[-1].kind == 0x03, "ahb: COEF_STAGE while not parked is not refused")
     return builder
 
 
@@ -1394,15 +1420,16 @@ def unsettled_power(core, start, channel):
     return total_i ** 2 + total_q ** 2
 
 
-def check_pause(builder, twin):
-    """Check the dumps that span a pause against the same dumps without it."""
+def check_pause(builder, twin, powers):
+    """Check the dumps that span a pause, with the prompt powers of their records, against
+    the same dumps without it."""
     core = builder.core
     name = builder.name
     counted = core.log["counted"][builder.counted_base:]
     for dump, lag in enumerate(PAUSE_LAGS):
         ratios = []
         for channel in range(builder.channels):
-            paused = prompt_power(core, channel, dump)
+            paused = powers[dump][channel]
             clean = prompt_power(twin.core, channel, dump)
             check(9801 * clean <= 10000 * paused <= 10201 * clean,
                   f"{name}: paused dump {dump} at CODE_LAG {lag}, channel {channel} has prompt "
@@ -1508,6 +1535,107 @@ def frame_part(builder, context):
     builder.streaming = False
 
 
+# Seed of the short dumps' sources at each channel count. Each gives the pass one set
+# rotated from the second quadrant within a few LSBs of a gain rounding edge.
+SHORT_DUMP_SEEDS = {12: 62, 16: 44}
+
+
+def short_rounds(builder, count, last_slots=2, spread=0):
+    """Drive count rounds of two samples, rx_first out of turn, the last one with
+    last_slots samples. Spread idle cycles go one at a time between the first rounds,
+    which moves the last round later without a pause."""
+    for index in range(count):
+        if index < spread:
+            builder.tick()
+        builder.drive_slots(0, last_slots if index == count - 1 else 2)
+
+
+def record_clear(builder, starts, first_round):
+    """Return True when the records of a round starting at first_round meet no
+    estimator history read of the pass with these channel starts."""
+    writes = range(first_round + 11, first_round + 11 + builder.slots)
+    return not any(start + 1 <= cycle <= start + 5 for start in starts for cycle in writes)
+
+
+def short_dump_part(builder, context):
+    """Dumps shortened by rx_first out of turn (DR-21 R8): one whose round 1,023 is cut
+    short, which writes no record for the missing slots and raises no dump_done, and one
+    that ends while the estimator's pass on the dump before still runs."""
+    name = builder.name
+    channels = context.channels
+    slots = builder.slots
+    core = builder.core
+    estimator = core.estimator
+    last = channels - 1
+    builder.sources = pause_sources(channels, SHORT_DUMP_SEEDS.get(channels, 44))
+    builder.short_start = builder.cycle
+    builder.streaming = True
+
+    # restart the dumps with the estimator parked, clear every status bit
+    quiet_write(builder, regs.CTRL, 1)
+    stream_rounds(builder, 2)
+    quiet_write(builder, regs.IRQ_STATUS, 0x1F)
+    quiet_write(builder, regs.CTRL, 3)
+    kept = core.record_word(last, 0)
+    check(kept is not None, f"{name}: no record of channel {last} in history slot 0")
+
+    # drive dump 0 in rounds of two samples, round 1,023 too, then full rounds
+    dumps = len(core.dumps)
+    base = builder.dump_rounds()
+    while builder.dump_rounds() < base + ROUNDS_PER_DUMP - 1:
+        builder.drive_slots(0, 2)
+    short_rounds(builder, 1)
+    stream_rounds(builder, 4)
+    check(len(core.dumps) == dumps, f"{name}: the cut dump raised dump_done")
+    check(core.record_word(last, 0) == kept, f"{name}: the cut dump wrote slot {slots - 1}")
+    builder.later(lambda: builder.read(regs.IRQ_STATUS))
+    builder.later(lambda: builder.read(regs.STATUS))
+
+    # start the estimator in dump 1, which runs at full rate
+    est_control(builder, 7)
+    stream_while(builder, lambda: len(core.dumps) == dumps)
+    starts, end = predict_pass(core, *core.dumps[-1])
+
+    # Dump 2 has rounds of two samples but a full round 1,023, so that it ends
+    # inside the pass. Its records must keep clear of the pass's history reads.
+    remaining = base + 3 * ROUNDS_PER_DUMP - 1 - builder.dump_rounds()
+    spread = 0
+    while not record_clear(builder, starts, builder.cycle + 2 * remaining + spread):
+        spread += 1
+    check(spread < remaining, f"{name}: no place for the records of the short dump")
+    short_rounds(builder, remaining, spread=spread)
+    short_rounds(builder, 1, slots)
+    stream_while(builder, lambda: len(core.log.get("dump_done", ())) < dumps + 2)
+    check(estimator.busy and builder.cycle < end,
+          f"{name}: the short dump ended after the pass")
+    dropped = builder.events("overrun", core.dumps[-1][0], builder.cycle)
+    check(len(core.dumps) == dumps + 2 and dropped,
+          f"{name}: the short dump's dump_done is not dropped")
+    stream_while(builder, lambda: estimator.busy)
+
+    # take the sets of the pass at a chirp
+    edges = [entry for entry in estimator.edges if entry[0] > core.dumps[-2][0]]
+    check(channels not in SHORT_DUMP_SEEDS or any(distance < 32 for _, _, distance in edges),
+          f"{name}: no set of the pass is rotated from the second quadrant near a rounding "
+          f"edge of its gains: {edges}")
+    builder.round(1)
+    stream_rounds(builder, 4)
+    builder.streaming = False
+    context.progress(f"  {name}: dump 2 of {core.dumps[-1][0] - core.dumps[-2][0]} cycles "
+                     f"ends inside a pass of {end - core.dumps[-2][0]}")
+
+    # read the status, the records around the cut, park, read the counters
+    for address in (regs.IRQ_STATUS, regs.STATUS):
+        builder.later(lambda address=address: builder.read(address))
+    for channel in (0, last):
+        flag_word(builder, channel, 0)
+        flag_word(builder, channel, 2)
+    est_control(builder, 3)
+    for address in (regs.MEAS_COUNT, regs.PRED_COUNT):
+        builder.later(lambda address=address: builder.read(address))
+    stream_while(builder, lambda: builder.backlog)
+
+
 def case_gaps(context):
     builder = context.builder("gaps")
     gaps_part(builder, context)
@@ -1515,6 +1643,9 @@ def case_gaps(context):
     second = context.part(1)
     pause_part(builder, second)
     frame_part(builder, second)
+    powers = [[prompt_power(builder.core, channel, dump) for channel in range(builder.channels)]
+              for dump in range(len(PAUSE_LAGS))]
+    short_dump_part(builder, second)
     builder.finish()
 
     # Compare the paused dumps with the second part run alone without pauses, which
@@ -1524,7 +1655,7 @@ def case_gaps(context):
         twin_builder = twin.builder("gaps")
         pause_part(twin_builder, twin, pauses=False)
         twin_builder.finish()
-        check_pause(builder, twin_builder)
+        check_pause(builder, twin_builder, powers)
     return builder
 
 
@@ -1588,7 +1719,19 @@ def case_limits(context):
                 builder.later(lambda channel=channel, word=word, half_word=half_word:
                               builder.read(state_address(channel, word, half_word)))
     stream_while(builder, lambda: builder.backlog)
+
+    # saturate I of lane 1 at both ends: full-scale samples on channel 3 with g = 2
+    builder.sources[3] = Pattern("full", context.seed + 13)
+    stage(builder, 3, pack(0, 256, 0, 0, 2047, 0))
+    builder.streaming = True
+    stream_settled(builder)
+    builder.round(1)
+    stream_rounds(builder, 40)
+    builder.streaming = False
     builder.finish()
+    lane_one = [sample.output[1][0] for sample in core.cx if sample.slot == 1]
+    check(-32768 in lane_one[-40:] and 32767 in lane_one[-40:],
+          "limits: channel 3 does not saturate at both ends")
 
     # check that the phase wrapped and a delay index clamped
     check(core.log.get("clamp"), "limits: no delay index was clamped")

@@ -322,8 +322,11 @@ class Core:
             elif address == COEF_SET1:
                 self.coef_set1 = data & 0x3FFFFFFF
             elif address == COEF_STAGE:
+                # A channel that the design lacks matches no set, so nothing is staged.
                 channel = data & 0xF
-                check(channel < self.channels, "COEF_STAGE names no channel")
+                if channel >= self.channels:
+                    self.note("stage_none")
+                    return OKAY
                 word = (self.coef_set1 << 32) | self.coef_set0
                 self.shadow[channel] = word
                 self.pending[channel] = 1

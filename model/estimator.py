@@ -395,6 +395,8 @@ class Estimator:
         self.written = set()
         self.staged = []
         self.paths = []
+        self.rotation = 0
+        self.edges = []
 
     # status
 
@@ -635,6 +637,7 @@ class Estimator:
 
     def op_CROT(self, instruction, cycle):
         ra, rb, rc = instruction.operands
+        self.rotation = self.reg(rc, cycle)
         self.start_cordic(cycle, cordic_rotate(self.reg(ra, cycle), self.reg(rb, cycle),
                                                self.reg(rc, cycle)))
 
@@ -728,6 +731,13 @@ class Estimator:
         x_out, y_out, _ = self.cordic_output(cycle)
         g_re = saturate(round_shift(x_out, 11), 12)
         g_im = saturate(round_shift(y_out, 11), 12)
+
+        # Keep how close a rotation from the second quadrant (+0.25 to +0.5 turn)
+        # came to a rounding edge of the gains, where its pre-rotation shows.
+        if self.rotation >= 1 << 22:
+            distance = min(min((value + 1024) % 2048, 2048 - (value + 1024) % 2048)
+                           for value in (x_out, y_out))
+            self.edges.append((cycle + 1, self.channel, distance))
         if self.taps is None:
             raise ModelError("STAGE before TIDX")
         word = self.index | (self.taps << 8) | ((g_re & 0xFFF) << 38) | ((g_im & 0xFFF) << 50)

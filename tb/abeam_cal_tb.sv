@@ -148,7 +148,7 @@ module abeam_cal_tb;
   );
 
   // case files
-  logic [31:0] meta [0:9];
+  logic [31:0] meta [0:10];
   logic [67:0] stim [0:STIM_MAX-1];
   logic [127:0] ops [0:OPS_MAX-1];
   logic [99:0] expect_cx [0:CX_MAX-1];
@@ -165,6 +165,7 @@ module abeam_cal_tb;
   int window_last;
   int part_start;
   int fill_from;
+  int short_from;
   int served_from;
 
   // core reset schedule, by stim line
@@ -257,6 +258,8 @@ module abeam_cal_tb;
       return "DR-18";
     if (what == "irq")
       return "";
+    if (short_from > 0 && cycle >= short_from && what != "pn")
+      return "DR-21";
     if ((fill_from > 0 && cycle >= fill_from && what != "pn") || (op && addr == 16'h0040)
         || (op && addr == 16'h0000 && (kind == OP_READ || kind == OP_READ_EITHER)))
       return "DR-16";
@@ -303,7 +306,8 @@ module abeam_cal_tb;
               "enabled less than two samples before its chirp filters with zeros)"};
     if (name == "gaps")
       return {"DR-2 (code steps on rounds), DR-9 (early chip at CODE_LAG 0, late at 255), DR-11 ",
-              "(settling rounds after a stream pause) and DR-16 (enables written in a pause)"};
+              "(settling rounds after a stream pause), DR-16 (enables written in a pause) and DR-21 ",
+              "(dumps shortened by rx_first out of turn)"};
     if (name == "ahb")
       return "DR-16 (ZERO_FILL and the register map revision)";
     if (name == "reset_both")
@@ -328,7 +332,7 @@ module abeam_cal_tb;
     if (name == "enable")
       return "DR-3 DR-14 DR-16";
     if (name == "gaps")
-      return "DR-2 DR-9 DR-11 DR-16";
+      return "DR-2 DR-9 DR-11 DR-16 DR-21";
     if (name == "ahb" || name == "reset_both")
       return "DR-16";
     if (name == "fill_irq")
@@ -1196,6 +1200,7 @@ module abeam_cal_tb;
     window_last = int'(meta[7]);
     part_start = int'(meta[8]);
     fill_from = int'(meta[9]);
+    short_from = int'(meta[10]);
     if (stim_count > STIM_MAX || op_count > OPS_MAX || cx_count > CX_MAX || pn_count > PN_MAX || stim_count < 1) begin
       $display("MISMATCH case files: counts %0d stim, %0d ops, %0d cx, %0d pn exceed the bench's %0d/%0d/%0d/%0d",
                stim_count, op_count, cx_count, pn_count, STIM_MAX, OPS_MAX, CX_MAX, PN_MAX);
@@ -1218,6 +1223,8 @@ module abeam_cal_tb;
       $display("case %s: second part from line %0d", test_name, part_start);
     if (fill_from > 0)
       $display("case %s: zero fill checks from line %0d", test_name, fill_from);
+    if (short_from > 0)
+      $display("case %s: short dumps from line %0d", test_name, short_from);
     ok = 1'b1;
   endtask
 
@@ -1379,6 +1386,7 @@ module abeam_cal_tb;
     run_failed = 1'b0;
     part_start = 0;
     fill_from = 0;
+    short_from = 0;
     served_from = 32'h7FFF_FFFF;
     cx_index = 0;
     pn_index = 0;
