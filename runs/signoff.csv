@@ -18,6 +18,25 @@ abeam_cal,synth_cells,43210
 abeam_cal,timed_endpoints,47652
 abeam_cal,update_budget_ratio,0.464844
 abeam_cal,wire_length_um,325409
+abeam_cal_12ch,bench_cycles,32910
+abeam_cal_12ch,bench_dump_cycles,6144
+abeam_cal_12ch,bench_latency_cycles,7
+abeam_cal_12ch,bench_samples_per_cycle,2
+abeam_cal_12ch,bench_update_cycles,2856
+abeam_cal_12ch,cell_area_um2,7362.68
+abeam_cal_12ch,core_area_um2,20566
+abeam_cal_12ch,die_area_um2,21835
+abeam_cal_12ch,excepted_endpoints,3528
+abeam_cal_12ch,exceptions,13
+abeam_cal_12ch,hold_slack_ns,0.008849
+abeam_cal_12ch,max_delays_ns,3.8
+abeam_cal_12ch,period_ns,1
+abeam_cal_12ch,power_mw,33.7061
+abeam_cal_12ch,setup_slack_ns,0.039353
+abeam_cal_12ch,synth_cells,40500
+abeam_cal_12ch,timed_endpoints,42342
+abeam_cal_12ch,update_budget_ratio,0.464844
+abeam_cal_12ch,wire_length_um,304039
 abeam_cal_1g2,bench_cycles,39162
 abeam_cal_1g2,bench_dump_cycles,8192
 abeam_cal_1g2,bench_latency_cycles,7
