@@ -423,6 +423,19 @@ its bad inputs for the ECO too. The models show up to 15.9 ps more setup
 slack and 14.7 ps more hold slack than the netlist at SS, and 8.1 and 7.7 ps
 at FF, all at ``scan_out[4]``.
 
+The 12-channel derivative
+-------------------------
+
+The derivative ``abeam_cal_12ch`` ("Abeam-CAL specification", section
+"Derivative: 12 channels") is a macro of its own, 129.600 x 168.480 um, with
+the pins of ``abeam_cal`` in the same order and on the same edges. Its west
+pins stand 1.207 um apart, and its north and south pins where release 1.0
+put them. Its layout is built and signed off by ``make signoff`` in
+``build/flow/channels12`` (run rel50b). Its hand-off views are not built yet,
+so take none of the 16-channel views for it: its LEF, Liberty, netlists and
+pin file will carry the cell name ``abeam_cal_12ch`` and are written and read
+back in a later step.
+
 What was not checked
 --------------------
 
