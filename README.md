@@ -7,7 +7,9 @@ or 1.2 GHz in its faster grade `abeam_cal_1g2`, 7 cycles of latency), drives a 1
 injector, correlates the corrected samples against it over dumps of 1,024
 samples, and updates a four-state Kalman filter per channel with a
 microcoded estimator. It is a flat ASAP7 macro with six SRAMs and an
-AHB-Lite register port on its own 250 MHz clock.
+AHB-Lite register port on its own 250 MHz clock. Its derivative
+`abeam_cal_12ch` is the same block at 12 channels, laid out as a smaller
+macro of its own.
 
 ![Cells of the routed layout of abeam_cal_1g2, release 4.0, by unit, with its spare cells](doc/abeam_cal_layout.png)
 
@@ -19,6 +21,128 @@ wide so that their clusters show. Cells that synthesis left without a unit
 name take the unit of most cells they connect to. The lanes lie on the west
 edge beside their pins, the estimator between them and the two SRAM columns
 on the east side. The 1.0 GHz grade's layout has the same floorplan.
+
+## Release 5.0, first part: the 12-channel derivative
+
+The first part of release 5.0 adds `abeam_cal_12ch`, the block at
+`NUM_CHANNELS` 12 for an SoC with twelve receive channels, laid out as a
+macro of its own beside the two 16-channel grades: 6 slots, 166.7 MS/s a
+channel and a dump of 6,144 cycles. Its function, latency, register map
+(`ID` reads `0xCA1B030C`), pins, pin order and edges, SRAMs, scan ports,
+clocks and port budgets are those of `abeam_cal` at 1.0 GHz. Its top,
+`rtl/derivative/abeam_cal_12ch.v`, instantiates `abeam_cal` with 12
+channels as `u_cal`, so the macro, netlist, GDS and later its LEF and
+Liberty are named `abeam_cal_12ch`. `GRADE=abeam_cal_12ch` selects it for
+every target, in flow run build/flow/channels12. Its closure and hand-off
+views follow in a second part.
+
+![Cells of the routed layout of abeam_cal_12ch by unit, with its spare cells](doc/abeam_cal_12ch_layout.png)
+
+* Plan: "Abeam-CAL specification", section "Derivative: 12 channels", with
+  the cells and area by unit at both channel counts (`make unit-cells`),
+  the outline, the floorplan and the expected power. Its review is row DR-21
+  of "Design review", whose nine findings each have a fix and a test or run.
+* Outline: 129.600 x 168.480 um (2,400 sites by 624 rows, 21,835 um2), the
+  core 40 sites and 8 rows inside, from the rule of section "Floorplan". The
+  die-area range for the derivative's limits is 21,584 to 22,012 um2. The
+  two SRAM columns stand at the east edge as in `abeam_cal`, the west pins
+  keep their order 1.207 um apart, and the north and south pins keep release
+  1.0's centres, which all lie within the shorter edges; `make pin-order`
+  holds every pin to release 1.0's edge, layer and order.
+* Bench: the design's module and its case folder come from bench defines
+  that each design file sets, the bench takes any even N from 12 to 16 from
+  `ID`, and the model makes every case at each level's channel count and
+  clock, in tests/cases, tests/cases/abeam_cal_1g2 and
+  tests/cases/abeam_cal_12ch. `enable_sweep` and `fill_irq` now run at each
+  level's own clock and at two `hclk` phases, with every landing predicted
+  exactly. The changes against tag v4.0 are listed in runs/, "Release 5.0,
+  first part".
+
+RTL freeze of the derivative: `rtl/` as commit 65ef1a1 left it, release
+4.0's `rtl/*.v` (03d796a) with the derivative's top added in
+`rtl/derivative/`, and the outline of commit 8c6b635. No later commit changes
+`rtl/`, and no fault showed at 12 channels. The bench at 12 channels passed
+on that RTL at commits 23907a5 and 3f49345. `make release-proof` proves the
+16-channel placed netlist equal to 03d796a's RTL, and release 4.0's bench,
+run from tag v4.0 on today's 16-channel RTL with all its runs, passes at
+both grades (runs/, "Release 5.0, first part").
+
+On a clean checkout of 3f49345 (run rel50b, `make signoff JOBS=4 THREADS=4
+RECORD=--record`, the three levels side by side, 59 minutes):
+
+| run | verdict |
+|---|---|
+| `make ci` | 22 passed, 0 failed, in 14 minutes 26 seconds on a clean checkout of cc9f69b, whose later commits change only documents |
+| `make signoff`, sign-off command | SIGNOFF PASS at `abeam_cal`, `abeam_cal_1g2` and `abeam_cal_12ch`, 28 checks each; the derivative's figures written to runs/signoff.csv with `--record`, and the grades' unchanged |
+| `make signoff`, view read-backs | all 9 pass for each grade, and each fails on its bad inputs; the derivative has no views yet |
+| `make signoff`, own checks | all pass but partial-load power at each level (63.8%, 63.6% and 64.4% against 60%), and each fails on its bad input; the derivative runs those of `make signoff-derivative` |
+
+The commits after 3f49345 add the run's record and excerpts, the units
+picture and the documents; none changes the RTL, the bench, the cases, the
+constraints, the flow or the sign-off configurations.
+
+**All three levels give SIGNOFF PASS.** The derivative went to GDS in its
+first pass without a change to its RTL, outline or flow settings: its layout
+in rel50b is byte for byte that of run first12, whose sign-off run failed
+only where the bench of release 4.0 could not yet serve 12 channels
+(runs/, "Release 5.0, first part"). Both grades' layouts are byte for byte
+rel40e's, so their figures repeat rel40e's.
+
+| target | limit | `abeam_cal` | `abeam_cal_1g2` | `abeam_cal_12ch` |
+|---|---|---|---|---|
+| sign-off command | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 28 checks |
+| clock | 1.0 GHz, 1.2 GHz for the grade | 1.0 GHz | 1.2 GHz | 1.0 GHz |
+| setup at SS, func / shift | 0 | +33.2 / +269.6 ps | +11.7 / +46.7 ps | +39.4 / +313.2 ps |
+| hold at FF | 0 | +7.6 ps | +8.2 ps | +8.8 ps |
+| static IR drop | 3% | 1.42% | 1.68% | 1.32% |
+| outline | fixed at RTL freeze | 132.894 x 172.800 um | the same | 129.600 x 168.480 um, 21,835 um2 |
+| utilization | 54%, within 3 points | 53.80% | 55.02% | 53.31% |
+| cells | about 50,000, 45,000 for the derivative | 43,210 synthesized, 47,433 placed | 44,849, 49,915 | 40,500, 44,311 |
+| port registers from the mean arrival, SS / FF | within 10 ps | 6.7 / 7.7 ps | 5.0 / 7.0 ps | 5.3 / 6.0 ps |
+| SLVT share | at most 28% | 4.9% | 2.6% | 5.0% |
+| flops behind clock gates | at least 90% | 96.7% | 96.7% | 96.5% |
+| full scan | every register on a chain | 11,584 on 16 chains | the same | 10,263 on 16 chains |
+| hold cells at the end | as few as the cause allows | 315 | 1,912 | 389 (29 on scan inputs) |
+| spare cells | about 1% of cells | 513, 95% within 20.0 um | 513, 95% within 20.6 um | 456 in 24 clusters, median 10.9 to 11.4 um, 95% within 21.5 um |
+| full load at TT | 13.633 mW, 16.36 mW for the grade | 13.355 mW | 16.304 mW | 12.960 mW |
+| partial load | at most 60% of full | 63.8%, **missed** | 63.6%, **missed** | 64.4% (6 of 12, 8.350 mW), **missed** |
+| idle | at most 15% of full | 9.8% | 9.9% | 10.2% (1.317 mW) |
+| throughput, latency, dump | 2 per cycle, 10 cycles; 6,144 cycles at 12 channels | 2, 7, 8,192 | 2, 7, 8,192 | 2, 7, 6,144 |
+| update ratio | at most 1.0 | 0.46 | 0.46 | 0.46 (2,856 of 6,144) |
+| coverage of lines and branches | 90% | 98.6%, 98.2% | 98.6%, 98.2% | 98.6%, 98.2% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30/30, 18/20 | 30/30, 18/20 | 28/30, 18/20 |
+| pins | release 1.0's file; order and edges for the derivative | kept (`pins-kept`) | kept | order, edges and layers kept (`pin-order`) |
+
+The derivative's slack by class at 1,000 ps, on its first placement
+(estimated wires, ideal clocks) and on the sign-off extraction of the final
+layout (`make slack-classes`, run channels12 and run first12, whose layout
+rel50b repeats):
+
+| class | placed | signed |
+|---|---|---|
+| port paths | +70.2 ps | +98.4 ps |
+| filter products and gain multiply | +27.7 ps | +37.5 ps |
+| correlator adders | +110.6 ps | +92.5 ps |
+| coefficient bus, history writes and code | +99.7 ps | +104.4 ps |
+| estimator MAC, CORDIC and SRAM reads | +13.2 ps | +36.5 ps |
+| clock-gate enables, slot control and other | >150 ps | +144.1 ps |
+
+Its worst setup path runs in the CORDIC, from a step register into
+`y_work`, and its thinnest hold path is a scan hop in lane 1's correlator.
+The full load came out 0.24 mW under the plan's 13.2 mW, but idle at 10.2%
+where the plan expected 9%, because the tree above the gates draws 0.837 mW,
+more than `abeam_cal`'s 0.800 mW, where the plan expected it to fall with
+the flops. Partial load is 64.4%, inside the plan's 64 to 65%.
+
+Open after the first part: the derivative's partial load (64.4% of 12.960
+mW, in signoff/pending with the 16-channel grades'); its views, their
+read-backs and its die-area range in the limits, which the second part adds;
+the own checks that reach into the 16-channel hierarchy (gating, operand
+hold and lockstep), not yet run at 12 channels; survivors 29 and 91 of the
+derivative's mutant draw, which need a delay that the model does not make,
+and 12 and 103, which change no port value; and the items listed under
+"Release 4.0" but the landings of `enable_sweep` and `fill_irq`, which now
+run at each level's clock and at two phases.
 
 ## Release 4.0
 
@@ -473,10 +597,11 @@ which the ECO patches in a copy).
 
 ## Open and closed
 
-Closed: the specification with the estimator chapter and the 1.2 GHz
-grade's timing plan, interface and design-review table (DR-1 to DR-20); the reference model and its cases,
-`enable_sweep` included, whose `CHAN_EN` writes land in each cycle from k-1
-to k+2 around a chirp round's slot-0 sample; the full RTL; the testbench;
+Closed: the specification with the estimator chapter, the 1.2 GHz
+grade's timing plan and the 12-channel derivative's plan, interface and
+design-review table (DR-1 to DR-21); the reference model and its cases for
+the three levels, `enable_sweep` and `fill_irq` included, whose bus writes
+land in exact cycles at each level's clock and at two `hclk` phases; the full RTL; the testbench;
 constraints by mode; synthesis, floorplan with the outline and the pins
 fixed, power grid, scan insertion and stitching (sixteen chains, ordered
 along the clock tree), clock tree with the port registers at its mean
@@ -491,15 +616,18 @@ simulation, scan shift through every chain, full scan, pins against release
 SLVT share, clock gating, power at TT and power by unit, the operand hold
 assertions and the lockstep check against release 2.1, the port registers'
 offsets and the leakage by Vt), each seen to fail on its bad input, for both
-speed grades. CI runs the model and case checks, the function checks with
+speed grades, and for the derivative its first full pass to GDS with SIGNOFF
+PASS and the own checks of `make signoff-derivative`. CI runs the model and case checks, the function checks with
 coverage and mutants, the flow through placement with its checks,
 equivalence, the early sign-off, the landing and gating checks, the hold
 assertions and the lockstep check, the spare distance of the placed design,
-and the ECO splice on its bad inputs, and for the 1.2 GHz grade its bench at
-0.833 ns, its flow through placement and its early sign-off.
+and the ECO splice on its bad inputs, and for the 1.2 GHz grade and the
+derivative their benches, their flows through placement and their early
+sign-off, in groups side by side.
 
-Open: partial-load power in every release, with its causes by unit in runs/
-and its row in signoff/pending, and the items listed under "Release 4.0".
+Open: partial-load power in every release and at every level, with its
+causes by unit in runs/ and its row in signoff/pending, and the items
+listed under "Release 5.0, first part" and "Release 4.0".
 
 ## Use
 
@@ -511,10 +639,13 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: model checks, case regeneration, bench, coverage and mutants, the flow to placement with its checks, equivalence, the early sign-off, the landing and gating checks, the hold assertions and the lockstep check against release 2.1 with their failing copies, the spare distance, the ECO splice's failing cases, and the 1.2 GHz grade's bench, flow to placement and early sign-off (about 17 minutes) |
-| `make signoff` | release 4.0, both grades side by side: the layouts and the views with their read-backs, the whole sign-off command and the own checks of each (about 50 minutes on 15 cores with `JOBS=6 THREADS=6`); the power reports are kept in build/own/channels16/power and build/own/channels16_1g2/power, with excerpts in runs/power |
-| `GRADE=abeam_cal_1g2` | with any target below, the 1.2 GHz grade: flow run build/flow/channels16_1g2, its settings and its sign-off configuration |
-| `make layout` | synthesis to GDS in build/flow/channels16, or build/flow/channels16_1g2 for the grade (about 10 minutes) |
+| `make ci` | the test command, in three groups side by side with their logs in build/ci: the 16-channel block's model checks, case regeneration, bench, coverage and mutants, the flow to placement with its checks, equivalence, the early sign-off, the landing and gating checks, the hold assertions and the lockstep check against release 2.1 with their failing copies, the spare distance and the ECO splice's failing cases; and the bench, flow to placement and early sign-off of the 1.2 GHz grade and of the derivative |
+| `make signoff` | the three levels side by side: for both grades the layouts and the views with their read-backs, the whole sign-off command and the own checks; for the derivative its layout, the whole sign-off command and the own checks of `make signoff-derivative`; the power reports are kept in build/own/RUN/power, with excerpts in runs/power |
+| `GRADE=abeam_cal_1g2`, `GRADE=abeam_cal_12ch` | with any target below, the 1.2 GHz grade (flow run build/flow/channels16_1g2) or the 12-channel derivative (build/flow/channels12), with their settings, case folders and sign-off configurations |
+| `make layout` | synthesis to GDS in build/flow/RUN (about 10 minutes) |
+| `make unit-cells` | the cells and area by unit of the level's synthesized netlist against the 16-channel block's (`UNIT_CELLS_BASE`) |
+| `make pin-order`, `make pin-order-fail` | the pins of a layout on release 1.0's edges and layers and in its order, for the derivative, whose pins move; and a DEF with two west pins swapped, which must fail |
+| `make release-proof` | the placed 16-channel netlist proved equal to release 4.0's RTL of commit 03d796a |
 | `make slack-classes` | setup slack at SS by path class, at the tree (`SLACK_STAGE=cts`), at placement or on the final layout with the sign-off extraction (`SLACK_STAGE=final`) |
 | `make port-offsets`, `make leakage-vt` | the port registers' offsets from the mean clock arrival at SS and FF, and the leakage at TT by Vt, of the final layout (with `OWN_*` as `make signoff` sets them) |
 | `make spare-distance`, `make spare-distance-fail` | the distance from the logic to the nearest spare of each kind, and the script on a DEF without spares, which must fail |
@@ -523,14 +654,14 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make views` | the hand-off views of the routed block in build/flow/channels16/views and their read-backs, described in "Abeam-CAL integration notes" |
 | `make views-checks-fail` | each read-back of the views on bad inputs derived from them, which must fail |
 | `make gating-check`, `make gating-check-fail` | every clock gate and P0 load enable against the specification's timing in four runs, and thirteen RTL copies with an enable held on, each of which must fail |
-| `make landing-check`, `make landing-check-fail` | the `CHAN_EN` landings of `enable_sweep` on the RTL against the recorded ones |
+| `make landing-check`, `make landing-check-fail` | the landings of the bus writes of `enable_sweep` and `fill_irq` at the level's clock and at two `hclk` phases on the RTL against the recorded ones, and two bad records, which must fail |
 | `make fold-proof` | the placed netlist of a flow run proved equal to release 2.1's patched RTL (commit 569daf2 and its ECO patch) |
 | `make lockstep`, `make lockstep-fail` | release 3.0 against release 2.1 on every bench run, outputs and the changed modules' registers in every cycle, and three RTL copies that each change one register, which must fail |
 | `make hold-check`, `make hold-check-fail` | the operand hold assertions of the correlators and delay lines on every bench run, and three RTL copies that read their operands as release 2.1 did, which must fail |
 | `make eco-src`, `make eco-layout ECO_NAME=NAME` | a later metal-only ECO of the routed base to the patches and spare netlist in eco/, in build/flow/eco ("Abeam-CAL ECO flow"); eco/ holds none for release 4.0 |
 | `make units-picture` | the units picture of a layout, in build/flow/RUN/units.png (the one above from run rel40e with `GRADE=abeam_cal_1g2`) |
 | `make place` | synthesis to placed timing |
-| `make cases` | regenerate tests/cases from the reference model |
+| `make cases` | regenerate the cases of the three levels, tests/cases, tests/cases/abeam_cal_1g2 and tests/cases/abeam_cal_12ch, from the reference model |
 | `make bench` | the sign-off command's lock, design and bench checks |
 
 The documents are in doc/: "Abeam-CAL specification" with its chapter
