@@ -91,3 +91,9 @@ max = 1.0
 figure = "bench_dump_cycles"
 min = 6144
 max = 6144
+
+# outline fixed at the derivative's RTL freeze: 129.600 x 168.480 um, 21,835 um2
+[[goal]]
+figure = "die_area_um2"
+min = 21584
+max = 22012
