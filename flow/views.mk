@@ -7,12 +7,14 @@ VIEW_SETTINGS := flow/settings.tcl flow/views.tcl
 VIEW_CORNERS := SS FF
 VIEW_MODES := func shift
 
-LEF_VIEW := $(VIEWS_DIR)/abeam_cal.lef
-PIN_VIEW := $(VIEWS_DIR)/abeam_cal_pins.txt
-NETLIST_VIEWS := $(VIEWS_DIR)/abeam_cal.v $(VIEWS_DIR)/abeam_cal_pg.v
-SPEF_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/abeam_cal_$(corner).spef)
-MODEL_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/abeam_cal_$(corner).lib)
-SDC_VIEWS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/abeam_cal_$(mode).sdc)
+# Every view carries the name of the level's top, so that the derivative's stand beside abeam_cal's in one library
+VIEW_NAME := $(DESIGN_TOP)
+LEF_VIEW := $(VIEWS_DIR)/$(VIEW_NAME).lef
+PIN_VIEW := $(VIEWS_DIR)/$(VIEW_NAME)_pins.txt
+NETLIST_VIEWS := $(VIEWS_DIR)/$(VIEW_NAME).v $(VIEWS_DIR)/$(VIEW_NAME)_pg.v
+SPEF_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_NAME)_$(corner).spef)
+MODEL_VIEWS := $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(VIEW_NAME)_$(corner).lib)
+SDC_VIEWS := $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(VIEW_NAME)_$(mode).sdc)
 SPEF_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(STAMPS)/views_spef_$(corner).sha)
 MODEL_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(STAMPS)/views_model_$(corner).sha)
 SDC_STAMPS := $(foreach mode,$(VIEW_MODES),$(STAMPS)/views_sdc_$(mode).sha)
@@ -60,17 +62,17 @@ views-netlist: $(NETLIST_VIEWS)
 $(SPEF_STAMPS): $(STAMPS)/views_spef_%.sha: $(FINAL_ODB) FORCE
 	$(call record,$@,$(FINAL_ODB) flow/views_spef.tcl $(VIEW_SETTINGS),CORNER=$*)
 
-$(SPEF_VIEWS): $(VIEWS_DIR)/abeam_cal_%.spef: $(STAMPS)/views_spef_%.sha
+$(SPEF_VIEWS): $(VIEWS_DIR)/$(VIEW_NAME)_%.spef: $(STAMPS)/views_spef_%.sha
 	@echo "views: parasitics at $*"
 	$(call run_view,flow/views_spef.tcl,$(FLOW_DIR)/views_spef_$*.log,$@,VIEW_CORNER=$*)
 
 views-spef: $(SPEF_VIEWS)
 
 # timing models of each corner, each read back in a session of its own
-$(MODEL_STAMPS): $(STAMPS)/views_model_%.sha: $(VIEWS_DIR)/abeam_cal_%.spef FORCE
-	$(call record,$@,$(FINAL_ODB) $(VIEWS_DIR)/abeam_cal_$*.spef flow/views_model.tcl $(VIEW_SETTINGS) $(SDC_FILES),CORNER=$* CORE_PERIOD_PS=$(CORE_PERIOD_PS))
+$(MODEL_STAMPS): $(STAMPS)/views_model_%.sha: $(VIEWS_DIR)/$(VIEW_NAME)_%.spef FORCE
+	$(call record,$@,$(FINAL_ODB) $(VIEWS_DIR)/$(VIEW_NAME)_$*.spef flow/views_model.tcl $(VIEW_SETTINGS) $(SDC_FILES),CORNER=$* CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 
-$(MODEL_VIEWS): $(VIEWS_DIR)/abeam_cal_%.lib: $(STAMPS)/views_model_%.sha
+$(MODEL_VIEWS): $(VIEWS_DIR)/$(VIEW_NAME)_%.lib: $(STAMPS)/views_model_%.sha
 	@echo "views: timing model at $*"
 	$(call run_view,flow/views_model.tcl,$(FLOW_DIR)/views_model_$*.log,$@,VIEW_CORNER=$*)
 
@@ -80,7 +82,7 @@ views-liberty: $(MODEL_VIEWS)
 $(SDC_STAMPS): $(STAMPS)/views_sdc_%.sha: $(FINAL_ODB) FORCE
 	$(call record,$@,$(FINAL_ODB) flow/views_sdc.tcl flow/corners.tcl $(VIEW_SETTINGS) $(SDC_FILES),MODE=$* CORE_PERIOD_PS=$(CORE_PERIOD_PS))
 
-$(SDC_VIEWS): $(VIEWS_DIR)/abeam_cal_%.sdc: $(STAMPS)/views_sdc_%.sha
+$(SDC_VIEWS): $(VIEWS_DIR)/$(VIEW_NAME)_%.sdc: $(STAMPS)/views_sdc_%.sha
 	@echo "views: constraints of mode $*"
 	$(call run_view,flow/views_sdc.tcl,$(FLOW_DIR)/views_sdc_$*.log,$@,VIEW_MODE=$*)
 
@@ -107,11 +109,11 @@ readback = mkdir -p $(dir $(3)); status=0; $(1) || status=$$?; \
 readback_script = env $(2) timeout $(or $(4),$(VIEW_CHECK_SECONDS)) $(call run_layout,$(1),$(3))
 
 # $(call readback_gds,GDS,REPORT,LOG)
-readback_gds = timeout $(VIEW_CHECK_SECONDS) $(PYTHON_EXE) flow/views_gds_check.py --gds $(1) --lef $(LEF_VIEW) \
+readback_gds = timeout $(VIEW_CHECK_SECONDS) $(PYTHON_EXE) flow/views_gds_check.py --gds $(1) --lef $(LEF_VIEW) --top $(VIEW_NAME) \
 	--lyt $(KLAYOUT_TECH)/asap7.lyt --lyp $(KLAYOUT_TECH)/asap7.lyp --report $(2) > $(3) 2>&1
 
 # pins of the LEF and each model against the pin file, the interface and the die
-$(PIN_CHECKS): $(FLOW_DIR)/reports/views_pins_%.txt: $(LEF_VIEW) $(PIN_VIEW) $(VIEWS_DIR)/abeam_cal_%.lib $(FLOW_DIR)/final.def \
+$(PIN_CHECKS): $(FLOW_DIR)/reports/views_pins_%.txt: $(LEF_VIEW) $(PIN_VIEW) $(VIEWS_DIR)/$(VIEW_NAME)_%.lib $(FLOW_DIR)/final.def \
 		doc/interface.rst flow/views_lef_check.tcl $(READBACK_SETTINGS)
 	@echo "views: read-back of the pins of the LEF and the model at $*"
 	@$(call readback,$(call readback_script,flow/views_lef_check.tcl,VIEW_CORNER=$*,$(FLOW_DIR)/views_pins_$*.log),$(FLOW_DIR)/views_pins_$*.log,$@)
@@ -124,7 +126,7 @@ $(NETLIST_CHECKS): $(FLOW_DIR)/reports/views_netlist_%.txt: $(NETLIST_VIEWS) $(L
 		VIEW_MODE=$(word 2,$(subst _, ,$*)),$(FLOW_DIR)/views_netlist_$*.log),$(FLOW_DIR)/views_netlist_$*.log,$@)
 
 # timing models against the interface's clocks and the port budgets
-$(MODEL_CHECKS): $(FLOW_DIR)/reports/views_model_%.txt: $(VIEWS_DIR)/abeam_cal_%.lib $(FLOW_DIR)/reports/views_netlist_%_func.txt \
+$(MODEL_CHECKS): $(FLOW_DIR)/reports/views_model_%.txt: $(VIEWS_DIR)/$(VIEW_NAME)_%.lib $(FLOW_DIR)/reports/views_netlist_%_func.txt \
 		doc/interface.rst $(SDC_FILES) flow/views_model_check.tcl $(READBACK_SETTINGS)
 	@echo "views: read-back of the timing model at $*"
 	@$(call readback,$(call readback_script,flow/views_model_check.tcl,VIEW_CORNER=$* $(if $(filter FF,$*),VIEW_SLOWER=SS),$(FLOW_DIR)/views_model_$*.log),$(FLOW_DIR)/views_model_$*.log,$@)
@@ -167,12 +169,13 @@ expect_script_failure = $(call expect_view_failure,$(1),$(call readback_script,$
 expect_gds_failure = $(call expect_view_failure,$(1),$(call readback_gds,$(VIEWS_FAIL_DIR)/$(1).gds,$(VIEWS_FAIL_DIR)/$(1).txt,$(VIEWS_FAIL_DIR)/$(1).log),$(VIEWS_FAIL_DIR)/$(1).log,$(2))
 
 # Period of clk in another speed grade, for a constraint view of the wrong grade
-OTHER_PERIOD_PS := $(CORE_PERIOD_PS_$(firstword $(filter-out $(GRADE),$(GRADES))))
+# The derivative shares abeam_cal's period, so the period is the first of another level that differs from this one's.
+OTHER_PERIOD_PS := $(firstword $(filter-out $(CORE_PERIOD_PS),$(foreach grade,$(GRADES),$(CORE_PERIOD_PS_$(grade)))))
 
 views-checks-fail: $(ALL_VIEWS) $(FLOW_DIR)/reports/views_netlist_SS_func.txt $(FLOW_DIR)/reports/views_netlist_FF_func.txt \
 		$(FLOW_DIR)/reports/views_model_SS.txt
 	@rm -rf $(VIEWS_FAIL_DIR)
-	@$(PYTHON_EXE) tests/cases/views/bad_views.py --views $(VIEWS_DIR) --interface doc/interface.rst \
+	@$(PYTHON_EXE) tests/cases/views/bad_views.py --views $(VIEWS_DIR) --name $(VIEW_NAME) --interface doc/interface.rst \
 		--lyt $(KLAYOUT_TECH)/asap7.lyt --other-period $(OTHER_PERIOD_PS) --out $(VIEWS_FAIL_DIR) > $(VIEWS_FAIL_DIR).log 2>&1 \
 		|| { cat $(VIEWS_FAIL_DIR).log; exit 1; }
 	@$(call expect_script_failure,lef_renamed,flow/views_lef_check.tcl,VIEW_CORNER=SS VIEW_LEF=$(VIEWS_FAIL_DIR)/lef_renamed.lef,pin cx_ready is not in the pin file)
@@ -196,10 +199,10 @@ views-checks-fail: $(ALL_VIEWS) $(FLOW_DIR)/reports/views_netlist_SS_func.txt $(
 	@$(call expect_view_failure,time_out,( $(call readback,$(call readback_script,flow/views_netlist_check.tcl,VIEW_CORNER=SS VIEW_MODE=func \
 		VIEW_REPORT=$(VIEWS_FAIL_DIR)/time_out.txt,$(VIEWS_FAIL_DIR)/time_out.log,0.5),$(VIEWS_FAIL_DIR)/time_out.log,$(VIEWS_FAIL_DIR)/time_out.txt) ) \
 		> $(VIEWS_FAIL_DIR)/time_out.out 2>&1,$(VIEWS_FAIL_DIR)/time_out.out,read-back FAILED on its time-out)
-	@$(call expect_gds_failure,gds_renamed,has no cell abeam_cal)
-	@$(call expect_gds_failure,gds_two_tops,the top cells are spare abeam_cal. not abeam_cal alone)
+	@$(call expect_gds_failure,gds_renamed,has no cell $(VIEW_NAME))
+	@$(call expect_gds_failure,gds_two_tops,the top cells are spare $(VIEW_NAME). not $(VIEW_NAME) alone)
 	@$(call expect_gds_failure,gds_layer,layer 63/63 (1 shapes) is not in the kit.s layer map)
-	@$(call expect_gds_failure,gds_size,abeam_cal spans .* where the LEF has)
+	@$(call expect_gds_failure,gds_size,$(VIEW_NAME) spans .* where the LEF has)
 	@$(call expect_gds_failure,gds_no_labels,M4 has [0-9]* pin shapes for the [0-9]* pins that the LEF puts there. no label for)
 	@$(call expect_gds_failure,gds_truncated,views: cannot read .*gds_truncated.gds)
 	@$(call readback_gds,$(VIEWS_FAIL_DIR)/gds_good.gds,$(VIEWS_FAIL_DIR)/gds_good.txt,$(VIEWS_FAIL_DIR)/gds_good.log) \

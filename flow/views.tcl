@@ -3,6 +3,9 @@
 set view_start [clock milliseconds]
 set platform $::env(FLOW_HOME)/platforms/asap7
 set views $::env(VIEWS_DIR)
+
+# Name the views after the level's top
+set block_name $::env(DESIGN_TOP)
 file mkdir $views
 
 # Stop on a missing or empty view, else print its size and time

@@ -18,7 +18,7 @@ foreach range [list $signal_layers $clock_layers] {
 # Drop the obstructions above the top signal layer
 # Above it the block holds only the M8 and M9 supply straps, which are pins. An obstruction over the whole
 # die on those layers would hide the pins from the top's router.
-set path $views/abeam_cal.lef
+set path $views/$block_name.lef
 set input [open $whole]
 set output [open $path w]
 set in_obstruction 0

@@ -3,11 +3,11 @@
 source flow/views.tcl
 source flow/views_readback.tcl
 set corner $::env(VIEW_CORNER)
-set lef [view_input VIEW_LEF $views/abeam_cal.lef]
-set pin_file [view_input VIEW_PINS $views/abeam_cal_pins.txt]
+set lef [view_input VIEW_LEF $views/$block_name.lef]
+set pin_file [view_input VIEW_PINS $views/${block_name}_pins.txt]
 set interface [view_input VIEW_INTERFACE doc/interface.rst]
 set def [view_input VIEW_DEF $::env(FLOW_OUT)/final.def]
-set model [view_input VIEW_MODEL $views/abeam_cal_$corner.lib]
+set model [view_input VIEW_MODEL $views/${block_name}_$corner.lib]
 set report [view_input VIEW_REPORT $::env(FLOW_OUT)/reports/views_pins_$corner.txt]
 
 # Read the kit's technology and the abstract
@@ -15,14 +15,14 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 if {[catch { read_lef $lef } message]} {
     error "views: cannot read $lef: $message"
 }
-set master [[ord::get_db] findMaster abeam_cal]
+set master [[ord::get_db] findMaster $block_name]
 if {$master eq "NULL"} {
-    error "views: no macro abeam_cal in $lef"
+    error "views: no macro $block_name in $lef"
 }
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set width [$master getWidth]
 set height [$master getHeight]
-puts [format "views: read %s, macro abeam_cal of %.3f x %.3f um" $lef [expr {$width / double($dbu)}] [expr {$height / double($dbu)}]]
+puts [format "views: read %s, macro %s of %.3f x %.3f um" $lef $block_name [expr {$width / double($dbu)}] [expr {$height / double($dbu)}]]
 
 # Read the pin file and the port table of the interface
 set pins [read_pin_file $pin_file]
@@ -169,8 +169,8 @@ if {![regexp -line {^\s*library\s*\(\s*"?([^)"\s]+)"?\s*\)} $head -> library]} {
     error "views: cannot read the library name of $model"
 }
 set cells [get_lib_cells $library/*]
-if {[llength $cells] != 1 || [get_name [lindex $cells 0]] ne "abeam_cal"} {
-    error "views: $model holds the cells {[lmap cell $cells { get_name $cell }]}, not abeam_cal alone"
+if {[llength $cells] != 1 || [get_name [lindex $cells 0]] ne $block_name} {
+    error "views: $model holds the cells {[lmap cell $cells { get_name $cell }]}, not $block_name alone"
 }
 
 # Check its pins against the pin file
@@ -190,7 +190,7 @@ foreach name [dict keys $expected] {
         lappend faults "pin $name of the pin file is not in $model"
     }
 }
-puts "views: read $model, cell abeam_cal with [dict size $model_pins] pins"
+puts "views: read $model, cell $block_name with [dict size $model_pins] pins"
 
 stop_on_faults $faults "pin read-back"
 lassign [dict get $supply VDD] use layers vdd_shapes

@@ -20,9 +20,9 @@ read_db $::env(FLOW_OUT)/9_final.odb
 set ::clock_tree_built 1
 set ::ideal_inputs 1
 read_sdc $::env(SDC)
-read_spef $views/abeam_cal_$corner.spef
+read_spef $views/${block_name}_$corner.spef
 
 # Write the model
-set path $views/abeam_cal_$corner.lib
-write_timing_model -library_name abeam_cal_$corner -cell_name abeam_cal $path
+set path $views/${block_name}_$corner.lib
+write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $path
 report_view $path

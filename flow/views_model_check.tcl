@@ -4,7 +4,7 @@ source flow/settings.tcl
 source flow/views.tcl
 source flow/views_readback.tcl
 set corner $::env(VIEW_CORNER)
-set model [view_input VIEW_MODEL $views/abeam_cal_$corner.lib]
+set model [view_input VIEW_MODEL $views/${block_name}_$corner.lib]
 set interface [view_input VIEW_INTERFACE doc/interface.rst]
 set constraints [view_input VIEW_CONSTRAINTS constraints/func.sdc]
 set flat_report [view_input VIEW_NETLIST_REPORT $::env(FLOW_OUT)/reports/views_netlist_${corner}_func.txt]
@@ -21,9 +21,9 @@ foreach vt $vt_flavours {
 if {[catch { read_liberty $model } message]} {
     error "views: cannot read $model: $message"
 }
-set cells [get_lib_cells */abeam_cal]
+set cells [get_lib_cells */$block_name]
 if {[llength $cells] != 1} {
-    error "views: $model holds [llength $cells] cells abeam_cal, not one"
+    error "views: $model holds [llength $cells] cells $block_name, not one"
 }
 set ports {}
 foreach lib_pin [get_lib_pins -of_objects [lindex $cells 0]] {
@@ -127,7 +127,7 @@ puts $file "module views_wrapper ([join [dict keys $widths] {, }]);"
 dict for {name width} $widths {
     puts $file "  [dict get $directions $name] [expr {$width ? "\[[expr {$width - 1}]:0\] " : ""}]$name;"
 }
-puts $file "  abeam_cal u_block ([join [lmap name [dict keys $widths] { string cat . $name ( $name ) }] {, }]);"
+puts $file "  $block_name u_block ([join [lmap name [dict keys $widths] { string cat . $name ( $name ) }] {, }]);"
 puts $file "endmodule"
 close $file
 read_verilog $wrapper
@@ -275,7 +275,7 @@ if {[info exists ::env(VIEW_SLOWER)]} {
 stop_on_faults $faults "model read-back"
 
 # Write the figures
-set figures [list cell abeam_cal pins [dict size $ports] arcs [llength [concat {*}[dict values $arcs]]] \
+set figures [list cell $block_name pins [dict size $ports] arcs [llength [concat {*}[dict values $arcs]]] \
     clk_to_${output_pin}_late_ps [format %.1f $late] clk_to_${output_pin}_early_ps [format %.1f $early] unused [expr {[llength $unused] ? [join $unused " "] : "none"}]]
 dict for {group checks} $worst {
     dict for {check slack} $checks {

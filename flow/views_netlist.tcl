@@ -14,7 +14,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 }
 
 # Write the netlist without and with the supply pins
-write_verilog -remove_cells $removed $views/abeam_cal.v
-report_view $views/abeam_cal.v ", $cells cells"
-write_verilog -include_pwr_gnd -remove_cells $removed $views/abeam_cal_pg.v
-report_view $views/abeam_cal_pg.v ", $cells cells with VDD and VSS"
+write_verilog -remove_cells $removed $views/$block_name.v
+report_view $views/$block_name.v ", $cells cells"
+write_verilog -include_pwr_gnd -remove_cells $removed $views/${block_name}_pg.v
+report_view $views/${block_name}_pg.v ", $cells cells with VDD and VSS"

@@ -5,11 +5,11 @@ source flow/views.tcl
 source flow/views_readback.tcl
 set corner $::env(VIEW_CORNER)
 set mode $::env(VIEW_MODE)
-set netlist [view_input VIEW_NETLIST $views/abeam_cal.v]
-set pg_netlist [view_input VIEW_PG_NETLIST $views/abeam_cal_pg.v]
-set lef [view_input VIEW_LEF $views/abeam_cal.lef]
-set spef [view_input VIEW_SPEF $views/abeam_cal_$corner.spef]
-set sdc [view_input VIEW_SDC $views/abeam_cal_$mode.sdc]
+set netlist [view_input VIEW_NETLIST $views/$block_name.v]
+set pg_netlist [view_input VIEW_PG_NETLIST $views/${block_name}_pg.v]
+set lef [view_input VIEW_LEF $views/$block_name.lef]
+set spef [view_input VIEW_SPEF $views/${block_name}_$corner.spef]
+set sdc [view_input VIEW_SDC $views/${block_name}_$mode.sdc]
 set constraints [view_input VIEW_CONSTRAINTS constraints/$mode.sdc]
 set report [view_input VIEW_REPORT $::env(FLOW_OUT)/reports/views_netlist_${corner}_$mode.txt]
 set faults {}
@@ -28,7 +28,7 @@ foreach macro $sram_masters {
 if {[catch { read_verilog $netlist } message]} {
     error "views: cannot read $netlist: $message"
 }
-with_output_to_variable text { set linked [link_design -no_black_boxes abeam_cal] }
+with_output_to_variable text { set linked [link_design -no_black_boxes $block_name] }
 foreach line [split $text \n] {
     if {[string match {\[WARNING*} $line] || [string match {\[ERROR*} $line]} {
         puts "views: link: $line"
@@ -42,7 +42,7 @@ set macros [llength [lsearch -all -inline -glob [lmap cell $cells { get_property
 puts "views: linked $netlist, [llength $cells] cells with $macros SRAMs"
 
 # Check its ports against the LEF
-lassign [read_lef_pins $lef abeam_cal] lef_pins size
+lassign [read_lef_pins $lef $block_name] lef_pins size
 set ports {}
 foreach port [get_ports *] {
     dict set ports [get_full_name $port] [get_property $port direction]

@@ -46,9 +46,9 @@ set rows [lsort -integer -index 1 $rows]
 set rows [lsort -integer -index 0 $rows]
 
 # Write the table
-set path $views/abeam_cal_pins.txt
+set path $views/${block_name}_pins.txt
 set file [open $path w]
-puts $file [format "# abeam_cal pins, die %.3f x %.3f um, pin centres in um from the lower left corner" \
+puts $file [format "# %s pins, die %.3f x %.3f um, pin centres in um from the lower left corner" $block_name \
     [expr {[$die dx] / double($dbu)}] [expr {[$die dy] / double($dbu)}]]
 puts $file [format "# %-20s %-9s %-6s %-6s %10s %10s" name direction edge layer x y]
 set counts {}

@@ -9,7 +9,7 @@ set ::clock_tree_built 1
 read_sdc constraints/$mode.sdc
 
 # Write the constraints as the timer holds them
-set path $views/abeam_cal_$mode.sdc
+set path $views/${block_name}_$mode.sdc
 write_sdc $path
 
 # Drop the library from the driver lines, so that the file reads at either corner

@@ -8,7 +8,7 @@ read_db $::env(FLOW_OUT)/9_final.odb
 # Extract the routed wires
 # The platform's rules hold one RC model, which serves every corner.
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set path $views/abeam_cal_$corner.spef
+set path $views/${block_name}_$corner.spef
 write_spef $path
 
 # Count the nets written

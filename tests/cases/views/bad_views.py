@@ -58,8 +58,8 @@ def timing_groups(text, start, end, timing_type):
 
 
 # LEF: a renamed pin, two west pins swapped, a shorter SIZE, a file cut short
-def lef_cases(views, out):
-    text = read(os.path.join(views, "abeam_cal.lef"))
+def lef_cases(views, name, out):
+    text = read(os.path.join(views, f"{name}.lef"))
     renamed = re.sub(r"^(\s*(?:PIN|END)) cx_valid$", r"\1 cx_ready", text, flags=re.M)
     if renamed.count("cx_ready") != 2:
         fail("lef_renamed: no pin cx_valid")
@@ -94,8 +94,8 @@ def interface_cases(interface, out):
 
 
 # Model at SS: a renamed pin, a setup far beyond the budget, a missing hold arc
-def model_cases(views, out):
-    text = read(os.path.join(views, "abeam_cal_SS.lib"))
+def model_cases(views, name, out):
+    text = read(os.path.join(views, f"{name}_SS.lib"))
     write(out, "model_renamed.lib", replace_once(text, 'pin("cx_first")', 'pin("cx_start")', "model_renamed"))
 
     start, end = liberty_pin(text, "rx_valid")
@@ -105,7 +105,7 @@ def model_cases(views, out):
         text = text[:span_start] + group + text[span_end:]
     write(out, "model_setup.lib", text)
 
-    text = read(os.path.join(views, "abeam_cal_SS.lib"))
+    text = read(os.path.join(views, f"{name}_SS.lib"))
     start, end = liberty_pin(text, "rx_chirp")
     for span_start, span_end in reversed(timing_groups(text, start, end, "hold_rising")):
         text = text[:span_start] + text[span_end:]
@@ -113,8 +113,8 @@ def model_cases(views, out):
 
 
 # Model at FF with the clock-to-output of cx_valid doubled, near the slow corner's, as a session with both corners gives it
-def fast_model_cases(views, out):
-    text = read(os.path.join(views, "abeam_cal_FF.lib"))
+def fast_model_cases(views, name, out):
+    text = read(os.path.join(views, f"{name}_FF.lib"))
     start, end = liberty_pin(text, "cx_valid")
 
     def doubled(table):
@@ -131,8 +131,8 @@ def fast_model_cases(views, out):
 
 
 # Netlist: a cell that no library holds, a renamed port
-def netlist_cases(views, out):
-    text = read(os.path.join(views, "abeam_cal.v"))
+def netlist_cases(views, name, out):
+    text = read(os.path.join(views, f"{name}.v"))
     match = re.search(r"^ BUFx2_ASAP7_75t_R (\S+) \(", text, re.M)
     if not match:
         fail("netlist_unresolved: no BUFx2_ASAP7_75t_R")
@@ -141,8 +141,8 @@ def netlist_cases(views, out):
 
 
 # Constraints: a changed budget in the view, clk at another grade's period, and a command that the read-back cannot read
-def constraint_cases(views, period, out):
-    text = read(os.path.join(views, "abeam_cal_func.sdc"))
+def constraint_cases(views, name, period, out):
+    text = read(os.path.join(views, f"{name}_func.sdc"))
     budget = re.search(r"^set_input_delay 400\.0000 -clock \[get_clocks \{clk\}\] -max .*\[get_ports \{rx0_i\[3\]\}\]$", text, re.M)
     if not budget:
         fail("sdc_budget: no budget of rx0_i[3]")
@@ -150,13 +150,15 @@ def constraint_cases(views, period, out):
     clock = re.search(r"^create_clock -name clk -period ([0-9.]+) ", text, re.M)
     if not clock:
         fail("sdc_period: no clock clk")
+    if abs(float(clock.group(1)) - period) < 0.5:
+        fail(f"sdc_period: the other period of {period:g} ps is the view's own")
     write(out, "sdc_period.sdc", text[:clock.start(1)] + f"{period:.4f}" + text[clock.end(1):])
     write(out, "constraints_unknown.sdc", read("constraints/func.sdc") + "\nset_clock_groups -asynchronous -group clk -group hclk\n")
 
 
 # Parasitics at SS without the first net
-def parasitics_cases(views, out):
-    text = read(os.path.join(views, "abeam_cal_SS.spef"))
+def parasitics_cases(views, name, out):
+    text = read(os.path.join(views, f"{name}_SS.spef"))
     match = re.search(r"^\*D_NET .*?^\*END\n", text, re.M | re.S)
     if not match:
         fail("spef_missing: no net")
@@ -164,16 +166,16 @@ def parasitics_cases(views, out):
 
 
 # GDS: a small layout with the LEF's outline, pins and labels and a shape on each metal, and its faults
-def gds_cases(views, lyt, out):
+def gds_cases(views, name, lyt, out):
     import klayout.db as db
 
-    lef = read(os.path.join(views, "abeam_cal.lef"))
-    layers = dict((name, (int(layer), int(datatype)))
-                  for name, layer, datatype in re.findall(r"'(\S+) : (\d+)/(\d+)'", read(lyt)))
+    lef = read(os.path.join(views, f"{name}.lef"))
+    layers = dict((layer_name, (int(layer), int(datatype)))
+                  for layer_name, layer, datatype in re.findall(r"'(\S+) : (\d+)/(\d+)'", read(lyt)))
     size = re.search(r"SIZE ([0-9.]+) BY ([0-9.]+) ;", lef)
     width, height = float(size.group(1)), float(size.group(2))
 
-    def layout_of(top_name="abeam_cal"):
+    def layout_of(top_name=name):
         layout = db.Layout()
         layout.dbu = 0.00025
         top = layout.create_cell(top_name)
@@ -196,7 +198,7 @@ def gds_cases(views, lyt, out):
 
     layout, top = layout_of()
     save(layout, "gds_good.gds")
-    save(layout_of("abeam_cal_top")[0], "gds_renamed.gds")
+    save(layout_of(f"{name}_top")[0], "gds_renamed.gds")
     layout, top = layout_of()
     layout.create_cell("spare")
     save(layout, "gds_two_tops.gds")
@@ -219,6 +221,7 @@ def gds_cases(views, lyt, out):
 def main():
     parser = argparse.ArgumentParser(description="Derive bad inputs of the view read-backs from the good views.")
     parser.add_argument("--views", required=True)
+    parser.add_argument("--name", required=True, help="name of the views, the level's top")
     parser.add_argument("--interface", default="doc/interface.rst")
     parser.add_argument("--lyt", required=True)
     parser.add_argument("--other-period", type=float, required=True, help="clk period of another speed grade (ps)")
@@ -226,14 +229,14 @@ def main():
     args = parser.parse_args()
 
     os.makedirs(args.out, exist_ok=True)
-    lef_cases(args.views, args.out)
+    lef_cases(args.views, args.name, args.out)
     interface_cases(args.interface, args.out)
-    model_cases(args.views, args.out)
-    fast_model_cases(args.views, args.out)
-    netlist_cases(args.views, args.out)
-    constraint_cases(args.views, args.other_period, args.out)
-    parasitics_cases(args.views, args.out)
-    gds_cases(args.views, args.lyt, args.out)
+    model_cases(args.views, args.name, args.out)
+    fast_model_cases(args.views, args.name, args.out)
+    netlist_cases(args.views, args.name, args.out)
+    constraint_cases(args.views, args.name, args.other_period, args.out)
+    parasitics_cases(args.views, args.name, args.out)
+    gds_cases(args.views, args.name, args.lyt, args.out)
 
 
 if __name__ == "__main__":
