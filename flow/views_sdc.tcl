@@ -11,6 +11,7 @@ read_sdc constraints/$mode.sdc
 # Write the constraints as the timer holds them
 set path $views/${block_name}_$mode.sdc
 write_sdc $path
+drop_writer_stamp $path
 
 # Drop the library from the driver lines, so that the file reads at either corner
 # The timer names the first library that holds the driver, which is the slow one, and a session with
