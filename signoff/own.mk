@@ -119,15 +119,24 @@ $(OWN_OUT)/period.txt: own-always
 	@echo "+period_ns=$(OWN_PERIOD_NS)" > $@.part
 	@if cmp -s $@.part $@; then rm $@.part; else mv $@.part $@; echo "period: bench at $(OWN_PERIOD_NS) ns is new"; fi
 
-# Four-state run from reset, on the RTL and on the netlist
+# Four-state run from reset at the level's clock, on the RTL and on the netlist
 XSIM_NETLIST ?= $(CHECK_NETLIST)
+
+# $(call xsim_run,DESIGN_FILES,PLUSARGS)
+xsim_run = $(call simulate_four_state,$(1) $(SRAM_MODELS) $(OWN_TESTS)/xsim_tb.sv,$(CELL_MODELS),xsim_tb,+period_ns=$(OWN_PERIOD_NS) $(2))
+
+.PHONY: xsim-fail
 
 xsim: $(SRAM_MODELS) $(CELL_MODELS) $(XSIM_NETLIST)
 	@mkdir -p $(OWN_OUT)/xsim
-	@echo "xsim: RTL"
-	@$(call run_simulation,xsim,$(call simulate_four_state,$(OWN_RTL) $(SRAM_MODELS) $(OWN_TESTS)/xsim_tb.sv,$(CELL_MODELS),xsim_tb,),$(OWN_OUT)/xsim/rtl.log,XSIM)
-	@$(if $(XSIM_NETLIST),echo "xsim: netlist $(XSIM_NETLIST)"; $(call run_simulation,xsim,$(call simulate_four_state,$(XSIM_NETLIST) $(SRAM_MODELS) $(OWN_TESTS)/xsim_tb.sv,$(CELL_MODELS),xsim_tb,),$(OWN_OUT)/xsim/netlist.log,XSIM),echo "xsim: no netlist given")
+	@echo "xsim: RTL at $(OWN_PERIOD_NS) ns"
+	@$(call run_simulation,xsim,$(call xsim_run,$(OWN_RTL),),$(OWN_OUT)/xsim/rtl.log,XSIM)
+	@$(if $(XSIM_NETLIST),echo "xsim: netlist $(XSIM_NETLIST) at $(OWN_PERIOD_NS) ns"; $(call run_simulation,xsim,$(call xsim_run,$(XSIM_NETLIST),),$(OWN_OUT)/xsim/netlist.log,XSIM),echo "xsim: no netlist given")
 	@echo "xsim: PASS"
+
+# The bad run forces irq unknown for three clk cycles
+xsim-fail: $(SRAM_MODELS) $(CELL_MODELS)
+	@$(call expect_failure,xsim,timeout $(OWN_SIM_SECONDS) $(call xsim_run,$(OWN_RTL),+force_unknown=irq),xsim: unknown control output at [0-9.]* ns: irq,$(OWN_OUT)/fail/xsim.log)
 
 # Scan shift through every chain of the netlist
 scan-shift: $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_NETLIST)
@@ -135,6 +144,11 @@ scan-shift: $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_NETLIST)
 	@test -s $(OWN_CHAINS) || { echo "scan-shift: FAIL, no chain list at $(OWN_CHAINS)"; exit 1; }
 	@$(call run_simulation,scan-shift,$(call simulate_four_state,$(CHECK_NETLIST) $(SRAM_MODELS) $(OWN_TESTS)/scan_tb.sv,$(CELL_MODELS),scan_tb,+chains=$(OWN_CHAINS)),$(OWN_OUT)/scan/shift.log,SCAN)
 	@echo "scan-shift: PASS"
+
+# Instance of abeam_cal in the bench and its channel count, for the test benches that reach into it
+CAL_INSTANCE_abeam_cal_12ch := bench.dut.u_cal
+CAL_INSTANCE := $(or $(CAL_INSTANCE_$(GRADE)),bench.dut)
+CAL_DEFINES = +define+CAL_INSTANCE=$(CAL_INSTANCE) +define+CAL_CHANNELS=$(NUM_CHANNELS)
 
 # Gate and load enable checks on the RTL, over the whole of each run
 GATING_RUNS := partial idle workload enable_sweep
@@ -144,10 +158,11 @@ GATING_INPUTS := $(SRAM_MODELS) $(CELL_MODELS) $(OWN_BENCH) $(OWN_TESTS)/gating_
 
 # $(call gating_runs,RTL,LOG_DIR)
 gating_runs = $(foreach run,$(GATING_RUNS),echo "gating: $(run) run"; \
-	$(call run_simulation,gating,$(call simulate_four_state,$(1) $(SRAM_MODELS) $(OWN_BENCH) $(OWN_TESTS)/gating_tb.sv,$(CELL_MODELS),gating_tb,+test=$(run) +period_ns=$(call run_period,$(run))),$(2)/$(run).log,GATING);)
+	$(call run_simulation,gating,$(call simulate_four_state,$(1) $(SRAM_MODELS) $(OWN_BENCH) $(OWN_TESTS)/gating_tb.sv $(CAL_DEFINES),$(CELL_MODELS),gating_tb,+test=$(run) +period_ns=$(call run_period,$(run))),$(2)/$(run).log,GATING);)
 
 gating-check: $(GATING_INPUTS)
 	@mkdir -p $(GATING_DIR)
+	@echo "gating: $(NUM_CHANNELS) channels, abeam_cal at $(CAL_INSTANCE)"
 	@$(call gating_runs,$(OWN_RTL),$(GATING_DIR))
 	@echo "gating-check: PASS"
 
@@ -397,8 +412,7 @@ landing-check-fail: landing-check
 
 # Each check on its bad input
 # The scan chain list loses the first flop of chain 5, so the list and the netlist disagree by one.
-own-checks-fail: gating-check-fail $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_NETLIST) $(POWER_REPORTS) $(POWER_DIR)/connectivity.txt
-	@$(call expect_failure,xsim,timeout $(OWN_SIM_SECONDS) $(call simulate_four_state,$(OWN_RTL) $(SRAM_MODELS) $(OWN_TESTS)/xsim_tb.sv,$(CELL_MODELS),xsim_tb,+force_unknown=irq),xsim: unknown control output at [0-9.]* ns: irq,$(OWN_OUT)/fail/xsim.log)
+own-checks-fail: xsim-fail gating-check-fail $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_NETLIST) $(POWER_REPORTS) $(POWER_DIR)/connectivity.txt
 	@$(call expect_failure,utilization,env CHECK_DEF=$(OWN_CASES)/high_utilization.def UTILIZATION_PCT=$(UTILIZATION_PCT) UTILIZATION_TOLERANCE_PCT=$(UTILIZATION_TOLERANCE_PCT) \
 		timeout $(OWN_CHECK_SECONDS) $(call run_own_script,$(OWN_SCRIPTS)/utilization.tcl),utilization: FAIL.* 70.00% is off,$(OWN_OUT)/fail/utilization.log)
 	@$(call expect_failure,slvt,env CHECK_NETLIST=$(OWN_CASES)/slvt_heavy.v CHECK_TOP=slvt_heavy SLVT_MAX_PCT=$(SLVT_MAX_PCT) \

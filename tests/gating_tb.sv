@@ -2,9 +2,17 @@
 
 `timescale 1ns / 1ps
 
+// abeam_cal's instance in the bench and its channel count, which the derivative holds as u_cal
+`ifndef CAL_INSTANCE
+`define CAL_INSTANCE bench.dut
+`endif
+`ifndef CAL_CHANNELS
+`define CAL_CHANNELS 16
+`endif
+
 module gating_tb;
 
-  localparam int CHANNELS = 16;
+  localparam int CHANNELS = `CAL_CHANNELS;
   localparam int SLOTS = CHANNELS / 2;
   localparam int DEPTH = 64;
   localparam int PIPE_CYCLES = 7;
@@ -45,45 +53,45 @@ module gating_tb;
   wire [SLOTS-1:0] line_clk [0:1];
   string gate_name [0:GATES-1];
 
-  assign gate_clk[G_PIPE] = bench.dut.u_slot.u_pipe_gate.gated_clk;
-  assign gate_clk[G_LANE0_TAGS] = bench.dut.u_lane0.u_pipe_gate.gated_clk;
-  assign gate_clk[G_LANE1_TAGS] = bench.dut.u_lane1.u_pipe_gate.gated_clk;
-  assign gate_clk[G_LANE0_COUNTS] = bench.dut.u_lane0.u_delay.u_count_gate.gated_clk;
-  assign gate_clk[G_LANE1_COUNTS] = bench.dut.u_lane1.u_delay.u_count_gate.gated_clk;
-  assign gate_clk[G_STAGE] = bench.dut.u_slot.u_stage_gate.gated_clk;
-  assign gate_clk[G_FETCH] = bench.dut.u_est.u_seq.u_fetch_gate.gated_clk;
-  assign gate_clk[G_MACRO] = bench.dut.u_history.u_hist0.u_macro_gate.gated_clk;
-  assign gate_clk[G_MACRO + 1] = bench.dut.u_history.u_hist1.u_macro_gate.gated_clk;
-  assign gate_clk[G_MACRO + 2] = bench.dut.u_history.u_hist2.u_macro_gate.gated_clk;
-  assign gate_clk[G_MACRO + 3] = bench.dut.u_history.u_hist3.u_macro_gate.gated_clk;
-  assign gate_clk[G_MACRO + 4] = bench.dut.u_est.u_state.u_macro_gate.gated_clk;
-  assign gate_clk[G_MACRO + 5] = bench.dut.u_est.u_table.u_macro_gate.gated_clk;
-  assign gate_clk[G_BANK] = bench.dut.u_history.u_bank_gate.gated_clk;
-  assign gate_clk[G_ESTIMATOR] = bench.dut.u_history.u_estimator_gate.gated_clk;
-  assign gate_clk[G_HOST] = bench.dut.u_history.u_host_gate.gated_clk;
-  assign gate_clk[G_NUMBER] = bench.dut.u_history.u_number_gate.gated_clk;
-  assign gate_clk[G_DUMP] = bench.dut.u_csr.u_dump_gate.gated_clk;
-  assign gate_clk[G_ACTIVE] = bench.dut.u_slot.u_active_gate.gated_clk;
-  assign gate_clk[G_RECORD] = bench.dut.u_slot.u_record_gate.gated_clk;
-  assign gate_clk[G_SEQUENCER] = bench.dut.u_est.u_seq.u_seq_gate.gated_clk;
-  assign gate_clk[G_COUNTERS] = bench.dut.u_est.u_seq.u_count_gate.gated_clk;
+  assign gate_clk[G_PIPE] = `CAL_INSTANCE.u_slot.u_pipe_gate.gated_clk;
+  assign gate_clk[G_LANE0_TAGS] = `CAL_INSTANCE.u_lane0.u_pipe_gate.gated_clk;
+  assign gate_clk[G_LANE1_TAGS] = `CAL_INSTANCE.u_lane1.u_pipe_gate.gated_clk;
+  assign gate_clk[G_LANE0_COUNTS] = `CAL_INSTANCE.u_lane0.u_delay.u_count_gate.gated_clk;
+  assign gate_clk[G_LANE1_COUNTS] = `CAL_INSTANCE.u_lane1.u_delay.u_count_gate.gated_clk;
+  assign gate_clk[G_STAGE] = `CAL_INSTANCE.u_slot.u_stage_gate.gated_clk;
+  assign gate_clk[G_FETCH] = `CAL_INSTANCE.u_est.u_seq.u_fetch_gate.gated_clk;
+  assign gate_clk[G_MACRO] = `CAL_INSTANCE.u_history.u_hist0.u_macro_gate.gated_clk;
+  assign gate_clk[G_MACRO + 1] = `CAL_INSTANCE.u_history.u_hist1.u_macro_gate.gated_clk;
+  assign gate_clk[G_MACRO + 2] = `CAL_INSTANCE.u_history.u_hist2.u_macro_gate.gated_clk;
+  assign gate_clk[G_MACRO + 3] = `CAL_INSTANCE.u_history.u_hist3.u_macro_gate.gated_clk;
+  assign gate_clk[G_MACRO + 4] = `CAL_INSTANCE.u_est.u_state.u_macro_gate.gated_clk;
+  assign gate_clk[G_MACRO + 5] = `CAL_INSTANCE.u_est.u_table.u_macro_gate.gated_clk;
+  assign gate_clk[G_BANK] = `CAL_INSTANCE.u_history.u_bank_gate.gated_clk;
+  assign gate_clk[G_ESTIMATOR] = `CAL_INSTANCE.u_history.u_estimator_gate.gated_clk;
+  assign gate_clk[G_HOST] = `CAL_INSTANCE.u_history.u_host_gate.gated_clk;
+  assign gate_clk[G_NUMBER] = `CAL_INSTANCE.u_history.u_number_gate.gated_clk;
+  assign gate_clk[G_DUMP] = `CAL_INSTANCE.u_csr.u_dump_gate.gated_clk;
+  assign gate_clk[G_ACTIVE] = `CAL_INSTANCE.u_slot.u_active_gate.gated_clk;
+  assign gate_clk[G_RECORD] = `CAL_INSTANCE.u_slot.u_record_gate.gated_clk;
+  assign gate_clk[G_SEQUENCER] = `CAL_INSTANCE.u_est.u_seq.u_seq_gate.gated_clk;
+  assign gate_clk[G_COUNTERS] = `CAL_INSTANCE.u_est.u_seq.u_count_gate.gated_clk;
 
   // Take the round tag gates of P1 to P5
   for (genvar stage = 1; stage <= TAG_STAGES; stage++) begin : gen_round_tag
-    assign gate_clk[G_ROUND_TAG + stage - 1] = bench.dut.u_slot.gen_tag_stage[stage].u_gate.gated_clk;
+    assign gate_clk[G_ROUND_TAG + stage - 1] = `CAL_INSTANCE.u_slot.gen_tag_stage[stage].u_gate.gated_clk;
   end
 
-  assign macro_ce[0] = bench.dut.u_history.u_hist0.ce;
-  assign macro_ce[1] = bench.dut.u_history.u_hist1.ce;
-  assign macro_ce[2] = bench.dut.u_history.u_hist2.ce;
-  assign macro_ce[3] = bench.dut.u_history.u_hist3.ce;
-  assign macro_ce[4] = bench.dut.u_est.u_state.ce;
-  assign macro_ce[5] = bench.dut.u_est.u_table.ce;
+  assign macro_ce[0] = `CAL_INSTANCE.u_history.u_hist0.ce;
+  assign macro_ce[1] = `CAL_INSTANCE.u_history.u_hist1.ce;
+  assign macro_ce[2] = `CAL_INSTANCE.u_history.u_hist2.ce;
+  assign macro_ce[3] = `CAL_INSTANCE.u_history.u_hist3.ce;
+  assign macro_ce[4] = `CAL_INSTANCE.u_est.u_state.ce;
+  assign macro_ce[5] = `CAL_INSTANCE.u_est.u_table.ce;
 
   // Take the line clocks of every slot
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_line
-    assign line_clk[0][slot] = bench.dut.u_lane0.u_delay.gen_channel[slot].gated_clk;
-    assign line_clk[1][slot] = bench.dut.u_lane1.u_delay.gen_channel[slot].gated_clk;
+    assign line_clk[0][slot] = `CAL_INSTANCE.u_lane0.u_delay.gen_channel[slot].gated_clk;
+    assign line_clk[1][slot] = `CAL_INSTANCE.u_lane1.u_delay.gen_channel[slot].gated_clk;
   end
 
   initial begin
@@ -329,32 +337,32 @@ module gating_tb;
     if (accepted[entry] && bench.rx_first === 1'b1) begin
       settling = number - last_round >= 2 * SLOTS || settle_left > 0;
       if (number - last_round >= 2 * SLOTS)
-        settle_left = int'(bench.dut.code_lag) + 1;
+        settle_left = int'(`CAL_INSTANCE.code_lag) + 1;
       else if (settle_left > 0)
         settle_left--;
-      dump_round = bench.dut.corr_en === 1'b1 && !settling;
+      dump_round = `CAL_INSTANCE.corr_en === 1'b1 && !settling;
       last_round = number;
     end
     in_dump[entry] = accepted[entry] && dump_round;
 
     // Take the registers as the design holds them
-    chan_en[entry] = bench.dut.chan_en;
-    active_en[entry] = bench.dut.active_en;
-    est_en[entry] = bench.dut.est_en;
-    busy[entry] = bench.dut.est_busy;
-    parked[entry] = bench.dut.est_parked;
-    dump_done[entry] = bench.dut.dump_done;
+    chan_en[entry] = `CAL_INSTANCE.chan_en;
+    active_en[entry] = `CAL_INSTANCE.active_en;
+    est_en[entry] = `CAL_INSTANCE.est_en;
+    busy[entry] = `CAL_INSTANCE.est_busy;
+    parked[entry] = `CAL_INSTANCE.est_parked;
+    dump_done[entry] = `CAL_INSTANCE.dump_done;
     ce[entry] = macro_ce;
     rx_i[0][entry] = bench.rx0_i;
     rx_q[0][entry] = bench.rx0_q;
     rx_i[1][entry] = bench.rx1_i;
     rx_q[1][entry] = bench.rx1_q;
-    p0_i[0][entry] = bench.dut.u_lane0.sample_i;
-    p0_q[0][entry] = bench.dut.u_lane0.sample_q;
-    p0_i[1][entry] = bench.dut.u_lane1.sample_i;
-    p0_q[1][entry] = bench.dut.u_lane1.sample_q;
-    capture[0][entry] = bench.dut.u_lane0.capture;
-    capture[1][entry] = bench.dut.u_lane1.capture;
+    p0_i[0][entry] = `CAL_INSTANCE.u_lane0.sample_i;
+    p0_q[0][entry] = `CAL_INSTANCE.u_lane0.sample_q;
+    p0_i[1][entry] = `CAL_INSTANCE.u_lane1.sample_i;
+    p0_q[1][entry] = `CAL_INSTANCE.u_lane1.sample_q;
+    capture[0][entry] = `CAL_INSTANCE.u_lane0.capture;
+    capture[1][entry] = `CAL_INSTANCE.u_lane1.capture;
     if (busy[entry] !== 1'b0)
       last_busy = number;
 
@@ -591,9 +599,9 @@ module gating_tb;
 
   // Check the channel count
   initial begin
-    if ($bits(bench.dut.chan_en) != CHANNELS) begin
+    if ($bits(`CAL_INSTANCE.chan_en) != CHANNELS) begin
       $error("gating: the checks are written for %0d channels, the design has %0d", CHANNELS,
-             $bits(bench.dut.chan_en));
+             $bits(`CAL_INSTANCE.chan_en));
       $finish;
     end
     $display("gating: checking %0d gates, the P0 registers and %0d delay-line slots per lane", GATES, SLOTS);
