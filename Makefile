@@ -124,8 +124,10 @@ LOCKSTEP_DIR := $(OWN_OUT)/lockstep
 LOCKSTEP_MODULES := abeam_cal cal_slot_ctrl cal_lane cal_delay_line cal_frac_filter cal_correlator
 LOCKSTEP_PATCH := tests/cases/lockstep/release_2_1.patch
 LOCKSTEP_OLD := $(LOCKSTEP_DIR)/release_2_1
+# The derivative's top, outside rtl/, holds the wrapper as u_cal and sets its channel count.
+LOCKSTEP_LEVEL_TOP := $(filter-out $(wildcard rtl/*.v),$(OWN_RTL))
 LOCKSTEP_INPUTS := $(LOCKSTEP_OLD)/ready tests/lockstep.py tests/lockstep_tb.sv $(SRAM_MODELS) $(CELL_MODELS) $(OWN_BENCH) \
-	$(foreach run,$(BENCH_RUNS),$(OWN_CASE_DIR)/$(call bench_case,$(run))/stim.hex)
+	$(LOCKSTEP_LEVEL_TOP) $(foreach run,$(BENCH_RUNS),$(OWN_CASE_DIR)/$(call bench_case,$(run))/stim.hex)
 
 # $(call lockstep_build,RTL_DIR,OUT)
 lockstep_build = timeout $(OWN_CHECK_SECONDS) $(PYTHON) tests/lockstep.py --new $(1) --old $(LOCKSTEP_OLD)/rtl \
@@ -133,7 +135,7 @@ lockstep_build = timeout $(OWN_CHECK_SECONDS) $(PYTHON) tests/lockstep.py --new 
 
 # $(call lockstep_runs,OUT,RUNS)
 lockstep_runs = $(foreach run,$(2),echo "lockstep: $(run) run"; \
-	$(call run_simulation,lockstep,$(call simulate_four_state,$(1)/new/*.v $(1)/old/*.v $(1)/lockstep.sv $(SRAM_MODELS) $(OWN_BENCH) tests/lockstep_tb.sv,$(CELL_MODELS),lockstep_tb,$(call bench_args,$(run))),$(1)/$(run).log,LOCKSTEP);)
+	$(call run_simulation,lockstep,$(call simulate_four_state,$(1)/new/*.v $(1)/old/*.v $(1)/lockstep.sv $(LOCKSTEP_LEVEL_TOP) $(SRAM_MODELS) $(OWN_BENCH) tests/lockstep_tb.sv +define+CAL_INSTANCE=$(CAL_INSTANCE),$(CELL_MODELS),lockstep_tb,$(call bench_args,$(run))),$(1)/$(run).log,LOCKSTEP);)
 
 .PHONY: lockstep lockstep-fail lockstep-patch
 
@@ -151,6 +153,7 @@ lockstep-patch:
 
 lockstep: $(LOCKSTEP_INPUTS)
 	@mkdir -p $(LOCKSTEP_DIR)
+	@echo "lockstep: $(NUM_CHANNELS) channels, the wrapper at $(CAL_INSTANCE)"
 	@$(call lockstep_build,$(dir $(firstword $(OWN_RTL))),$(LOCKSTEP_DIR)/design)
 	@start=$$(date +%s); $(call lockstep_runs,$(LOCKSTEP_DIR)/design,$(BENCH_RUNS)) \
 	echo "lockstep: PASS, $(words $(BENCH_RUNS)) runs in $$(( $$(date +%s) - start )) s without a mismatch"
@@ -159,7 +162,8 @@ lockstep: $(LOCKSTEP_INPUTS)
 # read_zero clears the sums of a round's last slot in round 0, term_load inverts the held term of a
 # disabled sample, which no output shows, and line_select reads lane 0's slot 3 from the line of slot 4.
 LOCKSTEP_MUTANTS := lockstep_read_zero lockstep_term_load lockstep_line_select
-LOCKSTEP_MESSAGE_lockstep_read_zero := lockstep: first mismatch .*: u_lane[01].u_corr.gen_channel\[7\].sum_state
+LOCKSTEP_LAST_SLOT := $(shell expr $(NUM_CHANNELS) / 2 - 1)
+LOCKSTEP_MESSAGE_lockstep_read_zero := lockstep: first mismatch .*: u_lane[01].u_corr.gen_channel\[$(LOCKSTEP_LAST_SLOT)\].sum_state
 LOCKSTEP_MESSAGE_lockstep_term_load := lockstep: first mismatch .*: u_lane[01].u_corr.term_b
 LOCKSTEP_MESSAGE_lockstep_line_select := lockstep: first mismatch .*: u_lane0.u_filter.x[12]_[iq]
 

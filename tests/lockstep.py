@@ -44,6 +44,15 @@ def read_modules(folder):
 INSTANCE = re.compile(r"^\s*(\w+)\s*(?:#\s*\((?:[^()]|\([^()]*\))*\))?\s*(\w+)\s*\(", re.M)
 
 
+def leave_out_level_tops(modules, folder):
+    """Drop the modules that hold TOP, such as a level's top, which the bench takes from its own file."""
+    holders = [name for name, (_, text) in modules.items()
+               if name != TOP and any(match.group(1) == TOP for match in INSTANCE.finditer(text))]
+    for name in holders:
+        print(f"lockstep: {name} of {folder} holds {TOP} and is left out")
+        del modules[name]
+
+
 def find_paths(modules, targets):
     paths = {name: [] for name in targets}
 
@@ -197,6 +206,8 @@ def main():
 
     new_modules = read_modules(args.new)
     old_modules = read_modules(args.old)
+    leave_out_level_tops(new_modules, args.new)
+    leave_out_level_tops(old_modules, args.old)
     out = Path(args.out)
 
     # Rename the designs
@@ -278,9 +289,12 @@ def main():
         "               cycle, name, new_value, old_value);",
         "  endfunction",
         "",
-        "  initial",
+        "  initial begin",
         "    $display(\"lockstep: comparing %0d outputs and %0d registers with release 2.1 in every cycle\", outputs,",
         "             registers);",
+        "    $display(\"lockstep: release 3.0 at %0d channels, release 2.1 at %0d\", u_new.NUM_CHANNELS,",
+        "             u_old.NUM_CHANNELS);",
+        "  end",
         "",
         "  // Compare the outputs in the middle of each cycle of their clock",
         "  always @(negedge clk) begin",
