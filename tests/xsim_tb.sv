@@ -8,7 +8,6 @@
 
 module xsim_tb;
 
-  localparam real CLK_PERIOD = 1.0;
   localparam real HCLK_PERIOD = 4.0;
   localparam real HCLK_PHASE = 0.3;
   localparam real SETTLE = 0.001;
@@ -207,9 +206,20 @@ module xsim_tb;
     end
 
   // clocks
+  // Take the level's clk period before the first edge, 1 ns when no +period_ns is given
+  real clk_period;
+
   initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period))
+      clk_period = 1.0;
+    if (!(clk_period > 0.0)) begin
+      $error("xsim: no usable clk period in +period_ns");
+      $display("XSIM FAIL");
+      $finish;
+    end
+    $display("xsim: clk period %0.3f ns, hclk period %0.3f ns", clk_period, HCLK_PERIOD);
     clk = 1'b0;
-    forever #(CLK_PERIOD / 2.0) clk = ~clk;
+    forever #(clk_period / 2.0) clk = ~clk;
   end
 
   initial begin
@@ -307,7 +317,7 @@ module xsim_tb;
     for (int round = 0; round < rounds; round++) begin
       for (int slot = 0; slot < SLOTS; slot++) begin
         @(posedge clk);
-        #(CLK_PERIOD * 0.1);
+        #(clk_period * 0.1);
         pattern = {pattern[30:0], pattern[31] ^ pattern[21] ^ pattern[1] ^ pattern[0]};
         rx_valid = 1'b1;
         rx_first = slot == 0;
@@ -319,7 +329,7 @@ module xsim_tb;
       end
     end
     @(posedge clk);
-    #(CLK_PERIOD * 0.1);
+    #(clk_period * 0.1);
     rx_valid = 1'b0;
     rx_first = 1'b0;
     rx_chirp = 1'b0;
@@ -367,7 +377,7 @@ module xsim_tb;
       end
       begin
         repeat (CORE_RESET_CYCLES) @(posedge clk);
-        #(CLK_PERIOD * 0.1);
+        #(clk_period * 0.1);
         rst_n = 1'b1;
         $display("xsim: rst_n released at %0.3f ns", $realtime);
       end
