@@ -31,8 +31,8 @@ help:
 	@echo "make equiv        equivalence of the placed netlist and the RTL"
 	@echo "make early        early sign-off of the placed design's constraints and taps"
 	@echo "make checks       floorplan and scan targets of the placed design"
-	@echo "make signoff      the flow to GDS, the sign-off command and the own checks of both speed grades"
-	@echo "                  (GRADE=abeam_cal or abeam_cal_1g2 selects one grade for the other targets)"
+	@echo "make signoff      the flow to GDS, the views, the sign-off command and the own checks of every level"
+	@echo "                  (GRADE=abeam_cal, abeam_cal_1g2 or abeam_cal_12ch selects one level for the other targets)"
 	@echo "make eco-src      a copy of the sources with the patches of eco/ applied, in build/eco/patched"
 	@echo "make eco-layout   an ECO of the routed layout to the patched copy, in build/flow/eco"
 	@echo "make eco-route-nets  route a metal-only ECO's nets with every other wire held (ECO_ROUTE_PATCHED_DEF, ECO_ROUTE_NETS)"
@@ -248,21 +248,8 @@ signoff-base: layout views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory views-checks-fail || status=1; \
-	$(MAKE) --no-print-directory -k own-checks own-checks-fail landing-check-fail full-scan-fail pins-kept-fail \
+	$(MAKE) --no-print-directory -k own-checks own-checks-fail landing-check-fail full-scan-fail $(OWN_PIN_CHECK)-fail \
 		spare-distance spare-distance-fail hold-check hold-check-fail lockstep lockstep-fail $(OWN_LAYOUT) || status=1; \
-	echo "signoff: $(FLOW_RUN): sign-off command and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
-	exit $$status
-
-# The derivative's first pass: its layout, the sign-off command and the own checks that need neither its
-# views nor paths into the 16-channel hierarchy, each with its bad input where it has one
-DERIVATIVE_CHECKS := xsim scan-shift full-scan full-scan-fail pin-order pin-order-fail utilization slvt \
-	clock-gating port-offsets power power-units leakage-vt spare-distance spare-distance-fail \
-	landing-check landing-check-fail
-
-signoff-derivative: layout
-	@status=0; \
-	$(MAKE) --no-print-directory signoff-run || status=1; \
-	$(MAKE) --no-print-directory -k $(DERIVATIVE_CHECKS) $(OWN_LAYOUT) || status=1; \
 	echo "signoff: $(FLOW_RUN): sign-off command and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 
@@ -281,8 +268,7 @@ signoff-eco: eco-src
 # Both speed grades and the derivative are signed off, each as one layout. signoff-eco serves a later
 # metal-only ECO on a routed base, once eco/ holds that ECO's patches and change script and signoff/ its
 # configuration.
-.PHONY: signoff-grades signoff-derivative
-SIGNOFF_TARGET_abeam_cal_12ch := signoff-derivative
+.PHONY: signoff-grades
 
 # The levels run side by side, each with JOBS and THREADS of its own and its output in
 # build/signoff/GRADE.log, once the inputs that they share are made.
@@ -291,8 +277,7 @@ signoff-grades: $(CELL_MODELS) $(SRAM_MODELS)
 	@status=0; pids=""; \
 	for grade in $(GRADES); do \
 		echo "signoff: $$grade started, output in build/signoff/$$grade.log"; \
-		target=signoff-base; [ $$grade = abeam_cal_12ch ] && target=$(SIGNOFF_TARGET_abeam_cal_12ch); \
-		$(MAKE) --no-print-directory $$target GRADE=$$grade > build/signoff/$$grade.log 2>&1 & pids="$$pids $$!"; \
+		$(MAKE) --no-print-directory signoff-base GRADE=$$grade > build/signoff/$$grade.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do wait $$pid || status=1; done; \
 	for grade in $(GRADES); do \

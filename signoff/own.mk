@@ -58,7 +58,12 @@ run_period = $(OWN_PERIOD_NS)
 .PHONY: own-checks own-checks-fail xsim scan-shift full-scan full-scan-fail pins-kept pins-kept-fail pin-order pin-order-fail gating-check gating-check-fail utilization slvt clock-gating power power-units power-toggles leakage-vt port-offsets own-always
 own-always:
 
-own-checks: xsim scan-shift full-scan pins-kept gating-check utilization slvt port-offsets clock-gating power power-units leakage-vt landing-check
+# The grades keep release 1.0's pin file. The derivative's outline moves its pins, so it keeps their edges,
+# layers and order.
+OWN_PIN_CHECK_abeam_cal_12ch := pin-order
+OWN_PIN_CHECK := $(or $(OWN_PIN_CHECK_$(GRADE)),pins-kept)
+
+own-checks: xsim scan-shift full-scan $(OWN_PIN_CHECK) gating-check utilization slvt port-offsets clock-gating power power-units leakage-vt landing-check
 
 OWN_LAYOUT_INPUTS = CHECK_ODB=$(OWN_ODB) CHECK_DEF=$(OWN_DEF)
 
