@@ -46,6 +46,17 @@ level_steps() {
     step early $level
 }
 
+# The derivative's checks that reach into abeam_cal through u_cal
+derivative_steps() {
+    local level="GRADE=abeam_cal_12ch FLOW_RUN=${run}_12ch"
+    step gating-check $level
+    step gating-check-fail $level
+    step hold-check $level
+    step hold-check-fail $level
+    step lockstep $level
+    step lockstep-fail $level
+}
+
 # Run the three groups side by side, each with its own log, within the machine's cores
 pids=()
 for group in main 1g2 12ch; do
@@ -54,7 +65,7 @@ for group in main 1g2 12ch; do
     case $group in
         main) main_steps ;;
         1g2) level_steps abeam_cal_1g2 1g2 ;;
-        12ch) level_steps abeam_cal_12ch 12ch ;;
+        12ch) level_steps abeam_cal_12ch 12ch; derivative_steps ;;
     esac > "$logs/$group.log" 2>&1 &
     pids+=($!)
     echo "ci: group $group started, output in $logs/$group.log"
