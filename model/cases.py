@@ -2064,6 +2064,89 @@ def case_history(context):
     return builder
 
 
+# record_wait
+
+# A measured channel whose record read can meet the last round of a dump of short rounds
+WAIT_CHANNEL = 9
+MEASURE_CYCLES = 238
+
+
+def case_record_wait(context):
+    """End a dump of short rounds inside a pass, with the dump writes of its last round on
+    the cycles in which the estimator reads a measured channel's record, so that the read
+    and WAITR wait for the writes."""
+    builder = context.builder("record_wait")
+    core = builder.core
+    estimator = core.estimator
+    channels = context.channels
+    slots = builder.slots
+    target = WAIT_CHANNEL
+    builder.sources = realistic_channels(channels, context.seed)
+    builder.lag = 2
+
+    builder.idle(32)
+    builder.write(regs.CODE_LAG, 3)
+    wait_bus(builder)
+    builder.write(regs.IRQ_ENABLE, 0xF)
+    wait_bus(builder)
+    start_estimator(builder)
+    load_table(builder, context.table)
+    builder.chirp_rule = lambda index: index % 640 == 0
+
+    # find a pass that measures the target channel and every channel after it
+    while True:
+        dumps = len(core.dumps)
+        stream_while(builder, lambda: len(core.dumps) == dumps)
+        starts, end = predict_pass(core, *core.dumps[-1])
+        lengths = [after - before for before, after in zip(starts, starts[1:] + [end])]
+        if all(length == MEASURE_CYCLES for length in lengths[target:]):
+            break
+        check(len(core.dumps) < 4, f"record_wait: no pass measures channels {target} and on")
+    pass_dump = core.dumps[-1][0]
+
+    # Shorten the rest of the dump to rounds of two samples, spread so that its full last
+    # round writes records from cycle t+3 on, t being the FETCH of the target channel.
+    fetch = starts[target]
+    last_round = fetch + 3 - 11
+    remaining = ROUNDS_PER_DUMP - 1 - builder.dump_rounds() % ROUNDS_PER_DUMP
+    spread = last_round - builder.cycle - 2 * remaining
+    check(0 <= spread <= remaining, f"record_wait: {spread} idle cycles do not fit "
+                                    f"{remaining} short rounds")
+
+    # A lane 0 history read reaches the history 12 to 15 cycles after its op, so it waits
+    # behind the same writes and must be served with the estimator's read of lane 1.
+    builder.read(history_address(0, core.dumps[-1][1], 1), at=fetch - 10)
+    short_rounds(builder, remaining, spread=spread)
+    check(builder.cycle == last_round, f"record_wait: the last round starts at {builder.cycle}")
+    builder.drive_slots(0, slots)
+    stream_while(builder, lambda: estimator.busy)
+    waits = builder.events("record_wait", fetch, fetch + 5)
+    check(waits == [fetch + 3], f"record_wait: the record read of channel {target} waits "
+                                f"in {waits}")
+    dropped = builder.events("overrun", pass_dump, builder.cycle)
+    check(len(dropped) == 1, "record_wait: the short dump's dump_done is not dropped")
+
+    # take the pass's sets at a chirp and show them on every channel
+    builder.chirp_rule = None
+    builder.round(1)
+    stream_rounds(builder, 4)
+    context.progress(f"  record_wait: the record read of channel {target} waits {slots} cycles "
+                     f"in a pass of {estimator.update_cycles} cycles")
+
+    # read the status and the longest pass, park, read the target channel's state
+    for address in (regs.IRQ_STATUS, regs.STATUS, regs.UPDATE_CYC):
+        builder.later(lambda address=address: builder.read(address))
+    park_estimator(builder, 3)
+    for word in range(7):
+        for half in (0, 1):
+            builder.later(lambda word=word, half=half:
+                          builder.read(state_address(target, word, half)))
+    while builder.backlog:
+        builder.round()
+    builder.finish()
+    return builder
+
+
 class Context:
     """Settings of a case, with a seed and the table words to write for each part."""
 
@@ -2112,6 +2195,7 @@ CASES = {
     "enable_sweep_seed1": (case_enable_sweep, (26,), False),
     "fill_irq": (case_fill_irq, (27,), False),
     "fill_irq_seed1": (case_fill_irq, (27,), False),
+    "record_wait": (case_record_wait, (28,), True),
 }
 
 # Cases that place bus writes in exact cycles, with the bench seed of their run. The seed

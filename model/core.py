@@ -225,6 +225,16 @@ class Core:
         writes += [cycle for cycle in self.record_queue if first <= cycle <= last]
         check(not writes, f"estimator history read at {first} meets dump writes")
 
+    def history_delay(self, cycle):
+        """Return the cycles by which back-to-back dump writes from cycle on hold back an
+        estimator history read whose bank cycle is cycle."""
+        written = set(self.record_queue)
+        written.update(entry for entry in self.log.get("record", ()) if entry >= cycle)
+        delay = 0
+        while cycle + delay in written:
+            delay += 1
+        return delay
+
     def hist_bit(self, lag):
         return (self.chip_history >> lag) & 1
 

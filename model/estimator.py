@@ -667,11 +667,23 @@ class Estimator:
             history_slot = self.history_slot
 
             def capture_record(now):
-                core.check_history_quiet(now - 4, now)
                 if self.epoch == epoch:
                     self.take_record(core.record_word(channel, history_slot), now)
                     self.captured.add("H")
-            self.at_end(cycle + 5, capture_record)
+
+            # The read takes its banks in cycle t+3 unless dump writes hold them, and then
+            # in the first cycle after the writes, which delays the capture as long.
+            def read_record(now):
+                delay = core.history_delay(now - 2)
+                if delay:
+                    core.check_history_quiet(now - 4, now - 3)
+                    core.check_history_quiet(now - 1 + delay, now + delay)
+                    core.note("record_wait", now - 2)
+                    self.at_end(now + delay, capture_record)
+                else:
+                    core.check_history_quiet(now - 4, now)
+                    capture_record(now)
+            self.at_end(cycle + 5, read_record)
 
     def take_record(self, word, cycle):
         if word is None:
