@@ -18,6 +18,7 @@ endif
 -include flow/views.mk
 include flow/eco_route.mk
 include signoff/own.mk
+include signoff/survivors.mk
 
 .PHONY: help cases cases-check model-check bench function ci signoff signoff-run
 

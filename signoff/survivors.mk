@@ -1,0 +1,50 @@
+# Abeam-CAL checks of the sign-off command's surviving mutants
+
+# Bank order and load rules on every bench run
+# record_wait runs first. Only its record read waits behind dump writes with a host read beside it, and
+# every copy below fails there.
+RULES_DIR := $(OWN_OUT)/rules
+RULES_RUNS := record_wait $(BENCH_RUNS)
+RULES_FILES := $(OWN_BENCH) $(OWN_TESTS)/rules.sv $(OWN_TESTS)/rules_tb.sv
+RULES_INPUTS := $(SRAM_MODELS) $(CELL_MODELS) $(RULES_FILES) \
+	$(foreach run,$(RULES_RUNS),$(OWN_CASE_DIR)/$(call bench_case,$(run))/stim.hex)
+RULES_COUNTS := ^rules: .* run, \([0-9]*\) host reads behind the other lane.s estimator read, \([0-9]*\) ZERO_FILL loads, \([0-9]*\) ACTIVE_EN loads, \([0-9]*\) read launches and \([0-9]*\) channel ends checked$$
+
+# $(call rules_runs,RTL,LOG_DIR,RUNS)
+rules_runs = $(foreach run,$(3),echo "rules: $(run) run"; \
+	$(call run_simulation,rules,$(call simulate_four_state,$(1) $(SRAM_MODELS) $(RULES_FILES),$(CELL_MODELS),rules_tb,$(call bench_args,$(run))),$(2)/$(run).log,RULES);)
+
+.PHONY: rules-check rules-check-fail
+
+# Fail also when a run's counts are missing or a rule was never exercised
+rules-check: $(RULES_INPUTS)
+	@mkdir -p $(RULES_DIR)
+	@start=$$(date +%s); $(call rules_runs,$(OWN_RTL),$(RULES_DIR),$(RULES_RUNS)) \
+	seconds=$$(( $$(date +%s) - start )); \
+	for run in $(RULES_RUNS); do grep -q '$(RULES_COUNTS)' $(RULES_DIR)/$$run.log \
+		|| { echo "rules-check: FAIL, no counts in $(RULES_DIR)/$$run.log"; exit 1; }; done; \
+	cat $(foreach run,$(RULES_RUNS),$(RULES_DIR)/$(run).log) | sed -n 's/$(RULES_COUNTS)/\1 \2 \3 \4 \5/p' \
+		| awk -v runs=$(words $(RULES_RUNS)) -v seconds=$$seconds '{ for (i = 1; i <= 5; i++) total[i] += $$i; lines++ } \
+		END { printf "rules-check: %d runs in %d s, %d host reads behind the other lane, %d ZERO_FILL loads, %d ACTIVE_EN loads, %d read launches, %d channel ends\n", \
+			lines, seconds, total[1], total[2], total[3], total[4], total[5]; \
+		if (lines != runs || total[1] == 0 || total[2] == 0 || total[3] == 0 || total[4] == 0 || total[5] == 0) { print "rules-check: FAIL, a run or a rule was not checked"; exit 1 } \
+		print "rules-check: PASS" }'
+
+# RTL copies of the sign-off command's surviving mutants, with the message that must stop the runs
+# record_at_fetch (derivative's draw 29) lets WAITR pass before the record arrives, so UPDATE_CYC reads
+# short. host_grant_lane (derivative's 91) holds a host read behind the other lane's estimator read,
+# fill_next_lane0 (derivative's 12) keeps the ZERO_FILL gate open, and active_load_on and write_from_idle
+# (16-channel draw 90 and 98) load ACTIVE_EN in every cycle and the held write data in reads.
+# fetch_load_cordic (derivative's 103) changes no cycle of any run, so it has no message here.
+RULES_MUTANTS := record_at_fetch host_grant_lane fill_next_lane0 active_load_on write_from_idle
+RULES_MUTANT_DIR := $(OWN_CASES)
+RULES_MESSAGE_record_at_fetch := MISMATCH AHB operations: op [0-9]* (kind 02, addr 0020)
+RULES_MESSAGE_host_grant_lane := rules: host read of bank 0 waits while its bank is idle
+RULES_MESSAGE_fill_next_lane0 := rules: ZERO_FILL loads without a fill mark or a write
+RULES_MESSAGE_active_load_on := rules: ACTIVE_EN loads without a chirp
+RULES_MESSAGE_write_from_idle := rules: held write data loads in the launch of a read
+
+rules-check-fail: $(RULES_INPUTS)
+	@$(foreach mutant,$(RULES_MUTANTS),$(call patched_rtl,rules-check $(mutant),$(RULES_MUTANT_DIR)/mutant_$(mutant).patch,$(RULES_DIR)/$(mutant)); \
+		$(call expect_failure,rules-check $(mutant),$(call rules_runs,$(RULES_DIR)/$(mutant)/rtl/*.v,$(RULES_DIR)/$(mutant),$(RULES_RUNS)),$(RULES_MESSAGE_$(mutant)),$(RULES_DIR)/$(mutant)/check.log);)
+	@echo "rules-check-fail: PASS, every mutant is caught"
