@@ -40,7 +40,7 @@ CHANNEL_BITS = 0xFFFF
 
 class Op:
     __slots__ = ("cycle", "kind", "address", "data", "mask", "holder",
-                 "watch", "parked_watch", "stable", "landing")
+                 "watch", "parked_watch", "stable", "landing", "taken")
 
     def __init__(self, cycle, kind, address=0, data=0, mask=0):
         self.cycle = cycle
@@ -53,6 +53,7 @@ class Op:
         self.parked_watch = None
         self.stable = False
         self.landing = None
+        self.taken = None
 
 
 class Builder:
@@ -259,11 +260,13 @@ class Builder:
         self.ops.append(op)
         return op
 
-    def read(self, address, mask=0xFFFFFFFF, at=None, kind=READ, stable=False):
-        """Read address; with stable, check only the bits that hold over the window."""
+    def read(self, address, mask=0xFFFFFFFF, at=None, kind=READ, stable=False, taken=None):
+        """Read address; with stable, check only the bits that hold over the window, and
+        with taken, expect the word as it is in that cycle."""
         c = self._claim(kind, at)
         op = Op(c, kind, address, 0, mask)
         op.stable = stable
+        op.taken = taken
         kind = region(address)
         if kind in ("unaligned", "unmapped"):
             op.kind = READ_ERROR
@@ -399,6 +402,13 @@ class Builder:
                 op.data = 0
                 return
             check(first_value is not None, f"{name}: read of undefined {op.address:#06x} at {op.cycle}")
+            if op.taken is not None:
+                check(watch["first"] <= op.taken <= watch["last"],
+                      f"{name}: read at {op.cycle} taken outside its window")
+                value = [value for cycle, value in watch["values"] if cycle <= op.taken][-1]
+                check(value is not None, f"{name}: read of undefined {op.address:#06x} at {op.taken}")
+                op.data = value & 0xFFFFFFFF
+                return
             if op.stable:
                 for _, value in watch["values"]:
                     if value is not None:

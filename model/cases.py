@@ -8,7 +8,7 @@ import sys
 import time
 
 from . import core as regs
-from .bench_clocks import BenchClocks
+from .bench_clocks import GUARD_PS, BenchClocks
 from .builder import IRQ_LEAD, LATEST, MARGIN, SPACING, WRITE, Builder
 from .casefile import FILES, offset_name, render_case, write_case
 from .channels import Channel, cos_sin
@@ -2066,15 +2066,92 @@ def case_history(context):
 
 # record_wait
 
-# A measured channel whose record read can meet the last round of a dump of short rounds
+# A measured channel whose record read can meet the last round of a dump of short rounds,
+# and a lane 1 channel whose record read a host read of lane 0 can meet
 WAIT_CHANNEL = 9
 MEASURE_CYCLES = 238
 
 
-def case_record_wait(context):
-    """End a dump of short rounds inside a pass, with the dump writes of its last round on
-    the cycles in which the estimator reads a measured channel's record, so that the read
-    and WAITR wait for the writes."""
+class Misaligned(ModelError):
+    """No hclk edge lands a bus access in the cycle that a case needs."""
+
+
+def short_dump_to(builder, last_round):
+    """Drive the rest of the dump in rounds of two samples, spread so that its full last
+    round starts at last_round."""
+    slots = builder.slots
+    core = builder.core
+    remaining = ROUNDS_PER_DUMP - 2 - core.dump_round if core.dump_active else ROUNDS_PER_DUMP - 1
+    spread = last_round - builder.cycle - 2 * remaining
+    check(0 <= spread <= remaining, f"{builder.name}: {spread} idle cycles do not fit "
+                                    f"{remaining} short rounds")
+    short_rounds(builder, remaining, spread=spread)
+    check(builder.cycle == last_round, f"{builder.name}: the last round starts at {builder.cycle}")
+    builder.drive_slots(0, slots)
+
+
+def exact_history_read(builder, address, pending):
+    """Read the history with the read pending there from exactly cycle pending on, and
+    expect the word that its bank holds in the cycle after."""
+    clocks = builder.clocks
+    earliest = max(builder.cycle + MARGIN, builder.next_op)
+    for start in clocks.hclk_edges_from(earliest):
+        line, landing, guard = clocks.write_landing(start)
+        if landing > pending:
+            raise Misaligned(f"{builder.name}: no read pending from {pending}")
+        # The request reaches the history one cycle before a write would land.
+        if line >= earliest and landing == pending and guard >= GUARD_PS:
+            return builder.read(address, at=line, taken=pending + 1)
+
+
+def record_wait_part(builder, shift):
+    """Restart the dumps and end a dump inside the pass over the one before, its last
+    round's writes starting in cycle t+4 of a lane 1 record read. A lane 0 host read
+    pending in cycle t+2 is served with that read, before the writes overwrite its word."""
+    core = builder.core
+    estimator = core.estimator
+    target = WAIT_CHANNEL
+    slots = builder.slots
+
+    # end one more dump, so that the first part has written history slots 0 to 2
+    dumps = len(core.dumps)
+    stream_while(builder, lambda: len(core.dumps) == dumps or estimator.busy)
+    quiet_write(builder, regs.CTRL, 5)
+    stream_rounds(builder, 2)
+    quiet_write(builder, regs.CTRL, 7)
+    builder.chirp_rule = lambda index: index % 640 == 0
+
+    # move dump 0's end by shift cycles, a gap too short for a pause
+    while not core.dump_active or core.dump_round < ROUNDS_PER_DUMP - 2:
+        builder.round()
+    builder.idle(shift)
+
+    # find a pass long enough before the target channel for a dump of short rounds,
+    # whose next history slot holds a record of the first part
+    first = len(core.dumps)
+    while True:
+        dumps = len(core.dumps)
+        stream_while(builder, lambda: len(core.dumps) == dumps)
+        dump_cycle, history_slot = core.dumps[-1]
+        starts, _ = predict_pass(core, dump_cycle, history_slot)
+        fetch = starts[target]
+        address = history_address(0, history_slot + 1, 0)
+        old = core.read_value(address)
+        if fetch - dump_cycle > 2 * ROUNDS_PER_DUMP + 2 * slots and old is not None:
+            break
+        check(len(core.dumps) < first + 3, "record_wait: no pass of the second part fits a "
+                                           "dump of short rounds")
+    builder.chirp_rule = None
+
+    # read the word of the next dump that its last round writes first
+    exact_history_read(builder, address, fetch + 2)
+    short_dump_to(builder, fetch + 4 - 11)
+    stream_while(builder, lambda: estimator.busy)
+    check(core.read_value(address) != old, "record_wait: the short dump writes the word it held")
+    return fetch
+
+
+def build_record_wait(context, shift):
     builder = context.builder("record_wait")
     core = builder.core
     estimator = core.estimator
@@ -2104,34 +2181,28 @@ def case_record_wait(context):
         check(len(core.dumps) < 4, f"record_wait: no pass measures channels {target} and on")
     pass_dump = core.dumps[-1][0]
 
-    # Shorten the rest of the dump to rounds of two samples, spread so that its full last
-    # round writes records from cycle t+3 on, t being the FETCH of the target channel.
+    # Shorten the rest of the dump to rounds of two samples, so that its full last round
+    # writes records from cycle t+3 on, t being the FETCH of the target channel. A lane 0
+    # history read reaches the history 12 to 15 cycles after its op, so it waits behind
+    # the same writes and must be served with the estimator's read of lane 1.
     fetch = starts[target]
-    last_round = fetch + 3 - 11
-    remaining = ROUNDS_PER_DUMP - 1 - builder.dump_rounds() % ROUNDS_PER_DUMP
-    spread = last_round - builder.cycle - 2 * remaining
-    check(0 <= spread <= remaining, f"record_wait: {spread} idle cycles do not fit "
-                                    f"{remaining} short rounds")
-
-    # A lane 0 history read reaches the history 12 to 15 cycles after its op, so it waits
-    # behind the same writes and must be served with the estimator's read of lane 1.
     builder.read(history_address(0, core.dumps[-1][1], 1), at=fetch - 10)
-    short_rounds(builder, remaining, spread=spread)
-    check(builder.cycle == last_round, f"record_wait: the last round starts at {builder.cycle}")
-    builder.drive_slots(0, slots)
+    short_dump_to(builder, fetch + 3 - 11)
     stream_while(builder, lambda: estimator.busy)
     waits = builder.events("record_wait", fetch, fetch + 5)
     check(waits == [fetch + 3], f"record_wait: the record read of channel {target} waits "
                                 f"in {waits}")
     dropped = builder.events("overrun", pass_dump, builder.cycle)
     check(len(dropped) == 1, "record_wait: the short dump's dump_done is not dropped")
+    update_cycles = estimator.update_cycles
 
     # take the pass's sets at a chirp and show them on every channel
     builder.chirp_rule = None
     builder.round(1)
     stream_rounds(builder, 4)
-    context.progress(f"  record_wait: the record read of channel {target} waits {slots} cycles "
-                     f"in a pass of {estimator.update_cycles} cycles")
+    meet = record_wait_part(builder, shift)
+    check(not builder.events("record_wait", meet, meet + 5),
+          "record_wait: the lane 1 record read of the second part waits")
 
     # read the status and the longest pass, park, read the target channel's state
     for address in (regs.IRQ_STATUS, regs.STATUS, regs.UPDATE_CYC):
@@ -2144,7 +2215,22 @@ def case_record_wait(context):
     while builder.backlog:
         builder.round()
     builder.finish()
+    context.progress(f"  record_wait: the record read of channel {target} waits {slots} cycles "
+                     f"in a pass of {update_cycles} cycles, and a host read meets the next "
+                     f"pass's read of channel {target} after a gap of {shift} cycles")
     return builder
+
+
+def case_record_wait(context):
+    """End dumps of short rounds inside a pass, with the dump writes of their last round on
+    the estimator's record reads: one read and WAITR wait for the writes, and a host read
+    beside another is served before the writes overwrite its word."""
+    for shift in range(context.channels // 2):
+        try:
+            return build_record_wait(context, shift)
+        except Misaligned:
+            continue
+    raise ModelError("record_wait: no gap lands the host read")
 
 
 class Context:
@@ -2200,7 +2286,8 @@ CASES = {
 
 # Cases that place bus writes in exact cycles, with the bench seed of their run. The seed
 # sets the hclk phase, so each phase has a case of its own.
-BUS_TIMED = {"enable_sweep": 0, "enable_sweep_seed1": 1, "fill_irq": 0, "fill_irq_seed1": 1}
+BUS_TIMED = {"enable_sweep": 0, "enable_sweep_seed1": 1, "fill_irq": 0, "fill_irq_seed1": 1,
+             "record_wait": 0}
 
 
 def make(name, channels, landing, progress, clk_ns="1.0"):
@@ -2212,7 +2299,7 @@ def make(name, channels, landing, progress, clk_ns="1.0"):
         progress(f"  {name}: bus writes placed for {clocks.describe()}")
     if planned:
         # run once with a full table to find the words the estimator reads
-        quiet = Context(channels, landing, lambda text: None, seeds)
+        quiet = Context(channels, landing, lambda text: None, seeds, clocks=clocks)
         tables = part_tables(function(quiet))
         counts = " and ".join(str(len(table)) for table in tables)
         progress(f"  {name}: the estimator reads {counts} table words")

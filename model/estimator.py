@@ -672,16 +672,17 @@ class Estimator:
                     self.captured.add("H")
 
             # The read takes its banks in cycle t+3 unless dump writes hold them, and then
-            # in the first cycle after the writes, which delays the capture as long.
+            # in the first cycle after the writes, which delays the capture as long. Writes
+            # after the read leave its data alone, since the banks' read data register
+            # loads only after a read.
             def read_record(now):
                 delay = core.history_delay(now - 2)
                 if delay:
                     core.check_history_quiet(now - 4, now - 3)
-                    core.check_history_quiet(now - 1 + delay, now + delay)
                     core.note("record_wait", now - 2)
                     self.at_end(now + delay, capture_record)
                 else:
-                    core.check_history_quiet(now - 4, now)
+                    core.check_history_quiet(now - 4, now - 2)
                     capture_record(now)
             self.at_end(cycle + 5, read_record)
 
