@@ -45,3 +45,13 @@ top = "abeam_cal_tb"
 files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
 defines = { BENCH_DESIGN = "abeam_cal", BENCH_CASES = "tests/cases" }
 plusargs = ["+test=partial", "+test=enable"]
+
+# Dumps of short rounds whose last round meets a record read of the estimator
+# The first read and WAITR wait for the writes, so the pass and UPDATE_CYC grow by the wait. In the
+# second, a host read of the other lane that is placed in an exact clk cycle beside the read is served
+# before the writes overwrite its word.
+[[extra_bench]]
+top = "abeam_cal_tb"
+files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
+defines = { BENCH_DESIGN = "abeam_cal", BENCH_CASES = "tests/cases" }
+plusargs = ["+test=record_wait"]

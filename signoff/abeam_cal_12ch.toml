@@ -46,6 +46,16 @@ files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
 defines = { BENCH_DESIGN = "abeam_cal_12ch", BENCH_CASES = "tests/cases/abeam_cal_12ch" }
 plusargs = ["+test=partial", "+test=enable"]
 
+# Dumps of short rounds whose last round meets a record read of the estimator
+# The first read and WAITR wait for the writes, so the pass and UPDATE_CYC grow by the wait. In the
+# second, a host read of the other lane that is placed in an exact clk cycle beside the read is served
+# before the writes overwrite its word.
+[[extra_bench]]
+top = "abeam_cal_tb"
+files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
+defines = { BENCH_DESIGN = "abeam_cal_12ch", BENCH_CASES = "tests/cases/abeam_cal_12ch" }
+plusargs = ["+test=record_wait"]
+
 # Clock domain crossings
 # The derivative's registers lie inside its instance of abeam_cal, u_cal, as the 16-channel block's do at the top.
 
