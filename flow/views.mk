@@ -153,6 +153,20 @@ views: views-lef views-pins views-netlist views-spef views-liberty views-sdc
 	@$(MAKE) --no-print-directory -k views-checks || { echo "views: read-backs FAILED"; exit 1; }
 	@echo "views: $(words $(READBACKS)) read-backs passed"
 
+# Views committed under views/LEVEL, which the sign-off command compares with the built ones
+# Netlists, parasitics and the GDS are built only, since the project commits none of them.
+COMMITTED_VIEWS_DIR := views/$(GRADE)
+COMMITTED_VIEWS := $(LEF_VIEW) $(MODEL_VIEWS) $(PIN_VIEW) $(SDC_VIEWS)
+
+.PHONY: views-commit
+
+views-commit: views
+	$(if $(filter $(FLOW_RUN),$(FLOW_RUN_$(GRADE))),,$(error views-commit: $(GRADE) commits the views of run $(FLOW_RUN_$(GRADE)), not $(FLOW_RUN)))
+	@mkdir -p $(COMMITTED_VIEWS_DIR)
+	@cp $(COMMITTED_VIEWS) $(COMMITTED_VIEWS_DIR)/
+	@cd $(COMMITTED_VIEWS_DIR) && ls -l $(notdir $(COMMITTED_VIEWS))
+	@echo "views-commit: $(words $(COMMITTED_VIEWS)) views of run $(FLOW_RUN) in $(COMMITTED_VIEWS_DIR)"
+
 # Each read-back on its bad inputs, which are derived from the good views
 VIEWS_FAIL_DIR := $(FLOW_DIR)/views_fail
 
