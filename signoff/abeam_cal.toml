@@ -55,3 +55,28 @@ top = "abeam_cal_tb"
 files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
 defines = { BENCH_DESIGN = "abeam_cal", BENCH_CASES = "tests/cases" }
 plusargs = ["+test=record_wait"]
+
+# Committed hand-off views (make views-commit) against the ones that make views builds from the run
+[[rebuilt]]
+committed = "views/abeam_cal/abeam_cal.lef"
+built = "build/flow/$run/views/abeam_cal.lef"
+
+[[rebuilt]]
+committed = "views/abeam_cal/abeam_cal_SS.lib"
+built = "build/flow/$run/views/abeam_cal_SS.lib"
+
+[[rebuilt]]
+committed = "views/abeam_cal/abeam_cal_FF.lib"
+built = "build/flow/$run/views/abeam_cal_FF.lib"
+
+[[rebuilt]]
+committed = "views/abeam_cal/abeam_cal_pins.txt"
+built = "build/flow/$run/views/abeam_cal_pins.txt"
+
+[[rebuilt]]
+committed = "views/abeam_cal/abeam_cal_func.sdc"
+built = "build/flow/$run/views/abeam_cal_func.sdc"
+
+[[rebuilt]]
+committed = "views/abeam_cal/abeam_cal_shift.sdc"
+built = "build/flow/$run/views/abeam_cal_shift.sdc"
