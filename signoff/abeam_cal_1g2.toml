@@ -56,3 +56,28 @@ top = "abeam_cal_tb"
 files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
 defines = { BENCH_DESIGN = "abeam_cal", BENCH_CASES = "tests/cases/abeam_cal_1g2" }
 plusargs = ["+test=record_wait +period_ns=0.833"]
+
+# Committed hand-off views (make views-commit) against the ones that make views builds from the run
+[[rebuilt]]
+committed = "views/abeam_cal_1g2/abeam_cal.lef"
+built = "build/flow/$run/views/abeam_cal.lef"
+
+[[rebuilt]]
+committed = "views/abeam_cal_1g2/abeam_cal_SS.lib"
+built = "build/flow/$run/views/abeam_cal_SS.lib"
+
+[[rebuilt]]
+committed = "views/abeam_cal_1g2/abeam_cal_FF.lib"
+built = "build/flow/$run/views/abeam_cal_FF.lib"
+
+[[rebuilt]]
+committed = "views/abeam_cal_1g2/abeam_cal_pins.txt"
+built = "build/flow/$run/views/abeam_cal_pins.txt"
+
+[[rebuilt]]
+committed = "views/abeam_cal_1g2/abeam_cal_func.sdc"
+built = "build/flow/$run/views/abeam_cal_func.sdc"
+
+[[rebuilt]]
+committed = "views/abeam_cal_1g2/abeam_cal_shift.sdc"
+built = "build/flow/$run/views/abeam_cal_shift.sdc"
