@@ -97,3 +97,28 @@ reason = "held AHB request, taken into the core when the synchronized request ri
 scheme = "qualified"
 from = ["u_cal.u_bridge.resp_rdata_held", "u_cal.u_bridge.resp_error_held"]
 reason = "held response, taken into the subordinate when the synchronized acknowledge rises"
+
+# Committed hand-off views (make views-commit) against the ones that make views builds from the run
+[[rebuilt]]
+committed = "views/abeam_cal_12ch/abeam_cal_12ch.lef"
+built = "build/flow/$run/views/abeam_cal_12ch.lef"
+
+[[rebuilt]]
+committed = "views/abeam_cal_12ch/abeam_cal_12ch_SS.lib"
+built = "build/flow/$run/views/abeam_cal_12ch_SS.lib"
+
+[[rebuilt]]
+committed = "views/abeam_cal_12ch/abeam_cal_12ch_FF.lib"
+built = "build/flow/$run/views/abeam_cal_12ch_FF.lib"
+
+[[rebuilt]]
+committed = "views/abeam_cal_12ch/abeam_cal_12ch_pins.txt"
+built = "build/flow/$run/views/abeam_cal_12ch_pins.txt"
+
+[[rebuilt]]
+committed = "views/abeam_cal_12ch/abeam_cal_12ch_func.sdc"
+built = "build/flow/$run/views/abeam_cal_12ch_func.sdc"
+
+[[rebuilt]]
+committed = "views/abeam_cal_12ch/abeam_cal_12ch_shift.sdc"
+built = "build/flow/$run/views/abeam_cal_12ch_shift.sdc"
