@@ -44,6 +44,7 @@ help:
 	@echo "make eco-cases-check-fail  eco-cases-check on a case with one changed read"
 	@echo "make views        LEF, Liberty and SPEF at SS and FF, SDC, netlists and pin file of the routed block, read back"
 	@echo "make views-checks-fail  each read-back of the views on its bad inputs"
+	@echo "make views-commit  the LEF, Liberty, pin file and SDC views of the level into views/LEVEL, for the rebuilt check"
 	@echo "make units-picture  picture of the routed block's units, for the README"
 	@echo "make landing-check  bus write landings of enable_sweep and fill_irq on the RTL against the recorded ones"
 	@echo "make landing-check-fail  landing-check on its bad records"

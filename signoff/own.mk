@@ -261,7 +261,7 @@ full-scan-fail:
 	@$(call expect_failure,full-scan,$(PYTHON) flow/check_floorplan.py --def $(OWN_OUT)/fail/off_chain.def --settings flow/settings.tcl --full-scan,full-scan: FAIL scan chains,$(OWN_OUT)/fail/full_scan.log)
 
 # Pins of the layout against release 1.0's pin file: same pins, edges, layers, centres and order
-OWN_PINS ?= build/flow/$(OWN_RUN)/views/abeam_cal_pins.txt
+OWN_PINS ?= build/flow/$(OWN_RUN)/views/$(DESIGN_TOP)_pins.txt
 PINS_KEPT := flow/pins_release_1_0.txt
 pins_compare = test -s $(2) || { echo "pins-kept: FAIL, no pin file at $(2)"; exit 1; }; \
 	if diff <(grep -v '^\#' $(1)) <(grep -v '^\#' $(2)) > $(OWN_OUT)/pins_kept.diff; then \
