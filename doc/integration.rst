@@ -8,7 +8,8 @@ provide around it and how far the views have been read back. Ports and
 registers are given in "Abeam-CAL interface". Figures come from the layout of
 release 1.0 (commit d2b65f9, flow run ``channels16``) and the read-back of its
 views, except where the sections "Release 4.0 and the 1.2 GHz grade",
-"Release 3.0", "Release 2.1" and "Release 2.0" give later releases'.
+"Release 3.0", "Release 2.1" and "Release 2.0" give later releases', and
+section "The 12-channel derivative" gives the derivative's.
 
 Placement and pins
 ------------------
@@ -171,7 +172,11 @@ Views
 
 ``make views`` writes the hand-off views from the routed database into
 ``build/flow/channels16/views/`` and reads each of them back. ``make layout``
-writes the GDS and ``make signoff`` the power reports.
+writes the GDS and ``make signoff`` the power reports. The LEF, the Liberty
+models, the pin file and the SDC views of each level are also committed in
+``views/`` of the repository, one folder a level, and the sign-off command
+compares them with the ones just built. The netlists, the SPEF and the GDS are
+built only, since the repository holds no netlists, parasitics or layouts.
 
 ===================== ======================================= ======= ======== =================================
 view                  file in ``build/``                      target  corner,  rests on
@@ -426,15 +431,96 @@ at FF, all at ``scan_out[4]``.
 The 12-channel derivative
 -------------------------
 
-The derivative ``abeam_cal_12ch`` ("Abeam-CAL specification", section
-"Derivative: 12 channels") is a macro of its own, 129.600 x 168.480 um, with
-the pins of ``abeam_cal`` in the same order and on the same edges. Its west
-pins stand 1.207 um apart, and its north and south pins where release 1.0
-put them. Its layout is built and signed off by ``make signoff`` in
-``build/flow/channels12`` (run rel50b). Its hand-off views are not built yet,
-so take none of the 16-channel views for it: its LEF, Liberty, netlists and
-pin file will carry the cell name ``abeam_cal_12ch`` and are written and read
-back in a later step.
+``abeam_cal_12ch`` is ``abeam_cal`` at 12 channels ("Abeam-CAL
+specification", section "Derivative: 12 channels"), a macro of its own for an
+SoC with twelve receive channels, in release 5.0 (run rel50c). You use it in place of ``abeam_cal`` with
+the same ports, clocks, port budgets, register map and bring-up. Its cell is
+``abeam_cal_12ch``, so its views stand in one library beside those of
+``abeam_cal``. Inside it, ``abeam_cal`` is the instance ``u_cal``, so every
+register path of this note gains that prefix.
+
+These differ from ``abeam_cal``:
+
+================================= ========================= =========================
+item                              ``abeam_cal``             ``abeam_cal_12ch``
+================================= ========================= =========================
+channels, slots of a round        16, 8                     12, 6
+sample rate of a channel          125 MS/s                  166.7 MS/s
+dump of 1,024 rounds              8,192 cycles              6,144 cycles
+``ID``                            ``0xCA1B0310``            ``0xCA1B030C``
+outline                           132.894 x 172.800 um      129.600 x 168.480 um
+``clk`` to ``cx_valid``, SS       509.6 / 479.5 ps          483.3 / 452.2 ps
+(late / early)
+``clk`` to ``cx_valid``, FF       267.5 / 257.1 ps          255.7 / 245.4 ps
+(late / early)
+full, partial and idle power      13.355, 8.526,            12.960, 8.350,
+at TT                             1.313 mW                  1.317 mW
+standard-cell leakage at TT       39.7 uW                   37.9 uW
+static drop                       1.42%                     1.32%
+cells                             47,433                    44,311
+================================= ========================= =========================
+
+Channels 12 to 15 do not exist. Bits [15:12] of ``CHAN_EN`` and
+``ZERO_FILL`` read as zero and ignore writes, and the same bits of
+``ACTIVE_EN``, ``PENDING`` and ``GENERATION`` read as zero. A ``COEF_STAGE``
+write for one of these channels ends with OKAY while the estimator is parked
+and stages nothing. Their state words (96 to 127) keep what AHB last wrote,
+since the estimator never touches them. History slots 6 and 7 of each bank are
+never written, so a read there returns the SRAM's power-up contents with a tag
+that can take any value. Read only the records of channels 0 to 11
+("Abeam-CAL interface", section "Twelve channels").
+
+The west, north and south edges hold the pins of ``abeam_cal`` in the same
+order, on the same layers (M4 west, M5 north and south). The west pins stand
+about 1.2 um apart on the M4 tracks, so that the 134 pins fit the shorter
+edge, and the north and south pins keep the centres of release 1.0's pin
+file, which all lie inside the narrower edges. ``make pin-order`` holds the
+layout to release 1.0's edges, layers and order, and fails on a DEF with two
+west pins swapped. The supply straps are those of ``abeam_cal``, 26 shapes of
+``VDD`` and 27 of ``VSS`` on M8 and M9. Take the pin centres from the
+derivative's own pin file, never from that of ``abeam_cal``.
+
+The clock insertion to the reference register, which the derivative's SDC
+views name, is:
+
+===== ====== ================================== ============ ============ ==============
+clock corner reference register                 early (ps)   late (ps)    registers and
+                                                                          SRAMs (ps)
+===== ====== ================================== ============ ============ ==============
+clk   SS     ``u_cal.u_lane1.u_filter.h0[4]``   268.1        314.1        162.0 to 338.3
+clk   FF     ``u_cal.u_lane1.u_filter.h0[4]``   152.8        177.1        83.0 to 192.5
+hclk  SS     ``u_cal.u_ahb.hwdata_held[0]``     154.3        179.9        150.5 to 180.0
+hclk  FF     ``u_cal.u_ahb.hwdata_held[0]``     82.2         95.2         80.3 to 95.3
+===== ====== ================================== ============ ============ ==============
+
+The port budgets count from these arrivals, as they do in ``abeam_cal``
+(section "Clocks"). On the models the
+thinnest budget is hold at FF, 12.7 ps at ``scan_in`` and 12.8 ps at
+``ahb_hwdata``, and the worst setup at SS is 100.7 ps at ``rx_valid``. The
+models show up to 16.7 ps more setup slack and 15.3 ps more hold slack than
+the netlist with its SPEF at SS, and 9.1 and 8.5 ps at FF, at
+``scan_out[9]``.
+
+The static drop inside the block is 1.32% of the supply, with the SRAM powers
+of the table in section "Supply". The power reports give 12.960 mW at full
+load, 8.350 mW with 6 of the 12 channels enabled (64.4% of full load, above
+the specification's 60%) and 1.317 mW idle (10.2%), for the standard cells at
+TT without the SRAMs.
+
+The derivative's views are built by ``make signoff`` (``make views
+GRADE=abeam_cal_12ch``) into ``build/flow/channels12/views/``, with the GDS
+in ``build/flow/channels12/final.gds`` and the power reports in
+``build/own/channels12/power/``. The files are named ``abeam_cal_12ch.lef``,
+``abeam_cal_12ch_SS.lib`` and so on, as in section "Views". Its LEF, Liberty
+models, pin file and SDC views are also committed in ``views/abeam_cal_12ch/``
+of the repository, and the sign-off command compares them with the ones just
+built. Every read-back of section "Read-backs" passes on them, and each fails
+on bad inputs derived from the derivative's own views. The GDS read-back
+finds one top cell ``abeam_cal_12ch`` of the LEF's size with 44 layers, all in
+the kit's map.
+
+The derivative's scan chains hold 10,263 flops on 16 chains, ordered along
+its clock tree. Take the order from ``build/flow/channels12/scan_chains.tsv``.
 
 What was not checked
 --------------------
@@ -450,3 +536,5 @@ What was not checked
   cannot carry with their clock latency left out. Take them from the SDC
   views.
 * Timing of the ``shift`` mode on a model. Only its SDC view is read back.
+* The derivative's views against those of ``abeam_cal`` beyond the
+  read-backs, which check each level's views on their own.
