@@ -35,7 +35,7 @@ rules-check: $(RULES_INPUTS)
 # short. host_grant_lane (derivative's 91) holds a host read behind the other lane's estimator read,
 # fill_next_lane0 (derivative's 12) keeps the ZERO_FILL gate open, and active_load_on and write_from_idle
 # (16-channel draw 90 and 98) load ACTIVE_EN in every cycle and the held write data in reads.
-# fetch_load_cordic (derivative's 103) changes no cycle of any run, so it has no message here.
+# fetch_load_cordic (derivative's 103) changes no cycle of any run, and cordic-proof below shows why.
 RULES_MUTANTS := record_at_fetch host_grant_lane fill_next_lane0 active_load_on write_from_idle
 RULES_MUTANT_DIR := $(OWN_CASES)
 RULES_MESSAGE_record_at_fetch := MISMATCH AHB operations: op [0-9]* (kind 02, addr 0020)
@@ -48,3 +48,35 @@ rules-check-fail: $(RULES_INPUTS)
 	@$(foreach mutant,$(RULES_MUTANTS),$(call patched_rtl,rules-check $(mutant),$(RULES_MUTANT_DIR)/mutant_$(mutant).patch,$(RULES_DIR)/$(mutant)); \
 		$(call expect_failure,rules-check $(mutant),$(call rules_runs,$(RULES_DIR)/$(mutant)/rtl/*.v,$(RULES_DIR)/$(mutant),$(RULES_RUNS)),$(RULES_MESSAGE_$(mutant)),$(RULES_DIR)/$(mutant)/check.log);)
 	@echo "rules-check-fail: PASS, every mutant is caught"
+
+# Proof that the fetch gate's CORDIC term never decides the gate, on cal_est_seq with free inputs
+# The equivalence checker left draw 103 of the derivative undecided, in the whole block and in the unit
+# alone, so the open solver proves the property of tests/formal/cordic_gate.sv, spliced into a copy of
+# the unit, for every state that it reaches from reset. With the term redundant, the mutant that drops it
+# opens the gate in the same cycles as the RTL.
+PROOF_DIR := $(OWN_OUT)/cordic_proof
+PROOF_SECONDS ?= 2400
+PROOF_FILES := tests/formal/cordic_gate.sby tests/formal/cordic_gate.sv rtl/cal_clock_gate.v sim/cells/ICGx1_ASAP7_75t_R.v
+
+# $(call cordic_proof,RTL_DIR,OUT)
+cordic_proof = rm -rf $(2); mkdir -p $(2); \
+	awk -v property=tests/formal/cordic_gate.sv '/^endmodule/ { while ((getline line < property) > 0) print line } { print }' \
+		$(1)/cal_est_seq.v > $(2)/cal_est_seq.v; \
+	cp tests/formal/cordic_gate.sby rtl/cal_clock_gate.v sim/cells/ICGx1_ASAP7_75t_R.v $(2)/; \
+	echo "cordic-proof: proving in $(2)"; \
+	status=0; (cd $(2) && timeout $(PROOF_SECONDS) sby -f cordic_gate.sby > sby.log 2>&1) || status=$$?; \
+	grep -E 'summary: .*(returned|failed assertion)' $(2)/sby.log | sed 's/^SBY [0-9:]* \[[a-z_]*\] summary: /cordic-proof: /'; \
+	if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' $(2)/sby.log; then \
+		echo "cordic-proof: FAIL, the solver ended with status $$status (124 is a time-out), see $(2)/sby.log"; exit 1; fi; \
+	echo "cordic-proof: PASS"
+
+.PHONY: cordic-proof cordic-proof-fail
+
+cordic-proof: $(PROOF_FILES) rtl/cal_est_seq.v
+	@$(call cordic_proof,rtl,$(PROOF_DIR)/rtl)
+
+# A copy whose CORDIC takes 31 cycles, which can still count at the END of a pass's last channel
+# The solver took 12 to 18 minutes to find that trace.
+cordic-proof-fail: $(PROOF_FILES)
+	@$(call patched_rtl,cordic-proof cordic_long,$(OWN_CASES)/cordic_long.patch,$(PROOF_DIR)/cordic_long)
+	@$(call expect_failure,cordic-proof,$(call cordic_proof,$(PROOF_DIR)/cordic_long/rtl,$(PROOF_DIR)/cordic_long/proof),cordic-proof: .*failed assertion,$(PROOF_DIR)/cordic_long/check.log)
