@@ -52,6 +52,9 @@ help:
 	@echo "make hold-check-fail  hold-check on RTL that reads the operands as release 2.1 did"
 	@echo "make lockstep     release 3.0 against release 2.1, outputs and registers in every cycle"
 	@echo "make lockstep-fail  lockstep on RTL with one register changed in a few cycles"
+	@echo "make rules-check  the history's bank order and four load rules on every bench run, record_wait first"
+	@echo "make rules-check-fail  rules-check on RTL copies of the sign-off command's surviving mutants"
+	@echo "make cordic-proof  proof that the fetch gate's CORDIC term never decides the gate (cordic-proof-fail: its bad copy)"
 	@echo "make slack-classes  setup slack by path class at placement or the tree (SLACK_STAGE=place or cts)"
 	@echo "make port-offsets  the port registers' offsets from the mean clock arrival on the final layout"
 	@echo "make ci           what continuous integration runs"
@@ -246,12 +249,17 @@ ECO_OWN = OWN_RTL="$(sort $(wildcard $(ECO_SRC)/rtl/*.v))" OWN_BENCH=$(ECO_SRC)/
 signoff-run: layout
 	$(SIGNOFF) run $(CONFIG) -D run=$(FLOW_RUN) -j $(JOBS) --out $(SIGNOFF_OUT) $(RECORD)
 
+# The proof of the fetch gate's CORDIC term is on cal_est_seq with free inputs, the same unit at every
+# level, so it runs once, with the derivative whose draw it answers.
+OWN_PROOFS_abeam_cal_12ch := cordic-proof cordic-proof-fail
+
 signoff-base: layout views
 	@status=0; \
 	$(MAKE) --no-print-directory signoff-run || status=1; \
 	$(MAKE) --no-print-directory views-checks-fail || status=1; \
 	$(MAKE) --no-print-directory -k own-checks own-checks-fail landing-check-fail full-scan-fail $(OWN_PIN_CHECK)-fail \
-		spare-distance spare-distance-fail hold-check hold-check-fail lockstep lockstep-fail $(OWN_LAYOUT) || status=1; \
+		spare-distance spare-distance-fail hold-check hold-check-fail lockstep lockstep-fail rules-check rules-check-fail \
+		$(OWN_PROOFS_$(GRADE)) $(OWN_LAYOUT) || status=1; \
 	echo "signoff: $(FLOW_RUN): sign-off command and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 

@@ -55,6 +55,9 @@ derivative_steps() {
     step hold-check-fail $level
     step lockstep $level
     step lockstep-fail $level
+    step rules-check $level
+    step rules-check-fail $level
+    step cordic-proof $level
 }
 
 # Run the three groups side by side, each with its own log, within the machine's cores
