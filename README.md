@@ -600,34 +600,37 @@ which the ECO patches in a copy).
 Closed: the specification with the estimator chapter, the 1.2 GHz
 grade's timing plan and the 12-channel derivative's plan, interface and
 design-review table (DR-1 to DR-21); the reference model and its cases for
-the three levels, `enable_sweep` and `fill_irq` included, whose bus writes
-land in exact cycles at each level's clock and at two `hclk` phases; the full RTL; the testbench;
-constraints by mode; synthesis, floorplan with the outline and the pins
-fixed, power grid, scan insertion and stitching (sixteen chains, ordered
-along the clock tree), clock tree with the port registers at its mean
-arrival, hold repair, routing, the 1.2 GHz grade's Vt recovery on the
-routed wires, fill and GDS; spare cells in the base layout and a
-metal-only ECO flow on them (signal search, spare netlist, routing of the
-touched nets with every other wire held, wire and layer comparisons), tried
-on release 2.1's change; the hand-off views and their read-backs;
-the sign-off command's whole run; the project's own checks (four-state
-simulation, scan shift through every chain, full scan, pins against release
-1.0's, gating of every new gate, landing of the sweep's writes, utilization,
-SLVT share, clock gating, power at TT and power by unit, the operand hold
-assertions and the lockstep check against release 2.1, the port registers'
-offsets and the leakage by Vt), each seen to fail on its bad input, for both
-speed grades, and for the derivative its first full pass to GDS with SIGNOFF
-PASS and the own checks of `make signoff-derivative`. CI runs the model and case checks, the function checks with
-coverage and mutants, the flow through placement with its checks,
-equivalence, the early sign-off, the landing and gating checks, the hold
-assertions and the lockstep check, the spare distance of the placed design,
-and the ECO splice on its bad inputs, and for the 1.2 GHz grade and the
+the three levels, with the bus accesses of `enable_sweep`, `fill_irq` and
+`record_wait` placed in exact cycles at each level's clock; the full RTL; the
+testbench; constraints by mode; synthesis, floorplan with the outline and the
+pins fixed, power grid, scan insertion and stitching (sixteen chains,
+ordered along the clock tree), clock tree with the port registers at its
+mean arrival, hold repair, routing, the 1.2 GHz grade's Vt recovery on the
+routed wires, fill and GDS; spare cells in the base layout and a metal-only
+ECO flow on them (signal search, spare netlist, routing of the touched nets
+with every other wire held, wire and layer comparisons), tried on release
+2.1's change; the hand-off views of every level, named after its top, with
+their read-backs and bad inputs, and the committed LEF, Liberty, pin file
+and SDC compared with the built ones; the sign-off command's whole run at
+every level; the project's own checks (four-state simulation at the level's
+clock, scan shift through every chain, full scan, pins against release 1.0's
+or their order and edges, gating of every gate, landing of the sweep's
+writes, utilization, SLVT share, clock gating, power at TT and power by unit,
+the operand hold assertions and the lockstep check against release 2.1, the
+bank order and load rules, the port registers' offsets and the leakage by
+Vt), each seen to fail on its bad input, at all three levels, and the proof
+of the CORDIC gate term. CI runs the model and case checks, the function
+checks with coverage and mutants, the flow through placement with its
+checks, equivalence, the early sign-off, the landing and gating checks, the
+hold assertions and the lockstep check, the spare distance of the placed
+design, and the ECO splice on its bad inputs, for the 1.2 GHz grade and the
 derivative their benches, their flows through placement and their early
-sign-off, in groups side by side.
+sign-off, and for the derivative its gating, hold, lockstep and rules checks
+and the CORDIC proof, in groups side by side.
 
 Open: partial-load power in every release and at every level, with its
 causes by unit in runs/ and its row in signoff/pending, and the items
-listed under "Release 5.0, first part" and "Release 4.0".
+listed under "Release 5.0" and "Release 4.0".
 
 ## Use
 
@@ -639,8 +642,8 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in three groups side by side with their logs in build/ci: the 16-channel block's model checks, case regeneration, bench, coverage and mutants, the flow to placement with its checks, equivalence, the early sign-off, the landing and gating checks, the hold assertions and the lockstep check against release 2.1 with their failing copies, the spare distance and the ECO splice's failing cases; and the bench, flow to placement and early sign-off of the 1.2 GHz grade and of the derivative |
-| `make signoff` | the three levels side by side: for both grades the layouts and the views with their read-backs, the whole sign-off command and the own checks; for the derivative its layout, the whole sign-off command and the own checks of `make signoff-derivative`; the power reports are kept in build/own/RUN/power, with excerpts in runs/power |
+| `make ci` | the test command, in three groups side by side with their logs in build/ci: the 16-channel block's model checks, case regeneration, bench, coverage and mutants, the flow to placement with its checks, equivalence, the early sign-off, the landing and gating checks, the hold assertions and the lockstep check against release 2.1 with their failing copies, the spare distance and the ECO splice's failing cases; the bench, flow to placement and early sign-off of the 1.2 GHz grade and of the derivative; and the derivative's gating, hold, lockstep and rules checks with their failing copies and the CORDIC gate proof |
+| `make signoff` | the three levels side by side, each with its layout, its views and their read-backs and bad inputs, the whole sign-off command (which compares the committed views with the built ones) and every own check with its bad input; the power reports are kept in build/own/RUN/power, with excerpts in runs/power |
 | `GRADE=abeam_cal_1g2`, `GRADE=abeam_cal_12ch` | with any target below, the 1.2 GHz grade (flow run build/flow/channels16_1g2) or the 12-channel derivative (build/flow/channels12), with their settings, case folders and sign-off configurations |
 | `make layout` | synthesis to GDS in build/flow/RUN (about 10 minutes) |
 | `make unit-cells` | the cells and area by unit of the level's synthesized netlist against the 16-channel block's (`UNIT_CELLS_BASE`) |
@@ -651,13 +654,16 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make spare-distance`, `make spare-distance-fail` | the distance from the logic to the nearest spare of each kind, and the script on a DEF without spares, which must fail |
 | `make eco-wires FLOW_RUN=eco`, `make gds-layers FLOW_RUN=eco` | the ECO's wiring and GDS layers against the base's |
 | `make eco-route-trial`, `make eco-splice-fail` | the routing of touched nets on a mock change of a routed DEF, and the splice and its comparison on bad inputs |
-| `make views` | the hand-off views of the routed block in build/flow/channels16/views and their read-backs, described in "Abeam-CAL integration notes" |
+| `make views` | the hand-off views of the routed block in build/flow/RUN/views, named after the level's top, and their read-backs, described in "Abeam-CAL integration notes" |
+| `make views-commit` | the level's LEF, Liberty at SS and FF, pin file and SDC of each mode into views/LEVEL, which the sign-off command's `rebuilt` check compares with the built ones |
 | `make views-checks-fail` | each read-back of the views on bad inputs derived from them, which must fail |
 | `make gating-check`, `make gating-check-fail` | every clock gate and P0 load enable against the specification's timing in four runs, and thirteen RTL copies with an enable held on, each of which must fail |
 | `make landing-check`, `make landing-check-fail` | the landings of the bus writes of `enable_sweep` and `fill_irq` at the level's clock and at two `hclk` phases on the RTL against the recorded ones, and two bad records, which must fail |
 | `make fold-proof` | the placed netlist of a flow run proved equal to release 2.1's patched RTL (commit 569daf2 and its ECO patch) |
 | `make lockstep`, `make lockstep-fail` | release 3.0 against release 2.1 on every bench run, outputs and the changed modules' registers in every cycle, and three RTL copies that each change one register, which must fail |
 | `make hold-check`, `make hold-check-fail` | the operand hold assertions of the correlators and delay lines on every bench run, and three RTL copies that read their operands as release 2.1 did, which must fail |
+| `make rules-check`, `make rules-check-fail` | the history's bank order and four load rules on `record_wait` and every bench run, and RTL copies of five surviving mutants, which must fail |
+| `make cordic-proof`, `make cordic-proof-fail` | the open solver's proof that the fetch gate's CORDIC term never decides the gate, and a copy with a longer CORDIC, which must fail (12 to 18 minutes) |
 | `make eco-src`, `make eco-layout ECO_NAME=NAME` | a later metal-only ECO of the routed base to the patches and spare netlist in eco/, in build/flow/eco ("Abeam-CAL ECO flow"); eco/ holds none for release 4.0 |
 | `make units-picture` | the units picture of a layout, in build/flow/RUN/units.png (the one above from run rel40e with `GRADE=abeam_cal_1g2`) |
 | `make place` | synthesis to placed timing |
