@@ -436,7 +436,7 @@ own-checks-fail: xsim-fail gating-check-fail $(SRAM_MODELS) $(CELL_MODELS) $(CHE
 	@head -n -100 $(POWER_DIR)/partial.cells > $(OWN_OUT)/fail/short.cells
 	@$(call expect_failure,power-units,$(PYTHON) $(OWN_SCRIPTS)/power_units.py --connectivity $(POWER_DIR)/connectivity.txt --clocks $(POWER_CLOCKS) \
 		--workload $(POWER_DIR)/workload.cells $(POWER_DIR)/workload.rpt --partial $(OWN_OUT)/fail/short.cells $(POWER_DIR)/partial.rpt \
-		--idle $(POWER_DIR)/idle.cells $(POWER_DIR)/idle.rpt --out $(OWN_OUT)/fail/units.txt,power-units: FAIL.* lacks 100 cells,$(OWN_OUT)/fail/power_units.log)
+		--idle $(POWER_DIR)/idle.cells $(POWER_DIR)/idle.rpt $(if $(DESIGN_PREFIX),--prefix $(DESIGN_PREFIX)) --out $(OWN_OUT)/fail/units.txt,power-units: FAIL.* lacks 100 cells,$(OWN_OUT)/fail/power_units.log)
 	@test -s $(OWN_CHAINS) || { echo "scan-shift: no chain list at $(OWN_CHAINS) to make its bad input from"; exit 1; }
 	@mkdir -p $(OWN_OUT)/fail
 	@awk -F'\t' -v OFS='\t' '$$1 == 5 && $$2 == 0 { next } $$1 == 5 { $$2 = $$2 - 1 } { print }' $(OWN_CHAINS) > $(OWN_OUT)/fail/short_chain.tsv
