@@ -22,19 +22,20 @@ name take the unit of most cells they connect to. The lanes lie on the west
 edge beside their pins, the estimator between them and the two SRAM columns
 on the east side. The 1.0 GHz grade's layout has the same floorplan.
 
-## Release 5.0, first part: the 12-channel derivative
+## Release 5.0: the 12-channel derivative
 
-The first part of release 5.0 adds `abeam_cal_12ch`, the block at
-`NUM_CHANNELS` 12 for an SoC with twelve receive channels, laid out as a
-macro of its own beside the two 16-channel grades: 6 slots, 166.7 MS/s a
-channel and a dump of 6,144 cycles. Its function, latency, register map
-(`ID` reads `0xCA1B030C`), pins, pin order and edges, SRAMs, scan ports,
+Release 5.0 is commit 75eee4d, tagged `v5.0`. It adds `abeam_cal_12ch`,
+the block at `NUM_CHANNELS` 12 for an SoC with twelve receive channels, laid
+out as a macro of its own beside the two 16-channel grades: 6 slots, 166.7
+MS/s a channel and a dump of 6,144 cycles. Its function, latency, register
+map (`ID` reads `0xCA1B030C`), pin order and edges, SRAMs, scan ports,
 clocks and port budgets are those of `abeam_cal` at 1.0 GHz. Its top,
 `rtl/derivative/abeam_cal_12ch.v`, instantiates `abeam_cal` with 12
-channels as `u_cal`, so the macro, netlist, GDS and later its LEF and
-Liberty are named `abeam_cal_12ch`. `GRADE=abeam_cal_12ch` selects it for
-every target, in flow run build/flow/channels12. Its closure and hand-off
-views follow in a second part.
+channels as `u_cal`, so the macro, its netlists, GDS, LEF and Liberty are
+named `abeam_cal_12ch`. `GRADE=abeam_cal_12ch` selects it for every target,
+in flow run build/flow/channels12. "Abeam-CAL integration notes", section
+"The 12-channel derivative", tells an SoC team what changes when it uses the
+derivative in place of `abeam_cal`.
 
 ![Cells of the routed layout of abeam_cal_12ch by unit, with its spare cells](doc/abeam_cal_12ch_layout.png)
 
@@ -42,107 +43,111 @@ views follow in a second part.
   the cells and area by unit at both channel counts (`make unit-cells`),
   the outline, the floorplan and the expected power. Its review is row DR-21
   of "Design review", whose nine findings each have a fix and a test or run.
-* Outline: 129.600 x 168.480 um (2,400 sites by 624 rows, 21,835 um2), the
-  core 40 sites and 8 rows inside, from the rule of section "Floorplan". The
-  die-area range for the derivative's limits is 21,584 to 22,012 um2. The
-  two SRAM columns stand at the east edge as in `abeam_cal`, the west pins
-  keep their order 1.207 um apart, and the north and south pins keep release
-  1.0's centres, which all lie within the shorter edges; `make pin-order`
-  holds every pin to release 1.0's edge, layer and order.
-* Bench: the design's module and its case folder come from bench defines
-  that each design file sets, the bench takes any even N from 12 to 16 from
-  `ID`, and the model makes every case at each level's channel count and
-  clock, in tests/cases, tests/cases/abeam_cal_1g2 and
-  tests/cases/abeam_cal_12ch. `enable_sweep` and `fill_irq` now run at each
-  level's own clock and at two `hclk` phases, with every landing predicted
-  exactly. The changes against tag v4.0 are listed in runs/, "Release 5.0,
-  first part".
+* Outline: 129.600 x 168.480 um (2,400 sites by 624 rows, 21,835 um2),
+  within the limits' die-area goal of 21,584 to 22,012 um2. The two SRAM
+  columns stand at the east edge as in `abeam_cal`, the west pins keep their
+  order about 1.2 um apart, and the north and south pins keep release 1.0's
+  centres; `make pin-order` holds every pin to release 1.0's edge, layer and
+  order.
+* Views: every level's views are named after its top and built by `make
+  signoff`. The LEF, the Liberty models at SS and FF, the pin file and the
+  SDC of each mode of all three levels are committed in views/ (`make
+  views-commit`), and the sign-off command's `rebuilt` check compares them
+  with the views just built. Netlists, SPEF and GDS are built, not
+  committed.
+* Own checks: `make signoff` runs one list at every level. The gating check,
+  the operand hold assertions and the lockstep run against release 2.1
+  reach `abeam_cal` through `u_cal` at the derivative, where release 2.1's
+  RTL also runs at 12 channels, and the four-state run takes each level's
+  clock (0.833 ns for the 1.2 GHz grade).
+* Mutants: the new case `record_wait` catches the derivative's survivors 29
+  and 91, `make rules-check` sees the internal change of 12, 90 and 98, and
+  `make cordic-proof` proves 103 redundant (runs/, "Surviving mutants").
 
-RTL freeze of the derivative: `rtl/` as commit 65ef1a1 left it, release
-4.0's `rtl/*.v` (03d796a) with the derivative's top added in
-`rtl/derivative/`, and the outline of commit 8c6b635. No later commit changes
-`rtl/`, and no fault showed at 12 channels. The bench at 12 channels passed
-on that RTL at commits 23907a5 and 3f49345. `make release-proof` proves the
-16-channel placed netlist equal to 03d796a's RTL, and release 4.0's bench,
-run from tag v4.0 on today's 16-channel RTL with all its runs, passes at
-both grades (runs/, "Release 5.0, first part").
+RTL freeze: `rtl/` as commit 65ef1a1 left it, release 4.0's `rtl/*.v`
+(03d796a) with the derivative's top added in `rtl/derivative/`, and the
+outline of commit 8c6b635. No later commit changes `rtl/`, the layout
+settings or the constraints. `make release-proof` proves the 16-channel
+placed netlist equal to 03d796a's RTL, and release 4.0's bench, run from tag
+v4.0 on today's 16-channel RTL, passes at both grades (runs/, "Release 5.0,
+first part").
 
-On a clean checkout of 3f49345 (run rel50b, `make signoff JOBS=4 THREADS=4
+The bench changes against tag v4.0 are the four that the derivative needed
+and one for the tests of DR-21, listed with their diff in runs/, "Release
+5.0, first part": the case folder and the design's module come from bench
+defines that each design file sets; the channel count, any even N from 12
+to 16, is read from `ID`; `enable_sweep` and `fill_irq` run at each level's
+clock and at two `hclk` phases, with every landing predicted exactly; and a
+case's eleventh meta word names mismatches in shortened dumps DR-21. No
+check was removed or loosened. The bench is locked as it stood at 3f49345,
+and the second part's tests are cases, benches and checks of their own.
+
+On a clean checkout of 75eee4d (run rel50d, `make signoff JOBS=4 THREADS=4
 RECORD=--record`, the three levels side by side, 59 minutes):
 
 | run | verdict |
 |---|---|
-| `make ci` | 22 passed, 0 failed, in 14 minutes 26 seconds on a clean checkout of cc9f69b, whose later commits change only documents |
-| `make signoff`, sign-off command | SIGNOFF PASS at `abeam_cal`, `abeam_cal_1g2` and `abeam_cal_12ch`, 28 checks each; the derivative's figures written to runs/signoff.csv with `--record`, and the grades' unchanged |
-| `make signoff`, view read-backs | all 9 pass for each grade, and each fails on its bad inputs; the derivative has no views yet |
-| `make signoff`, own checks | all pass but partial-load power at each level (63.8%, 63.6% and 64.4% against 60%), and each fails on its bad input; the derivative runs those of `make signoff-derivative` |
+| `make ci` | 31 passed, 0 failed, in 14 minutes 33 seconds on a clean checkout of 75eee4d |
+| `make signoff`, sign-off command | SIGNOFF PASS at `abeam_cal`, `abeam_cal_1g2` and `abeam_cal_12ch`, 29 checks each, `lock` and `rebuilt` among them; figures written to runs/signoff.csv with `--record` |
+| `make signoff`, views | all 9 read-backs pass at each level, and each fails on its bad inputs derived from the level's own views; the `rebuilt` check passes 6 of 6 at each level |
+| `make signoff`, own checks | all pass at every level but partial-load power (63.8%, 63.6% and 64.4% against 60%), and each fails on its bad input |
 
-The commits after 3f49345 add the run's record and excerpts, the units
-picture and the documents; none changes the RTL, the bench, the cases, the
-constraints, the flow or the sign-off configurations.
-
-**All three levels give SIGNOFF PASS.** The derivative went to GDS in its
-first pass without a change to its RTL, outline or flow settings: its layout
-in rel50b is byte for byte that of run first12, whose sign-off run failed
-only where the bench of release 4.0 could not yet serve 12 channels
-(runs/, "Release 5.0, first part"). Both grades' layouts are byte for byte
-rel40e's, so their figures repeat rel40e's.
+The commits after 75eee4d add the run's excerpts in runs/signoff and its
+power reports in runs/power/r50, and the documents; none changes the RTL, the
+bench, the cases, the constraints, the flow or the configurations. `--record`
+left runs/signoff.csv as it was, since every figure repeated.
 
 | target | limit | `abeam_cal` | `abeam_cal_1g2` | `abeam_cal_12ch` |
 |---|---|---|---|---|
-| sign-off command | SIGNOFF PASS | PASS, 28 checks | PASS, 28 checks | PASS, 28 checks |
+| sign-off command | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
 | clock | 1.0 GHz, 1.2 GHz for the grade | 1.0 GHz | 1.2 GHz | 1.0 GHz |
 | setup at SS, func / shift | 0 | +33.2 / +269.6 ps | +11.7 / +46.7 ps | +39.4 / +313.2 ps |
 | hold at FF | 0 | +7.6 ps | +8.2 ps | +8.8 ps |
 | static IR drop | 3% | 1.42% | 1.68% | 1.32% |
-| outline | fixed at RTL freeze | 132.894 x 172.800 um | the same | 129.600 x 168.480 um, 21,835 um2 |
+| outline | fixed at RTL freeze; 21,584 to 22,012 um2 for the derivative | 132.894 x 172.800 um | the same | 129.600 x 168.480 um, 21,835 um2 |
 | utilization | 54%, within 3 points | 53.80% | 55.02% | 53.31% |
 | cells | about 50,000, 45,000 for the derivative | 43,210 synthesized, 47,433 placed | 44,849, 49,915 | 40,500, 44,311 |
 | port registers from the mean arrival, SS / FF | within 10 ps | 6.7 / 7.7 ps | 5.0 / 7.0 ps | 5.3 / 6.0 ps |
 | SLVT share | at most 28% | 4.9% | 2.6% | 5.0% |
 | flops behind clock gates | at least 90% | 96.7% | 96.7% | 96.5% |
 | full scan | every register on a chain | 11,584 on 16 chains | the same | 10,263 on 16 chains |
-| hold cells at the end | as few as the cause allows | 315 | 1,912 | 389 (29 on scan inputs) |
-| spare cells | about 1% of cells | 513, 95% within 20.0 um | 513, 95% within 20.6 um | 456 in 24 clusters, median 10.9 to 11.4 um, 95% within 21.5 um |
+| spare cells | about 1% of cells | 513, 95% within 20.0 um | 513, 95% within 20.6 um | 456, 95% within 21.5 um |
 | full load at TT | 13.633 mW, 16.36 mW for the grade | 13.355 mW | 16.304 mW | 12.960 mW |
 | partial load | at most 60% of full | 63.8%, **missed** | 63.6%, **missed** | 64.4% (6 of 12, 8.350 mW), **missed** |
 | idle | at most 15% of full | 9.8% | 9.9% | 10.2% (1.317 mW) |
 | throughput, latency, dump | 2 per cycle, 10 cycles; 6,144 cycles at 12 channels | 2, 7, 8,192 | 2, 7, 8,192 | 2, 7, 6,144 |
 | update ratio | at most 1.0 | 0.46 | 0.46 | 0.46 (2,856 of 6,144) |
 | coverage of lines and branches | 90% | 98.6%, 98.2% | 98.6%, 98.2% | 98.6%, 98.2% |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 30/30, 18/20 | 30/30, 18/20 | 28/30, 18/20 |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30/30, 18/20 | 30/30, 18/20 | 29/30, 19/20 |
 | pins | release 1.0's file; order and edges for the derivative | kept (`pins-kept`) | kept | order, edges and layers kept (`pin-order`) |
+| views, read back and rebuilt | every view reads back | 9 of 9, 6 of 6 | 9 of 9, 6 of 6 | 9 of 9, 6 of 6 |
+| `clk` at the reference register, late at SS / FF | given to the integrator | 338.3 / 185.2 ps | 377.5 / 209.8 ps | 314.1 / 177.1 ps |
 
-The derivative's slack by class at 1,000 ps, on its first placement
-(estimated wires, ideal clocks) and on the sign-off extraction of the final
-layout (`make slack-classes`, run channels12 and run first12, whose layout
-rel50b repeats):
+Every figure of the table comes from run rel50d. Its final DEFs are byte for
+byte those of run base50 (`make signoff` of 0db353a), and every layout
+figure equals rel50b's, and for the 16-channel grades rel40e's. The reference
+register differs by level: `u_lane1.u_corr.add_slot[0]` in `abeam_cal`,
+`u_lane1.u_filter.filtered_q[0]` in the grade and
+`u_cal.u_lane1.u_filter.h0[4]` in the derivative. The derivative's slack by class, its first pass
+and the release runs of the first part are in runs/, "Release 5.0, first
+part", and the views, own checks and mutants of the second part in runs/,
+"Release 5.0, second part".
 
-| class | placed | signed |
-|---|---|---|
-| port paths | +70.2 ps | +98.4 ps |
-| filter products and gain multiply | +27.7 ps | +37.5 ps |
-| correlator adders | +110.6 ps | +92.5 ps |
-| coefficient bus, history writes and code | +99.7 ps | +104.4 ps |
-| estimator MAC, CORDIC and SRAM reads | +13.2 ps | +36.5 ps |
-| clock-gate enables, slot control and other | >150 ps | +144.1 ps |
+Closed in release 5.0: the derivative's plan, review, RTL, outline,
+layout, views with their read-backs and committed copies, sign-off and
+own checks at 12 channels; the four-state run at each level's clock; a test
+for each surviving mutant of the first part.
 
-Its worst setup path runs in the CORDIC, from a step register into
-`y_work`, and its thinnest hold path is a scan hop in lane 1's correlator.
-The full load came out 0.24 mW under the plan's 13.2 mW, but idle at 10.2%
-where the plan expected 9%, because the tree above the gates draws 0.837 mW,
-more than `abeam_cal`'s 0.800 mW, where the plan expected it to fall with
-the flops. Partial load is 64.4%, inside the plan's 64 to 65%.
-
-Open after the first part: the derivative's partial load (64.4% of 12.960
-mW, in signoff/pending with the 16-channel grades'); its views, their
-read-backs and its die-area range in the limits, which the second part adds;
-the own checks that reach into the 16-channel hierarchy (gating, operand
-hold and lockstep), not yet run at 12 channels; survivors 29 and 91 of the
-derivative's mutant draw, which need a delay that the model does not make,
-and 12 and 103, which change no port value; and the items listed under
-"Release 4.0" but the landings of `enable_sweep` and `fill_irq`, which now
-run at each level's clock and at two phases.
+Open: partial-load power at every level (64.4% at the derivative, in
+signoff/pending with the grades' 63.8% and 63.6%); mutants 12, 90, 98 and
+103, which survive the sign-off command's count because no case can show
+them at a port, though own checks catch 12, 90 and 98 and the open solver
+proves 103 redundant where the equivalence checker left it undecided; at a
+release the command counts the design file's twelve runs alone, which catch
+28 of 30 at the derivative; the derivative's views compared with
+`abeam_cal`'s only through each level's own read-backs; the four-state run
+still drives rounds of 8 samples at 12 channels; and the items of "Release
+4.0" but the four-state run's clock.
 
 ## Release 4.0
 
@@ -637,7 +642,7 @@ listed under "Release 5.0" and "Release 4.0".
 You need the sign-off command `signoff`, the synthesis, layout, simulation
 and equivalence tools listed in tools/README.rst, OpenROAD (for pictures),
 KLayout's Python module (`$PYTHON_EXE`, for the GDS, its read-back and the
-picture), Verilator, Python 3.11, tclsh and GNU make, with the ASAP7 platform
+picture), SymbiYosys with Yosys and ABC (for the CORDIC gate proof), Verilator, Python 3.11, tclsh and GNU make, with the ASAP7 platform
 of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
