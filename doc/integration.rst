@@ -433,8 +433,9 @@ The 12-channel derivative
 
 ``abeam_cal_12ch`` is ``abeam_cal`` at 12 channels ("Abeam-CAL
 specification", section "Derivative: 12 channels"), a macro of its own for an
-SoC with twelve receive channels, in release 5.0 (run rel50c). You use it in place of ``abeam_cal`` with
-the same ports, clocks, port budgets, register map and bring-up. Its cell is
+SoC with twelve receive channels, in release 5.0 (run rel50d). You use it
+in place of ``abeam_cal`` with the same ports, clocks, port budgets,
+register map and bring-up. Its cell is
 ``abeam_cal_12ch``, so its views stand in one library beside those of
 ``abeam_cal``. Inside it, ``abeam_cal`` is the instance ``u_cal``, so every
 register path of this note gains that prefix.
