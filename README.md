@@ -94,7 +94,8 @@ RECORD=--record`, the three levels side by side, 59 minutes):
 
 The commits after 75eee4d add the run's excerpts in runs/signoff and its
 power reports in runs/power/r50, and the documents; none changes the RTL, the
-bench, the cases, the constraints, the flow or the configurations. `--record`
+bench, the cases, the constraints, the flow or the configurations, and
+signoff/pending gains rel50d's figures. `--record`
 left runs/signoff.csv as it was, since every figure repeated.
 
 | target | limit | `abeam_cal` | `abeam_cal_1g2` | `abeam_cal_12ch` |
@@ -128,15 +129,16 @@ byte those of run base50 (`make signoff` of 0db353a), and every layout
 figure equals rel50b's, and for the 16-channel grades rel40e's. The reference
 register differs by level: `u_lane1.u_corr.add_slot[0]` in `abeam_cal`,
 `u_lane1.u_filter.filtered_q[0]` in the grade and
-`u_cal.u_lane1.u_filter.h0[4]` in the derivative. The derivative's slack by class, its first pass
-and the release runs of the first part are in runs/, "Release 5.0, first
+`u_cal.u_lane1.u_filter.h0[4]` in the derivative. The derivative's slack by
+class, its first pass and the release runs of the first part are in runs/, "Release 5.0, first
 part", and the views, own checks and mutants of the second part in runs/,
 "Release 5.0, second part".
 
 Closed in release 5.0: the derivative's plan, review, RTL, outline,
 layout, views with their read-backs and committed copies, sign-off and
 own checks at 12 channels; the four-state run at each level's clock; a test
-for each surviving mutant of the first part.
+that catches each surviving mutant of the first part, or for mutant 103 a
+proof that it changes nothing.
 
 Open: partial-load power at every level (64.4% at the derivative, in
 signoff/pending with the grades' 63.8% and 63.6%); mutants 12, 90, 98 and
@@ -144,7 +146,7 @@ signoff/pending with the grades' 63.8% and 63.6%); mutants 12, 90, 98 and
 them at a port, though own checks catch 12, 90 and 98 and the open solver
 proves 103 redundant where the equivalence checker left it undecided; at a
 release the command counts the design file's twelve runs alone, which catch
-28 of 30 at the derivative; the derivative's views compared with
+28 of 30 and 18 of 20 at the derivative; the derivative's views compared with
 `abeam_cal`'s only through each level's own read-backs; the four-state run
 still drives rounds of 8 samples at 12 channels; and the items of "Release
 4.0" but the four-state run's clock.
