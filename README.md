@@ -87,7 +87,7 @@ RECORD=--record`, the three levels side by side, 59 minutes):
 
 | run | verdict |
 |---|---|
-| `make ci` | 31 passed, 0 failed, in 14 minutes 33 seconds on a clean checkout of 75eee4d |
+| `make ci` | 31 passed, 0 failed, in 14 minutes 33 seconds on a clean checkout of 75eee4d, and again in 15 minutes 42 seconds on one of 76dd7ee, whose later commits change only the README and the testbench guide |
 | `make signoff`, sign-off command | SIGNOFF PASS at `abeam_cal`, `abeam_cal_1g2` and `abeam_cal_12ch`, 29 checks each, `lock` and `rebuilt` among them; figures written to runs/signoff.csv with `--record` |
 | `make signoff`, views | all 9 read-backs pass at each level, and each fails on its bad inputs derived from the level's own views; the `rebuilt` check passes 6 of 6 at each level |
 | `make signoff`, own checks | all pass at every level but partial-load power (63.8%, 63.6% and 64.4% against 60%), and each fails on its bad input |
