@@ -1,0 +1,83 @@
+// Abeam-CAL four-SRAM derivative
+// abeam_cal at 16 channels with the history in two 256x128 macros: its file list takes
+// rtl/derivative/four_sram/ in place of rtl/cal_history.v and rtl/cal_sram_256x64.v.
+
+module abeam_cal_4ram (
+    input  wire [15:0] rx0_i,
+    input  wire [15:0] rx0_q,
+    output wire [15:0] cx0_i,
+    output wire [15:0] cx0_q,
+    input  wire [15:0] rx1_i,
+    input  wire [15:0] rx1_q,
+    output wire [15:0] cx1_i,
+    output wire [15:0] cx1_q,
+    input  wire        rx_valid,
+    input  wire        rx_first,
+    input  wire        rx_chirp,
+    output wire        cx_valid,
+    output wire        cx_first,
+    output wire        cx_chirp,
+    input  wire        hclk,
+    input  wire        hresetn,
+    input  wire        ahb_hsel,
+    input  wire [15:0] ahb_haddr,
+    input  wire [1:0]  ahb_htrans,
+    input  wire        ahb_hwrite,
+    input  wire [2:0]  ahb_hsize,
+    input  wire [31:0] ahb_hwdata,
+    input  wire        ahb_hready,
+    output wire [31:0] ahb_hrdata,
+    output wire        ahb_hreadyout,
+    output wire        ahb_hresp,
+    output wire        irq,
+    input  wire        clk,
+    input  wire        rst_n,
+    output wire        pn_chip,
+    output wire        pn_strobe,
+    input  wire        scan_en,
+    input  wire        test_mode,
+    input  wire [15:0] scan_in,
+    output wire [15:0] scan_out
+);
+
+    abeam_cal #(
+        .NUM_CHANNELS (16)
+    ) u_cal (
+        .rx0_i         (rx0_i),
+        .rx0_q         (rx0_q),
+        .cx0_i         (cx0_i),
+        .cx0_q         (cx0_q),
+        .rx1_i         (rx1_i),
+        .rx1_q         (rx1_q),
+        .cx1_i         (cx1_i),
+        .cx1_q         (cx1_q),
+        .rx_valid      (rx_valid),
+        .rx_first      (rx_first),
+        .rx_chirp      (rx_chirp),
+        .cx_valid      (cx_valid),
+        .cx_first      (cx_first),
+        .cx_chirp      (cx_chirp),
+        .hclk          (hclk),
+        .hresetn       (hresetn),
+        .ahb_hsel      (ahb_hsel),
+        .ahb_haddr     (ahb_haddr),
+        .ahb_htrans    (ahb_htrans),
+        .ahb_hwrite    (ahb_hwrite),
+        .ahb_hsize     (ahb_hsize),
+        .ahb_hwdata    (ahb_hwdata),
+        .ahb_hready    (ahb_hready),
+        .ahb_hrdata    (ahb_hrdata),
+        .ahb_hreadyout (ahb_hreadyout),
+        .ahb_hresp     (ahb_hresp),
+        .irq           (irq),
+        .clk           (clk),
+        .rst_n         (rst_n),
+        .pn_chip       (pn_chip),
+        .pn_strobe     (pn_strobe),
+        .scan_en       (scan_en),
+        .test_mode     (test_mode),
+        .scan_in       (scan_in),
+        .scan_out      (scan_out)
+    );
+
+endmodule
