@@ -12,8 +12,8 @@ foreach vt {L R SL} {
     }
 }
 
-# Read the SRAMs last, since the first library sets the time unit
-foreach macro {fakeram_256x64 fakeram7_128x64 fakeram7_256x32} {
+# Read the level's SRAMs last, since the first library sets the time unit
+foreach macro $env(SRAM_MASTERS) {
     read_liberty $platform/lib/NLDM/$macro.lib
 }
 

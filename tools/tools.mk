@@ -20,7 +20,7 @@ tool_versions = $(SYNTHESIS_TOOL) --version | head -1; $(LAYOUT_TOOL) --version 
 EQUIV_LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 EQUIV_CELL_LIBS = $(foreach vt,L R SL,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
 	$(firstword $(sort $(wildcard $(EQUIV_LIB_DIR)/asap7sc7p5t_$(group)_$(vt)VT_SS_nldm_*.lib*)))))
-EQUIV_SRAM_LIBS = $(foreach macro,fakeram_256x64 fakeram7_128x64 fakeram7_256x32,$(EQUIV_LIB_DIR)/$(macro).lib)
+EQUIV_SRAM_LIBS = $(foreach macro,$(SRAM_MASTERS),$(EQUIV_LIB_DIR)/$(macro).lib)
 EQUIV_LIBS = $(EQUIV_SRAM_LIBS) $(EQUIV_CELL_LIBS)
 empty :=
 space := $(empty) $(empty)
