@@ -33,7 +33,7 @@ help:
 	@echo "make early        early sign-off of the placed design's constraints and taps"
 	@echo "make checks       floorplan and scan targets of the placed design"
 	@echo "make signoff      the flow to GDS, the views, the sign-off command and the own checks of every level"
-	@echo "                  (GRADE=abeam_cal, abeam_cal_1g2 or abeam_cal_12ch selects one level for the other targets)"
+	@echo "                  (GRADE=abeam_cal, abeam_cal_1g2, abeam_cal_12ch or abeam_cal_4ram selects one level for the other targets)"
 	@echo "make eco-src      a copy of the sources with the patches of eco/ applied, in build/eco/patched"
 	@echo "make eco-layout   an ECO of the routed layout to the patched copy, in build/flow/eco"
 	@echo "make eco-route-nets  route a metal-only ECO's nets with every other wire held (ECO_ROUTE_PATCHED_DEF, ECO_ROUTE_NETS)"
@@ -64,9 +64,11 @@ help:
 # the cases that land bus writes in exact cycles depend on the level's clock.
 CASE_ARGS_abeam_cal_1g2 := --clk-ns 0.833
 CASE_ARGS_abeam_cal_12ch := --channels $(NUM_CHANNELS_abeam_cal_12ch)
+# The four-SRAM derivative runs abeam_cal's cases, so it makes none of its own.
+CASE_GRADES := $(filter-out abeam_cal_4ram,$(GRADES))
 
 # $(call make_cases,OUT_ROOT): the cases of every level, with tests/cases in place of OUT_ROOT
-make_cases = $(foreach grade,$(GRADES),echo "cases: $(grade) into $(patsubst tests/cases%,$(1)%,$(CASE_DIR_$(grade)))"; \
+make_cases = $(foreach grade,$(CASE_GRADES),echo "cases: $(grade) into $(patsubst tests/cases%,$(1)%,$(CASE_DIR_$(grade)))"; \
 	$(PYTHON) -m model.cases $(CASE_ARGS_$(grade)) --out $(patsubst tests/cases%,$(1)%,$(CASE_DIR_$(grade))) || exit 1;)
 
 cases:

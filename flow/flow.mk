@@ -7,34 +7,43 @@ THREADS ?= 4
 # level
 # abeam_cal closes clk at 1000 ps and abeam_cal_1g2 at 833 ps, from the same RTL and constraints.
 # abeam_cal_12ch is the 12-channel derivative at 1000 ps, a macro of its own with its own outline.
+# abeam_cal_4ram is the four-SRAM derivative at 1000 ps, abeam_cal with its history in two 256x128 macros,
+# on abeam_cal's outline and pins.
 GRADE ?= abeam_cal
-GRADES := abeam_cal abeam_cal_1g2 abeam_cal_12ch
+GRADES := abeam_cal abeam_cal_1g2 abeam_cal_12ch abeam_cal_4ram
 $(if $(filter $(GRADE),$(GRADES)),,$(error flow: GRADE must be one of $(GRADES)))
 NUM_CHANNELS_abeam_cal := 16
 NUM_CHANNELS_abeam_cal_1g2 := 16
 NUM_CHANNELS_abeam_cal_12ch := 12
+NUM_CHANNELS_abeam_cal_4ram := 16
 NUM_CHANNELS ?= $(NUM_CHANNELS_$(GRADE))
 DESIGN_TOP_abeam_cal := abeam_cal
 DESIGN_TOP_abeam_cal_1g2 := abeam_cal
 DESIGN_TOP_abeam_cal_12ch := abeam_cal_12ch
+DESIGN_TOP_abeam_cal_4ram := abeam_cal_4ram
 export DESIGN_TOP := $(DESIGN_TOP_$(GRADE))
 # instance path of abeam_cal inside the derivative's top
 DESIGN_PREFIX_abeam_cal_12ch := u_cal.
+DESIGN_PREFIX_abeam_cal_4ram := u_cal.
 DESIGN_PREFIX := $(DESIGN_PREFIX_$(GRADE))
 CORE_PERIOD_PS_abeam_cal := 1000
 CORE_PERIOD_PS_abeam_cal_1g2 := 833
 CORE_PERIOD_PS_abeam_cal_12ch := 1000
+CORE_PERIOD_PS_abeam_cal_4ram := 1000
 FLOW_RUN_abeam_cal := channels$(NUM_CHANNELS)
 FLOW_RUN_abeam_cal_1g2 := channels$(NUM_CHANNELS)_1g2
 FLOW_RUN_abeam_cal_12ch := channels12
+FLOW_RUN_abeam_cal_4ram := channels16_4ram
 GRADE_SETTINGS_abeam_cal_1g2 := flow/settings_1g2.tcl
 GRADE_SETTINGS_abeam_cal_12ch := flow/settings_12ch.tcl
+GRADE_SETTINGS_abeam_cal_4ram := flow/settings_4ram.tcl
 export CORE_PERIOD_PS := $(CORE_PERIOD_PS_$(GRADE))
 export GRADE_SETTINGS := $(GRADE_SETTINGS_$(GRADE))
 # Bench cases of each level, which its design file names too
 CASE_DIR_abeam_cal := tests/cases
 CASE_DIR_abeam_cal_1g2 := tests/cases/abeam_cal_1g2
 CASE_DIR_abeam_cal_12ch := tests/cases/abeam_cal_12ch
+CASE_DIR_abeam_cal_4ram := tests/cases
 CASE_DIR := $(CASE_DIR_$(GRADE))
 FLOW_RUN ?= $(FLOW_RUN_$(GRADE))
 FLOW_DIR := build/flow/$(FLOW_RUN)
@@ -43,7 +52,21 @@ ECO_RTL_DIR := build/eco/patched/rtl
 ifeq ($(FLOW_RUN),eco)
 RTL_FILES ?= $(sort $(wildcard $(ECO_RTL_DIR)/*.v))
 endif
-RTL_FILES ?= $(sort $(wildcard rtl/*.v)) $(if $(filter abeam_cal_12ch,$(DESIGN_TOP)),rtl/derivative/abeam_cal_12ch.v)
+# RTL of each level: the derivatives add their tops from rtl/derivative/, and the four-SRAM derivative takes
+# its history unit and macro wrapper from rtl/derivative/four_sram/ in place of rtl/cal_history.v and
+# rtl/cal_sram_256x64.v, so that the released levels' files stay as they are.
+LEVEL_RTL_abeam_cal := $(sort $(wildcard rtl/*.v))
+LEVEL_RTL_abeam_cal_1g2 := $(LEVEL_RTL_abeam_cal)
+LEVEL_RTL_abeam_cal_12ch := $(LEVEL_RTL_abeam_cal) rtl/derivative/abeam_cal_12ch.v
+LEVEL_RTL_abeam_cal_4ram := $(filter-out rtl/cal_history.v rtl/cal_sram_256x64.v,$(LEVEL_RTL_abeam_cal)) \
+	$(sort $(wildcard rtl/derivative/four_sram/*.v)) rtl/derivative/abeam_cal_4ram.v
+LEVEL_RTL := $(LEVEL_RTL_$(GRADE))
+# SRAM macros of the level, as in flow/settings.tcl and the level's settings: the four-SRAM derivative's
+# history macro is fakeram_256x128.
+HISTORY_MACRO_abeam_cal_4ram := fakeram_256x128
+HISTORY_MACRO := $(or $(HISTORY_MACRO_$(GRADE)),fakeram_256x64)
+export SRAM_MASTERS := $(HISTORY_MACRO) fakeram7_128x64 fakeram7_256x32
+RTL_FILES ?= $(LEVEL_RTL)
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
 FUNC_SDC := constraints/func.sdc
 SHIFT_SDC := constraints/shift.sdc
@@ -71,17 +94,19 @@ endef
 SYNTH_PERIOD_PS_abeam_cal := 800
 SYNTH_PERIOD_PS_abeam_cal_1g2 := 800
 SYNTH_PERIOD_PS_abeam_cal_12ch := 800
+SYNTH_PERIOD_PS_abeam_cal_4ram := 800
 export SYNTH_PERIOD_PS := $(SYNTH_PERIOD_PS_$(GRADE))
 # abeam_cal maps to all three Vt flavours. The 1.2 GHz grade maps to LVT alone, and the layout gives SLVT
 # only to the cells of late paths.
 SYNTH_VT_BARRED_abeam_cal :=
 SYNTH_VT_BARRED_abeam_cal_1g2 := R SL
 SYNTH_VT_BARRED_abeam_cal_12ch :=
+SYNTH_VT_BARRED_abeam_cal_4ram :=
 export SYNTH_VT_BARRED := $(SYNTH_VT_BARRED_$(GRADE))
 
 $(STAMPS)/synth.sha: FORCE
 	$(if $(RTL_FILES),,$(error flow: no RTL files for the run $(FLOW_RUN)))
-	$(call record,$@,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),NUM_CHANNELS=$(NUM_CHANNELS) CORE_PERIOD_PS=$(CORE_PERIOD_PS) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) SYNTH_VT_BARRED=$(SYNTH_VT_BARRED))
+	$(call record,$@,$(RTL_FILES) tools/synth.tcl $(SDC_FILES),NUM_CHANNELS=$(NUM_CHANNELS) CORE_PERIOD_PS=$(CORE_PERIOD_PS) SYNTH_PERIOD_PS=$(SYNTH_PERIOD_PS) SYNTH_VT_BARRED=$(SYNTH_VT_BARRED) SRAM_MASTERS=$(SRAM_MASTERS))
 
 $(NETLIST): $(STAMPS)/synth.sha
 	@mkdir -p $(@D)

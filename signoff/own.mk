@@ -23,7 +23,7 @@ OWN_CHECK_SECONDS ?= 600
 OWN_SCRIPTS := signoff/scripts
 OWN_CASES := tests/cases/own_checks
 OWN_MODELS := build/own/models
-OWN_RTL ?= $(sort $(wildcard rtl/*.v)) $(if $(filter abeam_cal_12ch,$(DESIGN_TOP)),rtl/derivative/abeam_cal_12ch.v)
+OWN_RTL ?= $(LEVEL_RTL)
 # Bench, own test benches and cases of the level; the ECO's checks take them from its patched copy
 OWN_BENCH ?= tb/abeam_cal_tb.sv
 OWN_TESTS ?= tests
@@ -44,8 +44,9 @@ ANNOTATED_MIN_PCT := 95
 # Full-load bar of each grade, release 1.0's 13.633 mW and that scaled by 1.2 for 1.2 GHz
 FULL_MAX_MW_abeam_cal := 13.633
 FULL_MAX_MW_abeam_cal_1g2 := 16.36
-# The derivative is held to abeam_cal's bar
+# The derivatives are held to abeam_cal's bar
 FULL_MAX_MW_abeam_cal_12ch := 13.633
+FULL_MAX_MW_abeam_cal_4ram := 13.633
 FULL_MAX_MW := $(FULL_MAX_MW_$(GRADE))
 
 # Bench clock period of the grade, in ns
@@ -89,7 +90,7 @@ expect_failure = mkdir -p $(dir $(4)); \
 # Cell and SRAM models for simulation
 # The kit has models of its RVT cells only, so the LVT and SLVT models are copies under their names.
 CELL_MODELS := $(OWN_MODELS)/cells_R.v $(OWN_MODELS)/cells_L.v $(OWN_MODELS)/cells_SL.v
-SRAM_MODELS := $(OWN_MODELS)/fakeram_256x64.v $(OWN_MODELS)/fakeram7_256x32.v sim/fakeram7_128x64.v
+SRAM_MODELS := $(OWN_MODELS)/$(HISTORY_MACRO).v $(OWN_MODELS)/fakeram7_256x32.v sim/fakeram7_128x64.v
 
 $(OWN_MODELS)/cells_R.v:
 	@mkdir -p $(@D)
@@ -98,8 +99,8 @@ $(OWN_MODELS)/cells_R.v:
 $(OWN_MODELS)/cells_L.v $(OWN_MODELS)/cells_SL.v: $(OWN_MODELS)/cells_%.v: $(OWN_MODELS)/cells_R.v
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_$*/g' $< > $@
 
-# Correct the kit's models of these two SRAMs, which OR a written word into the old one
-$(OWN_MODELS)/fakeram_256x64.v $(OWN_MODELS)/fakeram7_256x32.v: $(OWN_MODELS)/%.v:
+# Correct the kit's models of these SRAMs, which OR a written word into the old one
+$(OWN_MODELS)/fakeram_256x64.v $(OWN_MODELS)/fakeram_256x128.v $(OWN_MODELS)/fakeram7_256x32.v: $(OWN_MODELS)/%.v:
 	@mkdir -p $(@D)
 	sed 's/<= (wd_in) | (mem\[addr_in\]);/<= wd_in;/' $(KIT_VERILOG)/$*.v > $@
 	grep -q '<= wd_in;' $@
@@ -152,6 +153,7 @@ scan-shift: $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_NETLIST)
 
 # Instance of abeam_cal in the bench and its channel count, for the test benches that reach into it
 CAL_INSTANCE_abeam_cal_12ch := bench.dut.u_cal
+CAL_INSTANCE_abeam_cal_4ram := bench.dut.u_cal
 CAL_INSTANCE := $(or $(CAL_INSTANCE_$(GRADE)),bench.dut)
 CAL_DEFINES = +define+CAL_INSTANCE=$(CAL_INSTANCE) +define+CAL_CHANNELS=$(NUM_CHANNELS)
 
@@ -389,6 +391,7 @@ power-toggles: $(POWER_DIR)/toggles.txt
 LANDING_RUNS := enable_sweep enable_sweep_seed1 fill_irq fill_irq_seed1
 LANDING_DIR := $(OWN_OUT)/landing
 LANDING_CSR_abeam_cal_12ch := bench.dut.u_cal.u_csr
+LANDING_CSR_abeam_cal_4ram := bench.dut.u_cal.u_csr
 LANDING_CSR := $(or $(LANDING_CSR_$(GRADE)),bench.dut.u_csr)
 landing_args = +test=$(1) $(if $(filter %_seed1,$(1)),+seed=1) +period_ns=$(OWN_PERIOD_NS)
 landing_offsets = $(if $(filter fill_irq%,$(1)),fill,chirp)
@@ -409,7 +412,8 @@ landing-check: $(SRAM_MODELS) $(CELL_MODELS) $(foreach run,$(LANDING_RUNS),$(OWN
 
 # The bad records of each level move write 6 of enable_sweep from k+1 to k, one cycle earlier, and W1C
 # write 3 of fill_irq from m+1 to m.
-LANDING_BAD_SUFFIX := $(if $(filter abeam_cal,$(GRADE)),,_$(GRADE))
+# A level on abeam_cal's cases takes its bad records.
+LANDING_BAD_SUFFIX := $(if $(filter tests/cases,$(CASE_DIR)),,_$(GRADE))
 
 landing-check-fail: landing-check
 	@$(call expect_failure,landing-check,$(LANDING_COMPARE) --log $(LANDING_DIR)/enable_sweep.log --record $(OWN_CASES)/landings_moved$(LANDING_BAD_SUFFIX).txt,landing-check: FAIL.* write 6 (op [0-9]*) lands in line [0-9]* (k+1). recorded line [0-9]* (k)$$,$(OWN_OUT)/fail/landing.log)
