@@ -7,8 +7,13 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
 # SRAM derates
-# The SRAM macros have only a typical view, so their own delays get 10% either way in place of 5%.
-set sram_cells [get_lib_cells {*/fakeram_256x64 */fakeram7_128x64 */fakeram7_256x32}]
+# The SRAM macros have only a typical view, so their own delays get 10% either way in place of 5%. They
+# are selected by query, as the instances whose Liberty cell is a memory, so that one file derates the
+# macros of every level, whichever the SRAMs are, with no list of their names.
+set sram_cells [get_cells -hierarchical -filter "is_memory == 1"]
+if {[llength $sram_cells] == 0} {
+    error "constraints: no SRAM instance found to derate"
+}
 set_timing_derate -early 0.90 -cell_delay $sram_cells
 set_timing_derate -late 1.10 -cell_delay $sram_cells
 
