@@ -158,14 +158,16 @@ CAL_INSTANCE := $(or $(CAL_INSTANCE_$(GRADE)),bench.dut)
 CAL_DEFINES = +define+CAL_INSTANCE=$(CAL_INSTANCE) +define+CAL_CHANNELS=$(NUM_CHANNELS)
 
 # Gate and load enable checks on the RTL, over the whole of each run
+# A level whose history keeps each lane in one 256x128 macro has the gates of its lanes in place of the banks'.
 GATING_RUNS := partial idle workload enable_sweep
 GATING_DIR := $(OWN_OUT)/gating
+GATING_DEFINES := $(CAL_DEFINES) $(if $(filter fakeram_256x128,$(HISTORY_MACRO)),+define+HISTORY_LANE_MACROS)
 GATING_INPUTS := $(SRAM_MODELS) $(CELL_MODELS) $(OWN_BENCH) $(OWN_TESTS)/gating_tb.sv \
 	$(foreach run,$(GATING_RUNS),$(OWN_CASE_DIR)/$(run)/stim.hex)
 
 # $(call gating_runs,RTL,LOG_DIR)
 gating_runs = $(foreach run,$(GATING_RUNS),echo "gating: $(run) run"; \
-	$(call run_simulation,gating,$(call simulate_four_state,$(1) $(SRAM_MODELS) $(OWN_BENCH) $(OWN_TESTS)/gating_tb.sv $(CAL_DEFINES),$(CELL_MODELS),gating_tb,+test=$(run) +period_ns=$(call run_period,$(run))),$(2)/$(run).log,GATING);)
+	$(call run_simulation,gating,$(call simulate_four_state,$(1) $(SRAM_MODELS) $(OWN_BENCH) $(OWN_TESTS)/gating_tb.sv $(GATING_DEFINES),$(CELL_MODELS),gating_tb,+test=$(run) +period_ns=$(call run_period,$(run))),$(2)/$(run).log,GATING);)
 
 gating-check: $(GATING_INPUTS)
 	@mkdir -p $(GATING_DIR)
@@ -191,9 +193,21 @@ GATING_MESSAGE_round_tag := gating: round tag gate failed.*gen_tag_stage
 GATING_MESSAGE_record_all := gating: record gate failed
 GATING_MESSAGE_seq_awake := gating: sequencer gate failed
 
+# Patched copies of the lane macros' gates: lane_clock clocks a lane's macro in every cycle, lane_load holds
+# the lanes' input gate open, lane_wdata loads the write data for reads too, and lane_rdata loads the read
+# data after writes too.
+GATING_PATCHED_fakeram_256x128 := lane_clock lane_load lane_wdata lane_rdata
+GATING_PATCHED := $(GATING_PATCHED_$(HISTORY_MACRO))
+GATING_MESSAGE_lane_clock := gating: macro clock failed.*u_hist_lane[01] pulsed with chip enable 0
+GATING_MESSAGE_lane_load := gating: quiet gate failed.*u_lane_gate
+GATING_MESSAGE_lane_wdata := gating: write data gate failed.*lane_input.[01]..u_wdata_gate) open with no dump write
+GATING_MESSAGE_lane_rdata := gating: read data gate failed.*u_hist_lane[01].u_rdata_gate) open with no macro read
+
 gating-check-fail: $(GATING_INPUTS)
 	@$(foreach mutant,$(GATING_MUTANTS),bash $(OWN_CASES)/gating_mutant.sh $(mutant) $(GATING_DIR)/$(mutant) $(OWN_RTL) || exit 1; \
 		$(call expect_failure,gating-check $(mutant),$(call gating_runs,$(GATING_DIR)/$(mutant)/*.v,$(GATING_DIR)/$(mutant)),$(GATING_MESSAGE_$(mutant)),$(GATING_DIR)/$(mutant)/check.log);)
+	@$(foreach mutant,$(GATING_PATCHED),$(call patched_rtl,gating-check $(mutant),$(OWN_CASES)/gating_$(mutant).patch,$(GATING_DIR)/$(mutant)); \
+		$(call expect_failure,gating-check $(mutant),$(call gating_runs,$(GATING_DIR)/$(mutant)/rtl/*.v,$(GATING_DIR)/$(mutant)),$(GATING_MESSAGE_$(mutant)),$(GATING_DIR)/$(mutant)/check.log);)
 	@echo "gating-check-fail: PASS, every mutant is caught"
 
 # Bench runs of the sign-off configuration, each case once and reset_both twice

@@ -9,6 +9,7 @@
 `ifndef CAL_CHANNELS
 `define CAL_CHANNELS 16
 `endif
+// HISTORY_LANE_MACROS: the history keeps each lane in one macro, u_hist_lane0 and u_hist_lane1
 
 module gating_tb;
 
@@ -34,7 +35,12 @@ module gating_tb;
   localparam int G_STAGE = 5;
   localparam int G_FETCH = 6;
   localparam int G_MACRO = 7;
-  localparam int MACROS = 6;
+`ifdef HISTORY_LANE_MACROS
+  localparam int HISTORY_MACROS = 2;
+`else
+  localparam int HISTORY_MACROS = 4;
+`endif
+  localparam int MACROS = HISTORY_MACROS + 2;
   localparam int G_BANK = G_MACRO + MACROS;
   localparam int G_ESTIMATOR = G_BANK + 1;
   localparam int G_HOST = G_BANK + 2;
@@ -46,7 +52,13 @@ module gating_tb;
   localparam int G_RECORD = G_ROUND_TAG + TAG_STAGES;
   localparam int G_SEQUENCER = G_RECORD + 1;
   localparam int G_COUNTERS = G_SEQUENCER + 1;
+`ifdef HISTORY_LANE_MACROS
+  localparam int G_LANE_WDATA = G_COUNTERS + 1;
+  localparam int G_LANE_RDATA = G_LANE_WDATA + 2;
+  localparam int GATES = G_LANE_RDATA + 2;
+`else
   localparam int GATES = G_COUNTERS + 1;
+`endif
 
   wire [GATES-1:0] gate_clk;
   wire [MACROS-1:0] macro_ce;
@@ -60,13 +72,23 @@ module gating_tb;
   assign gate_clk[G_LANE1_COUNTS] = `CAL_INSTANCE.u_lane1.u_delay.u_count_gate.gated_clk;
   assign gate_clk[G_STAGE] = `CAL_INSTANCE.u_slot.u_stage_gate.gated_clk;
   assign gate_clk[G_FETCH] = `CAL_INSTANCE.u_est.u_seq.u_fetch_gate.gated_clk;
+`ifdef HISTORY_LANE_MACROS
+  assign gate_clk[G_MACRO] = `CAL_INSTANCE.u_history.u_hist_lane0.u_macro_gate.gated_clk;
+  assign gate_clk[G_MACRO + 1] = `CAL_INSTANCE.u_history.u_hist_lane1.u_macro_gate.gated_clk;
+  assign gate_clk[G_BANK] = `CAL_INSTANCE.u_history.u_lane_gate.gated_clk;
+  assign gate_clk[G_LANE_WDATA] = `CAL_INSTANCE.u_history.lane_input[0].u_wdata_gate.gated_clk;
+  assign gate_clk[G_LANE_WDATA + 1] = `CAL_INSTANCE.u_history.lane_input[1].u_wdata_gate.gated_clk;
+  assign gate_clk[G_LANE_RDATA] = `CAL_INSTANCE.u_history.u_hist_lane0.u_rdata_gate.gated_clk;
+  assign gate_clk[G_LANE_RDATA + 1] = `CAL_INSTANCE.u_history.u_hist_lane1.u_rdata_gate.gated_clk;
+`else
   assign gate_clk[G_MACRO] = `CAL_INSTANCE.u_history.u_hist0.u_macro_gate.gated_clk;
   assign gate_clk[G_MACRO + 1] = `CAL_INSTANCE.u_history.u_hist1.u_macro_gate.gated_clk;
   assign gate_clk[G_MACRO + 2] = `CAL_INSTANCE.u_history.u_hist2.u_macro_gate.gated_clk;
   assign gate_clk[G_MACRO + 3] = `CAL_INSTANCE.u_history.u_hist3.u_macro_gate.gated_clk;
-  assign gate_clk[G_MACRO + 4] = `CAL_INSTANCE.u_est.u_state.u_macro_gate.gated_clk;
-  assign gate_clk[G_MACRO + 5] = `CAL_INSTANCE.u_est.u_table.u_macro_gate.gated_clk;
   assign gate_clk[G_BANK] = `CAL_INSTANCE.u_history.u_bank_gate.gated_clk;
+`endif
+  assign gate_clk[G_MACRO + HISTORY_MACROS] = `CAL_INSTANCE.u_est.u_state.u_macro_gate.gated_clk;
+  assign gate_clk[G_MACRO + HISTORY_MACROS + 1] = `CAL_INSTANCE.u_est.u_table.u_macro_gate.gated_clk;
   assign gate_clk[G_ESTIMATOR] = `CAL_INSTANCE.u_history.u_estimator_gate.gated_clk;
   assign gate_clk[G_HOST] = `CAL_INSTANCE.u_history.u_host_gate.gated_clk;
   assign gate_clk[G_NUMBER] = `CAL_INSTANCE.u_history.u_number_gate.gated_clk;
@@ -81,12 +103,21 @@ module gating_tb;
     assign gate_clk[G_ROUND_TAG + stage - 1] = `CAL_INSTANCE.u_slot.gen_tag_stage[stage].u_gate.gated_clk;
   end
 
+`ifdef HISTORY_LANE_MACROS
+  wire [1:0] lane_we;
+
+  assign macro_ce[0] = `CAL_INSTANCE.u_history.u_hist_lane0.ce;
+  assign macro_ce[1] = `CAL_INSTANCE.u_history.u_hist_lane1.ce;
+  assign lane_we[0] = `CAL_INSTANCE.u_history.u_hist_lane0.we;
+  assign lane_we[1] = `CAL_INSTANCE.u_history.u_hist_lane1.we;
+`else
   assign macro_ce[0] = `CAL_INSTANCE.u_history.u_hist0.ce;
   assign macro_ce[1] = `CAL_INSTANCE.u_history.u_hist1.ce;
   assign macro_ce[2] = `CAL_INSTANCE.u_history.u_hist2.ce;
   assign macro_ce[3] = `CAL_INSTANCE.u_history.u_hist3.ce;
-  assign macro_ce[4] = `CAL_INSTANCE.u_est.u_state.ce;
-  assign macro_ce[5] = `CAL_INSTANCE.u_est.u_table.ce;
+`endif
+  assign macro_ce[HISTORY_MACROS] = `CAL_INSTANCE.u_est.u_state.ce;
+  assign macro_ce[HISTORY_MACROS + 1] = `CAL_INSTANCE.u_est.u_table.ce;
 
   // Take the line clocks of every slot
   for (genvar slot = 0; slot < SLOTS; slot++) begin : gen_line
@@ -102,13 +133,23 @@ module gating_tb;
     gate_name[G_LANE1_COUNTS] = "lane 1 line counts (u_lane1.u_delay.u_count_gate)";
     gate_name[G_STAGE] = "CHAN_EN stage (u_slot.u_stage_gate)";
     gate_name[G_FETCH] = "sequencer fetch (u_est.u_seq.u_fetch_gate)";
+`ifdef HISTORY_LANE_MACROS
+    gate_name[G_MACRO] = "macro clock u_history.u_hist_lane0";
+    gate_name[G_MACRO + 1] = "macro clock u_history.u_hist_lane1";
+    gate_name[G_BANK] = "history lanes (u_history.u_lane_gate)";
+    for (int lane = 0; lane < 2; lane++) begin
+      gate_name[G_LANE_WDATA + lane] = $sformatf("write data %0d (u_history.lane_input[%0d].u_wdata_gate)", lane, lane);
+      gate_name[G_LANE_RDATA + lane] = $sformatf("read data %0d (u_history.u_hist_lane%0d.u_rdata_gate)", lane, lane);
+    end
+`else
     gate_name[G_MACRO] = "macro clock u_history.u_hist0";
     gate_name[G_MACRO + 1] = "macro clock u_history.u_hist1";
     gate_name[G_MACRO + 2] = "macro clock u_history.u_hist2";
     gate_name[G_MACRO + 3] = "macro clock u_history.u_hist3";
-    gate_name[G_MACRO + 4] = "macro clock u_est.u_state";
-    gate_name[G_MACRO + 5] = "macro clock u_est.u_table";
     gate_name[G_BANK] = "history banks (u_history.u_bank_gate)";
+`endif
+    gate_name[G_MACRO + HISTORY_MACROS] = "macro clock u_est.u_state";
+    gate_name[G_MACRO + HISTORY_MACROS + 1] = "macro clock u_est.u_table";
     gate_name[G_ESTIMATOR] = "history estimator (u_history.u_estimator_gate)";
     gate_name[G_HOST] = "history host (u_history.u_host_gate)";
     gate_name[G_NUMBER] = "history number (u_history.u_number_gate)";
@@ -138,7 +179,13 @@ module gating_tb;
   localparam int C_ROUND_TAG = 12;
   localparam int C_RECORD = 13;
   localparam int C_SEQUENCER = 14;
+`ifdef HISTORY_LANE_MACROS
+  localparam int C_LANE_WRITE = 15;
+  localparam int C_LANE_READ = 16;
+  localparam int CHECKS = 17;
+`else
   localparam int CHECKS = 15;
+`endif
 
   string check_name [0:CHECKS-1];
   int made [0:CHECKS-1];
@@ -160,6 +207,10 @@ module gating_tb;
     check_name[C_ROUND_TAG] = "round tag gate";
     check_name[C_RECORD] = "record gate";
     check_name[C_SEQUENCER] = "sequencer gate";
+`ifdef HISTORY_LANE_MACROS
+    check_name[C_LANE_WRITE] = "write data gate";
+    check_name[C_LANE_READ] = "read data gate";
+`endif
     for (int check = 0; check < CHECKS; check++) begin
       made[check] = 0;
       failed[check] = 0;
@@ -255,6 +306,9 @@ module gating_tb;
   logic parked [0:DEPTH-1];
   logic dump_done [0:DEPTH-1];
   logic [MACROS-1:0] ce [0:DEPTH-1];
+`ifdef HISTORY_LANE_MACROS
+  logic [1:0] we [0:DEPTH-1];
+`endif
   bit state_busy [0:DEPTH-1];
   bit chan_en_busy [0:DEPTH-1];
 
@@ -353,6 +407,9 @@ module gating_tb;
     parked[entry] = `CAL_INSTANCE.est_parked;
     dump_done[entry] = `CAL_INSTANCE.dump_done;
     ce[entry] = macro_ce;
+`ifdef HISTORY_LANE_MACROS
+    we[entry] = lane_we;
+`endif
     rx_i[0][entry] = bench.rx0_i;
     rx_q[0][entry] = bench.rx0_q;
     rx_i[1][entry] = bench.rx1_i;
@@ -568,6 +625,16 @@ module gating_tb;
                                                     gate_name[G_SEQUENCER], SETTLE_CYCLES));
     end
 
+`ifdef HISTORY_LANE_MACROS
+    // Load a lane's write data for each dump write into its macro, and its read data after each read
+    for (int lane = 0; lane < 2; lane++) begin
+      expect_gate(C_LANE_WRITE, G_LANE_WDATA + lane, ce[at(number)][lane] === 1'b1 && we[at(number)][lane] === 1'b1,
+                  line_of[entry], "dump write into the macro");
+      expect_gate(C_LANE_READ, G_LANE_RDATA + lane, ce[previous][lane] === 1'b1 && we[previous][lane] === 1'b0,
+                  line_of[entry], "macro read in the cycle before");
+    end
+
+`endif
     // Close the history and CSR gates with no sample, transfer, pass or reset nearby
     quiet_cycle = open_cycle - last_accepted > QUIET_CYCLES && open_cycle - bus_end > QUIET_CYCLES
                   && !in_data_phase && open_cycle - last_busy > QUIET_CYCLES
