@@ -9,10 +9,14 @@ RULES_FILES := $(OWN_BENCH) $(OWN_TESTS)/rules.sv $(OWN_TESTS)/rules_tb.sv
 RULES_INPUTS := $(SRAM_MODELS) $(CELL_MODELS) $(RULES_FILES) \
 	$(foreach run,$(RULES_RUNS),$(OWN_CASE_DIR)/$(call bench_case,$(run))/stim.hex)
 RULES_COUNTS := ^rules: .* run, \([0-9]*\) host reads behind the other lane.s estimator read, \([0-9]*\) ZERO_FILL loads, \([0-9]*\) ACTIVE_EN loads, \([0-9]*\) read launches and \([0-9]*\) channel ends checked$$
+# A history with one 256x128 macro a lane is held to its lane order in place of the bank order, with counts
+# of its own.
+RULES_DEFINES := $(if $(filter fakeram_256x128,$(HISTORY_MACRO)),+define+HISTORY_LANE_MACROS)
+RULES_LANE_COUNTS := ^rules: .* run, lane order of \([0-9]*\) dump writes, \([0-9]*\) estimator reads, \([0-9]*\) host reads of a low half and \([0-9]*\) of a high half checked$$
 
 # $(call rules_runs,RTL,LOG_DIR,RUNS)
 rules_runs = $(foreach run,$(3),echo "rules: $(run) run"; \
-	$(call run_simulation,rules,$(call simulate_four_state,$(1) $(SRAM_MODELS) $(RULES_FILES),$(CELL_MODELS),rules_tb,$(call bench_args,$(run))),$(2)/$(run).log,RULES);)
+	$(call run_simulation,rules,$(call simulate_four_state,$(1) $(SRAM_MODELS) $(RULES_FILES) $(RULES_DEFINES),$(CELL_MODELS),rules_tb,$(call bench_args,$(run))),$(2)/$(run).log,RULES);)
 
 .PHONY: rules-check rules-check-fail
 
@@ -23,6 +27,13 @@ rules-check: $(RULES_INPUTS)
 	seconds=$$(( $$(date +%s) - start )); \
 	for run in $(RULES_RUNS); do grep -q '$(RULES_COUNTS)' $(RULES_DIR)/$$run.log \
 		|| { echo "rules-check: FAIL, no counts in $(RULES_DIR)/$$run.log"; exit 1; }; done; \
+	if [ -n "$(RULES_DEFINES)" ]; then \
+		cat $(foreach run,$(RULES_RUNS),$(RULES_DIR)/$(run).log) | sed -n 's/$(RULES_LANE_COUNTS)/\1 \2 \3 \4/p' \
+		| awk -v runs=$(words $(RULES_RUNS)) '{ for (i = 1; i <= 4; i++) total[i] += $$i; lines++ } \
+		END { printf "rules-check: lane order in %d runs, %d dump writes, %d estimator reads, %d host reads of a low half, %d of a high half\n", \
+			lines, total[1], total[2], total[3], total[4]; \
+		if (lines != runs || total[1] == 0 || total[2] == 0 || total[3] == 0 || total[4] == 0) { print "rules-check: FAIL, a run or an access of the lane order was not checked"; exit 1 } }' \
+		|| exit 1; fi; \
 	cat $(foreach run,$(RULES_RUNS),$(RULES_DIR)/$(run).log) | sed -n 's/$(RULES_COUNTS)/\1 \2 \3 \4 \5/p' \
 		| awk -v runs=$(words $(RULES_RUNS)) -v seconds=$$seconds '{ for (i = 1; i <= 5; i++) total[i] += $$i; lines++ } \
 		END { printf "rules-check: %d runs in %d s, %d host reads behind the other lane, %d ZERO_FILL loads, %d ACTIVE_EN loads, %d read launches, %d channel ends\n", \
@@ -36,13 +47,17 @@ rules-check: $(RULES_INPUTS)
 # fill_next_lane0 (derivative's 12) keeps the ZERO_FILL gate open, and active_load_on and write_from_idle
 # (16-channel draw 90 and 98) load ACTIVE_EN in every cycle and the held write data in reads.
 # fetch_load_cordic (derivative's 103) changes no cycle of any run, and cordic-proof below shows why.
-RULES_MUTANTS := record_at_fetch host_grant_lane fill_next_lane0 active_load_on write_from_idle
+# host_lane_half, for a history with one macro a lane, takes a host read's lane from its bank's half of the
+# row.
+RULES_MUTANTS := record_at_fetch host_grant_lane fill_next_lane0 active_load_on write_from_idle \
+	$(if $(RULES_DEFINES),host_lane_half)
 RULES_MUTANT_DIR := $(OWN_CASES)
 RULES_MESSAGE_record_at_fetch := MISMATCH AHB operations: op [0-9]* (kind 02, addr 0020)
-RULES_MESSAGE_host_grant_lane := rules: host read of bank 0 waits while its bank is idle
+RULES_MESSAGE_host_grant_lane := rules: host read of $(if $(RULES_DEFINES),lane [01] waits while its macro,bank 0 waits while its bank) is idle
 RULES_MESSAGE_fill_next_lane0 := rules: ZERO_FILL loads without a fill mark or a write
 RULES_MESSAGE_active_load_on := rules: ACTIVE_EN loads without a chirp
 RULES_MESSAGE_write_from_idle := rules: held write data loads in the launch of a read
+RULES_MESSAGE_host_lane_half := rules: lane 1 macro takes a read where the order gives no access
 
 rules-check-fail: $(RULES_INPUTS)
 	@$(foreach mutant,$(RULES_MUTANTS),$(call patched_rtl,rules-check $(mutant),$(RULES_MUTANT_DIR)/mutant_$(mutant).patch,$(RULES_DIR)/$(mutant)); \
