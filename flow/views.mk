@@ -19,6 +19,9 @@ SPEF_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(STAMPS)/views_spef_$(corner).s
 MODEL_STAMPS := $(foreach corner,$(VIEW_CORNERS),$(STAMPS)/views_model_$(corner).sha)
 SDC_STAMPS := $(foreach mode,$(VIEW_MODES),$(STAMPS)/views_sdc_$(mode).sha)
 
+# The first line of each committed view names make views and the level
+export VIEW_LEVEL := $(GRADE)
+
 .PHONY: views views-lef views-pins views-netlist views-spef views-liberty views-sdc views-checks views-checks-fail
 
 # Run a view script and show what it wrote. A failure or a missing or empty view drops the views and shows the log's end.
@@ -30,7 +33,7 @@ run_view = @mkdir -p $(VIEWS_DIR); status=0; $(4) $(call run_layout,$(1),$(2)) |
 
 # pin file
 $(STAMPS)/views_pins.sha: $(FINAL_ODB) FORCE
-	$(call record,$@,$(FINAL_ODB) flow/views_pins.tcl $(VIEW_SETTINGS))
+	$(call record,$@,$(FINAL_ODB) flow/views_pins.tcl $(VIEW_SETTINGS),LEVEL=$(GRADE))
 
 $(PIN_VIEW): $(STAMPS)/views_pins.sha
 	@echo "views: pin file"
@@ -40,7 +43,7 @@ views-pins: $(PIN_VIEW)
 
 # LEF abstract
 $(STAMPS)/views_lef.sha: $(FINAL_ODB) FORCE
-	$(call record,$@,$(FINAL_ODB) flow/views_lef.tcl $(VIEW_SETTINGS))
+	$(call record,$@,$(FINAL_ODB) flow/views_lef.tcl $(VIEW_SETTINGS),LEVEL=$(GRADE))
 
 $(LEF_VIEW): $(STAMPS)/views_lef.sha $(PIN_VIEW)
 	@echo "views: LEF abstract"
@@ -70,7 +73,7 @@ views-spef: $(SPEF_VIEWS)
 
 # timing models of each corner, each read back in a session of its own
 $(MODEL_STAMPS): $(STAMPS)/views_model_%.sha: $(VIEWS_DIR)/$(VIEW_NAME)_%.spef FORCE
-	$(call record,$@,$(FINAL_ODB) $(VIEWS_DIR)/$(VIEW_NAME)_$*.spef flow/views_model.tcl $(VIEW_SETTINGS) $(SDC_FILES),CORNER=$* CORE_PERIOD_PS=$(CORE_PERIOD_PS))
+	$(call record,$@,$(FINAL_ODB) $(VIEWS_DIR)/$(VIEW_NAME)_$*.spef flow/views_model.tcl $(VIEW_SETTINGS) $(SDC_FILES),CORNER=$* CORE_PERIOD_PS=$(CORE_PERIOD_PS) LEVEL=$(GRADE))
 
 $(MODEL_VIEWS): $(VIEWS_DIR)/$(VIEW_NAME)_%.lib: $(STAMPS)/views_model_%.sha
 	@echo "views: timing model at $*"
@@ -80,7 +83,7 @@ views-liberty: $(MODEL_VIEWS)
 
 # constraints of each mode
 $(SDC_STAMPS): $(STAMPS)/views_sdc_%.sha: $(FINAL_ODB) FORCE
-	$(call record,$@,$(FINAL_ODB) flow/views_sdc.tcl flow/corners.tcl $(VIEW_SETTINGS) $(SDC_FILES),MODE=$* CORE_PERIOD_PS=$(CORE_PERIOD_PS))
+	$(call record,$@,$(FINAL_ODB) flow/views_sdc.tcl flow/corners.tcl $(VIEW_SETTINGS) $(SDC_FILES),MODE=$* CORE_PERIOD_PS=$(CORE_PERIOD_PS) LEVEL=$(GRADE))
 
 $(SDC_VIEWS): $(VIEWS_DIR)/$(VIEW_NAME)_%.sdc: $(STAMPS)/views_sdc_%.sha
 	@echo "views: constraints of mode $*"

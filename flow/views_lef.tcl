@@ -43,7 +43,7 @@ while {[gets $input line] >= 0} {
 close $input
 close $output
 file delete $whole
-drop_writer_stamp $path
+mark_view $path
 
 # Count the signal pins
 set pins 0

@@ -25,5 +25,5 @@ read_spef $views/${block_name}_$corner.spef
 # Write the model
 set path $views/${block_name}_$corner.lib
 write_timing_model -library_name ${block_name}_$corner -cell_name $block_name $path
-drop_writer_stamp $path
+mark_view $path
 report_view $path

@@ -58,6 +58,7 @@ foreach row $rows {
     dict incr counts $edge
 }
 close $file
+mark_view $path
 
 # Report the file with its pins per edge
 set per_edge [join [lmap {edge count} $counts { list $edge $count }] ", "]

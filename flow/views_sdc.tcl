@@ -11,7 +11,6 @@ read_sdc constraints/$mode.sdc
 # Write the constraints as the timer holds them
 set path $views/${block_name}_$mode.sdc
 write_sdc $path
-drop_writer_stamp $path
 
 # Drop the library from the driver lines, so that the file reads at either corner
 # The timer names the first library that holds the driver, which is the slow one, and a session with
@@ -22,6 +21,7 @@ close $file
 set file [open $path w]
 puts -nonewline $file $text
 close $file
+mark_view $path
 
 # Count the main commands written
 set counts {}
