@@ -225,3 +225,33 @@ views-checks-fail: $(ALL_VIEWS) $(FLOW_DIR)/reports/views_netlist_SS_func.txt $(
 	@$(call readback_gds,$(VIEWS_FAIL_DIR)/gds_good.gds,$(VIEWS_FAIL_DIR)/gds_good.txt,$(VIEWS_FAIL_DIR)/gds_good.log) \
 		|| { echo "views-checks-fail: the read-back refused the small GDS without faults, see $(VIEWS_FAIL_DIR)/gds_good.log"; exit 1; }
 	@echo "views-checks-fail: PASS, every read-back fails on its bad inputs, and passes the small GDS without faults"
+
+# LEF of the level against a reference LEF, as the top sees them: SIZE, pins and obstructions
+LEF_REFERENCE ?= views/abeam_cal/abeam_cal.lef
+LEF_COMPARE_REPORT := $(FLOW_DIR)/views_lef_compare.txt
+LEF_COMPARE_FAIL_DIR := $(FLOW_DIR)/views_lef_compare_fail
+
+.PHONY: lef-compare lef-compare-fail
+
+lef-compare: $(LEF_VIEW)
+	@$(PYTHON) flow/lef_compare.py --reference $(LEF_REFERENCE) --lef $(LEF_VIEW) --report $(LEF_COMPARE_REPORT)
+
+# Pass only when the comparison of a bad copy with the reference fails with the given message
+# $(call expect_lef_difference,NAME,MESSAGE)
+expect_lef_difference = log=$(LEF_COMPARE_FAIL_DIR)/$(1).log; \
+	if $(PYTHON) flow/lef_compare.py --reference $(LEF_REFERENCE) --lef $(LEF_COMPARE_FAIL_DIR)/$(1).lef > $$log 2>&1; then \
+		echo "lef-compare-fail: $(1) passed on its bad input, see $$log"; exit 1; fi; \
+	if ! grep -q -e '$(2)' $$log; then echo "lef-compare-fail: $(1) failed without the message '$(2)', see $$log"; tail -3 $$log; exit 1; fi; \
+	echo "lef-compare-fail: $(1) fails as it should: $$(grep -m1 -e '$(2)' $$log | cut -c1-160)"
+
+# The bad copies come from the reference, so that each differs from it in one thing alone
+lef-compare-fail:
+	@rm -rf $(LEF_COMPARE_FAIL_DIR)
+	@$(PYTHON) tests/cases/views/bad_lef.py --lef $(LEF_REFERENCE) --pin 'rx0_i[3]' --obstruction M5 --out $(LEF_COMPARE_FAIL_DIR)
+	@$(call expect_lef_difference,lef_moved,FAIL. 1 difference of)
+	@$(call expect_lef_difference,lef_moved,difference: pin rx0_i\[3\] has the shapes M4 RECT)
+	@$(call expect_lef_difference,lef_no_obstruction,difference: M5 is free. where the reference obstructs M5 RECT)
+	@$(call expect_lef_difference,lef_truncated,FAIL. .*lef_truncated.lef ends inside)
+	@$(PYTHON) flow/lef_compare.py --reference $(LEF_REFERENCE) --lef $(LEF_COMPARE_FAIL_DIR)/lef_copy.lef > $(LEF_COMPARE_FAIL_DIR)/lef_copy.log 2>&1 \
+		|| { echo "lef-compare-fail: the comparison refused the copy with a renamed macro, see $(LEF_COMPARE_FAIL_DIR)/lef_copy.log"; exit 1; }
+	@echo "lef-compare-fail: PASS, the comparison fails on a moved pin, a missing obstruction and a file cut short, and passes the renamed copy"
