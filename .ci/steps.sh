@@ -20,35 +20,36 @@ step() {
 
 # The 16-channel block at 1.0 GHz
 main_steps() {
+    local level="JOBS=4 THREADS=4 OWN_THREADS=4"
     step model-check
     step cases-check
-    step function JOBS=6
-    step ci-flow
-    step equiv
-    step early
+    step function $level
+    step ci-flow $level
+    step equiv $level
+    step early $level
     step checks
-    step landing-check
-    step gating-check
-    step hold-check
-    step hold-check-fail
-    step lockstep
-    step lockstep-fail
+    step landing-check $level
+    step gating-check $level
+    step hold-check $level
+    step hold-check-fail $level
+    step lockstep $level
+    step lockstep-fail $level
     step spare-distance
     step spare-distance-fail
     step eco-splice-fail
 }
 
-# The 1.2 GHz grade and the 12-channel derivative: bench, synthesis, placement and the early check
+# A level's bench, synthesis, placement and early check, on at most $3 cores
 level_steps() {
-    local level="GRADE=$1 FLOW_RUN=${run}_$2 JOBS=4 THREADS=4"
+    local level="GRADE=$1 FLOW_RUN=${run}_$2 JOBS=$3 THREADS=$3 OWN_THREADS=$3"
     step bench $level
     step ci-flow $level
     step early $level
 }
 
-# The derivative's checks that reach into abeam_cal through u_cal
+# The 12-channel derivative's checks that reach into abeam_cal through u_cal
 derivative_steps() {
-    local level="GRADE=abeam_cal_12ch FLOW_RUN=${run}_12ch"
+    local level="GRADE=abeam_cal_12ch FLOW_RUN=${run}_12ch JOBS=4 THREADS=4 OWN_THREADS=4"
     step gating-check $level
     step gating-check-fail $level
     step hold-check $level
@@ -60,15 +61,25 @@ derivative_steps() {
     step cordic-proof $level
 }
 
-# Run the three groups side by side, each with its own log, within the machine's cores
+# The four-SRAM derivative in lockstep with abeam_cal
+four_sram_steps() {
+    local level="GRADE=abeam_cal_4ram FLOW_RUN=${run}_4ram JOBS=4 THREADS=4 OWN_THREADS=4"
+    step lockstep $level
+    step lockstep-fail $level
+}
+
+# Run the four groups side by side, each with its own log
+# The 1.2 GHz grade has the shortest list and runs on 3 cores, so that the groups take 15 cores at most.
+groups=(main 1g2 12ch 4ram)
 pids=()
-for group in main 1g2 12ch; do
+for group in "${groups[@]}"; do
     tally="$logs/$group.tally"
     : > "$tally"
     case $group in
         main) main_steps ;;
-        1g2) level_steps abeam_cal_1g2 1g2 ;;
-        12ch) level_steps abeam_cal_12ch 12ch; derivative_steps ;;
+        1g2) level_steps abeam_cal_1g2 1g2 3 ;;
+        12ch) level_steps abeam_cal_12ch 12ch 4; derivative_steps ;;
+        4ram) level_steps abeam_cal_4ram 4ram 4; four_sram_steps ;;
     esac > "$logs/$group.log" 2>&1 &
     pids+=($!)
     echo "ci: group $group started, output in $logs/$group.log"
@@ -81,7 +92,7 @@ done
 passed=0
 failed=0
 failures=()
-for group in main 1g2 12ch; do
+for group in "${groups[@]}"; do
     echo "ci: ---- group $group"
     cat "$logs/$group.log"
     while read -r verdict name; do
