@@ -2090,9 +2090,9 @@ def short_dump_to(builder, last_round):
     builder.drive_slots(0, slots)
 
 
-def exact_history_read(builder, address, pending):
+def exact_history_read(builder, address, pending, taken=None):
     """Read the history with the read pending there from exactly cycle pending on, and
-    expect the word that its bank holds in the cycle after."""
+    expect the word that its bank holds in the cycle after, or in cycle taken."""
     clocks = builder.clocks
     earliest = max(builder.cycle + MARGIN, builder.next_op)
     for start in clocks.hclk_edges_from(earliest):
@@ -2101,7 +2101,7 @@ def exact_history_read(builder, address, pending):
             raise Misaligned(f"{builder.name}: no read pending from {pending}")
         # The request reaches the history one cycle before a write would land.
         if line >= earliest and landing == pending and guard >= GUARD_PS:
-            return builder.read(address, at=line, taken=pending + 1)
+            return builder.read(address, at=line, taken=pending + 1 if taken is None else taken)
 
 
 def record_wait_part(builder, shift):
@@ -2233,6 +2233,151 @@ def case_record_wait(context):
     raise ModelError("record_wait: no gap lands the host read")
 
 
+# row_halves
+
+# Host reads of both halves of one lane 1 row, the record of the last slot, each of which
+# meets the first record write of a dump to lane 1 and the record read of a lane 1
+# channel in the same cycle
+HALVES_LANE = 1
+HALVES_WORDS = (1, 2)
+
+
+def end_dump(builder, shift):
+    """Stream to the end of the running dump, its last rounds shift cycles late. The
+    cycles go in gaps ahead of the last rounds, each too short for a pause."""
+    core = builder.core
+    dumps = len(core.dumps)
+    longest = builder.slots - 1
+    gaps = -(-shift // longest)
+    while not core.dump_active or core.dump_round < ROUNDS_PER_DUMP - 2 - gaps:
+        builder.round()
+    while shift:
+        builder.idle(min(shift, longest))
+        shift -= min(shift, longest)
+        builder.round()
+    stream_while(builder, lambda: len(core.dumps) == dumps)
+    return dumps
+
+
+def landing_shift(builder, pending):
+    """Return the fewest cycles by which moving the dump's end lets an hclk edge land a
+    history read pending from exactly pending, the read's op moving with it."""
+    clocks = builder.clocks
+    earliest = max(builder.cycle + MARGIN, builder.next_op)
+    for start in clocks.hclk_edges_from(earliest):
+        line, landing, guard = clocks.write_landing(start)
+        shift = landing - pending
+        if shift >= 0 and line >= earliest + shift and guard >= GUARD_PS:
+            return shift
+        check(shift < 4 * builder.slots, f"{builder.name}: no hclk edge lands a read near {pending}")
+
+
+def halves_meeting(builder, shifts, word, row_slot):
+    """Find a pass that measures the target channel and every channel after it, and end
+    the next dump inside it. Its last round's writes take lane 1's banks from cycle t+3 of
+    the target's FETCH, where the target's record read and a host read of a lane 1 word,
+    pending from t+2, would take them too. The host read waits for both and must return
+    the word as the writes leave it. Return the read and the history slot written."""
+    core = builder.core
+    estimator = core.estimator
+    target = WAIT_CHANNEL
+    slots = builder.slots
+    row_channel = 2 * (slots - 1) + HALVES_LANE
+
+    first = len(core.dumps)
+    while True:
+        dump = end_dump(builder, shifts.get(len(core.dumps), 0))
+        dump_cycle, history_slot = core.dumps[-1]
+        starts, end = predict_pass(core, dump_cycle, history_slot)
+        lengths = [after - before for before, after in zip(starts, starts[1:] + [end])]
+        fetch = starts[target]
+        written = (history_slot + 1) % regs.HISTORY_SLOTS
+        row = written if row_slot is None else row_slot
+        address = history_address(row_channel, row, word)
+        old = core.read_value(address)
+        if all(length == MEASURE_CYCLES for length in lengths[target:]) and old is not None \
+                and fetch - dump_cycle > 2 * ROUNDS_PER_DUMP + 2 * slots:
+            break
+        check(len(core.dumps) < first + 4, f"row_halves: no pass measures channels {target} "
+                                           f"and on with a record in the row")
+
+    # The host read is served after the writes and the estimator's read, in cycle t+4+S.
+    late = landing_shift(builder, fetch + 2)
+    if late:
+        error = Misaligned(f"row_halves: no host read pending from {fetch + 2}")
+        error.dump, error.shift = dump, late
+        raise error
+    read = exact_history_read(builder, address, fetch + 2, taken=fetch + 4 + slots)
+    short_dump_to(builder, fetch + 3 - 11)
+    stream_while(builder, lambda: estimator.busy)
+
+    waits = builder.events("record_wait", fetch, fetch + 5)
+    check(waits == [fetch + 3], f"row_halves: the record read of channel {target} waits in {waits}")
+    writes = builder.events("record", fetch + 3, fetch + 3 + slots - 1)
+    check(len(writes) == 2 * slots and writes[0] == fetch + 3,
+          f"row_halves: the dump writes lane {HALVES_LANE} from {writes[:1]}, not from {fetch + 3}")
+    new = core.read_value(address)
+    if row_slot is None:
+        check(new != old, "row_halves: the dump leaves the word that the host reads as it was")
+    else:
+        check(row != written, "row_halves: the dump writes the row that the host reads")
+    return read, written
+
+
+def build_row_halves(context, shifts):
+    builder = context.builder("row_halves")
+    core = builder.core
+    estimator = core.estimator
+    builder.sources = realistic_channels(context.channels, context.seed)
+    builder.lag = 2
+
+    builder.idle(32)
+    builder.write(regs.CODE_LAG, 3)
+    wait_bus(builder)
+    builder.write(regs.IRQ_ENABLE, 0xF)
+    wait_bus(builder)
+    start_estimator(builder)
+    load_table(builder, context.table)
+
+    # Write history slots 0 and 1, then restart the dumps, so that the row holds a record
+    # when the host reads it as a dump writes it
+    stream_while(builder, lambda: len(core.dumps) < 2 or estimator.busy)
+    quiet_write(builder, regs.CTRL, 5)
+    stream_rounds(builder, 2)
+    quiet_write(builder, regs.CTRL, 7)
+
+    # Read the lower half of the row as the dump writes it, then the upper half while a
+    # later dump writes the lane
+    first, row = halves_meeting(builder, shifts, HALVES_WORDS[0], None)
+    second, _ = halves_meeting(builder, shifts, HALVES_WORDS[1], row)
+
+    for address in (regs.IRQ_STATUS, regs.STATUS):
+        builder.later(lambda address=address: builder.read(address))
+    park_estimator(builder, 3)
+    while builder.backlog:
+        builder.round()
+    builder.finish()
+    context.progress(f"  row_halves: words {HALVES_WORDS[0]} and {HALVES_WORDS[1]} of the lane "
+                     f"{HALVES_LANE} record of slot {builder.slots - 1} in history slot {row} read "
+                     f"as {first.data:#010x} and {second.data:#010x}, each behind the dump writes "
+                     f"and the record read of channel {WAIT_CHANNEL}, with gaps {shifts}")
+    return builder
+
+
+def case_row_halves(context):
+    """Meet the first record write of a dump and an estimator record read of lane 1 with a
+    host read of either half of one lane 1 row in the same cycle."""
+    shifts = {}
+    while True:
+        try:
+            return build_row_halves(context, shifts)
+        except Misaligned as error:
+            check(hasattr(error, "dump"), str(error))
+            shifts[error.dump] = shifts.get(error.dump, 0) + error.shift
+            check(shifts[error.dump] <= 4 * (context.channels // 2 - 1),
+                  "row_halves: no gap lands a host read")
+
+
 class Context:
     """Settings of a case, with a seed and the table words to write for each part."""
 
@@ -2282,12 +2427,13 @@ CASES = {
     "fill_irq": (case_fill_irq, (27,), False),
     "fill_irq_seed1": (case_fill_irq, (27,), False),
     "record_wait": (case_record_wait, (28,), True),
+    "row_halves": (case_row_halves, (29,), True),
 }
 
 # Cases that place bus writes in exact cycles, with the bench seed of their run. The seed
 # sets the hclk phase, so each phase has a case of its own.
 BUS_TIMED = {"enable_sweep": 0, "enable_sweep_seed1": 1, "fill_irq": 0, "fill_irq_seed1": 1,
-             "record_wait": 0}
+             "record_wait": 0, "row_halves": 0}
 
 
 def make(name, channels, landing, progress, clk_ns="1.0"):
