@@ -14,10 +14,18 @@ import tempfile
 # targets of the plan
 UTILIZATION = 0.54
 ASPECT_RATIO = 1.3
-COLUMNS = {
-    "inner": ["u_hist0", "u_table", "u_hist2"],
-    "edge": ["u_hist1", "u_state", "u_hist3"],
+# SRAM columns of each plan, west to east and each north to south
+PLANS = {
+    "six_sram": {
+        "inner": ["u_hist0", "u_table", "u_hist2"],
+        "edge": ["u_hist1", "u_state", "u_hist3"],
+    },
+    "four_sram": {
+        "inner": ["u_hist_lane0", "u_table"],
+        "edge": ["u_state", "u_hist_lane1"],
+    },
 }
+COLUMNS = PLANS["six_sram"]
 SRAM_ORIENTATION = "N"
 WEST_ORDER = [
     "rx0_i", "rx0_q", "cx0_i", "cx0_q",
@@ -705,13 +713,16 @@ def main():
     parser = argparse.ArgumentParser(description="Hold the placed design to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--plan", choices=sorted(PLANS), default="six_sram", help="the level's SRAM columns")
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7"))
     parser.add_argument("--full-scan", action="store_true",
                         help="check only that every register is a scan flop on a stitched chain, as in a finished layout")
     args = parser.parse_args()
 
+    global COLUMNS
+    COLUMNS = PLANS[args.plan]
     checker = Checker()
-    print(f"floorplan: reading {args.settings} and {args.def_file}", flush=True)
+    print(f"floorplan: reading {args.settings} and {args.def_file}, plan {args.plan}", flush=True)
     try:
         settings = read_settings(args.settings)
         flavours = setting(settings, "vt_flavours").split()

@@ -55,10 +55,21 @@ def sram_rotated(lines):
     lines[index] = place(lines[index], match.group(1), match.group(2), "S")
 
 
+# Mirror one SRAM in place, which turns its pins toward the east
+def sram_mirrored(lines):
+    index = component_line(lines, r"\S*u_state\.u_macro")
+    match = placement_of(lines[index])
+    lines[index] = place(lines[index], match.group(1), match.group(2), "FN")
+
+
 # Swap two SRAMs of the same size between the columns
+SWAPPED = {"six_sram": ("u_hist0", "u_hist1"), "four_sram": ("u_hist_lane0", "u_hist_lane1")}
+
+
 def sram_in_other_column(lines):
-    inner = component_line(lines, r"\S*u_hist0\.u_macro")
-    edge = component_line(lines, r"\S*u_hist1\.u_macro")
+    inner_name, edge_name = SWAPPED[PLAN]
+    inner = component_line(lines, r"\S*" + inner_name + r"\.u_macro")
+    edge = component_line(lines, r"\S*" + edge_name + r"\.u_macro")
     first, second = placement_of(lines[inner]), placement_of(lines[edge])
     lines[inner] = place(lines[inner], second.group(1), second.group(2))
     lines[edge] = place(lines[edge], first.group(1), first.group(2))
@@ -100,7 +111,8 @@ def truncated(lines):
 CASES = [
     ("west_out_of_order", west_out_of_order, r"west pin rx0_q\[8\] is out of order"),
     ("sram_rotated", sram_rotated, r"u_table\.u_macro has orientation S, not N"),
-    ("sram_in_other_column", sram_in_other_column, r"the inner column.s SRAMs do not share a west edge: u_hist0 at"),
+    ("sram_mirrored", sram_mirrored, r"u_state\.u_macro has orientation FN, not N"),
+    ("sram_in_other_column", sram_in_other_column, r"the inner column.s SRAMs do not share a west edge: u_hist(0|_lane0) at"),
     ("cell_in_channel", cell_in_channel, r"standard cell \S+ \(SDFH\w+\) lies in the pin channel of the inner column"),
     ("die_widened", die_widened, r"die is 133\.920 x [\d.]+ um, [\d.]+ tall to 1 wide, [\d.]+ um of height off 1\.3"),
     ("core_off_grid", core_off_grid, r"core edge at x [\d.]+ um is off the site grid"),
@@ -112,8 +124,11 @@ def main():
     parser = argparse.ArgumentParser(description="Derive bad DEFs from a placed one and see the floorplan check fail on each.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", default="flow/settings.tcl")
+    parser.add_argument("--plan", choices=sorted(SWAPPED), default="six_sram")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
+    global PLAN
+    PLAN = args.plan
 
     with open(args.def_file) as handle:
         original = handle.read().split("\n")
@@ -128,7 +143,7 @@ def main():
         with open(path, "w") as handle:
             handle.write("\n".join(lines))
         print(f"bad_floorplan: {name}: checking {path}", flush=True)
-        result = subprocess.run([sys.executable, CHECK, "--def", path, "--settings", args.settings],
+        result = subprocess.run([sys.executable, CHECK, "--def", path, "--settings", args.settings, "--plan", args.plan],
                                 capture_output=True, text=True)
         with open(os.path.join(args.out, f"{name}.log"), "w") as handle:
             handle.write(result.stdout + result.stderr)
