@@ -189,9 +189,14 @@ equiv: $(FLOW_DIR)/placed.v
 	@$(call prove_equivalence,$(FLOW_DIR),$(EQUIV_RTL),$(NUM_CHANNELS))
 
 # floorplan and scan targets, and the check's own failing cases
+# The four-SRAM derivative has its own plan of SRAM columns.
+FLOORPLAN_PLAN_abeam_cal_4ram := four_sram
+FLOORPLAN_PLAN := $(or $(FLOORPLAN_PLAN_$(GRADE)),six_sram)
+
 checks: $(FLOW_DIR)/placed.def
-	$(PYTHON) flow/check_floorplan.py --def $(FLOW_DIR)/placed.def --settings flow/settings.tcl
-	$(PYTHON) tests/cases/bad_floorplan.py --def $(FLOW_DIR)/placed.def --settings flow/settings.tcl --out $(FLOW_DIR)/bad_floorplan
+	$(PYTHON) flow/check_floorplan.py --def $(FLOW_DIR)/placed.def --settings flow/settings.tcl --plan $(FLOORPLAN_PLAN)
+	$(PYTHON) tests/cases/bad_floorplan.py --def $(FLOW_DIR)/placed.def --settings flow/settings.tcl --plan $(FLOORPLAN_PLAN) \
+		--out $(FLOW_DIR)/bad_floorplan
 
 # early sign-off of constraints and taps
 early: $(FLOW_DIR)/placed.def
