@@ -6,6 +6,10 @@ design = "design.json"
 [vars]
 run = "channels16"
 
+# the history macro
+[[macro]]
+name = "fakeram_256x64"
+
 # functional mode
 [[mode]]
 name = "func"

@@ -6,6 +6,10 @@ design = "design_12ch.json"
 [vars]
 run = "channels12"
 
+# the history macro
+[[macro]]
+name = "fakeram_256x64"
+
 # functional mode
 [[mode]]
 name = "func"

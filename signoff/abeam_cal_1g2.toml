@@ -6,6 +6,10 @@ design = "design_1g2.json"
 [vars]
 run = "channels16_1g2"
 
+# the history macro
+[[macro]]
+name = "fakeram_256x64"
+
 # functional mode
 [[mode]]
 name = "func"

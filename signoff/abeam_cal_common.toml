@@ -1,9 +1,7 @@
-# abeam_cal sign-off settings of the implementation, shared by both speed grades
+# abeam_cal sign-off settings of the implementation, shared by every level
 
-# SRAM models: the kit ships one for the two larger macros
-[[macro]]
-name = "fakeram_256x64"
-
+# SRAM models: the kit ships one for the table macro and each level's history macro, which the level's
+# configuration names
 [[macro]]
 name = "fakeram7_256x32"
 
