@@ -181,6 +181,24 @@ ci-flow: $(FLOW_DIR)/placed.def
 	grep '^ci:' $(FLOW_DIR)/ci_checks.log || tail -20 $(FLOW_DIR)/ci_checks.log; \
 	exit $$status
 
+# congestion map of a global route at placement, or after the tree (CONGESTION_STAGE=cts), with the use of
+# each SRAM column's pin channel and gaps
+CONGESTION_STAGE ?= place
+CONGESTION_ODB_place := 5_place
+CONGESTION_ODB_cts := 7_cts
+CONGESTION_DEF_place := placed.def
+CONGESTION_DEF_cts := final.def
+CONGESTION_OUT := $(FLOW_DIR)/reports/congestion_$(CONGESTION_STAGE)
+CONGESTION_LEFS = $(foreach macro,$(SRAM_MASTERS),$(FLOW_HOME)/platforms/asap7/lef/$(macro).lef)
+.PHONY: congestion-map
+
+congestion-map:
+	@test -s $(FLOW_DIR)/$(CONGESTION_ODB_$(CONGESTION_STAGE)).odb || { echo "congestion: no $(FLOW_DIR)/$(CONGESTION_ODB_$(CONGESTION_STAGE)).odb"; exit 1; }
+	@env CONGESTION_ODB=$(FLOW_DIR)/$(CONGESTION_ODB_$(CONGESTION_STAGE)).odb CONGESTION_GUIDES=$(CONGESTION_OUT).guides \
+		$(call run_layout,flow/congestion.tcl,$(CONGESTION_OUT).log)
+	@$(or $(PYTHON_EXE),python3) flow/congestion_map.py --guides $(CONGESTION_OUT).guides --def $(FLOW_DIR)/$(CONGESTION_DEF_$(CONGESTION_STAGE)) \
+		$(addprefix --lef ,$(CONGESTION_LEFS)) --title "$(FLOW_RUN) at $(CONGESTION_STAGE)" --out $(CONGESTION_OUT).png
+
 # equivalence of the placed netlist and the RTL, or another RTL given as EQUIV_RTL
 EQUIV_RTL ?= $(RTL_FILES)
 
