@@ -1,14 +1,13 @@
 #!/usr/bin/env python3
-"""Lockstep of release 3.0 against release 2.1."""
+"""Lockstep of abeam_cal against an earlier release."""
 
 import argparse
+import hashlib
 import re
 import sys
 from pathlib import Path
 
 TOP = "abeam_cal"
-NEW_PREFIX = "r30_"
-OLD_PREFIX = "r21_"
 KNOWN_BOUNDS = {"SLOTS", "NUM_CHANNELS"}
 HCLK_OUTPUTS = {"ahb_hrdata", "ahb_hreadyout", "ahb_hresp", "irq"}
 
@@ -27,17 +26,48 @@ def line_of(text, offset):
     return text.count("\n", 0, offset) + 1
 
 
-def read_modules(folder):
+def source_files(sources):
+    """The Verilog files of RTL folders and files, in order."""
+    files = []
+    for source in map(Path, sources):
+        files += sorted(source.glob("*.v")) if source.is_dir() else [source]
+    return files
+
+
+def read_modules(sources):
     modules = {}
-    for path in sorted(Path(folder).glob("*.v")):
+    for path in source_files(sources):
         text = strip_comments(path.read_text())
         names = re.findall(r"^\s*module\s+(\w+)", text, flags=re.M)
         if len(names) != 1:
             fail(f"{path} declares {len(names)} modules, not one")
+        if names[0] in modules:
+            fail(f"{path} and {modules[names[0]][0]} both declare {names[0]}")
+        if path.name in {other.name for other, _ in modules.values()}:
+            fail(f"two files are named {path.name}")
         modules[names[0]] = (path, text)
     if TOP not in modules:
-        fail(f"no module {TOP} in {folder}")
+        fail(f"no module {TOP} in {sources[0] if len(sources) == 1 else f'{len(sources)} files'}")
     return modules
+
+
+def check_sums(sources, sums, name):
+    """Hold the RTL files to a list of their sha256 sums, by file name."""
+    expected = {}
+    for line in Path(sums).read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            digest, path = line.split()
+            expected[Path(path).name] = digest
+    found = {path.name: path for path in source_files(sources)}
+    for file in sorted(expected.keys() - found.keys()):
+        fail(f"{file} of {name} is missing")
+    for file in sorted(found.keys() - expected.keys()):
+        fail(f"{found[file]} is not a file of {name}")
+    for file, path in sorted(found.items()):
+        digest = hashlib.sha256(path.read_bytes()).hexdigest()
+        if digest != expected[file]:
+            fail(f"{path} is not {name}'s: sha256 {digest[:16]}, {sums} has {expected[file][:16]}")
+    print(f"lockstep: {len(found)} files are {name}'s, by {sums}")
 
 
 # Instances of known modules, outside generate loops
@@ -196,46 +226,73 @@ def compare_lines(path, item, scope, number):
     return lines
 
 
+def register_name(register):
+    item, scope = register
+    return ".".join([label for label, _, _ in scope] + [item])
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--new", required=True, help="release 3.0's RTL folder")
-    parser.add_argument("--old", required=True, help="release 2.1's RTL folder")
+    parser.add_argument("--new", nargs="+", required=True, help="RTL folders or files of the design under check")
+    parser.add_argument("--old", nargs="+", required=True, help="RTL folders or files of the earlier release")
     parser.add_argument("--modules", nargs="+", required=True, help="modules whose registers are compared")
+    parser.add_argument("--shared", nargs="*", default=[],
+                        help="modules whose registers are compared only where both designs have them")
+    parser.add_argument("--new-name", default="release 3.0", help="name of the design under check")
+    parser.add_argument("--old-name", default="release 2.1", help="name of the earlier release")
+    parser.add_argument("--new-prefix", default="r30_", help="prefix of the design's top")
+    parser.add_argument("--old-prefix", default="r21_", help="prefix of every module of the release")
+    parser.add_argument("--old-sums", help="sha256 sums that the release's files must have")
+    parser.add_argument("--first-port", action="store_true",
+                        help="also report the first mismatching output with the cycle of its clock")
     parser.add_argument("--out", required=True, help="folder of the renamed copies and the wrapper")
     args = parser.parse_args()
+    new, old = args.new_name, args.old_name
 
+    if args.old_sums:
+        check_sums(args.old, args.old_sums, old)
     new_modules = read_modules(args.new)
     old_modules = read_modules(args.old)
-    leave_out_level_tops(new_modules, args.new)
-    leave_out_level_tops(old_modules, args.old)
+    new_source = args.new[0] if len(args.new) == 1 else f"the {len(args.new)} files of {new}"
+    old_source = args.old[0] if len(args.old) == 1 else f"the {len(args.old)} files of {old}"
+    leave_out_level_tops(new_modules, new_source)
+    leave_out_level_tops(old_modules, old_source)
     out = Path(args.out)
 
     # Rename the designs
-    print(f"lockstep: renaming {TOP} of {args.new} and {len(old_modules)} modules of {args.old}")
-    rename_modules(new_modules, NEW_PREFIX, [TOP], out / "new")
-    rename_modules(old_modules, OLD_PREFIX, list(old_modules), out / "old")
+    print(f"lockstep: renaming {TOP} of {new_source} and {len(old_modules)} modules of {old_source}")
+    rename_modules(new_modules, args.new_prefix, [TOP], out / "new")
+    rename_modules(old_modules, args.old_prefix, list(old_modules), out / "old")
 
-    # Find the registers of release 2.1 and their places in both designs
-    old_paths = find_paths(old_modules, args.modules)
-    new_paths = find_paths(new_modules, args.modules)
+    # Find the registers of the release and their places in both designs
+    compared = args.modules + args.shared
+    old_paths = find_paths(old_modules, compared)
+    new_paths = find_paths(new_modules, compared)
     checks = []
     total = 0
-    for name in args.modules:
+    for name in compared:
         if name not in new_modules:
-            fail(f"no module {name} in {args.new}")
+            fail(f"no module {name} in {new_source}")
         if new_paths[name] != old_paths[name]:
-            fail(f"{name} stands at {new_paths[name]} in release 3.0 and at {old_paths[name]} in release 2.1")
+            fail(f"{name} stands at {new_paths[name]} in {new} and at {old_paths[name]} in {old}")
         old_registers = registers(name, old_modules[name][1])
         new_registers = set(registers(name, new_modules[name][1]))
         if not old_registers:
-            fail(f"no register found in {name} of release 2.1")
+            fail(f"no register found in {name} of {old}")
+        left_out = []
+        if name in args.shared:
+            left_out = sorted(register_name(register) for register in old_registers if register not in new_registers)
+            old_registers = [register for register in old_registers if register in new_registers]
         for register in old_registers:
             if register not in new_registers:
-                fail(f"release 3.0 has no register {'.'.join(s[0] for s in register[1] + ((register[0],),))} in {name}")
+                fail(f"{new} has no register {'.'.join(s[0] for s in register[1] + ((register[0],),))} in {name}")
         extra = sorted(item for item, _ in new_registers - set(old_registers))
-        print(f"lockstep: {name}: {len(old_registers)} registers of release 2.1 at "
+        if name in args.shared:
+            extra = sorted(register_name(register) for register in new_registers - set(old_registers))
+        print(f"lockstep: {name}: {len(old_registers)} registers of {old} at "
               f"{', '.join(p or TOP for p in old_paths[name])}"
-              + (f", not compared: {', '.join(extra)} (release 3.0 only)" if extra else ""))
+              + (f", not compared: {', '.join(extra)} ({new} only)" if extra else "")
+              + (f" and {', '.join(left_out)} ({old} only)" if left_out else ""))
         for path in old_paths[name]:
             for item, scope in old_registers:
                 checks.extend(compare_lines(path, item, scope, total))
@@ -251,7 +308,7 @@ def main():
     port_list = ",\n".join(f"  {direction} wire {width + ' ' if width else ''}{name}"
                            for direction, width, name in ports)
     lines = [
-        "// Abeam-CAL lockstep of release 3.0 against release 2.1",
+        f"// Abeam-CAL lockstep of {new} against {old}",
         "",
         "`timescale 1ns / 1ps",
         "",
@@ -267,7 +324,7 @@ def main():
     for _, width, name in outputs:
         lines.append(f"  wire {width + ' ' if width else ''}old_{name};")
     lines.append("")
-    for prefix, instance, target in ((NEW_PREFIX, "u_new", ""), (OLD_PREFIX, "u_old", "old_")):
+    for prefix, instance, target in ((args.new_prefix, "u_new", ""), (args.old_prefix, "u_old", "old_")):
         connections = ",\n".join(
             f"    .{name} ({target + name if direction == 'output' else name})" for direction, _, name in ports)
         lines += [f"  {prefix}{TOP} #(.NUM_CHANNELS(NUM_CHANNELS)) {instance} (", connections, "  );", ""]
@@ -282,17 +339,35 @@ def main():
         "  function automatic void differ(string name, string new_value, string old_value);",
         "    mismatches++;",
         "    if (mismatches == 1)",
-        "      $error(\"lockstep: first mismatch in cycle %0d at %0t: %s is %s in release 3.0 and %s in release 2.1\",",
+        f"      $error(\"lockstep: first mismatch in cycle %0d at %0t: %s is %s in {new} and %s in {old}\",",
         "             cycle, $time, name, new_value, old_value);",
         "    else if (mismatches <= 10)",
-        "      $display(\"lockstep: mismatch in cycle %0d: %s is %s in release 3.0 and %s in release 2.1\",",
+        f"      $display(\"lockstep: mismatch in cycle %0d: %s is %s in {new} and %s in {old}\",",
         "               cycle, name, new_value, old_value);",
         "  endfunction",
         "",
+    ]
+    if args.first_port:
+        lines += [
+            "  int hclk_cycle = 0;",
+            "  int port_mismatches = 0;",
+            "",
+            "  // Report the first mismatching output on its own, with the cycle of its clock",
+            "  function automatic void port_differ(string name, string clock, int count, string new_value,",
+            "                                      string old_value);",
+            "    port_mismatches++;",
+            "    if (port_mismatches == 1)",
+            f"      $error(\"lockstep: first port mismatch in %s cycle %0d at %0t: %s is %s in {new} and %s in {old}\",",
+            "             clock, count, $time, name, new_value, old_value);",
+            "    differ(name, new_value, old_value);",
+            "  endfunction",
+            "",
+        ]
+    lines += [
         "  initial begin",
-        "    $display(\"lockstep: comparing %0d outputs and %0d registers with release 2.1 in every cycle\", outputs,",
+        f"    $display(\"lockstep: comparing %0d outputs and %0d registers with {old} in every cycle\", outputs,",
         "             registers);",
-        "    $display(\"lockstep: release 3.0 at %0d channels, release 2.1 at %0d\", u_new.NUM_CHANNELS,",
+        f"    $display(\"lockstep: {new} at %0d channels, {old} at %0d\", u_new.NUM_CHANNELS,",
         "             u_old.NUM_CHANNELS);",
         "  end",
         "",
@@ -306,12 +381,18 @@ def main():
     for clock in ("clk", "hclk"):
         if clock == "hclk":
             lines += ["  end", "", "  always @(negedge hclk) begin"]
+            if args.first_port:
+                lines += ["    hclk_cycle++;"]
         for _, _, name in outputs:
             if (name in HCLK_OUTPUTS) != (clock == "hclk"):
                 continue
+            values = f"$sformatf(\"%h\", {name}), $sformatf(\"%h\", old_{name})"
+            count = "cycle" if clock == "clk" else "hclk_cycle"
+            report = (f"port_differ(\"output {name}\", \"{clock}\", {count}, {values});" if args.first_port
+                      else f"differ(\"output {name}\", {values});")
             lines += ["    compared++;",
                       f"    if ({name} !== old_{name})",
-                      f"      differ(\"output {name}\", $sformatf(\"%h\", {name}), $sformatf(\"%h\", old_{name}));"]
+                      f"      {report}"]
     lines += ["  end", "", "  // Compare the registers"]
     lines += checks
     lines += ["", "endmodule", ""]
