@@ -127,7 +127,12 @@ release-proof: $(RELEASE_RTL_DIR)/ready
 # LOCKSTEP_MODULES that release 2.1 has are compared in every cycle.
 # Release 2.1's RTL is rtl/ with tests/cases/lockstep/release_2_1.patch applied, so that the check needs no
 # history of the repository.
+# The four-SRAM derivative runs in lockstep with release 5.0 instead (below).
 LOCKSTEP_DIR := $(OWN_OUT)/lockstep
+
+.PHONY: lockstep lockstep-fail lockstep-patch lockstep-sums
+
+ifneq ($(GRADE),abeam_cal_4ram)
 LOCKSTEP_MODULES := abeam_cal cal_slot_ctrl cal_lane cal_delay_line cal_frac_filter cal_correlator
 LOCKSTEP_PATCH := tests/cases/lockstep/release_2_1.patch
 LOCKSTEP_OLD := $(LOCKSTEP_DIR)/release_2_1
@@ -143,8 +148,6 @@ lockstep_build = timeout $(OWN_CHECK_SECONDS) $(PYTHON) tests/lockstep.py --new 
 # $(call lockstep_runs,OUT,RUNS)
 lockstep_runs = $(foreach run,$(2),echo "lockstep: $(run) run"; \
 	$(call run_simulation,lockstep,$(call simulate_four_state,$(1)/new/*.v $(1)/old/*.v $(1)/lockstep.sv $(LOCKSTEP_LEVEL_TOP) $(SRAM_MODELS) $(OWN_BENCH) tests/lockstep_tb.sv +define+CAL_INSTANCE=$(CAL_INSTANCE),$(CELL_MODELS),lockstep_tb,$(call bench_args,$(run))),$(1)/$(run).log,LOCKSTEP);)
-
-.PHONY: lockstep lockstep-fail lockstep-patch
 
 $(LOCKSTEP_OLD)/ready: $(OWN_RTL) $(LOCKSTEP_PATCH)
 	@rm -rf $(@D)
@@ -179,6 +182,95 @@ lockstep-fail: $(LOCKSTEP_INPUTS)
 		$(call lockstep_build,$(LOCKSTEP_DIR)/$(mutant)/rtl,$(LOCKSTEP_DIR)/$(mutant)) > $(LOCKSTEP_DIR)/$(mutant)/build.log || { cat $(LOCKSTEP_DIR)/$(mutant)/build.log; exit 1; }; \
 		$(call expect_failure,lockstep $(mutant),$(call lockstep_runs,$(LOCKSTEP_DIR)/$(mutant),$(BENCH_RUNS)),$(LOCKSTEP_MESSAGE_$(mutant)),$(LOCKSTEP_DIR)/$(mutant)/check.log);)
 	@echo "lockstep-fail: PASS, every mutant is caught"
+
+else
+# The four-SRAM derivative in lockstep with abeam_cal of release 5.0, on every bench run, record_wait and
+# row_halves
+# Both take the same inputs, and the bench sees the derivative. Every output is compared in every cycle of its
+# clock, and every register of the modules that both have unchanged. Left out are cal_history's bank and lane
+# input registers, which differ by design, the SRAM wrappers, and cal_est_seq, whose register arrays the
+# script cannot read.
+# Release 5.0's RTL is rtl/*.v, held to the sums in tests/cases/lockstep/release_5_0.sha256, so that the check
+# needs no history of the repository.
+LOCKSTEP_RELEASE := 75eee4d
+LOCKSTEP_SUMS := tests/cases/lockstep/release_5_0.sha256
+LOCKSTEP_RELEASE_RTL := $(sort $(wildcard rtl/*.v))
+LOCKSTEP_MODULES := abeam_cal cal_ahb_bridge cal_ahb_slave cal_coef_bank cal_complex_gain cal_correlator cal_csr \
+	cal_delay_line cal_est_cordic cal_est_mac cal_est_regfile cal_estimator cal_frac_filter cal_lane cal_pipe \
+	cal_pn_gen cal_reset_sync cal_slot_ctrl cal_sram_128x64 cal_sram_256x32 cal_sync
+LOCKSTEP_RUNS := $(BENCH_RUNS) record_wait row_halves
+LOCKSTEP_LEVEL_TOP := $(filter %/$(DESIGN_TOP).v,$(OWN_RTL))
+# Release 5.0's history banks take the corrected 256x64 model.
+LOCKSTEP_MODELS := $(SRAM_MODELS) $(OWN_MODELS)/fakeram_256x64.v
+LOCKSTEP_INPUTS := tests/lockstep.py tests/lockstep_tb.sv $(LOCKSTEP_SUMS) $(LOCKSTEP_MODELS) $(CELL_MODELS) $(OWN_BENCH) \
+	$(LOCKSTEP_LEVEL_TOP) $(foreach run,$(LOCKSTEP_RUNS),$(OWN_CASE_DIR)/$(call bench_case,$(run))/stim.hex)
+
+# $(call lockstep_build,RTL,OUT)
+lockstep_build = timeout $(OWN_CHECK_SECONDS) $(PYTHON) tests/lockstep.py --new $(1) --old $(LOCKSTEP_RELEASE_RTL) \
+	--old-sums $(LOCKSTEP_SUMS) --modules $(LOCKSTEP_MODULES) --shared cal_history --new-name $(DESIGN_TOP) \
+	--old-name "release 5.0" --new-prefix d4_ --old-prefix r50_ --first-port --out $(2)
+
+# $(call lockstep_run,OUT,RUN,SRAM_MODELS)
+lockstep_run = $(call run_simulation,lockstep,$(call simulate_four_state,$(1)/new/*.v $(1)/old/*.v $(1)/lockstep.sv \
+	$(LOCKSTEP_LEVEL_TOP) $(3) $(OWN_BENCH) tests/lockstep_tb.sv +define+CAL_INSTANCE=$(CAL_INSTANCE),$(CELL_MODELS),lockstep_tb,$(call bench_args,$(2))),$(1)/$(2).log,LOCKSTEP)
+
+# Add up the cycles and comparisons of the runs' logs
+# $(call lockstep_counts,LOGS)
+lockstep_counts = cat $(1) | sed -n 's/^lockstep: .* run, \([0-9]*\) cycles, \([0-9]*\) comparisons, 0 mismatches$$/\1 \2/p' \
+	| awk '{ cycles += $$1; comparisons += $$2; runs++ } END { printf "%d runs, %d cycles, %d comparisons", runs, cycles, comparisons }'
+
+lockstep: $(LOCKSTEP_INPUTS)
+	@mkdir -p $(LOCKSTEP_DIR)
+	@echo "lockstep: $(DESIGN_TOP) against release 5.0, the wrapper at $(CAL_INSTANCE)"
+	@$(call lockstep_build,$(OWN_RTL),$(LOCKSTEP_DIR)/design)
+	@start=$$(date +%s); $(foreach run,$(LOCKSTEP_RUNS),echo "lockstep: $(run) run"; $(call lockstep_run,$(LOCKSTEP_DIR)/design,$(run),$(LOCKSTEP_MODELS));) \
+	echo "lockstep: PASS, $$($(call lockstep_counts,$(foreach run,$(LOCKSTEP_RUNS),$(LOCKSTEP_DIR)/design/$(run).log))) in $$(( $$(date +%s) - start )) s without a mismatch"
+
+# Write the sums from the repository's history
+lockstep-sums:
+	@rm -rf $(LOCKSTEP_DIR)/release_5_0
+	@mkdir -p $(LOCKSTEP_DIR)/release_5_0
+	@git archive $(LOCKSTEP_RELEASE) rtl | tar -x -C $(LOCKSTEP_DIR)/release_5_0
+	@{ echo "# Release 5.0's RTL, rtl/*.v of $(LOCKSTEP_RELEASE): make lockstep-sums GRADE=$(GRADE) wrote this file with sha256sum."; \
+		cd $(LOCKSTEP_DIR)/release_5_0 && sha256sum rtl/*.v; } > $(LOCKSTEP_SUMS)
+	@echo "lockstep-sums: $$(grep -vc '^#' $(LOCKSTEP_SUMS)) files of $(LOCKSTEP_RELEASE) in $(LOCKSTEP_SUMS)"
+
+# Bad inputs
+# The release's copy takes the derivative's cal_history.v. half_select returns the other half of the row to a
+# host read, grant_early grants the estimator's read in a cycle of a dump write to its lane, and kit_model
+# takes the kit's model of the 256x128 macro, which ORs a written word into the old one. Each mutant runs on
+# every run, and the runs that catch it are listed in caught.txt.
+LOCKSTEP_MUTANTS := lockstep4_half_select lockstep4_grant_early lockstep4_kit_model
+LOCKSTEP_RTL_lockstep4_half_select := $(LOCKSTEP_DIR)/lockstep4_half_select/rtl
+LOCKSTEP_RTL_lockstep4_grant_early := $(LOCKSTEP_DIR)/lockstep4_grant_early/rtl
+LOCKSTEP_RTL_lockstep4_kit_model := $(OWN_RTL)
+LOCKSTEP_MODELS_lockstep4_kit_model := $(patsubst $(OWN_MODELS)/$(HISTORY_MACRO).v,$(KIT_VERILOG)/$(HISTORY_MACRO).v,$(LOCKSTEP_MODELS))
+LOCKSTEP_CAUGHT := lockstep: first port mismatch in
+
+# $(call lockstep_mutant,MUTANT): every run on the mutant, passing when a port mismatch stops one
+lockstep_mutant = dir=$(LOCKSTEP_DIR)/$(1); caught=""; \
+	$(call lockstep_build,$(LOCKSTEP_RTL_$(1)),$$dir) > $$dir/build.log || { cat $$dir/build.log; exit 1; }; \
+	$(foreach run,$(LOCKSTEP_RUNS),if ( $(call lockstep_run,$(LOCKSTEP_DIR)/$(1),$(run),$(or $(LOCKSTEP_MODELS_$(1)),$(LOCKSTEP_MODELS))) ) > /dev/null 2>&1; then :; \
+		elif grep -q '$(LOCKSTEP_CAUGHT)' $$dir/$(run).log; then caught="$$caught $(run)"; \
+		else echo "lockstep-fail: $(1) stops the $(run) run without a port mismatch, see $$dir/$(run).log"; exit 1; fi;) \
+	[ -n "$$caught" ] || { echo "lockstep-fail: $(1) passed every run, see $$dir"; exit 1; }; \
+	echo "$(1):$$caught" >> $(LOCKSTEP_DIR)/caught.txt; set -- $$caught; \
+	echo "lockstep-fail: $(1) is caught by $$(echo $$caught | wc -w) of $(words $(LOCKSTEP_RUNS)) runs:$$caught"; \
+	echo "lockstep-fail: $(1), $$1 run: $$(grep -m1 '$(LOCKSTEP_CAUGHT)' $$dir/$$1.log)"
+
+lockstep-fail: $(LOCKSTEP_INPUTS)
+	@rm -rf $(LOCKSTEP_DIR)/changed_release $(LOCKSTEP_DIR)/caught.txt
+	@mkdir -p $(LOCKSTEP_DIR)/changed_release
+	@cp $(LOCKSTEP_RELEASE_RTL) $(LOCKSTEP_DIR)/changed_release/
+	@cp $(filter %/cal_history.v,$(OWN_RTL)) $(LOCKSTEP_DIR)/changed_release/
+	@$(call expect_failure,lockstep sums,$(PYTHON) tests/lockstep.py --new $(OWN_RTL) --old $(LOCKSTEP_DIR)/changed_release \
+		--old-sums $(LOCKSTEP_SUMS) --old-name "release 5.0" --modules abeam_cal --out $(LOCKSTEP_DIR)/changed_release/out,lockstep: FAIL.*cal_history.v is not release 5.0,$(LOCKSTEP_DIR)/changed_release/check.log)
+	@$(foreach mutant,$(filter-out lockstep4_kit_model,$(LOCKSTEP_MUTANTS)),$(call patched_rtl,lockstep $(mutant),$(OWN_CASES)/$(mutant).patch,$(LOCKSTEP_DIR)/$(mutant));)
+	@rm -rf $(LOCKSTEP_DIR)/lockstep4_kit_model
+	@mkdir -p $(LOCKSTEP_DIR)/lockstep4_kit_model
+	@start=$$(date +%s); $(foreach mutant,$(LOCKSTEP_MUTANTS),$(call lockstep_mutant,$(mutant));) \
+	echo "lockstep-fail: PASS, every mutant is caught, in $$(( $$(date +%s) - start )) s"
+endif
 
 # ECO: a copy of the sources with the patches of eco/, for an ECO of the routed layout
 # The copy holds its own cases, which the ECO's own checks read (ECO_OWN).
