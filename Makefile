@@ -272,6 +272,27 @@ lockstep-fail: $(LOCKSTEP_INPUTS)
 	echo "lockstep-fail: PASS, every mutant is caught, in $$(( $$(date +%s) - start )) s"
 endif
 
+# Corrected SRAM models against the kit's
+# A word written over another must read back as written, and so must zero written over all ones. The kit's
+# models OR a written word into the old one, so each fails in place of its corrected copy.
+SRAM_MODEL_DIR := $(OWN_OUT)/sram_model
+SRAM_MODEL_MACROS := fakeram_256x128 fakeram_256x64 fakeram7_256x32
+SRAM_MODEL_FILES := $(foreach macro,$(SRAM_MODEL_MACROS),$(OWN_MODELS)/$(macro).v)
+
+# $(call sram_model_run,MODELS,LOG)
+sram_model_run = $(call run_simulation,sram-model,$(call simulate_four_state,$(1) tests/sram_model_tb.sv,,sram_model_tb,),$(2),SRAM_MODEL)
+
+.PHONY: sram-model-check sram-model-check-fail
+
+sram-model-check: $(SRAM_MODEL_FILES) tests/sram_model_tb.sv
+	@mkdir -p $(SRAM_MODEL_DIR)
+	@$(call sram_model_run,$(SRAM_MODEL_FILES),$(SRAM_MODEL_DIR)/corrected.log)
+	@echo "sram-model-check: PASS, $(words $(SRAM_MODEL_MACROS)) corrected models"
+
+sram-model-check-fail: $(SRAM_MODEL_FILES) tests/sram_model_tb.sv
+	@$(foreach macro,$(SRAM_MODEL_MACROS),$(call expect_failure,sram-model $(macro),$(call sram_model_run,$(patsubst $(OWN_MODELS)/$(macro).v,$(KIT_VERILOG)/$(macro).v,$(SRAM_MODEL_FILES)),$(SRAM_MODEL_DIR)/kit_$(macro).log),sram-model: $(macro) word 5a reads .* after two writes,$(SRAM_MODEL_DIR)/kit_$(macro).check);)
+	@echo "sram-model-check-fail: PASS, the kit's model of each macro fails"
+
 # ECO: a copy of the sources with the patches of eco/, for an ECO of the routed layout
 # The copy holds its own cases, which the ECO's own checks read (ECO_OWN).
 ECO_SRC := build/eco/patched
