@@ -78,6 +78,18 @@ slack-classes:
 	@$(PYTHON) flow/slack_classes.py $(FLOW_DIR)/reports/$(SLACK_STAGE)_endpoints.tsv --limit $(SLACK_LIMIT_PS) $(if $(DESIGN_PREFIX),--prefix $(DESIGN_PREFIX)) \
 		--title "$(FLOW_RUN) at $(SLACK_STAGE), clk at $(CORE_PERIOD_PS) ps, SS" | tee $(FLOW_DIR)/reports/$(SLACK_STAGE)_classes.txt
 
+# The SRAM derate on each history macro's read data arc, on the final layout with the sign-off extraction at SS
+DERATE_REPORT := $(FLOW_DIR)/reports/derate_history.txt
+.PHONY: derate-report
+
+derate-report:
+	@test -s $(FLOW_DIR)/9_final.odb || { echo "derate: no $(FLOW_DIR)/9_final.odb"; exit 1; }
+	@test -s $(SIGNOFF_OUT)/parasitics/SS.spef || { echo "derate: no $(SIGNOFF_OUT)/parasitics/SS.spef"; exit 1; }
+	@env DERATE_ODB=$(FLOW_DIR)/9_final.odb DERATE_SPEF=$(SIGNOFF_OUT)/parasitics/SS.spef DERATE_REPORT=$(DERATE_REPORT) \
+		$(call run_layout,flow/derate_report.tcl,$(FLOW_DIR)/derate_report.log)
+	@grep -E '^(SRAM|  u_)' $(DERATE_REPORT)
+	@grep -E 'rd_out\[0\] \(fakeram' $(DERATE_REPORT)
+
 # Cells and area by unit of the synthesized netlist against the 16-channel block's
 UNIT_CELLS_BASE ?= build/flow/channels16/synth/synth.v
 
