@@ -263,7 +263,7 @@ lockstep-fail: $(LOCKSTEP_INPUTS)
 	@mkdir -p $(LOCKSTEP_DIR)/changed_release
 	@cp $(LOCKSTEP_RELEASE_RTL) $(LOCKSTEP_DIR)/changed_release/
 	@cp $(filter %/cal_history.v,$(OWN_RTL)) $(LOCKSTEP_DIR)/changed_release/
-	@$(call expect_failure,lockstep sums,$(PYTHON) tests/lockstep.py --new $(OWN_RTL) --old $(LOCKSTEP_DIR)/changed_release \
+	@$(call expect_failure,lockstep sums,timeout $(OWN_CHECK_SECONDS) $(PYTHON) tests/lockstep.py --new $(OWN_RTL) --old $(LOCKSTEP_DIR)/changed_release \
 		--old-sums $(LOCKSTEP_SUMS) --old-name "release 5.0" --modules abeam_cal --out $(LOCKSTEP_DIR)/changed_release/out,lockstep: FAIL.*cal_history.v is not release 5.0,$(LOCKSTEP_DIR)/changed_release/check.log)
 	@$(foreach mutant,$(filter-out lockstep4_kit_model,$(LOCKSTEP_MUTANTS)),$(call patched_rtl,lockstep $(mutant),$(OWN_CASES)/$(mutant).patch,$(LOCKSTEP_DIR)/$(mutant));)
 	@rm -rf $(LOCKSTEP_DIR)/lockstep4_kit_model
