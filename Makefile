@@ -50,12 +50,19 @@ help:
 	@echo "make landing-check-fail  landing-check on its bad records"
 	@echo "make hold-check   release 3.0's operand hold assertions on every bench run"
 	@echo "make hold-check-fail  hold-check on RTL that reads the operands as release 2.1 did"
-	@echo "make lockstep     release 3.0 against release 2.1, outputs and registers in every cycle"
-	@echo "make lockstep-fail  lockstep on RTL with one register changed in a few cycles"
+	@echo "make lockstep     release 3.0 against release 2.1, outputs and registers in every cycle; at abeam_cal_4ram"
+	@echo "                  the derivative against release 5.0's abeam_cal, outputs in every cycle and shared registers"
+	@echo "make lockstep-fail  lockstep on RTL with one register changed in a few cycles, or at abeam_cal_4ram on the"
+	@echo "                  derivative's mutants and the kit's SRAM model"
+	@echo "make lockstep-sums  the sha256 sums of release 5.0's rtl/*.v that the four-SRAM lockstep holds rtl/ to"
+	@echo "make sram-model-check  the corrected SRAM models write a word over another (sram-model-check-fail: the kit's)"
 	@echo "make rules-check  the history's bank order and four load rules on every bench run, record_wait first"
 	@echo "make rules-check-fail  rules-check on RTL copies of the sign-off command's surviving mutants"
 	@echo "make cordic-proof  proof that the fetch gate's CORDIC term never decides the gate (cordic-proof-fail: its bad copy)"
 	@echo "make slack-classes  setup slack by path class at placement or the tree (SLACK_STAGE=place or cts)"
+	@echo "make congestion-map  global-route track use at placement (CONGESTION_STAGE=place or cts), by SRAM channel"
+	@echo "make derate-report  the SRAM derate on each history macro's read arc on the final layout"
+	@echo "make lef-compare  the level's LEF against abeam_cal's (lef-compare-fail: its bad inputs)"
 	@echo "make port-offsets  the port registers' offsets from the mean clock arrival on the final layout"
 	@echo "make ci           what continuous integration runs"
 
@@ -366,7 +373,9 @@ signoff-run: layout
 
 # The proof of the fetch gate's CORDIC term is on cal_est_seq with free inputs, the same unit at every
 # level, so it runs once, with the derivative whose draw it answers.
-OWN_PROOFS_abeam_cal_12ch := cordic-proof cordic-proof-fail
+OWN_LEVEL_CHECKS_abeam_cal_12ch := cordic-proof cordic-proof-fail
+# The four-SRAM derivative is a drop-in for abeam_cal, so its LEF is compared with abeam_cal's.
+OWN_LEVEL_CHECKS_abeam_cal_4ram := lef-compare lef-compare-fail
 
 signoff-base: layout views
 	@status=0; \
@@ -374,7 +383,8 @@ signoff-base: layout views
 	$(MAKE) --no-print-directory views-checks-fail || status=1; \
 	$(MAKE) --no-print-directory -k own-checks own-checks-fail landing-check-fail full-scan-fail $(OWN_PIN_CHECK)-fail \
 		spare-distance spare-distance-fail hold-check hold-check-fail lockstep lockstep-fail rules-check rules-check-fail \
-		$(OWN_PROOFS_$(GRADE)) $(OWN_LAYOUT) || status=1; \
+		sram-model-check sram-model-check-fail \
+		$(OWN_LEVEL_CHECKS_$(GRADE)) $(OWN_LAYOUT) || status=1; \
 	echo "signoff: $(FLOW_RUN): sign-off command and own checks $$( [ $$status = 0 ] && echo passed || echo FAILED )"; \
 	exit $$status
 

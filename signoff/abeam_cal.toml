@@ -60,6 +60,14 @@ files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
 defines = { BENCH_DESIGN = "abeam_cal", BENCH_CASES = "tests/cases" }
 plusargs = ["+test=record_wait"]
 
+# Host reads of both halves of one lane 1 row, each meeting a dump's record write to lane 1 and the
+# estimator's record read of that lane in the same cycle
+[[extra_bench]]
+top = "abeam_cal_tb"
+files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
+defines = { BENCH_DESIGN = "abeam_cal", BENCH_CASES = "tests/cases" }
+plusargs = ["+test=row_halves"]
+
 # Committed hand-off views (make views-commit) against the ones that make views builds from the run
 [[rebuilt]]
 committed = "views/abeam_cal/abeam_cal.lef"

@@ -61,6 +61,14 @@ files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
 defines = { BENCH_DESIGN = "abeam_cal", BENCH_CASES = "tests/cases/abeam_cal_1g2" }
 plusargs = ["+test=record_wait +period_ns=0.833"]
 
+# Host reads of both halves of one lane 1 row, each meeting a dump's record write to lane 1 and the
+# estimator's record read of that lane in the same cycle
+[[extra_bench]]
+top = "abeam_cal_tb"
+files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
+defines = { BENCH_DESIGN = "abeam_cal", BENCH_CASES = "tests/cases/abeam_cal_1g2" }
+plusargs = ["+test=row_halves +period_ns=0.833"]
+
 # Committed hand-off views (make views-commit) against the ones that make views builds from the run
 [[rebuilt]]
 committed = "views/abeam_cal_1g2/abeam_cal.lef"

@@ -61,6 +61,14 @@ files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
 defines = { BENCH_DESIGN = "abeam_cal_4ram", BENCH_CASES = "tests/cases" }
 plusargs = ["+test=record_wait"]
 
+# Host reads of both halves of one lane 1 row, each meeting a dump's record write to lane 1 and the
+# estimator's record read of that lane in the same cycle
+[[extra_bench]]
+top = "abeam_cal_tb"
+files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
+defines = { BENCH_DESIGN = "abeam_cal_4ram", BENCH_CASES = "tests/cases" }
+plusargs = ["+test=row_halves"]
+
 # Clock domain crossings
 # The derivative's registers lie inside its instance of abeam_cal, u_cal, as the 16-channel block's do at the top.
 
