@@ -62,6 +62,7 @@ help:
 	@echo "make slack-classes  setup slack by path class at placement or the tree (SLACK_STAGE=place or cts)"
 	@echo "make congestion-map  global-route track use at placement (CONGESTION_STAGE=place or cts), by SRAM channel"
 	@echo "make derate-report  the SRAM derate on each history macro's read arc on the final layout"
+	@echo "make ir-near      the sign-off drop analysis's worst drop at and around each SRAM"
 	@echo "make lef-compare  the level's LEF against abeam_cal's (lef-compare-fail: its bad inputs)"
 	@echo "make port-offsets  the port registers' offsets from the mean clock arrival on the final layout"
 	@echo "make ci           what continuous integration runs"

@@ -90,6 +90,15 @@ derate-report:
 	@grep -E '^(SRAM|  u_)' $(DERATE_REPORT)
 	@grep -E 'rd_out\[0\] \(fakeram' $(DERATE_REPORT)
 
+# The static drop at each SRAM's supply pins and at the cells within 5 um of it, from the sign-off command's
+# drop analysis of the final layout
+IR_NEAR_REPORT := $(FLOW_DIR)/reports/ir_near_srams.txt
+.PHONY: ir-near
+
+ir-near:
+	@$(PYTHON) signoff/scripts/ir_near.py --def $(FLOW_DIR)/final.def $(addprefix --lef ,$(CONGESTION_LEFS)) \
+		--ir $(SIGNOFF_OUT)/ir --out $(IR_NEAR_REPORT)
+
 # Cells and area by unit of the synthesized netlist against the 16-channel block's
 UNIT_CELLS_BASE ?= build/flow/channels16/synth/synth.v
 
