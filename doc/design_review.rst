@@ -65,6 +65,18 @@ slots 6 and 7, the bits and registers of channels 12 to 15, partial load with
 drop with the same SRAM estimates in the smaller core. It recomputed the
 outline from the rule of section "Floorplan" and found it right.
 
+Row DR-22 comes from a review of the four-SRAM derivative's plan
+("Abeam-CAL specification", section "Derivative: four SRAMs"), made before
+its RTL was written, from the requirements, the plan with its limits, the
+history unit's RTL, the SRAM wrappers, the floorplan, grid and constraint
+scripts, the interface's access rules and the kit's views of both macros. It
+worked a dump write, an estimator read and host reads of both halves of one
+row meeting in one cycle, the macro placed in R0 and in MY at the edge
+column, the SRAM area from the LEF and from the Liberty, the derate on a
+macro that no name list holds, the route from the logic to the edge column
+through the inner column, the current of the M5 straps over a history macro,
+and the time of a fourth CI group. It found no serious fault.
+
 .. list-table::
    :header-rows: 1
    :widths: 6 34 8 30 22
@@ -431,3 +443,44 @@ outline from the rule of section "Floorplan" and found it right.
        cycles at 12 channels (2,066 at 16) that ends inside a pass, whose
        ``dump_done`` is dropped with the overrun. R3, R4, R9: ``make
        unit-cells``, none needed otherwise.
+   * - DR-22
+     - The four-SRAM derivative's plan. Q-1: the plan allowed the SRAMs in
+       R0 or MY, and MY puts all 267 pins of an edge-column macro on its
+       east side, 0.4 um from the core edge and inside its halo, where no
+       route reaches them. Q-2: the macro was called two banks stacked, at
+       1,376 um2, which is its Liberty area; the floorplan counts the LEF,
+       1,404.5 um2, and the LEF is one bank. Q-3: the 10% derate on SRAMs
+       with only a typical view was applied by a list of macro names, which
+       matches no history macro of the derivative, which would then be timed
+       at 5%. Q-4: the edge column's history macro was said to be reached
+       past the inner column's free end, but the columns span the core's
+       height, and the route is the gap of about 42 um between the inner
+       column's macros, or over them on M6, carrying the read bus, address
+       and controls as well as the write bus. Q-5: the straps to the history
+       macros were said to carry twice a bank's current. Q-6: a fourth CI
+       group had no time estimate.
+     - low (Q-1 to Q-6)
+     - Q-1: R0 only, in the base plan too. Q-2: the plan gives the LEF area,
+       exactly twice the 256x64's, so the SRAM area and the outline are
+       unchanged. Q-3: the constraints select every SRAM by query, as the
+       instances whose Liberty cell is a memory, so one file serves all four
+       levels. Q-4: the plan names the gap and counts about 405 nets there,
+       against 416 in ``abeam_cal``'s edge channel. Q-5: the plan says that
+       the density is unchanged (8 mW over 1,404.5 um2 is 4 mW over 702
+       um2, and the M5 straps tie to M6 every 5.4 um) and still asks for the
+       drop near each history macro. Q-6: the plan expects 2 to 4 minutes
+       more, measured at the first landing.
+     - Q-1: the floorplan check's orientation rule at every level, with its
+       bad input ``sram_mirrored`` (``u_state`` in MY), and the sign-off
+       command's ``macros`` and ``grid``. Q-2: the utilization of the floorplan
+       check and of ``make utilization`` at the derivative, which count
+       3,521.2 um2 of SRAMs from the LEF (53.97% in the flow's summary of the
+       first routed pass). Q-3: the sign-off command's ``sdc`` check
+       of the derates at ``abeam_cal_4ram``, and ``make derate-report``,
+       whose timing report gives each history macro's 218.0 ps read arc at
+       239.8 ps late and 196.2 ps early at SS. Q-4: ``make congestion-map``
+       at placement, which counts 405 nets on the edge column's SRAMs
+       against 416 and the track use in the gap and the channel. Q-5: ``make
+       ir-near``, the drop at and around each history macro against
+       ``abeam_cal``'s. Q-6: the time of CI at the first landing (runs,
+       "Release 6.0").

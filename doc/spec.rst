@@ -1117,3 +1117,138 @@ Partial load is expected to miss the limit of 60% for the cause that the
 input and output stages, the code generator and the port buffers draw alike
 in both loaded runs. The derivative lists the miss as a pending item of its
 own, with its measured figure and its cause by unit.
+
+Derivative: four SRAMs
+----------------------
+
+``abeam_cal_4ram`` is ``abeam_cal`` for an SoC whose memory set has a 256x128
+macro. It keeps the history in two ``fakeram_256x128`` macros, one a lane, in
+place of the four 256x64 banks, so the block has four SRAMs. It is a drop-in
+for ``abeam_cal`` at 1.0 GHz: the function at every port in every cycle
+(``ID`` included, ``0xCA1B0310``), 16 channels, the dump of 8,192 cycles, the
+latency of 7 cycles, the register map and AHB history map, the pins with
+their order, edges and layers, the outline of 132.894 x 172.800 um, the scan
+ports and chains, the clocks, uncertainties, derates and port budgets are
+those of ``abeam_cal``. The macro, its netlists, GDS, LEF and Liberty are
+named ``abeam_cal_4ram``.
+
+Its top, ``rtl/derivative/abeam_cal_4ram.v``, has the ports of ``abeam_cal``
+and instantiates ``abeam_cal`` with 16 channels as ``u_cal``. Its file list
+takes the history unit and the macro wrapper from
+``rtl/derivative/four_sram/`` in place of ``rtl/cal_history.v`` and
+``rtl/cal_sram_256x64.v``. The derivative's ``cal_history`` differs from the
+four-bank unit only in its macro input registers, its macros and the source
+of the dump number. A shared unit with a parameter would have renamed the
+registers of the three released levels inside a generate block and changed
+their netlists, so the released files are left as they are and the two
+history units stand side by side.
+
+History organisation
+~~~~~~~~~~~~~~~~~~~~
+
+The record of lane l's slot s in dump d is the 128-bit word at address
+``{d[4:0], s[2:0]}`` of ``u_history.u_hist_lane<l>``. A dump write and an
+estimator read take the whole word, as they took both banks of the lane
+before. The AHB history map is unchanged. AHB bank b is bits
+``[64(b mod 2) +: 64]`` of lane b/2's word, so a host read of either half
+reads the whole word and the unit returns the half that the address selects.
+
+=============== ================== =========================================
+AHB bank        four-bank block    four-SRAM derivative
+=============== ================== =========================================
+0               ``u_hist0``        ``u_hist_lane0`` bits [63:0]
+1               ``u_hist1``        ``u_hist_lane0`` bits [127:64]
+2               ``u_hist2``        ``u_hist_lane1`` bits [63:0]
+3               ``u_hist3``        ``u_hist_lane1`` bits [127:64]
+=============== ================== =========================================
+
+Arbitration
+~~~~~~~~~~~
+
+The four-bank unit already arbitrates by lane. A dump write of lane l holds
+off the estimator's read of lane l and a host read of either of its banks,
+and an estimator read waiting for lane l holds off host reads of both its
+banks. So in any cycle a lane's banks serve at most one of a dump write, an
+estimator read and a host read, and they serve it in both banks at once or
+in one of them. One single-port macro a lane therefore serves the same
+request in the same cycle, and every outcome of "Abeam-CAL interface",
+section "Where requests meet", keeps its order and its cycles. Only the
+second bank's read register loads on a host read where it did not before,
+and nothing reads it until the next read of that lane.
+
+The lockstep run of the derivative against ``abeam_cal`` compares every
+output port in every cycle of every bench case, of ``record_wait`` and of
+``row_halves``, in which host reads of both halves of one row meet a dump
+write and an estimator read of that lane in the same cycle.
+
+Wrapper and model
+~~~~~~~~~~~~~~~~~
+
+``cal_sram_256x128`` is ``cal_sram_256x64`` at 128 bits. The macro's clock
+passes an ICG whose enable is the chip enable flop, the read data register
+loads through a second ICG only in the cycle after a read, and both gates
+take ``scan_en`` as their test enable, so shift clocks both registers and
+the macro as in ``cal_sram_256x64``. The kit's simulation model of
+``fakeram_256x128`` ORs a written word into the old one, as the 256x64's
+does. The project's own simulations take a copy in which a write replaces
+the word (``make sram-model-check``). The sign-off command's bench runs the
+kit's model, as it does at the other levels.
+
+The kit's Liberty of the macro has only a typical view, with the 256x64's
+clock to output of 218 ps. The constraints select the SRAMs by query, as the
+instances whose Liberty cell is a memory, so the 10% derate reaches both
+history macros: ``make derate-report`` shows their read arc at 239.8 ps late
+and 196.2 ps early at SS.
+
+Floorplan, grid and drop
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline, the core, the pins and the grid are those of ``abeam_cal``. The
+macro's LEF is 16.72 x 84 um (1,404.5 um2), exactly twice the 256x64's, so
+the SRAM area stays 3,521.2 um2. Its 267 pins all lie on its west edge on M4,
+from the bottom to 83.6 um.
+
+The SRAMs stand in two columns at the east edge in R0, each with its 10 um
+pin channel on the west side and a halo of 2 um. MY would turn an edge
+macro's pins toward the core edge, where no route reaches them. Each column
+holds one history macro in its lane's half:
+
+======== ================ ============= ====================================
+column   SRAM             position      reason
+======== ================ ============= ====================================
+inner    ``u_hist_lane0`` north         lane 0's records come from the north-west
+inner    ``u_table``      south         read by the estimator
+edge     ``u_state``      north         read by the estimator and the AHB bridge
+edge     ``u_hist_lane1`` south         lane 1's records come from the south-west
+======== ================ ============= ====================================
+
+The inner column is 126 um tall, so a gap of 42.5 um opens between its
+macros, and lane 1's 405 nets to the edge column pass through it, or over
+the inner macros on M5 to M7, against the 416 nets of ``abeam_cal``'s edge
+channel. The other arrangement, with ``u_table`` over ``u_hist_lane1`` in the
+inner column, was tried at placement and dropped (runs, "Release 6.0").
+
+The grid's M5 straps tie to the macros' M4 supply pins as before. The drop
+analysis takes each history macro at 8 mW, since dump writes and estimator
+reads reach both halves of a lane together. That is the density of a 256x64
+bank at 4 mW (8 mW over 1,404.5 um2), and the M5 straps over a macro tie to
+M6 every 5.4 um, so each strap segment carries what it did and the drop near
+the history macros should stay near ``abeam_cal``'s.
+
+Cells and power
+~~~~~~~~~~~~~~~
+
+The plan expects the cells of ``abeam_cal`` (43,210 synthesized and 47,433
+placed in release 5.0). The history loses 22 flops (the ``ce``, ``we``,
+``addr`` and read flags of two banks) and 6 clock gates. The first synthesis
+of the derivative gave 43,764 cells, 554 more: the history has 98 fewer, and
+synthesis mapped the estimator's register file into 521 more, smaller cells
+(``make unit-cells``, area 1.026 times ``abeam_cal``'s), while the total
+standard-cell area is within 0.1%.
+
+The SRAMs draw about what they drew. A dump write or an estimator read
+clocked both banks of a lane and now clocks one macro of the same clock
+energy, but such accesses come a few dozen times a dump. Full load, idle
+and partial load are expected at ``abeam_cal``'s figures, 13.355 mW, 9.8%
+and 63.8%, so partial load misses its limit of 60% for ``abeam_cal``'s cause
+and joins the pending row with its own figure.
