@@ -318,7 +318,7 @@ and the time of a fourth CI group. It found no serious fault.
        than the cell itself, and its report gives the longest new connection.
        R5: the interface says to clear bit 4 with ``ZERO_FILL`` after a core
        reset.
-     - R1: ``equiv`` and ``rtl`` of ``signoff/abeam_cal_eco.toml`` at tag v2.1, and its
+     - R1: ``equiv`` and ``rtl`` of ``signoff/abeam_cal_eco.toml`` at commit 569daf2, and its
        fault ``swapped_read_select`` (address bit 2 of the read select in the
        wrong polarity), which ``equiv`` fails. R2: ``eco_splice.py --check``
        (components byte for byte) and the frozen check's ``base_layers`` with

@@ -402,7 +402,7 @@ Release 1.1
 -----------
 
 Release 1.1 is release 1.0 changed by a functional ECO on its routed layout
-("Abeam-CAL ECO flow"), rebuilt from the commit tagged ``v1.1``. ``make eco-views`` writes its views in the
+("Abeam-CAL ECO flow"), rebuilt from commit 9f7a054. ``make eco-views`` writes its views in the
 same way into ``build/flow/eco/views/``, ``make eco-layout`` its GDS
 (``build/flow/eco/final.gds``) and ``make signoff`` its power reports
 (``build/own/eco/power``). The views of release 1.0 are kept beside them, so

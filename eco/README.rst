@@ -13,13 +13,13 @@ The scripts serve a later ECO on release 3.0's routed base, whose spare
 cells are placed by the same method. Release 2.1 was made this way (the
 zero-fill interrupt on the base layout of release 2.0's function), and its
 patches, change script, signals, sign-off configuration and fault live at
-the commit tagged ``v2.1``. Release 3.0 carries that function in its
+commit 569daf2. Release 3.0 carries that function in its
 sources, so this folder holds no patch, and ``make signoff`` signs off the
 base alone. A new ECO adds its patches, ``NAME.tcl`` and ``NAME.signals``
 here and its configuration as ``signoff/abeam_cal_eco.toml``, on the limits
 of ``signoff/abeam_cal_eco.limits.toml``, and is signed off with
 ``make signoff-eco ECO_NAME=NAME``. Release 1.1's ECO, which added cells,
-rebuilds from the commit tagged ``v1.1``.
+rebuilds from commit 9f7a054.
 
 Files of an ECO
 ---------------

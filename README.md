@@ -24,7 +24,7 @@ on the east side. The 1.0 GHz grade's layout has the same floorplan.
 
 ## Release 5.0: the 12-channel derivative
 
-Release 5.0 is commit 75eee4d, tagged `v5.0`. It adds `abeam_cal_12ch`,
+Release 5.0 is commit 75eee4d. It adds `abeam_cal_12ch`,
 the block at `NUM_CHANNELS` 12 for an SoC with twelve receive channels, laid
 out as a macro of its own beside the two 16-channel grades: 6 slots, 166.7
 MS/s a channel and a dump of 6,144 cycles. Its function, latency, register
@@ -68,11 +68,11 @@ RTL freeze: `rtl/` as commit 65ef1a1 left it, release 4.0's `rtl/*.v`
 (03d796a) with the derivative's top added in `rtl/derivative/`, and the
 outline of commit 8c6b635. No later commit changes `rtl/`, the layout
 settings or the constraints. `make release-proof` proves the 16-channel
-placed netlist equal to 03d796a's RTL, and release 4.0's bench, run from tag
-v4.0 on today's 16-channel RTL, passes at both grades (runs/, "Release 5.0,
+placed netlist equal to 03d796a's RTL, and release 4.0's bench, run from commit
+0de19ee on today's 16-channel RTL, passes at both grades (runs/, "Release 5.0,
 first part").
 
-The bench changes against tag v4.0 are the four that the derivative needed
+The bench changes against release 4.0 (commit 0de19ee) are the four that the derivative needed
 and one for the tests of DR-21, listed with their diff in runs/, "Release
 5.0, first part": the case folder and the design's module come from bench
 defines that each design file sets; the channel count, any even N from 12
@@ -153,7 +153,7 @@ still drives rounds of 8 samples at 12 channels; and the items of "Release
 
 ## Release 4.0
 
-Release 4.0 is commit 0de19ee of 2026-12-26, tagged `v4.0`. It adds a
+Release 4.0 is commit 0de19ee of 2026-12-26. It adds a
 faster grade of the block, `abeam_cal_1g2`, which closes `clk` at 1.2 GHz
 (833 ps) for 150 MS/s a channel and drops into the slot of `abeam_cal`: the
 same function at every port in every cycle, `ID`, latency, outline, pins,
@@ -279,7 +279,7 @@ under "What was not checked".
 
 ## Release 3.0
 
-Release 3.0 is commit 28cf53b of 2026-12-26, tagged `v3.0`. It folds
+Release 3.0 is commit 28cf53b of 2026-12-26. It folds
 release 2.1's function into the sources and lays the block out anew from
 synthesis, in release 1.0's outline and pins, with spare cells as in release
 2.1. Its function is release 2.1's at every port and register, `ID`
@@ -380,7 +380,7 @@ checked".
 
 ## Release 2.1
 
-Release 2.1 is commit 569daf2 of 2026-12-25, tagged `v2.1`. It is made of
+Release 2.1 is commit 569daf2 of 2026-12-25. It is made of
 two layouts, each signed off with a configuration of its own:
 
 * the base (`signoff/abeam_cal.toml`, `build/flow/channels16`): release
@@ -477,7 +477,7 @@ checked".
 
 ## Release 2.0
 
-Release 2.0 is commit 5e3d876 of 2026-12-25, tagged `v2.0`. It has the
+Release 2.0 is commit 5e3d876 of 2026-12-25. It has the
 function of release 1.1 at every port and register, `ID` revision 02
 included, and is laid out again from synthesis in release 1.0's outline and
 pins, with the power at its causes in the RTL and the clock tree. Release
@@ -576,13 +576,13 @@ case, which holds only at the bench's default `hclk` phase; and what
 Each release builds from its own commit with `make signoff` in a clean
 checkout of that commit:
 
-| release | commit | tag | what `make signoff` builds there |
-|---|---|---|---|
-| 1.0 | d2b65f9 | `v1.0` | the base layout |
-| 1.1 | 9f7a054 | `v1.1` | release 1.0 and its functional ECO (DR-16) |
-| 2.0 | 5e3d876 | `v2.0` | the base layout of release 2.0 |
-| 2.1 | 569daf2 | `v2.1` | release 2.1's base with its spare cells, then its metal-only ECO |
-| 3.0 | 28cf53b | `v3.0` | release 3.0's layout at 1.0 GHz |
+| release | commit | what `make signoff` builds there |
+|---|---|---|
+| 1.0 | d2b65f9 | the base layout |
+| 1.1 | 9f7a054 | release 1.0 and its functional ECO (DR-16) |
+| 2.0 | 5e3d876 | the base layout of release 2.0 |
+| 2.1 | 569daf2 | release 2.1's base with its spare cells, then its metal-only ECO |
+| 3.0 | 28cf53b | release 3.0's layout at 1.0 GHz |
 
 runs/ keeps their records, and the README of each commit gives their
 verdicts: SIGNOFF PASS for each, with partial-load power missed (64.8%,
