@@ -61,11 +61,14 @@ derivative_steps() {
     step cordic-proof $level
 }
 
-# The four-SRAM derivative in lockstep with abeam_cal
+# The four-SRAM derivative's floorplan plan, lockstep with abeam_cal and SRAM models
 four_sram_steps() {
     local level="GRADE=abeam_cal_4ram FLOW_RUN=${run}_4ram JOBS=4 THREADS=4 OWN_THREADS=4"
+    step checks $level
     step lockstep $level
     step lockstep-fail $level
+    step sram-model-check $level
+    step sram-model-check-fail $level
 }
 
 # Run the four groups side by side, each with its own log
