@@ -42,13 +42,13 @@ rules-check: $(RULES_INPUTS)
 		print "rules-check: PASS" }'
 
 # RTL copies of the sign-off command's surviving mutants, with the message that must stop the runs
-# record_at_fetch (derivative's draw 29) lets WAITR pass before the record arrives, so UPDATE_CYC reads
-# short. host_grant_lane (derivative's 91) holds a host read behind the other lane's estimator read,
-# fill_next_lane0 (derivative's 12) keeps the ZERO_FILL gate open, and active_load_on and write_from_idle
-# (16-channel draw 90 and 98) load ACTIVE_EN in every cycle and the held write data in reads.
-# fetch_load_cordic (derivative's 103) changes no cycle of any run, and cordic-proof below shows why.
-# host_lane_half, for a history with one macro a lane, takes a host read's lane from its bank's half of the
-# row.
+# record_at_fetch (draw 29 of both derivatives) lets WAITR pass before the record arrives, so UPDATE_CYC
+# reads short. host_grant_lane (their 91) holds a host read behind the other lane's estimator read,
+# fill_next_lane0 (12 of the 12-channel draw, 13 of the four-SRAM draw) keeps the ZERO_FILL gate open, and
+# active_load_on and write_from_idle (16-channel draw 90 and 98) load ACTIVE_EN in every cycle and the held
+# write data in reads. fetch_load_cordic (103 of both derivatives) changes no cycle of any run, and
+# cordic-proof below shows why. host_lane_half, for a history with one macro a lane, takes a host read's
+# lane from its bank's half of the row.
 RULES_MUTANTS := record_at_fetch host_grant_lane fill_next_lane0 active_load_on write_from_idle \
 	$(if $(RULES_DEFINES),host_lane_half)
 RULES_MUTANT_DIR := $(OWN_CASES)
@@ -65,10 +65,10 @@ rules-check-fail: $(RULES_INPUTS)
 	@echo "rules-check-fail: PASS, every mutant is caught"
 
 # Proof that the fetch gate's CORDIC term never decides the gate, on cal_est_seq with free inputs
-# The equivalence checker left draw 103 of the derivative undecided, in the whole block and in the unit
-# alone, so the open solver proves the property of tests/formal/cordic_gate.sv, spliced into a copy of
-# the unit, for every state that it reaches from reset. With the term redundant, the mutant that drops it
-# opens the gate in the same cycles as the RTL.
+# The equivalence checker leaves draw 103 of both derivatives undecided, in the whole block and in the unit
+# alone (mutant103-equiv repeats both trials), so the open solver proves the property of
+# tests/formal/cordic_gate.sv, spliced into a copy of the unit, for every state that it reaches from reset.
+# With the term redundant, the mutant that drops it opens the gate in the same cycles as the RTL.
 PROOF_DIR := $(OWN_OUT)/cordic_proof
 PROOF_SECONDS ?= 2400
 PROOF_FILES := tests/formal/cordic_gate.sby tests/formal/cordic_gate.sv rtl/cal_clock_gate.v sim/cells/ICGx1_ASAP7_75t_R.v
