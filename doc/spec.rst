@@ -1191,8 +1191,8 @@ take ``scan_en`` as their test enable, so shift clocks both registers and
 the macro as in ``cal_sram_256x64``. The kit's simulation model of
 ``fakeram_256x128`` ORs a written word into the old one, as the 256x64's
 does. The project's own simulations take a copy in which a write replaces
-the word (``make sram-model-check``). The sign-off command's bench runs the
-kit's model, as it does at the other levels.
+the word (``make sram-model-check``). The sign-off command's bench makes the
+same correction to the kit's models itself, as it does at the other levels.
 
 The kit's Liberty of the macro has only a typical view, with the 256x64's
 clock to output of 218 ps. The constraints select the SRAMs by query, as the
