@@ -59,6 +59,7 @@ help:
 	@echo "make rules-check  the history's bank order and four load rules on every bench run, record_wait first"
 	@echo "make rules-check-fail  rules-check on RTL copies of the sign-off command's surviving mutants"
 	@echo "make cordic-proof  proof that the fetch gate's CORDIC term never decides the gate (cordic-proof-fail: its bad copy)"
+	@echo "make mutant103-equiv  the equivalence checker's trials on that change, which fail while its verdict is undecided"
 	@echo "make slack-classes  setup slack by path class at placement or the tree (SLACK_STAGE=place or cts)"
 	@echo "make congestion-map  global-route track use at placement (CONGESTION_STAGE=place or cts), by SRAM channel"
 	@echo "make derate-report  the SRAM derate on each history macro's read arc on the final layout"

@@ -95,3 +95,6 @@ cordic-proof: $(PROOF_FILES) rtl/cal_est_seq.v
 cordic-proof-fail: $(PROOF_FILES)
 	@$(call patched_rtl,cordic-proof cordic_long,$(OWN_CASES)/cordic_long.patch,$(PROOF_DIR)/cordic_long)
 	@$(call expect_failure,cordic-proof,$(call cordic_proof,$(PROOF_DIR)/cordic_long/rtl,$(PROOF_DIR)/cordic_long/proof),cordic-proof: .*failed assertion,$(PROOF_DIR)/cordic_long/check.log)
+
+# The equivalence checker's trials on mutant 103, which the proof above stands in for
+include tools/trials.mk
