@@ -2,9 +2,10 @@
 
 # Bank order and load rules on every bench run
 # record_wait runs first. Only its record read waits behind dump writes with a host read beside it, and
-# every copy below fails there.
+# every copy below fails there. row_halves follows, whose host reads of both halves of a row meet a dump
+# write and an estimator read of that lane in the same cycle.
 RULES_DIR := $(OWN_OUT)/rules
-RULES_RUNS := record_wait $(BENCH_RUNS)
+RULES_RUNS := record_wait row_halves $(BENCH_RUNS)
 RULES_FILES := $(OWN_BENCH) $(OWN_TESTS)/rules.sv $(OWN_TESTS)/rules_tb.sv
 RULES_INPUTS := $(SRAM_MODELS) $(CELL_MODELS) $(RULES_FILES) \
 	$(foreach run,$(RULES_RUNS),$(OWN_CASE_DIR)/$(call bench_case,$(run))/stim.hex)
@@ -57,7 +58,7 @@ RULES_MESSAGE_host_grant_lane := rules: host read of $(if $(RULES_DEFINES),lane 
 RULES_MESSAGE_fill_next_lane0 := rules: ZERO_FILL loads without a fill mark or a write
 RULES_MESSAGE_active_load_on := rules: ACTIVE_EN loads without a chirp
 RULES_MESSAGE_write_from_idle := rules: held write data loads in the launch of a read
-RULES_MESSAGE_host_lane_half := rules: lane 1 macro takes a read where the order gives no access
+RULES_MESSAGE_host_lane_half := rules: lane [01] macro takes a read where the order gives no access
 
 rules-check-fail: $(RULES_INPUTS)
 	@$(foreach mutant,$(RULES_MUTANTS),$(call patched_rtl,rules-check $(mutant),$(RULES_MUTANT_DIR)/mutant_$(mutant).patch,$(RULES_DIR)/$(mutant)); \
