@@ -523,6 +523,96 @@ the kit's map.
 The derivative's scan chains hold 10,263 flops on 16 chains, ordered along
 its clock tree. Take the order from ``build/flow/channels12/scan_chains.tsv``.
 
+The four-SRAM derivative
+------------------------
+
+``abeam_cal_4ram`` is ``abeam_cal`` with the history in two
+``fakeram_256x128`` macros, one a lane, in place of the four
+``fakeram_256x64`` banks ("Abeam-CAL specification", section "Derivative:
+four SRAMs"), in release 6.0. Use it where your SoC's memory set has the
+256x128 macro and not the 256x64. It is a drop-in for ``abeam_cal`` at 1.0
+GHz, so you swap one for the other by the cell name and its views alone.
+
+These stay as in ``abeam_cal``: the function at every port in every cycle,
+``ID`` (``0xCA1B0310``), the 16 channels and the dump of 8,192 cycles, the
+latency of 7 cycles, the register map and the AHB history map, the bring-up,
+the clocks, uncertainties and derates, every port budget, the outline of
+132.894 x 172.800 um, the pins with their order, edges and layers, the supply
+straps on M8 and M9, and the 16 scan chains on the same ports. ``make
+lef-compare`` finds the derivative's LEF equal to ``abeam_cal``'s in its
+SIZE, its 267 pins with their 320 shapes and its obstructions (the six implant
+layers and M1 to M7, none above), so a top that routes over ``abeam_cal``
+routes over the derivative. Its pin file equals ``abeam_cal``'s but for its
+title line, and ``pins-kept`` holds the layout to release 1.0's pin file.
+
+These change:
+
+================================= ========================= =========================
+item                              ``abeam_cal``             ``abeam_cal_4ram``
+================================= ========================= =========================
+cell and views                    ``abeam_cal``             ``abeam_cal_4ram``
+SRAMs                             ``u_hist0`` to            ``u_cal.u_history.``
+                                  ``u_hist3``               ``u_hist_lane0``, ``_lane1``
+                                  (``fakeram_256x64``),     (``fakeram_256x128``),
+                                  ``u_table``, ``u_state``  ``u_cal.u_est.u_table``,
+                                                            ``u_cal.u_est.u_state``
+register paths                    at the top                under ``u_cal``
+``clk`` to ``cx_valid``, SS       509.6 / 479.5 ps          522.3 / 506.2 ps
+(late / early)
+``clk`` to ``cx_valid``, FF       267.5 / 257.1 ps          267.2 / 259.2 ps
+(late / early)
+full, partial and idle power      13.355, 8.526,            13.299, 8.496,
+at TT                             1.313 mW                  1.412 mW
+SRAMs at full load, TT            0.927 mW                  0.660 mW
+standard-cell leakage at TT       39.7 uW                   42.9 uW
+static drop, worst rail           1.42%                     1.60%
+cells                             47,433                    48,473
+================================= ========================= =========================
+
+The SRAM powers for the drop analysis are those of ``abeam_cal`` with each
+history macro at 8 mW (two banks' worth), 21 mW in all. The drop at each
+history macro's supply pins is what the bank in its place dropped: 0.60% on
+VDD and 0.59% on VSS at ``u_hist_lane0`` (``u_hist0`` 0.62% and 0.60%), and
+1.06% and 1.18% at ``u_hist_lane1`` (``u_hist3`` 1.06% and 1.18%). The
+worst drop moves to ``u_state``, now at the north end of the edge column,
+1.60% on VDD against 1.28% in the middle of it. Partial load is 63.9% of full
+load, above the specification's 60%, for ``abeam_cal``'s cause.
+
+The clock insertion to the reference register, which the derivative's SDC
+views name, is:
+
+===== ====== ========================================== ============ ============ ==============
+clock corner reference register                         early (ps)   late (ps)    registers and
+                                                                                  SRAMs (ps)
+===== ====== ========================================== ============ ============ ==============
+clk   SS     ``u_cal.u_est.u_seq.channel[0]``           283.4        329.4        226.2 to 404.8
+clk   FF     ``u_cal.u_est.u_seq.channel[0]``           154.8        178.1        118.1 to 220.1
+hclk  SS     ``u_cal.u_ahb.haddr_held[10]``             127.8        150.1        127.7 to 152.5
+hclk  FF     ``u_cal.u_ahb.haddr_held[10]``             68.9         80.0         68.8 to 83.2
+===== ====== ========================================== ============ ============ ==============
+
+``abeam_cal``'s reference register is ``u_lane1.u_corr.add_slot[0]``, at
+290.0 / 338.3 ps at SS and 160.4 / 185.2 ps at FF. The port budgets count
+from these arrivals as in ``abeam_cal``, so the port timing that your top
+sees changes only by the figures below. On the models the thinnest budget is
+hold at FF, 6.5 ps at ``ahb_haddr`` and 8.2 ps at ``ahb_hwdata`` (``abeam_cal``:
+4.7 ps at ``scan_in``), and the worst setup at SS is 95.8 ps at ``rx_first``.
+The models show up to 15.3 ps more setup slack and 14.0 ps more hold slack
+than the netlist with its SPEF at SS, and 9.0 and 8.6 ps at FF. Keep that
+margin, or time the netlist where hold is thin.
+
+The derivative's views are built by ``make signoff`` (``make views
+GRADE=abeam_cal_4ram``) into ``build/flow/channels16_4ram/views/``, with the
+GDS in ``build/flow/channels16_4ram/final.gds`` and the power reports in
+``build/own/channels16_4ram/power/``, and its LEF, Liberty models, pin file and
+SDC views are committed in ``views/abeam_cal_4ram/``. Every read-back passes
+on them, and each fails on bad inputs derived from them. Take the scan order
+from ``build/flow/channels16_4ram/scan_chains.tsv``, since the chains hold
+other flops than ``abeam_cal``'s (11,562 scan flops against 11,584).
+
+Each figure of this section is from the derivative's first pass (run
+first4ram), repeated by release run rel60 (runs, "Release 6.0").
+
 What was not checked
 --------------------
 
@@ -537,5 +627,10 @@ What was not checked
   cannot carry with their clock latency left out. Take them from the SDC
   views.
 * Timing of the ``shift`` mode on a model. Only its SDC view is read back.
-* The derivative's views against those of ``abeam_cal`` beyond the
-  read-backs, which check each level's views on their own.
+* The 12-channel derivative's views against those of ``abeam_cal`` beyond
+  the read-backs, which check each level's views on their own. The four-SRAM
+  derivative's LEF is compared with ``abeam_cal``'s (``make lef-compare``),
+  its models and SDC views are not.
+* The four-SRAM derivative's SRAMs at any corner but the typical one, as for
+  ``abeam_cal``: the history macros' timing and power rest on the kit's
+  typical view, derated by 10%, and their drop on the plan's 8 mW.
