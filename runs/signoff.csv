@@ -56,6 +56,25 @@ abeam_cal_1g2,synth_cells,44849
 abeam_cal_1g2,timed_endpoints,47652
 abeam_cal_1g2,update_budget_ratio,0.464844
 abeam_cal_1g2,wire_length_um,338624
+abeam_cal_4ram,bench_cycles,39162
+abeam_cal_4ram,bench_dump_cycles,8192
+abeam_cal_4ram,bench_latency_cycles,7
+abeam_cal_4ram,bench_samples_per_cycle,2
+abeam_cal_4ram,bench_update_cycles,3808
+abeam_cal_4ram,cell_area_um2,8084.65
+abeam_cal_4ram,core_area_um2,21662.1
+abeam_cal_4ram,die_area_um2,22964.1
+abeam_cal_4ram,excepted_endpoints,4156
+abeam_cal_4ram,exceptions,13
+abeam_cal_4ram,hold_slack_ns,0.006233
+abeam_cal_4ram,max_delays_ns,3.8
+abeam_cal_4ram,period_ns,1
+abeam_cal_4ram,power_mw,33.7951
+abeam_cal_4ram,setup_slack_ns,0.040874
+abeam_cal_4ram,synth_cells,43764
+abeam_cal_4ram,timed_endpoints,47512
+abeam_cal_4ram,update_budget_ratio,0.464844
+abeam_cal_4ram,wire_length_um,335248
 abeam_cal_eco,bench_cycles,39162
 abeam_cal_eco,bench_dump_cycles,8192
 abeam_cal_eco,bench_latency_cycles,7
