@@ -9,7 +9,9 @@ samples, and updates a four-state Kalman filter per channel with a
 microcoded estimator. It is a flat ASAP7 macro with six SRAMs and an
 AHB-Lite register port on its own 250 MHz clock. Its derivative
 `abeam_cal_12ch` is the same block at 12 channels, laid out as a smaller
-macro of its own.
+macro of its own, and the derivative `abeam_cal_4ram` keeps the history in
+two 256x128 SRAMs in place of four 256x64 ones, on `abeam_cal`'s outline and
+pins. The README's figures come from release run rel60 of commit e8b42c7.
 
 ![Cells of the routed layout of abeam_cal_1g2, release 4.0, by unit, with its spare cells](doc/abeam_cal_layout.png)
 
@@ -21,6 +23,147 @@ wide so that their clusters show. Cells that synthesis left without a unit
 name take the unit of most cells they connect to. The lanes lie on the west
 edge beside their pins, the estimator between them and the two SRAM columns
 on the east side. The 1.0 GHz grade's layout has the same floorplan.
+
+## Release 6.0: the four-SRAM derivative
+
+Release 6.0 is commit e8b42c7, signed off by run rel60. It adds
+`abeam_cal_4ram`, the block for an SoC whose memory set has a 256x128 macro:
+the history sits in two `fakeram_256x128` macros, one a lane, in place of the
+four `fakeram_256x64` banks, so the block has four SRAMs. It is a drop-in for
+`abeam_cal` at 1.0 GHz, with the same function at every port in every cycle
+(`ID` reads `0xCA1B0310`), 16 channels, latency, register and history maps,
+pins, outline, scan ports, clocks and port budgets. `GRADE=abeam_cal_4ram`
+selects it for every target, in flow run build/flow/channels16_4ram, and
+"Abeam-CAL integration notes", section "The four-SRAM derivative", tells an
+SoC team what changes when it swaps it for `abeam_cal`.
+
+![Cells of the routed layout of abeam_cal_4ram by unit, with its spare cells](doc/abeam_cal_4ram_layout.png)
+
+The picture shows the derivative's routed layout by unit (`make
+units-picture GRADE=abeam_cal_4ram`, run rel60). Each SRAM column at the east
+edge holds one history macro in its lane's half, `u_hist_lane0` over
+`u_table` in the inner column and `u_state` over `u_hist_lane1` at the edge,
+and lane 1's buses reach the edge column through the 42 um gap between the
+inner column's macros.
+
+* Plan: "Abeam-CAL specification", section "Derivative: four SRAMs" (history
+  organisation and AHB map, why the lane arbitration keeps every outcome, the
+  wrapper and the corrected macro model, floorplan, grid and drop, cells and
+  power). Its review is row DR-22 of "Design review", whose six findings
+  Q-1 to Q-6 each have a fix and a test or run.
+* RTL: the top `rtl/derivative/abeam_cal_4ram.v` instantiates `abeam_cal` as
+  `u_cal`, and the level's file list takes the history unit and the new
+  wrapper `cal_sram_256x128` from `rtl/derivative/four_sram/` in place of
+  `rtl/cal_history.v` and `rtl/cal_sram_256x64.v`. A shared history unit with
+  a parameter would have moved the released levels' history registers into a
+  generate block and renamed them, so the released files stay as they are,
+  and the two units stand side by side. RTL freeze is commit f02a56c, declared
+  once the bench (16 of 16 at 48c2ed0), the lockstep run (84a650a) and placed
+  timing (-7.9 ps at SS, within the 50 ps allowed before routing) were clean.
+* Constraints: the 10% SRAM derate selects the macros by query, as the
+  instances whose Liberty cell is a memory, so one file serves all four
+  levels (558c9db). `make derate-report` shows both history macros' read arc
+  at 239.8 ps late and 196.2 ps early at SS against 218.0 ps in the Liberty.
+* Released levels: under the new constraints the three released levels'
+  synthesized netlists and final DEFs are byte for byte release 5.0's (run
+  rel50d), and their views differ only in a first comment line that names
+  `make views` and the level, which every committed view now has, and in the
+  SDC views' derates.
+* Floorplan: the plan's arrangement was kept after one other was tried at
+  placement. `make congestion-map` counts 405 nets on the edge column's SRAMs
+  (416 in `abeam_cal`) and a worst track use of 0.73 in the inner gap; with
+  the table over lane 1's macro in the inner column it read 2.47 there and
+  placed setup fell from -7.9 to -18.5 ps (runs/, "Release 6.0").
+* Verification: the locked bench runs unchanged; `make lockstep` runs the
+  derivative beside release 5.0's `abeam_cal` on 16 runs, every output port
+  in every cycle and 358 shared registers, with no mismatch, and fails on a
+  host half select inverted, an estimator grant that does not wait for the
+  dump write and the kit's OR-write macro model. The new case `row_halves`
+  (host reads of both halves of one row, each meeting a dump write and an
+  estimator read of that lane in the same cycle) runs at every level.
+* Mutants: the derivative's own draw catches 29 of 30 and 19 of 20. Its
+  survivors are 13, which `make rules-check` catches, and 103, which `make
+  cordic-proof` proves redundant; `make mutant103-equiv` repeats the
+  equivalence checker's trials on it, undecided after 497 s and 276 s.
+
+On a clean checkout of e8b42c7 (run rel60, `make signoff JOBS=3 THREADS=4
+RECORD=--record`, the four levels side by side, 69 minutes):
+
+| run | verdict |
+|---|---|
+| `make ci` | 39 passed, 0 failed, in 19 minutes 16 seconds on a clean checkout of 838f71b, whose later commits (to e8b42c7) change only the specification and the integration notes; the four-SRAM group took about 7 minutes, beside a 16-channel group of 19 |
+| `make signoff`, sign-off command | SIGNOFF PASS at `abeam_cal`, `abeam_cal_1g2`, `abeam_cal_12ch` and `abeam_cal_4ram`, 29 checks each, `lock` and `rebuilt` among them; runs/signoff.csv gains the derivative's row with `--record`, and the other levels' figures repeated |
+| `make signoff`, layouts | the three released levels' final DEFs byte for byte rel50d's, and the derivative's that of run first4ram |
+| `make signoff`, views | all 9 read-backs pass at each level, and each fails on its bad inputs; `rebuilt` passes 6 of 6 at each level |
+| `make signoff`, own checks | all pass at every level but partial-load power (63.8%, 63.6%, 64.4% and 63.9% against 60%), and each fails on its bad input |
+
+JOBS=3 keeps twelve sign-off tool processes at once, as rel50d's three
+levels at JOBS=4 did, and THREADS=4 the layout steps' threads of rel50d, so
+that the released levels' layouts repeat. Memory peaked at 34.9 GB of the
+machine's 47 GB (sampled every 15 s), against an out-of-memory stop when two
+three-level runs once shared the machine.
+
+| target | limit | `abeam_cal` | `abeam_cal_1g2` | `abeam_cal_12ch` | `abeam_cal_4ram` |
+|---|---|---|---|---|---|
+| sign-off command | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
+| clock | 1.0 GHz, 1.2 GHz for the grade | 1.0 GHz | 1.2 GHz | 1.0 GHz | 1.0 GHz |
+| setup at SS, func / shift | 0 | +33.2 / +269.6 ps | +11.7 / +46.7 ps | +39.4 / +313.2 ps | +40.9 / +247.3 ps |
+| hold at FF | 0 | +7.6 ps | +8.2 ps | +8.8 ps | +6.2 ps |
+| static IR drop | 3% | 1.42% | 1.68% | 1.32% | 1.60% |
+| drop at the history SRAMs, VDD | reported | 0.59 to 1.10% (four banks) | -- | -- | 0.60%, 1.06% |
+| outline | fixed at RTL freeze; 21,584 to 22,012 um2 for the 12-channel derivative; 22,700 to 23,150 um2 for the four-SRAM one | 132.894 x 172.800 um | the same | 129.600 x 168.480 um, 21,835 um2 | 132.894 x 172.800 um, 22,964 um2 |
+| utilization | 54%, within 3 points | 53.80% | 55.02% | 53.31% | 53.97% |
+| cells | about 50,000, 45,000 for the 12-channel derivative | 43,210 synthesized, 47,433 placed | 44,849, 49,915 | 40,500, 44,311 | 43,764, 48,473 |
+| SRAMs | six; four for the four-SRAM derivative | 6 | 6 | 6 | 4 |
+| port registers from the mean arrival, SS / FF | within 10 ps | 6.7 / 7.7 ps | 5.0 / 7.0 ps | 5.3 / 6.0 ps | 6.4 / 6.9 ps |
+| SLVT share | at most 28% | 4.9% | 2.6% | 5.0% | 5.3% |
+| flops behind clock gates | at least 90% | 96.7% | 96.7% | 96.5% | 96.7% |
+| full scan | every register on a chain | 11,584 on 16 chains | the same | 10,263 on 16 chains | 11,562 on 16 chains |
+| spare cells | about 1% of cells | 513, 95% within 20.0 um | 513, 95% within 20.6 um | 456, 95% within 21.5 um | 513, 95% within 20.7 um |
+| full load at TT | 13.633 mW, 16.36 mW for the grade | 13.355 mW | 16.304 mW | 12.960 mW | 13.299 mW |
+| partial load | at most 60% of full | 63.8%, **missed** | 63.6%, **missed** | 64.4% (6 of 12, 8.350 mW), **missed** | 63.9% (8.496 mW), **missed** |
+| idle | at most 15% of full | 9.8% | 9.9% | 10.2% (1.317 mW) | 10.6% (1.412 mW) |
+| throughput, latency, dump | 2 per cycle, 10 cycles; 6,144 cycles at 12 channels, 8,192 for the four-SRAM derivative | 2, 7, 8,192 | 2, 7, 8,192 | 2, 7, 6,144 | 2, 7, 8,192 |
+| update ratio | at most 1.0 | 0.46 | 0.46 | 0.46 (2,856 of 6,144) | 0.46 |
+| coverage of lines and branches | 90% | 98.6%, 98.2% | 98.6%, 98.2% | 98.6%, 98.2% | 98.6%, 98.2% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30/30, 18/20 | 30/30, 18/20 | 29/30, 19/20 | 29/30, 19/20 |
+| pins | release 1.0's file; order and edges for the 12-channel derivative | kept (`pins-kept`) | kept | order, edges and layers kept (`pin-order`) | kept (`pins-kept`); LEF equal to `abeam_cal`'s (`lef-compare`) |
+| lockstep | no mismatch | against release 2.1 | against release 2.1 | against release 2.1 | against release 5.0's `abeam_cal`, 16 runs, 837,047 cycles |
+| views, read back and rebuilt | every view reads back | 9 of 9, 6 of 6 | 9 of 9, 6 of 6 | 9 of 9, 6 of 6 | 9 of 9, 6 of 6 |
+| `clk` at the reference register, late at SS / FF | given to the integrator | 338.3 / 185.2 ps | 377.5 / 209.8 ps | 314.1 / 177.1 ps | 329.4 / 178.1 ps |
+
+Every figure of the table comes from run rel60. The three released levels'
+final DEFs, power reports and sign-off figures are byte for byte or figure
+for figure those of release 5.0's run rel50d, so their columns are release
+5.0's. The derivative's reference register is
+`u_cal.u_est.u_seq.channel[0]`. Its cells by unit, its first pass, the
+floorplan arrangements with their congestion maps, the drop at each history
+macro, its verification and mutants, and CI are in runs/, "Release 6.0". The
+excerpts of the sign-off command's reports are in runs/signoff
+(`rel60_*.txt`), and the power reports, power by unit and leakage by flavour
+of each level in runs/power/r60.
+
+Closed in release 6.0: the four-SRAM derivative's plan, review (DR-22),
+RTL with its wrapper, the constraints' SRAM derate by query, layout, views
+with their read-backs, committed copies and LEF comparison, sign-off and own
+checks; its lockstep run against release 5.0 with three mutants; the row
+halves case at every level; the corrected model of the 256x128 macro and
+its check; a generator line at the head of every committed view; the
+equivalence checker's trials on mutant 103 as a scripted run; releases cited
+by commit, since a clone holds no tags; and a fourth CI group.
+
+Open: partial-load power at every level (63.9% at the four-SRAM derivative,
+in signoff/pending with the other levels' figures); the survivors of the
+sign-off command's count, 90 and 98 at the 16-channel levels, 12 and 103 at
+the 12-channel derivative and 13 and 103 at the four-SRAM one, which own
+checks catch (12, 13, 90, 98) or the open solver proves redundant (103)
+where the equivalence checker stays undecided; the four-SRAM derivative's
+models and SDC views compared with `abeam_cal`'s only through their own
+read-backs; its clock skew of 96.9 ps at SS against 42.8 ps, from the
+history's and estimator's flops beside the edge column's SRAMs, which has
+slack and passes the sign-off clock checks; its thinnest hold on the models
+of 6.5 ps at `ahb_haddr` at FF; and the items of "Release 5.0" and "Release
+4.0" not closed here.
 
 ## Release 5.0: the 12-channel derivative
 
@@ -604,13 +747,14 @@ which the ECO patches in a copy).
 
 ## Open and closed
 
-Closed: the specification with the estimator chapter, the 1.2 GHz
-grade's timing plan and the 12-channel derivative's plan, interface and
-design-review table (DR-1 to DR-21); the reference model and its cases for
-the three levels, with the bus accesses of `enable_sweep`, `fill_irq` and
-`record_wait` placed in exact cycles at each level's clock; the full RTL; the
-testbench; constraints by mode; synthesis, floorplan with the outline and the
-pins fixed, power grid, scan insertion and stitching (sixteen chains,
+Closed: the specification with the estimator chapter, the 1.2 GHz grade's
+timing plan and the two derivatives' plans, interface and design-review
+table (DR-1 to DR-22); the reference model and its cases for the three case
+folders, with the bus accesses of `enable_sweep`, `fill_irq`, `record_wait`
+and `row_halves` placed in exact cycles at each level's clock; the full RTL,
+with the four-SRAM derivative's history unit and wrapper beside the released
+files; the testbench; constraints by mode, with the SRAM derate by query; synthesis, floorplan with the outline and
+the pins fixed, power grid, scan insertion and stitching (sixteen chains,
 ordered along the clock tree), clock tree with the port registers at its
 mean arrival, hold repair, routing, the 1.2 GHz grade's Vt recovery on the
 routed wires, fill and GDS; spare cells in the base layout and a metal-only
@@ -618,26 +762,30 @@ ECO flow on them (signal search, spare netlist, routing of the touched nets
 with every other wire held, wire and layer comparisons), tried on release
 2.1's change; the hand-off views of every level, named after its top, with
 their read-backs and bad inputs, and the committed LEF, Liberty, pin file
-and SDC compared with the built ones; the sign-off command's whole run at
-every level; the project's own checks (four-state simulation at the level's
-clock, scan shift through every chain, full scan, pins against release 1.0's
-or their order and edges, gating of every gate, landing of the sweep's
-writes, utilization, SLVT share, clock gating, power at TT and power by unit,
-the operand hold assertions and the lockstep check against release 2.1, the
-bank order and load rules, the port registers' offsets and the leakage by
-Vt), each seen to fail on its bad input, at all three levels, and the proof
-of the CORDIC gate term. CI runs the model and case checks, the function
-checks with coverage and mutants, the flow through placement with its
-checks, equivalence, the early sign-off, the landing and gating checks, the
-hold assertions and the lockstep check, the spare distance of the placed
-design, and the ECO splice on its bad inputs, for the 1.2 GHz grade and the
-derivative their benches, their flows through placement and their early
-sign-off, and for the derivative its gating, hold, lockstep and rules checks
-and the CORDIC proof, in groups side by side.
+and SDC, each with a generator line, compared with the built ones; the
+sign-off command's whole run at all four levels; the project's own checks
+(four-state simulation at the level's clock, scan shift through every chain,
+full scan, pins against release 1.0's or their order and edges, gating of
+every gate, landing of the sweep's writes, utilization, SLVT share, clock
+gating, power at TT and power by unit, the operand hold assertions, the
+lockstep checks against release 2.1 and, for the four-SRAM derivative,
+against release 5.0, the bank and lane order and load rules, the SRAM
+models, the port registers' offsets, the leakage by Vt and the four-SRAM
+derivative's LEF against `abeam_cal`'s), each seen to fail on its bad input,
+at all four levels, and the proof of the CORDIC gate term. CI runs the model
+and case checks, the function checks with coverage and mutants, the flow
+through placement with its checks, equivalence, the early sign-off, the
+landing and gating checks, the hold assertions and the lockstep check, the
+spare distance of the placed design, and the ECO splice on its bad inputs;
+for the 1.2 GHz grade and both derivatives their benches, their flows
+through placement and their early sign-off; for the 12-channel derivative
+its gating, hold, lockstep and rules checks and the CORDIC proof; and for
+the four-SRAM derivative its floorplan check, lockstep and SRAM model check,
+in four groups side by side.
 
 Open: partial-load power in every release and at every level, with its
 causes by unit in runs/ and its row in signoff/pending, and the items
-listed under "Release 5.0" and "Release 4.0".
+listed under "Release 6.0", "Release 5.0" and "Release 4.0".
 
 ## Use
 
@@ -649,9 +797,9 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in three groups side by side with their logs in build/ci: the 16-channel block's model checks, case regeneration, bench, coverage and mutants, the flow to placement with its checks, equivalence, the early sign-off, the landing and gating checks, the hold assertions and the lockstep check against release 2.1 with their failing copies, the spare distance and the ECO splice's failing cases; the bench, flow to placement and early sign-off of the 1.2 GHz grade and of the derivative; and the derivative's gating, hold, lockstep and rules checks with their failing copies and the CORDIC gate proof |
-| `make signoff` | the three levels side by side, each with its layout, its views and their read-backs and bad inputs, the whole sign-off command (which compares the committed views with the built ones) and every own check with its bad input; the power reports are kept in build/own/RUN/power, with excerpts in runs/power |
-| `GRADE=abeam_cal_1g2`, `GRADE=abeam_cal_12ch` | with any target below, the 1.2 GHz grade (flow run build/flow/channels16_1g2) or the 12-channel derivative (build/flow/channels12), with their settings, case folders and sign-off configurations |
+| `make ci` | the test command, in four groups side by side with their logs in build/ci: the 16-channel block's model checks, case regeneration, bench, coverage and mutants, the flow to placement with its checks, equivalence, the early sign-off, the landing and gating checks, the hold assertions and the lockstep check against release 2.1 with their failing copies, the spare distance and the ECO splice's failing cases; the bench, flow to placement and early sign-off of the 1.2 GHz grade and of both derivatives; the 12-channel derivative's gating, hold, lockstep and rules checks with their failing copies and the CORDIC gate proof; and the four-SRAM derivative's floorplan check, lockstep against release 5.0 and SRAM model check with their failing copies |
+| `make signoff` | the four levels side by side, each with its layout, its views and their read-backs and bad inputs, the whole sign-off command (which compares the committed views with the built ones) and every own check with its bad input; the power reports are kept in build/own/RUN/power, with excerpts in runs/power |
+| `GRADE=abeam_cal_1g2`, `GRADE=abeam_cal_12ch`, `GRADE=abeam_cal_4ram` | with any target below, the 1.2 GHz grade (flow run build/flow/channels16_1g2), the 12-channel derivative (build/flow/channels12) or the four-SRAM derivative (build/flow/channels16_4ram, on `abeam_cal`'s cases), with their settings, case folders and sign-off configurations |
 | `make layout` | synthesis to GDS in build/flow/RUN (about 10 minutes) |
 | `make unit-cells` | the cells and area by unit of the level's synthesized netlist against the 16-channel block's (`UNIT_CELLS_BASE`) |
 | `make pin-order`, `make pin-order-fail` | the pins of a layout on release 1.0's edges and layers and in its order, for the derivative, whose pins move; and a DEF with two west pins swapped, which must fail |
@@ -667,14 +815,18 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make gating-check`, `make gating-check-fail` | every clock gate and P0 load enable against the specification's timing in four runs, and thirteen RTL copies with an enable held on, each of which must fail |
 | `make landing-check`, `make landing-check-fail` | the landings of the bus writes of `enable_sweep` and `fill_irq` at the level's clock and at two `hclk` phases on the RTL against the recorded ones, and two bad records, which must fail |
 | `make fold-proof` | the placed netlist of a flow run proved equal to release 2.1's patched RTL (commit 569daf2 and its ECO patch) |
-| `make lockstep`, `make lockstep-fail` | release 3.0 against release 2.1 on every bench run, outputs and the changed modules' registers in every cycle, and three RTL copies that each change one register, which must fail |
+| `make lockstep`, `make lockstep-fail` | release 3.0 against release 2.1 on every bench run, outputs and the changed modules' registers in every cycle, and three RTL copies that each change one register, which must fail; at `GRADE=abeam_cal_4ram` the derivative against release 5.0's `abeam_cal` (rtl/ held to tests/cases/lockstep/release_5_0.sha256, which `make lockstep-sums` writes), and a half select inverted, an early estimator grant and the kit's SRAM model, which must fail |
+| `make sram-model-check`, `make sram-model-check-fail` | the corrected models of the kit's SRAMs write a word over another, and the kit's own models, which must fail |
+| `make congestion-map`, `make derate-report`, `make ir-near` | the global route's track use at placement by SRAM channel and gap, the SRAM derate on each history macro's read arc, and the drop at and around each SRAM from the sign-off command's analysis |
+| `make lef-compare`, `make lef-compare-fail` | the level's LEF against `abeam_cal`'s committed one, and bad copies, which must fail |
+| `make mutant103-equiv` | the equivalence checker's two trials on mutant 103, which fail while its verdict is undecided (about 13 minutes) |
 | `make hold-check`, `make hold-check-fail` | the operand hold assertions of the correlators and delay lines on every bench run, and three RTL copies that read their operands as release 2.1 did, which must fail |
 | `make rules-check`, `make rules-check-fail` | the history's bank order and four load rules on `record_wait` and every bench run, and RTL copies of five surviving mutants, which must fail |
 | `make cordic-proof`, `make cordic-proof-fail` | the open solver's proof that the fetch gate's CORDIC term never decides the gate, and a copy with a longer CORDIC, which must fail (12 to 18 minutes) |
 | `make eco-src`, `make eco-layout ECO_NAME=NAME` | a later metal-only ECO of the routed base to the patches and spare netlist in eco/, in build/flow/eco ("Abeam-CAL ECO flow"); eco/ holds none for release 4.0 |
-| `make units-picture` | the units picture of a layout, in build/flow/RUN/units.png (the one above from run rel40e with `GRADE=abeam_cal_1g2`) |
+| `make units-picture` | the units picture of a layout, in build/flow/RUN/units.png (the first one above from run rel40e with `GRADE=abeam_cal_1g2`) |
 | `make place` | synthesis to placed timing |
-| `make cases` | regenerate the cases of the three levels, tests/cases, tests/cases/abeam_cal_1g2 and tests/cases/abeam_cal_12ch, from the reference model |
+| `make cases` | regenerate the cases of the three case folders, tests/cases (also the four-SRAM derivative's), tests/cases/abeam_cal_1g2 and tests/cases/abeam_cal_12ch, from the reference model |
 | `make bench` | the sign-off command's lock, design and bench checks |
 
 The documents are in doc/: "Abeam-CAL specification" with its chapter
