@@ -542,8 +542,10 @@ straps on M8 and M9, and the 16 scan chains on the same ports. ``make
 lef-compare`` finds the derivative's LEF equal to ``abeam_cal``'s in its
 SIZE, its 267 pins with their 320 shapes and its obstructions (the six implant
 layers and M1 to M7, none above), so a top that routes over ``abeam_cal``
-routes over the derivative. Its pin file equals ``abeam_cal``'s but for its
-title line, and ``pins-kept`` holds the layout to release 1.0's pin file.
+routes over the derivative. The two committed LEFs differ in these lines
+alone: the first comment, which names the level, the ``MACRO`` and
+``FOREIGN`` names and the ``END`` line. The pin files differ only in their
+comment lines, and ``pins-kept`` holds the layout to release 1.0's pin file.
 
 These change:
 
