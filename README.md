@@ -40,7 +40,8 @@ SoC team what changes when it swaps it for `abeam_cal`.
 ![Cells of the routed layout of abeam_cal_4ram by unit, with its spare cells](doc/abeam_cal_4ram_layout.png)
 
 The picture shows the derivative's routed layout by unit (`make
-units-picture GRADE=abeam_cal_4ram`, run rel60). Each SRAM column at the east
+units-picture GRADE=abeam_cal_4ram` on run first4ram's final DEF, byte for
+byte rel60's). Each SRAM column at the east
 edge holds one history macro in its lane's half, `u_hist_lane0` over
 `u_table` in the inner column and `u_state` over `u_hist_lane1` at the edge,
 and lane 1's buses reach the edge column through the 42 um gap between the
@@ -91,7 +92,7 @@ RECORD=--record`, the four levels side by side, 69 minutes):
 
 | run | verdict |
 |---|---|
-| `make ci` | 39 passed, 0 failed, in 19 minutes 16 seconds on a clean checkout of 838f71b, whose later commits (to e8b42c7) change only the specification and the integration notes, and again in 20 minutes 10 seconds on one of 1ef9752, whose later commits change only runs/ and the cases guide; the four-SRAM group took about 7 minutes, beside a 16-channel group of 19 |
+| `make ci` | 39 passed, 0 failed, in 19 minutes 16 seconds on a clean checkout of 838f71b, whose later commits (to e8b42c7) change only the specification and the integration notes, and again in 20 minutes 10 seconds on one of 1ef9752, whose later commits change only runs/ and the documents; the four-SRAM group took about 7 minutes, beside a 16-channel group of 19 |
 | `make signoff`, sign-off command | SIGNOFF PASS at `abeam_cal`, `abeam_cal_1g2`, `abeam_cal_12ch` and `abeam_cal_4ram`, 29 checks each, `lock` and `rebuilt` among them; runs/signoff.csv gains the derivative's row with `--record`, and the other levels' figures repeated |
 | `make signoff`, layouts | the three released levels' final DEFs byte for byte rel50d's, and the derivative's that of run first4ram |
 | `make signoff`, views | all 9 read-backs pass at each level, and each fails on its bad inputs; `rebuilt` passes 6 of 6 at each level |
