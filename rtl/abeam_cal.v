@@ -91,6 +91,7 @@ module abeam_cal #(
     wire [NUM_CHANNELS-1:0] active_en;
     wire                    corr_load;
     wire                    corr_zero;
+    wire                    count_p0;
     wire [SLOTS-1:0]        corr_slot;
     wire [2:0]              corr_chips;
     wire [SLOTS-1:0]        corr_write;
@@ -149,6 +150,7 @@ module abeam_cal #(
         .cx_chirp        (cx_chirp),
         .corr_load       (corr_load),
         .corr_zero       (corr_zero),
+        .count_p0        (count_p0),
         .corr_slot       (corr_slot),
         .corr_chips      (corr_chips),
         .corr_write      (corr_write),
@@ -352,6 +354,7 @@ module abeam_cal #(
         .corr_load    (corr_load),
         .sum_load     (lane0_sum_load),
         .corr_zero    (corr_zero),
+        .count_p0     (count_p0),
         .corr_slot    (corr_slot),
         .sum_slot     (lane0_sum_slot),
         .corr_chips   (corr_chips),
@@ -404,6 +407,7 @@ module abeam_cal #(
         .corr_load    (corr_load),
         .sum_load     (lane1_sum_load),
         .corr_zero    (corr_zero),
+        .count_p0     (count_p0),
         .corr_slot    (corr_slot),
         .sum_slot     (lane1_sum_slot),
         .corr_chips   (corr_chips),

@@ -10,6 +10,8 @@ module cal_coef_bank #(
     input  wire                      chirp_start,
     input  wire                      chirp_p0,
     input  wire [NUM_CHANNELS/2-1:0] slot_p0,
+    input  wire                      p0_load,
+    input  wire                      count_p0,
     input  wire [NUM_CHANNELS/2-1:0] set_select,
     input  wire                      cw_valid,
     input  wire [3:0]                cw_chan,
@@ -19,6 +21,7 @@ module cal_coef_bank #(
     input  wire [3:0]                rb_chan,
     output reg  [53:0]               set_p0,
     output reg                       gen_p0,
+    output reg                       copied_p0,
     output reg  [61:0]               rb_set,
     output reg                       rb_gen,
     output reg  [NUM_CHANNELS/2-1:0] pending,
@@ -39,6 +42,7 @@ module cal_coef_bank #(
 
     reg [SLOTS-1:0] copy_en;
     reg             reset_tail;
+    reg [SLOTS-1:0] copied;
 
     // Pending and generation bits
     // They change only with a staged set or at a chirp boundary. The gate
@@ -47,7 +51,7 @@ module cal_coef_bank #(
 
     cal_clock_gate u_status_gate (
         .clk       (clk),
-        .enable    (status_load),
+        .enable    (status_load | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (status_clk)
     );
@@ -59,6 +63,28 @@ module cal_coef_bank #(
         end else begin
             pending <= pending_next;
             generation <= generation ^ copy;
+        end
+    end
+
+    // Mark the copies since each channel's last counted sample
+    // The generation bit alone misses two copies between counted samples of
+    // a channel, which settling rounds or rounds that skip its slot allow.
+    // A copy takes effect at the chirp round's slot-0 sample, so that sample
+    // carries the copy of its own channel.
+    wire p0_clk;
+
+    cal_clock_gate u_copied_gate (
+        .clk       (clk),
+        .enable    (p0_load | ~rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (p0_clk)
+    );
+
+    always @(posedge p0_clk) begin
+        if (!rst_n) begin
+            copied <= {SLOTS{1'b0}};
+        end else begin
+            copied <= (copied | copy) & ~({SLOTS{count_p0}} & slot_p0);
         end
     end
 
@@ -110,7 +136,7 @@ module cal_coef_bank #(
 
             cal_clock_gate u_active_gate (
                 .clk       (clk),
-                .enable    (copy_en[slot]),
+                .enable    (copy_en[slot] | ~rst_n),
                 .scan_en   (scan_en),
                 .gated_clk (active_clk)
             );
@@ -144,9 +170,11 @@ module cal_coef_bank #(
     always @* begin
         set_p0 = {54{1'b0}};
         gen_p0 = 1'b0;
+        copied_p0 = 1'b0;
         for (index = 0; index < SLOTS; index = index + 1) begin
             set_p0 = set_p0 | ({54{set_select[index]}} & chosen_sets[62*index+8 +: 54]);
             gen_p0 = gen_p0 | (slot_p0[index] & chosen_gen[index]);
+            copied_p0 = copied_p0 | (slot_p0[index] & (copied[index] | copy[index]));
         end
     end
 

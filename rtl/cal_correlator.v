@@ -9,6 +9,7 @@ module cal_correlator #(
     input  wire [9:0]                sample_i,
     input  wire [9:0]                sample_q,
     input  wire                      sample_gen,
+    input  wire                      sample_copied,
     input  wire                      sample_fill,
     input  wire                      sample_enable,
     input  wire                      load,
@@ -172,9 +173,17 @@ module cal_correlator #(
         end
     endgenerate
 
+    // Copy mark of the loaded sample
+    // The channel's first sample of the dump ignores copies before it.
+    reg copied_b;
+
+    always @(posedge load_clk) begin
+        copied_b <= sample_copied & ~zero;
+    end
+
     wire       en_all = current_flags[2] & enable_b;
     // A fill-marked sample marks the dump as changed, so its record reads mixed
-    wire       changed = current_flags[1] | (current_flags[0] ^ gen_b) | fill_b;
+    wire       changed = current_flags[1] | (current_flags[0] ^ gen_b) | fill_b | copied_b;
     wire [2:0] next_flags = {en_all, changed, gen_b};
 
     // Channel states

@@ -324,7 +324,7 @@ module cal_csr #(
 
     cal_clock_gate u_dump_gate (
         .clk       (clk),
-        .enable    (dump_load),
+        .enable    (dump_load | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (dump_clk)
     );
@@ -349,7 +349,7 @@ module cal_csr #(
 
     cal_clock_gate u_zero_fill_gate (
         .clk       (clk),
-        .enable    (zero_fill_load),
+        .enable    (zero_fill_load | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (zero_fill_clk)
     );

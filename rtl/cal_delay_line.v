@@ -30,7 +30,7 @@ module cal_delay_line #(
 
     cal_clock_gate u_count_gate (
         .clk       (clk),
-        .enable    (p0_load),
+        .enable    (p0_load | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (count_clk)
     );

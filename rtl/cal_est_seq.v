@@ -431,14 +431,14 @@ module cal_est_seq #(
 
     cal_clock_gate u_seq_gate (
         .clk       (clk),
-        .enable    (awake),
+        .enable    (awake | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (seq_clk)
     );
 
     cal_clock_gate u_count_gate (
         .clk       (clk),
-        .enable    (counting),
+        .enable    (counting | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (count_clk)
     );
@@ -562,7 +562,7 @@ module cal_est_seq #(
 
     cal_clock_gate u_fetch_gate (
         .clk       (clk),
-        .enable    (fetch_load),
+        .enable    (fetch_load | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (fetch_clk)
     );

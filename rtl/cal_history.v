@@ -182,7 +182,7 @@ module cal_history #(
 
     cal_clock_gate u_bank_gate (
         .clk       (clk),
-        .enable    (bank_load),
+        .enable    (bank_load | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (bank_clk)
     );
@@ -311,7 +311,7 @@ module cal_history #(
 
     cal_clock_gate u_number_gate (
         .clk       (clk),
-        .enable    (number_load),
+        .enable    (number_load | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (number_clk)
     );

@@ -23,6 +23,7 @@ module cal_lane #(
     input  wire                      corr_load,
     input  wire                      sum_load,
     input  wire                      corr_zero,
+    input  wire                      count_p0,
     input  wire [NUM_CHANNELS/2-1:0] corr_slot,
     input  wire [NUM_CHANNELS/2-1:0] sum_slot,
     input  wire [2:0]                corr_chips,
@@ -71,7 +72,7 @@ module cal_lane #(
 
     cal_clock_gate u_pipe_gate (
         .clk       (clk),
-        .enable    (pipe_load),
+        .enable    (pipe_load | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (pipe_clk)
     );
@@ -105,6 +106,7 @@ module cal_lane #(
     // Coefficient sets
     wire [53:0] set_p0;
     wire        gen_p0;
+    wire        copied_p0;
 
     cal_coef_bank #(
         .NUM_CHANNELS (NUM_CHANNELS),
@@ -116,6 +118,8 @@ module cal_lane #(
         .chirp_start (chirp_start),
         .chirp_p0    (chirp_p0),
         .slot_p0     (slot_p0),
+        .p0_load     (p0_load),
+        .count_p0    (count_p0),
         .set_select  (select),
         .cw_valid    (cw_valid),
         .cw_chan     (cw_chan),
@@ -125,6 +129,7 @@ module cal_lane #(
         .rb_chan     (rb_chan),
         .set_p0      (set_p0),
         .gen_p0      (gen_p0),
+        .copied_p0   (copied_p0),
         .rb_set      (rb_set),
         .rb_gen      (rb_gen),
         .pending     (pending),
@@ -171,11 +176,13 @@ module cal_lane #(
         .corrected_q  (corrected_q)
     );
 
-    // Generation of each sample, P1 to P5
+    // Generation and copy mark of each sample, P1 to P5
     reg [5:1] gen_tag;
+    reg [5:1] copied_tag;
 
     always @(posedge pipe_clk) begin
         gen_tag <= {gen_tag[4:1], gen_p0};
+        copied_tag <= {copied_tag[4:1], copied_p0};
     end
 
     // Fill of each sample, P1 to P5
@@ -205,8 +212,8 @@ module cal_lane #(
 
     // P6 output registers
     // They load while they hold a sample or take one, and hold zero
-    // otherwise. The gate stays open through reset, so that the reset
-    // clears them.
+    // otherwise. The gate also opens on the reset itself, so that the first
+    // reset edge clears them whatever the enable flop powered up with.
     reg  output_load;
     wire output_clk;
 
@@ -220,7 +227,7 @@ module cal_lane #(
 
     cal_clock_gate u_output_gate (
         .clk       (clk),
-        .enable    (output_load),
+        .enable    (output_load | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (output_clk)
     );
@@ -247,6 +254,7 @@ module cal_lane #(
         .sample_i      (corrected_i[15:6]),
         .sample_q      (corrected_q[15:6]),
         .sample_gen    (gen_tag[5]),
+        .sample_copied (copied_tag[5]),
         .sample_fill   (fill_tag[5]),
         .sample_enable (enable[5]),
         .load          (corr_load),

@@ -37,6 +37,7 @@ module cal_slot_ctrl #(
     output reg                       cx_chirp,
     output wire                      corr_load,
     output wire                      corr_zero,
+    output wire                      count_p0,
     output wire [NUM_CHANNELS/2-1:0] corr_slot,
     output wire [2:0]                corr_chips,
     output reg  [NUM_CHANNELS/2-1:0] corr_write,
@@ -53,7 +54,7 @@ module cal_slot_ctrl #(
 );
 
     localparam SLOTS = NUM_CHANNELS / 2;
-    localparam TAG_WIDTH = 12;
+    localparam TAG_WIDTH = 11;
     localparam [4:0] PAUSE_CYCLES = NUM_CHANNELS[4:0];
     localparam [SLOTS-1:0] FIRST_SLOT = 1;
     localparam [SLOTS-1:0] LAST_SLOT = FIRST_SLOT << (SLOTS - 1);
@@ -75,8 +76,9 @@ module cal_slot_ctrl #(
     // The registers of P1 to P6 change only while a sample is in P0 to P5,
     // so their gate opens from an accepted sample until the pipeline is empty.
     // P0 takes the port strobes as they arrive and stays on the free clock.
-    // Both enables are high through reset, so that the reset reaches the
-    // registers behind them.
+    // Both enables are high through reset, and the gates also open on the
+    // reset itself, so that the first reset edge reaches the registers behind
+    // them whatever the enables powered up with.
     wire pipe_clk;
 
     always @(posedge clk) begin
@@ -91,7 +93,7 @@ module cal_slot_ctrl #(
 
     cal_clock_gate u_pipe_gate (
         .clk       (clk),
-        .enable    (pipe_load),
+        .enable    (pipe_load | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (pipe_clk)
     );
@@ -245,7 +247,7 @@ module cal_slot_ctrl #(
 
     cal_clock_gate u_stage_gate (
         .clk       (clk),
-        .enable    (stage_load),
+        .enable    (stage_load | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (stage_clk)
     );
@@ -274,7 +276,7 @@ module cal_slot_ctrl #(
 
     cal_clock_gate u_active_gate (
         .clk       (clk),
-        .enable    (active_load),
+        .enable    (active_load | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (active_clk)
     );
@@ -422,7 +424,7 @@ module cal_slot_ctrl #(
     // first sample and holds it for the rest of the round.
     wire [6*TAG_WIDTH-1:0] tags;
 
-    assign tags[TAG_WIDTH-1:0] = {dump_number, &round, round == 10'd0};
+    assign tags[TAG_WIDTH-1:0] = {dump_number, &round};
 
     genvar stage;
     generate
@@ -445,10 +447,31 @@ module cal_slot_ctrl #(
         end
     endgenerate
 
-    wire       bound_p4 = tags[4*TAG_WIDTH+1] | tags[4*TAG_WIDTH];
-    wire [9:0] dump_p5 = tags[5*TAG_WIDTH+11 -: 10];
-    wire       last_p5 = tags[5*TAG_WIDTH+1];
-    wire       zero_p5 = tags[5*TAG_WIDTH];
+    // Channels not yet started in the dump
+    // A channel's first counted sample of a dump restarts its sums and flags.
+    // The first sample of round 0 marks every channel, and a channel that a
+    // short round 0 left out starts with its first sample of a later round.
+    reg  [SLOTS-1:0] unstarted;
+    reg  [5:1]       fresh;
+    wire [SLOTS-1:0] unstarted_now = (first[0] && round == 10'd0) ? {SLOTS{1'b1}} : unstarted;
+    wire             fresh_p0 = |(unstarted_now & slot_p0);
+
+    always @(posedge pipe_clk) begin
+        if (valid[0] & counting) begin
+            unstarted <= unstarted_now & ~slot_p0;
+        end
+    end
+
+    always @(posedge pipe_clk) begin
+        fresh <= {fresh[4:1], fresh_p0};
+    end
+
+    assign count_p0 = counting;
+
+    wire       bound_p4 = tags[4*TAG_WIDTH] | fresh[4];
+    wire [9:0] dump_p5 = tags[5*TAG_WIDTH+10 -: 10];
+    wire       last_p5 = tags[5*TAG_WIDTH];
+    wire       zero_p5 = fresh[5];
 
     // Slots of P4 and P5
     // They step with the valid pipeline in the same way as slot_p0 steps
@@ -521,8 +544,8 @@ module cal_slot_ctrl #(
 
     // Correlator sum enables per lane
     // A disabled sample adds a zero term, and its channel's sums hold. They
-    // are still read in round 1,023 for the record and written in round 0,
-    // which restarts them.
+    // are still read in round 1,023 for the record and written by the
+    // channel's first sample of the dump, which restarts them.
     wire lane0_sum_take = counted[4] & (lane0_enable[4] | bound_p4);
     wire lane1_sum_take = counted[4] & (lane1_enable[4] | bound_p4);
 

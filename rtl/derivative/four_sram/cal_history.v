@@ -185,7 +185,7 @@ module cal_history #(
 
     cal_clock_gate u_lane_gate (
         .clk       (clk),
-        .enable    (lane_load),
+        .enable    (lane_load | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (lane_clk)
     );
@@ -294,7 +294,7 @@ module cal_history #(
 
     cal_clock_gate u_number_gate (
         .clk       (clk),
-        .enable    (number_load),
+        .enable    (number_load | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (number_clk)
     );
