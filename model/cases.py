@@ -13,7 +13,7 @@ from .builder import IRQ_LEAD, LATEST, MARGIN, SPACING, WRITE, Builder
 from .casefile import FILES, offset_name, render_case, write_case
 from .channels import Channel, cos_sin
 from .core import ROUNDS_PER_DUMP, ModelError, check, split_record
-from .datapath import complex_gain, filter_tap, unpack_set
+from .datapath import IDENTITY_SET, complex_gain, filter_tap, unpack_set
 from .datapath import pack_set as pack
 from .fixed import saturate, signed
 from .estimator import Estimator
@@ -2378,6 +2378,209 @@ def case_row_halves(context):
                   "row_halves: no gap lands a host read")
 
 
+# round_cut, double_copy and double_copy_short
+
+
+class CodeLevel:
+    """Sample of 1/16 of full scale in step with the prompt chip at a CODE_LAG of lag, on
+    I and, with quadrature, on Q too. Through an identity set each sample adds 32 to PI."""
+
+    def __init__(self, lag, quadrature):
+        self.lag = lag
+        self.quadrature = quadrature
+
+    def sample(self, chips, index, lag):
+        m = index - self.lag
+        level = -2048 if 0 <= m < len(chips) and chips[m] else 2048
+        return level, level if self.quadrature else 0
+
+
+def read_dump(builder, history_slot):
+    for channel in range(builder.channels):
+        read_record(builder, channel, history_slot)
+
+
+def case_round_cut(context):
+    """A round 0 of slot 0 alone, after a dump in which two channels were disabled, and
+    a chirp on round 0 of the next dump."""
+    name = "round_cut"
+    builder = context.builder(name)
+    channels = context.channels
+    core = builder.core
+    every = core.all_channels
+    dropped = bits(2, 4)
+    copied = (0, 2)
+    builder.sources = [CodeLevel(1, True)] * channels
+
+    builder.idle(32)
+    builder.later(lambda: builder.write(regs.CODE_LAG, 1))
+    builder.settle_bus()
+    quiet_write(builder, regs.CTRL, 3)
+
+    # disable channels 2 and 4 at a chirp early in dump 0, enable them at the next
+    chirp_in(builder, every & ~dropped)
+    disabled = builder.dump_rounds()
+    chirp_in(builder, every)
+    disabled = builder.dump_rounds() - disabled
+    stream_while(builder, lambda: builder.dump_rounds() < ROUNDS_PER_DUMP)
+
+    # Start dump 1 with slot 0 alone, rx_first again in the next cycle.
+    builder.drive_slots(0, 1)
+    check(core.current_round.in_dump and core.current_round.number == 0,
+          f"{name}: the round of slot 0 alone is not round 0 of a dump")
+
+
+    # Stage the identity on channels 0 and 2 and copy it at a chirp on round 0 of
+    # dump 2, which takes it in the first counted sample of both.
+    stage_all(builder, IDENTITY_SET, copied)
+    stream_while(builder, lambda: not builder.dumps())
+    read_dump(builder, builder.dumps()[0][1])
+    stream_while(builder, lambda: builder.dump_rounds() < 2 * ROUNDS_PER_DUMP)
+    builder.round(1)
+    check(core.current_round.number == 0 and core.generation[0] == 1,
+          f"{name}: the chirp missed round 0 of dump 2")
+
+    # read every record of dumps 1 and 2 as each dump ends
+    for dump in (1, 2):
+        stream_while(builder, lambda: len(builder.dumps()) <= dump)
+        read_dump(builder, builder.dumps()[dump][1])
+    builder.streaming = False
+    stream_while(builder, lambda: builder.backlog)
+    builder.finish()
+
+    # check the prompt sums and flags that the bench reads
+    clean = 32 * ROUNDS_PER_DUMP
+    for channel in range(channels):
+        records = [split_record(core.record_word(channel, slot)) for slot in range(3)]
+        cut = 32 if channel > 1 else 0
+        off = 32 * disabled if dropped >> channel & 1 else 0
+        generation = 1 if channel in copied else 0
+        wanted = [(clean - off, 0 if off else 1, 1 if off else 0, 0), (clean - cut, 1, 0, 0),
+                  (clean, 1, 0, generation)]
+        got = [tuple(fields[field] for field in ("PI", "en_all", "mixed", "gen"))
+               for fields in records]
+        check(got == wanted and all(fields["PQ"] == fields["PI"] for fields in records),
+              f"{name}: channel {channel} has PI, en_all, mixed and gen {got} in dumps 0 to 2, "
+              f"not {wanted}")
+    context.progress(f"  {name}: channels 2 and 4 disabled for {disabled} rounds of dump 0, "
+                     f"dump 1 starts with slot 0 alone")
+    return builder
+
+
+COPY_STAGED = 2
+COPY_ROUND = 260
+
+
+def single_rounds(builder, condition, chirp=0):
+    """Drive rounds of slot 0 alone while condition holds, 2S - 1 cycles apart so that
+    no pause starts and the dump does not run out of rounds while the bus works."""
+    while True:
+        builder.drive_slots(0, 1, chirp)
+        builder.idle(2 * builder.slots - 2)
+        if chirp or not condition():
+            return
+
+
+def stage_between(builder, word, short):
+    """Stage a set for the staged channels while the stream pauses, or runs rounds of
+    slot 0 alone."""
+    stage_all(builder, word, range(COPY_STAGED, builder.channels))
+    if not short:
+        builder.settle_bus()
+        return
+
+    def busy():
+        last = builder.ops[-1].cycle if builder.ops else 0
+        return builder.backlog or builder.cycle <= last + LATEST + MARGIN
+    single_rounds(builder, busy)
+
+
+def copy_case(name, context, short):
+    """Two copies of the staged sets with no counted sample of channels 2 and up between
+    them: in settling rounds after pauses, or in rounds of slot 0 alone."""
+    builder = context.builder(name)
+    channels = context.channels
+    core = builder.core
+    estimator = core.estimator
+    builder.sources = [CodeLevel(2, False)] * channels
+    set_a = pack(0, 256, 0, 0, 820, 0)
+    set_b = pack(0, 256, 0, 0, 512, 0)
+
+    builder.idle(32)
+    builder.later(lambda: builder.write(regs.CODE_LAG, 2))
+    builder.settle_bus()
+    quiet_write(builder, regs.CTRL, 3)
+    load_table(builder, context.table)
+    stream_while(builder, lambda: builder.dump_rounds() < COPY_ROUND or builder.backlog)
+
+    # stage set A and copy it at a chirp, then stage set B
+    stage_between(builder, set_a, short)
+    if short:
+        single_rounds(builder, None, chirp=1)
+    else:
+        builder.round(1)
+        stream_rounds(builder, 2)
+        check(core.current_round.settling, f"{name}: the settling rounds ended before the pause")
+    check(core.active_word[COPY_STAGED] == set_a, f"{name}: set A was not copied")
+    stage_between(builder, set_b, short)
+
+    # copy set B, start the estimator, whose init pass keeps set B
+    builder.round(1)
+    check(core.active_word[COPY_STAGED] == set_b and core.generation[COPY_STAGED] == 0,
+          f"{name}: set B was not copied with generation 0")
+    est_control(builder, 7)
+    stream_while(builder, lambda: not builder.dumps())
+    history_slot = builder.dumps()[0][1]
+    stream_while(builder, lambda: estimator.busy)
+    builder.streaming = False
+
+    # read the counters, the pending sets and every record of the dump
+    for address in (regs.MEAS_COUNT, regs.PRED_COUNT, regs.UPDATE_CYC, regs.PENDING):
+        builder.later(lambda address=address: builder.read(address))
+    read_dump(builder, history_slot)
+    stream_while(builder, lambda: builder.backlog)
+
+    # take the sets of the pass at a chirp, park, read the kept sets and counts
+    builder.streaming = True
+    builder.round(1)
+    stream_rounds(builder, 8)
+    builder.streaming = False
+    builder.later(lambda: builder.read(regs.GENERATION))
+    est_control(builder, 3)
+    for channel in (0, COPY_STAGED):
+        for word, half in ((0, 1), (7, 0), (7, 1)):
+            builder.later(lambda channel=channel, word=word, half=half:
+                          builder.read(state_address(channel, word, half)))
+    stream_while(builder, lambda: builder.backlog)
+    builder.finish()
+
+    # check the records and the passes
+    copy_a, copy_b = core.log["copy"][-3:-1]
+    between = [sample.cycle for sample in core.cx if sample.slot == COPY_STAGED // 2
+               and sample.round.in_dump and copy_a <= sample.cycle < copy_b]
+    check(not between, f"{name}: channel {COPY_STAGED} has counted samples between the copies")
+    for channel in range(channels):
+        fields = split_record(core.record_word(channel, history_slot))
+        staged = channel >= COPY_STAGED
+        kinds = [kind for _, number, kind in estimator.paths if number == channel]
+        wanted = ["INIT", "PRED" if staged else "MEAS"]
+        check((fields["gen"], fields["mixed"], fields["en_all"]) == (0, int(staged), 1)
+              and kinds == wanted,
+              f"{name}: channel {channel} has gen {fields['gen']}, mixed {fields['mixed']}, "
+              f"en_all {fields['en_all']} and passes {kinds}, not {wanted}")
+    context.progress(f"  {name}: channels {COPY_STAGED} to {channels - 1} read mixed after two "
+                     f"copies, the pass predicts them")
+    return builder
+
+
+def case_double_copy(context):
+    return copy_case("double_copy", context, short=False)
+
+
+def case_double_copy_short(context):
+    return copy_case("double_copy_short", context, short=True)
+
+
 class Context:
     """Settings of a case, with a seed and the table words to write for each part."""
 
@@ -2428,6 +2631,9 @@ CASES = {
     "fill_irq_seed1": (case_fill_irq, (27,), False),
     "record_wait": (case_record_wait, (28,), True),
     "row_halves": (case_row_halves, (29,), True),
+    "round_cut": (case_round_cut, (30,), False),
+    "double_copy": (case_double_copy, (31,), True),
+    "double_copy_short": (case_double_copy_short, (32,), True),
 }
 
 # Cases that place bus writes in exact cycles, with the bench seed of their run. The seed

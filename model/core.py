@@ -75,20 +75,21 @@ def region(address):
 
 
 class Round:
-    __slots__ = ("in_dump", "settling", "number", "dump", "chips")
+    __slots__ = ("in_dump", "settling", "number", "dump", "serial", "chips")
 
     def __init__(self):
         self.in_dump = False
         self.settling = False
         self.number = 0
         self.dump = 0
+        self.serial = None
         self.chips = (0, 0, 0)
 
 
 class Sample:
     __slots__ = ("cycle", "slot", "first", "chirp", "data", "round",
                  "enable", "generation", "output", "live", "doubtful", "fill",
-                 "chan_en")
+                 "copied", "chan_en")
 
     def __init__(self, cycle, slot, first, chirp, data, round_):
         self.cycle = cycle
@@ -103,7 +104,12 @@ class Sample:
         self.live = [0, 0]
         self.doubtful = [0, 0]
         self.fill = [0, 0]
+        self.copied = [0, 0]
         self.chan_en = None
+
+    @property
+    def counted(self):
+        return self.round is not None and self.round.in_dump
 
 
 class Core:
@@ -119,7 +125,12 @@ class Core:
         self.delay = [[None, None] for _ in range(channels)]
         self.shadow = [None] * channels
         self.sums = [[0] * 6 for _ in range(channels)]
-        self.seen = [[0, 0, 1, 0] for _ in range(channels)]
+        # en_all, changed and last generation of each channel's dump so far
+        self.flags = [[1, 0, 0] for _ in range(channels)]
+        # Each dump gets a serial number, and a channel keeps the serial of its last
+        # counted sample, so its first counted sample of a dump is found in any round.
+        self.dump_serial = 0
+        self.started = [None] * channels
         self.history = [[None] * 256 for _ in range(4)]
         self.table = [None] * 256
         self.state = [None] * 128
@@ -185,6 +196,7 @@ class Core:
         self.active_word = [IDENTITY_SET] * self.channels
         self.pending = [0] * self.channels
         self.generation = [0] * self.channels
+        self.copied = [0] * self.channels
 
         for pending in self.shadow_writes.values():
             pending.clear()
@@ -501,6 +513,9 @@ class Core:
                     self.active[channel] = unpack_set(word)
                     self.pending[channel] = 0
                     self.generation[channel] ^= 1
+                    # A counted slot-0 sample has taken this copy already.
+                    if channel >= 2 or not p0.counted:
+                        self.copied[channel] = 1
             self.active_en = p0.chan_en
             self.note("copy")
 
@@ -624,9 +639,12 @@ class Core:
                 self.dump_active = True
                 self.dump_round = 0
                 self.dump_number = 0
+            if self.dump_round == 0:
+                self.dump_serial += 1
             round_.in_dump = True
             round_.number = self.dump_round
             round_.dump = self.dump_number
+            round_.serial = self.dump_serial
             self.note("counted")
         return round_
 
@@ -665,6 +683,11 @@ class Core:
             enable = (enables >> channel) & 1
             sample.generation[lane] = generation
             sample.enable[lane] = enable
+
+            # note a set copy since the channel's last counted sample
+            if sample.counted:
+                sample.copied[lane] = self.copied[channel] | (bypass & self.pending[channel])
+                self.copied[channel] = 0
             if enable:
                 check(not self.unsure[channel],
                       f"channel {channel} filters the sample of cycle {sample.cycle} with a "
@@ -701,24 +724,27 @@ class Core:
                 terms.append(-x_i if chip else x_i)
                 terms.append(-x_q if chip else x_q)
             sums = self.sums[channel]
-            seen = self.seen[channel]
+            flags = self.flags[channel]
             generation = sample.generation[lane]
-            if round_.number == 0:
+            enable = sample.enable[lane]
+            fill = sample.fill[lane]
+
+            # The first counted sample of the dump starts the sums and flags, in
+            # whichever round it falls.
+            if self.started[channel] != round_.serial:
+                self.started[channel] = round_.serial
                 for index in range(6):
                     sums[index] = terms[index]
-                seen[0] = seen[1] = seen[3] = 0
-                seen[2] = 1
+                flags[:] = [enable, fill, generation]
             else:
                 for index in range(6):
                     sums[index] = saturate(sums[index] + terms[index], 20)
-            seen[generation] = 1
-            if not sample.enable[lane]:
-                seen[2] = 0
-            if sample.fill[lane]:
-                seen[3] = 1
+                en_all, changed, last = flags
+                changed |= fill | (generation != last) | sample.copied[lane]
+                flags[:] = [en_all & enable, int(changed), generation]
             if round_.number == ROUNDS_PER_DUMP - 1:
-                en_all = seen[2]
-                mixed = 1 if (seen[generation ^ 1] or not en_all or seen[3]) else 0
+                en_all, changed, _ = flags
+                mixed = 1 if (changed or not en_all) else 0
                 word = make_record(sums, generation, mixed, en_all, round_.dump)
                 self.record_queue.setdefault(sample.cycle + 11, []).append(
                     (channel, round_.dump % HISTORY_SLOTS, sample.slot, word))

@@ -3,8 +3,8 @@
 import sys
 
 from . import code
-from .core import (CHAN_EN, CODE_LAG, CTRL, ID, IRQ_ENABLE, IRQ_STATUS, STATUS, ZERO_FILL,
-                   Core, make_record, split_record)
+from .core import (CHAN_EN, CODE_LAG, CTRL, ID, IRQ_ENABLE, IRQ_STATUS, ROUNDS_PER_DUMP, STATUS,
+                   ZERO_FILL, Core, make_record, split_record)
 from .estimator import (PROGRAM_ROM, Estimator, cordic_divide, cordic_rotate,
                         cordic_vector, mac, narrow, table_index)
 from .datapath import IDENTITY_SET, complex_gain, filter_tap, pack_set, unpack_set
@@ -106,12 +106,13 @@ def record():
     expect("correlator input of 32767", 32767 >> 6, 511)
 
 
-def drive_round(core, gap=0, data=(0, 0, 0, 0)):
+def drive_round(core, gap=0, data=(0, 0, 0, 0), chirp=0):
     """Drive one full-rate round into a core model, after gap idle cycles."""
     for _ in range(gap):
         core.step(None)
     for slot in range(core.slots):
-        core.step((1, 1 if slot == 0 else 0, 0) + tuple(data))
+        first = 1 if slot == 0 else 0
+        core.step((1, first, chirp & first) + tuple(data))
     return core.current_round
 
 
@@ -264,6 +265,88 @@ def dump_numbers():
     expect("dump number wraps at 1,024", core.current_round.dump, 0)
 
 
+def drive_dump_end(core, data=(0, 0, 0, 0)):
+    """Drive full rounds up to the end of the current dump."""
+    while core.current_round.number != ROUNDS_PER_DUMP - 1:
+        drive_round(core, data=data)
+
+
+def flush(core):
+    for _ in range(16):
+        core.step(None)
+
+
+def record_fields(core, channel, history_slot, *names):
+    fields = split_record(core.record_word(channel, history_slot))
+    return tuple(fields[name] for name in names)
+
+
+def stage_sets(core, channels, word):
+    for channel in channels:
+        core.shadow[channel] = word
+        core.pending[channel] = 1
+
+
+def dump_starts():
+    print("first counted sample of a dump")
+    core = Core(16)
+    core.apply_write(CTRL, 2)
+    while not drive_round(core, data=(128, 0, 128, 0)).in_dump:
+        pass
+    drive_dump_end(core, data=(128, 0, 128, 0))
+
+    # round 0 of dump 1 holds slot 0 alone, and channel 4 is disabled in round 1
+    core.step((1, 1, 0, 64, 0, 64, 0))
+    every = core.all_channels
+    core.chan_en = core.active_en = every & ~(1 << 4)
+    drive_round(core, data=(64, 0, 64, 0))
+    core.chan_en = core.active_en = every
+    drive_dump_end(core, data=(64, 0, 64, 0))
+    flush(core)
+    expect("dump 0, channel 4: PI", record_fields(core, 4, 0, "PI"), (2048,))
+    expect("dump 1, channel 0 from round 0: PI, en_all, mixed",
+           record_fields(core, 0, 1, "PI", "en_all", "mixed"), (1024, 1, 0))
+    expect("dump 1, channel 2 from round 1: PI, en_all, mixed",
+           record_fields(core, 2, 1, "PI", "en_all", "mixed"), (1023, 1, 0))
+    expect("dump 1, channel 4 from a disabled sample: PI, en_all, mixed",
+           record_fields(core, 4, 1, "PI", "en_all", "mixed"), (1022, 0, 1))
+
+
+def set_copies():
+    print("set copies between counted samples")
+    core = Core(16)
+    core.apply_write(CTRL, 2)
+    while not drive_round(core).in_dump:
+        pass
+    for _ in range(10):
+        drive_round(core)
+    half_gain = pack_set(0, 256, 0, 0, 512, 0)
+
+    # Copy twice in settling rounds after a pause, the second time at the first
+    # counted round, which slot 0 takes through its bypass.
+    stage_sets(core, (0, 4, 8), half_gain)
+    drive_round(core, gap=20, chirp=1)
+    drive_round(core)
+    stage_sets(core, (0, 4), IDENTITY_SET)
+    drive_round(core, chirp=1)
+    expect("generations after the copies", core.generation[:10:2], [0, 0, 0, 0, 1])
+
+    # copy twice for channel 6 in the settling rounds before dump 1
+    drive_dump_end(core)
+    stage_sets(core, (6,), half_gain)
+    drive_round(core, gap=20, chirp=1)
+    stage_sets(core, (6,), IDENTITY_SET)
+    drive_round(core, chirp=1)
+    drive_dump_end(core)
+    flush(core)
+    flags = ("gen", "mixed", "en_all")
+    expect("channel 0, copy at its counted chirp sample", record_fields(core, 0, 0, *flags), (0, 1, 1))
+    expect("channel 2, no copy", record_fields(core, 2, 0, *flags), (0, 0, 1))
+    expect("channel 4, two copies in settling rounds", record_fields(core, 4, 0, *flags), (0, 1, 1))
+    expect("channel 8, one copy", record_fields(core, 8, 0, *flags), (1, 1, 1))
+    expect("channel 6, two copies before the dump", record_fields(core, 6, 1, *flags), (0, 0, 1))
+
+
 def estimator_arithmetic():
     print("estimator arithmetic")
     expect("MAC tie +1.5 rounds up", mac(3, 1, 0, 1, False, False), 2)
@@ -330,6 +413,8 @@ def main():
     zero_fill()
     fill_interrupt()
     dump_numbers()
+    dump_starts()
+    set_copies()
     estimator_arithmetic()
     program_timing()
     print(f"{passes} passed, {failures} failed")

@@ -68,6 +68,14 @@ files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
 defines = { BENCH_DESIGN = "abeam_cal", BENCH_CASES = "tests/cases" }
 plusargs = ["+test=row_halves"]
 
+# A dump whose round 0 holds slot 0 alone, so that the other channels start their sums and flags in round 1,
+# and two set copies with no counted sample of a channel between them, which must mark its record mixed
+[[extra_bench]]
+top = "abeam_cal_tb"
+files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
+defines = { BENCH_DESIGN = "abeam_cal", BENCH_CASES = "tests/cases" }
+plusargs = ["+test=round_cut", "+test=double_copy", "+test=double_copy_short"]
+
 # Committed hand-off views (make views-commit) against the ones that make views builds from the run
 [[rebuilt]]
 committed = "views/abeam_cal/abeam_cal.lef"

@@ -68,6 +68,14 @@ files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
 defines = { BENCH_DESIGN = "abeam_cal_12ch", BENCH_CASES = "tests/cases/abeam_cal_12ch" }
 plusargs = ["+test=row_halves"]
 
+# A dump whose round 0 holds slot 0 alone, so that the other channels start their sums and flags in round 1,
+# and two set copies with no counted sample of a channel between them, which must mark its record mixed
+[[extra_bench]]
+top = "abeam_cal_tb"
+files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
+defines = { BENCH_DESIGN = "abeam_cal_12ch", BENCH_CASES = "tests/cases/abeam_cal_12ch" }
+plusargs = ["+test=round_cut", "+test=double_copy", "+test=double_copy_short"]
+
 # Clock domain crossings
 # The derivative's registers lie inside its instance of abeam_cal, u_cal, as the 16-channel block's do at the top.
 
