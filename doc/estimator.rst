@@ -75,8 +75,10 @@ own gain, phase and delay, the estimator needs that set. Every pass that does
 not skip a channel reads the channel's live active set and generation back and
 keeps them in word 7 of the channel's state record. In the next pass a record
 that is not mixed and carries the kept generation was corrected entirely by
-the kept set, because the read-back fell inside that dump and no copy
-happened in the dump. The measurement then adds the kept set to the residual.
+the kept set. Any copy between the channel's first and last sample of the
+dump sets mixed, however many there were, and a copy after the last read-back
+inverts the generation (see below). The measurement then adds the kept set to
+the residual.
 A copy between the end of a dump and the read-back is harmless, because the
 dump's last sample still had the kept generation.
 
@@ -104,8 +106,10 @@ and they survive the next enable. An init pass that is cut short by clearing
 ``est_en`` does not count as completed.
 
 ``dump_done`` is ignored during the init pass: it neither starts a pass nor
-raises the overrun event. The counters ``meas_count``, ``pred_count`` and
-``update_cycles`` are cleared when the init pass starts.
+raises the overrun event. A ``dump_done`` in the cycle in which the stopped
+estimator sees ``est_en`` high starts no pass and raises no overrun either.
+The counters ``meas_count``, ``pred_count`` and ``update_cycles`` are cleared
+when the init pass starts.
 
 Parking
 ~~~~~~~

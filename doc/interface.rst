@@ -102,16 +102,16 @@ address        name           type  content
 0x0004         ``CTRL``       RW    [0] code_en, [1] corr_en, [2] est_en
 0x0008         ``CHAN_EN``    RW    [N-1:0] channel enables, taken at the next chirp
 0x000C         ``CODE_LAG``   RW    [7:0] prompt lag in rounds
-0x0010         ``STATUS``     RO    [0] est_busy, [1] est_parked, [17:8] number of the last dump
+0x0010         ``STATUS``     RO    [0] est_busy, [1] est_parked, [17:8] number of the last dump that raised ``dump_done``
 0x0014         ``ACTIVE_EN``  RO    [N-1:0] channel enables in force
 0x0018         ``IRQ_STATUS`` W1C   [0] dump_done, [1] update_done, [2] overrun, [3] clamp, [4] zero_fill
 0x001C         ``IRQ_ENABLE`` RW    [4:0] enables of the bits of ``IRQ_STATUS``
 0x0020         ``UPDATE_CYC`` RO    [15:0] longest cycles from a dump's end to its last staged set
-0x0024         ``MEAS_COUNT`` RO    [15:0] measurement updates since est_en rose
-0x0028         ``PRED_COUNT`` RO    [15:0] predict-only updates since est_en rose
+0x0024         ``MEAS_COUNT`` RO    [15:0] measurement updates since the init pass started
+0x0028         ``PRED_COUNT`` RO    [15:0] predict-only updates since the init pass started
 0x002C         ``COEF_SET0``  RW    set bits [31:0] for manual staging
 0x0030         ``COEF_SET1``  RW    [29:0] set bits [61:32] for manual staging
-0x0034         ``COEF_STAGE`` WO    [3:0] channel; a write stages ``COEF_SET1:COEF_SET0``
+0x0034         ``COEF_STAGE`` WO    [3:0] channel; a write stages ``COEF_SET1:COEF_SET0``, a read ends with OKAY and returns zero
 0x0038         ``PENDING``    RO    [N-1:0] pending bits
 0x003C         ``GENERATION`` RO    [N-1:0] generation bits
 0x0040         ``ZERO_FILL``  W1C   [N-1:0] channels that had a sample filtered with zeros in place of x1 or x2
@@ -124,16 +124,16 @@ Reset values: ``CTRL`` 0, ``CHAN_EN`` and ``ACTIVE_EN`` all ones in [N-1:0],
 ``CODE_LAG`` 0, ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``ZERO_FILL`` 0, ``COEF_SET0`` and
 ``COEF_SET1`` 0, counters 0. Unused bits read as zero and ignore writes.
 ``STATUS`` bit 1 is high when ``est_en`` is low and the estimator is idle.
-``UPDATE_CYC``, ``MEAS_COUNT`` and ``PRED_COUNT`` restart from zero when
-``est_en`` rises. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not
+``UPDATE_CYC``, ``MEAS_COUNT`` and ``PRED_COUNT`` restart from zero when the
+init pass starts. ``irq`` is high while ``IRQ_STATUS & IRQ_ENABLE`` is not
 zero, after the synchronizer into ``hclk``.
 
-``ZERO_FILL`` bit c is set by every sample of channel c that the filter takes
-with a zero in place of x1 or x2. That happens when an enable reaches the core
-less than two rounds before the chirp that takes it, and to the first two
-samples of every channel after a core reset ("Abeam-CAL specification",
-section "Fractional-delay filter"). Clear it after a core reset, and read it
-after the chirp that takes an enable.
+``ZERO_FILL`` bit c is set by every sample of an enabled channel c that the
+filter takes with a zero in place of x1 or x2. That happens when an enable
+reaches the core less than two rounds before the chirp that takes it, and to
+the first two samples of every channel after a core reset ("Abeam-CAL
+specification", section "Fractional-delay filter"). Clear it after a core
+reset, and read it after the chirp that takes an enable.
 
 ``IRQ_STATUS`` bit 4 (zero_fill) is set in each cycle in which a fill-marked
 sample sets a ``ZERO_FILL`` bit, on the same ``clk`` edge, whichever channel
@@ -211,10 +211,11 @@ word inside the core, so the other half is kept.
 Reading a record
 ----------------
 
-``STATUS`` [17:8] holds the number d of the dump whose records were written
-last, modulo 1,024. It reads 0 before the first dump as well. Its bits [12:8] are the dump's slot in the history and
-bits [17:13] the tag that its records carry. The record of channel c
-(lane l = c mod 2, slot s = c / 2) in slot q has four words:
+``STATUS`` [17:8] holds the number d of the last dump that raised
+``dump_done``, whose records were all written, modulo 1,024. It reads 0 before
+the first dump as well. Its bits [12:8] are the dump's slot in the history and
+bits [17:13] the tag that its records carry. The record of channel c (lane l =
+c mod 2, slot s = c / 2) in slot q has four words:
 
 ====== ========================================== ==========================
 word   address                                    content
@@ -255,11 +256,12 @@ the reset acts.
 Let ``rst_n`` rise after edge R0 and before R1. The reset acts for the last
 time at R2, and the sample presented for R3 is the first one accepted.
 
-The subordinate sees the core reset through its own synchronizer: every
-transfer then gets ERROR, and a transfer that is waiting for the core ends
-with ERROR (a write in it may or may not have been made). AHB transfers whose
-address phase falls within four ``hclk`` cycles after ``rst_n`` rises may
-still get ERROR, and later ones are served.
+The subordinate's synchronizer takes the synchronized core reset, so from the
+second rising edge of ``hclk`` after E2 every new transfer, and every transfer
+still waiting for the core, gets ERROR (a write in it may or may not have been
+made, and none is made after the edge at which the reset acts). AHB transfers
+whose address phase falls within four ``hclk`` cycles after ``rst_n`` rises
+may still get ERROR, and later ones are served.
 
 Fabric reset alone
 ~~~~~~~~~~~~~~~~~~
@@ -276,9 +278,10 @@ may not be made.
 After ``hresetn`` rises, ``ahb_hreadyout`` stays low until the synchronized
 reset has released, which is at the second rising edge of ``hclk``, so an
 address phase in those cycles is stalled and not lost. The subordinate then
-holds a new transfer in wait states until it sees the acknowledge of the old
-one low, and serves it normally. A transfer in the first cycle after the
-release is therefore served, with more wait states.
+holds a new transfer that the core serves in wait states until it sees the
+acknowledge of the old one low, and serves it normally. A transfer that the
+subordinate refuses gets its ERROR at once. A transfer in the first cycle
+after the release is therefore served, with more wait states.
 
 Both resets
 ~~~~~~~~~~~

@@ -40,7 +40,8 @@ one, wrapping from S-1 to 0. After a core reset the previous slot counts as
 S-1. An accepted sample with ``rx_first`` high starts a round. ``rx_chirp`` is
 read only together with ``rx_first``: a round that starts with ``rx_chirp``
 high is a chirp round, and its start is a chirp boundary. Both lanes always
-share slot, round and strobes.
+share slot, round and strobes. A round holds at most S samples: the front end
+raises ``rx_first`` at least once every S accepted samples.
 
 A dump is 1,024 rounds. Dumps run back to back once the correlators are
 enabled (``CTRL.corr_en``): the first counted round that starts while
@@ -49,7 +50,8 @@ advances the round number, so round 1,023 is followed by round 0 of the next
 dump. The dump number counts dumps from 0 and wraps at 1,024. Its bits [4:0]
 are the dump's slot in the history memory, and its bits [9:5] are the tag
 that the dump's records carry. Whether a round belongs to a dump is decided
-at its start: a round that starts while ``corr_en`` is low is not counted and
+by ``corr_en`` in port cycle k of its slot-0 sample: a round that starts
+while ``corr_en`` is low is not counted and
 resets the dump state, so the next enable starts at dump 0 again. A dump that
 is cut short by clearing ``corr_en`` leaves no record. Chirps do not restart
 dumps. At full rate a dump lasts 512 x N cycles (8,192 at 16 channels).
@@ -65,16 +67,16 @@ left out of the dumps.
 
 A round starts after a pause when at least 2S cycles have passed since the
 previous round start (at full rate the distance is S), and the first round
-start after a core reset counts as one after a pause. That round and the
-next ``CODE_LAG`` + 1 round starts are settling rounds, ``CODE_LAG`` + 2
-rounds in all, with ``CODE_LAG`` as it stands at the round start after the
-pause. A later pause during settling starts the count again. A settling round
-belongs to no dump and leaves the round number and every correlator sum as
-they are. While ``corr_en`` is high it does not reset the dump state, so a
-dump that a pause interrupts goes on after the settling rounds with its next
-round. A round that starts while ``corr_en`` is low resets the dump state,
-settling or not. The code generator steps in
-settling rounds as in any other round.
+start after a core reset counts as one after a pause. That round and the next
+``CODE_LAG`` + 1 round starts are settling rounds, ``CODE_LAG`` + 2 rounds in
+all, with ``CODE_LAG`` as it stands in port cycle k of the slot-0 sample of
+the round after the pause. A later pause during settling starts the count
+again. A settling round belongs to no dump and leaves the round number and
+every correlator sum as they are. While ``corr_en`` is high it does not reset
+the dump state, so a dump that a pause interrupts goes on after the settling
+rounds with its next round. A round that starts while ``corr_en`` is low
+resets the dump state, settling or not. The code generator steps in settling
+rounds as in any other round.
 
 Note that the rest of a round that a pause interrupts stays in its dump. The
 front end is expected to pause only between rounds.
@@ -122,7 +124,7 @@ that does not load it clears the count, as a core reset does. Cycles without a
 sample of the channel leave the count alone, so pauses and settling rounds do
 not change it. The filter takes x1 as zero while the count is 0 and x2 as
 zero while it is below 2, counted before the sample's own load. Such a
-sample is fill-marked.
+sample of an enabled channel is fill-marked.
 
 An enable that reaches the core at least two of the channel's samples ahead
 of its chirp round's sample, which is two rounds before the chirp boundary,
@@ -166,7 +168,10 @@ channel, so the multipliers see no new operands otherwise. Per-channel
 registers (delay line, coefficient sets, correlator sums) load only in their
 channel's slot, and the delay line only while its channel is live. Every
 clock-gate enable comes from a flop: the valid pipeline
-runs one stage ahead of the data that it gates.
+runs one stage ahead of the data that it gates. A gate in front of registers
+with a reset also opens on the synchronized core reset, so that they take
+their reset values at E3 ("Abeam-CAL interface", section "Core reset alone")
+whatever their enable flop powered up with.
 
 Each lane's correlator adder works on the operands of an add in two cycles,
 and in no other. ``sum_loaded``, a flop of the correlator, marks the cycle
@@ -430,8 +435,8 @@ A set is staged over the coefficient bus, either by the estimator or, while
 the estimator is parked, through the registers ``COEF_SET0``, ``COEF_SET1``
 and ``COEF_STAGE``. When the estimator drives ``cw_valid`` in cycle t (see
 "Estimator"), the channel's shadow set and pending bit are written at the end
-of cycle t+3. A ``COEF_STAGE`` write reaches the shadow a few cycles after
-the AHB transfer, with no fixed timing.
+of cycle t+3. A ``COEF_STAGE`` write has reached the shadow when its transfer
+ends with OKAY.
 
 The estimator also reads a channel's live active set and generation bit
 back. A read-back requested in cycle t returns, in cycle t+4, the active set
@@ -460,8 +465,9 @@ Generation and enable of a sample
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each sample carries, down the pipeline, the generation bit of the set that
-corrected it, its channel's enable and its fill mark, all as defined above.
-The correlator reads all three.
+corrected it, its channel's enable, its fill mark, all as defined above, and
+a copy mark. The copy mark is set when the channel's set was copied since the
+channel's previous counted sample. The correlator reads all four.
 
 Code generator
 --------------
@@ -501,19 +507,24 @@ Correlator and records
 The correlator of each lane reads the corrected sample at P5, exactly as it
 appears on ``cx*`` (zero for a disabled channel), and takes its bits [15:6]
 as a signed 10-bit value x. For each of the six sums (early, prompt and late,
-on I and on Q) the term is ``x`` for chip 0 and ``-x`` for chip 1. In round 0
-of a dump the sum is set to the term, in later rounds it becomes
-``sat20(sum + term)``, clamped to [-524288, 524287]. Samples of rounds that
-belong to no dump change nothing.
+on I and on Q) the term is ``x`` for chip 0 and ``-x`` for chip 1. The
+channel's first counted sample of a dump sets the sum to the term and starts
+the channel's flags. That is its sample in round 0, or its first sample of a
+later round when a short round 0 left the channel out. Every later counted
+sample makes the sum ``sat20(sum + term)``, clamped to [-524288, 524287].
+Samples of rounds that belong to no dump change nothing.
 
 With the channel's sample in round 1,023 the correlator emits the channel's
 record. gen is that sample's generation bit. en_all is set when every sample
-of the channel in the dump was enabled. mixed is set when some sample of the
-dump had another generation than the last one, some sample was fill-marked,
-or en_all is clear. A fill-marked sample can fall in a dump with en_all set
-only when the chirp that enables the channel starts the dump or falls in the
-round before it, and the estimator then predicts only, as for a dump in which
-the set changed. The fill mark counts from release 1.1 on.
+of the channel in the dump was enabled. mixed is set when the channel's set
+was copied between its first and its last sample of the dump, some sample was
+fill-marked, or en_all is clear. Each copy counts, so two copies between two
+samples of the channel also set it. The copy at a chirp boundary falls before
+the chirp round's own slot-0 sample, which takes the new set. A fill-marked
+sample can fall in a dump with en_all set only when the chirp that enables the
+channel starts the dump or falls in the round before it, and the estimator
+then predicts only, as for a dump in which the set changed. The fill mark
+counts from release 1.1 on.
 
 ============ ====== ========================================================
 record bits  field  meaning
@@ -555,7 +566,10 @@ records of the dump's last round (slot S-1), with the dump's slot
 
 Dump writes always win a bank, since the sample stream cannot stall. The
 estimator comes next and AHB reads last. A read that loses waits for the next
-free cycle of that bank.
+free cycle of that bank. A record read requested with ``hist_req`` in cycle r
+uses the lane's banks at the end of cycle r+2, or at the end of the first
+later cycle in which the lane writes no record, and ``hist_rvalid`` follows
+two cycles after that access.
 
 Estimator
 ---------
