@@ -36,7 +36,6 @@ main_steps() {
     step lockstep-fail $level
     step spare-distance
     step spare-distance-fail
-    step eco-splice-fail
 }
 
 # A level's bench, synthesis, placement and early check, on at most $3 cores

@@ -21,6 +21,12 @@ of ``signoff/abeam_cal_eco.limits.toml``, and is signed off with
 ``make signoff-eco ECO_NAME=NAME``. Release 1.1's ECO, which added cells,
 rebuilds from commit 9f7a054.
 
+No layout of the build needs this flow, since every level of release 6.1 is
+a new run from synthesis. Its targets are therefore defined only when make
+gets ``ECO=1`` (``make ECO=1 eco-route-trial``, for example), and CI does
+not run them. They last ran in CI at commit 1ef9752, where
+``eco-splice-fail`` passed.
+
 Files of an ECO
 ---------------
 
