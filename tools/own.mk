@@ -12,3 +12,7 @@ simulate_four_state = $(SIMULATOR) sim $(1) $(addprefix -v ,$(2)) --top $(3) --t
 # Run a script of the own checks in the layout tool
 # $(call run_own_script,SCRIPT)
 run_own_script = $(LAYOUT_TOOL) -threads $(OWN_THREADS) -exit $(1)
+
+# Simulate as above with every instance of MODULE started from random two-state values drawn from SEED
+# $(call simulate_random_start,FILES,CELL_MODELS,TOP,PLUSARGS,MODULE,SEED)
+simulate_random_start = $(call simulate_four_state,$(1),$(2),$(3),$(4)) --two-state=random:$(6) --two-state-module $(5)
