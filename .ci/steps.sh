@@ -29,6 +29,8 @@ main_steps() {
     step early $level
     step checks
     step landing-check $level
+    step xsim-seeds $level
+    step xsim-seeds-fail $level
     step gating-check $level
     step hold-check $level
     step hold-check-fail $level

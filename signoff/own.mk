@@ -131,9 +131,9 @@ XSIM_NETLIST ?= $(CHECK_NETLIST)
 # $(call xsim_run,DESIGN_FILES,PLUSARGS)
 xsim_run = $(call simulate_four_state,$(1) $(SRAM_MODELS) $(OWN_TESTS)/xsim_tb.sv,$(CELL_MODELS),xsim_tb,+period_ns=$(OWN_PERIOD_NS) $(2))
 
-.PHONY: xsim-fail
+.PHONY: xsim-fail xsim-seeds xsim-seeds-fail
 
-xsim: $(SRAM_MODELS) $(CELL_MODELS) $(XSIM_NETLIST)
+xsim: xsim-seeds $(SRAM_MODELS) $(CELL_MODELS) $(XSIM_NETLIST)
 	@mkdir -p $(OWN_OUT)/xsim
 	@echo "xsim: RTL at $(OWN_PERIOD_NS) ns"
 	@$(call run_simulation,xsim,$(call xsim_run,$(OWN_RTL),),$(OWN_OUT)/xsim/rtl.log,XSIM)
@@ -141,8 +141,42 @@ xsim: $(SRAM_MODELS) $(CELL_MODELS) $(XSIM_NETLIST)
 	@echo "xsim: PASS"
 
 # The bad run forces irq unknown for three clk cycles
-xsim-fail: $(SRAM_MODELS) $(CELL_MODELS)
+xsim-fail: xsim-seeds-fail $(SRAM_MODELS) $(CELL_MODELS)
 	@$(call expect_failure,xsim,timeout $(OWN_SIM_SECONDS) $(call xsim_run,$(OWN_RTL),+force_unknown=irq),xsim: unknown control output at [0-9.]* ns: irq,$(OWN_OUT)/fail/xsim.log)
+
+# Runs from random power-up states, each ended four cycles after the reset
+# The four-state run of the RTL misses an output register that keeps its power-up value in the cycle after E3,
+# behind a clock gate whose enable register powers up closed, because the unknown gated clock still clears it
+# at E3. The cell models of the netlist show it as unknown instead, so the netlist takes fewer seeds, each
+# about 5 s long at 16 channels.
+XSIM_SEEDS ?= 400
+XSIM_NETLIST_SEEDS ?= 25
+
+# $(call xsim_seed_runs,DESIGN_FILES,LOG_DIR,SEEDS)
+xsim_seed_runs = mkdir -p $(2); ran=0; for seed in $$(seq 1 $(3)); do status=0; \
+	timeout $(OWN_SIM_SECONDS) $(call simulate_random_start,$(1) $(SRAM_MODELS) $(OWN_TESTS)/xsim_tb.sv,$(CELL_MODELS),xsim_tb,+period_ns=$(OWN_PERIOD_NS) +reset_only,$(DESIGN_TOP),$$seed) \
+		> $(2)/seed.log 2>&1 || status=$$?; \
+	if [ $$status -ne 0 ] || ! grep -qx 'XSIM PASS' $(2)/seed.log; then mv $(2)/seed.log $(2)/seed_$$seed.log; \
+		line=$$(grep -m1 -i -E 'error|not low|unknown' $(2)/seed_$$seed.log || echo "no XSIM PASS"); \
+		echo "xsim-seeds: FAIL at seed $$seed after $$ran passed, status $$status: $$line"; \
+		echo "xsim-seeds: see $(2)/seed_$$seed.log"; exit 1; fi; \
+	ran=$$((ran + 1)); [ $$((ran % 100)) -ne 0 ] || echo "xsim-seeds: $$ran seeds passed"; done; \
+	if [ $$ran -eq 0 ]; then echo "xsim-seeds: FAIL, no seed ran of '$(3)'"; exit 1; fi; \
+	echo "xsim-seeds: $$ran seeds ran, $$ran passed"
+
+xsim-seeds: $(SRAM_MODELS) $(CELL_MODELS) $(XSIM_NETLIST)
+	@echo "xsim-seeds: RTL from $(XSIM_SEEDS) random power-up states at $(OWN_PERIOD_NS) ns"
+	@$(call xsim_seed_runs,$(OWN_RTL),$(OWN_OUT)/xsim/seeds_rtl,$(XSIM_SEEDS))
+	@$(if $(XSIM_NETLIST),echo "xsim-seeds: netlist $(XSIM_NETLIST) from $(XSIM_NETLIST_SEEDS) random power-up states"; $(call xsim_seed_runs,$(XSIM_NETLIST),$(OWN_OUT)/xsim/seeds_netlist,$(XSIM_NETLIST_SEEDS)),echo "xsim-seeds: no netlist given")
+	@echo "xsim-seeds: PASS"
+
+# The bad input takes the reset term out of the enable of the lanes' output clock gates
+XSIM_SEEDS_DIR := $(OWN_OUT)/fail/xsim_seeds
+XSIM_SEEDS_MESSAGE := xsim: core output not low in reset at [0-9.]* ns, in the clk cycle after E3: cx[01]_[iq]=
+
+xsim-seeds-fail: $(SRAM_MODELS) $(CELL_MODELS)
+	@$(call patched_rtl,xsim-seeds,$(OWN_CASES)/xsim_output_gate.patch,$(XSIM_SEEDS_DIR))
+	@$(call expect_failure,xsim-seeds,$(call xsim_seed_runs,$(XSIM_SEEDS_DIR)/rtl/*.v,$(XSIM_SEEDS_DIR),$(XSIM_SEEDS)),$(XSIM_SEEDS_MESSAGE),$(XSIM_SEEDS_DIR)/check.log)
 
 # Scan shift through every chain of the netlist
 scan-shift: $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_NETLIST)

@@ -103,6 +103,9 @@ module xsim_tb;
   wire [19:0] core_controls = {cx_valid, cx_first, cx_chirp, pn_chip, pn_strobe, scan_out[14:0]};
   wire [3:0] fabric_controls = {ahb_hreadyout, ahb_hresp, irq, scan_out[15]};
 
+  // core outputs with a reset value of zero
+  wire [68:0] core_resets = {cx_valid, cx_first, cx_chirp, cx0_i, cx0_q, cx1_i, cx1_q, pn_chip, pn_strobe};
+
   bit core_armed;
   bit fabric_armed;
   bit core_scan_armed;
@@ -111,6 +114,12 @@ module xsim_tb;
   int fabric_edges;
   int checks;
   int unknowns;
+  bit core_in_reset;
+  int reset_cycle;
+  realtime reset_checked_at;
+  int reset_checks;
+  int reset_misses;
+  bit reset_only;
   string forced_name;
 
   function automatic string unknown_names();
@@ -148,13 +157,45 @@ module xsim_tb;
     end
   endtask
 
+  function automatic string nonzero_names();
+    string names;
+    names = "";
+    if (cx_valid !== 1'b0) names = {names, $sformatf(" cx_valid=%b", cx_valid)};
+    if (cx_first !== 1'b0) names = {names, $sformatf(" cx_first=%b", cx_first)};
+    if (cx_chirp !== 1'b0) names = {names, $sformatf(" cx_chirp=%b", cx_chirp)};
+    if (cx0_i !== 16'h0) names = {names, $sformatf(" cx0_i=%h", cx0_i)};
+    if (cx0_q !== 16'h0) names = {names, $sformatf(" cx0_q=%h", cx0_q)};
+    if (cx1_i !== 16'h0) names = {names, $sformatf(" cx1_i=%h", cx1_i)};
+    if (cx1_q !== 16'h0) names = {names, $sformatf(" cx1_q=%h", cx1_q)};
+    if (pn_chip !== 1'b0) names = {names, $sformatf(" pn_chip=%b", pn_chip)};
+    if (pn_strobe !== 1'b0) names = {names, $sformatf(" pn_strobe=%b", pn_strobe)};
+    return names;
+  endfunction
+
+  // Check the core reset values once a time step
+  task automatic check_reset_values();
+    string names;
+    if (!core_in_reset || $realtime == reset_checked_at)
+      return;
+    reset_checked_at = $realtime;
+    reset_checks++;
+    names = nonzero_names();
+    if (names != "") begin
+      reset_misses++;
+      if (reset_misses <= SHOW_LIMIT)
+        $error("xsim: core output not low in reset at %0.3f ns, in the clk cycle after E%0d:%s", $realtime,
+               reset_cycle + 3, names);
+    end
+  endtask
+
   task automatic check_after_settle();
     #(SETTLE);
     check_controls();
+    check_reset_values();
   endtask
 
-  // Check every change of a control output once it has settled
-  always @(core_controls or fabric_controls)
+  // Check every change of an output once it has settled
+  always @(core_controls or fabric_controls or core_resets)
     fork
       check_after_settle();
     join_none
@@ -165,17 +206,32 @@ module xsim_tb;
       check_after_settle();
     join_none
 
+  // Count the clk cycles after E3
+  always @(posedge clk)
+    if (core_in_reset)
+      reset_cycle++;
+
   // Arm the checks where the resets have acted
   // Both synchronizers pass the reset on at the second edge, and the core
-  // registers take it at the third.
+  // registers take it at the third. rst_n is low from time 0, before the
+  // first clk edge, so that edge is E1 and the third is E3.
   always @(posedge clk)
     if (!rst_n && !core_armed) begin
       core_edges++;
       if (core_edges == 3) begin
         #(SETTLE);
         core_armed = 1'b1;
-        $display("xsim: core outputs judged from %0.3f ns, the third clk edge of the reset", $realtime);
+        core_in_reset = 1'b1;
+        $display("xsim: core outputs judged from %0.3f ns, the third clk edge of the reset (E3)", $realtime);
+        check_reset_values();
       end
+    end
+
+  // End the reset value checks where rst_n rises
+  always @(posedge rst_n)
+    if (core_in_reset) begin
+      core_in_reset = 1'b0;
+      $display("xsim: reset values judged in %0d clk cycles after E3, up to %0.3f ns", reset_cycle, $realtime);
     end
 
   always @(posedge hclk)
@@ -277,6 +333,18 @@ module xsim_tb;
              response === 1'b0 ? "OKAY" : (response === 1'b1 ? "ERROR" : "unknown"), write ? wdata : rdata);
   endtask
 
+  // Report the checks and end the run
+  task automatic finish_run();
+    $display("xsim: %0d checks of 9 control outputs up to %0.3f ns, %0d found one unknown", checks, $realtime,
+             unknowns);
+    $display("xsim: %0d checks of 69 core output bits in reset, %0d found one not low", reset_checks, reset_misses);
+    if (unknowns > 0 || checks == 0 || reset_misses > 0 || reset_checks == 0)
+      $display("XSIM FAIL");
+    else
+      $display("XSIM PASS");
+    $finish;
+  endtask
+
   // Force one control output unknown, to see the check fail
   task automatic force_unknown(string name);
     case (name)
@@ -347,6 +415,12 @@ module xsim_tb;
     fabric_edges = 0;
     checks = 0;
     unknowns = 0;
+    core_in_reset = 1'b0;
+    reset_cycle = 0;
+    reset_checked_at = -1.0;
+    reset_checks = 0;
+    reset_misses = 0;
+    reset_only = $test$plusargs("reset_only");
     if (!$value$plusargs("force_unknown=%s", forced_name))
       forced_name = "";
 
@@ -388,6 +462,12 @@ module xsim_tb;
       $finish;
     end
 
+    // Stop after the reset in the runs from random start states
+    if (reset_only) begin
+      repeat (4) @(posedge clk);
+      finish_run();
+    end
+
     // Idle with the clocks running
     repeat (IDLE_CYCLES) @(posedge clk);
     $display("xsim: %0d idle cycles done at %0.3f ns", IDLE_CYCLES, $realtime);
@@ -409,14 +489,7 @@ module xsim_tb;
     access(1'b0, 16'h0010, 3'b010, 32'h0);
     access(1'b0, 16'h0018, 3'b010, 32'h0);
     repeat (20) @(posedge clk);
-
-    $display("xsim: %0d checks of 9 control outputs up to %0.3f ns, %0d found one unknown", checks, $realtime,
-             unknowns);
-    if (unknowns > 0 || checks == 0)
-      $display("XSIM FAIL");
-    else
-      $display("XSIM PASS");
-    $finish;
+    finish_run();
   end
 
 endmodule
