@@ -187,6 +187,8 @@ puts "cts: $trunks trunk nets at double width and spacing"
 # Order the scan chains along the tree
 estimate_parasitics -placement
 source flow/scan_order.tcl
+source flow/scan_hold.tcl
+detailed_placement
 
 # Read the constraints again, so that the port budgets follow the tree
 set ::clock_tree_built 1

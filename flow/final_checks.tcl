@@ -32,7 +32,7 @@ foreach row [$block getRows] {
 puts "finish: $gaps rows with gaps"
 
 # Check the scan chains against the chain list
-# Each scan input and each flop's QN must reach, through buffers and pairs of inverters alone, exactly
+# Each scan input and each flop's QN must reach, through buffers, delay cells and pairs of inverters alone, exactly
 # the SI of the next flop in the list, and the last flop's QN its scan output. Setup repair buffers
 # long nets with inverter pairs as well as with buffers. Functional loads, output ports other than
 # the scan outputs included, are passed by. A load behind an odd number of inverters is named with a
@@ -57,7 +57,7 @@ proc scan_loads {net} {
             set master [[$inst getMaster] getName]
             if {[[$iterm getMTerm] getName] eq "SI"} {
                 lappend found "[$inst getName]$mark"
-            } elseif {[string match BUF* $master]} {
+            } elseif {[string match BUF* $master] || [string match HB* $master]} {
                 lappend nets [list [[$inst findITerm Y] getNet] $inverted]
             } elseif {[string match INV* $master]} {
                 lappend nets [list [[$inst findITerm Y] getNet] [expr {!$inverted}]]

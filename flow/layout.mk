@@ -15,7 +15,7 @@ stitch: $(FLOW_DIR)/6_stitch.odb
 
 # clock tree, port register clocks, scan order and timing repair
 $(STAMPS)/cts.sha: $(FLOW_DIR)/6_stitch.odb FORCE
-	$(call record,$@,$(FLOW_DIR)/6_stitch.odb flow/cts.tcl flow/port_clocks.tcl flow/port_hold.tcl flow/scan_order.tcl flow/scan_ends.tcl $(LAYOUT_SETTINGS) $(SDC_FILES))
+	$(call record,$@,$(FLOW_DIR)/6_stitch.odb flow/cts.tcl flow/port_clocks.tcl flow/port_hold.tcl flow/scan_order.tcl flow/scan_hold.tcl flow/scan_ends.tcl $(LAYOUT_SETTINGS) $(SDC_FILES))
 
 $(FLOW_DIR)/7_cts.odb $(FLOW_DIR)/scan_chains.tsv &: $(STAMPS)/cts.sha
 	@echo "flow: clock tree and timing repair"

@@ -151,6 +151,9 @@ set port_clock_buffers {
 set port_hold_ports {rx0_i* rx0_q* rx1_i* rx1_q*}
 set port_hold_cell HB4xp67_ASAP7_75t_R
 set port_hold_stages 1
+# Delay cells at the head of each scan chain, whose hold at FF counts from that corner's mean arrival
+set scan_hold_cell HB4xp67_ASAP7_75t_R
+set scan_hold_stages 1
 set clock_wire_layer M5
 set clock_ndr_layers M4:M7
 
