@@ -75,13 +75,14 @@ PROOF_SECONDS ?= 2400
 PROOF_FILES := tests/formal/cordic_gate.sby tests/formal/cordic_gate.sv rtl/cal_clock_gate.v sim/cells/ICGx1_ASAP7_75t_R.v
 
 # $(call cordic_proof,RTL_DIR,OUT)
+# The solver pads an hour below 10 with a space, so its time stamp can be preceded by two.
 cordic_proof = rm -rf $(2); mkdir -p $(2); \
 	awk -v property=tests/formal/cordic_gate.sv '/^endmodule/ { while ((getline line < property) > 0) print line } { print }' \
 		$(1)/cal_est_seq.v > $(2)/cal_est_seq.v; \
 	cp tests/formal/cordic_gate.sby rtl/cal_clock_gate.v sim/cells/ICGx1_ASAP7_75t_R.v $(2)/; \
 	echo "cordic-proof: proving in $(2)"; \
 	status=0; (cd $(2) && timeout $(PROOF_SECONDS) sby -f cordic_gate.sby > sby.log 2>&1) || status=$$?; \
-	grep -E 'summary: .*(returned|failed assertion)' $(2)/sby.log | sed 's/^SBY [0-9:]* \[[a-z_]*\] summary: /cordic-proof: /'; \
+	grep -E 'summary: .*(returned|failed assertion)' $(2)/sby.log | sed 's/^SBY  *[0-9:]* \[[a-z_]*\] summary:  */cordic-proof: /'; \
 	if [ $$status -ne 0 ] || ! grep -q 'DONE (PASS, rc=0)' $(2)/sby.log; then \
 		echo "cordic-proof: FAIL, the solver ended with status $$status (124 is a time-out), see $(2)/sby.log"; exit 1; fi; \
 	echo "cordic-proof: PASS"
