@@ -43,13 +43,13 @@ rules-check: $(RULES_INPUTS)
 		print "rules-check: PASS" }'
 
 # RTL copies of the sign-off command's surviving mutants, with the message that must stop the runs
-# record_at_fetch (draw 29 of both derivatives) lets WAITR pass before the record arrives, so UPDATE_CYC
-# reads short. host_grant_lane (their 91) holds a host read behind the other lane's estimator read,
-# fill_next_lane0 (12 of the 12-channel draw, 13 of the four-SRAM draw) keeps the ZERO_FILL gate open, and
-# active_load_on and write_from_idle (16-channel draw 90 and 98) load ACTIVE_EN in every cycle and the held
-# write data in reads. fetch_load_cordic (103 of both derivatives) changes no cycle of any run, and
-# cordic-proof below shows why. host_lane_half, for a history with one macro a lane, takes a host read's
-# lane from its bank's half of the row.
+# record_at_fetch lets WAITR pass before the record arrives, so UPDATE_CYC reads short. host_grant_lane
+# holds a host read behind the other lane's estimator read, fill_next_lane0 keeps the ZERO_FILL gate open,
+# and active_load_on and write_from_idle load ACTIVE_EN in every cycle and the held write data in reads.
+# fetch_load_cordic changes no cycle of any run, and cordic-proof below shows why. host_lane_half, for a
+# history with one macro a lane, takes a host read's lane from its bank's half of the row. Each survived a
+# draw of release 5.0 or 6.0; in release 6.1's draws only write_from_idle (98 at the 16-channel levels) and
+# fetch_load_cordic (104 at both derivatives) survive.
 RULES_MUTANTS := record_at_fetch host_grant_lane fill_next_lane0 active_load_on write_from_idle \
 	$(if $(RULES_DEFINES),host_lane_half)
 RULES_MUTANT_DIR := $(OWN_CASES)
