@@ -5,11 +5,13 @@ Abeam-CAL integration notes
 at the slow and fast corners, the parasitics, the final netlists, the pin file,
 the SDC of each mode and its power reports. This note says what you must
 provide around it and how far the views have been read back. Ports and
-registers are given in "Abeam-CAL interface". Figures come from the layout of
-release 1.0 (commit d2b65f9, flow run ``channels16``) and the read-back of its
-views, except where the sections "Release 4.0 and the 1.2 GHz grade",
-"Release 3.0", "Release 2.1" and "Release 2.0" give later releases', and
-section "The 12-channel derivative" gives the derivative's.
+registers are given in "Abeam-CAL interface". Section "Release 6.1" gives
+the figures of the present layouts of all four levels. The other sections'
+figures come from the layout of release 1.0 (commit d2b65f9, flow run
+``channels16``) and the read-back of its views, except where the sections
+"Release 4.0 and the 1.2 GHz grade", "Release 3.0", "Release 2.1" and
+"Release 2.0" give later releases', and sections "The 12-channel derivative"
+and "The four-SRAM derivative" give the derivatives'.
 
 Placement and pins
 ------------------
@@ -255,6 +257,68 @@ the netlist with its SPEF at SS, and 8.5 and 8.3 ps at FF, all at
 The GDS holds 44 layers, all in the kit's map. The GDS read-back of 8c4e0df
 had found two boxes on layer 31/0, the placement blockages of the SRAM pin
 channels, and the GDS step now leaves placement blockages out.
+
+Release 6.1
+-----------
+
+Release 6.1 (commit 97d0c72, run rel61) mends four function defects of
+release 6.0 at every level and lays each level out again from synthesis.
+Take each level's views from its own flow run, as before. For the SoC:
+
+* Ports, pins, outlines, clocks, port budgets, the register map, ``ID``,
+  the latency and the estimator's timing are release 6.0's at every level,
+  and so are the LEFs and pin files, byte for byte.
+* Records differ only where release 6.0 was wrong. A channel that a short
+  round 0 left out starts its sums and flags with its first counted sample
+  of the dump, and a record reads mixed after any copy of the channel's set
+  between its first and last sample of the dump, so the estimator predicts
+  only from such a dump ("Abeam-CAL specification", section "Correlator and
+  records"). Software that reads records needs no change.
+* From any power-up state, the ``cx*`` data and every gated register with a
+  reset take their reset values at E3 ("Abeam-CAL interface", section "Core
+  reset alone"), and no longer one edge later.
+* Each scan chain starts with a delay cell (``HB4xp67_ASAP7_75t_R``) behind
+  its scan input buffer, which keeps hold at ``scan_in`` at FF. Take the
+  chain order from each run's ``scan_chains.tsv``.
+
+The Liberty models, SDC views, netlists and parasitics change with the
+layouts. These are their figures, from the read-back of each level's views:
+
+================================= ============== ============== ============== ==============
+item                              ``abeam_cal``  ``abeam_cal_`` ``abeam_cal_`` ``abeam_cal_``
+                                                 ``1g2``        ``12ch``       ``4ram``
+================================= ============== ============== ============== ==============
+``clk`` to ``cx_valid``, SS       568.0 /        560.6 /        495.6 /        501.9 /
+(late / early)                    539.3 ps       529.7 ps       469.8 ps       481.1 ps
+``clk`` to ``cx_valid``, FF       302.8 /        289.0 /        266.5 /        261.6 /
+(late / early)                    289.7 ps       277.6 ps       255.7 ps       252.0 ps
+``clk`` at the reference          273.7 /        283.9 /        266.2 /        306.2 /
+register, SS (early / late)       318.6 ps       330.4 ps       310.4 ps       355.2 ps
+``clk`` at the reference          149.4 /        163.1 /        149.5 /        168.3 /
+register, FF (early / late)       172.2 ps       187.9 ps       172.8 ps       193.8 ps
+``clk`` at every register and     179.0 to       237.7 to       211.2 to       202.6 to
+SRAM, SS                          360.9 ps       366.7 ps       330.1 ps       378.4 ps
+``hclk`` at the reference         124.9 /        140.8 /        160.1 /        121.4 /
+register, SS (early / late)       144.6 ps       163.9 ps       186.1 ps       148.0 ps
+port registers from the mean      7.2 / 9.3 ps   7.4 / 7.1 ps   8.3 / 6.3 ps   5.8 / 6.7 ps
+arrival, SS / FF
+model above netlist, setup /      17.5 /         15.3 /         16.2 /         19.2 /
+hold slack at SS                  16.3 ps        13.9 ps        15.7 ps        20.0 ps
+full, partial and idle power      13.332,        16.299,        12.935,        13.498,
+at TT (mW)                        8.513, 1.310   10.492, 1.716  8.326, 1.236   8.659, 1.429
+static drop, worst rail           1.42%          1.69%          1.32%          1.60%
+cells, placed                     48,371         49,260         44,598         48,822
+================================= ============== ============== ============== ==============
+
+The reference registers are ``u_lane1.u_filter.filtered_q[0]`` at
+``abeam_cal``, ``u_lane1.u_filter.h1[9]`` at ``abeam_cal_1g2``,
+``u_cal.u_history.u_hist0.rdata[16]`` at ``abeam_cal_12ch`` and
+``u_cal.u_lane0.u_corr.gen_channel[0].sum_state[32]`` at
+``abeam_cal_4ram``, each the register nearest its level's mean arrival.
+The models show more slack than the netlists at most by the figures above,
+at a scan or ``cx`` output, so keep that margin or time the netlist where a
+budget is thin. All nine read-backs of each level's views passed, and each
+failed on its bad inputs in the release run.
 
 Release 4.0 and the 1.2 GHz grade
 ---------------------------------
@@ -629,6 +693,9 @@ What was not checked
   cannot carry with their clock latency left out. Take them from the SDC
   views.
 * Timing of the ``shift`` mode on a model. Only its SDC view is read back.
+* That the estimator is parked and the active sets hold the identity from
+  the cycle after E3. No port shows them, and the power-up check judges the
+  ports alone.
 * The 12-channel derivative's views against those of ``abeam_cal`` beyond
   the read-backs, which check each level's views on their own. The four-SRAM
   derivative's LEF is compared with ``abeam_cal``'s (``make lef-compare``),

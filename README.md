@@ -11,18 +11,131 @@ AHB-Lite register port on its own 250 MHz clock. Its derivative
 `abeam_cal_12ch` is the same block at 12 channels, laid out as a smaller
 macro of its own, and the derivative `abeam_cal_4ram` keeps the history in
 two 256x128 SRAMs in place of four 256x64 ones, on `abeam_cal`'s outline and
-pins. The README's figures come from release run rel60 of commit e8b42c7.
+pins. The README's figures come from release run rel61 of commit 97d0c72.
 
-![Cells of the routed layout of abeam_cal_1g2, release 4.0, by unit, with its spare cells](doc/abeam_cal_layout.png)
+![Cells of the routed layout of abeam_cal, release 6.1, by unit, with its spare cells](doc/abeam_cal_layout.png)
 
-The picture shows the cells of the routed layout of the 1.2 GHz grade of
-release 4.0 (run rel40e, byte for byte the picture of run rel40c, since
-the Vt recovery moves no cell) coloured by unit, without the supply mesh (`make
-units-picture GRADE=abeam_cal_1g2`). Spare cells are drawn at least 2 um
-wide so that their clusters show. Cells that synthesis left without a unit
-name take the unit of most cells they connect to. The lanes lie on the west
-edge beside their pins, the estimator between them and the two SRAM columns
-on the east side. The 1.0 GHz grade's layout has the same floorplan.
+The picture shows the cells of the routed layout of `abeam_cal` of release
+6.1 (run rel61) coloured by unit, without the supply mesh (`make
+units-picture`). Spare cells are drawn at least 2 um wide so that their
+clusters show. Cells that synthesis left without a unit name take the unit
+of most cells they connect to. The lanes lie on the west edge beside their
+pins, the estimator between them and the two SRAM columns on the east side.
+The 1.2 GHz grade's layout has the same floorplan.
+
+## Release 6.1: four function defects mended
+
+Release 6.1 is commit 97d0c72, signed off by run rel61. Commits 97b939c and
+0ea1217 after it mend two own checks, which then ran again on rel61's
+layouts, and the later ones add the run's record and documents. It mends four
+function defects of release 6.0's RTL, which every level shares, and lays all
+four levels out again from synthesis. Ports, pins, outlines, clocks, port
+budgets, the register map, `ID`, the latency of 7 cycles and the estimator's
+timing are those of release 6.0.
+
+| defect | rule now | directed test |
+|---|---|---|
+| A channel with no sample in round 0 of a dump (a round 0 cut short by an `rx_first` out of turn) added the dump to the previous dump's sums | the channel's first counted sample of a dump sets its sums ("Abeam-CAL specification", section "Correlator and records") | case `round_cut`: every record of three dumps read with its exact sums and flags |
+| The same channel kept the previous dump's en_all and mixed flags | that sample also starts the flags | case `round_cut` |
+| Two copies of a channel's set with no counted sample of the channel between them left its record clean with the kept generation, so the estimator measured a dump corrected by two sets | any copy between the channel's first and last sample of the dump sets mixed, and the estimator predicts only | cases `double_copy` (copies behind pauses) and `double_copy_short` (rounds of one sample) |
+| From some power-up states a lane's `cx*` data kept their power-up value in the cycle after E3 | every clock gate in front of registers with a reset also opens on the synchronized reset | `make xsim-seeds`: 400 random power-up states of the RTL and 25 of the netlist |
+
+* RTL (493ed41): slot control keeps a bit per slot for the channels not yet
+  started in the dump, and the sample's zero mark follows it down the
+  pipeline in place of the round-0 tag; each coefficient bank keeps a copy
+  bit per channel that its next counted sample carries to the correlator;
+  and 17 clock gates of slot control, the lanes, the coefficient banks, the
+  register block, the delay lines, the sequencer and both history units take
+  `~rst_n` in their enable.
+* Tests: on release 6.0's RTL every new case fails at 16 and 12 channels
+  (`round_cut` at 16 channels with 56 of 204 reads wrong, the first reading
+  0x5e0015e0 for 0x3e0003e0), and `xsim-seeds` fails at its seed 12 (18 of
+  500 seeds in all); on release 6.1's they pass at every level. The model
+  and the specification state the new rules, and no earlier case changed.
+* Flow: the first layout of the mended RTL missed hold at `scan_in` by up to
+  5.2 ps at FF on its views, where the budget counts from the fast corner's
+  mean clock arrival and the flow's one reference register sat about 11 ps
+  from it. A delay cell now heads each scan chain (`flow/scan_hold.tcl`,
+  4658496).
+* Verification: the four-SRAM derivative's lockstep runs against release
+  6.1's `abeam_cal` (sums in tests/cases/lockstep/release_6_1.sha256), and
+  the three new cases join the bench runs of every own check.
+* Twelve sentences of the specification, the interface and "Estimator" now
+  state exactly what the RTL already did (7b7ee1d).
+* Scripts of earlier releases that no layout of release 6.1 needs stay in
+  the tree outside the build and CI: the ECO flow (eco/, flow/eco*,
+  `make ECO=1 eco-...`), which last ran in CI at commit 1ef9752, and the
+  proofs against earlier RTL, `make fold-proof` (release 2.1's, run at its
+  release 3.0, 28cf53b) and `make release-proof` (release 4.0's RTL, which
+  release 6.1's netlists no longer implement, run at e8b42c7).
+
+On a clean checkout of 97d0c72 (run rel61, `make signoff JOBS=3 THREADS=4
+RECORD=--record`, the four levels side by side, 105 minutes):
+
+| run | verdict |
+|---|---|
+| `make ci` | 40 passed, 0 failed, in 31 minutes 38 seconds on a clean checkout of 97b939c, beside the end of run rel61; the later commits change the CORDIC proof's summary pattern, comments, runs/ and the documents |
+| `make signoff`, sign-off command | SIGNOFF PASS at `abeam_cal`, `abeam_cal_1g2`, `abeam_cal_12ch` and `abeam_cal_4ram`, 29 checks each, `lock` and `rebuilt` among them; `--record` rewrote each level's row of runs/signoff.csv |
+| `make signoff`, layouts | each level's final DEF byte for byte that of its first layout with the scan input delay (flow runs of 4658496) |
+| `make signoff`, views | all 9 read-backs pass at each level, and each fails on its bad inputs; `rebuilt` passes 6 of 6 at each level |
+| `make signoff`, own checks | all pass at every level but partial-load power (63.9%, 64.4%, 64.4% and 64.2% against 60%), and each fails on its bad input, after two corrections run again on rel61's layouts: power by unit failed at every level on the copy marks, which no unit named, and passed, with every bad input of the own checks, once 97b939c named them; the CORDIC proof's failing copy found its trace but missed its message at an hour below 10, and failed as it should (step 1,461) with 0ea1217's pattern |
+
+| target | limit | `abeam_cal` | `abeam_cal_1g2` | `abeam_cal_12ch` | `abeam_cal_4ram` |
+|---|---|---|---|---|---|
+| sign-off command | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
+| clock | 1.0 GHz, 1.2 GHz for the grade | 1.0 GHz | 1.2 GHz | 1.0 GHz | 1.0 GHz |
+| setup at SS, func / shift | 0 | +15.1 / +388.9 ps | +8.6 / +126.4 ps | +41.2 / +277.0 ps | +19.8 / +266.8 ps |
+| hold at FF | 0 | +7.8 ps | +7.6 ps | +6.8 ps | +7.7 ps |
+| static IR drop | 3% | 1.42% | 1.69% | 1.32% | 1.60% |
+| drop at the history SRAMs, VDD | reported | 0.58 to 1.09% (four banks) | -- | -- | 0.60%, 1.06% |
+| outline | fixed at RTL freeze; 21,584 to 22,012 um2 for the 12-channel derivative; 22,700 to 23,150 um2 for the four-SRAM one | 132.894 x 172.800 um | the same | 129.600 x 168.480 um, 21,835 um2 | 132.894 x 172.800 um, 22,964 um2 |
+| utilization | 54%, within 3 points | 54.10% | 54.66% | 53.38% | 54.22% |
+| cells | about 50,000, 45,000 for the 12-channel derivative | 43,614 synthesized, 48,371 placed | 44,479, 49,260 | 40,342, 44,598 | 43,548, 48,822 |
+| SRAMs | six; four for the four-SRAM derivative | 6 | 6 | 6 | 4 |
+| port registers from the mean arrival, SS / FF | within 10 ps | 7.2 / 9.3 ps | 7.4 / 7.1 ps | 8.3 / 6.3 ps | 5.8 / 6.7 ps |
+| SLVT share | at most 28% | 8.2% | 5.6% | 8.6% | 8.6% |
+| flops behind clock gates | at least 90% | 96.7% | 96.7% | 96.5% | 96.7% |
+| full scan | every register on a chain | 11,620 on 16 chains | the same | 10,293 on 16 chains | 11,598 on 16 chains |
+| spare cells | about 1% of cells | 513, 95% within 19.9 um | 513, 95% within 22.6 um | 456, 95% within 22.0 um | 513, 95% within 19.7 um |
+| full load at TT | 13.633 mW, 16.36 mW for the grade | 13.332 mW | 16.299 mW | 12.935 mW | 13.498 mW |
+| partial load | at most 60% of full | 63.9% (8.513 mW), **missed** | 64.4% (10.492 mW), **missed** | 64.4% (6 of 12, 8.326 mW), **missed** | 64.2% (8.659 mW), **missed** |
+| idle | at most 15% of full | 9.8% | 10.5% | 9.6% | 10.6% |
+| throughput, latency, dump | 2 per cycle, 10 cycles; 6,144 cycles at 12 channels, 8,192 for the four-SRAM derivative | 2, 7, 8,192 | 2, 7, 8,192 | 2, 7, 6,144 | 2, 7, 8,192 |
+| update ratio | at most 1.0 | 0.46 | 0.46 | 0.46 | 0.46 |
+| coverage of lines and branches | 90% | 98.7%, 98.4% | 98.7%, 98.4% | 98.7%, 98.4% | 98.7%, 98.4% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30/30, 19/20 | 30/30, 19/20 | 30/30, 19/20 | 30/30, 19/20 |
+| pins | release 1.0's file; order and edges for the 12-channel derivative | kept (`pins-kept`) | kept | order, edges and layers kept (`pin-order`) | kept; LEF equal to `abeam_cal`'s (`lef-compare`) |
+| lockstep | no mismatch | against release 2.1, 17 runs | the same | the same | against release 6.1's `abeam_cal`, 19 runs, 924,994 cycles |
+| power-up from random states | `cx*` and `pn_*` low from the cycle after E3 | 400 RTL and 25 netlist seeds | the same | the same | the same |
+| views, read back and rebuilt | every view reads back | 9 of 9, 6 of 6 | 9 of 9, 6 of 6 | 9 of 9, 6 of 6 | 9 of 9, 6 of 6 |
+| `clk` at the reference register, late at SS / FF | given to the integrator | 318.6 / 172.2 ps | 330.4 / 187.9 ps | 310.4 / 172.8 ps | 355.2 / 193.8 ps |
+
+Every figure of the table comes from run rel61. The 1.2 GHz grade's one
+spare flop that the flow's repair resized to `SDFHx2` lies 123.5 um from the
+logic at its 95th percentile; the figure above is of its other 26 spare
+flops and every spare gate. The surviving mutants are 98 at the 16-channel
+levels, which `make rules-check` catches (`write_from_idle`), and 104 at
+both derivatives, the fetch gate's CORDIC term that release 6.0's draw
+numbered 103, which `make cordic-proof` proves redundant. The excerpts of
+the sign-off command's reports are in runs/signoff (`rel61_*.txt`), the
+power reports, power by unit and leakage by flavour of each level in
+runs/power/r61, and the record of the release in runs/, "Release 6.1".
+
+Closed in release 6.1: the four defects with their directed tests, the
+model and the specification; twelve sentences of the documents made exact;
+new layouts, views and sign-off at all four levels, with a delay cell at the
+head of each scan chain; the four-SRAM derivative's lockstep against release
+6.1's `abeam_cal`; the power-up check from random states; and the ECO flow
+taken out of the build and CI. The four-SRAM derivative's clock skew, 96.9
+ps at SS in release 6.0, is 38.0 ps.
+
+Open: partial-load power at every level (63.9% to 64.4%, in
+signoff/pending); the survivors of the sign-off command's count, 98 at the
+16-channel levels and 104 at the derivatives, which an own check catches or
+the open solver proves redundant where the equivalence checker stays
+undecided; the estimator-parked and identity-set parts of "Core reset
+alone", which no port shows and no check judges; and the items of "Release
+6.0", "Release 5.0" and "Release 4.0" not closed here.
 
 ## Release 6.0: the four-SRAM derivative
 
@@ -39,9 +152,9 @@ SoC team what changes when it swaps it for `abeam_cal`.
 
 ![Cells of the routed layout of abeam_cal_4ram by unit, with its spare cells](doc/abeam_cal_4ram_layout.png)
 
-The picture shows the derivative's routed layout by unit (`make
-units-picture GRADE=abeam_cal_4ram` on run first4ram's final DEF, byte for
-byte rel60's). Each SRAM column at the east
+The picture shows the derivative's routed layout of release 6.1 by unit
+(`make units-picture GRADE=abeam_cal_4ram` on run rel61's final DEF), in
+the floorplan of release 6.0. Each SRAM column at the east
 edge holds one history macro in its lane's half, `u_hist_lane0` over
 `u_table` in the inner column and `u_state` over `u_hist_lane1` at the edge,
 and lane 1's buses reach the edge column through the 42 um gap between the
@@ -182,6 +295,10 @@ in flow run build/flow/channels12. "Abeam-CAL integration notes", section
 derivative in place of `abeam_cal`.
 
 ![Cells of the routed layout of abeam_cal_12ch by unit, with its spare cells](doc/abeam_cal_12ch_layout.png)
+
+The picture shows the derivative's routed layout of release 6.1 by unit
+(`make units-picture GRADE=abeam_cal_12ch` on run rel61's final DEF), in
+the floorplan of release 5.0.
 
 * Plan: "Abeam-CAL specification", section "Derivative: 12 channels", with
   the cells and area by unit at both channel counts (`make unit-cells`),
@@ -761,7 +878,7 @@ mean arrival, hold repair, routing, the 1.2 GHz grade's Vt recovery on the
 routed wires, fill and GDS; spare cells in the base layout and a metal-only
 ECO flow on them (signal search, spare netlist, routing of the touched nets
 with every other wire held, wire and layer comparisons), tried on release
-2.1's change; the hand-off views of every level, named after its top, with
+2.1's change and kept outside the build and CI since release 6.1; the hand-off views of every level, named after its top, with
 their read-backs and bad inputs, and the committed LEF, Liberty, pin file
 and SDC, each with a generator line, compared with the built ones; the
 sign-off command's whole run at all four levels; the project's own checks
@@ -770,14 +887,14 @@ full scan, pins against release 1.0's or their order and edges, gating of
 every gate, landing of the sweep's writes, utilization, SLVT share, clock
 gating, power at TT and power by unit, the operand hold assertions, the
 lockstep checks against release 2.1 and, for the four-SRAM derivative,
-against release 5.0, the bank and lane order and load rules, the SRAM
+against release 6.1's `abeam_cal`, the power-up check from random states, the bank and lane order and load rules, the SRAM
 models, the port registers' offsets, the leakage by Vt and the four-SRAM
 derivative's LEF against `abeam_cal`'s), each seen to fail on its bad input,
 at all four levels, and the proof of the CORDIC gate term. CI runs the model
 and case checks, the function checks with coverage and mutants, the flow
 through placement with its checks, equivalence, the early sign-off, the
-landing and gating checks, the hold assertions and the lockstep check, the
-spare distance of the placed design, and the ECO splice on its bad inputs;
+landing and gating checks, the power-up seeds, the hold assertions and the
+lockstep check, and the spare distance of the placed design;
 for the 1.2 GHz grade and both derivatives their benches, their flows
 through placement and their early sign-off; for the 12-channel derivative
 its gating, hold, lockstep and rules checks and the CORDIC proof; and for
@@ -786,7 +903,7 @@ in four groups side by side.
 
 Open: partial-load power in every release and at every level, with its
 causes by unit in runs/ and its row in signoff/pending, and the items
-listed under "Release 6.0", "Release 5.0" and "Release 4.0".
+listed under "Release 6.1", "Release 6.0", "Release 5.0" and "Release 4.0".
 
 ## Use
 
@@ -798,34 +915,35 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command, in four groups side by side with their logs in build/ci: the 16-channel block's model checks, case regeneration, bench, coverage and mutants, the flow to placement with its checks, equivalence, the early sign-off, the landing and gating checks, the hold assertions and the lockstep check against release 2.1 with their failing copies, the spare distance and the ECO splice's failing cases; the bench, flow to placement and early sign-off of the 1.2 GHz grade and of both derivatives; the 12-channel derivative's gating, hold, lockstep and rules checks with their failing copies and the CORDIC gate proof; and the four-SRAM derivative's floorplan check, lockstep against release 5.0 and SRAM model check with their failing copies |
+| `make ci` | the test command, in four groups side by side with their logs in build/ci: the 16-channel block's model checks, case regeneration, bench, coverage and mutants, the flow to placement with its checks, equivalence, the early sign-off, the landing and gating checks, the power-up seeds, the hold assertions and the lockstep check against release 2.1 with their failing copies, and the spare distance; the bench, flow to placement and early sign-off of the 1.2 GHz grade and of both derivatives; the 12-channel derivative's gating, hold, lockstep and rules checks with their failing copies and the CORDIC gate proof; and the four-SRAM derivative's floorplan check, lockstep against release 6.1's `abeam_cal` and SRAM model check with their failing copies |
 | `make signoff` | the four levels side by side, each with its layout, its views and their read-backs and bad inputs, the whole sign-off command (which compares the committed views with the built ones) and every own check with its bad input; the power reports are kept in build/own/RUN/power, with excerpts in runs/power |
 | `GRADE=abeam_cal_1g2`, `GRADE=abeam_cal_12ch`, `GRADE=abeam_cal_4ram` | with any target below, the 1.2 GHz grade (flow run build/flow/channels16_1g2), the 12-channel derivative (build/flow/channels12) or the four-SRAM derivative (build/flow/channels16_4ram, on `abeam_cal`'s cases), with their settings, case folders and sign-off configurations |
 | `make layout` | synthesis to GDS in build/flow/RUN (about 10 minutes) |
 | `make unit-cells` | the cells and area by unit of the level's synthesized netlist against the 16-channel block's (`UNIT_CELLS_BASE`) |
 | `make pin-order`, `make pin-order-fail` | the pins of a layout on release 1.0's edges and layers and in its order, for the derivative, whose pins move; and a DEF with two west pins swapped, which must fail |
-| `make release-proof` | the placed 16-channel netlist proved equal to release 4.0's RTL of commit 03d796a |
+| `make release-proof` | the placed 16-channel netlist proved equal to release 4.0's RTL of commit 03d796a, which holds up to release 6.0: run it at e8b42c7 |
 | `make slack-classes` | setup slack at SS by path class, at the tree (`SLACK_STAGE=cts`), at placement or on the final layout with the sign-off extraction (`SLACK_STAGE=final`) |
 | `make port-offsets`, `make leakage-vt` | the port registers' offsets from the mean clock arrival at SS and FF, and the leakage at TT by Vt, of the final layout (with `OWN_*` as `make signoff` sets them) |
 | `make spare-distance`, `make spare-distance-fail` | the distance from the logic to the nearest spare of each kind, and the script on a DEF without spares, which must fail |
-| `make eco-wires FLOW_RUN=eco`, `make gds-layers FLOW_RUN=eco` | the ECO's wiring and GDS layers against the base's |
-| `make eco-route-trial`, `make eco-splice-fail` | the routing of touched nets on a mock change of a routed DEF, and the splice and its comparison on bad inputs |
+| `make ECO=1 eco-wires FLOW_RUN=eco`, `make gds-layers FLOW_RUN=eco` | the ECO's wiring and GDS layers against the base's |
+| `make ECO=1 eco-route-trial`, `make ECO=1 eco-splice-fail` | the routing of touched nets on a mock change of a routed DEF, and the splice and its comparison on bad inputs |
 | `make views` | the hand-off views of the routed block in build/flow/RUN/views, named after the level's top, and their read-backs, described in "Abeam-CAL integration notes" |
 | `make views-commit` | the level's LEF, Liberty at SS and FF, pin file and SDC of each mode into views/LEVEL, which the sign-off command's `rebuilt` check compares with the built ones |
 | `make views-checks-fail` | each read-back of the views on bad inputs derived from them, which must fail |
 | `make gating-check`, `make gating-check-fail` | every clock gate and P0 load enable against the specification's timing in four runs, and thirteen RTL copies with an enable held on, each of which must fail |
 | `make landing-check`, `make landing-check-fail` | the landings of the bus writes of `enable_sweep` and `fill_irq` at the level's clock and at two `hclk` phases on the RTL against the recorded ones, and two bad records, which must fail |
-| `make fold-proof` | the placed netlist of a flow run proved equal to release 2.1's patched RTL (commit 569daf2 and its ECO patch) |
-| `make lockstep`, `make lockstep-fail` | release 3.0 against release 2.1 on every bench run, outputs and the changed modules' registers in every cycle, and three RTL copies that each change one register, which must fail; at `GRADE=abeam_cal_4ram` the derivative against release 5.0's `abeam_cal` (rtl/ held to tests/cases/lockstep/release_5_0.sha256, which `make lockstep-sums` writes), and a half select inverted, an early estimator grant and the kit's SRAM model, which must fail |
+| `make fold-proof` | the placed netlist of a flow run proved equal to release 2.1's patched RTL (commit 569daf2 and its ECO patch), for release 3.0: run it at 28cf53b |
+| `make lockstep`, `make lockstep-fail` | release 3.0 against release 2.1 on every bench run, outputs and the changed modules' registers in every cycle, and three RTL copies that each change one register, which must fail; at `GRADE=abeam_cal_4ram` the derivative against release 6.1's `abeam_cal` (rtl/ held to tests/cases/lockstep/release_6_1.sha256, which `make lockstep-sums` writes), and a half select inverted, an early estimator grant and the kit's SRAM model, which must fail |
 | `make sram-model-check`, `make sram-model-check-fail` | the corrected models of the kit's SRAMs write a word over another, and the kit's own models, which must fail |
 | `make congestion-map`, `make derate-report`, `make ir-near` | the global route's track use at placement by SRAM channel and gap, the SRAM derate on each history macro's read arc, and the drop at and around each SRAM from the sign-off command's analysis |
 | `make lef-compare`, `make lef-compare-fail` | the level's LEF against `abeam_cal`'s committed one, and bad copies, which must fail |
-| `make mutant103-equiv` | the equivalence checker's two trials on mutant 103, which fail while its verdict is undecided (about 13 minutes) |
+| `make mutant103-equiv` | the equivalence checker's two trials on mutant 103 of release 6.0's draw (104 in release 6.1's), which fail while its verdict is undecided (about 13 minutes) |
+| `make xsim-seeds`, `make xsim-seeds-fail` | the power-up check of the RTL and the placed netlist from random two-state states (`XSIM_SEEDS`, `XSIM_NETLIST_SEEDS`), and a copy without the reset term in the lanes' output gates, which must fail |
 | `make hold-check`, `make hold-check-fail` | the operand hold assertions of the correlators and delay lines on every bench run, and three RTL copies that read their operands as release 2.1 did, which must fail |
 | `make rules-check`, `make rules-check-fail` | the history's bank order and four load rules on `record_wait` and every bench run, and RTL copies of five surviving mutants, which must fail |
 | `make cordic-proof`, `make cordic-proof-fail` | the open solver's proof that the fetch gate's CORDIC term never decides the gate, and a copy with a longer CORDIC, which must fail (12 to 18 minutes) |
-| `make eco-src`, `make eco-layout ECO_NAME=NAME` | a later metal-only ECO of the routed base to the patches and spare netlist in eco/, in build/flow/eco ("Abeam-CAL ECO flow"); eco/ holds none for release 4.0 |
-| `make units-picture` | the units picture of a layout, in build/flow/RUN/units.png (the first one above from run rel40e with `GRADE=abeam_cal_1g2`) |
+| `make ECO=1 eco-src`, `make ECO=1 eco-layout ECO_NAME=NAME` | a later metal-only ECO of the routed base to the patches and spare netlist in eco/, in build/flow/eco ("Abeam-CAL ECO flow"); eco/ holds none for release 4.0 |
+| `make units-picture` | the units picture of a layout, in build/flow/RUN/units.png (the first one above from run rel61) |
 | `make place` | synthesis to placed timing |
 | `make cases` | regenerate the cases of the three case folders, tests/cases (also the four-SRAM derivative's), tests/cases/abeam_cal_1g2 and tests/cases/abeam_cal_12ch, from the reference model |
 | `make bench` | the sign-off command's lock, design and bench checks |
