@@ -74,7 +74,7 @@ RECORD=--record`, the four levels side by side, 105 minutes):
 
 | run | verdict |
 |---|---|
-| `make ci` | 40 passed, 0 failed, in 31 minutes 38 seconds on a clean checkout of 97b939c, beside the end of run rel61; the later commits change the CORDIC proof's summary pattern, comments, runs/ and the documents |
+| `make ci` | 40 passed, 0 failed, in 28 minutes 19 seconds on a clean checkout of 5f15b79, alone on the machine, whose later commit changes only the README and runs/; before it, 40 of 40 in 31 minutes 38 seconds on one of 97b939c, beside the end of run rel61 |
 | `make signoff`, sign-off command | SIGNOFF PASS at `abeam_cal`, `abeam_cal_1g2`, `abeam_cal_12ch` and `abeam_cal_4ram`, 29 checks each, `lock` and `rebuilt` among them; `--record` rewrote each level's row of runs/signoff.csv |
 | `make signoff`, layouts | each level's final DEF byte for byte that of its first layout with the scan input delay (flow runs of 4658496) |
 | `make signoff`, views | all 9 read-backs pass at each level, and each fails on its bad inputs; `rebuilt` passes 6 of 6 at each level |
