@@ -92,6 +92,8 @@ module abeam_cal #(
     wire                    corr_load;
     wire                    corr_zero;
     wire                    count_p0;
+    wire                    fresh_p0;
+    wire                    est_parked;
     wire [SLOTS-1:0]        corr_slot;
     wire [2:0]              corr_chips;
     wire [SLOTS-1:0]        corr_write;
@@ -151,6 +153,7 @@ module abeam_cal #(
         .corr_load       (corr_load),
         .corr_zero       (corr_zero),
         .count_p0        (count_p0),
+        .fresh_p0        (fresh_p0),
         .corr_slot       (corr_slot),
         .corr_chips      (corr_chips),
         .corr_write      (corr_write),
@@ -355,6 +358,8 @@ module abeam_cal #(
         .sum_load     (lane0_sum_load),
         .corr_zero    (corr_zero),
         .count_p0     (count_p0),
+        .fresh_p0     (fresh_p0),
+        .est_parked   (est_parked),
         .corr_slot    (corr_slot),
         .sum_slot     (lane0_sum_slot),
         .corr_chips   (corr_chips),
@@ -408,6 +413,8 @@ module abeam_cal #(
         .sum_load     (lane1_sum_load),
         .corr_zero    (corr_zero),
         .count_p0     (count_p0),
+        .fresh_p0     (fresh_p0),
+        .est_parked   (est_parked),
         .corr_slot    (corr_slot),
         .sum_slot     (lane1_sum_slot),
         .corr_chips   (corr_chips),
@@ -536,7 +543,6 @@ module abeam_cal #(
     wire [31:0] est_host_rdata;
     wire        est_host_error;
     wire        est_busy;
-    wire        est_parked;
     wire        ev_update_done;
     wire        ev_overrun;
     wire        ev_clamp;

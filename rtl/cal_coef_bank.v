@@ -12,6 +12,8 @@ module cal_coef_bank #(
     input  wire [NUM_CHANNELS/2-1:0] slot_p0,
     input  wire                      p0_load,
     input  wire                      count_p0,
+    input  wire                      fresh_p0,
+    input  wire                      parked,
     input  wire [NUM_CHANNELS/2-1:0] set_select,
     input  wire                      cw_valid,
     input  wire [3:0]                cw_chan,
@@ -22,6 +24,7 @@ module cal_coef_bank #(
     output reg  [53:0]               set_p0,
     output reg                       gen_p0,
     output reg                       copied_p0,
+    output reg                       stale_p0,
     output reg  [61:0]               rb_set,
     output reg                       rb_gen,
     output reg  [NUM_CHANNELS/2-1:0] pending,
@@ -88,6 +91,41 @@ module cal_coef_bank #(
         end
     end
 
+    // Mark the copies since each channel's last read-back
+    // A read-back keeps the live set for the next pass. When it comes before
+    // the channel's first sample of a dump, the generation bit alone misses
+    // two copies between the two, so the first sample takes a stale mark
+    // from any copy since the read-back, and a later read-back clears it.
+    // A read-back in the cycle of a copy or a sample reads the set before
+    // the copy, so it counts as the earlier event. While the estimator is
+    // parked both marks stay clear, since the init pass that ends parking
+    // reads every channel back.
+    wire [SLOTS-1:0] readback_select;
+    wire [SLOTS-1:0] start_select = {SLOTS{p0_load & count_p0 & fresh_p0}} & slot_p0;
+    reg  [SLOTS-1:0] readback_copy;
+    reg  [SLOTS-1:0] stale;
+    wire [SLOTS-1:0] readback_copy_next = {SLOTS{~parked}} & ((readback_copy & ~readback_select) | copy);
+    wire [SLOTS-1:0] stale_next = {SLOTS{~parked}} &
+                                  ((start_select & readback_copy_next) | (~start_select & stale & ~readback_select));
+    wire             readback_mark_clk;
+
+    cal_clock_gate u_readback_mark_gate (
+        .clk       (clk),
+        .enable    (p0_load | rb_load | parked | ~rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (readback_mark_clk)
+    );
+
+    always @(posedge readback_mark_clk) begin
+        if (!rst_n) begin
+            readback_copy <= {SLOTS{1'b0}};
+            stale <= {SLOTS{1'b0}};
+        end else begin
+            readback_copy <= readback_copy_next;
+            stale <= stale_next;
+        end
+    end
+
     // Open the active-set gates for the copy and for reset
     // The gates stay open through reset so that the synchronous reset
     // reaches the gated active sets. The cycle after reset loads the
@@ -127,6 +165,7 @@ module cal_coef_bank #(
             reg  [61:0] shadow_set;
 
             assign write_select[slot] = cw_valid & (cw_chan[0] == LANE_BIT) & (cw_chan[3:1] == SLOT_NUMBER);
+            assign readback_select[slot] = rb_load & (rb_chan[0] == LANE_BIT) & (rb_chan[3:1] == SLOT_NUMBER);
 
             always @(posedge shadow_clk) begin
                 if (write_select[slot]) begin
@@ -171,10 +210,12 @@ module cal_coef_bank #(
         set_p0 = {54{1'b0}};
         gen_p0 = 1'b0;
         copied_p0 = 1'b0;
+        stale_p0 = 1'b0;
         for (index = 0; index < SLOTS; index = index + 1) begin
             set_p0 = set_p0 | ({54{set_select[index]}} & chosen_sets[62*index+8 +: 54]);
             gen_p0 = gen_p0 | (slot_p0[index] & chosen_gen[index]);
             copied_p0 = copied_p0 | (slot_p0[index] & (copied[index] | copy[index]));
+            stale_p0 = stale_p0 | (slot_p0[index] & stale_next[index]);
         end
     end
 

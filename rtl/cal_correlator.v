@@ -10,6 +10,7 @@ module cal_correlator #(
     input  wire [9:0]                sample_q,
     input  wire                      sample_gen,
     input  wire                      sample_copied,
+    input  wire                      sample_stale,
     input  wire                      sample_fill,
     input  wire                      sample_enable,
     input  wire                      load,
@@ -173,12 +174,17 @@ module cal_correlator #(
         end
     endgenerate
 
-    // Copy mark of the loaded sample
-    // The channel's first sample of the dump ignores copies before it.
+    // Copy and read-back marks of the loaded sample
+    // The channel's first sample of the dump ignores copies before it. The
+    // read-back mark counts only in the record: it is set when the channel's
+    // set was copied after a read-back that came before the dump's first
+    // sample, and a later read-back clears it.
     reg copied_b;
+    reg stale_b;
 
     always @(posedge load_clk) begin
         copied_b <= sample_copied & ~zero;
+        stale_b <= sample_stale;
     end
 
     wire       en_all = current_flags[2] & enable_b;
@@ -235,7 +241,7 @@ module cal_correlator #(
     always @(posedge record_clk) begin
         rec_slot <= record_slot;
         rec_seq <= record_dump[4:0];
-        rec_data <= {record_dump[9:5], en_all, changed | ~en_all, gen_b, next_sums};
+        rec_data <= {record_dump[9:5], en_all, changed | ~en_all | stale_b, gen_b, next_sums};
     end
 
     always @(posedge clk) begin

@@ -232,14 +232,15 @@ module cal_csr #(
     end
 
     // Clock the writable registers on a register write, and throughout reset so that
-    // they take their reset values
+    // they take their reset values. The gate also opens on the reset itself, so
+    // that the first reset edge reaches them whatever the enable flop holds.
     always @(posedge clk) begin
         register_clock_on <= ~rst_n | register_write;
     end
 
     cal_clock_gate u_register_gate (
         .clk       (clk),
-        .enable    (register_clock_on),
+        .enable    (register_clock_on | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (register_clk)
     );

@@ -24,6 +24,8 @@ module cal_lane #(
     input  wire                      sum_load,
     input  wire                      corr_zero,
     input  wire                      count_p0,
+    input  wire                      fresh_p0,
+    input  wire                      est_parked,
     input  wire [NUM_CHANNELS/2-1:0] corr_slot,
     input  wire [NUM_CHANNELS/2-1:0] sum_slot,
     input  wire [2:0]                corr_chips,
@@ -107,6 +109,7 @@ module cal_lane #(
     wire [53:0] set_p0;
     wire        gen_p0;
     wire        copied_p0;
+    wire        stale_p0;
 
     cal_coef_bank #(
         .NUM_CHANNELS (NUM_CHANNELS),
@@ -120,6 +123,8 @@ module cal_lane #(
         .slot_p0     (slot_p0),
         .p0_load     (p0_load),
         .count_p0    (count_p0),
+        .fresh_p0    (fresh_p0),
+        .parked      (est_parked),
         .set_select  (select),
         .cw_valid    (cw_valid),
         .cw_chan     (cw_chan),
@@ -130,6 +135,7 @@ module cal_lane #(
         .set_p0      (set_p0),
         .gen_p0      (gen_p0),
         .copied_p0   (copied_p0),
+        .stale_p0    (stale_p0),
         .rb_set      (rb_set),
         .rb_gen      (rb_gen),
         .pending     (pending),
@@ -176,13 +182,15 @@ module cal_lane #(
         .corrected_q  (corrected_q)
     );
 
-    // Generation and copy mark of each sample, P1 to P5
+    // Generation, copy mark and read-back mark of each sample, P1 to P5
     reg [5:1] gen_tag;
     reg [5:1] copied_tag;
+    reg [5:1] stale_tag;
 
     always @(posedge pipe_clk) begin
         gen_tag <= {gen_tag[4:1], gen_p0};
         copied_tag <= {copied_tag[4:1], copied_p0};
+        stale_tag <= {stale_tag[4:1], stale_p0};
     end
 
     // Fill of each sample, P1 to P5
@@ -255,6 +263,7 @@ module cal_lane #(
         .sample_q      (corrected_q[15:6]),
         .sample_gen    (gen_tag[5]),
         .sample_copied (copied_tag[5]),
+        .sample_stale  (stale_tag[5]),
         .sample_fill   (fill_tag[5]),
         .sample_enable (enable[5]),
         .load          (corr_load),

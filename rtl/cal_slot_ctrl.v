@@ -38,6 +38,7 @@ module cal_slot_ctrl #(
     output wire                      corr_load,
     output wire                      corr_zero,
     output wire                      count_p0,
+    output wire                      fresh_p0,
     output wire [NUM_CHANNELS/2-1:0] corr_slot,
     output wire [2:0]                corr_chips,
     output reg  [NUM_CHANNELS/2-1:0] corr_write,
@@ -454,7 +455,8 @@ module cal_slot_ctrl #(
     reg  [SLOTS-1:0] unstarted;
     reg  [5:1]       fresh;
     wire [SLOTS-1:0] unstarted_now = (first[0] && round == 10'd0) ? {SLOTS{1'b1}} : unstarted;
-    wire             fresh_p0 = |(unstarted_now & slot_p0);
+
+    assign fresh_p0 = |(unstarted_now & slot_p0);
 
     always @(posedge pipe_clk) begin
         if (valid[0] & counting) begin
