@@ -15,7 +15,7 @@ LANE_UNITS = [
     (r"(u_delay\.|fill_event\[)", "delay line"),
     (r"u_filter\.", "filter"),
     (r"u_gain\.", "complex gain"),
-    (r"(cx_[iq]\[|gen_tag\[|copied_tag\[|fill_tag\[|output_load|u_output_gate)", "output stage"),
+    (r"(cx_[iq]\[|gen_tag\[|copied_tag\[|stale_tag\[|fill_tag\[|output_load|u_output_gate)", "output stage"),
     (r"u_corr\.", "correlators"),
     (r"u_coef\.", "coefficient bank"),
 ]
