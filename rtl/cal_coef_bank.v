@@ -73,12 +73,14 @@ module cal_coef_bank #(
     // The generation bit alone misses two copies between counted samples of
     // a channel, which settling rounds or rounds that skip its slot allow.
     // A copy takes effect at the chirp round's slot-0 sample, so that sample
-    // carries the copy of its own channel.
+    // carries the copy of its own channel. The gate opens only for a copy or
+    // for a counted sample whose bit is set, since the bits hold otherwise.
     wire p0_clk;
+    wire copied_load = chirp_p0 | (p0_load & count_p0 & |(copied & slot_p0));
 
     cal_clock_gate u_copied_gate (
         .clk       (clk),
-        .enable    (p0_load | ~rst_n),
+        .enable    (copied_load | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (p0_clk)
     );
@@ -99,11 +101,13 @@ module cal_coef_bank #(
     // A read-back in the cycle of a copy or a sample reads the set before
     // the copy, so it counts as the earlier event. While the estimator is
     // parked both marks stay clear, since the init pass that ends parking
-    // reads every channel back.
+    // reads every channel back. The gate opens only where a mark can change.
     wire [SLOTS-1:0] readback_select;
-    wire [SLOTS-1:0] start_select = {SLOTS{p0_load & count_p0 & fresh_p0}} & slot_p0;
+    wire             start_load = p0_load & count_p0 & fresh_p0;
+    wire [SLOTS-1:0] start_select = {SLOTS{start_load}} & slot_p0;
     reg  [SLOTS-1:0] readback_copy;
     reg  [SLOTS-1:0] stale;
+    wire             readback_mark_load = chirp_p0 | start_load | rb_load | (parked & |{readback_copy, stale});
     wire [SLOTS-1:0] readback_copy_next = {SLOTS{~parked}} & ((readback_copy & ~readback_select) | copy);
     wire [SLOTS-1:0] stale_next = {SLOTS{~parked}} &
                                   ((start_select & readback_copy_next) | (~start_select & stale & ~readback_select));
@@ -111,7 +115,7 @@ module cal_coef_bank #(
 
     cal_clock_gate u_readback_mark_gate (
         .clk       (clk),
-        .enable    (p0_load | rb_load | parked | ~rst_n),
+        .enable    (readback_mark_load | ~rst_n),
         .scan_en   (scan_en),
         .gated_clk (readback_mark_clk)
     );
