@@ -58,10 +58,10 @@ help:
 	@echo "make hold-check   release 3.0's operand hold assertions on every bench run"
 	@echo "make hold-check-fail  hold-check on RTL that reads the operands as release 2.1 did"
 	@echo "make lockstep     release 3.0 against release 2.1, outputs and registers in every cycle; at abeam_cal_4ram"
-	@echo "                  the derivative against release 6.1's abeam_cal, outputs in every cycle and shared registers"
+	@echo "                  the derivative against release 6.2's abeam_cal, outputs in every cycle and shared registers"
 	@echo "make lockstep-fail  lockstep on RTL with one register changed in a few cycles, or at abeam_cal_4ram on the"
 	@echo "                  derivative's mutants and the kit's SRAM model"
-	@echo "make lockstep-sums  the sha256 sums of release 6.1's rtl/*.v that the four-SRAM lockstep holds rtl/ to"
+	@echo "make lockstep-sums  the sha256 sums of release 6.2's rtl/*.v that the four-SRAM lockstep holds rtl/ to"
 	@echo "make sram-model-check  the corrected SRAM models write a word over another (sram-model-check-fail: the kit's)"
 	@echo "make rules-check  the history's bank order and four load rules on every bench run, record_wait first"
 	@echo "make rules-check-fail  rules-check on RTL copies of the sign-off command's surviving mutants"
@@ -145,7 +145,7 @@ release-proof: $(RELEASE_RTL_DIR)/ready
 # LOCKSTEP_MODULES that release 2.1 has are compared in every cycle.
 # Release 2.1's RTL is rtl/ with tests/cases/lockstep/release_2_1.patch applied, so that the check needs no
 # history of the repository.
-# The four-SRAM derivative runs in lockstep with release 6.1's abeam_cal instead (below).
+# The four-SRAM derivative runs in lockstep with release 6.2's abeam_cal instead (below).
 LOCKSTEP_DIR := $(OWN_OUT)/lockstep
 
 .PHONY: lockstep lockstep-fail lockstep-patch lockstep-sums
@@ -202,23 +202,23 @@ lockstep-fail: $(LOCKSTEP_INPUTS)
 	@echo "lockstep-fail: PASS, every mutant is caught"
 
 else
-# The four-SRAM derivative in lockstep with abeam_cal of release 6.1, on every bench run, record_wait and
+# The four-SRAM derivative in lockstep with abeam_cal of release 6.2, on every bench run, record_wait and
 # row_halves
 # Both take the same inputs, and the bench sees the derivative. Every output is compared in every cycle of its
 # clock, and every register of the modules that both have unchanged. Left out are cal_history's bank and lane
 # input registers, which differ by design, the SRAM wrappers, and cal_est_seq, whose register arrays the
 # script cannot read.
-# Release 6.1's RTL is rtl/*.v, held to the sums in tests/cases/lockstep/release_6_1.sha256, so that the check
+# Release 6.2's RTL is rtl/*.v, held to the sums in tests/cases/lockstep/release_6_2.sha256, so that the check
 # needs no history of the repository.
-LOCKSTEP_RELEASE := 493ed41
-LOCKSTEP_SUMS := tests/cases/lockstep/release_6_1.sha256
+LOCKSTEP_RELEASE := d9f0627
+LOCKSTEP_SUMS := tests/cases/lockstep/release_6_2.sha256
 LOCKSTEP_RELEASE_RTL := $(sort $(wildcard rtl/*.v))
 LOCKSTEP_MODULES := abeam_cal cal_ahb_bridge cal_ahb_slave cal_coef_bank cal_complex_gain cal_correlator cal_csr \
 	cal_delay_line cal_est_cordic cal_est_mac cal_est_regfile cal_estimator cal_frac_filter cal_lane cal_pipe \
 	cal_pn_gen cal_reset_sync cal_slot_ctrl cal_sram_128x64 cal_sram_256x32 cal_sync
 LOCKSTEP_RUNS := $(BENCH_RUNS) record_wait row_halves
 LOCKSTEP_LEVEL_TOP := $(filter %/$(DESIGN_TOP).v,$(OWN_RTL))
-# Release 6.1's history banks take the corrected 256x64 model.
+# Release 6.2's history banks take the corrected 256x64 model.
 LOCKSTEP_MODELS := $(SRAM_MODELS) $(OWN_MODELS)/fakeram_256x64.v
 LOCKSTEP_INPUTS := tests/lockstep.py tests/lockstep_tb.sv $(LOCKSTEP_SUMS) $(LOCKSTEP_MODELS) $(CELL_MODELS) $(OWN_BENCH) \
 	$(LOCKSTEP_LEVEL_TOP) $(foreach run,$(LOCKSTEP_RUNS),$(OWN_CASE_DIR)/$(call bench_case,$(run))/stim.hex)
@@ -226,7 +226,7 @@ LOCKSTEP_INPUTS := tests/lockstep.py tests/lockstep_tb.sv $(LOCKSTEP_SUMS) $(LOC
 # $(call lockstep_build,RTL,OUT)
 lockstep_build = timeout $(OWN_CHECK_SECONDS) $(PYTHON) tests/lockstep.py --new $(1) --old $(LOCKSTEP_RELEASE_RTL) \
 	--old-sums $(LOCKSTEP_SUMS) --modules $(LOCKSTEP_MODULES) --shared cal_history --new-name $(DESIGN_TOP) \
-	--old-name "release 6.1" --new-prefix d4_ --old-prefix r61_ --first-port --out $(2)
+	--old-name "release 6.2" --new-prefix d4_ --old-prefix r62_ --first-port --out $(2)
 
 # $(call lockstep_run,OUT,RUN,SRAM_MODELS)
 lockstep_run = $(call run_simulation,lockstep,$(call simulate_four_state,$(1)/new/*.v $(1)/old/*.v $(1)/lockstep.sv \
@@ -239,18 +239,18 @@ lockstep_counts = cat $(1) | sed -n 's/^lockstep: .* run, \([0-9]*\) cycles, \([
 
 lockstep: $(LOCKSTEP_INPUTS)
 	@mkdir -p $(LOCKSTEP_DIR)
-	@echo "lockstep: $(DESIGN_TOP) against release 6.1, the wrapper at $(CAL_INSTANCE)"
+	@echo "lockstep: $(DESIGN_TOP) against release 6.2, the wrapper at $(CAL_INSTANCE)"
 	@$(call lockstep_build,$(OWN_RTL),$(LOCKSTEP_DIR)/design)
 	@start=$$(date +%s); $(foreach run,$(LOCKSTEP_RUNS),echo "lockstep: $(run) run"; $(call lockstep_run,$(LOCKSTEP_DIR)/design,$(run),$(LOCKSTEP_MODELS));) \
 	echo "lockstep: PASS, $$($(call lockstep_counts,$(foreach run,$(LOCKSTEP_RUNS),$(LOCKSTEP_DIR)/design/$(run).log))) in $$(( $$(date +%s) - start )) s without a mismatch"
 
 # Write the sums from the repository's history
 lockstep-sums:
-	@rm -rf $(LOCKSTEP_DIR)/release_6_1
-	@mkdir -p $(LOCKSTEP_DIR)/release_6_1
-	@git archive $(LOCKSTEP_RELEASE) rtl | tar -x -C $(LOCKSTEP_DIR)/release_6_1
-	@{ echo "# Release 6.1's RTL, rtl/*.v of $(LOCKSTEP_RELEASE): make lockstep-sums GRADE=$(GRADE) wrote this file with sha256sum."; \
-		cd $(LOCKSTEP_DIR)/release_6_1 && sha256sum rtl/*.v; } > $(LOCKSTEP_SUMS)
+	@rm -rf $(LOCKSTEP_DIR)/release_6_2
+	@mkdir -p $(LOCKSTEP_DIR)/release_6_2
+	@git archive $(LOCKSTEP_RELEASE) rtl | tar -x -C $(LOCKSTEP_DIR)/release_6_2
+	@{ echo "# Release 6.2's RTL, rtl/*.v of $(LOCKSTEP_RELEASE): make lockstep-sums GRADE=$(GRADE) wrote this file with sha256sum."; \
+		cd $(LOCKSTEP_DIR)/release_6_2 && sha256sum rtl/*.v; } > $(LOCKSTEP_SUMS)
 	@echo "lockstep-sums: $$(grep -vc '^#' $(LOCKSTEP_SUMS)) files of $(LOCKSTEP_RELEASE) in $(LOCKSTEP_SUMS)"
 
 # Bad inputs
@@ -282,7 +282,7 @@ lockstep-fail: $(LOCKSTEP_INPUTS)
 	@cp $(LOCKSTEP_RELEASE_RTL) $(LOCKSTEP_DIR)/changed_release/
 	@cp $(filter %/cal_history.v,$(OWN_RTL)) $(LOCKSTEP_DIR)/changed_release/
 	@$(call expect_failure,lockstep sums,timeout $(OWN_CHECK_SECONDS) $(PYTHON) tests/lockstep.py --new $(OWN_RTL) --old $(LOCKSTEP_DIR)/changed_release \
-		--old-sums $(LOCKSTEP_SUMS) --old-name "release 6.1" --modules abeam_cal --out $(LOCKSTEP_DIR)/changed_release/out,lockstep: FAIL.*cal_history.v is not release 6.1,$(LOCKSTEP_DIR)/changed_release/check.log)
+		--old-sums $(LOCKSTEP_SUMS) --old-name "release 6.2" --modules abeam_cal --out $(LOCKSTEP_DIR)/changed_release/out,lockstep: FAIL.*cal_history.v is not release 6.2,$(LOCKSTEP_DIR)/changed_release/check.log)
 	@$(foreach mutant,$(filter-out lockstep4_kit_model,$(LOCKSTEP_MUTANTS)),$(call patched_rtl,lockstep $(mutant),$(OWN_CASES)/$(mutant).patch,$(LOCKSTEP_DIR)/$(mutant));)
 	@rm -rf $(LOCKSTEP_DIR)/lockstep4_kit_model
 	@mkdir -p $(LOCKSTEP_DIR)/lockstep4_kit_model
