@@ -271,8 +271,12 @@ module abeam_cal #(
     end
 
     // Read-back request stage
+    // The keep request marks the cycle in which the estimator writes word 7,
+    // for the channel of the last read-back.
     wire       est_rb_req;
     wire [3:0] est_rb_chan;
+    wire       est_keep_req;
+    reg        keep_request_valid;
     reg        rb_request_valid;
     reg  [3:0] rb_chan;
     reg        rb_lane_valid;
@@ -284,9 +288,11 @@ module abeam_cal #(
         if (!core_rst_n) begin
             rb_request_valid <= 1'b0;
             rb_lane_valid <= 1'b0;
+            keep_request_valid <= 1'b0;
         end else begin
             rb_request_valid <= est_rb_req;
             rb_lane_valid <= rb_request_valid;
+            keep_request_valid <= est_keep_req;
         end
     end
 
@@ -374,6 +380,7 @@ module abeam_cal #(
         .cw_set       (cw_data[61:0]),
         .status_load  (coef_status_load),
         .rb_load      (rb_request_valid),
+        .keep_load    (keep_request_valid),
         .rb_chan      (rb_chan),
         .rb_set       (lane0_rb_set),
         .rb_gen       (lane0_rb_gen),
@@ -429,6 +436,7 @@ module abeam_cal #(
         .cw_set       (cw_data[61:0]),
         .status_load  (coef_status_load),
         .rb_load      (rb_request_valid),
+        .keep_load    (keep_request_valid),
         .rb_chan      (rb_chan),
         .rb_set       (lane1_rb_set),
         .rb_gen       (lane1_rb_gen),
@@ -571,6 +579,7 @@ module abeam_cal #(
         .rb_rvalid      (est_rb_rvalid),
         .rb_set         (est_rb_set),
         .rb_gen         (est_rb_gen),
+        .keep_req       (est_keep_req),
         .cw_valid       (est_cw_valid),
         .cw_chan        (est_cw_chan),
         .cw_set         (est_cw_set),

@@ -20,6 +20,7 @@ module cal_coef_bank #(
     input  wire [61:0]               cw_set,
     input  wire                      status_load,
     input  wire                      rb_load,
+    input  wire                      keep_load,
     input  wire [3:0]                rb_chan,
     output reg  [53:0]               set_p0,
     output reg                       gen_p0,
@@ -93,24 +94,25 @@ module cal_coef_bank #(
         end
     end
 
-    // Mark the copies since each channel's last read-back
-    // A read-back keeps the live set for the next pass. When it comes before
-    // the channel's first sample of a dump, the generation bit alone misses
-    // two copies between the two, so the first sample takes a stale mark
-    // from any copy since the read-back, and a later read-back clears it.
-    // A read-back in the cycle of a copy or a sample reads the set before
-    // the copy, so it counts as the earlier event. While the estimator is
-    // parked both marks stay clear, since the init pass that ends parking
-    // reads every channel back. The gate opens only where a mark can change.
-    wire [SLOTS-1:0] readback_select;
+    // Mark the copies since each channel's set was last kept
+    // The estimator keeps the set that it read back in word 7, and when that
+    // read-back came before the channel's first sample of a dump, the
+    // generation bit alone misses two copies between the two. So the first
+    // sample takes a stale mark from any copy since the keep, and a later
+    // keep clears it. A skipped channel is read back but not kept, so its
+    // marks stay. A keep in the cycle of a copy or a sample counts as the
+    // earlier event. While the estimator is parked both marks stay clear,
+    // since the init pass that ends parking keeps every channel's set. The
+    // gate opens only where a mark can change.
+    wire [SLOTS-1:0] keep_select;
     wire             start_load = p0_load & count_p0 & fresh_p0;
     wire [SLOTS-1:0] start_select = {SLOTS{start_load}} & slot_p0;
     reg  [SLOTS-1:0] readback_copy;
     reg  [SLOTS-1:0] stale;
-    wire             readback_mark_load = chirp_p0 | start_load | rb_load | (parked & |{readback_copy, stale});
-    wire [SLOTS-1:0] readback_copy_next = {SLOTS{~parked}} & ((readback_copy & ~readback_select) | copy);
+    wire             readback_mark_load = chirp_p0 | start_load | keep_load | (parked & |{readback_copy, stale});
+    wire [SLOTS-1:0] readback_copy_next = {SLOTS{~parked}} & ((readback_copy & ~keep_select) | copy);
     wire [SLOTS-1:0] stale_next = {SLOTS{~parked}} &
-                                  ((start_select & readback_copy_next) | (~start_select & stale & ~readback_select));
+                                  ((start_select & readback_copy_next) | (~start_select & stale & ~keep_select));
     wire             readback_mark_clk;
 
     cal_clock_gate u_readback_mark_gate (
@@ -169,7 +171,7 @@ module cal_coef_bank #(
             reg  [61:0] shadow_set;
 
             assign write_select[slot] = cw_valid & (cw_chan[0] == LANE_BIT) & (cw_chan[3:1] == SLOT_NUMBER);
-            assign readback_select[slot] = rb_load & (rb_chan[0] == LANE_BIT) & (rb_chan[3:1] == SLOT_NUMBER);
+            assign keep_select[slot] = keep_load & (rb_chan[0] == LANE_BIT) & (rb_chan[3:1] == SLOT_NUMBER);
 
             always @(posedge shadow_clk) begin
                 if (write_select[slot]) begin

@@ -38,6 +38,7 @@ module cal_estimator #(
     output reg  [31:0]  host_rdata,
     output reg          host_error,
 
+    output wire         keep_req,
     output wire         busy,
     output wire         parked,
     output wire         ev_update_done,
@@ -76,6 +77,8 @@ module cal_estimator #(
     wire        load_issue;
     wire        store_issue;
     wire        keep_issue;
+
+    assign keep_req = keep_issue;
     wire [2:0]  memory_word;
     wire        tidx_issue;
     wire        stage_issue;
