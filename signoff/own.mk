@@ -128,27 +128,57 @@ $(OWN_OUT)/period.txt: own-always
 # Four-state run from reset at the level's clock, on the RTL and on the netlist
 XSIM_NETLIST ?= $(CHECK_NETLIST)
 
+# Control registers by their RTL path, or by their flops in the netlist
+XSIM_RTL_DEFINES = +define+XSIM_CAL=$(patsubst %.,%,dut.$(DESIGN_PREFIX))
+XSIM_REGISTER_DIR = $(OWN_OUT)/xsim/registers
+XSIM_REGISTERS = $(if $(XSIM_NETLIST),$(XSIM_REGISTER_DIR)/xsim_registers.svh)
+XSIM_NETLIST_DEFINES = +define+XSIM_NETLIST_REGISTERS +incdir+$(XSIM_REGISTER_DIR)
+XSIM_REGISTER_WIDTHS = control:3 chan_en:$(NUM_CHANNELS) code_lag:8 irq_enable:4 coef_set0:32 coef_set1:30 man_cw_chan:4 mode:2
+
+# List the flops with their QN pins, and stop where a register, a bit or the QN pin is missing
+$(XSIM_REGISTER_DIR)/xsim_registers.svh: $(XSIM_NETLIST)
+	@mkdir -p $(@D)
+	@awk -v prefix='$(DESIGN_PREFIX)' -v widths='$(XSIM_REGISTER_WIDTHS)' -v netlist='$<' ' \
+	BEGIN { print "// Control register flops of " netlist ", which make writes for tests/xsim_tb.sv" } \
+	substr($$2, 1, 1) == "\\" && index($$2, "\\" prefix) == 1 { \
+		name = substr($$2, length(prefix) + 2); sub(/\$$.*/, "", name); \
+		if (name !~ /^(u_csr\.(control|chan_en|code_lag|irq_enable|coef_set0|coef_set1|man_cw_chan)|u_est\.u_seq\.mode)\[[0-9]+\]$$/) next; \
+		if ($$1 !~ /^(SDFH|DFFHQN)x[0-9]+_ASAP7_75t_/) { print "xsim: " $$2 " is a " $$1 ", whose QN pin the check does not know" > "/dev/stderr"; failed = 1 } \
+		register = name; sub(/\[.*/, "", register); sub(/.*\./, "", register); \
+		bit = name; sub(/.*\[/, "", bit); sub(/\]/, "", bit); \
+		count[register]++; if (bit + 1 > width[register]) width[register] = bit + 1; \
+		lines[++total] = sprintf("  assign netlist_%s[%d] = ~dut.%s .QN;", register, bit, $$2) } \
+	END { registers = split(widths, pairs, " "); \
+		for (i = 1; i <= registers; i++) { split(pairs[i], pair, ":"); \
+			if (count[pair[1]] != pair[2] || width[pair[1]] != pair[2]) { \
+				printf "xsim: %d flops of %s up to bit %d in %s, where %d are expected\n", count[pair[1]], pair[1], width[pair[1]] - 1, netlist, pair[2] > "/dev/stderr"; failed = 1 } \
+			printf "  wire [%d:0] netlist_%s;\n", pair[2] - 1, pair[1] } \
+		for (i = 1; i <= total; i++) print lines[i]; \
+		exit failed }' $< > $@.part
+	@mv $@.part $@
+	@echo "xsim: $$(grep -c assign $@) control register flops of $< listed in $@"
+
 # $(call xsim_run,DESIGN_FILES,PLUSARGS)
 xsim_run = $(call simulate_four_state,$(1) $(SRAM_MODELS) $(OWN_TESTS)/xsim_tb.sv,$(CELL_MODELS),xsim_tb,+period_ns=$(OWN_PERIOD_NS) $(2))
 
 .PHONY: xsim-fail xsim-seeds xsim-seeds-fail
 
-xsim: xsim-seeds $(SRAM_MODELS) $(CELL_MODELS) $(XSIM_NETLIST)
+xsim: xsim-seeds $(SRAM_MODELS) $(CELL_MODELS) $(XSIM_NETLIST) $(XSIM_REGISTERS)
 	@mkdir -p $(OWN_OUT)/xsim
 	@echo "xsim: RTL at $(OWN_PERIOD_NS) ns"
-	@$(call run_simulation,xsim,$(call xsim_run,$(OWN_RTL),),$(OWN_OUT)/xsim/rtl.log,XSIM)
-	@$(if $(XSIM_NETLIST),echo "xsim: netlist $(XSIM_NETLIST) at $(OWN_PERIOD_NS) ns"; $(call run_simulation,xsim,$(call xsim_run,$(XSIM_NETLIST),),$(OWN_OUT)/xsim/netlist.log,XSIM),echo "xsim: no netlist given")
+	@$(call run_simulation,xsim,$(call xsim_run,$(OWN_RTL) $(XSIM_RTL_DEFINES),),$(OWN_OUT)/xsim/rtl.log,XSIM)
+	@$(if $(XSIM_NETLIST),echo "xsim: netlist $(XSIM_NETLIST) at $(OWN_PERIOD_NS) ns"; $(call run_simulation,xsim,$(call xsim_run,$(XSIM_NETLIST) $(XSIM_NETLIST_DEFINES),),$(OWN_OUT)/xsim/netlist.log,XSIM),echo "xsim: no netlist given")
 	@echo "xsim: PASS"
 
 # The bad run forces irq unknown for three clk cycles
 xsim-fail: xsim-seeds-fail $(SRAM_MODELS) $(CELL_MODELS)
-	@$(call expect_failure,xsim,timeout $(OWN_SIM_SECONDS) $(call xsim_run,$(OWN_RTL),+force_unknown=irq),xsim: unknown control output at [0-9.]* ns: irq,$(OWN_OUT)/fail/xsim.log)
+	@$(call expect_failure,xsim,timeout $(OWN_SIM_SECONDS) $(call xsim_run,$(OWN_RTL) $(XSIM_RTL_DEFINES),+force_unknown=irq),xsim: unknown control output at [0-9.]* ns: irq,$(OWN_OUT)/fail/xsim.log)
 
 # Runs from random power-up states, each ended four cycles after the reset
-# The four-state run of the RTL misses an output register that keeps its power-up value in the cycle after E3,
-# behind a clock gate whose enable register powers up closed, because the unknown gated clock still clears it
-# at E3. The cell models of the netlist show it as unknown instead, so the netlist takes fewer seeds, each
-# about 5 s long at 16 channels.
+# The four-state run of the RTL misses an output or control register that keeps its power-up value in the
+# cycle after E3, behind a clock gate whose enable register powers up closed, because the unknown gated clock
+# still clears it at E3. The cell models of the netlist show it as unknown instead, so the netlist takes fewer
+# seeds, each about 5 s long at 16 channels.
 XSIM_SEEDS ?= 400
 XSIM_NETLIST_SEEDS ?= 25
 
@@ -164,19 +194,29 @@ xsim_seed_runs = mkdir -p $(2); ran=0; for seed in $$(seq 1 $(3)); do status=0; 
 	if [ $$ran -eq 0 ]; then echo "xsim-seeds: FAIL, no seed ran of '$(3)'"; exit 1; fi; \
 	echo "xsim-seeds: $$ran seeds ran, $$ran passed"
 
-xsim-seeds: $(SRAM_MODELS) $(CELL_MODELS) $(XSIM_NETLIST)
+xsim-seeds: $(SRAM_MODELS) $(CELL_MODELS) $(XSIM_NETLIST) $(XSIM_REGISTERS)
 	@echo "xsim-seeds: RTL from $(XSIM_SEEDS) random power-up states at $(OWN_PERIOD_NS) ns"
-	@$(call xsim_seed_runs,$(OWN_RTL),$(OWN_OUT)/xsim/seeds_rtl,$(XSIM_SEEDS))
-	@$(if $(XSIM_NETLIST),echo "xsim-seeds: netlist $(XSIM_NETLIST) from $(XSIM_NETLIST_SEEDS) random power-up states"; $(call xsim_seed_runs,$(XSIM_NETLIST),$(OWN_OUT)/xsim/seeds_netlist,$(XSIM_NETLIST_SEEDS)),echo "xsim-seeds: no netlist given")
+	@$(call xsim_seed_runs,$(OWN_RTL) $(XSIM_RTL_DEFINES),$(OWN_OUT)/xsim/seeds_rtl,$(XSIM_SEEDS))
+	@$(if $(XSIM_NETLIST),echo "xsim-seeds: netlist $(XSIM_NETLIST) from $(XSIM_NETLIST_SEEDS) random power-up states"; $(call xsim_seed_runs,$(XSIM_NETLIST) $(XSIM_NETLIST_DEFINES),$(OWN_OUT)/xsim/seeds_netlist,$(XSIM_NETLIST_SEEDS)),echo "xsim-seeds: no netlist given")
 	@echo "xsim-seeds: PASS"
 
 # The bad input takes the reset term out of the enable of the lanes' output clock gates
 XSIM_SEEDS_DIR := $(OWN_OUT)/fail/xsim_seeds
 XSIM_SEEDS_MESSAGE := xsim: core output not low in reset at [0-9.]* ns, in the clk cycle after E3: cx[01]_[iq]=
 
-xsim-seeds-fail: $(SRAM_MODELS) $(CELL_MODELS)
+xsim-seeds-fail: xsim-registers-fail $(SRAM_MODELS) $(CELL_MODELS)
 	@$(call patched_rtl,xsim-seeds,$(OWN_CASES)/xsim_output_gate.patch,$(XSIM_SEEDS_DIR))
-	@$(call expect_failure,xsim-seeds,$(call xsim_seed_runs,$(XSIM_SEEDS_DIR)/rtl/*.v,$(XSIM_SEEDS_DIR),$(XSIM_SEEDS)),$(XSIM_SEEDS_MESSAGE),$(XSIM_SEEDS_DIR)/check.log)
+	@$(call expect_failure,xsim-seeds,$(call xsim_seed_runs,$(XSIM_SEEDS_DIR)/rtl/*.v $(XSIM_RTL_DEFINES),$(XSIM_SEEDS_DIR),$(XSIM_SEEDS)),$(XSIM_SEEDS_MESSAGE),$(XSIM_SEEDS_DIR)/check.log)
+
+# The bad input takes the reset term out of the enable of the register block's clock gate, as release 6.1 had it
+XSIM_REGISTERS_DIR := $(OWN_OUT)/fail/xsim_registers
+XSIM_REGISTERS_MESSAGE := xsim: control register not at its reset value at [0-9.]* ns, in the clk cycle after E3: u_csr\.
+
+.PHONY: xsim-registers-fail
+
+xsim-registers-fail: $(SRAM_MODELS) $(CELL_MODELS)
+	@$(call patched_rtl,xsim-registers,$(OWN_CASES)/xsim_register_gate.patch,$(XSIM_REGISTERS_DIR))
+	@$(call expect_failure,xsim-registers,$(call xsim_seed_runs,$(XSIM_REGISTERS_DIR)/rtl/*.v $(XSIM_RTL_DEFINES),$(XSIM_REGISTERS_DIR),$(XSIM_SEEDS)),$(XSIM_REGISTERS_MESSAGE),$(XSIM_REGISTERS_DIR)/check.log)
 
 # Scan shift through every chain of the netlist
 scan-shift: $(SRAM_MODELS) $(CELL_MODELS) $(CHECK_NETLIST)

@@ -106,6 +106,24 @@ module xsim_tb;
   // core outputs with a reset value of zero
   wire [68:0] core_resets = {cx_valid, cx_first, cx_chirp, cx0_i, cx0_q, cx1_i, cx1_q, pn_chip, pn_strobe};
 
+  // Control registers of the register block and the estimator's parked output
+  // The netlist has no parked net, so there it is formed from the sequencer's mode flops and CTRL bit 2,
+  // as the sequencer forms it.
+`ifdef XSIM_NETLIST_REGISTERS
+  `include "xsim_registers.svh"
+  wire netlist_parked = netlist_mode == 2'd0 && netlist_control[2] == 1'b0;
+  `define XSIM_REGISTER(name) netlist_``name
+  `define XSIM_PARKED netlist_parked
+  localparam string REGISTER_SOURCE = "their flops in the netlist, parked from the mode flops and CTRL bit 2";
+`else
+  `ifndef XSIM_CAL
+    `XSIM_CAL_is_not_defined
+  `endif
+  `define XSIM_REGISTER(name) `XSIM_CAL.u_csr.name
+  `define XSIM_PARKED `XSIM_CAL.u_est.parked
+  localparam string REGISTER_SOURCE = "the RTL";
+`endif
+
   bit core_armed;
   bit fabric_armed;
   bit core_scan_armed;
@@ -119,6 +137,8 @@ module xsim_tb;
   realtime reset_checked_at;
   int reset_checks;
   int reset_misses;
+  int register_checks;
+  int register_misses;
   bit reset_only;
   string forced_name;
 
@@ -172,9 +192,31 @@ module xsim_tb;
     return names;
   endfunction
 
+  // control registers off their reset values
+  function automatic string register_names();
+    string names;
+    names = "";
+    if (`XSIM_REGISTER(control) !== 3'd0)
+      names = {names, $sformatf(" u_csr.control=%b", `XSIM_REGISTER(control))};
+    if (`XSIM_REGISTER(chan_en) !== '1)
+      names = {names, $sformatf(" u_csr.chan_en=%h", `XSIM_REGISTER(chan_en))};
+    if (`XSIM_REGISTER(code_lag) !== 8'd0)
+      names = {names, $sformatf(" u_csr.code_lag=%h", `XSIM_REGISTER(code_lag))};
+    if (`XSIM_REGISTER(irq_enable) !== 4'd0)
+      names = {names, $sformatf(" u_csr.irq_enable=%b", `XSIM_REGISTER(irq_enable))};
+    if (`XSIM_REGISTER(coef_set0) !== 32'd0)
+      names = {names, $sformatf(" u_csr.coef_set0=%h", `XSIM_REGISTER(coef_set0))};
+    if (`XSIM_REGISTER(coef_set1) !== 30'd0)
+      names = {names, $sformatf(" u_csr.coef_set1=%h", `XSIM_REGISTER(coef_set1))};
+    if (`XSIM_REGISTER(man_cw_chan) !== 4'd0)
+      names = {names, $sformatf(" u_csr.man_cw_chan=%h", `XSIM_REGISTER(man_cw_chan))};
+    return names;
+  endfunction
+
   // Check the core reset values once a time step
   task automatic check_reset_values();
     string names;
+    bit missed;
     if (!core_in_reset || $realtime == reset_checked_at)
       return;
     reset_checked_at = $realtime;
@@ -186,6 +228,24 @@ module xsim_tb;
         $error("xsim: core output not low in reset at %0.3f ns, in the clk cycle after E%0d:%s", $realtime,
                reset_cycle + 3, names);
     end
+
+    register_checks++;
+    missed = 1'b0;
+    names = register_names();
+    if (names != "") begin
+      missed = 1'b1;
+      if (register_misses < SHOW_LIMIT)
+        $error("xsim: control register not at its reset value at %0.3f ns, in the clk cycle after E%0d:%s",
+               $realtime, reset_cycle + 3, names);
+    end
+    if (`XSIM_PARKED !== 1'b1) begin
+      missed = 1'b1;
+      if (register_misses < SHOW_LIMIT)
+        $error("xsim: estimator not parked in reset at %0.3f ns, in the clk cycle after E%0d: parked=%b", $realtime,
+               reset_cycle + 3, `XSIM_PARKED);
+    end
+    if (missed)
+      register_misses++;
   endtask
 
   task automatic check_after_settle();
@@ -223,6 +283,7 @@ module xsim_tb;
         core_armed = 1'b1;
         core_in_reset = 1'b1;
         $display("xsim: core outputs judged from %0.3f ns, the third clk edge of the reset (E3)", $realtime);
+        $display("xsim: control registers and parked judged from E3 on %s", REGISTER_SOURCE);
         check_reset_values();
       end
     end
@@ -338,7 +399,10 @@ module xsim_tb;
     $display("xsim: %0d checks of 9 control outputs up to %0.3f ns, %0d found one unknown", checks, $realtime,
              unknowns);
     $display("xsim: %0d checks of 69 core output bits in reset, %0d found one not low", reset_checks, reset_misses);
-    if (unknowns > 0 || checks == 0 || reset_misses > 0 || reset_checks == 0)
+    $display("xsim: %0d checks of the control registers and parked in reset, %0d found one off", register_checks,
+             register_misses);
+    if (unknowns > 0 || checks == 0 || reset_misses > 0 || reset_checks == 0 || register_misses > 0
+        || register_checks == 0)
       $display("XSIM FAIL");
     else
       $display("XSIM PASS");
@@ -420,6 +484,8 @@ module xsim_tb;
     reset_checked_at = -1.0;
     reset_checks = 0;
     reset_misses = 0;
+    register_checks = 0;
+    register_misses = 0;
     reset_only = $test$plusargs("reset_only");
     if (!$value$plusargs("force_unknown=%s", forced_name))
       forced_name = "";
