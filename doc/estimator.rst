@@ -75,21 +75,34 @@ own gain, phase and delay, the estimator needs that set. Every pass that does
 not skip a channel reads the channel's live active set and generation back and
 keeps them in word 7 of the channel's state record. In the next pass a record
 that is not mixed and carries the kept generation was corrected entirely by
-the kept set. Any copy between the channel's first and last sample of the
-dump sets mixed, however many there were, and a copy after the last read-back
-inverts the generation (see below). The measurement then adds the kept set to
-the residual.
-A copy between the end of a dump and the read-back is harmless, because the
-dump's last sample still had the kept generation.
+the kept set, wherever the read-back fell:
+
+* A copy between the channel's first and last sample of the dump sets mixed,
+  however many there were.
+* A copy after the keep and up to the channel's first sample of the dump sets
+  mixed through the read-back mark ("Abeam-CAL specification", section
+  "Generation and enable of a sample"). This covers a set that an earlier
+  pass staged and that was still pending at the read-back, together with the
+  set that the pass itself stages after the keep, and every copy after the
+  last keep of a channel that later passes skipped. The keep (``STK``) comes
+  after the read-back in the channel's program and before ``STAGE``, so
+  between the two at most one copy can happen, that of the set pending at the
+  read-back. That copy inverts the generation.
+* A read-back after the channel's last sample of the dump can only fall while
+  round 1,023 waits for its later slots, because the pass that made it must
+  end before the dump's ``dump_done``. No copy can happen then: a chirp starts
+  a round, which would cut round 1,023 short, and such a dump raises no
+  ``dump_done``.
+
+The measurement then adds the kept set to the residual. A copy between the
+end of a dump and the read-back is harmless for that dump's own record,
+because the dump's last sample still had the kept generation.
 
 The init pass reads back the live set of every channel, so after a restart
-word 7 holds the set that the lane really uses, whatever its generation.
-A skipped channel keeps its word 7. The estimator stages a set for a channel
-only in a pass that has read the channel back, and manual staging needs the
-estimator parked, which ends with an init pass. At most one copy can
-therefore happen after the last read-back, and it inverts the generation, so
-the first clean dump of a re-enabled channel that had a copy is taken as
-predict only, and its read-back brings word 7 up to date.
+word 7 holds the set that the lane really uses, whatever its generation. A
+skipped channel keeps its word 7, and every copy after its last keep counts
+for the read-back mark, so the first clean dump of a re-enabled channel that
+had a copy is taken as predict only, and that pass brings word 7 up to date.
 
 Init pass
 ~~~~~~~~~

@@ -465,9 +465,17 @@ Generation and enable of a sample
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Each sample carries, down the pipeline, the generation bit of the set that
-corrected it, its channel's enable, its fill mark, all as defined above, and
-a copy mark. The copy mark is set when the channel's set was copied since the
-channel's previous counted sample. The correlator reads all four.
+corrected it, its channel's enable, its fill mark, all as defined above, a
+copy mark and a read-back mark. The copy mark is set when the channel's set
+was copied since the channel's previous counted sample. The read-back mark
+concerns the set that the estimator keeps for the channel (section "Kept set"
+of "Estimator"): it is set when the estimator kept the channel's set before
+the channel's first counted sample of the dump, the set was copied after that
+keep and up to that sample, and no later keep has come. The keep is the cycle
+in which ``STK`` writes word 7, and it counts before a copy or a sample of the
+same cycle. A skipped channel is read back but not kept. In every cycle in
+which the estimator is parked, the read-back mark and the copies counted for
+it clear. The correlator reads all five.
 
 Code generator
 --------------
@@ -518,13 +526,14 @@ With the channel's sample in round 1,023 the correlator emits the channel's
 record. gen is that sample's generation bit. en_all is set when every sample
 of the channel in the dump was enabled. mixed is set when the channel's set
 was copied between its first and its last sample of the dump, some sample was
-fill-marked, or en_all is clear. Each copy counts, so two copies between two
-samples of the channel also set it. The copy at a chirp boundary falls before
-the chirp round's own slot-0 sample, which takes the new set. A fill-marked
-sample can fall in a dump with en_all set only when the chirp that enables the
-channel starts the dump or falls in the round before it, and the estimator
-then predicts only, as for a dump in which the set changed. The fill mark
-counts from release 1.1 on.
+fill-marked, en_all is clear, or the sample in round 1,023 carries the
+read-back mark. Each copy counts, so two copies between two samples of the
+channel, or between a keep and the channel's first sample, also set it.
+The copy at a chirp boundary falls before the chirp round's own slot-0 sample,
+which takes the new set. A fill-marked sample can fall in a dump with en_all
+set only when the chirp that enables the channel starts the dump or falls in
+the round before it, and the estimator then predicts only, as for a dump in
+which the set changed. The fill mark counts from release 1.1 on.
 
 ============ ====== ========================================================
 record bits  field  meaning
@@ -536,7 +545,7 @@ record bits  field  meaning
 [99:80]      LI     late sum, I
 [119:100]    LQ     late sum, Q
 [120]        gen    generation of the dump's last sample
-[121]        mixed  generation changed, a sample fill-marked, or not enabled throughout
+[121]        mixed  set copied in the dump or after the last keep, a sample fill-marked, or not enabled throughout
 [122]        en_all channel enabled for every sample of the dump
 [127:123]    tag    bits [9:5] of the dump number
 ============ ====== ========================================================
