@@ -30,7 +30,7 @@ UNITS += [
     (r"^u_est\.", "estimator SRAM interface and control"),
     (r"^u_history\.", "history"),
     (r"^(u_csr|u_ahb|u_bridge)\.", "CSR and AHB bridge"),
-    (r"^(u_cw_|u_rb_|rb_|cw_any|coef_status_load)", "coefficient write and read-back crossings"),
+    (r"^(u_cw_|u_rb_|rb_|keep_request_valid|cw_any|coef_status_load)", "coefficient write and read-back crossings"),
     (r"^(u_core_reset|u_fabric_reset)\.", "reset synchronizers"),
     (r"^spare_", "spare cells"),
 ]
