@@ -2581,6 +2581,287 @@ def case_double_copy_short(context):
     return copy_case("double_copy_short", context, short=True)
 
 
+# readback_copies
+
+
+READBACK_CHANNEL = 4
+# port cycles of the two chirp rounds, counted from the start of the channel's program
+FIRST_CHIRP = 8
+SECOND_CHIRP = 259
+
+
+def state_word(core, channel, word):
+    return core.state[8 * channel + word]
+
+
+def case_readback_copies(context):
+    """Two copies of a channel's set between its read-back in a pass and its first sample
+    of the next dump, the first of a set that was still pending at the read-back."""
+    name = "readback_copies"
+    builder = context.builder(name)
+    channels = context.channels
+    core = builder.core
+    estimator = core.estimator
+    target = READBACK_CHANNEL
+    read_channels = (2, 3, target, channels - 1)
+    builder.sources = [Channel(1 << 16, 0, 0, 0, 2048, 0, context.seed)
+                       for _ in range(channels)]
+    builder.lag = 2
+    set_a = pack(0, 256, 0, 0, 512, 0)
+
+    builder.idle(32)
+    builder.later(lambda: builder.write(regs.CODE_LAG, 2))
+    builder.settle_bus()
+    quiet_write(builder, regs.CTRL, 3)
+
+    # stage set A for channels 2 and up in dump 0 and copy it at a chirp
+    stage_all(builder, set_a, range(2, channels))
+    stream_settled(builder)
+    builder.round(1)
+    check(core.active_word[target] == set_a and builder.dump_rounds() > 0,
+          f"{name}: set A was not copied inside dump 0")
+    copy_a = core.log["copy"][-1]
+
+    # start the estimator, whose init pass keeps set A
+    stream_rounds(builder, 4)
+    est_control(builder, 7)
+    load_table(builder, context.table)
+
+    # Dump 0 predicts, dump 1 measures and stages P1, and no chirp comes until dump 2 ends.
+    stream_while(builder, lambda: builder.dump_rounds() < 3 * ROUNDS_PER_DUMP)
+    builder.streaming = False
+    stream_while(builder, lambda: len(builder.dumps()) < 3)
+    dump_cycle, history_slot = builder.dumps()[2]
+    for channel in read_channels:
+        read_record(builder, channel, history_slot)
+    starts, _ = predict_pass(core, dump_cycle, history_slot)
+    start = starts[target]
+    check(start == dump_cycle + 1 + target * MEASURE_CYCLES,
+          f"{name}: the pass on dump 2 does not measure channels 0 to {target - 1}")
+
+    # copy P1 after the read-back of the target channel, then the P2 that it stages
+    builder.idle_until(start + FIRST_CHIRP)
+    builder.round(1)
+    builder.idle_until(start + SECOND_CHIRP)
+    builder.round(1)
+    builder.streaming = True
+    copies = [cycle for cycle in core.log["copy"] if cycle > copy_a]
+    check(copies == [start + FIRST_CHIRP + 1, start + SECOND_CHIRP + 1],
+          f"{name}: copies at {copies}, not in cycles {FIRST_CHIRP + 1} and "
+          f"{SECOND_CHIRP + 1} of channel {target}'s program")
+    set_p2 = [word for cycle, channel, word in core.staged
+              if channel == target and cycle == start + 240]
+    check(set_p2 and core.active_word[target] == set_p2[0],
+          f"{name}: the second chirp did not take the set of the pass on dump 2")
+
+    # read the counters and the sets once the pass on dump 2 is over
+    stream_while(builder, lambda: estimator.busy)
+    kept = state_word(core, target, 7)
+    gain = signed(state_word(core, target, 0), 24)
+    check(kept == set_a | 1 << 62, f"{name}: channel {target} keeps {kept:#x}, not set A")
+    for address in (regs.MEAS_COUNT, regs.PRED_COUNT, regs.PENDING, regs.GENERATION):
+        builder.later(lambda address=address: builder.read(address))
+
+    # stream dump 3 and read its records and the counters after its pass
+    stream_while(builder, lambda: builder.dump_rounds() < 4 * ROUNDS_PER_DUMP)
+    builder.streaming = False
+    stream_while(builder, lambda: len(builder.dumps()) < 4)
+    last_slot = builder.dumps()[3][1]
+    for channel in read_channels:
+        read_record(builder, channel, last_slot)
+    stream_while(builder, lambda: estimator.busy)
+    for address in (regs.MEAS_COUNT, regs.PRED_COUNT, regs.PENDING, regs.GENERATION):
+        builder.later(lambda address=address: builder.read(address))
+
+    # park and read the target channel's state record
+    est_control(builder, 3)
+    for word in range(8):
+        for half in (0, 1):
+            builder.later(lambda word=word, half=half:
+                          builder.read(state_address(target, word, half)))
+    stream_while(builder, lambda: builder.backlog)
+    builder.finish()
+
+    # check the records of dump 3 and the pass on it
+    first = min(sample.cycle for sample in core.cx if sample.slot == target // 2
+                and sample.round.in_dump and sample.round.dump == 3)
+    check(first > copies[1], f"{name}: channel {target} samples dump 3 before the second copy")
+    marked = [channel for _, channel, dump in core.stale_records if dump == 3]
+    for channel in range(channels):
+        fields = split_record(core.record_word(channel, last_slot))
+        kinds = [kind for _, number, kind in estimator.paths if number == channel][-1:]
+        late_copy = channel <= target
+        wanted = ["PRED" if late_copy else "MEAS"]
+        check(fields["en_all"] and fields["mixed"] == int(late_copy) and kinds == wanted
+              and (channel in marked) == late_copy,
+              f"{name}: channel {channel} has en_all {fields['en_all']}, mixed "
+              f"{fields['mixed']} and pass {kinds} on dump 3, not mixed {int(late_copy)} "
+              f"and {wanted}")
+    fields = split_record(core.record_word(target, last_slot))
+    check(fields["gen"] == kept >> 62,
+          f"{name}: channel {target} does not carry the kept generation in dump 3")
+    after = signed(state_word(core, target, 0), 24)
+    check(after == gain, f"{name}: the pass on dump 3 moves the gain of channel {target}")
+    context.progress(f"  {name}: channel {target} starts at {start - dump_cycle} cycles into the "
+                     f"pass on dump 2, copies in cycles {FIRST_CHIRP + 1} and "
+                     f"{SECOND_CHIRP + 1}, gain {gain / (1 << 21):.3f} kept")
+    return builder
+
+
+
+# skip_copies
+
+
+# port cycles of the two chirp rounds, counted from the start of the channel's program,
+# the first one just after the keep in cycle 225
+KEPT_CHIRP = 225
+STAGED_CHIRP = 259
+
+
+def case_skip_copies(context):
+    """Two copies of a channel's set after its keep in a pass, then a pass that skips the
+    channel and reads it back without a keep, and a full dump of the channel after it."""
+    name = "skip_copies"
+    builder = context.builder(name)
+    channels = context.channels
+    core = builder.core
+    estimator = core.estimator
+    every = core.all_channels
+    target = READBACK_CHANNEL
+    read_channels = (3, target, target + 1, channels - 1)
+    builder.sources = [Channel(1 << 16, 0, 0, 0, 2048, 0, context.seed)
+                       for _ in range(channels)]
+    builder.lag = 2
+    set_a = pack(0, 256, 0, 0, 512, 0)
+
+    builder.idle(32)
+    builder.later(lambda: builder.write(regs.CODE_LAG, 2))
+    builder.settle_bus()
+    quiet_write(builder, regs.CTRL, 3)
+
+    # copy set A for channels 2 and up in the settling rounds before dump 0
+    stage_all(builder, set_a, range(2, channels))
+    builder.settle_bus()
+    builder.round(1)
+    check(core.active_word[target] == set_a and core.current_round.settling,
+          f"{name}: set A was not copied in a settling round")
+
+    # start the estimator, whose init pass keeps set A, and clear CHAN_EN bit 4 for the next chirp
+    est_control(builder, 7)
+    load_table(builder, context.table)
+    builder.later(lambda: builder.write(regs.CHAN_EN, every & ~bits(target)))
+
+    # Dump 0 measures and stages P1, and no chirp comes until dump 1 ends.
+    stream_while(builder, lambda: builder.dump_rounds() < 2 * ROUNDS_PER_DUMP)
+    builder.streaming = False
+    stream_while(builder, lambda: len(builder.dumps()) < 2)
+    dump_cycle, history_slot = builder.dumps()[1]
+    slots = [history_slot]
+    for channel in read_channels:
+        read_record(builder, channel, history_slot)
+    starts, _ = predict_pass(core, dump_cycle, history_slot)
+    start = starts[target]
+    check(start == dump_cycle + 1 + target * MEASURE_CYCLES,
+          f"{name}: the pass on dump 1 does not measure channels 0 to {target - 1}")
+
+    # copy P1 after the keep of set A, then the P2 that the pass stages, both with channel 4 disabled
+    builder.idle_until(start + KEPT_CHIRP)
+    builder.round(1)
+    builder.idle_until(start + STAGED_CHIRP)
+    builder.round(1)
+    builder.streaming = True
+    keep = core.log[f"keep{target}"][-1]
+    copies = core.log["copy"][-2:]
+    check(keep == start + KEPT_CHIRP and copies == [keep + 1, start + STAGED_CHIRP + 1],
+          f"{name}: keep at {keep} and copies at {copies}, not in cycles {KEPT_CHIRP}, "
+          f"{KEPT_CHIRP + 1} and {STAGED_CHIRP + 1} of channel {target}'s program")
+    check(core.active_word[target] == [word for cycle, channel, word in core.staged
+                                       if channel == target][-1]
+          and core.generation[target] == state_word(core, target, 7) >> 62
+          and not core.active_en >> target & 1,
+          f"{name}: channel {target} is not disabled with P2 at the kept generation")
+    stream_while(builder, lambda: estimator.busy)
+    kept = state_word(core, target, 7)
+    gain = signed(state_word(core, target, 0), 24)
+    for address in (regs.MEAS_COUNT, regs.PRED_COUNT, regs.PENDING, regs.GENERATION):
+        builder.later(lambda address=address: builder.read(address))
+
+    # enable channel 4 again at a chirp inside dump 2, which copies the other channels' P2
+    chirp_in(builder, every)
+    check(core.current_round.in_dump and core.current_round.dump == 2
+          and core.active_en == every,
+          f"{name}: channel {target} was not enabled again inside dump 2")
+    enabled = core.current_round.number
+
+    # pause the stream after dump 2 until its pass is over, so that dump 3 follows the skip
+    stream_while(builder, lambda: builder.dump_rounds() < 3 * ROUNDS_PER_DUMP)
+    builder.streaming = False
+    stream_while(builder, lambda: len(builder.dumps()) < 3)
+    slots.append(builder.dumps()[2][1])
+    for channel in read_channels:
+        read_record(builder, channel, slots[-1])
+    stream_while(builder, lambda: estimator.busy)
+    for address in (regs.MEAS_COUNT, regs.PRED_COUNT, regs.PENDING, regs.GENERATION):
+        builder.later(lambda address=address: builder.read(address))
+    builder.streaming = True
+
+    # stop the stream after dump 3, read its records and the counters after its pass
+    stream_while(builder, lambda: builder.dump_rounds() < 4 * ROUNDS_PER_DUMP)
+    builder.streaming = False
+    stream_while(builder, lambda: len(builder.dumps()) < 4)
+    slots.append(builder.dumps()[3][1])
+    for channel in read_channels:
+        read_record(builder, channel, slots[-1])
+    stream_while(builder, lambda: estimator.busy)
+    for address in (regs.MEAS_COUNT, regs.PRED_COUNT, regs.PENDING, regs.GENERATION):
+        builder.later(lambda address=address: builder.read(address))
+
+    # park and read the target channel's state record
+    est_control(builder, 3)
+    for word in range(8):
+        for half in (0, 1):
+            builder.later(lambda word=word, half=half:
+                          builder.read(state_address(target, word, half)))
+    stream_while(builder, lambda: builder.backlog)
+    builder.finish()
+
+    # check the skip on dump 2 and the passes on dump 2 and 3
+    first = min(sample.cycle for sample in core.cx if sample.slot == target // 2
+                and sample.round.in_dump and sample.round.dump == 3)
+    skipped = [cycle for cycle, channel, kind in estimator.paths
+               if channel == target and kind == "SKIP"]
+    keeps = core.log[f"keep{target}"]
+    readback = skipped[-1] - 8 + 2
+    check(len(skipped) == 1 and keep < readback < first and keeps[-2] == keep
+          and keeps[-1] > first,
+          f"{name}: the pass on dump 2 does not read channel {target} back without a keep "
+          f"between the copies and its dump 3")
+    for dump, history_slot in ((2, slots[1]), (3, slots[2])):
+        for channel in range(channels):
+            fields = split_record(core.record_word(channel, history_slot))
+            kind = [kind for _, number, kind in estimator.paths if number == channel][1 + dump]
+            if dump == 2:
+                wanted = "SKIP" if channel == target else "PRED"
+                flags = (0 if channel == target else 1, 1)
+            else:
+                wanted = "PRED" if channel == target else "MEAS"
+                flags = (1, int(channel == target))
+            check((fields["en_all"], fields["mixed"]) == flags and kind == wanted,
+                  f"{name}: channel {channel} has en_all {fields['en_all']}, mixed "
+                  f"{fields['mixed']} and pass {kind} on dump {dump}, not {flags} and {wanted}")
+    fields = split_record(core.record_word(target, slots[2]))
+    marked = [channel for _, channel, dump in core.stale_records if dump == 3]
+    check(fields["gen"] == kept >> 62 and marked == [target],
+          f"{name}: channel {target} has gen {fields['gen']} and mixed from the stale mark "
+          f"on channels {marked} in dump 3")
+    after = signed(state_word(core, target, 0), 24)
+    check(after == gain, f"{name}: the passes after dump 1 move the gain of channel {target}")
+    context.progress(f"  {name}: channel {target} kept {keep - dump_cycle} cycles after dump 1 ends, "
+                     f"copies {copies[0] - keep} and {copies[1] - keep} cycles after the keep, "
+                     f"enabled again in round {enabled} of dump 2, gain {gain / (1 << 21):.3f} kept")
+    return builder
+
+
 class Context:
     """Settings of a case, with a seed and the table words to write for each part."""
 
@@ -2634,6 +2915,8 @@ CASES = {
     "round_cut": (case_round_cut, (30,), False),
     "double_copy": (case_double_copy, (31,), True),
     "double_copy_short": (case_double_copy_short, (32,), True),
+    "readback_copies": (case_readback_copies, (33,), True),
+    "skip_copies": (case_skip_copies, (34,), True),
 }
 
 # Cases that place bus writes in exact cycles, with the bench seed of their run. The seed

@@ -89,7 +89,7 @@ class Round:
 class Sample:
     __slots__ = ("cycle", "slot", "first", "chirp", "data", "round",
                  "enable", "generation", "output", "live", "doubtful", "fill",
-                 "copied", "chan_en")
+                 "copied", "stale", "chan_en")
 
     def __init__(self, cycle, slot, first, chirp, data, round_):
         self.cycle = cycle
@@ -105,6 +105,7 @@ class Sample:
         self.doubtful = [0, 0]
         self.fill = [0, 0]
         self.copied = [0, 0]
+        self.stale = [0, 0]
         self.chan_en = None
 
     @property
@@ -131,6 +132,8 @@ class Core:
         # counted sample, so its first counted sample of a dump is found in any round.
         self.dump_serial = 0
         self.started = [None] * channels
+        # the same serial as seen at P0, where the copy marks take a dump's start
+        self.started_p0 = [None] * channels
         self.history = [[None] * 256 for _ in range(4)]
         self.table = [None] * 256
         self.state = [None] * 128
@@ -146,6 +149,7 @@ class Core:
         self.shadow_writes = {}
         self.enable_windows = []
         self.staged = []
+        self.stale_records = []
         self.irq_changes = [(0, 0)]
         self.reset_control()
         if estimator is not None:
@@ -197,6 +201,9 @@ class Core:
         self.pending = [0] * self.channels
         self.generation = [0] * self.channels
         self.copied = [0] * self.channels
+        self.readback_copy = [0] * self.channels
+        self.stale = [0] * self.channels
+        self.keeps = {}
 
         for pending in self.shadow_writes.values():
             pending.clear()
@@ -397,6 +404,10 @@ class Core:
     def schedule_shadow_write(self, cycle, channel, word):
         self.shadow_writes.setdefault(cycle, []).append((channel, word))
 
+    def schedule_keep(self, cycle, channel):
+        """Note that the state memory writes the kept set of channel in cycle."""
+        self.keeps.setdefault(cycle, []).append(channel)
+
     def raise_event(self, bit):
         self.pending_events |= bit
 
@@ -432,11 +443,10 @@ class Core:
 
         # fetch operands of last cycle's sample
         p0 = self.p0_sample
-        chirp_copy = False
+        chirp_copy = p0 is not None and p0.first and p0.chirp
+        self.mark_copies(c, p0, chirp_copy)
         if p0 is not None:
             self.operands(p0)
-            if p0.first and p0.chirp:
-                chirp_copy = True
 
         # take the reference chips of a round that started last cycle
         if self.p0_round is not None:
@@ -666,6 +676,34 @@ class Core:
             sample.live[lane] = (live >> channel) & 1
             sample.doubtful[lane] = (doubtful >> channel) & 1
 
+    # copies since the last keep
+
+    def mark_copies(self, c, p0, chirp_copy):
+        """Update the copy marks in the order keep, copy, sample."""
+        readback_copy = self.readback_copy
+        stale = self.stale
+        for channel in self.keeps.pop(c, ()):
+            readback_copy[channel] = 0
+            stale[channel] = 0
+            self.note(f"keep{channel}")
+        if chirp_copy:
+            for channel in range(self.channels):
+                readback_copy[channel] |= self.pending[channel]
+        if p0 is not None and p0.counted:
+            for lane in (0, 1):
+                channel = 2 * p0.slot + lane
+                if self.started_p0[channel] != p0.round.serial:
+                    self.started_p0[channel] = p0.round.serial
+                    stale[channel] = readback_copy[channel]
+
+        # The init pass that ends parking keeps every channel's set.
+        if self.parked():
+            self.readback_copy = [0] * self.channels
+            self.stale = [0] * self.channels
+        if p0 is not None:
+            for lane in (0, 1):
+                p0.stale[lane] = self.stale[2 * p0.slot + lane]
+
     # datapath of one sample at P0
 
     def operands(self, sample):
@@ -745,6 +783,9 @@ class Core:
             if round_.number == ROUNDS_PER_DUMP - 1:
                 en_all, changed, _ = flags
                 mixed = 1 if (changed or not en_all) else 0
+                if sample.stale[lane] and not mixed:
+                    mixed = 1
+                    self.stale_records.append((sample.cycle, channel, round_.dump))
                 word = make_record(sums, generation, mixed, en_all, round_.dump)
                 self.record_queue.setdefault(sample.cycle + 11, []).append(
                     (channel, round_.dump % HISTORY_SLOTS, sample.slot, word))

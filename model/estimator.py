@@ -624,6 +624,7 @@ class Estimator:
             raise ModelError(f"STK before the read-back arrived, cycle {cycle}")
         word, generation = self.readback
         self.store(cycle, self.state_address(7), word | (generation << 62))
+        self.core.schedule_keep(cycle + 1, self.channel)
 
     def start_cordic(self, cycle, result):
         if self.cordic_issued is not None and cycle - self.cordic_issued < 25:

@@ -347,6 +347,161 @@ def set_copies():
     expect("channel 6, two copies before the dump", record_fields(core, 6, 1, *flags), (0, 0, 1))
 
 
+class Unparked:
+    """Estimator stand-in that is never busy and parked only when told."""
+
+    busy = 0
+
+    def __init__(self):
+        self.parked = 0
+
+    def attach(self, core):
+        pass
+
+    def reset(self):
+        pass
+
+    def step(self, cycle, dump_done):
+        pass
+
+    def end_cycle(self, cycle):
+        pass
+
+
+PAUSE = 20
+
+
+def chirp_after_pause(core):
+    """Drive a chirp round after a pause, which copies in cycle PAUSE + 1 from now."""
+    drive_round(core, gap=PAUSE, chirp=1)
+
+
+def keep_marks():
+    print("copies after a keep")
+    stand_in = Unparked()
+    core = Core(16, stand_in)
+    core.apply_write(CTRL, 2)
+    while not drive_round(core).in_dump:
+        pass
+    drive_dump_end(core)
+    half_gain = pack_set(0, 256, 0, 0, 512, 0)
+    flags = ("gen", "mixed", "en_all")
+
+    # dump 1: keeps and copies in the pause and settling rounds before it
+    for channel in (2, 4, 8):
+        core.schedule_keep(core.cycle + 3, channel)
+    stage_sets(core, (2, 4, 6, 8, 10), half_gain)
+    copy = core.cycle + PAUSE + 1
+    core.schedule_keep(copy, 10)
+    core.schedule_keep(copy + 4, 6)
+    chirp_after_pause(core)
+    stage_sets(core, (4,), IDENTITY_SET)
+    drive_round(core, chirp=1)
+    drive_round(core)
+    core.schedule_keep(core.cycle + 200, 8)
+    drive_dump_end(core)
+    flush(core)
+    expect("copy after a keep", record_fields(core, 2, 1, *flags), (1, 1, 1))
+    expect("two copies after a keep", record_fields(core, 4, 1, *flags), (0, 1, 1))
+    expect("copy before the keep", record_fields(core, 6, 1, *flags), (1, 0, 1))
+    expect("keep after the first sample", record_fields(core, 8, 1, *flags), (1, 0, 1))
+    expect("keep in the cycle of the copy", record_fields(core, 10, 1, *flags), (1, 1, 1))
+    expect("no keep and no copy", record_fields(core, 12, 1, *flags), (0, 0, 1))
+    marked = sorted(channel for _, channel, dump in core.stale_records if dump == 1)
+    expect("records mixed by the read-back mark alone", marked, [2, 4, 10])
+
+    # dump 2: channel 0 takes the copy in its first sample, slot 0 of the chirp round
+    core.schedule_keep(core.cycle + 3, 0)
+    core.schedule_keep(core.cycle + 3, 12)
+    stage_sets(core, (0, 12), half_gain)
+    drive_round(core, gap=PAUSE)
+    drive_round(core)
+    chirp_round = drive_round(core, chirp=1)
+    expect("the chirp round is round 0 of dump 2", (chirp_round.in_dump, chirp_round.number),
+           (True, 0))
+    drive_dump_end(core)
+    flush(core)
+    expect("copy at the first sample itself", record_fields(core, 0, 2, *flags), (1, 1, 1))
+    expect("copy in round 0 ahead of the first sample", record_fields(core, 12, 2, *flags),
+           (1, 1, 1))
+
+    # dump 3: parked between the copy and the first sample
+    core.schedule_keep(core.cycle + 3, 14)
+    stage_sets(core, (14,), half_gain)
+    chirp_after_pause(core)
+    stand_in.parked = 1
+    drive_round(core)
+    stand_in.parked = 0
+    drive_dump_end(core)
+    flush(core)
+    expect("parked after the copy", record_fields(core, 14, 3, *flags), (1, 0, 1))
+
+    # dump 4: a parked cycle after the first sample
+    core.schedule_keep(core.cycle + 3, 14)
+    stage_sets(core, (14,), IDENTITY_SET)
+    chirp_after_pause(core)
+    drive_round(core)
+    for _ in range(20):
+        drive_round(core)
+    stand_in.parked = 1
+    core.step(None)
+    stand_in.parked = 0
+    drive_dump_end(core)
+    flush(core)
+    expect("parked after the first sample", record_fields(core, 14, 4, *flags), (0, 0, 1))
+
+
+def pass_keeps():
+    print("copy marks through estimator passes")
+    estimator = Estimator()
+    core = Core(16, estimator)
+    core.table = [256] * 256
+    core.apply_write(CTRL, 4)
+    core.step(None)
+    core.readback_copy = [1] * 16
+    core.stale = [1] * 16
+    keeps = {}
+    cleared = {}
+
+    def run(cycles):
+        keeps.clear()
+        cleared.clear()
+        for _ in range(cycles):
+            for channel in core.keeps.get(core.cycle, ()):
+                keeps[channel] = core.cycle
+            core.step(None)
+            for channel in range(16):
+                if channel not in cleared and not core.readback_copy[channel] | core.stale[channel]:
+                    cleared[channel] = core.cycle - 1
+
+    # init pass: every channel's keep clears its marks
+    run(16 * 22 + 8)
+    expect("init pass keeps every channel", sorted(keeps), list(range(16)))
+    expect("marks clear in the cycle of each keep", cleared, keeps)
+
+    # pass: channel 3 predicts, channel 5 skips, the others measure
+    for channel in range(16):
+        low = make_record([0, 0, 32768, 0, 0, 0], 0, 1 if channel == 3 else 0,
+                          0 if channel == 5 else 1, 0)
+        core.history[2 * (channel & 1)][channel >> 1] = low & ((1 << 64) - 1)
+        core.history[2 * (channel & 1) + 1][channel >> 1] = low >> 64
+    core.readback_copy = [1] * 16
+    core.stale = [1] * 16
+    dump_cycle = core.cycle + 1
+    core.dump_done_queue[dump_cycle] = 0
+    run(4000)
+    expect("keep of a measured channel 225 cycles after its start", keeps[0] - dump_cycle - 1, 225)
+    expect("keep of a predicted channel 37 cycles after its start", keeps[3] - dump_cycle - 1 - 3 * 238, 37)
+    paths = {channel: kind for _, channel, kind in estimator.paths[16:]}
+    expect("paths of channels 3 and 5", (paths[3], paths[5]), ("PRED", "SKIP"))
+    expect("a skipped channel is read back but not kept", 5 in keeps, False)
+    expect("its marks hold through the pass", (core.readback_copy[5], core.stale[5]), (1, 1))
+    expect("measure and predict paths clear the marks at their keep",
+           {channel: cycle for channel, cycle in cleared.items()},
+           {channel: cycle for channel, cycle in keeps.items()})
+    expect("every channel but 5 kept", sorted(keeps), [c for c in range(16) if c != 5])
+
+
 def estimator_arithmetic():
     print("estimator arithmetic")
     expect("MAC tie +1.5 rounds up", mac(3, 1, 0, 1, False, False), 2)
@@ -415,6 +570,8 @@ def main():
     dump_numbers()
     dump_starts()
     set_copies()
+    keep_marks()
+    pass_keeps()
     estimator_arithmetic()
     program_timing()
     print(f"{passes} passed, {failures} failed")
