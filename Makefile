@@ -210,7 +210,7 @@ else
 # script cannot read.
 # Release 6.2's RTL is rtl/*.v, held to the sums in tests/cases/lockstep/release_6_2.sha256, so that the check
 # needs no history of the repository.
-LOCKSTEP_RELEASE := d9f0627
+LOCKSTEP_RELEASE := 241bd79
 LOCKSTEP_SUMS := tests/cases/lockstep/release_6_2.sha256
 LOCKSTEP_RELEASE_RTL := $(sort $(wildcard rtl/*.v))
 LOCKSTEP_MODULES := abeam_cal cal_ahb_bridge cal_ahb_slave cal_coef_bank cal_complex_gain cal_correlator cal_csr \
