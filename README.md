@@ -933,12 +933,12 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make gating-check`, `make gating-check-fail` | every clock gate and P0 load enable against the specification's timing in four runs, and thirteen RTL copies with an enable held on, each of which must fail |
 | `make landing-check`, `make landing-check-fail` | the landings of the bus writes of `enable_sweep` and `fill_irq` at the level's clock and at two `hclk` phases on the RTL against the recorded ones, and two bad records, which must fail |
 | `make fold-proof` | the placed netlist of a flow run proved equal to release 2.1's patched RTL (commit 569daf2 and its ECO patch), for release 3.0: run it at 28cf53b |
-| `make lockstep`, `make lockstep-fail` | release 3.0 against release 2.1 on every bench run, outputs and the changed modules' registers in every cycle, and three RTL copies that each change one register, which must fail; at `GRADE=abeam_cal_4ram` the derivative against release 6.1's `abeam_cal` (rtl/ held to tests/cases/lockstep/release_6_1.sha256, which `make lockstep-sums` writes), and a half select inverted, an early estimator grant and the kit's SRAM model, which must fail |
+| `make lockstep`, `make lockstep-fail` | release 3.0 against release 2.1 on every bench run, outputs and the changed modules' registers in every cycle, and three RTL copies that each change one register, which must fail; at `GRADE=abeam_cal_4ram` the derivative against release 6.2's `abeam_cal` (rtl/ held to tests/cases/lockstep/release_6_2.sha256, which `make lockstep-sums` writes), and a half select inverted, an early estimator grant and the kit's SRAM model, which must fail |
 | `make sram-model-check`, `make sram-model-check-fail` | the corrected models of the kit's SRAMs write a word over another, and the kit's own models, which must fail |
 | `make congestion-map`, `make derate-report`, `make ir-near` | the global route's track use at placement by SRAM channel and gap, the SRAM derate on each history macro's read arc, and the drop at and around each SRAM from the sign-off command's analysis |
 | `make lef-compare`, `make lef-compare-fail` | the level's LEF against `abeam_cal`'s committed one, and bad copies, which must fail |
 | `make mutant103-equiv` | the equivalence checker's two trials on mutant 103 of release 6.0's draw (104 in release 6.1's), which fail while its verdict is undecided (about 13 minutes) |
-| `make xsim-seeds`, `make xsim-seeds-fail` | the power-up check of the RTL and the placed netlist from random two-state states (`XSIM_SEEDS`, `XSIM_NETLIST_SEEDS`), and a copy without the reset term in the lanes' output gates, which must fail |
+| `make xsim-seeds`, `make xsim-seeds-fail` | the power-up check of the RTL and the placed netlist from random two-state states (`XSIM_SEEDS`, `XSIM_NETLIST_SEEDS`): the core outputs low, the register block's control registers at their reset values and the estimator parked from the cycle after E3; and two copies, without the reset term in the lanes' output gates and in the register block's gate (`xsim-registers-fail`), each of which must fail |
 | `make hold-check`, `make hold-check-fail` | the operand hold assertions of the correlators and delay lines on every bench run, and three RTL copies that read their operands as release 2.1 did, which must fail |
 | `make rules-check`, `make rules-check-fail` | the history's bank order and four load rules on `record_wait` and every bench run, and RTL copies of five surviving mutants, which must fail |
 | `make cordic-proof`, `make cordic-proof-fail` | the open solver's proof that the fetch gate's CORDIC term never decides the gate, and a copy with a longer CORDIC, which must fail (12 to 18 minutes) |
