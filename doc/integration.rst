@@ -5,7 +5,7 @@ Abeam-CAL integration notes
 at the slow and fast corners, the parasitics, the final netlists, the pin file,
 the SDC of each mode and its power reports. This note says what you must
 provide around it and how far the views have been read back. Ports and
-registers are given in "Abeam-CAL interface". Section "Release 6.1" gives
+registers are given in "Abeam-CAL interface". Section "Release 6.2" gives
 the figures of the present layouts of all four levels. The other sections'
 figures come from the layout of release 1.0 (commit d2b65f9, flow run
 ``channels16``) and the read-back of its views, except where the sections
@@ -257,6 +257,69 @@ the netlist with its SPEF at SS, and 8.5 and 8.3 ps at FF, all at
 The GDS holds 44 layers, all in the kit's map. The GDS read-back of 8c4e0df
 had found two boxes on layer 31/0, the placement blockages of the SRAM pin
 channels, and the GDS step now leaves placement blockages out.
+
+Release 6.2
+-----------
+
+Release 6.2 (commit ece59b8, run rel62) mends two function defects of
+release 6.1 at every level and lays each level out again from synthesis.
+Take each level's views from its own flow run, as before. For the SoC:
+
+* Ports, pins, outlines, clocks, port budgets, the register map, ``ID``,
+  the latency and the estimator's timing are release 6.1's at every level,
+  and so are the LEFs and pin files, byte for byte.
+* Records differ only where release 6.1 was wrong. A record also reads mixed
+  when the channel's set was copied after the estimator last kept it (word 7)
+  and up to the channel's first sample of the dump, so the estimator predicts
+  only from such a dump ("Abeam-CAL specification", section "Generation and
+  enable of a sample"). Records of dumps while the estimator is parked are
+  unchanged. Software that reads records needs no change.
+* From any power-up state, the register block's control registers take their
+  reset values at E3 and the estimator is parked from the cycle after it
+  ("Abeam-CAL interface", section "Core reset alone"), no longer one edge
+  later.
+
+The Liberty models, SDC views, netlists and parasitics change with the
+layouts. These are their figures, from the read-back of each level's views:
+
+================================= ============== ============== ============== ==============
+item                              ``abeam_cal``  ``abeam_cal_`` ``abeam_cal_`` ``abeam_cal_``
+                                                 ``1g2``        ``12ch``       ``4ram``
+================================= ============== ============== ============== ==============
+``clk`` to ``cx_valid``, SS       507.2 /        533.5 /        549.6 /        484.4 /
+(late / early)                    481.9 ps       494.1 ps       515.1 ps       459.9 ps
+``clk`` to ``cx_valid``, FF       268.2 /        278.5 /        284.3 /        259.0 /
+(late / early)                    258.1 ps       265.1 ps       270.0 ps       249.1 ps
+``clk`` at the reference          282.4 /        294.6 /        289.8 /        277.5 /
+register, SS (early / late)       327.3 ps       344.4 ps       337.8 ps       322.7 ps
+``clk`` at the reference          160.4 /        161.5 /        157.7 /        155.9 /
+register, FF (early / late)       184.2 ps       187.0 ps       182.0 ps       179.5 ps
+``clk`` at every register and     232.7 to       210.5 to       196.1 to       238.3 to
+SRAM, SS                          356.8 ps       378.6 ps       355.2 ps       373.9 ps
+``hclk`` at the reference         153.7 /        153.0 /        136.6 /        139.4 /
+register, SS (early / late)       178.9 ps       178.2 ps       155.8 ps       163.6 ps
+port registers from the mean      24.2 / 6.9 ps  8.0 / 7.1 ps   9.8 / 8.4 ps   6.7 / 8.0 ps
+arrival, SS / FF
+model above netlist, setup /      16.6 /         14.5 /         15.3 /         16.6 /
+hold slack at SS                  15.8 ps        13.1 ps        14.1 ps        15.7 ps
+full, partial and idle power      13.587,        16.395,        12.861,        13.549,
+at TT (mW)                        8.721, 1.411   10.482, 1.584  8.278, 1.223   8.715, 1.387
+static drop, worst rail           1.42%          1.68%          1.32%          1.60%
+cells, placed                     48,403         50,051         44,921         47,664
+================================= ============== ============== ============== ==============
+
+The reference registers are ``u_cw_manual.out_data[10]`` at ``abeam_cal``,
+``u_lane1.u_coef.gen_channel[5].active_set[0]`` at ``abeam_cal_1g2``,
+``u_cal.u_history.u_hist3.rdata[15]`` at ``abeam_cal_12ch`` and
+``u_cal.u_lane0.u_corr.gen_channel[7].sum_state[101]`` at
+``abeam_cal_4ram``, each the register nearest its level's mean arrival.
+At ``abeam_cal`` the 32 ``cx1_*`` registers arrive 24.2 ps after the mean at
+SS, over the 10 ps that release 6.1 kept. Their outputs are in the Liberty
+model as they are, so time ``cx1_*`` from the model and not from the mean
+arrival. The models show more slack than the netlists at most by the figures
+above, at a scan, ``pn_chip`` or ``cx`` output, so keep that margin or time
+the netlist where a budget is thin. All nine read-backs of each level's views
+passed, and each failed on its bad inputs in the release run.
 
 Release 6.1
 -----------
