@@ -48,8 +48,8 @@ rules-check: $(RULES_INPUTS)
 # and active_load_on and write_from_idle load ACTIVE_EN in every cycle and the held write data in reads.
 # fetch_load_cordic changes no cycle of any run, and cordic-proof below shows why. host_lane_half, for a
 # history with one macro a lane, takes a host read's lane from its bank's half of the row. Each survived a
-# draw of release 5.0 or 6.0; in release 6.1's draws only write_from_idle (98 at the 16-channel levels) and
-# fetch_load_cordic (104 at both derivatives) survive.
+# draw of release 5.0 or 6.0; of release 6.2's survivors, write_from_idle stands for 99 at the 16-channel
+# levels and fetch_load_cordic for 104 at both derivatives.
 RULES_MUTANTS := record_at_fetch host_grant_lane fill_next_lane0 active_load_on write_from_idle \
 	$(if $(RULES_DEFINES),host_lane_half)
 RULES_MUTANT_DIR := $(OWN_CASES)
