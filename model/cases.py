@@ -9,7 +9,7 @@ import time
 
 from . import core as regs
 from .bench_clocks import GUARD_PS, BenchClocks
-from .builder import IRQ_LEAD, LATEST, MARGIN, SPACING, WRITE, Builder
+from .builder import EARLIEST, IRQ_LEAD, LATEST, MARGIN, SPACING, WRITE, Builder
 from .casefile import FILES, offset_name, render_case, write_case
 from .channels import Channel, cos_sin
 from .core import ROUNDS_PER_DUMP, ModelError, check, split_record
@@ -2862,6 +2862,120 @@ def case_skip_copies(context):
     return builder
 
 
+# park_marks
+
+
+# cycles of a channel's program in an init pass after the first, which keeps its set in cycle 15
+INIT_CYCLES = 16
+
+
+def case_park_marks(context):
+    """Stale marks set before the estimator parks, and records in round 1,023 that fall
+    between the end of parking and the init pass's keep of their channels."""
+    name = "park_marks"
+    builder = context.builder(name)
+    channels = context.channels
+    core = builder.core
+    estimator = core.estimator
+    slot = builder.slots - 2
+    marked = (2 * slot, 2 * slot + 1)
+    read_channels = (1,) + marked + (channels - 1,)
+    builder.sources = [Channel(1 << 16, 0, 0, 0, 2048, 0, context.seed)
+                       for _ in range(channels)]
+    builder.lag = 2
+    set_a = pack(0, 256, 0, 0, 512, 0)
+
+    builder.idle(32)
+    builder.later(lambda: builder.write(regs.CODE_LAG, 2))
+    builder.settle_bus()
+    quiet_write(builder, regs.CTRL, 3)
+
+    # stage set A on both channels of the slot, start the estimator, whose init pass keeps the identity
+    stage_all(builder, set_a, marked)
+    builder.settle_bus()
+    start_estimator(builder)
+    builder.settle_bus()
+    stream_while(builder, lambda: estimator.busy)
+    first_keep = max(core.log[f"keep{channel}"][-1] for channel in marked)
+
+    # copy A at a chirp in the settling rounds, so that the first samples of dump 0 mark both stale
+    builder.round(1)
+    check(core.current_round.settling and core.active_word[marked[1]] == set_a,
+          f"{name}: set A was not copied in a settling round")
+    copy = core.log["copy"][-1]
+    stream_while(builder, lambda: builder.dump_rounds() < 64)
+    check(all(core.stale[channel] for channel in marked),
+          f"{name}: channels {marked} carry no stale mark in dump 0")
+
+    # park mid dump, with every slot started and no chirp to come
+    stream_while(builder, lambda: builder.cycle + MARGIN < builder.next_op)
+    park = builder.write(regs.CTRL, 3)
+    stream_while(builder, lambda: builder.cycle <= park.cycle + LATEST + MARGIN)
+
+    # Place the unpark so that the P0 cycle of the slot's sample in round 1,023 falls after
+    # the latest landing and before the earliest init keep of both channels.
+    offset = (LATEST + 1 + EARLIEST + 1 + INIT_CYCLES * marked[0] + 15) // 2
+    lead = (offset + MARGIN) // builder.slots + 2
+    stream_while(builder, lambda: builder.dump_rounds() < ROUNDS_PER_DUMP - 1 - lead)
+    last_start = builder.cycle + (ROUNDS_PER_DUMP - 1 - builder.dump_rounds()) * builder.slots
+    unpark = builder.write(regs.CTRL, 7, at=last_start + slot + 1 - offset)
+    builder.quiet(LATEST + MARGIN + estimator.settle_cycles())
+
+    # drive round 1,023 up to the slot, pause until the estimator has parked again, then end it
+    stream_while(builder, lambda: builder.dump_rounds() < ROUNDS_PER_DUMP - 1)
+    check(builder.cycle == last_start, f"{name}: round 1,023 starts at {builder.cycle}, "
+          f"not {last_start}")
+    builder.drive_slots(0, slot + 1)
+    builder.idle_until(builder.quiet_until + 1 - MARGIN)
+    repark = builder.write(regs.CTRL, 3)
+    builder.idle_until(repark.cycle + LATEST + MARGIN + 1)
+    builder.drive_slots(slot + 1, builder.slots)
+    builder.streaming = False
+    stream_while(builder, lambda: not builder.dumps())
+    history_slot = builder.dumps()[0][1]
+    for channel in read_channels:
+        read_record(builder, channel, history_slot)
+    stream_while(builder, lambda: builder.backlog)
+    builder.finish()
+
+    # check the marks against the parked cycles and the init keeps
+    parked = (park.holder["cycle"], unpark.holder["cycle"])
+    firsts = {}
+    for sample in core.cx:
+        if sample.round is not None and sample.round.in_dump:
+            firsts.setdefault((sample.round.serial, sample.slot), sample.cycle)
+    keeps = sorted(cycle for key, cycles in core.log.items() if key.startswith("keep")
+                   for cycle in cycles)
+    opening = ([cycle + 1 for cycle in firsts.values()]
+               + [cycle + 1 for cycle in core.log.get("chirp", [])] + keeps)
+    inside = [cycle for cycle in opening if parked[0] <= cycle < parked[1]]
+    kept = [cycle for cycle in keeps if copy <= cycle < parked[1]]
+    started = firsts[(core.cx[-1].round.serial, slot)] + 1
+    check(first_keep < copy < started < parked[0] and not kept and not inside,
+          f"{name}: keep {first_keep}, copy {copy}, first sample {started}, keeps {kept[:3]} "
+          f"and parked cycles {parked} leave no stale mark to park, or mark events at "
+          f"{inside[:3]}")
+    record = [sample.cycle + 1 for sample in core.cx if sample.round is not None
+              and sample.round.in_dump and sample.round.number == ROUNDS_PER_DUMP - 1
+              and sample.slot == slot][0]
+    for channel in marked:
+        keep = [cycle for cycle in core.log[f"keep{channel}"] if cycle >= parked[1]][0]
+        check(parked[1] <= record < keep,
+              f"{name}: channel {channel} samples round 1,023 at {record}, not between the "
+              f"unpark at {parked[1]} and its keep at {keep}")
+    check(not core.stale_records, f"{name}: records read mixed from the read-back mark")
+    for channel in range(channels):
+        fields = split_record(core.record_word(channel, history_slot))
+        wanted = (int(channel in marked), 0, 1)
+        got = (fields["gen"], fields["mixed"], fields["en_all"])
+        check(got == wanted, f"{name}: channel {channel} has gen, mixed and en_all {got}, "
+              f"not {wanted}")
+    context.progress(f"  {name}: parked for {parked[1] - parked[0]} cycles, round 1,023 samples "
+                     f"channels {marked[0]} and {marked[1]} {record - parked[1]} cycles after "
+                     f"the unpark, {keep - record} before the keep of channel {marked[1]}")
+    return builder
+
+
 class Context:
     """Settings of a case, with a seed and the table words to write for each part."""
 
@@ -2917,6 +3031,7 @@ CASES = {
     "double_copy_short": (case_double_copy_short, (32,), True),
     "readback_copies": (case_readback_copies, (33,), True),
     "skip_copies": (case_skip_copies, (34,), True),
+    "park_marks": (case_park_marks, (35,), False),
 }
 
 # Cases that place bus writes in exact cycles, with the bench seed of their run. The seed

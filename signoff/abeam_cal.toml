@@ -71,13 +71,14 @@ plusargs = ["+test=row_halves"]
 # A dump whose round 0 holds slot 0 alone, so that the other channels start their sums and flags in round 1,
 # two set copies with no counted sample of a channel between them, which must mark its record mixed, and two
 # copies between a channel's read-back in a pass and its first sample of the next dump, which must do so too,
-# also when a later pass skips the channel and reads it back without keeping its set
+# also when a later pass skips the channel and reads it back without keeping its set, and stale marks that
+# must clear while the estimator is parked, read in round 1,023 before the init pass keeps their channels
 [[extra_bench]]
 top = "abeam_cal_tb"
 files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
 defines = { BENCH_DESIGN = "abeam_cal", BENCH_CASES = "tests/cases" }
 plusargs = ["+test=round_cut", "+test=double_copy", "+test=double_copy_short", "+test=readback_copies",
-            "+test=skip_copies"]
+            "+test=skip_copies", "+test=park_marks"]
 
 # Committed hand-off views (make views-commit) against the ones that make views builds from the run
 [[rebuilt]]

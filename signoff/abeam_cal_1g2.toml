@@ -72,13 +72,15 @@ plusargs = ["+test=row_halves +period_ns=0.833"]
 # A dump whose round 0 holds slot 0 alone, so that the other channels start their sums and flags in round 1,
 # two set copies with no counted sample of a channel between them, which must mark its record mixed, and two
 # copies between a channel's read-back in a pass and its first sample of the next dump, which must do so too,
-# also when a later pass skips the channel and reads it back without keeping its set
+# also when a later pass skips the channel and reads it back without keeping its set, and stale marks that
+# must clear while the estimator is parked, read in round 1,023 before the init pass keeps their channels
 [[extra_bench]]
 top = "abeam_cal_tb"
 files = ["tb/abeam_cal_tb.sv", "tests/power_hold.sv"]
 defines = { BENCH_DESIGN = "abeam_cal", BENCH_CASES = "tests/cases/abeam_cal_1g2" }
 plusargs = ["+test=round_cut +period_ns=0.833", "+test=double_copy +period_ns=0.833", "+test=double_copy_short +period_ns=0.833",
-            "+test=readback_copies +period_ns=0.833", "+test=skip_copies +period_ns=0.833"]
+            "+test=readback_copies +period_ns=0.833", "+test=skip_copies +period_ns=0.833",
+            "+test=park_marks +period_ns=0.833"]
 
 # Committed hand-off views (make views-commit) against the ones that make views builds from the run
 [[rebuilt]]

@@ -286,7 +286,7 @@ gating-check-fail: $(GATING_INPUTS)
 
 # Bench runs of the sign-off configuration, each case once and reset_both twice
 BENCH_RUNS := partial workload idle ahb chirp enable gaps limits reset_fabric reset_both_1 reset_both_2 history \
-	fill_irq enable_sweep round_cut double_copy double_copy_short readback_copies skip_copies
+	fill_irq enable_sweep round_cut double_copy double_copy_short readback_copies skip_copies park_marks
 BENCH_ARGS_reset_both_1 := +test=reset_both +seed=1
 BENCH_ARGS_reset_both_2 := +test=reset_both +seed=2
 # The bench takes the first +period_ns, so history keeps its 4 ns in every grade.
