@@ -11,17 +11,154 @@ AHB-Lite register port on its own 250 MHz clock. Its derivative
 `abeam_cal_12ch` is the same block at 12 channels, laid out as a smaller
 macro of its own, and the derivative `abeam_cal_4ram` keeps the history in
 two 256x128 SRAMs in place of four 256x64 ones, on `abeam_cal`'s outline and
-pins. The README's figures come from release run rel61 of commit 97d0c72.
+pins. The README's figures come from release run rel62 of commit ece59b8.
 
-![Cells of the routed layout of abeam_cal, release 6.1, by unit, with its spare cells](doc/abeam_cal_layout.png)
+![Cells of the routed layout of abeam_cal, release 6.2, by unit, with its spare cells](doc/abeam_cal_layout.png)
 
 The picture shows the cells of the routed layout of `abeam_cal` of release
-6.1 (run rel61) coloured by unit, without the supply mesh (`make
+6.2 (run rel62) coloured by unit, without the supply mesh (`make
 units-picture`). Spare cells are drawn at least 2 um wide so that their
 clusters show. Cells that synthesis left without a unit name take the unit
 of most cells they connect to. The lanes lie on the west edge beside their
 pins, the estimator between them and the two SRAM columns on the east side.
 The 1.2 GHz grade's layout has the same floorplan.
+
+## Release 6.2: two copies before a channel's first sample, the register block's reset
+
+Release 6.2 is commit ece59b8, signed off by run rel62. It mends two
+function defects of release 6.1's RTL, which every level shares, and lays all
+four levels out again from synthesis. Ports, pins, outlines, clocks, port
+budgets, the register map, `ID`, the latency of 7 cycles, the estimator's
+timing (`cw_valid` at S_k+237, `UPDATE_CYC` 3,808 at 16 channels and 2,856 at
+12) and the throughput are those of release 6.1.
+
+| defect | rule now | directed test |
+|---|---|---|
+| Two copies of a channel's set between the estimator's read-back and the channel's first sample of the next dump cancelled in the generation bit, so the next pass measured a dump corrected by another set against the kept one (gain 1.000 read as 1.250) | a record also reads mixed when the set was copied after the channel's last keep (`STK`, the write of word 7) and up to its first sample of the dump ("Abeam-CAL specification", section "Generation and enable of a sample"; "Estimator", section "Kept set") | cases `readback_copies` (both copies after the read-back of the pass) and `skip_copies` (both after the keep, before a pass that skips the channel) |
+| The register block's clock gate opened on its enable flop alone, so its control registers took their reset values at E4 and the estimator was not parked in the cycle after E3 | that gate also opens on the synchronized reset, as every other gate in front of registers with a reset | `make xsim-seeds`: control registers and `parked` from the cycle after E3, from 400 random power-up states of the RTL and 25 of the netlist, and `xsim-registers-fail` |
+
+* RTL (15debf4, d9f0627, 241bd79): each coefficient bank keeps, per channel,
+  a bit for a copy since the channel's set was last kept and a stale mark
+  that the channel's first counted sample of a dump takes from it; the mark
+  travels with the sample to P5 and sets the record's mixed bit. The
+  estimator's keep request (the write of word 7, `STK`) clears both, so that
+  a skipped channel, which is read back but not kept, keeps them; both clear
+  while the estimator is parked. Their gates open only where a mark can
+  change. `u_csr.u_register_gate` also takes `~rst_n`; no other gate in front
+  of registers with a reset lacked it.
+* Tests: on release 6.1's RTL (97d0c72) both new cases fail at 16 and 12
+  channels (`skip_copies`: word 0 of channel 4 reads a gain of 1.250 for
+  1.000, its record 0x05000000 for 0x07000000), and the register check of
+  `xsim-seeds` fails at seeds 8, 9, 10 and 12 of the first 12 (`control`
+  reads 111 at 2.501 ns); on 241bd79 all pass at every level. A first form of
+  the mend cleared the marks at every read-back (15d8b66): `skip_copies`
+  fails on it. No earlier case changed a file.
+* Verification: the four-SRAM derivative's lockstep runs against release
+  6.2's `abeam_cal` (sums in tests/cases/lockstep/release_6_2.sha256), and
+  the two new cases join the extra bench of every level and the bench runs
+  of every own check.
+* Power: the first layouts showed that the marks' gates opened with every
+  sample, 0.02 mW a bank in every run; d9f0627 opens them only where a mark
+  can change.
+* Scripts of earlier releases that no layout of release 6.2 needs stay in
+  the tree outside the build and CI: the ECO flow (eco/, flow/eco*,
+  `make ECO=1 eco-...`), which last ran in CI at commit 1ef9752, and the
+  proofs against earlier RTL, `make fold-proof` (run it at 28cf53b) and
+  `make release-proof` (run it at e8b42c7).
+
+On a clean checkout of ece59b8 (run rel62, `make signoff JOBS=3 THREADS=4
+RECORD=--record`, the four levels side by side, 97 minutes):
+
+| run | verdict |
+|---|---|
+| `make ci` | 40 passed, 0 failed, in 26 minutes 52 seconds on a clean checkout of ece59b8, alone on the machine; the later commits add the case `park_marks`, the run's record and documents |
+| `make signoff`, sign-off command | SIGNOFF PASS at `abeam_cal`, `abeam_cal_1g2`, `abeam_cal_12ch` and `abeam_cal_4ram`, 29 checks each, `lock` and `rebuilt` among them; `--record` rewrote each level's row of runs/signoff.csv |
+| `make signoff`, layouts | each level's final DEF byte for byte that of its first layout of 241bd79 |
+| `make signoff`, views | all 9 read-backs pass at each level, and each fails on its bad inputs; `rebuilt` passes 6 of 6 at each level |
+| `make signoff`, own checks | all pass but partial-load power at every level (64.2%, 63.9%, 64.4% and 64.3% against 60%), the 1.2 GHz grade's full load (16.395 mW against its bar of 16.36 mW) and `abeam_cal`'s port offsets (lane 1's 32 `cx1_*` registers 24.2 ps late at SS against 10 ps); each fails on its bad input |
+
+| target | limit | `abeam_cal` | `abeam_cal_1g2` | `abeam_cal_12ch` | `abeam_cal_4ram` |
+|---|---|---|---|---|---|
+| sign-off command | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
+| clock | 1.0 GHz, 1.2 GHz for the grade | 1.0 GHz | 1.2 GHz | 1.0 GHz | 1.0 GHz |
+| setup at SS, func / shift | 0 | +42.1 / +254.6 ps | +10.7 / +67.8 ps | +36.9 / +340.9 ps | +35.6 / +307.0 ps |
+| hold at FF | 0 | +6.9 ps | +8.3 ps | +5.5 ps | +7.5 ps |
+| static IR drop | 3% | 1.42% | 1.68% | 1.32% | 1.60% |
+| drop at the history SRAMs | reported | 0.58 to 1.17% (four banks) | -- | -- | 0.60 to 1.19% |
+| outline | fixed at RTL freeze; 21,584 to 22,012 um2 for the 12-channel derivative; 22,700 to 23,150 um2 for the four-SRAM one | 132.894 x 172.800 um | the same | 129.600 x 168.480 um, 21,835 um2 | 132.894 x 172.800 um, 22,964 um2 |
+| utilization | 54%, within 3 points | 54.24% | 55.12% | 53.65% | 53.89% |
+| cells | about 50,000, 45,000 for the 12-channel derivative | 43,887 synthesized, 48,403 placed | 45,130, 50,051 | 40,641, 44,921 | 43,546, 47,664 |
+| SRAMs | six; four for the four-SRAM derivative | 6 | 6 | 6 | 4 |
+| port registers from the mean arrival, SS / FF | within 10 ps | 24.2 / 6.9 ps, **missed** | 8.0 / 7.1 ps | 9.8 / 8.4 ps | 6.7 / 8.0 ps |
+| SLVT share | at most 28% | 8.4% | 4.7% | 4.9% | 8.4% |
+| flops behind clock gates | at least 90% | 96.7% | 96.7% | 96.5% | 96.7% |
+| full scan | every register on a chain | 11,665 on 16 chains | the same | 10,330 on 16 chains | 11,643 on 16 chains |
+| spare cells | about 1% of cells | 513, 95% within 20.1 um | 513, 95% within 20.3 um | 456, 95% within 22.1 um | 513, 95% within 20.4 um |
+| full load at TT | 13.633 mW, 16.36 mW for the grade | 13.587 mW | 16.395 mW, **missed** | 12.861 mW | 13.549 mW |
+| partial load | at most 60% of full | 64.2% (8.721 mW), **missed** | 63.9% (10.482 mW), **missed** | 64.4% (6 of 12, 8.278 mW), **missed** | 64.3% (8.715 mW), **missed** |
+| idle | at most 15% of full | 10.4% | 9.7% | 9.5% | 10.2% |
+| throughput, latency, dump | 2 per cycle, 10 cycles; 6,144 cycles at 12 channels, 8,192 for the four-SRAM derivative | 2, 7, 8,192 | 2, 7, 8,192 | 2, 7, 6,144 | 2, 7, 8,192 |
+| update ratio | at most 1.0 | 0.46 | 0.46 | 0.46 | 0.46 |
+| coverage of lines and branches | 90% | 98.7%, 98.4% | 98.7%, 98.4% | 98.7%, 98.4% | 98.7%, 98.4% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30/30, 18/20 | 30/30, 18/20 | 29/30, 19/20 | 29/30, 19/20 |
+| pins | release 1.0's file; order and edges for the 12-channel derivative | kept (`pins-kept`) | kept | order, edges and layers kept (`pin-order`) | kept; LEF equal to `abeam_cal`'s (`lef-compare`) |
+| lockstep | no mismatch | against release 2.1, 19 runs | the same | the same | against release 6.2's `abeam_cal`, 21 runs, 1,010,185 cycles |
+| power-up from random states | `cx*`, `pn_*` low and the control registers at reset from the cycle after E3 | 400 RTL and 25 netlist seeds | the same | the same | the same |
+| views, read back and rebuilt | every view reads back | 9 of 9, 6 of 6 | 9 of 9, 6 of 6 | 9 of 9, 6 of 6 | 9 of 9, 6 of 6 |
+| `clk` at the reference register, late at SS / FF | given to the integrator | 327.3 / 184.2 ps | 344.4 / 187.0 ps | 337.8 / 182.0 ps | 322.7 / 179.5 ps |
+
+Every figure of the table comes from run rel62. The sign-off command's
+mutant draws changed with the RTL. Its survivors are 98 and 99 at the
+16-channel levels and 25 and 104 at the derivatives:
+
+* 99 (`ahb_hwrite` stuck at 1 in the held write) is release 6.1's 98, which
+  `make rules-check` catches (`write_from_idle`).
+* 104 is the fetch gate's CORDIC term, which `make cordic-proof` proves
+  redundant.
+* 98 takes the parked term out of the read-back marks' gate, so that a mark
+  set before the estimator parks outlives the parked cycles in its register.
+  It shows only in a record read between the restart and the init pass's
+  keep of that channel. The case `park_marks` (de5f2d2), written after run
+  rel62, does that and fails on the mutant applied by hand
+  (tests/cases/own_checks/park_marks_gate.patch) at 16 and 12 channels; the
+  sign-off command's mutant check has not run with it.
+* 25 feeds the marks a channel start without a counted sample at P0. By
+  reasoning it is equivalent: a counted first sample of the channel always
+  follows before its record and sets the mark again, and samples that are
+  not counted do not reach the record. No proof was run.
+
+The excerpts of the sign-off command's reports are in runs/signoff
+(`rel62_*.txt`), the power reports, power by unit and leakage by flavour of
+each level in runs/power/r62, the drop at each SRAM in runs/r62, and the
+record of the release in runs/, "Release 6.2".
+
+Closed in release 6.2: the two defects with their directed tests, the model,
+the specification and "Estimator"; the register check of the power-up
+simulation, with the estimator's parked output; the case `park_marks` for
+survivor 98; new layouts, views and
+sign-off at all four levels; and the four-SRAM derivative's lockstep against
+release 6.2's `abeam_cal`.
+
+Open:
+
+* Partial-load power at every level (64.2%, 63.9%, 64.4% and 64.3%, in
+  signoff/pending). Release 6.0's listed figures (63.8%, 63.6%, 64.4% and
+  63.9%) are met only at 12 channels. The clock tree above the gates, which
+  every run draws in full, took 0.74 to 1.07 mW across layouts of the same
+  RTL, and neither setting tried moved it (runs/, "Release 6.2").
+* The 1.2 GHz grade's full load, 16.395 mW against its bar of 16.36 mW,
+  which release 6.1 met with 16.299 mW.
+* `abeam_cal`'s port offset at SS: the 32 `cx1_*` registers behind lane 1's
+  output gate arrive 24.2 ps after the mean. Every candidate of the flow's
+  port clock step hangs them from the gate's own output, so each came out
+  later still, and the step left them at 15.6 ps on its estimate. The
+  sign-off command's port skew check passes.
+* The survivor 25 above, unproved; 98, whose new case the sign-off
+  command's mutant check has not yet run; and 99 and 104, which own checks
+  stand for.
+* The identity-set part of "Core reset alone", which no port shows and no
+  check judges, and the items of "Release 6.1", "Release 6.0", "Release 5.0"
+  and "Release 4.0" not closed here.
 
 ## Release 6.1: four function defects mended
 
@@ -937,7 +1074,7 @@ of OpenROAD-flow-scripts under `$FLOW_HOME`.
 | `make sram-model-check`, `make sram-model-check-fail` | the corrected models of the kit's SRAMs write a word over another, and the kit's own models, which must fail |
 | `make congestion-map`, `make derate-report`, `make ir-near` | the global route's track use at placement by SRAM channel and gap, the SRAM derate on each history macro's read arc, and the drop at and around each SRAM from the sign-off command's analysis |
 | `make lef-compare`, `make lef-compare-fail` | the level's LEF against `abeam_cal`'s committed one, and bad copies, which must fail |
-| `make mutant103-equiv` | the equivalence checker's two trials on mutant 103 of release 6.0's draw (104 in release 6.1's), which fail while its verdict is undecided (about 13 minutes) |
+| `make mutant103-equiv` | the equivalence checker's two trials on mutant 103 of release 6.0's draw (104 in the draws of releases 6.1 and 6.2), which fail while its verdict is undecided (about 13 minutes) |
 | `make xsim-seeds`, `make xsim-seeds-fail` | the power-up check of the RTL and the placed netlist from random two-state states (`XSIM_SEEDS`, `XSIM_NETLIST_SEEDS`): the core outputs low, the register block's control registers at their reset values and the estimator parked from the cycle after E3; and two copies, without the reset term in the lanes' output gates and in the register block's gate (`xsim-registers-fail`), each of which must fail |
 | `make hold-check`, `make hold-check-fail` | the operand hold assertions of the correlators and delay lines on every bench run, and three RTL copies that read their operands as release 2.1 did, which must fail |
 | `make rules-check`, `make rules-check-fail` | the history's bank order and four load rules on `record_wait` and every bench run, and RTL copies of five surviving mutants, which must fail |
