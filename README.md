@@ -51,7 +51,7 @@ timing (`cw_valid` at S_k+237, `UPDATE_CYC` 3,808 at 16 channels and 2,856 at
   1.000, its record 0x05000000 for 0x07000000), and the register check of
   `xsim-seeds` fails at seeds 8, 9, 10 and 12 of the first 12 (`control`
   reads 111 at 2.501 ns); on 241bd79 all pass at every level. A first form of
-  the mend cleared the marks at every read-back (15d8b66): `skip_copies`
+  the mend cleared the marks at every read-back (15debf4 and d9f0627): `skip_copies`
   fails on it. No earlier case changed a file.
 * Verification: the four-SRAM derivative's lockstep runs against release
   6.2's `abeam_cal` (sums in tests/cases/lockstep/release_6_2.sha256), and
