@@ -71,7 +71,7 @@ RECORD=--record`, the four levels side by side, 97 minutes):
 
 | run | verdict |
 |---|---|
-| `make ci` | 40 passed, 0 failed, in 26 minutes 52 seconds on a clean checkout of ece59b8, alone on the machine; the later commits add the case `park_marks`, the run's record and documents |
+| `make ci` | 40 passed, 0 failed, in 25 minutes 45 seconds on a clean checkout of 881008e, which holds the case `park_marks`, alone on the machine; the later commits change only the README and runs/; before it, 40 of 40 in 26 minutes 52 seconds on ece59b8 |
 | `make signoff`, sign-off command | SIGNOFF PASS at `abeam_cal`, `abeam_cal_1g2`, `abeam_cal_12ch` and `abeam_cal_4ram`, 29 checks each, `lock` and `rebuilt` among them; `--record` rewrote each level's row of runs/signoff.csv |
 | `make signoff`, layouts | each level's final DEF byte for byte that of its first layout of 241bd79 |
 | `make signoff`, views | all 9 read-backs pass at each level, and each fails on its bad inputs; `rebuilt` passes 6 of 6 at each level |
