@@ -162,6 +162,9 @@ foreach sram_clock $sram_clocks {
     incr sram_index
 }
 
+# Move the buffers that feed clock gates alone below the gates
+source flow/gate_delays.tcl
+
 # Bring the port registers to the mean arrival
 set ::clock_tree_built 1
 estimate_parasitics -placement

@@ -112,6 +112,25 @@ proc port_hang {iterms from cells label} {
     return $buffers
 }
 
+# Tell whether a cell's output clocks the given register clock pins and nothing else, through the
+# buffers below it
+proc port_alone {inst output iterms} {
+    set count 0
+    foreach entry [clock_nets [[$inst findITerm $output] getNet]] {
+        foreach iterm [[lindex $entry 0] getITerms] {
+            set master [[$iterm getInst] getMaster]
+            if {[$iterm isOutputSignal] || [string match BUF* [$master getName]] && [[$iterm getMTerm] getName] eq "A"} {
+                continue
+            }
+            if {[lsearch -exact $iterms $iterm] < 0} {
+                return 0
+            }
+            incr count
+        }
+    }
+    expr {$count == [llength $iterms]}
+}
+
 # Take a group back to its leaf and remove its buffers
 proc port_unhang {iterms leaf buffers} {
     port_move $iterms $leaf
@@ -142,10 +161,21 @@ foreach entry [clock_nets [[$port_block findBTerm clk] getNet]] {
     }
 }
 
+# List the nets of clk ahead of every gate that a buffer drives, with the buffer's place
+set free_nets {}
+foreach entry [clock_nets [[$port_block findBTerm clk] getNet]] {
+    lassign $entry net gated
+    set source [driver $net]
+    if {!$gated && $source ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]]} {
+        dict set free_nets [$net getName] [[$source getInst] getLocation]
+    }
+}
+
 # Move each leaf's port registers where they come closest to the mean at both corners
 # The candidates are the nearest leaves behind the same gate, and for an early group a buffer after
 # the leaf, for a late one a buffer from one of the nets above the leaf, up to port_clock_levels. A leaf that a gate drives takes no
-# parent, since that lies ahead of the gate.
+# parent, since that lies ahead of the gate. A group that a buffer or gate clocks alone may instead move that cell's
+# clock input, which adds no cell.
 # Each round groups them by their leaf afresh, since a move changes the loads and arrivals of its
 # neighbours.
 set label 0
@@ -200,18 +230,79 @@ for {set round 1} {$round <= $port_clock_rounds} {incr round} {
             }
         }
 
-        set sources {}
+        # A group can instead take its clock from elsewhere in the tree without a new cell: the buffer that
+        # drives its leaf, or the gate above it, moves its clock input to a net above it or to one of the
+        # nearest nets ahead of every gate, provided it clocks this group alone. The walk up passes
+        # buffers only, so no register leaves its gate.
+        # A buffer behind a gate stays there, since a net ahead of the gate would leave its registers ungated;
+        # the gate itself may move.
         set source [driver $leaf]
-        if {[dict get $offsets slow] < 0} {
-            lappend sources $leaf
-        } else {
+        set retaps {}
+        if {$gate eq "NULL" && $source ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]] \
+            && [port_alone [$source getInst] Y $iterms]} {
+            lappend retaps [[$source getInst] findITerm A]
+        }
+        if {$gate ne "NULL" && [port_alone $gate GCLK $iterms]} {
+            lappend retaps [$gate findITerm CLK]
+        }
+        foreach retap $retaps {
+            # The nets above, and the nearest other nets ahead of every gate
+            set home [$retap getNet]
+            set parents {}
+            set parent $home
             for {set level 0} {$level < $port_clock_levels} {incr level} {
+                set source [driver $parent]
                 if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
                     break
                 }
                 set parent [[[$source getInst] findITerm A] getNet]
-                lappend sources $parent
-                set source [driver $parent]
+                lappend parents $parent
+            }
+            lassign [[$retap getInst] getLocation] rx ry
+            set near {}
+            dict for {name place} $free_nets {
+                lassign $place nx ny
+                set distance [expr {(abs($nx - $rx) + abs($ny - $ry)) / double($port_dbu)}]
+                if {$name ne [$home getName] && $name ne [[[[$retap getInst] getFirstOutput] getNet] getName] \
+                    && $distance <= $port_clock_reach} {
+                    lappend near [list $name $distance]
+                }
+            }
+            foreach entry [lrange [lsort -real -index 1 $near] 0 [expr {$port_clock_taps - 1}]] {
+                set net [$port_block findNet [lindex $entry 0]]
+                if {[lsearch -exact $parents $net] < 0} {
+                    lappend parents $net
+                }
+            }
+            foreach parent $parents {
+                port_move [list $retap] $parent
+                lassign [port_offsets $pins] trial trial_offsets
+                port_move [list $retap] $home
+                puts [format "ports:   %s from %s: %.1f ps (%s)" [[$retap getInst] getName] [$parent getName] $trial \
+                    [join [lmap {corner offset} $trial_offsets { format "%s %+.1f" $corner $offset }] ", "]]
+                if {$trial < $worst - 1.0} {
+                    set worst $trial
+                    set best [list $parent retap $retap]
+                }
+            }
+        }
+
+        # New buffers are tried only where no move without a cell brought the group within the tolerance,
+        # since each one clocks every cycle.
+        set sources {}
+        if {$worst > $port_clock_tolerance} {
+            set source [driver $leaf]
+            if {[dict get $offsets slow] < 0} {
+                lappend sources $leaf
+            } else {
+                for {set level 0} {$level < $port_clock_levels} {incr level} {
+                    if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
+                        break
+                    }
+                    set parent [[[$source getInst] findITerm A] getNet]
+                    lappend sources $parent
+                    set source [driver $parent]
+                }
             }
         }
         foreach source $sources {
@@ -231,8 +322,12 @@ for {set round 1} {$round <= $port_clock_rounds} {incr round} {
             puts [format "ports: %d registers on %s stay, %.1f ps from the mean" [llength $pins] $leaf_name $before]
             continue
         }
-        lassign $best source cell
-        if {$cell eq ""} {
+        lassign $best source cell retap
+        if {$cell eq "retap"} {
+            port_move [list $retap] $source
+            puts [format "ports: %d registers on %s: %s clocked from %s, %.1f ps from the mean, was %.1f" \
+                [llength $pins] $leaf_name [[$retap getInst] getName] [$source getName] $worst $before]
+        } elseif {$cell eq ""} {
             port_move $iterms $source
             puts [format "ports: %d registers on %s moved to %s, %.1f ps from the mean, was %.1f" \
                 [llength $pins] $leaf_name [$source getName] $worst $before]

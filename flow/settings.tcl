@@ -118,7 +118,15 @@ set cts_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
 # which its own report suggests, it built 103 buffers there (0.91 mW), and the port registers stay within
 # their 50 ps skew limit.
 set cts_max_skew 60
-set cts_max_slew 50
+# The leaves aim at 70 ps of clock slew at SS, about 48 ps at TT, where sign-off allows 60. The flops'
+# clock pin energy in the kit's tables is flat from 20 to 80 ps of input slew, so the slower edge costs
+# nothing at the sinks, and the tree needs fewer buffers: trial trees of the placed layouts of every level
+# had 1 to 7% less buffer power below the gates than at 50 ps.
+set cts_max_slew 70
+# A tree buffer that drives at most this many clock gates and nothing else, all within this reach (um),
+# is moved below its gates (flow/gate_delays.tcl)
+set gate_delay_gates 2
+set gate_delay_reach 15
 set sram_clock_lead 3
 set sram_clock_buffer BUFx12_ASAP7_75t_L
 # An SRAM behind its own gate is driven by the gate, sized up for the 25 fF clock pin
@@ -130,6 +138,9 @@ set port_clock_tolerance 5
 set port_clock_leaves 3
 set port_clock_reach 30
 set port_clock_rounds 3
+# A buffer or gate that clocks a port group alone may take its clock from this many of the nearest nets
+# ahead of every gate, within port_clock_reach
+set port_clock_taps 6
 # Late groups try buffers from the nets this many levels above their leaf. The groups at the west edge
 # sit on long wires, which make them later at FF than at SS, and two levels left them 15 ps late at FF.
 set port_clock_levels 3
