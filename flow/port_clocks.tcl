@@ -131,6 +131,25 @@ proc port_alone {inst output iterms} {
     expr {$count == [llength $iterms]}
 }
 
+# Tell whether a net is clocked from the clock port without passing through the given cell
+proc port_upstream {net inst} {
+    while {[set source [driver $net]] ne "NULL"} {
+        set cell [$source getInst]
+        if {$cell eq $inst} {
+            return 0
+        }
+        set name [[$cell getMaster] getName]
+        if {[string match BUF* $name]} {
+            set net [[$cell findITerm A] getNet]
+        } elseif {[string match ICG* $name]} {
+            set net [[$cell findITerm CLK] getNet]
+        } else {
+            return 0
+        }
+    }
+    expr {[llength [$net getBTerms]] > 0}
+}
+
 # Take a group back to its leaf and remove its buffers
 proc port_unhang {iterms leaf buffers} {
     port_move $iterms $leaf
@@ -150,6 +169,23 @@ foreach inst [$port_block getInsts] {
 }
 set port_names [port_registers $port_register_ports]
 puts "ports: [llength $port_names] port registers"
+set port_pin_of {}
+foreach name $port_names {
+    dict set port_pin_of [string map {\\ {}} $name] [get_pins $name/CLK]
+}
+
+# List the port register clock pins on a net
+# A candidate is timed with these too, since a load that it adds to a net moves the groups already there.
+proc port_pins_on {net} {
+    set result {}
+    foreach iterm [$net getITerms] {
+        set name [string map {\\ {}} [[$iterm getInst] getName]]
+        if {![$iterm isOutputSignal] && [dict exists $::port_pin_of $name]} {
+            lappend result [dict get $::port_pin_of $name]
+        }
+    }
+    return $result
+}
 
 # List the leaves of clk with their gates and places
 set leaves {}
@@ -219,8 +255,9 @@ for {set round 1} {$round <= $port_clock_rounds} {incr round} {
         }
         foreach entry [lrange [lsort -real -index 1 $near] 0 [expr {$port_clock_leaves - 1}]] {
             set net [$port_block findNet [lindex $entry 0]]
+            set others [port_pins_on $net]
             port_move $iterms $net
-            lassign [port_offsets $pins] trial trial_offsets
+            lassign [port_offsets [concat $pins $others]] trial trial_offsets
             port_move $iterms $leaf
             puts [format "ports:   leaf %s: %.1f ps (%s)" [$net getName] $trial \
                 [join [lmap {corner offset} $trial_offsets { format "%s %+.1f" $corner $offset }] ", "]]
@@ -230,27 +267,34 @@ for {set round 1} {$round <= $port_clock_rounds} {incr round} {
             }
         }
 
-        # A group can instead take its clock from elsewhere in the tree without a new cell: the buffer that
+        # A group can instead take its clock from elsewhere in the tree without a new cell. The buffer that
         # drives its leaf, or the gate above it, moves its clock input to a net above it or to one of the
-        # nearest nets ahead of every gate, provided it clocks this group alone. The walk up passes
-        # buffers only, so no register leaves its gate.
-        # A buffer behind a gate stays there, since a net ahead of the gate would leave its registers ungated;
-        # the gate itself may move.
+        # nearest nets ahead of every gate, provided it clocks this group alone; and that buffer, or the one
+        # between the gate and the group, may take another size or flavour to trim the delay, where it stands
+        # or after the move. The walk up passes buffers only, so no register leaves its gate, and a buffer
+        # behind a gate stays there, since a net ahead of the gate would leave its registers ungated.
         set source [driver $leaf]
         set retaps {}
         if {$gate eq "NULL" && $source ne "NULL" && [string match BUF* [[[$source getInst] getMaster] getName]] \
             && [port_alone [$source getInst] Y $iterms]} {
-            lappend retaps [[$source getInst] findITerm A]
+            lappend retaps [list [[$source getInst] findITerm A] [$source getInst]]
         }
         if {$gate ne "NULL" && [port_alone $gate GCLK $iterms]} {
-            lappend retaps [$gate findITerm CLK]
+            set gate_net [[$gate findITerm GCLK] getNet]
+            set between NULL
+            if {$leaf ne $gate_net && $source ne "NULL" && [[[$source getInst] findITerm A] getNet] eq $gate_net \
+                && [llength [$gate_net getITerms]] == 2 && [llength [$leaf getITerms]] == [llength $iterms] + 1} {
+                set between [$source getInst]
+            }
+            lappend retaps [list [$gate findITerm CLK] $between]
         }
-        foreach retap $retaps {
-            # The nets above, and the nearest other nets ahead of every gate
+        foreach entry $retaps {
+            lassign $entry retap sized
+            # Where it stands, the nets above, and the nearest other nets ahead of every gate
             set home [$retap getNet]
-            set parents {}
+            set parents [list $home]
             set parent $home
-            for {set level 0} {$level < $port_clock_levels} {incr level} {
+            for {set level 0} {$level < $port_clock_levels && [dict get $offsets slow] > 0} {incr level} {
                 set source [driver $parent]
                 if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]]} {
                     break
@@ -270,19 +314,37 @@ for {set round 1} {$round <= $port_clock_rounds} {incr round} {
             }
             foreach entry [lrange [lsort -real -index 1 $near] 0 [expr {$port_clock_taps - 1}]] {
                 set net [$port_block findNet [lindex $entry 0]]
-                if {[lsearch -exact $parents $net] < 0} {
+                if {[lsearch -exact $parents $net] < 0 && [port_upstream $net [$retap getInst]]} {
                     lappend parents $net
                 }
             }
+            set sizes [list {}]
+            if {$sized ne "NULL"} {
+                set sized_master [[$sized getMaster] getName]
+                lappend sizes {*}[lsearch -all -inline -not -exact $port_resize_cells $sized_master]
+            }
             foreach parent $parents {
-                port_move [list $retap] $parent
-                lassign [port_offsets $pins] trial trial_offsets
-                port_move [list $retap] $home
-                puts [format "ports:   %s from %s: %.1f ps (%s)" [[$retap getInst] getName] [$parent getName] $trial \
-                    [join [lmap {corner offset} $trial_offsets { format "%s %+.1f" $corner $offset }] ", "]]
-                if {$trial < $worst - 1.0} {
-                    set worst $trial
-                    set best [list $parent retap $retap]
+                foreach size $sizes {
+                    if {$parent eq $home && $size eq ""} {
+                        continue
+                    }
+                    if {$size ne ""} {
+                        $sized swapMaster [[ord::get_db] findMaster $size]
+                    }
+                    set others [expr {$parent eq $home ? {} : [port_pins_on $parent]}]
+                    port_move [list $retap] $parent
+                    lassign [port_offsets [concat $pins $others]] trial trial_offsets
+                    port_move [list $retap] $home
+                    if {$size ne ""} {
+                        $sized swapMaster [[ord::get_db] findMaster $sized_master]
+                    }
+                    puts [format "ports:   %s from %s%s: %.1f ps (%s)" [[$retap getInst] getName] [$parent getName] \
+                        [expr {$size eq "" ? "" : ", [$sized getName] as $size"}] $trial \
+                        [join [lmap {corner offset} $trial_offsets { format "%s %+.1f" $corner $offset }] ", "]]
+                    if {$trial < $worst - 1.0} {
+                        set worst $trial
+                        set best [list $parent retap $retap $sized $size]
+                    }
                 }
             }
         }
@@ -307,8 +369,9 @@ for {set round 1} {$round <= $port_clock_rounds} {incr round} {
         }
         foreach source $sources {
             foreach cell $port_clock_buffers {
+                set others [expr {$source eq $leaf ? {} : [port_pins_on $source]}]
                 set buffers [port_hang $iterms $source $cell $label]
-                lassign [port_offsets $pins] trial trial_offsets
+                lassign [port_offsets [concat $pins $others]] trial trial_offsets
                 port_unhang $iterms $leaf $buffers
                 puts [format "ports:   %s from %s: %.1f ps (%s)" $cell [$source getName] $trial \
                     [join [lmap {corner offset} $trial_offsets { format "%s %+.1f" $corner $offset }] ", "]]
@@ -322,11 +385,15 @@ for {set round 1} {$round <= $port_clock_rounds} {incr round} {
             puts [format "ports: %d registers on %s stay, %.1f ps from the mean" [llength $pins] $leaf_name $before]
             continue
         }
-        lassign $best source cell retap
+        lassign $best source cell retap sized size
         if {$cell eq "retap"} {
             port_move [list $retap] $source
-            puts [format "ports: %d registers on %s: %s clocked from %s, %.1f ps from the mean, was %.1f" \
-                [llength $pins] $leaf_name [[$retap getInst] getName] [$source getName] $worst $before]
+            if {$size ne ""} {
+                $sized swapMaster [[ord::get_db] findMaster $size]
+            }
+            puts [format "ports: %d registers on %s: %s clocked from %s%s, %.1f ps from the mean, was %.1f" \
+                [llength $pins] $leaf_name [[$retap getInst] getName] [$source getName] \
+                [expr {$size eq "" ? "" : ", [$sized getName] as $size"}] $worst $before]
         } elseif {$cell eq ""} {
             port_move $iterms $source
             puts [format "ports: %d registers on %s moved to %s, %.1f ps from the mean, was %.1f" \
@@ -343,6 +410,39 @@ for {set round 1} {$round <= $port_clock_rounds} {incr round} {
         break
     }
 }
+
+# Remove the clock buffers that the moves left without a load, and then their drivers if those are left so
+set removed 0
+while 1 {
+    set empty {}
+    foreach entry [clock_nets [[$port_block findBTerm clk] getNet]] {
+        set net [lindex $entry 0]
+        set source [driver $net]
+        if {$source eq "NULL" || ![string match BUF* [[[$source getInst] getMaster] getName]] \
+            || [llength [$net getBTerms]] > 0} {
+            continue
+        }
+        set loads 0
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                incr loads
+            }
+        }
+        if {$loads == 0} {
+            lappend empty [list [$source getInst] $net]
+        }
+    }
+    if {[llength $empty] == 0} {
+        break
+    }
+    foreach entry $empty {
+        lassign $entry inst net
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr removed
+    }
+}
+puts "ports: $removed clock buffers left without a load removed"
 
 # Measure the port registers as they are left
 port_average

@@ -137,10 +137,15 @@ set port_clock_tolerance 5
 # Leaves behind the same gate that are tried for them, at most this many and this near (um)
 set port_clock_leaves 3
 set port_clock_reach 30
-set port_clock_rounds 3
+set port_clock_rounds 5
 # A buffer or gate that clocks a port group alone may take its clock from this many of the nearest nets
 # ahead of every gate, within port_clock_reach
 set port_clock_taps 6
+# The buffer that clocks a port group alone may take these cells, which trim its delay in steps of a few ps
+set port_resize_cells {
+    BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L
+    BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R
+}
 # Late groups try buffers from the nets this many levels above their leaf. The groups at the west edge
 # sit on long wires, which make them later at FF than at SS, and two levels left them 15 ps late at FF.
 set port_clock_levels 3

@@ -10,6 +10,9 @@ set scan_end_at_port 1
 
 # clock tree
 set port_hold_cell HB4xp67_ASAP7_75t_L
+# At 833 ps the leaves keep the 50 ps aim. With 70 ps, the grade's first layout took 739 more repair
+# buffers, most of them for hold in the delay lines, and drew 16.474 mW at full load, over its bar.
+set cts_max_slew 50
 
 # timing repair
 set setup_repair_options {}
