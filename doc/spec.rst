@@ -771,11 +771,21 @@ Clocking
 ``clk`` enters at the south edge and ``hclk`` at the north. Each clock gate
 is an ICG cell with ``scan_en`` on its test enable, and the gates are placed
 with the registers they drive. The clock tree is built after placement, with
-the SRAM clock pins on the register tree. The port budgets of "Abeam-CAL
+the SRAM clock pins on the register tree. Its leaves aim at 70 ps of clock
+slew at SS (50 ps at 1.2 GHz, below), about 48 ps at TT against the
+sign-off limit of 60 ps. A tree buffer that feeds one or two nearby gates and
+nothing else is moved below them, one copy a gate, so that it clocks only
+while its gate is open. The port budgets of "Abeam-CAL
 interface" count from the mean clock arrival, so the registers on the paths
-of ``rx*``, ``cx*`` and ``pn_*`` are brought near it once the tree is built,
-each leaf's group by a nearer leaf behind the same gate or by one buffer from
-a net up to two levels above its leaf. Each ``rx*`` data bit passes one delay
+of ``rx*``, ``cx*`` and ``pn_*`` are brought near it once the tree is built.
+Each leaf's group takes the best of the moves that add no cell: a nearer
+leaf behind the same gate, or, where one buffer or gate clocks the group
+alone, that cell's clock input on a net above it or nearby, with another
+size or Vt flavour for the buffer. Only where none of these brings it within
+5 ps does it take new buffers from its leaf or a net up to three levels
+above. Each candidate is timed at SS and FF with the port registers already
+on its net, and buffers that the moves leave without a load are removed.
+Each ``rx*`` data bit passes one delay
 cell ahead of its P0 load mux, since the data path alone is short against
 its minimum input delay of 0, and hold buffers at the register would also
 delay the load enable, the block's longest path. The crossings between ``clk``
@@ -800,7 +810,11 @@ section "Timing"). The block's share of each port path therefore shrinks by
 Both grades are built from the same RTL and constraints. The constraints
 read the core period from ``CORE_PERIOD_PS`` (1000 or 833), and every bound
 of one core cycle is that period. make selects the grade with ``GRADE``, and
-the grade's flow settings are in ``flow/settings_1g2.tcl``. No class of path
+the grade's flow settings are in ``flow/settings_1g2.tcl``. Its clock tree
+leaves keep the aim of 50 ps at SS: at 70 ps the grade's layout took 739 more
+repair buffers, most of them for hold, and drew 16.474 mW at full load, and
+at 60 ps it drew 16.327 mW with 0.998 mW above the gates, against 16.287 and
+0.877 mW at 50 ps ("Runs", section "Release 6.3"). No class of path
 needs a change of the RTL or of the estimator's cycle timing, so release
 3.0's RTL is release 4.0's.
 
