@@ -772,8 +772,9 @@ Clocking
 is an ICG cell with ``scan_en`` on its test enable, and the gates are placed
 with the registers they drive. The clock tree is built after placement, with
 the SRAM clock pins on the register tree. Its leaves aim at 70 ps of clock
-slew at SS (50 ps at 1.2 GHz, below), about 48 ps at TT against the
-sign-off limit of 60 ps. A tree buffer that feeds one or two nearby gates and
+slew at SS, about 48 ps at TT against the sign-off limit of 60 ps; the
+1.2 GHz grade and the 12-channel derivative keep 50 ps, for the reasons given
+in their sections. A tree buffer that feeds one or two nearby gates and
 nothing else is moved below them, one copy a gate, so that it clocks only
 while its gate is open. The port budgets of "Abeam-CAL
 interface" count from the mean clock arrival, so the registers on the paths
@@ -1123,7 +1124,12 @@ columns at the east edge and back, laid out for the smaller core:
   and one at the ``hclk`` registers.
 
 The clock tree, the port clock steps, the chains along the tree and every
-other step of the flow are those of ``abeam_cal``. The SRAM estimates of the
+other step of the flow are those of ``abeam_cal``, but the tree's leaves
+keep the aim of 50 ps. At 70 ps the derivative's tree reached the code
+generator's and slot control's port registers, beside the clock pin, only
+from a net 75 um away, and ``make port-offsets`` read them 16.1 ps early at
+SS on the sign-off extraction; at 50 ps they came within 7.6 ps at SS and
+8.0 ps at FF ("Runs", section "Release 6.3"). The SRAM estimates of the
 drop analysis stay at 4.0, 3.0 and 2.0 mW, now over a core 5% smaller, with
 about the same standard-cell power, so the static drop should stay near
 ``abeam_cal``'s 1.42%, within the 3% limit.
