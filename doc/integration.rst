@@ -258,6 +258,63 @@ The GDS holds 44 layers, all in the kit's map. The GDS read-back of 8c4e0df
 had found two boxes on layer 31/0, the placement blockages of the SRAM pin
 channels, and the GDS step now leaves placement blockages out.
 
+Release 6.3
+-----------
+
+Release 6.3 (commit 715e64e, run rel63) lays each level out again with a
+new clock tree step, from release 6.2's RTL. Take each level's views from its
+own flow run, as before. For the SoC:
+
+* Ports, pins, outlines, clocks, port budgets, the register map, ``ID``, the
+  latency, the estimator's timing and the function at every port are release
+  6.2's, and so are the LEFs and pin files, byte for byte.
+* Every port register of every level is within 10 ps of its level's mean
+  clock arrival at SS and FF again, lane 1's ``cx1_*`` registers of
+  ``abeam_cal`` among them, so the port budgets hold from the mean arrival.
+* The clock tree of ``abeam_cal`` and ``abeam_cal_4ram`` is built to 70 ps of
+  slew at SS, and the block's insertion delay grew with it: the reference
+  register's late arrival at SS is 356.0 ps at ``abeam_cal`` and 400.1 ps at
+  ``abeam_cal_4ram``, against 327.3 and 322.7 ps in release 6.2. Balance the
+  block's clock pin to the figures below.
+
+These are the figures of the new views, from the read-back of each level's
+views:
+
+================================= ============== ============== ============== ==============
+item                              ``abeam_cal``  ``abeam_cal_`` ``abeam_cal_`` ``abeam_cal_``
+                                                 ``1g2``        ``12ch``       ``4ram``
+================================= ============== ============== ============== ==============
+``clk`` to ``cx_valid``, SS       513.5 /        565.2 /        534.5 /        627.4 /
+(late / early)                    484.3 ps       529.2 ps       500.0 ps       595.8 ps
+``clk`` to ``cx_valid``, FF       275.0 /        295.3 /        279.1 /        338.8 /
+(late / early)                    261.6 ps       281.3 ps       264.4 ps       325.2 ps
+``clk`` at the reference          305.8 /        290.0 /        289.6 /        340.2 /
+register, SS (early / late)       356.0 ps       338.8 ps       338.0 ps       400.1 ps
+``clk`` at the reference          171.9 /        158.7 /        157.6 /        202.8 /
+register, FF (early / late)       198.9 ps       183.4 ps       182.1 ps       237.3 ps
+``clk`` at every register and     138.0 to       210.7 to       196.0 to       163.9 to
+SRAM, SS                          388.5 ps       383.3 ps       360.8 ps       433.9 ps
+``hclk`` at the reference         150.2 /        153.1 /        137.5 /        135.9 /
+register, SS (early / late)       171.3 ps       178.3 ps       156.7 ps       157.6 ps
+port registers from the mean      5.6 / 5.1 ps   6.8 / 5.7 ps   7.6 / 8.0 ps   8.7 / 6.8 ps
+arrival, SS / FF
+model above netlist, setup /      13.0 /         14.6 /         16.1 /         14.7 /
+hold slack at SS                  11.8 ps        12.6 ps        14.9 ps        13.8 ps
+full, partial and idle power      13.271,        16.287,        12.849,        13.242,
+at TT (mW)                        8.467, 1.282   10.382, 1.493  8.270, 1.193   8.432, 1.140
+static drop, worst rail           1.42%          1.68%          1.32%          1.60%
+cells, placed                     48,707         49,978         45,056         48,291
+================================= ============== ============== ============== ==============
+
+The reference registers are ``u_lane1.u_corr.flags_b[0]`` at ``abeam_cal``,
+``u_lane1.u_filter.filtered_i[3]`` at ``abeam_cal_1g2``,
+``u_cal.u_history.u_hist3.rdata[17]`` at ``abeam_cal_12ch`` and
+``u_cal.u_csr.chan_en[0]`` at ``abeam_cal_4ram``, each the register nearest
+its level's mean arrival. The models show more slack than the netlists at
+most by the figures above, at a scan or ``cx`` output, so keep that margin or
+time the netlist where a budget is thin. All nine read-backs of each level's
+views passed, and each failed on its bad inputs in the release run.
+
 Release 6.2
 -----------
 
@@ -314,9 +371,8 @@ The reference registers are ``u_cw_manual.out_data[10]`` at ``abeam_cal``,
 ``u_cal.u_lane0.u_corr.gen_channel[7].sum_state[101]`` at
 ``abeam_cal_4ram``, each the register nearest its level's mean arrival.
 At ``abeam_cal`` the 32 ``cx1_*`` registers arrive 24.2 ps after the mean at
-SS, over the 10 ps that release 6.1 kept. Their outputs are in the Liberty
-model as they are, so time ``cx1_*`` from the model and not from the mean
-arrival. The models show more slack than the netlists at most by the figures
+SS, over the 10 ps that release 6.1 kept; release 6.3 brings them within
+10 ps again. The models show more slack than the netlists at most by the figures
 above, at a scan, ``pn_chip`` or ``cx`` output, so keep that margin or time
 the netlist where a budget is thin. All nine read-backs of each level's views
 passed, and each failed on its bad inputs in the release run.
