@@ -11,17 +11,147 @@ AHB-Lite register port on its own 250 MHz clock. Its derivative
 `abeam_cal_12ch` is the same block at 12 channels, laid out as a smaller
 macro of its own, and the derivative `abeam_cal_4ram` keeps the history in
 two 256x128 SRAMs in place of four 256x64 ones, on `abeam_cal`'s outline and
-pins. The README's figures come from release run rel62 of commit ece59b8.
+pins. The README's figures come from release run rel63 of commit 715e64e.
 
-![Cells of the routed layout of abeam_cal, release 6.2, by unit, with its spare cells](doc/abeam_cal_layout.png)
+![Cells of the routed layout of abeam_cal, release 6.3, by unit, with its spare cells](doc/abeam_cal_layout.png)
 
 The picture shows the cells of the routed layout of `abeam_cal` of release
-6.2 (run rel62) coloured by unit, without the supply mesh (`make
+6.3 (run rel63) coloured by unit, without the supply mesh (`make
 units-picture`). Spare cells are drawn at least 2 um wide so that their
 clusters show. Cells that synthesis left without a unit name take the unit
 of most cells they connect to. The lanes lie on the west edge beside their
 pins, the estimator between them and the two SRAM columns on the east side.
 The 1.2 GHz grade's layout has the same floorplan.
+
+## Release 6.3: the clock tree above the gates, the port clock step and partial load
+
+Release 6.3 is commit 715e64e, signed off by run rel63. It changes the flow,
+not the RTL: every level is laid out again from release 6.2's RTL (241bd79),
+with the same ports, pins, outlines, clocks, port budgets, register map,
+`ID`, latency, estimator timing and function. It mends three figures of
+release 6.2's layouts.
+
+| figure | release 6.2 (rel62) | release 6.3 (rel63) |
+|---|---|---|
+| `abeam_cal`'s port registers from the mean arrival, SS / FF | 24.2 / 6.9 ps (lane 1's 32 `cx1_*` registers behind their gate), **missed** | 5.6 / 5.1 ps |
+| `abeam_cal_1g2`'s full load at TT (bar 16.36 mW) | 16.395 mW, **missed** | 16.287 mW |
+| partial load against release 6.0's listed figures (63.84%, 63.57%, 64.43%, 63.88%) | 64.19%, 63.94%, 64.37%, 64.32% | 63.80%, 63.74%, 64.36%, 63.68%: met at `abeam_cal`, `abeam_cal_12ch` and `abeam_cal_4ram`, **missed** at `abeam_cal_1g2` |
+
+* Cause. The clock tree above the gates clocks in every cycle of every run,
+  so each of its buffers adds to partial load as much as to full load. On
+  release 6.2's layouts it held buffers that only delayed one or two nearby
+  gates, 5 to 25 of them; 6 to 24 buffers that the port clock step hung for
+  the port registers; and 3 to 15 buffers that the step left without a load.
+  The step could move a late group behind a clock gate only by buffers from
+  the gate's output, later still, which left `abeam_cal`'s `cx1_*` group.
+* Flow (1421131, bdc0ec5, e028fd8): a tree buffer that feeds at most two
+  gates alone, within 15 um, goes below them, a copy a gate
+  (`flow/gate_delays.tcl`); the port clock step first takes moves that add
+  no cell, where one buffer or gate clocks a group alone: its clock input on
+  a net above it or nearby, and another size or Vt flavour for that buffer;
+  it times each candidate with the port registers already on its net, and
+  removes buffers that it leaves without a load; the leaves aim at 70 ps of
+  clock slew at SS, about 48 ps at TT against the limit of 60 ps. The 1.2 GHz
+  grade and the 12-channel derivative keep 50 ps: at 70 ps the grade's
+  repairs took 739 more buffers and drew 16.474 mW, and the derivative's
+  code generator registers read 16.1 ps early at SS.
+* The tree above the gates draws 0.752, 0.877, 0.711 and 0.615 mW at the four
+  levels, against 0.882, 0.970, 0.742 and 0.863 mW in release 6.2.
+* At 1.2 GHz the partial ratio stays 0.17 points above release 6.0's
+  figure: since release 6.0, slot control, the correlators and the output
+  stages, which do the same work in both loaded runs, draw 0.078 mW more with
+  the copy, stale and read-back marks of releases 6.1 and 6.2, and no flow
+  change tried (60 ps leaves, BUFx2 in the tree) closed it (runs/,
+  "Release 6.3").
+* Scripts of earlier releases that no layout of release 6.3 needs stay in
+  the tree outside the build and CI: the ECO flow (eco/, flow/eco*,
+  `make ECO=1 eco-...`), which last ran in CI at commit 1ef9752, and the
+  proofs against earlier RTL, `make fold-proof` (run it at 28cf53b) and
+  `make release-proof` (run it at e8b42c7).
+
+On a clean checkout of 715e64e (run rel63, `make signoff JOBS=3 THREADS=4
+RECORD=--record`, the four levels side by side, 66 minutes):
+
+| run | verdict |
+|---|---|
+| `make ci` | CIRESULT |
+| `make signoff`, sign-off command | SIGNOFF PASS at `abeam_cal`, `abeam_cal_1g2`, `abeam_cal_12ch` and `abeam_cal_4ram`, 29 checks each, `lock` and `rebuilt` among them; `--record` rewrote each level's row of runs/signoff.csv |
+| `make signoff`, layouts | each level's final DEF byte for byte that of its layout of flow bdc0ec5 (`abeam_cal`, `abeam_cal_1g2`, `abeam_cal_4ram`) or e028fd8 (`abeam_cal_12ch`) |
+| `make signoff`, views | all 9 read-backs pass at each level, and each fails on its bad inputs; `rebuilt` passes 6 of 6 at each level |
+| `make signoff`, own checks | all pass but partial-load power at every level (63.8%, 63.7%, 64.4% and 63.7% against 60%), and each fails on its bad input; `port-offsets` passes at every level and `power` holds the 1.2 GHz grade's full load under its bar |
+
+| target | limit | `abeam_cal` | `abeam_cal_1g2` | `abeam_cal_12ch` | `abeam_cal_4ram` |
+|---|---|---|---|---|---|
+| sign-off command | SIGNOFF PASS | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks | PASS, 29 checks |
+| clock | 1.0 GHz, 1.2 GHz for the grade | 1.0 GHz | 1.2 GHz | 1.0 GHz | 1.0 GHz |
+| setup at SS, func / shift | 0 | +40.9 / +285.1 ps | +11.9 / +81.8 ps | +38.8 / +346.7 ps | +35.8 / +341.7 ps |
+| hold at FF | 0 | +6.7 ps | +8.0 ps | +6.6 ps | +7.0 ps |
+| static IR drop | 3% | 1.42% | 1.68% | 1.32% | 1.60% |
+| drop at the history SRAMs | reported | 0.58 to 1.17% (four banks) | -- | -- | 0.60 to 1.19% |
+| outline | fixed at RTL freeze; 21,584 to 22,012 um2 for the 12-channel derivative; 22,700 to 23,150 um2 for the four-SRAM one | 132.894 x 172.800 um | the same | 129.600 x 168.480 um, 21,835 um2 | 132.894 x 172.800 um, 22,964 um2 |
+| utilization | 54%, within 3 points | 54.28% | 55.08% | 53.70% | 54.07% |
+| cells | about 50,000, 45,000 for the 12-channel derivative | 43,887 synthesized, 48,707 placed | 45,130, 49,978 | 40,641, 45,056 | 43,546, 48,291 |
+| SRAMs | six; four for the four-SRAM derivative | 6 | 6 | 6 | 4 |
+| port registers from the mean arrival, SS / FF | within 10 ps | 5.6 / 5.1 ps | 6.8 / 5.7 ps | 7.6 / 8.0 ps | 8.7 / 6.8 ps |
+| clock pin slew at TT | 60 ps (sign-off command) | 49.4 ps | 43.4 ps | 44.3 ps | 47.1 ps |
+| SLVT share | at most 28% | 8.4% | 5.2% | 4.8% | 8.2% |
+| flops behind clock gates | at least 90% | 96.7% | 96.7% | 96.5% | 96.7% |
+| full scan | every register on a chain | 11,665 on 16 chains | the same | 10,330 on 16 chains | 11,643 on 16 chains |
+| spare cells | about 1% of cells | 513, 95% within 20.1 um | 513, 95% within 22.8 um | 456, 95% within 21.1 um | 513, 95% within 20.5 um |
+| full load at TT | 13.633 mW, 16.36 mW for the grade | 13.271 mW | 16.287 mW | 12.849 mW | 13.242 mW |
+| partial load | at most 60% of full | 63.8% (8.467 mW), **missed** | 63.7% (10.382 mW), **missed** | 64.4% (6 of 12, 8.270 mW), **missed** | 63.7% (8.432 mW), **missed** |
+| idle | at most 15% of full | 9.7% | 9.2% | 9.3% | 8.6% |
+| throughput, latency, dump | 2 per cycle, 10 cycles; 6,144 cycles at 12 channels, 8,192 for the four-SRAM derivative | 2, 7, 8,192 | 2, 7, 8,192 | 2, 7, 6,144 | 2, 7, 8,192 |
+| update ratio | at most 1.0 | 0.46 | 0.46 | 0.46 | 0.46 |
+| coverage of lines and branches | 90% | 98.7%, 98.4% | 98.7%, 98.4% | 98.7%, 98.4% | 98.7%, 98.4% |
+| mutants caught, all and control | 26 of 30, 14 of 20 | 30/30, 19/20 | 30/30, 19/20 | 29/30, 19/20 | 29/30, 19/20 |
+| pins | release 1.0's file; order and edges for the 12-channel derivative | kept (`pins-kept`) | kept | order, edges and layers kept (`pin-order`) | kept; LEF equal to `abeam_cal`'s (`lef-compare`) |
+| lockstep | no mismatch | against release 2.1, 20 runs | the same | the same | against release 6.2's `abeam_cal`, 22 runs, 1,023,023 cycles |
+| power-up from random states | `cx*`, `pn_*` low and the control registers at reset from the cycle after E3 | 400 RTL and 25 netlist seeds | the same | the same | the same |
+| views, read back and rebuilt | every view reads back | 9 of 9, 6 of 6 | 9 of 9, 6 of 6 | 9 of 9, 6 of 6 | 9 of 9, 6 of 6 |
+| `clk` at the reference register, late at SS / FF | given to the integrator | 356.0 / 198.9 ps | 338.8 / 183.4 ps | 338.0 / 182.1 ps | 400.1 / 237.3 ps |
+
+Every figure of the table comes from run rel63; the partial ratios against
+release 6.0's listed figures are given above to two decimals. At
+`abeam_cal_1g2` the spare flop that the flow's repair resized to `SDFHx2`
+lies 167.7 um from the logic at its 95th percentile; the figure above is of
+its other 26 spare flops and every spare gate. The sign-off command's
+mutant check now catches survivor 98 of run rel62 at the 16-channel levels,
+with the case `park_marks` in its bench. Its survivors are 99 there and 25
+and 104 at the derivatives:
+
+* 99 (`ahb_hwrite` stuck at 1 in the held write), which `make rules-check`
+  catches (`write_from_idle`).
+* 104, the fetch gate's CORDIC term, which `make cordic-proof` proves
+  redundant.
+* 25 feeds the marks a channel start without a counted sample at P0. By
+  reasoning it is equivalent: a counted first sample of the channel always
+  follows before its record and sets the mark again, and samples that are
+  not counted do not reach the record. No proof was run.
+
+The excerpts of the sign-off command's reports are in runs/signoff
+(`rel63_*.txt`), the power reports, power by unit and leakage by flavour of
+each level in runs/power/r63, the drop at each SRAM in runs/r63, and the
+record of the release in runs/, "Release 6.3".
+
+Closed in release 6.3: `abeam_cal`'s port offsets; the 1.2 GHz grade's full
+load; the partial ratio against release 6.0's listed figures at `abeam_cal`,
+`abeam_cal_12ch` and `abeam_cal_4ram`; survivor 98 in the sign-off command's
+mutant check; new layouts, views and sign-off at all four levels.
+
+Open:
+
+* Partial-load power at every level against the specification's 60% (63.8%,
+  63.7%, 64.4% and 63.7%, in signoff/pending), and at `abeam_cal_1g2`
+  against release 6.0's listed 63.6% (63.74% against 63.57%). The units that
+  do the same work in both loaded runs grew with the marks of releases 6.1
+  and 6.2 (0.078 mW at 1.2 GHz since release 6.0), and only a change of the
+  RTL or of where the gates stand can take that back; no flow change tried
+  did.
+* The survivor 25 above, unproved; 99 and 104, which own checks stand for.
+* The identity-set part of "Core reset alone", which no port shows and no
+  check judges, and the items of "Release 6.2", "Release 6.1", "Release 6.0",
+  "Release 5.0" and "Release 4.0" not closed here.
 
 ## Release 6.2: two copies before a channel's first sample, the register block's reset
 
@@ -289,8 +419,8 @@ SoC team what changes when it swaps it for `abeam_cal`.
 
 ![Cells of the routed layout of abeam_cal_4ram by unit, with its spare cells](doc/abeam_cal_4ram_layout.png)
 
-The picture shows the derivative's routed layout of release 6.1 by unit
-(`make units-picture GRADE=abeam_cal_4ram` on run rel61's final DEF), in
+The picture shows the derivative's routed layout of release 6.3 by unit
+(`make units-picture GRADE=abeam_cal_4ram` on run rel63's final DEF), in
 the floorplan of release 6.0. Each SRAM column at the east
 edge holds one history macro in its lane's half, `u_hist_lane0` over
 `u_table` in the inner column and `u_state` over `u_hist_lane1` at the edge,
@@ -433,8 +563,8 @@ derivative in place of `abeam_cal`.
 
 ![Cells of the routed layout of abeam_cal_12ch by unit, with its spare cells](doc/abeam_cal_12ch_layout.png)
 
-The picture shows the derivative's routed layout of release 6.1 by unit
-(`make units-picture GRADE=abeam_cal_12ch` on run rel61's final DEF), in
+The picture shows the derivative's routed layout of release 6.3 by unit
+(`make units-picture GRADE=abeam_cal_12ch` on run rel63's final DEF), in
 the floorplan of release 5.0.
 
 * Plan: "Abeam-CAL specification", section "Derivative: 12 channels", with
@@ -1024,7 +1154,7 @@ full scan, pins against release 1.0's or their order and edges, gating of
 every gate, landing of the sweep's writes, utilization, SLVT share, clock
 gating, power at TT and power by unit, the operand hold assertions, the
 lockstep checks against release 2.1 and, for the four-SRAM derivative,
-against release 6.1's `abeam_cal`, the power-up check from random states, the bank and lane order and load rules, the SRAM
+against release 6.2's `abeam_cal`, the power-up check from random states, the bank and lane order and load rules, the SRAM
 models, the port registers' offsets, the leakage by Vt and the four-SRAM
 derivative's LEF against `abeam_cal`'s), each seen to fail on its bad input,
 at all four levels, and the proof of the CORDIC gate term. CI runs the model
@@ -1040,7 +1170,8 @@ in four groups side by side.
 
 Open: partial-load power in every release and at every level, with its
 causes by unit in runs/ and its row in signoff/pending, and the items
-listed under "Release 6.1", "Release 6.0", "Release 5.0" and "Release 4.0".
+listed under "Release 6.3", "Release 6.2", "Release 6.1", "Release 6.0",
+"Release 5.0" and "Release 4.0".
 
 ## Use
 
