@@ -2,11 +2,15 @@
 
 # Sourced by the clock tree stage once the tree is built. The port budgets count from the mean clock
 # arrival, and the tree builder leaves the port registers, which sit on short free branches beside the
-# pins, up to 23 ps away from it. The port registers of each leaf are moved to a nearby leaf or given a
-# buffer of their own, and each candidate is timed at both corners before it is kept.
-# Candidates are timed on the placement estimate, which came within 3 ps of the routed layout's
-# worst offset. Global routes read the clock about 50 ps later than the extracted layout, and that
-# offset 8 ps off.
+# pins, up to 23 ps away from it. The port registers of each leaf are moved to a nearby leaf, or the
+# buffer or gate that clocks them alone takes its clock from elsewhere in the tree or another size, and
+# only where none of these serves are they given buffers of their own. Each candidate is timed at both
+# corners, with the port registers already on its net, before it is kept.
+# Candidates are timed on the placement estimate, which misjudges long clock wires: at 12 channels with
+# 70 ps leaves a group clocked over a 75 um wire came out 16.1 ps early at SS on the sign-off extraction. The
+# routing stage trims the groups again on extracted wires (flow/port_trim.tcl), and make port-offsets
+# judges them on the sign-off extraction. Global routes read the clock about 50 ps later than the
+# extracted layout, and that offset 8 ps off.
 
 set port_block [ord::get_db_block]
 set port_dbu [$port_block getDbUnitsPerMicron]
