@@ -74,7 +74,7 @@ RECORD=--record`, the four levels side by side, 66 minutes):
 
 | run | verdict |
 |---|---|
-| `make ci` | 40 passed, 0 failed, in 22 minutes 13 seconds on a clean checkout of c851842, which holds the release and its records, alone on the machine; the later commits change only the README and runs/ |
+| `make ci` | 40 passed, 0 failed, in 22 minutes 13 seconds on a clean checkout of c851842, which holds the release and its records, alone on the machine; the later commits change only the README, runs/ and the header comment of flow/port_clocks.tcl, after which all four layouts were rebuilt byte for byte as rel63's |
 | `make signoff`, sign-off command | SIGNOFF PASS at `abeam_cal`, `abeam_cal_1g2`, `abeam_cal_12ch` and `abeam_cal_4ram`, 29 checks each, `lock` and `rebuilt` among them; `--record` rewrote each level's row of runs/signoff.csv |
 | `make signoff`, layouts | each level's final DEF byte for byte that of its layout of flow bdc0ec5 (`abeam_cal`, `abeam_cal_1g2`, `abeam_cal_4ram`) or e028fd8 (`abeam_cal_12ch`) |
 | `make signoff`, views | all 9 read-backs pass at each level, and each fails on its bad inputs; `rebuilt` passes 6 of 6 at each level |
